@@ -40,8 +40,7 @@ The faults are given in the following table.
        release, so the pointers restart together. The packet store rolls back
        a partial frame. DR-15 refines how the reset reaches the running side.
      - Top-level cases reset_core, reset_tx, reset_mem and reset_rx0 to reset_rx3
-       (tests/cases/top); reset_mem is a listed miss until trace readout is
-       connected.
+       (tests/cases/top).
    * - DR-02
      - high
      - RXC sampled on clk_core aliases, because 125 MHz and 25 MHz give the same

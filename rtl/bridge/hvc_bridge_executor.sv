@@ -38,7 +38,14 @@ module hvc_bridge_executor (
     output logic        bus_start,
     input  logic        bus_done,
     input  logic [3:0]  bus_code,
-    input  logic [31:0] bus_read_data
+    input  logic [31:0] bus_read_data,
+
+    output logic        trace_start,
+    output logic        trace_first,
+    output logic [15:0] trace_count,
+    input  logic        trace_done,
+    input  logic [3:0]  trace_code,
+    input  logic [31:0] trace_read_data
 );
 
     localparam logic [7:0] COMMAND_REFUSED     = 8'h00;
@@ -105,18 +112,25 @@ module hvc_bridge_executor (
     // Address decode
     // ------------------------------------------------------------------------
 
-    // The bridge's own registers sit at 0xFFFF_0000.  Trace memory and the
-    // rest of the upper half have no reader yet, so they are answered here.
+    // The bridge's own registers sit at 0xFFFF_0000 and trace memory at
+    // 0x8000_0000.  The rest of the upper half is answered here.
     logic is_local;
     logic is_trace;
+    logic is_trace_read;
     logic is_upper;
 
-    assign is_local = access_address[31:16] == 16'hFFFF;
-    assign is_trace = access_address[31:25] == 7'b100_0000;
-    assign is_upper = access_address[31];
+    assign is_local      = access_address[31:16] == 16'hFFFF;
+    assign is_trace      = access_address[31:25] == 7'b100_0000;
+    assign is_trace_read = is_trace && !access_write && access_address[1:0] == 2'b00;
+    assign is_upper      = access_address[31];
 
     assign local_select = state == ACCESS && is_local;
     assign bus_start    = state == ACCESS && !is_upper;
+    assign trace_start  = state == ACCESS && is_trace_read;
+
+    // A block read asks for all its words with its first word.
+    assign trace_first = command != COMMAND_READ_BLOCK || block_done == 16'd0;
+    assign trace_count = command == COMMAND_READ_BLOCK ? block_count - block_done : 16'd1;
 
     // ------------------------------------------------------------------------
     // Buffer ports
@@ -333,6 +347,8 @@ module hvc_bridge_executor (
                         result_code <= local_code;
                         result_data <= local_read_data;
                         state       <= return_state;
+                    end else if (is_trace_read) begin
+                        state <= ACCESS_WAIT;
                     end else if (is_upper) begin
                         result_code <= is_trace && access_write ? CODE_TARGET_ERROR : CODE_NO_ADDRESS;
                         result_data <= '0;
@@ -342,7 +358,11 @@ module hvc_bridge_executor (
                     end
 
                 ACCESS_WAIT:
-                    if (bus_done) begin
+                    if (trace_done) begin
+                        result_code <= trace_code;
+                        result_data <= trace_read_data;
+                        state       <= return_state;
+                    end else if (bus_done) begin
                         result_code <= bus_code;
                         result_data <= bus_read_data;
                         state       <= return_state;

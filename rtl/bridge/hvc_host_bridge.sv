@@ -27,6 +27,16 @@ module hvc_host_bridge (
     input  logic [31:0] bus_read_data,
     input  logic [3:0]  bus_code,
 
+    // trace memory readout
+    output logic        readout_request_valid,
+    input  logic        readout_request_ready,
+    output logic [22:0] readout_request_word,
+    output logic [15:0] readout_request_count,
+    input  logic        readout_word_valid,
+    input  logic [31:0] readout_word_data,
+    output logic        readout_word_take,
+    input  logic        readout_ready,
+
     // domain resets
     input  logic [6:0]  domain_ready,
     output logic [6:0]  reset_toggle,
@@ -226,6 +236,12 @@ module hvc_host_bridge (
     logic        access_done;
     logic [3:0]  access_code;
     logic [31:0] access_read_data;
+    logic        trace_start;
+    logic        trace_first;
+    logic [15:0] trace_count;
+    logic        trace_done;
+    logic [3:0]  trace_code;
+    logic [31:0] trace_read_data;
     logic [31:0] timeout;
 
     hvc_bridge_executor executor (
@@ -253,7 +269,13 @@ module hvc_host_bridge (
         .bus_start          (access_start),
         .bus_done           (access_done),
         .bus_code           (access_code),
-        .bus_read_data      (access_read_data)
+        .bus_read_data      (access_read_data),
+        .trace_start        (trace_start),
+        .trace_first        (trace_first),
+        .trace_count        (trace_count),
+        .trace_done         (trace_done),
+        .trace_code         (trace_code),
+        .trace_read_data    (trace_read_data)
     );
 
     hvc_bridge_registers registers (
@@ -293,6 +315,27 @@ module hvc_host_bridge (
         .bus_write_data (bus_write_data),
         .bus_read_data  (bus_read_data),
         .bus_code       (bus_code)
+    );
+
+    hvc_bridge_trace trace (
+        .clock         (usb_clock),
+        .reset         (usb_reset),
+        .start         (trace_start),
+        .first         (trace_first),
+        .word          (access_address[24:2]),
+        .count         (trace_count),
+        .timeout       (timeout),
+        .done          (trace_done),
+        .code          (trace_code),
+        .read_data     (trace_read_data),
+        .request_valid (readout_request_valid),
+        .request_ready (readout_request_ready),
+        .request_word  (readout_request_word),
+        .request_count (readout_request_count),
+        .word_valid    (readout_word_valid),
+        .word_data     (readout_word_data),
+        .word_take     (readout_word_take),
+        .ready         (readout_ready)
     );
 
     // ------------------------------------------------------------------------

@@ -461,31 +461,47 @@ module hvc_top #(
     // Host bridge
     // ------------------------------------------------------------------------
 
-    logic [7:0] usb_data_out;
-    logic       usb_data_drive;
+    logic [7:0]  usb_data_out;
+    logic        usb_data_drive;
+    logic        readout_request_valid;
+    logic        readout_request_ready;
+    logic [22:0] readout_request_word;
+    logic [15:0] readout_request_count;
+    logic        readout_word_valid;
+    logic [31:0] readout_word_data;
+    logic        readout_word_take;
+    logic        readout_ready;
 
     hvc_host_bridge host_bridge (
-        .usb_clock       (usb_clkout),
-        .usb_reset       (usb_reset),
-        .usb_data_in     (usb_data),
-        .usb_data_out    (usb_data_out),
-        .usb_data_drive  (usb_data_drive),
-        .usb_rxf_n       (usb_rxf_n),
-        .usb_txe_n       (usb_txe_n),
-        .usb_rd_n        (usb_rd_n),
-        .usb_wr_n        (usb_wr_n),
-        .usb_oe_n        (usb_oe_n),
-        .usb_siwu_n      (usb_siwu_n),
-        .bus_request     (bus_request),
-        .bus_write       (bus_write),
-        .bus_address     (bus_address),
-        .bus_write_data  (bus_write_data),
-        .bus_acknowledge (bus_acknowledge),
-        .bus_read_data   (bus_read_data),
-        .bus_code        (bus_code),
-        .domain_ready    (domain_ready),
-        .reset_toggle    (reset_toggle),
-        .attention_in    (attention)
+        .usb_clock             (usb_clkout),
+        .usb_reset             (usb_reset),
+        .usb_data_in           (usb_data),
+        .usb_data_out          (usb_data_out),
+        .usb_data_drive        (usb_data_drive),
+        .usb_rxf_n             (usb_rxf_n),
+        .usb_txe_n             (usb_txe_n),
+        .usb_rd_n              (usb_rd_n),
+        .usb_wr_n              (usb_wr_n),
+        .usb_oe_n              (usb_oe_n),
+        .usb_siwu_n            (usb_siwu_n),
+        .bus_request           (bus_request),
+        .bus_write             (bus_write),
+        .bus_address           (bus_address),
+        .bus_write_data        (bus_write_data),
+        .bus_acknowledge       (bus_acknowledge),
+        .bus_read_data         (bus_read_data),
+        .bus_code              (bus_code),
+        .readout_request_valid (readout_request_valid),
+        .readout_request_ready (readout_request_ready),
+        .readout_request_word  (readout_request_word),
+        .readout_request_count (readout_request_count),
+        .readout_word_valid    (readout_word_valid),
+        .readout_word_data     (readout_word_data),
+        .readout_word_take     (readout_word_take),
+        .readout_ready         (readout_ready),
+        .domain_ready          (domain_ready),
+        .reset_toggle          (reset_toggle),
+        .attention_in          (attention)
     );
 
     assign usb_data = usb_data_drive ? usb_data_out : 8'bz;
@@ -532,8 +548,6 @@ module hvc_top #(
         .record_take           (record_take)
     );
 
-    // The host bridge does not drive the readout port yet, so trace memory
-    // reads are answered by the bridge itself.
     hvc_sdram sdram (
         .power_on_reset        (power_on_reset),
         .clk_core              (clk_core),
@@ -545,14 +559,14 @@ module hvc_top #(
         .record_valid          (record_valid),
         .record_data           (record_data),
         .record_take           (record_take),
-        .readout_request_valid (1'b0),
-        .readout_request_ready (),
-        .readout_request_word  (23'd0),
-        .readout_request_count (16'd0),
-        .readout_word_valid    (),
-        .readout_word_data     (),
-        .readout_word_take     (1'b0),
-        .readout_ready         (),
+        .readout_request_valid (readout_request_valid),
+        .readout_request_ready (readout_request_ready),
+        .readout_request_word  (readout_request_word),
+        .readout_request_count (readout_request_count),
+        .readout_word_valid    (readout_word_valid),
+        .readout_word_data     (readout_word_data),
+        .readout_word_take     (readout_word_take),
+        .readout_ready         (readout_ready),
         .register_select       (register_select[25]),
         .register_write        (register_write),
         .register_address      (register_address),
