@@ -116,6 +116,14 @@ follows when the clock returns. The clock monitor's hold asserts the receive
 reset asynchronously, because RXC may be stopped, and the reset is released on
 RXC after the hold ends.
 
+Each transmitter passes the clk_tx reset through one more flop of its own
+(rtl/port/hvc_port_tx_mac.sv), which holds the reset back while a frame is on
+the line. A host pulse therefore reaches the transmitter's flops only after the
+frame in progress has been ended with TX_ER and its last byte has left the
+output register, at most 7 cycles after the pulse starts. The flop releases the
+transmitter one cycle after the domain reset ends, before the transmit FIFO can
+become ready again. Power-on reset sets this flop asynchronously.
+
 The RXC prescalers are reset only at power-on. The PLL and the reset controls
 themselves have no other reset.
 

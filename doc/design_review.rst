@@ -184,10 +184,11 @@ The faults are given in the following table.
      - On any transmit FIFO reset the rewriter discards the rest of its current
        frame, and the transmitter ends a frame in progress with TX_ER and an
        inverted FCS. Both resume at a frame start and count the cut frame
-       (PATH_DROP_CUT and PORT_TX_DROP_CUT).
-     - Top-level case dr16_tx_reset_long. It sees the cut frame arrive with a
-       bad FCS but no TX_ER byte on a transmit-domain reset, which ends the
-       frame by dropping TX_EN; this part of the fix is open.
+       (PATH_DROP_CUT and PORT_TX_DROP_CUT). On a transmit-domain reset the
+       transmitter holds its own reset back until the cut frame has left it,
+       at most 7 cycles.
+     - Top-level cases dr16_tx_reset_long and reset_tx. The cut frame of every
+       port must arrive with TX_ER on its last byte and a bad FCS.
    * - DR-17
      - medium
      - Five 8-byte inserts at offset 14 move the start 40 bytes down from 32, so

@@ -196,9 +196,21 @@ rewriter itself, so it needs no tx_cut.
 A transmitter whose FIFO is reset from the core side ends a frame in progress
 at once. It sends the inverted FCS of the bytes already sent with TX_ER
 asserted, counts the frame in PORT_TX_DROP_CUT and waits for the next frame
-start. A transmitter that is itself reset drives TX_EN and TX_ER high in the
-first cycle of the reset if a frame was in progress, and idles after it. That
-frame is not counted on the port, because the reset clears PORT_TX_DROP_CUT.
+start.
+
+A transmit reset ends a frame in progress on the wire in the same way. Because
+the bytes that end the frame come from the transmitter itself, the transmitter
+takes the reset only after the cut frame has left its output register, while
+the rest of the transmit domain is reset at once. A frame that has not reached
+its FCS, a PAUSE frame or padding included, is ended with one byte and the
+inverted FCS of the bytes already sent, all with TX_ER asserted. A frame that
+is already sending its FCS is finished. The hold lasts at most 7 cycles of the
+16-cycle pulse, and the transmitter is released one cycle after the domain
+reset ends. It accepts nothing during the hold, because its FIFO read side and
+its received-PAUSE crossing are in reset and the domain's ready level is low.
+The cut frame is not counted on the port, because the reset then clears
+PORT_TX_DROP_CUT. Power-on reset clears the transmitter at once, so a frame on
+the wire at power-on reset ends without TX_ER.
 
 4. Header-vector coprocessor
 ============================

@@ -387,6 +387,7 @@ module hvc_port #(
 
     hvc_port_tx_mac tx_mac (
         .clock                 (clk_tx),
+        .power_on_reset        (power_on_reset),
         .reset                 (tx_reset),
         .fifo_active           (tx_entry_active),
         .entry_valid           (tx_entry_valid),

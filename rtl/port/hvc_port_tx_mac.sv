@@ -7,6 +7,7 @@ module hvc_port_tx_mac
     import hvc_port_pkg::*;
 (
     input  logic        clock,
+    input  logic        power_on_reset,
     input  logic        reset,
 
     // transmit FIFO read side
@@ -59,6 +60,26 @@ module hvc_port_tx_mac
         CRC_UPDATE
     } crc_op_t;
 
+    state_t state;
+    logic   line_enable;
+
+    // ------------------------------------------------------------------------
+    // Reset hold
+    // ------------------------------------------------------------------------
+
+    // A transmit reset reaches these flops only after a frame in progress has
+    // been cut and its last byte has left the output register, because the
+    // TX_ER byte and the inverted FCS come from this logic. The hold is at
+    // most seven cycles of the 16-cycle pulse. Power-on reset clears at once.
+    logic mac_reset;
+    logic line_busy;
+
+    assign line_busy = line_enable || !(state == IDLE || state == GAP || state == DISCARD);
+
+    always_ff @(posedge clock or posedge power_on_reset)
+        if (power_on_reset) mac_reset <= 1'b1;
+        else                mac_reset <= reset && !line_busy;
+
     // ------------------------------------------------------------------------
     // Received PAUSE: hold before the next frame start
     // ------------------------------------------------------------------------
@@ -69,8 +90,8 @@ module hvc_port_tx_mac
 
     // the running flag is kept beside the timer so no wide compare sits in
     // front of the frame start decision
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
             pause_timer   <= '0;
             pause_running <= 1'b0;
         end else if (pause_received && honour_pause) begin
@@ -87,7 +108,6 @@ module hvc_port_tx_mac
     // PAUSE requests from the store level
     // ------------------------------------------------------------------------
 
-    state_t                 state;
     logic                   from_fifo;
     logic                   pause_start;
     logic                   request_seen;
@@ -96,8 +116,8 @@ module hvc_port_tx_mac
     logic [15:0]            frame_quanta;
     logic [REPEAT_BITS-1:0] repeat_count;
 
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
             request_seen   <= 1'b0;
             pause_pending  <= 1'b0;
             pending_quanta <= '0;
@@ -178,16 +198,17 @@ module hvc_port_tx_mac
     assign start_discard = state == IDLE && !pause_start && entry_valid && fifo_active && !link_up;
     assign pause_start   = state == IDLE && pause_pending && transmit_enable;
 
-    // A transmit FIFO reset ends a frame that still needs FIFO words.
-    assign cut_now   = from_fifo && (state == PREAMBLE || state == DATA)
-                       && (!fifo_active || (state == DATA && !entry_valid));
+    // A transmit FIFO reset ends a frame that still needs FIFO words, and a
+    // transmit reset ends any frame short of its FCS.
+    assign cut_now   = (reset && (state == PREAMBLE || state == DATA || state == PAD))
+                       || (from_fifo && (state == PREAMBLE || state == DATA)
+                           && (!fifo_active || (state == DATA && !entry_valid)));
     assign data_done = from_fifo ? (word_done && entry_last) : position == 11'(MINIMUM_DATA - 1);
 
     // A take without a valid entry, or during a clear, has no effect.
     assign entry_take = (state == DATA && from_fifo && word_done) || state == DISCARD;
 
     logic [7:0]  line_byte;
-    logic        line_enable;
     logic        line_error;
     crc_op_t     line_crc;
     logic        line_fcs;
@@ -195,8 +216,8 @@ module hvc_port_tx_mac
     logic [1:0]  line_index;
     logic [10:0] frame_bytes;
 
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
             state        <= IDLE;
             from_fifo    <= 1'b0;
             frame_quanta <= '0;
@@ -279,12 +300,18 @@ module hvc_port_tx_mac
 
                 PAD: begin
                     line_enable <= 1'b1;
-                    line_crc    <= CRC_UPDATE;
-                    position    <= position + 1'b1;
-                    if (position == 11'(MINIMUM_DATA - 1)) begin
-                        frame_bytes <= 11'(MINIMUM_DATA);
-                        state       <= FCS;
-                        position    <= '0;
+                    if (cut_now) begin
+                        line_error <= 1'b1;
+                        state      <= CUT;
+                        position   <= '0;
+                    end else begin
+                        line_crc <= CRC_UPDATE;
+                        position <= position + 1'b1;
+                        if (position == 11'(MINIMUM_DATA - 1)) begin
+                            frame_bytes <= 11'(MINIMUM_DATA);
+                            state       <= FCS;
+                            position    <= '0;
+                        end
                     end
                 end
 
@@ -321,8 +348,8 @@ module hvc_port_tx_mac
 
     assign fcs = line_invert ? ~crc : crc;
 
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
             crc       <= CRC_INITIAL;
             tx_data   <= '0;
             tx_enable <= 1'b0;
@@ -346,8 +373,8 @@ module hvc_port_tx_mac
 
     assign frame_end = state == FCS && position == 11'd3;
 
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
             count_frames         <= '0;
             count_bytes          <= '0;
             count_pause          <= '0;
