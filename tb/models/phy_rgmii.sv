@@ -266,6 +266,14 @@ module phy_rgmii #(
     localparam int STATUS_RUNT     = 2;
     localparam int STATUS_PREAMBLE = 3;
     localparam int STATUS_PAUSE    = 4;
+    localparam int STATUS_ER_LAST  = 5;
+
+    // Port address expected as the source of the DUT's PAUSE frames
+    logic [47:0] station_address;
+
+    function automatic void set_station_address(logic [47:0] address);
+        station_address = address;
+    endfunction
 
     // Frames seen on TXD, FCS removed when the FCS is good
     byte unsigned received_data   [$];
@@ -283,6 +291,7 @@ module phy_rgmii #(
     int           idle_run;
     bit           in_frame;
     bit           error_seen;
+    bit           error_last;
     int           error_at;
     bit           seen_first;
     logic [3:0]   low_nibble;
@@ -298,6 +307,7 @@ module phy_rgmii #(
         idle_run        = 0;
         in_frame        = 1'b0;
         seen_first      = 1'b0;
+        station_address = {40'h02_00_00_00_00, 8'(PORT)};
     end
 
     always @(posedge txc) begin
@@ -327,6 +337,7 @@ module phy_rgmii #(
                 error_seen = 1'b1;
                 error_at   = collect.size();
             end
+            error_last = error === 1'b1;
             collect.push_back(data);
             idle_run = 0;
         end else if (enable === 1'b0) begin
@@ -363,6 +374,8 @@ module phy_rgmii #(
         body = collect[body_start:$];
         if (error_seen)
             status |= 1 << STATUS_TX_ER;
+        if (error_last)
+            status |= 1 << STATUS_ER_LAST;
         if (body.size() < 64)
             status |= 1 << STATUS_RUNT;
         if (body.size() >= 4) begin
@@ -385,12 +398,13 @@ module phy_rgmii #(
             quanta      = {body[16], body[17]};
             pause_until = $realtime + quanta * QUANTUM;
 
-            // The DUT sends PAUSE from its port address (PORT_MAC after
-            // reset) with an all-zero pad, so anything else is its fault.
-            if ({body[6], body[7], body[8], body[9], body[10], body[11]} != {40'h02_00_00_00_00, 8'(PORT)}
+            // The DUT sends PAUSE from its port address (PORT_MAC) with an
+            // all-zero pad, so anything else is its fault.
+            if ({body[6], body[7], body[8], body[9], body[10], body[11]} != station_address
                     && violations.size() < 16)
-                violations.push_back($sformatf("PAUSE from %02x-%02x-%02x-%02x-%02x-%02x at %0t",
-                                               body[6], body[7], body[8], body[9], body[10], body[11], $realtime));
+                violations.push_back($sformatf("PAUSE from %02x-%02x-%02x-%02x-%02x-%02x at %0t, expected %s",
+                                               body[6], body[7], body[8], body[9], body[10], body[11], $realtime,
+                                               address_text(station_address)));
             for (int i = 18; i < body.size(); i++)
                 if (body[i] != 8'h00 && violations.size() < 16)
                     violations.push_back($sformatf("PAUSE pad byte %0d is %02x at %0t", i, body[i], $realtime));
@@ -406,6 +420,11 @@ module phy_rgmii #(
         received_time.push_back($realtime);
         frames_received++;
         last_activity = $realtime;
+    endfunction
+
+    function automatic string address_text(logic [47:0] address);
+        return $sformatf("%02x-%02x-%02x-%02x-%02x-%02x", address[47:40], address[39:32], address[31:24],
+                         address[23:16], address[15:8], address[7:0]);
     endfunction
 
     // Pops the oldest received frame; returns 0 when there is none. first_error

@@ -221,6 +221,52 @@ def errors():
     return case
 
 
+def station_address(port):
+    """A port address whose six bytes all differ."""
+    return bytes([0x02, 0x30 + port, 0x41 + port, 0x52 + port, 0x63 + port, 0x74 + port])
+
+
+def mac_writes(port, address):
+    """Host writes of PORT_MAC_HIGH (bytes 0 and 1) and PORT_MAC_LOW (bytes 2 to 5)."""
+    base = 0x0002_0000 + 0x1000 * port
+    return [f"write 0x{base + 0x018:08X} 0x{int.from_bytes(address[0:2], 'big'):04X}",
+            f"write 0x{base + 0x014:08X} 0x{int.from_bytes(address[2:6], 'big'):08X}"]
+
+
+def pause_port_mac():
+    case = Case("pause_port_mac", "PAUSE sent from programmed port addresses on ports 0 and 2", "reference")
+    case.head = ["ppm 0 -50", "ppm 1 0", "ppm 2 100", "ppm 3 50"]
+    rng = random.Random(115)
+    for port in (0, 2):
+        for i in range(150):
+            case.frame(port, ipv4(port, 128, rng.randint(2, 255), i), 12)
+    for port in (1, 3):
+        for i in range(60):
+            case.frame(port, reference_mix(rng, port, i), rng.choice([40, 80, 200]))
+    # held by the link partner, ports 0 and 2 fill their stores past the lowered marks
+    case.extra = ["pause 0 10 400", "pause 2 14 400"]
+    case.directives = [write for port in range(4) for write in mac_writes(port, station_address(port))]
+    case.directives += ["write 0x0002000C 6144", "write 0x00020010 3072",
+                        "write 0x0002200C 6144", "write 0x00022010 3072",
+                        "check port0.tx_pause >= 2", "check port2.tx_pause >= 2",
+                        "check port0.rx_drop_store_full == 0", "check port2.rx_drop_store_full == 0"]
+    return case
+
+
+def zero_length_header():
+    case = Case("zero_length_header", "Every header deleted down to length zero before its release",
+                "head_strip")
+    case.head = ["set header_depth 56", "ppm 0 0", "ppm 1 -100", "ppm 2 100", "ppm 3 30"]
+    rng = random.Random(116)
+    for i in range(48):
+        for port in range(4):
+            # every frame is longer than the header depth, so some payload is left
+            length = rng.choice([60, 61, 64, 77, 100, 128, 200, 256, 600])
+            data = ipv4(port, length, 64, i) if i % 3 == 0 else other(port, length, i)
+            case.frame(port, data, rng.choice([60, 100, 160]))
+    return case
+
+
 def cable_pull():
     case = Case("cable_pull", "Port 2 cable pulled mid-frame for 50 us while the others carry traffic",
                 "reference")
@@ -413,6 +459,7 @@ def rate_ten_request():
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
+    pause_port_mac, zero_length_header,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("mem",  2, (0.0, 0.0, [])),

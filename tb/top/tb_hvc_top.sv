@@ -27,6 +27,8 @@ module tb_hvc_top;
     localparam logic [31:0] MDIO_BASE         = 32'h0007_0000;
 
     localparam logic [31:0] PORT_STATUS       = 32'h004;
+    localparam logic [31:0] PORT_MAC_LOW      = 32'h014;
+    localparam logic [31:0] PORT_MAC_HIGH     = 32'h018;
     localparam logic [31:0] PORT_TX_FRAMES    = 32'h140;
     localparam logic [31:0] PORT_NOT_READY    = 32'h12C;
     localparam logic [31:0] PATH_LOADED       = 32'h000;
@@ -41,6 +43,7 @@ module tb_hvc_top;
     localparam int STATUS_RUNT     = 2;
     localparam int STATUS_PREAMBLE = 3;
     localparam int STATUS_PAUSE    = 4;
+    localparam int STATUS_ER_LAST  = 5;
 
     localparam int CODE_OK       = 0;
     localparam int CODE_CRC      = 1;
@@ -262,6 +265,9 @@ module tb_hvc_top;
     int      pause_frames [4];
     realtime first_egress [4];
     realtime last_egress  [4];
+
+    // PORT_MAC of each port as last written
+    logic [47:0] station_address [4];
 
     function automatic void fail(string text);
         failures.push_back(text);
@@ -488,7 +494,32 @@ module tb_hvc_top;
         host.acquire();
         host.reg_write(address, value, status);
         host.release_link();
+        if (status[3:0] == CODE_OK)
+            track_station_address(address, value);
     endtask
+
+    // PORT_MAC_HIGH holds address bytes 0 and 1 in bits 15:0 and PORT_MAC_LOW
+    // bytes 2 to 5, so byte 0 is the first on the wire. The PHY model takes the
+    // new address once the write is answered.
+    function automatic void track_station_address(logic [31:0] address, logic [31:0] value);
+        int n;
+        if (address[31:16] != PORT_BASE[31:16] || address[15:14] != 2'b00)
+            return;
+        n = int'(address[13:12]);
+        if (address[11:0] == PORT_MAC_LOW[11:0])
+            station_address[n][31:0] = value;
+        else if (address[11:0] == PORT_MAC_HIGH[11:0])
+            station_address[n][47:32] = value[15:0];
+        else
+            return;
+        case (n)
+            0: port[0].phy.set_station_address(station_address[0]);
+            1: port[1].phy.set_station_address(station_address[1]);
+            2: port[2].phy.set_station_address(station_address[2]);
+            default: port[3].phy.set_station_address(station_address[3]);
+        endcase
+        note($sformatf("port %0d: PORT_MAC is %s", n, port[0].phy.address_text(station_address[n])));
+    endfunction
 
     task automatic expect_write(input logic [31:0] address, input logic [31:0] value, input string what);
         byte unsigned status;
@@ -527,8 +558,8 @@ module tb_hvc_top;
 
     function automatic void check_pause(int n, const ref byte unsigned data [$]);
         bit good;
-        good = data.size() == 60 && data[6] == 8'h02 && data[7] == 8'h00 && data[8] == 8'h00 &&
-               data[9] == 8'h00 && data[10] == 8'h00 && data[11] == 8'(n);
+        good = data.size() == 60 &&
+               {data[6], data[7], data[8], data[9], data[10], data[11]} == station_address[n];
         for (int i = 18; i < data.size(); i++)
             if (data[i] != 8'h00) good = 1'b0;
         if (!good)
@@ -549,11 +580,15 @@ module tb_hvc_top;
             return;
         end
 
-        // A frame cut by a reset is allowed only in place of a frame that may be lost.
+        // A frame cut by a reset is allowed only in place of a frame that may be
+        // lost, and it must end with a TX_ER byte, whether the transmitter was
+        // reset itself or its FIFO was reset from the core side.
         if (status != 0) begin
             string body;
             string what;
-            what = "";
+            bit    marked;
+            marked = status[STATUS_ER_LAST];
+            what   = "";
             if (status[STATUS_FCS])      what = {what, " bad FCS"};
             if (status[STATUS_TX_ER])    what = {what, " TX_ER"};
             if (status[STATUS_RUNT])     what = {what, " short"};
@@ -566,8 +601,12 @@ module tb_hvc_top;
             next = position[n];
             while (next < expected[n].size() && expected[n][next].maybe) begin
                 if (is_prefix(body, expected[n][next].hex)) begin
-                    note($sformatf("port %0d: frame %0d arrived cut (%s ), allowed because it may be lost",
-                                   n, expected[n][next].index, what));
+                    if (!marked)
+                        fail($sformatf("port %0d: frame %0d arrived cut (%s ) without TX_ER on its last byte",
+                                       n, expected[n][next].index, what));
+                    else
+                        note($sformatf("port %0d: frame %0d arrived cut (%s ), allowed because it may be lost",
+                                       n, expected[n][next].index, what));
                     cut_frames[n]++;
                     position[n] = next + 1;
                     return;
@@ -897,6 +936,12 @@ module tb_hvc_top;
         allow_in_flight(mask, what);
         if (status[3:0] != CODE_OK)
             fail($sformatf("%s: BRIDGE_RESET write answered with status 0x%02h", what, status));
+        // port addresses back at their reset values
+        if (mask[0])
+            for (int port_index = 0; port_index < 4; port_index++) begin
+                track_station_address(PORT_BASE + 32'h1000 * port_index + PORT_MAC_HIGH, 32'h0000_0200);
+                track_station_address(PORT_BASE + 32'h1000 * port_index + PORT_MAC_LOW, 32'(port_index));
+            end
 
         // probes at the boundary
         seen             = 1'b0;
@@ -1354,11 +1399,12 @@ module tb_hvc_top;
         actions_pending = 0;
         injection_busy  = 1'b0;
         foreach (position[n]) begin
-            last_started[n] = -1;
-            position[n]     = 0;
-            matched[n]      = 0;
-            cut_frames[n]   = 0;
-            pause_frames[n] = 0;
+            station_address[n] = {40'h02_00_00_00_00, 8'(n)};
+            last_started[n]    = -1;
+            position[n]        = 0;
+            matched[n]         = 0;
+            cut_frames[n]      = 0;
+            pause_frames[n]    = 0;
         end
         load_case();
         note($sformatf("case %s: firmware %s, header depth %0d, ppm %0.1f %0.1f %0.1f %0.1f, drift %0.1f ppm over %0.0f us",
