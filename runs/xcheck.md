@@ -48,41 +48,42 @@ bash tb/xcheck/run_xcheck.sh --sources DIR    # the same on a copy of the source
 
 ## 3. Results
 
-The check does not run on the checkout yet, so it fails. Icarus 13 rejects
-two constructs, one in a testbench model and one in the RTL:
+On HEAD be5817d the check passes. The design run builds, the PLL locks, no
+sampled group is unknown in the window, the SYSTEM_ID read returns its value,
+and both broken copies are caught. The three runs take 31 to 37 s side by
+side. The summary of `make xcheck` reads as follows:
+
+```
+PASS Icarus build of hvc_top
+PASS PLL locks after reset_n
+PASS no unknown output pin or control signal
+PASS SYSTEM_ID read through the host bridge
+50 signal groups sampled 10003 times each, 0 unknown samples
+PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
+PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
+6 passed, 0 failed
+```
+
+The first run, at HEAD 8b0f5fa, did not build. Icarus 13 reported:
 
 ```
 ./tb/models/ecp5_pll.sv:82: sorry: unpacked array parameters are not supported yet.
 rtl/coproc/hvc_coproc_pipeline.sv:574: error: A reference to a net or variable (`k') is not allowed in a constant expression.
 ```
 
-The first is the table of dividers and phases in the PLL model (lines 82 to
-85). The second is a part select of an element of the packed array
-`word_data[k][127:96]` inside a loop. Before commit edc770a the register
-fabric's address tables, the receive delay table of hvc_top and the
-`$sformatf` plusarg names of hvc_subsystem stopped Icarus as well, and that
-commit removed them.
+Commit 212904e turned the four array parameters of the PLL model into
+functions with the same values. The second message could not be reproduced. A
+build of the tree of 95272d2 (taken with `git archive`) with the same Icarus
+stops only at the PLL model's lines 82 to 85, and the part select
+`word_data[k][127:96]` of the coprocessor pipeline, inside a generate loop and
+now at line 596, builds unchanged. It needed no change. Before commit edc770a
+the register fabric's address tables, the receive delay table of hvc_top and
+the `$sformatf` plusarg names of hvc_subsystem stopped Icarus as well, and
+that commit removed them.
 
-To learn what the run will show once both are fixed, the script was run on a
-copy (build/xcheck/probe/src) in which only these two places were rewritten:
-the PLL tables became functions with the same values, and the part select
-became a shift of the packed array. It was run twice: at 15:17 on HEAD
-edc770a, before trace capture and the SDRAM controller were in hvc_top, and
-at 16:28 on HEAD 8b0f5fa with both units in. The results are given in the
-following table.
-
-| Run                                   | Sources                                  | Result                                                               |
-|---------------------------------------|------------------------------------------|----------------------------------------------------------------------|
-| design                                | checkout (HEAD 8b0f5fa)                  | FAIL, Icarus build                                                   |
-| design, before trace and SDRAM        | copy with the two rewrites               | PASS, 50 groups sampled 10003 times each, no unknown sample          |
-| design, with trace and SDRAM          | copy with the two rewrites               | FAIL: sdram_ba and sdram_a[8:3] unknown for the whole window         |
-| SYSTEM_ID read                        | copy with the two rewrites, both times   | PASS                                                                 |
-| broken copy, fabric state reset       | copy, `state <= IDLE` removed            | not caught (see below), replaced                                     |
-| broken copy, fabric acknowledge reset | copy, `bus_acknowledge <= 1'b0` removed  | caught, both times: bus request/acknowledge unknown                  |
-| broken copy, MDIO clock reset         | copy, `mdc <= 1'b0` removed              | caught, both times: mdc_left/mdc_right unknown from the first sample |
-
-The samples of the failing run read as follows (the control group is
-sdram_clk, cke, cs_n, ras_n, cas_n, we_n, ba[1:0], dqm[1:0]):
+On a copy of 8b0f5fa with the PLL model and the part select rewritten, the
+design run failed with the SDRAM bank and column address unknown for the
+whole window:
 
 ```
 FAIL no unknown output pin or control signal: 2 signal groups unknown: sdram control, sdram_a
@@ -93,21 +94,62 @@ FAIL no unknown output pin or control signal: 2 signal groups unknown: sdram con
 
 The SDRAM sequencer loads sdram_bank and sdram_address on every NOP from
 issue_bank and issue_column, which follow plan_write_bank and
-plan_write_column. Those take bits 135:128 of the record FIFO's read data
-every cycle, without a reset, and the FIFO RAM has never been written. The
-command on the pins is NOP with CS# low, so the SDRAM ignores the address, and
-on the FPGA the EBR reads zero, so the board is not affected. The pins are
-still unknown after reset, which the release rule forbids. Loading the bank
-and address registers only with a command that uses them, or resetting the
-plan registers, removes it. The Verilator testbench cannot show this, because
-it starts the RAM at zero.
+plan_write_column. Those took bits 135:128 of the record FIFO's read data on
+every cycle, and the FIFO RAM had never been written. The command on the pins
+is NOP, so the SDRAM ignores the address, and the EBR reads zero on the FPGA,
+but the pins are still unknown after reset. A reset of the three plan
+registers would not remove it, because they reload from the FIFO's read data
+one cycle later. Commit 212904e therefore loads them from the record only
+while record_valid is set and with zero otherwise (hvc_sdram_sequencer.sv,
+lines 307 to 309). record_valid comes from reset FIFO pointers, so the pins
+are known from the first cycle after the memory reset, and the plan registers
+keep no reset of their own.
+
+To confirm that this fix is what makes the pins known, the script was run on
+a copy of HEAD be5817d (build/xcheck/reverted) in which only those three lines
+were put back to the unqualified load. It fails exactly as before, with the
+same two groups and 20006 unknown samples, and both broken copies are still
+caught on it.
+
+The runs are given in the following table.
+
+| Run                                   | Sources                                         | Result                                                               |
+|---------------------------------------|-------------------------------------------------|----------------------------------------------------------------------|
+| design                                | checkout, HEAD 8b0f5fa                          | FAIL, Icarus build                                                   |
+| Icarus build only                     | tree of 95272d2                                 | FAIL, PLL model lines 82 to 85 only                                  |
+| design, before trace and SDRAM        | copy of edc770a with the two rewrites           | PASS, 50 groups sampled 10003 times each, no unknown sample          |
+| design, with trace and SDRAM          | copy of 8b0f5fa with the two rewrites           | FAIL: sdram_ba and sdram_a[8:3] unknown for the whole window         |
+| design, plan load unqualified         | copy of be5817d, sequencer lines 307 to 309 put back | FAIL: sdram control and sdram_a, 20006 unknown samples          |
+| design                                | checkout, HEAD be5817d                          | PASS, 50 groups sampled 10003 times each, no unknown sample          |
+| SYSTEM_ID read                        | every run that built                            | PASS                                                                 |
+| broken copy, fabric state reset       | copy, `state <= IDLE` removed                   | not caught (see below), replaced                                     |
+| broken copy, fabric acknowledge reset | copy, `bus_acknowledge <= 1'b0` removed         | caught in every run: bus request/acknowledge unknown                 |
+| broken copy, MDIO clock reset         | copy, `mdc <= 1'b0` removed                     | caught in every run: mdc_left/mdc_right unknown from the first sample |
 
 The first broken copy was not caught, and the cause is in the fabric and not
 in the check. Its state register leaves reset unknown, but the case statement
 ends in `default: state <= IDLE`, so the first enabled slow cycle after the
 reset brings it to IDLE, well before sampling starts. That plant was replaced
-by the acknowledge flop, which nothing assigns until the first access. The
-three runs take 45 s side by side.
+by the acknowledge flop, which nothing assigns until the first access.
+
+Two wider runs were made on copies of the testbench in build/xcheck/probe,
+with the design of HEAD be5817d. The first samples every group from time zero
+instead of 3 us after the lock. Every group except the domain resets and
+pll_locked is unknown until the first edge of its clock, at 12 ns for the USB
+domain and at 700 ns for the PLL outputs, which the model starts 17 cycles of
+clk25 after time zero. From then on no group is unknown, although reset_n
+stays low until 2 us, so the settling time hides no unknown value.
+
+The second writes every variable of hvc_top to a VCD file at the end of the
+window, when every domain is out of reset and all four links are up. 2154 of the
+17249 variables in the file are unknown. None of their names is a state, valid, ready,
+enable, pointer or busy flag. They are RAM read and write data, the
+coprocessor's queued requests and stage fields, the rewriter's header words,
+trace record fields and the SDRAM read tag and keep. The narrow ones outside
+the coprocessor (tx_mac word_done and entry_last, rewriter header_error and
+release_action, readout stale, trace condition_met, sequencer plan_write_hit
+and plan_write_open) were traced in the RTL, and each is used only under a
+valid or a state that is known.
 
 ## 4. Memories and what the zero start hides
 
@@ -130,10 +172,10 @@ unchecked.
 
 ## 5. Open items
 
-- The SDRAM address and bank pins are unknown after reset (section 3).
-- tb/models/ecp5_pll.sv needs its four array tables replaced by functions or
-  flat vectors before the check can pass on the checkout.
-- rtl/coproc/hvc_coproc_pipeline.sv line 574 needs the part select of
-  `word_data[k]` in a form that Icarus elaborates.
-- Only the signals listed above are checked. An unknown value inside a unit
-  that never reaches them is not seen.
+- Only the signals listed in section 1 are checked. An unknown value inside a
+  unit that never reaches them is not seen. The end-of-window snapshot of
+  section 3 found none in a state or valid, but the coprocessor's unknown
+  stage and queue fields were not traced one by one.
+- Sampling starts 3 us after the lock. The wider probe of section 3 shows
+  nothing unknown in that time, but the committed check does not sample it.
+- The run carries no packet traffic (section 4).
