@@ -17,5 +17,7 @@ read_slang $primitives -f flow/rtl_fpga.f --top hvc_top \
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------
-synth_ecp5 -top hvc_top -json $::env(SYNTH_DIR)/hvc_top.json
+# Wide-function muxes are left to LUT4s: they tie LUT pairs to one slice,
+# and without them the design maps to fewer LUTs and packs more freely.
+synth_ecp5 -top hvc_top -nowidelut -json $::env(SYNTH_DIR)/hvc_top.json
 tee -o $::env(SYNTH_DIR)/utilization.txt stat
