@@ -19,16 +19,35 @@ module hvc_path_registers (
     output logic        register_error
 );
 
-    logic [7:0][31:0] counter;
-
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
 
+    logic [7:0]  event_held;
+    logic        read_request;
+    logic [2:0]  read_index;
+    logic        read_done;
+    logic [31:0] read_value;
+
+    // Events are taken a cycle late to keep the units' event decoding off
+    // the fold adder path.
     always_ff @(posedge clock)
-        for (int index = 0; index < 8; index++)
-            if (reset)                   counter[index] <= '0;
-            else if (count_event[index]) counter[index] <= counter[index] + 1'b1;
+        if (reset) event_held <= '0;
+        else       event_held <= count_event;
+
+    hvc_counter_file #(
+        .COUNT  (8),
+        .AMOUNT (1)
+    ) counters (
+        .clock        (clock),
+        .reset        (reset),
+        .event_valid  (event_held),
+        .event_amount (8'hFF),
+        .read_request (read_request),
+        .read_index   (read_index),
+        .read_done    (read_done),
+        .read_value   (read_value)
+    );
 
     // ------------------------------------------------------------------------
     // Register slave
@@ -41,16 +60,25 @@ module hvc_path_registers (
     logic address_hit;
     assign address_hit = register_address[15:5] == '0 && register_address[1:0] == 2'b00;
 
+    // Counter reads are answered by the counter file
+    always_ff @(posedge clock)
+        if (reset) begin
+            read_request <= 1'b0;
+            read_index   <= '0;
+        end else begin
+            read_request <= register_select && address_hit;
+            read_index   <= register_address[4:2];
+        end
+
     always_ff @(posedge clock)
         if (reset) begin
             register_ready     <= 1'b0;
             register_read_data <= '0;
             register_error     <= 1'b0;
         end else begin
-            register_ready     <= register_select;
+            register_ready     <= (register_select && !address_hit) || read_done;
             register_error     <= register_select && !address_hit;
-            register_read_data <= (register_select && address_hit) ? counter[register_address[4:2]]
-                                                                   : 32'b0;
+            register_read_data <= read_done ? read_value : 32'b0;
         end
 
 endmodule

@@ -83,53 +83,55 @@ module hvc_port_registers
     // Core-side counters
     // ------------------------------------------------------------------------
 
-    logic [31:0] rx_frames;
+    // PORT_RX_BYTES stays in flops. Its 11-bit amount would widen the pending
+    // count of every counter in the file to 16 bits, which costs more than
+    // the one flop counter it saves.
     logic [31:0] rx_bytes;
-    logic [31:0] rx_drop_fcs;
-    logic [31:0] rx_drop_runt;
-    logic [31:0] rx_drop_oversize;
-    logic [31:0] rx_drop_error;
-    logic [31:0] rx_drop_store_full;
-    logic [31:0] rx_drop_control;
-    logic [31:0] rx_pause;
-    logic [31:0] clock_lost;
-    logic [31:0] rx_drop_clock_lost;
 
     always_ff @(posedge clock)
-        if (reset) begin
-            rx_frames          <= '0;
-            rx_bytes           <= '0;
-            rx_drop_fcs        <= '0;
-            rx_drop_runt       <= '0;
-            rx_drop_oversize   <= '0;
-            rx_drop_error      <= '0;
-            rx_drop_store_full <= '0;
-            rx_drop_control    <= '0;
-            rx_pause           <= '0;
-            clock_lost         <= '0;
-            rx_drop_clock_lost <= '0;
-        end else begin
-            if (accepted) begin
-                rx_frames <= rx_frames + 1'b1;
-                rx_bytes  <= rx_bytes + 32'(accepted_length);
-            end
-            if (dropped)
-                case (dropped_reason)
-                    REASON_FCS:      rx_drop_fcs      <= rx_drop_fcs + 1'b1;
-                    REASON_RUNT:     rx_drop_runt     <= rx_drop_runt + 1'b1;
-                    REASON_OVERSIZE: rx_drop_oversize <= rx_drop_oversize + 1'b1;
-                    REASON_ERROR:    rx_drop_error    <= rx_drop_error + 1'b1;
-                    REASON_PAUSE:    rx_pause         <= rx_pause + 1'b1;
-                    REASON_CONTROL:  rx_drop_control  <= rx_drop_control + 1'b1;
-                    default: ;
-                endcase
-            if (dropped_full)
-                rx_drop_store_full <= rx_drop_store_full + 1'b1;
-            if (lost_event)
-                clock_lost <= clock_lost + 1'b1;
-            if (lost_in_frame)
-                rx_drop_clock_lost <= rx_drop_clock_lost + 1'b1;
-        end
+        if (reset)         rx_bytes <= '0;
+        else if (accepted) rx_bytes <= rx_bytes + 32'(accepted_length);
+
+    // The other counters are kept in offset order without PORT_RX_BYTES
+    localparam int CORE_COUNTERS = 10;
+
+    logic [CORE_COUNTERS-1:0] count_event;
+    logic [CORE_COUNTERS-1:0] event_held;
+    logic                     counter_request;
+    logic [3:0]               counter_index;
+    logic                     counter_done;
+    logic [31:0]              counter_value;
+
+    assign count_event = {lost_in_frame,
+                          lost_event,
+                          dropped && dropped_reason == REASON_PAUSE,
+                          dropped && dropped_reason == REASON_CONTROL,
+                          dropped_full,
+                          dropped && dropped_reason == REASON_ERROR,
+                          dropped && dropped_reason == REASON_OVERSIZE,
+                          dropped && dropped_reason == REASON_RUNT,
+                          dropped && dropped_reason == REASON_FCS,
+                          accepted};
+
+    // Events are taken a cycle late to keep the event decoding off the fold
+    // adder path.
+    always_ff @(posedge clock)
+        if (reset) event_held <= '0;
+        else       event_held <= count_event;
+
+    hvc_counter_file #(
+        .COUNT  (CORE_COUNTERS),
+        .AMOUNT (1)
+    ) counters (
+        .clock        (clock),
+        .reset        (reset),
+        .event_valid  (event_held),
+        .event_amount ({CORE_COUNTERS{1'b1}}),
+        .read_request (counter_request),
+        .read_index   (counter_index),
+        .read_done    (counter_done),
+        .read_value   (counter_value)
+    );
 
     // ------------------------------------------------------------------------
     // Control registers
@@ -195,10 +197,12 @@ module hvc_port_registers
 
     logic [31:0] read_value;
     logic        read_hit;
+    logic        read_counter;
 
     always_comb begin
-        read_hit   = 1'b1;
-        read_value = '0;
+        read_hit     = 1'b1;
+        read_counter = 1'b0;
+        read_value   = '0;
         case (offset)
             PORT_CONTROL:            read_value = {28'h0, control};
             PORT_STATUS:             read_value = {14'h0, lost_since_read, link_up, 6'h0, monitor_count};
@@ -207,17 +211,17 @@ module hvc_port_registers
             PORT_LOW_WATER:          read_value = {16'h0, low_water};
             PORT_MAC_LOW:            read_value = mac_address[31:0];
             PORT_MAC_HIGH:           read_value = {16'h0, mac_address[47:32]};
-            PORT_RX_FRAMES:          read_value = rx_frames;
             PORT_RX_BYTES:           read_value = rx_bytes;
-            PORT_RX_DROP_FCS:        read_value = rx_drop_fcs;
-            PORT_RX_DROP_RUNT:       read_value = rx_drop_runt;
-            PORT_RX_DROP_OVERSIZE:   read_value = rx_drop_oversize;
-            PORT_RX_DROP_ERROR:      read_value = rx_drop_error;
-            PORT_RX_DROP_STORE_FULL: read_value = rx_drop_store_full;
-            PORT_RX_DROP_CONTROL:    read_value = rx_drop_control;
-            PORT_RX_PAUSE:           read_value = rx_pause;
-            PORT_CLOCK_LOST:         read_value = clock_lost;
-            PORT_RX_DROP_CLOCK_LOST: read_value = rx_drop_clock_lost;
+            PORT_RX_FRAMES,
+            PORT_RX_DROP_FCS,
+            PORT_RX_DROP_RUNT,
+            PORT_RX_DROP_OVERSIZE,
+            PORT_RX_DROP_ERROR,
+            PORT_RX_DROP_STORE_FULL,
+            PORT_RX_DROP_CONTROL,
+            PORT_RX_PAUSE,
+            PORT_CLOCK_LOST,
+            PORT_RX_DROP_CLOCK_LOST: read_counter = 1'b1;
             PORT_RX_DROP_NOT_READY:  read_value = rx_drop_not_ready;
             PORT_TX_FRAMES:          read_value = tx_frames;
             PORT_TX_BYTES:           read_value = tx_bytes;
@@ -227,9 +231,25 @@ module hvc_port_registers
             PORT_TX_DROP_CUT:        read_value = tx_drop_cut;
             default:                 read_hit   = 1'b0;
         endcase
-        if (!offset_valid)
-            read_hit = 1'b0;
+        if (!offset_valid) begin
+            read_hit     = 1'b0;
+            read_counter = 1'b0;
+        end
     end
+
+    // Core-side counter reads wait two cycles for the counter file
+    logic counter_read;
+
+    assign counter_read = register_select && !register_write && read_counter;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            counter_request <= 1'b0;
+            counter_index   <= '0;
+        end else begin
+            counter_request <= counter_read;
+            counter_index   <= offset[5:2] == 4'd0 ? 4'd0 : offset[5:2] - 1'b1;
+        end
 
     always_ff @(posedge clock)
         if (reset) begin
@@ -237,9 +257,12 @@ module hvc_port_registers
             register_error     <= 1'b0;
             register_read_data <= '0;
         end else begin
-            register_ready     <= register_select;
+            register_ready     <= (register_select && !counter_read) || counter_done;
             register_error     <= register_select && !read_hit;
-            register_read_data <= register_select && !register_write && read_hit ? read_value : 32'h0;
+            if (counter_done)
+                register_read_data <= counter_value;
+            else
+                register_read_data <= register_select && !register_write && read_hit ? read_value : 32'h0;
         end
 
 endmodule

@@ -122,3 +122,44 @@ timed. The only combinational input-to-output path is `frame_valid` to
 `frame_take`. The run used one placer seed, `--timing-allow-fail` and no
 constraint file, so it is exploration only. The unit has not been run inside
 the whole design yet.
+
+## 7. Counter file
+
+The eight loader and rewriter counters were moved from flip-flops into one
+hvc_counter_file (COUNT 8, AMOUNT 1). It keeps the 32-bit values in an 8 x 32
+distributed RAM and a 5-bit pending count per counter. In every cycle one
+counter is folded: its pending count and its event of that cycle are added to
+its RAM word by the one 32-bit adder. A register read takes the fold slot of
+its own cycle, so the folded sum is the answer, three cycles after the select
+instead of one. The count strobes reach the file one cycle late. Without that
+register the top path ran from the rewriter's outcome logic through a pending
+count and the fold adder (102.39 MHz).
+
+The unit was synthesized and placed with the commands of section 2, with
+rtl/subsystem/hvc_counter_file.sv added to the file list, and once more with
+`synth_ecp5 -nowidelut -top hvc_path` for the cell counts. The "before" column
+is the committed sources just before the change, which have moved on since
+section 3. The results are given in the following table.
+
+| Figure                     | Before     | After      |
+|----------------------------|------------|------------|
+| LUT4, -nowidelut           | 1,305      | 1,206      |
+| LUT4, -abc9                | 1,497      | 1,244      |
+| CCU2C                      | 250        | 162        |
+| Flip-flop                  | 1,274      | 1,114      |
+| TRELLIS_DPR16X4            | 46         | 54         |
+| DP16KD                     | 0          | 0          |
+| TRELLIS_COMB (nextpnr)     | 2,407      | 2,030      |
+| TRELLIS_RAMW (nextpnr)     | 46         | 54         |
+| Fmax after routing, seed 1 | 115.92 MHz | 116.99 MHz |
+
+The top path is now the fold, from the read index through the RAM read and
+the adder into the RAM write data:
+
+    Info:   clk-to-q  0.46  0.46 Source registers.read_index_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  8.55 Source registers.counters.memory.0.7$DPRAM_COMB1.WD
+    Info: 2.46 ns logic, 6.09 ns routing
+
+The 128 CCU2C of the counters became 40 (eight 3-cell pending counts and the
+16-cell fold adder), and one instance now takes 377 TRELLIS_COMB fewer. Only
+seed 1 was run.

@@ -188,3 +188,59 @@ run. Hold times were not analysed. Only seeds 1 to 3 were run, all with the
 static placer. The unit's LUT count (2,924 packed) is slightly above the plan's
 2,800 per port, and a third of its flip-flops hold counter copies for the
 snapshot crossings.
+
+## 7. Counter file
+
+The ten core-side counters other than PORT_RX_BYTES (PORT_RX_FRAMES, the
+PORT_RX_DROP_* counters on clk_core, PORT_RX_PAUSE and PORT_CLOCK_LOST) were
+moved from flip-flops into one hvc_counter_file (COUNT 10, AMOUNT 1). It keeps
+the 32-bit values in a 16 x 32 distributed RAM and a 5-bit pending count per
+counter. In every cycle one counter is folded: its pending count and its event
+of that cycle are added to its RAM word by the one 32-bit adder. A register
+read takes the fold slot of its own cycle, so the folded sum is the answer.
+Events reach the file one cycle after the unit reports them, which keeps the
+drop reason decoding off the adder path. A counter read is now answered three
+cycles after the select instead of one. The transmit counters and
+PORT_RX_DROP_NOT_READY were not changed.
+
+PORT_RX_BYTES stays a flip-flop counter. With its 11-bit amount in the same
+file every pending count grows to 16 bits, and the register block alone
+synthesized to 552 LUT4 and 120 CCU2C against 480 LUT4 and 78 CCU2C without it
+(619 LUT4 and 192 CCU2C before the change).
+
+The unit was synthesized and placed as in section 2, with
+rtl/subsystem/hvc_counter_file.sv added to the file list, and once more with
+`synth_ecp5 -nowidelut -top hvc_port` for the cell counts. The "before" column
+is the committed sources just before the change, which have moved on since
+section 3. The cell counts are given in the following table.
+
+| Figure                     | Before | After |
+|----------------------------|--------|-------|
+| LUT4, -nowidelut           | 1,612  | 1,525 |
+| LUT4, -abc9                | 1,623  | 1,570 |
+| CCU2C                      | 539    | 425   |
+| Flip-flop                  | 2,245  | 2,037 |
+| TRELLIS_DPR16X4            | 0      | 8     |
+| DP16KD                     | 21     | 21    |
+| TRELLIS_COMB (nextpnr)     | 2,943  | 2,714 |
+| TRELLIS_RAMW (nextpnr)     | 0      | 8     |
+
+The routed Fmax of seeds 1 to 3 is given in the following table.
+
+| Clock     | Before, seeds 1 / 2 / 3      | After, seeds 1 / 2 / 3       | Constraint |
+|-----------|------------------------------|------------------------------|------------|
+| clk_core  | 104.25 / 110.19 / 107.47 MHz | 106.36 / 105.72 / 101.12 MHz | 67 MHz     |
+| clk_tx    | 145.71 / 140.51 / 147.30 MHz | 137.23 / 138.22 / 143.68 MHz | 125 MHz    |
+| rgmii_rxc | 151.56 / 148.70 / 129.52 MHz | 142.29 / 147.51 / 156.18 MHz | 125 MHz    |
+
+On seed 2 the worst clk_core path is the fold itself, from the read request
+through the RAM read and the adder into the RAM write data:
+
+    Info:   clk-to-q  0.46  0.46 Source registers.counter_request_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.46 Source registers.counters.memory.0.7$DPRAM_COMB3.WD
+    Info: 3.72 ns logic, 5.74 ns routing
+
+The clk_tx and rgmii_rxc logic was not changed, and their spread comes from
+placement. The saving of 229 TRELLIS_COMB per port is smaller than the 320
+carry halves of the ten counters, because the file adds its pending counts,
+its fold adder with the zero gating of unwritten words, and its RAM.
