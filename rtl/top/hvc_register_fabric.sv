@@ -65,12 +65,20 @@ module hvc_register_fabric #(
     logic             hit;
     logic [$clog2(UNITS)-1:0] hit_unit;
 
+    // Every range is a power of two in size and aligned to it, so a unit is
+    // hit when the address bits above its size equal its base.
+    for (genvar unit = 0; unit < UNITS; unit++) begin : range_check
+        if ((SIZE[unit*32 +: 32] & (SIZE[unit*32 +: 32] - 32'd1)) != 32'd0 ||
+            (BASE[unit*32 +: 32] & (SIZE[unit*32 +: 32] - 32'd1)) != 32'd0) begin : misaligned
+            $error("register unit %0d: range not a power of two aligned to its size", unit);
+        end
+    end
+
     always_comb begin
         hit      = 1'b0;
         hit_unit = '0;
         for (int unit = 0; unit < UNITS; unit++)
-            if (!hit && bus_address >= BASE[unit*32 +: 32]
-                     && bus_address - BASE[unit*32 +: 32] < SIZE[unit*32 +: 32]) begin
+            if (!hit && (bus_address & ~(SIZE[unit*32 +: 32] - 32'd1)) == BASE[unit*32 +: 32]) begin
                 hit      = 1'b1;
                 hit_unit = unit[$clog2(UNITS)-1:0];
             end
