@@ -155,8 +155,9 @@ The faults are given in the following table.
        all), and a slot spans eight 16-byte words (128 bytes). Every edit of a
        loaded header of at most 192 bytes takes one slot, so the program needs
        11 slots per packet, 37.2 M slots/s or 74 % of the coprocessor.
-     - Model case mid_edit and top-level case dr08_mid_edit (11 slots per
-       packet); the full-length rate run of the program is still planned.
+     - Model case mid_edit, top-level case dr08_mid_edit (11 slots per
+       packet) and the full-length rate run runs/rate-mid-edit.md, in which
+       every port sends at line rate from its 14th frame on.
    * - DR-14
      - high
      - A push extends the header into a headroom word that holds stale or

@@ -442,9 +442,9 @@ def dr17():
     return case
 
 
-def rate_ten_request():
-    case = Case("rate_ten_request", "Line rate of 128-byte frames on every port for 2 ms, ten requests per packet",
-                "ten_request")
+def line_rate_128(name, title, firmware):
+    """128-byte frames back to back on every port for 2 ms, with the rate report."""
+    case = Case(name, title, firmware)
     frames = int(2.0e6 / ((128 + 20) * BYTE_NS)) + 20
     for i in range(frames):
         for port in range(4):
@@ -456,10 +456,22 @@ def rate_ten_request():
     return case
 
 
+def rate_ten_request():
+    return line_rate_128("rate_ten_request",
+                         "Line rate of 128-byte frames on every port for 2 ms, ten requests per packet",
+                         "ten_request")
+
+
+def rate_mid_edit():
+    return line_rate_128("rate_mid_edit",
+                         "Line rate of 128-byte frames on every port for 2 ms, ten edits near byte 64",
+                         "mid_edit")
+
+
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
-    pause_port_mac, zero_length_header,
+    rate_mid_edit, pause_port_mac, zero_length_header,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("mem",  2, (0.0, 0.0, [])),
