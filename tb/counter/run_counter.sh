@@ -78,7 +78,7 @@ rm -rf "$WORK"
 mkdir -p "$WORK"
 
 # ----------------------------------------------------------------------------
-# Build and run helpers
+# Build and run steps
 # ----------------------------------------------------------------------------
 
 # verilator_build DIR COUNT AMOUNT LATENCY FILE...
