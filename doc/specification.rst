@@ -1387,7 +1387,8 @@ MASK_BITS, INIT_FILE) and hvc_sync (two-flop synchronizer). The ASIC version
 produces the gated clock and ties the enable high. The FPGA version passes the
 clock through and produces the enable. hvc_ram_sdp also has the parameter
 INIT_PLUSARG, which names a plusarg whose file replaces the contents in
-simulation.
+simulation, and STYLE, which the FPGA version passes to synthesis as the RAM
+style ("block" keeps a small memory in EBR) and the ASIC version ignores.
 
 The FPGA hvc_ram_sdp maps onto EBR, which leaves a read of the address written
 in the same cycle undefined, so no unit may rely on the result of such a read.

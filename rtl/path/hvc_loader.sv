@@ -121,12 +121,27 @@ module hvc_loader (
     // Staging
     // ------------------------------------------------------------------------
 
-    // eight lanes, lane 4s + l is bits 127 - 32l of slot s
-    logic [31:0] staging [8];
+    // Two slots of four lanes in EBR, lane 4s + l is bits 127 - 32l of slot s.
+    // A slot is read in its stage cycle and the RAM output stands in for the
+    // load_data register.  Words landing meanwhile go to the other slot, so
+    // the read never meets a write of its own address.
+    logic [127:0] staged;
 
-    always_ff @(posedge clock)
-        if (store_return)
-            staging[arrival_lane] <= store_read_data;
+    hvc_ram_sdp #(
+        .WIDTH     (128),
+        .DEPTH     (2),
+        .MASK_BITS (4),
+        .STYLE     ("block")
+    ) staging (
+        .clock         (clock),
+        .write_enable  (store_return),
+        .write_address (arrival_lane[2]),
+        .write_data    ({4{store_read_data}}),
+        .write_mask    (4'b1000 >> arrival_lane[1:0]),
+        .read_enable   (stage),
+        .read_address  (staging_slot),
+        .read_data     (staged)
+    );
 
     always_ff @(posedge clock)
         if (reset || frame_take) begin
@@ -150,30 +165,27 @@ module hvc_loader (
     // last store word of the header has landed.
     logic         word_complete;
     logic         last_staged;
-    logic [127:0] slot_data;
     logic [4:0]   tail_count;
     logic [15:0]  tail_bytes;
-    logic [127:0] tail_mask;
+    logic [15:0]  byte_keep;
 
     assign word_complete = landed[3] || landed[2]
                         || (request_left == 7'd0 && outstanding == 2'd0 && landed != 4'd0);
     assign stage         = state == LOADER_COPY && (!load_valid || load_ready)
                         && stage_left != 5'd0 && word_complete;
-    assign slot_data     = {staging[{staging_slot, 2'd0}], staging[{staging_slot, 2'd1}],
-                            staging[{staging_slot, 2'd2}], staging[{staging_slot, 2'd3}]};
 
     // Bytes at or beyond H' in the last word are written as zero.
     assign last_staged = stage_left == 5'd1;
     assign tail_count  = {header_length[3:0] == 4'd0, header_length[3:0]};
     assign tail_bytes  = 16'(~(17'h1FFFF << tail_count));
 
-    for (genvar b = 0; b < 16; b++) begin : tail
-        assign tail_mask[127 - 8 * b -: 8] = {8{!last_staged || tail_bytes[b]}};
-    end
-
     always_ff @(posedge clock)
         if (stage)
-            load_data <= slot_data & tail_mask;
+            byte_keep <= {16{!last_staged}} | tail_bytes;
+
+    for (genvar b = 0; b < 16; b++) begin : tail
+        assign load_data[127 - 8 * b -: 8] = staged[127 - 8 * b -: 8] & {8{byte_keep[b]}};
+    end
 
     always_ff @(posedge clock)
         if (reset) begin

@@ -64,18 +64,9 @@ module hvc_trace #(
     logic [3:0][10:0]  path_length;
     logic [3:0][15:0]  path_sequence;
 
-    logic [3:0]        window_valid;
-    logic [3:0][3:0]   window_buffer;
-    logic [3:0][43:0]  window_fields;
-
     always_ff @(posedge clk_core)
-        if (core_reset) begin
-            path_valid   <= '0;
-            window_valid <= '0;
-        end else begin
-            path_valid   <= trace_valid;
-            window_valid <= release_valid;
-        end
+        if (core_reset) path_valid <= '0;
+        else            path_valid <= trace_valid;
 
     always_ff @(posedge clk_core) begin
         path_thread   <= trace_thread;
@@ -84,10 +75,6 @@ module hvc_trace #(
         path_released <= trace_header_released;
         path_length   <= trace_frame_length;
         path_sequence <= trace_sequence;
-        window_buffer <= release_buffer;
-        for (int engine = 0; engine < 4; engine++)
-            window_fields[engine] <= {release_requests[engine], release_classes[engine], release_stalls[engine],
-                                      release_conflicts[engine], release_interlocks[engine]};
     end
 
     // ------------------------------------------------------------------------
@@ -95,9 +82,9 @@ module hvc_trace #(
     // ------------------------------------------------------------------------
 
     // Counts like the system cycle counter, less the coprocessor's latency
-    // from the RELEASE grant to its release strobe and the input register, so
-    // its value when a registered release arrives is the cycle of the grant.
-    localparam logic [31:0] GRANT_OFFSET = 32'(-(RELEASE_LATENCY + 1));
+    // from the RELEASE grant to its release strobe, so its value when a
+    // release arrives is the cycle of the grant.
+    localparam logic [31:0] GRANT_OFFSET = 32'(-RELEASE_LATENCY);
 
     logic [31:0] grant_time;
 
@@ -120,12 +107,17 @@ module hvc_trace #(
         logic [127:0] assembled;
 
         // Frame k of a port used buffer (k div 8) mod 2 of thread k mod 8.
+        // Releases are written as they arrive and the window is read with the
+        // input register of the path fields, so the table stands in for both
+        // input registers.
         hvc_trace_release_table window_table (
             .clock        (clk_core),
-            .write_enable (window_valid[port]),
-            .write_window (window_buffer[port]),
-            .write_data   ({grant_time, window_fields[port]}),
-            .read_window  ({path_thread[port], path_sequence[port][3]}),
+            .write_enable (release_valid[port] && !core_reset),
+            .write_window (release_buffer[port]),
+            .write_data   ({grant_time, release_requests[port], release_classes[port],
+                            release_stalls[port], release_conflicts[port], release_interlocks[port]}),
+            .read_enable  (trace_valid[port]),
+            .read_window  ({trace_thread[port], trace_sequence[port][3]}),
             .read_data    (released)
         );
 

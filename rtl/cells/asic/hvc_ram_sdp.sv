@@ -8,7 +8,11 @@ module hvc_ram_sdp #(
     parameter int DEPTH         = 512,
     parameter int MASK_BITS     = 1,
     parameter     INIT_FILE     = "",
-    parameter     INIT_PLUSARG  = ""
+    parameter     INIT_PLUSARG  = "",
+    // mapping hint of the FPGA library, no effect on the macro
+    /* verilator lint_off UNUSEDPARAM */
+    parameter     STYLE         = "auto"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                     clock,
     input  logic                     write_enable,

@@ -9,7 +9,8 @@ module hvc_ram_sdp #(
     parameter int MASK_BITS     = 1,
     parameter     INIT_FILE     = "",
     /* verilator lint_off UNUSEDPARAM */
-    parameter     INIT_PLUSARG  = ""
+    parameter     INIT_PLUSARG  = "",
+    parameter     STYLE         = "auto"
     /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                     clock,
@@ -25,8 +26,9 @@ module hvc_ram_sdp #(
     localparam int LANE = WIDTH / MASK_BITS;
 
     // Units never read a word in the cycle it is written, so the collision is
-    // left undefined and no bypass logic is built.
-    (* no_rw_check *)
+    // left undefined and no bypass logic is built.  STYLE "block" keeps a
+    // small memory in EBR, which yosys would otherwise put in LUTs.
+    (* no_rw_check, ram_style = STYLE *)
     logic [WIDTH-1:0] memory [DEPTH];
 
     // Contents come from the image file at configuration.  In simulation a

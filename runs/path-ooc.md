@@ -163,3 +163,67 @@ the adder into the RAM write data:
 The 128 CCU2C of the counters became 40 (eight 3-cell pending counts and the
 16-cell fold adder), and one instance now takes 377 TRELLIS_COMB fewer. Only
 seed 1 was run.
+
+## 8. Staging in block RAM
+
+The loader's staging (two slots of four 32-bit lanes) was read four lanes at a
+time, so it took 32 TRELLIS_DPR16X4 per instance, 128 in the whole design. It
+is now one hvc_ram_sdp of 128 bits by 2 words with four 32-bit write lanes and
+the new wrapper parameter STYLE set to "block", which yosys maps onto four
+DP16KD. Without that parameter yosys puts a memory this small into LUTs. A
+slot is read in its stage cycle, so the RAM's output register stands in for
+the former load_data register. The tail bytes are cleared behind the RAM by a
+16-bit byte mask that is registered in the same cycle. Store words that land
+during a read go to the other slot, because the loader requests at most eight
+words ahead of the staged word, so the read never meets a write of its own
+address.
+
+The ports behave as before, cycle for cycle. A scratch testbench (not
+committed) ran the old and the new loader side by side on random frames,
+header depths, store ready, load ready, descriptor backpressure and window
+returns, and compared every output in every cycle. Sixteen runs of 200,000
+cycles (eight seeds, store latency 1 and 2) showed no difference and no
+collision under `+ram_collision_check`. The comparison was seen to fail on a
+planted fault (tail mask one byte off). The 24 top-level cases passed with
+`+ram_collision_check`, and their logs were the same as before the change.
+
+The unit was synthesized and placed with the commands of section 2 and the
+file list of section 7, one thread, seeds 1 to 3. The results for one
+instance are given in the following table.
+
+| Figure                          | Before                    | After                     |
+|---------------------------------|---------------------------|---------------------------|
+| LUT4, -nowidelut                | 1,206                     | 1,219                     |
+| LUT4, -abc9                     | 1,244                     | 1,287                     |
+| CCU2C                           | 162                       | 162                       |
+| Flip-flop                       | 1,114                     | 1,001                     |
+| TRELLIS_DPR16X4                 | 54                        | 22                        |
+| DP16KD                          | 0                         | 4                         |
+| TRELLIS_COMB (nextpnr)          | 2,030                     | 1,881                     |
+| Fmax after routing, seeds 1 to 3 | 117.87, 117.30, 113.07 MHz | 114.29, 118.23, 120.70 MHz |
+
+The top path stays in the counter file's fold on every seed. The whole design
+(flow/synth.tcl, then `nextpnr-ecp5 --pack-only` with constraints/hvc_top.lpf)
+changed as given in the following table. It includes the move of the trace
+unit's release tables into block RAM, which is described in the trace run
+record.
+
+| Figure          | Before | After  |
+|-----------------|--------|--------|
+| LUT4            | 51,976 | 51,777 |
+| CCU2C           | 3,817  | 3,809  |
+| TRELLIS_DPR16X4 | 612    | 408    |
+| DP16KD          | 155    | 183    |
+| TRELLIS_FF      | 35,729 | 35,229 |
+| TRELLIS_COMB    | 65,630 | 64,179 |
+
+load_data now leaves the unit through one LUT behind the EBR's clock-to-output
+instead of from a flip-flop. The coprocessor takes it through its load
+multiplexer into a register, and that path is not timed out of context. The
+store was modelled with its specified latency of one cycle and with two
+cycles, never more.
+
+The descriptor FIFO (9 TRELLIS_DPR16X4) was left in distributed RAM. Its head
+is read in the cycle after a push, so a registered read needs a bypass
+register and a multiplexer of 33 bits, which cost about as many LUTs as the
+36 that the RAM takes.

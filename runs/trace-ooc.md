@@ -298,3 +298,50 @@ takes the coprocessor's RELEASE grant to lie five cycles before its release
 strobe (read from its pipeline, not simulated). The routed skews c and r of
 the SDRAM budget, hold times and the crossing report are open. Only seeds 1
 to 3 were run, with the static placer. Icarus was used for compilation only.
+
+## 9. Release tables in block RAM
+
+The four release tables (16 windows of 76 bits each) took 76
+TRELLIS_DPR16X4. Each table is now one hvc_ram_sdp with STYLE "block", which
+yosys maps onto three DP16KD. The read is registered, so the table is read
+with the path's trace strobe and its output register takes the place of the
+path input registers. A release is written in the cycle it arrives, a cycle
+earlier than before, and the grant time counter starts one count higher to
+give the same timestamp. The table therefore holds exactly the fields that the
+former register and table pair held. The window input registers were removed
+(196 flip-flops).
+
+The records are the same as before, cycle for cycle. A scratch testbench (not
+committed) ran the old and the new hvc_trace side by side with random trace
+and release strobes, register writes and core resets, and compared the
+register, trigger and record FIFO outputs in every cycle. Three seeds of
+300,000 clk_core cycles, with up to 91,669 records read out, showed no
+difference. A planted fault (grant time one cycle late) was seen as
+mismatching records. The top-level cases do not switch capture on, so they do
+not exercise the tables.
+
+In the EBR a read of the window written in the same cycle is undefined. The
+simulation model returns the old contents, as the former register and table
+pair did. The random runs contained such collisions, which the hardware
+cannot repeat. In operation a release comes well before the trace record of
+its window, because the rewriter sends a frame only after its release.
+
+The unit was synthesized and placed with the commands of section 2, with
+rtl/cells/fpga/hvc_ram_sdp.sv added to the file list, one thread. The results
+are given in the following table.
+
+| Figure                                  | Before                    | After                     |
+|-----------------------------------------|---------------------------|---------------------------|
+| LUT4, -nowidelut                        | 1,212                     | 1,214                     |
+| LUT4, -abc9                             | 1,234                     | 1,241                     |
+| CCU2C                                   | 77                        | 77                        |
+| Flip-flop                               | 2,042                     | 1,846                     |
+| TRELLIS_DPR16X4                         | 76                        | 0                         |
+| DP16KD                                  | 5                         | 17                        |
+| TRELLIS_COMB (nextpnr)                  | 1,878                     | 1,429                     |
+| clk_core after routing, seeds 1 to 3    | 116.35, 101.91, 103.02 MHz | 114.12, 115.98, 111.50 MHz |
+| clk_mem after routing, seeds 1 to 3     | 143.51, 151.98, 137.48 MHz | 160.44, 143.93, 145.62 MHz |
+
+The top clk_core path still runs from a holding queue count to the merged
+record register or a holding queue register, before and after. The release strobes from the coprocessor now reach the EBR
+inputs without a register, which is not timed out of context.
