@@ -75,82 +75,85 @@ commands and report excerpts.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD; host readout of trace memory not connected |
-| Top-level CI set against the reference model | 21 of 22 pass | `make sim`; the miss is listed below |
-| `make test` from a clean clone with an empty HOME | 220 passed, 0 failed, 9 known misses | commit 81105f4 with `PNR_SECONDS=60` |
+| Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
+| Top-level CI set against the reference model | 24 of 24 pass | `make sim` at ae52a03 |
+| `make test` from a clean clone with an empty HOME | see the closing line of the last CI run | the pack suite's four steps are listed misses |
 | Coprocessor testbench, both cell libraries | 95 of 95 pass | `bash tb/coproc/run_coproc.sh` |
+| Counter file testbench | 67 of 67 pass | `bash tb/counter/run_counter.sh` |
 | Reference model known-answer tests | 55 of 55 pass | `bash model/tests/run_tests.sh` |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
+| Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
-| Line coverage of the RTL by the CI set | 91.9 % against 90 % | runs/coverage.md |
-| Netlist smoke test | pass | runs/gate.md |
-| Four-state reset run (Icarus) | not passing | runs/xcheck.md; see the known issues |
-| Planted faults caught | 3 of 7 (one RTL, one constraint, one flow setting) | `make mutants`; four survivors listed |
+| Line coverage of the RTL by the CI set | 91.9 % against 90 % | runs/coverage.md (an earlier commit, not rerun) |
+| Netlist smoke test | pass | runs/gate.md (an earlier commit, not rerun) |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d) |
+| Planted faults caught | 5 of 7 (RTL, constraint and flow setting among them) | `make mutants`; two survivors listed |
 | Pinout legal on CABGA554 | pass | `bash scripts/test_check_pins.sh` |
+| Whole design placed and routed | not met | runs/full-size-routability.md |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues
 
 Each missed target, failing test and unbuilt part is listed with its reason.
 
-1. **The whole design has not yet been placed and routed to the end.** The
-   coprocessor synthesizes to 30,643 LUT equivalents (LUT4 plus two per
-   CCU2C) against a plan of 9,000 LUTs, so the design takes 63,149 of the
-   device's 83,640 (75.5 %, `make synth` on commit 20eed24) against the
-   plan's 58 %. At 83 % (commit e0fe6f2) router1 was still ripping up 253,000
-   arcs after 15 minutes and router2's overuse stopped falling near 14,000
-   wires; the run on 20eed24 is recorded in runs/full-size.md. The cause is
-   the coprocessor's datapath and per-thread state: its slot pipeline alone
-   is about 13,900 LUT equivalents (the byte rotation and merge over 1,024
-   bits of the 128-bit banks that DR-13 chose). Sharing the head descriptor
-   units took it from 35,246 to 30,643. Until the design routes, the CI pack
-   suite's steps place_route, timing_report, crossings and pack are listed
-   misses.
-2. **No clock is closed on the full device.** The coprocessor alone reaches
-   56.3 MHz at best out of context against its 67 MHz target (run d1,
-   seed 1, router1), on a working-tree state before commit 20eed24 (runs/coproc-ooc.md); the
-   committed descriptor-sharing version placed at 33.3 MHz and did not finish
-   routing out of context with router2; the other units
-   meet their out-of-context targets (runs/*-ooc.md). Hold and the four seeds of
-   the release have not been run.
-3. **Trace memory readout is not connected to the host bridge.** The bridge
-   answers reads of 0x8000_0000 and up with code 3, so the top-level case
-   `reset_mem` (which reads trace memory after a memory reset) fails and is
-   kept as a listed miss.
-4. **The Murphi models were written alongside the RTL, not before it.** They
+1. **The whole design has not yet been placed and routed to the end.**
+   After the area cuts of runs/full-size-routability.md the design packs
+   into 64,179 of the device's 83,640 LUT sites (77 %, commit ae52a03,
+   nextpnr `--pack-only`) against the plan's 58 %. The coprocessor alone is
+   about 30,000 LUT equivalents (LUT4 plus two per CCU2C) against a plan of
+   9,000, because of the 1,024-bit slot datapath of the 128-bit banks that
+   DR-13 chose and the per-thread scheduling state. At 78 % router2's
+   overused wires fall to about 22,600 and then rise, and router1 still had
+   110,000 arcs to route after 50 minutes. The router's congestion maps put
+   the overload in the coprocessor's part of the device, on nets of small
+   fanout. Wide-LUT mapping, placement without timing weights, the heap
+   placer and three floorplans of the bank EBRs did not help; the runs are
+   recorded in runs/full-size-routability.md. Until the design routes, the
+   CI pack suite's steps place_route, timing_report, crossings and pack are
+   listed misses.
+2. **No clock is closed on the full device.** The placement estimate of
+   clk_core is 31 to 37 MHz in the runs of runs/full-size-routability.md.
+   The coprocessor alone reaches 56.3 MHz at best out of context against its
+   67 MHz target (run d1, seed 1, router1, a working-tree state before
+   commit 20eed24, runs/coproc-ooc.md). Hold and the four seeds of the
+   release have not been run.
+3. **The Murphi models were written alongside the RTL, not before it.** They
    pass, and their counterexamples are tests, but the order the requirements
    ask for was not kept.
-5. **Per-port receive delays are not set.** Every DELAYG is at 0 because the
+4. **Per-port receive delays are not set.** Every DELAYG is at 0 because the
    per-port receive budgets need the routed clock insertion delays.
-6. **The PHY interrupt pins are not used.**
-7. **ASIC clock gating of the engines is partial.** The engine has one clock
+5. **The PHY interrupt pins are not used.**
+6. **ASIC clock gating of the engines is partial.** The engine has one clock
    port, so with the ASIC cells its host register port sits behind the gate,
    which is held open during host accesses, and ENGINE_GATED_CYCLES reads 0.
-8. **The crossing report has not been run on a routed full design**, so the
+7. **The crossing report has not been run on a routed full design**, so the
    Gray pointer bounds are unchecked.
-9. **The four-state reset run does not pass yet** (`make xcheck`,
-    runs/xcheck.md). At the time of its record Icarus could not build the
-    checkout (array parameters in the PLL model and one coprocessor select,
-    both since rewritten), and a patched copy showed the SDRAM bank and
-    address pins unknown during NOPs, which the sequencer now drives to zero
-    without a record. It has not been rerun on the committed tree.
-10. **A transmit-domain reset ends a frame in progress by dropping TX_EN.**
-    The cut frame reaches the link partner with a bad FCS but without the
-    TX_ER byte that DR-16 asks for (top-level case dr16_tx_reset_long accepts
-    the bad FCS). A core reset does end the frame with TX_ER and an inverted
-    FCS.
-11. **The CI pack run uses --timing-allow-fail.** It checks that the design
+8. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
-12. **Not run at a release level:** the mid-header edit program and the 64-byte
-    and 1518-byte cases at line rate.
-13. **Four planted faults survive the checks** (tests/mutants.tsv, `make
-    mutants`). M01 moves PAUSE source byte 3 onto byte 4; both are zero in the
-    reset port address, which every case uses, so no case tells them apart.
-    M03 weakens the engine's response-pending gate term, which the
+9. **Not run at a release level:** the 64-byte and 1518-byte cases at line
+   rate. The mid-header edit run reaches line rate only after a start-up
+   step of 1.3 to 1.9 us on every port (runs/rate-mid-edit.md), so its
+   whole-run figure is 99.9 %.
+10. **Two planted faults survive the checks** (tests/mutants.tsv, `make
+    mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06
-    and M07 were drawn after them and survive too: M06 makes a RAM 1025 deep
-    instead of 1024, which only adds an address bit that is always zero
-    (equivalent), and M07 changes the rewriter's lane count for a zero-length
-    header, which no top-level case produces. All four stay listed as misses;
-    M02 (receive MAC), M04 (constraints) and M05 (flow settings) are caught.
+    makes a RAM 1025 deep instead of 1024, which only adds an address bit
+    that is always zero (equivalent). Both stay listed as misses. M01, M02,
+    M04, M05 and M07 are caught (M01 by the case pause_port_mac, M07 by
+    zero_length_header).
+11. **Trace readout is slower than the specification's figure.** The host
+    bridge builds each response before it sends it, about 10 clk_usb cycles
+    per word, so a block read of trace memory delivers about 17.5 MB/s
+    against the 59.2 MB/s of the specification's trace budget.
+12. **The top-level testbench has no SDRAM model and no case turns trace
+    capture on.** Host reads of trace memory are checked for their status
+    codes only, and the trace window tables only by scratch runs outside the
+    repository.
+13. **The port's receive and transmit clocks have less margin out of context
+    than the flow asks of each unit.** They meet 125 MHz at 137 to 156 MHz
+    on three seeds (runs/port-ooc.md), below the third above the clock
+    (167 MHz) that leaves room for the full device.
+14. **Coverage and the netlist smoke test were not rerun** after the changes
+    of this release; their figures (runs/coverage.md, runs/gate.md) are from
+    earlier commits.

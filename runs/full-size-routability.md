@@ -1,0 +1,82 @@
+# Full-size routability
+
+This record follows runs/full-size.md. It finds where the router fails on
+the whole design, tries the placement and routing settings that the cause
+suggests, and records the area cuts that followed. Every run used
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7` with
+constraints/hvc_top.lpf, `--timing-allow-fail` (exploration, as in `make
+pnr-ci`) and seed 1 unless stated, one thread per run, several runs side by
+side on the machine.
+
+## 1. Where the router fails
+
+router2 was run on the 20eed24 netlist with `--router2-heatmap`, which writes
+the overuse of every tile and every net after each pass. After pass 2 the
+overuse lay in a band from y = 64 to y = 88 (of 95) and x = 4 to 46, between
+and around EBR rows 70 and 82. The coprocessor's 32 bank EBRs had been placed
+side by side in exactly that part of those rows:
+
+```
+row 70: ....p.p.c.c..c.c.c.c..c.c.c.c..c.c.c.c..c.c.c.c..c.c.p.p..p...p......
+row 82: .................c.c..c.c.c.c..c.c.c.c..c.c..........................
+        (c coprocessor bank, p port store, from the placed netlist of 20eed24)
+```
+
+The slot pipeline (about 15,000 LUT4) sits between them. By unit, the
+coprocessor's nets carried at least 47 % of the overuse after pass 2
+(pipeline 26 %, threads 8 %, banks 5 %), the engines 11 % and the paths 6 %.
+In run c1-r2 below (pass 6), nets with a fanout of 16 or less carried 81 %
+of the overuse and nets with a fanout above 64 only 11 %, so the overload is
+the density of ordinary logic, not a few long control nets.
+Length-2 wires (H02, V02) were the most overused type, then length-6 and
+the slice inputs.
+
+## 2. Settings tried
+
+The runs are given in the following table. "Overused" is router2's count of
+overused wires after each pass; router1 gives the arcs still to route.
+TRELLIS_COMB is nextpnr's packed LUT count of the netlist. The netlist named
+ecf509e was synthesized from the working tree that became commits 514f4a7
+and ecf509e, and differs from ecf509e only in the label of one generate
+block.
+
+| Run | Netlist | TRELLIS_COMB | Placer, router, options | Result |
+|---|---|---|---|---|
+| r2heat | 20eed24 | 68,807 (82 %) | static, router2, heat map | 97,373, 65,076, 45,625 after passes 1 to 3; stopped for the map |
+| heapr2 | 20eed24 | 68,807 | heap, router2 | placed wire length 712,277 against 534,084 for static; 115,337 and 87,218; stopped |
+| nw-r2 | 20eed24, `-nowidelut` | 68,518 (81 %) | static, router2 | 95,175 falling to 25,406 at pass 7, then 25,847; stopped |
+| nw-r1 | same | 68,518 | static, router1 | 199,013 arcs left after 777 s of routing; stopped |
+| nw-notm-r2 | same | 68,518 | static, router2, `--no-tmdriv` | 26,389 at pass 6, rising to 27,824 at pass 8; stopped |
+| nw-notm-r1 | same | 68,518 | static, router1, `--no-tmdriv` | 175,809 arcs left after 1,162 s; stopped |
+| fp-r2 | same | 68,518 | static, router2, bank EBRs spread over rows 70 and 82 | 31,540 at pass 5 against 29,183 without; stopped |
+| c1-r2 | ecf509e | 65,630 (78 %) | static, router2 | 22,604 at pass 8, then 22,957 and 23,762; stopped |
+| c1-fps-r2 | ecf509e | 65,630 | static, router2, bank EBRs spread over rows 46 and 70 | 25,145 at pass 6; stopped |
+| c1-fpc-r2 | ecf509e | 65,630 | static, router2, bank EBRs in the middle of rows 46 and 70 | 25,003 at pass 6; stopped |
+| c1-r1 | ecf509e | 65,630 | static, router1 | 109,998 arcs left after 3,014 s of routing, falling by 16 a second and slowing; stopped |
+| c1-r1-s2 | ecf509e | 65,630 | static, router1, seed 2 | 193,673 arcs left after 905 s; stopped |
+
+The heap placer's `--placer-heap-beta` (0.65) gave the same placement
+iterations as the default, so it was stopped. Without timing-driven
+placement and routing the router did no better. Pinning the bank EBRs moved
+the overload with them (with rows 70 and 82 spread, it lay along the whole
+bottom band from y = 68 to 88) and made it slightly worse, so the pinning
+script was not kept. Every setting failed the same way, which leaves the LUT
+count as the cause.
+
+## 3. Area cuts
+
+The cuts made for this record are given in the following table, as whole
+design figures of `make synth`.
+
+| Change | Commit | LUT4 | CCU2C | DPR16X4 | LUT4 + 2 CCU2C |
+|---|---|---|---|---|---|
+| before (wide LUTs) | 20eed24 | 53,029 | 5,060 | 532 | 63,149 |
+| `-nowidelut` | 4964acb | 52,676 | 5,076 | 532 | 62,828 |
+| counter files in ports and paths, aligned register decode | ecf509e | 51,976 | 3,817 | 612 | 59,610 |
+| loader staging and trace window tables in EBR (183 EBR) | ae52a03 | 51,777 | 3,809 | 408 | 59,395 |
+
+nextpnr packs these into 68,518 (20eed24 with `-nowidelut`), 65,630 (ecf509e)
+and 64,179 (ae52a03) TRELLIS_COMB, because each DPR16X4 takes four LUT sites.
+The port and path counters moved into hvc_counter_file (runs/port-ooc.md and
+runs/path-ooc.md, section 7), and the register fabric's range checks became
+equalities on aligned bases (1,469 to 490 LUT equivalents).
