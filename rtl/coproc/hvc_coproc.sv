@@ -78,7 +78,7 @@ module hvc_coproc
     logic [3:0][42:0] push_request;
 
     // Window state of every thread, for the descriptor units
-    logic [31:0]       head_slot;
+    logic [31:0]       next_head_slot;
     logic [31:0][7:0]  start;
     logic [31:0][8:0]  length;
 
@@ -125,8 +125,6 @@ module hvc_coproc
     // it takes the lowest stale thread of the previous cycle, which only a
     // handover into a thread with queued requests leaves behind.
     logic [31:0]       stale;
-    logic [31:0]       describe;
-    logic [31:0][15:0] busy;
     logic [31:0]       grant;
     logic              grant_valid;
     logic [7:0]        bank_masked;
@@ -142,70 +140,74 @@ module hvc_coproc
     end
 
     // The thread to describe is chosen at the end of the previous cycle, so
-    // the unit starts from flops.
-    logic       describe_valid;
-    logic [4:0] describe_index;
-    logic [4:0] granted_index;
-    logic [4:0] lowest_stale;
-
-    // Both indices are ORed from one-hot vectors rather than priority
-    // chains, which would be 32 gates deep.
+    // the unit starts from flops.  The choice is kept one-hot for the window
+    // and as an index for the queue memories, together with the slot that
+    // the thread's head will then occupy.
+    logic [31:0] describe_select;
+    logic [4:0]  describe_index;
+    logic        describe_slot;
     logic [31:0] lowest_stale_bit;
+    logic [31:0] select_next;
+    logic [4:0]  select_index;
 
+    // The index is ORed from the one-hot choice rather than taken from a
+    // priority chain, which would be 32 gates deep.
     assign lowest_stale_bit = stale & (~stale + 32'd1);
+    assign select_next      = grant_valid ? grant : lowest_stale_bit;
 
     always_comb begin
-        granted_index = '0;
-        lowest_stale  = '0;
-        for (int t = 0; t < 32; t++) begin
-            granted_index = granted_index | (5'(t) & {5{grant[t]}});
-            lowest_stale  = lowest_stale | (5'(t) & {5{lowest_stale_bit[t]}});
-        end
+        select_index = '0;
+        for (int t = 0; t < 32; t++)
+            select_index = select_index | (5'(t) & {5{select_next[t]}});
     end
 
     always_ff @(posedge clock)
-        if (reset) describe_valid <= 1'b0;
-        else       describe_valid <= grant_valid || |stale;
+        if (reset) describe_select <= '0;
+        else       describe_select <= select_next;
 
-    always_ff @(posedge clock)
-        describe_index <= grant_valid ? granted_index : lowest_stale;
-
-    assign unit_start[4]  = start[describe_index];
-    assign unit_length[4] = length[describe_index];
-
-    for (genvar t = 0; t < 32; t++) begin : describe_select
-        assign describe[t] = stale[t] && describe_valid && describe_index == 5'(t);
+    always_ff @(posedge clock) begin
+        describe_index <= select_index;
+        describe_slot  <= |(select_next & next_head_slot);
     end
 
-    // Queued requests of each engine, one memory per slot so that both are
-    // read while the head slot is looked up
-    logic [3:0][1:0][42:0] queue_read;
+    logic [7:0] described_start;
+    logic [8:0] described_length;
+
+    always_comb begin
+        described_start  = '0;
+        described_length = '0;
+        for (int t = 0; t < 32; t++)
+            if (describe_select[t]) begin
+                described_start  = described_start | start[t];
+                described_length = described_length | length[t];
+            end
+    end
+
+    assign unit_start[4]  = described_start;
+    assign unit_length[4] = described_length;
+
+    // Queued requests of each engine at {thread, slot}
+    logic [3:0][42:0] queue_read;
 
     for (genvar e = 0; e < 4; e++) begin : queue
-        for (genvar q = 0; q < 2; q++) begin : slot
-            logic [42:0] memory [8];
+        logic [42:0] memory [16];
 
-            always_ff @(posedge clock)
-                if (accept[e] && store_address[e][0] == 1'(q))
-                    memory[store_address[e][3:1]] <= push_request[e];
+        always_ff @(posedge clock)
+            if (accept[e])
+                memory[store_address[e]] <= push_request[e];
 
-            assign queue_read[e][q] = memory[describe_index[2:0]];
-        end
+        assign queue_read[e] = memory[{describe_index[2:0], describe_slot}];
     end
 
     // Written as a case, since Icarus takes no variable index of a variable
     // index into a packed array.
-    logic [1:0][42:0] described_entries;
-
     always_comb
         case (describe_index[4:3])
-            2'd0:    described_entries = queue_read[0];
-            2'd1:    described_entries = queue_read[1];
-            2'd2:    described_entries = queue_read[2];
-            default: described_entries = queue_read[3];
+            2'd0:    unit_request[4] = queue_read[0];
+            2'd1:    unit_request[4] = queue_read[1];
+            2'd2:    unit_request[4] = queue_read[2];
+            default: unit_request[4] = queue_read[3];
         endcase
-
-    assign unit_request[4] = head_slot[describe_index] ? described_entries[1] : described_entries[0];
 
     for (genvar u = 0; u < 5; u++) begin : unit
         logic [2:0] code;
@@ -277,15 +279,11 @@ module hvc_coproc
                                      phase_word, new_start, new_length};
     end
 
-    // Checks of the described head against its thread's writes in flight
-    // and the masked banks
-    logic [15:0] described_busy;
-    logic        described_interlocked;
-    logic        described_blocked;
+    // Bank check of the described head, whose writes in flight are checked
+    // by its thread
+    logic described_blocked;
 
-    assign described_busy        = busy[describe_index];
-    assign described_interlocked = |(unit_descriptor[4][47:32] & described_busy);
-    assign described_blocked     = |(unit_descriptor[4][31:24] & bank_masked);
+    assign described_blocked = |(unit_descriptor[4][31:24] & bank_masked);
 
     // ------------------------------------------------------------------------
     // Threads
@@ -318,14 +316,12 @@ module hvc_coproc
             .space            (space[t]),
             .push_slot        (push_slot[t]),
             .stale            (stale[t]),
-            .head_slot        (head_slot[t]),
+            .next_head_slot   (next_head_slot[t]),
             .start            (start[t]),
             .length           (length[t]),
-            .describe         (describe[t]),
+            .selected         (describe_select[t]),
             .described        (unit_descriptor[4]),
-            .described_interlocked (described_interlocked),
-            .described_blocked     (described_blocked),
-            .busy             (busy[t]),
+            .described_blocked (described_blocked),
             .grant            (grant[t]),
             .eligible         (eligible[t]),
             .new_head         (new_head[t]),
@@ -347,6 +343,17 @@ module hvc_coproc
             .interlock_count  (thread_interlocks[t]),
             .conflict_count   (thread_conflicts[t])
         );
+    end
+
+    // Only the thread granted in the previous cycle holds nonzero state, so
+    // one OR serves the pipeline's pick for every thread.
+    logic [38:0] granted_state;
+
+    always_comb begin
+        granted_state = '0;
+        for (int t = 0; t < 32; t++)
+            granted_state = granted_state | {thread_start[t], thread_length[t], thread_buffer[t], thread_slot[t],
+                                             thread_mask[t], thread_phase_word[t]};
     end
 
     hvc_coproc_arbiter arbiter (
@@ -414,12 +421,12 @@ module hvc_coproc
         .grant_second          (grant_second),
         .head_two_slot         (head_two_slot),
         .head_bank_set         (head_bank_set),
-        .thread_start          (thread_start),
-        .thread_length         (thread_length),
-        .thread_buffer         (thread_buffer),
-        .thread_slot           (thread_slot),
-        .thread_mask           (thread_mask),
-        .thread_phase_word     (thread_phase_word),
+        .thread_start          ({32{granted_state[38:31]}}),
+        .thread_length         ({32{granted_state[30:22]}}),
+        .thread_buffer         ({32{granted_state[21]}}),
+        .thread_slot           ({32{granted_state[20]}}),
+        .thread_mask           ({32{granted_state[19:4]}}),
+        .thread_phase_word     ({32{granted_state[3:0]}}),
         .thread_interlocks     (thread_interlocks),
         .thread_conflicts      (thread_conflicts),
         .read_enable           (slot_read_enable),

@@ -25,6 +25,10 @@ module hvc_coproc_arbiter #(
     // that arrive together the lower index is older.  The order takes a new
     // head one cycle late, which is safe because a new head is never eligible
     // in its first cycle, and it keeps the grant out of the update.
+    // The pairs have no reset, because a pair is only read while both heads
+    // are eligible, and both have arrived since the reset by then.  Arrival
+    // of head j sets pair (i, j) and arrival of head i clears it, so each
+    // flop takes its set and enable straight from the two strobes.
     localparam int PAIRS = THREADS * (THREADS - 1) / 2;
 
     logic [THREADS-1:0] arrived;
@@ -44,8 +48,7 @@ module hvc_coproc_arbiter #(
         for (genvar j = 0; j < THREADS; j++) begin : column
             if (i < j) begin : kept
                 always_ff @(posedge clock)
-                    if (reset)           order[pair(i, j)] <= 1'b0;
-                    else if (arrived[j]) order[pair(i, j)] <= 1'b1;
+                    if (arrived[j])      order[pair(i, j)] <= 1'b1;
                     else if (arrived[i]) order[pair(i, j)] <= 1'b0;
                 assign older[i][j] = order[pair(i, j)];
             end else if (i > j) begin : mirrored

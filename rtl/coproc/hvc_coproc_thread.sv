@@ -18,14 +18,12 @@ module hvc_coproc_thread
 
     // Shared descriptor unit
     output logic        stale,
-    output logic        head_slot,
+    output logic        next_head_slot,
     output logic [7:0]  start,
     output logic [8:0]  length,
-    input  logic        describe,
+    input  logic        selected,
     input  logic [47:0] described,
-    input  logic        described_interlocked,
     input  logic        described_blocked,
-    output logic [15:0] busy,
 
     // Scheduler
     input  logic        grant,
@@ -44,7 +42,7 @@ module hvc_coproc_thread
     input  logic [7:0]  bank_masked,
     input  logic        credit_ok,
 
-    // State of the previous cycle, read by the pipeline after a grant
+    // State of the grant cycle, zero after a cycle without grant
     output logic [7:0]  grant_start,
     output logic [8:0]  grant_length,
     output logic        grant_buffer,
@@ -108,8 +106,8 @@ module hvc_coproc_thread
 
     logic [2:0] head_code;
 
-    assign head_code = codes[read_slot];
-    assign head_slot = read_slot;
+    assign head_code      = codes[read_slot];
+    assign next_head_slot = read_slot ^ pop;
 
     // ------------------------------------------------------------------------
     // Head descriptor
@@ -119,6 +117,7 @@ module hvc_coproc_thread
     // new length}, formed by the engine's unit at a push into the head and by
     // the shared unit after any other change of the head or of the window.
     logic        valid;
+    logic        describe;
     logic [47:0] descriptor;
     logic [15:0] word_mask;
     logic [7:0]  bank_set;
@@ -190,49 +189,84 @@ module hvc_coproc_thread
         else if (describe)
             descriptor <= described;
 
-    assign stale = count != 2'd0 && !valid;
+    assign stale    = count != 2'd0 && !valid;
+    assign describe = selected && stale;
 
     // ------------------------------------------------------------------------
     // Own read-modify-writes in flight
     // ------------------------------------------------------------------------
 
-    // Stage k holds the words written by this thread's grant of k+1 cycles
-    // ago, and busy their union.  A grant of this cycle needs no stage: the
-    // granted head is retired or waits for its forced second slot, so it is
-    // never eligible next cycle.
-    logic [2:0][15:0] written;
-    logic [15:0]      written_now;
+    // The head is checked against the words written by this thread's grants
+    // of the last four cycles.  A thread is never granted in the cycle after
+    // its own grant, except for the forced second slot of a two-slot edit,
+    // which writes the same words, so at most two different masks fall in
+    // that window.  Two entries hold them: a new request takes the older
+    // entry, a second slot refreshes the entry of its first, and an entry
+    // clears itself four cycles after its last write.  The grant of this
+    // cycle needs no entry, because the granted head is retired or waits for
+    // its forced second slot, so it is never eligible in the next cycle.
+    logic [1:0][15:0] recent;
+    logic [1:0][1:0]  recent_age;
+    logic             recent_next;
+    logic             recording;
+    logic             target;
+    logic [1:0]       record;
+    logic [1:0]       expire;
+    logic [15:0]      busy;
     logic [4:0]       writing;
 
-    assign written_now = grant && writes ? word_mask : 16'd0;
+    assign recording = grant && writes;
+    assign target    = second_slot ? !recent_next : recent_next;
+    assign record[0] = recording && !target;
+    assign record[1] = recording && target;
+    assign busy      = recent[0] | recent[1];
+
+    for (genvar k = 0; k < 2; k++) begin : entry
+        assign expire[k] = recent_age[k] == 2'd3 && !record[k];
+
+        always_ff @(posedge clock)
+            if (reset || expire[k])
+                recent[k] <= '0;
+            else if (record[k])
+                recent[k] <= word_mask;
+
+        always_ff @(posedge clock)
+            if (reset)
+                recent_age[k] <= 2'd3;
+            else if (record[k])
+                recent_age[k] <= 2'd0;
+            else
+                recent_age[k] <= recent_age[k] + {1'b0, recent_age[k] != 2'd3};
+    end
 
     always_ff @(posedge clock)
         if (reset) begin
-            written <= '0;
-            busy    <= '0;
-            writing <= '0;
+            recent_next <= 1'b0;
+            writing     <= '0;
         end else begin
-            written <= {written[1:0], written_now};
-            busy    <= written_now | written[0] | written[1] | written[2];
-            writing <= {writing[3:0], grant && writes};
+            if (recording && !second_slot)
+                recent_next <= !recent_next;
+            writing <= {writing[3:0], recording};
         end
 
     // ------------------------------------------------------------------------
     // Eligibility
     // ------------------------------------------------------------------------
 
-    logic interlocked;
-    logic bank_blocked;
-    logic responding;
-    logic release_wait;
-    logic credit_wait;
-    logic candidate;
-    logic held_bank;
+    logic [15:0] check_mask;
+    logic        interlocked;
+    logic        bank_blocked;
+    logic        responding;
+    logic        release_wait;
+    logic        credit_wait;
+    logic        candidate;
+    logic        held_bank;
 
-    // A head being described this cycle takes its checks from the shared
-    // unit, so it is eligible in the next cycle as if its descriptor had
-    // been registered already.
-    assign interlocked  = describe ? described_interlocked : |(word_mask & busy);
+    // A head being described this cycle is checked with the shared unit's
+    // descriptor, so it is eligible in the next cycle as if that descriptor
+    // had been registered already.
+    assign check_mask   = describe ? described[47:32] : word_mask;
+    assign interlocked  = |(check_mask & busy);
     assign bank_blocked = describe ? described_blocked : |(bank_set & bank_masked);
     assign responding   = head_code == CODE_EXTRACT || head_code == CODE_LENGTH || head_code == CODE_RELEASE;
     assign release_wait = head_code == CODE_RELEASE && |writing;
@@ -253,15 +287,27 @@ module hvc_coproc_thread
     assign head_two_slot = two_slot;
     assign head_bank_set = bank_set;
 
-    always_ff @(posedge clock) begin
-        head_responding  <= responding;
-        grant_start      <= start;
-        grant_length     <= length;
-        grant_buffer     <= buffer;
-        grant_slot       <= read_slot;
-        grant_mask       <= word_mask;
-        grant_phase_word <= phase_word;
-    end
+    always_ff @(posedge clock)
+        head_responding <= responding;
+
+    // Copies of the grant cycle, cleared after any other cycle so that the
+    // copies of all threads can simply be ORed
+    always_ff @(posedge clock)
+        if (!grant) begin
+            grant_start      <= '0;
+            grant_length     <= '0;
+            grant_buffer     <= 1'b0;
+            grant_slot       <= 1'b0;
+            grant_mask       <= '0;
+            grant_phase_word <= '0;
+        end else begin
+            grant_start      <= start;
+            grant_length     <= length;
+            grant_buffer     <= buffer;
+            grant_slot       <= read_slot;
+            grant_mask       <= word_mask;
+            grant_phase_word <= phase_word;
+        end
 
     // ------------------------------------------------------------------------
     // Stall counts of the head
