@@ -344,27 +344,37 @@ module hvc_coproc_pipeline
                            ec_reads, ec_wraps, ec_from_first, ec_to_last};
     assign count_range = ec_valid && ec_refused;
 
-    // Patch of a modify (field bits) or an insert (the bytes of the value)
+    // Patch of a modify (field bits) or an insert (the bytes of the value).
+    // Bit 0 of the value is aligned to bit last_bit of the fifth of five
+    // bytes, which the AL stage turns so that this byte lands on the last
+    // patch byte.
     logic [5:0]  ec_field_shift;
-    logic [31:0] ec_field_ones;
-    logic [63:0] ec_patch_data;
-    logic [63:0] ec_patch_mask;
+    logic [5:0]  ec_field_end;
     logic        ec_patched;
+    logic [2:0]  ec_first_bit;
+    logic [2:0]  ec_last_bit;
+    logic [39:0] ec_patch_bytes;
 
     assign ec_field_shift = 6'd39 - {3'b0, ec_offset[2:0]} - {1'b0, ec_size};
-    assign ec_field_ones  = 32'hFFFF_FFFF >> ~ec_size;
+    assign ec_field_end   = {3'b0, ec_offset[2:0]} + {1'b0, ec_size};
     assign ec_patched     = !ec_refused && !ec_second && (ec_code == CODE_MODIFY || ec_code == CODE_INSERT);
 
-    logic [5:0] ec_insert_shift;
-    logic [5:0] ec_modify_shift;
+    assign ec_first_bit   = ec_code == CODE_INSERT ? 3'd0 : ec_offset[2:0];
+    assign ec_last_bit    = ec_code == CODE_INSERT ? 3'd7 : ec_field_end[2:0];
+    assign ec_patch_bytes = {8'd0, ec_value} << ~ec_last_bit;
 
-    assign ec_insert_shift = {~ec_size[2:0], 3'b0};
-    assign ec_modify_shift = 6'd24 + ec_field_shift;
-    assign ec_patch_data   = ec_code == CODE_MODIFY ? {32'b0, ec_value & ec_field_ones} << ec_modify_shift :
-                                                      {32'b0, ec_value} << ec_insert_shift;
-    assign ec_patch_mask   = !ec_patched ? 64'd0 :
-                             ec_code == CODE_MODIFY ? {32'b0, ec_field_ones} << ec_modify_shift :
-                                                      64'hFFFF_FFFF_FFFF_FFFF << ec_insert_shift;
+    // First and last patch byte.  Both derive from the field byte (start
+    // plus operand), because an insert that moves down places its bytes n
+    // below it and one that moves up at it.
+    logic [6:0] ec_patch_place;
+    logic [3:0] ec_patch_end;
+    logic [3:0] ec_end_offset;
+
+    assign ec_patch_place = 7'(ec_field_byte - (ec_code == CODE_INSERT && !ec_up ? {4'b0, ec_size[2:0]} + 8'd1 : 8'd0));
+
+    assign ec_end_offset  = ec_code != CODE_INSERT ? {1'b0, ec_field_end[5:3]} :
+                            ec_up                  ? {1'b0, ec_size[2:0]}       : 4'hF;
+    assign ec_patch_end   = ec_field_byte[3:0] + ec_end_offset;
 
     // Packet statistics, accumulated per thread and read out at the release
     logic [42:0] statistics [32];
@@ -428,8 +438,12 @@ module hvc_coproc_pipeline
     logic [2:0]   al_less_one;
     logic [5:0]   al_field_shift;
     logic [4:0]   al_size;
-    logic [63:0]  al_patch_data;
-    logic [63:0]  al_patch_mask;
+    logic         al_patched;
+    logic [6:0]   al_patch_place;
+    logic [3:0]   al_patch_end;
+    logic [2:0]   al_first_bit;
+    logic [2:0]   al_last_bit;
+    logic [39:0]  al_patch_bytes;
     logic [7:0]   al_enable;
     logic [7:0]   al_row;
     logic [7:0]   al_start;
@@ -462,8 +476,12 @@ module hvc_coproc_pipeline
         al_less_one     <= ec_size[2:0];
         al_field_shift  <= ec_field_shift;
         al_size         <= ec_size;
-        al_patch_data   <= ec_patch_data;
-        al_patch_mask   <= ec_patch_mask;
+        al_patched      <= ec_patched;
+        al_patch_place  <= ec_patch_place;
+        al_patch_end    <= ec_patch_end;
+        al_first_bit    <= ec_first_bit;
+        al_last_bit     <= ec_last_bit;
+        al_patch_bytes  <= ec_patch_bytes;
         al_enable       <= ec_valid ? ec_enable : 8'd0;
         al_row          <= ec_row;
         al_start        <= ec_start;
@@ -486,7 +504,6 @@ module hvc_coproc_pipeline
     logic [7:0] al_count;
     logic [6:0] al_dest_from;
     logic [6:0] al_dest_to;
-    logic [6:0] al_patch_place;
     logic [3:0] al_shift_index;
 
     assign al_move     = !al_refused && (al_code == CODE_INSERT || al_code == CODE_DELETE);
@@ -501,12 +518,6 @@ module hvc_coproc_pipeline
         if (al_up ? al_first_of_two : al_second)
             al_dest_to = al_boundary;
     end
-
-    always_comb
-        if (al_code == CODE_INSERT)
-            al_patch_place = 7'(al_up ? al_span_byte : al_last_byte + 8'd1 - al_count);
-        else
-            al_patch_place = al_field_byte;
 
     // Source offset r = -8 + 9 b3 + 4 b2 + 2 b1 + b0 covers -8 to -1 (up) and
     // +1 to +8 (down) with four two-way steps.
@@ -566,19 +577,6 @@ module hvc_coproc_pipeline
         assign al_turned[j] = al_shift_index[2] ? al_nine[(j + 4) % 128] : al_nine[j];
     end
 
-    // The patch of at most eight bytes lands in a frame of 24 bytes that
-    // starts at the first byte of its bank; bytes 16 to 23 fall in the next
-    // bank.
-    logic [191:0] al_frame_data;
-    logic [191:0] al_frame_mask;
-    logic [7:0]   al_patch_low;
-    logic [7:0]   al_patch_high;
-
-    assign al_frame_data = {al_patch_data, 128'd0} >> {al_patch_place[3:0], 3'b0};
-    assign al_frame_mask = {al_patch_mask, 128'd0} >> {al_patch_place[3:0], 3'b0};
-    assign al_patch_low  = 8'b1 << al_patch_place[6:4];
-    assign al_patch_high = 8'b1 << 3'(al_patch_place[6:4] + 3'd1);
-
     // Field bytes for an extract: the word of the field and the first four
     // bytes of the next bank, picked by one-hot bank selects.
     logic [7:0]   al_field_low;
@@ -604,6 +602,69 @@ module hvc_coproc_pipeline
 
     // The field is taken from the eight bytes at its aligned group of four.
     assign al_extract_shift = al_field_shift + 6'd24 - {1'b0, al_field_byte[1:0], 3'b0};
+
+    // Patch lanes.  Patch byte i goes to lane (place + i) mod 16, in the bank
+    // of the place or, for a lane below the place, in the next bank.
+    logic [3:0]        al_patch_lane;
+    logic [2:0]        al_patch_bank;
+    logic [3:0]        al_patch_rotate;
+    logic [15:0][7:0]  al_patch_value;
+    logic [7:0]        al_patch_low;
+    logic [7:0]        al_patch_high;
+    logic [15:0]       al_patch_first;
+    logic [15:0]       al_patch_last_lane;
+    logic [15:0]       al_patch_from;
+    logic [15:0]       al_patch_to;
+    logic [15:0]       al_patch_in;
+    logic [7:0]        al_first_bits;
+    logic [7:0]        al_last_bits;
+    logic [15:0][7:0]  al_patch_merged;
+    logic [127:0]      al_patch_select;
+
+    assign al_patch_lane   = al_patch_place[3:0];
+    assign al_patch_bank   = al_patch_place[6:4];
+    assign al_patch_rotate = al_patch_end - 4'd4;
+
+    // The five aligned bytes start at lane end - 4, and the other lanes take
+    // zeros.  Lane l of the value is element 15 - l.
+    always_comb begin
+        al_patch_value = {al_patch_bytes, 88'd0};
+        for (int k = 0; k < 4; k++)
+            if (al_patch_rotate[k])
+                al_patch_value = 128'({al_patch_value, al_patch_value} >> (8 << k));
+    end
+
+    assign al_patch_low       = 8'b1 << al_patch_bank;
+    assign al_patch_high      = 8'b1 << 3'(al_patch_bank + 3'd1);
+    assign al_patch_first     = 16'b1 << al_patch_lane;
+    assign al_patch_last_lane = 16'b1 << al_patch_end;
+    assign al_patch_from      = 16'hFFFF << al_patch_lane;
+    assign al_patch_to        = ~(16'hFFFE << al_patch_end);
+    assign al_patch_in        = al_patch_end < al_patch_lane ? al_patch_from | al_patch_to : al_patch_from & al_patch_to;
+    assign al_first_bits      = 8'hFF >> al_first_bit;
+    assign al_last_bits       = 8'hFF << ~al_last_bit;
+
+    // The bits of a modify outside its field keep the old bytes, which the
+    // field words hold: the field bank, then four lanes of the next bank.
+    for (genvar l = 0; l < 16; l++) begin : al_patch_lanes
+        logic [7:0] bits;
+        logic [7:0] old;
+
+        assign bits = (al_patch_first[l] ? al_first_bits : 8'hFF) & (al_patch_last_lane[l] ? al_last_bits : 8'hFF);
+
+        if (l < 4) begin : shared
+            assign old = al_patch_from[l] ? al_field_words[159 - 8 * l -: 8] : al_field_words[31 - 8 * l -: 8];
+        end else begin : own
+            assign old = al_field_words[159 - 8 * l -: 8];
+        end
+
+        assign al_patch_merged[l] = (bits & al_patch_value[15 - l]) | (~bits & old);
+    end
+
+    for (genvar j = 0; j < 128; j++) begin : al_patch_byte
+        assign al_patch_select[j] = al_patched && al_patch_in[j % 16] &&
+                                    (al_patch_from[j % 16] ? al_patch_low[j / 16] : al_patch_high[j / 16]);
+    end
 
     // Check results of the words this slot read
     logic [7:0] al_corrected;
@@ -642,10 +703,7 @@ module hvc_coproc_pipeline
     logic [7:0]        op_end_below;
     logic [7:0]        op_end_equal;
     logic [15:0]       op_end_before;
-    logic [191:0]      op_frame_data;
-    logic [191:0]      op_frame_mask;
-    logic [7:0]        op_patch_low;
-    logic [7:0]        op_patch_high;
+    logic [127:0][7:0] op_patch;
     logic [159:0]      op_field_words;
     logic [7:0]        op_start;
     logic [8:0]        op_length;
@@ -677,7 +735,6 @@ module hvc_coproc_pipeline
         op_size          <= al_size;
         op_shift_index   <= al_shift_index[1:0];
         op_turned        <= al_turned;
-        op_ring          <= al_ring;
         op_dest_any      <= al_move && al_dest_from != al_dest_to;
         op_dest_wraps    <= al_dest_to < al_dest_from;
         op_start_above   <= al_start_above;
@@ -686,10 +743,6 @@ module hvc_coproc_pipeline
         op_end_below     <= al_end_below;
         op_end_equal     <= al_end_equal;
         op_end_before    <= al_end_before;
-        op_frame_data    <= al_frame_data;
-        op_frame_mask    <= al_frame_mask;
-        op_patch_low     <= al_patch_low;
-        op_patch_high    <= al_patch_high;
         op_field_words   <= al_field_words;
         op_start         <= al_start;
         op_length        <= al_length;
@@ -701,8 +754,18 @@ module hvc_coproc_pipeline
         op_interlocks    <= al_interlocks;
     end
 
-    // Moved bytes take the rotated ring, the patch goes over them, and every
-    // other byte keeps its old value.
+    // The patch bytes of the ring are cleared and the patch register holds
+    // them, so one OR in the OP stage merges them.  Both are synchronous
+    // clears of their flops, which costs no LUT per bit.
+    always_ff @(posedge clock)
+        for (int j = 0; j < 128; j++) begin
+            op_ring[j]  <= al_patch_select[j] ? 8'd0 : al_ring[j];
+            op_patch[j] <= al_patch_select[j] ? al_patch_merged[j % 16] : 8'd0;
+        end
+
+    // Moved bytes take the rotated ring, and every other byte keeps its old
+    // value or takes the patch.  A patch byte is never a moved byte, because
+    // an insert patch fills the gap that its move opens.
     logic [127:0][7:0] op_two;
     logic [127:0][7:0] op_shifted;
     logic [7:0][127:0] op_merged;
@@ -711,12 +774,9 @@ module hvc_coproc_pipeline
         localparam int BANK = j / 16;
         localparam int LANE = j % 16;
 
-        logic       from_start;
-        logic       before_end;
-        logic       moved;
-        logic [7:0] kept;
-        logic [7:0] high_kept;
-        logic [7:0] low_mask;
+        logic from_start;
+        logic before_end;
+        logic moved;
 
         assign op_two[j]     = op_shift_index[1] ? op_turned[(j + 2) % 128] : op_turned[j];
         assign op_shifted[j] = op_shift_index[0] ? op_two[(j + 1) % 128] : op_two[j];
@@ -724,20 +784,8 @@ module hvc_coproc_pipeline
         assign from_start = op_start_above[BANK] || (op_start_equal[BANK] && op_start_from[LANE]);
         assign before_end = op_end_below[BANK] || (op_end_equal[BANK] && op_end_before[LANE]);
         assign moved      = op_dest_any && (op_dest_wraps ? from_start || before_end : from_start && before_end);
-        assign kept       = moved ? op_shifted[j] : op_ring[j];
 
-        if (LANE < 8) begin : shared
-            logic [7:0] high_mask;
-
-            assign high_mask = op_frame_mask[63 - 8 * LANE -: 8] & {8{op_patch_high[BANK]}};
-            assign high_kept = (high_mask & op_frame_data[63 - 8 * LANE -: 8]) | (~high_mask & kept);
-        end else begin : own
-            assign high_kept = kept;
-        end
-
-        assign low_mask = op_frame_mask[191 - 8 * LANE -: 8] & {8{op_patch_low[BANK]}};
-        assign op_merged[BANK][127 - 8 * LANE -: 8] =
-            (low_mask & op_frame_data[191 - 8 * LANE -: 8]) | (~low_mask & high_kept);
+        assign op_merged[BANK][127 - 8 * LANE -: 8] = moved ? op_shifted[j] : op_ring[j] | op_patch[j];
     end
 
     logic [63:0] op_field_group_bits;
@@ -756,21 +804,27 @@ module hvc_coproc_pipeline
     // from the old contents and is dropped.
     logic [63:0][2:0] flags;
 
-    always_ff @(posedge clock)
-        if (reset)
-            flags <= '0;
-        else
-            for (int w = 0; w < 64; w++) begin
-                logic clear;
-                logic [2:0] set;
-                clear = load_done_valid[w / 16] && load_done_buffer[w / 16] == 4'(w % 16);
-                set   = '0;
-                if (al_valid && al_window == 6'(w))
-                    set = set | {al_flag_single, al_refused, al_flag_double};
-                if (checked_valid && checked_window == 6'(w))
-                    set = set | {checked_corrected, 1'b0, checked_uncorrectable};
-                flags[w] <= clear ? 3'd0 : flags[w] | set;
-            end
+    // Each flag bit is a set-only flop, so a set is its enable and a clear its
+    // synchronous reset.
+    for (genvar w = 0; w < 64; w++) begin : window_flags
+        logic       clear;
+        logic [2:0] set;
+        logic [2:0] state;
+
+        assign clear = load_done_valid[w / 16] && load_done_buffer[w / 16] == 4'(w % 16);
+        assign set   = ({3{al_valid && al_window == 6'(w)}} & {al_flag_single, al_refused, al_flag_double}) |
+                       ({3{checked_valid && checked_window == 6'(w)}} & {checked_corrected, 1'b0, checked_uncorrectable});
+
+        for (genvar k = 0; k < 3; k++) begin : flag
+            always_ff @(posedge clock)
+                if (reset || clear)
+                    state[k] <= 1'b0;
+                else if (set[k])
+                    state[k] <= 1'b1;
+        end
+
+        assign flags[w] = state;
+    end
 
     always_comb begin
         count_corrected     = 4'(checked_valid && checked_corrected);

@@ -198,3 +198,180 @@ result. The commands are given below, with the package file first in
 verilator --lint-only -Wall -DSYNTHESIS $files rtl/cells/fpga/hvc_ram_sdp.sv --top-module hvc_coproc
 iverilog -g2012 -DSYNTHESIS -s hvc_coproc -o coproc.vvp $files rtl/cells/fpga/hvc_ram_sdp.sv
 ```
+
+## 7. Area: thread state, describe choice and grant copies
+
+Four changes in the thread unit, the arbiter and the coprocessor top make the
+coprocessor smaller without changing its behaviour at the ports. Each thread
+held its own writes of the last four grant cycles as a three-stage shift
+history of 16-bit masks and their registered union. A thread is never
+granted in the cycle after its own grant, except for the forced second slot
+of a two-slot edit, which writes the same words, so at most two different
+masks fall in that window. Two mask entries now hold them: a new request
+takes the older entry, a second slot refreshes the entry of its first, and an
+entry clears itself four cycles after its last write. A head being described
+is checked against its own thread's entries, which removes the 32:1 selection
+of the write history at the top.
+
+The grant-cycle copies of start, length, buffer, slot, word mask and phase
+word are cleared in every cycle without a grant. The copies of the 32
+threads are then ORed once, and in synthesis the pipeline's pick by the
+registered grant reduces to that OR. The thread to describe is kept as a
+registered one-hot vector beside its index, with the slot its head will
+occupy, so each engine's queue memory is read at {thread, slot} and holds 16
+entries instead of two memories of 8. The pairs of the arbiter's age matrix have no reset,
+because a pair is only read while both heads are eligible, and both have
+arrived by then. Each pair flop then takes its set and enable straight from
+the two arrival strobes.
+
+### 7.1 Results
+
+The whole coprocessor was synthesized with `read_slang` of the coprocessor
+files of flow/rtl_fpga.f after rtl/cells/fpga/hvc_ram_sdp.sv and hvc_sync.sv,
+then `synth_ecp5 -nowidelut -top hvc_coproc`. The results before and after,
+on the files of commit fc6b7cf and on the changed files, are given in the
+following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 29,469 | 28,069 |
+| CCU2C | 577 | 577 |
+| TRELLIS_FF | 14,901 | 14,069 |
+| TRELLIS_DPR16X4 | 214 | 170 |
+| DP16KD | 32 | 32 |
+| LUT equivalents (CCU2C x 2, DPR16X4 x 4) | 31,479 | 29,879 |
+| hvc_coproc_thread alone, LUT4 / FF | 177 / 208 | 179 / 181 |
+| hvc_coproc_arbiter alone, LUT4 / FF | 1,272 / 561 | 776 / 561 |
+
+The thread unit alone grows by two LUT4, because it now checks a described
+head against its own entries. Intermediate whole-unit runs gave 28,942 LUT4
+after the interlock entries, the one-hot describe choice and the queue
+memories, 28,572 with the arbiter change, 28,482 with smaller changes to the
+describe choice and 28,045 with the cleared grant copies. Rewording one loop
+without changing its logic moved the final figure from 28,045 to 28,069, so
+steps of a few tens of LUT4 are not resolved.
+
+The unit was placed out of context with `flow/coproc_ooc.sh NAME 1
+-nowidelut` and `NEXTPNR_EXTRA="--no-route --threads 1"`, seed 1, before and
+after. The placed estimates are given in the following table. Neither run was
+routed.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 32,321 | 30,657 |
+| Fmax after placement | 36.26 MHz | 40.78 MHz |
+
+### 7.2 Checks
+
+The coprocessor testbench (`bash tb/coproc/run_coproc.sh`) passed 95 of 95
+runs with both cell libraries on the changed files, and its 90 transfer logs
+and TB-INFO lines were identical to those of the unchanged files. A copy in
+which the mask entries cleared one cycle early failed 57 of 95 runs, with 62
+of the 90 logs different. `bash scripts/lint.sh` passes, and so does the
+four-state reset check (`make xcheck`), which watches the grant valid while
+the age-matrix pairs are still unknown. Icarus prints the five notes of
+section 6, now for hvc_coproc.sv lines 205 to 209.
+
+Only one placement seed was run on each side, so the gain in the placed
+estimate is not significant, and routing, hold time and the full-chip fill
+were not checked.
+
+## 8. Slot pipeline: patch through cleared flops
+
+The slot pipeline (hvc_coproc_pipeline) spent about 2,800 LUT4 and 540 FF on
+the patch of a modify or an insert. The patch data and a bit mask were
+shifted to 64 bits in EC, then to a 24-byte frame in AL, and every ring byte
+of the OP stage took up to two bitwise merges after the moved-or-kept select.
+That is three to four LUT4 per ring bit after the rotation.
+
+In the new structure the patch lives in a 16-lane frame. EC aligns the value
+to bit position within five bytes and works out the first patch byte and
+the lane of the last one, both from the field byte (start plus operand),
+because an insert that moves down places its bytes n below it. AL turns the
+five bytes to their lanes in four byte steps, picks the bank of each lane
+(that of the first byte, or the next bank for a lane below it) and merges
+the partial first and last bytes of a modify with the old bytes, which it
+takes from the extract's field words. The byte select of the 128 ring bytes
+then drives the synchronous reset of two flops per bit: the ring copy is
+cleared on the patch bytes and the patch copy everywhere else. The OP stage
+merges them with an OR inside the existing moved-or-kept LUT, so the patch
+costs no LUT per ring bit. A patch byte is never a moved byte (the patch
+fills the gap that the move opens, or a modify has no move), which the
+priority of the old merge had hidden. The window flags became set-only
+flops with the set as enable and the clear as synchronous reset.
+
+The slot pipeline alone is given in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 14,996 | 13,114 |
+| CCU2C | 137 | 141 |
+| LUT4 + 2 x CCU2C + 4 x DPR16X4 | 15,630 | 13,756 |
+| TRELLIS_FF | 5,701 | 6,270 |
+| TRELLIS_DPR16X4 | 90 | 90 |
+| DP16KD | 0 | 0 |
+
+The figures come from the command below. The flops grow by 569, mostly the
+patch copy of the ring (1,024 flops) less the 528 frame and patch flops that
+were removed.
+
+```
+yosys -p "read_slang -D SYNTHESIS rtl/cells/fpga/hvc_ram_sdp.sv rtl/cells/fpga/hvc_sync.sv \
+    rtl/coproc/hvc_coproc_pkg.sv rtl/coproc/hvc_coproc_ecc_correct.sv rtl/coproc/hvc_coproc_ecc_encode.sv \
+    rtl/coproc/hvc_coproc_prepare.sv rtl/coproc/hvc_coproc_span.sv rtl/coproc/hvc_coproc_pipeline.sv \
+    --top hvc_coproc_pipeline; synth_ecp5 -nowidelut -top hvc_coproc_pipeline; stat"
+```
+
+The deepest LUT path into the registers of each stage, counted on the
+mapped netlist from flop to flop with a CCU2C as a quarter level, is given
+in the following table. Paths that the change did not touch move by up to
+one level between the two mappings.
+
+| Logic of stage (registers) | Before | After |
+|---|---|---|
+| RD (ec_*, read_zero) | 10.00 | 10.25 |
+| EC (al_*) | 11.00 | 10.25 |
+| AL (op_*, flags) | 7.50 | 8.50 |
+| OP (en_*) | 6.00 | 3.00 |
+| OP (response and release) | 10.00 | 10.00 |
+| EN (write_*) | 7.00 | 7.00 |
+
+The deepest AL paths are now the destination range (op_dest_any, 8.50,
+unchanged logic) and the patch select from the place to the flop resets
+(8.00).
+
+The whole coprocessor was run with `NEXTPNR_EXTRA="--threads 2"
+flow/coproc_ooc.sh NAME 1` on the files before and after. The results are
+given in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 29,747 | 27,974 |
+| CCU2C | 561 | 589 |
+| TRELLIS_FF | 14,901 | 15,470 |
+| TRELLIS_DPR16X4 | 214 | 214 |
+| TRELLIS_COMB after packing | 32,535 | 30,846 |
+| Placed estimate | 31.52 MHz | 35.02 MHz |
+
+Router1 finished neither run, and both were stopped after 25 minutes of
+routing, so no routed Fmax or critical path is known. After 1,500 s the
+"before" run had 36,023 arcs left to route (iteration 268,000) and the
+"after" run 46,143 (iteration 254,000). The change packs into 1,689 fewer
+TRELLIS_COMB but did not route faster. With one seed, neither the placed nor
+the routing difference is significant.
+
+The coprocessor testbench (`bash tb/coproc/run_coproc.sh`) passed 95 of 95
+runs on both states, and the cycle-stamped transfer logs (*.trace) and
+TB-INFO lines of all 90 simulations were identical before and after. With
+the ring copy left uncleared on the patch bytes, 70 of 95 runs failed and 56
+of the 90 logs differed, so the testbench covers the patch path.
+`bash scripts/lint.sh` passes.
+
+The remaining cost of the slot is mostly the move (four rotation stages and
+the moved-or-kept select, about five LUT4 per ring bit), the ECC correction
+and encoding, the extract's 8:1 bank gather of 160 bits and the 32:1
+thread-state selections of RD. Zeroing the rotated ring outside the moved
+bytes, through the synchronous resets of the turned flops, would remove the
+moved-or-kept LUT as well (about 500 LUT4 net), but the moved range would
+then have to be known at the end of AL. Each patch byte select also needs its
+complement for the patch copy, which costs 133 single-input LUT4.
