@@ -45,8 +45,8 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took about 30 minutes with place and route cut short;
-the pack suite bounds place and route at 30 minutes (`PNR_SECONDS`). The tools are yosys (with read_slang),
+this machine a clean run took 42 minutes, most of it the pack suite, which
+bounds place and route at 30 minutes (`PNR_SECONDS`). The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
 binutils-riscv64-unknown-elf and python3-docutils, which `.ci/run` installs.
 `build/` may be a link to a cache folder; every stage reruns when the content
@@ -77,7 +77,7 @@ commands and report excerpts.
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
 | Top-level CI set against the reference model | 24 of 24 pass | `make sim` at ae52a03 |
-| `make test` from a clean clone with an empty HOME | see the closing line of the last CI run | the pack suite's four steps are listed misses |
+| `make test` from a clean clone with an empty HOME | 292 passed, 0 failed, 6 known misses | commit 82dc490, 42 minutes, most of it the pack suite's bounded place and route |
 | Coprocessor testbench, both cell libraries | 95 of 95 pass | `bash tb/coproc/run_coproc.sh` |
 | Counter file testbench | 67 of 67 pass | `bash tb/counter/run_counter.sh` |
 | Reference model known-answer tests | 55 of 55 pass | `bash model/tests/run_tests.sh` |
