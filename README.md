@@ -98,19 +98,20 @@ Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design has not yet been placed and routed to the end.**
    After the area cuts of runs/full-size-routability.md the design packs
-   into 64,179 of the device's 83,640 LUT sites (77 %, commit ae52a03,
-   nextpnr `--pack-only`) against the plan's 58 %. The coprocessor alone is
-   about 30,000 LUT equivalents (LUT4 plus two per CCU2C) against a plan of
-   9,000, because of the 1,024-bit slot datapath of the 128-bit banks that
-   DR-13 chose and the per-thread scheduling state. At 78 % router2's
-   overused wires fall to about 22,600 and then rise, and router1 still had
-   110,000 arcs to route after 50 minutes. The router's congestion maps put
-   the overload in the coprocessor's part of the device, on nets of small
-   fanout. Wide-LUT mapping, placement without timing weights, the heap
-   placer and three floorplans of the bank EBRs did not help; the runs are
-   recorded in runs/full-size-routability.md. Until the design routes, the
-   CI pack suite's steps place_route, timing_report, crossings and pack are
-   listed misses.
+   into 60,714 of the device's 83,640 LUT sites (73 %, commit 82dc490) against
+   the plan's 58 %. The coprocessor alone takes about 26,900 of them (LUT4,
+   two per CCU2C, four per DPR16X4) against a plan of 9,000 LUTs, because of
+   the 1,024-bit slot datapath of the 128-bit banks that DR-13 chose and the
+   per-thread scheduling state. Three lines of attempts missed: placement and
+   routing settings (wide-LUT mapping, placement without timing weights, the
+   heap placer, router1 and router2), three floorplans of the bank EBRs, and
+   cuts of about 7,800 LUT sites. The best figures are router2's 22,604
+   overused wires after pass 8 (commit ecf509e, seed 1), after which the count
+   rose, and router1's 109,998 arcs still to route after 50 minutes. The
+   router's congestion maps put the overload in the coprocessor's part of the
+   device, on nets of small fanout, and the later, smaller netlists placed
+   with longer wires. Until the design routes, the CI pack suite's steps
+   place_route, timing_report, crossings and pack are listed misses.
 2. **No clock is closed on the full device.** The placement estimate of
    clk_core is 31 to 37 MHz in the runs of runs/full-size-routability.md.
    The coprocessor alone reaches 56.3 MHz at best out of context against its

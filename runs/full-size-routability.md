@@ -54,6 +54,11 @@ block.
 | c1-fpc-r2 | ecf509e | 65,630 | static, router2, bank EBRs in the middle of rows 46 and 70 | 25,003 at pass 6; stopped |
 | c1-r1 | ecf509e | 65,630 | static, router1 | 109,998 arcs left after 3,014 s of routing, falling by 16 a second and slowing; stopped |
 | c1-r1-s2 | ecf509e | 65,630 | static, router1, seed 2 | 193,673 arcs left after 905 s; stopped |
+| a5-r2 | ae52a03 | 64,179 (77 %) | static, router2 | 98,593, 66,148, 48,086, 38,478 after passes 1 to 4; stopped |
+| h-r2-s1 | 82dc490 | 60,714 (73 %) | static, router2 | 100,886 falling to 37,518 at pass 7, then 38,378; stopped |
+| h-r2-s2 | 82dc490 | 60,714 | static, router2, seed 2 | 97,155 falling to 31,456 at pass 7, then 32,089 and 33,236; stopped |
+| h-r2-s3 | 82dc490 | 60,714 | static, router2, seed 3 | 102,468 falling to 48,404 at pass 4; stopped |
+| h-r1-s1 | 82dc490 | 60,714 | static, router1 | 191,777 arcs left after 1,228 s; stopped |
 
 The heap placer's `--placer-heap-beta` (0.65) gave the same placement
 iterations as the default, so it was stopped. Without timing-driven
@@ -74,9 +79,26 @@ design figures of `make synth`.
 | `-nowidelut` | 4964acb | 52,676 | 5,076 | 532 | 62,828 |
 | counter files in ports and paths, aligned register decode | ecf509e | 51,976 | 3,817 | 612 | 59,610 |
 | loader staging and trace window tables in EBR (183 EBR) | ae52a03 | 51,777 | 3,809 | 408 | 59,395 |
+| coprocessor thread state, selections and patch merge (commits e7b560d and 82dc490) | 82dc490 | 48,498 | 3,834 | 364 | 56,166 |
 
-nextpnr packs these into 68,518 (20eed24 with `-nowidelut`), 65,630 (ecf509e)
-and 64,179 (ae52a03) TRELLIS_COMB, because each DPR16X4 takes four LUT sites.
+nextpnr packs these into 68,518 (20eed24 with `-nowidelut`), 65,630 (ecf509e),
+64,179 (ae52a03) and 60,714 (82dc490) TRELLIS_COMB, because each DPR16X4
+takes four LUT sites.
 The port and path counters moved into hvc_counter_file (runs/port-ooc.md and
 runs/path-ooc.md, section 7), and the register fabric's range checks became
 equalities on aligned bases (1,469 to 490 LUT equivalents).
+
+The coprocessor went from 30,327 to 26,866 LUT sites (LUT4, two per CCU2C and
+four per DPR16X4) over these changes (runs/coproc-ooc.md, sections 7 and 8).
+
+## 4. Fewer LUTs, longer wires
+
+The runs on ae52a03 and 82dc490 did worse than those on ecf509e although
+they pack into up to 4,900 fewer LUT sites. Their placements are longer: the
+half-perimeter wire length after the static placer's final legalisation was
+595,197 for ecf509e, 658,845 for ae52a03 and 692,453 to 776,493 for 82dc490
+over three seeds. Moving the loader staging memories and trace window tables
+into block RAM took EBR use from 155 to 183 of 208, which leaves the placer
+fewer sites near the logic that uses them, and the patch merge of 82dc490
+gives 256 byte-wide groups of flops their own synchronous resets. Which of
+the two costs more was not separated in these runs.
