@@ -84,7 +84,7 @@ commands and report excerpts.
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
 | Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
-| Line coverage of the RTL by the CI set | 91.9 % against 90 % | runs/coverage.md (an earlier commit, not rerun) |
+| Line coverage of the RTL by the CI set | 93.0 % against 90 % | runs/coverage.md (`make coverage`, commit 4376a0f) |
 | Netlist smoke test | pass | runs/gate.md (an earlier commit, not rerun) |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d) |
 | Planted faults caught | 5 of 7 (RTL, constraint and flow setting among them) | `make mutants`; two survivors listed |

@@ -103,3 +103,22 @@ build/coverage, with the following outcomes.
   expression coverage were not taken.
 - The figure holds for the RTL of this run only. rtl/coproc was being edited
   at the time, so the release needs the run again from a clean checkout.
+
+## 6. Rerun at commit 4376a0f
+
+`make coverage` was run again on commit 4376a0f, with every CI case passing
+and the trace readout, the counter file and the reworked coprocessor in the
+design. The figure rose from 91.9 to 93.0 %.
+
+```
+PASS testbench CI set of 24 cases with coverage data: 24 passed, 0 failed
+line coverage 93.0 % (3287 of 3535 lines)
+PASS every design file with procedural code has coverage points
+PASS line coverage of the RTL at least 90 %: 93.0 %
+3 passed, 0 failed
+```
+
+The least covered files are still the engine's host access (63.4 %), the
+trace capture (65.1 %, no case arms capture) and the bridge's bus side
+(67.0 %). The new readout sequencer rtl/bridge/hvc_bridge_trace.sv reaches
+70.8 %, because no CI case reads more than a few words of trace memory.
