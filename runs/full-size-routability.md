@@ -59,6 +59,10 @@ block.
 | h-r2-s2 | 82dc490 | 60,714 | static, router2, seed 2 | 97,155 falling to 31,456 at pass 7, then 32,089 and 33,236; stopped |
 | h-r2-s3 | 82dc490 | 60,714 | static, router2, seed 3 | 102,468 falling to 48,404 at pass 4; stopped |
 | h-r1-s1 | 82dc490 | 60,714 | static, router1 | 191,777 arcs left after 1,228 s; stopped |
+| v1-r2-s1 | 82dc490 without ae52a03 | 62,130 (74 %) | static, router2 | 93,521 falling to 26,377 at pass 7, then 26,508 and 27,028; stopped |
+| v1-r2-s2 | same | 62,130 | static, router2, seed 2 | 95,752 falling to 33,358 at pass 7; stopped |
+| v2-r2-s1 | 82dc490 without ae52a03 and 82dc490 | 64,035 (77 %) | static, router2 | 94,485 falling to 25,278 at pass 8, then 25,456; stopped |
+| v2-r2-s2 | same | 64,035 | static, router2, seed 2 | 95,474 falling to 25,896 at pass 8, then 26,415; stopped |
 
 The heap placer's `--placer-heap-beta` (0.65) gave the same placement
 iterations as the default, so it was stopped. Without timing-driven
@@ -100,5 +104,28 @@ half-perimeter wire length after the static placer's final legalisation was
 over three seeds. Moving the loader staging memories and trace window tables
 into block RAM took EBR use from 155 to 183 of 208, which leaves the placer
 fewer sites near the logic that uses them, and the patch merge of 82dc490
-gives 256 byte-wide groups of flops their own synchronous resets. Which of
-the two costs more was not separated in these runs.
+gives 256 byte-wide groups of flops their own synchronous resets. The v1
+and v2 runs take these changes back out of the 82dc490 sources (v1 without
+the EBR move, v2 also without the patch merge). Their wire lengths were
+637,876 to 683,265 and their overuse stopped between 25,278 and 33,358, so
+neither change alone explains the difference to ecf509e, whose single run
+may simply have drawn a good placement. The spread between seeds of one
+netlist (39,105 to 48,404 overused wires after pass 4 on 82dc490) is as large as the
+effect of any change tried here, so a comparison between netlists needs
+several seeds each.
+
+## 5. What routing needs next
+
+The overuse stops between 22,000 and 34,000 wires on every netlist and seed
+tried, and router1 slows down with more than 100,000 arcs left, so the
+design is still well beyond what nextpnr routes on this device. The
+coprocessor remains the largest and densest part. Its four rotation stages
+and the moved-or-kept select take about 5 LUT4 per ring bit of the 1,024-bit
+slot (runs/coproc-ooc.md, section 8), and each thread's 48-bit head
+descriptor loads from two sources through a multiplexer per bit. The next
+runs should compare netlists on at least three seeds each.
+
+## 6. Not run
+
+Routing to the end, hold analysis, the sign-off run `make pnr`, the seed runs
+`make seeds`, the crossing report and ecppack on a full-size run.
