@@ -76,19 +76,19 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 24 of 24 pass | `make sim` at ae52a03 |
+| Top-level CI set against the reference model | 24 of 24 pass | top_tb suite of `make test`, clean clone of 82dc490 |
 | `make test` from a clean clone with an empty HOME | 292 passed, 0 failed, 6 known misses | commit 82dc490, 42 minutes, most of it the pack suite's bounded place and route |
-| Coprocessor testbench, both cell libraries | 95 of 95 pass | `bash tb/coproc/run_coproc.sh` |
-| Counter file testbench | 67 of 67 pass | `bash tb/counter/run_counter.sh` |
-| Reference model known-answer tests | 55 of 55 pass | `bash model/tests/run_tests.sh` |
+| Coprocessor testbench, both cell libraries | 95 of 95 pass | coproc_tb suite, same run |
+| Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
+| Reference model known-answer tests | 55 of 55 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
 | Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
 | Line coverage of the RTL by the CI set | 93.0 % against 90 % | runs/coverage.md (`make coverage`, commit 4376a0f) |
 | Netlist smoke test | pass | runs/gate.md (an earlier commit, not rerun) |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d) |
-| Planted faults caught | 5 of 7 (RTL, constraint and flow setting among them) | `make mutants`; two survivors listed |
-| Pinout legal on CABGA554 | pass | `bash scripts/test_check_pins.sh` |
+| Planted faults caught | 5 of 7 (RTL, constraint and flow setting among them) | mutants suite, same run; two survivors listed |
+| Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Whole design placed and routed | not met | runs/full-size-routability.md |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
