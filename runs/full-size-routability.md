@@ -114,7 +114,29 @@ netlist (39,105 to 48,404 overused wires after pass 4 on 82dc490) is as large as
 effect of any change tried here, so a comparison between netlists needs
 several seeds each.
 
-## 5. What routing needs next
+## 5. Placement of 82dc490
+
+runs/full-size-routability-placement.png shows the placement of commit
+82dc490, seed 1 (`nextpnr-ecp5 ... --placer static --seed 1 --no-route
+--write`, the netlist of the h runs), drawn by scripts/placement_picture.py
+with each tile coloured by the unit that owns most of its cells: coprocessor
+red (42,045 cells), engines blue (12,440), paths green (11,120), ports orange
+(18,262), host bridge purple (2,659), rest of the shell grey (9,913). The
+coprocessor still fills the lower half of the device. The placement
+estimates of that run are given in the following table.
+
+| Clock | Estimate (MHz) | Constraint (MHz) |
+|---|---|---|
+| clk_core | 39.33 | 50 (FAIL) |
+| clk_tx | 77.79 | 125 (FAIL) |
+| eth0_rxc | 95.31 | 125 (FAIL) |
+| eth1_rxc | 106.02 | 125 (FAIL) |
+| eth2_rxc | 151.13 | 125 |
+| eth3_rxc | 99.75 | 125 (FAIL) |
+| usb_clkout | 80.24 | 60 |
+| clk_mem | 71.76 | 100 (FAIL) |
+
+## 6. What routing needs next
 
 The overuse stops between 22,000 and 34,000 wires on every netlist and seed
 tried, and router1 slows down with more than 100,000 arcs left, so the
@@ -125,7 +147,7 @@ slot (runs/coproc-ooc.md, section 8), and each thread's 48-bit head
 descriptor loads from two sources through a multiplexer per bit. The next
 runs should compare netlists on at least three seeds each.
 
-## 6. Not run
+## 7. Not run
 
 Routing to the end, hold analysis, the sign-off run `make pnr`, the seed runs
 `make seeds`, the crossing report and ecppack on a full-size run.

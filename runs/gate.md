@@ -97,3 +97,16 @@ being edited stopped at once with
   The 36-bit mode (coprocessor banks and engine register files) and the 2-bit
   mode (packet stores) are exercised by basic_forwarding, the other widths
   are not.
+
+## 5. Rerun at commit 55f614d
+
+`make gate` was run again on the netlist of commit 82dc490, whose RTL is the
+same as that of 55f614d. The Verilator build of the netlist took 1,876 s.
+
+```
+PASS synthesized netlist is newer than the RTL
+PASS Verilog netlist build/gate/hvc_top_netlist.v
+PASS Verilator build of the netlist testbench (1876 s)
+PASS basic_forwarding on the netlist
+4 passed, 0 failed
+```
