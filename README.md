@@ -113,7 +113,7 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    with longer wires. Until the design routes, the CI pack suite's steps
    place_route, timing_report, crossings and pack are listed misses.
 2. **No clock is closed on the full device.** The placement estimate of
-   clk_core is 31 to 37 MHz in the runs of runs/full-size-routability.md.
+   clk_core is 31 to 39 MHz in the runs of runs/full-size-routability.md.
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
    commit 20eed24, runs/coproc-ooc.md). Hold and the four seeds of the
