@@ -346,14 +346,29 @@ module hvc_coproc
     end
 
     // Only the thread granted in the previous cycle holds nonzero state, so
-    // one OR serves the pipeline's pick for every thread.
-    logic [38:0] granted_state;
+    // one OR picks it for the pipeline.
+    logic [7:0]  granted_start;
+    logic [8:0]  granted_length;
+    logic        granted_buffer;
+    logic        granted_slot;
+    logic [15:0] granted_mask;
+    logic [3:0]  granted_phase_word;
 
     always_comb begin
-        granted_state = '0;
-        for (int t = 0; t < 32; t++)
-            granted_state = granted_state | {thread_start[t], thread_length[t], thread_buffer[t], thread_slot[t],
-                                             thread_mask[t], thread_phase_word[t]};
+        granted_start      = '0;
+        granted_length     = '0;
+        granted_buffer     = '0;
+        granted_slot       = '0;
+        granted_mask       = '0;
+        granted_phase_word = '0;
+        for (int t = 0; t < 32; t++) begin
+            granted_start      = granted_start | thread_start[t];
+            granted_length     = granted_length | thread_length[t];
+            granted_buffer     = granted_buffer | thread_buffer[t];
+            granted_slot       = granted_slot | thread_slot[t];
+            granted_mask       = granted_mask | thread_mask[t];
+            granted_phase_word = granted_phase_word | thread_phase_word[t];
+        end
     end
 
     hvc_coproc_arbiter arbiter (
@@ -421,12 +436,12 @@ module hvc_coproc
         .grant_second          (grant_second),
         .head_two_slot         (head_two_slot),
         .head_bank_set         (head_bank_set),
-        .thread_start          ({32{granted_state[38:31]}}),
-        .thread_length         ({32{granted_state[30:22]}}),
-        .thread_buffer         ({32{granted_state[21]}}),
-        .thread_slot           ({32{granted_state[20]}}),
-        .thread_mask           ({32{granted_state[19:4]}}),
-        .thread_phase_word     ({32{granted_state[3:0]}}),
+        .granted_start         (granted_start),
+        .granted_length        (granted_length),
+        .granted_buffer        (granted_buffer),
+        .granted_slot          (granted_slot),
+        .granted_mask          (granted_mask),
+        .granted_phase_word    (granted_phase_word),
         .thread_interlocks     (thread_interlocks),
         .thread_conflicts      (thread_conflicts),
         .read_enable           (slot_read_enable),

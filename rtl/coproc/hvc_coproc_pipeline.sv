@@ -21,13 +21,16 @@ module hvc_coproc_pipeline
     input  logic [31:0]           head_two_slot,
     input  logic [31:0][7:0]      head_bank_set,
 
-    // Thread state of the grant cycle
-    input  logic [31:0][7:0]      thread_start,
-    input  logic [31:0][8:0]      thread_length,
-    input  logic [31:0]           thread_buffer,
-    input  logic [31:0]           thread_slot,
-    input  logic [31:0][15:0]     thread_mask,
-    input  logic [31:0][3:0]      thread_phase_word,
+    // Window state of the thread granted in the previous cycle, zero after a
+    // cycle without grant
+    input  logic [7:0]            granted_start,
+    input  logic [8:0]            granted_length,
+    input  logic                  granted_buffer,
+    input  logic                  granted_slot,
+    input  logic [15:0]           granted_mask,
+    input  logic [3:0]            granted_phase_word,
+
+    // Stall counts of every thread's head
     input  logic [31:0][2:0]      thread_interlocks,
     input  logic [31:0][3:0]      thread_conflicts,
 
@@ -158,29 +161,24 @@ module hvc_coproc_pipeline
     logic [3:0]  rd_phase_word;
     logic [5:0]  rd_window;
     logic        rd_first_of_two;
-
-    // Thread state of the grant cycle, picked by the one-hot grant
     logic        rd_slot;
+
+    assign rd_start      = granted_start;
+    assign rd_length     = granted_length;
+    assign rd_buffer     = granted_buffer;
+    assign rd_slot       = granted_slot;
+    assign rd_mask       = granted_mask;
+    assign rd_phase_word = granted_phase_word;
+
+    // Stall counts of the granted thread, picked by the one-hot grant
     logic [2:0]  rd_interlocks;
     logic [3:0]  rd_conflicts;
 
     always_comb begin
-        rd_start      = '0;
-        rd_length     = '0;
-        rd_buffer     = '0;
-        rd_slot       = '0;
-        rd_mask       = '0;
-        rd_phase_word = '0;
         rd_interlocks = '0;
         rd_conflicts  = '0;
         for (int t = 0; t < 32; t++)
             if (rd_granted[t]) begin
-                rd_start      = rd_start | thread_start[t];
-                rd_length     = rd_length | thread_length[t];
-                rd_buffer     = rd_buffer | thread_buffer[t];
-                rd_slot       = rd_slot | thread_slot[t];
-                rd_mask       = rd_mask | thread_mask[t];
-                rd_phase_word = rd_phase_word | thread_phase_word[t];
                 rd_interlocks = rd_interlocks | thread_interlocks[t];
                 rd_conflicts  = rd_conflicts | thread_conflicts[t];
             end
