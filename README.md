@@ -140,9 +140,10 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06
     makes a RAM 1025 deep instead of 1024, which only adds an address bit
-    that is always zero (equivalent). Both stay listed as misses. M01, M02,
-    M04, M05 and M07 are caught (M01 by the case pause_port_mac, M07 by
-    zero_length_header).
+    that is always zero (equivalent), so M08 was drawn in its place. Both
+    stay listed as misses. M01, M02, M04, M05, M07 and M08 are caught (M01 by
+    the case pause_port_mac, M07 by zero_length_header, M08 by every case,
+    because no receive domain becomes ready after power-on).
 11. **Trace readout is slower than the specification's figure.** The host
     bridge builds each response before it sends it, about 10 clk_usb cycles
     per word, so a block read of trace memory delivers about 17.5 MB/s
