@@ -87,7 +87,7 @@ commands and report excerpts.
 | Line coverage of the RTL by the CI set | 93.0 % against 90 % | runs/coverage.md (`make coverage`, commit 4376a0f) |
 | Netlist smoke test | pass | runs/gate.md (`make gate`, netlist of 82dc490) |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d) |
-| Planted faults caught | 5 of 7 (RTL, constraint and flow setting among them) | mutants suite, same run; two survivors listed |
+| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | M01 to M07 in the mutants suite of the 82dc490 run, M08 by `mutate.py run` on its row alone at commit f674622; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Whole design placed and routed | not met | runs/full-size-routability.md |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
