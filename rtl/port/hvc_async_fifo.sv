@@ -46,11 +46,12 @@ module hvc_async_fifo #(
         return binary ^ (binary >> 1);
     endfunction
 
+    // Each bit is its own reduction, so synthesis builds balanced trees
+    // instead of one XOR chain through all bits.
     function automatic logic [PB-1:0] gray_to_binary(input logic [PB-1:0] gray);
         logic [PB-1:0] binary;
-        binary[PB-1] = gray[PB-1];
-        for (int i = PB - 2; i >= 0; i--)
-            binary[i] = binary[i+1] ^ gray[i];
+        for (int i = 0; i < PB; i++)
+            binary[i] = ^(gray >> i);
         return binary;
     endfunction
 
@@ -155,7 +156,9 @@ module hvc_async_fifo #(
     logic          active;
     logic [PB-1:0] write_gray_at_read;
     logic [PB-1:0] write_pointer;
+    logic [PB-1:0] read_pointer_next;
     logic          empty;
+    logic          drained;
 
     hvc_sync #(.WIDTH(PB)) write_pointer_sync (
         .clock    (read_clock),
@@ -168,6 +171,15 @@ module hvc_async_fifo #(
 
     assign empty = read_pointer == write_pointer;
 
+    // The fetch decision uses a registered empty flag. It compares the next
+    // read pointer with the write pointer of the cycle before, which can only
+    // be behind, so the flag may hold one cycle too long but never too short.
+    always_ff @(posedge read_clock or posedge read_reset_async)
+        if (read_reset_async)                   drained <= 1'b1;
+        else if (read_reset_sync || read_clear) drained <= 1'b1;
+        else if (fetch)                         drained <= read_pointer_next == write_pointer;
+        else                                    drained <= empty;
+
     // Registered so that the handshake's synchronizers stay off the fetch
     // path.  Every fall of the level comes with a clear or a reset, which
     // override a fetch in that cycle.
@@ -179,20 +191,24 @@ module hvc_async_fifo #(
     assign read_active = active;
     assign read_hold   = READ_DRAINS && (!empty || ram_valid || read_valid || read_busy);
     assign move        = ram_valid && (!read_valid || read_take);
-    assign fetch       = active && !empty && (!ram_valid || move);
+    assign fetch       = active && !drained && (!ram_valid || move);
 
     always_ff @(posedge read_clock or posedge read_reset_async)
         if (read_reset_async) begin
-            read_pointer <= '0;
-            ram_valid    <= 1'b0;
-            read_valid   <= 1'b0;
+            read_pointer      <= '0;
+            read_pointer_next <= PB'(1);
+            ram_valid         <= 1'b0;
+            read_valid        <= 1'b0;
         end else if (read_reset_sync || read_clear) begin
-            read_pointer <= '0;
-            ram_valid    <= 1'b0;
-            read_valid   <= 1'b0;
+            read_pointer      <= '0;
+            read_pointer_next <= PB'(1);
+            ram_valid         <= 1'b0;
+            read_valid        <= 1'b0;
         end else begin
-            if (fetch)
-                read_pointer <= read_pointer + 1'b1;
+            if (fetch) begin
+                read_pointer      <= read_pointer_next;
+                read_pointer_next <= read_pointer_next + 1'b1;
+            end
             if (fetch)
                 ram_valid <= 1'b1;
             else if (move)
@@ -210,7 +226,7 @@ module hvc_async_fifo #(
     always_ff @(posedge read_clock or posedge power_on_reset)
         if (power_on_reset)  read_gray <= '0;
         else if (read_clear) read_gray <= '0;
-        else if (fetch)      read_gray <= binary_to_gray(read_pointer + 1'b1);
+        else if (fetch)      read_gray <= binary_to_gray(read_pointer_next);
 
 endmodule
 

@@ -149,6 +149,9 @@ module hvc_port_tx_mac
     // ------------------------------------------------------------------------
 
     logic [10:0] position;
+    logic [5:0]  pause_index;
+    logic [7:0]  pause_next;
+    logic        short_data;
     logic [1:0]  lane;
     logic [1:0]  entry_last_lane;
     logic        entry_last;
@@ -167,8 +170,10 @@ module hvc_port_tx_mac
     assign fifo_byte       = entry_word[{~lane, 3'b000} +: 8];
     assign word_done       = lane == entry_last_lane;
 
+    // The PAUSE frame byte is looked up one cycle ahead and registered, with
+    // pause_index one byte ahead of position while the frame data is sent.
     always_comb begin
-        case (position[4:0])
+        case (pause_index[4:0])
             5'd0:    pause_byte = PAUSE_ADDRESS[47:40];
             5'd1:    pause_byte = PAUSE_ADDRESS[39:32];
             5'd2:    pause_byte = PAUSE_ADDRESS[31:24];
@@ -189,9 +194,25 @@ module hvc_port_tx_mac
             5'd17:   pause_byte = frame_quanta[7:0];
             default: pause_byte = 8'h00;
         endcase
-        if (position > 11'd17)
+        if (pause_index > 6'd17)
             pause_byte = 8'h00;
     end
+
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset) begin
+            pause_index <= '0;
+            pause_next  <= '0;
+            short_data  <= 1'b1;
+        end else begin
+            if (state == DATA || (state == PREAMBLE && position[2:0] == 3'd7))
+                pause_index <= pause_index + 1'b1;
+            else
+                pause_index <= '0;
+            pause_next <= pause_byte;
+            // Position < MINIMUM_DATA - 1 in the next DATA cycle. The position
+            // steps by one through DATA, so a sticky flag replaces the compare.
+            short_data <= state != DATA || (short_data && position[5:0] != 6'(MINIMUM_DATA - 2));
+        end
 
     assign start_fifo    = state == IDLE && !pause_start && entry_valid && fifo_active
                            && link_up && transmit_enable && !paused;
@@ -203,7 +224,7 @@ module hvc_port_tx_mac
     assign cut_now   = (reset && (state == PREAMBLE || state == DATA || state == PAD))
                        || (from_fifo && (state == PREAMBLE || state == DATA)
                            && (!fifo_active || (state == DATA && !entry_valid)));
-    assign data_done = from_fifo ? (word_done && entry_last) : position == 11'(MINIMUM_DATA - 1);
+    assign data_done = from_fifo ? (word_done && entry_last) : position[5:0] == 6'(MINIMUM_DATA - 1);
 
     // A take without a valid entry, or during a clear, has no effect.
     assign entry_take = (state == DATA && from_fifo && word_done) || state == DISCARD;
@@ -221,7 +242,6 @@ module hvc_port_tx_mac
             state        <= IDLE;
             from_fifo    <= 1'b0;
             frame_quanta <= '0;
-            position     <= '0;
             lane         <= '0;
             frame_bytes  <= '0;
             line_byte    <= '0;
@@ -242,7 +262,6 @@ module hvc_port_tx_mac
 
             case (state)
                 IDLE: begin
-                    position <= '0;
                     lane     <= '0;
                     if (pause_start) begin
                         state        <= PREAMBLE;
@@ -261,15 +280,12 @@ module hvc_port_tx_mac
                     if (cut_now) begin
                         line_error <= 1'b1;
                         state      <= CUT;
-                        position   <= '0;
-                    end else if (position == 11'd7) begin
+                    end else if (position[2:0] == 3'd7) begin
                         line_byte <= 8'hD5;
                         line_crc  <= CRC_START;
                         state     <= DATA;
-                        position  <= '0;
                     end else begin
                         line_byte <= 8'h55;
-                        position  <= position + 1'b1;
                     end
                 end
 
@@ -278,22 +294,18 @@ module hvc_port_tx_mac
                         line_enable <= 1'b1;
                         line_error  <= 1'b1;
                         state       <= CUT;
-                        position    <= '0;
                     end else begin
                         line_enable <= 1'b1;
-                        line_byte   <= from_fifo ? fifo_byte : pause_byte;
+                        line_byte   <= from_fifo ? fifo_byte : pause_next;
                         line_crc    <= CRC_UPDATE;
-                        position    <= position + 1'b1;
                         if (from_fifo)
                             lane <= word_done ? 2'd0 : lane + 1'b1;
                         if (data_done) begin
                             frame_bytes <= position + 1'b1;
-                            if (position < 11'(MINIMUM_DATA - 1)) begin
+                            if (short_data)
                                 state <= PAD;
-                            end else begin
-                                state    <= FCS;
-                                position <= '0;
-                            end
+                            else
+                                state <= FCS;
                         end
                     end
                 end
@@ -303,14 +315,11 @@ module hvc_port_tx_mac
                     if (cut_now) begin
                         line_error <= 1'b1;
                         state      <= CUT;
-                        position   <= '0;
                     end else begin
                         line_crc <= CRC_UPDATE;
-                        position <= position + 1'b1;
-                        if (position == 11'(MINIMUM_DATA - 1)) begin
+                        if (position[5:0] == 6'(MINIMUM_DATA - 1)) begin
                             frame_bytes <= 11'(MINIMUM_DATA);
                             state       <= FCS;
-                            position    <= '0;
                         end
                     end
                 end
@@ -320,24 +329,38 @@ module hvc_port_tx_mac
                     line_error  <= state == CUT;
                     line_fcs    <= 1'b1;
                     line_invert <= state == FCS;
-                    position    <= position + 1'b1;
-                    if (position == 11'd3) begin
-                        state    <= GAP;
-                        position <= '0;
-                    end
+                    if (position[1:0] == 2'd3)
+                        state <= GAP;
                 end
 
-                GAP: begin
-                    position <= position + 1'b1;
-                    if (position == 11'(GAP_BYTES - 2))
+                GAP:
+                    if (position[3:0] == 4'(GAP_BYTES - 2))
                         state <= IDLE;
-                end
 
                 default:
                     if (!fifo_active || (entry_valid && entry_last))
                         state <= IDLE;
             endcase
         end
+
+    // ------------------------------------------------------------------------
+    // Byte position
+    // ------------------------------------------------------------------------
+
+    // The position counts in every cycle and restarts at each step of the
+    // frame, so only one gate follows its adder.
+    logic restart;
+
+    assign restart = state == IDLE || cut_now
+                     || (state == PREAMBLE && position[2:0] == 3'd7)
+                     || (state == DATA && data_done && !short_data)
+                     || (state == PAD && position[5:0] == 6'(MINIMUM_DATA - 1))
+                     || ((state == FCS || state == CUT) && position[1:0] == 2'd3);
+
+    always_ff @(posedge clock or posedge mac_reset)
+        if (mac_reset)    position <= '0;
+        else if (restart) position <= '0;
+        else              position <= position + 1'b1;
 
     // ------------------------------------------------------------------------
     // CRC and FCS insertion
@@ -371,7 +394,7 @@ module hvc_port_tx_mac
 
     logic frame_end;
 
-    assign frame_end = state == FCS && position == 11'd3;
+    assign frame_end = state == FCS && position[1:0] == 2'd3;
 
     always_ff @(posedge clock or posedge mac_reset)
         if (mac_reset) begin

@@ -152,7 +152,11 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     capture on.** Host reads of trace memory are checked for their status
     codes only, and the trace window tables only by scratch runs outside the
     repository.
-13. **The port's receive and transmit clocks have less margin out of context
-    than the flow asks of each unit.** They meet 125 MHz at 137 to 156 MHz
-    on three seeds (runs/port-ooc.md), below the third above the clock
-    (167 MHz) that leaves room for the full device.
+13. **The port's transmit clock has less margin out of context than the
+    flow asks of each unit.** After the receive and transmit MAC rework of
+    runs/port-ooc.md section 8, the receive clock reaches 185 to 193 MHz on
+    seeds 1 to 3 against the 167 MHz that leaves a third for the full
+    device, but clk_tx reaches 167.11 MHz only on seed 1 and 162.42 and
+    161.47 MHz on seeds 2 and 3. The limit is the transmit FIFO's EBR read
+    without its output register (5.05 ns clock to output), which synthesis
+    does not enable for an inferred RAM.

@@ -244,3 +244,126 @@ The clk_tx and rgmii_rxc logic was not changed, and their spread comes from
 placement. The saving of 229 TRELLIS_COMB per port is smaller than the 320
 carry halves of the ten counters, because the file adds its pending counts,
 its fold adder with the zero gating of unwritten words, and its RAM.
+
+## 8. Receive and transmit clocks at 167 MHz
+
+Every unit is placed alone at about a third above its clock, so the two
+125 MHz clocks of the port were judged against 167 MHz, as clk_core is against
+67 MHz. The run used the commands of section 2 with rtl/subsystem/hvc_counter_file.sv
+in the file list, `--threads 1 --detailed-timing-report` in place of
+`--threads 2`, and the three seeds side by side. clocks.py was not changed, so
+the report says PASS at 125 MHz and the Fmax figures are read against 167 MHz.
+The "before" column is the committed sources at the start of this change, placed
+the same way, and it differs from the figures of section 7.
+
+### 8.1 Causes
+
+The worst receive path ran from the FIFO's reset handshake, through the clear
+level and the status entry selection, into the EBR write data:
+
+    Info:   clk-to-q  0.46  0.46 Source rx_fifo.write_handshake.request_TRELLIS_FF_Q.Q
+    Info:      setup  0.20  6.80 Source rx_fifo.storage.memory.0.1.DIA9
+    Info: 1.91 ns logic, 4.90 ns routing
+
+The worst transmit path had six LUT levels from the byte position through the
+PAUSE frame table, the 11-bit position compares and the cut decision into the
+line byte register (7.23 ns, 5.31 ns of it routing). Once these were removed,
+the next paths were the Gray-to-binary conversions of both FIFOs (nine levels,
+one XOR chain through all 11 bits), the receive write pointer, whose increment
+decode entered the carry chain at bit 0, and the transmit FIFO's fetch decision
+behind the 11-bit empty compare.
+
+### 8.2 Fixes
+
+The receive MAC gained a second input stage. It carries the byte with its
+registered decodes (SFD, preamble, the six bytes of the PAUSE address) and the
+data half of the CRC, crc32_byte(0, data), so the CRC register only adds
+crc32_byte(crc, 0) to it. The pin register stays free of logic. A one-hot
+header position replaces the byte count compares of the header fields, and the
+length and CRC checks are registered flags, which are final in FLUSH because
+their sources stop changing in the FRAME cycle that sees RX_DV low. The status
+length is computed in FLUSH. The FIFO write port is registered (write, address,
+data, publish and publish pointer). The clear gates only the enables, and a
+write or publish still in the register when a clear starts is overridden,
+because the clear level lasts at least two cycles. The write pointer is either
+loaded (clear, status entry) or incremented, with the increment decode as a
+select on a free-running adder. The PORT_RX_DROP_NOT_READY event is counted one
+cycle late.
+
+The transmit MAC looks up the PAUSE frame byte one cycle ahead into a register,
+using an index one byte ahead of the position. Each position compare uses only
+the bits that its state can reach (3 bits in PREAMBLE, 6 in DATA and PAD, 2 in
+FCS and CUT, 4 in GAP), the padding decision comes from a sticky flag, and the
+position is written as restart or increment.
+
+In hvc_async_fifo each binary pointer bit is its own XOR reduction of the Gray
+code. The fetch decision uses a registered empty flag, which compares the next
+read pointer with the write pointer of the cycle before. That pointer can only
+be behind, so the flag can stay set one cycle too long but is never clear while
+the FIFO is empty. The drain hold of the receive FIFO still uses the exact
+compare. The next read pointer is kept in a register, which also feeds the read
+Gray pointer.
+
+### 8.3 Results
+
+The routed Fmax of seeds 1 to 3 is given in the following table.
+
+| Clock     | Before, seeds 1 / 2 / 3      | After, seeds 1 / 2 / 3       | Target  |
+|-----------|------------------------------|------------------------------|---------|
+| clk_core  | 103.99 / 102.95 / 105.89 MHz | 105.21 / 103.67 / 103.69 MHz | 67 MHz  |
+| clk_tx    | 138.37 / 136.17 / 135.69 MHz | 167.11 / 162.42 / 161.47 MHz | 167 MHz |
+| rgmii_rxc | 146.97 / 128.87 / 134.92 MHz | 192.79 / 189.72 / 185.32 MHz | 167 MHz |
+
+rgmii_rxc meets the target on all three seeds. clk_tx meets it on seed 1 only,
+so the target of seed 1 and one further seed is not met for clk_tx. Its worst
+path on seeds 1 and 2 is the transmit FIFO's EBR read into the fabric output
+register, with no logic between them:
+
+    Info:   clk-to-q  5.05  5.05 Source tx_fifo.storage.memory.0.0.DOB11
+    Info:    routing  0.94  5.98 Net tx_fifo.ram_data[11] (33,46) -> (33,47)     seed 1
+    Info:   clk-to-q  5.05  5.05 Source tx_fifo.storage.memory.0.1.DOB14
+    Info:    routing  1.11  6.16 Net tx_fifo.ram_data[32] (62,22) -> (62,26)     seed 2
+
+A DP16KD without output register has 5.05 ns from clock to output, so 167 MHz
+leaves at most 0.94 ns for the route to the next flip-flop. The EBR output
+register (REGMODE_B = OUTREG, 0.81 ns in the speed 7 timing data) would remove
+this path, but the yosys block RAM mapping always sets NOREG. An instance of
+DP16KD would need the netlist testbench's DP16KD model, which covers
+unregistered outputs only, to learn OUTREG. A trial with a second capture
+register, fed by the EBR and feeding only the output register, did no better
+(6.04 to 6.29 ns on the three seeds) and was not kept. On seed 3 the worst path
+is logic (6.19 ns, five levels) from the last-lane bits of the FIFO output
+through the transmit MAC's take into the FIFO's clock enables.
+
+The cell counts are given in the following table (yosys cell counts, nextpnr
+packing of seed 1 in the last row).
+
+| Figure                 | Before | After |
+|------------------------|--------|-------|
+| LUT4                   | 1,577  | 1,652 |
+| CCU2C                  | 425    | 412   |
+| PFUMX                  | 151    | 142   |
+| Flip-flop              | 2,032  | 2,215 |
+| DP16KD                 | 21     | 21    |
+| TRELLIS_COMB (nextpnr) | 2,721  | 2,762 |
+
+### 8.4 Behaviour
+
+Section 7 of the specification gives no cycle count for the receive pipe, so
+the two added stages delay the receive FIFO writes and the frame's publish by
+two receive clock cycles. Nothing between the transmit sequencer and the pins
+changed, so the bytes on the wire and the hold of a transmit reset (at most
+seven cycles) are as before. A published transmit FIFO entry can reach the MAC
+one cycle later than before, which is not visible at the pins, because a frame
+starts only when it is whole in the FIFO.
+
+### 8.5 Checks and gaps
+
+The top-level testbench (`bash tb/run_top.sh --jobs 3`) passed all 24 cases,
+and `bash scripts/lint.sh` passed. The two planted faults of the port
+(PAUSE source address byte and received type compare, each raised by one) were
+applied to a copy of these sources. pause_port_mac failed on each of them, and
+stall_pause on the second. Hold times, the pin cells, the full-device placement and the netlist test
+(`make gate`) were not run with these sources, and only seeds 1 to 3 were
+placed. The argument that the registered empty flag is never early was not
+checked formally.
