@@ -133,10 +133,25 @@ module hvc_coproc
     logic [4:0][8:0]   unit_length;
     logic [4:0][47:0]  unit_descriptor;
 
+    // The window of the pushing thread is picked one-hot, two threads per
+    // LUT, because a binary 8:1 select takes seven.
     for (genvar e = 0; e < 4; e++) begin : push_unit
+        logic [7:0] pushed_start;
+        logic [8:0] pushed_length;
+
+        always_comb begin
+            pushed_start  = '0;
+            pushed_length = '0;
+            for (int t = 0; t < 8; t++)
+                if (request_thread[e] == 3'(t)) begin
+                    pushed_start  = pushed_start | start[8 * e + t];
+                    pushed_length = pushed_length | length[8 * e + t];
+                end
+        end
+
+        assign unit_start[e]   = pushed_start;
+        assign unit_length[e]  = pushed_length;
         assign unit_request[e] = push_request[e];
-        assign unit_start[e]   = start[8 * e + 32'(request_thread[e])];
-        assign unit_length[e]  = length[8 * e + 32'(request_thread[e])];
     end
 
     // The thread to describe is chosen at the end of the previous cycle, so
@@ -394,9 +409,9 @@ module hvc_coproc
     logic [7:0][6:0]   slot_write_row;
     logic [7:0][136:0] slot_write_data;
     logic [7:0]        read_zero;
-    logic [7:0][127:0] word_raw;
-    logic [7:0][7:0]   word_syndrome;
-    logic [7:0]        word_parity;
+    logic [7:0][127:0] word_data;
+    logic [7:0]        word_corrected;
+    logic [7:0]        word_uncorrectable;
 
     logic              checked_valid;
     logic [5:0]        checked_window;
@@ -452,9 +467,9 @@ module hvc_coproc
         .write_data            (slot_write_data),
         .read_busy             (slot_read_busy),
         .write_later           (slot_write_later),
-        .word_raw              (word_raw),
-        .word_syndrome         (word_syndrome),
-        .word_parity           (word_parity),
+        .word_data             (word_data),
+        .word_corrected        (word_corrected),
+        .word_uncorrectable    (word_uncorrectable),
         .checked_valid         (checked_valid),
         .checked_window        (checked_window),
         .checked_corrected     (checked_corrected),
@@ -543,9 +558,9 @@ module hvc_coproc
         .write_data            (access_write_data),
         .read_enable           (access_read_enable),
         .read_row              (access_read_row),
-        .word_raw              (word_raw),
-        .word_syndrome         (word_syndrome),
-        .word_parity           (word_parity),
+        .word_data             (word_data),
+        .word_corrected        (word_corrected),
+        .word_uncorrectable    (word_uncorrectable),
         .checked_valid         (checked_valid),
         .checked_window        (checked_window),
         .checked_corrected     (checked_corrected),
@@ -579,9 +594,9 @@ module hvc_coproc
         .write_enable       (bank_write_enable),
         .write_row          (bank_write_row),
         .write_data         (bank_write_data),
-        .word_raw           (word_raw),
-        .word_syndrome      (word_syndrome),
-        .word_parity        (word_parity)
+        .word_data          (word_data),
+        .word_corrected     (word_corrected),
+        .word_uncorrectable (word_uncorrectable)
     );
 
     // ------------------------------------------------------------------------

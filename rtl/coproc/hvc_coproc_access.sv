@@ -40,9 +40,9 @@ module hvc_coproc_access (
     output logic [136:0]          write_data,
     output logic [7:0]            read_enable,
     output logic [6:0]            read_row,
-    input  logic [7:0][127:0]     word_raw,
-    input  logic [7:0][7:0]       word_syndrome,
-    input  logic [7:0]            word_parity,
+    input  logic [7:0][127:0]     word_data,
+    input  logic [7:0]            word_corrected,
+    input  logic [7:0]            word_uncorrectable,
 
     // Check results of rewriter reads
     output logic                  checked_valid,
@@ -212,12 +212,8 @@ module hvc_coproc_access (
         read_stage_window[1] <= read_stage_window[0];
     end
 
-    // One-hot bank select for the returned word, shared by the rewriters, and
-    // one correction after the select
+    // One-hot bank select for the returned word, shared by the rewriters
     logic [7:0]   read_stage_select;
-    logic [127:0] read_raw;
-    logic [7:0]   read_syndrome;
-    logic         read_parity;
     logic [127:0] read_word_data;
     logic         read_corrected;
     logic         read_uncorrectable;
@@ -226,24 +222,15 @@ module hvc_coproc_access (
         read_stage_select <= 8'b1 << read_stage_bank[0];
 
     always_comb begin
-        read_raw      = '0;
-        read_syndrome = '0;
-        read_parity   = '0;
+        read_word_data     = '0;
+        read_corrected     = 1'b0;
+        read_uncorrectable = 1'b0;
         for (int b = 0; b < 8; b++) begin
-            read_raw      = read_raw | (word_raw[b] & {128{read_stage_select[b]}});
-            read_syndrome = read_syndrome | (word_syndrome[b] & {8{read_stage_select[b]}});
-            read_parity   = read_parity | (word_parity[b] && read_stage_select[b]);
+            read_word_data     = read_word_data | (word_data[b] & {128{read_stage_select[b]}});
+            read_corrected     = read_corrected | (word_corrected[b] && read_stage_select[b]);
+            read_uncorrectable = read_uncorrectable | (word_uncorrectable[b] && read_stage_select[b]);
         end
     end
-
-    hvc_coproc_ecc_correct read_correct (
-        .raw           (read_raw),
-        .syndrome      (read_syndrome),
-        .parity        (read_parity),
-        .data          (read_word_data),
-        .corrected     (read_corrected),
-        .uncorrectable (read_uncorrectable)
-    );
 
     for (genvar e = 0; e < 4; e++) begin : reply
         assign read_data_valid[e] = read_stage_valid[1] && read_stage_engine[1] == 2'(e);

@@ -1,6 +1,6 @@
 // ============================================================================
 // hvc_coproc_banks.sv
-// Eight ECC word banks with their check registers
+// Eight ECC word banks with corrected word registers
 // ============================================================================
 
 module hvc_coproc_banks (
@@ -15,9 +15,9 @@ module hvc_coproc_banks (
     input  logic [7:0][6:0]       write_row,
     input  logic [7:0][136:0]     write_data,
 
-    output logic [7:0][127:0]     word_raw,
-    output logic [7:0][7:0]       word_syndrome,
-    output logic [7:0]            word_parity
+    output logic [7:0][127:0]     word_data,
+    output logic [7:0]            word_corrected,
+    output logic [7:0]            word_uncorrectable
 );
 
     logic [7:0] read_taken;
@@ -31,6 +31,9 @@ module hvc_coproc_banks (
         logic [136:0] stored;
         logic [7:0]   syndrome;
         logic         parity;
+        logic [127:0] data;
+        logic         corrected;
+        logic         uncorrectable;
 
         hvc_ram_sdp #(
             .WIDTH (137),
@@ -52,23 +55,32 @@ module hvc_coproc_banks (
             .parity   (parity)
         );
 
-        // The correction waits for the next stage, which keeps the path
-        // from the block RAM output short.  A word is held until the bank is
-        // read again, which carries the boundary word of a two-slot edit from
-        // its first slot to its second.  An unchecked word reads as zero
-        // with a clean syndrome.
+        hvc_coproc_ecc_correct correct (
+            .raw           (stored[127:0]),
+            .syndrome      (syndrome),
+            .parity        (parity),
+            .data          (data),
+            .corrected     (corrected),
+            .uncorrectable (uncorrectable)
+        );
+
+        // The word is corrected before its register, so every later use
+        // reads flops and the correction is one LUT per bit.  A word is held
+        // until the bank is read again, which carries the boundary word of a
+        // two-slot edit from its first slot to its second.  An unchecked word
+        // reads as zero without error, through the synchronous clear.
         always_ff @(posedge clock)
             if (reset) begin
-                word_syndrome[bank] <= '0;
-                word_parity[bank]   <= 1'b0;
+                word_corrected[bank]     <= 1'b0;
+                word_uncorrectable[bank] <= 1'b0;
             end else if (read_taken[bank]) begin
-                word_syndrome[bank] <= read_zero[bank] ? 8'd0 : syndrome;
-                word_parity[bank]   <= !read_zero[bank] && parity;
+                word_corrected[bank]     <= !read_zero[bank] && corrected;
+                word_uncorrectable[bank] <= !read_zero[bank] && uncorrectable;
             end
 
         always_ff @(posedge clock)
             if (read_taken[bank])
-                word_raw[bank] <= read_zero[bank] ? 128'd0 : stored[127:0];
+                word_data[bank] <= read_zero[bank] ? 128'd0 : data;
 
     end
 

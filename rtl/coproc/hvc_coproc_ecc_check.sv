@@ -11,16 +11,10 @@ module hvc_coproc_ecc_check
     output logic         parity
 );
 
-    logic [127:0] raw;
-    logic [7:0]   check_bits;
+    logic [8:0] sums;
 
-    assign raw        = stored[127:0];
-    assign check_bits = stored[135:128];
-
-    always_comb
-        for (int c = 0; c < 8; c++)
-            syndrome[c] = ^(raw & ECC_MASKS[128 * c +: 128]) ^ check_bits[c];
-
-    assign parity = ^stored;
+    assign sums     = ecc_data_sums(stored[127:0]);
+    assign syndrome = sums[7:0] ^ stored[135:128];
+    assign parity   = sums[8] ^ (^stored[136:128]);
 
 endmodule

@@ -1,6 +1,6 @@
 // ============================================================================
 // hvc_coproc_ecc_correct.sv
-// Single-bit correction from a registered syndrome
+// Single-bit correction from syndrome and parity
 // ============================================================================
 
 module hvc_coproc_ecc_correct

@@ -43,9 +43,9 @@ module hvc_coproc_pipeline
     output logic [7:0][136:0]     write_data,
     output logic [7:0]            read_busy,
     output logic [7:0]            write_later,
-    input  logic [7:0][127:0]     word_raw,
-    input  logic [7:0][7:0]       word_syndrome,
-    input  logic [7:0]            word_parity,
+    input  logic [7:0][127:0]     word_data,
+    input  logic [7:0]            word_corrected,
+    input  logic [7:0]            word_uncorrectable,
 
     // Rewriter check results and loader handover
     input  logic                  checked_valid,
@@ -545,22 +545,6 @@ module hvc_coproc_pipeline
     assign al_start_from  = 16'hFFFF << al_from_lane;
     assign al_end_before  = ~(16'hFFFF << al_to_lane);
 
-    // Correction of the words read in the previous cycle
-    logic [7:0][127:0] word_data;
-    logic [7:0]        word_corrected;
-    logic [7:0]        word_uncorrectable;
-
-    for (genvar b = 0; b < 8; b++) begin : al_correct
-        hvc_coproc_ecc_correct correct (
-            .raw           (word_raw[b]),
-            .syndrome      (word_syndrome[b]),
-            .parity        (word_parity[b]),
-            .data          (word_data[b]),
-            .corrected     (word_corrected[b]),
-            .uncorrectable (word_uncorrectable[b])
-        );
-    end
-
     // Ring byte j is bank j / 16, byte j % 16, which is window byte j modulo
     // 128 for every word of the slot.
     logic [127:0][7:0] al_ring;
@@ -575,31 +559,43 @@ module hvc_coproc_pipeline
         assign al_turned[j] = al_shift_index[2] ? al_nine[(j + 4) % 128] : al_nine[j];
     end
 
-    // Field bytes for an extract: the word of the field and the first four
-    // bytes of the next bank, picked by one-hot bank selects.
-    logic [7:0]   al_field_low;
-    logic [7:0]   al_field_high;
-    logic [159:0] al_field_words;
-    logic [5:0]   al_extract_shift;
+    // Field bytes for an extract: the four-byte group of the field byte and
+    // the next one, as the even and the odd group of the pair.  Lane l of a
+    // bank is then in the even group for l[2] = 0 and in the odd one
+    // otherwise, so the old bytes of a modify need no further select.
+    logic [3:0]  al_odd_group;
+    logic [3:0]  al_even_group;
+    logic [15:0] al_odd_select;
+    logic [15:0] al_even_select;
+    logic [31:0] al_field_even;
+    logic [31:0] al_field_odd;
+    logic [5:0]  al_extract_shift;
 
-    assign al_field_low  = 8'b1 << al_field_byte[6:4];
-    assign al_field_high = 8'b1 << 3'(al_field_byte[6:4] + 3'd1);
+    assign al_odd_group   = al_field_byte[6:3];
+    assign al_even_group  = al_field_byte[6:3] + {3'd0, al_field_byte[2]};
+    assign al_odd_select  = 16'b1 << al_odd_group;
+    assign al_even_select = 16'b1 << al_even_group;
 
-    logic [159:0] al_field_part [8];
+    logic [31:0] al_even_part [16];
+    logic [31:0] al_odd_part [16];
 
-    for (genvar k = 0; k < 8; k++) begin : al_field_bank
-        assign al_field_part[k] = ({word_data[k], 32'd0} & {160{al_field_low[k]}}) |
-                                  ({128'd0, word_data[k][127:96]} & {160{al_field_high[k]}});
+    for (genvar g = 0; g < 16; g++) begin : al_field_group
+        assign al_even_part[g] = word_data[g / 2][127 - 64 * (g % 2) -: 32] & {32{al_even_select[g]}};
+        assign al_odd_part[g]  = word_data[g / 2][95 - 64 * (g % 2) -: 32] & {32{al_odd_select[g]}};
     end
 
     always_comb begin
-        al_field_words = '0;
-        for (int k = 0; k < 8; k++)
-            al_field_words = al_field_words | al_field_part[k];
+        al_field_even = '0;
+        al_field_odd  = '0;
+        for (int g = 0; g < 16; g++) begin
+            al_field_even = al_field_even | al_even_part[g];
+            al_field_odd  = al_field_odd | al_odd_part[g];
+        end
     end
 
-    // The field is taken from the eight bytes at its aligned group of four.
-    assign al_extract_shift = al_field_shift + 6'd24 - {1'b0, al_field_byte[1:0], 3'b0};
+    // The field is taken from the eight bytes of the pair, rotated, because
+    // the pair holds the field's group first only when that group is even.
+    assign al_extract_shift = al_field_shift + 6'd24 - {1'b0, al_field_byte[1:0], 3'b0} + {al_field_byte[2], 5'd0};
 
     // Patch lanes.  Patch byte i goes to lane (place + i) mod 16, in the bank
     // of the place or, for a lane below the place, in the next bank.
@@ -643,18 +639,14 @@ module hvc_coproc_pipeline
     assign al_last_bits       = 8'hFF << ~al_last_bit;
 
     // The bits of a modify outside its field keep the old bytes, which the
-    // field words hold: the field bank, then four lanes of the next bank.
+    // field groups hold.
     for (genvar l = 0; l < 16; l++) begin : al_patch_lanes
         logic [7:0] bits;
         logic [7:0] old;
 
         assign bits = (al_patch_first[l] ? al_first_bits : 8'hFF) & (al_patch_last_lane[l] ? al_last_bits : 8'hFF);
 
-        if (l < 4) begin : shared
-            assign old = al_patch_from[l] ? al_field_words[159 - 8 * l -: 8] : al_field_words[31 - 8 * l -: 8];
-        end else begin : own
-            assign old = al_field_words[159 - 8 * l -: 8];
-        end
+        assign old = l % 8 < 4 ? al_field_even[31 - 8 * (l % 4) -: 8] : al_field_odd[31 - 8 * (l % 4) -: 8];
 
         assign al_patch_merged[l] = (bits & al_patch_value[15 - l]) | (~bits & old);
     end
@@ -687,7 +679,6 @@ module hvc_coproc_pipeline
     logic [7:0]        op_write;
     logic [7:0]        op_poison;
     logic [7:0]        op_row;
-    logic [1:0]        op_field_group;
     logic [5:0]        op_extract_shift;
     logic [4:0]        op_size;
     logic [1:0]        op_shift_index;
@@ -702,7 +693,7 @@ module hvc_coproc_pipeline
     logic [7:0]        op_end_equal;
     logic [15:0]       op_end_before;
     logic [127:0][7:0] op_patch;
-    logic [159:0]      op_field_words;
+    logic [63:0]       op_field_pair;
     logic [7:0]        op_start;
     logic [8:0]        op_length;
     logic [1:0]        op_action;
@@ -728,7 +719,6 @@ module hvc_coproc_pipeline
         op_refused       <= al_refused;
         op_poison        <= al_uncorrectable;
         op_row           <= al_row;
-        op_field_group   <= al_field_byte[3:2];
         op_extract_shift <= al_extract_shift;
         op_size          <= al_size;
         op_shift_index   <= al_shift_index[1:0];
@@ -741,7 +731,7 @@ module hvc_coproc_pipeline
         op_end_below     <= al_end_below;
         op_end_equal     <= al_end_equal;
         op_end_before    <= al_end_before;
-        op_field_words   <= al_field_words;
+        op_field_pair    <= {al_field_even, al_field_odd};
         op_start         <= al_start;
         op_length        <= al_length;
         op_action        <= al_action;
@@ -786,13 +776,13 @@ module hvc_coproc_pipeline
         assign op_merged[BANK][127 - 8 * LANE -: 8] = moved ? op_shifted[j] : op_ring[j] | op_patch[j];
     end
 
-    logic [63:0] op_field_group_bits;
+    logic [31:0] op_field_turned;
     logic [31:0] op_field;
     logic [31:0] op_field_ones;
 
-    assign op_field_group_bits = op_field_words[159 - 32 * op_field_group -: 64];
-    assign op_field_ones       = 32'hFFFF_FFFF >> ~op_size;
-    assign op_field            = op_refused ? 32'd0 : 32'(op_field_group_bits >> op_extract_shift) & op_field_ones;
+    assign op_field_turned = 32'({op_field_pair, op_field_pair} >> op_extract_shift);
+    assign op_field_ones   = 32'hFFFF_FFFF >> ~op_size;
+    assign op_field        = op_refused ? 32'd0 : op_field_turned & op_field_ones;
 
     // ------------------------------------------------------------------------
     // Window flags
@@ -802,6 +792,37 @@ module hvc_coproc_pipeline
     // from the old contents and is dropped.
     logic [63:0][2:0] flags;
 
+    // Window decodes in two halves: bits 5:3 with the valid, bits 2:0 with
+    // the flag to set, so that each flag takes one LUT for its set.
+    logic [7:0]      al_flag_group;
+    logic [2:0][7:0] al_flag_member;
+    logic [7:0]      checked_group;
+    logic [2:0][7:0] checked_member;
+    logic [2:0]      al_flag_set;
+    logic [2:0]      checked_set;
+    logic [3:0][3:0] load_low;
+    logic [3:0][3:0] load_high;
+
+    assign al_flag_set = {al_flag_single, al_refused, al_flag_double};
+    assign checked_set = {checked_corrected, 1'b0, checked_uncorrectable};
+
+    for (genvar i = 0; i < 8; i++) begin : flag_decode
+        assign al_flag_group[i] = al_valid && al_window[5:3] == 3'(i);
+        assign checked_group[i] = checked_valid && checked_window[5:3] == 3'(i);
+
+        for (genvar k = 0; k < 3; k++) begin : member
+            assign al_flag_member[k][i] = al_flag_set[k] && al_window[2:0] == 3'(i);
+            assign checked_member[k][i] = checked_set[k] && checked_window[2:0] == 3'(i);
+        end
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : clear_decode
+        for (genvar i = 0; i < 4; i++) begin : part
+            assign load_low[e][i]  = load_done_valid[e] && load_done_buffer[e][1:0] == 2'(i);
+            assign load_high[e][i] = load_done_buffer[e][3:2] == 2'(i);
+        end
+    end
+
     // Each flag bit is a set-only flop, so a set is its enable and a clear its
     // synchronous reset.
     for (genvar w = 0; w < 64; w++) begin : window_flags
@@ -809,11 +830,12 @@ module hvc_coproc_pipeline
         logic [2:0] set;
         logic [2:0] state;
 
-        assign clear = load_done_valid[w / 16] && load_done_buffer[w / 16] == 4'(w % 16);
-        assign set   = ({3{al_valid && al_window == 6'(w)}} & {al_flag_single, al_refused, al_flag_double}) |
-                       ({3{checked_valid && checked_window == 6'(w)}} & {checked_corrected, 1'b0, checked_uncorrectable});
+        assign clear = load_low[w / 16][w % 4] && load_high[w / 16][(w / 4) % 4];
 
         for (genvar k = 0; k < 3; k++) begin : flag
+            assign set[k] = (al_flag_group[w / 8] && al_flag_member[k][w % 8]) ||
+                            (checked_group[w / 8] && checked_member[k][w % 8]);
+
             always_ff @(posedge clock)
                 if (reset || clear)
                     state[k] <= 1'b0;

@@ -35,9 +35,8 @@ package hvc_coproc_pkg;
         return 8'd0;
     endfunction
 
-    // Tables are flat vectors, position of bit k in [8k +: 8] and the mask of
-    // check bit c in [128c +: 128], because Icarus has no packed array
-    // parameters.
+    // The table is a flat vector, position of bit k in [8k +: 8], because
+    // Icarus has no packed array parameters.
     function automatic logic [1023:0] ecc_positions();
         logic [1023:0] positions;
         for (int k = 0; k < 128; k++)
@@ -47,35 +46,40 @@ package hvc_coproc_pkg;
 
     localparam logic [1023:0] ECC_POSITIONS = ecc_positions();
 
-    // Data bits covered by each of check bits 7:0
-    function automatic logic [1023:0] ecc_masks();
-        logic [1023:0] masks;
-        for (int k = 0; k < 128; k++)
-            for (int c = 0; c < 8; c++)
-                masks[128 * c + k] = ECC_POSITIONS[8 * k + c];
-        return masks;
+    localparam logic [8:0] ECC_POISON = 9'h003;
+
+    // Check bits 7:0 of the data alone (bits 7:0 of the result) and the
+    // parity of the data (bit 8), from sums over the data bits that share the
+    // low or the high four bits of their position.  Each data bit enters two
+    // sums only, and the mapper does not find that sharing in per-bit masks.
+    function automatic logic [8:0] ecc_data_sums(input logic [127:0] data);
+        logic [15:0] low_sum;
+        logic [8:0]  high_sum;
+        logic [8:0]  sums;
+        low_sum  = '0;
+        high_sum = '0;
+        for (int k = 0; k < 128; k++) begin
+            low_sum[ECC_POSITIONS[8 * k +: 4]]      ^= data[k];
+            high_sum[ECC_POSITIONS[8 * k + 4 +: 4]] ^= data[k];
+        end
+        sums = '0;
+        for (int c = 0; c < 4; c++) begin
+            for (int l = 0; l < 16; l++)
+                if (l[c])
+                    sums[c] ^= low_sum[l];
+            for (int h = 0; h < 9; h++)
+                if (h[c])
+                    sums[c + 4] ^= high_sum[h];
+        end
+        sums[8] = ^low_sum;
+        return sums;
     endfunction
 
-    // Check bit 8 reduces to the data bits whose position has even weight,
-    // because check bits 7:0 hold every odd-weight position an odd number of
-    // times.
-    function automatic logic [127:0] ecc_even_mask();
-        logic [127:0] mask;
-        for (int k = 0; k < 128; k++)
-            mask[k] = ~(^ECC_POSITIONS[8 * k +: 8]);
-        return mask;
-    endfunction
-
-    localparam logic [1023:0]     ECC_MASKS     = ecc_masks();
-    localparam logic [127:0]      ECC_EVEN_MASK = ecc_even_mask();
-    localparam logic [8:0]        ECC_POISON    = 9'h003;
-
+    // Check bit 8 covers the data and check bits 7:0.
     function automatic logic [8:0] ecc_encode(input logic [127:0] data);
-        logic [8:0] check;
-        for (int c = 0; c < 8; c++)
-            check[c] = ^(data & ECC_MASKS[128 * c +: 128]);
-        check[8] = ^(data & ECC_EVEN_MASK);
-        return check;
+        logic [8:0] sums;
+        sums = ecc_data_sums(data);
+        return {sums[8] ^ (^sums[7:0]), sums[7:0]};
     endfunction
 
     // ------------------------------------------------------------------------

@@ -375,3 +375,113 @@ bytes, through the synchronous resets of the turned flops, would remove the
 moved-or-kept LUT as well (about 500 LUT4 net), but the moved range would
 then have to be known at the end of AL. Each patch byte select also needs its
 complement for the patch copy, which costs 133 single-input LUT4.
+
+## 9. ECC at the bank register, flag decodes and the extract pair
+
+Five changes make the coprocessor 1,318 LUT equivalents smaller without
+changing its behaviour at the ports. They are applied one after the other,
+and each figure below includes the changes above it.
+
+1. Correction at the bank register. Each bank now corrects its word before
+   the word register, and registers the corrected and uncorrectable bits in
+   place of the syndrome and parity. The slot pipeline and the rewriter
+   read path then take corrected words from flops, and the separate
+   correction of the rewriter read is gone. Correction and check stay in
+   the EC cycle of the specification, section 4.4.
+2. Flag decodes. The set of a window flag is decoded in two halves, window
+   bits 5:3 with the valid and bits 2:0 with the flag, so each flag flop
+   takes one LUT for its set. The loader clear is decoded from two 2-bit
+   halves of the buffer.
+3. ECC sums. Check bits and syndromes are formed from 16 sums over the
+   data bits that share the low four bits of their Hamming position and 9
+   sums over those that share the high four. Each data bit enters two sums
+   instead of about four mask trees, in the eight syndromes, the eight slot
+   encoders and the loader encoder. The overall parity is the XOR of the
+   16 low sums and the nine stored check bits.
+4. Extract pair. The extract takes the 4-byte group of the field byte and
+   the next one as an even and an odd group, each a 16-way one-hot pick of
+   32 bits, instead of the field word and four bytes of the next bank (160
+   bits). The pair is rotated rather than shifted, and the rotation adds 32
+   when the field's group is odd. Lane l of a bank lies in the even group
+   for l[2] = 0 and in the odd one otherwise, so the old bytes of a modify
+   are wired from the pair without a select.
+5. Push window pick. The start and length of a pushing thread are picked
+   one-hot from its engine's eight threads instead of by a binary 8:1
+   select.
+
+The whole coprocessor was synthesized with `read_slang -D SYNTHESIS` of
+rtl/cells/fpga/hvc_ram_sdp.sv, rtl/cells/fpga/hvc_sync.sv and the
+coprocessor files (package first), then `synth_ecp5 -nowidelut -top
+hvc_coproc` and `stat`. The results are given in the following table. Every
+step has 32 DP16KD.
+
+| Step | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | LUT equivalents | Change |
+|---|---|---|---|---|---|---|
+| before (c0a49a1) | 26,199 | 581 | 14,638 | 170 | 28,041 | |
+| 1 correction at the bank register | 25,911 | 579 | 14,582 | 170 | 27,749 | -292 |
+| 2 flag decodes | 25,764 | 579 | 14,582 | 170 | 27,602 | -147 |
+| 3 ECC sums | 25,293 | 579 | 14,582 | 170 | 27,131 | -471 |
+| 4 extract pair | 24,907 | 587 | 14,484 | 170 | 26,761 | -370 |
+| 5 push window pick | 24,869 | 587 | 14,484 | 170 | 26,723 | -38 |
+
+LUT equivalents count LUT4 + 2 x CCU2C + 4 x DPR16X4. The flops fall by 56
+in step 1 (72 syndrome and parity flops against 16 result flops) and by 98
+in step 4 (160 field-word and 2 group flops against the 64 of the pair).
+Step 5 is within the noise of a few tens of LUT4 noted in section 7.1.
+Step 4 adds eight CCU2C, most likely for the added 32, which yosys builds
+as an adder although an XOR on bit 5 would do. That was not tried.
+
+The correction alone saves about 300 LUT4, less than expected, because its
+XOR still costs one LUT per bit, now in front of the bank register. At
+about one LUT per bit for the correction, for each of the four rotation
+steps and for the moved-or-kept select, the moved path of the slot has
+little left to cut in its present structure.
+
+### 9.1 Checks
+
+The coprocessor testbench (`bash tb/coproc/run_coproc.sh`) passed 95 of 95
+runs with both cell libraries on the changed files. Its cycle-stamped
+transfer logs (*.trace) and TB-INFO lines of all 90 simulations, compared
+file by file, were identical to those of the files before the change. Steps 1 to 4 together were also run as one intermediate state,
+with the same result. A copy without the added 32 of step 4 failed 2 of the
+4 runs it was given (extract_modify and ring_wrap, FPGA library), both on
+an extract response, so the testbench covers the extract pair. The new
+check-bit and syndrome functions were compared with the mask form of the
+specification, section 4.5, on 20,000 random words with one or two flipped
+bits in an Icarus testbench outside the repository, and a wrong check bit 8
+in the reference made that comparison fail. `bash scripts/lint.sh` passes.
+Icarus prints the five notes of section 6 for hvc_coproc.sv, now lines 220
+to 224, and four more of the same kind for line 146 (the push window pick
+of step 5), which change no result.
+
+### 9.2 Placement
+
+The unit was placed out of context with `NEXTPNR_EXTRA="--no-route
+--threads 1" flow/coproc_ooc.sh NAME 1 -nowidelut`, seed 1, before (files of
+commit c0a49a1) and after. The placed estimates are given in the following
+table. Neither run was routed, and the estimate names no path.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 28,799 | 27,485 |
+| TRELLIS_FF | 14,638 | 14,484 |
+| Fmax after placement | 37.41 MHz | 40.77 MHz |
+
+With one seed the gain of 3.4 MHz is not significant, but the estimate did
+not fall. Step 1 lengthens the EC path from the block RAM output by the
+syndrome decode and the correction XOR, and that path was not timed on its
+own. Routing, hold time and the full-chip fill were not checked.
+
+### 9.3 What remains
+
+The change reaches about half of the 2,500 LUT equivalents that were
+sought. The larger cuts left are structural. The head descriptor of each
+thread loads either from its engine's unit or from the shared unit, which
+costs one LUT per bit in each of the 32 threads (about 1,500 LUT4). Its
+fields needed only at the grant (writes, moves, phase word, new start and
+length) could live in a small memory per source, but the start and length
+update at the pop then leaves the grant cycle, and the shared unit would
+need a bypass for a head it describes in the next cycle. The check of a
+head being described could take its interlock from the shared unit instead
+of a 16-bit select in every thread (about 130 LUT4 by estimate). Neither was
+tried.
