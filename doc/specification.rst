@@ -859,8 +859,8 @@ Code    Command       Command fields               Response
 ======  ============  ===========================  ====================================
 0x01    READ          address (4)                  0x01, status, data (4)
 0x02    WRITE         address (4), data (4)        0x02, status
-0x03    READ_BLOCK    address (4), count (2)       0x03, status, count done (2),
-                                                   data (4 x count done)
+0x03    READ_BLOCK    address (4), count (2)       0x03, data (4 x count),
+                                                   count done (2), status
 0x04    WRITE_BLOCK   address (4), count (2),      0x04, status, count done (2)
                       data (4 x count)
 0x05    POLL          none                         0x05, status
@@ -889,8 +889,12 @@ A whole frame is received and its CRC checked before any of its commands runs,
 so a corrupt frame changes no register. A frame with a bad CRC, a framing error
 or an overflow is answered by a response frame whose body is the single
 response 0x00 with the status code, and none of its commands runs. In a good
-frame every command runs in order and reports its own status. Block accesses
-stop at the first aborted word and report the count done.
+frame every command runs in order and reports its own status. A WRITE_BLOCK
+stops at its first aborted word and reports the count done. A READ_BLOCK stops
+reading at its first aborted word as well, but its response always holds count
+words, so its length is fixed by the command. Every word from the first aborted
+one on is sent as zero, the count done gives the words read before it, and the
+status byte at the end gives the abort code of that word (or OK).
 
 10. Rates and sizes
 ===================
@@ -1454,14 +1458,19 @@ The reference model writes NAME.expect with these lines, in this order:
   reason (fcs, runt, oversize, error, control, pause, clock_lost, program, ecc,
   range, length), and ``maybe PORT INDEX`` for frames marked maybe,
 - ``trace PORT THREAD ACTION HLOAD HREL FLEN REQUESTS CLASSES SEQ``: the
-  deterministic trace fields per released packet, in release order per port,
+  deterministic fields of the trace record (section 11.1) of each released
+  packet in decimal, in frame order per port, which is the order in which the
+  rewriter finishes the packets and the capture takes them (the interleaving
+  of the ports in trace memory depends on timing and is not given),
 - ``counter NAME VALUE``: every deterministic counter, named after its register
   in lower case with the unit index (for example ``port2.rx_drop_fcs``,
   ``coproc.slots``, ``path0.drop_program``).
 
 The testbench compares egress frames in order per port, checks that every
 ingress frame is either sent or matched by a drop line and its counter, and
-compares the counters at the end.
+compares the counters at the end. In a case with trace capture it reads the
+written records back with READ_BLOCK, and the records of each port, in the
+order of their ring indices, must equal the first trace lines of that port.
 
 13.3 Coprocessor transaction files
 ----------------------------------

@@ -13,7 +13,6 @@ module hvc_bridge_executor (
     input  logic [10:0] body_length,
     input  logic        attention,
     output logic        done,
-    output logic [10:0] response_length,
     output logic        attention_reported,
 
     // frame buffer read port
@@ -21,10 +20,11 @@ module hvc_bridge_executor (
     output logic [10:0] buffer_address,
     input  logic [7:0]  buffer_data,
 
-    // response buffer write port
+    // response buffer write port, written in order from address 0
     output logic        response_write,
     output logic [10:0] response_address,
     output logic [7:0]  response_data,
+    output logic [10:0] response_count,
 
     // word access, operands held until the answer
     output logic        access_write,
@@ -41,11 +41,11 @@ module hvc_bridge_executor (
     input  logic [31:0] bus_read_data,
 
     output logic        trace_start,
-    output logic        trace_first,
     output logic [15:0] trace_count,
-    input  logic        trace_done,
+    output logic        trace_want,
+    input  logic        trace_valid,
     input  logic [3:0]  trace_code,
-    input  logic [31:0] trace_read_data
+    input  logic [31:0] trace_data
 );
 
     localparam logic [7:0] COMMAND_REFUSED     = 8'h00;
@@ -66,11 +66,12 @@ module hvc_bridge_executor (
         DECODE,
         SINGLE_ACCESS,
         SINGLE_RESULT,
-        SINGLE_END,
         BLOCK_SETUP,
         BLOCK_NEXT,
         BLOCK_WRITE_ACCESS,
         BLOCK_RESULT,
+        BLOCK_STREAM,
+        BLOCK_FILL,
         BLOCK_FINISH,
         FETCH,
         ACCESS,
@@ -85,14 +86,13 @@ module hvc_bridge_executor (
     logic [10:0] frame_pointer;
     logic [10:0] body_end;
     logic [10:0] command_end;
-    logic [10:0] response_end;
-    logic [10:0] header_pointer;
     logic [7:0]  command;
     logic [15:0] block_count;
     logic [15:0] block_done;
     logic [3:0]  result_code;
     logic [31:0] result_data;
     logic [3:0]  block_code;
+    logic [10:0] fill_left;
 
     logic [63:0] field;
     logic [3:0]  fetch_left;
@@ -104,9 +104,11 @@ module hvc_bridge_executor (
 
     logic [7:0]  status;
     logic [31:0] result_word;
+    logic [15:0] block_left;
 
     assign status      = {attention, 3'b000, result_code};
     assign result_word = result_code == CODE_OK ? result_data : 32'h0;
+    assign block_left  = block_count - block_done;
 
     // ------------------------------------------------------------------------
     // Address decode
@@ -128,9 +130,10 @@ module hvc_bridge_executor (
     assign bus_start    = state == ACCESS && !is_upper;
     assign trace_start  = state == ACCESS && is_trace_read;
 
-    // A block read asks for all its words with its first word.
-    assign trace_first = command != COMMAND_READ_BLOCK || block_done == 16'd0;
-    assign trace_count = command == COMMAND_READ_BLOCK ? block_count - block_done : 16'd1;
+    // A block read streams the rest of its words from one trace request.
+    assign trace_count = command == COMMAND_READ_BLOCK ? block_left : 16'd1;
+    assign trace_want  = state == ACCESS_WAIT
+                         || (state == BLOCK_STREAM && emit_left <= 3'd1 && block_done != block_count);
 
     // ------------------------------------------------------------------------
     // Buffer ports
@@ -139,9 +142,12 @@ module hvc_bridge_executor (
     assign buffer_read    = state == FETCH && fetch_left != 0;
     assign buffer_address = frame_pointer;
 
-    assign response_write   = state == EMIT;
+    // Every byte is written at the next address, so the transmitter can send
+    // each one as soon as its write has been done.
+    assign response_write   = state == EMIT || state == BLOCK_FILL || (state == BLOCK_STREAM && emit_left != 0);
     assign response_address = emit_address;
     assign response_data    = emit_shift[47:40];
+    assign response_count   = emit_address;
 
     assign attention_reported = attention && (state == REFUSE || state == SINGLE_RESULT || state == BLOCK_FINISH
                                               || (state == DECODE && field[7:0] == COMMAND_POLL));
@@ -161,28 +167,26 @@ module hvc_bridge_executor (
 
     always_ff @(posedge clock)
         if (reset) begin
-            state           <= IDLE;
-            return_state    <= IDLE;
-            frame_pointer   <= '0;
-            body_end        <= '0;
-            command_end     <= '0;
-            response_end    <= '0;
-            header_pointer  <= '0;
-            command         <= '0;
-            block_count     <= '0;
-            block_done      <= '0;
-            block_code      <= CODE_OK;
-            result_code     <= CODE_OK;
-            result_data     <= '0;
-            fetch_left      <= '0;
-            emit_shift      <= '0;
-            emit_left       <= '0;
-            emit_address    <= '0;
-            access_write    <= 1'b0;
-            access_address  <= '0;
-            access_data     <= '0;
-            done            <= 1'b0;
-            response_length <= '0;
+            state          <= IDLE;
+            return_state   <= IDLE;
+            frame_pointer  <= '0;
+            body_end       <= '0;
+            command_end    <= '0;
+            command        <= '0;
+            block_count    <= '0;
+            block_done     <= '0;
+            block_code     <= CODE_OK;
+            fill_left      <= '0;
+            result_code    <= CODE_OK;
+            result_data    <= '0;
+            fetch_left     <= '0;
+            emit_shift     <= '0;
+            emit_left      <= '0;
+            emit_address   <= '0;
+            access_write   <= 1'b0;
+            access_address <= '0;
+            access_data    <= '0;
+            done           <= 1'b0;
         end else begin
             done <= 1'b0;
 
@@ -191,7 +195,6 @@ module hvc_bridge_executor (
                     if (start) begin
                         frame_pointer <= 11'd2;
                         body_end      <= 11'd2 + body_length;
-                        response_end  <= '0;
                         emit_address  <= '0;
                         result_code   <= frame_code;
                         if (frame_code == CODE_OK) state <= NEXT;
@@ -202,13 +205,11 @@ module hvc_bridge_executor (
                 REFUSE: begin
                     emit_shift   <= {COMMAND_REFUSED, status, 32'h0};
                     emit_left    <= 3'd2;
-                    response_end <= 11'd2;
                     return_state <= FINISH;
                     state        <= EMIT;
                 end
 
-                NEXT: begin
-                    emit_address <= response_end;
+                NEXT:
                     if (frame_pointer == body_end) begin
                         state <= FINISH;
                     end else begin
@@ -216,7 +217,6 @@ module hvc_bridge_executor (
                         return_state <= DECODE;
                         state        <= FETCH;
                     end
-                end
 
                 DECODE: begin
                     command      <= field[7:0];
@@ -240,7 +240,7 @@ module hvc_bridge_executor (
                         COMMAND_POLL: begin
                             emit_shift   <= {COMMAND_POLL, attention, 3'b000, CODE_OK, 32'h0};
                             emit_left    <= 3'd2;
-                            return_state <= SINGLE_END;
+                            return_state <= NEXT;
                             state        <= EMIT;
                         end
                         // the receiver has already refused any other code
@@ -260,27 +260,27 @@ module hvc_bridge_executor (
                 SINGLE_RESULT: begin
                     emit_shift   <= {command, status, result_word};
                     emit_left    <= command == COMMAND_READ ? 3'd6 : 3'd2;
-                    return_state <= SINGLE_END;
+                    return_state <= NEXT;
                     state        <= EMIT;
                 end
 
-                SINGLE_END: begin
-                    response_end <= emit_address;
-                    state        <= NEXT;
-                end
-
-                // READ_BLOCK and WRITE_BLOCK: the header is written last,
-                // once the status and the count done are known
+                // READ_BLOCK answers 0x03, the data, count done and status,
+                // WRITE_BLOCK answers 0x04, status and count done at its end
                 BLOCK_SETUP: begin
                     access_address <= field[47:16];
                     block_count    <= field[15:0];
                     block_done     <= '0;
                     block_code     <= CODE_OK;
-                    header_pointer <= response_end;
-                    emit_address   <= response_end + 11'd4;
                     command_end    <= command == COMMAND_WRITE_BLOCK ? frame_pointer + {field[8:0], 2'b00}
                                                                      : frame_pointer;
-                    state          <= BLOCK_NEXT;
+                    if (command == COMMAND_READ_BLOCK) begin
+                        emit_shift   <= {COMMAND_READ_BLOCK, 40'h0};
+                        emit_left    <= 3'd1;
+                        return_state <= BLOCK_NEXT;
+                        state        <= EMIT;
+                    end else begin
+                        state <= BLOCK_NEXT;
+                    end
                 end
 
                 BLOCK_NEXT:
@@ -304,7 +304,13 @@ module hvc_bridge_executor (
                 BLOCK_RESULT:
                     if (result_code != CODE_OK) begin
                         block_code <= result_code;
-                        state      <= BLOCK_FINISH;
+                        if (command == COMMAND_READ_BLOCK) begin
+                            emit_shift <= '0;
+                            fill_left  <= {block_left[8:0], 2'b00};
+                            state      <= BLOCK_FILL;
+                        end else begin
+                            state <= BLOCK_FINISH;
+                        end
                     end else begin
                         block_done     <= block_done + 1'b1;
                         access_address <= access_address + 32'd4;
@@ -318,11 +324,46 @@ module hvc_bridge_executor (
                         end
                     end
 
+                // Trace words: one byte written a cycle while the next word
+                // is taken, so the buffer fills at the USB byte rate.
+                BLOCK_STREAM: begin
+                    if (emit_left != 0) begin
+                        emit_shift   <= {emit_shift[39:0], 8'h00};
+                        emit_address <= emit_address + 1'b1;
+                        emit_left    <= emit_left - 1'b1;
+                    end
+                    if (trace_want && trace_valid) begin
+                        if (trace_code == CODE_OK) begin
+                            emit_shift <= {trace_data, 16'h0};
+                            emit_left  <= 3'd4;
+                            block_done <= block_done + 1'b1;
+                        end else begin
+                            block_code <= trace_code;
+                            emit_shift <= '0;
+                            fill_left  <= {block_left[8:0], 2'b00};
+                            state      <= BLOCK_FILL;
+                        end
+                    end else if (block_done == block_count && emit_left <= 3'd1) begin
+                        state <= BLOCK_FINISH;
+                    end
+                end
+
+                // words from the first aborted one on are sent as zero
+                BLOCK_FILL: begin
+                    emit_address <= emit_address + 1'b1;
+                    fill_left    <= fill_left - 1'b1;
+                    if (fill_left == 11'd1)
+                        state <= BLOCK_FINISH;
+                end
+
                 BLOCK_FINISH: begin
-                    response_end  <= command == COMMAND_READ_BLOCK ? emit_address : header_pointer + 11'd4;
-                    emit_address  <= header_pointer;
-                    emit_shift    <= {command, attention, 3'b000, block_code, block_done, 16'h0};
-                    emit_left     <= 3'd4;
+                    if (command == COMMAND_READ_BLOCK) begin
+                        emit_shift <= {block_done, attention, 3'b000, block_code, 24'h0};
+                        emit_left  <= 3'd3;
+                    end else begin
+                        emit_shift <= {command, attention, 3'b000, block_code, block_done, 16'h0};
+                        emit_left  <= 3'd4;
+                    end
                     frame_pointer <= command_end;
                     return_state  <= NEXT;
                     state         <= EMIT;
@@ -348,7 +389,12 @@ module hvc_bridge_executor (
                         result_data <= local_read_data;
                         state       <= return_state;
                     end else if (is_trace_read) begin
-                        state <= ACCESS_WAIT;
+                        if (command == COMMAND_READ_BLOCK) begin
+                            emit_left <= '0;
+                            state     <= BLOCK_STREAM;
+                        end else begin
+                            state <= ACCESS_WAIT;
+                        end
                     end else if (is_upper) begin
                         result_code <= is_trace && access_write ? CODE_TARGET_ERROR : CODE_NO_ADDRESS;
                         result_data <= '0;
@@ -358,9 +404,9 @@ module hvc_bridge_executor (
                     end
 
                 ACCESS_WAIT:
-                    if (trace_done) begin
+                    if (trace_valid) begin
                         result_code <= trace_code;
-                        result_data <= trace_read_data;
+                        result_data <= trace_data;
                         state       <= return_state;
                     end else if (bus_done) begin
                         result_code <= bus_code;
@@ -377,9 +423,8 @@ module hvc_bridge_executor (
                 end
 
                 FINISH: begin
-                    done            <= 1'b1;
-                    response_length <= response_end;
-                    state           <= IDLE;
+                    done  <= 1'b1;
+                    state <= IDLE;
                 end
 
                 default:

@@ -10,10 +10,13 @@ module hvc_bridge_transmitter (
     input  logic        start,
     input  logic [7:0]  frame_type,
     input  logic [7:0]  frame_sequence,
-    input  logic [10:0] body_length,
     input  logic        inline_body,
     input  logic [7:0]  inline_byte,
     output logic        busy,
+
+    // response bytes written so far, and no more to come
+    input  logic [10:0] body_written,
+    input  logic        body_complete,
 
     // response buffer read port
     output logic        buffer_read,
@@ -35,24 +38,32 @@ module hvc_bridge_transmitter (
     state_t      state;
     logic [7:0]  type_byte;
     logic [7:0]  sequence_byte;
-    logic [10:0] length;
     logic        use_inline;
     logic [7:0]  inline_value;
-    logic [10:0] body_left;
     logic [10:0] read_pointer;
+    logic        body_held;
     logic [15:0] crc;
     logic [15:0] crc_next;
     logic        escape_pending;
     logic [7:0]  escape_byte;
 
-    logic       step;
-    logic       is_content;
-    logic       consume;
-    logic [7:0] content;
-    logic       special;
+    logic        step;
+    logic        stall;
+    logic        is_content;
+    logic        consume;
+    logic        consume_body;
+    logic [7:0]  content;
+    logic        special;
+    logic [10:0] body_limit;
+    logic        body_final;
+    logic        body_fetch;
+    logic        body_drained;
 
     assign busy = state != IDLE;
-    assign step = busy && room;
+
+    // The body waits for bytes that the executor has not written yet.
+    assign stall = state == BODY && !escape_pending && !body_held;
+    assign step  = busy && room && !stall;
 
     logic [7:0] crc_high;
     logic [7:0] crc_low;
@@ -70,10 +81,11 @@ module hvc_bridge_transmitter (
             default:  content = FLAG;
         endcase
 
-    assign is_content = state == TYPE || state == SEQUENCE || state == BODY
-                        || state == CRC_HIGH || state == CRC_LOW;
-    assign consume    = step && is_content && !escape_pending;
-    assign special    = content == FLAG || content == ESCAPE;
+    assign is_content   = state == TYPE || state == SEQUENCE || state == BODY
+                          || state == CRC_HIGH || state == CRC_LOW;
+    assign consume      = step && is_content && !escape_pending;
+    assign consume_body = consume && state == BODY;
+    assign special      = content == FLAG || content == ESCAPE;
 
     assign push = step;
     always_comb
@@ -91,10 +103,33 @@ module hvc_bridge_transmitter (
     // Body prefetch
     // ------------------------------------------------------------------------
 
-    // The first body byte is read at the start, and every byte taken reads
-    // the next one, so the buffer output always holds the byte due.
-    assign buffer_read    = (state == IDLE && start) || (state == BODY && consume);
-    assign buffer_address = state == IDLE ? 11'd0 : read_pointer;
+    // A byte is read once the executor has written it, and the buffer output
+    // holds it until it is sent.  The inline byte of an attention frame
+    // counts as already read.
+    assign body_limit   = use_inline ? 11'd1 : body_written;
+    assign body_final   = use_inline || body_complete;
+    assign body_fetch   = (state == OPEN_FLAG || state == TYPE || state == SEQUENCE || state == BODY)
+                          && read_pointer != body_limit && (!body_held || consume_body);
+    assign body_drained = body_final && read_pointer == body_limit;
+
+    assign buffer_read    = body_fetch && !use_inline;
+    assign buffer_address = read_pointer;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            read_pointer <= '0;
+            body_held    <= 1'b0;
+        end else if (state == IDLE) begin
+            read_pointer <= start && inline_body ? 11'd1 : 11'd0;
+            body_held    <= start && inline_body;
+        end else begin
+            if (body_fetch)
+                read_pointer <= read_pointer + 1'b1;
+            if (body_fetch)
+                body_held <= 1'b1;
+            else if (consume_body)
+                body_held <= 1'b0;
+        end
 
     // ------------------------------------------------------------------------
     // Frame sequencer
@@ -105,11 +140,8 @@ module hvc_bridge_transmitter (
             state          <= IDLE;
             type_byte      <= '0;
             sequence_byte  <= '0;
-            length         <= '0;
             use_inline     <= 1'b0;
             inline_value   <= '0;
-            body_left      <= '0;
-            read_pointer   <= '0;
             crc            <= 16'hFFFF;
             escape_pending <= 1'b0;
             escape_byte    <= '0;
@@ -118,13 +150,14 @@ module hvc_bridge_transmitter (
                 if (start) begin
                     type_byte     <= frame_type;
                     sequence_byte <= frame_sequence;
-                    length        <= body_length;
                     use_inline    <= inline_body;
                     inline_value  <= inline_byte;
-                    read_pointer  <= 11'd1;
                     crc           <= 16'hFFFF;
                     state         <= OPEN_FLAG;
                 end
+            end else if (stall) begin
+                if (body_drained)
+                    state <= CRC_HIGH;
             end else if (step) begin
                 if (escape_pending) begin
                     escape_pending <= 1'b0;
@@ -142,16 +175,12 @@ module hvc_bridge_transmitter (
                             state <= SEQUENCE;
                         end
                         SEQUENCE: begin
-                            crc       <= crc_next;
-                            body_left <= length;
-                            if (length == 0) state <= CRC_HIGH;
-                            else             state <= BODY;
+                            crc   <= crc_next;
+                            state <= BODY;
                         end
                         BODY: begin
-                            crc          <= crc_next;
-                            read_pointer <= read_pointer + 1'b1;
-                            body_left    <= body_left - 1'b1;
-                            if (body_left == 1)
+                            crc <= crc_next;
+                            if (body_drained)
                                 state <= CRC_HIGH;
                         end
                         CRC_HIGH:

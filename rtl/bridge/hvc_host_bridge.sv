@@ -127,7 +127,6 @@ module hvc_host_bridge (
     logic        crc_error;
     logic        framing_error;
     logic        execute_done;
-    logic [10:0] response_length;
     logic        attention_reported;
     logic        attention_previous;
     logic        attention_pending;
@@ -226,6 +225,7 @@ module hvc_host_bridge (
     logic        response_write;
     logic [10:0] response_write_address;
     logic [7:0]  response_write_data;
+    logic [10:0] response_written;
     logic        access_write;
     logic [31:0] access_address;
     logic [31:0] access_data;
@@ -237,11 +237,11 @@ module hvc_host_bridge (
     logic [3:0]  access_code;
     logic [31:0] access_read_data;
     logic        trace_start;
-    logic        trace_first;
     logic [15:0] trace_count;
-    logic        trace_done;
+    logic        trace_want;
+    logic        trace_valid;
     logic [3:0]  trace_code;
-    logic [31:0] trace_read_data;
+    logic [31:0] trace_data;
     logic [31:0] timeout;
 
     hvc_bridge_executor executor (
@@ -252,7 +252,6 @@ module hvc_host_bridge (
         .body_length        (frame_body_length),
         .attention          (attention_synced),
         .done               (execute_done),
-        .response_length    (response_length),
         .attention_reported (attention_reported),
         .buffer_read        (frame_read),
         .buffer_address     (frame_read_address),
@@ -260,6 +259,7 @@ module hvc_host_bridge (
         .response_write     (response_write),
         .response_address   (response_write_address),
         .response_data      (response_write_data),
+        .response_count     (response_written),
         .access_write       (access_write),
         .access_address     (access_address),
         .access_data        (access_data),
@@ -271,11 +271,11 @@ module hvc_host_bridge (
         .bus_code           (access_code),
         .bus_read_data      (access_read_data),
         .trace_start        (trace_start),
-        .trace_first        (trace_first),
         .trace_count        (trace_count),
-        .trace_done         (trace_done),
+        .trace_want         (trace_want),
+        .trace_valid        (trace_valid),
         .trace_code         (trace_code),
-        .trace_read_data    (trace_read_data)
+        .trace_data         (trace_data)
     );
 
     hvc_bridge_registers registers (
@@ -321,13 +321,13 @@ module hvc_host_bridge (
         .clock         (usb_clock),
         .reset         (usb_reset),
         .start         (trace_start),
-        .first         (trace_first),
         .word          (access_address[24:2]),
         .count         (trace_count),
         .timeout       (timeout),
-        .done          (trace_done),
-        .code          (trace_code),
-        .read_data     (trace_read_data),
+        .want          (trace_want),
+        .result_valid  (trace_valid),
+        .result_code   (trace_code),
+        .result_data   (trace_data),
         .request_valid (readout_request_valid),
         .request_ready (readout_request_ready),
         .request_word  (readout_request_word),
@@ -361,16 +361,20 @@ module hvc_host_bridge (
         .read_data     (response_read_data)
     );
 
+    // A response frame opens as soon as execution starts and sends each byte
+    // once the executor has written it, so long block reads leave at the
+    // USB FIFO rate.
     hvc_bridge_transmitter transmitter (
         .clock          (usb_clock),
         .reset          (usb_reset),
-        .start          (execute_done || attention_start),
+        .start          (frame_done || attention_start),
         .frame_type     (attention_start ? TYPE_ATTENTION : TYPE_RESPONSE),
         .frame_sequence (attention_start ? ATTENTION_SEQUENCE : frame_sequence),
-        .body_length    (attention_start ? 11'd1 : response_length),
         .inline_body    (attention_start),
         .inline_byte    ({attention_synced, 7'h00}),
         .busy           (transmit_busy),
+        .body_written   (response_written),
+        .body_complete  (phase == SEND),
         .buffer_read    (response_read),
         .buffer_address (response_read_address),
         .buffer_data    (response_read_data),

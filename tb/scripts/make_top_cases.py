@@ -468,10 +468,52 @@ def rate_mid_edit():
                          "mid_edit")
 
 
+def trace_capture():
+    case = Case("trace_capture", "Trace capture from the first record, read back over the host link",
+                "reference")
+    case.head = ["ppm 0 50", "ppm 1 -50", "ppm 2 0", "ppm 3 100"]
+    rng = random.Random(117)
+    for i in range(32):
+        for port in range(4):
+            case.frame(port, reference_mix(rng, port, i), rng.choice([12, 24, 40, 80]))
+    # no condition enabled, so the first record fires; post count at its reset value
+    case.directives = ["trace 0x00000000 1048576"]
+    return case
+
+
+def trace_trigger():
+    case = Case("trace_trigger", "Trace trigger on thread 21 with a delete, stopped six records later",
+                "reference")
+    case.head = ["ppm 0 -50", "ppm 1 0", "ppm 2 50", "ppm 3 -100"]
+    rng = random.Random(118)
+    for i in range(28):
+        for port in range(4):
+            if port == 2 and i == 5:
+                data = ipv4(port, 96, 64, i)
+            elif i in (5, 13):
+                # thread 5 of every port pops a VLAN tag, a delete request
+                data = vlan(port, rng.choice([64, 128]), 100 + port, i)
+            else:
+                data = reference_mix(rng, port, i)
+            case.frame(port, data, rng.choice([24, 40, 80]))
+    # thread 8 x 2 + 5 and the delete class: frame 5 of port 2 has no delete,
+    # frame 13 of port 2 fires, the other ports' deletes miss the thread
+    case.directives = ["trace 0x00081503 6"]
+    return case
+
+
+def trace_readout_rate():
+    case = Case("trace_readout_rate", "Trace memory read in 510-word blocks with the USB FIFO always ready",
+                "reference")
+    # three full READ_BLOCK responses of pseudo-random words
+    case.directives = ["readout 1530 59.2", "budget_us 2000"]
+    return case
+
+
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
-    rate_mid_edit, pause_port_mac, zero_length_header,
+    rate_mid_edit, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_readout_rate,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("mem",  2, (0.0, 0.0, [])),

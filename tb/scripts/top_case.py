@@ -14,6 +14,7 @@ files that tb_hvc_top reads:
                     taken at each frame start
   PREFIX.txN        expected egress of port N in order, and the drops
   PREFIX.counters   counters to read at the end, with the checks
+  PREFIX.trace      expected trace records per port, for a case with capture
 
 The model's own output is kept as PREFIX.expect. The model runs twice more:
 with every maybe flag removed, which gives the egress a maybe frame has when it
@@ -34,6 +35,13 @@ comments:
   #@ mdio SIDE PHY REG read|write VALUE MDIO transaction through the left or
                                         right master after the settings; a
                                         read compares the data with VALUE
+  #@ trace TRIGGER POST_COUNT           capture from index 0 with the trigger
+                                        armed, TRACE_TRIGGER and
+                                        TRACE_POST_COUNT as given; the ring is
+                                        read back and compared at the end
+  #@ readout WORDS MB_PER_S             WORDS of known trace memory read back
+                                        in blocks of 510 words with the USB
+                                        FIFO always ready, at MB_PER_S or more
 
 Any line that cannot be parsed, an inconsistent model output or a failing
 model run exits with status 1.
@@ -244,6 +252,20 @@ def parse_expect(path):
     return egress, drops, maybes, counters
 
 
+def parse_traces(path):
+    """Trace lines of the model output as per-port lists of field tuples."""
+    traces = [[] for _ in range(4)]
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0] != "trace":
+            continue
+        if len(words) != 10:
+            raise StimError(f"{path}:{number}: trace line needs nine fields")
+        fields = tuple(int(word) for word in words[1:])
+        traces[fields[0]].append(fields)
+    return traces
+
+
 def stripped_stim(stim, keep=None):
     """Stimulus text with the maybe flags removed, or only the frames in keep."""
     out = []
@@ -378,6 +400,10 @@ def write_case(stim, args):
     write_port_files(stim, prefix, egress_full, drops, drops_full, maybes, directives)
     write_counters(stim, prefix, counters, after, directives, args)
     write_settings(stim, prefix, directives, args)
+    if directives["trace"]:
+        if stim.resets or any(f.maybe for port in stim.frames for f in port):
+            raise StimError("a trace case can have no reset and no maybe frame")
+        write_trace(stim, prefix, parse_traces(expect_path), egress, drops, directives["trace"])
 
 
 def after_reset_frames(stim, port, index):
@@ -397,7 +423,7 @@ def after_reset_frames(stim, port, index):
 def parse_directives(stim):
     result = {"writes": [], "init_writes": [], "checks": [], "reports": [],
               "host_tests": [], "budget_us": None, "drift": None, "progress_us": None,
-              "counter_skips": set(), "mdio": []}
+              "counter_skips": set(), "mdio": [], "trace": None, "readout": None}
     for words, number in stim.directives:
         where = f"{stim.path}:{number}"
         if not words:
@@ -431,6 +457,16 @@ def parse_directives(stim):
             if not (0 <= phy <= 31 and 0 <= register <= 31 and 0 <= value <= 0xFFFF):
                 raise StimError(f"{where}: mdio field out of range")
             result["mdio"].append(f"{rest[0]} {phy} {register} {rest[3]} 0x{value:04x}")
+        elif kind == "trace" and len(rest) == 2:
+            trigger, post = int(rest[0], 0), int(rest[1], 0)
+            if trigger & ~0x7F_1F0F or not 0 <= post < 1 << 21:
+                raise StimError(f"{where}: trace trigger or post count out of range")
+            result["trace"] = (trigger, post)
+        elif kind == "readout" and len(rest) == 2:
+            words_read, rate = int(rest[0], 0), float(rest[1])
+            if not 0 < words_read <= 1 << 23:
+                raise StimError(f"{where}: readout of {words_read} words")
+            result["readout"] = (words_read, rate)
         else:
             raise StimError(f"{where}: unknown directive {' '.join(words)}")
         for name, _, _ in result["checks"]:
@@ -542,7 +578,54 @@ def write_settings(stim, prefix, directives, args):
         lines.append(f"mdio {step}")
     for test in directives["host_tests"]:
         lines.append(f"host_test {test}")
+    if directives["trace"]:
+        lines.append("trace_capture 0x{:08x} {}".format(*directives["trace"]))
+    if directives["readout"]:
+        lines.append("readout {} {:.3f}".format(*directives["readout"]))
     prefix.with_name(f"{prefix.name}.case").write_text("\n".join(lines) + "\n")
+
+
+def trigger_met(record, trigger):
+    """Deterministic trigger conditions met by a model record (section 11.2)."""
+    port, thread, classes = record[0], record[1], record[7]
+    if trigger & 0x1 and 8 * port + thread != (trigger >> 8) & 0x1F:
+        return False
+    if trigger & 0x2 and not classes & (trigger >> 16) & 0x7F:
+        return False
+    return True
+
+
+def write_trace(stim, prefix, traces, egress, drops, setting):
+    trigger = setting[0]
+
+    # one record per released packet, numbered from 0 on each port
+    for port in range(4):
+        released = len(egress[port]) + sum(1 for reason in drops[port].values()
+                                           if reason not in RECEIVE_DROPS)
+        if len(traces[port]) != released:
+            raise StimError(f"port {port}: {len(traces[port])} trace records for {released} released frames")
+        for index, record in enumerate(traces[port]):
+            if record[8] != index & 0xFFFF:
+                raise StimError(f"port {port}: trace record {index} has sequence {record[8]}")
+
+    lines = [f"# Generated by tb/scripts/top_case.py from {stim.path.name}",
+             f"total {sum(len(t) for t in traces)}"]
+
+    # With the thread condition on, only one port can fire, so the trigger
+    # record is known even though the ports interleave freely.
+    if trigger & 0x1 and not trigger & 0xC:
+        port = ((trigger >> 8) & 0x1F) >> 3
+        first = next((r for r in traces[port] if trigger_met(r, trigger)), None)
+        if first is None:
+            raise StimError("no record of the case meets the trace trigger")
+        lines.append(f"trigger {port} {first[8]}")
+    elif not trigger & 0xF:
+        lines.append("trigger first")
+
+    for port in range(4):
+        for record in traces[port]:
+            lines.append("record " + " ".join(str(field) for field in record))
+    prefix.with_name(f"{prefix.name}.trace").write_text("\n".join(lines) + "\n")
 
 
 # ----------------------------------------------------------------------------

@@ -341,18 +341,35 @@ module hvc_host_driver (
                 end
                 COMMAND_WRITE:
                     command_at += 9;
+                // 0x03, data (4 x count), count done (2), status: the status
+                // taken above is the first data byte, so it is replaced
                 COMMAND_READ_BLOCK: begin
-                    count = {answer[answer_at], answer[answer_at + 1]};
-                    answer_at += 2;
-                    if (count > {body[command_at + 5], body[command_at + 6]} ||
-                        answer_at + 4 * count > answer.size()) begin
-                        error($sformatf("READ_BLOCK response with %0d words", count));
+                    int words;
+                    int done;
+                    words = {body[command_at + 5], body[command_at + 6]};
+                    answer_at -= 1;
+                    if (answer_at + 4 * words + 3 > answer.size()) begin
+                        error($sformatf("READ_BLOCK response of %0d bytes for %0d words",
+                                        answer.size() - answer_at + 1, words));
                         return 1'b0;
                     end
-                    for (int i = 0; i < count; i++)
-                        data.push_back({answer[answer_at + 4*i], answer[answer_at + 4*i + 1],
-                                        answer[answer_at + 4*i + 2], answer[answer_at + 4*i + 3]});
-                    answer_at  += 4 * count;
+                    done = {answer[answer_at + 4 * words], answer[answer_at + 4 * words + 1]};
+                    void'(statuses.pop_back());
+                    statuses.push_back(answer[answer_at + 4 * words + 2]);
+                    if (done > words) begin
+                        error($sformatf("READ_BLOCK count done %0d above its count %0d", done, words));
+                        return 1'b0;
+                    end
+                    for (int i = 0; i < words; i++) begin
+                        logic [31:0] word;
+                        word = {answer[answer_at + 4*i], answer[answer_at + 4*i + 1],
+                                answer[answer_at + 4*i + 2], answer[answer_at + 4*i + 3]};
+                        if (i < done)
+                            data.push_back(word);
+                        else if (word != 32'h0)
+                            error($sformatf("READ_BLOCK word %0d after the abort is %08h", i, word));
+                    end
+                    answer_at  += 4 * words + 3;
                     command_at += 7;
                 end
                 COMMAND_WRITE_BLOCK: begin
@@ -427,6 +444,138 @@ module hvc_host_driver (
         run(body, statuses, data, ok);
         status = ok ? statuses[0] : 8'hFF;
     endtask
+
+    // ------------------------------------------------------------------------
+    // Block reads in one stream
+    // ------------------------------------------------------------------------
+
+    // Every READ_BLOCK frame is queued at once, so the bridge never waits for
+    // the host between responses. ok is 0 on a protocol error or on a block
+    // that does not complete.
+    task automatic read_stream(input logic [31:0] address, input int words, input int per_frame,
+                               ref logic [31:0] data [$], output bit ok);
+        byte unsigned body     [$];
+        byte unsigned content  [$];
+        byte unsigned framed   [$];
+        byte unsigned reply    [$];
+        byte unsigned answer   [$];
+        byte unsigned statuses [$];
+        logic [31:0]  part     [$];
+        byte unsigned first_sequence;
+        int           frames;
+        bit           frame_level;
+
+        data.delete();
+        ok             = 1'b0;
+        frames         = (words + per_frame - 1) / per_frame;
+        first_sequence = next_sequence;
+        for (int f = 0; f < frames; f++) begin
+            body.delete();
+            add_read_block(body, address + 32'(4 * per_frame * f), stream_count(words, per_frame, f));
+            content = {TYPE_COMMAND, next_sequence};
+            next_sequence = next_sequence + 8'd1;
+            foreach (body[i])
+                content.push_back(body[i]);
+            encode(content, 16'h0000, framed);
+            send_wire(framed);
+        end
+
+        for (int f = 0; f < frames; f++) begin
+            int count;
+            count = stream_count(words, per_frame, f);
+            body.delete();
+            add_read_block(body, address + 32'(4 * per_frame * f), count);
+            receive(reply);
+            if (reply.size() == 0) begin
+                error($sformatf("no response to block read %0d of %0d within %0t", f, frames, response_timeout));
+                return;
+            end
+            if (reply[1] != 8'(first_sequence + f)) begin
+                error($sformatf("response sequence %0d to block read frame %0d", reply[1], 8'(first_sequence + f)));
+                return;
+            end
+            answer = reply[2:$];
+            if (!split(body, answer, statuses, part, frame_level))
+                return;
+            if (frame_level || statuses[0][3:0] != 4'd0 || part.size() != count) begin
+                error($sformatf("block read %0d at 0x%08h answered with status 0x%02h and %0d of %0d words", f,
+                                address + 32'(4 * per_frame * f), statuses[0], part.size(), count));
+                return;
+            end
+            foreach (part[i])
+                data.push_back(part[i]);
+        end
+        ok = 1'b1;
+    endtask
+
+    function automatic int stream_count(int words, int per_frame, int frame);
+        return words - per_frame * frame < per_frame ? words - per_frame * frame : per_frame;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Response frames on the pins
+    // ------------------------------------------------------------------------
+
+    // Counts the bytes and clk_usb cycles of each frame from the bridge, from
+    // its opening flag to its closing flag, while a measurement is open. A
+    // flag may close one frame and open the next. The measurement starts with
+    // the first host byte taken by the bridge, and host bytes are counted apart.
+    longint usb_edges;
+    longint frame_open_edge;
+    int     frame_wire_bytes;
+    bit     measuring;
+    int     measured_frames;
+    longint measured_wire_bytes;
+    longint measured_cycles;
+    longint measured_first_edge;
+    longint measured_last_edge;
+    longint measured_host_bytes;
+
+    initial begin
+        usb_edges        = 0;
+        frame_open_edge  = 0;
+        frame_wire_bytes = 0;
+        measuring        = 1'b0;
+    end
+
+    function automatic void start_measure();
+        measuring           = 1'b1;
+        measured_frames     = 0;
+        measured_wire_bytes = 0;
+        measured_cycles     = 0;
+        measured_first_edge = -1;
+        measured_last_edge  = -1;
+        measured_host_bytes = 0;
+    endfunction
+
+    function automatic void stop_measure();
+        measuring = 1'b0;
+    endfunction
+
+    always @(posedge usb_clkout) begin
+        usb_edges++;
+        if (measuring && usb_rd_n === 1'b0 && usb_rxf_n === 1'b0) begin
+            if (measured_first_edge < 0)
+                measured_first_edge = usb_edges;
+            measured_host_bytes++;
+        end
+        if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
+            if (usb_data === FLAG) begin
+                if (frame_wire_bytes > 1 && measuring) begin
+                    measured_frames++;
+                    measured_wire_bytes += longint'(frame_wire_bytes + 1);
+                    measured_cycles     += usb_edges - frame_open_edge + 1;
+                    if (measured_first_edge < 0)
+                        measured_first_edge = frame_open_edge;
+                    measured_last_edge = usb_edges;
+                end
+                frame_open_edge  = usb_edges;
+                frame_wire_bytes = 1;
+            end else begin
+                frame_wire_bytes++;
+            end
+        end
+    end
 
     // Sends a frame exactly as given (flags and escapes included) and returns
     // the raw response content, type and next_sequence included.

@@ -25,6 +25,16 @@ module tb_hvc_top;
     localparam logic [31:0] BRIDGE_CRC_ERRORS = 32'hFFFF_0008;
     localparam logic [31:0] BRIDGE_FRAMING    = 32'hFFFF_000C;
     localparam logic [31:0] MDIO_BASE         = 32'h0007_0000;
+    localparam logic [31:0] TRACE_CONTROL     = 32'h0005_0000;
+    localparam logic [31:0] TRACE_STATUS      = 32'h0005_0004;
+    localparam logic [31:0] TRACE_TRIGGER     = 32'h0005_0008;
+    localparam logic [31:0] TRACE_STALL       = 32'h0005_000C;
+    localparam logic [31:0] TRACE_POST_COUNT  = 32'h0005_0010;
+    localparam logic [31:0] TRACE_WRITE_INDEX = 32'h0005_0014;
+    localparam logic [31:0] TRACE_TRIGGERED   = 32'h0005_0018;
+    localparam logic [31:0] TRACE_LOST        = 32'h0005_001C;
+    localparam logic [31:0] SDRAM_STATUS      = 32'h0006_0000;
+    localparam logic [31:0] SDRAM_WRITES      = 32'h0006_0010;
 
     localparam logic [31:0] PORT_STATUS       = 32'h004;
     localparam logic [31:0] PORT_MAC_LOW      = 32'h014;
@@ -49,6 +59,11 @@ module tb_hvc_top;
     localparam int CODE_CRC      = 1;
     localparam int CODE_FRAMING  = 2;
     localparam int CODE_IN_RESET = 5;
+
+    localparam int          RECORD_WORDS   = 4;
+    localparam int          BLOCK_WORDS    = 510;
+    localparam int          MARKER_RECORDS = 8;
+    localparam logic [15:0] MARKER         = 16'hA55A;
 
     // ------------------------------------------------------------------------
     // Pins
@@ -101,6 +116,115 @@ module tb_hvc_top;
     mdio_phy #(.ADDRESS(5'd1)) mdio_phy1 (.mdc(mdc_left),  .mdio(mdio_left),  .phy_reset_n(eth_phy_reset_n[1]));
     mdio_phy #(.ADDRESS(5'd2)) mdio_phy2 (.mdc(mdc_right), .mdio(mdio_right), .phy_reset_n(eth_phy_reset_n[2]));
     mdio_phy #(.ADDRESS(5'd3)) mdio_phy3 (.mdc(mdc_right), .mdio(mdio_right), .phy_reset_n(eth_phy_reset_n[3]));
+
+    // ------------------------------------------------------------------------
+    // SDRAM behind the pad and board delays
+    // ------------------------------------------------------------------------
+
+    // Nominal delays of the SDRAM timing budget: the clock edge reaches the
+    // part 7.8 ns after the clk_mem edge, commands and write data 3.1 ns after
+    // it, and read data reaches the capture registers 1.0 ns after leaving the
+    // part. Without them the capture registers would sample read data outside
+    // its valid window.
+    localparam realtime SDRAM_CLOCK_DELAY   = 2.8;
+    localparam realtime SDRAM_COMMAND_DELAY = 3.1;
+    localparam realtime SDRAM_READ_DELAY    = 1.0;
+
+    logic        memory_clk;
+    logic        memory_cke;
+    logic        memory_cs_n;
+    logic        memory_ras_n;
+    logic        memory_cas_n;
+    logic        memory_we_n;
+    logic [1:0]  memory_ba;
+    logic [12:0] memory_a;
+    logic [1:0]  memory_dqm;
+    wire  [15:0] memory_dq;
+    logic [15:0] memory_write_data;
+    logic        memory_write_drive;
+    logic        pin_read_drive;
+    logic [15:0] pin_read_data;
+
+    initial begin
+        memory_clk         = 1'b0;
+        memory_cke         = 1'b0;
+        {memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n} = 4'hF;
+        memory_ba          = '0;
+        memory_a           = '0;
+        memory_dqm         = '0;
+        memory_write_data  = '0;
+        memory_write_drive = 1'b0;
+        pin_read_drive     = 1'b0;
+        pin_read_data      = '0;
+    end
+
+    always @(sdram_clk)
+        memory_clk <= #SDRAM_CLOCK_DELAY sdram_clk;
+
+    always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm)
+        {memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_ba, memory_a, memory_dqm}
+            <= #SDRAM_COMMAND_DELAY
+            {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+
+    always @(sdram_dq)
+        memory_write_data <= #SDRAM_COMMAND_DELAY sdram_dq;
+
+    always @(memory.model_drive, memory.drive_value) begin
+        pin_read_drive <= #SDRAM_READ_DELAY memory.model_drive;
+        pin_read_data  <= #SDRAM_READ_DELAY memory.drive_value;
+    end
+
+    assign sdram_dq  = pin_read_drive ? pin_read_data : 16'bz;
+    assign memory_dq = memory_write_drive ? memory_write_data : 16'bz;
+
+    // The controller's DQ enable is not a pin, so the drive level that the
+    // model checks is rebuilt from the WRITE commands. It rises with the
+    // command and falls half a cycle after the burst's eighth data edge.
+    wire memory_write_command = memory_cke && !memory_cs_n && memory_ras_n && !memory_cas_n && !memory_we_n;
+    int  write_edges_left;
+    int  write_generation;
+
+    initial begin
+        write_edges_left = 0;
+        write_generation = 0;
+    end
+
+    always @(posedge memory_write_command) begin
+        memory_write_drive = 1'b1;
+        write_generation++;
+    end
+
+    always @(posedge memory_clk) begin
+        if (memory_write_command)
+            write_edges_left = 8;
+        if (write_edges_left > 0) begin
+            write_edges_left--;
+            if (write_edges_left == 0) begin
+                automatic int generation = write_generation;
+                fork
+                    begin
+                        #5.0;
+                        if (write_generation == generation)
+                            memory_write_drive = 1'b0;
+                    end
+                join_none
+            end
+        end
+    end
+
+    sdram_model memory (
+        .clk              (memory_clk),
+        .cke              (memory_cke),
+        .cs_n             (memory_cs_n),
+        .ras_n            (memory_ras_n),
+        .cas_n            (memory_cas_n),
+        .we_n             (memory_we_n),
+        .ba               (memory_ba),
+        .a                (memory_a),
+        .dq               (memory_dq),
+        .dqm              (memory_dqm),
+        .controller_drive (memory_write_drive)
+    );
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -245,6 +369,17 @@ module tb_hvc_top;
     drop_t       dropped  [4][$];
     counter_t    counters [$];
 
+    // trace capture and readout settings, and the model's records per port
+    bit          trace_enabled;
+    logic [31:0] trace_trigger_setting;
+    int          trace_post_count;
+    int          trace_total;
+    int          trace_trigger_port;
+    int          trace_trigger_sequence;
+    string       trace_expected [4][$];
+    int          readout_words;
+    real         readout_rate;
+
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
@@ -371,6 +506,8 @@ module tb_hvc_top;
         drift_period_us = 0.0;
         budget_us       = 5000.0;
         progress_us     = 2000.0;
+        trace_enabled   = 1'b0;
+        readout_words   = 0;
         foreach (port_ppm[n]) port_ppm[n] = 0.0;
 
         file = open_case_file(".case");
@@ -392,6 +529,15 @@ module tb_hvc_top;
                     init_value.push_back(32'(number(words[2])));
                 end
                 "host_test":    host_tests.push_back(words[1]);
+                "trace_capture": begin
+                    trace_enabled         = 1'b1;
+                    trace_trigger_setting = 32'(number(words[1]));
+                    trace_post_count      = int'(number(words[2]));
+                end
+                "readout": begin
+                    readout_words = int'(number(words[1]));
+                    readout_rate  = words[2].atoreal();
+                end
                 "mdio": begin
                     if (words.size() != 6)
                         $fatal(1, "%s.case: bad mdio line", case_prefix);
@@ -450,6 +596,34 @@ module tb_hvc_top;
                     dropped[n].push_back(record);
                 end else begin
                     $fatal(1, "%s.tx%0d: unknown line %s", case_prefix, n, words[0]);
+                end
+            end
+            $fclose(file);
+        end
+
+        // trigger: PORT SEQUENCE of the trigger record, "first", or none when
+        // only the generic condition check applies
+        trace_total            = 0;
+        trace_trigger_port     = -1;
+        trace_trigger_sequence = -1;
+        if (trace_enabled) begin
+            file = open_case_file(".trace");
+            while (read_words(file, words)) begin
+                if (words[0] == "total" && words.size() == 2) begin
+                    trace_total = int'(number(words[1]));
+                end else if (words[0] == "trigger" && words.size() == 2 && words[1] == "first") begin
+                    trace_trigger_port = -2;
+                end else if (words[0] == "trigger" && words.size() == 3) begin
+                    trace_trigger_port     = int'(number(words[1]));
+                    trace_trigger_sequence = int'(number(words[2]));
+                end else if (words[0] == "record" && words.size() == 10) begin
+                    string text;
+                    text = words[1];
+                    for (int i = 2; i < 10; i++)
+                        text = {text, " ", words[i]};
+                    trace_expected[int'(number(words[1])) & 3].push_back(text);
+                end else begin
+                    $fatal(1, "%s.trace: unknown line %s", case_prefix, words[0]);
                 end
             end
             $fclose(file);
@@ -1216,6 +1390,314 @@ module tb_hvc_top;
     endtask
 
     // ------------------------------------------------------------------------
+    // Trace memory contents
+    // ------------------------------------------------------------------------
+
+    // Pseudo-random readout words, so the escapes on the link are those of
+    // random data.
+    function automatic logic [31:0] readout_word(int index);
+        logic [31:0] value;
+        value = 32'(index) * 32'h9E37_79B9 + 32'h7F4A_7C15;
+        value ^= value << 13;
+        value ^= value >> 17;
+        value ^= value << 5;
+        return value;
+    endfunction
+
+    // Halfword w of the part holds trace memory bytes 2w and 2w + 1. A marker
+    // fills the records just beyond the ones a capture may write, so a record
+    // written after the stop shows up.
+    task automatic preload_memory();
+        if (trace_enabled)
+            for (int w = 0; w < (trace_total + MARKER_RECORDS) * RECORD_WORDS * 2; w++)
+                memory.poke(24'(w), MARKER);
+        for (int i = 0; i < readout_words; i++) begin
+            logic [31:0] value;
+            value = readout_word(i);
+            memory.poke(24'(2 * i), value[31:16]);
+            memory.poke(24'(2 * i + 1), value[15:0]);
+        end
+    endtask
+
+    task automatic wait_memory_ready();
+        logic [31:0]  value;
+        byte unsigned status;
+        realtime      limit;
+        limit = $realtime + 1_000_000.0;
+        forever begin
+            host_read(SDRAM_STATUS, value, status);
+            if (status[3:0] == CODE_OK && value[0])
+                break;
+            if ($realtime > limit) begin
+                fail($sformatf("SDRAM_STATUS 0x%08h (status 0x%02h) 1 ms after start-up, not initialized",
+                               value, status));
+                break;
+            end
+            #10_000.0;
+        end
+        note("SDRAM initialized");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Trace capture
+    // ------------------------------------------------------------------------
+
+    task automatic start_capture();
+        logic [31:0] value;
+        expect_write(TRACE_TRIGGER, trace_trigger_setting, "trace set-up");
+        expect_write(TRACE_POST_COUNT, 32'(trace_post_count), "trace set-up");
+        // capture, arm and restart in one write
+        expect_write(TRACE_CONTROL, 32'h0000_0007, "trace set-up");
+        expect_read(TRACE_CONTROL, value, "trace set-up");
+        if (value[2:0] != 3'b011)
+            fail($sformatf("TRACE_CONTROL reads 0x%08h after writing 0x7", value));
+        expect_read(TRACE_STATUS, value, "trace set-up");
+        if (value[3:0] != 4'b0001)
+            fail($sformatf("TRACE_STATUS reads 0x%08h after the restart, expected capturing only", value));
+        note($sformatf("trace capture started, TRACE_TRIGGER 0x%08h, TRACE_POST_COUNT %0d",
+                       trace_trigger_setting, trace_post_count));
+    endtask
+
+    // The fields of section 11.1 that the model gives, in its order.
+    function automatic string record_text(logic [127:0] record);
+        return $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d", record[95:94], record[93:91], record[90:89],
+                         record[88:80], record[79:71], record[70:60], record[59:55], record[54:48],
+                         record[15:0]);
+    endfunction
+
+    function automatic string field_difference(string got, string want);
+        string names [9];
+        string got_words [$];
+        string want_words [$];
+        names = '{"port", "thread", "action", "header loaded", "header released", "frame length",
+                  "requests", "classes", "sequence"};
+        split_words(got, got_words);
+        split_words(want, want_words);
+        foreach (names[i])
+            if (got_words[i] != want_words[i])
+                return $sformatf("%s %s, expected %s", names[i], got_words[i], want_words[i]);
+        return "no difference";
+    endfunction
+
+    function automatic bit trigger_met(logic [127:0] record, logic [15:0] threshold);
+        if (trace_trigger_setting[0] && {record[95:94], record[93:91]} != trace_trigger_setting[12:8])
+            return 1'b0;
+        if (trace_trigger_setting[1] && (record[54:48] & trace_trigger_setting[22:16]) == 7'd0)
+            return 1'b0;
+        if (trace_trigger_setting[2] && record[47:32] < threshold)
+            return 1'b0;
+        if (trace_trigger_setting[3] && record[31:24] == 8'd0)
+            return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Each port's records in the ring must be the model's records of that
+    // port from the first on, in order; the ports may interleave freely.
+    task automatic check_trace();
+        byte unsigned body     [$];
+        byte unsigned statuses [$];
+        logic [31:0]  data     [$];
+        logic [31:0]  words    [$];
+        logic [31:0]  status;
+        logic [31:0]  control;
+        logic [31:0]  attention;
+        int           write_index;
+        int           trigger_index;
+        int           lost;
+        int           written;
+        int           expected_index;
+        int           first_met;
+        int           mismatches;
+        int           next [4];
+        logic [15:0]  threshold;
+        bit           ok;
+        bit           stopped;
+
+        body.delete();
+        host.add_read(body, TRACE_STATUS);
+        host.add_read(body, TRACE_WRITE_INDEX);
+        host.add_read(body, TRACE_TRIGGERED);
+        host.add_read(body, TRACE_LOST);
+        host.add_read(body, SDRAM_WRITES);
+        host.add_read(body, ATTENTION);
+        host.add_read(body, TRACE_CONTROL);
+        host.add_read(body, TRACE_STALL);
+        host.acquire();
+        host.run(body, statuses, data, ok);
+        host.release_link();
+        if (!ok) begin
+            fail("trace: register read frame got no usable response");
+            return;
+        end
+        foreach (statuses[i])
+            if (statuses[i][3:0] != CODE_OK)
+                fail($sformatf("trace: register read %0d answered with status 0x%02h", i, statuses[i]));
+        status        = data[0];
+        write_index   = int'(data[1]);
+        trigger_index = int'(data[2]);
+        lost          = int'(data[3]);
+        written       = int'(data[4]);
+        attention     = data[5];
+        control       = data[6];
+        threshold     = data[7][15:0];
+        note($sformatf("trace: TRACE_STATUS 0x%08h, TRACE_WRITE_INDEX %0d, TRACE_TRIGGER_INDEX %0d, TRACE_LOST %0d, SDRAM_WRITE_BURSTS %0d, model records %0d",
+                       status, write_index, trigger_index, lost, written, trace_total));
+
+        if (lost != 0)
+            fail($sformatf("trace: TRACE_LOST is %0d", lost));
+        if (written != write_index)
+            fail($sformatf("trace: SDRAM_WRITE_BURSTS %0d differs from TRACE_WRITE_INDEX %0d", written, write_index));
+        if (status[3])
+            fail("trace: TRACE_STATUS shows the ring wrapped");
+        if (write_index < 0 || write_index > trace_total) begin
+            fail($sformatf("trace: TRACE_WRITE_INDEX %0d, but the model gives %0d records", write_index, trace_total));
+            return;
+        end
+
+        // the written records and the markers beyond them
+        host.acquire();
+        host.read_stream(TRACE_MEMORY, (write_index + MARKER_RECORDS) * RECORD_WORDS, BLOCK_WORDS, words, ok);
+        host.release_link();
+        if (!ok) begin
+            fail("trace: the block reads of trace memory failed");
+            return;
+        end
+
+        first_met  = -1;
+        mismatches = 0;
+        foreach (next[n]) next[n] = 0;
+        for (int i = 0; i < write_index; i++) begin
+            logic [127:0] record;
+            int           n;
+            string        text;
+            record = {words[4 * i], words[4 * i + 1], words[4 * i + 2], words[4 * i + 3]};
+            n      = int'(record[95:94]);
+            text   = record_text(record);
+            if (first_met < 0 && trigger_met(record, threshold))
+                first_met = i;
+            if (next[n] >= trace_expected[n].size()) begin
+                if (mismatches++ < 8)
+                    fail($sformatf("trace: record %0d is port %0d record %0d, beyond the %0d the model gives",
+                                   i, n, next[n], trace_expected[n].size()));
+            end else if (text != trace_expected[n][next[n]]) begin
+                if (mismatches++ < 8) begin
+                    fail($sformatf("trace: record %0d, port %0d record %0d: %s", i, n, next[n],
+                                   field_difference(text, trace_expected[n][next[n]])));
+                    note($sformatf("trace:   read     %s", text));
+                    note($sformatf("trace:   expected %s", trace_expected[n][next[n]]));
+                end
+            end
+            next[n]++;
+        end
+        for (int i = write_index; i < write_index + MARKER_RECORDS; i++)
+            for (int k = 0; k < RECORD_WORDS; k++)
+                if (words[4 * i + k] != {MARKER, MARKER}) begin
+                    fail($sformatf("trace: record %0d beyond TRACE_WRITE_INDEX %0d was written", i, write_index));
+                    break;
+                end
+
+        // trigger record, ATTENTION bit 5 and trigger_out
+        if (!status[1]) begin
+            fail("trace: the trigger did not fire");
+        end else begin
+            if (trigger_index != first_met)
+                fail($sformatf("trace: TRACE_TRIGGER_INDEX %0d, but record %0d is the first to meet the condition",
+                               trigger_index, first_met));
+            if (trace_trigger_port == -2 && trigger_index != 0)
+                fail($sformatf("trace: TRACE_TRIGGER_INDEX %0d with no condition enabled", trigger_index));
+            if (trace_trigger_port >= 0 && trigger_index >= 0 && trigger_index < write_index) begin
+                logic [127:0] record;
+                record = {words[4 * trigger_index], words[4 * trigger_index + 1], words[4 * trigger_index + 2],
+                          words[4 * trigger_index + 3]};
+                if (int'(record[95:94]) != trace_trigger_port || int'(record[15:0]) != trace_trigger_sequence)
+                    fail($sformatf("trace: trigger record is port %0d sequence %0d, expected port %0d sequence %0d",
+                                   record[95:94], record[15:0], trace_trigger_port, trace_trigger_sequence));
+            end
+            if (!attention[5])
+                fail($sformatf("trace: ATTENTION 0x%08h without bit 5 after the trigger", attention));
+            if (control[1])
+                fail($sformatf("trace: TRACE_CONTROL 0x%08h still armed after the trigger", control));
+        end
+        if (trigger_out !== status[1])
+            fail($sformatf("trace: trigger_out is %b while TRACE_STATUS bit 1 is %b", trigger_out, status[1]));
+
+        // the stop after the post-trigger count
+        stopped        = status[1] && trigger_index + trace_post_count + 1 <= trace_total;
+        expected_index = stopped ? trigger_index + trace_post_count + 1 : trace_total;
+        if (write_index != expected_index)
+            fail($sformatf("trace: TRACE_WRITE_INDEX %0d, expected %0d", write_index, expected_index));
+        if (status[2] != stopped || status[0] != !stopped)
+            fail($sformatf("trace: TRACE_STATUS 0x%08h, expected %s", status,
+                           stopped ? "stopped and not capturing" : "capturing and not stopped"));
+        note($sformatf("trace: %0d records compared, %0d mismatches, trigger at %0d", write_index, mismatches,
+                       trigger_index));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Readout rate
+    // ------------------------------------------------------------------------
+
+    // The rate counts trace bytes from the first command byte taken by the
+    // bridge to the last response's closing flag. The cycles that carry the
+    // host's command bytes are left out, because section 10.6 derives the
+    // rate from the response frames alone.
+    task automatic check_readout();
+        logic [31:0] words [$];
+        int          saved_pause;
+        int          frames;
+        int          wrong;
+        longint      payload;
+        real         frame_rate;
+        real         line_rate;
+        real         stream_rate;
+        real         rate;
+        longint      span;
+        bit          ok;
+
+        frames      = (readout_words + BLOCK_WORDS - 1) / BLOCK_WORDS;
+        saved_pause = host.device.write_pause;
+        host.device.write_pause = 0;
+        host.acquire();
+        host.start_measure();
+        host.read_stream(TRACE_MEMORY, readout_words, BLOCK_WORDS, words, ok);
+        host.stop_measure();
+        host.release_link();
+        host.device.write_pause = saved_pause;
+        if (!ok) begin
+            fail("readout: the block reads of trace memory failed");
+            return;
+        end
+
+        wrong = 0;
+        foreach (words[i])
+            if (words[i] != readout_word(i)) begin
+                if (wrong++ < 4)
+                    fail($sformatf("readout: word %0d reads 0x%08h, expected 0x%08h", i, words[i], readout_word(i)));
+            end
+        if (host.measured_frames != frames || host.measured_cycles == 0) begin
+            fail($sformatf("readout: %0d response frames measured, expected %0d", host.measured_frames, frames));
+            return;
+        end
+
+        // 60 clk_usb cycles per microsecond
+        payload     = 4 * longint'(words.size());
+        frame_rate  = real'(payload) * 60.0 / real'(host.measured_cycles);
+        line_rate   = real'(payload) * 60.0 / real'(host.measured_wire_bytes);
+        span        = host.measured_last_edge - host.measured_first_edge + 1;
+        stream_rate = real'(payload) * 60.0 / real'(span);
+        rate        = real'(payload) * 60.0 / real'(span - host.measured_host_bytes);
+        $display("readout: %0d words in %0d frames, %0d response bytes in %0d cycles, %0d host bytes, %0d cycles in all",
+                 words.size(), frames, host.measured_wire_bytes, host.measured_cycles, host.measured_host_bytes,
+                 span);
+        $display("readout rate %0.2f MB/s without the host bytes, %0.2f MB/s end to end, %0.2f MB/s inside the frames, %0.2f MB/s at one byte per cycle",
+                 rate, stream_rate, frame_rate, line_rate);
+        if (line_rate < readout_rate)
+            fail($sformatf("readout: the data allows only %0.2f MB/s at one byte per cycle", line_rate));
+        if (rate < readout_rate)
+            fail($sformatf("readout: %0.2f MB/s of trace data, below %0.1f MB/s", rate, readout_rate));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Counters at the end
     // ------------------------------------------------------------------------
 
@@ -1311,6 +1793,9 @@ module tb_hvc_top;
         foreach (mdio_phy1.violations[i]) failures.push_back({"mdio: ", mdio_phy1.violations[i]});
         foreach (mdio_phy2.violations[i]) failures.push_back({"mdio: ", mdio_phy2.violations[i]});
         foreach (mdio_phy3.violations[i]) failures.push_back({"mdio: ", mdio_phy3.violations[i]});
+        if (memory.errors != 0)
+            failures.push_back($sformatf("sdram: %0d timing or protocol errors (sdram_model lines above)",
+                                         memory.errors));
     endfunction
 
     function automatic void report_ingress(int n, int frames, realtime first, realtime last, int smallest,
@@ -1352,6 +1837,9 @@ module tb_hvc_top;
                        port[3].phy.gap_smallest, port[3].phy.gap_largest);
         $display("host: %0d frames sent, %0d responses, %0d attention frames", host.frames_sent,
                  host.responses, host.attention_frames);
+        $display("sdram: %0d errors, %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
+                 memory.errors, memory.write_count, memory.read_count, memory.refresh_count,
+                 memory.refresh_gap_longest / 1000.0);
         if (failures.size() == 0) begin
             $display("PASS %s", case_name);
         end else begin
@@ -1407,6 +1895,7 @@ module tb_hvc_top;
             pause_frames[n]    = 0;
         end
         load_case();
+        preload_memory();
         note($sformatf("case %s: firmware %s, header depth %0d, ppm %0.1f %0.1f %0.1f %0.1f, drift %0.1f ppm over %0.0f us",
                        case_name, firmware, header_depth, port_ppm[0], port_ppm[1], port_ppm[2], port_ppm[3],
                        drift_ppm, drift_period_us));
@@ -1462,6 +1951,11 @@ module tb_hvc_top;
                 default:   fail({"unknown host test ", host_tests[i]});
             endcase
 
+        if (trace_enabled || readout_words > 0)
+            wait_memory_ready();
+        if (trace_enabled)
+            start_capture();
+
         // traffic
         note("traffic starts");
         traffic_go = 1'b1;
@@ -1478,6 +1972,10 @@ module tb_hvc_top;
         #30_000.0;
         note("egress complete, reading counters");
         compare_counters();
+        if (trace_enabled)
+            check_trace();
+        if (readout_words > 0)
+            check_readout();
         finish_case();
     end
 

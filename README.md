@@ -144,14 +144,21 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     stay listed as misses. M01, M02, M04, M05, M07 and M08 are caught (M01 by
     the case pause_port_mac, M07 by zero_length_header, M08 by every case,
     because no receive domain becomes ready after power-on).
-11. **Trace readout is slower than the specification's figure.** The host
-    bridge builds each response before it sends it, about 10 clk_usb cycles
-    per word, so a block read of trace memory delivers about 17.5 MB/s
-    against the 59.2 MB/s of the specification's trace budget.
-12. **The top-level testbench has no SDRAM model and no case turns trace
-    capture on.** Host reads of trace memory are checked for their status
-    codes only, and the trace window tables only by scratch runs outside the
-    repository.
+11. **Trace readout stays below the specification's figure** (case
+    trace_readout_rate, a listed miss). A READ_BLOCK of trace memory now
+    streams, with the status and count done after the data (specification,
+    section 9), and eight back-to-back 510-word blocks deliver 58.26 MB/s of
+    trace data at the top level against 59.2 MB/s (section 10.6, commit of
+    this change). The 59.2 MB/s counts the response frames alone. Each block
+    also needs its command frame on the shared USB data pins, its decode and
+    the first SDRAM word, about 50 clk_usb cycles per 2,066-byte response,
+    which the derivation leaves out.
+12. **Trace capture is checked at the top level without ring wrap, stall or
+    bank-conflict triggers, or a memory reset during capture.** The cases
+    trace_capture and trace_trigger run the SDRAM model on the pins and
+    compare every record read back with the reference model. The SDRAM
+    model's drive level is rebuilt from the WRITE commands, so an early or
+    late DQ enable is seen only by the model's read-to-write spacing check.
 13. **The port's transmit clock has less margin out of context than the
     flow asks of each unit.** After the receive and transmit MAC rework of
     runs/port-ooc.md section 8, the receive clock reaches 185 to 193 MHz on

@@ -159,3 +159,81 @@ run used `--timing-allow-fail` and no constraint file, so it is exploration
 only. Icarus cannot elaborate the register fabric's array parameters, so the
 smoke test ran in Verilator only. The unit has not been run inside the whole
 design yet.
+
+## 7. Streamed block reads
+
+A READ_BLOCK of trace memory reached the host at about 18 MB/s, although the
+transmitter runs at wire rate and the SDRAM readout supplies up to 196 MB/s.
+The executor took each word through its general word access and wrote the
+response into the response buffer, and the transmitter started only once the
+whole response was complete. The block was therefore read first and then sent,
+and the two times added up.
+
+The transmitter now opens the response frame when execution starts and sends
+every response byte as soon as the executor has written it. The executor writes
+the response buffer strictly in order from address 0, so the transmitter only
+compares its read pointer with the write count. A trace block takes its words
+from the readout port through hvc_bridge_trace as a stream, one byte written
+per cycle, with one SDRAM request for the whole block. The READ_BLOCK response
+now ends with the count done and the status, and the words from the first
+aborted one on are sent as zero, so an abort that happens during the stream is
+still reported. The per-word timeout runs only while the executor waits for a
+word.
+
+The rate was measured in a scratch testbench (not committed) with the bridge,
+the SDRAM controller and the SDRAM model, the USB FIFO always ready and the
+board clock delay of 2.8 ns on the SDRAM clock. Eight READ_BLOCKs of 510 words
+were read one frame after another, and every response was checked for CRC,
+data and length. The synthesis and placement figures come from the commands of
+section 2 with seeds 1 and 2, and the earlier figures were taken again from the
+previous bridge sources. The results are given in the following table.
+
+| Figure                              | Previous         | Streamed         |
+|-------------------------------------|------------------|------------------|
+| 8 x 510-word READ_BLOCK, end to end | 18.24 MB/s       | 57.88 MB/s       |
+| Same, response frames only          | 59.26 MB/s       | 58.41 MB/s       |
+| LUT4 (yosys)                        | 1,258            | 1,502            |
+| CCU2C (yosys)                       | 196              | 218              |
+| TRELLIS_FF                          | 1,046            | 983              |
+| TRELLIS_COMB (nextpnr)              | 1,768            | 2,060            |
+| DP16KD                              | 2                | 2                |
+| Fmax after routing, seed 1          | 99.96 MHz        | 97.66 MHz        |
+| Fmax after routing, seed 2          | 96.29 MHz        | 99.80 MHz        |
+| Fmax after placement, seeds 1 and 2 | 94.71, 96.01 MHz | 92.80, 91.74 MHz |
+
+Both seeds meet the 80 MHz target. The top path of both streamed runs now lies
+in the receiver's pre-parse, which was not changed. It starts at the read
+address of the receive FIFO and runs through the response size adder into
+response_overflow or the enable of response_total:
+
+```
+Info:    routing  0.99  1.45 Net usb.receive_fifo.slots.0.0_RAD[1] (59,52) -> (59,50)
+...
+Info:      setup  0.00  10.24 Source receiver.response_overflow_TRELLIS_FF_Q.M
+Info: 3.86 ns logic, 6.38 ns routing
+Info: Max frequency for clock 'usb_clock': 97.66 MHz (PASS at 80.00 MHz)
+```
+
+Each frame of 2,066 wire bytes (flags and escapes included) still carries
+about 50 cycles of overhead. The command frame has to be read and decoded, and
+the first word comes about 7 cycles after the SDRAM request, so the response
+frame waits about 25 cycles for its first data byte. Commands queued ahead by
+the host gave the same 57.86 MB/s. The end-to-end rate is 98 % of the 59.2 MB/s
+that the frame format allows.
+
+The aborts were checked in the same testbench, with the results given in the
+following table.
+
+| Case                                              | Status | Count done |
+|---------------------------------------------------|--------|------------|
+| 8 words from 0x81FF_FFF0 (past the end)           | 3      | 4          |
+| 300 words with BRIDGE_TIMEOUT 3 (first word)      | 4      | 0          |
+| 500 words, words held back after 100 (timeout 64) | 4      | 100        |
+| 510 words, memory reset during the block          | 5      | 51         |
+
+In every case the remaining words were zero and a WRITE after the block in the
+same frame was answered. A frame with a WRITE, a register READ_BLOCK, a trace
+READ_BLOCK and a WRITE was answered in command order. The register READ_BLOCK
+still runs one word access at a time and now writes its response in the new
+layout. The streamed path has not been run on the board, and the top-level
+rate case for readout does not exist yet.
