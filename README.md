@@ -148,8 +148,8 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     trace_readout_rate, a listed miss). A READ_BLOCK of trace memory now
     streams, with the status and count done after the data (specification,
     section 9), and eight back-to-back 510-word blocks deliver 58.26 MB/s of
-    trace data at the top level against 59.2 MB/s (section 10.6, commit of
-    this change). The 59.2 MB/s counts the response frames alone. Each block
+    trace data at the top level against 59.2 MB/s (section 10.6, top_tb
+    suite at commit 1b80cad). The 59.2 MB/s counts the response frames alone. Each block
     also needs its command frame on the shared USB data pins, its decode and
     the first SDRAM word, about 50 clk_usb cycles per 2,066-byte response,
     which the derivation leaves out.
