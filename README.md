@@ -149,10 +149,13 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     streams, with the status and count done after the data (specification,
     section 9), and eight back-to-back 510-word blocks deliver 58.26 MB/s of
     trace data at the top level against 59.2 MB/s (section 10.6, top_tb
-    suite at commit 1b80cad). The 59.2 MB/s counts the response frames alone. Each block
-    also needs its command frame on the shared USB data pins, its decode and
-    the first SDRAM word, about 50 clk_usb cycles per 2,066-byte response,
-    which the derivation leaves out.
+    suite at commit 1b80cad). The 59.2 MB/s counts the response frames alone (2,040
+    data bytes in about 2,066 wire bytes). The USB data pins also carry each
+    READ_BLOCK command frame (13 wire bytes), so no bridge under this
+    protocol exceeds 2,040 / 2,079 x 60 = 58.9 MB/s, and the two figures
+    contradict each other. The bridge loses about 50 clk_usb cycles per block
+    to the command frame, its decode and the first SDRAM word. The check
+    keeps the specification's 59.2 MB/s.
 12. **Trace capture is checked at the top level without ring wrap, stall or
     bank-conflict triggers, or a memory reset during capture.** The cases
     trace_capture and trace_trigger run the SDRAM model on the pins and
