@@ -22,7 +22,7 @@ step() {
 
 # Place and route is bounded so that a design that does not converge fails
 # here, with its reason, inside CI's time.
-PNR_SECONDS=${PNR_SECONDS:-1800}
+PNR_SECONDS=${PNR_SECONDS:-600}
 
 step synth make -s synth
 step utilization python3 scripts/utilization.py build/synth/utilization.txt

@@ -45,8 +45,10 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 42 minutes, most of it the pack suite, which
-bounds place and route at 30 minutes (`PNR_SECONDS`). The tools are yosys (with read_slang),
+this machine a clean run took 42 minutes with the pack suite's place and
+route bounded at 30 minutes (commit 82dc490). The bound is now 10 minutes
+(`PNR_SECONDS`), because the whole design needs hours to route and the pack
+steps stay listed misses until it routes within CI's time. The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
 binutils-riscv64-unknown-elf and python3-docutils, which `.ci/run` installs.
 `build/` may be a link to a cache folder; every stage reruns when the content
