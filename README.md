@@ -47,8 +47,9 @@ line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
 this machine a clean run took 42 minutes with the pack suite's place and
 route bounded at 30 minutes (commit 82dc490). The bound is now 10 minutes
-(`PNR_SECONDS`), because the whole design needs hours to route and the pack
-steps stay listed misses until it routes within CI's time. The tools are yosys (with read_slang),
+(`PNR_SECONDS`), because the full-size routing runs of the whole design take hours
+(known issue 1), and the pack steps stay listed misses until it routes within
+CI's time. The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
 binutils-riscv64-unknown-elf and python3-docutils, which `.ci/run` installs.
 `build/` may be a link to a cache folder; every stage reruns when the content
