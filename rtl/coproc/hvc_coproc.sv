@@ -127,17 +127,31 @@ module hvc_coproc
     logic [31:0]       stale;
     logic [31:0]       grant;
     logic              grant_valid;
+    logic              grant_second;
     logic [7:0]        bank_masked;
     logic [4:0][42:0]  unit_request;
     logic [4:0][7:0]   unit_start;
     logic [4:0][8:0]   unit_length;
     logic [4:0][47:0]  unit_descriptor;
+    logic [31:0]       describe_select;
+    logic [4:0]        describe_index;
+    logic              describe_slot;
+
+    // The thread granted in the previous cycle takes the start and length of
+    // its edit only at the end of this cycle, so a unit that looks at that
+    // thread now takes the values read from the memory instead.  They are
+    // zero after any other grant.
+    logic [31:0]       editing;
+    logic              edited;
+    logic [7:0]        edit_start;
+    logic [8:0]        edit_length;
 
     // The window of the pushing thread is picked one-hot, two threads per
     // LUT, because a binary 8:1 select takes seven.
     for (genvar e = 0; e < 4; e++) begin : push_unit
         logic [7:0] pushed_start;
         logic [8:0] pushed_length;
+        logic       pushed_edit;
 
         always_comb begin
             pushed_start  = '0;
@@ -149,8 +163,9 @@ module hvc_coproc
                 end
         end
 
-        assign unit_start[e]   = pushed_start;
-        assign unit_length[e]  = pushed_length;
+        assign pushed_edit     = edited && describe_index == {2'(e), request_thread[e]};
+        assign unit_start[e]   = pushed_edit ? edit_start : pushed_start;
+        assign unit_length[e]  = pushed_edit ? edit_length : pushed_length;
         assign unit_request[e] = push_request[e];
     end
 
@@ -158,9 +173,7 @@ module hvc_coproc
     // the unit starts from flops.  The choice is kept one-hot for the window
     // and as an index for the queue memories, together with the slot that
     // the thread's head will then occupy.
-    logic [31:0] describe_select;
-    logic [4:0]  describe_index;
-    logic        describe_slot;
+    logic [31:0] window_select;
     logic [31:0] lowest_stale_bit;
     logic [31:0] select_next;
     logic [4:0]  select_index;
@@ -176,9 +189,18 @@ module hvc_coproc
             select_index = select_index | (5'(t) & {5{select_next[t]}});
     end
 
+    // The window is picked without a thread whose edit is pending, and the
+    // edit's values are ORed in.
     always_ff @(posedge clock)
-        if (reset) describe_select <= '0;
-        else       describe_select <= select_next;
+        if (reset) begin
+            describe_select <= '0;
+            window_select   <= '0;
+            edited          <= 1'b0;
+        end else begin
+            describe_select <= select_next;
+            window_select   <= select_next & ~editing;
+            edited          <= |editing;
+        end
 
     always_ff @(posedge clock) begin
         describe_index <= select_index;
@@ -192,14 +214,14 @@ module hvc_coproc
         described_start  = '0;
         described_length = '0;
         for (int t = 0; t < 32; t++)
-            if (describe_select[t]) begin
+            if (window_select[t]) begin
                 described_start  = described_start | start[t];
                 described_length = described_length | length[t];
             end
     end
 
-    assign unit_start[4]  = described_start;
-    assign unit_length[4] = described_length;
+    assign unit_start[4]  = described_start | edit_start;
+    assign unit_length[4] = described_length | edit_length;
 
     // Queued requests of each engine at {thread, slot}
     logic [3:0][42:0] queue_read;
@@ -294,17 +316,146 @@ module hvc_coproc
                                      phase_word, new_start, new_length};
     end
 
-    // Bank check of the described head, whose writes in flight are checked
-    // by its thread
+    // Bank check of the described head
     logic described_blocked;
 
     assign described_blocked = |(unit_descriptor[4][31:24] & bank_masked);
+
+    // State of the thread granted in the previous cycle
+    logic [7:0]  granted_start;
+    logic [8:0]  granted_length;
+    logic        granted_buffer;
+    logic        granted_slot;
+    logic [15:0] granted_mask;
+    logic [3:0]  granted_phase_word;
+
+    // ------------------------------------------------------------------------
+    // Grant fields of the heads
+    // ------------------------------------------------------------------------
+
+    // Word mask, phase word and the start and length after an edit are needed
+    // only for the granted head.  They are kept per thread in one memory for
+    // each engine's unit, written at a push into an empty queue, and in one
+    // for unit 4.  The granted thread's fields are read in the grant cycle at
+    // the index that unit 4 registers, and the read ends in flops, so it
+    // feeds no decision of that cycle.  No write of the grant cycle reaches
+    // the granted head, because a push writes only into an empty queue and
+    // unit 4 describes a granted thread only in a forced second slot after a
+    // handover, whose head then retires.
+    logic [31:0]      push_head;
+    logic [31:0]      describing;
+    logic [31:0]      head_described;
+    logic [3:0][36:0] pushed_fields;
+    logic [36:0]      described_fields;
+    logic [36:0]      head_fields;
+
+    for (genvar e = 0; e < 4; e++) begin : head_memory
+        logic [36:0] memory [8];
+
+        always_ff @(posedge clock)
+            if (|push_head[8 * e +: 8])
+                memory[request_thread[e]] <= {unit_descriptor[e][47:32], unit_descriptor[e][20:0]};
+
+        assign pushed_fields[e] = memory[select_index[2:0]];
+    end
+
+    logic [36:0] described_memory [32];
+
+    always_ff @(posedge clock)
+        if (|describing)
+            described_memory[describe_index] <= {unit_descriptor[4][47:32], unit_descriptor[4][20:0]};
+
+    assign described_fields = described_memory[select_index];
+
+    assign head_fields = |(grant & head_described) ? described_fields : pushed_fields[select_index[4:3]];
+
+    // Zero after a cycle without grant, as the pipeline expects
+    always_ff @(posedge clock)
+        if (!grant_valid)
+            {granted_mask, granted_phase_word} <= '0;
+        else
+            {granted_mask, granted_phase_word} <= head_fields[36:17];
+
+    always_ff @(posedge clock)
+        if (!(|editing))
+            {edit_start, edit_length} <= '0;
+        else
+            {edit_start, edit_length} <= head_fields[16:0];
+
+    // ------------------------------------------------------------------------
+    // Interlocks
+    // ------------------------------------------------------------------------
+
+    // The word masks of the writing grants of the last four cycles are kept
+    // here with their thread index, and each unit checks its head against
+    // those of its own thread.  Entry 1 is the grant of the previous cycle,
+    // whose index is that of the thread described now.  A head pushed into an
+    // empty queue cannot overlap a grant of this cycle, so the push units
+    // check entries 1 to 3, which are 2 to 4 cycles old in the next cycle.
+    logic [31:0]      grant_writes;
+    logic [4:2][15:0] older_mask;
+    logic [4:2][4:0]  older_thread;
+    logic [4:2]       older_writes;
+    logic [4:1][15:0] history_mask;
+    logic [4:1][4:0]  history_thread;
+    logic [4:1]       history_writes;
+    logic [15:0]      described_mask;
+    logic [15:0]      described_busy;
+    logic [4:1]       described_own;
+    logic             described_interlocked;
+    logic [2:0]       described_overlap;
+    logic [3:0][2:0]  push_overlap;
+
+    assign history_mask   = {older_mask, granted_mask};
+    assign history_thread = {older_thread, describe_index};
+    assign history_writes = {older_writes, |grant_writes};
+
+    always_ff @(posedge clock)
+        if (reset) older_writes <= '0;
+        else       older_writes <= history_writes[3:1];
+
+    always_ff @(posedge clock) begin
+        older_mask   <= history_mask[3:1];
+        older_thread <= history_thread[3:1];
+    end
+
+    // The words written by the described thread come from flops, so its
+    // check waits only for the mask.  Its overlap with entries 1 to 3 is
+    // registered in the thread.
+    assign described_mask = unit_descriptor[4][47:32];
+
+    always_comb begin
+        described_busy = '0;
+        for (int k = 1; k <= 4; k++) begin
+            described_own[k] = history_writes[k] && (k == 1 || history_thread[k] == describe_index);
+            if (described_own[k])
+                described_busy = described_busy | history_mask[k];
+        end
+    end
+
+    assign described_interlocked = |(described_mask & described_busy);
+
+    for (genvar k = 1; k <= 3; k++) begin : described_entry
+        assign described_overlap[k - 1] = described_own[k] && |(described_mask & history_mask[k]);
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : push_check
+        logic [15:0] pushed_mask;
+        logic [4:0]  pushed_thread;
+
+        assign pushed_mask   = unit_descriptor[e][47:32];
+        assign pushed_thread = {2'(e), request_thread[e]};
+
+        for (genvar k = 1; k <= 3; k++) begin : entry
+            assign push_overlap[e][k - 1] = history_writes[k] && history_thread[k] == pushed_thread &&
+                                            |(pushed_mask & history_mask[k]);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Threads
     // ------------------------------------------------------------------------
 
-    logic              grant_second;
     logic [31:0]       eligible;
     logic [31:0]       new_head;
     logic [31:0]       head_two_slot;
@@ -314,8 +465,6 @@ module hvc_coproc
     logic [31:0][8:0]  thread_length;
     logic [31:0]       thread_buffer;
     logic [31:0]       thread_slot;
-    logic [31:0][15:0] thread_mask;
-    logic [31:0][3:0]  thread_phase_word;
     logic [31:0]       held_interlock;
     logic [31:0][2:0]  thread_interlocks;
     logic [31:0][3:0]  thread_conflicts;
@@ -327,22 +476,31 @@ module hvc_coproc
             .reset            (reset),
             .push             (push[t]),
             .push_code        (request_code[t / 8]),
-            .push_descriptor  (unit_descriptor[t / 8]),
+            .push_descriptor  (unit_descriptor[t / 8][31:21]),
+            .push_overlap     (push_overlap[t / 8]),
             .space            (space[t]),
             .push_slot        (push_slot[t]),
+            .push_head        (push_head[t]),
             .stale            (stale[t]),
             .next_head_slot   (next_head_slot[t]),
             .start            (start[t]),
             .length           (length[t]),
             .selected         (describe_select[t]),
-            .described        (unit_descriptor[4]),
+            .described        (unit_descriptor[4][31:21]),
+            .describing       (describing[t]),
             .described_blocked (described_blocked),
+            .described_interlocked (described_interlocked),
+            .described_overlap (described_overlap),
             .grant            (grant[t]),
             .eligible         (eligible[t]),
             .new_head         (new_head[t]),
             .head_two_slot    (head_two_slot[t]),
             .head_bank_set    (head_bank_set[t]),
             .head_responding  (head_responding[t]),
+            .head_described   (head_described[t]),
+            .editing          (editing[t]),
+            .edit_start       (edit_start),
+            .edit_length      (edit_length),
             .load_done        (load_done_valid[t / 8] && load_done_buffer[t / 8][3:1] == 3'(t % 8)),
             .load_done_buffer (load_done_buffer[t / 8][0]),
             .load_done_length (load_done_length[t / 8]),
@@ -352,8 +510,7 @@ module hvc_coproc
             .grant_length     (thread_length[t]),
             .grant_buffer     (thread_buffer[t]),
             .grant_slot       (thread_slot[t]),
-            .grant_mask       (thread_mask[t]),
-            .grant_phase_word (thread_phase_word[t]),
+            .grant_writes     (grant_writes[t]),
             .held_interlock   (held_interlock[t]),
             .interlock_count  (thread_interlocks[t]),
             .conflict_count   (thread_conflicts[t])
@@ -362,27 +519,16 @@ module hvc_coproc
 
     // Only the thread granted in the previous cycle holds nonzero state, so
     // one OR picks it for the pipeline.
-    logic [7:0]  granted_start;
-    logic [8:0]  granted_length;
-    logic        granted_buffer;
-    logic        granted_slot;
-    logic [15:0] granted_mask;
-    logic [3:0]  granted_phase_word;
-
     always_comb begin
         granted_start      = '0;
         granted_length     = '0;
         granted_buffer     = '0;
         granted_slot       = '0;
-        granted_mask       = '0;
-        granted_phase_word = '0;
         for (int t = 0; t < 32; t++) begin
             granted_start      = granted_start | thread_start[t];
             granted_length     = granted_length | thread_length[t];
             granted_buffer     = granted_buffer | thread_buffer[t];
             granted_slot       = granted_slot | thread_slot[t];
-            granted_mask       = granted_mask | thread_mask[t];
-            granted_phase_word = granted_phase_word | thread_phase_word[t];
         end
     end
 

@@ -12,9 +12,11 @@ module hvc_coproc_thread
     // Engine port, with the request-only fields and the descriptor formed
     input  logic        push,
     input  logic [2:0]  push_code,
-    input  logic [47:0] push_descriptor,
+    input  logic [10:0] push_descriptor,
+    input  logic [2:0]  push_overlap,
     output logic        space,
     output logic        push_slot,
+    output logic        push_head,
 
     // Shared descriptor unit
     output logic        stale,
@@ -22,8 +24,11 @@ module hvc_coproc_thread
     output logic [7:0]  start,
     output logic [8:0]  length,
     input  logic        selected,
-    input  logic [47:0] described,
+    input  logic [10:0] described,
+    output logic        describing,
     input  logic        described_blocked,
+    input  logic        described_interlocked,
+    input  logic [2:0]  described_overlap,
 
     // Scheduler
     input  logic        grant,
@@ -32,6 +37,12 @@ module hvc_coproc_thread
     output logic        head_two_slot,
     output logic [7:0]  head_bank_set,
     output logic        head_responding,
+    output logic        head_described,
+
+    // Start and length after the edit granted in the previous cycle
+    output logic        editing,
+    input  logic [7:0]  edit_start,
+    input  logic [8:0]  edit_length,
 
     // Loader handover
     input  logic        load_done,
@@ -47,8 +58,7 @@ module hvc_coproc_thread
     output logic [8:0]  grant_length,
     output logic        grant_buffer,
     output logic        grant_slot,
-    output logic [15:0] grant_mask,
-    output logic [3:0]  grant_phase_word,
+    output logic        grant_writes,
 
     // Stall causes of the head
     output logic        held_interlock,
@@ -113,28 +123,28 @@ module hvc_coproc_thread
     // Head descriptor
     // ------------------------------------------------------------------------
 
-    // {word mask, bank set, two slots, writes, moves, phase word, new start,
-    // new length}, formed by the engine's unit at a push into the head and by
-    // the shared unit after any other change of the head or of the window.
+    // {bank set, two slots, writes, moves}, formed by the engine's unit at a
+    // push into the head and by the shared unit after any other change of the
+    // head or of the window.  The fields needed only at the grant are kept in
+    // the memories of the units, and the source bit tells which one holds
+    // them.
     logic        valid;
     logic        describe;
-    logic [47:0] descriptor;
-    logic [15:0] word_mask;
+    logic        described_source;
+    logic [10:0] descriptor;
     logic [7:0]  bank_set;
     logic        two_slot;
     logic        writes;
     logic        moves;
-    logic [3:0]  phase_word;
-    logic [7:0]  new_start;
-    logic [8:0]  new_length;
 
-    assign {word_mask, bank_set, two_slot, writes, moves, phase_word, new_start, new_length} = descriptor;
+    assign {bank_set, two_slot, writes, moves} = descriptor;
 
     // ------------------------------------------------------------------------
     // Window state
     // ------------------------------------------------------------------------
 
     logic [8:0] other_length;
+    logic       edit_pending;
     logic       buffer;
     logic       load_current;
     logic       load_other;
@@ -161,9 +171,9 @@ module hvc_coproc_thread
             end else if (release_now) begin
                 start  <= 8'd32;
                 length <= load_other ? load_done_length : other_length;
-            end else if (edit_now) begin
-                start  <= new_start;
-                length <= new_length;
+            end else if (edit_pending) begin
+                start  <= edit_start;
+                length <= edit_length;
             end
             if (load_other)
                 other_length <= load_done_length;
@@ -171,89 +181,86 @@ module hvc_coproc_thread
                 buffer <= !buffer;
         end
 
+    // An edit takes its new start and length, read from the memory at its
+    // grant, in the next cycle.  A handover in the grant cycle or in the next
+    // one takes precedence.
+    assign editing = edit_now && !load_current;
+
+    always_ff @(posedge clock)
+        if (reset) edit_pending <= 1'b0;
+        else       edit_pending <= editing;
+
+    always_ff @(posedge clock)
+        if (head_from_push) begin
+            descriptor       <= push_descriptor;
+            described_source <= 1'b0;
+        end else if (describe) begin
+            descriptor       <= described;
+            described_source <= 1'b1;
+        end
+
     // A descriptor formed at a push holds only while the start and length
-    // stay as they were in the push cycle.
+    // stay as they were in the push cycle.  A push that becomes head in the
+    // cycle of a pop is described again by the shared unit in the next cycle,
+    // which takes the thread granted now, because only that unit sees the
+    // words that this grant writes.
     always_ff @(posedge clock)
         if (reset)
             valid <= 1'b0;
         else if (head_from_push)
-            valid <= !changed;
+            valid <= !changed && !pop;
         else if (head_from_next || changed)
             valid <= 1'b0;
         else if (describe)
             valid <= 1'b1;
 
-    always_ff @(posedge clock)
-        if (head_from_push)
-            descriptor <= push_descriptor;
-        else if (describe)
-            descriptor <= described;
+    // Such a head is kept out of the stale vector, so that a cycle without
+    // grant does not choose it a second time.
+    logic unheld;
+    logic redescribe;
 
-    assign stale    = count != 2'd0 && !valid;
-    assign describe = selected && stale;
+    always_ff @(posedge clock)
+        if (reset) redescribe <= 1'b0;
+        else       redescribe <= head_from_push && pop && !changed;
+
+    assign unheld     = count != 2'd0 && !valid;
+    assign stale      = unheld && !redescribe;
+    assign describe   = selected && unheld;
+    assign describing = describe;
+
+    // Only a push into an empty queue writes the engine's memory.
+    assign push_head = push && count == 2'd0;
 
     // ------------------------------------------------------------------------
     // Own read-modify-writes in flight
     // ------------------------------------------------------------------------
 
-    // The head is checked against the words written by this thread's grants
-    // of the last four cycles.  A thread is never granted in the cycle after
-    // its own grant, except for the forced second slot of a two-slot edit,
-    // which writes the same words, so at most two different masks fall in
-    // that window.  Two entries hold them: a new request takes the older
-    // entry, a second slot refreshes the entry of its first, and an entry
-    // clears itself four cycles after its last write.  The grant of this
-    // cycle needs no entry, because the granted head is retired or waits for
-    // its forced second slot, so it is never eligible in the next cycle.
-    logic [1:0][15:0] recent;
-    logic [1:0][1:0]  recent_age;
-    logic             recent_next;
-    logic             recording;
-    logic             target;
-    logic [1:0]       record;
-    logic [1:0]       expire;
-    logic [15:0]      busy;
-    logic [4:0]       writing;
-
-    assign recording = grant && writes;
-    assign target    = second_slot ? !recent_next : recent_next;
-    assign record[0] = recording && !target;
-    assign record[1] = recording && target;
-    assign busy      = recent[0] | recent[1];
-
-    for (genvar k = 0; k < 2; k++) begin : entry
-        assign expire[k] = recent_age[k] == 2'd3 && !record[k];
-
-        always_ff @(posedge clock)
-            if (reset || expire[k])
-                recent[k] <= '0;
-            else if (record[k])
-                recent[k] <= word_mask;
-
-        always_ff @(posedge clock)
-            if (reset)
-                recent_age[k] <= 2'd3;
-            else if (record[k])
-                recent_age[k] <= 2'd0;
-            else
-                recent_age[k] <= recent_age[k] + {1'b0, recent_age[k] != 2'd3};
-    end
+    // Bit k of the overlap is set when the head reads a word that this
+    // thread's grant of k + 2 cycles ago writes.  The descriptor units form
+    // it from the grants of the last four cycles, and it then only ages.  A
+    // waiting head never overlaps a grant of the previous cycle, because its
+    // thread was not granted then or the head is being described.
+    logic [2:0] overlap;
+    logic [4:0] writing;
 
     always_ff @(posedge clock)
-        if (reset) begin
-            recent_next <= 1'b0;
-            writing     <= '0;
-        end else begin
-            if (recording && !second_slot)
-                recent_next <= !recent_next;
-            writing <= {writing[3:0], recording};
-        end
+        if (reset)
+            overlap <= '0;
+        else if (head_from_push)
+            overlap <= push_overlap;
+        else if (describe)
+            overlap <= described_overlap;
+        else
+            overlap <= {overlap[1:0], 1'b0};
+
+    always_ff @(posedge clock)
+        if (reset) writing <= '0;
+        else       writing <= {writing[3:0], grant && writes};
 
     // ------------------------------------------------------------------------
     // Eligibility
     // ------------------------------------------------------------------------
 
-    logic [15:0] check_mask;
     logic        interlocked;
     logic        bank_blocked;
     logic        responding;
@@ -262,11 +269,10 @@ module hvc_coproc_thread
     logic        candidate;
     logic        held_bank;
 
-    // A head being described this cycle is checked with the shared unit's
-    // descriptor, so it is eligible in the next cycle as if that descriptor
-    // had been registered already.
-    assign check_mask   = describe ? described[47:32] : word_mask;
-    assign interlocked  = |(check_mask & busy);
+    // A head being described this cycle is checked by the shared unit, so it
+    // is eligible in the next cycle as if its descriptor had been registered
+    // already.
+    assign interlocked  = describe ? described_interlocked : |overlap;
     assign bank_blocked = describe ? described_blocked : |(bank_set & bank_masked);
     assign responding   = head_code == CODE_EXTRACT || head_code == CODE_LENGTH || head_code == CODE_RELEASE;
     assign release_wait = head_code == CODE_RELEASE && |writing;
@@ -284,11 +290,14 @@ module hvc_coproc_thread
             held_bank      <= candidate && bank_blocked;
         end
 
-    assign head_two_slot = two_slot;
-    assign head_bank_set = bank_set;
+    assign head_two_slot  = two_slot;
+    assign head_bank_set  = bank_set;
+    assign head_described = described_source;
 
     always_ff @(posedge clock)
         head_responding <= responding;
+
+    assign grant_writes = writing[0];
 
     // Copies of the grant cycle, cleared after any other cycle so that the
     // copies of all threads can simply be ORed
@@ -298,15 +307,11 @@ module hvc_coproc_thread
             grant_length     <= '0;
             grant_buffer     <= 1'b0;
             grant_slot       <= 1'b0;
-            grant_mask       <= '0;
-            grant_phase_word <= '0;
         end else begin
             grant_start      <= start;
             grant_length     <= length;
             grant_buffer     <= buffer;
             grant_slot       <= read_slot;
-            grant_mask       <= word_mask;
-            grant_phase_word <= phase_word;
         end
 
     // ------------------------------------------------------------------------

@@ -485,3 +485,133 @@ need a bypass for a head it describes in the next cycle. The check of a
 head being described could take its interlock from the shared unit instead
 of a 16-bit select in every thread (about 130 LUT4 by estimate). Neither was
 tried.
+
+## 10. Thread state: grant fields in memories and a grant history
+
+Each thread unit held a 48-bit head descriptor that loaded from the pushing
+engine's unit or from unit 4, two 16-bit entries of its own writes in flight
+with their ages, and copies of the word mask and phase word for the grant.
+Once the interlock is formed by the descriptor units, every thread needs only
+the bank set and the two-slot, writes and moves flags of its head in every
+cycle. The word mask, the phase word and the start and length after an edit
+are needed only for the granted head. Four changes were applied one after the
+other, and each figure below includes the changes above it.
+
+1. Grant history. The word masks of the writing grants of the last four
+   cycles are kept at the top with their thread index. Unit 4 checks the
+   described head against the entries of its thread, which removes the
+   16-bit mask select in front of the interlock of every thread.
+2. Overlap bits. Each descriptor unit also forms one bit per history entry
+   of its thread, and the thread keeps three of them and shifts them every
+   cycle, in place of its two mask entries. A thread writes only at its own
+   grants, and a waiting head is never its thread's grant of the previous
+   cycle, so the bits only age. The exception is a push that becomes head in
+   a pop cycle, whose push unit cannot see the grant of that cycle. Such a
+   head is described again by unit 4 in the next cycle, which takes that
+   thread anyway, and it is kept out of the stale vector so that a cycle
+   without grant chooses as before.
+3. Grant fields in memories. The word mask, phase word, new start and new
+   length (37 bits) are held in one 8-entry distributed RAM per engine,
+   written at a push into an empty queue, and in one 32-entry RAM for unit 4.
+   A bit per thread names the memory that holds its head's fields. An edit
+   writes its new start and length into the thread at the end of the cycle
+   after its grant. In that cycle unit 4, and a push unit that pushes into
+   the same thread, take the values from the memory. A handover in the grant
+   cycle or in the next one still takes precedence. The thread cannot be
+   granted in that cycle, so the next request is mapped with the new values
+   as before (DR-08).
+4. Read at the grant. In step 3 the memories were read in the cycle after
+   the grant at the registered index, which put the RAM read and two
+   selects in front of unit 4. They are now read in the grant cycle at the
+   index that unit 4 registers, and the result goes to flops that are
+   cleared after a cycle without grant or without an edit. The read lies
+   between the grant and those flops and feeds no decision of the grant
+   cycle. Unit 4 picks the window of its thread without the edited thread
+   and ORs the edit's values in, so the edit costs it no select level.
+
+The whole coprocessor was synthesized with `read_slang -D SYNTHESIS` of
+rtl/cells/fpga/hvc_ram_sdp.sv, rtl/cells/fpga/hvc_sync.sv and the
+coprocessor files (package first), then `synth_ecp5 -nowidelut -top
+hvc_coproc` and `stat`. The results are given in the following table. Every
+step has 32 DP16KD.
+
+| Step | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | LUT equivalents | Change |
+|---|---|---|---|---|---|---|
+| before (0a67f18) | 24,869 | 587 | 14,484 | 170 | 26,723 | |
+| 1 grant history | 24,289 | 595 | 14,550 | 170 | 26,159 | -564 |
+| 2 overlap bits | 23,872 | 579 | 13,494 | 170 | 25,710 | -449 |
+| 3 grant fields in memories | 22,961 | 587 | 11,766 | 230 | 25,055 | -655 |
+| 4 read at the grant | 23,182 | 595 | 11,804 | 230 | 25,292 | +237 |
+
+LUT equivalents count LUT4 + 2 x CCU2C + 4 x DPR16X4. The change saves
+1,431 LUT equivalents and 2,680 flops. The thread unit alone went from 179
+LUT4 and 181 flops to 116 LUT4 and 93 flops. Step 4 gives back 237 LUT
+equivalents for timing, and its parts were not measured one by one.
+
+The unit was placed out of context with `NEXTPNR_EXTRA="--no-route
+--threads 1" flow/coproc_ooc.sh NAME 1 -nowidelut`, seed 1. The placed
+estimates are given in the following table. The step 3 run was made on an
+earlier text of that step with the same logic (23,022 LUT4). No run was
+routed.
+
+| Figure | Before | Step 3 | Step 4 |
+|---|---|---|---|
+| TRELLIS_COMB | 27,485 | 25,998 | 26,182 |
+| TRELLIS_FF | 14,484 | 11,766 | 11,804 |
+| Fmax after placement | 40.77 MHz | 37.67 MHz | 40.28 MHz |
+
+Step 3 lost 3.1 MHz. An intermediate state that read the memories at the
+grant but still selected the edit's values in front of unit 4 gave 39.10
+MHz. The estimate names no path, so the deepest LUT path into each register
+group was counted on the mapped netlists from flop to flop, with a CCU2C
+carry as a quarter level, by a script outside the repository. The results are given in the following table.
+
+| Registers | Before | Step 3 | Step 4 |
+|---|---|---|---|
+| thread eligibility | 16.00 | 17.75 | 16.50 |
+| thread overlap bits | | 18.00 | 16.75 |
+| thread descriptor | 15.00 | 15.00 | 14.75 |
+| edit start and length | | | 14.00 |
+| bank RAM ports | 17.00 | 15.00 | 17.00 |
+
+The eligibility path now runs from the window pick through unit 4 to its
+word mask and the check against the history, half a level deeper than
+before. The memory read at the grant (grant, index, RAM, select) ends 14
+levels deep, below the deepest paths of the unit.
+
+### 10.1 Checks
+
+The coprocessor testbench (`bash tb/coproc/run_coproc.sh`) passed 95 of 95
+runs with both cell libraries after every step, and the cycle-stamped
+transfer logs (*.trace) and TB-INFO lines of all 90 simulations were
+identical to those of the files before the change each time. Copies with
+one part removed were run the same way and are given in the following
+table.
+
+| Copy | Failed runs | Different logs |
+|---|---|---|
+| unit 4 without the edit's values (steps 3 and 4) | 36 of 95 | 36 of 90 |
+| push units without the edit's values (step 3) | 16 of 95 | 16 of 90 |
+| all grant fields from the push memories | 40 of 95 | 40 of 90 |
+| overlap bits that do not age (step 3) | 62 of 95 | 62 of 90 |
+| redescribed head left in the stale vector (step 3) | 0 of 95 | 0 of 90 |
+
+The last copy shows that the testbench does not reach a cycle without grant
+right after a push into the head in a pop cycle, so the exclusion from the
+stale vector rests on the reasoning of step 2. No copy was run for a
+describe of a head in its forced second slot after a handover into its own
+buffer, which the ownership protocol should not produce. `bash
+scripts/lint.sh` passes, and Icarus prints the same nine notes
+on constant selects, now for hvc_coproc.sv lines 160 and 242 to 246. The
+four-state reset check (`make xcheck`) passes.
+
+Only one placement seed was run on each side, so differences of a few MHz
+are not significant. Routing, hold time and the full-chip fill were not
+checked.
+
+### 10.2 What remains
+
+The bank set and the three flags still load from two sources in every
+thread (about 350 LUT4), and the grant copies of start, length, buffer and
+slot are still ORed over 32 threads. The bank set could be derived from the
+word mask if the slot pipeline took its banks from the registered mask.
