@@ -7,9 +7,10 @@
 /* verilator lint_off PINCONNECTEMPTY */
 
 module hvc_async_fifo #(
-    parameter int WIDTH        = 32,
-    parameter int ADDRESS_BITS = 10,
-    parameter bit READ_DRAINS  = 1'b0
+    parameter int WIDTH           = 32,
+    parameter int ADDRESS_BITS    = 10,
+    parameter bit READ_DRAINS     = 1'b0,
+    parameter bit OUTPUT_REGISTER = 1'b0
 ) (
     input  logic                    power_on_reset,
 
@@ -60,21 +61,24 @@ module hvc_async_fifo #(
     // ------------------------------------------------------------------------
 
     logic                    fetch;
+    logic                    advance;
     logic [PB-1:0]           read_pointer;
     logic [WIDTH-1:0]        ram_data;
 
     hvc_ram_dual_clock #(
-        .WIDTH (WIDTH),
-        .DEPTH (1 << ADDRESS_BITS)
+        .WIDTH           (WIDTH),
+        .DEPTH           (1 << ADDRESS_BITS),
+        .OUTPUT_REGISTER (OUTPUT_REGISTER)
     ) storage (
-        .write_clock   (write_clock),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_clock    (read_clock),
-        .read_enable   (fetch),
-        .read_address  (read_pointer[ADDRESS_BITS-1:0]),
-        .read_data     (ram_data)
+        .write_clock        (write_clock),
+        .write_enable       (write_enable),
+        .write_address      (write_address),
+        .write_data         (write_data),
+        .read_clock         (read_clock),
+        .read_enable        (fetch),
+        .read_output_enable (advance),
+        .read_address       (read_pointer[ADDRESS_BITS-1:0]),
+        .read_data          (ram_data)
     );
 
     // ------------------------------------------------------------------------
@@ -151,7 +155,10 @@ module hvc_async_fifo #(
     // The EBR output is copied into a fabric register before it is offered,
     // because the EBR clock-to-output time leaves too little of a 125 MHz
     // cycle for the user's logic.  The RAM holds the next entry meanwhile.
+    // With OUTPUT_REGISTER the EBR output register adds a stage between the
+    // array read (ram_valid) and ram_data (output_valid).
     logic          ram_valid;
+    logic          output_valid;
     logic          move;
     logic          active;
     logic [PB-1:0] write_gray_at_read;
@@ -189,44 +196,125 @@ module hvc_async_fifo #(
         else                      active <= (read_ready || read_draining) && !read_clear;
 
     assign read_active = active;
-    assign read_hold   = READ_DRAINS && (!empty || ram_valid || read_valid || read_busy);
-    assign move        = ram_valid && (!read_valid || read_take);
-    assign fetch       = active && !drained && (!ram_valid || move);
-
-    always_ff @(posedge read_clock or posedge read_reset_async)
-        if (read_reset_async) begin
-            read_pointer      <= '0;
-            read_pointer_next <= PB'(1);
-            ram_valid         <= 1'b0;
-            read_valid        <= 1'b0;
-        end else if (read_reset_sync || read_clear) begin
-            read_pointer      <= '0;
-            read_pointer_next <= PB'(1);
-            ram_valid         <= 1'b0;
-            read_valid        <= 1'b0;
-        end else begin
-            if (fetch) begin
-                read_pointer      <= read_pointer_next;
-                read_pointer_next <= read_pointer_next + 1'b1;
-            end
-            if (fetch)
-                ram_valid <= 1'b1;
-            else if (move)
-                ram_valid <= 1'b0;
-            if (move)
-                read_valid <= 1'b1;
-            else if (read_take)
-                read_valid <= 1'b0;
-        end
+    assign read_hold   = READ_DRAINS && (!empty || ram_valid || output_valid || read_valid || read_busy);
 
     always_ff @(posedge read_clock)
         if (move)
             read_data <= ram_data;
 
-    always_ff @(posedge read_clock or posedge power_on_reset)
-        if (power_on_reset)  read_gray <= '0;
-        else if (read_clear) read_gray <= '0;
-        else if (fetch)      read_gray <= binary_to_gray(read_pointer_next);
+    if (OUTPUT_REGISTER) begin : output_stage
+
+        // --------------------------------------------------------------------
+        // Three-stage read control
+        // --------------------------------------------------------------------
+
+        // Every load enable is written as a part that is known from the
+        // flops alone, or'ed with a part gated by read_take. The parts are
+        // kept as nets, so read_take passes through exactly one gate to each
+        // enable, and the clear is folded into the parts ahead of it.
+        logic            stages_full;
+        logic            pointer_load;
+        logic            gray_load;
+        logic            ram_valid_load;
+        logic            output_valid_load;
+        logic            read_valid_load;
+        (* keep *) logic clearing;
+        (* keep *) logic move_free;
+        (* keep *) logic move_on_take;
+        (* keep *) logic advance_free;
+        (* keep *) logic advance_on_take;
+        (* keep *) logic fetch_free;
+        (* keep *) logic fetch_on_take;
+        (* keep *) logic pointer_free;
+        (* keep *) logic gray_free;
+        (* keep *) logic ram_valid_free;
+        (* keep *) logic output_valid_free;
+        (* keep *) logic read_valid_free;
+
+        assign clearing          = read_reset_sync || read_clear;
+        assign stages_full       = ram_valid && output_valid && read_valid;
+        assign move_free         = output_valid && !read_valid;
+        assign move_on_take      = output_valid && read_valid;
+        assign advance_free      = ram_valid && !(output_valid && read_valid);
+        assign advance_on_take   = stages_full;
+        assign fetch_free        = active && !drained && !stages_full;
+        assign fetch_on_take     = active && !drained && stages_full;
+        assign pointer_free      = fetch_free || clearing;
+        assign gray_free         = fetch_free || read_clear;
+        assign ram_valid_free    = fetch_free || advance_free || clearing;
+        assign output_valid_free = advance_free || move_free || clearing;
+        assign read_valid_free   = move_free || clearing;
+
+        assign move              = move_free || (move_on_take && read_take);
+        assign advance           = advance_free || (advance_on_take && read_take);
+        assign fetch             = fetch_free || (fetch_on_take && read_take);
+        assign pointer_load      = pointer_free || (fetch_on_take && read_take);
+        assign gray_load         = gray_free || (fetch_on_take && read_take);
+        assign ram_valid_load    = ram_valid_free || (stages_full && read_take);
+        assign output_valid_load = output_valid_free || (move_on_take && read_take);
+        assign read_valid_load   = read_valid_free || read_take;
+
+        always_ff @(posedge read_clock or posedge read_reset_async)
+            if (read_reset_async) begin
+                read_pointer      <= '0;
+                read_pointer_next <= PB'(1);
+            end else if (pointer_load) begin
+                read_pointer      <= clearing ? '0 : read_pointer_next;
+                read_pointer_next <= clearing ? PB'(1) : read_pointer_next + 1'b1;
+            end
+
+        always_ff @(posedge read_clock or posedge read_reset_async)
+            if (read_reset_async) begin
+                ram_valid    <= 1'b0;
+                output_valid <= 1'b0;
+                read_valid   <= 1'b0;
+            end else begin
+                if (ram_valid_load)    ram_valid    <= fetch && !clearing;
+                if (output_valid_load) output_valid <= advance && !clearing;
+                if (read_valid_load)   read_valid   <= move && !clearing;
+            end
+
+        always_ff @(posedge read_clock or posedge power_on_reset)
+            if (power_on_reset) read_gray <= '0;
+            else if (gray_load) read_gray <= read_clear ? '0 : binary_to_gray(read_pointer_next);
+
+    end else begin : no_output_stage
+        assign output_valid = ram_valid;
+        assign move         = output_valid && (!read_valid || read_take);
+        assign advance      = move;
+        assign fetch        = active && !drained && (!ram_valid || advance);
+
+        always_ff @(posedge read_clock or posedge read_reset_async)
+            if (read_reset_async) begin
+                read_pointer      <= '0;
+                read_pointer_next <= PB'(1);
+                ram_valid         <= 1'b0;
+                read_valid        <= 1'b0;
+            end else if (read_reset_sync || read_clear) begin
+                read_pointer      <= '0;
+                read_pointer_next <= PB'(1);
+                ram_valid         <= 1'b0;
+                read_valid        <= 1'b0;
+            end else begin
+                if (fetch) begin
+                    read_pointer      <= read_pointer_next;
+                    read_pointer_next <= read_pointer_next + 1'b1;
+                end
+                if (fetch)
+                    ram_valid <= 1'b1;
+                else if (move)
+                    ram_valid <= 1'b0;
+                if (move)
+                    read_valid <= 1'b1;
+                else if (read_take)
+                    read_valid <= 1'b0;
+            end
+
+        always_ff @(posedge read_clock or posedge power_on_reset)
+            if (power_on_reset)  read_gray <= '0;
+            else if (read_clear) read_gray <= '0;
+            else if (fetch)      read_gray <= binary_to_gray(read_pointer_next);
+    end
 
 endmodule
 

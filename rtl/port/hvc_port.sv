@@ -312,10 +312,13 @@ module hvc_port #(
     logic [34:0] tx_entry_data;
     logic        tx_entry_take;
 
+    // The EBR output register keeps the block RAM's clock-to-output time off
+    // the clk_tx paths, at the cost of one more cycle before a word is offered.
     hvc_async_fifo #(
-        .WIDTH        (35),
-        .ADDRESS_BITS (10),
-        .READ_DRAINS  (1'b0)
+        .WIDTH           (35),
+        .ADDRESS_BITS    (10),
+        .READ_DRAINS     (1'b0),
+        .OUTPUT_REGISTER (1'b1)
     ) tx_fifo (
         .power_on_reset        (power_on_reset),
         .write_clock           (clk_core),

@@ -6,7 +6,8 @@
 // The yosys ECP5 library lists DP16KD as a black box, so the netlist test
 // brings its own model. It covers the modes that synthesis emits: both ports
 // of one width (1, 2, 4, 9 or 18), or 36 bits written on port A and read on
-// port B, outputs not registered, byte enables on the low address bits.
+// port B, byte enables on the low address bits. The output register
+// (REGMODE "OUTREG") is modelled for the widths up to 18.
 // verilator lint_off DECLFILENAME
 // verilator lint_off UNUSEDPARAM
 // verilator lint_off UNUSEDSIGNAL
@@ -187,8 +188,14 @@ module DP16KD #(
         return initval;
     endfunction
 
+    localparam bit REGISTER_A = REGMODE_A == "OUTREG";
+    localparam bit REGISTER_B = REGMODE_B == "OUTREG";
+
     initial begin
-        if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
+        if (DATA_WIDTH_A != DATA_WIDTH_B ||
+            !(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") ||
+            !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG") ||
+            (WIDE && (REGISTER_A || REGISTER_B)) ||
             !(DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 ||
               DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36))
             $fatal(1, "%m: widths %0d/%0d or output registers %s/%s are not modelled", DATA_WIDTH_A,
@@ -259,6 +266,8 @@ module DP16KD #(
     logic [17:0] data_b;
     logic [17:0] out_a;
     logic [17:0] out_b;
+    logic [17:0] register_a;
+    logic [17:0] register_b;
     logic        clock_a;
     logic        clock_b;
     logic        select_a;
@@ -276,13 +285,41 @@ module DP16KD #(
     assign select_a  = {CSA2, CSA1, CSA0} == decode(CSDECODE_A);
     assign select_b  = {CSB2, CSB1, CSB0} == decode(CSDECODE_B);
 
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
+        REGISTER_A ? register_a : out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+        REGISTER_B ? register_b : out_b;
 
     initial begin
-        out_a = '0;
-        out_b = '0;
+        out_a      = '0;
+        out_b      = '0;
+        register_a = '0;
+        register_b = '0;
     end
+
+    // ------------------------------------------------------------------------
+    // Output registers
+    // ------------------------------------------------------------------------
+
+    // The register takes the array output of the previous read under its own
+    // clock enable, and the port reset clears it like the array output.
+    logic async_reset_a;
+    logic async_reset_b;
+
+    assign async_reset_a = RESETMODE == "ASYNC" && RSTA;
+    assign async_reset_b = RESETMODE == "ASYNC" && RSTB;
+
+    always @(posedge clock_a or posedge async_reset_a)
+        if (async_reset_a || RSTA)
+            register_a <= '0;
+        else if (OCEA)
+            register_a <= out_a;
+
+    always @(posedge clock_b or posedge async_reset_b)
+        if (async_reset_b || RSTB)
+            register_b <= '0;
+        else if (OCEB)
+            register_b <= out_b;
 
     // Array writes are nonblocking, so a read in the same time step sees the
     // old contents, as the RTL RAM model does.

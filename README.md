@@ -165,11 +165,9 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     compare every record read back with the reference model. The SDRAM
     model's drive level is rebuilt from the WRITE commands, so an early or
     late DQ enable is seen only by the model's read-to-write spacing check.
-13. **The port's transmit clock has less margin out of context than the
-    flow asks of each unit.** After the receive and transmit MAC rework of
-    runs/port-ooc.md section 8, the receive clock reaches 185 to 193 MHz on
-    seeds 1 to 3 against the 167 MHz that leaves a third for the full
-    device, but clk_tx reaches 167.11 MHz only on seed 1 and 162.42 and
-    161.47 MHz on seeds 2 and 3. The limit is the transmit FIFO's EBR read
-    without its output register (5.05 ns clock to output), which synthesis
-    does not enable for an inferred RAM.
+13. **One transmit FIFO path is not exercised by any case.** The transmit
+    FIFO reads its EBR through the output register (runs/port-ooc.md section
+    9), and a planted fault in the array stage's enable that only matters for
+    frames of three words (12 bytes) or fewer into the transmit FIFO was not
+    caught by the four cases it was run against, because no case sends such a
+    frame.

@@ -367,3 +367,115 @@ stall_pause on the second. Hold times, the pin cells, the full-device placement 
 (`make gate`) were not run with these sources, and only seeds 1 to 3 were
 placed. The argument that the registered empty flag is never early was not
 checked formally.
+
+## 9. Transmit FIFO output register
+
+After section 8, clk_tx fell short of 167 MHz on seeds 2 and 3. On seeds 1 and
+2 the limit was the transmit FIFO's EBR read, 5.05 ns from clock to output
+into the fabric output register. The run used the commands of section 8
+unchanged. The "before" column is the committed sources at the start of this
+change, and it reproduces the figures of section 8.3 exactly.
+
+### 9.1 Fixes
+
+hvc_ram_dual_clock has a parameter OUTPUT_REGISTER. With it set, synthesis
+instantiates DP16KD blocks of 1024 x 18, written on port A and read on port B
+with REGMODE_B = OUTREG, and a second enable (read_output_enable) drives OCEB.
+The read latency becomes two cycles. Without synthesis the same two stages
+are modelled in fabric. Only the transmit FIFO sets the parameter, so the
+receive, trace record and SDRAM readout FIFOs keep their inferred RAM and
+their timing. The black-box list read by flow/synth.tcl (ecp5/cells_bb.v)
+does not contain DP16KD, so hvc_ram_dual_clock.sv declares its pins under
+SYNTHESIS, and synth_ecp5 replaces the declaration with its own cell.
+
+hvc_async_fifo with OUTPUT_REGISTER has three read stages: the array read
+(ram_valid), the EBR output register (output_valid) and the fabric output
+word (read_valid). With the extra stage the first trial placed at 137.97 /
+163.43 / 168.32 MHz, because read_take now passed through five LUT levels to
+the clock enables of the valid flags and read pointers (7.25 ns on seed 1),
+which is the seed-3 path of section 8.3 grown by one stage. Every load enable
+of the read side is now written as a part known from the flip-flops, or'ed
+with a part gated by read_take. The parts are kept nets, and the clear is
+folded into them, so read_take passes through one LUT to every enable. The
+registered empty flag of section 8.2 is kept.
+
+### 9.2 Results
+
+The routed Fmax of seeds 1 to 3 is given in the following table.
+
+| Clock     | Before, seeds 1 / 2 / 3      | After, seeds 1 / 2 / 3       | Target  |
+|-----------|------------------------------|------------------------------|---------|
+| clk_core  | 105.21 / 103.67 / 103.69 MHz | 101.72 / 107.05 / 106.07 MHz | 67 MHz  |
+| clk_tx    | 167.11 / 162.42 / 161.47 MHz | 183.76 / 181.52 / 178.22 MHz | 167 MHz |
+| rgmii_rxc | 192.79 / 189.72 / 185.32 MHz | 193.31 / 197.90 / 182.55 MHz | 167 MHz |
+
+clk_tx now meets 167 MHz on all three seeds. The worst clk_tx paths are logic
+of four to five LUT levels (5.44, 5.51 and 5.61 ns): the last-lane bits
+through the transmit MAC's cut decision on seed 1, the FIFO's registered empty
+compare on seed 2 and the PAUSE frame byte lookup on seed 3.
+
+    Info:   clk-to-q  0.46  0.46 Source tx_fifo.read_data_TRELLIS_FF_Q_32.Q
+    Info:      setup  0.00  5.44 Source tx_mac.line_error_TRELLIS_FF_Q_DI_LUT4_Z_C_TRELLIS_FF_Q.DI
+    Info: 1.50 ns logic, 3.94 ns routing
+
+clk_core on seed 1 and rgmii_rxc on seed 3 are lower than before, by 3.3 % and
+1.5 %. Their worst paths are the frame queue's EBR output into the store's
+free pointer (clk_core, 9.83 ns) and the receive FIFO's Gray-to-binary
+conversion on the write side (rgmii_rxc, 5.48 ns). Neither contains changed
+logic, so the difference comes from placement. Both clocks stay well above
+their targets.
+
+The cell counts are given in the following table (yosys cell counts, nextpnr
+packing of seed 1 in the last row).
+
+| Figure                 | Before | After |
+|------------------------|--------|-------|
+| LUT4                   | 1,652  | 1,663 |
+| PFUMX                  | 142    | 137   |
+| Flip-flop              | 2,215  | 2,216 |
+| DP16KD                 | 21     | 21    |
+| TRELLIS_COMB (nextpnr) | 2,762  | 2,773 |
+
+### 9.3 Behaviour
+
+A published transmit FIFO entry reaches the MAC one clk_tx cycle later than
+before. Because a frame starts only when it is whole in the FIFO, this is not
+visible at the pins. Once the three stages are full, a word can still be taken
+in every cycle, so a frame of short words does not run dry. The read pointer,
+and with it the room reported on clk_core, still advances when a word leaves
+the array. The other three FIFOs are unchanged.
+
+### 9.4 Checks and gaps
+
+The checks run on these sources are given in the following table.
+
+| Check                                                  | Result                                                         |
+|--------------------------------------------------------|----------------------------------------------------------------|
+| `bash tb/run_top.sh --jobs 3`                          | 26 of 27 pass, trace_readout_rate at 58.26 MB/s as listed      |
+| `bash scripts/lint.sh`                                 | pass                                                           |
+| Verilator lint of the file list with SYNTHESIS defined | pass                                                           |
+| `make gate`, eight DP16KD in OUTREG mode               | pass, basic_forwarding on the netlist (testbench build 45 min) |
+| Netlist of hvc_ram_dual_clock against its RTL model    | pass, 9,994 compared reads                                     |
+
+tb/gate/dp16kd.sv now models REGMODE "OUTREG" for the widths up to 18. The
+register loads the array output of the previous read under OCE, and the port
+reset clears it. The 36-bit mode still accepts only NOREG. The model was
+checked alone: hvc_ram_dual_clock (35 x 1024, OUTPUT_REGISTER) was written out
+as a netlist of two DP16KD and run against its RTL model with both clocks
+unrelated, random read and output enables, and writes to the half of the
+array not being read. Every read matched. With the model's output register
+bypassed, 7,973 of the 9,994 reads differed, and the model before this change
+stops at elaboration on the OUTREG instance.
+
+Two faults were planted in a copy of the FIFO. With the output stage's take
+term ignoring output_valid, basic_forwarding and reset_tx failed (`port 3:
+frame 2 changed: byte 0 is 0x85, expected 0x02`). With advance left out of
+the array stage's enable, basic_forwarding, stall_line_rate, reset_tx and
+cable_pull still passed. That fault repeats a word only when the last word of
+the FIFO is fetched while a later stage is empty, which needs a transmit frame
+of at most three words (12 bytes), and no case sends one.
+
+The DP16KD declaration in hvc_ram_dual_clock.sv conflicts with any flow that
+loads the yosys ECP5 cell library before read_slang, which no current flow
+does. Hold times, the pin cells and the full-device placement were not run
+with these sources, and only seeds 1 to 3 were placed.
