@@ -121,7 +121,7 @@ module hvc_loader (
     // Staging
     // ------------------------------------------------------------------------
 
-    // Two slots of four lanes in EBR, lane 4s + l is bits 127 - 32l of slot s.
+    // Two slots of four lanes, lane 4s + l is bits 127 - 32l of slot s.
     // A slot is read in its stage cycle and the RAM output stands in for the
     // load_data register.  Words landing meanwhile go to the other slot, so
     // the read never meets a write of its own address.
@@ -130,8 +130,7 @@ module hvc_loader (
     hvc_ram_sdp #(
         .WIDTH     (128),
         .DEPTH     (2),
-        .MASK_BITS (4),
-        .STYLE     ("block")
+        .MASK_BITS (4)
     ) staging (
         .clock         (clock),
         .write_enable  (store_return),
