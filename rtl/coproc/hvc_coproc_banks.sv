@@ -16,6 +16,7 @@ module hvc_coproc_banks (
     input  logic [7:0][136:0]     write_data,
 
     output logic [7:0][127:0]     word_data,
+    output logic [7:0][127:0]     word_copy,
     output logic [7:0]            word_corrected,
     output logic [7:0]            word_uncorrectable
 );
@@ -81,6 +82,17 @@ module hvc_coproc_banks (
         always_ff @(posedge clock)
             if (read_taken[bank])
                 word_data[bank] <= read_zero[bank] ? 128'd0 : data;
+
+        // A second register of the same word serves the loader and rewriter
+        // port, so that neither copy reaches across the whole bank row.  The
+        // keep stops synthesis from merging the two.
+        (* keep *) logic [127:0] copy;
+
+        always_ff @(posedge clock)
+            if (read_taken[bank])
+                copy <= read_zero[bank] ? 128'd0 : data;
+
+        assign word_copy[bank] = copy;
 
     end
 
