@@ -84,15 +84,14 @@ module hvc_coproc_banks (
                 word_data[bank] <= read_zero[bank] ? 128'd0 : data;
 
         // A second register of the same word serves the loader and rewriter
-        // port, so that neither copy reaches across the whole bank row.  The
-        // keep stops synthesis from merging the two.
-        (* keep *) logic [127:0] copy;
-
+        // port, so that neither copy reaches across the whole bank row.  Its
+        // reset only keeps synthesis from merging the two: the port reads it
+        // only in the cycle after its own read has loaded it.
         always_ff @(posedge clock)
-            if (read_taken[bank])
-                copy <= read_zero[bank] ? 128'd0 : data;
-
-        assign word_copy[bank] = copy;
+            if (reset)
+                word_copy[bank] <= '0;
+            else if (read_taken[bank])
+                word_copy[bank] <= read_zero[bank] ? 128'd0 : data;
 
     end
 
