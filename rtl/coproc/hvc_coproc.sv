@@ -556,7 +556,6 @@ module hvc_coproc
     logic [7:0][136:0] slot_write_data;
     logic [7:0]        read_zero;
     logic [7:0][127:0] word_data;
-    logic [7:0][127:0] word_copy;
     logic [7:0]        word_corrected;
     logic [7:0]        word_uncorrectable;
 
@@ -705,7 +704,7 @@ module hvc_coproc
         .write_data            (access_write_data),
         .read_enable           (access_read_enable),
         .read_row              (access_read_row),
-        .word_data             (word_copy),
+        .word_data             (word_data),
         .word_corrected        (word_corrected),
         .word_uncorrectable    (word_uncorrectable),
         .checked_valid         (checked_valid),
@@ -742,7 +741,6 @@ module hvc_coproc
         .write_row          (bank_write_row),
         .write_data         (bank_write_data),
         .word_data          (word_data),
-        .word_copy          (word_copy),
         .word_corrected     (word_corrected),
         .word_uncorrectable (word_uncorrectable)
     );

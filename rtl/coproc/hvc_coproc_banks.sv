@@ -16,7 +16,6 @@ module hvc_coproc_banks (
     input  logic [7:0][136:0]     write_data,
 
     output logic [7:0][127:0]     word_data,
-    output logic [7:0][127:0]     word_copy,
     output logic [7:0]            word_corrected,
     output logic [7:0]            word_uncorrectable
 );
@@ -82,16 +81,6 @@ module hvc_coproc_banks (
         always_ff @(posedge clock)
             if (read_taken[bank])
                 word_data[bank] <= read_zero[bank] ? 128'd0 : data;
-
-        // A second register of the same word serves the loader and rewriter
-        // port, so that neither copy reaches across the whole bank row.  Its
-        // reset only keeps synthesis from merging the two: the port reads it
-        // only in the cycle after its own read has loaded it.
-        always_ff @(posedge clock)
-            if (reset)
-                word_copy[bank] <= '0;
-            else if (read_taken[bank])
-                word_copy[bank] <= read_zero[bank] ? 128'd0 : data;
 
     end
 
