@@ -100,23 +100,33 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design has not yet been placed and routed to the end.**
-   After the area cuts of runs/full-size-routability.md the design packs
-   into 60,714 of the device's 83,640 LUT sites (73 %, commit 82dc490) against
-   the plan's 58 %. The coprocessor alone takes about 26,900 of them (LUT4,
-   two per CCU2C, four per DPR16X4) against a plan of 9,000 LUTs, because of
-   the 1,024-bit slot datapath of the 128-bit banks that DR-13 chose and the
-   per-thread scheduling state. Three lines of attempts missed: placement and
-   routing settings (wide-LUT mapping, placement without timing weights, the
-   heap placer, router1 and router2), three floorplans of the bank EBRs, and
-   cuts of about 7,800 LUT sites. The best figures are router2's 22,604
-   overused wires after pass 8 (commit ecf509e, seed 1), after which the count
-   rose, and router1's 109,998 arcs still to route after 50 minutes. The
-   router's congestion maps put the overload in the coprocessor's part of the
-   device, on nets of small fanout, and the later, smaller netlists placed
-   with longer wires. Until the design routes, the CI pack suite's steps
+   The design now packs into 59,522 of the device's 83,640 LUT sites (71 %,
+   nextpnr's TRELLIS_COMB for the RTL of commit c1d9c6e) against the plan's
+   58 %. The coprocessor alone takes about 25,300 LUT equivalents (LUT4, two
+   per CCU2C, four per DPR16X4, commit fe4b8f7, runs/coproc-ooc.md section
+   10) against a plan of 9,000 LUTs, because of the 1,024-bit slot datapath
+   of the 128-bit banks that DR-13 chose and the per-thread scheduling
+   state. Three lines of attempts missed: placement and routing settings
+   (wide-LUT mapping, placement without timing weights, the heap placer,
+   router1 left running for up to 2.7 hours, router2 with its default and
+   its alternate weights), three floorplans of the bank EBRs, and area and
+   placement cuts (about 9,000 LUT sites, and the small memories taken out
+   of block RAM again, which shortened the placements by 11 to 26 %). The
+   best figures are router2's 11,141 overused wires after pass 63 with its
+   alternate weights (the RTL of commit c1d9c6e, seed 1) and router1's
+   69,252 arcs still to route after 9,553 s (commit ecf509e, seed 1), both
+   falling too slowly to finish (runs/full-size-routability.md section 7).
+   The congestion maps put the overload in the coprocessor's nets, most of
+   all the corrected bank words, and a second register of those words made
+   one seed worse. Until the design routes, the CI pack suite's steps
    place_route, timing_report, crossings and pack are listed misses.
-2. **No clock is closed on the full device.** The placement estimate of
-   clk_core is 31 to 39 MHz in the runs of runs/full-size-routability.md.
+2. **No clock is closed on the full device.** The placement estimates of
+   netlist n2 (the RTL of commit c1d9c6e, seed 1) are clk_core 41.26 MHz,
+   clk_tx 62.84 MHz, clk_mem 93.20 MHz and the receive clocks 109.93 to
+   151.24 MHz, against 50, 125, 100 and 125 MHz. clk_tx meets 178 to 184
+   MHz in the port alone (runs/port-ooc.md section 9), so the path behind its
+   full-device figure is still to be found; the exploration runs print no
+   path before routing ends.
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
    commit 20eed24, runs/coproc-ooc.md). Hold and the four seeds of the

@@ -147,7 +147,117 @@ slot (runs/coproc-ooc.md, section 8), and each thread's 48-bit head
 descriptor loads from two sources through a multiplexer per bit. The next
 runs should compare netlists on at least three seeds each.
 
-## 7. Not run
+## 7. Long runs, alternate router weights and the block RAM move
+
+The runs of sections 2 to 4 were stopped after at most an hour of routing.
+The runs of this section were left to run for up to 2.7 hours of routing,
+with the same command as before (run.sh, seed as given, one thread unless
+stated). Netlist n2 is commit 04cb555 with the two STYLE values of the loader
+staging memory and the trace window tables set to "auto", which is the RTL of
+commit c1d9c6e. The netlist of commit ecf509e proved identical in cells and
+connections to the one named ecf509e in section 2, and its placements on
+seed 1 were identical, so those runs stand for the commit.
+
+### 7.1 router1 left running
+
+router1 does not finish on any netlist tried. Its rate falls as the
+remaining arcs concentrate, as the following table shows.
+
+| Run | Netlist | Seed | Routing time | Arcs left |
+|---|---|---|---|---|
+| c1-r1-s1 | ecf509e | 1 | 3,215 s / 6,177 s / 9,553 s | 107,394 / 85,647 / 69,252 |
+| c1-r1-s3 | ecf509e | 3 | 7,750 s | 120,103 |
+| h-r1-s2 | 82dc490 | 2 | 7,860 s | 106,600 |
+| head-r1-s1, s3 | c0a49a1 | 1, 3 | about 3,550 s | 174,851 and 176,369 |
+| n1-r1-s1, s2, s3 | 46b34fb | 1, 2, 3 | 3,070 to 3,730 s | 190,866, 121,465 and 169,720 |
+
+In c1-r1-s1 the arcs fell by about 15 a second at 2,000 s, 3 a second at
+6,000 s and 5 a second at 9,000 s. At that rate the run would need several
+more hours, so it was stopped.
+
+### 7.2 router2 with its alternate weights
+
+router2's default weights stop falling after about pass 8 and then rise
+(c1-r2-s1 with two threads repeated the figures of c1-r2 exactly and rose
+from 22,604 at pass 8 to 28,696 at pass 15). With `--router2-alt-weights`
+the overuse keeps falling for much longer, as the following table shows
+(overused wires after the pass given, three threads per run).
+
+| Run | Netlist | Seed | Pass 4 | Pass 8 | Pass 16 | Last pass |
+|---|---|---|---|---|---|---|
+| c1-r2alt-s1 | ecf509e | 1 | 36,246 | 26,487 | 20,618 | 18,530 at pass 34 |
+| n2-r2alt-s1 | RTL of c1d9c6e | 1 | 29,647 | 20,342 | 14,649 | 11,141 at pass 63, 11,780 at pass 64 |
+| n2-r2alt-s2 | RTL of c1d9c6e | 2 | 30,632 | 22,206 | 16,318 | 12,216 at pass 38, 12,399 at pass 51 |
+| n2-r2alt-s3 | RTL of c1d9c6e | 3 | 31,371 | 22,022 | 17,058 | 15,102 at pass 27, stopped |
+| n3-heat-s2 | 6b16910 | 2 | 35,159 | 27,612 | | 24,591 at pass 12, stopped |
+
+On every netlist the count falls by less than 100 a pass after about pass
+40 and moves up and down, so these runs would not finish either. The best
+figure, 11,141 overused wires (n2-r2alt-s1), is half of the best with the
+default weights. The runs were stopped at the end of the session's time for
+runs.
+
+### 7.3 Block RAM for small memories
+
+Commit ae52a03 had moved the loader staging memories (two rows of 128 bits
+each) and the trace window tables into block RAM, which saved about 215 LUT
+sites but took EBR use from 155 to 183 of 208. Every later netlist placed
+with longer wires than ecf509e. With those memories back in distributed RAM
+and all else equal, the half-perimeter wire length after the static placer's
+legalisation fell on both seeds tried, as the following table shows.
+
+| Netlist | EBR | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| ecf509e | 155 | 595,197 | | 595,915 |
+| 82dc490 | 183 | | 692,453 | |
+| c0a49a1 | 183 | 735,343 | 792,926 | 757,841 |
+| 46b34fb | 183 | 777,387 | 752,880 | 729,538 |
+| 2622859 with the memories in distributed RAM | 155 | 688,286 | 625,438 | |
+| n2 (RTL of c1d9c6e) | 155 | 571,102 | 559,216 | 605,349 |
+
+Commit c1d9c6e makes the change. The commit message quotes the placer's
+wire length at its last iteration instead (695,602 and 647,328 for 46b34fb
+were taken before that placer had finished); the table above uses the
+final figures.
+
+### 7.4 Congestion by signal
+
+The heat map of router2 (default weights) on 46b34fb, seed 3, after pass 5
+attributes 26.5 % of the overuse to the slot pipeline's nets, 9.9 % to the
+corrected bank words (word_data) alone, 8.4 % to the threads, 7.9 % to the
+bank unit, 3.5 % to the arbiter and 3.4 % to the loader write data broadcast
+to the eight banks. The bank words fan out to the slot ring, the extract
+selection and the rewriter's read selection across the whole bank row.
+Commits 11f2b74 and 6b16910 gave the rewriter and loader port a second
+register of each word. That netlist (n3-heat-s2 above) did worse than n2 on
+the same seed at every pass, so commit 993b296 takes the copy out again.
+
+### 7.5 Placement of c1d9c6e
+
+runs/full-size-routability-placement-c1d9c6e.png shows the placement of
+netlist n2, seed 2 (`nextpnr-ecp5 ... --placer static --no-route --write`),
+drawn by scripts/placement_picture.py with the colours of section 5:
+coprocessor 36,540 cells, engines 12,431, paths 12,573, ports 19,141, host
+bridge 2,752, rest of the shell 10,717. It packs into 59,522 TRELLIS_COMB
+(71 %), 33,637 TRELLIS_FF and 155 DP16KD. The coprocessor still fills the
+lower left half. The placement estimates of that run are given in the
+following table.
+
+| Clock | Estimate (MHz) | Constraint (MHz) |
+|---|---|---|
+| clk_core | 37.01 | 50 (FAIL) |
+| clk_tx | 74.87 | 125 (FAIL) |
+| eth0_rxc | 118.16 | 125 (FAIL) |
+| eth1_rxc | 130.26 | 125 |
+| eth2_rxc | 109.08 | 125 (FAIL) |
+| eth3_rxc | 187.48 | 125 |
+| usb_clkout | 79.76 | 60 |
+| clk_mem | 97.72 | 100 (FAIL) |
+
+nextpnr writes no critical path for a run without routing, so the paths
+behind these figures were not read.
+
+## 8. Not run
 
 Routing to the end, hold analysis, the sign-off run `make pnr`, the seed runs
 `make seeds`, the crossing report and ecppack on a full-size run.
