@@ -45,9 +45,9 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 42 minutes with the pack suite's place and
-route bounded at 30 minutes (commit 82dc490). The bound is now 10 minutes
-(`PNR_SECONDS`), because the full-size routing runs of the whole design take hours
+this machine a clean run took 20 minutes (commit 3435d3e) with the pack
+suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound is
+that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
 CI's time. The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
@@ -79,20 +79,22 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 24 of 24 pass | top_tb suite of `make test`, clean clone of 82dc490 |
-| `make test` from a clean clone with an empty HOME | 292 passed, 0 failed, 6 known misses | commit 82dc490, 42 minutes, most of it the pack suite's bounded place and route |
+| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 3435d3e |
+| `make test` from a clean clone with an empty HOME | 295 passed, 0 failed, 7 known misses | commit 3435d3e, 20 minutes 20 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 95 of 95 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Reference model known-answer tests | 55 of 55 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
 | Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
-| Line coverage of the RTL by the CI set | 93.0 % against 90 % | runs/coverage.md (`make coverage`, commit 4376a0f) |
-| Netlist smoke test | pass | runs/gate.md (`make gate`, netlist of 82dc490) |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d) |
-| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | M01 to M07 in the mutants suite of the 82dc490 run, M08 by `mutate.py run` on its row alone at commit f674622; two survivors listed |
+| Line coverage of the RTL by the CI set | 94.2 % against 90 % | runs/coverage.md section 7 (`make coverage`, commit 3435d3e) |
+| Netlist smoke test | pass at 82dc490 | runs/gate.md (`make gate`, netlist of 82dc490); not rerun on later commits, except once on the transmit FIFO change before it was merged |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d), and again at commit 3435d3e |
+| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite, same run; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
-| Whole design placed and routed | not met | runs/full-size-routability.md |
+| Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
+| Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
+| Whole design placed and routed | not met | best router2 figure 11,141 overused wires, runs/full-size-routability.md section 7 |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues

@@ -122,3 +122,22 @@ The least covered files are still the engine's host access (63.4 %), the
 trace capture (65.1 %, no case arms capture) and the bridge's bus side
 (67.0 %). The new readout sequencer rtl/bridge/hvc_bridge_trace.sv reaches
 70.8 %, because no CI case reads more than a few words of trace memory.
+
+## 7. Rerun at commit 3435d3e
+
+`make coverage` was run on commit 3435d3e, with the SDRAM model on the pins,
+the three trace cases and the streaming readout in the design. The figure
+rose from 93.0 to 94.2 %. The one failing case is the listed miss
+trace_readout_rate, whose coverage data still counts.
+
+```
+PASS testbench CI set of 27 cases with coverage data: 26 passed, 1 failed, known misses trace_readout_rate
+line coverage 94.2 % (3462 of 3676 lines)
+PASS every design file with procedural code has coverage points
+PASS line coverage of the RTL at least 90 %: 94.2 %
+3 passed, 0 failed
+```
+
+The least covered files are the engine's host access (63.4 %), the bridge's
+bus side (67.0 %) and the readout sequencer rtl/bridge/hvc_bridge_trace.sv
+(79.3 %). The trace capture rose from 65.1 to 96.5 % with the trace cases.
