@@ -232,6 +232,34 @@ Commits 11f2b74 and 6b16910 gave the rewriter and loader port a second
 register of each word. That netlist (n3-heat-s2 above) did worse than n2 on
 the same seed at every pass, so commit 993b296 takes the copy out again.
 
+### 7.6 Where the last overuse sits
+
+The run n2-r2alt-s1 was repeated with eight threads and `--router2-heatmap`
+(the same figures pass by pass) and stopped after pass 38 with 12,441
+overused wires. By signal, the nets that were still overused then are given
+in the following table, as shares of the summed overuse per net.
+
+| Signal | Share |
+|---|---|
+| corrected bank words, registered (coproc word_data) | 13.5 % |
+| corrected bank words ahead of their register (banks lane data) | 9.3 % |
+| slot merge outputs (pipeline op_merged) | 8.9 % |
+| ECC encode of the write-back words (pipeline en_check) | 3.8 % |
+| loader write data to the eight banks (access_write_data) | 3.5 % |
+| patch lanes (pipeline al_patch_merged) | 5.1 % |
+| raw bank words from the EBR (banks lane stored) | 2.4 % |
+| arbiter age matrix (arbiter older) | 2.3 % |
+| rewriter read selection (access read_stage_select) | 2.3 % |
+| extract field selection (pipeline al_field_even and al_field_odd) | 3.6 % |
+
+By unit, the slot pipeline holds 33.5 %, the bank words and the bank unit
+together 25.9 %, and everything outside the coprocessor less than 10 %. The
+remaining overuse therefore sits between the bank EBRs and the slot ring,
+where every bank word fans out to the ring, the extract and the rewriter
+read, and where the correction now sits ahead of the bank register (runs/
+coproc-ooc.md section 9, step 1). That part of the coprocessor is where the
+next cuts must go.
+
 ### 7.5 Placement of c1d9c6e
 
 runs/full-size-routability-placement-c1d9c6e.png shows the placement of
