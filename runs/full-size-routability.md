@@ -232,7 +232,7 @@ Commits 11f2b74 and 6b16910 gave the rewriter and loader port a second
 register of each word. That netlist (n3-heat-s2 above) did worse than n2 on
 the same seed at every pass, so commit 993b296 takes the copy out again.
 
-### 7.6 Where the last overuse sits
+### 7.5 Where the last overuse sits
 
 The run n2-r2alt-s1 was repeated with eight threads and `--router2-heatmap`
 (the same figures pass by pass) and stopped after pass 38 with 12,441
@@ -260,7 +260,7 @@ read, and where the correction now sits ahead of the bank register (runs/
 coproc-ooc.md section 9, step 1). That part of the coprocessor is where the
 next cuts must go.
 
-### 7.5 Placement of c1d9c6e
+### 7.6 Placement of c1d9c6e
 
 runs/full-size-routability-placement-c1d9c6e.png shows the placement of
 netlist n2, seed 2 (`nextpnr-ecp5 ... --placer static --no-route --write`),
