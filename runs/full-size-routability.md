@@ -256,8 +256,8 @@ By unit, the slot pipeline holds 33.5 %, the bank words and the bank unit
 together 25.9 %, and everything outside the coprocessor less than 10 %. The
 remaining overuse therefore sits between the bank EBRs and the slot ring,
 where every bank word fans out to the ring, the extract and the rewriter
-read, and where the correction now sits ahead of the bank register (runs/
-coproc-ooc.md section 9, step 1). That part of the coprocessor is where the
+read, and where the correction now sits ahead of the bank register
+(runs/coproc-ooc.md section 9, step 1). That part of the coprocessor is where the
 next cuts must go.
 
 ### 7.6 Placement of c1d9c6e
