@@ -232,10 +232,16 @@ module hvc_host_driver (
     // response came or its type or sequence is wrong. flip corrupts the CRC.
     task automatic exchange(const ref byte unsigned body [$], input logic [15:0] flip,
                             output byte unsigned answer [$], output bit ok);
+        byte unsigned sent_sequence;
+
+        send_command(body, flip, sent_sequence);
+        receive_response(sent_sequence, answer, ok);
+    endtask
+
+    task automatic send_command(const ref byte unsigned body [$], input logic [15:0] flip,
+                                output byte unsigned sent_sequence);
         byte unsigned content [$];
         byte unsigned framed  [$];
-        byte unsigned reply   [$];
-        byte unsigned sent_sequence;
 
         sent_sequence = next_sequence;
         next_sequence = next_sequence + 8'd1;
@@ -244,6 +250,13 @@ module hvc_host_driver (
             content.push_back(body[i]);
         encode(content, flip, framed);
         send_wire(framed);
+    endtask
+
+    // Takes the next response frame, which must answer sent_sequence.
+    task automatic receive_response(input byte unsigned sent_sequence, output byte unsigned answer [$],
+                                    output bit ok);
+        byte unsigned reply [$];
+
         receive(reply);
         answer.delete();
         ok = 1'b0;
@@ -454,30 +467,24 @@ module hvc_host_driver (
     // that does not complete.
     task automatic read_stream(input logic [31:0] address, input int words, input int per_frame,
                                ref logic [31:0] data [$], output bit ok);
-        byte unsigned body     [$];
-        byte unsigned content  [$];
-        byte unsigned framed   [$];
-        byte unsigned reply    [$];
-        byte unsigned answer   [$];
-        byte unsigned statuses [$];
-        logic [31:0]  part     [$];
-        byte unsigned first_sequence;
+        byte unsigned body      [$];
+        byte unsigned answer    [$];
+        byte unsigned statuses  [$];
+        byte unsigned sequences [$];
+        logic [31:0]  part      [$];
         int           frames;
         bit           frame_level;
+        bit           received;
 
         data.delete();
-        ok             = 1'b0;
-        frames         = (words + per_frame - 1) / per_frame;
-        first_sequence = next_sequence;
+        ok     = 1'b0;
+        frames = (words + per_frame - 1) / per_frame;
         for (int f = 0; f < frames; f++) begin
+            byte unsigned sent_sequence;
             body.delete();
             add_read_block(body, address + 32'(4 * per_frame * f), stream_count(words, per_frame, f));
-            content = {TYPE_COMMAND, next_sequence};
-            next_sequence = next_sequence + 8'd1;
-            foreach (body[i])
-                content.push_back(body[i]);
-            encode(content, 16'h0000, framed);
-            send_wire(framed);
+            send_command(body, 16'h0000, sent_sequence);
+            sequences.push_back(sent_sequence);
         end
 
         for (int f = 0; f < frames; f++) begin
@@ -485,16 +492,9 @@ module hvc_host_driver (
             count = stream_count(words, per_frame, f);
             body.delete();
             add_read_block(body, address + 32'(4 * per_frame * f), count);
-            receive(reply);
-            if (reply.size() == 0) begin
-                error($sformatf("no response to block read %0d of %0d within %0t", f, frames, response_timeout));
+            receive_response(sequences[f], answer, received);
+            if (!received)
                 return;
-            end
-            if (reply[1] != 8'(first_sequence + f)) begin
-                error($sformatf("response sequence %0d to block read frame %0d", reply[1], 8'(first_sequence + f)));
-                return;
-            end
-            answer = reply[2:$];
             if (!split(body, answer, statuses, part, frame_level))
                 return;
             if (frame_level || statuses[0][3:0] != 4'd0 || part.size() != count) begin
