@@ -118,6 +118,9 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    alternate weights (the RTL of commit c1d9c6e, seed 1) and router1's
    69,252 arcs still to route after 9,553 s (commit ecf509e, seed 1), both
    falling too slowly to finish (runs/full-size-routability.md section 7).
+   A longer router2 run of the same placement (netlist of commit a0c7cac,
+   seed 1) reached 11,036 at pass 92, and the heap placer with a lower
+   placement density routed three times worse (section 8).
    The congestion maps put the overload in the coprocessor's nets, most of
    all the corrected bank words, and a second register of those words made
    one seed worse. Until the design routes, the CI pack suite's steps
@@ -131,7 +134,10 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    path before routing ends.
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
-   commit 20eed24, runs/coproc-ooc.md). Hold and the four seeds of the
+   commit 20eed24, runs/coproc-ooc.md). The current coprocessor RTL routes
+   alone at 49.73 MHz (`flow/coproc_ooc.sh cur 1 -nowidelut`, commit
+   a0c7cac, seed 1, runs/coproc-ooc.md section 11), with its critical path in
+   the loop from grant to eligibility. Hold and the four seeds of the
    release have not been run.
 3. **The Murphi models were written alongside the RTL, not before it.** They
    pass, and their counterexamples are tests, but the order the requirements

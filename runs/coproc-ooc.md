@@ -615,3 +615,37 @@ The bank set and the three flags still load from two sources in every
 thread (about 350 LUT4), and the grant copies of start, length, buffer and
 slot are still ORed over 32 threads. The bank set could be derived from the
 word mask if the slot pipeline took its banks from the registered mask.
+
+## 11. Routed timing of the current RTL
+
+The coprocessor of commit a0c7cac (rtl/coproc unchanged since commit
+fe4b8f7) was synthesized, placed and routed alone with `flow/coproc_ooc.sh
+cur 1 -nowidelut`, seed 1. It packs into 26,040 TRELLIS_COMB, 11,804
+TRELLIS_FF and 32 DP16KD. The figures are given in the following table.
+
+| Figure | Value |
+|---|---|
+| Fmax after placement | 40.76 MHz |
+| Fmax after routing | 49.73 MHz against 67 MHz (FAIL) |
+| Critical path, logic and clock-to-out | 4.27 ns |
+| Critical path, routing | 15.86 ns |
+
+The critical path runs from the described thread's index (describe_index)
+through the read of an engine's grant-field memory (queue[1].memory), the
+new start of unit 4 on its carry chain, the described word mask and a
+thread's head selection to that thread's eligibility flop:
+
+```
+Info:   clk-to-q  0.46  0.46 Source describe_index_TRELLIS_FF_Q_1.Q
+Info:      logic  0.21  3.33 Source queue[1].memory.0.10_DO_1_LUT4_B.F
+Info:      logic  0.40  8.32 Source unit[4].new_start_LUT4_Z_6_C_CCU2C_S1_CIN_CCU2C_COUT$CCU2_COMB1.FCO
+Info:      logic  0.21 12.99 Source described_mask_LUT4_Z_11_D_LUT4_Z_1_C_LUT4_C_Z_LUT4_C_Z_LUT4_Z_1.F
+Info:      logic  0.21 18.66 Source thread[22].queue.responding_LUT4_B_Z_LUT4_C.F
+Info:      setup  0.00 20.11 Source thread[22].queue.eligible_TRELLIS_FF_Q.DI
+```
+
+Routing is 79 % of the path. This is the loop from grant to eligibility
+that the requirements name, now lengthened by the memory read of section 10,
+step 4. It is below the 56.3 MHz of run d1 (section 5), which was a
+different working-tree state, and only one seed was run, so the two figures
+do not rank the changes between them. Hold time was not checked.
