@@ -120,7 +120,8 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    falling too slowly to finish (runs/full-size-routability.md section 7).
    A longer router2 run of the same placement (netlist of commit a0c7cac,
    seed 1) reached 11,036 at pass 92, and the heap placer with a lower
-   placement density routed three times worse (section 8).
+   placement density left about 2.4 times as many overused wires at pass 16
+   (section 8).
    The congestion maps put the overload in the coprocessor's nets, most of
    all the corrected bank words, and a second register of those words made
    one seed worse. Until the design routes, the CI pack suite's steps

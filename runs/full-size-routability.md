@@ -296,20 +296,23 @@ were stopped after pass 3 and seed 1 stands for n2-r2alt-s1.
 The heap placer's maximum placement density (`--placer heap
 --placer-heap-beta`) was tried once more at 0.5, 0.6 and 0.7 to spread the
 coprocessor's logic. The three runs on seed 1 produced the same placement
-iterations (wire length 655,239 at iteration 30) and the same overuse pass
-by pass, so the option does not act on this design. Seed 2 at 0.6 did no
+iterations (wire length 655,239 at iteration 30) and the same overuse at
+every pass that all of them reached, so the option does not act on this
+design. Seed 2 at 0.6 did no
 better. The results are given in the following table (overused wires after
 the pass given).
 
 | Run | Placer | Seed | Pass 4 | Pass 8 | Pass 16 | Last pass |
 |---|---|---|---|---|---|---|
 | s1-r2alt | static | 1 | 29,647 | 20,342 | 14,649 | 11,036 at pass 92, 11,038 at pass 95 |
-| h50, h60, h70 | heap, beta 0.5, 0.6, 0.7 | 1 | 45,672 | 39,697 | 35,887 | 35,873 at pass 18, stopped |
+| h50, h60 | heap, beta 0.5, 0.6 | 1 | 45,672 | 39,697 | 35,887 | 35,873 at pass 18, stopped |
+| h70 | heap, beta 0.7 | 1 | 45,672 | 39,697 | | 36,488 at pass 15, stopped |
 | h60s2 | heap, beta 0.6 | 2 | 47,380 | 40,057 | 36,588 | 36,615 at pass 17, stopped |
 
-The heap placements route three times worse than the static ones. s1-r2alt
-took 32 more passes after the best figure of section 7 to fall by 105 wires,
-and it moved up and down by up to 350 wires a pass on the way, so router2 on
+The heap placements leave about 2.4 times as many overused wires at pass 16
+as the static one. s1-r2alt took 29 more passes after the best figure of
+section 7 (11,141 at pass 63) to fall by 105 wires, and it moved up and down
+by up to 639 wires a pass on the way, so router2 on
 this netlist stops near 11,000 overused wires. This is the fourth line of
 attempts that missed, and it leaves the area of the coprocessor's slot
 datapath as the cause (section 7.5).
