@@ -33,17 +33,13 @@ uint32_t Window::status() const {
     return (flag_double ? 1u : 0u) | (flag_range ? 2u : 0u) | (flag_single ? 4u : 0u);
 }
 
-bool Window::word_holds_header(int word) const {
-    for (int i = 0; i < 16; ++i) {
-        int byte = 16 * word + i;
+bool Window::word_holds_header(int word, const WordLayout& layout) const {
+    for (int i = 0; i < layout.word_bytes; ++i) {
+        int byte = layout.word_bytes * word + i;
         if (((byte - start) & 255) < length)
             return true;
     }
     return false;
-}
-
-int span_words(int first_byte, int size) {
-    return ((first_byte % 16) + size + 15) / 16;
 }
 
 // ----------------------------------------------------------------------------
@@ -51,7 +47,7 @@ int span_words(int first_byte, int size) {
 // ----------------------------------------------------------------------------
 
 EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
-    EccStatus status = ecc_decode(window.words[static_cast<size_t>(word)], data);
+    EccStatus status = ecc_decode(window.words[static_cast<size_t>(word)], data, layout_);
     if (status == EccStatus::corrected) {
         ++counters_.ecc_corrected;
         window.flag_single = true;
@@ -65,32 +61,34 @@ EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
 // A word without a header byte is not checked and reads as zero, so stale
 // headroom never flags the window.
 void Coprocessor::read_words(Window& window, Access& access, RequestResult& result) {
-    for (int word = 0; word < 16; ++word) {
+    int word_bytes = layout_.word_bytes;
+    for (int word = 0; word < layout_.window_words; ++word) {
         if (!access.used[static_cast<size_t>(word)])
             continue;
 
         WordData data{};
-        if (window.word_holds_header(word)) {
+        if (window.word_holds_header(word, layout_)) {
             if (check_word(window, word, data) == EccStatus::uncorrectable) {
                 access.poison[static_cast<size_t>(word)] = true;
                 result.uncorrectable_seen                = true;
             }
         }
-        for (int i = 0; i < 16; ++i)
-            access.bytes[static_cast<size_t>(16 * word + i)] = data[static_cast<size_t>(i)];
+        for (int i = 0; i < word_bytes; ++i)
+            access.bytes[static_cast<size_t>(word_bytes * word + i)] = data[static_cast<size_t>(i)];
     }
 }
 
 void Coprocessor::write_words(Window& window, const Access& access,
                               const std::array<uint8_t, 256>& bytes) {
-    for (int word = 0; word < 16; ++word) {
+    int word_bytes = layout_.word_bytes;
+    for (int word = 0; word < layout_.window_words; ++word) {
         if (!access.used[static_cast<size_t>(word)])
             continue;
 
         StoredWord& stored = window.words[static_cast<size_t>(word)];
-        for (int i = 0; i < 16; ++i)
-            stored.data[static_cast<size_t>(i)] = bytes[static_cast<size_t>(16 * word + i)];
-        stored.check = ecc_encode(stored.data);
+        for (int i = 0; i < word_bytes; ++i)
+            stored.data[static_cast<size_t>(i)] = bytes[static_cast<size_t>(word_bytes * word + i)];
+        stored.check = ecc_encode(stored.data, layout_);
         if (access.poison[static_cast<size_t>(word)])
             stored.check ^= poison_check;
     }
@@ -101,22 +99,23 @@ void Coprocessor::write_words(Window& window, const Access& access,
 // ----------------------------------------------------------------------------
 
 void Coprocessor::load(int index, const std::vector<uint8_t>& header, const Injection& injection) {
-    Window& window = windows_[static_cast<size_t>(index)];
-    int     length = static_cast<int>(header.size());
+    Window& window     = windows_[static_cast<size_t>(index)];
+    int     length     = static_cast<int>(header.size());
+    int     word_bytes = layout_.word_bytes;
 
-    for (int i = 0; i * 16 < length; ++i) {
-        int        word = (2 + i) % 16;
+    for (int i = 0; i * word_bytes < length; ++i) {
+        int        word = layout_.word_of(32 + word_bytes * i);
         StoredWord stored;
-        for (int j = 0; j < 16 && 16 * i + j < length; ++j)
-            stored.data[static_cast<size_t>(j)] = header[static_cast<size_t>(16 * i + j)];
-        stored.check = ecc_encode(stored.data);
+        for (int j = 0; j < word_bytes && word_bytes * i + j < length; ++j)
+            stored.data[static_cast<size_t>(j)] = header[static_cast<size_t>(word_bytes * i + j)];
+        stored.check = ecc_encode(stored.data, layout_);
 
         // Both bits of a double error name the same bit only by mistake, and
         // the register's bit mask then inverts that bit once.
         if (injection.armed && injection.word == word) {
-            flip_stored_bit(stored, injection.bits[0]);
+            flip_stored_bit(stored, injection.bits[0], layout_);
             if (injection.bit_count == 2 && injection.bits[1] != injection.bits[0])
-                flip_stored_bit(stored, injection.bits[1]);
+                flip_stored_bit(stored, injection.bits[1], layout_);
         }
         window.words[static_cast<size_t>(word)] = stored;
     }
@@ -153,7 +152,7 @@ void Coprocessor::field_request(Window& window, int code, uint32_t offset, int w
 
     Access access;
     for (int i = first; i <= last; ++i)
-        access.used[static_cast<size_t>(((window.start + i) & 255) / 16)] = true;
+        access.used[static_cast<size_t>(layout_.word_of(window.start + i))] = true;
     read_words(window, access, result);
 
     uint64_t bits = 0;
@@ -217,8 +216,8 @@ void Coprocessor::move_request(Window& window, int code, uint32_t offset, int si
 
     Access access;
     for (int i = 0; i < span; ++i)
-        access.used[static_cast<size_t>(((first + i) & 255) / 16)] = true;
-    result.slots = span_words(first, span) > 8 ? 2 : 1;
+        access.used[static_cast<size_t>(layout_.word_of(first + i))] = true;
+    result.slots = layout_.span_slots(first, span);
     read_words(window, access, result);
 
     const std::array<uint8_t, 256>& old = access.bytes;
@@ -293,18 +292,20 @@ RequestResult Coprocessor::request(int index, int code, uint32_t offset, int siz
 // Rewriter read
 // ----------------------------------------------------------------------------
 
-// The rewriter streams words from the start word, so a header longer than
-// 240 bytes with an unaligned start reads its first word twice.
+// The rewriter streams words from the start word, so a header that leaves
+// less than a word of the window free and has an unaligned start reads its
+// first word twice.
 HeaderRead Coprocessor::read_header(int index) {
     Window&    window = windows_[static_cast<size_t>(index)];
     HeaderRead read;
     if (window.length == 0)
         return read;
 
-    std::array<WordData, 16> decoded{};
-    read.words = span_words(window.start, window.length);
+    int                                      word_bytes = layout_.word_bytes;
+    std::array<WordData, window_words_limit> decoded{};
+    read.words = layout_.span_words(window.start, window.length);
     for (int i = 0; i < read.words; ++i) {
-        int word = (window.start / 16 + i) % 16;
+        int word = (window.start / word_bytes + i) % layout_.window_words;
         if (check_word(window, word, decoded[static_cast<size_t>(word)]) == EccStatus::uncorrectable)
             read.uncorrectable = true;
     }
@@ -313,7 +314,7 @@ HeaderRead Coprocessor::read_header(int index) {
     for (int i = 0; i < window.length; ++i) {
         int byte = (window.start + i) & 255;
         read.bytes[static_cast<size_t>(i)] =
-            decoded[static_cast<size_t>(byte / 16)][static_cast<size_t>(byte % 16)];
+            decoded[static_cast<size_t>(byte / word_bytes)][static_cast<size_t>(byte % word_bytes)];
     }
     return read;
 }

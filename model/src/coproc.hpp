@@ -69,20 +69,22 @@ struct HeaderRead {
 // ----------------------------------------------------------------------------
 
 struct Window {
-    std::array<StoredWord, 16> words{};
-    int                        start         = 32;
-    int                        length        = 0;
-    bool                       flag_double   = false;
-    bool                       flag_range    = false;
-    bool                       flag_single   = false;
+    std::array<StoredWord, window_words_limit> words{};
+    int                                        start       = 32;
+    int                                        length      = 0;
+    bool                                       flag_double = false;
+    bool                                       flag_range  = false;
+    bool                                       flag_single = false;
 
     uint32_t status() const;
-    bool     word_holds_header(int word) const;
+    bool     word_holds_header(int word, const WordLayout& layout) const;
 };
 
 class Coprocessor {
 public:
     static constexpr int window_count = 64;
+
+    explicit Coprocessor(const WordLayout& layout) : layout_(layout) {}
 
     static int window_index(int engine, int thread, int buffer) {
         return 2 * (8 * engine + thread) + buffer;
@@ -98,9 +100,9 @@ public:
 
 private:
     struct Access {
-        std::array<bool, 16>      used{};
-        std::array<bool, 16>      poison{};
-        std::array<uint8_t, 256>  bytes{};
+        std::array<bool, window_words_limit>  used{};
+        std::array<bool, window_words_limit>  poison{};
+        std::array<uint8_t, 256>              bytes{};
     };
 
     void     refuse(Window& window, RequestResult& result);
@@ -112,10 +114,9 @@ private:
                            RequestResult& result);
     EccStatus check_word(Window& window, int word, WordData& data);
 
+    WordLayout                       layout_;
     std::array<Window, window_count> windows_{};
     CoprocCounters                   counters_{};
 };
-
-int span_words(int first_byte, int size);
 
 }  // namespace hvc

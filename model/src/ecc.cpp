@@ -1,6 +1,6 @@
 // ============================================================================
 // ecc.cpp
-// SECDED code of the 137-bit window word
+// SECDED code of the window word
 // ============================================================================
 #include "ecc.hpp"
 
@@ -12,6 +12,7 @@ namespace hvc {
 
 namespace {
 
+// A 64-bit word takes the first 64 positions of the same table.
 struct Positions {
     std::array<int, 128> of_data{};
     std::array<int, 256> data_at{};
@@ -34,8 +35,12 @@ const Positions& positions() {
     return table;
 }
 
-bool data_bit(const WordData& data, int bit) {
-    return (data[static_cast<size_t>(15 - bit / 8)] >> (bit % 8)) & 1;
+size_t data_byte(int bit, const WordLayout& layout) {
+    return static_cast<size_t>(layout.word_bytes - 1 - bit / 8);
+}
+
+bool data_bit(const WordData& data, int bit, const WordLayout& layout) {
+    return (data[data_byte(bit, layout)] >> (bit % 8)) & 1;
 }
 
 int parity(unsigned value) {
@@ -48,30 +53,32 @@ int parity(unsigned value) {
 // Encode and decode
 // ----------------------------------------------------------------------------
 
-// Check bits 7:0 are the XOR of the positions of all set data bits.
-uint16_t ecc_encode(const WordData& data) {
+// The check bits below the overall parity bit are the XOR of the positions
+// of all set data bits.
+uint16_t ecc_encode(const WordData& data, const WordLayout& layout) {
     const Positions& table = positions();
     unsigned         low   = 0;
     int              ones  = 0;
-    for (int bit = 0; bit < 128; ++bit) {
-        if (data_bit(data, bit)) {
+    for (int bit = 0; bit < layout.data_bits(); ++bit) {
+        if (data_bit(data, bit, layout)) {
             low ^= static_cast<unsigned>(table.of_data[static_cast<size_t>(bit)]);
             ones ^= 1;
         }
     }
     int overall = ones ^ parity(low);
-    return static_cast<uint16_t>(low | (static_cast<unsigned>(overall) << 8));
+    return static_cast<uint16_t>(low | (static_cast<unsigned>(overall) << (layout.check_bits - 1)));
 }
 
-EccStatus ecc_decode(const StoredWord& word, WordData& data) {
+EccStatus ecc_decode(const StoredWord& word, WordData& data, const WordLayout& layout) {
     data = word.data;
 
     int data_parity = 0;
-    for (uint8_t byte : word.data)
-        data_parity ^= parity(byte);
+    for (int i = 0; i < layout.word_bytes; ++i)
+        data_parity ^= parity(word.data[static_cast<size_t>(i)]);
 
-    unsigned syndrome = (ecc_encode(word.data) ^ word.check) & 0xFF;
-    int      overall  = data_parity ^ parity(word.check & 0x1FF);
+    unsigned overall_bit = 1u << (layout.check_bits - 1);
+    unsigned syndrome    = (ecc_encode(word.data, layout) ^ word.check) & (overall_bit - 1);
+    int      overall     = data_parity ^ parity(word.check & (2 * overall_bit - 1));
 
     if (syndrome == 0 && overall == 0)
         return EccStatus::clean;
@@ -79,20 +86,20 @@ EccStatus ecc_decode(const StoredWord& word, WordData& data) {
         return EccStatus::uncorrectable;
     if (syndrome == 0 || (syndrome & (syndrome - 1)) == 0)
         return EccStatus::corrected;
-    if (syndrome > 136)
+    if (static_cast<int>(syndrome) >= layout.stored_bits())
         return EccStatus::uncorrectable;
 
     int bit = positions().data_at[syndrome];
-    data[static_cast<size_t>(15 - bit / 8)] ^= static_cast<uint8_t>(1u << (bit % 8));
+    data[data_byte(bit, layout)] ^= static_cast<uint8_t>(1u << (bit % 8));
     return EccStatus::corrected;
 }
 
-// Bits 127:0 are data, 136:128 check bits 8:0.
-void flip_stored_bit(StoredWord& word, int bit) {
-    if (bit < 128)
-        word.data[static_cast<size_t>(15 - bit / 8)] ^= static_cast<uint8_t>(1u << (bit % 8));
+// The data bits come first, then the check bits from bit 0 up.
+void flip_stored_bit(StoredWord& word, int bit, const WordLayout& layout) {
+    if (bit < layout.data_bits())
+        word.data[data_byte(bit, layout)] ^= static_cast<uint8_t>(1u << (bit % 8));
     else
-        word.check ^= static_cast<uint16_t>(1u << (bit - 128));
+        word.check ^= static_cast<uint16_t>(1u << (bit - layout.data_bits()));
 }
 
 }  // namespace hvc

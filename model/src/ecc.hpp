@@ -1,8 +1,10 @@
 // ============================================================================
 // ecc.hpp
-// SECDED code of the 137-bit window word
+// SECDED code of the window word
 // ============================================================================
 #pragma once
+
+#include "layout.hpp"
 
 #include <array>
 #include <cstddef>
@@ -10,7 +12,8 @@
 
 namespace hvc {
 
-// Byte 0 is window byte 16w and holds data bits 127:120.
+// Byte 0 is the lowest window byte of the word and holds its top data bits.
+// A 64-bit word uses bytes 0 to 7 and leaves the rest zero.
 using WordData = std::array<uint8_t, 16>;
 
 struct StoredWord {
@@ -20,11 +23,10 @@ struct StoredWord {
 
 enum class EccStatus { clean, corrected, uncorrectable };
 
-constexpr int      word_bits    = 137;
 constexpr uint16_t poison_check = 0x003;
 
-uint16_t  ecc_encode(const WordData& data);
-EccStatus ecc_decode(const StoredWord& word, WordData& data);
-void      flip_stored_bit(StoredWord& word, int bit);
+uint16_t  ecc_encode(const WordData& data, const WordLayout& layout);
+EccStatus ecc_decode(const StoredWord& word, WordData& data, const WordLayout& layout);
+void      flip_stored_bit(StoredWord& word, int bit, const WordLayout& layout);
 
 }  // namespace hvc

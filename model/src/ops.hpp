@@ -4,10 +4,12 @@
 // ============================================================================
 #pragma once
 
+#include "layout.hpp"
+
 #include <string>
 
 namespace hvc {
 
-std::string run_ops(const std::string& path);
+std::string run_ops(const std::string& path, const WordLayout& layout);
 
 }  // namespace hvc

@@ -59,7 +59,7 @@ struct TrapNote {
 
 class PacketPath {
 public:
-    PacketPath(const Stimulus& stimulus, const Firmware& firmware);
+    PacketPath(const Stimulus& stimulus, const Firmware& firmware, const WordLayout& layout);
 
     void        run();
     std::string expect() const;

@@ -32,7 +32,7 @@ int inject_number(const Line& line, const std::string& text, int maximum, const 
     return static_cast<int>(value);
 }
 
-void read_flags(const Line& line, FrameLine& frame) {
+void read_flags(const Line& line, const WordLayout& layout, FrameLine& frame) {
     if (line[3] == "-")
         return;
 
@@ -53,12 +53,14 @@ void read_flags(const Line& line, FrameLine& frame) {
             bool twice  = fields.size() == 4 && fields[0] == "double";
             if (!single && !twice)
                 line.fail("flag '" + flag + "' is not inject=single:WORD:BIT or inject=double:WORD:BIT:BIT");
+            int last_word = layout.window_words - 1;
+            int last_bit  = layout.stored_bits() - 1;
             frame.injection.armed     = true;
-            frame.injection.word      = inject_number(line, fields[1], 15, "inject word");
+            frame.injection.word      = inject_number(line, fields[1], last_word, "inject word");
             frame.injection.bit_count = single ? 1 : 2;
-            frame.injection.bits[0]   = inject_number(line, fields[2], word_bits - 1, "inject bit");
+            frame.injection.bits[0]   = inject_number(line, fields[2], last_bit, "inject bit");
             if (twice)
-                frame.injection.bits[1] = inject_number(line, fields[3], word_bits - 1, "inject bit");
+                frame.injection.bits[1] = inject_number(line, fields[3], last_bit, "inject bit");
         } else {
             line.fail("unknown frame flag '" + flag + "'");
         }
@@ -76,7 +78,7 @@ bool is_domain(const std::string& name) {
 // Reader
 // ----------------------------------------------------------------------------
 
-Stimulus read_stimulus(const std::string& path) {
+Stimulus read_stimulus(const std::string& path, const WordLayout& layout) {
     Stimulus stimulus;
     stimulus.path = path;
 
@@ -116,7 +118,7 @@ Stimulus read_stimulus(const std::string& path) {
             frame.line = line.number();
             frame.port = static_cast<int>(line.number(1, 0, ports - 1, "port"));
             frame.gap  = static_cast<int>(line.number(2, 12, 1000000000, "gap"));
-            read_flags(line, frame);
+            read_flags(line, layout, frame);
             frame.bytes = line.hex(4, "frame");
             if (frame.bytes.size() > frame_bytes_limit)
                 line.fail("frame longer than " + std::to_string(frame_bytes_limit) + " bytes");
