@@ -11,7 +11,6 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 
 WINDOW_BYTES      = 256
-WORD_BYTES        = 16
 LOAD_START        = 32
 HEADER_DEPTH      = 128
 MIN_FRAME_FCS     = 64
@@ -58,53 +57,84 @@ def fcs_wire(frame):
 
 
 # ----------------------------------------------------------------------------
-# SECDED code of a 128-bit window word
+# Bank word layouts and their SECDED codes
 # ----------------------------------------------------------------------------
 
-# Data bit k sits at the (k+1)-th position from 3 up that is not a power of two.
-POSITIONS = [position for position in range(3, 137) if position & (position - 1)]
-assert len(POSITIONS) == 128 and POSITIONS[-1] == 136
+class Layout:
+    def __init__(self, word_bits):
+        self.word_bits  = word_bits
+        self.word_bytes = word_bits // 8
+        self.words      = WINDOW_BYTES // self.word_bytes
+        self.load_word  = LOAD_START // self.word_bytes
 
-POISON = 0x003
+        # Data bit k sits at the (k+1)-th position from 3 up that is not a power of two.
+        self.positions = [position for position in range(3, 2 * word_bits)
+                          if position & (position - 1)][:word_bits]
+        self.syndrome_bits = self.positions[-1].bit_length()
+        self.check_bits    = self.syndrome_bits + 1
+        self.stored_bits   = word_bits + self.check_bits
+
+
+WORD_BITS  = 128
+LAYOUTS    = {bits: Layout(bits) for bits in (128, 64)}
+SLOT_WORDS = 8
+POISON     = 0x003
+
+assert LAYOUTS[128].positions[-1] == 136 and LAYOUTS[128].stored_bits == 137
+assert LAYOUTS[64].positions[-1] == 71 and LAYOUTS[64].stored_bits == 72
+
+
+def layout_of(word_bits):
+    if word_bits not in LAYOUTS:
+        raise CaseError(f"no {word_bits}-bit word layout")
+    return LAYOUTS[word_bits]
+
+
+def word_bits_of(name):
+    """Cases named NAME_w64 run on the 64-bit bank word."""
+    return 64 if Path(name).name.split(".")[0].endswith("_w64") else WORD_BITS
 
 
 def parity(value):
     return bin(value).count("1") & 1
 
 
-def ecc_encode(data):
+def ecc_encode(data, word_bits=WORD_BITS):
+    layout = layout_of(word_bits)
     check = 0
-    for bit in range(128):
+    for bit in range(word_bits):
         if (data >> bit) & 1:
-            position = POSITIONS[bit]
-            for c in range(8):
+            position = layout.positions[bit]
+            for c in range(layout.syndrome_bits):
                 if (position >> c) & 1:
                     check ^= 1 << c
     overall = parity(data) ^ parity(check)
-    return check | (overall << 8)
+    return check | (overall << layout.syndrome_bits)
 
 
-def ecc_decode(data, check):
+def ecc_decode(data, check, word_bits=WORD_BITS):
     """Return (data, outcome) with outcome 'ok', 'corrected' or 'uncorrectable'."""
-    syndrome = (ecc_encode(data) ^ check) & 0xFF
+    layout = layout_of(word_bits)
+    syndrome = (ecc_encode(data, word_bits) ^ check) & ((1 << layout.syndrome_bits) - 1)
     overall = parity(data) ^ parity(check)
     if syndrome == 0 and overall == 0:
         return data, "ok"
     if overall == 1:
         if syndrome == 0 or (syndrome & (syndrome - 1)) == 0:
             return data, "corrected"
-        if syndrome <= 136:
-            return data ^ (1 << POSITIONS.index(syndrome)), "corrected"
+        if syndrome <= layout.positions[-1]:
+            return data ^ (1 << layout.positions.index(syndrome)), "corrected"
         return data, "uncorrectable"
     return data, "uncorrectable"
 
 
-def flip_stored_bit(data, check, bit):
-    if not 0 <= bit <= 136:
-        raise CaseError(f"injected bit {bit} outside 0 to 136")
-    if bit < 128:
+def flip_stored_bit(data, check, bit, word_bits=WORD_BITS):
+    layout = layout_of(word_bits)
+    if not 0 <= bit < layout.stored_bits:
+        raise CaseError(f"injected bit {bit} outside 0 to {layout.stored_bits - 1}")
+    if bit < word_bits:
         return data ^ (1 << bit), check
-    return data, check ^ (1 << (bit - 128))
+    return data, check ^ (1 << (bit - word_bits))
 
 
 # ----------------------------------------------------------------------------
@@ -158,7 +188,8 @@ class Window:
 class Coprocessor:
     """Transaction-level coprocessor written from the specification."""
 
-    def __init__(self):
+    def __init__(self, word_bits=WORD_BITS):
+        self.layout   = layout_of(word_bits)
         self.memory   = {}
         self.next     = {}
         self.windows  = {}
@@ -175,10 +206,15 @@ class Coprocessor:
     def words(self, engine, thread, buffer):
         key = (engine, 2 * (8 * engine + thread) + buffer)
         if key not in self.memory:
-            self.memory[key] = [[0, ecc_encode(0)] for _ in range(16)]
+            self.memory[key] = [[0, ecc_encode(0, self.layout.word_bits)]
+                                for _ in range(self.layout.words)]
         return self.memory[key]
 
     def arm(self, engine, word, bits):
+        if not 0 <= word < self.layout.words:
+            raise CaseError(f"injected word {word} outside 0 to {self.layout.words - 1}")
+        for bit in bits:
+            flip_stored_bit(0, 0, bit, self.layout.word_bits)
         self.injects[engine] = (word, bits)
 
     def load(self, engine, thread, header):
@@ -190,14 +226,15 @@ class Coprocessor:
             raise CaseError(f"thread {engine}.{thread} loaded before its release")
         words = self.words(engine, thread, buffer)
         inject = self.injects.pop(engine, None)
-        padded = header + bytes(-len(header) % WORD_BYTES)
-        for index in range(len(padded) // WORD_BYTES):
-            word = 2 + index
-            data = int.from_bytes(padded[WORD_BYTES * index:WORD_BYTES * (index + 1)], "big")
-            check = ecc_encode(data)
+        size = self.layout.word_bytes
+        padded = header + bytes(-len(header) % size)
+        for index in range(len(padded) // size):
+            word = self.layout.load_word + index
+            data = int.from_bytes(padded[size * index:size * (index + 1)], "big")
+            check = ecc_encode(data, self.layout.word_bits)
             if inject and inject[0] == word:
                 for bit in inject[1]:
-                    data, check = flip_stored_bit(data, check, bit)
+                    data, check = flip_stored_bit(data, check, bit, self.layout.word_bits)
             words[word] = [data, check]
         window = Window(engine, thread, buffer, len(header))
         self.windows[(engine, thread)] = window
@@ -213,13 +250,14 @@ class Coprocessor:
         """Read words into a 256-byte scratch map. Returns (scratch, poisoned)."""
         words = self.words(window.engine, window.thread, window.buffer)
         held = window.header_positions()
+        size = self.layout.word_bytes
         scratch = {}
         poisoned = set()
         for word in word_numbers:
             data, check = words[word]
-            span = range(WORD_BYTES * word, WORD_BYTES * (word + 1))
+            span = range(size * word, size * (word + 1))
             if any(byte in held for byte in span):
-                data, outcome = ecc_decode(data, check)
+                data, outcome = ecc_decode(data, check, self.layout.word_bits)
                 if outcome == "corrected":
                     window.single = True
                     self.counters["coproc.ecc_corrected"] += 1
@@ -230,22 +268,24 @@ class Coprocessor:
             else:
                 data = 0
             for index, byte in enumerate(span):
-                scratch[byte] = (data >> (8 * (WORD_BYTES - 1 - index))) & 0xFF
+                scratch[byte] = (data >> (8 * (size - 1 - index))) & 0xFF
         return scratch, poisoned
 
     def write(self, window, word_numbers, scratch, poisoned):
         words = self.words(window.engine, window.thread, window.buffer)
+        size = self.layout.word_bytes
         for word in word_numbers:
             data = 0
-            for index in range(WORD_BYTES):
-                data = (data << 8) | scratch[WORD_BYTES * word + index]
-            check = ecc_encode(data)
+            for index in range(size):
+                data = (data << 8) | scratch[size * word + index]
+            check = ecc_encode(data, self.layout.word_bits)
             if word in poisoned:
                 check ^= POISON
             words[word] = [data, check]
 
     def span_words(self, first, size):
-        return sorted({((first + i) % WINDOW_BYTES) // WORD_BYTES for i in range(size)})
+        return sorted({((first + i) % WINDOW_BYTES) // self.layout.word_bytes
+                       for i in range(size)})
 
     def grant(self, window, request_class, slots=1):
         self.counters["coproc.requests"] += 1
@@ -262,7 +302,7 @@ class Coprocessor:
         first = offset // 8
         last = (offset + width - 1) // 8
         positions = [(window.start + i) % WINDOW_BYTES for i in range(first, last + 1)]
-        return first, positions, sorted({p // WORD_BYTES for p in positions})
+        return first, positions, sorted({p // self.layout.word_bytes for p in positions})
 
     def extract(self, engine, thread, offset, width):
         window = self.window(engine, thread)
@@ -302,7 +342,9 @@ class Coprocessor:
         self.write(window, word_numbers, scratch, poisoned)
 
     def slot_count(self, first, size):
-        return 2 if ((first % WORD_BYTES) + size + 15) // WORD_BYTES > 8 else 1
+        word_bytes = self.layout.word_bytes
+        covered = ((first % word_bytes) + size + word_bytes - 1) // word_bytes
+        return (covered + SLOT_WORDS - 1) // SLOT_WORDS
 
     def insert(self, engine, thread, offset, size, value):
         window = self.window(engine, thread)
@@ -386,7 +428,7 @@ class Coprocessor:
     def header(self, window):
         """Header bytes from start, read as the rewriter reads them."""
         positions = [(window.start + i) % WINDOW_BYTES for i in range(window.length)]
-        word_numbers = sorted({p // WORD_BYTES for p in positions})
+        word_numbers = sorted({p // self.layout.word_bytes for p in positions})
         scratch, poisoned = self.read(window, word_numbers)
         return bytes(scratch[p] for p in positions), bool(poisoned)
 
@@ -399,9 +441,9 @@ def number(text):
     return int(text, 0) if text.lower().startswith("0x") else int(text, 10)
 
 
-def run_ops(path):
+def run_ops(path, word_bits=WORD_BITS):
     """Expected lines of an .ops file (section 13.3 output format)."""
-    coproc = Coprocessor()
+    coproc = Coprocessor(word_bits)
     lines = []
     for line_number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         fields = raw.split("#", 1)[0].split()
@@ -699,7 +741,7 @@ PORT_COUNTERS = ["rx_frames", "rx_bytes", "rx_drop_fcs", "rx_drop_runt", "rx_dro
 PATH_COUNTERS = ["loaded", "sent", "drop_program", "drop_ecc", "drop_range", "drop_length"]
 
 
-def run_stim(path):
+def run_stim(path, word_bits=WORD_BITS):
     """Expected lines of a .stim file (section 13.2 output format)."""
     program_name = None
     depth = HEADER_DEPTH
@@ -729,7 +771,7 @@ def run_stim(path):
     if program_name is None:
         raise CaseError(f"{path}: no firmware line")
 
-    coproc = Coprocessor()
+    coproc = Coprocessor(word_bits)
     program = PROGRAMS[program_name]
     counters = {}
     egress, drops, traces = [], [], []

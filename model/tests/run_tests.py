@@ -17,7 +17,9 @@ FIRMWARE = ROOT / "build" / "firmware"
 WORK     = ROOT / "build" / "modeltests"
 MODEL    = ROOT / "tests" / "cases" / "model"
 COPROC   = ROOT / "tests" / "cases" / "coproc"
+COPROC_W64 = ROOT / "tests" / "cases" / "coproc_w64"
 TIMEOUT  = 300
+WIDE     = ["--word-bits", "64"]
 
 
 class Failure(Exception):
@@ -40,10 +42,15 @@ def model(arguments):
         raise Failure(f"hvc_model did not start: {error}") from None
 
 
-def model_file(arguments, output):
+def word_options(source):
+    """A case named NAME_w64 runs on the 64-bit bank word."""
+    return WIDE if source.stem.endswith("_w64") else []
+
+
+def model_file(arguments, output, options=()):
     if output.exists():
         output.unlink()
-    result = model(arguments + ["-o", str(output)])
+    result = model(arguments + ["-o", str(output)] + list(options))
     if result.returncode != 0:
         message = (result.stderr or result.stdout).strip().splitlines()
         raise Failure(f"hvc_model exited with {result.returncode}: "
@@ -222,13 +229,16 @@ def case_fcs(data, expected):
         raise Failure(f"FCS {got}, expected {expected.lower()}")
 
 
-def case_ecc(data, expected):
-    result = model(["ecc", data])
+def case_ecc(data, expected, options=()):
+    result = model(["ecc", data] + list(options))
     got = result.stdout.strip().lower()
+    digits = len(expected)
     if result.returncode != 0:
-        raise Failure(f"hvc_model ecc exited with {result.returncode}")
-    if not re.fullmatch(r"[0-9a-f]{3}", got):
-        raise Failure(f"output {got[:40]!r} is not three hex digits")
+        message = (result.stderr or result.stdout).strip().splitlines()
+        raise Failure(f"hvc_model ecc exited with {result.returncode}: "
+                      f"{message[0] if message else 'no message'}")
+    if not re.fullmatch(rf"[0-9a-f]{{{digits}}}", got):
+        raise Failure(f"output {got[:40]!r} is not {digits} hex digits")
     if got != expected.lower():
         raise Failure(f"check bits {got}, expected {expected.lower()}")
 
@@ -238,8 +248,8 @@ def case_ops(source, golden):
         raise Failure(f"golden {golden.name} missing")
     expected = parse_ops_expect(golden.read_text(), golden.name)
     output = WORK / "coproc" / f"{source.stem}.ops.expect"
-    got = parse_ops_expect(model_file(["ops", str(source.relative_to(ROOT))], output),
-                           output.name)
+    got = parse_ops_expect(model_file(["ops", str(source.relative_to(ROOT))], output,
+                                      word_options(source)), output.name)
     for kind in ("response", "release"):
         for key in sorted(set(expected[kind]) | set(got[kind])):
             want, have = expected[kind].get(key, []), got[kind].get(key, [])
@@ -277,7 +287,8 @@ def case_stim(source, golden, parsed):
             raise Failure(f"firmware image {image} missing (build it with make -C firmware)")
     expected = parse_expect(golden.read_text(), golden.name)
     output = WORK / "model" / f"{source.stem}.expect"
-    got = parse_expect(model_file(["run", str(source.relative_to(ROOT))], output), output.name)
+    got = parse_expect(model_file(["run", str(source.relative_to(ROOT))], output,
+                                  word_options(source)), output.name)
     parsed.update(expected=expected, got=got)
     compare_egress(expected["egress"], got["egress"])
     compare_set("drop", expected["drop"], got["drop"])
@@ -294,7 +305,8 @@ def case_error(source, golden):
     output = WORK / "errors" / f"{source.name}.expect"
     if output.exists():
         output.unlink()
-    result = model([command, str(source.relative_to(ROOT)), "-o", str(output)])
+    result = model([command, str(source.relative_to(ROOT)), "-o", str(output)]
+                   + word_options(source))
     message = result.stdout + result.stderr
     if result.returncode != 1:
         raise Failure(f"exit status {result.returncode}, expected 1")
@@ -327,7 +339,9 @@ def collect():
         cases.append((f"fcs.{data[0]}", case_fcs, data[1:]))
     for data in known_answers(MODEL / "ecc.cases"):
         cases.append((f"ecc.{data[0]}", case_ecc, data[1:]))
-    for source in sorted(COPROC.glob("*.ops")):
+    for data in known_answers(MODEL / "ecc_w64.cases"):
+        cases.append((f"ecc_w64.{data[0]}", case_ecc, (data[1], data[2], WIDE)))
+    for source in sorted(COPROC.glob("*.ops")) + sorted(COPROC_W64.glob("*.ops")):
         error = source.with_name(f"{source.stem}.error.golden")
         if error.exists():
             cases.append((f"coproc.{source.stem}", case_error, (source, error)))
