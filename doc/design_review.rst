@@ -15,6 +15,8 @@ The plan was reviewed before design work by working concrete cases through its
 rates, buffer depths, clock crossings, resources and pins. Rows DR-01 to DR-12
 come from the first review and rows DR-13 to DR-17 from the second review of
 the changed plan. Every row was fixed in the plan, and no requirement was eased.
+Row DR-18 is a fault that the full-size runs found in the changed plan. Its fix
+(doc/bank_revision.rst) is planned, and it has not yet had a review of its own.
 A covering test or run marked planned does not exist yet, and the row stays open
 until it does.
 
@@ -198,3 +200,17 @@ The faults are given in the following table.
        insert that would make the length exceed 256 is refused, with the range
        flag.
      - Top-level case dr17_ring_wrap and coprocessor case full_ring.
+   * - DR-18
+     - high
+     - The 1,024-bit slot datapath of DR-13 and the scheduler over 32 threads
+       fill one corner of the device so densely that the whole design does not
+       route: router2 stalls near 11,000 overused wires. Exploration netlists
+       with half and a quarter of the datapath still stall at about 400 to
+       1,600, then mostly in the scheduler and the thread state, and one with
+       a quarter of the datapath and no age matrix routes.
+     - Planned: banks of 64 data bits and 8 check bits (two EBR each, 16 in
+       all) and a slot of eight 64-bit words, as in the plan, which withdraws
+       DR-13, so the mid-header edit rate is again the limit of DR-06. The
+       scheduler's wiring is the next cut.
+     - Planned: the full-size place and route (runs/full-size-routability.md,
+       section 9, has the exploration runs).

@@ -20,6 +20,7 @@ transaction level and is the reference for every test.
 | doc/clocks_resets.rst | PLL, clock and reset plan, clock crossings |
 | doc/budgets.rst | external interface timing budgets |
 | doc/design_review.rst | review findings, fixes and covering tests |
+| doc/bank_revision.rst | planned return of the coprocessor to 72-bit banks (not built) |
 | runs/ | run records: out-of-context timing per unit, full-size runs, model checks |
 
 ## Layout
@@ -94,7 +95,7 @@ commands and report excerpts.
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | best router2 figure 11,141 overused wires, runs/full-size-routability.md section 7 |
+| Whole design placed and routed | not met | best router2 figure 11,036 overused wires, runs/full-size-routability.md section 8; exploration netlists with a narrowed coprocessor route (section 9) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues
@@ -124,15 +125,36 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    (section 8).
    The congestion maps put the overload in the coprocessor's nets, most of
    all the corrected bank words, and a second register of those words made
-   one seed worse. Until the design routes, the CI pack suite's steps
-   place_route, timing_report, crossings and pack are listed misses.
+   one seed worse. Exploration netlists that clear part of the slot datapath
+   (section 9, commit 8e14f9f with uncommitted edits) show its width as the
+   main cause: with half of it router2 stalls between 573 and 1,561
+   overused wires, and with a quarter of it and a lowest-index grant in
+   place of the age matrix the whole design routes (1,098 iterations, 28
+   minutes). What then remains sits in the scheduler and the thread state.
+   doc/bank_revision.rst plans the return to the plan's 72-bit banks
+   (DR-18), and the reference model has that layout behind `--word-bits 64`
+   with its own known-answer tests, but the RTL is not yet changed. A copy
+   of the age order in every arbiter row made routing worse and was not
+   kept. Until the design routes, the CI pack suite's steps place_route,
+   timing_report, crossings and pack are listed misses.
 2. **No clock is closed on the full device.** The placement estimates of
    netlist n2 (the RTL of commit c1d9c6e, seed 1) are clk_core 41.26 MHz,
    clk_tx 62.84 MHz, clk_mem 93.20 MHz and the receive clocks 109.93 to
-   151.24 MHz, against 50, 125, 100 and 125 MHz. clk_tx meets 178 to 184
-   MHz in the port alone (runs/port-ooc.md section 9), so the path behind its
-   full-device figure is still to be found; the exploration runs print no
-   path before routing ends.
+   151.24 MHz, against 50, 125, 100 and 125 MHz. The routed exploration
+   netlists (runs/full-size-routability.md section 9.1) carry the design's
+   own shell, so their shell clocks stand for the full design. On run qprio
+   (seed 1) clk_tx reached 92.88 MHz, limited by the route of the single
+   transmit reset flop to a far port, which is why the port alone meets 178
+   to 184 MHz (runs/port-ooc.md section 9). Commit b4bdce0 gives each port
+   its own copy of that flop, and on run qptx-s1 (seed 1, with that commit)
+   clk_tx reached 88.61 MHz, now limited by port 0's transmit state logic,
+   which the placer spread over about 50 columns (9.58 ns of routing in
+   11.29 ns). eth1_rxc failed there at 121.77 MHz for the same reason in the
+   receive MAC. The other receive clocks reached 134.88 to 170.33 MHz,
+   clk_mem 107.52 and 109.47 MHz and usb_clkout 62.52 and 67.11 MHz on the
+   two runs. clk_core reached 37.09 and 35.01 MHz, limited by an engine's
+   request thread crossing the device (about 7 ns) into the coprocessor's
+   push, descriptor and interlock logic in the same cycle.
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
    commit 20eed24, runs/coproc-ooc.md). The current coprocessor RTL routes

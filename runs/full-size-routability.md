@@ -317,7 +317,146 @@ this netlist stops near 11,000 overused wires. This is the fourth line of
 attempts that missed, and it leaves the area of the coprocessor's slot
 datapath as the cause (section 7.5).
 
-## 9. Not run
+## 9. Narrowed datapath and scheduler
 
-Routing to the end, hold analysis, the sign-off run `make pnr`, the seed runs
-`make seeds`, the crossing report and ecppack on a full-size run.
+Before the coprocessor's banks go back to 64-bit words, exploration netlists
+were built to measure how much of the stall the slot datapath causes. Each is
+`make synth` of the RTL of commit 8e14f9f with uncommitted edits that only
+serve this question, so none of them works as a coprocessor:
+
+- half: every bank word register keeps bits 127:64 of its corrected word and
+  the write-back register keeps bits 127:64 of the merged word, the rest being
+  zero, so synthesis removes the slot logic that only feeds the cleared bits.
+  The RAMs, the ECC check and the loader and rewriter ports stay full width.
+- quarter: the same with bits 127:96.
+- prio: the arbiter grants the lowest eligible index instead of the oldest,
+  which removes the age matrix.
+- tx: commit b4bdce0, one transmit reset flop per port.
+- dup: an arbiter that keeps its own copy of the age order in every row
+  (the complement of the mirror row's flop), so that each row's contest reads
+  only local flops and the eligible vector. It grants exactly as before: the
+  coprocessor testbench passed 95 of 95 with all 180 observed and trace files
+  identical to those of the committed arbiter, and top_tb passed 26 with the
+  listed miss.
+
+The runs used the command of section 7 with `--router2-alt-weights`, two
+threads each. Each router2 iteration is one of the passes of the earlier
+sections, and on these smaller netlists they take seconds, so the runs went
+to far more of them. The overused wires after the iterations given are in
+the following table. The baseline row is s1-r2alt of section 8.
+
+| Run | Netlist | Seed | TRELLIS_COMB | Iter. 4 | Iter. 16 | Iter. 64 | Result |
+|---|---|---|---|---|---|---|---|
+| s1-r2alt | full width | 1 | 59,522 (71 %) | 29,647 | 14,649 | | 11,036 at pass 92 |
+| fprio | full, prio | 1 | 58,828 (70 %) | 30,196 | 16,535 | | 15,576 at iter. 21, stopped |
+| half-s1 | half | 1 | 54,029 (64 %) | 22,413 | 9,088 | 3,662 | best 1,096 at iter. 470, 1,561 at 533, stopped |
+| half-s2 | half | 2 | 54,029 | 20,324 | 7,171 | 3,030 | best 573 at iter. 1,205, 1,025 at 1,325, stopped |
+| quarter-s1 and its repeat | quarter | 1 | 51,025 (61 %) | 19,220 | 6,379 | 2,566 | best 423 at iter. 1,590, 722 at 2,359, stopped |
+| hprio | half, prio | 1 | 53,481 (64 %) | 18,414 | 6,117 | 2,300 | best 116 at iter. 1,417, 471 at 2,020, stopped |
+| qprio | quarter, prio | 1 | 50,442 (60 %) | 16,229 | 4,826 | 1,672 | routed at iter. 1,098 (router2 1,681 s) |
+| qptx-s1 | quarter, prio, tx | 1 | 50,491 (60 %) | 16,482 | 4,899 | 1,529 | routed at iter. 1,651 (router2 2,281 s) |
+| qptx-s2 | quarter, prio, tx | 2 | 50,491 | 18,183 | 5,725 | 2,372 | best 351 at iter. 614, 671 at 696, stopped |
+| hdup-s1 | half, dup, tx | 1 | 54,025 (64 %) | 25,414 | 11,998 | | 8,500 at iter. 35, stopped |
+| hdup-s2 | half, dup, tx | 2 | 54,025 | 23,907 | 9,822 | 5,253 | 4,948 at iter. 75, stopped |
+
+The width of the slot datapath is the main cause. Half the width leaves
+about half the overuse at every iteration and brings the stall from about
+11,000 to between 600 and 1,600, and a quarter brings it to between 400 and
+950. The age matrix alone does not matter at full width (fprio), but once
+the datapath is narrower it decides whether the router finishes: qprio and
+qptx-s1 routed, and hprio came within 116 wires. A copy of the age order in
+every row (dup) left about a third more overuse than the committed arbiter
+at every iteration on both seeds, so the eligible vector's fan-out to all 32
+contests, not the order flops, is what the scheduler must lose. That arbiter
+was not committed.
+
+The heat map of quarter-s1 (the same run repeated with four threads and
+`--router2-heatmap`, which gave the same figures) after iteration 1,419, when
+1,358 wire overuses were left, put 72 % of them in the scheduler and the
+thread state, as the following table shows.
+
+| Signal group | Share |
+|---|---|
+| arbiter (age matrix and contest) | 20.8 % |
+| thread queues (hvc_coproc_thread) | 12.3 % |
+| eligible vector | 12.1 % |
+| start and length selects (start, length, thread and edit copies) | 15.7 % |
+| describe selection (describe_index, select_index, window_select) | 6.3 % |
+| descriptor units | 3.3 % |
+| grant | 1.2 % |
+| slot pipeline | 5.5 % |
+| banks | 4.6 % |
+| outside the coprocessor | 10.0 % |
+
+### 9.1 The routed exploration netlist
+
+Run qprio is the first run in which the whole design, with the coprocessor
+narrowed as described, placed and routed. It packs into 48,140 LUT4 (57 %)
+and 27,799 flops. Its placement is in
+runs/full-size-routability-placement-quarter.png, drawn by
+scripts/placement_picture.py (coprocessor red, engines blue, paths green,
+ports orange, host bridge violet, rest of the shell grey). The shell is the
+design's own, so its clocks tell what the full design will meet outside the
+coprocessor. The routed figures are given in the following table.
+
+| Clock | Routed (MHz) | Constraint (MHz) |
+|---|---|---|
+| clk_core | 37.09 | 50 (FAIL) |
+| clk_tx | 92.88 | 125 (FAIL) |
+| eth0_rxc | 154.97 | 125 |
+| eth1_rxc | 144.03 | 125 |
+| eth2_rxc | 170.33 | 125 |
+| eth3_rxc | 150.04 | 125 |
+| usb_clkout | 62.52 | 60 |
+| clk_mem | 109.47 | 100 |
+
+The clk_tx path starts at the single transmit reset flop at (102,21) and
+takes 4.32 ns of routing to port 1's transmit MAC at (36,40), then five LUTs
+to the MAC's entry register, 10.77 ns in all with 9.27 ns of routing:
+
+```
+clk-to-q  0.46  0.46 Source tx_reset_control.reset_TRELLIS_FF_Q.Q
+routing   4.32  4.78 Net tx_reset (102,21) -> (36,40)
+...
+setup     0.00 10.77 Source ethernet[1].mac.tx_mac.entry_last_..._TRELLIS_FF_Q.DI
+1.50 ns logic, 9.27 ns routing
+```
+
+This is the path behind the full-device clk_tx estimates of 63 to 75 MHz
+against 178 MHz out of context (README, known issue 2), because the port
+alone has its reset next to it. Commit b4bdce0 gives each port its own copy
+of the flop. On qptx-s1 (seed 1, with that commit, a different placement)
+clk_tx reached 88.61 MHz, now limited by port 0's transmit state logic from
+its position counter to its entry register, which the placer had spread from
+x = 16 to x = 68, 11.29 ns with 9.58 ns of routing. Port 0's pins are at
+x = 0 and its transmit MAC's median cell at x = 68. eth1_rxc failed there at
+121.77 MHz for the same reason in port 1's receive MAC (8.21 ns, 6.71 ns
+routing). The other figures of qptx-s1 were clk_core 35.01, clk_mem 107.52,
+eth0_rxc 161.81, eth2_rxc 134.88, eth3_rxc 161.42 and usb_clkout 67.11 MHz
+(`scripts/timing_report.py --no-gate` on the run).
+
+The clk_core path starts at engine 1's request thread register at (78,68)
+and crosses the device in 7.51 ns to the coprocessor's thread 12 at (9,67),
+then runs through the push, a descriptor unit's new start, the push
+interlock check and thread 8's overlap flop, 26.96 ns with 23.38 ns of
+routing. The engines' request ports feed the coprocessor's descriptor units
+in the cycle of the push, so the distance between an engine and the
+coprocessor falls into that cycle. A register at the coprocessor's request
+inputs would remove it, at the cost of a cycle of request latency and of the
+queue space that covers it.
+
+Run qptx-s1 wrote the detailed timing report from the start, so the
+crossing report and ecppack were run on it (reloading qprio's routed
+netlist to write that report failed with "cannot route global from
+X0/Y0/G_CLKO_TDCC9 to X0/Y0/G_ULPCLK0"). `scripts/crossing_report.py` found
+204 crossing buses (14 Gray, 102 held, 88 synchronized) and none over its
+bound. The largest Gray pointer delay was 1.816 ns with 0.931 ns of skew,
+the transmit FIFO's write pointer into clk_tx, against 8 ns. ecppack packed
+the routed configuration in 1.8 s. nextpnr writes no hold figures for this
+device, so hold was not analysed.
+
+## 10. Not run
+
+Routing the design itself to the end, hold analysis, the sign-off run `make
+pnr`, the seed runs `make seeds`, and the crossing report and ecppack on the
+design itself (section 9.1 ran them on an exploration netlist only).
