@@ -156,3 +156,27 @@ write-back words (runs/full-size-routability.md, section 9) packed into
 least 5,500 LUTs. The scheduler, the thread state and the descriptor units are
 unchanged, and section 9 of the run record shows them as the next cluster to
 cut.
+
+8. Scheduler and request port
+=============================
+
+The revision leaves two further cuts open, and neither has been built or
+timed. The first is the scheduler's wiring. The age matrix sends all 32
+eligible bits to each of the 32 contests, and the routed exploration runs
+show that fan-out, not the order flops, as what remains after the datapath
+cut. The grant can stay exactly oldest-first with a contest in two levels:
+each engine's eight threads find their oldest eligible head from an 8 x 8
+order of their own, and a central contest orders the four group winners by
+the 384 order flops between groups, selected by the winners' one-hot codes.
+Because the order is total, a thread loses to another group exactly when
+that group's oldest eligible head is older, so the grant is unchanged. The
+central contest then receives 32 one-hot bits and sends 4 back, in place of
+the 992 eligible connections of the flat matrix, at the cost of about three more
+LUT levels in the loop from grant to eligibility.
+
+The second is the request port. An engine's request reaches the
+coprocessor's descriptor units and interlock check in the cycle of the
+push, so the distance between an engine and the coprocessor falls into that
+cycle (about 7 ns on the routed exploration netlists). A register at the
+coprocessor's request inputs removes it, and each thread's queue space must
+then count the request in that register.
