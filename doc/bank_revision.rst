@@ -171,8 +171,8 @@ the 384 order flops between groups, selected by the winners' one-hot codes.
 Because the order is total, a thread loses to another group exactly when
 that group's oldest eligible head is older, so the grant is unchanged. The
 central contest then receives 32 one-hot bits and sends 4 back, in place of
-the 992 eligible connections of the flat matrix, at the cost of about three more
-LUT levels in the loop from grant to eligibility.
+the 992 eligible connections of the flat matrix, at the cost of about three
+more LUT levels in the loop from grant to eligibility.
 
 The second is the request port. An engine's request reaches the
 coprocessor's descriptor units and interlock check in the cycle of the
