@@ -171,8 +171,11 @@ Each missed target, failing test and unbuilt part is listed with its reason.
 6. **ASIC clock gating of the engines is partial.** The engine has one clock
    port, so with the ASIC cells its host register port sits behind the gate,
    which is held open during host accesses, and ENGINE_GATED_CYCLES reads 0.
-7. **The crossing report has not been run on a routed full design**, so the
-   Gray pointer bounds are unchecked.
+7. **The crossing report has not been run on the routed design itself.** It
+   ran once on the routed exploration netlist qptx-s1, whose shell and
+   crossings are the design's own (runs/full-size-routability.md section
+   9.1): 204 crossing buses, 14 of them Gray pointers, none over its bound,
+   the largest Gray delay 1.816 ns against 8 ns.
 8. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
