@@ -46,7 +46,7 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 20 minutes (commit 3435d3e) with the pack
+this machine a clean run took 15 minutes (commit 1e69e44) with the pack
 suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound is
 that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
@@ -80,11 +80,11 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 3435d3e |
-| `make test` from a clean clone with an empty HOME | 295 passed, 0 failed, 7 known misses | commit 3435d3e, 20 minutes 20 seconds, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 1e69e44 |
+| `make test` from a clean clone with an empty HOME | 318 passed, 0 failed, 7 known misses | commit 1e69e44, 15 minutes 16 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 95 of 95 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
-| Reference model known-answer tests | 55 of 55 pass | model_tests suite, same run |
+| Reference model known-answer tests | 77 of 77 pass, 22 of them for the 64-bit word of the bank revision | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
 | Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
