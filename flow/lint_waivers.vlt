@@ -12,10 +12,11 @@ lint_off -rule PINCONNECTEMPTY
 // read only so that the top level elaborates.
 lint_off -file "tb/models/*"
 
-// Each port's copy of tx_reset is asserted asynchronously and released on
-// clk_tx. The transmit FIFO and the crossings take it as an asynchronous
-// clear of their transmit side, and the transmit MAC samples it on clk_tx to
-// end a frame in progress first; both uses are intended.
+// Each port's tx_reset flop is set asynchronously at power-on and otherwise
+// follows the top-level transmit reset on clk_tx. The transmit FIFO and the
+// crossings take it as an asynchronous clear of their transmit side, and the
+// transmit MAC samples it on clk_tx to end a frame in progress first; both
+// uses are intended.
 lint_off -rule SYNCASYNCNET -file "rtl/port/hvc_port.sv"
 
 // The ECP5 primitives are taken as black boxes from the installed yosys

@@ -17,7 +17,7 @@ module hvc_port #(
     input  logic             core_reset,
     input  logic             clk_tx,
     input  logic             clk_tx90,
-    input  logic             tx_reset,
+    input  logic             tx_reset_request,
     input  logic             rx_reset_request,
     output logic             rx_ready,
 
@@ -64,6 +64,20 @@ module hvc_port #(
     output logic [31:0]      register_read_data,
     output logic             register_error
 );
+
+    // ------------------------------------------------------------------------
+    // Transmit reset
+    // ------------------------------------------------------------------------
+
+    // The top level's transmit reset flop is far from most ports, so each
+    // port takes it through a flop of its own, one clk_tx cycle later on
+    // assertion and release.  The domain's ready flop, which also follows
+    // the top-level flop by a cycle, changes in the same cycle.
+    logic tx_reset;
+
+    always_ff @(posedge clk_tx or posedge power_on_reset)
+        if (power_on_reset) tx_reset <= 1'b1;
+        else                tx_reset <= tx_reset_request;
 
     // ------------------------------------------------------------------------
     // Pins

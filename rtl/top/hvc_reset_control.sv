@@ -4,14 +4,13 @@
 // ============================================================================
 
 module hvc_reset_control #(
-    parameter int PULSE_CYCLES = 16,
-    parameter int COPIES       = 1
+    parameter int PULSE_CYCLES = 16
 ) (
-    input  logic              clock,
-    input  logic              power_on_reset,
-    input  logic              request_toggle,
-    output logic [COPIES-1:0] reset,
-    output logic              ready
+    input  logic clock,
+    input  logic power_on_reset,
+    input  logic request_toggle,
+    output logic reset,
+    output logic ready
 );
 
     // ------------------------------------------------------------------------
@@ -59,22 +58,13 @@ module hvc_reset_control #(
     // Combined reset and ready
     // ------------------------------------------------------------------------
 
-    // A flop drives the domain's reset so that the two sources never glitch it.
-    // Each copy has the same input and serves loads far from the others, so
-    // it is kept from being merged with them.
-    logic reset_next;
-
-    assign reset_next = power_on_held | (pulse_count != 0);
-
-    for (genvar copy = 0; copy < COPIES; copy++) begin : reset_copy
-        (* keep *)
-        always_ff @(posedge clock or posedge power_on_reset)
-            if (power_on_reset) reset[copy] <= 1'b1;
-            else                reset[copy] <= reset_next;
-    end
+    // One flop drives the domain's reset so that the two sources never glitch it.
+    always_ff @(posedge clock or posedge power_on_reset)
+        if (power_on_reset) reset <= 1'b1;
+        else                reset <= power_on_held | (pulse_count != 0);
 
     always_ff @(posedge clock or posedge power_on_reset)
         if (power_on_reset) ready <= 1'b0;
-        else                ready <= ~reset[0];
+        else                ready <= ~reset;
 
 endmodule

@@ -98,7 +98,7 @@ module hvc_top #(
     logic [6:0] reset_toggle;
     logic [6:0] domain_ready;
     logic       core_reset;
-    logic [3:0] tx_reset;
+    logic       tx_reset;
     logic       mem_reset;
     logic       usb_reset;
     logic [3:0] rx_ready;
@@ -114,11 +114,7 @@ module hvc_top #(
         .ready          (domain_ready[0])
     );
 
-    // The transmit reset has a copy for each port, because a single flop
-    // reaches the far ports only through most of a clk_tx period of routing.
-    hvc_reset_control #(
-        .COPIES (4)
-    ) tx_reset_control (
+    hvc_reset_control tx_reset_control (
         .clock          (clk_tx),
         .power_on_reset (power_on_reset),
         .request_toggle (reset_toggle[1]),
@@ -312,7 +308,7 @@ module hvc_top #(
             .core_reset            (core_reset),
             .clk_tx                (clk_tx),
             .clk_tx90              (clk_tx90),
-            .tx_reset              (tx_reset[port]),
+            .tx_reset_request      (tx_reset),
             .rx_reset_request      (reset_toggle[3 + port]),
             .rx_ready              (rx_ready[port]),
             .rgmii_rxc             (port_rxc[port]),
