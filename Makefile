@@ -11,6 +11,7 @@ JOBS       ?= 8
 
 RTL_FPGA   := $(shell sed -e 's/\#.*//' flow/rtl_fpga.f 2>/dev/null)
 LPF        := constraints/hvc_top.lpf
+FLOORPLAN  := constraints/hvc_floorplan.py
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2
 
 .PHONY: all test firmware refmodel model-tests pins lint sim synth pnr pnr-ci pack \
@@ -61,9 +62,9 @@ synth: firmware
 # Sign-off run: every clock must meet, so nextpnr fails the run otherwise.
 pnr: synth
 	@mkdir -p build/pnr-$(SEED)
-	$(STAGE) pnr-$(SEED) --in build/synth/hvc_top.json $(LPF) \
+	$(STAGE) pnr-$(SEED) --in build/synth/hvc_top.json $(LPF) $(FLOORPLAN) \
 	    --out build/pnr-$(SEED)/hvc_top.config -- \
-	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) \
+	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) --pre-place $(FLOORPLAN) \
 	        --textcfg build/pnr-$(SEED)/hvc_top.config --report build/pnr-$(SEED)/report.json --detailed-timing-report \
 	        --write build/pnr-$(SEED)/routed.json --log build/pnr-$(SEED)/nextpnr.log \
 	        --placed-svg build/pnr-$(SEED)/placement.svg
@@ -73,8 +74,9 @@ pnr: synth
 # by the sign-off run above, so this one reports it and does not gate on it.
 pnr-ci: synth
 	@mkdir -p build/pnr-ci
-	$(STAGE) pnr-ci --in build/synth/hvc_top.json $(LPF) --out build/pnr-ci/hvc_top.config -- \
-	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) --timing-allow-fail \
+	$(STAGE) pnr-ci --in build/synth/hvc_top.json $(LPF) $(FLOORPLAN) --out build/pnr-ci/hvc_top.config -- \
+	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) --pre-place $(FLOORPLAN) \
+	        --timing-allow-fail \
 	        --textcfg build/pnr-ci/hvc_top.config --report build/pnr-ci/report.json --detailed-timing-report \
 	        --write build/pnr-ci/routed.json --log build/pnr-ci/nextpnr.log
 
