@@ -161,18 +161,16 @@ cut.
 =============================
 
 The revision leaves two further cuts open, and neither has been built or
-timed. The first is the scheduler's wiring. The age matrix sends all 32
-eligible bits to each of the 32 contests, and the routed exploration runs
-show that fan-out, not the order flops, as what remains after the datapath
-cut. The grant can stay exactly oldest-first with a contest in two levels:
-each engine's eight threads find their oldest eligible head from an 8 x 8
-order of their own, and a central contest orders the four group winners by
-the 384 order flops between groups, selected by the winners' one-hot codes.
-Because the order is total, a thread loses to another group exactly when
-that group's oldest eligible head is older, so the grant is unchanged. The
-central contest then receives 32 one-hot bits and sends 4 back, in place of
-the 992 eligible connections of the flat matrix, at the cost of about three
-more LUT levels in the loop from grant to eligibility.
+timed. The first is the scheduler. Granting the lowest eligible index in
+place of the oldest let a narrowed exploration netlist route, while two
+exact oldest-first arbiters with less wiring (a copy of the order in every
+row, and a contest in two levels) did no better than the age matrix
+(runs/full-size-routability.md, section 9). The order state itself, 496
+flops each written from two of the 32 arrival strobes, is therefore what
+must go. An arrival stamp per queue head, compared in a tree, keeps the
+grant oldest-first with state that grows with the number of threads rather
+than with its square, at the cost of the compare depth in the loop from
+grant to eligibility and of a rule for stamps that wrap.
 
 The second is the request port. An engine's request reaches the
 coprocessor's descriptor units and interlock check in the cycle of the

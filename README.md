@@ -133,9 +133,12 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    minutes). What then remains sits in the scheduler and the thread state.
    doc/bank_revision.rst plans the return to the plan's 72-bit banks
    (DR-18), and the reference model has that layout behind `--word-bits 64`
-   with its own known-answer tests, but the RTL is not yet changed. A copy
-   of the age order in every arbiter row made routing worse and was not
-   kept. Until the design routes, the CI pack suite's steps place_route,
+   with its own known-answer tests, but the RTL is not yet changed. Two
+   exactly oldest-first arbiters with less wiring (a copy of the age order
+   in every row, and a contest in two levels) did not route better and were
+   not kept, so the age matrix's order state is the scheduler's next cut.
+   The port regions of constraints/hvc_floorplan.py keep each port's MACs
+   beside its pins (section 9.2). Until the design routes, the CI pack suite's steps place_route,
    timing_report, crossings and pack are listed misses.
 2. **No clock is closed on the full device.** The placement estimates of
    netlist n2 (the RTL of commit c1d9c6e, seed 1) are clk_core 41.26 MHz,
