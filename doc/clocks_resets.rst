@@ -116,7 +116,13 @@ follows when the clock returns. The clock monitor's hold asserts the receive
 reset asynchronously, because RXC may be stopped, and the reset is released on
 RXC after the hold ends.
 
-Each transmitter passes the clk_tx reset through one more flop of its own
+Each port takes the clk_tx reset through a flop of its own
+(rtl/port/hvc_port.sv), because one flop cannot reach all four ports within
+a clk_tx cycle, so a port's transmit side enters and leaves reset one cycle
+after the domain's reset flop, in the same cycle as the ready level changes.
+Power-on reset sets this flop asynchronously.
+
+Each transmitter passes that reset through one more flop
 (rtl/port/hvc_port_tx_mac.sv), which holds the reset back while a frame is on
 the line. A host pulse therefore reaches the transmitter's flops only after the
 frame in progress has been ended with TX_ER and its last byte has left the
