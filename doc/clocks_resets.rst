@@ -126,7 +126,8 @@ Each transmitter passes that reset through one more flop
 (rtl/port/hvc_port_tx_mac.sv), which holds the reset back while a frame is on
 the line. A host pulse therefore reaches the transmitter's flops only after the
 frame in progress has been ended with TX_ER and its last byte has left the
-output register, at most 7 cycles after the pulse starts. The flop releases the
+output register, at most 8 cycles after the pulse starts (7 after it reaches
+the port). The flop releases the
 transmitter one cycle after the domain reset ends, before the transmit FIFO can
 become ready again. Power-on reset sets this flop asynchronously.
 

@@ -198,6 +198,11 @@ at once. It sends the inverted FCS of the bytes already sent with TX_ER
 asserted, counts the frame in PORT_TX_DROP_CUT and waits for the next frame
 start.
 
+Each port takes the transmit reset through a flop of its own, so its transmit
+side enters and leaves reset one clk_tx cycle after the domain's reset flop,
+in the cycle in which the domain's ready level changes. The rest of this
+paragraph counts from the port's flop.
+
 A transmit reset ends a frame in progress on the wire in the same way. Because
 the bytes that end the frame come from the transmitter itself, the transmitter
 takes the reset only after the cut frame has left its output register, while
