@@ -200,7 +200,7 @@ start.
 
 Each port takes the transmit reset through a flop of its own, so its transmit
 side enters and leaves reset one clk_tx cycle after the domain's reset flop,
-in the cycle in which the domain's ready level changes. The rest of this
+in the cycle in which the domain's ready level changes. The next
 paragraph counts from the port's flop.
 
 A transmit reset ends a frame in progress on the wire in the same way. Because

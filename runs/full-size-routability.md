@@ -338,6 +338,12 @@ serve this question, so none of them works as a coprocessor:
   coprocessor testbench passed 95 of 95 with all 180 observed and trace files
   identical to those of the committed arbiter, and top_tb passed 26 with the
   listed miss.
+- two: an arbiter that finds the oldest eligible head of each engine's eight
+  threads first and then orders the four group winners by the order flops
+  between the groups, which is exactly oldest-first as well (coprocessor
+  testbench 95 of 95 with all 180 files identical, top_tb 26 with the listed
+  miss, and 48.63 MHz out of context against 49.73 MHz, with the arbiter not
+  on the critical path).
 
 The runs used the command of section 7 with `--router2-alt-weights`, two
 threads each. Each router2 iteration is one of the passes of the earlier
@@ -358,6 +364,8 @@ the following table. The baseline row is s1-r2alt of section 8.
 | qptx-s2 | quarter, prio, tx | 2 | 50,491 | 18,183 | 5,725 | 2,372 | best 351 at iter. 614, 671 at 696, stopped |
 | hdup-s1 | half, dup, tx | 1 | 54,025 (64 %) | 25,414 | 11,998 | | 8,500 at iter. 35, stopped |
 | hdup-s2 | half, dup, tx | 2 | 54,025 | 23,907 | 9,822 | 5,253 | 4,948 at iter. 75, stopped |
+| htwo-s1 | half, two, port reset flop | 1 | 54,262 (64 %) | 21,997 | 8,385 | 3,623 | best 1,942 at iter. 159, stopped |
+| htwo-s2 | half, two, port reset flop | 2 | 54,262 | 22,698 | 9,024 | 4,868 | best 3,175 at iter. 120, 3,406 at 126, stopped |
 
 The width of the slot datapath is the main cause. Half the width leaves
 about half the overuse at every iteration and brings the stall from about
@@ -366,9 +374,12 @@ about half the overuse at every iteration and brings the stall from about
 the datapath is narrower it decides whether the router finishes: qprio and
 qptx-s1 routed, and hprio came within 116 wires. A copy of the age order in
 every row (dup) left about a third more overuse than the committed arbiter
-at every iteration on both seeds, so the eligible vector's fan-out to all 32
-contests, not the order flops, is what the scheduler must lose. That arbiter
-was not committed.
+at every iteration on both seeds, and the two-level contest (two), which
+sends the eligible vector to eight contests only, did no better than the
+committed arbiter. What prio removes and neither of them does is the 496
+order flops themselves, each written from two of the 32 arrival strobes, so
+the order state and its update must go, not only the fan-out of the
+eligible vector. Neither arbiter was committed.
 
 The heat map of quarter-s1 (the same run repeated with four threads and
 `--router2-heatmap`, which gave the same figures) after iteration 1,419, when
@@ -454,6 +465,30 @@ bound. The largest Gray pointer delay was 1.816 ns with 0.931 ns of skew,
 the transmit FIFO's write pointer into clk_tx, against 8 ns. ecppack packed
 the routed configuration in 1.8 s. nextpnr writes no hold figures for this
 device, so hold was not analysed.
+
+### 9.2 Port regions
+
+The port paths of section 9.1 were long because the static placer had put
+each port's MACs near the middle of the device, next to its packet store and
+the coprocessor, while its pins are on the left or right edge (port 0's
+transmit MAC had its median cell at x = 68). constraints/hvc_floorplan.py,
+run by nextpnr before placement (`--pre-place`), keeps each port's MACs,
+crossing FIFOs and clk_tx crossings in a region of 33 by 21 tiles beside its
+pins. The runs on the exploration netlists are given in the following
+table, all seed 1.
+
+| Run | Netlist | Result | clk_core | clk_tx | Receive clocks | clk_mem | usb_clkout |
+|---|---|---|---|---|---|---|---|
+| qptx-s1 | quarter, prio, tx | routed at iter. 1,651 | 35.01 | 88.61 | 121.77 to 161.81 | 107.52 | 67.11 |
+| qpreg | same, port regions | routed at iter. 1,585 (router2 2,008 s) | 37.81 | 106.71 | 134.84 to 161.32 | 124.69 | 65.32 |
+| qpfp | quarter, prio, port reset flop, port regions | QPFP_RESULT |
+
+With the regions every receive clock met and clk_tx rose by 18 MHz. Its
+critical path in qpreg then ran from the reset control's release chain over
+the shared input of the four reset copies to port 1's copy, 9.37 ns with
+4.92 ns in that one net, so the copies of b4bdce0 had only moved the long
+route in front of the flops. Commit e435ed5 replaces them with a flop in
+each port that follows the top-level reset a clk_tx cycle later. QPFP_TEXT
 
 ## 10. Not run
 
