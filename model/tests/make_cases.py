@@ -114,6 +114,11 @@ class Transactions:
     def load(self, engine, thread, header):
         self.line(f"load {engine} {thread} {len(header)} {header.hex()}")
 
+    def append(self, engine, thread, length, count, pattern):
+        """Grow a header of length bytes by count 8-byte inserts at its end."""
+        for index in range(count):
+            self.line(f"insert {engine} {thread} {length + 8 * index} 8 0x{pattern + index:08X}")
+
     def write(self):
         folder = COPROC_W64 if self.name.endswith("_w64") else COPROC
         (folder / f"{self.name}.ops").write_text("".join(self.lines))
@@ -649,8 +654,7 @@ def bank64_cases():
     ops.note("front inserts: five appends to 232 bytes, start moved to 31, "
              "then 121 bytes from 23 (two slots) and 122 from 15 (three)")
     ops.load(3, 0, ramp(192, 0x10))
-    for index in range(5):
-        ops.line(f"insert 3 0 {192 + 8 * index} 8 0x{0xF0F1F2F0 + index:08X}")
+    ops.append(3, 0, 192, 5, 0xF0F1F2F0)
     ops.line("insert 3 0 0 1 0x5A")
     ops.line("insert 3 0 113 8 0x11111111")
     ops.line("insert 3 0 114 8 0x22222222")
@@ -659,8 +663,7 @@ def bank64_cases():
     ops.note("front deletes: seven appends to 248 bytes, start moved to 31, "
              "then 121 bytes from 31 (two slots) and 122 from 39 (three)")
     ops.load(3, 1, ramp(192, 0x20))
-    for index in range(7):
-        ops.line(f"insert 3 1 {192 + 8 * index} 8 0x{0xD0D1D2D0 + index:08X}")
+    ops.append(3, 1, 192, 7, 0xD0D1D2D0)
     ops.line("insert 3 1 0 1 0xA5")
     ops.line("delete 3 1 113 8")
     ops.line("delete 3 1 114 8")
@@ -669,8 +672,7 @@ def bank64_cases():
     ops.note("back edits from window byte 151: insert and delete of 122 bytes "
              "(three slots each), then of 121 (two each)")
     ops.load(3, 2, ramp(192, 0x30))
-    for index in range(5):
-        ops.line(f"insert 3 2 {192 + 8 * index} 8 0x{0xC0C1C2C0 + index:08X}")
+    ops.append(3, 2, 192, 5, 0xC0C1C2C0)
     ops.line("insert 3 2 232 1 0x77")
     ops.line("insert 3 2 119 8 0x33333333")
     ops.line("delete 3 2 119 8")
