@@ -46,7 +46,7 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 15 minutes (commit 1e69e44) with the pack
+this machine a clean run took 16 minutes (commit 66fc081) with the pack
 suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound is
 that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
@@ -80,8 +80,8 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 1e69e44 |
-| `make test` from a clean clone with an empty HOME | 318 passed, 0 failed, 7 known misses | commit 1e69e44, 15 minutes 16 seconds, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 66fc081 |
+| `make test` from a clean clone with an empty HOME | 318 passed, 0 failed, 7 known misses | commit 66fc081, 15 minutes 46 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 95 of 95 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Reference model known-answer tests | 77 of 77 pass, 22 of them for the 64-bit word of the bank revision | model_tests suite, same run |
@@ -148,16 +148,21 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    own shell, so their shell clocks stand for the full design. On run qprio
    (seed 1) clk_tx reached 92.88 MHz, limited by the route of the single
    transmit reset flop to a far port, which is why the port alone meets 178
-   to 184 MHz (runs/port-ooc.md section 9). Commit b4bdce0 gives each port
-   its own copy of that flop, and on run qptx-s1 (seed 1, with that commit)
-   clk_tx reached 88.61 MHz, now limited by port 0's transmit state logic,
-   which the placer spread over about 50 columns (9.58 ns of routing in
-   11.29 ns). eth1_rxc failed there at 121.77 MHz for the same reason in the
-   receive MAC. The other receive clocks reached 134.88 to 170.33 MHz,
-   clk_mem 107.52 and 109.47 MHz and usb_clkout 62.52 and 67.11 MHz on the
-   two runs. clk_core reached 37.09 and 35.01 MHz, limited by an engine's
-   request thread crossing the device (about 7 ns) into the coprocessor's
-   push, descriptor and interlock logic in the same cycle.
+   to 184 MHz (runs/port-ooc.md section 9). Copies of that flop (commit
+   b4bdce0) only moved the long route in front of them, and commit e435ed5
+   retimes the reset through a flop in each port instead. On run qptx-s1
+   clk_tx reached 88.61 MHz, limited by port 0's transmit state logic, which
+   the placer had spread over about 50 columns, and eth1_rxc failed at
+   121.77 MHz for the same reason. With the port regions of
+   constraints/hvc_floorplan.py (run qpreg, section 9.2) every receive clock
+   met (134.84 to 161.32 MHz), clk_tx reached 106.71 MHz, clk_mem 124.69 MHz
+   and usb_clkout 65.32 MHz. The netlist with the port reset flop of
+   e435ed5 came within 52 to 67 overused wires on three seeds without
+   finishing, so that commit's clk_tx figure is still open. clk_core stayed
+   at 35.01 to 37.81 MHz on these runs, limited by an engine's request
+   thread crossing the
+   device (about 7 ns) into the coprocessor's push, descriptor and interlock
+   logic in the same cycle (doc/bank_revision.rst section 8).
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
    commit 20eed24, runs/coproc-ooc.md). The current coprocessor RTL routes

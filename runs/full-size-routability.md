@@ -475,20 +475,28 @@ transmit MAC had its median cell at x = 68). constraints/hvc_floorplan.py,
 run by nextpnr before placement (`--pre-place`), keeps each port's MACs,
 crossing FIFOs and clk_tx crossings in a region of 33 by 21 tiles beside its
 pins. The runs on the exploration netlists are given in the following
-table, all seed 1.
+table, seed 1 unless stated.
 
 | Run | Netlist | Result | clk_core | clk_tx | Receive clocks | clk_mem | usb_clkout |
 |---|---|---|---|---|---|---|---|
 | qptx-s1 | quarter, prio, tx | routed at iter. 1,651 | 35.01 | 88.61 | 121.77 to 161.81 | 107.52 | 67.11 |
 | qpreg | same, port regions | routed at iter. 1,585 (router2 2,008 s) | 37.81 | 106.71 | 134.84 to 161.32 | 124.69 | 65.32 |
-| qpfp | quarter, prio, port reset flop, port regions | QPFP_RESULT |
+| qpfp-s1 | quarter, prio, port reset flop, port regions | best 66 at iter. 1,772, 297 at 2,577, stopped | | | | | |
+| qpfp-s2 | same, seed 2 | best 52 at iter. 1,367, 179 at 1,474, stopped | | | | | |
+| qpfp-s3 | same, seed 3 | best 67 at iter. 1,079, 179 at 1,105, stopped | | | | | |
 
 With the regions every receive clock met and clk_tx rose by 18 MHz. Its
 critical path in qpreg then ran from the reset control's release chain over
 the shared input of the four reset copies to port 1's copy, 9.37 ns with
 4.92 ns in that one net, so the copies of b4bdce0 had only moved the long
 route in front of the flops. Commit e435ed5 replaces them with a flop in
-each port that follows the top-level reset a clk_tx cycle later. QPFP_TEXT
+each port that follows the top-level reset a clk_tx cycle later. The
+quarter-prio netlist with that flop and the regions (qpfp) came within 52 to
+67 overused wires on seeds 1 to 3 but did not finish before the session's
+time for runs ended, so the port reset flop has not yet been seen on a
+routed netlist and its clk_tx figure is open. qpreg and qpfp differ only in
+the transmit reset flops, so whether a run of this size finishes still turns
+on the placement as much as on the regions.
 
 ## 10. Not run
 
