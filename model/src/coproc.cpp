@@ -33,9 +33,9 @@ uint32_t Window::status() const {
     return (flag_double ? 1u : 0u) | (flag_range ? 2u : 0u) | (flag_single ? 4u : 0u);
 }
 
-bool Window::word_holds_header(int word, const WordLayout& layout) const {
-    for (int i = 0; i < layout.word_bytes; ++i) {
-        int byte = layout.word_bytes * word + i;
+bool Window::word_holds_header(int word) const {
+    for (int i = 0; i < word_bytes; ++i) {
+        int byte = word_bytes * word + i;
         if (((byte - start) & 255) < length)
             return true;
     }
@@ -47,7 +47,7 @@ bool Window::word_holds_header(int word, const WordLayout& layout) const {
 // ----------------------------------------------------------------------------
 
 EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
-    EccStatus status = ecc_decode(window.words[static_cast<size_t>(word)], data, layout_);
+    EccStatus status = ecc_decode(window.words[static_cast<size_t>(word)], data);
     if (status == EccStatus::corrected) {
         ++counters_.ecc_corrected;
         window.flag_single = true;
@@ -61,13 +61,12 @@ EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
 // A word without a header byte is not checked and reads as zero, so stale
 // headroom never flags the window.
 void Coprocessor::read_words(Window& window, Access& access, RequestResult& result) {
-    int word_bytes = layout_.word_bytes;
-    for (int word = 0; word < layout_.window_words; ++word) {
+    for (int word = 0; word < window_words; ++word) {
         if (!access.used[static_cast<size_t>(word)])
             continue;
 
         WordData data{};
-        if (window.word_holds_header(word, layout_)) {
+        if (window.word_holds_header(word)) {
             if (check_word(window, word, data) == EccStatus::uncorrectable) {
                 access.poison[static_cast<size_t>(word)] = true;
                 result.uncorrectable_seen                = true;
@@ -80,15 +79,14 @@ void Coprocessor::read_words(Window& window, Access& access, RequestResult& resu
 
 void Coprocessor::write_words(Window& window, const Access& access,
                               const std::array<uint8_t, 256>& bytes) {
-    int word_bytes = layout_.word_bytes;
-    for (int word = 0; word < layout_.window_words; ++word) {
+    for (int word = 0; word < window_words; ++word) {
         if (!access.used[static_cast<size_t>(word)])
             continue;
 
         StoredWord& stored = window.words[static_cast<size_t>(word)];
         for (int i = 0; i < word_bytes; ++i)
             stored.data[static_cast<size_t>(i)] = bytes[static_cast<size_t>(word_bytes * word + i)];
-        stored.check = ecc_encode(stored.data, layout_);
+        stored.check = ecc_encode(stored.data);
         if (access.poison[static_cast<size_t>(word)])
             stored.check ^= poison_check;
     }
@@ -99,23 +97,22 @@ void Coprocessor::write_words(Window& window, const Access& access,
 // ----------------------------------------------------------------------------
 
 void Coprocessor::load(int index, const std::vector<uint8_t>& header, const Injection& injection) {
-    Window& window     = windows_[static_cast<size_t>(index)];
-    int     length     = static_cast<int>(header.size());
-    int     word_bytes = layout_.word_bytes;
+    Window& window = windows_[static_cast<size_t>(index)];
+    int     length = static_cast<int>(header.size());
 
     for (int i = 0; i * word_bytes < length; ++i) {
-        int        word = layout_.word_of(32 + word_bytes * i);
+        int        word = word_of(32 + word_bytes * i);
         StoredWord stored;
         for (int j = 0; j < word_bytes && word_bytes * i + j < length; ++j)
             stored.data[static_cast<size_t>(j)] = header[static_cast<size_t>(word_bytes * i + j)];
-        stored.check = ecc_encode(stored.data, layout_);
+        stored.check = ecc_encode(stored.data);
 
         // Both bits of a double error name the same bit only by mistake, and
         // the register's bit mask then inverts that bit once.
         if (injection.armed && injection.word == word) {
-            flip_stored_bit(stored, injection.bits[0], layout_);
+            flip_stored_bit(stored, injection.bits[0]);
             if (injection.bit_count == 2 && injection.bits[1] != injection.bits[0])
-                flip_stored_bit(stored, injection.bits[1], layout_);
+                flip_stored_bit(stored, injection.bits[1]);
         }
         window.words[static_cast<size_t>(word)] = stored;
     }
@@ -152,7 +149,7 @@ void Coprocessor::field_request(Window& window, int code, uint32_t offset, int w
 
     Access access;
     for (int i = first; i <= last; ++i)
-        access.used[static_cast<size_t>(layout_.word_of(window.start + i))] = true;
+        access.used[static_cast<size_t>(word_of(window.start + i))] = true;
     read_words(window, access, result);
 
     uint64_t bits = 0;
@@ -216,8 +213,8 @@ void Coprocessor::move_request(Window& window, int code, uint32_t offset, int si
 
     Access access;
     for (int i = 0; i < span; ++i)
-        access.used[static_cast<size_t>(layout_.word_of(first + i))] = true;
-    result.slots = layout_.span_slots(first, span);
+        access.used[static_cast<size_t>(word_of(first + i))] = true;
+    result.slots = span_slots(first, span);
     read_words(window, access, result);
 
     const std::array<uint8_t, 256>& old = access.bytes;
@@ -301,11 +298,10 @@ HeaderRead Coprocessor::read_header(int index) {
     if (window.length == 0)
         return read;
 
-    int                                      word_bytes = layout_.word_bytes;
-    std::array<WordData, window_words_limit> decoded{};
-    read.words = layout_.span_words(window.start, window.length);
+    std::array<WordData, window_words> decoded{};
+    read.words = span_words(window.start, window.length);
     for (int i = 0; i < read.words; ++i) {
-        int word = (window.start / word_bytes + i) % layout_.window_words;
+        int word = (window.start / word_bytes + i) % window_words;
         if (check_word(window, word, decoded[static_cast<size_t>(word)]) == EccStatus::uncorrectable)
             read.uncorrectable = true;
     }

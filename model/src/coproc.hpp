@@ -69,22 +69,20 @@ struct HeaderRead {
 // ----------------------------------------------------------------------------
 
 struct Window {
-    std::array<StoredWord, window_words_limit> words{};
-    int                                        start       = 32;
-    int                                        length      = 0;
-    bool                                       flag_double = false;
-    bool                                       flag_range  = false;
-    bool                                       flag_single = false;
+    std::array<StoredWord, window_words> words{};
+    int                                  start       = 32;
+    int                                  length      = 0;
+    bool                                 flag_double = false;
+    bool                                 flag_range  = false;
+    bool                                 flag_single = false;
 
     uint32_t status() const;
-    bool     word_holds_header(int word, const WordLayout& layout) const;
+    bool     word_holds_header(int word) const;
 };
 
 class Coprocessor {
 public:
     static constexpr int window_count = 64;
-
-    explicit Coprocessor(const WordLayout& layout) : layout_(layout) {}
 
     static int window_index(int engine, int thread, int buffer) {
         return 2 * (8 * engine + thread) + buffer;
@@ -100,9 +98,9 @@ public:
 
 private:
     struct Access {
-        std::array<bool, window_words_limit>  used{};
-        std::array<bool, window_words_limit>  poison{};
-        std::array<uint8_t, 256>              bytes{};
+        std::array<bool, window_words>  used{};
+        std::array<bool, window_words>  poison{};
+        std::array<uint8_t, 256>        bytes{};
     };
 
     void     refuse(Window& window, RequestResult& result);
@@ -114,7 +112,6 @@ private:
                            RequestResult& result);
     EccStatus check_word(Window& window, int word, WordData& data);
 
-    WordLayout                       layout_;
     std::array<Window, window_count> windows_{};
     CoprocCounters                   counters_{};
 };

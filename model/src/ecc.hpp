@@ -1,6 +1,6 @@
 // ============================================================================
 // ecc.hpp
-// SECDED code of the window word
+// SECDED code of the 72-bit window word
 // ============================================================================
 #pragma once
 
@@ -12,21 +12,20 @@
 
 namespace hvc {
 
-// Byte 0 is the lowest window byte of the word and holds its top data bits.
-// A 64-bit word uses bytes 0 to 7 and leaves the rest zero.
-using WordData = std::array<uint8_t, 16>;
+// Byte 0 is window byte 8w and holds data bits 63:56.
+using WordData = std::array<uint8_t, word_bytes>;
 
 struct StoredWord {
     WordData data{};
-    uint16_t check = 0;
+    uint8_t  check = 0;
 };
 
 enum class EccStatus { clean, corrected, uncorrectable };
 
-constexpr uint16_t poison_check = 0x003;
+constexpr uint8_t poison_check = 0x03;
 
-uint16_t  ecc_encode(const WordData& data, const WordLayout& layout);
-EccStatus ecc_decode(const StoredWord& word, WordData& data, const WordLayout& layout);
-void      flip_stored_bit(StoredWord& word, int bit, const WordLayout& layout);
+uint8_t   ecc_encode(const WordData& data);
+EccStatus ecc_decode(const StoredWord& word, WordData& data);
+void      flip_stored_bit(StoredWord& word, int bit);
 
 }  // namespace hvc

@@ -22,10 +22,9 @@ namespace {
 
 void usage() {
     std::cerr << "usage: hvc_model run NAME.stim [-o NAME.expect] [--firmware-dir DIR] [--stats FILE]\n"
-                 "                     [--word-bits 128|64]\n"
-                 "       hvc_model ops NAME.ops [-o NAME.ops.expect] [--word-bits 128|64]\n"
+                 "       hvc_model ops NAME.ops [-o NAME.ops.expect]\n"
                  "       hvc_model fcs HEX\n"
-                 "       hvc_model ecc HEX [--word-bits 128|64]\n";
+                 "       hvc_model ecc HEX\n";
 }
 
 void write_output(const std::string& path, const std::string& text) {
@@ -40,20 +39,11 @@ void write_output(const std::string& path, const std::string& text) {
         throw ModelError(path + ": cannot write");
 }
 
-WordLayout word_layout(const std::string& bits) {
-    if (bits == "128")
-        return layout_128;
-    if (bits == "64")
-        return layout_64;
-    throw ModelError("--word-bits must be 128 or 64, not '" + bits + "'");
-}
-
 struct Options {
     std::string input;
     std::string output;
     std::string firmware_dir = "build/firmware";
     std::string stats;
-    WordLayout  layout       = layout_128;
 };
 
 Options read_options(const std::vector<std::string>& args, bool run) {
@@ -71,8 +61,6 @@ Options read_options(const std::vector<std::string>& args, bool run) {
             options.firmware_dir = value();
         else if (run && arg == "--stats")
             options.stats = value();
-        else if (arg == "--word-bits")
-            options.layout = word_layout(value());
         else if (!arg.empty() && arg[0] == '-' && arg != "-")
             throw ModelError("unknown option " + arg);
         else if (options.input.empty())
@@ -87,7 +75,7 @@ Options read_options(const std::vector<std::string>& args, bool run) {
 
 int command_run(const std::vector<std::string>& args) {
     Options  options  = read_options(args, true);
-    Stimulus stimulus = read_stimulus(options.input, options.layout);
+    Stimulus stimulus = read_stimulus(options.input);
 
     Firmware firmware;
     try {
@@ -97,7 +85,7 @@ int command_run(const std::vector<std::string>& args) {
                          error.what());
     }
 
-    PacketPath path(stimulus, firmware, options.layout);
+    PacketPath path(stimulus, firmware);
     path.run();
     for (const TrapNote& trap : path.traps())
         std::cerr << "hvc_model: engine " << trap.engine << " thread " << trap.thread
@@ -111,7 +99,7 @@ int command_run(const std::vector<std::string>& args) {
 
 int command_ops(const std::vector<std::string>& args) {
     Options options = read_options(args, false);
-    write_output(options.output, run_ops(options.input, options.layout));
+    write_output(options.output, run_ops(options.input));
     return 0;
 }
 
@@ -125,25 +113,12 @@ int command_fcs(const std::vector<std::string>& args) {
 }
 
 int command_ecc(const std::vector<std::string>& args) {
-    WordLayout               layout = layout_128;
-    std::vector<std::string> words;
-    for (size_t i = 0; i < args.size(); ++i) {
-        if (args[i] != "--word-bits") {
-            words.push_back(args[i]);
-            continue;
-        }
-        if (i + 1 >= args.size())
-            throw ModelError("option --word-bits needs a value");
-        layout = word_layout(args[++i]);
-    }
-
     std::vector<uint8_t> bytes;
-    size_t               word_bytes = static_cast<size_t>(layout.word_bytes);
-    if (words.size() != 1 || !parse_hex_bytes(words[0], bytes) || bytes.size() != word_bytes)
-        throw ModelError("ecc needs one word of " + std::to_string(2 * word_bytes) + " hex digits");
+    if (args.size() != 1 || !parse_hex_bytes(args[0], bytes) || bytes.size() != static_cast<size_t>(word_bytes))
+        throw ModelError("ecc needs one word of 16 hex digits");
     WordData data{};
     std::copy(bytes.begin(), bytes.end(), data.begin());
-    std::cout << hex_value(ecc_encode(data, layout), (layout.check_bits + 3) / 4) << "\n";
+    std::cout << hex_value(ecc_encode(data), 2) << "\n";
     return 0;
 }
 

@@ -31,13 +31,11 @@ std::string data_word(uint32_t value) {
 
 }  // namespace
 
-std::string run_ops(const std::string& path, const WordLayout& layout) {
-    Coprocessor                                            coproc(layout);
+std::string run_ops(const std::string& path) {
+    Coprocessor                                            coproc;
     std::array<std::array<ThreadWindows, threads>, engines> state;
     Injection                                              injection;
     int                                                    injection_engine = 0;
-    const uint64_t                                         last_word = layout.window_words - 1;
-    const uint64_t                                         last_bit  = layout.stored_bits() - 1;
 
     for (const Line& line : read_lines(path)) {
         const std::string& command = line[0];
@@ -52,15 +50,15 @@ std::string run_ops(const std::string& path, const WordLayout& layout) {
             line.expect_size(5, 6);
             injection_engine     = static_cast<int>(line.number(1, 0, engines - 1, "engine"));
             injection.armed      = true;
-            injection.word       = static_cast<int>(line.number(2, 0, last_word, "word"));
-            injection.bits[0]    = static_cast<int>(line.number(4, 0, last_bit, "bit"));
+            injection.word       = static_cast<int>(line.number(2, 0, window_words - 1, "word"));
+            injection.bits[0]    = static_cast<int>(line.number(4, 0, stored_bits - 1, "bit"));
             if (line[3] == "single") {
                 line.expect_size(5);
                 injection.bit_count = 1;
             } else if (line[3] == "double") {
                 line.expect_size(6);
                 injection.bit_count = 2;
-                injection.bits[1]   = static_cast<int>(line.number(5, 0, last_bit, "bit"));
+                injection.bits[1]   = static_cast<int>(line.number(5, 0, stored_bits - 1, "bit"));
             } else {
                 line.fail("inject kind must be single or double");
             }

@@ -4,12 +4,10 @@
 // ============================================================================
 #pragma once
 
-#include "layout.hpp"
-
 #include <string>
 
 namespace hvc {
 
-std::string run_ops(const std::string& path, const WordLayout& layout);
+std::string run_ops(const std::string& path);
 
 }  // namespace hvc

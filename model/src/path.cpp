@@ -119,9 +119,8 @@ private:
 // Receive sorting
 // ----------------------------------------------------------------------------
 
-PacketPath::PacketPath(const Stimulus& stimulus, const Firmware& firmware,
-                       const WordLayout& layout)
-    : stimulus_(stimulus), firmware_(firmware), coproc_(layout) {
+PacketPath::PacketPath(const Stimulus& stimulus, const Firmware& firmware)
+    : stimulus_(stimulus), firmware_(firmware) {
     for (const FrameLine& frame : stimulus_.frames)
         classes_.push_back(classify_frame(frame));
 

@@ -59,7 +59,7 @@ struct TrapNote {
 
 class PacketPath {
 public:
-    PacketPath(const Stimulus& stimulus, const Firmware& firmware, const WordLayout& layout);
+    PacketPath(const Stimulus& stimulus, const Firmware& firmware);
 
     void        run();
     std::string expect() const;

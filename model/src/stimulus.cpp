@@ -32,7 +32,7 @@ int inject_number(const Line& line, const std::string& text, int maximum, const 
     return static_cast<int>(value);
 }
 
-void read_flags(const Line& line, const WordLayout& layout, FrameLine& frame) {
+void read_flags(const Line& line, FrameLine& frame) {
     if (line[3] == "-")
         return;
 
@@ -53,8 +53,8 @@ void read_flags(const Line& line, const WordLayout& layout, FrameLine& frame) {
             bool twice  = fields.size() == 4 && fields[0] == "double";
             if (!single && !twice)
                 line.fail("flag '" + flag + "' is not inject=single:WORD:BIT or inject=double:WORD:BIT:BIT");
-            int last_word = layout.window_words - 1;
-            int last_bit  = layout.stored_bits() - 1;
+            int last_word = window_words - 1;
+            int last_bit  = stored_bits - 1;
             frame.injection.armed     = true;
             frame.injection.word      = inject_number(line, fields[1], last_word, "inject word");
             frame.injection.bit_count = single ? 1 : 2;
@@ -78,7 +78,7 @@ bool is_domain(const std::string& name) {
 // Reader
 // ----------------------------------------------------------------------------
 
-Stimulus read_stimulus(const std::string& path, const WordLayout& layout) {
+Stimulus read_stimulus(const std::string& path) {
     Stimulus stimulus;
     stimulus.path = path;
 
@@ -118,7 +118,7 @@ Stimulus read_stimulus(const std::string& path, const WordLayout& layout) {
             frame.line = line.number();
             frame.port = static_cast<int>(line.number(1, 0, ports - 1, "port"));
             frame.gap  = static_cast<int>(line.number(2, 12, 1000000000, "gap"));
-            read_flags(line, layout, frame);
+            read_flags(line, frame);
             frame.bytes = line.hex(4, "frame");
             if (frame.bytes.size() > frame_bytes_limit)
                 line.fail("frame longer than " + std::to_string(frame_bytes_limit) + " bytes");

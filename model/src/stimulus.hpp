@@ -56,6 +56,6 @@ struct Stimulus {
     int                                 resets = 0;
 };
 
-Stimulus read_stimulus(const std::string& path, const WordLayout& layout);
+Stimulus read_stimulus(const std::string& path);
 
 }  // namespace hvc

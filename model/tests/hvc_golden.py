@@ -57,84 +57,61 @@ def fcs_wire(frame):
 
 
 # ----------------------------------------------------------------------------
-# Bank word layouts and their SECDED codes
+# Window words and their SECDED code
 # ----------------------------------------------------------------------------
 
-class Layout:
-    def __init__(self, word_bits):
-        self.word_bits  = word_bits
-        self.word_bytes = word_bits // 8
-        self.words      = WINDOW_BYTES // self.word_bytes
-        self.load_word  = LOAD_START // self.word_bytes
+WORD_BYTES   = 8
+WORD_BITS    = 8 * WORD_BYTES
+WINDOW_WORDS = WINDOW_BYTES // WORD_BYTES
+LOAD_WORD    = LOAD_START // WORD_BYTES
+SLOT_WORDS   = 8
 
-        # Data bit k sits at the (k+1)-th position from 3 up that is not a power of two.
-        self.positions = [position for position in range(3, 2 * word_bits)
-                          if position & (position - 1)][:word_bits]
-        self.syndrome_bits = self.positions[-1].bit_length()
-        self.check_bits    = self.syndrome_bits + 1
-        self.stored_bits   = word_bits + self.check_bits
+# Data bit k sits at the (k+1)-th position from 3 up that is not a power of two.
+POSITIONS     = [position for position in range(3, 72) if position & (position - 1)]
+SYNDROME_BITS = 7
+STORED_BITS   = WORD_BITS + SYNDROME_BITS + 1
+assert len(POSITIONS) == WORD_BITS and POSITIONS[-1] == 71 and STORED_BITS == 72
 
-
-WORD_BITS  = 128
-LAYOUTS    = {bits: Layout(bits) for bits in (128, 64)}
-SLOT_WORDS = 8
-POISON     = 0x003
-
-assert LAYOUTS[128].positions[-1] == 136 and LAYOUTS[128].stored_bits == 137
-assert LAYOUTS[64].positions[-1] == 71 and LAYOUTS[64].stored_bits == 72
-
-
-def layout_of(word_bits):
-    if word_bits not in LAYOUTS:
-        raise CaseError(f"no {word_bits}-bit word layout")
-    return LAYOUTS[word_bits]
-
-
-def word_bits_of(name):
-    """Cases named NAME_w64 run on the 64-bit bank word."""
-    return 64 if Path(name).name.split(".")[0].endswith("_w64") else WORD_BITS
+POISON = 0x03
 
 
 def parity(value):
     return bin(value).count("1") & 1
 
 
-def ecc_encode(data, word_bits=WORD_BITS):
-    layout = layout_of(word_bits)
+def ecc_encode(data):
     check = 0
-    for bit in range(word_bits):
+    for bit in range(WORD_BITS):
         if (data >> bit) & 1:
-            position = layout.positions[bit]
-            for c in range(layout.syndrome_bits):
+            position = POSITIONS[bit]
+            for c in range(SYNDROME_BITS):
                 if (position >> c) & 1:
                     check ^= 1 << c
     overall = parity(data) ^ parity(check)
-    return check | (overall << layout.syndrome_bits)
+    return check | (overall << SYNDROME_BITS)
 
 
-def ecc_decode(data, check, word_bits=WORD_BITS):
+def ecc_decode(data, check):
     """Return (data, outcome) with outcome 'ok', 'corrected' or 'uncorrectable'."""
-    layout = layout_of(word_bits)
-    syndrome = (ecc_encode(data, word_bits) ^ check) & ((1 << layout.syndrome_bits) - 1)
+    syndrome = (ecc_encode(data) ^ check) & ((1 << SYNDROME_BITS) - 1)
     overall = parity(data) ^ parity(check)
     if syndrome == 0 and overall == 0:
         return data, "ok"
     if overall == 1:
         if syndrome == 0 or (syndrome & (syndrome - 1)) == 0:
             return data, "corrected"
-        if syndrome <= layout.positions[-1]:
-            return data ^ (1 << layout.positions.index(syndrome)), "corrected"
+        if syndrome <= POSITIONS[-1]:
+            return data ^ (1 << POSITIONS.index(syndrome)), "corrected"
         return data, "uncorrectable"
     return data, "uncorrectable"
 
 
-def flip_stored_bit(data, check, bit, word_bits=WORD_BITS):
-    layout = layout_of(word_bits)
-    if not 0 <= bit < layout.stored_bits:
-        raise CaseError(f"injected bit {bit} outside 0 to {layout.stored_bits - 1}")
-    if bit < word_bits:
+def flip_stored_bit(data, check, bit):
+    if not 0 <= bit < STORED_BITS:
+        raise CaseError(f"injected bit {bit} outside 0 to {STORED_BITS - 1}")
+    if bit < WORD_BITS:
         return data ^ (1 << bit), check
-    return data, check ^ (1 << (bit - word_bits))
+    return data, check ^ (1 << (bit - WORD_BITS))
 
 
 # ----------------------------------------------------------------------------
@@ -188,8 +165,7 @@ class Window:
 class Coprocessor:
     """Transaction-level coprocessor written from the specification."""
 
-    def __init__(self, word_bits=WORD_BITS):
-        self.layout   = layout_of(word_bits)
+    def __init__(self):
         self.memory   = {}
         self.next     = {}
         self.windows  = {}
@@ -206,15 +182,14 @@ class Coprocessor:
     def words(self, engine, thread, buffer):
         key = (engine, 2 * (8 * engine + thread) + buffer)
         if key not in self.memory:
-            self.memory[key] = [[0, ecc_encode(0, self.layout.word_bits)]
-                                for _ in range(self.layout.words)]
+            self.memory[key] = [[0, ecc_encode(0)] for _ in range(WINDOW_WORDS)]
         return self.memory[key]
 
     def arm(self, engine, word, bits):
-        if not 0 <= word < self.layout.words:
-            raise CaseError(f"injected word {word} outside 0 to {self.layout.words - 1}")
+        if not 0 <= word < WINDOW_WORDS:
+            raise CaseError(f"injected word {word} outside 0 to {WINDOW_WORDS - 1}")
         for bit in bits:
-            flip_stored_bit(0, 0, bit, self.layout.word_bits)
+            flip_stored_bit(0, 0, bit)
         self.injects[engine] = (word, bits)
 
     def load(self, engine, thread, header):
@@ -226,15 +201,15 @@ class Coprocessor:
             raise CaseError(f"thread {engine}.{thread} loaded before its release")
         words = self.words(engine, thread, buffer)
         inject = self.injects.pop(engine, None)
-        size = self.layout.word_bytes
+        size = WORD_BYTES
         padded = header + bytes(-len(header) % size)
         for index in range(len(padded) // size):
-            word = self.layout.load_word + index
+            word = LOAD_WORD + index
             data = int.from_bytes(padded[size * index:size * (index + 1)], "big")
-            check = ecc_encode(data, self.layout.word_bits)
+            check = ecc_encode(data)
             if inject and inject[0] == word:
                 for bit in inject[1]:
-                    data, check = flip_stored_bit(data, check, bit, self.layout.word_bits)
+                    data, check = flip_stored_bit(data, check, bit)
             words[word] = [data, check]
         window = Window(engine, thread, buffer, len(header))
         self.windows[(engine, thread)] = window
@@ -250,14 +225,14 @@ class Coprocessor:
         """Read words into a 256-byte scratch map. Returns (scratch, poisoned)."""
         words = self.words(window.engine, window.thread, window.buffer)
         held = window.header_positions()
-        size = self.layout.word_bytes
+        size = WORD_BYTES
         scratch = {}
         poisoned = set()
         for word in word_numbers:
             data, check = words[word]
             span = range(size * word, size * (word + 1))
             if any(byte in held for byte in span):
-                data, outcome = ecc_decode(data, check, self.layout.word_bits)
+                data, outcome = ecc_decode(data, check)
                 if outcome == "corrected":
                     window.single = True
                     self.counters["coproc.ecc_corrected"] += 1
@@ -273,18 +248,18 @@ class Coprocessor:
 
     def write(self, window, word_numbers, scratch, poisoned):
         words = self.words(window.engine, window.thread, window.buffer)
-        size = self.layout.word_bytes
+        size = WORD_BYTES
         for word in word_numbers:
             data = 0
             for index in range(size):
                 data = (data << 8) | scratch[size * word + index]
-            check = ecc_encode(data, self.layout.word_bits)
+            check = ecc_encode(data)
             if word in poisoned:
                 check ^= POISON
             words[word] = [data, check]
 
     def span_words(self, first, size):
-        return sorted({((first + i) % WINDOW_BYTES) // self.layout.word_bytes
+        return sorted({((first + i) % WINDOW_BYTES) // WORD_BYTES
                        for i in range(size)})
 
     def grant(self, window, request_class, slots=1):
@@ -302,7 +277,7 @@ class Coprocessor:
         first = offset // 8
         last = (offset + width - 1) // 8
         positions = [(window.start + i) % WINDOW_BYTES for i in range(first, last + 1)]
-        return first, positions, sorted({p // self.layout.word_bytes for p in positions})
+        return first, positions, sorted({p // WORD_BYTES for p in positions})
 
     def extract(self, engine, thread, offset, width):
         window = self.window(engine, thread)
@@ -342,8 +317,7 @@ class Coprocessor:
         self.write(window, word_numbers, scratch, poisoned)
 
     def slot_count(self, first, size):
-        word_bytes = self.layout.word_bytes
-        covered = ((first % word_bytes) + size + word_bytes - 1) // word_bytes
+        covered = ((first % WORD_BYTES) + size + WORD_BYTES - 1) // WORD_BYTES
         return (covered + SLOT_WORDS - 1) // SLOT_WORDS
 
     def insert(self, engine, thread, offset, size, value):
@@ -428,7 +402,7 @@ class Coprocessor:
     def header(self, window):
         """Header bytes from start, read as the rewriter reads them."""
         positions = [(window.start + i) % WINDOW_BYTES for i in range(window.length)]
-        word_numbers = sorted({p // self.layout.word_bytes for p in positions})
+        word_numbers = sorted({p // WORD_BYTES for p in positions})
         scratch, poisoned = self.read(window, word_numbers)
         return bytes(scratch[p] for p in positions), bool(poisoned)
 
@@ -441,9 +415,9 @@ def number(text):
     return int(text, 0) if text.lower().startswith("0x") else int(text, 10)
 
 
-def run_ops(path, word_bits=WORD_BITS):
+def run_ops(path):
     """Expected lines of an .ops file (section 13.3 output format)."""
-    coproc = Coprocessor(word_bits)
+    coproc = Coprocessor()
     lines = []
     for line_number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         fields = raw.split("#", 1)[0].split()
@@ -741,7 +715,7 @@ PORT_COUNTERS = ["rx_frames", "rx_bytes", "rx_drop_fcs", "rx_drop_runt", "rx_dro
 PATH_COUNTERS = ["loaded", "sent", "drop_program", "drop_ecc", "drop_range", "drop_length"]
 
 
-def run_stim(path, word_bits=WORD_BITS):
+def run_stim(path):
     """Expected lines of a .stim file (section 13.2 output format)."""
     program_name = None
     depth = HEADER_DEPTH
@@ -771,7 +745,7 @@ def run_stim(path, word_bits=WORD_BITS):
     if program_name is None:
         raise CaseError(f"{path}: no firmware line")
 
-    coproc = Coprocessor(word_bits)
+    coproc = Coprocessor()
     program = PROGRAMS[program_name]
     counters = {}
     egress, drops, traces = [], [], []

@@ -15,7 +15,6 @@ import hvc_golden  # noqa: E402
 ROOT   = Path(__file__).resolve().parents[2]
 MODEL  = ROOT / "tests" / "cases" / "model"
 COPROC = ROOT / "tests" / "cases" / "coproc"
-COPROC_W64 = ROOT / "tests" / "cases" / "coproc_w64"
 
 
 def banner(source):
@@ -24,15 +23,15 @@ def banner(source):
 
 def goldens():
     """Yield (golden path, expected text) for every case with a generated golden."""
-    for source in sorted(COPROC.glob("*.ops")) + sorted(COPROC_W64.glob("*.ops")):
+    for source in sorted(COPROC.glob("*.ops")):
         if (source.parent / f"{source.stem}.error.golden").exists():
             continue
-        lines = hvc_golden.run_ops(source, hvc_golden.word_bits_of(source.name))
+        lines = hvc_golden.run_ops(source)
         yield source.with_name(source.name + ".golden"), banner(source) + "\n".join(lines) + "\n"
     for source in sorted(MODEL.glob("*.stim")):
         if (source.parent / f"{source.stem}.error.golden").exists():
             continue
-        lines = hvc_golden.run_stim(source, hvc_golden.word_bits_of(source.name))
+        lines = hvc_golden.run_stim(source)
         yield source.with_name(source.stem + ".expect.golden"), \
             banner(source) + "\n".join(lines) + "\n"
 
@@ -48,34 +47,33 @@ def known_answer_rows(path):
             yield fields
 
 
-def check_decoder(word_bits):
+def check_decoder():
     """Every single and double error of one word, poison, and a syndrome past the end."""
-    layout = hvc_golden.LAYOUTS[word_bits]
-    data = int.from_bytes(bytes((0x3B * i + 0x5D) & 0xFF for i in range(layout.word_bytes)), "big")
-    check = hvc_golden.ecc_encode(data, word_bits)
+    data = int.from_bytes(bytes((0x3B * i + 0x5D) & 0xFF for i in range(8)), "big")
+    check = hvc_golden.ecc_encode(data)
     decode = hvc_golden.ecc_decode
+    flip = hvc_golden.flip_stored_bit
     problems = []
-    if decode(data, check, word_bits) != (data, "ok"):
-        problems.append(f"{word_bits}-bit decoder flags a clean word")
-    if decode(data, check ^ hvc_golden.POISON, word_bits)[1] != "uncorrectable":
-        problems.append(f"{word_bits}-bit poison pattern decodes as correctable")
-    for first in range(layout.stored_bits):
-        bad = hvc_golden.flip_stored_bit(data, check, first, word_bits)
-        if decode(*bad, word_bits) != (data, "corrected"):
-            problems.append(f"{word_bits}-bit single error at stored bit {first} not corrected")
-        for second in range(first + 1, layout.stored_bits):
-            worse = hvc_golden.flip_stored_bit(*bad, second, word_bits)
-            if decode(*worse, word_bits)[1] != "uncorrectable":
-                problems.append(f"{word_bits}-bit double error at {first}, {second} missed")
+    if decode(data, check) != (data, "ok"):
+        problems.append("decoder flags a clean word")
+    if decode(data, check ^ hvc_golden.POISON)[1] != "uncorrectable":
+        problems.append("poison pattern decodes as correctable")
+    for first in range(hvc_golden.STORED_BITS):
+        bad = flip(data, check, first)
+        if decode(*bad) != (data, "corrected"):
+            problems.append(f"single error at stored bit {first} not corrected")
+        for second in range(first + 1, hvc_golden.STORED_BITS):
+            if decode(*flip(*bad, second))[1] != "uncorrectable":
+                problems.append(f"double error at {first}, {second} missed")
 
     # Three errors with an odd parity and a syndrome above the last position
-    beyond = layout.positions[-1] + 1
-    pair = next((a, b) for a in layout.positions for b in layout.positions
-                if a ^ b == beyond)
-    bad = (data ^ (1 << layout.positions.index(pair[0])) ^ (1 << layout.positions.index(pair[1])),
-           check ^ (1 << layout.syndrome_bits))
-    if decode(*bad, word_bits)[1] != "uncorrectable":
-        problems.append(f"{word_bits}-bit syndrome {beyond} with odd parity not uncorrectable")
+    positions = hvc_golden.POSITIONS
+    beyond = positions[-1] + 1
+    pair = next((a, b) for a in positions for b in positions if a ^ b == beyond)
+    bad = (data ^ (1 << positions.index(pair[0])) ^ (1 << positions.index(pair[1])),
+           check ^ (1 << hvc_golden.SYNDROME_BITS))
+    if decode(*bad)[1] != "uncorrectable":
+        problems.append(f"syndrome {beyond} with odd parity not uncorrectable")
     return problems
 
 
@@ -87,16 +85,14 @@ def check_known_answers():
         library = zlib.crc32(frame).to_bytes(4, "little").hex()
         if not ours == library == expected.lower():
             problems.append(f"fcs {name}: table {expected}, bitwise {ours}, zlib {library}")
-    for table, word_bits, digits in (("ecc.cases", 128, 3), ("ecc_w64.cases", 64, 2)):
-        for name, data, expected in known_answer_rows(MODEL / table):
-            if len(data) != word_bits // 4:
-                problems.append(f"{table} {name}: {len(data)} hex digits")
-                continue
-            ours = f"{hvc_golden.ecc_encode(int(data, 16), word_bits):0{digits}x}"
-            if ours != expected.lower():
-                problems.append(f"{table} {name}: table {expected}, computed {ours}")
-    for word_bits in hvc_golden.LAYOUTS:
-        problems += check_decoder(word_bits)
+    for name, data, expected in known_answer_rows(MODEL / "ecc.cases"):
+        if len(data) != hvc_golden.WORD_BITS // 4:
+            problems.append(f"ecc.cases {name}: {len(data)} hex digits")
+            continue
+        ours = f"{hvc_golden.ecc_encode(int(data, 16)):02x}"
+        if ours != expected.lower():
+            problems.append(f"ecc.cases {name}: table {expected}, computed {ours}")
+    problems += check_decoder()
     for check, expected in ((b"123456789", 0xCBF43926),):
         if hvc_golden.crc32(check) != expected:
             problems.append("CRC-32 check value of 123456789 is wrong")

@@ -17,9 +17,7 @@ FIRMWARE = ROOT / "build" / "firmware"
 WORK     = ROOT / "build" / "modeltests"
 MODEL    = ROOT / "tests" / "cases" / "model"
 COPROC   = ROOT / "tests" / "cases" / "coproc"
-COPROC_W64 = ROOT / "tests" / "cases" / "coproc_w64"
 TIMEOUT  = 300
-WIDE     = ["--word-bits", "64"]
 
 
 class Failure(Exception):
@@ -42,15 +40,10 @@ def model(arguments):
         raise Failure(f"hvc_model did not start: {error}") from None
 
 
-def word_options(source):
-    """A case named NAME_w64 runs on the 64-bit bank word."""
-    return WIDE if source.stem.endswith("_w64") else []
-
-
-def model_file(arguments, output, options=()):
+def model_file(arguments, output):
     if output.exists():
         output.unlink()
-    result = model(arguments + ["-o", str(output)] + list(options))
+    result = model(arguments + ["-o", str(output)])
     if result.returncode != 0:
         message = (result.stderr or result.stdout).strip().splitlines()
         raise Failure(f"hvc_model exited with {result.returncode}: "
@@ -229,8 +222,8 @@ def case_fcs(data, expected):
         raise Failure(f"FCS {got}, expected {expected.lower()}")
 
 
-def case_ecc(data, expected, options=()):
-    result = model(["ecc", data] + list(options))
+def case_ecc(data, expected):
+    result = model(["ecc", data])
     got = result.stdout.strip().lower()
     digits = len(expected)
     if result.returncode != 0:
@@ -248,8 +241,8 @@ def case_ops(source, golden):
         raise Failure(f"golden {golden.name} missing")
     expected = parse_ops_expect(golden.read_text(), golden.name)
     output = WORK / "coproc" / f"{source.stem}.ops.expect"
-    got = parse_ops_expect(model_file(["ops", str(source.relative_to(ROOT))], output,
-                                      word_options(source)), output.name)
+    got = parse_ops_expect(model_file(["ops", str(source.relative_to(ROOT))], output),
+                           output.name)
     for kind in ("response", "release"):
         for key in sorted(set(expected[kind]) | set(got[kind])):
             want, have = expected[kind].get(key, []), got[kind].get(key, [])
@@ -287,8 +280,7 @@ def case_stim(source, golden, parsed):
             raise Failure(f"firmware image {image} missing (build it with make -C firmware)")
     expected = parse_expect(golden.read_text(), golden.name)
     output = WORK / "model" / f"{source.stem}.expect"
-    got = parse_expect(model_file(["run", str(source.relative_to(ROOT))], output,
-                                  word_options(source)), output.name)
+    got = parse_expect(model_file(["run", str(source.relative_to(ROOT))], output), output.name)
     parsed.update(expected=expected, got=got)
     compare_egress(expected["egress"], got["egress"])
     compare_set("drop", expected["drop"], got["drop"])
@@ -305,8 +297,7 @@ def case_error(source, golden):
     output = WORK / "errors" / f"{source.name}.expect"
     if output.exists():
         output.unlink()
-    result = model([command, str(source.relative_to(ROOT)), "-o", str(output)]
-                   + word_options(source))
+    result = model([command, str(source.relative_to(ROOT)), "-o", str(output)])
     message = result.stdout + result.stderr
     if result.returncode != 1:
         raise Failure(f"exit status {result.returncode}, expected 1")
@@ -339,9 +330,7 @@ def collect():
         cases.append((f"fcs.{data[0]}", case_fcs, data[1:]))
     for data in known_answers(MODEL / "ecc.cases"):
         cases.append((f"ecc.{data[0]}", case_ecc, data[1:]))
-    for data in known_answers(MODEL / "ecc_w64.cases"):
-        cases.append((f"ecc_w64.{data[0]}", case_ecc, (data[1], data[2], WIDE)))
-    for source in sorted(COPROC.glob("*.ops")) + sorted(COPROC_W64.glob("*.ops")):
+    for source in sorted(COPROC.glob("*.ops")):
         error = source.with_name(f"{source.stem}.error.golden")
         if error.exists():
             cases.append((f"coproc.{source.stem}", case_error, (source, error)))
