@@ -25,8 +25,8 @@ module hvc_coproc
     // Loaders
     input  logic [3:0]            load_valid,
     input  logic [3:0][3:0]       load_buffer,
-    input  logic [3:0][3:0]       load_word,
-    input  logic [3:0][127:0]     load_data,
+    input  logic [3:0][4:0]       load_word,
+    input  logic [3:0][63:0]      load_data,
     output logic [3:0]            load_ready,
     input  logic [3:0]            load_done_valid,
     input  logic [3:0][3:0]       load_done_buffer,
@@ -47,10 +47,10 @@ module hvc_coproc
     output logic [3:0][7:0]       release_interlocks,
     input  logic [3:0]            read_valid,
     input  logic [3:0][3:0]       read_buffer,
-    input  logic [3:0][3:0]       read_word,
+    input  logic [3:0][4:0]       read_word,
     output logic [3:0]            read_ready,
     output logic [3:0]            read_data_valid,
-    output logic [3:0][127:0]     read_data,
+    output logic [3:0][63:0]      read_data,
     output logic [3:0]            read_error,
 
     output logic                  attention_ecc,
@@ -127,12 +127,12 @@ module hvc_coproc
     logic [31:0]       stale;
     logic [31:0]       grant;
     logic              grant_valid;
-    logic              grant_second;
+    logic              grant_later;
     logic [7:0]        bank_masked;
     logic [4:0][42:0]  unit_request;
     logic [4:0][7:0]   unit_start;
     logic [4:0][8:0]   unit_length;
-    logic [4:0][47:0]  unit_descriptor;
+    logic [4:0][66:0]  unit_descriptor;
     logic [31:0]       describe_select;
     logic [4:0]        describe_index;
     logic              describe_slot;
@@ -264,18 +264,19 @@ module hvc_coproc
         logic [7:0]  field_byte;
         logic [7:0]  span_byte;
         logic [7:0]  last_byte;
-        logic [3:0]  first_word;
-        logic [3:0]  last_word;
+        logic [4:0]  first_word;
+        logic [4:0]  last_word;
         logic        wraps;
-        logic [15:0] from_first;
-        logic [15:0] to_last;
-        logic        two_slot;
-        logic [15:0] word_mask;
+        logic [31:0] from_first;
+        logic [31:0] to_last;
+        logic [1:0]  slots;
+        logic [31:0] word_mask;
+        logic [7:0]  bank_set;
         logic [7:0]  new_start;
         logic [8:0]  new_length;
         logic [8:0]  new_end;
         logic        moves;
-        logic [3:0]  phase_word;
+        logic [4:0]  phase_word;
         logic        unused;
 
         hvc_coproc_span span (
@@ -301,33 +302,36 @@ module hvc_coproc
             .wraps        (wraps),
             .from_first   (from_first),
             .to_last      (to_last),
-            .two_slot     (two_slot),
+            .slots        (slots),
             .word_mask    (word_mask),
             .new_start    (new_start),
             .new_length   (new_length),
             .new_end      (new_end)
         );
 
+        // The first slot of an edit starts at its moving end.
         assign moves      = (code == CODE_INSERT || code == CODE_DELETE) && !refused;
-        assign phase_word = up ? first_word : last_word - 4'd7;
+        assign phase_word = up ? first_word : last_word - 5'd7;
+        assign bank_set   = word_mask[7:0] | word_mask[15:8] | word_mask[23:16] | word_mask[31:24];
         assign unused     = ^{reads, field_byte, span_byte, last_byte, wraps, from_first, to_last, new_end};
 
-        assign unit_descriptor[u] = {word_mask, word_mask[7:0] | word_mask[15:8], two_slot, writes, moves,
-                                     phase_word, new_start, new_length};
+        assign unit_descriptor[u] = {word_mask, bank_set, slots, writes, moves, up, phase_word, new_start,
+                                     new_length};
     end
 
     // Bank check of the described head
     logic described_blocked;
 
-    assign described_blocked = |(unit_descriptor[4][31:24] & bank_masked);
+    assign described_blocked = |(unit_descriptor[4][34:27] & bank_masked);
 
     // State of the thread granted in the previous cycle
     logic [7:0]  granted_start;
     logic [8:0]  granted_length;
     logic        granted_buffer;
     logic        granted_slot;
-    logic [15:0] granted_mask;
-    logic [3:0]  granted_phase_word;
+    logic [31:0] granted_mask;
+    logic        granted_up;
+    logic [4:0]  granted_phase_word;
 
     // ------------------------------------------------------------------------
     // Grant fields of the heads
@@ -340,47 +344,57 @@ module hvc_coproc
     // the index that unit 4 registers, and the read ends in flops, so it
     // feeds no decision of that cycle.  No write of the grant cycle reaches
     // the granted head, because a push writes only into an empty queue and
-    // unit 4 describes a granted thread only in a forced second slot after a
-    // handover, whose head then retires.
+    // unit 4 describes a granted thread only in a forced later slot after a
+    // handover.  The later slots of an edit take the fields of its first
+    // slot, so such a description cannot change an edit half way.
     logic [31:0]      push_head;
     logic [31:0]      describing;
     logic [31:0]      head_described;
-    logic [3:0][36:0] pushed_fields;
-    logic [36:0]      described_fields;
-    logic [36:0]      head_fields;
+    logic [3:0][54:0] pushed_fields;
+    logic [54:0]      described_fields;
+    logic [54:0]      head_fields;
 
     for (genvar e = 0; e < 4; e++) begin : head_memory
-        logic [36:0] memory [8];
+        logic [54:0] memory [8];
 
         always_ff @(posedge clock)
             if (|push_head[8 * e +: 8])
-                memory[request_thread[e]] <= {unit_descriptor[e][47:32], unit_descriptor[e][20:0]};
+                memory[request_thread[e]] <= {unit_descriptor[e][66:35], unit_descriptor[e][22:0]};
 
         assign pushed_fields[e] = memory[select_index[2:0]];
     end
 
-    logic [36:0] described_memory [32];
+    logic [54:0] described_memory [32];
 
     always_ff @(posedge clock)
         if (|describing)
-            described_memory[describe_index] <= {unit_descriptor[4][47:32], unit_descriptor[4][20:0]};
+            described_memory[describe_index] <= {unit_descriptor[4][66:35], unit_descriptor[4][22:0]};
 
     assign described_fields = described_memory[select_index];
 
     assign head_fields = |(grant & head_described) ? described_fields : pushed_fields[select_index[4:3]];
 
+    logic [54:0] first_fields;
+    logic [54:0] slot_fields;
+
+    always_ff @(posedge clock)
+        if (!grant_later)
+            first_fields <= head_fields;
+
+    assign slot_fields = grant_later ? first_fields : head_fields;
+
     // Zero after a cycle without grant, as the pipeline expects
     always_ff @(posedge clock)
         if (!grant_valid)
-            {granted_mask, granted_phase_word} <= '0;
+            {granted_mask, granted_up, granted_phase_word} <= '0;
         else
-            {granted_mask, granted_phase_word} <= head_fields[36:17];
+            {granted_mask, granted_up, granted_phase_word} <= slot_fields[54:17];
 
     always_ff @(posedge clock)
         if (!(|editing))
             {edit_start, edit_length} <= '0;
         else
-            {edit_start, edit_length} <= head_fields[16:0];
+            {edit_start, edit_length} <= slot_fields[16:0];
 
     // ------------------------------------------------------------------------
     // Interlocks
@@ -393,14 +407,14 @@ module hvc_coproc
     // empty queue cannot overlap a grant of this cycle, so the push units
     // check entries 1 to 3, which are 2 to 4 cycles old in the next cycle.
     logic [31:0]      grant_writes;
-    logic [4:2][15:0] older_mask;
+    logic [4:2][31:0] older_mask;
     logic [4:2][4:0]  older_thread;
     logic [4:2]       older_writes;
-    logic [4:1][15:0] history_mask;
+    logic [4:1][31:0] history_mask;
     logic [4:1][4:0]  history_thread;
     logic [4:1]       history_writes;
-    logic [15:0]      described_mask;
-    logic [15:0]      described_busy;
+    logic [31:0]      described_mask;
+    logic [31:0]      described_busy;
     logic [4:1]       described_own;
     logic             described_interlocked;
     logic [2:0]       described_overlap;
@@ -422,7 +436,7 @@ module hvc_coproc
     // The words written by the described thread come from flops, so its
     // check waits only for the mask.  Its overlap with entries 1 to 3 is
     // registered in the thread.
-    assign described_mask = unit_descriptor[4][47:32];
+    assign described_mask = unit_descriptor[4][66:35];
 
     always_comb begin
         described_busy = '0;
@@ -440,10 +454,10 @@ module hvc_coproc
     end
 
     for (genvar e = 0; e < 4; e++) begin : push_check
-        logic [15:0] pushed_mask;
+        logic [31:0] pushed_mask;
         logic [4:0]  pushed_thread;
 
-        assign pushed_mask   = unit_descriptor[e][47:32];
+        assign pushed_mask   = unit_descriptor[e][66:35];
         assign pushed_thread = {2'(e), request_thread[e]};
 
         for (genvar k = 1; k <= 3; k++) begin : entry
@@ -458,7 +472,7 @@ module hvc_coproc
 
     logic [31:0]       eligible;
     logic [31:0]       new_head;
-    logic [31:0]       head_two_slot;
+    logic [31:0][1:0]  head_slots;
     logic [31:0][7:0]  head_bank_set;
     logic [31:0]       head_responding;
     logic [31:0][7:0]  thread_start;
@@ -476,7 +490,7 @@ module hvc_coproc
             .reset            (reset),
             .push             (push[t]),
             .push_code        (request_code[t / 8]),
-            .push_descriptor  (unit_descriptor[t / 8][31:21]),
+            .push_descriptor  (unit_descriptor[t / 8][34:23]),
             .push_overlap     (push_overlap[t / 8]),
             .space            (space[t]),
             .push_slot        (push_slot[t]),
@@ -486,7 +500,7 @@ module hvc_coproc
             .start            (start[t]),
             .length           (length[t]),
             .selected         (describe_select[t]),
-            .described        (unit_descriptor[4][31:21]),
+            .described        (unit_descriptor[4][34:23]),
             .describing       (describing[t]),
             .described_blocked (described_blocked),
             .described_interlocked (described_interlocked),
@@ -494,7 +508,7 @@ module hvc_coproc
             .grant            (grant[t]),
             .eligible         (eligible[t]),
             .new_head         (new_head[t]),
-            .head_two_slot    (head_two_slot[t]),
+            .head_slots       (head_slots[t]),
             .head_bank_set    (head_bank_set[t]),
             .head_responding  (head_responding[t]),
             .head_described   (head_described[t]),
@@ -537,10 +551,10 @@ module hvc_coproc
         .reset       (reset),
         .eligible    (eligible),
         .new_head    (new_head),
-        .two_slot    (head_two_slot),
+        .slots       (head_slots),
         .grant       (grant),
         .grant_valid (grant_valid),
-        .second_slot (grant_second)
+        .later_slot  (grant_later)
     );
 
     // ------------------------------------------------------------------------
@@ -548,21 +562,21 @@ module hvc_coproc
     // ------------------------------------------------------------------------
 
     logic [7:0]        slot_read_enable;
-    logic [7:0][6:0]   slot_read_row;
+    logic [7:0][7:0]   slot_read_row;
     logic [7:0]        slot_read_busy;
     logic [7:0]        slot_write_enable;
     logic [7:0]        slot_write_later;
-    logic [7:0][6:0]   slot_write_row;
-    logic [7:0][136:0] slot_write_data;
+    logic [7:0][7:0]   slot_write_row;
+    logic [7:0][71:0]  slot_write_data;
     logic [7:0]        read_zero;
-    logic [7:0][127:0] word_data;
+    logic [7:0][63:0]  word_data;
     logic [7:0]        word_corrected;
     logic [7:0]        word_uncorrectable;
 
-    logic              checked_valid;
-    logic [5:0]        checked_window;
-    logic              checked_corrected;
-    logic              checked_uncorrectable;
+    logic [1:0]        checked_valid;
+    logic [1:0][5:0]   checked_window;
+    logic [1:0]        checked_corrected;
+    logic [1:0]        checked_uncorrectable;
 
     logic              response_push;
     logic [1:0]        response_engine;
@@ -594,14 +608,15 @@ module hvc_coproc
         .store_request         (store_request),
         .grant                 (grant),
         .grant_valid           (grant_valid),
-        .grant_second          (grant_second),
-        .head_two_slot         (head_two_slot),
+        .grant_later           (grant_later),
+        .head_slots            (head_slots),
         .head_bank_set         (head_bank_set),
         .granted_start         (granted_start),
         .granted_length        (granted_length),
         .granted_buffer        (granted_buffer),
         .granted_slot          (granted_slot),
         .granted_mask          (granted_mask),
+        .granted_up            (granted_up),
         .granted_phase_word    (granted_phase_word),
         .thread_interlocks     (thread_interlocks),
         .thread_conflicts      (thread_conflicts),
@@ -664,15 +679,15 @@ module hvc_coproc
     // Loader and rewriter ports
     // ------------------------------------------------------------------------
 
-    logic [7:0]   access_write_enable;
-    logic [6:0]   access_write_row;
-    logic [136:0] access_write_data;
-    logic [7:0]   access_read_enable;
-    logic [6:0]   access_read_row;
-    logic         inject_armed;
-    logic [1:0]   inject_engine;
-    logic [3:0]   inject_word;
-    logic [136:0] inject_mask;
+    logic [7:0]        access_write_enable;
+    logic [7:0][7:0]   access_write_row;
+    logic [7:0][71:0]  access_write_data;
+    logic [7:0]        access_read_enable;
+    logic [7:0][7:0]   access_read_row;
+    logic              inject_armed;
+    logic [1:0]        inject_engine;
+    logic [4:0]        inject_word;
+    logic [71:0]       inject_mask;
     logic         inject_used;
     logic [3:0]   count_conflicts;
     logic [3:0]   count_starved;
@@ -717,18 +732,18 @@ module hvc_coproc
     );
 
     logic [7:0]        bank_read_enable;
-    logic [7:0][6:0]   bank_read_row;
+    logic [7:0][7:0]   bank_read_row;
     logic [7:0]        bank_write_enable;
-    logic [7:0][6:0]   bank_write_row;
-    logic [7:0][136:0] bank_write_data;
+    logic [7:0][7:0]   bank_write_row;
+    logic [7:0][71:0]  bank_write_data;
 
     always_comb
         for (int b = 0; b < 8; b++) begin
             bank_read_enable[b]  = slot_read_enable[b] || access_read_enable[b];
-            bank_read_row[b]     = slot_read_enable[b] ? slot_read_row[b] : access_read_row;
+            bank_read_row[b]     = slot_read_enable[b] ? slot_read_row[b] : access_read_row[b];
             bank_write_enable[b] = slot_write_enable[b] || access_write_enable[b];
-            bank_write_row[b]    = slot_write_enable[b] ? slot_write_row[b] : access_write_row;
-            bank_write_data[b]   = slot_write_enable[b] ? slot_write_data[b] : access_write_data;
+            bank_write_row[b]    = slot_write_enable[b] ? slot_write_row[b] : access_write_row[b];
+            bank_write_data[b]   = slot_write_enable[b] ? slot_write_data[b] : access_write_data[b];
         end
 
     hvc_coproc_banks banks (
@@ -753,7 +768,7 @@ module hvc_coproc
 
     always_comb
         for (int e = 0; e < 4; e++)
-            granted_responding[e] = |(grant[8 * e +: 8] & head_responding[8 * e +: 8]) && !grant_second;
+            granted_responding[e] = |(grant[8 * e +: 8] & head_responding[8 * e +: 8]) && !grant_later;
 
     hvc_coproc_responses responses (
         .clock           (clock),

@@ -10,10 +10,10 @@ module hvc_coproc_arbiter #(
     input  logic               reset,
     input  logic [THREADS-1:0] eligible,
     input  logic [THREADS-1:0] new_head,
-    input  logic [THREADS-1:0] two_slot,
+    input  logic [THREADS-1:0][1:0] slots,
     output logic [THREADS-1:0] grant,
     output logic               grant_valid,
-    output logic               second_slot
+    output logic               later_slot
 );
 
     // ------------------------------------------------------------------------
@@ -64,8 +64,9 @@ module hvc_coproc_arbiter #(
     // ------------------------------------------------------------------------
 
     logic [THREADS-1:0] winner;
-    logic               second_pending;
-    logic [THREADS-1:0] second_grant;
+    logic [1:0]         winner_slots;
+    logic [1:0]         remaining;
+    logic [THREADS-1:0] held_grant;
 
     for (genvar i = 0; i < THREADS; i++) begin : contest
         logic [THREADS-1:0] rivals;
@@ -77,19 +78,27 @@ module hvc_coproc_arbiter #(
         assign winner[i] = eligible[i] && !(|rivals);
     end
 
-    // The cycle after the first slot of a two-slot edit belongs to its second
-    // slot, so the two halves run back to back.
-    assign grant       = second_pending ? second_grant : winner;
-    assign grant_valid = second_pending || |eligible;
-    assign second_slot = second_pending;
+    // The cycles after the first slot of an edit belong to its later slots,
+    // so its slots run back to back.
+    always_comb begin
+        winner_slots = '0;
+        for (int t = 0; t < THREADS; t++)
+            winner_slots = winner_slots | (slots[t] & {2{winner[t]}});
+    end
+
+    assign grant       = remaining != 2'd0 ? held_grant : winner;
+    assign grant_valid = remaining != 2'd0 || |eligible;
+    assign later_slot  = remaining != 2'd0;
 
     always_ff @(posedge clock)
         if (reset) begin
-            second_pending <= 1'b0;
-            second_grant   <= '0;
+            remaining  <= '0;
+            held_grant <= '0;
+        end else if (remaining != 2'd0) begin
+            remaining  <= remaining - 2'd1;
         end else begin
-            second_pending <= !second_pending && |(winner & two_slot);
-            second_grant   <= winner;
+            remaining  <= |eligible ? winner_slots - 2'd1 : 2'd0;
+            held_grant <= winner;
         end
 
 endmodule

@@ -8,14 +8,14 @@ module hvc_coproc_banks (
     input  logic                  reset,
 
     input  logic [7:0]            read_enable,
-    input  logic [7:0][6:0]       read_row,
+    input  logic [7:0][7:0]       read_row,
     input  logic [7:0]            read_zero,
 
     input  logic [7:0]            write_enable,
-    input  logic [7:0][6:0]       write_row,
-    input  logic [7:0][136:0]     write_data,
+    input  logic [7:0][7:0]       write_row,
+    input  logic [7:0][71:0]      write_data,
 
-    output logic [7:0][127:0]     word_data,
+    output logic [7:0][63:0]      word_data,
     output logic [7:0]            word_corrected,
     output logic [7:0]            word_uncorrectable
 );
@@ -28,16 +28,16 @@ module hvc_coproc_banks (
 
     for (genvar bank = 0; bank < 8; bank++) begin : lane
 
-        logic [136:0] stored;
-        logic [7:0]   syndrome;
-        logic         parity;
-        logic [127:0] data;
-        logic         corrected;
-        logic         uncorrectable;
+        logic [71:0] stored;
+        logic [6:0]  syndrome;
+        logic        parity;
+        logic [63:0] data;
+        logic        corrected;
+        logic        uncorrectable;
 
         hvc_ram_sdp #(
-            .WIDTH (137),
-            .DEPTH (128)
+            .WIDTH (72),
+            .DEPTH (256)
         ) ram (
             .clock         (clock),
             .write_enable  (write_enable[bank]),
@@ -56,7 +56,7 @@ module hvc_coproc_banks (
         );
 
         hvc_coproc_ecc_correct correct (
-            .raw           (stored[127:0]),
+            .raw           (stored[63:0]),
             .syndrome      (syndrome),
             .parity        (parity),
             .data          (data),
@@ -66,9 +66,9 @@ module hvc_coproc_banks (
 
         // The word is corrected before its register, so every later use
         // reads flops and the correction is one LUT per bit.  A word is held
-        // until the bank is read again, which carries the boundary word of a
-        // two-slot edit from its first slot to its second.  An unchecked word
-        // reads as zero without error, through the synchronous clear.
+        // until the bank is read again, which carries the boundary word of an
+        // edit from one of its slots to the next.  An unchecked word reads as
+        // zero without error, through the synchronous clear.
         always_ff @(posedge clock)
             if (reset) begin
                 word_corrected[bank]     <= 1'b0;
@@ -80,7 +80,7 @@ module hvc_coproc_banks (
 
         always_ff @(posedge clock)
             if (read_taken[bank])
-                word_data[bank] <= read_zero[bank] ? 128'd0 : data;
+                word_data[bank] <= read_zero[bank] ? 64'd0 : data;
 
     end
 

@@ -17,8 +17,8 @@ module hvc_coproc_pipeline
     // Grant of this cycle
     input  logic [31:0]           grant,
     input  logic                  grant_valid,
-    input  logic                  grant_second,
-    input  logic [31:0]           head_two_slot,
+    input  logic                  grant_later,
+    input  logic [31:0][1:0]      head_slots,
     input  logic [31:0][7:0]      head_bank_set,
 
     // Window state of the thread granted in the previous cycle, zero after a
@@ -27,8 +27,9 @@ module hvc_coproc_pipeline
     input  logic [8:0]            granted_length,
     input  logic                  granted_buffer,
     input  logic                  granted_slot,
-    input  logic [15:0]           granted_mask,
-    input  logic [3:0]            granted_phase_word,
+    input  logic [31:0]           granted_mask,
+    input  logic                  granted_up,
+    input  logic [4:0]            granted_phase_word,
 
     // Stall counts of every thread's head
     input  logic [31:0][2:0]      thread_interlocks,
@@ -36,22 +37,22 @@ module hvc_coproc_pipeline
 
     // Bank ports of the slot
     output logic [7:0]            read_enable,
-    output logic [7:0][6:0]       read_row,
+    output logic [7:0][7:0]       read_row,
     output logic [7:0]            read_zero,
     output logic [7:0]            write_enable,
-    output logic [7:0][6:0]       write_row,
-    output logic [7:0][136:0]     write_data,
+    output logic [7:0][7:0]       write_row,
+    output logic [7:0][71:0]      write_data,
     output logic [7:0]            read_busy,
     output logic [7:0]            write_later,
-    input  logic [7:0][127:0]     word_data,
+    input  logic [7:0][63:0]      word_data,
     input  logic [7:0]            word_corrected,
     input  logic [7:0]            word_uncorrectable,
 
     // Rewriter check results and loader handover
-    input  logic                  checked_valid,
-    input  logic [5:0]            checked_window,
-    input  logic                  checked_corrected,
-    input  logic                  checked_uncorrectable,
+    input  logic [1:0]            checked_valid,
+    input  logic [1:0][5:0]       checked_window,
+    input  logic [1:0]            checked_corrected,
+    input  logic [1:0]            checked_uncorrectable,
     input  logic [3:0]            load_done_valid,
     input  logic [3:0][3:0]       load_done_buffer,
 
@@ -110,64 +111,85 @@ module hvc_coproc_pipeline
     // ------------------------------------------------------------------------
 
     logic        rd_valid;
-    logic        rd_second;
-    logic        rd_two_slot;
+    logic        rd_later;
+    logic [1:0]  rd_slots;
+    logic [1:0]  rd_index;
     logic [4:0]  rd_thread;
     logic [31:0] rd_granted;
     logic [7:0]  rd_enable;
-    logic [7:0]  rd_second_enable;
+    logic [7:0]  rd_next_enable;
     logic [7:0]  granted_banks;
+    logic [1:0]  granted_slots;
 
     // The banks of the slot are registered with the grant, so the rewriter
-    // port sees them from a flop: all eight for the first slot of a two-slot
-    // edit, the remaining ones for its second.
+    // port sees them from a flop: all eight for the first slot of an edit of
+    // several, the words of the span for each later one.
     logic [4:0] granted_index;
 
     always_comb begin
         granted_banks = '0;
+        granted_slots = '0;
         granted_index = '0;
         for (int t = 0; t < 32; t++) begin
             granted_banks = granted_banks | (head_bank_set[t] & {8{grant[t]}});
+            granted_slots = granted_slots | (head_slots[t] & {2{grant[t]}});
             granted_index = granted_index | (5'(t) & {5{grant[t]}});
         end
     end
 
     always_ff @(posedge clock)
         if (reset) begin
-            rd_valid    <= 1'b0;
-            rd_second   <= 1'b0;
-            rd_two_slot <= 1'b0;
-            rd_thread   <= '0;
-            rd_granted  <= '0;
-            rd_enable   <= '0;
+            rd_valid   <= 1'b0;
+            rd_later   <= 1'b0;
+            rd_slots   <= 2'd1;
+            rd_index   <= '0;
+            rd_thread  <= '0;
+            rd_granted <= '0;
+            rd_enable  <= '0;
         end else begin
-            rd_valid    <= grant_valid;
-            rd_second   <= grant_second;
-            rd_two_slot <= |(grant & head_two_slot);
-            rd_granted  <= grant;
-            if (grant_second)
-                rd_enable <= rd_second_enable;
-            else if (|(grant & head_two_slot))
-                rd_enable <= 8'hFF;
-            else
-                rd_enable <= granted_banks;
-            rd_thread   <= granted_index;
+            rd_valid   <= grant_valid;
+            rd_later   <= grant_later;
+            rd_granted <= grant;
+            rd_thread  <= granted_index;
+            if (grant_later) begin
+                rd_index  <= rd_index + 2'd1;
+                rd_enable <= rd_next_enable;
+            end else begin
+                rd_slots  <= granted_slots;
+                rd_index  <= '0;
+                rd_enable <= granted_slots != 2'd1 ? 8'hFF : granted_banks;
+            end
         end
 
+    // Window state of the request.  The later slots of an edit keep that of
+    // its first slot, because a handover between them changes the thread's.
     logic [7:0]  rd_start;
     logic [8:0]  rd_length;
     logic        rd_buffer;
-    logic [15:0] rd_mask;
-    logic [3:0]  rd_phase_word;
-    logic [5:0]  rd_window;
-    logic        rd_first_of_two;
     logic        rd_slot;
+    logic [31:0] rd_mask;
+    logic        rd_up;
+    logic [4:0]  rd_phase_word;
+    logic [5:0]  rd_window;
+    logic [7:0]  first_start;
+    logic [8:0]  first_length;
+    logic        first_buffer;
+    logic        first_slot;
 
-    assign rd_start      = granted_start;
-    assign rd_length     = granted_length;
-    assign rd_buffer     = granted_buffer;
-    assign rd_slot       = granted_slot;
+    always_ff @(posedge clock)
+        if (!rd_later) begin
+            first_start  <= granted_start;
+            first_length <= granted_length;
+            first_buffer <= granted_buffer;
+            first_slot   <= granted_slot;
+        end
+
+    assign rd_start      = rd_later ? first_start : granted_start;
+    assign rd_length     = rd_later ? first_length : granted_length;
+    assign rd_buffer     = rd_later ? first_buffer : granted_buffer;
+    assign rd_slot       = rd_later ? first_slot : granted_slot;
     assign rd_mask       = granted_mask;
+    assign rd_up         = granted_up;
     assign rd_phase_word = granted_phase_word;
 
     // Stall counts of the granted thread, picked by the one-hot grant
@@ -185,48 +207,58 @@ module hvc_coproc_pipeline
     end
 
     assign rd_window          = {rd_thread, rd_buffer};
-    assign rd_first_of_two    = rd_two_slot && !rd_second;
     assign store_read_address = {rd_thread[2:0], rd_slot};
-    assign rd_second_enable   = rd_mask[7:0] & rd_mask[15:8];
 
-    // Word of each bank: the span, or for a two-slot edit its eight words at
-    // the moving end first and the other word of the remaining banks second.
-    logic [7:0] rd_row;
+    // Word of each bank.  Slot k of a request starts at the phase word plus
+    // 8k when its bytes move up and minus 8k otherwise, and bank b holds the
+    // word of the eight from there that is congruent to b.
+    logic [1:0] rd_row_base;
+    logic [1:0] rd_next_base;
     logic [7:0] rd_below_phase;
+    logic [7:0] rd_row_step;
 
     assign rd_below_phase = ~(8'hFF << rd_phase_word[2:0]);
+    assign rd_row_base    = rd_phase_word[4:3] + (rd_up ? rd_index : -rd_index);
+    assign rd_next_base   = rd_up ? rd_row_base + 2'd1 : rd_row_base - 2'd1;
+    assign rd_row_step    = rd_below_phase;
+
+    logic [7:0][1:0] rd_row;
 
     for (genvar b = 0; b < 8; b++) begin : rd_bank
-        logic phase_row;
+        logic [1:0] next_row;
 
-        assign phase_row      = rd_phase_word[3] ^ rd_below_phase[b];
-        assign rd_row[b]      = rd_first_of_two ? phase_row : rd_second ? !phase_row : rd_mask[b + 8];
-        assign read_enable[b] = rd_valid && rd_enable[b];
-        assign read_row[b]    = {rd_window, rd_row[b]};
+        assign rd_row[b]         = rd_row_base + {1'b0, rd_row_step[b]};
+        assign next_row          = rd_next_base + {1'b0, rd_row_step[b]};
+        assign rd_next_enable[b] = rd_mask[{next_row, 3'(b)}];
+        assign read_enable[b]    = rd_valid && rd_enable[b];
+        assign read_row[b]       = {rd_window, rd_row[b]};
     end
 
-    // The second slot takes its boundary bytes from the check register that
-    // its first slot filled, so no rewriter read may replace one this cycle.
-    assign read_busy = rd_second ? 8'hFF : read_enable;
+    // A later slot takes its boundary bytes from the word registers that the
+    // slot before it filled, so no rewriter read may replace one this cycle.
+    assign read_busy = rd_later ? 8'hFF : read_enable;
 
     // Words that held a header byte before the request are checked.  The
     // last header byte is start + length - 1, and bit 8 of that sum marks a
     // header that runs over the top of the window.
-    logic [4:0]  rd_header_last;
-    logic [15:0] rd_header_from;
-    logic [15:0] rd_header_to;
-    logic [15:0] rd_header_words;
+    logic [5:0]  rd_header_last;
+    logic [31:0] rd_header_from;
+    logic [31:0] rd_header_to;
+    logic [31:0] rd_header_words;
     logic [7:0]  rd_checked;
 
-    assign rd_header_last = 5'(({1'b0, rd_start} + rd_length - 9'd1) >> 4);
-    assign rd_header_from = 16'hFFFF << rd_start[7:4];
-    assign rd_header_to   = ~(16'hFFFE << rd_header_last[3:0]);
+    assign rd_header_last = 6'(({1'b0, rd_start} + rd_length - 9'd1) >> 3);
+    assign rd_header_from = 32'hFFFF_FFFF << rd_start[7:3];
+    assign rd_header_to   = ~(32'hFFFF_FFFE << rd_header_last[4:0]);
 
-    assign rd_header_words = rd_length == 9'd0 ? 16'd0 :
-                             rd_header_last[4] ? rd_header_from | rd_header_to : rd_header_from & rd_header_to;
-    assign rd_checked      = (rd_header_words[15:8] & rd_row) | (rd_header_words[7:0] & ~rd_row);
+    assign rd_header_words = rd_length == 9'd0 ? 32'd0 :
+                             rd_header_last[5] ? rd_header_from | rd_header_to : rd_header_from & rd_header_to;
 
-    assign count_request = rd_valid && !rd_second;
+    for (genvar b = 0; b < 8; b++) begin : rd_check
+        assign rd_checked[b] = rd_header_words[{rd_row[b], 3'(b)}];
+    end
+
+    assign count_request = rd_valid && !rd_later;
     assign count_slot    = rd_valid;
 
     // ------------------------------------------------------------------------
@@ -234,8 +266,10 @@ module hvc_coproc_pipeline
     // ------------------------------------------------------------------------
 
     logic        ec_valid;
-    logic        ec_second;
-    logic        ec_first_of_two;
+    logic        ec_later;
+    logic [1:0]  ec_slots;
+    logic [1:0]  ec_index;
+    logic [4:0]  ec_phase_word;
     logic [4:0]  ec_thread;
     logic [5:0]  ec_window;
     logic [2:0]  ec_code;
@@ -244,7 +278,7 @@ module hvc_coproc_pipeline
     logic [31:0] ec_value;
     logic [15:0] ec_arrival;
     logic [7:0]  ec_enable;
-    logic [7:0]  ec_row;
+    logic [7:0][1:0] ec_row;
     logic [7:0]  ec_start;
     logic [8:0]  ec_length;
     logic [2:0]  ec_interlocks_now;
@@ -260,8 +294,10 @@ module hvc_coproc_pipeline
         end
 
     always_ff @(posedge clock) begin
-        ec_second         <= rd_second;
-        ec_first_of_two   <= rd_first_of_two;
+        ec_later          <= rd_later;
+        ec_slots          <= rd_slots;
+        ec_index          <= rd_index;
+        ec_phase_word     <= rd_phase_word;
         ec_thread         <= rd_thread;
         ec_window         <= rd_window;
         {ec_code, ec_offset, ec_size, ec_value, ec_arrival} <= store_read[rd_thread[4:3]];
@@ -279,10 +315,10 @@ module hvc_coproc_pipeline
     logic [7:0]  ec_field_byte;
     logic [7:0]  ec_span_byte;
     logic [7:0]  ec_last_byte;
-    logic [3:0]  ec_first_word;
-    logic [3:0]  ec_last_word;
-    logic        ec_span_two_slot;
-    logic [15:0] ec_span_mask;
+    logic [4:0]  ec_first_word;
+    logic [4:0]  ec_last_word;
+    logic [1:0]  ec_span_slots;
+    logic [31:0] ec_span_mask;
     logic [7:0]  ec_new_start;
     logic [8:0]  ec_new_length;
     logic [8:0]  ec_new_end;
@@ -291,8 +327,8 @@ module hvc_coproc_pipeline
     logic [8:0]  ec_last_offset;
     logic        ec_reads;
     logic        ec_wraps;
-    logic [15:0] ec_from_first;
-    logic [15:0] ec_to_last;
+    logic [31:0] ec_from_first;
+    logic [31:0] ec_to_last;
     logic [8:0]  ec_limit;
     logic [9:0]  ec_double_place;
     logic        unused_span;
@@ -331,15 +367,15 @@ module hvc_coproc_pipeline
         .wraps        (ec_wraps),
         .from_first   (ec_from_first),
         .to_last      (ec_to_last),
-        .two_slot     (ec_span_two_slot),
+        .slots        (ec_span_slots),
         .word_mask    (ec_span_mask),
         .new_start    (ec_new_start),
         .new_length   (ec_new_length),
         .new_end      (ec_new_end)
     );
 
-    assign unused_span = ^{ec_span_two_slot, ec_span_mask, ec_new_start, ec_new_length, ec_new_end, ec_field_byte[7],
-                           ec_reads, ec_wraps, ec_from_first, ec_to_last};
+    assign unused_span = ^{ec_span_slots, ec_span_mask, ec_new_start, ec_new_length, ec_new_end, ec_field_byte[7:6],
+                           ec_reads, ec_wraps, ec_from_first, ec_to_last, ec_first_word, ec_last_word};
     assign count_range = ec_valid && ec_refused;
 
     // Patch of a modify (field bits) or an insert (the bytes of the value).
@@ -355,7 +391,7 @@ module hvc_coproc_pipeline
 
     assign ec_field_shift = 6'd39 - {3'b0, ec_offset[2:0]} - {1'b0, ec_size};
     assign ec_field_end   = {3'b0, ec_offset[2:0]} + {1'b0, ec_size};
-    assign ec_patched     = !ec_refused && !ec_second && (ec_code == CODE_MODIFY || ec_code == CODE_INSERT);
+    assign ec_patched     = !ec_refused && !ec_later && (ec_code == CODE_MODIFY || ec_code == CODE_INSERT);
 
     assign ec_first_bit   = ec_code == CODE_INSERT ? 3'd0 : ec_offset[2:0];
     assign ec_last_bit    = ec_code == CODE_INSERT ? 3'd7 : ec_field_end[2:0];
@@ -364,15 +400,15 @@ module hvc_coproc_pipeline
     // First and last patch byte.  Both derive from the field byte (start
     // plus operand), because an insert that moves down places its bytes n
     // below it and one that moves up at it.
-    logic [6:0] ec_patch_place;
-    logic [3:0] ec_patch_end;
-    logic [3:0] ec_end_offset;
+    logic [5:0] ec_patch_place;
+    logic [2:0] ec_patch_end;
+    logic [2:0] ec_end_offset;
 
-    assign ec_patch_place = 7'(ec_field_byte - (ec_code == CODE_INSERT && !ec_up ? {4'b0, ec_size[2:0]} + 8'd1 : 8'd0));
+    assign ec_patch_place = 6'(ec_field_byte - (ec_code == CODE_INSERT && !ec_up ? {4'b0, ec_size[2:0]} + 8'd1 : 8'd0));
 
-    assign ec_end_offset  = ec_code != CODE_INSERT ? {1'b0, ec_field_end[5:3]} :
-                            ec_up                  ? {1'b0, ec_size[2:0]}       : 4'hF;
-    assign ec_patch_end   = ec_field_byte[3:0] + ec_end_offset;
+    assign ec_end_offset  = ec_code != CODE_INSERT ? ec_field_end[5:3] :
+                            ec_up                  ? ec_size[2:0]      : 3'd7;
+    assign ec_patch_end   = ec_field_byte[2:0] + ec_end_offset;
 
     // Packet statistics, accumulated per thread and read out at the release
     logic [42:0] statistics [32];
@@ -408,11 +444,11 @@ module hvc_coproc_pipeline
     always_ff @(posedge clock)
         if (reset)
             statistics_valid <= '0;
-        else if (ec_valid && !ec_second)
+        else if (ec_valid && !ec_later)
             statistics_valid[ec_thread] <= ec_code != CODE_RELEASE;
 
     always_ff @(posedge clock)
-        if (ec_valid && !ec_second)
+        if (ec_valid && !ec_later)
             statistics[ec_thread] <= {ec_requests, ec_classes, ec_stalls, ec_conflicts, ec_interlocks};
 
     // ------------------------------------------------------------------------
@@ -420,30 +456,31 @@ module hvc_coproc_pipeline
     // ------------------------------------------------------------------------
 
     logic         al_valid;
-    logic         al_second;
-    logic         al_first_of_two;
+    logic         al_later;
+    logic         al_first;
+    logic         al_last;
     logic [4:0]   al_thread;
     logic [5:0]   al_window;
     logic [2:0]   al_code;
     logic         al_refused;
     logic         al_writes;
     logic         al_up;
-    logic [6:0]   al_field_byte;
+    logic [5:0]   al_field_byte;
     logic [7:0]   al_span_byte;
     logic [7:0]   al_last_byte;
-    logic [3:0]   al_first_word;
-    logic [3:0]   al_last_word;
+    logic [7:0]   al_slot_byte;
+    logic [2:0]   al_phase_bank;
     logic [2:0]   al_less_one;
     logic [5:0]   al_field_shift;
     logic [4:0]   al_size;
     logic         al_patched;
-    logic [6:0]   al_patch_place;
-    logic [3:0]   al_patch_end;
+    logic [5:0]   al_patch_place;
+    logic [2:0]   al_patch_end;
     logic [2:0]   al_first_bit;
     logic [2:0]   al_last_bit;
     logic [39:0]  al_patch_bytes;
     logic [7:0]   al_enable;
-    logic [7:0]   al_row;
+    logic [7:0][1:0] al_row;
     logic [7:0]   al_start;
     logic [8:0]   al_length;
     logic [1:0]   al_action;
@@ -453,24 +490,31 @@ module hvc_coproc_pipeline
     logic [7:0]   al_conflicts;
     logic [7:0]   al_interlocks;
 
+    // First window byte of the slot: eight words on from the phase word for
+    // every slot before it, upwards or downwards.
+    logic [4:0] ec_slot_word;
+
+    assign ec_slot_word = ec_phase_word + (ec_up ? {ec_index, 3'b0} : -{ec_index, 3'b0});
+
     always_ff @(posedge clock)
         if (reset) al_valid <= 1'b0;
         else       al_valid <= ec_valid;
 
     always_ff @(posedge clock) begin
-        al_second       <= ec_second;
-        al_first_of_two <= ec_first_of_two;
+        al_later        <= ec_later;
+        al_first        <= ec_index == 2'd0;
+        al_last         <= ec_index + 2'd1 == ec_slots;
         al_thread       <= ec_thread;
         al_window       <= ec_window;
         al_code         <= ec_code;
         al_refused      <= ec_refused;
         al_writes       <= ec_writes;
         al_up           <= ec_up;
-        al_field_byte   <= ec_field_byte[6:0];
+        al_field_byte   <= ec_field_byte[5:0];
         al_span_byte    <= ec_span_byte;
         al_last_byte    <= ec_last_byte;
-        al_first_word   <= ec_first_word;
-        al_last_word    <= ec_last_word;
+        al_slot_byte    <= {ec_slot_word, 3'b0};
+        al_phase_bank   <= ec_phase_word[2:0];
         al_less_one     <= ec_size[2:0];
         al_field_shift  <= ec_field_shift;
         al_size         <= ec_size;
@@ -494,28 +538,29 @@ module hvc_coproc_pipeline
 
     // Destination bytes of an insert or delete.  The moved bytes go up
     // (source j - n) or down (source j + n).  Up moves fill [span + n, last],
-    // down moves [span, last - n]; a two-slot edit splits them at the word
-    // boundary after its first eight words (up) or before its last eight
-    // (down).
+    // down moves [span, last - n], and each slot takes the part of that range
+    // that lies in its own 64 bytes.  A range of all 64 bytes is told apart
+    // from an empty one by its length.
     logic       al_move;
-    logic [6:0] al_boundary;
     logic [7:0] al_count;
-    logic [6:0] al_dest_from;
-    logic [6:0] al_dest_to;
+    logic [7:0] al_dest_from;
+    logic [7:0] al_dest_to;
+    logic [7:0] al_dest_size;
     logic [3:0] al_shift_index;
 
-    assign al_move     = !al_refused && (al_code == CODE_INSERT || al_code == CODE_DELETE);
-    assign al_count    = {5'b0, al_less_one} + 8'd1;
-    assign al_boundary = al_up ? {3'(al_first_word + 4'd8), 4'b0} : {3'(al_last_word - 4'd7), 4'b0};
+    assign al_move  = !al_refused && (al_code == CODE_INSERT || al_code == CODE_DELETE);
+    assign al_count = {5'b0, al_less_one} + 8'd1;
 
     always_comb begin
-        al_dest_from = 7'(al_up ? al_span_byte + al_count : al_span_byte);
-        al_dest_to   = 7'(al_up ? al_last_byte + 8'd1 : al_last_byte + 8'd1 - al_count);
-        if (al_up ? al_second : al_first_of_two)
-            al_dest_from = al_boundary;
-        if (al_up ? al_first_of_two : al_second)
-            al_dest_to = al_boundary;
+        al_dest_from = al_slot_byte;
+        al_dest_to   = al_slot_byte + 8'd64;
+        if (al_up ? al_first : al_last)
+            al_dest_from = al_up ? al_span_byte + al_count : al_span_byte;
+        if (al_up ? al_last : al_first)
+            al_dest_to = al_up ? al_last_byte + 8'd1 : al_last_byte + 8'd1 - al_count;
     end
+
+    assign al_dest_size = al_dest_to - al_dest_from;
 
     // Source offset r = -8 + 9 b3 + 4 b2 + 2 b1 + b0 covers -8 to -1 (up) and
     // +1 to +8 (down) with four two-way steps.
@@ -523,71 +568,93 @@ module hvc_coproc_pipeline
 
     // The destination range [from, to) of the ring goes on as thermometer
     // decodes of its two ends, so each ring byte needs only a few gates.
-    logic [7:0]  al_start_above;
-    logic [7:0]  al_start_equal;
-    logic [15:0] al_start_from;
-    logic [7:0]  al_end_below;
-    logic [7:0]  al_end_equal;
-    logic [15:0] al_end_before;
+    logic [7:0] al_start_above;
+    logic [7:0] al_start_equal;
+    logic [7:0] al_start_from;
+    logic [7:0] al_end_below;
+    logic [7:0] al_end_equal;
+    logic [7:0] al_end_before;
 
     logic [2:0] al_from_bank;
-    logic [3:0] al_from_lane;
+    logic [2:0] al_from_lane;
     logic [2:0] al_to_bank;
-    logic [3:0] al_to_lane;
+    logic [2:0] al_to_lane;
 
-    assign {al_from_bank, al_from_lane} = al_dest_from;
-    assign {al_to_bank, al_to_lane}     = al_dest_to;
+    assign {al_from_bank, al_from_lane} = al_dest_from[5:0];
+    assign {al_to_bank, al_to_lane}     = al_dest_to[5:0];
 
     assign al_start_above = 8'hFE << al_from_bank;
     assign al_start_equal = 8'h01 << al_from_bank;
     assign al_end_below   = ~(8'hFF << al_to_bank);
     assign al_end_equal   = 8'h01 << al_to_bank;
-    assign al_start_from  = 16'hFFFF << al_from_lane;
-    assign al_end_before  = ~(16'hFFFF << al_to_lane);
+    assign al_start_from  = 8'hFF << al_from_lane;
+    assign al_end_before  = ~(8'hFF << al_to_lane);
 
-    // Ring byte j is bank j / 16, byte j % 16, which is window byte j modulo
-    // 128 for every word of the slot.
-    logic [127:0][7:0] al_ring;
-    logic [127:0][7:0] al_nine;
-    logic [127:0][7:0] al_turned;
+    // Carry of a later slot.  Its first moved bytes come from the word next
+    // to it in the slot before, which that slot has already written back.
+    // The old word is kept here from the slot before, and it replaces the
+    // bytes of that word's bank that only the next word would take, so the
+    // carry feeds the rotation and never the bytes that are kept.
+    logic [63:0] carry;
+    logic [7:0]  al_carry_bank;
+    logic [7:0]  al_carry_lanes;
 
-    for (genvar j = 0; j < 128; j++) begin : al_byte
-        assign al_ring[j] = word_data[j / 16][127 - 8 * (j % 16) -: 8];
+    assign al_carry_bank  = 8'b1 << (al_up ? al_phase_bank - 3'd1 : al_phase_bank);
+    assign al_carry_lanes = al_up ? 8'hFF << ~al_less_one : ~(8'hFE << al_less_one);
+
+    always_ff @(posedge clock)
+        for (int b = 0; b < 8; b++)
+            if (al_carry_bank[b])
+                carry <= word_data[b];
+
+    // Ring byte j is bank j / 8, byte j % 8, which is window byte j modulo
+    // 64 for every word of the slot.
+    logic [63:0][7:0] al_ring;
+    logic [63:0][7:0] al_source;
+    logic [63:0][7:0] al_nine;
+    logic [63:0][7:0] al_turned;
+
+    for (genvar j = 0; j < 64; j++) begin : al_byte
+        logic carried;
+
+        assign carried      = al_later && al_carry_bank[j / 8] && al_carry_lanes[j % 8];
+        assign al_ring[j]   = word_data[j / 8][63 - 8 * (j % 8) -: 8];
+        assign al_source[j] = carried ? carry[63 - 8 * (j % 8) -: 8] : al_ring[j];
 
         // Offset -8 + 9 b3 + 4 b2 here, + 2 b1 + b0 in the OP stage
-        assign al_nine[j]   = al_shift_index[3] ? al_ring[(j + 1) % 128] : al_ring[(j + 120) % 128];
-        assign al_turned[j] = al_shift_index[2] ? al_nine[(j + 4) % 128] : al_nine[j];
+        assign al_nine[j]   = al_shift_index[3] ? al_source[(j + 1) % 64] : al_source[(j + 56) % 64];
+        assign al_turned[j] = al_shift_index[2] ? al_nine[(j + 4) % 64] : al_nine[j];
     end
 
     // Field bytes for an extract: the four-byte group of the field byte and
     // the next one, as the even and the odd group of the pair.  Lane l of a
-    // bank is then in the even group for l[2] = 0 and in the odd one
-    // otherwise, so the old bytes of a modify need no further select.
-    logic [3:0]  al_odd_group;
-    logic [3:0]  al_even_group;
-    logic [15:0] al_odd_select;
-    logic [15:0] al_even_select;
+    // bank is then in the even group for l < 4 and in the odd one otherwise,
+    // so the old bytes of a modify need no further select.
+    logic [2:0]  al_odd_group;
+    logic [2:0]  al_even_group;
+    logic [7:0]  al_odd_select;
+    logic [7:0]  al_even_select;
     logic [31:0] al_field_even;
     logic [31:0] al_field_odd;
     logic [5:0]  al_extract_shift;
 
-    assign al_odd_group   = al_field_byte[6:3];
-    assign al_even_group  = al_field_byte[6:3] + {3'd0, al_field_byte[2]};
-    assign al_odd_select  = 16'b1 << al_odd_group;
-    assign al_even_select = 16'b1 << al_even_group;
+    assign al_odd_group   = al_field_byte[5:3];
+    assign al_even_group  = al_field_byte[5:3] + {2'd0, al_field_byte[2]};
+    assign al_odd_select  = 8'b1 << al_odd_group;
+    assign al_even_select = 8'b1 << al_even_group;
 
-    logic [31:0] al_even_part [16];
-    logic [31:0] al_odd_part [16];
+    logic [31:0] al_even_part [8];
+    logic [31:0] al_odd_part [8];
 
-    for (genvar g = 0; g < 16; g++) begin : al_field_group
-        assign al_even_part[g] = word_data[g / 2][127 - 64 * (g % 2) -: 32] & {32{al_even_select[g]}};
-        assign al_odd_part[g]  = word_data[g / 2][95 - 64 * (g % 2) -: 32] & {32{al_odd_select[g]}};
+    for (genvar g = 0; g < 8; g++) begin : al_field_group
+        assign al_even_part[g] = word_data[g][63:32] & {32{al_even_select[g]}};
+        assign al_odd_part[g]  = word_data[g][31:0] & {32{al_odd_select[g]}};
     end
 
     always_comb begin
         al_field_even = '0;
         al_field_odd  = '0;
-        for (int g = 0; g < 16; g++) begin
+        for (int g = 0; g < 8; g++) begin
             al_field_even = al_field_even | al_even_part[g];
             al_field_odd  = al_field_odd | al_odd_part[g];
         end
@@ -597,63 +664,63 @@ module hvc_coproc_pipeline
     // the pair holds the field's group first only when that group is even.
     assign al_extract_shift = al_field_shift + 6'd24 - {1'b0, al_field_byte[1:0], 3'b0} + {al_field_byte[2], 5'd0};
 
-    // Patch lanes.  Patch byte i goes to lane (place + i) mod 16, in the bank
+    // Patch lanes.  Patch byte i goes to lane (place + i) mod 8, in the bank
     // of the place or, for a lane below the place, in the next bank.
-    logic [3:0]        al_patch_lane;
-    logic [2:0]        al_patch_bank;
-    logic [3:0]        al_patch_rotate;
-    logic [15:0][7:0]  al_patch_value;
-    logic [7:0]        al_patch_low;
-    logic [7:0]        al_patch_high;
-    logic [15:0]       al_patch_first;
-    logic [15:0]       al_patch_last_lane;
-    logic [15:0]       al_patch_from;
-    logic [15:0]       al_patch_to;
-    logic [15:0]       al_patch_in;
-    logic [7:0]        al_first_bits;
-    logic [7:0]        al_last_bits;
-    logic [15:0][7:0]  al_patch_merged;
-    logic [127:0]      al_patch_select;
+    logic [2:0]       al_patch_lane;
+    logic [2:0]       al_patch_bank;
+    logic [2:0]       al_patch_rotate;
+    logic [7:0][7:0]  al_patch_value;
+    logic [7:0]       al_patch_low;
+    logic [7:0]       al_patch_high;
+    logic [7:0]       al_patch_first;
+    logic [7:0]       al_patch_last_lane;
+    logic [7:0]       al_patch_from;
+    logic [7:0]       al_patch_to;
+    logic [7:0]       al_patch_in;
+    logic [7:0]       al_first_bits;
+    logic [7:0]       al_last_bits;
+    logic [7:0][7:0]  al_patch_merged;
+    logic [63:0]      al_patch_select;
 
-    assign al_patch_lane   = al_patch_place[3:0];
-    assign al_patch_bank   = al_patch_place[6:4];
-    assign al_patch_rotate = al_patch_end - 4'd4;
+    assign al_patch_lane   = al_patch_place[2:0];
+    assign al_patch_bank   = al_patch_place[5:3];
+    assign al_patch_rotate = al_patch_end - 3'd4;
 
     // The five aligned bytes start at lane end - 4, and the other lanes take
-    // zeros.  Lane l of the value is element 15 - l.
+    // zeros.  Lane l of the value is element 7 - l.
     always_comb begin
-        al_patch_value = {al_patch_bytes, 88'd0};
-        for (int k = 0; k < 4; k++)
+        al_patch_value = {al_patch_bytes, 24'd0};
+        for (int k = 0; k < 3; k++)
             if (al_patch_rotate[k])
-                al_patch_value = 128'({al_patch_value, al_patch_value} >> (8 << k));
+                al_patch_value = 64'({al_patch_value, al_patch_value} >> (8 << k));
     end
 
     assign al_patch_low       = 8'b1 << al_patch_bank;
     assign al_patch_high      = 8'b1 << 3'(al_patch_bank + 3'd1);
-    assign al_patch_first     = 16'b1 << al_patch_lane;
-    assign al_patch_last_lane = 16'b1 << al_patch_end;
-    assign al_patch_from      = 16'hFFFF << al_patch_lane;
-    assign al_patch_to        = ~(16'hFFFE << al_patch_end);
+    assign al_patch_first     = 8'b1 << al_patch_lane;
+    assign al_patch_last_lane = 8'b1 << al_patch_end;
+    assign al_patch_from      = 8'hFF << al_patch_lane;
+    assign al_patch_to        = ~(8'hFE << al_patch_end);
     assign al_patch_in        = al_patch_end < al_patch_lane ? al_patch_from | al_patch_to : al_patch_from & al_patch_to;
     assign al_first_bits      = 8'hFF >> al_first_bit;
     assign al_last_bits       = 8'hFF << ~al_last_bit;
 
     // The bits of a modify outside its field keep the old bytes, which the
     // field groups hold.
-    for (genvar l = 0; l < 16; l++) begin : al_patch_lanes
+    for (genvar l = 0; l < 8; l++) begin : al_patch_lanes
         logic [7:0] bits;
         logic [7:0] old;
 
         assign bits = (al_patch_first[l] ? al_first_bits : 8'hFF) & (al_patch_last_lane[l] ? al_last_bits : 8'hFF);
 
-        assign old = l % 8 < 4 ? al_field_even[31 - 8 * (l % 4) -: 8] : al_field_odd[31 - 8 * (l % 4) -: 8];
+        assign old = l < 4 ? al_field_even[31 - 8 * (l % 4) -: 8] : al_field_odd[31 - 8 * (l % 4) -: 8];
 
-        assign al_patch_merged[l] = (bits & al_patch_value[15 - l]) | (~bits & old);
+        assign al_patch_merged[l] = (bits & al_patch_value[7 - l]) | (~bits & old);
     end
 
-    for (genvar j = 0; j < 128; j++) begin : al_patch_byte
-        assign al_patch_select[j] = al_patched && al_patch_in[j % 16] &&
-                                    (al_patch_from[j % 16] ? al_patch_low[j / 16] : al_patch_high[j / 16]);
+    for (genvar j = 0; j < 64; j++) begin : al_patch_byte
+        assign al_patch_select[j] = al_patched && al_patch_in[j % 8] &&
+                                    (al_patch_from[j % 8] ? al_patch_low[j / 8] : al_patch_high[j / 8]);
     end
 
     // Check results of the words this slot read
@@ -678,21 +745,22 @@ module hvc_coproc_pipeline
     logic              op_refused;
     logic [7:0]        op_write;
     logic [7:0]        op_poison;
-    logic [7:0]        op_row;
+    logic [7:0][1:0]   op_row;
     logic [5:0]        op_extract_shift;
     logic [4:0]        op_size;
     logic [1:0]        op_shift_index;
-    logic [127:0][7:0] op_turned;
-    logic [127:0][7:0] op_ring;
+    logic [63:0][7:0]  op_turned;
+    logic [63:0][7:0]  op_ring;
     logic              op_dest_any;
+    logic              op_dest_full;
     logic              op_dest_wraps;
     logic [7:0]        op_start_above;
     logic [7:0]        op_start_equal;
-    logic [15:0]       op_start_from;
+    logic [7:0]        op_start_from;
     logic [7:0]        op_end_below;
     logic [7:0]        op_end_equal;
-    logic [15:0]       op_end_before;
-    logic [127:0][7:0] op_patch;
+    logic [7:0]        op_end_before;
+    logic [63:0][7:0]  op_patch;
     logic [63:0]       op_field_pair;
     logic [7:0]        op_start;
     logic [8:0]        op_length;
@@ -723,8 +791,9 @@ module hvc_coproc_pipeline
         op_size          <= al_size;
         op_shift_index   <= al_shift_index[1:0];
         op_turned        <= al_turned;
-        op_dest_any      <= al_move && al_dest_from != al_dest_to;
-        op_dest_wraps    <= al_dest_to < al_dest_from;
+        op_dest_any      <= al_move && al_dest_size != 8'd0;
+        op_dest_full     <= al_dest_size[6];
+        op_dest_wraps    <= al_dest_to[5:0] < al_dest_from[5:0];
         op_start_above   <= al_start_above;
         op_start_equal   <= al_start_equal;
         op_start_from    <= al_start_from;
@@ -746,34 +815,35 @@ module hvc_coproc_pipeline
     // them, so one OR in the OP stage merges them.  Both are synchronous
     // clears of their flops, which costs no LUT per bit.
     always_ff @(posedge clock)
-        for (int j = 0; j < 128; j++) begin
+        for (int j = 0; j < 64; j++) begin
             op_ring[j]  <= al_patch_select[j] ? 8'd0 : al_ring[j];
-            op_patch[j] <= al_patch_select[j] ? al_patch_merged[j % 16] : 8'd0;
+            op_patch[j] <= al_patch_select[j] ? al_patch_merged[j % 8] : 8'd0;
         end
 
     // Moved bytes take the rotated ring, and every other byte keeps its old
     // value or takes the patch.  A patch byte is never a moved byte, because
     // an insert patch fills the gap that its move opens.
-    logic [127:0][7:0] op_two;
-    logic [127:0][7:0] op_shifted;
-    logic [7:0][127:0] op_merged;
+    logic [63:0][7:0] op_two;
+    logic [63:0][7:0] op_shifted;
+    logic [7:0][63:0] op_merged;
 
-    for (genvar j = 0; j < 128; j++) begin : op_byte
-        localparam int BANK = j / 16;
-        localparam int LANE = j % 16;
+    for (genvar j = 0; j < 64; j++) begin : op_byte
+        localparam int BANK = j / 8;
+        localparam int LANE = j % 8;
 
         logic from_start;
         logic before_end;
         logic moved;
 
-        assign op_two[j]     = op_shift_index[1] ? op_turned[(j + 2) % 128] : op_turned[j];
-        assign op_shifted[j] = op_shift_index[0] ? op_two[(j + 1) % 128] : op_two[j];
+        assign op_two[j]     = op_shift_index[1] ? op_turned[(j + 2) % 64] : op_turned[j];
+        assign op_shifted[j] = op_shift_index[0] ? op_two[(j + 1) % 64] : op_two[j];
 
         assign from_start = op_start_above[BANK] || (op_start_equal[BANK] && op_start_from[LANE]);
         assign before_end = op_end_below[BANK] || (op_end_equal[BANK] && op_end_before[LANE]);
-        assign moved      = op_dest_any && (op_dest_wraps ? from_start || before_end : from_start && before_end);
+        assign moved      = op_dest_any &&
+                            (op_dest_full || (op_dest_wraps ? from_start || before_end : from_start && before_end));
 
-        assign op_merged[BANK][127 - 8 * LANE -: 8] = moved ? op_shifted[j] : op_ring[j] | op_patch[j];
+        assign op_merged[BANK][63 - 8 * LANE -: 8] = moved ? op_shifted[j] : op_ring[j] | op_patch[j];
     end
 
     logic [31:0] op_field_turned;
@@ -794,25 +864,33 @@ module hvc_coproc_pipeline
 
     // Window decodes in two halves: bits 5:3 with the valid, bits 2:0 with
     // the flag to set, so that each flag takes one LUT for its set.
-    logic [7:0]      al_flag_group;
-    logic [2:0][7:0] al_flag_member;
-    logic [7:0]      checked_group;
-    logic [2:0][7:0] checked_member;
-    logic [2:0]      al_flag_set;
-    logic [2:0]      checked_set;
+    logic [7:0]           al_flag_group;
+    logic [2:0][7:0]      al_flag_member;
+    logic [1:0][7:0]      checked_group;
+    logic [1:0][2:0][7:0] checked_member;
+    logic [2:0]           al_flag_set;
+    logic [1:0][2:0]      checked_set;
     logic [3:0][3:0] load_low;
     logic [3:0][3:0] load_high;
 
     assign al_flag_set = {al_flag_single, al_refused, al_flag_double};
-    assign checked_set = {checked_corrected, 1'b0, checked_uncorrectable};
+    for (genvar p = 0; p < 2; p++) begin : checked_path
+        assign checked_set[p] = {checked_corrected[p], 1'b0, checked_uncorrectable[p]};
+    end
 
     for (genvar i = 0; i < 8; i++) begin : flag_decode
         assign al_flag_group[i] = al_valid && al_window[5:3] == 3'(i);
-        assign checked_group[i] = checked_valid && checked_window[5:3] == 3'(i);
+
+        for (genvar p = 0; p < 2; p++) begin : path
+            assign checked_group[p][i] = checked_valid[p] && checked_window[p][5:3] == 3'(i);
+        end
 
         for (genvar k = 0; k < 3; k++) begin : member
             assign al_flag_member[k][i] = al_flag_set[k] && al_window[2:0] == 3'(i);
-            assign checked_member[k][i] = checked_set[k] && checked_window[2:0] == 3'(i);
+
+            for (genvar p = 0; p < 2; p++) begin : path
+                assign checked_member[p][k][i] = checked_set[p][k] && checked_window[p][2:0] == 3'(i);
+            end
         end
     end
 
@@ -834,7 +912,8 @@ module hvc_coproc_pipeline
 
         for (genvar k = 0; k < 3; k++) begin : flag
             assign set[k] = (al_flag_group[w / 8] && al_flag_member[k][w % 8]) ||
-                            (checked_group[w / 8] && checked_member[k][w % 8]);
+                            (checked_group[0][w / 8] && checked_member[0][k][w % 8]) ||
+                            (checked_group[1][w / 8] && checked_member[1][k][w % 8]);
 
             always_ff @(posedge clock)
                 if (reset || clear)
@@ -847,8 +926,9 @@ module hvc_coproc_pipeline
     end
 
     always_comb begin
-        count_corrected     = 4'(checked_valid && checked_corrected);
-        count_uncorrectable = 4'(checked_valid && checked_uncorrectable);
+        count_corrected     = 4'(checked_valid[0] && checked_corrected[0]) + 4'(checked_valid[1] && checked_corrected[1]);
+        count_uncorrectable = 4'(checked_valid[0] && checked_uncorrectable[0]) +
+                              4'(checked_valid[1] && checked_uncorrectable[1]);
         if (al_valid)
             for (int b = 0; b < 8; b++) begin
                 count_corrected     = count_corrected + 4'(al_corrected[b]);
@@ -862,8 +942,8 @@ module hvc_coproc_pipeline
 
     logic [7:0]        en_write;
     logic [7:0]        en_poison;
-    logic [7:0][6:0]   en_row;
-    logic [7:0][127:0] en_data;
+    logic [7:0][7:0]   en_row;
+    logic [7:0][63:0]  en_data;
 
     always_ff @(posedge clock)
         if (reset) en_write <= '0;
@@ -879,7 +959,7 @@ module hvc_coproc_pipeline
             en_row[b] <= {op_window, op_row[b]};
     end
 
-    logic [7:0][8:0] en_check;
+    logic [7:0][7:0] en_check;
 
     for (genvar b = 0; b < 8; b++) begin : encode
         hvc_coproc_ecc_encode code (
@@ -899,7 +979,7 @@ module hvc_coproc_pipeline
     always_ff @(posedge clock)
         for (int b = 0; b < 8; b++) begin
             write_row[b]  <= en_row[b];
-            write_data[b] <= {en_check[b] ^ (en_poison[b] ? ECC_POISON : 9'd0), en_data[b]};
+            write_data[b] <= {en_check[b] ^ (en_poison[b] ? ECC_POISON : 8'd0), en_data[b]};
         end
 
     // ------------------------------------------------------------------------

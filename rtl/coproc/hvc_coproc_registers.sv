@@ -29,8 +29,8 @@ module hvc_coproc_registers (
     output logic [7:0]    header_depth,
     output logic          inject_armed,
     output logic [1:0]    inject_engine,
-    output logic [3:0]    inject_word,
-    output logic [136:0]  inject_mask,
+    output logic [4:0]    inject_word,
+    output logic [71:0]   inject_mask,
     input  logic          inject_used,
     input  logic [3:0]    load_done_valid
 );
@@ -86,7 +86,7 @@ module hvc_coproc_registers (
                 inject_armed  <= register_write_data[0];
                 inject_double <= register_write_data[1];
                 inject_engine <= register_write_data[3:2];
-                inject_word   <= register_write_data[7:4];
+                inject_word   <= register_write_data[28:24];
                 inject_first  <= register_write_data[15:8];
                 inject_second <= register_write_data[23:16];
             end else if (inject_used || load_done_valid[inject_engine]) begin
@@ -96,8 +96,9 @@ module hvc_coproc_registers (
             end
         end
 
+    // A bit number above 71 selects no bit.
     always_ff @(posedge clock)
-        for (int b = 0; b < 137; b++)
+        for (int b = 0; b < 72; b++)
             inject_mask[b] <= inject_first == 8'(b) || (inject_double && inject_second == 8'(b));
 
     // ------------------------------------------------------------------------
@@ -150,7 +151,7 @@ module hvc_coproc_registers (
             if (register_select)
                 case (register_address)
                     HEADER_DEPTH:      register_read_data <= {24'd0, header_depth};
-                    INJECT:            register_read_data <= {8'd0, inject_second, inject_first, inject_word,
+                    INJECT:            register_read_data <= {3'd0, inject_word, inject_second, inject_first, 4'd0,
                                                               inject_engine, inject_double, inject_armed};
                     REQUESTS:          register_read_data <= requests;
                     SLOTS:             register_read_data <= slots;

@@ -24,13 +24,13 @@ module hvc_coproc_span
     output logic [7:0]  field_byte,
     output logic [7:0]  span_byte,
     output logic [7:0]  last_byte,
-    output logic [3:0]  first_word,
-    output logic [3:0]  last_word,
+    output logic [4:0]  first_word,
+    output logic [4:0]  last_word,
     output logic        wraps,
-    output logic [15:0] from_first,
-    output logic [15:0] to_last,
-    output logic        two_slot,
-    output logic [15:0] word_mask,
+    output logic [31:0] from_first,
+    output logic [31:0] to_last,
+    output logic [1:0]  slots,
+    output logic [31:0] word_mask,
     output logic [7:0]  new_start,
     output logic [8:0]  new_length,
     output logic [8:0]  new_end
@@ -98,18 +98,23 @@ module hvc_coproc_span
     // Words of the span
     // ------------------------------------------------------------------------
 
-    assign first_word = first_sum[7:4];
-    assign last_word  = last_sum[7:4];
+    // An edit takes one slot for every eight words of its span or part
+    // thereof, and every other request one slot.
+    logic [4:0] word_span;
+
+    assign first_word = first_sum[7:3];
+    assign last_word  = last_sum[7:3];
     assign wraps      = first_sum[8] ^ last_sum[8];
-    assign two_slot   = move && !refused && 4'(last_word - first_word) >= 4'd8;
+    assign word_span  = last_word - first_word;
+    assign slots      = !move || refused ? 2'd1 : word_span < 5'd8 ? 2'd1 : word_span < 5'd16 ? 2'd2 : 2'd3;
 
     always_comb
-        for (int w = 0; w < 16; w++) begin
-            from_first[w] = 4'(w) >= first_word;
-            to_last[w]    = 4'(w) <= last_word;
+        for (int w = 0; w < 32; w++) begin
+            from_first[w] = 5'(w) >= first_word;
+            to_last[w]    = 5'(w) <= last_word;
         end
 
-    assign word_mask = reads ? (wraps ? from_first | to_last : from_first & to_last) : 16'd0;
+    assign word_mask = reads ? (wraps ? from_first | to_last : from_first & to_last) : 32'd0;
 
     // ------------------------------------------------------------------------
     // Start, length and end after an edit

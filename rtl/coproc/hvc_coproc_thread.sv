@@ -12,7 +12,7 @@ module hvc_coproc_thread
     // Engine port, with the request-only fields and the descriptor formed
     input  logic        push,
     input  logic [2:0]  push_code,
-    input  logic [10:0] push_descriptor,
+    input  logic [11:0] push_descriptor,
     input  logic [2:0]  push_overlap,
     output logic        space,
     output logic        push_slot,
@@ -24,7 +24,7 @@ module hvc_coproc_thread
     output logic [7:0]  start,
     output logic [8:0]  length,
     input  logic        selected,
-    input  logic [10:0] described,
+    input  logic [11:0] described,
     output logic        describing,
     input  logic        described_blocked,
     input  logic        described_interlocked,
@@ -34,7 +34,7 @@ module hvc_coproc_thread
     input  logic        grant,
     output logic        eligible,
     output logic        new_head,
-    output logic        head_two_slot,
+    output logic [1:0]  head_slots,
     output logic [7:0]  head_bank_set,
     output logic        head_responding,
     output logic        head_described,
@@ -76,17 +76,18 @@ module hvc_coproc_thread
     logic [1:0][2:0] codes;
     logic            read_slot;
     logic            write_slot;
-    logic            second_slot;
-    logic            first_of_two;
+    logic [1:0]      slot_index;
+    logic [1:0]      slots;
+    logic            more_slots;
     logic            pop;
     logic [1:0]      count_next;
     logic            head_from_push;
     logic            head_from_next;
 
-    // The first grant of a two-slot edit keeps the head; the forced second
-    // grant in the following cycle retires it.
-    assign first_of_two   = grant && head_two_slot && !second_slot;
-    assign pop            = grant && !first_of_two;
+    // The grants of an edit's slots before its last keep the head; the
+    // forced grant of its last slot retires it.
+    assign more_slots     = grant && slot_index + 2'd1 != slots;
+    assign pop            = grant && !more_slots;
     assign count_next     = count + {1'b0, push} - {1'b0, pop};
     assign head_from_push = push && (count == 2'd0 || (count == 2'd1 && pop));
     assign head_from_next = pop && count == 2'd2;
@@ -99,11 +100,12 @@ module hvc_coproc_thread
             read_slot   <= 1'b0;
             write_slot  <= 1'b0;
             space       <= 1'b1;
-            second_slot <= 1'b0;
+            slot_index  <= '0;
         end else begin
             count       <= count_next;
             space       <= count_next != 2'd2;
-            second_slot <= first_of_two;
+            if (grant)
+                slot_index <= more_slots ? slot_index + 2'd1 : 2'd0;
             if (push)
                 write_slot <= !write_slot;
             if (pop)
@@ -123,7 +125,7 @@ module hvc_coproc_thread
     // Head descriptor
     // ------------------------------------------------------------------------
 
-    // {bank set, two slots, writes, moves}, formed by the engine's unit at a
+    // {bank set, slots, writes, moves}, formed by the engine's unit at a
     // push into the head and by the shared unit after any other change of the
     // head or of the window.  The fields needed only at the grant are kept in
     // the memories of the units, and the source bit tells which one holds
@@ -131,13 +133,12 @@ module hvc_coproc_thread
     logic        valid;
     logic        describe;
     logic        described_source;
-    logic [10:0] descriptor;
+    logic [11:0] descriptor;
     logic [7:0]  bank_set;
-    logic        two_slot;
     logic        writes;
     logic        moves;
 
-    assign {bank_set, two_slot, writes, moves} = descriptor;
+    assign {bank_set, slots, writes, moves} = descriptor;
 
     // ------------------------------------------------------------------------
     // Window state
@@ -290,7 +291,7 @@ module hvc_coproc_thread
             held_bank      <= candidate && bank_blocked;
         end
 
-    assign head_two_slot  = two_slot;
+    assign head_slots     = slots;
     assign head_bank_set  = bank_set;
     assign head_described = described_source;
 

@@ -8,11 +8,14 @@
 Writes a transaction file in which all 32 threads run P packets each. A packet
 is a load, up to 14 requests of every kind and a release. Offsets are mostly in
 range, a few are refused, and edits grow and shrink the header up to the
-256-byte ring. About PERCENT of the packets hammer header bytes 0 to 15 (one
-bank) with extracts and modifies, as the ten-request program does. The next
-packet of a thread is sometimes loaded before the current one is released, so
-threads hold both windows. Threads are interleaved at random, with waits and
-error injections in between. The same seed gives the same file.
+256-byte ring. A quarter of the edits, and more of those on headers above 200
+bytes, sit near the middle of the header, so that some take two or three
+slots. About PERCENT of the packets hammer header bytes 0 to 7 (word 4, one
+bank) with extracts and modifies, as the ten-request program does with bytes
+0 to 15. The next packet of a thread is sometimes loaded before the current
+one is released, so threads hold both windows. Threads are interleaved at
+random, with waits and error injections in between. The same seed gives the
+same file.
 """
 
 import argparse
@@ -45,13 +48,17 @@ def edit_request(rng, length, code):
     """Return (line, new length)."""
     n = rng.randint(1, 8)
     refuse = rng.random() < 0.04
+    middle = rng.random() < (0.6 if length > 200 else 0.25)
     if code == "insert":
         if refuse or length + n > 256:
             p = rng.randint(0, 255) if not refuse else length + rng.randint(1, 8)
             p = min(p, 255)
             ok = p <= length and length + n <= 256
         else:
-            p = rng.randint(0, length)
+            if middle:
+                p = min(length, rng.randint(max(0, length // 2 - 6), length // 2 + 2))
+            else:
+                p = rng.randint(0, length)
             ok = True
         line = f"insert {{e}} {{t}} {p} {n} 0x{rng.getrandbits(32):08X}"
         return line, length + n if ok else length
@@ -59,7 +66,10 @@ def edit_request(rng, length, code):
         p = min(255, max(0, length - n + rng.randint(1, 8)))
         ok = p + n <= length
     else:
-        p = rng.randint(0, length - n)
+        if middle:
+            p = min(length - n, rng.randint(max(0, (length - n) // 2 - 4), (length - n) // 2 + 4))
+        else:
+            p = rng.randint(0, length - n)
         ok = True
     return f"delete {{e}} {{t}} {p} {n}", length - n if ok else length
 
@@ -68,8 +78,8 @@ def packet_requests(rng, length, hammer):
     lines = []
     if hammer:
         for _ in range(5):
-            offset = rng.randint(0, 96)
             width = rng.randint(1, 32)
+            offset = rng.randint(0, 64 - width)
             lines.append(f"extract {{e}} {{t}} {offset} {width}")
             lines.append(f"modify {{e}} {{t}} {offset} {width} 0x{rng.getrandbits(32):08X}")
         return lines
@@ -139,13 +149,13 @@ def main():
             positions[g] += 1
             if isinstance(item, tuple):
                 _, engine, thread, length, text = item
-                words = (length + 15) // 16
+                words = (length + 7) // 8
                 if words and rng.random() * 100 < args.inject:
-                    word = 2 + rng.randrange(min(words, 14))
+                    word = (4 + rng.randrange(words)) % 32
                     if rng.random() < 0.5:
-                        lines.append(f"inject {engine} {word} single {rng.randint(0, 136)}")
+                        lines.append(f"inject {engine} {word} single {rng.randint(0, 71)}")
                     else:
-                        first, second = rng.sample(range(137), 2)
+                        first, second = rng.sample(range(72), 2)
                         lines.append(f"inject {engine} {word} double {first} {second}")
                 lines.append(f"load {engine} {thread} {length} {text}")
             else:

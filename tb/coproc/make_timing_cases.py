@@ -6,12 +6,13 @@
 """Usage: make_timing_cases.py [DIRECTORY]
 
 Writes the transaction files of tests/cases/coproc_tb/. Each file names the
-testbench runs it needs (`# tb-run PLUSARGS`), the back-to-back patterns
-that every run must reach (`# tb-require NAME`) and the COPROC counters that
-must end above zero (`# tb-require-counter NAME`). The model ignores these as
-comments.
+testbench runs it needs (`# tb-run PLUSARGS`), the events (back-to-back
+patterns, bank sharing of the access paths) that every run must reach
+(`# tb-require NAME`) and the COPROC counters that must end above zero
+(`# tb-require-counter NAME`). The model ignores these as comments.
 """
 
+import functools
 import os
 import random
 import sys
@@ -43,6 +44,112 @@ def preamble(title, runs, requires, counters=()):
 
 def threads(every=True):
     return [(e, t) for e in range(4) for t in range(8)] if every else [(e, 0) for e in range(4)]
+
+
+# ----------------------------------------------------------------------------
+# Window start and length of one header
+# ----------------------------------------------------------------------------
+
+class Header:
+    """Start and length of a window, and the span each edit touches."""
+
+    def __init__(self, length, start=32):
+        self.start = start
+        self.length = length
+
+    def plan(self, kind, p, n):
+        """Slots, move direction and wrap of an edit, or None if it is refused.
+
+        low and high bound the header bytes of the span after the edit."""
+        start, length = self.start, self.length
+        insert = kind == "insert"
+        if (insert and (p > length or length + n > 256)) or (not insert and p + n > length):
+            return None
+        front = p <= length - p if insert else p <= length - p - n
+        if insert and front:
+            first, span, moved = start - n, p + n, start - n
+        elif insert:
+            first, span, moved = start + p, length - p + n, start
+        elif front:
+            first, span, moved = start, p + n, start + n
+        else:
+            first, span, moved = start + p, length - p, start
+        if insert:
+            low, high = (0, p + n) if front else (p, length + n)
+        else:
+            low, high = (0, p) if front else (p, length - n)
+        first %= 256
+        words = (first % 8 + span + 7) // 8
+        return {"slots": (words + 7) // 8, "up": front != insert, "wraps": first + span > 256,
+                "moved": moved % 256, "length": length + n if insert else length - n,
+                "low": low, "high": high}
+
+    def edit(self, kind, p, n):
+        plan = self.plan(kind, p, n)
+        if plan is None:
+            raise ValueError(f"{kind} {p} {n} refused at start {self.start}, length {self.length}")
+        self.start, self.length = plan["moved"], plan["length"]
+        return plan
+
+
+def edit_line(e, t, kind, p, n):
+    if kind == "insert":
+        return f"insert {e} {t} {p} {n} 0x{rng.getrandbits(32):08X}"
+    return f"delete {e} {t} {p} {n}"
+
+
+def reshape(e, t, state, start, length):
+    """Front pushes or pops and back appends or pops from state to start and length."""
+    lines = []
+    down = (state.start - start) % 256
+    up = (start - state.start) % 256
+    moved = state.length + down if down <= up else state.length - up
+    change = length - moved
+    while change < 0:
+        n = min(8, -change)
+        lines.append(edit_line(e, t, "delete", state.length - n, n))
+        state.edit("delete", state.length - n, n)
+        change += n
+    distance = down if down <= up else up
+    while distance > 0:
+        n = min(8, distance)
+        kind = "insert" if down <= up else "delete"
+        lines.append(edit_line(e, t, kind, 0, n))
+        state.edit(kind, 0, n)
+        distance -= n
+    while change > 0:
+        n = min(8, change)
+        lines.append(edit_line(e, t, "insert", state.length, n))
+        state.edit("insert", state.length, n)
+        change -= n
+    assert (state.start, state.length) == (start, length)
+    return lines
+
+
+def find_edit(state, kind, up, slots, wraps, aligned=False):
+    """Nearest start and length from which an edit has the wanted slots, direction and wrap.
+
+    Returns (start, length, p, n). With aligned set, the start and length move
+    in steps of 8, so every reshaping edit writes whole words of its own."""
+    return nearest_edit(state.start, state.length, kind, up, slots, wraps, aligned)
+
+
+@functools.lru_cache(maxsize=None)
+def nearest_edit(first_start, first_length, kind, up, slots, wraps, aligned):
+    step = 8 if aligned else 1
+    candidates = []
+    for shift in range(-64, 65, step):
+        for length in range(224 + first_length % step, 257, step):
+            cost = abs(shift) + abs(length - (first_length - shift))
+            candidates.append((cost, (first_start + shift) % 256, length))
+    for cost, start, length in sorted(candidates):
+        trial = Header(length, start)
+        for p in range(length + 1):
+            for n in (8, 7, 6, 5, 4, 3, 2, 1):
+                plan = trial.plan(kind, p, n)
+                if plan and (plan["up"], plan["slots"], plan["wraps"]) == (up, slots, wraps):
+                    return start, length, p, n
+    raise AssertionError(f"no {kind} of {slots} slots, up {up}, wraps {wraps}")
 
 
 # ----------------------------------------------------------------------------
@@ -128,7 +235,8 @@ def push_then_edit():
 
 
 def hammer_banks():
-    lines = preamble("All threads hammer header bytes 0 to 15 while every loader and rewriter runs",
+    lines = preamble("All threads hammer header bytes 0 to 7 (word 4, bank 4) while every loader and "
+                     "rewriter runs",
                      [FULL_SPEED, GAPS, "+barrel=1 +enable_percent=100 +gap_percent=0"], [],
                      ["bank_conflicts", "starved"])
     for packet in range(8):
@@ -136,8 +244,8 @@ def hammer_banks():
             lines.append(f"load {e} {t} 124 {ipv4_header(124)}")
         for step in range(5):
             for e, t in threads():
-                offset = rng.randrange(0, 97)
                 width = rng.randint(1, 32)
+                offset = rng.randint(0, 64 - width)
                 lines.append(f"extract {e} {t} {offset} {width}")
                 lines.append(f"modify {e} {t} {offset} {width} 0x{rng.getrandbits(32):08X}")
         for e, t in threads():
@@ -148,7 +256,7 @@ def hammer_banks():
 def headroom_fresh():
     lines = preamble("Pushes into headroom that has never been written since reset",
                      [FULL_SPEED, GAPS], ["b2b insert-insert"])
-    lines.append("# front pushes run the start down through words 1 and 0")
+    lines.append("# front pushes run the start down through words 3 to 0")
     for e, t in threads():
         lines.append(f"load {e} {t} 48 {header(48)}")
         for step in range(4):
@@ -156,7 +264,7 @@ def headroom_fresh():
         lines.append(f"extract {e} {t} 0 32")
         lines.append(f"length {e} {t}")
         lines.append(f"release {e} {t} 0")
-    lines.append("# the second buffer: pushes past byte 0 into word 15, and back inserts into words 5 and 6")
+    lines.append("# the second buffer: pushes past byte 0 into word 31, and back inserts into words 9 to 13")
     for e, t in threads():
         lines.append(f"load {e} {t} 40 {header(40)}")
         for step in range(5):
@@ -174,8 +282,9 @@ def two_slot_edits():
     lines = preamble("Two-slot edits of grown headers with requests right behind them",
                      [FULL_SPEED, GAPS], ["b2b insert-extract", "b2b delete-extract"])
     for e, t in threads():
+        state = Header(192)
         lines.append(f"load {e} {t} 192 {header(192)}")
-        # grow to 217 bytes with the start at 7
+        # grow to 233 bytes with the start at 7
         lines.append(f"insert {e} {t} 192 8 0x{rng.getrandbits(32):08X}")
         lines.append(f"insert {e} {t} 200 8 0x{rng.getrandbits(32):08X}")
         lines.append(f"insert {e} {t} 0 8 0x{rng.getrandbits(32):08X}")
@@ -183,15 +292,16 @@ def two_slot_edits():
         lines.append(f"insert {e} {t} 0 8 0x{rng.getrandbits(32):08X}")
         lines.append(f"insert {e} {t} 0 1 0x{rng.getrandbits(8):02X}")
         lines.append(f"length {e} {t}")
-        # middle edits whose spans cover nine words
-        lines.append(f"insert {e} {t} 108 8 0x{rng.getrandbits(32):08X}")
-        lines.append(f"extract {e} {t} 864 32")
-        lines.append(f"insert {e} {t} 112 8 0x{rng.getrandbits(32):08X}")
-        lines.append(f"extract {e} {t} 0 32")
-        lines.append(f"delete {e} {t} 110 8")
-        lines.append(f"extract {e} {t} 880 32")
-        lines.append(f"delete {e} {t} 120 8")
-        lines.append(f"extract {e} {t} 1600 32")
+        for kind, p, n in (("insert", 192, 8), ("insert", 200, 8), ("insert", 0, 8), ("insert", 0, 8),
+                           ("insert", 0, 8), ("insert", 0, 1)):
+            state.edit(kind, p, n)
+        assert (state.start, state.length) == (7, 233)
+        # middle edits whose spans cover sixteen words, three of them across byte 255
+        for kind, p, n, field in (("insert", 108, 8, 864), ("insert", 112, 8, 0),
+                                  ("delete", 110, 8, 880), ("delete", 120, 8, 1600)):
+            assert state.edit(kind, p, n)["slots"] == 2
+            lines.append(edit_line(e, t, kind, p, n))
+            lines.append(f"extract {e} {t} {field} 32")
         lines.append(f"release {e} {t} 0")
     return lines
 
@@ -202,12 +312,12 @@ def ecc_back_to_back():
     for e in range(4):
         for t in range(8):
             kind = "single" if t % 2 == 0 else "double"
-            word = 2 + t % 4
-            bits = f"{rng.randrange(137)}" if kind == "single" else " ".join(
-                str(b) for b in rng.sample(range(137), 2))
+            word = 4 + t % 4
+            bits = f"{rng.randrange(72)}" if kind == "single" else " ".join(
+                str(b) for b in rng.sample(range(72), 2))
             lines.append(f"inject {e} {word} {kind} {bits}")
             lines.append(f"load {e} {t} 64 {ipv4_header(64)}")
-            field = 128 * (word - 2) + 40
+            field = 64 * (word - 4) + 40
             lines.append(f"modify {e} {t} {field} 8 0x{rng.getrandbits(8):02X}")
             lines.append(f"extract {e} {t} {field} 16")
             lines.append(f"extract {e} {t} {field} 16")
@@ -259,7 +369,7 @@ def high_offsets():
 
 
 def full_ring():
-    lines = preamble("A full 256-byte ring with an unaligned start, read as 17 words", [FULL_SPEED, GAPS],
+    lines = preamble("A full 256-byte ring with an unaligned start, read as 33 words", [FULL_SPEED, GAPS],
                      ["b2b insert-insert"])
     for e, t in threads():
         lines.append(f"load {e} {t} 192 {header(192)}")
@@ -281,6 +391,98 @@ def full_ring():
     return lines
 
 
+def slot_edits():
+    lines = preamble("One-, two- and three-slot edits of both move directions, some across byte 255, "
+                     "with requests right behind",
+                     [FULL_SPEED, GAPS, BARREL],
+                     ["b2b insert-extract", "b2b insert-modify", "b2b delete-extract",
+                      "b2b delete-modify"])
+    lines.append("# A LENGTH empties the thread's queue before each edit, and only the multi-slot")
+    lines.append("# edits are followed at once by an extract or modify.")
+    targets = [(kind, up, slots, wraps) for kind in ("insert", "delete") for up in (False, True)
+               for slots in (1, 2, 3) for wraps in (False, True)]
+    for index, (e, t) in enumerate(threads()):
+        state = Header(192)
+        lines.append(f"load {e} {t} 192 {header(192)}")
+        for step in range(6):
+            kind, up, slots, wraps = targets[(6 * index + step) % len(targets)]
+            start, length, p, n = find_edit(state, kind, up, slots, wraps)
+            lines += reshape(e, t, state, start, length)
+            lines.append(f"length {e} {t}")
+            plan = state.edit(kind, p, n)
+            lines.append(edit_line(e, t, kind, p, n))
+            if slots == 1:
+                lines.append(f"length {e} {t}")
+                continue
+            low, high = 8 * plan["low"], 8 * plan["high"]
+            if step % 2:
+                lines.append(f"modify {e} {t} {low} 32 0x{rng.getrandbits(32):08X}")
+                lines.append(f"extract {e} {t} {high - 32} 32")
+            else:
+                lines.append(f"extract {e} {t} {high - 32} 32")
+                lines.append(f"modify {e} {t} {low + 8} 16 0x{rng.getrandbits(16):04X}")
+            lines.append(f"extract {e} {t} {low} 32")
+        lines.append(f"release {e} {t} 0")
+    return lines
+
+
+def three_slot_extract():
+    lines = preamble("Extracts right behind three-slot edits of the same words",
+                     [FULL_SPEED, GAPS, BARREL], ["b2b insert-extract", "b2b delete-extract"],
+                     ["interlock_stalls"])
+    targets = [(kind, up, wraps) for kind in ("insert", "delete") for up in (False, True)
+               for wraps in (False, True)]
+    for round_index in range(2):
+        lines.append("# loads, then pushes, pops and appends of whole words, so none of them interlocks")
+        edits = []
+        for index, (e, t) in enumerate(threads()):
+            kind, up, wraps = targets[(index + round_index) % len(targets)]
+            state = Header(192)
+            start, length, p, n = find_edit(state, kind, up, 3, wraps, aligned=True)
+            lines.append(f"load {e} {t} 192 {header(192)}")
+            lines += reshape(e, t, state, start, length)
+            edits.append((e, t, state, kind, p, n))
+        lines.append("wait 2000")
+        lines.append("# each edit, then extracts at both ends of its span, one of them in its last slot")
+        for e, t, state, kind, p, n in edits:
+            plan = state.edit(kind, p, n)
+            assert plan["slots"] == 3
+            lines.append(edit_line(e, t, kind, p, n))
+            lines.append(f"extract {e} {t} {8 * plan['high'] - 32} 32")
+            lines.append(f"extract {e} {t} {8 * plan['low']} 32")
+            lines.append(f"release {e} {t} 0")
+        lines.append("wait 200")
+    return lines
+
+
+def path_ties():
+    lines = preamble("Loaders and rewriters of both access paths on one bank",
+                     [FULL_SPEED, GAPS],
+                     ["write paths want one bank", "read paths want one bank", "write path ties",
+                      "read path ties"])
+    lines.append("# engines 0 and 2 alone: one port on each path, so every shared bank is a tie")
+    for round_index in range(6):
+        for t in range(8):
+            for e in (0, 2):
+                lines.append(f"load {e} {t} 128 {header(128)}")
+        for t in range(8):
+            for e in (0, 2):
+                # starts 8 or 16 bytes apart put the two rewriters on one bank
+                for _ in range((t + e + round_index) % 3):
+                    lines.append(f"delete {e} {t} 0 8")
+                lines.append(f"extract {e} {t} 0 32")
+                lines.append(f"release {e} {t} 0")
+    lines.append("wait 400")
+    lines.append("# all four engines: two ports on each path")
+    for round_index in range(2):
+        for e, t in threads():
+            lines.append(f"load {e} {t} 96 {header(96)}")
+        for e, t in threads():
+            lines.append(f"extract {e} {t} 0 32")
+            lines.append(f"release {e} {t} 0")
+    return lines
+
+
 CASES = {
     "interlock_extract": interlock_extract,
     "release_after_write": release_after_write,
@@ -293,6 +495,9 @@ CASES = {
     "gated_engines": gated_engines,
     "high_offsets": high_offsets,
     "full_ring": full_ring,
+    "slot_edits": slot_edits,
+    "three_slot_extract": three_slot_extract,
+    "path_ties": path_ties,
 }
 
 

@@ -10,7 +10,7 @@ command file that tb_hvc_coproc.sv reads:
 
     W CYCLES LINE
     I ENGINE WORD COUNT BIT0 BIT1 LINE
-    L ENGINE THREAD LENGTH WORDS LINE, then WORDS lines of 32 hex digits
+    L ENGINE THREAD LENGTH WORDS LINE, then WORDS lines of 16 hex digits
     R ENGINE THREAD CODE OFFSET SIZE VALUE LINE
     E
 
@@ -22,6 +22,10 @@ on anything it cannot parse or drive onto the ports.
 import sys
 
 CODES = {"extract": 0, "modify": 1, "insert": 2, "delete": 3, "length": 4, "release": 5}
+
+WORD_BYTES   = 8
+WINDOW_WORDS = 32
+STORED_BITS  = 72
 
 
 class OpsError(Exception):
@@ -52,14 +56,14 @@ def convert_line(words):
     if command == "inject":
         expect_size(words, 5, 6)
         engine = number(words[1], 0, 3, "engine")
-        word = number(words[2], 0, 15, "word")
-        first = number(words[4], 0, 136, "bit")
+        word = number(words[2], 0, WINDOW_WORDS - 1, "word")
+        first = number(words[4], 0, STORED_BITS - 1, "bit")
         if words[3] == "single":
             expect_size(words, 5)
             return [f"I {engine} {word} 1 {first} 0"]
         if words[3] == "double":
             expect_size(words, 6)
-            second = number(words[5], 0, 136, "bit")
+            second = number(words[5], 0, STORED_BITS - 1, "bit")
             return [f"I {engine} {word} 2 {first} {second}"]
         raise OpsError("inject kind must be single or double")
 
@@ -79,10 +83,10 @@ def convert_line(words):
             raise OpsError("header is not hex")
         if len(header) != length:
             raise OpsError(f"header has {len(header)} bytes, length says {length}")
-        count = (length + 15) // 16
-        padded = header + bytes(16 * count - length)
+        count = (length + WORD_BYTES - 1) // WORD_BYTES
+        padded = header + bytes(WORD_BYTES * count - length)
         lines = [f"L {engine} {thread} {length} {count}"]
-        lines += [padded[16 * i:16 * i + 16].hex() for i in range(count)]
+        lines += [padded[WORD_BYTES * i:WORD_BYTES * (i + 1)].hex() for i in range(count)]
         return lines
 
     if command not in CODES:

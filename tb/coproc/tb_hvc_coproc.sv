@@ -10,6 +10,9 @@ module tb_hvc_coproc;
     localparam int ENGINES      = 4;
     localparam int THREADS      = 8;
     localparam int ALL_THREADS  = ENGINES * THREADS;
+    localparam int WORD_BYTES   = 8;
+    localparam int WINDOW_WORDS = 32;
+    localparam int FIRST_WORD   = 4;      // the loader writes from window byte 32 up
 
     localparam int CODE_EXTRACT = 0;
     localparam int CODE_MODIFY  = 1;
@@ -51,8 +54,8 @@ module tb_hvc_coproc;
     logic [3:0][31:0]   response_data;
     logic [3:0]         load_valid;
     logic [3:0][3:0]    load_buffer;
-    logic [3:0][3:0]    load_word;
-    logic [3:0][127:0]  load_data;
+    logic [3:0][4:0]    load_word;
+    logic [3:0][63:0]   load_data;
     logic [3:0]         load_ready;
     logic [3:0]         load_done_valid;
     logic [3:0][3:0]    load_done_buffer;
@@ -65,10 +68,10 @@ module tb_hvc_coproc;
     logic [3:0][1:0]    release_action;
     logic [3:0]         read_valid;
     logic [3:0][3:0]    read_buffer;
-    logic [3:0][3:0]    read_word;
+    logic [3:0][4:0]    read_word;
     logic [3:0]         read_ready;
     logic [3:0]         read_data_valid;
-    logic [3:0][127:0]  read_data;
+    logic [3:0][63:0]   read_data;
     logic [3:0]         read_error;
     logic               register_select;
     logic               register_write;
@@ -187,14 +190,14 @@ module tb_hvc_coproc;
     } command_t;
 
     command_t      commands[$];
-    logic [127:0]  load_words[$];
+    logic [63:0]   load_words[$];
 
     task automatic read_commands();
         int            fd;
         int            count;
         string         kind;
         command_t      command;
-        logic [127:0]  word;
+        logic [63:0]   word;
         fd = $fopen(ops_path, "r");
         if (fd == 0) begin
             $display("TB-ERROR cannot open %s", ops_path);
@@ -575,7 +578,7 @@ module tb_hvc_coproc;
             0: begin
                 inject_pending                          = 1;
                 inject_engine                           = register_current.engine;
-                inject_word                             = int'(register_current.data[7:4]);
+                inject_word                             = int'(register_current.data[28:24]);
                 inject_written[register_current.engine] = 1;
             end
             1: begin
@@ -698,8 +701,9 @@ module tb_hvc_coproc;
                     end else if (!inject_pending && !inject_queued()) begin
                         // One register serves every engine, so an earlier arm must be used first.
                         queue_register(1, REG_INJECT,
-                                       {8'd0, 8'(command.inject_count == 2 ? command.inject_bit1 : 0),
-                                        8'(command.inject_bit0), 4'(command.inject_word),
+                                       {3'd0, 5'(command.inject_word),
+                                        8'(command.inject_count == 2 ? command.inject_bit1 : 0),
+                                        8'(command.inject_bit0), 4'd0,
                                         2'(engine), 1'(command.inject_count == 2), 1'b1},
                                        0, engine);
                         trace($sformatf("inject %0d word %0d bits %0d %0d", engine, command.inject_word,
@@ -728,7 +732,7 @@ module tb_hvc_coproc;
                     end else begin
                         load_valid[engine]  = 1'b1;
                         load_buffer[engine] = 4'({command.thread, loader_buffer[engine][0]});
-                        load_word[engine]   = 4'((2 + loader_index[engine]) % 16);
+                        load_word[engine]   = 5'((FIRST_WORD + loader_index[engine]) % WINDOW_WORDS);
                         load_data[engine]   = load_words[command.data_index + loader_index[engine]];
                     end
                 end
@@ -778,7 +782,7 @@ module tb_hvc_coproc;
                 loader_wait[engine]++;
                 if (loader_wait[engine] == bank_wait_limit + 1)
                     fail("bank_starvation", $sformatf("loader %0d word %0d waited more than %0d cycles",
-                                                       engine, (2 + loader_index[engine]) % 16,
+                                                       engine, load_word[engine],
                                                        bank_wait_limit));
             end
         end
@@ -789,7 +793,7 @@ module tb_hvc_coproc;
             window_ready_cycle[global_thread].push_back(now + 1);
             if (loader_injected[engine]) begin
                 inject_pending = 0;
-                if (inject_word >= 2 && inject_word < 2 + command.words)
+                if ((inject_word - FIRST_WORD + WINDOW_WORDS) % WINDOW_WORDS < command.words)
                     queue_register(0, REG_INJECT, '0, 1, engine);
             end
             loader_state[engine] = LOADER_IDLE;
@@ -821,7 +825,7 @@ module tb_hvc_coproc;
     int            rewriter_gap[ENGINES];
     longint        rewriter_due[ENGINES][$];
     int            rewriter_due_word[ENGINES][$];
-    logic [127:0]  rewriter_image[ENGINES][16];
+    logic [63:0]   rewriter_image[ENGINES][WINDOW_WORDS];
     bit            rewriter_bad_word[ENGINES];
 
     function automatic void drive_rewriter(int engine);
@@ -835,7 +839,8 @@ module tb_hvc_coproc;
             rewriter_release[engine]  = entry;
             rewriter_busy[engine]     = 1;
             rewriter_words[engine]    = entry.length == 0 ? 0 :
-                                        ((entry.start % 16) + entry.length + 15) / 16;
+                                        ((entry.start % WORD_BYTES) + entry.length + WORD_BYTES - 1) /
+                                        WORD_BYTES;
             rewriter_issued[engine]   = 0;
             rewriter_received[engine] = 0;
             rewriter_wait[engine]     = 0;
@@ -851,7 +856,8 @@ module tb_hvc_coproc;
             end else begin
                 read_valid[engine]  = 1'b1;
                 read_buffer[engine] = 4'({3'(entry.thread % THREADS), 1'(entry.buffer)});
-                read_word[engine]   = 4'((entry.start / 16 + rewriter_issued[engine]) % 16);
+                read_word[engine]   = 5'((entry.start / WORD_BYTES + rewriter_issued[engine]) %
+                                             WINDOW_WORDS);
             end
         end
     endfunction
@@ -861,7 +867,7 @@ module tb_hvc_coproc;
         int       word;
         string    text;
         int       byte_index;
-        logic [127:0] data;
+        logic [63:0]  data;
 
         // read data two cycles after the read was taken
         if (rewriter_due[engine].size() != 0 && rewriter_due[engine][0] == now) begin
@@ -910,8 +916,8 @@ module tb_hvc_coproc;
                 text = "";
                 for (int i = 0; i < entry.length; i++) begin
                     byte_index = (entry.start + i) % 256;
-                    data       = rewriter_image[engine][byte_index / 16];
-                    text       = {text, $sformatf("%02x", data[127 - 8 * (byte_index % 16) -: 8])};
+                    data       = rewriter_image[engine][byte_index / WORD_BYTES];
+                    text       = {text, $sformatf("%02x", data[63 - 8 * (byte_index % WORD_BYTES) -: 8])};
                 end
             end
             output_lines[entry.thread][2 * entry.order + 1] =
@@ -969,6 +975,53 @@ module tb_hvc_coproc;
         entry.order = request.order;
         rewriter_queue[engine].push_back(entry);
         release_seen[global_thread]++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Access paths
+    // ------------------------------------------------------------------------
+
+    // Loaders 0 and 1 share write path 0 and loaders 2 and 3 write path 1, and
+    // the rewriters pair up in the same way on the two read paths.
+    int tie_winner[2] = '{-1, -1};
+
+    function automatic void sample_paths(int kind, logic [3:0] valid, logic [3:0] ready,
+                                         logic [3:0][4:0] word);
+        string name;
+        bit    taken[4];
+        bit    shared;
+        int    winner;
+        name = kind == 0 ? "write" : "read";
+        for (int e = 0; e < ENGINES; e++) taken[e] = valid[e] && ready[e];
+
+        for (int path = 0; path < 2; path++)
+            if (taken[2 * path] && taken[2 * path + 1])
+                fail("access_path", $sformatf("%s path %0d took two words in one cycle", name, path));
+        shared = 0;
+        for (int a = 0; a < 2; a++)
+            for (int b = 2; b < 4; b++)
+                if (valid[a] && valid[b] && word[a][2:0] == word[b][2:0]) begin
+                    shared = 1;
+                    if (taken[a] && taken[b])
+                        fail("access_path", $sformatf("%s paths both took bank %0d (ports %0d and %0d)",
+                                                      name, word[a][2:0], a, b));
+                end
+        if (!shared) return;
+        count_event($sformatf("%s paths want one bank", name));
+
+        // A tie is judged only when each path has one port waiting and exactly
+        // one path is served, so the path's choice and the slot's port use do
+        // not blur it. Any other cycle with a shared bank forgets the last winner.
+        if (int'(valid[0]) + int'(valid[1]) == 1 && int'(valid[2]) + int'(valid[3]) == 1 &&
+            (taken[0] || taken[1]) != (taken[2] || taken[3])) begin
+            winner = (taken[0] || taken[1]) ? 0 : 1;
+            count_event($sformatf("%s path ties", name));
+            if (tie_winner[kind] == winner)
+                fail("path_tie", $sformatf("%s path %0d won two ties in a row", name, winner));
+            tie_winner[kind] = winner;
+        end else begin
+            tie_winner[kind] = -1;
+        end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1115,6 +1168,8 @@ module tb_hvc_coproc;
                 sample_release(e);
                 sample_rewriter(e);
             end
+            sample_paths(0, load_valid, load_ready, load_word);
+            sample_paths(1, read_valid, read_ready, read_word);
             sample_register();
 
             if (now - last_progress > longint'(stall_limit)) begin
