@@ -24,8 +24,8 @@ module hvc_loader (
     // window writes
     output logic         load_valid,
     output logic [3:0]   load_buffer,
-    output logic [3:0]   load_word,
-    output logic [127:0] load_data,
+    output logic [4:0]   load_word,
+    output logic [63:0]  load_data,
     input  logic         load_ready,
     output logic         load_done_valid,
     output logic [3:0]   load_done_buffer,
@@ -81,16 +81,16 @@ module hvc_loader (
     // ------------------------------------------------------------------------
 
     // Store word i lands in staging lane i mod 8, so window word m uses the
-    // lanes of slot m mod 2.  A read is issued only while its word has a free
+    // lanes of slot m mod 4.  A read is issued only while its word has a free
     // slot, because store data cannot be held off.
     logic [6:0] request_left;
     logic [3:0] ahead;
     logic [3:0] landed;
     logic [1:0] outstanding;
     logic [2:0] arrival_lane;
-    logic [4:0] stage_left;
-    logic [4:0] write_left;
-    logic       staging_slot;
+    logic [5:0] stage_left;
+    logic [5:0] write_left;
+    logic [1:0] staging_slot;
     logic       store_fetch;
     logic       store_request;
     logic       store_return;
@@ -121,22 +121,22 @@ module hvc_loader (
     // Staging
     // ------------------------------------------------------------------------
 
-    // Two slots of four lanes, lane 4s + l is bits 127 - 32l of slot s.
+    // Four slots of two lanes, lane 2s + l is bits 63 - 32l of slot s.
     // A slot is read in its stage cycle and the RAM output stands in for the
-    // load_data register.  Words landing meanwhile go to the other slot, so
-    // the read never meets a write of its own address.
-    logic [127:0] staged;
+    // load_data register.  Words landing meanwhile go to later slots, so the
+    // read never meets a write of its own address.
+    logic [63:0] staged;
 
     hvc_ram_sdp #(
-        .WIDTH     (128),
-        .DEPTH     (2),
-        .MASK_BITS (4)
+        .WIDTH     (64),
+        .DEPTH     (4),
+        .MASK_BITS (2)
     ) staging (
         .clock         (clock),
         .write_enable  (store_return),
-        .write_address (arrival_lane[2]),
-        .write_data    ({4{store_read_data}}),
-        .write_mask    (4'b1000 >> arrival_lane[1:0]),
+        .write_address (arrival_lane[2:1]),
+        .write_data    ({2{store_read_data}}),
+        .write_mask    (2'b10 >> arrival_lane[0]),
         .read_enable   (stage),
         .read_address  (staging_slot),
         .read_data     (staged)
@@ -149,8 +149,8 @@ module hvc_loader (
             outstanding  <= '0;
             arrival_lane <= '0;
         end else begin
-            ahead        <= ahead  + {3'b0, store_request} - (stage ? 4'd4 : 4'd0);
-            landed       <= landed + {3'b0, store_return}  - (stage ? 4'd4 : 4'd0);
+            ahead        <= ahead  + {3'b0, store_request} - (stage ? 4'd2 : 4'd0);
+            landed       <= landed + {3'b0, store_return}  - (stage ? 4'd2 : 4'd0);
             outstanding  <= outstanding + {1'b0, store_request} - {1'b0, store_return};
             if (store_return)
                 arrival_lane <= arrival_lane + 1'b1;
@@ -160,50 +160,50 @@ module hvc_loader (
     // Window writes
     // ------------------------------------------------------------------------
 
-    // A window word is complete with four store words landed, or when the
+    // A window word is complete with two store words landed, or when the
     // last store word of the header has landed.
     logic         word_complete;
     logic         last_staged;
-    logic [4:0]   tail_count;
-    logic [15:0]  tail_bytes;
-    logic [15:0]  byte_keep;
+    logic [3:0]   tail_count;
+    logic [7:0]   tail_bytes;
+    logic [7:0]   byte_keep;
 
-    assign word_complete = landed[3] || landed[2]
+    assign word_complete = landed > 4'd1
                         || (request_left == 7'd0 && outstanding == 2'd0 && landed != 4'd0);
     assign stage         = state == LOADER_COPY && (!load_valid || load_ready)
-                        && stage_left != 5'd0 && word_complete;
+                        && stage_left != 6'd0 && word_complete;
 
     // Bytes at or beyond H' in the last word are written as zero.
-    assign last_staged = stage_left == 5'd1;
-    assign tail_count  = {header_length[3:0] == 4'd0, header_length[3:0]};
-    assign tail_bytes  = 16'(~(17'h1FFFF << tail_count));
+    assign last_staged = stage_left == 6'd1;
+    assign tail_count  = {header_length[2:0] == 3'd0, header_length[2:0]};
+    assign tail_bytes  = 8'(~(9'h1FF << tail_count));
 
     always_ff @(posedge clock)
         if (stage)
-            byte_keep <= {16{!last_staged}} | tail_bytes;
+            byte_keep <= {8{!last_staged}} | tail_bytes;
 
-    for (genvar b = 0; b < 16; b++) begin : tail
-        assign load_data[127 - 8 * b -: 8] = staged[127 - 8 * b -: 8] & {8{byte_keep[b]}};
+    for (genvar b = 0; b < 8; b++) begin : tail
+        assign load_data[63 - 8 * b -: 8] = staged[63 - 8 * b -: 8] & {8{byte_keep[b]}};
     end
 
     always_ff @(posedge clock)
         if (reset) begin
             load_valid   <= 1'b0;
             load_word    <= '0;
-            staging_slot <= 1'b0;
+            staging_slot <= '0;
             stage_left   <= '0;
             write_left   <= '0;
         end else if (frame_take) begin
-            load_word    <= 4'd1;
-            staging_slot <= 1'b0;
-            stage_left   <= 5'((depth_or_length + 9'd15) >> 4);
-            write_left   <= 5'((depth_or_length + 9'd15) >> 4);
+            load_word    <= 5'd3;
+            staging_slot <= 2'd0;
+            stage_left   <= 6'((depth_or_length + 9'd7) >> 3);
+            write_left   <= 6'((depth_or_length + 9'd7) >> 3);
         end else begin
             if (!load_valid || load_ready)
                 load_valid <= stage;
             if (stage) begin
                 load_word    <= load_word + 1'b1;
-                staging_slot <= !staging_slot;
+                staging_slot <= staging_slot + 1'b1;
                 stage_left   <= stage_left - 1'b1;
             end
             if (load_valid && load_ready)
@@ -215,7 +215,7 @@ module hvc_loader (
     // ------------------------------------------------------------------------
 
     logic finished;
-    assign finished = state == LOADER_COPY && write_left == 5'd0;
+    assign finished = state == LOADER_COPY && write_left == 6'd0;
 
     always_ff @(posedge clock)
         if (reset) begin

@@ -31,8 +31,8 @@ module hvc_path (
     // coprocessor port of this engine
     output logic             load_valid,
     output logic [3:0]       load_buffer,
-    output logic [3:0]       load_word,
-    output logic [127:0]     load_data,
+    output logic [4:0]       load_word,
+    output logic [63:0]      load_data,
     input  logic             load_ready,
     output logic             load_done_valid,
     output logic [3:0]       load_done_buffer,
@@ -45,10 +45,10 @@ module hvc_path (
     input  logic [1:0]       release_action,
     output logic             read_valid,
     output logic [3:0]       read_buffer,
-    output logic [3:0]       read_word,
+    output logic [4:0]       read_word,
     input  logic             read_ready,
     input  logic             read_data_valid,
-    input  logic [127:0]     read_data,
+    input  logic [63:0]      read_data,
     input  logic             read_error,
 
     // engine

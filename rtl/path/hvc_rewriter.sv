@@ -23,10 +23,10 @@ module hvc_rewriter (
     // window reads
     output logic         read_valid,
     output logic [3:0]   read_buffer,
-    output logic [3:0]   read_word,
+    output logic [4:0]   read_word,
     input  logic         read_ready,
     input  logic         read_data_valid,
-    input  logic [127:0] read_data,
+    input  logic [63:0]  read_data,
     input  logic         read_error,
 
     // store read port and frame release
@@ -158,7 +158,7 @@ module hvc_rewriter (
     assign header_lanes  = (window_length == 9'd0) ? 8'd0
                          : 8'(header_end[9:2] - {2'b0, window_start[7:2]} + 8'd1);
     assign header_words  = (window_length == 9'd0) ? 6'd0
-                         : 6'(header_end[9:4] - {2'b0, window_start[7:4]} + 6'd1);
+                         : 6'(header_end[9:3] - {2'b0, window_start[7:3]} + 7'd1);
     assign payload_words = (frame_length == {2'b0, header_loaded}) ? 10'd0
                          : 10'({1'b0, payload_end[10:2]} - {3'b0, header_loaded[8:2]} + 10'd1);
 
@@ -185,25 +185,27 @@ module hvc_rewriter (
     // Header reads
     // ------------------------------------------------------------------------
 
-    // Two word buffers; a read is issued only while its data has a buffer to
-    // land in, because the window read data cannot be held off.  Once a frame
-    // is abandoned the rest of its header span is still read and discarded,
-    // so the coprocessor sees every word of the span exactly once.
-    logic [5:0]        header_request_left;
-    logic [1:0]        header_held;
-    logic [2:0]        header_outstanding;
-    logic [1:0]        header_landed;
-    logic              header_write;
-    logic              header_read;
-    logic [1:0][127:0] header_word;
-    logic [1:0]        header_error;
-    logic              header_fetch;
-    logic              header_request;
-    logic              header_return;
-    logic              header_done;
+    // A read is issued only while its data has a buffer to land in, because
+    // the window read data cannot be held off.  An emptied buffer is full
+    // again five or six cycles later, so four buffers of two chunks each are
+    // kept to stream one chunk per cycle while reads wait for busy banks.
+    // Once a frame is abandoned the rest of its header span is still read and
+    // discarded, so the coprocessor sees every word of the span exactly once.
+    logic [5:0]       header_request_left;
+    logic [2:0]       header_held;
+    logic [2:0]       header_outstanding;
+    logic [2:0]       header_landed;
+    logic [1:0]       header_write;
+    logic [1:0]       header_read;
+    logic [3:0][63:0] header_word;
+    logic [3:0]       header_error;
+    logic             header_fetch;
+    logic             header_request;
+    logic             header_return;
+    logic             header_done;
 
     assign header_fetch   = (fetching || stopping) && header_request_left != 6'd0
-                         && (header_held != 2'd2 || stopping);
+                         && (header_held != 3'd4 || stopping);
     assign header_request = (!read_valid || read_ready) && header_fetch && !new_frame;
     assign header_return  = read_data_valid;
 
@@ -215,7 +217,7 @@ module hvc_rewriter (
             header_request_left <= '0;
         end else if (new_frame) begin
             read_buffer         <= buffer;
-            read_word           <= window_start[7:4];
+            read_word           <= window_start[7:3];
             header_request_left <= header_words;
         end else if (!read_valid || read_ready) begin
             read_valid <= header_fetch;
@@ -239,19 +241,19 @@ module hvc_rewriter (
             header_held        <= '0;
             header_outstanding <= '0;
             header_landed      <= '0;
-            header_write       <= 1'b0;
-            header_read        <= 1'b0;
+            header_write       <= '0;
+            header_read        <= '0;
             error_seen         <= 1'b0;
         end else begin
-            header_held        <= header_held + {1'b0, header_request && !stopping} - {1'b0, header_done};
+            header_held        <= header_held + {2'b0, header_request && !stopping} - {2'b0, header_done};
             header_outstanding <= header_outstanding + {2'b0, header_request} - {2'b0, header_return};
-            header_landed      <= header_landed + {1'b0, header_return} - {1'b0, header_done};
+            header_landed      <= header_landed + {2'b0, header_return} - {2'b0, header_done};
             if (header_return) begin
-                header_write <= !header_write;
+                header_write <= header_write + 1'b1;
                 error_seen   <= error_seen | read_error;
             end
             if (header_done)
-                header_read <= !header_read;
+                header_read <= header_read + 1'b1;
         end
 
     // ------------------------------------------------------------------------
@@ -319,7 +321,7 @@ module hvc_rewriter (
     // bytes, then payload chunks are whole store words.  Only the first and
     // last chunk of each part can be partial.
     logic [7:0]   lanes_left;
-    logic [1:0]   lane;
+    logic         lane;
     logic         lane_first;
     logic [9:0]   payload_left;
     logic         payload_first;
@@ -327,7 +329,7 @@ module hvc_rewriter (
     logic         header_phase;
     logic         header_last;
     logic         payload_last;
-    logic [127:0] header_current;
+    logic [63:0]  header_current;
     logic [31:0]  header_lane;
     logic [1:0]   first_byte;
     logic [1:0]   last_byte;
@@ -344,12 +346,9 @@ module hvc_rewriter (
     assign header_last    = lanes_left == 8'd1;
     assign payload_last   = payload_left == 10'd1;
     assign header_current = header_word[header_read];
-    assign header_lane    = lane == 2'd0 ? header_current[127:96]
-                          : lane == 2'd1 ? header_current[95:64]
-                          : lane == 2'd2 ? header_current[63:32]
-                          :                header_current[31:0];
+    assign header_lane    = lane ? header_current[31:0] : header_current[63:32];
 
-    assign chunk_valid = header_phase ? header_landed != 2'd0 : payload_landed != 3'd0;
+    assign chunk_valid = header_phase ? header_landed != 3'd0 : payload_landed != 3'd0;
     assign chunk_data  = header_phase ? header_lane : payload_word[payload_read];
     assign first_byte  = header_phase ? (lane_first ? window_start[1:0] : 2'd0)
                                       : (payload_first ? header_loaded[1:0] : 2'd0);
@@ -360,7 +359,7 @@ module hvc_rewriter (
     assign chunk_count = {1'b0, last_byte} - {1'b0, first_byte} + 3'd1;
 
     assign chunk_taken  = streaming && chunk_valid && chunk_ready;
-    assign header_done  = chunk_taken && header_phase && (lane == 2'd3 || header_last);
+    assign header_done  = chunk_taken && header_phase && (lane || header_last);
     assign payload_done = chunk_taken && !header_phase;
 
     always_ff @(posedge clock)
@@ -372,14 +371,14 @@ module hvc_rewriter (
             payload_first <= 1'b0;
         end else if (new_frame) begin
             lanes_left    <= header_lanes;
-            lane          <= window_start[3:2];
+            lane          <= window_start[2];
             lane_first    <= 1'b1;
             payload_left  <= payload_words;
             payload_first <= 1'b1;
         end else if (chunk_taken) begin
             if (header_phase) begin
                 lanes_left <= lanes_left - 1'b1;
-                lane       <= lane + 1'b1;
+                lane       <= !lane;
                 lane_first <= 1'b0;
             end else begin
                 payload_left  <= payload_left - 1'b1;

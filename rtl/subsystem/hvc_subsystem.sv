@@ -85,8 +85,8 @@ module hvc_subsystem #(
 
     logic [3:0]              load_valid;
     logic [3:0][3:0]         load_buffer;
-    logic [3:0][3:0]         load_word;
-    logic [3:0][127:0]       load_data;
+    logic [3:0][4:0]         load_word;
+    logic [3:0][63:0]        load_data;
     logic [3:0]              load_ready;
     logic [3:0]              load_done_valid;
     logic [3:0][3:0]         load_done_buffer;
@@ -97,10 +97,10 @@ module hvc_subsystem #(
     logic [3:0][1:0]         release_action;
     logic [3:0]              read_valid;
     logic [3:0][3:0]         read_buffer;
-    logic [3:0][3:0]         read_word;
+    logic [3:0][4:0]         read_word;
     logic [3:0]              read_ready;
     logic [3:0]              read_data_valid;
-    logic [3:0][127:0]       read_data;
+    logic [3:0][63:0]        read_data;
     logic [3:0]              read_error;
 
     logic [3:0]              packet_valid;

@@ -349,11 +349,11 @@ def ecc_double():
         for i in range(24):
             flags = []
             if i in (3, 11):
-                flags = ["inject=double:3:77:76"]
+                flags = ["inject=double:6:13:12"]
             elif i == 7:
-                flags = ["inject=single:3:78"]
+                flags = ["inject=single:6:14"]
             elif i == 15:
-                flags = ["inject=double:2:100:99"]
+                flags = ["inject=double:4:36:35"]
             case.frame(port, ipv4(port, rng.choice([64, 128]), rng.randint(2, 255), i), 40, flags)
     for port in (1, 3):
         for i in range(24):
@@ -403,13 +403,13 @@ def dr14():
         for i in range(40):
             flags = []
             if i < 4:
-                # 192-byte headers leave edited contents in words 0, 1 and 9,
-                # and frame 0 of port 0 leaves word 9 poisoned.
+                # 192-byte headers leave edited contents in words 0 to 3 and
+                # 18, and frame 0 of port 0 leaves word 18 poisoned.
                 length = 256
                 if port == 0 and i == 0:
-                    flags = ["inject=double:9:60:61"]
+                    flags = ["inject=double:18:60:61"]
             else:
-                # A 100-byte header grows at its end into word 9 and a 128-byte
+                # A 100-byte header grows at its end into word 18 and a 128-byte
                 # header at its front into the headroom. Frame 16 reuses the
                 # window of frame 0.
                 length = 100 if port % 2 == 0 else 128

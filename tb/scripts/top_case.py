@@ -337,9 +337,9 @@ def inject_value(flag, port):
     double = parts[0] == "double"
     word, first = int(parts[1]), int(parts[2])
     second = int(parts[3]) if double else 0
-    if word > 15 or first > 136 or second > 136:
+    if word > 31 or first > 71 or second > 71:
         raise StimError(f"inject {flag} out of range")
-    return 1 | (double << 1) | (port << 2) | (word << 4) | (first << 8) | (second << 16)
+    return 1 | (double << 1) | (port << 2) | (first << 8) | (second << 16) | (word << 24)
 
 
 def write_case(stim, args):
