@@ -15,10 +15,11 @@ The plan was reviewed before design work by working concrete cases through its
 rates, buffer depths, clock crossings, resources and pins. Rows DR-01 to DR-12
 come from the first review and rows DR-13 to DR-17 from the second review of
 the changed plan. Every row was fixed in the plan, and no requirement was eased.
-Row DR-18 is a fault that the full-size runs found in the changed plan. Its fix
-(doc/bank_revision.rst) is planned, and it has not yet had a review of its own.
-A covering test or run marked planned does not exist yet, and the row stays open
-until it does.
+Row DR-18 is a fault that the full-size runs found in the changed plan. Its fix,
+the return to 64-bit window words (specification, sections 4.1 and 4.3), is
+built in RTL and withdraws the fix of DR-13, and it has not had a review of its
+own. A covering test or run marked planned does not exist yet, and the row stays
+open until it does. Section 2 lists the cuts that the same runs leave open.
 
 The faults are given in the following table.
 
@@ -89,10 +90,14 @@ The faults are given in the following table.
        destination, so a 16-byte move can span four 64-bit banks.
      - A slot covers any eight consecutive words. With 64-bit banks ten edits in
        the middle of a 128-byte header still took 20 slots per packet
-       (67.6 M slots/s), which the plan kept as a known limit. DR-13 replaces
-       that answer.
-     - runs/rate-ten-request.md (line rate on all four ports). The mid-head
-       case is covered under DR-13.
+       (67.6 M slots/s), which the plan kept as a known limit. DR-13 replaced
+       that answer, and DR-18 withdrew it again. With edits of one to three
+       slots the mid_edit program takes 15 slots per packet of a 128-byte
+       frame, 50.7 M slots/s or 101 % (specification, section 10.2), and the
+       limit stays listed.
+     - runs/rate-ten-request.md (line rate on all four ports, measured on the
+       128-bit RTL of commit 88e7984 and not run again on the 64-bit RTL). The
+       mid-head case is covered under DR-13.
    * - DR-07
      - high
      - A posted TTL modify granted at cycle g is written back at about g+5,
@@ -153,13 +158,17 @@ The faults are given in the following table.
      - Ten 4-byte edits near offset 64 of a 128-byte header took two slots each
        with 64-bit banks, so the mid-head program needed 67.6 M slots/s against
        50 M.
-     - Banks are 128 data bits wide (four EBR each in 512x36 mode, 32 EBR in
-       all), and a slot spans eight 16-byte words (128 bytes). Every edit of a
-       loaded header of at most 192 bytes takes one slot, so the program needs
-       11 slots per packet, 37.2 M slots/s or 74 % of the coprocessor.
-     - Model case mid_edit, top-level case dr08_mid_edit (11 slots per
-       packet) and the full-length rate run runs/rate-mid-edit.md, in which
-       every port sends at line rate from its 14th frame on.
+     - Withdrawn by DR-18, whose 64-bit words are built in RTL. The fix was
+       banks of 128 data bits (four EBR each in 512x36 mode, 32 EBR in all)
+       and a slot of eight 16-byte words (128 bytes). Every edit of a loaded
+       header of at most 192 bytes took one slot, so the program needed 11
+       slots per packet, 37.2 M slots/s or 74 % of the coprocessor.
+     - On the 128-bit RTL, model case mid_edit, top-level case dr08_mid_edit
+       (11 slots per packet) and the full-length rate run
+       runs/rate-mid-edit.md (commit ecf509e), in which every port sent at
+       line rate from its 14th frame on. None of these figures has been
+       measured again. The coprocessor testbench (tb/coproc) covers the
+       64-bit words that replace this fix.
    * - DR-14
      - high
      - A push extends the header into a headroom word that holds stale or
@@ -208,9 +217,35 @@ The faults are given in the following table.
        with half and a quarter of the datapath still stall at about 400 to
        1,600, then mostly in the scheduler and the thread state, and one with
        a quarter of the datapath and no age matrix routes.
-     - Planned: banks of 64 data bits and 8 check bits (two EBR each, 16 in
-       all) and a slot of eight 64-bit words, as in the plan, which withdraws
-       DR-13, so the mid-header edit rate is again the limit of DR-06. The
-       scheduler's wiring is the next cut.
-     - Planned: the full-size place and route (runs/full-size-routability.md,
+     - Banks of 64 data bits and 8 check bits (two EBR each, 16 in all) and a
+       slot of eight 64-bit words, as in the plan, with edits of one to three
+       slots and two loader and two rewriter paths (specification, sections
+       4.1, 4.3 and 4.4). This is built in RTL. It withdraws DR-13, so the
+       mid-header edit rate is again the limit of DR-06. The scheduler's
+       wiring is the next cut (section 2).
+     - The coprocessor testbench (tb/coproc) for the revised coprocessor.
+       Planned: the full-size place and route (runs/full-size-routability.md,
        section 9, has the exploration runs).
+
+2. Open items
+=============
+
+The full-size runs leave two further cuts open beyond DR-18, and neither has
+been built or timed.
+
+The first is the scheduler. Granting the lowest eligible index in place of the
+oldest let a narrowed exploration netlist route, while two exactly oldest-first
+arbiters with less wiring (a copy of the order in every row, and a contest in
+two levels) did no better than the age matrix (runs/full-size-routability.md,
+section 9). The order state itself, 496 flops each written from two of the 32
+arrival strobes, is therefore what must go. An arrival stamp per queue head,
+compared in a tree, keeps the grant oldest-first with state that grows with the
+number of threads rather than with its square. Its cost is the compare depth in
+the loop from grant to eligibility and a rule for stamps that wrap.
+
+The second is the request port. An engine's request reaches the coprocessor's
+descriptor units and interlock check in the cycle of the push, so the distance
+between an engine and the coprocessor falls into that cycle (7.51 ns on the
+routed exploration run qptx-s1, runs/full-size-routability.md, section 9.1). A
+register at the coprocessor's request inputs removes it, and each thread's
+queue space must then count the request in that register.

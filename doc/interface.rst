@@ -235,6 +235,8 @@ Address      Name                         Type  Reset        Note
 0x0000_0018  LEDS                         RW    0
 0x0001_0000  COPROC_HEADER_DEPTH          RW    0x0000_0080  taken at each frame start
 0x0001_0004  COPROC_INJECT                RW    0            bit 0 clears when the error is applied
+                                                             or the chosen loader's frame is handed
+                                                             over
 0x0001_0010  COPROC_REQUESTS              R     0            counter
 0x0001_0014  COPROC_SLOTS                 R     0            counter
 0x0001_0018  COPROC_BANK_CONFLICTS        R     0            counter
@@ -379,8 +381,10 @@ must accept either order.
      - One request is granted per cycle. Among the eligible head requests the
        oldest (earliest arrival in the coprocessor) wins, and requests that
        arrived in the same cycle are taken in order of global thread number.
-       The other waits and does not hold up any other thread. The order
-       between different threads is otherwise free.
+       The other waits and does not hold up any other thread. The slots of an
+       edit that takes several are granted in consecutive cycles, with no other
+       grant between them. The order between different threads is otherwise
+       free.
    * - Two requests of one thread
      - Granted in program order, never reordered. A request that follows an
        INSERT or DELETE is mapped with the start and length that the edit left.
@@ -394,10 +398,19 @@ must accept either order.
        so the rewriter reads every modified word. The loader likewise hands a
        window to its thread only after its last write has landed.
    * - Loader or rewriter access and a slot on one bank
-     - The access uses a bank port that the slot leaves free. After 8 cycles of
-       waiting it masks the bank from the following grants until it completes
-       (COPROC_STARVED). The two touch different windows, so their order is
-       free.
+     - The access uses a bank port that the slot leaves free. In the read cycle
+       of a later slot of an edit no rewriter read is taken on any bank. After
+       8 cycles of waiting the access masks the bank from the following grants
+       until it completes (COPROC_STARVED). The two touch different windows, so
+       their order is free.
+   * - Two loader writes, or two rewriter reads, in one cycle
+     - Loaders 0 and 1 share one write path and loaders 2 and 3 the other, and
+       the rewriters are paired in the same way into two read paths. A path
+       takes one word per cycle, and of its two ports the one not served last
+       goes first unless the other has waited 8 cycles. The two paths of a kind
+       never take one bank in one cycle, and when both want it, the path that
+       lost the previous such tie goes first. The words belong to different
+       windows, so their order is free.
    * - A read and a write of one RAM address in one cycle
      - Never relied on by any unit, because the result is undefined on EBR
        (specification, section 12.6).

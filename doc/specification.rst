@@ -225,11 +225,14 @@ the wire at power-on reset ends without TX_ER.
 
 Each of the 32 threads (engine e, thread t, global thread 8e + t) owns two
 windows, buffer 0 and buffer 1, used in strict alternation. A window is a ring
-of 256 bytes. Window byte b (0 to 255) is in window word w = b div 16 (0 to 15),
-and word w is held in bank w mod 8 at row 2 x buffer_index + (w div 8), where
-buffer_index = 2 x (8e + t) + buffer (0 to 63). A bank therefore holds 128 rows
-of 128 data bits and 9 check bits. Any eight consecutive words (taken modulo 16)
-lie in eight different banks.
+of 256 bytes. Window byte b (0 to 255) is in window word w = b div 8 (0 to 31),
+and word w is held in bank w mod 8 at row 4 x buffer_index + (w div 8), where
+buffer_index = 2 x (8e + t) + buffer (0 to 63). The row is therefore
+{e, t, buffer, w[4:3]}, and a bank holds 256 rows of 64 data bits and 8 check
+bits. Any eight consecutive words (taken modulo 32) lie in eight different
+banks. Word data bit 63 is the most significant bit of window byte 8w and bit 0
+the least significant bit of byte 8w + 7, so byte 8w + i is in bits 63 - 8i to
+56 - 8i.
 
 The header occupies window bytes start to start + length - 1, taken modulo 256.
 After loading, start is 32 and length is the loaded header length H' (section
@@ -301,27 +304,57 @@ Bit    Meaning
 4.3 Slots
 ---------
 
-Each request takes one slot of the single rotate-and-mask datapath. A slot reads
-and writes up to eight consecutive window words (128 bytes). The words that a
-request reads are those that hold any byte of its bit field (EXTRACT, MODIFY)
-or of its touched span (INSERT, DELETE). LENGTH and RELEASE read no word but
-still take one grant cycle.
+Each request takes one or more slots of the single rotate-and-mask datapath. A
+slot reads and writes up to eight consecutive window words (64 bytes). The words
+that a request reads are those that hold any byte of its bit field (EXTRACT,
+MODIFY) or of its touched span (INSERT, DELETE). EXTRACT, MODIFY, LENGTH and
+RELEASE take one slot each, and LENGTH and RELEASE read no word but still take
+one grant cycle.
 
-An INSERT or DELETE whose touched span covers more than eight words takes two
-slots. With the span starting at window byte a and of size m bytes, the span
-covers ((a mod 16) + m + 15) div 16 words, so one slot suffices whenever
-m <= 113 whatever the alignment. Since the shorter side of a header of at most
-192 bytes is at most 96 bytes and n <= 8, every edit of a freshly loaded header
-takes one slot. Only an edit of a header that has grown to 212 bytes or more
-can need two (for example INSERT p = 106, n = 8 into a 212-byte header whose
-start is 7 modulo 16).
+An INSERT or DELETE whose touched span starts at window byte a and has m bytes
+covers ((a mod 8) + m + 7) div 8 words. It takes one slot for every eight of
+them or part thereof, so one, two or three slots, and a refused edit takes one.
+The number of slots at the worst alignment (a mod 8 = 7) is given in the
+following table, in which m is the shorter side plus the length change. The
+header lengths are those of an INSERT, and a DELETE needs a few bytes more.
+
+===========  =====  =======================================
+m            Slots  Headers that can need it
+===========  =====  =======================================
+1 to 57      1      every header
+58 to 121    2      from 100 bytes
+122 to 132   3      from 228 bytes
+===========  =====  =======================================
+
+For example, INSERT p = 12, n = 4 (a VLAN push) touches 16 bytes and takes one
+slot, and INSERT p = 64, n = 4 into a 128-byte header touches 68 bytes over
+nine words and takes two.
+
+The slots of one edit are granted in consecutive cycles, and no other grant
+comes between them. They run from the moving end. An edit whose bytes move up
+(towards higher window bytes, a back INSERT or a front DELETE) starts with the
+lowest eight words of its span, and one whose bytes move down (a front INSERT or
+a back DELETE) starts with the highest eight. Each later slot takes the next
+eight words in the same direction, or the rest. Every slot of an edit works with
+the thread's start and length and the span as they were at its first slot. The
+eligibility of the edit is decided for its whole span at its first slot, as for
+every other request.
+
+The n destination bytes of a later slot that lie next to the slot before take
+their source bytes from that slot's boundary word, which the slot before
+rewrites. The old contents of the whole boundary word, as the slot before read
+it, are therefore kept in a carry register. The boundary word is
+the last word of the slot before when the bytes move up and its first word when
+they move down. The carry feeds only the moved bytes, so a byte of a word that
+the later slot keeps is never taken from it. No slot reads a word that an
+earlier slot of the same edit writes.
 
 4.4 Pipeline and ordering
 -------------------------
 
-The coprocessor grants one request per cycle. Its pipeline stages are given in
-the following table. A request granted in cycle g reads its words in cycle g+1
-and a read-modify-write writes them back at the end of cycle g+6.
+The coprocessor grants one slot per cycle. Its pipeline stages are given in
+the following table. A slot granted in cycle g reads its words in cycle g+1, and
+a read-modify-write writes them back at the end of cycle g+6.
 
 =====  =====  ======================================================
 Stage  Cycle  Work
@@ -349,10 +382,24 @@ all of the following hold:
 - for RELEASE, no read-modify-write of its window is in flight (granted and not
   yet written back).
 
-An INSERT or DELETE updates start and length at its grant, so the thread's next
-request is mapped with the new values. The loader and rewriter use bank ports
-that the current slot leaves free. One that has waited 8 cycles masks its bank
-from the following grants until it completes.
+An INSERT or DELETE updates start and length at the grant of its last slot, so
+the thread's next request is mapped with the new values.
+
+The loaders and rewriters use the bank ports that the slots leave free.
+Loaders 0 and 1 share one write path and loaders 2 and 3 the other, and the
+rewriters are paired into two read paths in the same way. Each path takes at
+most one word per cycle. A loader word is taken only when no slot writes its
+bank two cycles later, when the word is written. A rewriter read is taken only
+when no slot reads its bank in that cycle, and its data returns exactly two
+cycles later. In the read cycle of a later slot of an edit no rewriter read is
+taken on any bank, because that slot holds every bank's read port.
+
+The two paths of a kind never take the same bank in one cycle. When both want
+one bank, the path that lost the previous such tie goes first, and the other
+path can still take its second port's word on another bank. Within a path, a
+port that has waited 8 cycles goes ahead of its partner, and otherwise the port
+not served last goes first. A port that has waited 8 cycles also masks its bank
+from the following grants until it is served.
 
 The window protocol (loader, thread, coprocessor, rewriter) and this pipeline
 are model-checked, and the results are in section 4.8.
@@ -360,28 +407,27 @@ are model-checked, and the results are in section 4.8.
 4.5 ECC
 -------
 
-Each 128-bit word carries 9 check bits (extended Hamming, SECDED). Data bit k
-(0 to 127) is placed at Hamming position p(k), the (k+1)-th integer from 3
-upwards that is not a power of two. Check bit c (0 to 7) is the XOR of the data
-bits whose position has bit c set. Check bit 8 is the XOR of all 128 data bits
-and check bits 0 to 7. The stored 137-bit word is data in bits 127:0 and check
-bits 0 to 8 in bits 136:128. Word data bit 127 is the most significant bit of
-window byte 16w and bit 0 the least significant bit of byte 16w + 15.
+Each 64-bit word carries 8 check bits (extended Hamming, SECDED). Data bit k
+(0 to 63) is placed at Hamming position p(k), the (k+1)-th integer from 3
+upwards that is not a power of two, so the positions run from 3 to 71. Check
+bit c (0 to 6) is the XOR of the data bits whose position has bit c set. Check
+bit 7 is the XOR of all 64 data bits and check bits 0 to 6. The stored 72-bit
+word is data in bits 63:0 and check bits 0 to 7 in bits 71:64.
 
-On a read the syndrome s (8 bits, recomputed check bits 0 to 7 XOR stored) and
-the overall parity q (XOR of all 137 stored bits) are formed:
+On a read the syndrome s (7 bits, recomputed check bits 0 to 6 XOR stored) and
+the overall parity q (XOR of all 72 stored bits) are formed:
 
 - s = 0 and q = 0: no error.
-- q = 1: single error at position s (s = 0 is check bit 8, a power of two is a
+- q = 1: single error at position s (s = 0 is check bit 7, a power of two is a
   check bit). It is corrected and counted (COPROC_ECC_CORRECTED). A position
-  above 136 is treated as uncorrectable.
+  above 71 is treated as uncorrectable.
 - s /= 0 and q = 0: uncorrectable, counted (COPROC_ECC_UNCORRECTABLE).
 
 The window's sticky double flag is set by any uncorrectable word read for the
 window (by a request or by the rewriter), and its single flag by any corrected
 one. A read-modify-write writes a corrected word back re-encoded. It writes a
 word that read as uncorrectable with the poison pattern: the new data with the
-freshly encoded check bits XOR 0x003 (check bits 0 and 1 inverted), which always
+freshly encoded check bits XOR 0x03 (check bits 0 and 1 inverted), which always
 decodes as uncorrectable.
 
 A word that held no header byte before a request is not checked, and its old
@@ -395,8 +441,11 @@ Counting is per word read: a word read twice is counted twice.
 
 The INJECT register (section 8.3) arms one error for the next frame that the
 loader of a chosen engine hands over. The loader write of the chosen window word
-of that frame has the chosen data or check bits inverted (one bit for a single
-error, two for a double). The register then clears its armed bit.
+(0 to 31) of that frame has the chosen stored bits inverted, one bit for a
+single error and two for a double. Bits 0 to 63 are data bits and bits 64 to 71
+check bits 0 to 7, and a bit number above 71 inverts nothing. The register
+clears its armed bit when the error is applied or when that frame is handed
+over, so a frame whose header does not reach the chosen word takes no error.
 
 4.7 Engine ports
 ----------------
@@ -425,11 +474,11 @@ pipeline.m      2 threads, 4-word window, 3 and 2 requests  20,370,522   78.3 s
 ==============  ==========================================  ===========  ========
 
 The models leave out ECC, the sticky flags and poison, bit and byte fields
-(whole words only), back-side moves, two-slot edits, more than one data
-request per packet in the ownership model, and, by default, the starvation
-bank mask. Liveness rests on the ownership model's graph being acyclic up to
-its end-of-run rule together with the deadlock check, not on a liveness
-property.
+(whole words only), back-side moves, edits of more than one slot, more than
+one data request per packet in the ownership model, and, by default, the
+starvation bank mask. Liveness rests on the ownership model's graph being
+acyclic up to its end-of-run rule together with the deadlock check, not on a
+liveness property.
 
 The models settled these rules, which the design follows:
 
@@ -544,7 +593,7 @@ are built from firmware/NAME.S into build/firmware/ by ``make firmware``.
 The loader of port n takes frames from the packet store in arrival order.
 Frame k goes to thread k mod 8 of engine n, buffer (k div 8) mod 2. The loader
 waits until that window is free, then writes the header, H' = min(H, frame
-length) bytes, to window bytes 32 to 32 + H' - 1, as window words 2 upwards.
+length) bytes, to window bytes 32 to 32 + H' - 1, as window words 4 upwards.
 The last word is padded with zeros. H is the HEADER_DEPTH register (32 to 192
 in steps of 8, 128 after reset), sampled at each frame start. Once its last write
 has landed, the loader sets the window's start to 32 and length to H', clears
@@ -694,8 +743,9 @@ Offset   Name                         R/W  Contents
 =======  ===========================  ===  =============================================
 0x000    COPROC_HEADER_DEPTH          RW   H in bytes, 32 to 192 in steps of 8 (128)
 0x004    COPROC_INJECT                RW   bit 0 armed, bit 1 double, bits 3:2 engine,
-                                           bits 7:4 window word, bits 15:8 first bit,
-                                           bits 23:16 second bit (0 to 136)
+                                           bits 15:8 first bit (0 to 71), bits 23:16
+                                           second bit (0 to 71), bits 28:24 window
+                                           word (0 to 31)
 0x010    COPROC_REQUESTS              R    requests granted
 0x014    COPROC_SLOTS                 R    slots used
 0x018    COPROC_BANK_CONFLICTS        R    cycles a loader or rewriter access waited
@@ -905,9 +955,11 @@ status byte at the end gives the abort code of that word (or OK).
 ===================
 
 The figures of this section are worked out by scripts/doc_rates.py from the
-line rate, the window geometry and the reference programs. Figures that depend
-on timing (bank conflicts, interlock stalls, blocked turns) come from the
-full-length rate run and are marked open until it exists.
+line rate, the window geometry and the reference programs, and the slot counts
+are checked against the reference model (section 10.2). Figures that depend on
+timing (bank conflicts, interlock stalls, blocked turns) come from the
+full-length rate runs and are marked open until such a run exists for the RTL
+described here.
 
 10.1 Line rate
 --------------
@@ -935,31 +987,52 @@ Frame       Frames/s per port   Frames/s, 4 ports   Cycles between frames
 The coprocessor grants one slot per clk_core cycle, 50 M slots per second. A
 program that takes s slots per packet loads it by s x 3.378 M / 50 M at the
 128-byte rate, so at most 14 slots per packet fit before conflicts and stalls.
-An edit takes two slots only when its span covers more than eight words
-(section 4.3), which no edit of these programs does, so slots equal requests. The requests on the longest path of each
-reference program (firmware/NAME.S) and the resulting load are given in the
-following table. Each packet ends with a RELEASE, which takes a slot as well.
+An edit takes more than one slot only when its span covers more than eight
+words (section 4.3). Only the edits of mid_edit do so, and every other program
+takes one slot per request. The requests on the longest path of each reference
+program (firmware/NAME.S) and the resulting load are given in the following
+table. Each packet ends with a RELEASE, which takes a slot as well.
 
-===========  ==================================================  =====  ===========  ====
+===========  ==================================================  =====  ===========  =====
 Program      Requests per packet (longest path)                  Slots  Demand       Load
-===========  ==================================================  =====  ===========  ====
+===========  ==================================================  =====  ===========  =====
 vlan_push    1 insert, 1 release                                 2      6.76 M/s     14 %
 vlan_pop     1 extract, 1 delete, 1 release                      3      10.14 M/s    20 %
 mpls_swap    2 extracts, 1 modify, 1 release                     4      13.51 M/s    27 %
 ipv4_ttl     2 extracts, 1 modify (TTL and checksum), 1 release  4      13.51 M/s    27 %
 reference    as ipv4_ttl or mpls_swap                            4      13.51 M/s    27 %
 ten_request  5 extracts, 5 modifies, 1 release                   11     37.16 M/s    74 %
-mid_edit     5 inserts, 5 deletes at offsets 64 and 84,          11     37.16 M/s    74 %
+mid_edit     5 inserts, 5 deletes at offsets 64 and 84,          15     50.68 M/s    101 %
              1 release
-===========  ==================================================  =====  ===========  ====
+===========  ==================================================  =====  ===========  =====
 
 The ten field requests of ten_request are the 33.8 M requests per second of the
-requirements, and its release brings the demand to 37.2 M/s. Each edit of
-mid_edit touches at most 68 bytes (five words), so it takes one slot with
-128-bit banks. The loads leave out bank conflicts, interlock stalls and banks
-masked by starved loader or rewriter accesses, which the rate run measures in
+requirements, and its release brings the demand to 37.2 M/s.
+
+mid_edit needs more slots than the coprocessor has. A 128-byte frame loads a
+124-byte header, so the first insert at offset 64 moves the back (64 bytes from
+window byte 96, eight words, one slot). The other four inserts move the front
+and touch 68 bytes over nine words, two slots each. The five deletes at offset
+84 move the back and take one slot each. The reference model counts 15.000
+slots per packet for mid_edit and 11.000 for ten_request (``hvc_model run
+tests/cases/top/rate_mid_edit.stim --stats FILE`` and the same for
+rate_ten_request.stim, on the commit that brings in the 64-bit banks). With a
+128-byte header all five inserts move the front, and the program takes 16
+slots per packet (the model's known-answer case tests/cases/coproc/mid_edit.ops),
+which is 54.0 M slots/s or 108 % when counted at the 128-byte frame rate. Ten edits of two slots each
+would need 21 slots per packet, 71 M slots/s or 142 %. The mid-header edit rate
+is therefore the limit that the plan lists for the move-based window (DR-06),
+and it stays a listed limit.
+
+The loads leave out bank conflicts, interlock stalls and banks masked by
+starved loader or rewriter accesses, which the rate runs measure in
 COPROC_SLOTS, COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and
-COPROC_STARVED (open).
+COPROC_STARVED. The runs of runs/rate-ten-request.md (commit 88e7984) and
+runs/rate-mid-edit.md (commit ecf509e) were made on the earlier RTL with
+128-bit words, in which every edit of mid_edit took one slot. There ten_request
+ran at line rate on all four ports and mid_edit from the 14th frame of each
+port on. These figures belong to that RTL and have not been measured again, so
+the counters and the rates are open for the 64-bit words.
 
 At 64-byte frames the four-slot programs load the coprocessor to 48 %, and
 ten_request would need 131 %, so it cannot run at that rate.
@@ -998,18 +1071,26 @@ rest covers up to 7 blocked turns per blocking request in ten_request and up to
 
 Each of the eight banks has one read and one write port, so the banks take
 400 M word reads and 400 M word writes per second. At the 128-byte rate a
-loader writes 8 words per packet (124 header bytes from window byte 32) and a
-rewriter reads up to 9 (a header that no longer starts on a word boundary),
-which is 27.0 M writes (6.8 %) and 30.4 M reads (7.6 %) per second. The slots
-add the words that their requests touch. The busiest program, mid_edit, reads
-and writes 43 words per packet, which brings all reads to 44 % and all writes
-to 43 % of the bank ports.
+loader writes 16 words per packet (124 header bytes from window byte 32, words
+4 to 19) and a rewriter reads up to 17 (a header that no longer starts on a
+word boundary). For the four ports this is 54.1 M writes (13.5 %) and 57.4 M
+reads (14.4 %) per second, so more than one loader write and more than one
+rewriter read per cycle, which is why the access unit has two paths of each
+kind (section 4.4). The two loaders of a write path bring it 27.0 M words per
+second (54 % of its cycles), and the two rewriters of a read path up to 28.7 M
+(57 %).
+
+The slots add the words that their requests touch. The busiest program,
+mid_edit, reads and writes 80 words per packet (8 and 4 x 9 for the inserts,
+8, 8, 7, 7 and 6 for the deletes), which at line rate would bring all reads to
+82 % and all writes to 81 % of the bank ports.
 
 ten_request concentrates its load. All of its fields lie in header bytes 0 to
-15, which are window word 2 in bank 2, so bank 2's read port carries 10 slot
-reads and one rewriter read per packet, 37.2 M reads per second or 74 %. This
-is the case in which a rewriter waits for a free bank port and, after 8 cycles,
-masks the bank (section 4.4).
+15, which are window words 4 and 5 in banks 4 and 5. The read port of each of
+these two banks carries 6 slot reads and 2 rewriter reads per packet, 27.0 M
+reads per second or 54 %. These are the banks on which a rewriter is most
+likely to wait for a free port and, after 8 cycles, mask the bank (section
+4.4).
 
 10.5 Packet store
 -----------------
@@ -1097,14 +1178,13 @@ stays above LOW_WATER.
 
 The units and their resources are given in the following table. LUT figures
 are estimates, and the synthesized figures replace them once they exist. Each
-coprocessor bank holds 128 rows of 137 bits in four EBR in 512x36 mode, so the
-eight banks take 32 EBR. The coprocessor's LUT estimate dates from 64-bit
-banks, and its datapath is now twice as wide.
+coprocessor bank holds 256 rows of 72 bits in two EBR in 512x36 mode, so the
+eight banks take 16 EBR.
 
 =============================================  =====  ======  =====
 Unit                                           Count  LUTs    EBR
 =============================================  =====  ======  =====
-Header-vector coprocessor and banks            1      9,000   32
+Header-vector coprocessor and banks            1      9,000   16
 Threaded packet engine                         4      12,000  32
 Header loader and egress rewriter              4      7,200   0
 Gigabit MAC with speed bridge and store        4      11,200  80
@@ -1112,11 +1192,24 @@ Trace capture and trigger                      1      3,500   8
 SDR SDRAM controller                           1      1,500   0
 Host bridge and register link                  1      1,800   2
 Memory, clock and reset wrappers               1      2,000   0
-Total                                                 48,200  154
+Total                                                 48,200  138
 =============================================  =====  ======  =====
 
-The design uses 154 of the 208 EBR (74 %) and an estimated 48,200 of the
+The design uses 138 of the 208 EBR (66 %) and an estimated 48,200 of the
 83,640 LUTs (58 %). It uses no multiplier.
+
+The earlier RTL with 128-bit words packed into 59,522 TRELLIS_COMB (commit
+c1d9c6e), and its coprocessor alone took about 25,300 LUT equivalents against
+the 9,000 of the table (commit fe4b8f7, runs/coproc-ooc.md, section 10). An
+exploration netlist of that RTL in which only half of each bank word and
+write-back word was kept packed into 54,029 (commit 8e14f9f with edits,
+runs/full-size-routability.md, section 9). The 64-bit words also halve the bank
+RAMs, the ECC logic and the loader and rewriter words, which that netlist kept
+at full width, so the coprocessor is expected to shrink by at least the 5,493
+LUTs of that difference. No synthesis of the 64-bit RTL is recorded yet. The
+scheduler, the thread state and the descriptor units are unchanged, and section
+9 of the same record shows them as the next cluster to cut (design review,
+section 2).
 
 11. Trace
 =========
@@ -1292,8 +1385,8 @@ response_thread[e]          out  3
 response_data[e]            out  32
 load_valid[e]               in   1        loader write of one window word
 load_buffer[e]              in   4
-load_word[e]                in   4
-load_data[e]                in   128      byte 16w + i in bits 127 - 8i : 120 - 8i
+load_word[e]                in   5        window word
+load_data[e]                in   64       byte 8w + i in bits 63 - 8i : 56 - 8i
 load_ready[e]               out  1        the write is taken this cycle
 load_done_valid[e]          in   1        set start 32, length, clear flags
 load_done_buffer[e]         in   4
@@ -1306,10 +1399,10 @@ release_status[e]           out  3        RELEASE status bits 2:0
 release_action[e]           out  2        0 forward, 1 drop
 read_valid[e]               in   1        rewriter read of one window word
 read_buffer[e]              in   4
-read_word[e]                in   4
+read_word[e]                in   5        window word
 read_ready[e]               out  1        the read is taken this cycle
 read_data_valid[e]          out  1        two cycles after the read was taken
-read_data[e]                out  128      corrected data
+read_data[e]                out  64       corrected data, byte order as load_data
 read_error[e]               out  1        word was uncorrectable
 register ports              -    -        section 12.7
 ==========================  ===  =======  ==========================================
@@ -1518,8 +1611,8 @@ The reference model (build/model/hvc_model) has these commands:
 - ``hvc_model ops NAME.ops -o NAME.ops.expect``, the coprocessor alone,
 - ``hvc_model fcs HEX``, prints the four FCS bytes of a frame in wire order as
   eight hex digits,
-- ``hvc_model ecc HEX``, prints the nine check bits of a 128-bit word (32 hex
-  digits, bit 127 first) as three hex digits.
+- ``hvc_model ecc HEX``, prints the eight check bits of a 64-bit word (16 hex
+  digits, bit 63 first) as two hex digits.
 
 It exits with status 1 and a message naming the file and line on any line it
 cannot parse.

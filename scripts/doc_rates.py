@@ -25,7 +25,7 @@ CORE_HZ         = 50e6
 LINE_BPS        = 1e9
 WIRE_OVERHEAD   = 20            # preamble, SFD and inter-frame gap
 FCS             = 4
-WORD_BYTES      = 16            # window word
+WORD_BYTES      = 8             # window word
 SLOT_WORDS      = 8
 WINDOW_BYTES    = 256
 LOAD_START      = 32
@@ -84,7 +84,7 @@ def run_program(requests, header_length):
             first, size, start, length = edit_span(kind == "ins", start, length,
                                                    request[1], request[2])
             words = span_words(first % WINDOW_BYTES, size)
-            slots += 1 if words <= SLOT_WORDS else 2
+            slots += (words + SLOT_WORDS - 1) // SLOT_WORDS
             reads += words
             writes += words
         else:
@@ -122,9 +122,9 @@ def least_two_slot_length():
                         continue
                     if not insert and p + n > length:
                         continue
-                    # the start can take any alignment, so the worst is 15
+                    # the start can take any alignment, so the worst is 7
                     _, size, _, _ = edit_span(insert, 0, length, p, n)
-                    if span_words(15, size) > SLOT_WORDS:
+                    if span_words(WORD_BYTES - 1, size) > SLOT_WORDS:
                         return length
     return None
 
@@ -238,7 +238,7 @@ def main():
           f"quanta 0xFFFF = {0xFFFF * 512 / LINE_BPS * 1e3:.1f} ms")
 
     print("\nBlock RAM")
-    units = [("coprocessor", 1, 32), ("engine", 4, 8), ("port", 4, 20), ("trace", 1, 8),
+    units = [("coprocessor", 1, 16), ("engine", 4, 8), ("port", 4, 20), ("trace", 1, 8),
              ("host bridge", 1, 2)]
     total = sum(count * ebr for _, count, ebr in units)
     print(f"  {total} of 208 EBR ({100 * total / 208:.0f} %)")

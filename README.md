@@ -20,7 +20,6 @@ transaction level and is the reference for every test.
 | doc/clocks_resets.rst | PLL, clock and reset plan, clock crossings |
 | doc/budgets.rst | external interface timing budgets |
 | doc/design_review.rst | review findings, fixes and covering tests |
-| doc/bank_revision.rst | planned return of the coprocessor to 72-bit banks (not built) |
 | runs/ | run records: out-of-context timing per unit, full-size runs, model checks |
 
 ## Layout
@@ -131,9 +130,9 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    overused wires, and with a quarter of it and a lowest-index grant in
    place of the age matrix the whole design routes (1,098 iterations, 28
    minutes). What then remains sits in the scheduler and the thread state.
-   doc/bank_revision.rst plans the return to the plan's 72-bit banks
-   (DR-18), and the reference model has that layout behind `--word-bits 64`
-   with its own known-answer tests, but the RTL is not yet changed. Two
+   The coprocessor now has the plan's 64-bit words in 72-bit banks (DR-18,
+   specification section 4), which halves the slot datapath, and the
+   model, the coprocessor testbench and top_tb follow it. Two
    exactly oldest-first arbiters with less wiring (a copy of the age order
    in every row, and a contest in two levels) did not route better and were
    not kept, so the age matrix's order state is the scheduler's next cut.
@@ -162,7 +161,7 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    at 35.01 to 37.81 MHz on these runs, limited by an engine's request
    thread crossing the
    device (about 7 ns) into the coprocessor's push, descriptor and interlock
-   logic in the same cycle (doc/bank_revision.rst section 8).
+   logic in the same cycle (doc/design_review.rst, section 2).
    The coprocessor alone reaches 56.3 MHz at best out of context against its
    67 MHz target (run d1, seed 1, router1, a working-tree state before
    commit 20eed24, runs/coproc-ooc.md). The current coprocessor RTL routes
