@@ -95,9 +95,11 @@ The faults are given in the following table.
        slots the mid_edit program takes 15 slots per packet of a 128-byte
        frame, 50.7 M slots/s or 101 % (specification, section 10.2), and the
        limit stays listed.
-     - runs/rate-ten-request.md (line rate on all four ports, measured on the
-       128-bit RTL of commit 88e7984 and not run again on the 64-bit RTL). The
-       mid-head case is covered under DR-13.
+     - runs/rate-ten-request.md (line rate on all four ports, on the 128-bit
+       RTL of commit 88e7984 and again on the 64-bit RTL of commit ebc9018) and
+       runs/rate-mid-edit.md, section "64-bit banks" (68.3 % of line rate at
+       15 slots per packet, commit ebc9018), the measured figure of the listed
+       limit.
    * - DR-07
      - high
      - A posted TTL modify granted at cycle g is written back at about g+5,
@@ -166,9 +168,8 @@ The faults are given in the following table.
      - On the 128-bit RTL, model case mid_edit, top-level case dr08_mid_edit
        (11 slots per packet) and the full-length rate run
        runs/rate-mid-edit.md (commit ecf509e), in which every port sent at
-       line rate from its 14th frame on. None of these figures has been
-       measured again. The coprocessor testbench (tb/coproc) covers the
-       64-bit words that replace this fix.
+       line rate from its 14th frame on. On the 64-bit RTL that replaces this
+       fix the same run reaches 68.3 % (DR-06).
    * - DR-14
      - high
      - A push extends the header into a headroom word that holds stale or

@@ -649,3 +649,42 @@ that the requirements name, now lengthened by the memory read of section 10,
 step 4. It is below the 56.3 MHz of run d1 (section 5), which was a
 different working-tree state, and only one seed was run, so the two figures
 do not rank the changes between them. Hold time was not checked.
+
+## 12. Routed timing with 64-bit banks
+
+The coprocessor with 64-bit words in eight 256 x 72 banks (the RTL of commit
+3bd0ea5) was synthesized, placed and routed alone with `flow/coproc_ooc.sh
+rev1 1 -nowidelut`, seed 1. The figures beside those of section 11 are given
+in the following table.
+
+| Figure | 128-bit banks (fe4b8f7, section 11) | 64-bit banks (3bd0ea5) |
+|---|---|---|
+| TRELLIS_COMB | 26,040 | 24,348 |
+| TRELLIS_FF | 11,804 | 8,985 |
+| DP16KD | 32 | 16 |
+| Fmax after placement | 40.76 MHz | 34.92 MHz |
+| Fmax after routing | 49.73 MHz | 43.40 MHz against 67 MHz (FAIL) |
+| Critical path, logic and clock-to-out | 4.27 ns | 5.01 ns |
+| Critical path, routing | 15.86 ns | 18.04 ns |
+
+The critical path is the same loop as in section 11. It starts at
+describe_index, reads three engines' grant-field memories, forms unit 4's new
+start on a carry chain, then the described word mask and thread 30's head
+selection, and ends at thread 5's eligibility flop:
+
+```
+Info:   clk-to-q  0.46  0.46 Source describe_index_TRELLIS_FF_Q_3.Q
+Info:      logic  0.21  3.34 Source queue[2].memory.0.10$DPRAM_COMB1.F
+Info:      logic  0.21  7.13 Source unit[4].new_start_LUT4_Z_2_B_LUT4_Z.F
+Info:      logic  0.21 15.09 Source described_mask_LUT4_Z_5.F
+Info:      logic  0.21 20.73 Source thread[30].queue.selected_LUT4_A_Z_LUT4_B_Z_LUT4_Z.F
+Info:      setup  0.00 23.04 Source thread[5].queue.eligible_TRELLIS_FF_Q.DI
+Info: 5.01 ns logic, 18.04 ns routing
+```
+
+The slot datapath is half as wide, but it is not on this path, so the loop
+keeps its length. The word mask on the path now has 32 bits in place of 16.
+The path has 5.01 ns of logic against 4.27 ns and 18.04 ns of routing against
+15.86 ns, 78 % of it routing as before. Whether the wider mask or the other
+placement accounts for the 6.3 MHz was not separated. One seed was run, and
+hold time was not checked.

@@ -141,3 +141,20 @@ PASS line coverage of the RTL at least 90 %: 94.2 %
 The least covered files are the engine's host access (63.4 %), the bridge's
 bus side (67.0 %) and the readout sequencer rtl/bridge/hvc_bridge_trace.sv
 (79.3 %). The trace capture rose from 65.1 to 96.5 % with the trace cases.
+
+## 8. Rerun with 64-bit banks
+
+`make coverage` was run on the RTL of commit ebc9018, in which the
+coprocessor, loader and rewriter carry 64-bit bank words. The figure rose from
+94.2 to 94.4 %, and every coprocessor file with procedural code is at 100 %.
+
+```
+PASS testbench CI set of 27 cases with coverage data: 26 passed, 1 failed, known misses trace_readout_rate
+total                                          3516   3725   94.4%
+PASS line coverage of the RTL at least 90 %: 94.4 %
+3 passed, 0 failed
+```
+
+The least covered files are unchanged: the engine's host access (63.4 %), the
+bridge's bus side (67.0 %), the trace queue (75.0 %) and the readout sequencer
+(79.3 %).

@@ -102,6 +102,44 @@ Pass. All four ports sustain 844,595 frames/s of 128-byte frames with ten edits
 per packet near header byte 64, and each edit takes one slot. The whole-run
 figure of the rate report reads 99.9 % because of the start-up step above.
 
+## 64-bit banks
+
+The case was run again on the coprocessor with 64-bit words in 72-bit banks
+(`bash tb/run_top.sh --rate --jobs 2`, the RTL of commit ebc9018, beside
+rate_ten_request). With 8-byte words the four front inserts touch 68 bytes over
+nine words and take two slots each, so the program needs 15 slots per packet
+(specification, section 10.2), and the testbench's COPROC_SLOTS matched the
+model's 102,540. Every frame left in order with the model's contents and the
+case passed, at the rates given in the following table.
+
+| Port | Frames | Time (us) | Frames/s | Of line rate | Ingress frames/s | Transmit gap (bytes) |
+|---|---|---|---|---|---|---|
+| 0 | 1709 | 2962.1 | 576,622 | 68.3 % | 624,077 | 12 to 284 |
+| 1 | 1709 | 2962.4 | 576,561 | 68.3 % | 623,494 | 12 to 282 |
+| 2 | 1709 | 2962.3 | 576,588 | 68.3 % | 625,716 | 12 to 334 |
+| 3 | 1709 | 2963.3 | 576,393 | 68.2 % | 625,482 | 12 to 322 |
+
+The counters are given in the following table.
+
+| Counter | RTL | Model | Per packet |
+|---|---|---|---|
+| COPROC_REQUESTS | 75,196 | 75,196 | 11.00 |
+| COPROC_SLOTS | 102,540 | 102,540 | 15.00 |
+| COPROC_BANK_CONFLICTS | 464,822 | timing, not modelled | 68.0 |
+| COPROC_INTERLOCK_STALLS | 93,535 | timing, not modelled | 13.7 |
+
+The store's PAUSE held ingress to about 624,000 frames/s, so no frame was lost.
+The 102,540 slots over the 148,100 clk_core cycles of the run are grants in
+69 % of the cycles, so the shortfall is not the slot count, which would allow
+50 M / 15 = 3.33 M packets/s, 98.7 % of the four ports' line rate. A two-slot
+edit uses all eight banks in both of its cycles, so the loader and rewriter
+accesses wait until their 8-cycle limit and then mask a bank, which holds the
+next wide slot back. Bank conflicts rose to 68 per packet, against 29.5 with
+128-bit banks. This reading follows from the counters and was not traced in
+waveforms. The mid-header edit rate is the limit that the plan lists for the
+move-based window (DR-06), and the measured figure stands in the README's
+known issues.
+
 ## Not run
 
 The 64-byte and 1518-byte cases were not run at line rate. The step at frame 8

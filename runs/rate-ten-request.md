@@ -39,6 +39,22 @@ Bank conflicts count loader or rewriter cycles that waited for a port used by
 a slot, and interlock stalls count cycles with a head request held only by
 the interlock; neither held the line rate down in this run.
 
+## 64-bit banks
+
+The same case was run again on the coprocessor with 64-bit words in 72-bit
+banks (`bash tb/run_top.sh --rate --jobs 2`, the RTL of commit ebc9018). Every
+frame left in order and unchanged, and the case passed. All four ports sent
+1709 frames in 2022.3 us, 844,595 frames/s or 100.0 % of line rate (port 2
+844,581 frames/s, with one transmit gap of 16 bytes). The counters are given in
+the following table.
+
+| Counter | RTL, 128-bit banks (88e7984) | RTL, 64-bit banks (ebc9018) | Model |
+|---|---|---|---|
+| COPROC_REQUESTS | 75,196 | 75,196 | 75,196 |
+| COPROC_SLOTS | 75,196 | 75,196 | 75,196 |
+| COPROC_BANK_CONFLICTS | 40,814 | 59,170 | timing, not modelled |
+| COPROC_INTERLOCK_STALLS | 42,886 | 50,466 | timing, not modelled |
+
 ## Not run
 
 The mid-header edit program (DR-06 and DR-13 case) was not run at line rate in
