@@ -110,3 +110,18 @@ PASS Verilator build of the netlist testbench (1876 s)
 PASS basic_forwarding on the netlist
 4 passed, 0 failed
 ```
+
+## 6. Rerun with 64-bit banks
+
+`make gate` was run on the netlist of `make synth` from the RTL of commit
+ebc9018, in which the coprocessor, loader and rewriter carry 64-bit bank
+words. The Verilator build of the netlist took 949 s.
+
+```
+PASS synthesized netlist is newer than the RTL
+PASS Verilog netlist build/gate/hvc_top_netlist.v
+PASS Verilator build of the netlist testbench (949 s)
+  PASS basic_forwarding (13.4 s)
+PASS basic_forwarding on the netlist
+4 passed, 0 failed
+```
