@@ -179,3 +179,19 @@ unchecked.
 - Sampling starts 3 us after the lock. The wider probe of section 3 shows
   nothing unknown in that time, but the committed check does not sample it.
 - The run carries no packet traffic (section 4).
+
+## 6. Rerun with 64-bit banks
+
+`make xcheck` was run on the RTL of commit ebc9018, in which the coprocessor,
+loader and rewriter carry 64-bit bank words.
+
+```
+PASS Icarus build of hvc_top
+PASS PLL locks after reset_n
+PASS no unknown output pin or control signal
+PASS SYSTEM_ID read through the host bridge
+50 signal groups sampled 10003 times each, 0 unknown samples
+PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
+PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
+6 passed, 0 failed
+```
