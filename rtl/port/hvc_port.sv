@@ -72,9 +72,12 @@ module hvc_port #(
     // The top level's transmit reset flop is far from most ports, so each
     // port takes it through a flop of its own, one clk_tx cycle later on
     // assertion and release.  The domain's ready flop, which also follows
-    // the top-level flop by a cycle, changes in the same cycle.
+    // the top-level flop by a cycle, changes in the same cycle.  The flops of
+    // the four ports are identical, so synthesis would merge them into one
+    // and bring back the long route; keep holds one per port.
     logic tx_reset;
 
+    (* keep *)
     always_ff @(posedge clk_tx or posedge power_on_reset)
         if (power_on_reset) tx_reset <= 1'b1;
         else                tx_reset <= tx_reset_request;
