@@ -225,14 +225,19 @@ The faults are given in the following table.
        mid-header edit rate is again the limit of DR-06. The scheduler's
        wiring is the next cut (section 2).
      - The coprocessor testbench (tb/coproc) for the revised coprocessor.
-       Planned: the full-size place and route (runs/full-size-routability.md,
-       section 9, has the exploration runs).
+       The full-size runs of the revised design have not yet routed
+       (runs/full-size-routability.md, section 10), so the row stays open.
 
 2. Open items
 =============
 
 The full-size runs leave two further cuts open beyond DR-18, and neither has
-been built or timed.
+been built or timed. On the revised design router2 still stalls, with the
+overuse around the bank EBRs and in the thread state
+(runs/full-size-routability.md, section 10). Exploration netlists of the same
+RTL show that both the slot datapath and the scheduler must shrink further:
+half of the datapath alone stalled, a round-robin grant alone did no better
+than the age matrix, and the two together routed.
 
 The first is the scheduler. Granting the lowest eligible index in place of the
 oldest let a narrowed exploration netlist route, while two exactly oldest-first

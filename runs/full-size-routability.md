@@ -498,7 +498,121 @@ routed netlist and its clk_tx figure is open. qpreg and qpfp differ only in
 the transmit reset flops, so whether a run of this size finishes still turns
 on the placement as much as on the regions.
 
-## 10. Not run
+## 10. 64-bit banks
+
+The coprocessor now has the plan's 64-bit words in eight 256 x 72 banks
+(DR-18). `make synth` of commit ebc9018 took about 3 minutes and gives the
+unit use of the following table (`scripts/unit_use.py`, LUTs counted as one
+per LUT4, two per CCU2C and four per TRELLIS_DPR16X4).
+
+| Unit | LUTs | Plan | Flip-flops | EBR | Plan |
+|---|---|---|---|---|---|
+| Header-vector coprocessor and banks | 22,162 | 9,000 | 8,984 | 16 | 16 |
+| Threaded packet engines | 8,723 | 12,000 | 3,528 | 32 | 32 |
+| Gigabit MACs with speed bridges | 10,209 | 11,200 | 8,801 | 84 | 80 |
+| Header loaders and egress rewriters | 6,704 | 7,200 | 4,263 | 0 | 0 |
+| Trace capture and trigger | 1,719 | 3,500 | 2,120 | 5 | 8 |
+| SDR SDRAM controller | 1,327 | 1,500 | 1,408 | 0 | 0 |
+| Host bridge and register link | 1,720 | 1,800 | 971 | 2 | 2 |
+| Memory, clock and reset wrappers | 975 | 2,000 | 548 | 0 | 0 |
+| Total | 53,539 | 48,200 | 30,623 | 139 | 138 |
+
+nextpnr packs it into 57,421 TRELLIS_COMB (68 %), against 59,522
+(71 %) for the 128-bit design and 54,029 for the half exploration netlist of
+section 9, so the revision removed less than that netlist did. The runs used
+the settings of section 9 with the port regions (`--placer static --router
+router2 --router2-alt-weights --threads 2 --pre-place
+constraints/hvc_floorplan.py`, no allow-fail option). Two exploration
+netlists were built as in section 9 from the same RTL with uncommitted edits:
+rr grants round-robin (the first eligible thread above the last one granted)
+in place of the age matrix, and half keeps bits 63:32 of every corrected bank
+word and of the write-back data. The overused wires are given in the
+following table.
+
+| Run | Netlist | Seed | TRELLIS_COMB | Iter. 4 | Iter. 16 | Iter. 64 | Iter. 256 | Result |
+|---|---|---|---|---|---|---|---|---|
+| rev1-s1 | ebc9018 | 1 | 57,421 | 20,675 | 7,193 | 2,931 | 1,628 | RESULT_S1 |
+| rev1-s2 | ebc9018 | 2 | | 22,722 | 7,860 | 3,510 | 2,607 | best 1,832 at iter. 459, 2,660 at 600, stopped |
+| rev1-s3 | ebc9018 | 3 | 57,421 | 22,354 | 8,049 | 3,290 | 2,031 | RESULT_S3 |
+| rev1-s4 | ebc9018 | 4 | | 21,938 | 6,759 | 3,250 | | RESULT_S4 |
+| rev1-r1 | ebc9018, router1 | 1 | | | | | | 109,276 arcs left after 2,664 s of routing and no longer falling, stopped |
+| rr1-s1 | rr | 1 | 57,128 | 20,483 | 6,825 | 3,332 | 2,646 | best 1,834 at iter. 214, 2,346 at 476, stopped |
+| half-s1 | half | 1 | 53,133 | 18,744 | 5,298 | 1,710 | 856 | best 97 at iter. 1,229, 233 at 1,750, stopped |
+| halfrr-s1 | half and rr | 1 | 52,626 | 17,055 | 4,455 | 1,243 | 328 | routed at iter. 1,031 (router2 1,439 s) |
+
+A run with the heap placer and `--placer-heap-beta 0.75` stopped in
+legalisation, unable to place a carry cell after 10,001 attempts. A repeat of
+rev1-s1 with `--router2-heatmap` (rev1-heat) followed it pass for pass to
+pass 64 and then drifted, with 605 overused wires at pass 1,390. Its map of
+overuse by net after pass 1,224, when 1,574 wire overuses were left, is given
+in the following table.
+
+| Signal group | Share |
+|---|---|
+| slot pipeline (op_merged, al_turned and the other stages) | 18.6 % |
+| loader and rewriter access paths (access, access_write_row) | 13.4 % |
+| banks, ECC correction and corrected words (banks, word_data) | 17.5 % |
+| thread queues (hvc_coproc_thread) | 9.0 % |
+| start and length selects (window_select, length, start, unit new start) | 18.6 % |
+| arbiter, eligible vector and queue memories | 4.2 % |
+| other coprocessor signals (bank write data and rows, thread lengths) | 10.9 % |
+| outside the coprocessor | 7.8 % |
+
+The placement of rev1-s1 (runs/full-size-routability-placement-64bit.png,
+drawn from the cell positions that rev1-heat wrote before routing) puts the
+coprocessor across the whole width of the bottom third of the device. Its
+pipeline and banks sit on the left around EBR row 70, where the 16 bank EBRs
+are at x = 4 to 46, and its thread state, descriptor units and arbiter sit on
+the right at x = 66 to 123. The overuse that remains lies in those two
+places, around the bank EBRs and in the thread state at the bottom edge.
+
+The age matrix no longer decides the outcome at the full 64-bit width: rr1
+did no better than the seeds of the committed arbiter. With half of the
+datapath it does, as at a quarter in section 9: half stalled near 100 to 250
+overused wires while halfrr routed. The slot datapath and the scheduler each
+have to shrink for the design to route with margin.
+
+### 10.1 The routed exploration netlist halfrr
+
+halfrr carries the design's own shell, so its shell figures stand for the
+design. `scripts/timing_report.py --no-gate` on it gives the figures of the
+following table.
+
+| Clock | Routed (MHz) | Constraint (MHz) |
+|---|---|---|
+| clk_core | 33.94 | 50 (FAIL) |
+| clk_tx | 85.82 | 125 (FAIL) |
+| eth0_rxc | 150.81 | 125 |
+| eth1_rxc | 122.03 | 125 (FAIL) |
+| eth2_rxc | 164.10 | 125 |
+| eth3_rxc | 158.68 | 125 |
+| usb_clkout | 61.98 | 60 |
+| clk_mem | 113.06 | 100 |
+
+The clk_tx path starts at one transmit reset flop, ethernet[3].mac.tx_reset,
+and crosses the device to port 1 in 6.68 ns of routing:
+
+```
+clk-to-q  0.46  0.46 Source ethernet[3].mac.tx_reset_TRELLIS_FF_Q.Q
+routing   6.68  7.14 Net ethernet[0].mac.tx_reset (105,25) -> (14,47)
+...
+1.50 ns logic, 10.15 ns routing
+```
+
+The four ports' reset flops of commit e435ed5 are identical, so synthesis
+merged them into one. Commit 83f65d3 holds one per port with the keep
+attribute, and `make synth` then keeps four. eth1_rxc missed by 0.2 ns in
+port 1's receive control logic, spread over 11 rows of its region (8.19 ns,
+6.70 ns of routing). The clk_core path is the coprocessor's loop from
+describe_index through an engine's queue memory to thread 26's interlock
+flop, 29.47 ns with 24.50 ns of routing.
+
+`scripts/crossing_report.py` found 199 crossing buses (14 Gray, 97 held, 88
+synchronized) and none over its bound. The largest Gray pointer delay was
+1.965 ns with 1.080 ns of skew, the transmit FIFO's read pointer into
+clk_core, against 8 ns. ecppack packed the routed configuration in 2.6 s.
+
+## 11. Not run
 
 Routing the design itself to the end, hold analysis, the sign-off run `make
 pnr`, the seed runs `make seeds`, and the crossing report and ecppack on the
