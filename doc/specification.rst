@@ -1027,12 +1027,13 @@ and it stays a listed limit.
 The loads leave out bank conflicts, interlock stalls and banks masked by
 starved loader or rewriter accesses, which the rate runs measure in
 COPROC_SLOTS, COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and
-COPROC_STARVED. The runs of runs/rate-ten-request.md (commit 88e7984) and
-runs/rate-mid-edit.md (commit ecf509e) were made on the earlier RTL with
-128-bit words, in which every edit of mid_edit took one slot. There ten_request
-ran at line rate on all four ports and mid_edit from the 14th frame of each
-port on. These figures belong to that RTL and have not been measured again, so
-the counters and the rates are open for the 64-bit words.
+COPROC_STARVED. On the 64-bit words (commit ebc9018) ten_request runs at line
+rate on all four ports, and mid_edit reaches 68.3 % of it with grants in 69 %
+of the cycles, because the loader and rewriter accesses wait behind the
+two-slot edits and then mask banks (runs/rate-ten-request.md and
+runs/rate-mid-edit.md, sections "64-bit banks"). The earlier RTL with 128-bit
+words, in which every edit of mid_edit took one slot, ran mid_edit at line rate
+from the 14th frame of each port on (commit ecf509e).
 
 At 64-byte frames the four-slot programs load the coprocessor to 48 %, and
 ten_request would need 131 %, so it cannot run at that rate.
@@ -1205,11 +1206,14 @@ exploration netlist of that RTL in which only half of each bank word and
 write-back word was kept packed into 54,029 (commit 8e14f9f with edits,
 runs/full-size-routability.md, section 9). The 64-bit words also halve the bank
 RAMs, the ECC logic and the loader and rewriter words, which that netlist kept
-at full width, so the coprocessor is expected to shrink by at least the 5,493
-LUTs of that difference. No synthesis of the 64-bit RTL is recorded yet. The
-scheduler, the thread state and the descriptor units are unchanged, and section
-9 of the same record shows them as the next cluster to cut (design review,
-section 2).
+at full width, and the coprocessor was expected to shrink by at least the 5,493
+LUTs of that difference. The 64-bit RTL (commit ebc9018) packs into 57,421
+TRELLIS_COMB, only 2,101 fewer than commit c1d9c6e, and its coprocessor alone
+into 24,348 against 26,040 (runs/coproc-ooc.md, section 12). Its units are
+compared with the table in runs/full-size-routability.md, section 10, where
+the coprocessor takes 22,162 LUTs against 9,000. The scheduler, the thread
+state and the descriptor units are unchanged, and they stay the next cluster
+to cut beside the slot datapath (design review, section 2).
 
 11. Trace
 =========

@@ -227,3 +227,9 @@ The descriptor FIFO (9 TRELLIS_DPR16X4) was left in distributed RAM. Its head
 is read in the cycle after a push, so a registered read needs a bypass
 register and a multiplexer of 33 bits, which cost about as many LUTs as the
 36 that the RAM takes.
+
+## Not run again
+
+The loader and rewriter changed to 64-bit bank words with the coprocessor
+(commit 28d08ee). These figures belong to the earlier 128-bit path and have
+not been measured on the new one.
