@@ -45,7 +45,8 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 16 minutes (commit 66fc081) with the pack
+this machine a clean run took 22 minutes (commit ebc9018, on five cores beside
+five place-and-route runs) with the pack
 suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound is
 that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
@@ -78,23 +79,24 @@ commands and report excerpts.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 66fc081 |
-| `make test` from a clean clone with an empty HOME | 318 passed, 0 failed, 7 known misses | commit 66fc081, 15 minutes 46 seconds, most of it the pack suite's synthesis and bounded place and route |
-| Coprocessor testbench, both cell libraries | 95 of 95 pass | coproc_tb suite, same run |
+| Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks of 256 x 72 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
+| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 44f45a1 |
+| `make test` from a clean clone with an empty HOME | 335 passed, 0 failed, 7 known misses | commit 44f45a1, 33 minutes 34 seconds on three cores beside six place-and-route runs, most of it the pack suite's synthesis and bounded place and route |
+| Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
-| Reference model known-answer tests | 77 of 77 pass, 22 of them for the 64-bit word of the bank revision | model_tests suite, same run |
-| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984) |
-| Four ports at line rate, ten mid-header edits per packet | met from the 14th frame on | 844,595 frames/s per port after one start-up step, 99.9 % over the whole run, runs/rate-mid-edit.md (commit ecf509e) |
+| Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
+| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984, and again on the 64-bit banks, commit ebc9018) |
+| Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section "64-bit banks" (commit ebc9018) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
-| Line coverage of the RTL by the CI set | 94.2 % against 90 % | runs/coverage.md section 7 (`make coverage`, commit 3435d3e) |
-| Netlist smoke test | pass at 82dc490 | runs/gate.md (`make gate`, netlist of 82dc490); not rerun on later commits, except once on the transmit FIFO change before it was merged |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md (`make xcheck`, commit be5817d), and again at commit 3435d3e |
-| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite, same run; two survivors listed |
+| Line coverage of the RTL by the CI set | 94.4 % against 90 % | runs/coverage.md section 8 (`make coverage`, commit ebc9018) |
+| Netlist smoke test | pass | runs/gate.md section 6 (`make gate`, netlist of commit ebc9018) |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 6 (`make xcheck`, commit ebc9018) |
+| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
+| Coprocessor out of context at 67 MHz | not met | 43.40 MHz, runs/coproc-ooc.md section 12 (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed 1) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | best router2 figure 11,036 overused wires, runs/full-size-routability.md section 8; exploration netlists with a narrowed coprocessor route (section 9) |
+| Whole design placed and routed | not met | router2 came within 3 overused wires (seed 3, pass 2,544) on the 64-bit bank design and did not finish, runs/full-size-routability.md section 10; the exploration netlist halfrr routed (section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues
@@ -102,73 +104,52 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design has not yet been placed and routed to the end.**
-   The design now packs into 59,522 of the device's 83,640 LUT sites (71 %,
-   nextpnr's TRELLIS_COMB for the RTL of commit c1d9c6e) against the plan's
-   58 %. The coprocessor alone takes about 25,300 LUT equivalents (LUT4, two
-   per CCU2C, four per DPR16X4, commit fe4b8f7, runs/coproc-ooc.md section
-   10) against a plan of 9,000 LUTs, because of the 1,024-bit slot datapath
-   of the 128-bit banks that DR-13 chose and the per-thread scheduling
-   state. Three lines of attempts missed: placement and routing settings
-   (wide-LUT mapping, placement without timing weights, the heap placer,
-   router1 left running for up to 2.7 hours, router2 with its default and
-   its alternate weights), three floorplans of the bank EBRs, and area and
-   placement cuts (about 9,000 LUT sites, and the small memories taken out
-   of block RAM again, which shortened the placements by 11 to 26 %). The
-   best figures are router2's 11,141 overused wires after pass 63 with its
-   alternate weights (the RTL of commit c1d9c6e, seed 1) and router1's
-   69,252 arcs still to route after 9,553 s (commit ecf509e, seed 1), both
-   falling too slowly to finish (runs/full-size-routability.md section 7).
-   A longer router2 run of the same placement (netlist of commit a0c7cac,
-   seed 1) reached 11,036 at pass 92, and the heap placer with a lower
-   placement density left about 2.4 times as many overused wires at pass 16
-   (section 8).
-   The congestion maps put the overload in the coprocessor's nets, most of
-   all the corrected bank words, and a second register of those words made
-   one seed worse. Exploration netlists that clear part of the slot datapath
-   (section 9, commit 8e14f9f with uncommitted edits) show its width as the
-   main cause: with half of it router2 stalls between 573 and 1,561
-   overused wires, and with a quarter of it and a lowest-index grant in
-   place of the age matrix the whole design routes (1,098 iterations, 28
-   minutes). What then remains sits in the scheduler and the thread state.
-   The coprocessor now has the plan's 64-bit words in 72-bit banks (DR-18,
-   specification section 4), which halves the slot datapath, and the
-   model, the coprocessor testbench and top_tb follow it. Two
-   exactly oldest-first arbiters with less wiring (a copy of the age order
-   in every row, and a contest in two levels) did not route better and were
-   not kept, so the age matrix's order state is the scheduler's next cut.
-   The port regions of constraints/hvc_floorplan.py keep each port's MACs
-   beside its pins (section 9.2). Until the design routes, the CI pack suite's steps place_route,
-   timing_report, crossings and pack are listed misses.
-2. **No clock is closed on the full device.** The placement estimates of
-   netlist n2 (the RTL of commit c1d9c6e, seed 1) are clk_core 41.26 MHz,
-   clk_tx 62.84 MHz, clk_mem 93.20 MHz and the receive clocks 109.93 to
-   151.24 MHz, against 50, 125, 100 and 125 MHz. The routed exploration
-   netlists (runs/full-size-routability.md section 9.1) carry the design's
-   own shell, so their shell clocks stand for the full design. On run qprio
-   (seed 1) clk_tx reached 92.88 MHz, limited by the route of the single
-   transmit reset flop to a far port, which is why the port alone meets 178
-   to 184 MHz (runs/port-ooc.md section 9). Copies of that flop (commit
-   b4bdce0) only moved the long route in front of them, and commit e435ed5
-   retimes the reset through a flop in each port instead. On run qptx-s1
-   clk_tx reached 88.61 MHz, limited by port 0's transmit state logic, which
-   the placer had spread over about 50 columns, and eth1_rxc failed at
-   121.77 MHz for the same reason. With the port regions of
-   constraints/hvc_floorplan.py (run qpreg, section 9.2) every receive clock
-   met (134.84 to 161.32 MHz), clk_tx reached 106.71 MHz, clk_mem 124.69 MHz
-   and usb_clkout 65.32 MHz. The netlist with the port reset flop of
-   e435ed5 came within 52 to 67 overused wires on three seeds without
-   finishing, so that commit's clk_tx figure is still open. clk_core stayed
-   at 35.01 to 37.81 MHz on these runs, limited by an engine's request
-   thread crossing the
-   device (about 7 ns) into the coprocessor's push, descriptor and interlock
-   logic in the same cycle (doc/design_review.rst, section 2).
-   The coprocessor alone reaches 56.3 MHz at best out of context against its
-   67 MHz target (run d1, seed 1, router1, a working-tree state before
-   commit 20eed24, runs/coproc-ooc.md). The current coprocessor RTL routes
-   alone at 49.73 MHz (`flow/coproc_ooc.sh cur 1 -nowidelut`, commit
-   a0c7cac, seed 1, runs/coproc-ooc.md section 11), with its critical path in
-   the loop from grant to eligibility. Hold and the four seeds of the
-   release have not been run.
+   The design with 64-bit banks (commit ebc9018) packs into 57,421 of the
+   device's 83,640 LUT sites (68 %, nextpnr's TRELLIS_COMB) against the
+   plan's 58 %. `scripts/unit_use.py` puts 22,162 LUTs in the coprocessor
+   against a plan of 9,000, and 53,539 in the whole design against 48,200
+   (runs/full-size-routability.md section 10). On the earlier 128-bit
+   design three lines of attempts missed (sections 2 to 8): placement and
+   routing settings (wide-LUT mapping, placement without timing weights,
+   the heap placer, router1 for up to 2.7 hours, router2 with its default
+   and alternate weights), three floorplans of the bank EBRs, and area and
+   placement cuts; the best was router2's 11,036 overused wires. The return
+   to the plan's 64-bit words (DR-18) brought router2 within 3 overused
+   wires on seed 3 (pass 2,544), after which it rose again to 137 at pass
+   3,906, and to best figures of 200, 727, 462, 761 and 1,825 on the other
+   runs of section 10. None finished before the runs were stopped, and
+   router1 on seed 1 stopped falling at about 109,000 arcs left. Exploration netlists built from the
+   same RTL (section 10) show that the slot datapath and the scheduler must
+   both shrink: with half of the datapath router2 stalled between 97 and 250
+   overused wires, a round-robin grant in place of the age matrix did no
+   better than the age matrix at full width, and the two together routed
+   (halfrr, 1,031 passes, 24 minutes of routing). The remaining overuse lies
+   around the bank EBRs and in the thread state and the start and length
+   selects. The design review's open items (doc/design_review.rst, section
+   2) carry the next cuts. Until the design routes, the CI pack suite's
+   steps place_route, timing_report, crossings and pack are listed misses.
+2. **No clock is closed on the full device.** The routed exploration netlist
+   halfrr (runs/full-size-routability.md section 10.1, seed 1) carries the
+   design's own shell, so its shell clocks stand for the design: clk_mem
+   113.06, usb_clkout 61.98, eth0_rxc 150.81, eth2_rxc 164.10 and eth3_rxc
+   158.68 MHz met, while eth1_rxc reached 122.03 MHz (port 1's receive
+   control logic spread over 11 rows of its region), clk_tx 85.82 MHz and
+   clk_core 33.94 MHz. The clk_tx path ran from a single transmit reset flop
+   to a far port, because synthesis had merged the four ports' identical
+   reset flops of commit e435ed5 into one. Commit 83f65d3 keeps one per port,
+   which raises the clk_tx placement estimate from 73.69 to 77.76 MHz to
+   113.15 to 126.34 MHz on three seeds; no routed figure exists yet.
+   clk_core is limited by the coprocessor's loop from the described thread through an engine's queue
+   memory, a descriptor unit's new start and the thread selection to a
+   thread's interlock flop (29.47 ns, 24.50 ns of it routing). The
+   coprocessor alone reaches 43.40 MHz against its 67 MHz target on the
+   same loop (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed
+   1, runs/coproc-ooc.md section 12), against 49.73 MHz for the 128-bit
+   design (section 11). An engine's request also crosses the device into
+   the coprocessor's push and interlock logic in the same cycle (design
+   review, section 2). nextpnr writes no hold figures for this device, so
+   hold has not been analysed, and the four seeds of the release have not
+   been run on a routed design.
 3. **The Murphi models were written alongside the RTL, not before it.** They
    pass, and their counterexamples are tests, but the order the requirements
    ask for was not kept.
@@ -179,17 +160,23 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    port, so with the ASIC cells its host register port sits behind the gate,
    which is held open during host accesses, and ENGINE_GATED_CYCLES reads 0.
 7. **The crossing report has not been run on the routed design itself.** It
-   ran once on the routed exploration netlist qptx-s1, whose shell and
-   crossings are the design's own (runs/full-size-routability.md section
-   9.1): 204 crossing buses, 14 of them Gray pointers, none over its bound,
-   the largest Gray delay 1.816 ns against 8 ns.
+   ran on the routed exploration netlists qptx-s1 and halfrr, whose shell
+   and crossings are the design's own (runs/full-size-routability.md
+   sections 9.1 and 10.1). On halfrr it found 199 crossing buses, 14 of them
+   Gray pointers, none over its bound, the largest Gray delay 1.965 ns with
+   1.080 ns of skew against 8 ns.
 8. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
-9. **Not run at a release level:** the 64-byte and 1518-byte cases at line
-   rate. The mid-header edit run reaches line rate only after a start-up
-   step of 1.3 to 1.9 us on every port (runs/rate-mid-edit.md), so its
-   whole-run figure is 99.9 %.
+9. **Ten mid-header edits per packet reach 68.3 % of line rate.** With
+   64-bit words the mid_edit program takes 15 slots per packet, and the
+   full-length run on all four ports sent 576,393 to 576,622 frames/s per
+   port with the store's PAUSE holding ingress back and no frame lost
+   (runs/rate-mid-edit.md section "64-bit banks", commit ebc9018). Slots
+   were granted in 69 % of the cycles, and the loader and rewriter waits
+   behind the two-slot edits rose to 68 per packet. This is the limit that
+   the plan lists for the move-based window (DR-06). The 64-byte and
+   1518-byte cases have not been run at line rate.
 10. **Two planted faults survive the checks** (tests/mutants.tsv, `make
     mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06
