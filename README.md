@@ -80,8 +80,8 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks of 256 x 72 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
-| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 44f45a1 |
-| `make test` from a clean clone with an empty HOME | 335 passed, 0 failed, 7 known misses | commit 44f45a1, 33 minutes 34 seconds on three cores beside six place-and-route runs, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 26 of 27 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 4ff0260 |
+| `make test` from a clean clone with an empty HOME | 335 passed, 0 failed, 7 known misses | commit 4ff0260, 17 minutes 11 seconds on nine cores beside three place-and-route runs, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
@@ -96,7 +96,7 @@ commands and report excerpts.
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | not met | 43.40 MHz, runs/coproc-ooc.md section 12 (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed 1) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | router2 came within 3 overused wires (seed 3, pass 2,544) on the 64-bit bank design and did not finish, runs/full-size-routability.md section 10; the exploration netlist halfrr routed (section 10.1) |
+| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034) and 3 (seed 3, pass 2,544) on the 64-bit bank design and did not finish, runs/full-size-routability.md section 10; the exploration netlist halfrr routed (section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues
@@ -114,10 +114,10 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    the heap placer, router1 for up to 2.7 hours, router2 with its default
    and alternate weights), three floorplans of the bank EBRs, and area and
    placement cuts; the best was router2's 11,036 overused wires. The return
-   to the plan's 64-bit words (DR-18) brought router2 within 3 overused
-   wires on seed 3 (pass 2,544), after which it rose again to 137 at pass
-   3,906, and to best figures of 200, 727, 462, 761 and 1,825 on the other
-   runs of section 10. None finished before the runs were stopped, and
+   to the plan's 64-bit words (DR-18) brought router2 within 2 overused
+   wires on seed 1 (pass 3,034) and 3 on seed 3 (pass 2,544), after which
+   both rose again (56 at pass 3,208 and 553 at 4,134), and to best figures
+   of 727, 402, 761 and 1,825 on the other runs of section 10. None finished before the runs were stopped, and
    router1 on seed 1 stopped falling at about 109,000 arcs left. Exploration netlists built from the
    same RTL (section 10) show that the slot datapath and the scheduler must
    both shrink: with half of the datapath router2 stalled between 97 and 250

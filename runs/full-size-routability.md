@@ -531,11 +531,11 @@ following table.
 
 | Run | Netlist | Seed | TRELLIS_COMB | Iter. 4 | Iter. 16 | Iter. 64 | Iter. 256 | Result |
 |---|---|---|---|---|---|---|---|---|
-| rev1-s1 | ebc9018 | 1 | 57,421 | 20,675 | 7,193 | 2,931 | 1,628 | best 200 at iter. 1,833, 627 at 2,362 |
+| rev1-s1 | ebc9018 | 1 | 57,421 | 20,675 | 7,193 | 2,931 | 1,628 | best 2 at iter. 3,034, 56 at 3,208 |
 | rev1-s2 | ebc9018 | 2 | | 22,722 | 7,860 | 3,510 | 2,607 | best 1,832 at iter. 459, 2,660 at 600, stopped |
-| rev1-s3 | ebc9018 | 3 | 57,421 | 22,354 | 8,049 | 3,290 | 2,031 | best 3 at iter. 2,544, 137 at 3,906 |
+| rev1-s3 | ebc9018 | 3 | 57,421 | 22,354 | 8,049 | 3,290 | 2,031 | best 3 at iter. 2,544, 553 at 4,134 |
 | rev1-s4 | ebc9018 | 4 | | 21,938 | 6,759 | 3,250 | 1,566 | best 727 at iter. 968, 1,289 at 1,288 |
-| rev2-s1 | 83f65d3 | 1 | 57,539 | 21,375 | 6,716 | 2,209 | 1,125 | best 462 at iter. 1,031, 636 at 1,140 |
+| rev2-s1 | 83f65d3 | 1 | 57,539 | 21,375 | 6,716 | 2,209 | 1,125 | best 402 at iter. 1,177, 1,110 at 1,379 |
 | rev2-s2 | 83f65d3 | 2 | 57,539 | 24,171 | 8,790 | 4,549 | 1,726 | best 761 at iter. 982, 1,020 at 1,036 |
 | rev2-s3 | 83f65d3 | 3 | 57,539 | 22,268 | 7,673 | 3,367 | 2,155 | best 1,825 at iter. 394, 2,406 at 468 |
 | rev1-r1 | ebc9018, router1 | 1 | | | | | | 109,276 arcs left after 2,664 s of routing and no longer falling, stopped |
@@ -543,10 +543,10 @@ following table.
 | half-s1 | half | 1 | 53,133 | 18,744 | 5,298 | 1,710 | 856 | best 97 at iter. 1,229, 233 at 1,750, stopped |
 | halfrr-s1 | half and rr | 1 | 52,626 | 17,055 | 4,455 | 1,243 | 328 | routed at iter. 1,031 (router2 1,439 s) |
 
-The last figure of a run is the last one read before the runs ended with the
-session, and none of the runs of the design finished. rev1-s3 came within 3
-overused wires at pass 2,544 and then rose again, as router2 did on the
-earlier netlists of section 9. rev2 is the netlist of commit 83f65d3, which
+The last figure of a run is the last one read before the runs were stopped,
+and none of the runs of the design finished. rev1-s1 came within 2
+overused wires at pass 3,034 and rev1-s3 within 3 at pass 2,544, and both
+rose again, as router2 did on the earlier netlists of section 9. rev2 is the netlist of commit 83f65d3, which
 differs from ebc9018 only in the four transmit reset flops (section 10.1).
 
 A run with the heap placer and `--placer-heap-beta 0.75` stopped in
