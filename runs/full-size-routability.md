@@ -543,8 +543,8 @@ following table.
 | half-s1 | half | 1 | 53,133 | 18,744 | 5,298 | 1,710 | 856 | best 97 at iter. 1,229, 233 at 1,750, stopped |
 | halfrr-s1 | half and rr | 1 | 52,626 | 17,055 | 4,455 | 1,243 | 328 | routed at iter. 1,031 (router2 1,439 s) |
 
-The last figure of a run is the last one read before the runs were stopped,
-and none of the runs of the design finished. rev1-s1 came within 2
+The last figure of a run is the last one read when this record was written.
+The runs were stopped later, and none of the runs of the design finished. rev1-s1 came within 2
 overused wires at pass 3,034 and rev1-s3 within 3 at pass 2,544, and both
 rose again, as router2 did on the earlier netlists of section 9. rev2 is the netlist of commit 83f65d3, which
 differs from ebc9018 only in the four transmit reset flops (section 10.1).
