@@ -1029,9 +1029,10 @@ starved loader or rewriter accesses, which the rate runs measure in
 COPROC_SLOTS, COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and
 COPROC_STARVED. On the 64-bit words (commit ebc9018) ten_request runs at line
 rate on all four ports, and mid_edit reaches 68.3 % of it with grants in 69 %
-of the cycles, because the loader and rewriter accesses wait behind the
-two-slot edits and then mask banks (runs/rate-ten-request.md and
-runs/rate-mid-edit.md, sections "64-bit banks"). The earlier RTL with 128-bit
+of the cycles (runs/rate-ten-request.md and runs/rate-mid-edit.md, sections
+"64-bit banks"). The counters point to loader and rewriter accesses that wait
+behind the two-slot edits and then mask banks, which was not traced in
+waveforms. The earlier RTL with 128-bit
 words, in which every edit of mid_edit took one slot, ran mid_edit at line rate
 from the 14th frame of each port on (commit ecf509e).
 

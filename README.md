@@ -45,10 +45,9 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 22 minutes (commit ebc9018, on five cores beside
-five place-and-route runs) with the pack
-suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound is
-that short because the full-size routing runs of the whole design take hours
+this machine a clean run took 17 minutes (commit 4ff0260, on nine cores
+beside three place-and-route runs) with the pack suite's place and route
+bounded at 10 minutes (`PNR_SECONDS`). The bound is that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
 CI's time. The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
@@ -117,8 +116,9 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    to the plan's 64-bit words (DR-18) brought router2 within 2 overused
    wires on seed 1 (pass 3,034) and 3 on seed 3 (pass 2,544), after which
    both rose again (56 at pass 3,208 and 553 at 4,134), and to best figures
-   of 727, 402, 761 and 1,825 on the other runs of section 10. None finished before the runs were stopped, and
-   router1 on seed 1 stopped falling at about 109,000 arcs left. Exploration netlists built from the
+   of 727, 402, 761 and 1,825 on the other runs of section 10. None
+   finished before the runs were stopped, and router1 on seed 1 stopped
+   falling at about 109,000 arcs left. Exploration netlists built from the
    same RTL (section 10) show that the slot datapath and the scheduler must
    both shrink: with half of the datapath router2 stalled between 97 and 250
    overused wires, a round-robin grant in place of the age matrix did no
@@ -139,8 +139,8 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    reset flops of commit e435ed5 into one. Commit 83f65d3 keeps one per port,
    which raises the clk_tx placement estimate from 73.69 to 77.76 MHz to
    113.15 to 126.34 MHz on three seeds; no routed figure exists yet.
-   clk_core is limited by the coprocessor's loop from the described thread through an engine's queue
-   memory, a descriptor unit's new start and the thread selection to a
+   clk_core is limited by the coprocessor's loop from the described thread
+   through an engine's queue memory, a descriptor unit's new start and the thread selection to a
    thread's interlock flop (29.47 ns, 24.50 ns of it routing). The
    coprocessor alone reaches 43.40 MHz against its 67 MHz target on the
    same loop (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed
