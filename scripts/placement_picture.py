@@ -12,19 +12,15 @@ The unit is found from the cell's hierarchical name.
 
 import collections
 import json
+import os
 import re
 import struct
 import sys
 import zlib
 
-UNITS = [
-    ("coprocessor",   re.compile(r"subsystem\.coproc"),            (220, 60, 60)),
-    ("engines",       re.compile(r"subsystem\.lane\[\d\]\.core"),  (60, 120, 220)),
-    ("paths",         re.compile(r"subsystem\.lane\[\d\]\.path"),  (60, 180, 90)),
-    ("ports",         re.compile(r"ethernet\[\d\]\.mac"),           (230, 170, 40)),
-    ("host bridge",   re.compile(r"host_bridge"),                   (160, 80, 200)),
-    ("shell",         re.compile(r"."),                             (130, 130, 130)),
-]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import UNITS, unit_of  # noqa: E402
+
 EMPTY = (255, 255, 255)
 
 
@@ -56,7 +52,7 @@ def main(argv):
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             continue
-        unit = next(index for index, (_, pattern, _) in enumerate(UNITS) if pattern.search(name))
+        unit = unit_of(name)
         tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
         placed += 1
     if not placed:
@@ -66,15 +62,15 @@ def main(argv):
     height = max(y for _, y in tiles) + 1
     pixels = [[EMPTY] * (width * scale) for _ in range(height * scale)]
     for (x, y), counts in tiles.items():
-        colour = UNITS[counts.most_common(1)[0][0]][2]
+        colour = UNITS[counts.most_common(1)[0][0]][4]
         for row in range(y * scale, (y + 1) * scale):
             pixels[row][x * scale:(x + 1) * scale] = [colour] * scale
     write_png(argv[1], width * scale, height * scale, pixels)
     totals = collections.Counter()
     for counts in tiles.values():
         totals.update(counts)
-    for index, (label, _, colour) in enumerate(UNITS):
-        print(f"{label:12s} rgb{colour}  {totals[index]:6d} cells")
+    for index, (label, _, _, _, colour) in enumerate(UNITS):
+        print(f"{label:36s} rgb{colour}  {totals[index]:6d} cells")
     return 0
 
 

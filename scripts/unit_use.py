@@ -13,24 +13,12 @@ has no cells or a unit has none.
 """
 
 import json
-import re
+import os
 import sys
 
-# ----------------------------------------------------------------------------
-# Units and their planned LUTs and block RAMs
-# ----------------------------------------------------------------------------
-UNITS = [
-    ("Header-vector coprocessor and banks", re.compile(r"subsystem\.coproc\."),          9000, 16),
-    ("Threaded packet engines",             re.compile(r"subsystem\.lane\[\d\]\.core\."), 12000, 32),
-    ("Gigabit MACs with speed bridges",     re.compile(r"ethernet\[\d\]\.mac\."),         11200, 80),
-    ("Header loaders and egress rewriters", re.compile(r"subsystem\.lane\[\d\]\.path\."), 7200, 0),
-    ("Trace capture and trigger",           re.compile(r"trace\."),                        3500, 8),
-    ("SDR SDRAM controller",                re.compile(r"sdram\."),                        1500, 0),
-    ("Host bridge and register link",       re.compile(r"host_bridge\."),                  1800, 2),
-    ("Memory, clock and reset wrappers",    re.compile(r"."),                              2000, 0),
-]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
+from units import LUT_WEIGHT, UNITS, unit_of
 
 
 def main(argv):
@@ -49,7 +37,7 @@ def main(argv):
     flops = [0] * len(UNITS)
     rams = [0] * len(UNITS)
     for name, cell in top["cells"].items():
-        unit = next(index for index, (_, pattern, _, _) in enumerate(UNITS) if pattern.match(name))
+        unit = unit_of(name)
         kind = cell["type"]
         luts[unit] += LUT_WEIGHT.get(kind, 0)
         flops[unit] += kind == "TRELLIS_FF"
@@ -57,7 +45,7 @@ def main(argv):
 
     print(f"{'Unit':38s} {'LUTs':>7s} {'plan':>7s} {'ratio':>6s} {'FFs':>7s} {'EBR':>4s} {'plan':>5s}")
     status = 0
-    for index, (label, _, planned_luts, planned_rams) in enumerate(UNITS):
+    for index, (label, _, planned_luts, planned_rams, _) in enumerate(UNITS):
         print(f"{label:38s} {luts[index]:7d} {planned_luts:7d} {luts[index] / planned_luts:6.2f} "
               f"{flops[index]:7d} {rams[index]:4d} {planned_rams:5d}")
         if luts[index] + flops[index] + rams[index] == 0:

@@ -5,12 +5,16 @@
 # ============================================================================
 """Usage: utilization.py STAT_FILE
 
-Reads the yosys `stat` output and prints LUT4, flip-flop, EBR and multiplier
-use against the device. Fails if a count is missing or exceeds the device.
+Reads the yosys `stat` output and prints LUT, flip-flop, EBR and multiplier
+use against the device, with LUTs counted as in unit_use.py. Fails if a count is missing or exceeds the device.
 """
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import LUT_WEIGHT  # noqa: E402
 
 DEVICE = {"LUT4": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
 
@@ -30,9 +34,8 @@ def main(argv):
     if "LUT4" not in counts or "TRELLIS_FF" not in counts:
         print(f"utilization: no LUT4 or TRELLIS_FF count in {argv[0]}")
         return 1
-    # Wide multiplexers and carry chains also occupy LUTs.
-    luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
-    rows = [("LUT4 (with CCU2C as two)", luts, DEVICE["LUT4"]),
+    luts = sum(weight * counts.get(kind, 0) for kind, weight in LUT_WEIGHT.items())
+    rows = [("LUT sites (units.LUT_WEIGHT)", luts, DEVICE["LUT4"]),
             ("flip-flops", counts.get("TRELLIS_FF", 0), DEVICE["TRELLIS_FF"]),
             ("EBR (DP16KD)", counts.get("DP16KD", 0), DEVICE["DP16KD"]),
             ("multipliers", counts.get("MULT18X18D", 0), DEVICE["MULT18X18D"])]
