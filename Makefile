@@ -13,8 +13,16 @@ RTL_FPGA   := $(shell sed -e 's/\#.*//' flow/rtl_fpga.f 2>/dev/null)
 LPF        := constraints/hvc_top.lpf
 FLOORPLAN  := constraints/hvc_floorplan.py
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2
+NEXTPNR_OPTS := --router2-alt-weights --threads 2
 
-.PHONY: all test firmware refmodel model-tests pins lint sim synth pnr pnr-ci pack \
+# router2's alternate weights hold the present-congestion weight at 5, so the
+# last overused wires trade places pass after pass.  The multiplier raises the
+# weight by that much each pass.  It has no command-line option and reaches
+# nextpnr through the netlist's settings.
+PNR_SETTINGS := router2/currCongWeightMult=0.02
+PNR_JSON   := build/pnr-input/hvc_top.json
+
+.PHONY: all test firmware refmodel model-tests pins lint sim synth pnr-input pnr pnr-ci pack \
         seeds model mutants rate release clean
 
 all: test
@@ -59,33 +67,40 @@ synth: firmware
 	    --out build/synth/hvc_top.json -- \
 	    env SYNTH_DIR=build/synth yosys -q -l build/synth/yosys.log -c flow/synth.tcl
 
+# The synthesized netlist with the settings that have no command-line option
+pnr-input: synth
+	@mkdir -p build/pnr-input
+	$(STAGE) pnr-input --in build/synth/hvc_top.json scripts/pnr_settings.py --out $(PNR_JSON) -- \
+	    python3 scripts/pnr_settings.py build/synth/hvc_top.json $(PNR_JSON) $(PNR_SETTINGS)
+
 # Sign-off run: every clock must meet, so nextpnr fails the run otherwise.
-pnr: synth
+pnr: pnr-input
 	@mkdir -p build/pnr-$(SEED)
-	$(STAGE) pnr-$(SEED) --in build/synth/hvc_top.json $(LPF) $(FLOORPLAN) \
+	$(STAGE) pnr-$(SEED) --in $(PNR_JSON) $(LPF) $(FLOORPLAN) \
 	    --out build/pnr-$(SEED)/hvc_top.config -- \
-	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) --pre-place $(FLOORPLAN) \
+	    $(NEXTPNR) $(NEXTPNR_OPTS) --seed $(SEED) --json $(PNR_JSON) --lpf $(LPF) --pre-place $(FLOORPLAN) \
 	        --textcfg build/pnr-$(SEED)/hvc_top.config --report build/pnr-$(SEED)/report.json --detailed-timing-report \
 	        --write build/pnr-$(SEED)/routed.json --log build/pnr-$(SEED)/nextpnr.log \
-	        --placed-svg build/pnr-$(SEED)/placement.svg
+	        --placed-svg build/pnr-$(SEED)/placement.svg --sdf build/pnr-$(SEED)/hvc_top.sdf
 	python3 scripts/timing_report.py build/pnr-$(SEED)
+	python3 scripts/hold_report.py build/pnr-$(SEED)/hvc_top.sdf
 
 # CI pack check: places, routes and packs the whole design; timing is judged
 # by the sign-off run above, so this one reports it and does not gate on it.
-pnr-ci: synth
+pnr-ci: pnr-input
 	@mkdir -p build/pnr-ci
-	$(STAGE) pnr-ci --in build/synth/hvc_top.json $(LPF) $(FLOORPLAN) --out build/pnr-ci/hvc_top.config -- \
-	    $(NEXTPNR) --seed $(SEED) --json build/synth/hvc_top.json --lpf $(LPF) --pre-place $(FLOORPLAN) \
+	$(STAGE) pnr-ci --in $(PNR_JSON) $(LPF) $(FLOORPLAN) --out build/pnr-ci/hvc_top.config -- \
+	    $(NEXTPNR) $(NEXTPNR_OPTS) --seed $(SEED) --json $(PNR_JSON) --lpf $(LPF) --pre-place $(FLOORPLAN) \
 	        --timing-allow-fail \
 	        --textcfg build/pnr-ci/hvc_top.config --report build/pnr-ci/report.json --detailed-timing-report \
-	        --write build/pnr-ci/routed.json --log build/pnr-ci/nextpnr.log
+	        --write build/pnr-ci/routed.json --log build/pnr-ci/nextpnr.log --sdf build/pnr-ci/hvc_top.sdf
 
 pack: pnr-ci
 	$(STAGE) pack-ci --in build/pnr-ci/hvc_top.config --out build/pnr-ci/hvc_top.bit -- \
 	    ecppack --compress build/pnr-ci/hvc_top.config build/pnr-ci/hvc_top.bit
 
 # The committed seed and three others, side by side (nextpnr uses one core).
-seeds: synth
+seeds: pnr-input
 	status=0; for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed > build/pnr-seed$$seed.out 2>&1 & done; \
 	    for job in $$(jobs -p); do wait $$job || status=1; done; \
 	    for seed in 1 2 3 4; do tail -n 12 build/pnr-seed$$seed.out; done; exit $$status

@@ -7,7 +7,8 @@
 
 The specification fixes the device (LFE5U-85F, CABGA554, speed grade 7), the
 constraint file, and a sign-off run with no allow-fail or allow-unconstrained
-option. This check reads the Makefile's nextpnr settings and the pnr target.
+option. This check reads the Makefile's nextpnr settings (NEXTPNR and
+NEXTPNR_OPTS) and the pnr target.
 """
 
 import os
@@ -36,6 +37,8 @@ def main(argv):
     for option in REQUIRED:
         checks.append((f"nextpnr option {option}", re.search(rf"(?<!\S){re.escape(option)}(?!\S)",
                                                              setting.group(1)) is not None))
+    extra = re.search(r"^NEXTPNR_OPTS\s*:?=\s*(.*)$", text, re.MULTILINE)
+    extra_options = extra.group(1) if extra else ""
     lpf = re.search(r"^LPF\s*:?=\s*(\S+)", text, re.MULTILINE)
     checks.append(("constraint file constraints/hvc_top.lpf", bool(lpf) and lpf.group(1) == "constraints/hvc_top.lpf"))
     body = target_body(text, "pnr")
@@ -43,7 +46,8 @@ def main(argv):
     if body is not None:
         checks.append(("sign-off run reads the constraint file", "--lpf $(LPF)" in body))
         for option in FORBIDDEN_SIGNOFF:
-            checks.append((f"sign-off run has no {option}", option not in body and option not in setting.group(1)))
+            checks.append((f"sign-off run has no {option}",
+                           option not in body and option not in setting.group(1) and option not in extra_options))
     synth = open("flow/synth.tcl").read() if os.path.isfile("flow/synth.tcl") else ""
     checks.append(("synthesis maps to ECP5 with top hvc_top", "synth_ecp5 -top hvc_top" in synth))
     passed = sum(ok for _, ok in checks)

@@ -29,6 +29,7 @@ step utilization python3 scripts/utilization.py build/synth/utilization.txt
 step unit_use python3 scripts/unit_use.py build/synth/hvc_top.json
 step place_route timeout "$PNR_SECONDS" make -s pnr-ci
 step timing_report python3 scripts/timing_report.py build/pnr-ci --no-gate
+step hold python3 scripts/hold_report.py build/pnr-ci/hvc_top.sdf
 step crossings python3 scripts/crossing_report.py build/pnr-ci/report.json --out build/pnr-ci/crossings.txt
 step pack make -s pack
 echo "$passed passed, $failed failed"
