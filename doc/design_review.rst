@@ -231,8 +231,8 @@ The faults are given in the following table.
 2. Open items
 =============
 
-The full-size runs leave two further cuts open beyond DR-18, and neither has
-been built or timed. On the revised design router2 still stalls, with the
+The full-size runs leave three further cuts open beyond DR-18, and none has
+been built. On the revised design router2 still stalls, with the
 overuse around the bank EBRs and in the thread state
 (runs/full-size-routability.md, section 10). Exploration netlists of the same
 RTL show that both the slot datapath and the scheduler must shrink further:
@@ -255,3 +255,12 @@ between an engine and the coprocessor falls into that cycle (7.51 ns on the
 routed exploration run qptx-s1, runs/full-size-routability.md, section 9.1). A
 register at the coprocessor's request inputs removes it, and each thread's
 queue space must then count the request in that register.
+
+The third is the description of a head. The interlock and bank checks of the
+head that unit 4 describes reach every thread's eligibility flop in the cycle
+of the description, and that route (about 11 ns of the coprocessor's 24 ns
+loop alone) stays when the queue memory is read a cycle earlier
+(runs/coproc-ooc.md, section 13). A register after the checks removes it. A
+described head can then be granted three cycles after the previous grant of
+its thread instead of two, and the interlock history must cover that cycle
+too. Its cost in the request rate has not been measured.

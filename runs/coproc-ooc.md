@@ -688,3 +688,33 @@ The path has 5.01 ns of logic against 4.27 ns and 18.04 ns of routing against
 15.86 ns, 78 % of it routing as before. Whether the wider mask or the other
 placement accounts for the 6.3 MHz was not separated. One seed was run, and
 hold time was not checked.
+
+## 13. Queue memory read in the choosing cycle (not kept)
+
+The loop of section 12 starts with the read of an engine's queue memory at
+the registered describe_index. An exploration on the RTL of commit e3fbc6a
+moved that read into the cycle that chooses the thread: each engine's memory
+was read at the combinational select_index into 43 flops, with a flop for
+the pushed request and one for a push into the same entry, and the bypass
+chosen after them. A first version with the bypass ahead of the flops was
+turned back into a registered read address by synthesis (the memory's read
+port absorbs the output register and keeps its transparency by registering
+the address), which left the loop as it was. The results of
+`flow/coproc_ooc.sh NAME 1 -nowidelut`, seed 1, are given in the following
+table.
+
+| Run | TRELLIS_COMB | Fmax after placement | Fmax after routing |
+|---|---|---|---|
+| section 12 (3bd0ea5) | 24,348 | 34.92 MHz | 43.40 MHz |
+| bypass ahead of the flops (qr1) | 24,183 | 32.48 MHz | 40.13 MHz |
+| bypass after the flops (qr2) | 24,294 | 34.65 MHz | 40.98 MHz |
+
+In qr2 the path starts at describe_index in unit 4's engine select and
+reaches the span adders after 3.49 ns, where it was 7.42 ns in, but its
+routing grew from 18.04 to 18.98 ns, and the route from the described mask
+to the 32 thread eligibility flops (about 11 ns) is unchanged. The change was
+therefore not kept. The loop is bounded by the described head's interlock
+and bank checks reaching every thread's eligibility flop in the cycle of the
+description, and a register there, with one cycle more before a described
+head can be granted, is the cut that remains (design review, section 2).
+Each figure is from one seed, and the spread between seeds was not measured.
