@@ -502,6 +502,61 @@ def trace_trigger():
     return case
 
 
+def trace_stall_trigger():
+    case = Case("trace_stall_trigger", "Trace trigger on the stall threshold once the ports reach line rate",
+                "ten_request")
+    case.head = ["ppm 0 0", "ppm 1 50", "ppm 2 -50", "ppm 3 100"]
+    rng = random.Random(119)
+    # Frames far apart make no request wait, then back-to-back frames with ten
+    # requests each make the stall cycles of the records grow.
+    for i in range(4):
+        for port in range(4):
+            case.frame(port, ipv4(port, 128, 64, i), 3000)
+    for i in range(4, 44):
+        for port in range(4):
+            case.frame(port, ipv4(port, rng.choice([60, 64, 128]), 64, i, tos=rng.randint(0, 255)), 12)
+    # The model gives no stall cycles, so the testbench checks the trigger by
+    # its rules on the records read back. When the case was written, the first
+    # record to reach the threshold had exactly that many stall cycles and
+    # many records before it had fewer but not none.
+    case.directives = ["write 0x0005000C 95", "trace 0x00000004 12"]
+    return case
+
+
+def trace_conflict_trigger():
+    case = Case("trace_conflict_trigger", "Trace trigger on the first bank conflict, stopped at the trigger record",
+                "mid_edit")
+    case.head = ["ppm 0 -50", "ppm 1 0", "ppm 2 100", "ppm 3 50"]
+    rng = random.Random(120)
+    # The frames far apart meet stalls and interlocks but no bank conflict;
+    # the back-to-back inserts after them meet conflicts.
+    for i in range(6):
+        for port in range(4):
+            case.frame(port, other(port, rng.choice([84, 100, 128]), i), 3000)
+    for i in range(6, 36):
+        for port in range(4):
+            case.frame(port, other(port, rng.choice([84, 100, 127, 128, 160, 200]), i), 12)
+    # a post-trigger count of 0 stops the capture at the trigger record itself
+    case.directives = ["trace 0x00000008 0"]
+    return case
+
+
+def trace_memory_reset():
+    case = Case("trace_memory_reset", "Memory domain reset in the middle of a capture at line rate", "reference")
+    case.head = ["ppm 0 100", "ppm 1 -100", "ppm 2 50", "ppm 3 0"]
+    rng = random.Random(121)
+    # Short frames back to back release more records during the controller's
+    # 200 us initialization after the reset than the record FIFO holds.
+    for i in range(460):
+        for port in range(4):
+            case.frame(port, reference_mix(rng, port, i, lengths=(60, 60, 64, 100)), 12)
+    # The BRIDGE_RESET write pulses the memory domain when frame 80 of port 2
+    # starts, like a reset line, which a trace case cannot carry; the frames
+    # lose nothing to it, only trace records.
+    case.directives = ["trace 0x00000000 1048576", "write 0xFFFF0000 0x4 2 80"]
+    return case
+
+
 def trace_readout_rate():
     case = Case("trace_readout_rate", "Trace memory read in 510-word blocks with the USB FIFO always ready",
                 "reference")
@@ -513,7 +568,8 @@ def trace_readout_rate():
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
-    rate_mid_edit, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_readout_rate,
+    rate_mid_edit, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
+    trace_conflict_trigger, trace_memory_reset, trace_readout_rate,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("mem",  2, (0.0, 0.0, [])),

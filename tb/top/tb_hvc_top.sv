@@ -58,6 +58,7 @@ module tb_hvc_top;
     localparam int CODE_OK       = 0;
     localparam int CODE_CRC      = 1;
     localparam int CODE_FRAMING  = 2;
+    localparam int CODE_TIMEOUT  = 4;
     localparam int CODE_IN_RESET = 5;
 
     localparam int          RECORD_WORDS   = 4;
@@ -393,6 +394,13 @@ module tb_hvc_top;
     int      last_started  [4];
     bit      injection_busy;
     int      actions_pending;
+
+    // memory domain resets pulsed while a trace capture runs, the end of the
+    // BRIDGE_RESET write of the last one, and the fewest records that the
+    // capture must have counted as lost since
+    int      capture_memory_resets;
+    realtime memory_reset_time;
+    int      memory_lost_bound;
 
     int      position     [4];
     int      matched      [4];
@@ -956,9 +964,13 @@ module tb_hvc_top;
                                     wait (started_index[n] == frame_index);
                                     if (mask != 0)
                                         domain_reset(mask, n, frame_index);
+                                    // A BRIDGE_RESET write is the same pulse as a reset line, with its probes.
                                     foreach (addresses[k])
-                                        expect_write(addresses[k], values[k],
-                                                     $sformatf("write at port %0d frame %0d", n, frame_index));
+                                        if (addresses[k] == BRIDGE_RESET)
+                                            domain_reset(int'(values[k]), n, frame_index);
+                                        else
+                                            expect_write(addresses[k], values[k],
+                                                         $sformatf("write at port %0d frame %0d", n, frame_index));
                                     actions_pending--;
                                 end
                             join_none
@@ -1107,6 +1119,13 @@ module tb_hvc_top;
         // the reset
         host.reg_write(BRIDGE_RESET, 32'(mask), status);
         note($sformatf("%s: BRIDGE_RESET written, status 0x%02h", what, status));
+        if (mask[2]) begin
+            memory_reset_time = $realtime;
+            if (trace_enabled) begin
+                capture_memory_resets++;
+                count_memory_reset_losses();
+            end
+        end
         allow_in_flight(mask, what);
         if (status[3:0] != CODE_OK)
             fail($sformatf("%s: BRIDGE_RESET write answered with status 0x%02h", what, status));
@@ -1223,15 +1242,64 @@ module tb_hvc_top;
         end
         host.release_link();
 
-        // trace memory reads abort until the controller has initialised
+        // Trace memory reads abort with code 5 until the controller has run its
+        // initialization again, which takes 20,000 clk_mem cycles (200 us)
+        // after the reset (sections 3.2 and 11.3). SDRAM_STATUS is read ahead
+        // of trace memory in each poll: it reads the last snapshot until the
+        // domain is ready again, so bit 0 low shows the initialization lost,
+        // and bit 0 high after that shows it completed before the read of
+        // trace memory that follows, which must then not abort with code 5.
+        // Trace writes go first, so while the records held back during the
+        // initialization are written, a read may wait beyond BRIDGE_TIMEOUT
+        // and abort with code 4; before the 200 us it may not.
         if (mask[2]) begin
-            limit = $realtime + 500_000.0;
+            bit      lost_seen;
+            bit      done_seen;
+            int      timeouts;
+            realtime waited;
+            lost_seen = 1'b0;
+            done_seen = 1'b0;
+            timeouts  = 0;
+            limit     = $realtime + 500_000.0;
             forever begin
-                host_read(TRACE_MEMORY, value, status);
-                if (status[3:0] == CODE_OK)
+                body.delete();
+                host.add_read(body, SDRAM_STATUS);
+                host.add_read(body, TRACE_MEMORY);
+                host.acquire();
+                host.run(body, statuses, data, ok);
+                host.release_link();
+                if (!ok) begin
+                    fail({what, ": a trace memory poll got no usable response"});
                     break;
-                if (status[3:0] != CODE_IN_RESET) begin
-                    fail($sformatf("%s: trace memory read answered with 0x%02h", what, status));
+                end
+                waited = $realtime - memory_reset_time;
+                if (statuses[0][3:0] != CODE_OK)
+                    fail($sformatf("%s: SDRAM_STATUS read answered with 0x%02h", what, statuses[0]));
+                else if (!data[0][0])
+                    lost_seen = 1'b1;
+                else if (lost_seen)
+                    done_seen = 1'b1;
+                if (statuses[1][3:0] == CODE_OK) begin
+                    if (waited < 200_000.0)
+                        fail($sformatf("%s: a trace memory read completed %0.1f us after the reset, before the 200 us initialization",
+                                       what, waited / 1000.0));
+                    if (!lost_seen)
+                        fail({what, ": SDRAM_STATUS bit 0 never read 0 after the reset"});
+                    note($sformatf("%s: trace memory read completes %0.1f us after the reset, after %0d time-outs",
+                                   what, waited / 1000.0, timeouts));
+                    break;
+                end
+                if (statuses[1][3:0] == CODE_TIMEOUT && waited >= 200_000.0) begin
+                    timeouts++;
+                    note($sformatf("%s: trace memory read timed out %0.1f us after the reset (SDRAM_STATUS 0x%08h)",
+                                   what, waited / 1000.0, data[0]));
+                end else if (statuses[1][3:0] != CODE_IN_RESET) begin
+                    fail($sformatf("%s: trace memory read answered with 0x%02h", what, statuses[1]));
+                    break;
+                end
+                if (done_seen && statuses[1][3:0] == CODE_IN_RESET) begin
+                    fail($sformatf("%s: trace memory read aborted with code 5 %0.1f us after the reset, after SDRAM_STATUS 0x%08h showed the initialization completed",
+                                   what, waited / 1000.0, data[0]));
                     break;
                 end
                 if ($realtime > limit) begin
@@ -1242,6 +1310,30 @@ module tb_hvc_top;
             end
         end
         note({what, ": done"});
+    endtask
+
+    // The controller writes no record during the reset and its 200 us
+    // initialization after it, and the record FIFO holds 512, so the records
+    // released in those 200 us beyond 512 are lost. They are counted from the
+    // frame starts of the ports, less 128 for frames not yet released at the
+    // end (16 windows and the store of each port), which holds in a case
+    // whose frames are all released.
+    task automatic count_memory_reset_losses();
+        int started_before;
+        int started_after;
+        started_before = 0;
+        foreach (last_started[n]) started_before += last_started[n] + 1;
+        fork
+            begin
+                #200_000.0;
+                started_after = 0;
+                foreach (last_started[n]) started_after += last_started[n] + 1;
+                memory_lost_bound = started_after - started_before - 512 - 128;
+                note($sformatf("trace: %0d frames started in the 200 us after the memory reset, so at least %0d records are lost",
+                               started_after - started_before,
+                               memory_lost_bound > 0 ? memory_lost_bound : 0));
+            end
+        join_none
     endtask
 
     // ------------------------------------------------------------------------
@@ -1491,8 +1583,31 @@ module tb_hvc_top;
         return 1'b1;
     endfunction
 
+    function automatic string timing_text(logic [127:0] record);
+        return $sformatf("global thread %0d, classes 0x%02h, stall cycles %0d, bank conflicts %0d, interlock stalls %0d",
+                         {record[95:94], record[93:91]}, record[54:48], record[47:32], record[31:24],
+                         record[23:16]);
+    endfunction
+
     // Each port's records in the ring must be the model's records of that
-    // port from the first on, in order; the ports may interleave freely.
+    // port from the first on, in order; the ports may interleave freely. The
+    // trigger is checked by its rules on the records read back, so that the
+    // stall and bank conflict conditions, whose fields the model does not
+    // give, are checked like the others: the trigger record meets every
+    // enabled condition, no record written before it does, and exactly
+    // TRACE_POST_COUNT records follow it.
+    //
+    // A memory reset in the capture leaves the records written before it
+    // undefined and loses those in the record FIFO without a count (section
+    // 3.2), while records offered before the FIFO can take them are counted
+    // in TRACE_LOST and take no index. The reset clears SDRAM_WRITE_BURSTS, so
+    // the records written since are the last SDRAM_WRITE_BURSTS below
+    // TRACE_WRITE_INDEX. Each of them must be the model's record of its port
+    // and sequence number, in rising order on each port, and a record missing
+    // between two of them must have been counted in TRACE_LOST.
+    //
+    // With +trace_records every record read back is printed with its timing
+    // fields.
     task automatic check_trace();
         byte unsigned body     [$];
         byte unsigned statuses [$];
@@ -1501,17 +1616,36 @@ module tb_hvc_top;
         logic [31:0]  status;
         logic [31:0]  control;
         logic [31:0]  attention;
+        logic [31:0]  trigger_read;
+        logic [31:0]  post_read;
         int           write_index;
         int           trigger_index;
         int           lost;
         int           written;
         int           expected_index;
+        int           first_compared;
         int           first_met;
         int           mismatches;
+        int           gaps;
+        int           stalled;
+        int           conflicted;
+        int           stall_largest;
         int           next [4];
         logic [15:0]  threshold;
+        logic [15:0]  threshold_written;
         bit           ok;
         bit           stopped;
+        bit           after_reset;
+        bit           show_records;
+
+        show_records = $test$plusargs("trace_records");
+        after_reset  = capture_memory_resets != 0;
+
+        // the threshold as the case set it, 0xFFFF from reset
+        threshold_written = 16'hFFFF;
+        foreach (init_address[i])
+            if (init_address[i] == TRACE_STALL)
+                threshold_written = init_value[i][15:0];
 
         body.delete();
         host.add_read(body, TRACE_STATUS);
@@ -1522,6 +1656,8 @@ module tb_hvc_top;
         host.add_read(body, ATTENTION);
         host.add_read(body, TRACE_CONTROL);
         host.add_read(body, TRACE_STALL);
+        host.add_read(body, TRACE_TRIGGER);
+        host.add_read(body, TRACE_POST_COUNT);
         host.acquire();
         host.run(body, statuses, data, ok);
         host.release_link();
@@ -1540,18 +1676,43 @@ module tb_hvc_top;
         attention     = data[5];
         control       = data[6];
         threshold     = data[7][15:0];
-        note($sformatf("trace: TRACE_STATUS 0x%08h, TRACE_WRITE_INDEX %0d, TRACE_TRIGGER_INDEX %0d, TRACE_LOST %0d, SDRAM_WRITE_BURSTS %0d, model records %0d",
-                       status, write_index, trigger_index, lost, written, trace_total));
+        trigger_read  = data[8];
+        post_read     = data[9];
+        note($sformatf("trace: TRACE_STATUS 0x%08h, TRACE_WRITE_INDEX %0d, TRACE_TRIGGER_INDEX %0d, TRACE_LOST %0d, SDRAM_WRITE_BURSTS %0d, model records %0d%s",
+                       status, write_index, trigger_index, lost, written, trace_total,
+                       after_reset ? $sformatf(", %0d memory resets in the capture", capture_memory_resets) : ""));
 
-        if (lost != 0)
-            fail($sformatf("trace: TRACE_LOST is %0d", lost));
-        if (written != write_index)
-            fail($sformatf("trace: SDRAM_WRITE_BURSTS %0d differs from TRACE_WRITE_INDEX %0d", written, write_index));
+        // the settings still hold
+        if (threshold != threshold_written)
+            fail($sformatf("trace: TRACE_STALL_THRESHOLD reads %0d, %0d was written", threshold, threshold_written));
+        if (trigger_read != (trace_trigger_setting & 32'h007F_1F0F))
+            fail($sformatf("trace: TRACE_TRIGGER reads 0x%08h, 0x%08h was written", trigger_read,
+                           trace_trigger_setting));
+        if (post_read != 32'(trace_post_count))
+            fail($sformatf("trace: TRACE_POST_COUNT reads %0d, %0d was written", post_read, trace_post_count));
+
         if (status[3])
             fail("trace: TRACE_STATUS shows the ring wrapped");
         if (write_index < 0 || write_index > trace_total) begin
             fail($sformatf("trace: TRACE_WRITE_INDEX %0d, but the model gives %0d records", write_index, trace_total));
             return;
+        end
+        if (after_reset) begin
+            if (memory_lost_bound > 0 && lost < memory_lost_bound)
+                fail($sformatf("trace: TRACE_LOST is %0d, but at least %0d records were released while the controller initialized after the memory reset, beyond the 512 that the record FIFO holds",
+                               lost, memory_lost_bound));
+            if (written <= 0 || written > write_index) begin
+                fail($sformatf("trace: SDRAM_WRITE_BURSTS %0d after the memory reset, TRACE_WRITE_INDEX %0d: no record written since the reset",
+                               written, write_index));
+                return;
+            end
+            first_compared = write_index - written;
+        end else begin
+            if (lost != 0)
+                fail($sformatf("trace: TRACE_LOST is %0d", lost));
+            if (written != write_index)
+                fail($sformatf("trace: SDRAM_WRITE_BURSTS %0d differs from TRACE_WRITE_INDEX %0d", written, write_index));
+            first_compared = 0;
         end
 
         // the written records and the markers beyond them
@@ -1563,31 +1724,70 @@ module tb_hvc_top;
             return;
         end
 
-        first_met  = -1;
-        mismatches = 0;
-        foreach (next[n]) next[n] = 0;
-        for (int i = 0; i < write_index; i++) begin
+        first_met     = -1;
+        mismatches    = 0;
+        gaps          = 0;
+        stalled       = 0;
+        conflicted    = 0;
+        stall_largest = 0;
+        foreach (next[n]) next[n] = after_reset ? -1 : 0;
+        for (int i = first_compared; i < write_index; i++) begin
             logic [127:0] record;
             int           n;
+            int           record_sequence;
             string        text;
-            record = {words[4 * i], words[4 * i + 1], words[4 * i + 2], words[4 * i + 3]};
-            n      = int'(record[95:94]);
-            text   = record_text(record);
-            if (first_met < 0 && trigger_met(record, threshold))
+            record   = {words[4 * i], words[4 * i + 1], words[4 * i + 2], words[4 * i + 3]};
+            n        = int'(record[95:94]);
+            record_sequence = int'(record[15:0]);
+            text     = record_text(record);
+            if (first_met < 0 && trigger_met(record, threshold_written))
                 first_met = i;
-            if (next[n] >= trace_expected[n].size()) begin
-                if (mismatches++ < 8)
-                    fail($sformatf("trace: record %0d is port %0d record %0d, beyond the %0d the model gives",
-                                   i, n, next[n], trace_expected[n].size()));
-            end else if (text != trace_expected[n][next[n]]) begin
-                if (mismatches++ < 8) begin
-                    fail($sformatf("trace: record %0d, port %0d record %0d: %s", i, n, next[n],
-                                   field_difference(text, trace_expected[n][next[n]])));
-                    note($sformatf("trace:   read     %s", text));
-                    note($sformatf("trace:   expected %s", trace_expected[n][next[n]]));
+            if (record[47:32] != 16'd0)
+                stalled++;
+            if (record[31:24] != 8'd0)
+                conflicted++;
+            if (int'(record[47:32]) > stall_largest)
+                stall_largest = int'(record[47:32]);
+            if (show_records)
+                note($sformatf("trace: record %0d: %s, %s", i, text, timing_text(record)));
+            if (after_reset) begin
+                // the record of its sequence number, later than the last one of its port
+                if (next[n] >= 0 && record_sequence < next[n]) begin
+                    if (mismatches++ < 8)
+                        fail($sformatf("trace: record %0d is port %0d sequence %0d, after sequence %0d of that port",
+                                       i, n, record_sequence, next[n] - 1));
+                end else if (record_sequence >= trace_expected[n].size()) begin
+                    if (mismatches++ < 8)
+                        fail($sformatf("trace: record %0d is port %0d sequence %0d, beyond the %0d records the model gives",
+                                       i, n, record_sequence, trace_expected[n].size()));
+                end else begin
+                    if (text != trace_expected[n][record_sequence]) begin
+                        if (mismatches++ < 8) begin
+                            fail($sformatf("trace: record %0d, port %0d record %0d: %s", i, n, record_sequence,
+                                           field_difference(text, trace_expected[n][record_sequence])));
+                            note($sformatf("trace:   read     %s", text));
+                            note($sformatf("trace:   expected %s", trace_expected[n][record_sequence]));
+                        end
+                    end
+                    if (next[n] >= 0)
+                        gaps += record_sequence - next[n];
+                    next[n] = record_sequence + 1;
                 end
+            end else begin
+                if (next[n] >= trace_expected[n].size()) begin
+                    if (mismatches++ < 8)
+                        fail($sformatf("trace: record %0d is port %0d record %0d, beyond the %0d the model gives",
+                                       i, n, next[n], trace_expected[n].size()));
+                end else if (text != trace_expected[n][next[n]]) begin
+                    if (mismatches++ < 8) begin
+                        fail($sformatf("trace: record %0d, port %0d record %0d: %s", i, n, next[n],
+                                       field_difference(text, trace_expected[n][next[n]])));
+                        note($sformatf("trace:   read     %s", text));
+                        note($sformatf("trace:   expected %s", trace_expected[n][next[n]]));
+                    end
+                end
+                next[n]++;
             end
-            next[n]++;
         end
         for (int i = write_index; i < write_index + MARKER_RECORDS; i++)
             for (int k = 0; k < RECORD_WORDS; k++)
@@ -1595,21 +1795,38 @@ module tb_hvc_top;
                     fail($sformatf("trace: record %0d beyond TRACE_WRITE_INDEX %0d was written", i, write_index));
                     break;
                 end
+        note($sformatf("trace: records %0d to %0d read back: stall cycles in %0d of them, at most %0d; bank conflicts in %0d",
+                       first_compared, write_index - 1, stalled, stall_largest, conflicted));
 
         // trigger record, ATTENTION bit 5 and trigger_out
         if (!status[1]) begin
             fail("trace: the trigger did not fire");
+        end else if (trigger_index >= write_index) begin
+            fail($sformatf("trace: TRACE_TRIGGER_INDEX %0d, but only %0d records were written", trigger_index,
+                           write_index));
         end else begin
-            if (trigger_index != first_met)
-                fail($sformatf("trace: TRACE_TRIGGER_INDEX %0d, but record %0d is the first to meet the condition",
-                               trigger_index, first_met));
             if (trace_trigger_port == -2 && trigger_index != 0)
                 fail($sformatf("trace: TRACE_TRIGGER_INDEX %0d with no condition enabled", trigger_index));
-            if (trace_trigger_port >= 0 && trigger_index >= 0 && trigger_index < write_index) begin
+            if (trigger_index < first_compared) begin
+                note($sformatf("trace: trigger record %0d was written before the memory reset, so it is undefined",
+                               trigger_index));
+            end else begin
                 logic [127:0] record;
                 record = {words[4 * trigger_index], words[4 * trigger_index + 1], words[4 * trigger_index + 2],
                           words[4 * trigger_index + 3]};
-                if (int'(record[95:94]) != trace_trigger_port || int'(record[15:0]) != trace_trigger_sequence)
+                note($sformatf("trace: trigger record %0d: %s", trigger_index, timing_text(record)));
+                if (!trigger_met(record, threshold_written))
+                    fail($sformatf("trace: record %0d at TRACE_TRIGGER_INDEX meets not every condition of TRACE_TRIGGER 0x%08h (threshold %0d): %s",
+                                   trigger_index, trace_trigger_setting, threshold_written, timing_text(record)));
+                if (first_met >= 0 && first_met < trigger_index) begin
+                    logic [127:0] earlier;
+                    earlier = {words[4 * first_met], words[4 * first_met + 1], words[4 * first_met + 2],
+                               words[4 * first_met + 3]};
+                    fail($sformatf("trace: record %0d, before the trigger record %0d, already meets every condition: %s",
+                                   first_met, trigger_index, timing_text(earlier)));
+                end
+                if (trace_trigger_port >= 0 &&
+                    (int'(record[95:94]) != trace_trigger_port || int'(record[15:0]) != trace_trigger_sequence))
                     fail($sformatf("trace: trigger record is port %0d sequence %0d, expected port %0d sequence %0d",
                                    record[95:94], record[15:0], trace_trigger_port, trace_trigger_sequence));
             end
@@ -1621,16 +1838,33 @@ module tb_hvc_top;
         if (trigger_out !== status[1])
             fail($sformatf("trace: trigger_out is %b while TRACE_STATUS bit 1 is %b", trigger_out, status[1]));
 
-        // the stop after the post-trigger count
-        stopped        = status[1] && trigger_index + trace_post_count + 1 <= trace_total;
-        expected_index = stopped ? trigger_index + trace_post_count + 1 : trace_total;
+        // The stop after the post-trigger count. A record lost takes no
+        // index, and records after the stop are neither written nor lost, so
+        // without a stop every record of the model is written or lost.
+        stopped        = status[1] && trigger_index + trace_post_count + 1 <= trace_total - lost;
+        expected_index = stopped ? trigger_index + trace_post_count + 1 : trace_total - lost;
         if (write_index != expected_index)
-            fail($sformatf("trace: TRACE_WRITE_INDEX %0d, expected %0d", write_index, expected_index));
+            fail($sformatf("trace: TRACE_WRITE_INDEX %0d, expected %0d (%0d model records, TRACE_LOST %0d, trigger at %0d, post count %0d)",
+                           write_index, expected_index, trace_total, lost, trigger_index, trace_post_count));
         if (status[2] != stopped || status[0] != !stopped)
             fail($sformatf("trace: TRACE_STATUS 0x%08h, expected %s", status,
                            stopped ? "stopped and not capturing" : "capturing and not stopped"));
-        note($sformatf("trace: %0d records compared, %0d mismatches, trigger at %0d", write_index, mismatches,
-                       trigger_index));
+
+        // after a memory reset: every port ends with its last record, and the
+        // records missing between the compared ones were counted as lost
+        if (after_reset) begin
+            for (int n = 0; n < 4; n++)
+                if (!stopped && trace_expected[n].size() > 0 && next[n] != trace_expected[n].size())
+                    fail($sformatf("trace: the last record of port %0d written after the memory reset is sequence %0d, the model's last is %0d",
+                                   n, next[n] - 1, trace_expected[n].size() - 1));
+            if (gaps > lost)
+                fail($sformatf("trace: %0d records are missing between those written after the memory reset, but TRACE_LOST is %0d",
+                               gaps, lost));
+            note($sformatf("trace: %0d records written since the memory reset, %0d missing between them, %0d lost",
+                           written, gaps, lost));
+        end
+        note($sformatf("trace: %0d records compared, %0d mismatches, trigger at %0d", write_index - first_compared,
+                       mismatches, trigger_index));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1886,6 +2120,9 @@ module tb_hvc_top;
         traffic_go      = 1'b0;
         actions_pending = 0;
         injection_busy  = 1'b0;
+        capture_memory_resets = 0;
+        memory_reset_time     = 0.0;
+        memory_lost_bound     = 0;
         foreach (position[n]) begin
             station_address[n] = {40'h02_00_00_00_00, 8'(n)};
             last_started[n]    = -1;
