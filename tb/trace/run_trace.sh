@@ -4,12 +4,6 @@
 # Build and run the trace ring testbench
 # ============================================================================
 # Usage: tb/trace/run_trace.sh [--full] [--work DIR] [--jobs N]
-#
-# Builds tb_trace_ring with Verilator on the trace unit, the SDRAM controller
-# and the SDRAM model, runs it, and prints one line per test and
-# `N passed, N failed`. A test without a verdict, a failed build or a crash
-# counts as failed. --full adds the test that writes the whole ring without
-# moving the index, which takes minutes.
 set -u
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp

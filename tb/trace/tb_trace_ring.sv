@@ -3,25 +3,11 @@
 // Trace capture across the end of the 2,097,152-record ring
 // ============================================================================
 
-// The trace unit (hvc_trace) writes through the SDRAM controller (hvc_sdram)
-// into the SDRAM model, as at the top level. Each test restarts the capture,
-// sends records through the path and release ports and checks the trace
-// registers and the trace memory against section 11 of the specification:
-// record i is stored at byte offset 16 x (i mod 2,097,152), TRACE_STATUS bit 3
-// shows the wrap, and the trigger and the post-trigger count work across it.
-//
-// Reaching the end of the ring takes 2,097,152 records, 32 MB of SDRAM writes
-// and 420 ms of simulated time. The top level cannot spend that, and here it
-// takes about three minutes, so the short tests move the write index close to
-// the end by a hierarchical deposit into the capture's index register, made
-// by this testbench only. The deposit stands for a capture that has written
-// that many records with none lost and none meeting the trigger, which is the
-// state such a capture leaves: the index is the only part of the capture that
-// counts records before the trigger, the record FIFO keeps pointers of its
-// own, and the records before the deposit are not read back. The full_ring
-// test (run_trace.sh --full) writes the whole ring without the deposit.
-//
-// Each test prints PASS NAME or FAIL NAME: reason.
+// The short tests move the capture's write index close to the end of the
+// ring by a hierarchical deposit, because reaching it takes 2,097,152 records
+// (420 ms of simulated time). The deposit stands for a capture that has written
+// that many records with none lost and none meeting the trigger; the record
+// FIFO keeps pointers of its own. The full_ring test writes the whole ring.
 
 module tb_trace_ring;
 
@@ -30,7 +16,7 @@ module tb_trace_ring;
 
     localparam int RING = 2_097_152;
 
-    // trace registers (section 11.2) and SDRAM controller registers (11.3)
+    // Trace and SDRAM controller registers
     localparam logic [15:0] TRACE_CONTROL       = 16'h000;
     localparam logic [15:0] TRACE_STATUS        = 16'h004;
     localparam logic [15:0] TRACE_TRIGGER       = 16'h008;
