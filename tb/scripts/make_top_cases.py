@@ -516,9 +516,9 @@ def trace_stall_trigger():
         for port in range(4):
             case.frame(port, ipv4(port, rng.choice([60, 64, 128]), 64, i, tos=rng.randint(0, 255)), 12)
     # The model gives no stall cycles, so the testbench checks the trigger by
-    # its rules on the records read back. When the case was written, the first
-    # record to reach the threshold had exactly that many stall cycles and
-    # many records before it had fewer but not none.
+    # its rules on the records read back. The first record at the threshold
+    # has exactly 95 stall cycles and many before it have fewer but not none,
+    # so a strict comparison would be seen.
     case.directives = ["write 0x0005000C 95", "trace 0x00000004 12"]
     return case
 
