@@ -122,109 +122,17 @@ module tb_hvc_top;
     // SDRAM behind the pad and board delays
     // ------------------------------------------------------------------------
 
-    // Nominal delays of the SDRAM timing budget: the clock edge reaches the
-    // part 7.8 ns after the clk_mem edge, commands and write data 3.1 ns after
-    // it, and read data reaches the capture registers 1.0 ns after leaving the
-    // part. Without them the capture registers would sample read data outside
-    // its valid window.
-    localparam realtime SDRAM_CLOCK_DELAY   = 2.8;
-    localparam realtime SDRAM_COMMAND_DELAY = 3.1;
-    localparam realtime SDRAM_READ_DELAY    = 1.0;
-
-    logic        memory_clk;
-    logic        memory_cke;
-    logic        memory_cs_n;
-    logic        memory_ras_n;
-    logic        memory_cas_n;
-    logic        memory_we_n;
-    logic [1:0]  memory_ba;
-    logic [12:0] memory_a;
-    logic [1:0]  memory_dqm;
-    wire  [15:0] memory_dq;
-    logic [15:0] memory_write_data;
-    logic        memory_write_drive;
-    logic        pin_read_drive;
-    logic [15:0] pin_read_data;
-
-    initial begin
-        memory_clk         = 1'b0;
-        memory_cke         = 1'b0;
-        {memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n} = 4'hF;
-        memory_ba          = '0;
-        memory_a           = '0;
-        memory_dqm         = '0;
-        memory_write_data  = '0;
-        memory_write_drive = 1'b0;
-        pin_read_drive     = 1'b0;
-        pin_read_data      = '0;
-    end
-
-    always @(sdram_clk)
-        memory_clk <= #SDRAM_CLOCK_DELAY sdram_clk;
-
-    always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm)
-        {memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_ba, memory_a, memory_dqm}
-            <= #SDRAM_COMMAND_DELAY
-            {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
-
-    always @(sdram_dq)
-        memory_write_data <= #SDRAM_COMMAND_DELAY sdram_dq;
-
-    always @(memory.model_drive, memory.drive_value) begin
-        pin_read_drive <= #SDRAM_READ_DELAY memory.model_drive;
-        pin_read_data  <= #SDRAM_READ_DELAY memory.drive_value;
-    end
-
-    assign sdram_dq  = pin_read_drive ? pin_read_data : 16'bz;
-    assign memory_dq = memory_write_drive ? memory_write_data : 16'bz;
-
-    // The controller's DQ enable is not a pin, so the drive level that the
-    // model checks is rebuilt from the WRITE commands. It rises with the
-    // command and falls half a cycle after the burst's eighth data edge.
-    wire memory_write_command = memory_cke && !memory_cs_n && memory_ras_n && !memory_cas_n && !memory_we_n;
-    int  write_edges_left;
-    int  write_generation;
-
-    initial begin
-        write_edges_left = 0;
-        write_generation = 0;
-    end
-
-    always @(posedge memory_write_command) begin
-        memory_write_drive = 1'b1;
-        write_generation++;
-    end
-
-    always @(posedge memory_clk) begin
-        if (memory_write_command)
-            write_edges_left = 8;
-        if (write_edges_left > 0) begin
-            write_edges_left--;
-            if (write_edges_left == 0) begin
-                automatic int generation = write_generation;
-                fork
-                    begin
-                        #5.0;
-                        if (write_generation == generation)
-                            memory_write_drive = 1'b0;
-                    end
-                join_none
-            end
-        end
-    end
-
-    sdram_model memory (
-        .clk              (memory_clk),
-        .cke              (memory_cke),
-        .cs_n             (memory_cs_n),
-        .ras_n            (memory_ras_n),
-        .cas_n            (memory_cas_n),
-        .we_n             (memory_we_n),
-        .ba               (memory_ba),
-        .a                (memory_a),
-        .dq               (memory_dq),
-        .dqm              (memory_dqm),
-        .controller_drive (memory_write_drive)
+    sdram_board board (
+        .sdram_clk   (sdram_clk),
+        .sdram_cke   (sdram_cke),
+        .sdram_cs_n  (sdram_cs_n),
+        .sdram_ras_n (sdram_ras_n),
+        .sdram_cas_n (sdram_cas_n),
+        .sdram_we_n  (sdram_we_n),
+        .sdram_ba    (sdram_ba),
+        .sdram_a     (sdram_a),
+        .sdram_dq    (sdram_dq),
+        .sdram_dqm   (sdram_dqm)
     );
 
     // ------------------------------------------------------------------------
@@ -1502,12 +1410,12 @@ module tb_hvc_top;
     task automatic preload_memory();
         if (trace_enabled)
             for (int w = 0; w < (trace_total + MARKER_RECORDS) * RECORD_WORDS * 2; w++)
-                memory.poke(24'(w), MARKER);
+                board.memory.poke(24'(w), MARKER);
         for (int i = 0; i < readout_words; i++) begin
             logic [31:0] value;
             value = readout_word(i);
-            memory.poke(24'(2 * i), value[31:16]);
-            memory.poke(24'(2 * i + 1), value[15:0]);
+            board.memory.poke(24'(2 * i), value[31:16]);
+            board.memory.poke(24'(2 * i + 1), value[15:0]);
         end
     endtask
 
@@ -2027,9 +1935,9 @@ module tb_hvc_top;
         foreach (mdio_phy1.violations[i]) failures.push_back({"mdio: ", mdio_phy1.violations[i]});
         foreach (mdio_phy2.violations[i]) failures.push_back({"mdio: ", mdio_phy2.violations[i]});
         foreach (mdio_phy3.violations[i]) failures.push_back({"mdio: ", mdio_phy3.violations[i]});
-        if (memory.errors != 0)
+        if (board.memory.errors != 0)
             failures.push_back($sformatf("sdram: %0d timing or protocol errors (sdram_model lines above)",
-                                         memory.errors));
+                                         board.memory.errors));
     endfunction
 
     function automatic void report_ingress(int n, int frames, realtime first, realtime last, int smallest,
@@ -2072,8 +1980,8 @@ module tb_hvc_top;
         $display("host: %0d frames sent, %0d responses, %0d attention frames", host.frames_sent,
                  host.responses, host.attention_frames);
         $display("sdram: %0d errors, %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
-                 memory.errors, memory.write_count, memory.read_count, memory.refresh_count,
-                 memory.refresh_gap_longest / 1000.0);
+                 board.memory.errors, board.memory.write_count, board.memory.read_count, board.memory.refresh_count,
+                 board.memory.refresh_gap_longest / 1000.0);
         if (failures.size() == 0) begin
             $display("PASS %s", case_name);
         end else begin

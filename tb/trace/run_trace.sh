@@ -40,7 +40,7 @@ fail_all() {
 command -v verilator > /dev/null || fail_all "verilator missing"
 [ -e flow/rtl_fpga.f ] || fail_all "flow/rtl_fpga.f missing"
 mapfile -t RTL < <(sed -e 's/#.*//' -e '/^[[:space:]]*$/d' flow/rtl_fpga.f)
-TB=(tb/models/ecp5_primitives.sv tb/models/sdram_model.sv tb/trace/tb_trace_ring.sv)
+TB=(tb/models/ecp5_primitives.sv tb/models/sdram_model.sv tb/models/sdram_board.sv tb/trace/tb_trace_ring.sv)
 for file in "${RTL[@]}" "${TB[@]}"; do
     [ -e "$file" ] || fail_all "$file missing"
 done
