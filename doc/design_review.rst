@@ -263,4 +263,7 @@ loop alone) stays when the queue memory is read a cycle earlier
 (runs/coproc-ooc.md, section 13). A register after the checks removes it. A
 described head can then be granted three cycles after the previous grant of
 its thread instead of two, and the interlock history must cover that cycle
-too. Its cost in the request rate has not been measured.
+too. Its cost in the request rate has not been measured. A timing-only
+netlist with that register reached 46.46 MHz out of context, and its critical
+path is then the description of a pushed request (runs/coproc-ooc.md, section
+14), so the second and third cuts are needed together.

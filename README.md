@@ -197,12 +197,29 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     contradict each other. The bridge loses about 50 clk_usb cycles per block
     to the command frame, its decode and the first SDRAM word. The check
     keeps the specification's 59.2 MB/s.
-12. **Trace capture is checked at the top level without ring wrap, stall or
-    bank-conflict triggers, or a memory reset during capture.** The cases
-    trace_capture and trace_trigger run the SDRAM model on the pins and
-    compare every record read back with the reference model. The SDRAM
-    model's drive level is rebuilt from the WRITE commands, so an early or
-    late DQ enable is seen only by the model's read-to-write spacing check.
+12. **Parts of trace capture are checked only partly or not at all.** The
+    stall-threshold and bank-conflict triggers (cases trace_stall_trigger and
+    trace_conflict_trigger) are checked by their rules on the records read
+    back, because the reference model gives no stall or conflict counts. Both
+    cases depend on the RTL's timing (the threshold of 95 stall cycles is first
+    met at record 70, the first conflict is in record 23), so a timing change
+    can move the trigger or leave it unmet, and the case then needs new
+    settings. The ring wrap is checked in the trace unit's own testbench
+    (tb/trace, suite trace_tb): its short tests deposit the write index near
+    the end of the ring, and full_ring writes all 2,097,152 records once. The
+    specification does not say whether TRACE_WRITE_INDEX and
+    TRACE_TRIGGER_INDEX give the whole index or its 21-bit ring offset (the
+    RTL gives the offset and the checks compare bits 20:0), nor whether
+    TRACE_STATUS bit 3 is set after record 2,097,151 or only when offset 0 is
+    written again (the RTL reads 0xB there, which is not judged). After a
+    memory reset (case trace_memory_reset), trace memory reads may time out
+    with code 4 while the held-back records are written, which follows from
+    the strict write priority but is not stated; the testbench accepts code 4
+    only after the 200 us initialization. A block read cut by a memory reset,
+    a post-trigger count of 2,097,151 and the record timestamp are not
+    checked. The SDRAM model's drive level is rebuilt from the WRITE commands,
+    so an early or late DQ enable is seen only by the model's read-to-write
+    spacing check.
 13. **One transmit FIFO path is not exercised by any case.** The transmit
     FIFO reads its EBR through the output register (runs/port-ooc.md section
     9), and a planted fault in the array stage's enable that only matters for

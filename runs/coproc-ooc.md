@@ -718,3 +718,33 @@ and bank checks reaching every thread's eligibility flop in the cycle of the
 description, and a register there, with one cycle more before a described
 head can be granted, is the cut that remains (design review, section 2).
 Each figure is from one seed, and the spread between seeds was not measured.
+
+## 14. Description results a cycle late (exploration)
+
+A second exploration on the RTL of commit e3fbc6a registered the results of
+unit 4's description (the selection, the 12-bit descriptor, the bank set, the
+interlock and overlap bits and the grant fields) and gave them to the threads
+one cycle later. It was built for timing only: the threads were not changed to
+expect the later results, so the netlist does not work. `flow/coproc_ooc.sh
+dr1 1 -nowidelut`, seed 1, gave 24,163 TRELLIS_COMB, 37.83 MHz after
+placement and 46.46 MHz after routing, against 43.40 MHz for the committed
+RTL (section 12).
+
+The critical path is then the description of a pushed request. It starts at
+describe_index in the check for a push into the thread edited in the previous
+cycle, forms the engine unit's start and length and its word mask, checks
+the mask against the grant history and ends at a thread's overlap flop:
+
+```
+Info:   clk-to-q  0.46  0.46 Source describe_index_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  3.82 Source edited_LUT4_B_1.F
+Info:      logic  0.21  8.63 Source unit[1].new_start_LUT4_Z_5_C_CCU2C_S0_..._LUT4_Z_C_LUT4_B_Z_
+Info:      logic  0.40 13.06 Source push_check[1].pushed_mask_LUT4_Z_19_C_CCU2C_COUT$CCU2_COMB1.FCO
+Info:      logic  0.21 20.04 Source thread[11].queue.overlap_LUT4_C_Z_LUT4_Z.F
+Info:      setup  0.00 21.52 Source thread[8].queue.overlap_TRELLIS_FF_Q.DI
+Info: 4.94 ns logic, 16.58 ns routing
+```
+
+The description register therefore takes the coprocessor only part of the way
+to 67 MHz, and the push units need the same cut, which the register at the
+request inputs (design review, section 2) gives them. One seed was run.

@@ -623,6 +623,23 @@ synchronized) and none over its bound. The largest Gray pointer delay was
 1.965 ns with 1.080 ns of skew, the transmit FIFO's read pointer into
 clk_core, against 8 ns. ecppack packed the routed configuration in 2.6 s.
 
+`scripts/hold_report.py` was run later on the SDF of the same routed
+netlist, which nextpnr wrote from routed.json with `--no-place --no-route
+--sdf` (48 s). Its worst hold slack is 0.394 ns on every clock, on paths from a flop
+straight into the M input of another (minimum clock-to-output
+0.379 ns and 0.283 ns of route against a hold time of 0.268 ns), over
+79,700 same-clock checks. nextpnr gives the global clock nets no delay, so
+clock skew is not in these figures, and the 2,430 checks reached from another
+clock and 2,283 reached from no clock (package pins, constants) are not
+analysed.
+
+```
+Clock                                         checks  worst hold slack (ns)
+\$gbuf\$clk_core/CLKO                          62123                  0.394
+\$gbuf\$clk_tx/CLKO                             6880                  0.394
+hold: 79700 checks on 8 clocks, 0 negative, 2430 from another clock and 2283 from no clock not analysed
+```
+
 ## 11. Not run
 
 Routing the design itself to the end, hold analysis, the sign-off run `make
