@@ -220,9 +220,3 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     checked. The SDRAM model's drive level is rebuilt from the WRITE commands,
     so an early or late DQ enable is seen only by the model's read-to-write
     spacing check.
-13. **One transmit FIFO path is not exercised by any case.** The transmit
-    FIFO reads its EBR through the output register (runs/port-ooc.md section
-    9), and a planted fault in the array stage's enable that only matters for
-    frames of three words (12 bytes) or fewer into the transmit FIFO was not
-    caught by the four cases it was run against, because no case sends such a
-    frame.

@@ -473,7 +473,12 @@ frame 2 changed: byte 0 is 0x85, expected 0x02`). With advance left out of
 the array stage's enable, basic_forwarding, stall_line_rate, reset_tx and
 cable_pull still passed. That fault repeats a word only when the last word of
 the FIFO is fetched while a later stage is empty, which needs a transmit frame
-of at most three words (12 bytes), and no case sends one.
+of at most three words (12 bytes), and none of those four cases sends one.
+The same fault was planted again later in a copy of commit f535bf0 and run
+against zero_length_header, whose program deletes every header so that
+frames of 4 to 8 bytes enter the transmit FIFO. That case failed (`port 2:
+frame 1 changed: byte 0 is 0xf2, expected 0x8f`, 16 failures) while
+basic_forwarding passed, so the path is exercised by the CI set.
 
 The DP16KD declaration in hvc_ram_dual_clock.sv conflicts with any flow that
 loads the yosys ECP5 cell library before read_slang, which no current flow
