@@ -158,3 +158,21 @@ PASS line coverage of the RTL at least 90 %: 94.4 %
 The least covered files are unchanged: the engine's host access (63.4 %), the
 bridge's bus side (67.0 %), the trace queue (75.0 %) and the readout sequencer
 (79.3 %).
+
+## 9. Rerun with the trace cases
+
+`make coverage` was run at commit e65bfc7, whose CI set has 30 cases with the
+three trace cases trace_stall_trigger, trace_conflict_trigger and
+trace_memory_reset. The RTL is that of commit 83f65d3. The figure rose from
+94.4 to 94.7 %, and the trace capture file stands at 97.7 %.
+
+```
+PASS testbench CI set of 30 cases with coverage data: 29 passed, 1 failed, known misses trace_readout_rate
+total                                          3528   3725   94.7%
+PASS line coverage of the RTL at least 90 %: 94.7 %
+3 passed, 0 failed
+```
+
+The trace queue (75.0 %) and the bridge's trace readout (82.8 %) are still
+among the least covered files. The trace unit testbench (tb/trace) is not
+part of this figure.
