@@ -83,11 +83,13 @@ commands and report excerpts.
 | `make test` from a clean clone with an empty HOME | 335 passed, 0 failed, 7 known misses | commit 4ff0260, 17 minutes 11 seconds on nine cores beside three place-and-route runs, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
+| Trace unit testbench, ring wrap and the whole ring | TRACE_TB pass | trace_tb suite, same run |
+| Hold report checked on its own cases | HOLD_TB pass | hold suite, same run |
 | Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984, and again on the 64-bit banks, commit ebc9018) |
 | Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section "64-bit banks" (commit ebc9018) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
-| Line coverage of the RTL by the CI set | 94.4 % against 90 % | runs/coverage.md section 8 (`make coverage`, commit ebc9018) |
+| Line coverage of the RTL by the CI set | 94.7 % against 90 % | runs/coverage.md section 9 (`make coverage`, commit e65bfc7, RTL of 83f65d3) |
 | Netlist smoke test | pass | runs/gate.md section 6 (`make gate`, netlist of commit ebc9018) |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 6 (`make xcheck`, commit ebc9018) |
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
@@ -95,7 +97,8 @@ commands and report excerpts.
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | not met | 43.40 MHz, runs/coproc-ooc.md section 12 (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed 1) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034) and 3 (seed 3, pass 2,544) on the 64-bit bank design and did not finish, runs/full-size-routability.md section 10; the exploration netlist halfrr routed (section 10.1) |
+| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; the exploration netlist halfrr routed (section 10.1) |
+| Hold on same-clock paths | no design figure | `scripts/hold_report.py`, 0.394 ns on every clock of the routed exploration netlist halfrr (runs/full-size-routability.md section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
 ## Known issues
@@ -103,31 +106,27 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design has not yet been placed and routed to the end.**
-   The design with 64-bit banks (commit ebc9018) packs into 57,421 of the
-   device's 83,640 LUT sites (68 %, nextpnr's TRELLIS_COMB) against the
-   plan's 58 %. `scripts/unit_use.py` puts 22,162 LUTs in the coprocessor
-   against a plan of 9,000, and 53,539 in the whole design against 48,200
-   (runs/full-size-routability.md section 10). On the earlier 128-bit
-   design three lines of attempts missed (sections 2 to 8): placement and
-   routing settings (wide-LUT mapping, placement without timing weights,
-   the heap placer, router1 for up to 2.7 hours, router2 with its default
-   and alternate weights), three floorplans of the bank EBRs, and area and
-   placement cuts; the best was router2's 11,036 overused wires. The return
-   to the plan's 64-bit words (DR-18) brought router2 within 2 overused
-   wires on seed 1 (pass 3,034) and 3 on seed 3 (pass 2,544), after which
-   both rose again (56 at pass 3,208 and 553 at 4,134), and to best figures
-   of 727, 402, 761 and 1,825 on the other runs of section 10. None
-   finished before the runs were stopped, and router1 on seed 1 stopped
-   falling at about 109,000 arcs left. Exploration netlists built from the
-   same RTL (section 10) show that the slot datapath and the scheduler must
-   both shrink: with half of the datapath router2 stalled between 97 and 250
-   overused wires, a round-robin grant in place of the age matrix did no
-   better than the age matrix at full width, and the two together routed
-   (halfrr, 1,031 passes, 24 minutes of routing). The remaining overuse lies
-   around the bank EBRs and in the thread state and the start and length
-   selects. The design review's open items (doc/design_review.rst, section
-   2) carry the next cuts. Until the design routes, the CI pack suite's
-   steps place_route, timing_report, crossings and pack are listed misses.
+   The netlist of commit 83f65d3 packs into 57,539 of the device's 83,640
+   LUT sites (69 %, nextpnr's TRELLIS_COMB) against the plan's 58 %.
+   `scripts/unit_use.py` puts 22,411 LUTs in the coprocessor against a plan
+   of 9,000, and 53,661 in the whole design against 48,200. On the earlier
+   128-bit design three lines of attempts missed (runs/full-size-routability.md
+   sections 2 to 8, best 11,036 overused wires). On the 64-bit design
+   (sections 10 and 11) router2 with its alternate weights came within 2
+   overused wires on seed 1 of the netlist of ebc9018 (pass 3,034) and 3 on
+   seed 3, and rose again. A present-congestion weight that grows each pass
+   (now in the Makefile) took seed 1 of 83f65d3 from a stall at 402 wires to
+   28 (pass 1,635) and 27 (pass 3,709, a slower growth), and the count then
+   rose again as the weight grew on. Routing without
+   timing weights, fixed larger weights and more seeds did no better. The
+   remaining overuse lies around the bank EBRs and in the coprocessor's thread
+   state near the bottom edge of the device. Exploration netlists (section 10)
+   show that the slot datapath and the scheduler must both shrink: half of
+   the datapath alone stalled at 97 to 250 wires, and half of the datapath
+   with a round-robin grant routed (halfrr). The design review's open items
+   (doc/design_review.rst, section 2) carry the next cuts. Until the design
+   routes, the CI pack suite's steps place_route, timing_report, hold,
+   crossings and pack are listed misses.
 2. **No clock is closed on the full device.** The routed exploration netlist
    halfrr (runs/full-size-routability.md section 10.1, seed 1) carries the
    design's own shell, so its shell clocks stand for the design: clk_mem
@@ -140,16 +139,23 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    which raises the clk_tx placement estimate from 73.69 to 77.76 MHz to
    113.15 to 126.34 MHz on three seeds; no routed figure exists yet.
    clk_core is limited by the coprocessor's loop from the described thread
-   through an engine's queue memory, a descriptor unit's new start and the thread selection to a
-   thread's interlock flop (29.47 ns, 24.50 ns of it routing). The
+   through an engine's queue memory, a descriptor unit's new start and the
+   thread selection to a thread's interlock flop (29.47 ns, 24.50 ns of it
+   routing). The
    coprocessor alone reaches 43.40 MHz against its 67 MHz target on the
    same loop (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed
    1, runs/coproc-ooc.md section 12), against 49.73 MHz for the 128-bit
-   design (section 11). An engine's request also crosses the device into
-   the coprocessor's push and interlock logic in the same cycle (design
-   review, section 2). nextpnr writes no hold figures for this device, so
-   hold has not been analysed, and the four seeds of the release have not
-   been run on a routed design.
+   design (section 11). Two timing explorations of that loop were not kept:
+   reading the queue memory a cycle earlier gave 40.98 MHz (section 13),
+   and a timing-only netlist with the description's results registered
+   gave 46.46 MHz, with the description of a pushed request then critical
+   (section 14). The design review's open items (section 2) carry both
+   cuts. Hold is reported by `scripts/hold_report.py` from nextpnr's SDF
+   over same-clock paths with no clock skew, which nextpnr does not model
+   for the global nets; on halfrr every clock has 0.394 ns of hold slack
+   (runs/full-size-routability.md section 10.1), and the design itself has
+   not been analysed. The four seeds of the release have not been run on a
+   routed design.
 3. **The Murphi models were written alongside the RTL, not before it.** They
    pass, and their counterexamples are tests, but the order the requirements
    ask for was not kept.

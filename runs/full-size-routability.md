@@ -640,8 +640,105 @@ Clock                                         checks  worst hold slack (ns)
 hold: 79700 checks on 8 clocks, 0 negative, 2430 from another clock and 2283 from no clock not analysed
 ```
 
-## 11. Not run
+## 11. Congestion weights
 
-Routing the design itself to the end, hold analysis, the sign-off run `make
-pnr`, the seed runs `make seeds`, and the crossing report and ecppack on the
-design itself (section 9.1 ran them on an exploration netlist only).
+router2 prices a wire for an arc as its base cost times a history factor
+times a present factor, where the present factor is 1 plus the wire's other
+users times the present-congestion weight, and both factors are scaled by
+max(0.05, 1 - criticality squared) of the arc (common/route/router2.cc of
+nextpnr). With `--router2-alt-weights` the present weight starts at 5 and
+never grows (`router2/currCongWeightMult` 0), so once a few wires are left
+their users pay little for sharing them, and the arcs of the failing
+clk_core paths pay a twentieth of that. The runs of section 10 came down to
+2 and 3 wires that way and rose again. Two changes follow from the formula: a
+present weight that grows with the passes, and routing without timing
+weights, so that every arc pays the full price.
+
+router2 takes both weights from nextpnr's settings, which have no
+command-line option. `scripts/pnr_settings.py` writes them into the top
+module's settings of the netlist (`make pnr-input`). A netlist that nextpnr
+wrote after placement also carries the settings of that run, among them the
+router, timing_driven and timing/allowFail, which override the next run's
+command line, so the routing-only runs below had those dropped first (the
+first attempt ran router1 from them and was stopped). All runs routed the
+netlist of commit 83f65d3 (rev2, 57,539 TRELLIS_COMB) with `--placer static
+--router router2 --router2-alt-weights --threads 2 --pre-place
+constraints/hvc_floorplan.py` and no allow-fail option. The nt, i and h runs
+took the placement of a `--no-route` run of the same seed and routed it with
+`--no-place`. Seed 1's placement is the same in every run, as the placer's
+last figures show (wirelen 442,999 after iteration 33 in rev2-s1, the w runs
+and the `--no-route` run). The overused wires after the passes given are in
+the following table.
+
+| Run | Seed | Weights | Timing weights | Pass 4 | Pass 64 | Pass 256 | Pass 1,024 | Best | Last read |
+|---|---|---|---|---|---|---|---|---|---|
+| rev2-s4 | 4 | 5, fixed | yes | 22,210 | 3,445 | 1,723 |  | 1,187 at 312 | 1,436 at 435 |
+| rev2-s5 | 5 | 5, fixed | yes | 22,028 | 4,537 |  |  | 2,017 at 226 | 2,871 at 249 |
+| w05-s1 | 1 | 5 + 0.05 a pass | yes | 21,203 | 1,373 | 300 | 291 | 121 at 451 | 394 at 1,224 |
+| w02-s1 | 1 | 5 + 0.02 a pass | yes | 21,323 | 1,953 | 272 | 208 | 73 at 393 | 284 at 2,891 |
+| w02-s3 | 3 | 5 + 0.02 a pass | yes | 22,245 | 3,072 | 867 |  | 665 at 374 | 806 at 393 |
+| w01-s1 | 1 | 5 + 0.01 a pass | yes | 21,791 | 2,473 | 449 | 107 | 28 at 1,635 | 329 at 3,829 |
+| w01-s6 | 6 | 5 + 0.01 a pass | yes | 22,130 | 3,054 | 923 |  | 109 at 818 | 401 at 1,004 |
+| w01-s7 | 7 | 5 + 0.01 a pass | yes | 23,179 | 4,645 |  |  | 4,280 at 68 | 4,520 at 103 |
+| w01-s8 | 8 | 5 + 0.01 a pass | yes | 22,397 | 3,407 | 1,436 |  | 1,106 at 306 | 1,450 at 339 |
+| w005-s1 | 1 | 5 + 0.005 a pass | yes | 21,849 | 2,355 | 705 | 84 | 27 at 3,709 | 283 at 7,061 |
+| w005-s2 | 2 | 5 + 0.005 a pass | yes | 24,457 | 3,692 | 1,222 |  | 534 at 692 | 847 at 996 |
+| w005-s3 | 3 | 5 + 0.005 a pass | yes | 22,143 | 3,145 | 1,963 |  | 1,531 at 247 | 1,802 at 298 |
+| w005-s4 | 4 | 5 + 0.005 a pass | yes | 22,021 | 2,828 | 1,179 |  | 864 at 399 | 1,092 at 446 |
+| i12-s1 | 1 | 12, fixed | yes | 9,393 | 1,286 | 898 |  | 353 at 413 | 702 at 518 |
+| i20-s1 | 1 | 20, fixed | yes | 6,193 | 1,494 | 1,248 |  | 835 at 211 | 1,109 at 287 |
+| i30-s1 | 1 | 30, fixed | yes | 4,120 | 2,239 |  |  | 2,200 at 61 | 2,246 at 83 |
+| h1-s1 | 1 | 5 + 0.01 a pass, history 1 | yes | 18,158 | 2,585 |  |  | 1,455 at 163 | 1,455 at 163 |
+| h2-s1 | 1 | 5 + 0.01 a pass, history 2 | yes | 16,295 | 3,687 |  |  | 3,438 at 59 | 3,504 at 65 |
+| nt-s1 | 1 | 5, fixed | no | 15,749 | 1,812 | 1,104 |  | 841 at 276 | 1,073 at 337 |
+| nt02-s1 | 1 | 5 + 0.02 a pass | no | 15,574 | 1,330 | 470 |  | 325 at 228 | 766 at 447 |
+| nt01-s1 | 1 | 5 + 0.01 a pass | no | 15,578 | 1,797 | 674 |  | 334 at 710 | 775 at 905 |
+| nt005-s1 | 1 | 5 + 0.005 a pass | no | 15,885 | 1,460 | 822 |  | 334 at 517 | 512 at 569 |
+| nt-s3 | 3 | 5, fixed | no | 16,748 | 2,847 |  |  | 1,732 at 182 | 1,732 at 182 |
+| nt02-s3 | 3 | 5 + 0.02 a pass | no | 16,142 | 2,576 |  |  | 1,339 at 158 | 1,615 at 182 |
+
+Every run but w01-s6 was stopped at its last figure, and w01-s6 was still
+running when this record was written.
+
+A growing present weight helps on the same placement. Seed 1 without growth
+(rev2-s1, section 10) stalled at 402 overused wires at pass 1,177, while with
+0.01 or 0.005 a pass it came down to 28 (pass 1,635) and 27 (pass 3,709),
+and at pass 256 it had 449 and 705 wires where the fixed weight had 1,125.
+Neither run went further: both then moved between about 40 and 330 wires as
+the weight grew on. Their best passes fell where
+the weight had reached 21 to 24. Larger steps (0.02, 0.05) reached 73 and 121
+sooner and rose again sooner. A fixed weight of 12, 20 or 30 from the start
+cut the overuse of the first passes to between a half and a fifth, but left
+more after 256 passes than the growing weights, and a history weight of 1 or
+2 in place of 0.5 made each pass slower and left more overuse from pass 64
+on. The placement counts for more than the weights: seeds
+2 to 5 and 7 and 8 stayed above 500 wires in the passes that they ran (up to
+about 1,000), and seed 6 came down to 109 at pass 818 and rose again.
+
+Routing without timing weights (`--no-tmdriv` on the timing-driven
+placement) started lower (about 15,600 wires after pass 4 against 21,800)
+and was still lower at pass 64 in every pair. At pass 256 the nt runs with
+a growing weight were above the timing-weighted runs with the same weights
+(470 against 272, 674 against 449, 822 against 705) and the one with the fixed
+weight was level with rev2-s1 (1,104 against 1,125), and none came below 325
+in up to 905 passes. So the arcs of the failing clock paths, which pay only a
+twentieth of the congestion price, are not what keeps the last wires
+overused, and the timing-weighted router stays.
+
+The Makefile's pnr, pnr-ci and seeds targets take `router2/currCongWeightMult`
+0.01, the setting that reached its best figure soonest. None of these
+settings routed the design. Where the last overuse sits was not mapped in
+these runs; section 10 found it around the bank EBRs and in the thread state.
+The placement of seed 1 (runs/full-size-routability-placement-rev2-s1.png,
+drawn from its `--no-route` netlist) again puts the coprocessor across the
+bottom third of the device, so the cuts of the design review's open items
+stay the way forward.
+
+## 12. Not run
+
+Routing the design itself to the end, hold analysis of the design (the hold
+report ran on halfrr only, section 10.1), the sign-off run `make pnr`, the
+seed runs `make seeds`, and the crossing report and ecppack on the design
+itself (sections 9.1 and 10.1 ran them on exploration netlists only). The
+weight settings were run on seed 1 mostly, and their spread over seeds was
+not measured.
