@@ -83,8 +83,8 @@ commands and report excerpts.
 | `make test` from a clean clone with an empty HOME | 335 passed, 0 failed, 7 known misses | commit 4ff0260, 17 minutes 11 seconds on nine cores beside three place-and-route runs, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
-| Trace unit testbench, ring wrap and the whole ring | TRACE_TB pass | trace_tb suite, same run |
-| Hold report checked on its own cases | HOLD_TB pass | hold suite, same run |
+| Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
+| Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984, and again on the 64-bit banks, commit ebc9018) |
 | Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section "64-bit banks" (commit ebc9018) |
