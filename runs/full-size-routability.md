@@ -678,7 +678,7 @@ the following table.
 | w02-s1 | 1 | 5 + 0.02 a pass | yes | 21,323 | 1,953 | 272 | 208 | 73 at 393 | 284 at 2,891 |
 | w02-s3 | 3 | 5 + 0.02 a pass | yes | 22,245 | 3,072 | 867 |  | 665 at 374 | 806 at 393 |
 | w01-s1 | 1 | 5 + 0.01 a pass | yes | 21,791 | 2,473 | 449 | 107 | 28 at 1,635 | 329 at 3,829 |
-| w01-s6 | 6 | 5 + 0.01 a pass | yes | 22,130 | 3,054 | 923 |  | 109 at 818 | 401 at 1,004 |
+| w01-s6 | 6 | 5 + 0.01 a pass | yes | 22,130 | 3,054 | 923 | 379 | 109 at 818 | 642 at 1,097 |
 | w01-s7 | 7 | 5 + 0.01 a pass | yes | 23,179 | 4,645 |  |  | 4,280 at 68 | 4,520 at 103 |
 | w01-s8 | 8 | 5 + 0.01 a pass | yes | 22,397 | 3,407 | 1,436 |  | 1,106 at 306 | 1,450 at 339 |
 | w005-s1 | 1 | 5 + 0.005 a pass | yes | 21,849 | 2,355 | 705 | 84 | 27 at 3,709 | 283 at 7,061 |
@@ -697,8 +697,7 @@ the following table.
 | nt-s3 | 3 | 5, fixed | no | 16,748 | 2,847 |  |  | 1,732 at 182 | 1,732 at 182 |
 | nt02-s3 | 3 | 5 + 0.02 a pass | no | 16,142 | 2,576 |  |  | 1,339 at 158 | 1,615 at 182 |
 
-Every run but w01-s6 was stopped at its last figure, and w01-s6 was still
-running when this record was written.
+Every run was stopped at its last figure.
 
 A growing present weight helps on the same placement. Seed 1 without growth
 (rev2-s1, section 10) stalled at 402 overused wires at pass 1,177, while with
