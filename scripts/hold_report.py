@@ -42,14 +42,6 @@ OPENERS = {"(CELL", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK"}
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK"}
 
 
-def split_pin(reference):
-    """Instance and pin of an SDF pin reference, split at its last unescaped divider."""
-    for index in range(len(reference) - 1, -1, -1):
-        if reference[index] == "/" and (index == 0 or reference[index - 1] != "\\"):
-            return reference[:index], reference[index + 1:]
-    return "", reference
-
-
 def read_sdf(path):
     """Edges (source pin, sink pin, minimum delay), clock launches and hold checks."""
     edges = []
@@ -125,25 +117,19 @@ def main(argv):
         if sink not in driver:
             driver[sink] = source
 
-    # Earliest arrival per (pin, clock) from every launch, in topological order
-    # of the combinational graph.
-    arrival = {}
-    origin = {}
+    # Earliest arrival per pin and clock, with the output that launched it,
+    # in topological order of the combinational graph
+    arrivals_at = collections.defaultdict(dict)
     for clock_pin, output, delay in launches:
         clock = clock_of(clock_pin, driver)
-        key = (output, clock)
-        if key not in arrival or delay < arrival[key]:
-            arrival[key] = delay
-            origin[key] = output
+        if clock not in arrivals_at[output] or delay < arrivals_at[output][clock][0]:
+            arrivals_at[output][clock] = (delay, output)
 
     indegree = collections.Counter()
     for source, sinks in fanout.items():
         for sink, _ in sinks:
             indegree[sink] += 1
     ready = [pin for pin in fanout if indegree[pin] == 0]
-    arrivals_at = collections.defaultdict(dict)
-    for (pin, clock), value in arrival.items():
-        arrivals_at[pin][clock] = (value, origin[(pin, clock)])
     while ready:
         pin = ready.pop()
         here = arrivals_at.get(pin, {})

@@ -6,7 +6,8 @@
 """Usage: utilization.py STAT_FILE
 
 Reads the yosys `stat` output and prints LUT, flip-flop, EBR and multiplier
-use against the device, with LUTs counted as in unit_use.py. Fails if a count is missing or exceeds the device.
+use against the device, with LUTs counted as in unit_use.py. Fails if a count
+is missing or exceeds the device.
 """
 
 import os
