@@ -494,6 +494,31 @@ module tb_trace_ring;
                            int'(value) - written_before, count));
     endtask
 
+    // A record of the port's next frame on the given thread of that port
+    function automatic record_t record_on_thread(int port, int thread, int seed);
+        record_t record;
+        while (next_frame[port] % 8 != thread)
+            next_frame[port]++;
+        record = make_record(port, seed);
+        if (global_thread(record) != 8 * port + thread)
+            fail($sformatf("test set-up: trigger record on global thread %0d", global_thread(record)));
+        return record;
+    endfunction
+
+    // A capture stopped by its post-trigger count: the registers, the records
+    // written from the start index, and nothing written around them
+    task automatic check_stopped(int start, int trigger_index, int count, record_t records [$]);
+        wait_written(written_before + count);
+        repeat (200) @(negedge clk_core);
+        check_registers(start + count, trigger_index, 4'b1110, "after the stop");
+        check_written(count, "after the stop");
+        for (int i = 0; i < count; i++)
+            check_record(start + i, records[i]);
+        check_unwritten(start - 1, "the record before the first");
+        for (int offset = 4; offset < 16; offset++)
+            check_unwritten(offset, "beyond the stop");
+    endtask
+
     // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
@@ -552,35 +577,20 @@ module tb_trace_ring;
     task automatic test_post_count_across();
         localparam int START = RING - 3;
         record_t       records [$];
-        record_t       record;
         int            target;
 
         begin_test("post_count_across");
         target = 8 * 2 + 6;
         // the first record misses the thread, the second one meets it
-        record = make_record(1, 7);
-        records.push_back(record);
-        while (next_frame[2] % 8 != 6)
-            next_frame[2]++;
-        record = make_record(2, 8);
-        records.push_back(record);
-        if (global_thread(record) != target)
-            fail($sformatf("test set-up: trigger record on global thread %0d", global_thread(record)));
+        records.push_back(make_record(1, 7));
+        records.push_back(record_on_thread(2, 6, 8));
         for (int i = 0; i < 8; i++)
             records.push_back(make_record(i % 4, 9 + i));
 
         restart(32'h0000_0001 | (32'(target) << 8), 32'd5, START);
         foreach (records[i])
             send_record(records[i]);
-        wait_written(written_before + 7);
-        repeat (200) @(negedge clk_core);
-        check_registers(START + 7, START + 1, 4'b1110, "after the stop");
-        check_written(7, "after the stop");
-        for (int i = 0; i < 7; i++)
-            check_record(START + i, records[i]);
-        check_unwritten(START - 1, "the record before the first");
-        for (int offset = 4; offset < 16; offset++)
-            check_unwritten(offset, "beyond the stop");
+        check_stopped(START, START + 1, 7, records);
         end_test();
     endtask
 
@@ -589,34 +599,20 @@ module tb_trace_ring;
     task automatic test_trigger_after();
         localparam int START = RING - 2;
         record_t       records [$];
-        record_t       record;
         int            target;
 
         begin_test("trigger_after");
         target = 8 * 3 + 2;
         for (int i = 0; i < 3; i++)
             records.push_back(make_record(i, 20 + i));
-        while (next_frame[3] % 8 != 2)
-            next_frame[3]++;
-        record = make_record(3, 23);
-        records.push_back(record);
-        if (global_thread(record) != target)
-            fail($sformatf("test set-up: trigger record on global thread %0d", global_thread(record)));
+        records.push_back(record_on_thread(3, 2, 23));
         for (int i = 0; i < 4; i++)
             records.push_back(make_record(i % 3, 24 + i));
 
         restart(32'h0000_0001 | (32'(target) << 8), 32'd2, START);
         foreach (records[i])
             send_record(records[i]);
-        wait_written(written_before + 6);
-        repeat (200) @(negedge clk_core);
-        check_registers(START + 6, START + 3, 4'b1110, "after the stop");
-        check_written(6, "after the stop");
-        for (int i = 0; i < 6; i++)
-            check_record(START + i, records[i]);
-        check_unwritten(START - 1, "the record before the first");
-        for (int offset = 4; offset < 16; offset++)
-            check_unwritten(offset, "beyond the stop");
+        check_stopped(START, START + 3, 6, records);
         end_test();
     endtask
 
