@@ -1292,15 +1292,17 @@ Offset   Name                         R/W  Contents
                                            restarts the capture (reads 0)
 0x004    TRACE_STATUS                 R    bit 0 capturing, bit 1 triggered, bit 2
                                            stopped after the post-trigger count, bit 3
-                                           the ring has wrapped since the restart
+                                           the record at ring offset 2,097,151 has
+                                           been written since the restart
 0x008    TRACE_TRIGGER                RW   bit 0 thread, 1 instruction class, 2 stall
                                            threshold, 3 bank conflict enabled; bits
                                            12:8 thread; bits 22:16 class mask (0)
 0x00C    TRACE_STALL_THRESHOLD        RW   bits 15:0 stall cycles (0xFFFF)
 0x010    TRACE_POST_COUNT             RW   bits 20:0 records after the trigger
                                            (1,048,576)
-0x014    TRACE_WRITE_INDEX            R    index of the next record to be written
-0x018    TRACE_TRIGGER_INDEX          R    index of the trigger record
+0x014    TRACE_WRITE_INDEX            R    bits 20:0 ring offset of the next record
+                                           to be written (its index mod 2,097,152)
+0x018    TRACE_TRIGGER_INDEX          R    bits 20:0 ring offset of the trigger record
 0x01C    TRACE_LOST                   R    records lost
 =======  ===========================  ===  =============================================
 

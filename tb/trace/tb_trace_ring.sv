@@ -456,13 +456,12 @@ module tb_trace_ring;
             @(negedge clk_core);
             trace.recorder.write_index = 21'(start_index);
             read_register(UNIT_TRACE, TRACE_WRITE_INDEX, value);
-            if (value[20:0] != 21'(start_index))
+            if (value != 32'(start_index))
                 fail($sformatf("TRACE_WRITE_INDEX reads %0d after moving the index to %0d", value, start_index));
         end
     endtask
 
-    // TRACE_WRITE_INDEX gives the index of the next record; the specification
-    // gives no width for it, so only its ring offset (bits 20:0) is compared.
+    // Both index registers give ring offsets, with bits 31:21 zero
     task automatic check_registers(int write_index, int trigger_index, logic [3:0] status_bits, string when);
         logic [31:0] value;
         read_register(UNIT_TRACE, TRACE_STATUS, value);
@@ -472,12 +471,12 @@ module tb_trace_ring;
             fail($sformatf("%s: trigger_out is %b with TRACE_STATUS bit 1 expected %b", when, trigger_out,
                            status_bits[1]));
         read_register(UNIT_TRACE, TRACE_WRITE_INDEX, value);
-        if (value[20:0] != 21'(write_index % RING))
+        if (value != 32'(write_index % RING))
             fail($sformatf("%s: TRACE_WRITE_INDEX reads %0d (0x%08h), expected index %0d, ring offset %0d",
                            when, value, value, write_index, write_index % RING));
         if (trigger_index >= 0) begin
             read_register(UNIT_TRACE, TRACE_TRIGGER_INDEX, value);
-            if (value[20:0] != 21'(trigger_index % RING))
+            if (value != 32'(trigger_index % RING))
                 fail($sformatf("%s: TRACE_TRIGGER_INDEX reads %0d, expected index %0d, ring offset %0d",
                                when, value, trigger_index, trigger_index % RING));
         end
@@ -525,9 +524,7 @@ module tb_trace_ring;
 
     // No condition: the first record fires, and the post-trigger count of
     // 1,048,576 does not end the capture. Index 2,097,152 goes to offset 0,
-    // and TRACE_STATUS bit 3 is set once a record has been written there. With
-    // the last record of the ring written and none at offset 0 yet, the
-    // specification allows either value of bit 3, so it is only shown.
+    // and TRACE_STATUS bit 3 sets with the record at the last offset.
     task automatic test_wrap();
         localparam int START = RING - 4;
         record_t       records [$];
@@ -545,9 +542,7 @@ module tb_trace_ring;
         records.push_back(make_record(3, 3));
         send_record(records[3]);
         wait_written(written_before + 4);
-        read_register(UNIT_TRACE, TRACE_STATUS, value);
-        $display("[%0t] %s: TRACE_STATUS 0x%08h with the last record of the ring written", $realtime, test_name,
-                 value);
+        check_registers(START + 4, START, 4'b1011, "the last record of the ring");
 
         for (int i = 4; i < 10; i++) begin
             records.push_back(make_record(i % 4, i));
@@ -653,6 +648,10 @@ module tb_trace_ring;
             if (i == RING - 2) begin
                 wait_written(written_before + RING - 1);
                 check_registers(RING - 1, FULL_TRIGGER, 4'b0011, "one record before the end");
+            end
+            if (i == RING - 1) begin
+                wait_written(written_before + RING);
+                check_registers(RING, FULL_TRIGGER, 4'b1011, "the last record of the ring");
             end
         end
         wait_written(written_before + FULL_STOP);
