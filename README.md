@@ -212,12 +212,7 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     can move the trigger or leave it unmet, and the case then needs new
     settings. The ring wrap is checked in the trace unit's own testbench
     (tb/trace, suite trace_tb): its short tests deposit the write index near
-    the end of the ring, and full_ring writes all 2,097,152 records once. The
-    specification does not say whether TRACE_WRITE_INDEX and
-    TRACE_TRIGGER_INDEX give the whole index or its 21-bit ring offset (the
-    RTL gives the offset and the checks compare bits 20:0), nor whether
-    TRACE_STATUS bit 3 is set after record 2,097,151 or only when offset 0 is
-    written again (the RTL reads 0xB there, which is not judged). After a
+    the end of the ring, and full_ring writes all 2,097,152 records once. After a
     memory reset (case trace_memory_reset), trace memory reads may time out
     with code 4 while the held-back records are written, which follows from
     the strict write priority but is not stated; the testbench accepts code 4
