@@ -235,7 +235,11 @@ The full-size runs leave three further cuts open beyond DR-18, and none has
 been built. On the revised design router2 still stalls, with the
 overuse around the bank EBRs and in the thread state
 (runs/full-size-routability.md, section 10), and a growing congestion weight
-brings it down to 27 overused wires but not to the end (section 11). Exploration netlists of the same
+brings it down to 27 overused wires but not to the end (section 11). Other
+router settings and placements did no better, and a heat map puts about a
+quarter of the last overuse in the scheduler (age order, eligible vector and
+grant) and about 30 % in the bank words and their fan-out (section 12).
+Exploration netlists of the same
 RTL show that both the slot datapath and the scheduler must shrink further:
 half of the datapath alone stalled, a round-robin grant alone did no better
 than the age matrix, and the two together routed.

@@ -97,7 +97,7 @@ commands and report excerpts.
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | not met | 43.40 MHz, runs/coproc-ooc.md section 12 (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed 1) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; the exploration netlist halfrr routed (section 10.1) |
+| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; 18 further settings and placements of the same netlist did no better (section 12); the exploration netlist halfrr routed (section 10.1) |
 | Hold on same-clock paths | no design figure | `scripts/hold_report.py`, 0.394 ns on every clock of the routed exploration netlist halfrr (runs/full-size-routability.md section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
@@ -118,9 +118,15 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    (now in the Makefile) took seed 1 of 83f65d3 from a stall at 402 wires to
    28 (pass 1,635) and 27 (pass 3,709, a slower growth), and the count then
    rose again as the weight grew on. Routing without
-   timing weights, fixed larger weights and more seeds did no better. The
-   remaining overuse lies around the bank EBRs and in the coprocessor's thread
-   state near the bottom edge of the device. Exploration netlists (section 10)
+   timing weights, fixed larger weights and more seeds did no better, and
+   neither did placement without timing weights, a wider routing box per net,
+   lower history and estimate weights, bank EBRs held in the middle of an EBR
+   row or wide LUT muxes (section 12, best 75 wires). The
+   remaining overuse lies around the bank EBRs, which the placer puts at the
+   left edge, and in the coprocessor's thread state near the bottom edge of
+   the device. A heat map of the design (section 12) gives about a quarter of
+   it to the scheduler (age order, eligible vector and grant) and about 30 %
+   to the bank words and their fan-out. Exploration netlists (section 10)
    show that the slot datapath and the scheduler must both shrink: half of
    the datapath alone stalled at 97 to 250 wires, and half of the datapath
    with a round-robin grant routed (halfrr). The design review's open items

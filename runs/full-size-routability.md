@@ -733,7 +733,76 @@ drawn from its `--no-route` netlist) again puts the coprocessor across the
 bottom third of the device, so the cuts of the design review's open items
 stay the way forward.
 
-## 12. Not run
+## 12. Placement without timing weights, router settings and the bank EBRs
+
+The runs of this section routed the netlist of `make synth` at commit
+283a95c, whose RTL is that of 83f65d3, so it is the rev2 netlist of section
+11 (57,539 TRELLIS_COMB). They used the command of section 11 (growth 0.01 a
+pass, two threads, no allow-fail option) with the changes given. The ntp runs
+placed and routed with `--no-tmdriv`. The bb, hh and est runs routed the
+`--no-route` placement of seed 1 with `--no-place` and one more router2
+setting written by `scripts/pnr_settings.py`: the margin around each net's
+bounding box to which router2 keeps its search (`router2/bbMargin/x` and
+`/y`, 3 tiles by default), the history weight (`router2/histCongWeight`, 0.5
+with the alternate weights) or the weight of the search's distance estimate
+(`router2/estimateWeight`). The b runs placed with the 16 bank EBRs held by a
+region in one EBR row, at x = 35 to 84 of row 70 or row 46, in place of x = 4
+to 46 of row 70 where the placer puts them. The wide run is the same RTL
+synthesized without `-nowidelut`. Overused wires after the passes given are
+in the following table, with w01-s1 of section 11 for comparison.
+
+| Run | Seed | Change | Pass 4 | Pass 64 | Pass 256 | Pass 1,024 | Best | Last read |
+|---|---|---|---|---|---|---|---|---|
+| w01-s1 | 1 | none (section 11) | 21,791 | 2,473 | 449 | 107 | 28 at 1,635 | 329 at 3,829 |
+| ntp-s1 | 1 | no timing weights in placement or routing | 16,276 | 2,096 | | | 1,785 at 101 | 1,831 at 116 |
+| ntp-s2 | 2 | the same | 16,626 | 1,971 | 1,008 | | 382 at 576 | 933 at 758 |
+| ntp-s3 | 3 | the same | 15,995 | 1,800 | 685 | 699 | 194 at 498 | 1,017 at 1,192 |
+| ntp-s4 | 4 | the same | 16,121 | 1,783 | 798 | | 331 at 508 | 968 at 1,002 |
+| bb8-s1 | 1 | bounding-box margin 8 | 22,236 | 2,433 | 727 | 598 | 138 at 920 | 890 at 1,246 |
+| bb16-s1 | 1 | bounding-box margin 16 | 22,245 | 2,376 | 672 | 188 | 75 at 1,191 | 250 at 3,281 |
+| hh025-s1 | 1 | history weight 0.25 | 25,634 | 2,931 | 1,072 | 818 | 344 at 660 | 990 at 1,636 |
+| hh01-s1 | 1 | history weight 0.1 | 28,966 | 5,328 | 1,331 | 490 | 431 at 485 | 1,067 at 1,932 |
+| hh025bb-s1 | 1 | history weight 0.25, margin 16 | 24,707 | 3,236 | 985 | 438 | 278 at 684 | 1,033 at 1,669 |
+| hh025-s3 | 3 | history weight 0.25 | 26,261 | 4,350 | 2,591 | | 828 at 648 | 1,625 at 800 |
+| est1-s1 | 1 | estimate weight 1.0 | 22,006 | 2,509 | 1,068 | 753 | 225 at 432 | 1,046 at 1,281 |
+| b70-s1, b70-s2 | 1, 2 | bank EBRs in row 70, x = 35 to 84 | | | | | | stopped in placement |
+| b46-s1 | 1 | bank EBRs in row 46, x = 35 to 84 | 22,841 | | | | 4,629 at 59 | 4,629 at 59 |
+| b46-s2 | 2 | the same | 22,785 | | | | 4,756 at 53 | 4,953 at 54 |
+| b70n-s1 | 1 | row 70 and no timing weights | 18,296 | | | | 4,838 at 41 | 4,838 at 41 |
+| b46n-s1 | 1 | row 46 and no timing weights | 17,079 | 2,678 | | | 2,353 at 81 | 2,377 at 91 |
+| wide-s1 | 1 | wide LUT muxes (61,029 TRELLIS_COMB, 72 %) | 24,375 | 5,605 | | | 4,493 at 150 | 4,572 at 166 |
+
+Every run was stopped at its last figure, and none routed.
+
+Placement without timing weights shortens the wire (411,407 to 425,359
+after the placer's last iteration against 442,999 with them) and starts
+routing with about a quarter fewer overused wires, but on every seed the
+count stopped falling between 190 and 1,800 wires. A wider bounding box let
+router2 go on falling for longer on the same placement (75 wires at pass
+1,191 with a margin of 16), but not as low as the default margin. A lower
+history weight slowed the first passes and did no better later, and a lower
+estimate weight did no better either. Holding the bank EBRs in the middle of
+an EBR row left more overuse at pass 16 on every seed tried (8,538 to 8,731
+against 6,565 with the placer's own choice; the runs in row 70 did not finish
+placement within the time given them). Wide LUT muxes take 3,490 more LUT
+sites, and that run did worse from pass 4 on.
+
+A repeat of w01-s1 with `--router2-heatmap` (heat01-s1, which drifted from
+w01-s1 after the first passes) gives the overuse after pass 409, when 1,274
+wire overuses were left. By signal, the largest shares are the registered
+bank words (coproc word_data, 10 %), the arbiter's age order (arbiter older
+and arrived, 11 %), the rewriter read selection (access path_data, 7 %),
+the bank words ahead of their register (banks lane data and stored, 11 %),
+the eligible vector (6 %), the threads' grant logic (7 %) and the slot
+pipeline (24 %). By place, 61 % lies at x < 48 and y = 56 to 87, around the
+bank EBRs, which the placer puts at the left edge of the device, and 28 % at
+x = 56 to 95 and y of 76 or more, in the thread state at the bottom edge.
+The scheduler (age order, eligible vector and grant) thus takes about a
+quarter of the overuse at the full width of the datapath, and the bank words
+with their fan-out to the ring, the extract selection, the carry and the two
+rewriter read paths about 30 %.
+
+## 13. Not run
 
 Routing the design itself to the end, hold analysis of the design (the hold
 report ran on halfrr only, section 10.1), the sign-off run `make pnr`, the
