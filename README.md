@@ -121,7 +121,9 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    timing weights, fixed larger weights and more seeds did no better, and
    neither did placement without timing weights, a wider routing box per net,
    lower history and estimate weights, bank EBRs held in the middle of an EBR
-   row or wide LUT muxes (section 12, best 75 wires). The
+   row or wide LUT muxes (section 12, best 75 wires). A round-robin grant in
+   place of the age matrix (section 12.1) came to 42 wires on seed 3 and did
+   worse on seeds 1 and 2. The
    remaining overuse lies around the bank EBRs, which the placer puts at the
    left edge, and in the coprocessor's thread state near the bottom edge of
    the device. A heat map of the design (section 12) gives about a quarter of

@@ -802,6 +802,28 @@ quarter of the overuse at the full width of the datapath, and the bank words
 with their fan-out to the ring, the extract selection, the carry and the two
 rewriter read paths about 30 %.
 
+### 12.1 Round-robin grant at full width
+
+The exploration netlist rrw is `make synth` of commit 5620c50 with an
+uncommitted arbiter that grants the first eligible thread above the last
+one granted, as rr of section 10, so it does not work as the coprocessor.
+It packs into 57,176 TRELLIS_COMB, 363 fewer than the design. It was placed
+and routed like w01-s1 (growth 0.01 a pass, two threads), on three seeds, as
+the following table shows.
+
+| Run | Seed | Pass 4 | Pass 64 | Pass 256 | Pass 1,024 | Best | Last read |
+|---|---|---|---|---|---|---|---|
+| rrw-s1 | 1 | 21,075 | 3,257 | 2,190 | | 2,111 at 261 | 2,337 at 282 |
+| rrw-s2 | 2 | 21,349 | 2,956 | 1,588 | | 704 at 575 | 790 at 579 |
+| rrw-s3 | 3 | 21,196 | 2,795 | 1,082 | 111 | 42 at 1,109 | 230 at 1,580 |
+
+The runs were stopped at their last figures. Seed 3 did better than any run
+of the design on that seed (665 wires at best with the age matrix, section
+11), and seed 1 did worse than w01-s1, so with the full datapath the age
+matrix is not what decides the outcome, as rr1 of section 10 found with fixed
+weights. The scheduler's share of the heat map is mostly the eligible vector
+and the grant, which a round-robin grant keeps.
+
 ## 13. Not run
 
 Routing the design itself to the end, hold analysis of the design (the hold
