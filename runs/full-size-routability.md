@@ -804,7 +804,7 @@ rewriter read paths about 30 %.
 
 ### 12.1 Round-robin grant at full width
 
-The exploration netlist rrw is `make synth` of commit 5620c50 with an
+The exploration netlist rrw is `make synth` of commit 283a95c with an
 uncommitted arbiter that grants the first eligible thread above the last
 one granted, as rr of section 10, so it does not work as the coprocessor.
 It packs into 57,176 TRELLIS_COMB, 363 fewer than the design. It was placed
