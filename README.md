@@ -97,7 +97,7 @@ commands and report excerpts.
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | not met | 43.40 MHz, runs/coproc-ooc.md section 12 (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed 1) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; 18 further settings and placements of the same netlist did no better (section 12); the exploration netlist halfrr routed (section 10.1) |
+| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; 18 further settings, placements and a wide-LUT synthesis of the same RTL did no better (section 12); the exploration netlist halfrr routed (section 10.1) |
 | Hold on same-clock paths | no design figure | `scripts/hold_report.py`, 0.394 ns on every clock of the routed exploration netlist halfrr (runs/full-size-routability.md section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 

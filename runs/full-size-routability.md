@@ -777,7 +777,7 @@ Every run was stopped at its last figure, and none routed.
 Placement without timing weights shortens the wire (411,407 to 425,359
 after the placer's last iteration against 442,999 with them) and starts
 routing with about a quarter fewer overused wires, but on every seed the
-count stopped falling between 190 and 1,800 wires. A wider bounding box let
+count stopped falling between 194 and 1,785 wires. A wider bounding box let
 router2 go on falling for longer on the same placement (75 wires at pass
 1,191 with a margin of 16), but not as low as the default margin. A lower
 history weight slowed the first passes and did no better later, and a lower
@@ -818,11 +818,11 @@ the following table shows.
 | rrw-s3 | 3 | 21,196 | 2,795 | 1,082 | 111 | 42 at 1,109 | 230 at 1,580 |
 
 The runs were stopped at their last figures. Seed 3 did better than any run
-of the design on that seed (665 wires at best with the age matrix, section
-11), and seed 1 did worse than w01-s1, so with the full datapath the age
+of the 83f65d3 netlist on that seed (665 wires at best in section 11 and 194
+in section 12), and seed 1 did worse than w01-s1, so with the full datapath the age
 matrix is not what decides the outcome, as rr1 of section 10 found with fixed
-weights. The scheduler's share of the heat map is mostly the eligible vector
-and the grant, which a round-robin grant keeps.
+weights. More than half of the scheduler's share of the heat map is the
+eligible vector and the grant, which a round-robin grant keeps.
 
 ## 13. Not run
 
