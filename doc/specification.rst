@@ -343,7 +343,9 @@ every other request.
 The n destination bytes of a later slot that lie next to the slot before take
 their source bytes from that slot's boundary word, which the slot before
 rewrites. The old contents of the whole boundary word, as the slot before read
-it, are therefore kept in a carry register. The boundary word is
+it, are therefore kept. Each bank holds the word that its last read replaced
+beside its current word, and the later slot takes the boundary word from there
+when it reads that bank again. The boundary word is
 the last word of the slot before when the bytes move up and its first word when
 they move down. The carry feeds only the moved bytes, so a byte of a word that
 the later slot keeps is never taken from it. No slot reads a word that an

@@ -570,6 +570,7 @@ module hvc_coproc
     logic [7:0][71:0]  slot_write_data;
     logic [7:0]        read_zero;
     logic [7:0][63:0]  word_data;
+    logic [7:0][63:0]  word_previous;
     logic [7:0]        word_corrected;
     logic [7:0]        word_uncorrectable;
 
@@ -629,6 +630,7 @@ module hvc_coproc
         .read_busy             (slot_read_busy),
         .write_later           (slot_write_later),
         .word_data             (word_data),
+        .word_previous         (word_previous),
         .word_corrected        (word_corrected),
         .word_uncorrectable    (word_uncorrectable),
         .checked_valid         (checked_valid),
@@ -756,6 +758,7 @@ module hvc_coproc
         .write_row          (bank_write_row),
         .write_data         (bank_write_data),
         .word_data          (word_data),
+        .word_previous      (word_previous),
         .word_corrected     (word_corrected),
         .word_uncorrectable (word_uncorrectable)
     );

@@ -16,6 +16,7 @@ module hvc_coproc_banks (
     input  logic [7:0][71:0]      write_data,
 
     output logic [7:0][63:0]      word_data,
+    output logic [7:0][63:0]      word_previous,
     output logic [7:0]            word_corrected,
     output logic [7:0]            word_uncorrectable
 );
@@ -81,6 +82,11 @@ module hvc_coproc_banks (
         always_ff @(posedge clock)
             if (read_taken[bank])
                 word_data[bank] <= read_zero[bank] ? 64'd0 : data;
+
+        // The word that a read replaces is kept for the next slot of an edit
+        always_ff @(posedge clock)
+            if (read_taken[bank])
+                word_previous[bank] <= word_data[bank];
 
     end
 

@@ -45,6 +45,7 @@ module hvc_coproc_pipeline
     output logic [7:0]            read_busy,
     output logic [7:0]            write_later,
     input  logic [7:0][63:0]      word_data,
+    input  logic [7:0][63:0]      word_previous,
     input  logic [7:0]            word_corrected,
     input  logic [7:0]            word_uncorrectable,
 
@@ -592,20 +593,16 @@ module hvc_coproc_pipeline
 
     // Carry of a later slot.  Its first moved bytes come from the word next
     // to it in the slot before, which that slot has already written back.
-    // The old word is kept here from the slot before, and it replaces the
-    // bytes of that word's bank that only the next word would take, so the
-    // carry feeds the rotation and never the bytes that are kept.
-    logic [63:0] carry;
-    logic [7:0]  al_carry_bank;
-    logic [7:0]  al_carry_lanes;
+    // The first slot reads all eight banks, so the old word is the bank's
+    // previous word where this slot read the bank again, and its current word
+    // otherwise.  It replaces the bytes of that bank that only the next word
+    // would take, so the carry feeds the rotation and never the bytes that
+    // are kept.
+    logic [7:0] al_carry_bank;
+    logic [7:0] al_carry_lanes;
 
     assign al_carry_bank  = 8'b1 << (al_up ? al_phase_bank - 3'd1 : al_phase_bank);
     assign al_carry_lanes = al_up ? 8'hFF << ~al_less_one : ~(8'hFE << al_less_one);
-
-    always_ff @(posedge clock)
-        for (int b = 0; b < 8; b++)
-            if (al_carry_bank[b])
-                carry <= word_data[b];
 
     // Ring byte j is bank j / 8, byte j % 8, which is window byte j modulo
     // 64 for every word of the slot.
@@ -616,10 +613,12 @@ module hvc_coproc_pipeline
 
     for (genvar j = 0; j < 64; j++) begin : al_byte
         logic carried;
+        logic reread;
 
         assign carried      = al_later && al_carry_bank[j / 8] && al_carry_lanes[j % 8];
+        assign reread       = carried && al_enable[j / 8];
         assign al_ring[j]   = word_data[j / 8][63 - 8 * (j % 8) -: 8];
-        assign al_source[j] = carried ? carry[63 - 8 * (j % 8) -: 8] : al_ring[j];
+        assign al_source[j] = reread ? word_previous[j / 8][63 - 8 * (j % 8) -: 8] : al_ring[j];
 
         // Offset -8 + 9 b3 + 4 b2 here, + 2 b1 + b0 in the OP stage
         assign al_nine[j]   = al_shift_index[3] ? al_source[(j + 1) % 64] : al_source[(j + 56) % 64];
