@@ -94,7 +94,7 @@ fi
 if [ "$BUILD" -eq 1 ] || [ ! -x "$BINARY_DIR/tb_hvc_top" ]; then
     echo "building tb_hvc_top with ${#RTL[@]} RTL files into $BINARY_DIR"
     build_started=$(date +%s)
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" \
             --timescale 1ns/1ps --top-module tb_hvc_top -O2 "${COVERAGE_FLAGS[@]}" \
             -Mdir "$BINARY_DIR" -o tb_hvc_top "${RTL[@]}" "${TB[@]}" > "$WORK/build.log" 2>&1; then
         grep -E "%Error" "$WORK/build.log" | head -n 20

@@ -748,3 +748,24 @@ Info: 4.94 ns logic, 16.58 ns routing
 The description register therefore takes the coprocessor only part of the way
 to 67 MHz, and the push units need the same cut, which the register at the
 request inputs (design review, section 2) gives them. One seed was run.
+
+## 15. Carry from the banks' previous words
+
+Commit b636799 takes the carry of a later edit slot from a register in each
+bank that keeps the word its last read replaced, in place of a 64-bit carry
+register loaded through an 8:1 select of the bank words. `flow/coproc_ooc.sh
+carry 1 -nowidelut`, seed 1, gives the figures of the following table.
+
+| Figure | 3bd0ea5 (section 12) | b636799 |
+|---|---|---|
+| TRELLIS_COMB | 24,348 | 23,861 |
+| TRELLIS_FF | 8,985 | 9,433 |
+| Fmax after placement | 34.92 MHz | 33.42 MHz |
+| Fmax after routing | 43.40 MHz | 43.10 MHz against 67 MHz (FAIL) |
+| Critical path, logic and routing | 5.01 and 18.04 ns | 5.01 and 18.20 ns |
+
+The critical path is the loop of section 12, from describe_index through the
+queue memories, unit 4's new start and the described mask to a thread's
+held_interlock flop. The change is outside that loop, and the 0.3 MHz lies
+within what a different placement gives. One seed was run, and hold time was
+not checked.
