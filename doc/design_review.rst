@@ -239,6 +239,9 @@ brings it down to 27 overused wires but not to the end (section 11). Other
 router settings and placements did no better, and a heat map puts about a
 quarter of the last overuse in the scheduler (age order, eligible vector and
 grant) and about 30 % in the bank words and their fan-out (section 12).
+Taking the carry of a later edit slot from a previous-word register in each
+bank removed one of those loads and 479 LUT sites, and the best of 14 seeds
+then came to 18 overused wires, still without finishing (section 13).
 Exploration netlists of the same
 RTL show that both the slot datapath and the scheduler must shrink further:
 half of the datapath alone stalled, a round-robin grant alone did no better

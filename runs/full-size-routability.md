@@ -824,7 +824,72 @@ matrix is not what decides the outcome, as rr1 of section 10 found with fixed
 weights. More than half of the scheduler's share of the heat map is the
 eligible vector and the grant, which a round-robin grant keeps.
 
-## 13. Not run
+## 13. Carry from the banks' previous words
+
+Commit b636799 takes the carry of a later edit slot from a register in each
+bank that keeps the word its last read replaced (runs/coproc-ooc.md, section
+15). That removes the 8:1 select of the bank words into the 64-bit carry
+register, one of the loads of the registered bank words that section 12
+found at the top of the heat map. `make synth` of b636799 puts 21,817 LUTs in
+the coprocessor (22,411 before) and 53,172 in the whole design, and nextpnr
+packs it into 57,060 TRELLIS_COMB (68 %, 479 fewer than 83f65d3) and 31,022
+flops. The carry runs used the command of section 11 (`--placer static
+--router router2 --router2-alt-weights --threads 2 --pre-place
+constraints/hvc_floorplan.py`, growth 0.01 a pass, no allow-fail option).
+Three variants ran beside them. edge held every coprocessor cell in a region
+of x = 8 to 118 and y = 8 to 86 (netlist of 83f65d3), to keep it off the left
+and bottom edges where sections 10 and 12 found the overuse. spread fixed the
+16 bank EBRs in pairs along EBR row 70 at x = 4 to 71 in the folded ring order
+0, 7, 1, 6, 2, 5, 3, 4, because the last overuse of section 12 was mostly on
+vertical length-2 wires at the left end of that row, where the placer packs
+the bank EBRs into 42 columns. m0 routed with the fixed present weight of
+section 10 (`router2/currCongWeightMult` 0), and 005 with growth 0.005 a pass.
+Overused wires after the passes given are in the following table.
+
+| Run | Seed | Pass 4 | Pass 16 | Pass 64 | Pass 256 | Pass 1,024 | Best | Last read |
+|---|---|---|---|---|---|---|---|---|
+| carry-s1 | 1 | 20,934 | 7,091 | 2,700 | 985 | 235 | 23 at 1,166 | 573 at 2,805 |
+| carry-s2 | 2 | 21,651 | 7,862 | 3,490 | 745 | 819 | 249 at 709 | 581 at 1,201 |
+| carry-s3 | 3 | 21,465 | 7,521 | 2,885 | 810 | 466 | 158 at 688 | 811 at 2,692 |
+| carry-s4 | 4 | 21,457 | 7,676 | 3,593 | 1,057 | 485 | 180 at 1,230 | 916 at 1,971 |
+| carry-s5 | 5 | 22,474 | 8,905 | 3,697 | 1,252 | | 902 at 276 | 966 at 321 |
+| carry-s6 | 6 | 21,432 | 7,880 | 3,347 | 1,535 | | 1,118 at 426 | 1,227 at 457 |
+| carry-s7 | 7 | 21,601 | 8,317 | 3,719 | 1,049 | | 959 at 340 | 1,010 at 342 |
+| carry-s8 | 8 | 21,245 | 7,889 | 2,755 | 632 | 139 | 63 at 1,666 | 543 at 2,706 |
+| carry-s9 | 9 | 22,210 | 7,982 | 3,490 | 712 | 44 | 18 at 1,085 | 579 at 3,093 |
+| carry-s10 | 10 | 22,097 | 7,805 | 3,010 | 1,533 | | 534 at 731 | 909 at 971 |
+| carry-s11 | 11 | 22,011 | 8,180 | 3,226 | 705 | 236 | 136 at 1,036 | 200 at 1,407 |
+| carry-s12 | 12 | 22,331 | 8,732 | 4,101 | | | 1,631 at 150 | 1,655 at 159 |
+| carry-s13 | 13 | 21,530 | 7,584 | 3,270 | 992 | 192 | 114 at 843 | 329 at 1,181 |
+| carry-s14 | 14 | 21,680 | 7,993 | 2,670 | 912 | 394 | 160 at 1,262 | 565 at 1,960 |
+| edge-s1 | 1 | 26,832 | 12,781 | | | | 12,299 at 19 | 12,299 at 19 |
+| edge-s3 | 3 | 27,233 | 13,156 | | | | 13,156 at 16 | 13,222 at 17 |
+| spread-s1 | 1 | 21,610 | 7,837 | 3,449 | | | 1,726 at 174 | 2,104 at 180 |
+| spread-s8 | 8 | 21,312 | 7,575 | 3,135 | 977 | 713 | 260 at 654 | 687 at 1,085 |
+| carrym0-s3 | 3 | 21,508 | 7,522 | 3,382 | 1,512 | | 305 at 970 | 328 at 972 |
+| carrym0-s9 | 9 | 22,469 | 8,960 | | | | 1,412 at 272 | 1,537 at 307 |
+| carry005-s1 | 1 | 20,847 | 7,253 | 2,923 | 1,751 | | 843 at 369 | 1,034 at 385 |
+
+Every run was stopped at its last figure, and none routed.
+
+The cut leaves the design close to where section 11 left it. Seed 9 came to
+18 overused wires at pass 1,085 and then moved between about 25 and 270 for
+a thousand passes before rising, seed 1 came to 23 at pass 1,166 (28 at pass
+1,635 on 83f65d3) and seed 8 to 63, and all of them rose again as the weight
+grew on. The other eleven seeds stopped between 114 and 1,631 wires, the same
+spread as on 83f65d3. Holding the coprocessor off the edges left about twice
+the overuse at pass 16 on both seeds, so those runs were stopped, and why was
+not examined. Spreading the bank EBRs along their row did no better by pass
+64 than the placer's own choice, and on seed 8 it stopped at 260 against 63.
+The fixed weight and the slower growth were stopped early, because they reach
+their best only after thousands of passes (section 11), so they decide
+nothing here.
+
+The placement of carry-s1 (runs/full-size-routability-placement-b636799-s1.png,
+drawn from a `--no-route` run of the same seed) keeps the coprocessor across
+the bottom third of the device as before.
+
+## 14. Not run
 
 Routing the design itself to the end, hold analysis of the design (the hold
 report ran on halfrr only, section 10.1), the sign-off run `make pnr`, the
