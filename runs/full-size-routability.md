@@ -836,13 +836,15 @@ packs it into 57,060 TRELLIS_COMB (68 %, 479 fewer than 83f65d3) and 31,022
 flops. The carry runs used the command of section 11 (`--placer static
 --router router2 --router2-alt-weights --threads 2 --pre-place
 constraints/hvc_floorplan.py`, growth 0.01 a pass, no allow-fail option).
-Three variants ran beside them. edge held every coprocessor cell in a region
+Four variants ran beside them, edge and spread through uncommitted
+additions to the floorplan script. edge held every coprocessor cell in a region
 of x = 8 to 118 and y = 8 to 86 (netlist of 83f65d3), to keep it off the left
 and bottom edges where sections 10 and 12 found the overuse. spread fixed the
 16 bank EBRs in pairs along EBR row 70 at x = 4 to 71 in the folded ring order
-0, 7, 1, 6, 2, 5, 3, 4, because the last overuse of section 12 was mostly on
-vertical length-2 wires at the left end of that row, where the placer packs
-the bank EBRs into 42 columns. m0 routed with the fixed present weight of
+0, 7, 1, 6, 2, 5, 3, 4, because vertical length-2 wires were the most
+overused wire type in the heat map of section 12 (147 of the 635 wires
+overused by two or more nets), and 61 % of its overuse lay around the left
+end of that row, where the placer packs the bank EBRs into 42 columns. m0 routed with the fixed present weight of
 section 10 (`router2/currCongWeightMult` 0), and 005 with growth 0.005 a pass.
 Overused wires after the passes given are in the following table.
 
