@@ -766,6 +766,7 @@ carry 1 -nowidelut`, seed 1, gives the figures of the following table.
 
 The critical path is the loop of section 12, from describe_index through the
 queue memories, unit 4's new start and the described mask to a thread's
-held_interlock flop. The change is outside that loop, and the 0.3 MHz lies
-within what a different placement gives. One seed was run, and hold time was
+held_interlock flop. The change is outside that loop. Whether the 0.3 MHz
+comes from the change or from the other placement was not separated, because
+one seed was run and the spread between seeds was not measured. Hold time was
 not checked.
