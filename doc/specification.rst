@@ -1184,6 +1184,8 @@ The units and their resources are given in the following table. LUT figures
 are estimates, and the synthesized figures replace them once they exist. Each
 coprocessor bank holds 256 rows of 72 bits in two EBR in 512x36 mode, so the
 eight banks take 16 EBR.
+The request stores and packet statistics of the slot pipeline (section 12.6)
+take 10 more, so the coprocessor uses 26 EBR in the synthesized design.
 
 =============================================  =====  ======  =====
 Unit                                           Count  LUTs    EBR
@@ -1508,6 +1510,15 @@ error. The interlock of section 4.4 keeps the coprocessor clear of it. A
 request that reads a word is granted no earlier than the write-back cycle of
 the last read-modify-write of that word, so its read comes one cycle after the
 write.
+
+The slot pipeline also keeps each engine's request store (16 entries of 67
+bits, indexed by thread and queue slot) and the per-thread packet statistics
+(32 entries of 43 bits) in EBR, read in the RD stage. An engine can push into a
+queue slot in the cycle after that slot's last grant, which is the RD cycle of
+the request it replaces, so each request store takes its writes one cycle
+late, and only the store of the granted engine is read. A thread's next
+request reaches RD no earlier than the cycle after the EC stage of its
+previous one, where the statistics are written, so that read needs no bypass.
 
 12.7 Register ports
 -------------------

@@ -87,24 +87,48 @@ module hvc_coproc_pipeline
     // ------------------------------------------------------------------------
 
     // Code, offset, size, value and arrival cycle of each queued request,
-    // indexed by {thread, slot} within the engine.
+    // indexed by {thread, slot} within the engine.  Each store takes its
+    // write a cycle late, because an engine can push into a slot in the cycle
+    // after that slot's last grant, when the slot pipeline reads it, and block
+    // RAM leaves such a collision undefined.  For the same reason only the
+    // granted engine's store is read.
     logic [15:0]      cycle;
+    logic [3:0]       store_pending;
+    logic [3:0][3:0]  pending_address;
+    logic [3:0][66:0] pending_request;
     logic [3:0][66:0] store_read;
     logic [3:0]       store_read_address;
-
+    logic [3:0]       store_read_enable;
 
     always_ff @(posedge clock)
         if (reset) cycle <= '0;
         else       cycle <= cycle + 16'd1;
 
+    always_ff @(posedge clock)
+        if (reset) store_pending <= '0;
+        else       store_pending <= store_write;
+
+    always_ff @(posedge clock)
+        for (int e = 0; e < 4; e++) begin
+            pending_address[e] <= store_address[e];
+            pending_request[e] <= {store_request[e], cycle};
+        end
+
     for (genvar e = 0; e < 4; e++) begin : request_store
-        logic [66:0] memory [16];
-
-        always_ff @(posedge clock)
-            if (store_write[e])
-                memory[store_address[e]] <= {store_request[e], cycle};
-
-        assign store_read[e] = memory[store_read_address];
+        hvc_ram_sdp #(
+            .WIDTH (67),
+            .DEPTH (16),
+            .STYLE ("block")
+        ) entries (
+            .clock         (clock),
+            .write_enable  (store_pending[e]),
+            .write_address (pending_address[e]),
+            .write_data    (pending_request[e]),
+            .write_mask    (1'b1),
+            .read_enable   (store_read_enable[e]),
+            .read_address  (store_read_address),
+            .read_data     (store_read[e])
+        );
     end
 
     // ------------------------------------------------------------------------
@@ -209,6 +233,7 @@ module hvc_coproc_pipeline
 
     assign rd_window          = {rd_thread, rd_buffer};
     assign store_read_address = {rd_thread[2:0], rd_slot};
+    assign store_read_enable  = {4{rd_valid}} & (4'b1 << rd_thread[4:3]);
 
     // Word of each bank.  Slot k of a request starts at the phase word plus
     // 8k when its bytes move up and minus 8k otherwise, and bank b holds the
@@ -301,7 +326,6 @@ module hvc_coproc_pipeline
         ec_phase_word     <= rd_phase_word;
         ec_thread         <= rd_thread;
         ec_window         <= rd_window;
-        {ec_code, ec_offset, ec_size, ec_value, ec_arrival} <= store_read[rd_thread[4:3]];
         ec_enable         <= rd_enable;
         ec_row            <= rd_row;
         ec_start          <= rd_start;
@@ -309,6 +333,8 @@ module hvc_coproc_pipeline
         ec_interlocks_now <= rd_interlocks;
         ec_conflicts_now  <= rd_conflicts;
     end
+
+    assign {ec_code, ec_offset, ec_size, ec_value, ec_arrival} = store_read[ec_thread[4:3]];
 
     logic        ec_refused;
     logic        ec_writes;
@@ -411,8 +437,11 @@ module hvc_coproc_pipeline
                             ec_up                  ? ec_size[2:0]      : 3'd7;
     assign ec_patch_end   = ec_field_byte[2:0] + ec_end_offset;
 
-    // Packet statistics, accumulated per thread and read out at the release
-    logic [42:0] statistics [32];
+    // Packet statistics, accumulated per thread and read out at the release.
+    // The memory is read in the RD stage.  A thread's next request reaches RD
+    // at the earliest in the cycle after this one's EC write, so no bypass is
+    // needed.
+    logic [42:0] statistics_read;
     logic [31:0] statistics_valid;
     logic [42:0] ec_statistics;
     logic [4:0]  ec_requests;
@@ -425,7 +454,7 @@ module hvc_coproc_pipeline
     logic [8:0]  ec_conflict_sum;
     logic [8:0]  ec_interlock_sum;
 
-    assign ec_statistics = statistics_valid[ec_thread] ? statistics[ec_thread] : 43'd0;
+    assign ec_statistics = statistics_valid[ec_thread] ? statistics_read : 43'd0;
 
     // The count starts at the earliest grant, two cycles after arrival.
     assign ec_waited        = cycle - ec_arrival - 16'd4;
@@ -448,9 +477,20 @@ module hvc_coproc_pipeline
         else if (ec_valid && !ec_later)
             statistics_valid[ec_thread] <= ec_code != CODE_RELEASE;
 
-    always_ff @(posedge clock)
-        if (ec_valid && !ec_later)
-            statistics[ec_thread] <= {ec_requests, ec_classes, ec_stalls, ec_conflicts, ec_interlocks};
+    hvc_ram_sdp #(
+        .WIDTH (43),
+        .DEPTH (32),
+        .STYLE ("block")
+    ) statistics (
+        .clock         (clock),
+        .write_enable  (ec_valid && !ec_later),
+        .write_address (ec_thread),
+        .write_data    ({ec_requests, ec_classes, ec_stalls, ec_conflicts, ec_interlocks}),
+        .write_mask    (1'b1),
+        .read_enable   (rd_valid && !rd_later),
+        .read_address  (rd_thread),
+        .read_data     (statistics_read)
+    );
 
     // ------------------------------------------------------------------------
     // AL: first rotation steps; destination and patch placement
