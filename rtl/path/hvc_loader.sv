@@ -130,7 +130,8 @@ module hvc_loader (
     hvc_ram_sdp #(
         .WIDTH     (64),
         .DEPTH     (4),
-        .MASK_BITS (2)
+        .MASK_BITS (2),
+        .STYLE     ("block")
     ) staging (
         .clock         (clock),
         .write_enable  (store_return),

@@ -25,7 +25,8 @@ module hvc_trace_release_table #(
     hvc_ram_sdp #(
         .WIDTH     (WIDTH),
         .DEPTH     (16),
-        .MASK_BITS (1)
+        .MASK_BITS (1),
+        .STYLE     ("block")
     ) entry (
         .clock         (clock),
         .write_enable  (write_enable),
