@@ -130,8 +130,7 @@ module hvc_loader (
     hvc_ram_sdp #(
         .WIDTH     (64),
         .DEPTH     (4),
-        .MASK_BITS (2),
-        .STYLE     ("block")
+        .MASK_BITS (2)
     ) staging (
         .clock         (clock),
         .write_enable  (store_return),

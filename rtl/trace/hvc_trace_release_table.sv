@@ -25,8 +25,7 @@ module hvc_trace_release_table #(
     hvc_ram_sdp #(
         .WIDTH     (WIDTH),
         .DEPTH     (16),
-        .MASK_BITS (1),
-        .STYLE     ("block")
+        .MASK_BITS (1)
     ) entry (
         .clock         (clock),
         .write_enable  (write_enable),
