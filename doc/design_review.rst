@@ -242,6 +242,14 @@ grant) and about 30 % in the bank words and their fan-out (section 12).
 Taking the carry of a later edit slot from a previous-word register in each
 bank removed one of those loads and 479 LUT sites, and the best of 14 seeds
 then came to 18 overused wires, still without finishing (section 13).
+Moving the pipeline's request stores and packet statistics into EBR removed
+494 more LUT sites (section 14), and a wiring-demand estimate of the
+placement still puts the densest wiring next to the bank EBRs, where the
+bank read data, the corrected bank words and the rewriter read path give the
+largest shares. The heat map of that netlist's late passes puts half or more
+of the overuse in the scheduler and the thread state, but an exploration
+netlist that grants by head ages in a compare tree, in place of the age order,
+did no better (section 14.1).
 Exploration netlists of the same
 RTL show that both the slot datapath and the scheduler must shrink further:
 half of the datapath alone stalled, a round-robin grant alone did no better

@@ -95,9 +95,9 @@ commands and report excerpts.
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | not met | 43.10 MHz, runs/coproc-ooc.md section 15 (`flow/coproc_ooc.sh carry 1 -nowidelut`, commit b636799, seed 1) |
+| Coprocessor out of context at 67 MHz | not met | 41.98 MHz, runs/coproc-ooc.md section 16 (`flow/coproc_ooc.sh store 1 -nowidelut`, coprocessor of commit 5bf2e26, seed 1); 43.10 MHz on b636799 (section 15) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; 18 further settings, placements and a wide-LUT synthesis of the same RTL did no better (section 12); on b636799 the best of 14 seeds came to 18 (seed 9, pass 1,085, section 13); the exploration netlist halfrr routed (section 10.1) |
+| Whole design placed and routed | not met | router2 came within 2 overused wires (seed 1, pass 3,034, netlist of ebc9018) and 27 with a growing congestion weight on 83f65d3 (seed 1, pass 3,709), and did not finish, runs/full-size-routability.md sections 10 and 11; 18 further settings, placements and a wide-LUT synthesis of the same RTL did no better (section 12); on b636799 the best of 14 seeds came to 18 (seed 9, pass 1,085, section 13); on 5bf2e26 the best of 8 seeds came to 30 (seed 9, pass 833, section 14); the exploration netlist halfrr routed (section 10.1) |
 | Hold on same-clock paths | no design figure | `scripts/hold_report.py`, 0.394 ns on every clock of the routed exploration netlist halfrr (runs/full-size-routability.md section 10.1) |
 | Closure at 50 MHz and every other clock | not met | see the known issues |
 
@@ -106,10 +106,13 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design has not yet been placed and routed to the end.**
-   The netlist of commit b636799 packs into 57,060 of the device's 83,640
-   LUT sites (68 %, nextpnr's TRELLIS_COMB) against the plan's 58 %.
-   `scripts/unit_use.py` puts 21,817 LUTs in the coprocessor against a plan
-   of 9,000, and 53,172 in the whole design against 48,200. On the earlier
+   The netlist of commit 5bf2e26 packs into 56,566 of the device's 83,640
+   LUT sites (67 %, nextpnr's TRELLIS_COMB) against the plan's 58 %.
+   `scripts/unit_use.py` puts 21,586 LUTs in the coprocessor against a plan
+   of 9,000, and 52,862 in the whole design against 48,200. The design uses
+   149 of the 208 EBR against the plan's 138, because the coprocessor keeps
+   its request stores and packet statistics in 10 EBR beyond its 16 for the
+   banks. On the earlier
    128-bit design three lines of attempts missed (runs/full-size-routability.md
    sections 2 to 8, best 11,036 overused wires). On the 64-bit design
    (sections 10 and 11) router2 with its alternate weights came within 2
@@ -128,7 +131,15 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    479 LUT sites, and on 14 seeds the best came to 18 overused wires (seed 9,
    pass 1,085) and 23 (seed 1, pass 1,166), both rising again afterwards;
    holding the coprocessor off the device edges by a region and spreading
-   the bank EBRs along their row did worse. The
+   the bank EBRs along their row did worse. Moving the request stores and
+   packet statistics into EBR (commit 5bf2e26, section 14) removed 494 more
+   LUT sites, and on 8 seeds the best came to 30 overused wires (seed 9,
+   pass 833) and 77 (seed 8, pass 1,784). Moving further small memories into EBR
+   lengthened the placer's wires, as in section 7.3, and was undone. On
+   5bf2e26 a heat map puts half or more of the late overuse in the scheduler
+   and the thread state, and an exploration netlist that grants by head ages
+   in a compare tree in place of the age order did no better on seven seeds
+   (section 14.1, best 87 wires). The
    remaining overuse lies around the bank EBRs, which the placer puts at the
    left edge, and in the coprocessor's thread state near the bottom edge of
    the device. A heat map of the design (section 12) gives about a quarter of
@@ -158,8 +169,10 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    coprocessor alone reaches 43.40 MHz against its 67 MHz target on the
    same loop (`flow/coproc_ooc.sh rev1 1 -nowidelut`, commit 3bd0ea5, seed
    1, runs/coproc-ooc.md section 12), against 49.73 MHz for the 128-bit
-   design (section 11), and 43.10 MHz on the same loop after commit b636799
-   (`flow/coproc_ooc.sh carry 1 -nowidelut`, section 15). Two timing explorations of that loop were not kept:
+   design (section 11), 43.10 MHz on the same loop after commit b636799
+   (`flow/coproc_ooc.sh carry 1 -nowidelut`, section 15) and 41.98 MHz
+   after commit 5bf2e26 (`flow/coproc_ooc.sh store 1 -nowidelut`, section
+   16). Two timing explorations of that loop were not kept:
    reading the queue memory a cycle earlier gave 40.98 MHz (section 13),
    and a timing-only netlist with the description's results registered
    gave 46.46 MHz, with the description of a pushed request then critical

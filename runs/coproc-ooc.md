@@ -770,3 +770,40 @@ held_interlock flop. The change is outside that loop. Whether the 0.3 MHz
 comes from the change or from the other placement was not separated, because
 one seed was run and the spread between seeds was not measured. Hold time was
 not checked.
+
+## 16. Request stores and statistics in EBR
+
+Commit 5bf2e26 keeps the four request stores and the per-thread packet
+statistics of the slot pipeline in EBR (hvc_ram_sdp with the block style)
+instead of distributed RAM. Both are read in the RD stage and their outputs
+stand for the EC stage's request fields and statistics. A request store takes
+its writes a cycle late, because an engine can push into a queue slot in the
+RD cycle of the request that slot held, and only the granted engine's store is
+read. `flow/coproc_ooc.sh store 1 -nowidelut`, seed 1, on the coprocessor
+files of 5bf2e26, gives the figures of the following table.
+
+| Figure | b636799 (section 15) | 5bf2e26 |
+|---|---|---|
+| TRELLIS_COMB | 23,861 | 23,227 |
+| TRELLIS_FF | 9,433 | 9,606 |
+| DP16KD | 16 | 26 |
+| Fmax after placement | 33.42 MHz | 34.34 MHz |
+| Fmax after routing | 43.10 MHz | 41.98 MHz against 67 MHz (FAIL) |
+| Critical path, logic and routing | 5.01 and 18.20 ns | 4.97 and 18.85 ns |
+
+The critical path is again the loop of section 12, from describe_index
+through the queue memories, unit 4's new start and the described mask to a
+thread's eligible flop. The EC stage, which now starts at the EBR outputs,
+does not appear in it. As in section 15 one seed was run, so the 1.1 MHz
+difference is not separated from the change of placement. Hold time was not
+checked.
+
+The coprocessor testbench (`bash tb/coproc/run_coproc.sh`) passed 123 of 123
+runs with both cell libraries, and all 236 observed and trace files were
+identical to those of the previous RTL. A copy that writes the request stores
+in the push cycle failed 40 of 62 FPGA runs on the block RAM collision check
+(+ram_collision_check). The top-level testbench passed 29 of 30 (the listed
+miss trace_readout_rate) with the collision check on every EBR model, and
+every port dump, counter file and trace record file was identical to that of
+the previous RTL. A copy that reads the statistics at the EC stage's thread
+failed all five trace cases on the records' request counts.

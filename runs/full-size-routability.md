@@ -891,7 +891,170 @@ The placement of carry-s1 (runs/full-size-routability-placement-b636799-s1.png,
 drawn from a `--no-route` run of the same seed) keeps the coprocessor across
 the bottom third of the device as before.
 
-## 14. Not run
+## 14. Request stores and statistics in EBR, and placement checks
+
+Commit 5bf2e26 moves the slot pipeline's four request stores (16 entries of
+67 bits) and the per-thread packet statistics (32 of 43 bits) from
+distributed RAM into EBR (runs/coproc-ooc.md, section 16). A TRELLIS_DPR16X4
+takes six LUT sites, four for the RAM and two for its write port, and the
+design had 588 of them, 3,528 LUT sites (`make synth`, nextpnr's "RAM LUTs"
+2,352 and "RAMW LUTs" 1,176). The cut leaves 498 and takes EBR use from 139
+to 149 of 208. `make synth` of 5bf2e26 gives 21,586 LUTs to the coprocessor
+and 52,862 to the whole design, and nextpnr packs it into 56,566
+TRELLIS_COMB (67 %, 494 fewer than b636799) and 31,247 flops. The stat runs
+used the command of section 13 (growth 0.01 a pass, two threads, no
+allow-fail option). Four more seeds of the b636799 netlist ran beside them
+(carry-s15 to s18). Overused wires after the passes given are in the
+following table.
+
+| Run | Seed | Pass 4 | Pass 16 | Pass 64 | Pass 256 | Pass 1,024 | Best | Last read |
+|---|---|---|---|---|---|---|---|---|
+| stat-s1 | 1 | 23,258 | 9,264 | 3,352 | 1,193 | 445 | 220 at 1,273 | 586 at 1,628 |
+| stat-s2 | 2 | 22,459 | 8,291 | 3,139 | 914 | | 540 at 448 | 742 at 503 |
+| stat-s3 | 3 | 21,727 | 7,521 | 3,305 | 885 | 510 | 126 at 517 | 640 at 1,217 |
+| stat-s8 | 8 | 21,991 | 7,288 | 3,045 | 899 | 222 | 77 at 1,784 | 196 at 2,635 |
+| stat-s9 | 9 | 22,520 | 8,214 | 3,260 | 1,027 | 146 | 30 at 833 | 393 at 2,520 |
+| stat-s11 | 11 | 22,634 | 8,198 | 3,580 | 807 | 576 | 187 at 801 | 750 at 1,454 |
+| stat-s13 | 13 | 22,854 | 8,276 | 3,773 | | | 1,187 at 251 | 1,444 at 254 |
+| stat-s14 | 14 | 23,237 | 8,957 | 3,644 | 929 | | 521 at 497 | 913 at 537 |
+| heat-s9 | 9 | 22,546 | 8,637 | 3,224 | 891 | | 368 at 534 | 644 at 616 |
+| carry-s15 | 15 | 21,472 | 6,789 | 2,760 | 1,221 | | 328 at 445 | 868 at 583 |
+| carry-s16 | 16 | 22,093 | 8,049 | 3,071 | 1,042 | 213 | 118 at 853 | 404 at 1,367 |
+| carry-s17 | 17 | 22,043 | 8,664 | 4,226 | | | 1,690 at 182 | 2,330 at 211 |
+| carry-s18 | 18 | 21,472 | 6,537 | 2,698 | 1,017 | | 205 at 775 | 428 at 848 |
+
+Every run was stopped at its last figure, and none routed.
+
+The cut did not change the outcome. Seed 9 came to 30 overused wires at pass
+833 (18 at pass 1,085 on b636799) and seed 8 to 77 at pass 1,784, and both
+rose again as the weight grew on, as every seed of sections 11 and 13 did.
+The other six seeds stopped between 126 and 1,187 wires, and the four new
+seeds of b636799 between 118 and 1,690. At pass 64 the stat seeds were above
+the carry seeds of section 13 on five of seven seeds, which is within the
+spread between seeds.
+
+heat-s9 routed the placement of a `--no-route` run of seed 9 (the same
+placement as stat-s9, wire length 439,682) with `--no-place` and
+`--router2-heatmap`. Its routing drifted from stat-s9 after the first passes,
+as heat01-s1 did in section 12. Its map of overuse by net no longer puts the
+bank words first. The shares of the wire overuses (each overused wire counted
+once for every net on it) are given in the following table for pass 459 (394
+wires overused) and for its best pass, 534 (368).
+
+| Signal group | Pass 459 | Pass 534 |
+|---|---|---|
+| age order (arbiter older and arrived) | 17.2 % | 14.4 % |
+| eligible vector (coproc eligible) | 16.7 % | 10.7 % |
+| window state (window_select, start, length, thread start and length) | 16.4 % | 12.5 % |
+| thread queues (coproc thread queue) | 12.0 % | 12.0 % |
+| slot pipeline | 9.7 % | 15.4 % |
+| bank words (word_data, banks) | 8.0 % | 8.4 % |
+| queue memories, descriptor units and describe_index | 7.2 % | 8.8 % |
+| other | 12.9 % | 17.8 % |
+
+By place, 75 % and 64 % of that overuse lie at x of 56 or more and y of 76
+or more, in the thread state at the bottom edge, and 23 % and 34 % at x
+below 48, around the bank EBRs. The scheduler's all-to-all wiring (the
+eligible vector into 32 contests and the 496 flops of the age order, a
+quarter to a third) and the thread state together take half or more in this
+run, and the bank words less than a tenth.
+
+Three further changes were tried and not kept.
+
+- Commit 61e348c moved the trace unit's release tables and each loader's
+  staging RAM into EBR as well (169 EBR, 55,737 TRELLIS_COMB). On seven seeds
+  the static placer ended its refinement at 473,680 to 504,062 of its wire
+  length measure, against 421,097 to 449,653 for the netlists of b636799 and
+  5bf2e26 on eleven seeds, as the same move did in commit ae52a03 (section
+  7.3). The runs were stopped after two routing passes, and commit 3214690
+  put both memories back.
+- The simulated annealing placer (`--placer sa`) on the b636799 netlist,
+  seeds 1 and 9, stood at a wire length of 6,279,950 and 6,242,676 after 130
+  and 135 iterations, more than ten times that of the static placer, and was
+  stopped there.
+- The engine's descriptor queue and result store, the rewriter's release
+  table and the path's descriptor FIFO were rewritten as EBR with identical
+  cycle behaviour, outside the repository. They would remove 86, 24 and
+  about 16 LUT sites per unit, and the engine's needs a forwarding register
+  that the top-level testbench never reaches. They were not kept, because
+  each adds EBR, which section 7.3 and the first item tie to longer wires,
+  for less than a tenth of the cut of 5bf2e26.
+
+The edge run of section 13 has a cause in the placer. nextpnr's static placer
+applies a region constraint only when it legalises (`legalise_placement_strict`
+tests a cell's region, common/place/placer_static.cc of nextpnr), so cells
+that the analytic placement put outside their region are moved to the
+nearest legal site inside it afterwards. The port regions of the floorplan
+hold cells that the placer puts next to their pins anyway, but a region that
+the coprocessor's cells do not already fill only piles them up at its edge.
+
+Two measurements on the placement of carry-s9 (`--no-route`, b636799
+netlist) look for where the wiring demand lies. Every placed tile was given
+the number of distinct nets on the inputs of its cells. Tiles held mostly by
+the coprocessor average 19.6 such nets, the other tiles 19.0, and the
+largest is 43 in both, so pin access within a tile does not single out the
+coprocessor. A wiring-demand estimate, each net spreading (w + h) / (w h) of
+demand evenly over its bounding box of w by h tiles, puts the hottest 5 % of
+tiles around x = 35 and y = 69, next to the bank EBRs, where nets driven by
+the coprocessor give 58 % of the demand against 39 % over the whole device.
+In the hottest 2 % of tiles the largest shares are given in the following
+table.
+
+| Nets (driver) | Share |
+|---|---|
+| bank EBR read data (coproc banks lane) | 15.4 % |
+| corrected bank words (coproc banks word_data) | 8.3 % |
+| rewriter read data and control (path rewriter) | 5.6 % |
+| slot ring after the first shifts (pipeline al_turned) | 4.4 % |
+| rewriter read selection (coproc access path_data) | 4.2 % |
+| merged slot bytes and patch (pipeline op_merged, op_patch) | 5.6 % |
+
+These agree with the heat maps of sections 10 and 12, so the bank words and
+their readers near the bank EBRs stay the place where the design is too
+dense. The placement of stat-s9 (runs/full-size-routability-placement-5bf2e26-s9.png,
+drawn from a `--no-route` run of the same seed) gives the coprocessor the
+bottom two fifths of the device.
+
+### 14.1 Head ages and a compare tree (exploration)
+
+The heat map above points at the scheduler, so the design review's first open
+item (section 2 of doc/design_review.rst) was tried as an exploration
+netlist. stamp is `make synth` of commit 3214690 with an uncommitted arbiter
+in which each queue head has an 8-bit age that clears when the head arrives
+and counts up to 255, and a tree of 31 compares grants the
+eligible head with the largest age, the lower index on equal ages. It grants
+the head that the age order grants while no eligible head has waited 255
+cycles, and its five compare levels lie in the grant loop, so it does not
+work as the coprocessor's scheduler. It passed the 62 FPGA runs of the
+coprocessor testbench. It replaces the 496 flops of the age order by 256 age
+flops (31,007 flops in the design against 31,247), and its counters and
+compares add 248 CCU2C, so nextpnr packs it into 56,850 TRELLIS_COMB, 284 more
+than 5bf2e26. The static placer ended at a wire length of 436,687 to 470,660
+on five seeds. It was placed and routed like the stat runs, and overused wires
+after the passes given are in the following table.
+
+| Run | Seed | Pass 4 | Pass 16 | Pass 64 | Pass 256 | Best | Last read |
+|---|---|---|---|---|---|---|---|
+| stamp-s1 | 1 | 20,616 | 7,713 | 3,955 | | 2,687 at 133 | 2,907 at 153 |
+| stamp-s2 | 2 | 20,932 | 7,636 | 3,694 | | 2,499 at 129 | 2,504 at 132 |
+| stamp-s3 | 3 | 20,149 | 6,860 | 3,015 | 951 | 790 at 263 | 1,085 at 334 |
+| stamp-s8 | 8 | 23,027 | 9,435 | 4,581 | | 3,874 at 113 | 3,922 at 115 |
+| stamp-s9 | 9 | 19,807 | 6,761 | 3,202 | 1,238 | 1,011 at 243 | 1,226 at 355 |
+| stamp-s11 | 11 | 20,304 | 7,229 | 2,582 | 862 | 87 at 696 | 204 at 852 |
+| stamp-s13 | 13 | 19,347 | 6,767 | 3,169 | | 2,076 at 134 | 2,127 at 136 |
+
+Every run was stopped at its last figure, and none routed.
+
+The tree started lower than the age order on six of seven seeds (19,347 to
+20,932 wires after pass 4 against 21,727 to 23,258 for the stat seeds), but
+by pass 64 it was level with them (2,582 to 4,581 against 3,045 to 3,773).
+Seeds 3 and 11 came to 790 and 87 wires (stat-s11 to 187) and rose again,
+and the other four were still above 2,000 wires when they were stopped
+after 113 to 153 passes. So the age order's wiring alone is not what keeps
+the design from routing, as the round-robin grant of section 12.1 found, and
+a scheduler built this way would also lengthen the grant loop.
+
+## 15. Not run
 
 Routing the design itself to the end, hold analysis of the design (the hold
 report ran on halfrr only, section 10.1), the sign-off run `make pnr`, the
