@@ -930,7 +930,7 @@ The cut did not change the outcome. Seed 9 came to 30 overused wires at pass
 rose again as the weight grew on, as every seed of sections 11 and 13 did.
 The other six seeds stopped between 126 and 1,187 wires, and the four new
 seeds of b636799 between 118 and 1,690. At pass 64 the stat seeds were above
-the carry seeds of section 13 on five of seven seeds, which is within the
+the carry seeds of section 13 on six of eight seeds, which is within the
 spread between seeds.
 
 heat-s9 routed the placement of a `--no-route` run of seed 9 (the same
@@ -964,8 +964,8 @@ Three further changes were tried and not kept.
 - Commit 61e348c moved the trace unit's release tables and each loader's
   staging RAM into EBR as well (169 EBR, 55,737 TRELLIS_COMB). On seven seeds
   the static placer ended its refinement at 473,680 to 504,062 of its wire
-  length measure, against 421,097 to 449,653 for the netlists of b636799 and
-  5bf2e26 on eleven seeds, as the same move did in commit ae52a03 (section
+  length measure, against 421,097 to 449,738 for the netlists of b636799 and
+  5bf2e26 on fourteen placements, as the same move did in commit ae52a03 (section
   7.3). The runs were stopped after two routing passes, and commit 3214690
   put both memories back.
 - The simulated annealing placer (`--placer sa`) on the b636799 netlist,
@@ -980,23 +980,26 @@ Three further changes were tried and not kept.
   each adds EBR, which section 7.3 and the first item tie to longer wires,
   for less than a tenth of the cut of 5bf2e26.
 
-The edge run of section 13 has a cause in the placer. nextpnr's static placer
+The edge run of section 13 has a likely cause in the placer. nextpnr's static placer
 applies a region constraint only when it legalises (`legalise_placement_strict`
 tests a cell's region, common/place/placer_static.cc of nextpnr), so cells
 that the analytic placement put outside their region are moved to the
 nearest legal site inside it afterwards. The port regions of the floorplan
-hold cells that the placer puts next to their pins anyway, but a region that
-the coprocessor's cells do not already fill only piles them up at its edge.
+hold cells that the placer puts next to their pins anyway. A region that the
+analytic placement does not already respect moves cells only in
+legalisation, towards its edge, which can explain the doubled overuse of the
+edge runs, although their placements were not examined.
 
-Two measurements on the placement of carry-s9 (`--no-route`, b636799
-netlist) look for where the wiring demand lies. Every placed tile was given
+Two measurements on the placement of seed 9 of the b636799 netlist (a
+`--no-route` run) look for where the wiring demand lies. Every placed tile was given
 the number of distinct nets on the inputs of its cells. Tiles held mostly by
 the coprocessor average 19.6 such nets, the other tiles 19.0, and the
-largest is 43 in both, so pin access within a tile does not single out the
+largest is 41 in both, so pin access within a tile does not single out the
 coprocessor. A wiring-demand estimate, each net spreading (w + h) / (w h) of
-demand evenly over its bounding box of w by h tiles, puts the hottest 5 % of
-tiles around x = 35 and y = 69, next to the bank EBRs, where nets driven by
-the coprocessor give 58 % of the demand against 39 % over the whole device.
+demand evenly over its bounding box of w by h tiles, puts the median of the
+hottest 5 % of tiles at x = 35 and y = 69, next to the bank EBRs, where
+nets driven by the coprocessor give 58 % of the demand against 39 % over the
+whole device.
 In the hottest 2 % of tiles the largest shares are given in the following
 table.
 
@@ -1005,9 +1008,9 @@ table.
 | bank EBR read data (coproc banks lane) | 15.4 % |
 | corrected bank words (coproc banks word_data) | 8.3 % |
 | rewriter read data and control (path rewriter) | 5.6 % |
+| merged slot bytes and patch (pipeline op_merged, op_patch) | 5.6 % |
 | slot ring after the first shifts (pipeline al_turned) | 4.4 % |
 | rewriter read selection (coproc access path_data) | 4.2 % |
-| merged slot bytes and patch (pipeline op_merged, op_patch) | 5.6 % |
 
 These agree with the heat maps of sections 10 and 12, so the bank words and
 their readers near the bank EBRs stay the place where the design is too
@@ -1029,8 +1032,8 @@ work as the coprocessor's scheduler. It passed the 62 FPGA runs of the
 coprocessor testbench. It replaces the 496 flops of the age order by 256 age
 flops (31,007 flops in the design against 31,247), and its counters and
 compares add 248 CCU2C, so nextpnr packs it into 56,850 TRELLIS_COMB, 284 more
-than 5bf2e26. The static placer ended at a wire length of 436,687 to 470,660
-on five seeds. It was placed and routed like the stat runs, and overused wires
+than 5bf2e26. The static placer ended at a wire length of 435,300 to 466,932
+on seven seeds. It was placed and routed like the stat runs, and overused wires
 after the passes given are in the following table.
 
 | Run | Seed | Pass 4 | Pass 16 | Pass 64 | Pass 256 | Best | Last read |
