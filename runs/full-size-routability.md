@@ -980,9 +980,10 @@ Three further changes were tried and not kept.
   each adds EBR, which section 7.3 and the first item tie to longer wires,
   for less than a tenth of the cut of 5bf2e26.
 
-The edge run of section 13 has a likely cause in the placer. nextpnr's static placer
-applies a region constraint only when it legalises (`legalise_placement_strict`
-tests a cell's region, common/place/placer_static.cc of nextpnr), so cells
+The edge run of section 13 has a likely cause in the placer. nextpnr's
+static placer applies a region constraint only when it legalises
+(`legalise_placement_strict` tests a cell's region,
+common/place/placer_static.cc of nextpnr), so cells
 that the analytic placement put outside their region are moved to the
 nearest legal site inside it afterwards. The port regions of the floorplan
 hold cells that the placer puts next to their pins anyway. A region that the
