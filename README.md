@@ -112,7 +112,7 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    of 9,000, and 52,862 in the whole design against 48,200. The design uses
    149 of the 208 EBR against the plan's 138, because the coprocessor keeps
    its request stores and packet statistics in 10 EBR beyond its 16 for the
-   banks. On the earlier
+   banks and the MACs use 84 against 80. On the earlier
    128-bit design three lines of attempts missed (runs/full-size-routability.md
    sections 2 to 8, best 11,036 overused wires). On the 64-bit design
    (sections 10 and 11) router2 with its alternate weights came within 2
