@@ -91,7 +91,7 @@ commands and report excerpts.
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
 | Line coverage of the RTL by the CI set | 94.7 % against 90 % | runs/coverage.md section 9 (`make coverage`, commit e65bfc7, RTL of 83f65d3) |
 | Netlist smoke test | pass | runs/gate.md section 6 (`make gate`, netlist of commit ebc9018) |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 6 (`make xcheck`, commit ebc9018) |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 7 (`make xcheck`, commit 60203a9) |
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |

@@ -195,3 +195,20 @@ PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
 PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
 6 passed, 0 failed
 ```
+
+## 7. Rerun with the request stores in EBR
+
+`make xcheck` was run on the RTL of commit 60203a9, in which the slot
+pipeline's request stores and packet statistics are EBR (hvc_ram_sdp) whose
+outputs are unknown until their first read. The run took 28 s.
+
+```
+PASS Icarus build of hvc_top
+PASS PLL locks after reset_n
+PASS no unknown output pin or control signal
+PASS SYSTEM_ID read through the host bridge
+50 signal groups sampled 10003 times each, 0 unknown samples
+PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
+PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
+6 passed, 0 failed
+```
