@@ -125,3 +125,19 @@ PASS Verilator build of the netlist testbench (949 s)
 PASS basic_forwarding on the netlist
 4 passed, 0 failed
 ```
+
+## 7. Rerun with the request stores in EBR
+
+`make gate` was run on the netlist of `make synth` from the RTL of commit
+3214690 (the RTL of 7bcf167), in which the slot pipeline's request stores
+and packet statistics are mapped onto DP16KD. The Verilator build of the
+netlist took 985 s.
+
+```
+PASS synthesized netlist is newer than the RTL
+PASS Verilog netlist build/gate/hvc_top_netlist.v
+PASS Verilator build of the netlist testbench (985 s)
+  PASS basic_forwarding (16.5 s)
+PASS basic_forwarding on the netlist
+4 passed, 0 failed
+```
