@@ -220,19 +220,24 @@ the wire at power-on reset ends without TX_ER.
 4. Header-vector coprocessor
 ============================
 
-4.1 Windows
------------
+4.1 Windows and banks
+---------------------
 
 Each of the 32 threads (engine e, thread t, global thread 8e + t) owns two
 windows, buffer 0 and buffer 1, used in strict alternation. A window is a ring
-of 256 bytes. Window byte b (0 to 255) is in window word w = b div 8 (0 to 31),
-and word w is held in bank w mod 8 at row 4 x buffer_index + (w div 8), where
-buffer_index = 2 x (8e + t) + buffer (0 to 63). The row is therefore
-{e, t, buffer, w[4:3]}, and a bank holds 256 rows of 64 data bits and 8 check
-bits. Any eight consecutive words (taken modulo 32) lie in eight different
-banks. Word data bit 63 is the most significant bit of window byte 8w and bit 0
-the least significant bit of byte 8w + 7, so byte 8w + i is in bits 63 - 8i to
-56 - 8i.
+of 256 bytes held as 16 words of 16 bytes. Window byte b (0 to 255) is in
+window word w = b div 16, and word w is held in bank w mod 8 at row
+{e, t, buffer, w[3]}, so each bank has 128 rows. Any eight consecutive words,
+taken modulo 16, lie in eight different banks. Word data bit 127 is the most
+significant bit of window byte 16w and bit 0 the least significant bit of byte
+16w + 15, so byte 16w + i is in bits 127 - 8i to 120 - 8i.
+
+Each word is stored as two 64-bit ECC codewords (section 4.5). Codeword
+c = b div 8 (0 to 31) holds window bytes 8c to 8c + 7 and is half c mod 2 of
+word c div 2 (half 0 holds data bits 127:64). A bank row is 144 bits, codeword
+half 0 with its check bits in bits 143:72 and half 1 in bits 71:0, each as
+data in the low 64 bits and check bits 0 to 7 above them. A bank takes four
+EBR in 512x36 mode, and the eight banks take 32.
 
 The header occupies window bytes start to start + length - 1, taken modulo 256.
 After loading, start is 32 and length is the loaded header length H' (section
@@ -304,104 +309,174 @@ Bit    Meaning
 4.3 Slots
 ---------
 
-Each request takes one or more slots of the single rotate-and-mask datapath. A
-slot reads and writes up to eight consecutive window words (64 bytes). The words
-that a request reads are those that hold any byte of its bit field (EXTRACT,
-MODIFY) or of its touched span (INSERT, DELETE). EXTRACT, MODIFY, LENGTH and
-RELEASE take one slot each, and LENGTH and RELEASE read no word but still take
-one grant cycle.
+A slot reads and writes up to eight consecutive window words (128 bytes), one
+in each bank. The words that a request reads are those that hold any byte of
+its bit field (EXTRACT, MODIFY) or of its touched span (INSERT, DELETE). A
+field of up to 32 bits lies in at most two neighbouring words. MODIFY, INSERT
+and DELETE write back every word that they read, and EXTRACT writes none.
+LENGTH, RELEASE and every refused request read and write no word. Every
+request takes one slot, except an INSERT or DELETE whose span covers more
+than eight words.
 
-An INSERT or DELETE whose touched span starts at window byte a and has m bytes
-covers ((a mod 8) + m + 7) div 8 words. It takes one slot for every eight of
-them or part thereof, so one, two or three slots, and a refused edit takes one.
-The number of slots at the worst alignment (a mod 8 = 7) is given in the
-following table, in which m is the shorter side plus the length change. The
-header lengths are those of an INSERT, and a DELETE needs a few bytes more.
+An edit whose touched span starts at window byte a and has m bytes covers
+((a mod 16) + m + 15) div 16 words, at most 10. Up to eight words take one
+slot, and nine or ten take two. The number of slots at the worst alignment
+(a mod 16 = 15) is given in the following table, in which m is the shorter
+side plus the length change.
 
-===========  =====  =======================================
+===========  =====  =====================================
 m            Slots  Headers that can need it
-===========  =====  =======================================
-1 to 57      1      every header
-58 to 121    2      from 100 bytes
-122 to 132   3      from 228 bytes
-===========  =====  =======================================
+===========  =====  =====================================
+1 to 113     1      every header
+114 to 136   2      INSERT from 212 bytes, DELETE from 220
+===========  =====  =====================================
 
-For example, INSERT p = 12, n = 4 (a VLAN push) touches 16 bytes and takes one
-slot, and INSERT p = 64, n = 4 into a 128-byte header touches 68 bytes over
-nine words and takes two.
+Every edit of a header of up to 211 bytes therefore takes one slot. For
+example, INSERT p = 12, n = 4 (a VLAN push) touches 16 bytes, and INSERT
+p = 64, n = 4 into a 124-byte header moves the back and touches 64 bytes over
+four or five words.
 
-The slots of one edit are granted in consecutive cycles, and no other grant
-comes between them. They run from the moving end. An edit whose bytes move up
-(towards higher window bytes, a back INSERT or a front DELETE) starts with the
-lowest eight words of its span, and one whose bytes move down (a front INSERT or
-a back DELETE) starts with the highest eight. Each later slot takes the next
-eight words in the same direction, or the rest. Every slot of an edit works with
-the thread's start and length and the span as they were at its first slot. The
-eligibility of the edit is decided for its whole span at its first slot, as for
-every other request.
+The two slots of an edit are granted in consecutive cycles, and no other
+grant comes between them. They run from the moving end. An edit whose bytes
+move up (towards higher window bytes, a back INSERT or a front DELETE) takes
+the lowest eight words of its span in its first slot, and one whose bytes move
+down (a front INSERT or a back DELETE) the highest eight. The second slot takes
+the rest. Both slots work with the thread's start and length as they were
+before the edit. No slot reads a word that the other slot writes.
 
-The n destination bytes of a later slot that lie next to the slot before take
-their source bytes from that slot's boundary word, which the slot before
-rewrites. The old contents of the whole boundary word, as the slot before read
-it, are therefore kept. Each bank holds the word that its last read replaced
-beside its current word, and the later slot takes the boundary word from there
-when it reads that bank again. The boundary word is
-the last word of the slot before when the bytes move up and its first word when
-they move down. The carry feeds only the moved bytes, so a byte of a word that
-the later slot keeps is never taken from it. No slot reads a word that an
-earlier slot of the same edit writes.
+A destination word of the second slot next to the first slot's words takes
+some of its source bytes from the first slot's boundary word (the last word of
+the first slot when the bytes move up, its first word when they move down).
+The first slot rewrites that word, so the second slot takes the boundary
+word's old contents, as the first slot read and corrected them, from a
+register beside the boundary word's bank, never from the bank in its own
+cycle.
 
-4.4 Pipeline and ordering
--------------------------
+4.4 Pipeline and issue
+----------------------
 
-The coprocessor grants one slot per cycle. Its pipeline stages are given in
-the following table. A slot granted in cycle g reads its words in cycle g+1, and
-a read-modify-write writes them back at the end of cycle g+6.
+The coprocessor grants at most one slot per cycle. A request passes the stages
+given in the following table, where c is the cycle in which the engine port
+takes it and g the cycle of its slot's grant (g + 1 for the second slot of an
+edit).
 
-=====  =====  ======================================================
-Stage  Cycle  Work
-=====  =====  ======================================================
-S      g      select among eligible requests, oldest first; grant
-RD     g+1    bank read (EBR read port)
-EC     g+2    ECC check and correction
-AL     g+3    align words into header byte order
-OP     g+4    extract field, merge modify, shift for insert or delete
-EN     g+5    un-align, ECC encode
-WB     g+6    bank write (EBR write port, written at the end of the cycle)
-=====  =====  ======================================================
+=====  ===========  ==========================================================
+Stage  Cycle        Work
+=====  ===========  ==========================================================
+IN     c            request taken at the engine port and registered
+Q      c+1          written into its thread's queue
+DS     c+2 or later describer of the engine picks the thread and reads its head
+DC     DS+1         description formed and registered
+GR     g, from c+4  grant
+AD     g+1          request and description of the granted thread selected;
+                    bank read
+RD     g+2          bank words registered
+EC     g+3          ECC check and correction of each codeword
+MV     g+4          each bank's lane merges kept, moved and new bytes; field
+                    extracted
+EN     g+5          ECC encode
+WB     g+6          bank write, at the end of the cycle
+=====  ===========  ==========================================================
+
+The datapath keeps each word in its own bank's lane from RD to WB, and no
+stage rotates words into header order. A move of n bytes builds a lane's word
+from its own old word and the old word of one neighbouring lane (bank
+b - 1 mod 8 for a move up, b + 1 mod 8 for a move down), so wide nets run only
+between neighbouring lanes. One bit-granular rotate-and-mask path serves the
+narrow operands: EXTRACT selects and rotates the field's lane pair, MODIFY
+rotates its value and mask into that pair, and INSERT rotates its value bytes
+into the lanes at the insert point.
 
 Each thread has a two-entry request queue. Requests of one thread are granted
-in program order and never reordered. A head request is eligible in cycle s when
-all of the following hold:
+in program order. A request leaves the queue at the grant of its last slot.
 
-- its head descriptor (word mask, slot count, range check) is valid, which it is
-  one cycle after the request became head and one cycle after any change of the
-  window's start or length,
-- no read-modify-write granted in cycles s-5 to s-1 writes a word that the
-  request reads (the interlock; only the thread's own requests can match,
-  because a window belongs to one thread),
-- no bank that it reads is masked by a starved loader or rewriter access,
-- for RELEASE, no read-modify-write of its window is in flight (granted and not
-  yet written back).
+Description. Each engine has one describer. In every cycle it picks one of its
+threads whose head request is not yet described, in round-robin order
+starting after the thread it picked last, and reads that head (DS). In the
+next cycle (DC) it forms the head's description from the registered request
+and the thread's registered start and length: the range check, the words and
+lanes that each slot reads and writes, the slot count, the moving direction,
+and the start and length after the request. A head is described again after a
+handover into the thread's current buffer. A thread's start and length take
+the description's new values at the grant of its first slot, and they switch
+to the other buffer's (start 32, length as handed over) at the grant of a
+RELEASE, so the head that follows a grant can be picked from the next cycle on
+and always sees final values.
 
-An INSERT or DELETE updates start and length at the grant of its last slot, so
-the thread's next request is mapped with the new values.
+Interlock. A thread is busy from the grant of a request until:
 
-The loaders and rewriters use the bank ports that the slots leave free.
-Loaders 0 and 1 share one write path and loaders 2 and 3 the other, and the
-rewriters are paired into two read paths in the same way. Each path takes at
-most one word per cycle. A loader word is taken only when no slot writes its
-bank two cycles later, when the word is written. A rewriter read is taken only
-when no slot reads its bank in that cycle, and its data returns exactly two
-cycles later. In the read cycle of a later slot of an edit no rewriter read is
-taken on any bank, because that slot holds every bank's read port.
+- for MODIFY, INSERT and DELETE, the end of the WB stage of its last slot, so
+  the thread's next grant comes no earlier than 7 cycles after a one-slot
+  request and 8 after a two-slot edit, refused or not,
+- for EXTRACT, LENGTH and RELEASE, the end of the cycle in which the engine
+  takes its response.
 
-The two paths of a kind never take the same bank in one cycle. When both want
-one bank, the path that lost the previous such tie goes first, and the other
-path can still take its second port's word on another bank. Within a path, a
-port that has waited 8 cycles goes ahead of its partner, and otherwise the port
-not served last goes first. A port that has waited 8 cycles also masks its bank
-from the following grants until it is served.
+A thread therefore has at most one request between its grant and its last
+write-back. A window belongs to one thread, so every read follows every
+earlier write of the window without any comparison of words, and a release
+always finds its window drained.
+
+Grant. A thread is eligible in cycle x when it has a head that is described by
+cycle x - 1 and it is not busy in cycle x. Eligibility is one registered bit
+per thread. In each cycle the grant takes one eligible thread in round-robin
+order over global threads 0 to 31, starting after the thread granted last, and
+a grant clears only the granted thread's eligibility. The cycle after the
+first slot of a two-slot edit grants that edit's second slot and nothing else.
+A request taken in cycle c can therefore be granted in cycle c + 4 at the
+earliest, and an eligible thread waits for at most 31 other grants, their
+second slots and the empty grants below.
+
+Loader and rewriter ports. The loaders and rewriters use the bank ports that
+the slots leave free. Loaders 0 and 1 share one write path and loaders 2 and 3
+the other, and the rewriters are paired into two read paths in the same way.
+Each path takes at most one codeword per cycle. A rewriter read taken in cycle
+x reads its bank in cycle x, and its data returns exactly two cycles later.
+It can be taken only when the slot granted in cycle x - 1 reads no word of
+that bank. A loader write taken in cycle x is written at the end of cycle
+x + 2. It can be taken only when the slot granted in cycle x - 4 writes no
+word of that bank. The two paths of a kind never take the same bank in one
+cycle.
+
+Each path first chooses among its ports that can be taken: the port for which
+an empty grant frees this cycle (below), then a port that has waited 8 cycles,
+otherwise the port not served last (also between two ports that have both
+waited 8 cycles). When both paths of a kind choose the same bank, the port for
+which an empty grant frees this cycle wins, and otherwise the path that lost
+the previous such tie goes first. The other path then takes its second port if
+that port can be taken on another bank.
+
+Starvation. A loader or rewriter port that has been valid and not taken in
+each of the last 8 cycles is starved. In a cycle that is not the second slot
+of an edit, if any starved port holds no reservation, the cycle makes an empty
+grant instead of granting a slot, and it reserves one such port, taken in
+round-robin order over loaders 0 to 3 and rewriters 0 to 3 after the port
+reserved last. An empty grant in cycle x frees every bank's read port in cycle
+x + 1 and every write port in cycle x + 6, so a reserved rewriter is taken in
+cycle x + 1 and a reserved loader in cycle x + 4 at the latest. A reservation
+ends when its port is taken, and a reserved port asks for no further empty
+grant.
+
+Responses. EXTRACT, LENGTH and RELEASE put their response into the engine's
+response buffer at the end of MV, and each engine's responses are offered in
+grant order from cycle g + 5. The buffer holds 8 entries, and no more can be
+outstanding because a responding request keeps its thread busy until its
+response is taken.
+
+Release. A RELEASE is granted only when its thread is idle, so its window has
+no read-modify-write in flight, and its status carries the final sticky flags.
+It takes effect at the end of its grant cycle. release_valid is raised in cycle
+g + 1, and the rewriter's first read of the window comes no earlier than that.
+
+Statistics. The timing figures of each request are counted from its earliest
+grant c + 4 to its grant g (the first slot). Its stall cycles are
+g - (c + 4). Its interlock stalls are the cycles of that interval in which its
+thread is busy, and its bank conflicts are the cycles of that interval in which
+it is the head, its thread is eligible and the cycle makes an empty grant. The counters
+(section 8.3) and the trace record (section 11.1) sum them. A loader or
+rewriter port that is valid and not taken in a cycle in which a slot uses its
+bank port (read in cycle x, or written at the end of x + 2) counts one cycle in
+COPROC_BANK_CONFLICTS, whatever else held it. Every empty grant is counted in
+COPROC_STARVED.
 
 The window protocol (loader, thread, coprocessor, rewriter) and this pipeline
 are model-checked, and the results are in section 4.8.
@@ -409,12 +484,12 @@ are model-checked, and the results are in section 4.8.
 4.5 ECC
 -------
 
-Each 64-bit word carries 8 check bits (extended Hamming, SECDED). Data bit k
-(0 to 63) is placed at Hamming position p(k), the (k+1)-th integer from 3
+Each 64-bit codeword carries 8 check bits (extended Hamming, SECDED). Data bit
+k (0 to 63) is placed at Hamming position p(k), the (k+1)-th integer from 3
 upwards that is not a power of two, so the positions run from 3 to 71. Check
 bit c (0 to 6) is the XOR of the data bits whose position has bit c set. Check
-bit 7 is the XOR of all 64 data bits and check bits 0 to 6. The stored 72-bit
-word is data in bits 63:0 and check bits 0 to 7 in bits 71:64.
+bit 7 is the XOR of all 64 data bits and check bits 0 to 6. Codeword data bit
+63 is the most significant bit of its first byte.
 
 On a read the syndrome s (7 bits, recomputed check bits 0 to 6 XOR stored) and
 the overall parity q (XOR of all 72 stored bits) are formed:
@@ -425,29 +500,33 @@ the overall parity q (XOR of all 72 stored bits) are formed:
   above 71 is treated as uncorrectable.
 - s /= 0 and q = 0: uncorrectable, counted (COPROC_ECC_UNCORRECTABLE).
 
-The window's sticky double flag is set by any uncorrectable word read for the
-window (by a request or by the rewriter), and its single flag by any corrected
-one. A read-modify-write writes a corrected word back re-encoded. It writes a
-word that read as uncorrectable with the poison pattern: the new data with the
-freshly encoded check bits XOR 0x03 (check bits 0 and 1 inverted), which always
-decodes as uncorrectable.
+A slot checks both codewords of every word that it reads, except a codeword
+that held no header byte before the request, which is not checked and whose
+old contents read as zero. This covers headroom that a push extends into, so
+stale or random contents below the header never flag a window. The rewriter
+checks each codeword that it reads. Counting is per codeword checked, so a
+codeword read twice is counted twice.
 
-A word that held no header byte before a request is not checked, and its old
-contents read as zero. This covers headroom words that a push extends into, so
-stale or random contents below the header never flag a window.
-
-Counting is per word read: a word read twice is counted twice.
+The window's sticky double flag is set by any uncorrectable codeword read for
+the window (by a request or by the rewriter), and its single flag by any
+corrected one. A read-modify-write writes back every codeword of its words:
+a corrected codeword re-encoded, and a codeword that read as uncorrectable
+with the poison pattern, which is the new data with the freshly encoded check
+bits XOR 0x03 (check bits 0 and 1 inverted) and always decodes as
+uncorrectable. EXTRACT writes nothing back, so a codeword that it corrects
+stays in error in the bank.
 
 4.6 Error injection
 -------------------
 
 The INJECT register (section 8.3) arms one error for the next frame that the
-loader of a chosen engine hands over. The loader write of the chosen window word
-(0 to 31) of that frame has the chosen stored bits inverted, one bit for a
-single error and two for a double. Bits 0 to 63 are data bits and bits 64 to 71
-check bits 0 to 7, and a bit number above 71 inverts nothing. The register
-clears its armed bit when the error is applied or when that frame is handed
-over, so a frame whose header does not reach the chosen word takes no error.
+loader of a chosen engine hands over. The loader write of the chosen window
+codeword (0 to 31) of that frame has the chosen stored bits inverted, one bit
+for a single error and two for a double. Bits 0 to 63 are data bits and bits
+64 to 71 check bits 0 to 7, and a bit number above 71 inverts nothing. The
+register clears its armed bit when the error is applied or when that frame is
+handed over, so a frame whose header does not reach the chosen codeword takes
+no error.
 
 4.7 Engine ports
 ----------------
@@ -461,47 +540,9 @@ response is pending.
 4.8 Protocol and pipeline model results
 ---------------------------------------
 
-The window ownership protocol and the read-modify-write pipeline of section
-4.4 are checked in Murphi (``make model``, formal/). Both models end with no
-error and no deadlock. Their sizes and results are given in the following
-table, and the run record runs/model-check.md has the commands and traces.
-
-==============  ==========================================  ===========  ========
-Model           Size                                        States       Time
-==============  ==========================================  ===========  ========
-ownership.m     1 engine, 2 threads, 2 buffers each,        3,221,905    10.9 s
-                2-word windows, 8 frames, 4 in flight
-pipeline.m      2 threads, 4-word window, 3 and 2 requests  20,370,522   78.3 s
-                of any kind, stages S to WB
-==============  ==========================================  ===========  ========
-
-The models leave out ECC, the sticky flags and poison, bit and byte fields
-(whole words only), back-side moves, edits of more than one slot, more than
-one data request per packet in the ownership model, and, by default, the
-starvation bank mask. Liveness rests on the ownership model's graph being
-acyclic up to its end-of-run rule together with the deadlock check, not on a
-liveness property.
-
-The models settled these rules, which the design follows:
-
-- The loader hands windows to threads in frame order, each only after its
-  last write has landed. A loader that let a later frame's handoff overtake an
-  earlier one broke the buffer alternation of a thread (the only error the
-  first model run found).
-- A release takes effect at the end of its grant cycle, and its status carries
-  the final sticky flags. The rewriter's first read of the window comes no
-  earlier than the next cycle.
-- The drain that a release waits for covers read-modify-writes in stages RD to
-  WB. A drain over RD to EN only is also safe under the previous rule, but the
-  design keeps the wider one.
-- The interlock compares words of the same thread and buffer only.
-- Heads that become eligible in the same cycle with the same age are granted
-  lower global thread first.
-
-Each counterexample that a model found with a rule removed became a directed
-test description in tests/cases/formal/: release after a posted modify
-(DR-07), modify after a push (DR-08), extract after a pop, extract after a
-push, handoff before landing and handoff order.
+The window ownership protocol and the issue and read-modify-write pipeline of
+section 4.4 are checked in Murphi (``make model``, formal/). The results of
+the models of the revised coprocessor are entered here when their runs exist.
 
 5. Threaded packet engine
 =========================
@@ -595,7 +636,7 @@ are built from firmware/NAME.S into build/firmware/ by ``make firmware``.
 The loader of port n takes frames from the packet store in arrival order.
 Frame k goes to thread k mod 8 of engine n, buffer (k div 8) mod 2. The loader
 waits until that window is free, then writes the header, H' = min(H, frame
-length) bytes, to window bytes 32 to 32 + H' - 1, as window words 4 upwards.
+length) bytes, to window bytes 32 to 32 + H' - 1, as window codewords 4 upwards.
 The last word is padded with zeros. H is the HEADER_DEPTH register (32 to 192
 in steps of 8, 128 after reset), sampled at each frame start. Once its last write
 has landed, the loader sets the window's start to 32 and length to H', clears
@@ -767,17 +808,19 @@ Offset   Name                         R/W  Contents
 0x004    COPROC_INJECT                RW   bit 0 armed, bit 1 double, bits 3:2 engine,
                                            bits 15:8 first bit (0 to 71), bits 23:16
                                            second bit (0 to 71), bits 28:24 window
-                                           word (0 to 31)
+                                           codeword (0 to 31)
 0x010    COPROC_REQUESTS              R    requests granted
 0x014    COPROC_SLOTS                 R    slots used
-0x018    COPROC_BANK_CONFLICTS        R    cycles a loader or rewriter access waited
-                                           for a bank port used by a slot
-0x01C    COPROC_INTERLOCK_STALLS      R    cycles with a head request held only by the
-                                           interlock
+0x018    COPROC_BANK_CONFLICTS        R    cycles a loader or rewriter port waited
+                                           while a slot used its bank port, summed
+                                           over the ports
+0x01C    COPROC_INTERLOCK_STALLS      R    cycles requests waited while their thread
+                                           was busy, summed over the requests
 0x020    COPROC_ECC_CORRECTED         R    words corrected
 0x024    COPROC_ECC_UNCORRECTABLE     R    words uncorrectable
 0x028    COPROC_RANGE_ERRORS          R    requests refused
-0x02C    COPROC_STARVED               R    loader or rewriter accesses that masked a bank
+0x02C    COPROC_STARVED               R    empty grants for starved loader or rewriter
+                                           ports
 =======  ===========================  ===  =============================================
 
 8.4 Port registers
@@ -1416,10 +1459,10 @@ request_space[e]            out  8        registered: bit t set when thread t's 
 response_valid[e]           out  1        held until an enabled cycle; taken then
 response_thread[e]          out  3
 response_data[e]            out  32
-load_valid[e]               in   1        loader write of one window word
+load_valid[e]               in   1        loader write of one window codeword
 load_buffer[e]              in   4
-load_word[e]                in   5        window word
-load_data[e]                in   64       byte 8w + i in bits 63 - 8i : 56 - 8i
+load_word[e]                in   5        window codeword c
+load_data[e]                in   64       byte 8c + i in bits 63 - 8i : 56 - 8i
 load_ready[e]               out  1        the write is taken this cycle
 load_done_valid[e]          in   1        set start 32, length, clear flags
 load_done_buffer[e]         in   4
@@ -1430,13 +1473,22 @@ release_start[e]            out  8
 release_length[e]           out  9
 release_status[e]           out  3        RELEASE status bits 2:0
 release_action[e]           out  2        0 forward, 1 drop
-read_valid[e]               in   1        rewriter read of one window word
+read_valid[e]               in   1        rewriter read of one window codeword
 read_buffer[e]              in   4
-read_word[e]                in   5        window word
+read_word[e]                in   5        window codeword
 read_ready[e]               out  1        the read is taken this cycle
 read_data_valid[e]          out  1        two cycles after the read was taken
 read_data[e]                out  64       corrected data, byte order as load_data
-read_error[e]               out  1        word was uncorrectable
+read_error[e]               out  1        codeword was uncorrectable
+release_requests[e]         out  5        packet statistics of the released window,
+release_classes[e]          out  7        the trace record fields of section 11.1,
+release_stalls[e]           out  16       valid with release_valid
+release_conflicts[e]        out  8
+release_interlocks[e]       out  8
+slot_grant                  out  1        a slot is granted this cycle (observation
+                                          only, for the port log of section 13.5)
+slot_thread                 out  5        global thread of that slot
+slot_empty                  out  1        this cycle makes an empty grant
 register ports              -    -        section 12.7
 ==========================  ===  =======  ==========================================
 
@@ -1530,18 +1582,10 @@ The FPGA hvc_ram_sdp maps onto EBR, which leaves a read of the address written
 in the same cycle undefined, so no unit may rely on the result of such a read.
 In simulation the plusarg +ram_collision_check makes every such collision an
 error. The interlock of section 4.4 keeps the coprocessor clear of it. A
-request that reads a word is granted no earlier than the write-back cycle of
-the last read-modify-write of that word, so its read comes one cycle after the
-write.
-
-The slot pipeline also keeps each engine's request store (16 entries of 67
-bits, indexed by thread and queue slot) and the per-thread packet statistics
-(32 entries of 43 bits) in EBR, read in the RD stage. An engine can push into a
-queue slot in the cycle after that slot's last grant, which is the RD cycle of
-the request it replaces, so each request store takes its writes one cycle
-late, and only the store of the granted engine is read. A thread's next
-request reaches RD no earlier than the cycle after the EC stage of its
-previous one, where the statistics are written, so that read needs no bypass.
+thread's next request after a read-modify-write is granted no earlier than
+7 cycles after it, so its bank read comes one cycle after the write-back. A
+loader writes only a window that no thread holds, and the rewriter reads only
+a released one.
 
 12.7 Register ports
 -------------------
@@ -1657,8 +1701,49 @@ The reference model (build/model/hvc_model) has these commands:
 - ``hvc_model ops NAME.ops -o NAME.ops.expect``, the coprocessor alone,
 - ``hvc_model fcs HEX``, prints the four FCS bytes of a frame in wire order as
   eight hex digits,
-- ``hvc_model ecc HEX``, prints the eight check bits of a 64-bit word (16 hex
-  digits, bit 63 first) as two hex digits.
+- ``hvc_model ecc HEX``, prints the eight check bits of a 64-bit codeword (16
+  hex digits, bit 63 first) as two hex digits,
+- ``hvc_model cycle NAME.ports -o NAME.cycle``, the cycle-accurate issue of
+  the coprocessor, driven by a port log (section 13.5).
 
 It exits with status 1 and a message naming the file and line on any line it
 cannot parse.
+
+13.5 Coprocessor port log
+-------------------------
+
+The coprocessor's and the top-level testbenches log the events at the
+coprocessor's ports, one line per event, and the reference model replays the
+issue rules of section 4.4 on them cycle by cycle. CYCLE counts clk_core
+cycles from the first cycle after the core reset, and numbers are decimal
+except VALUE, which is eight hex digits. The lines are given in the following
+table, and the lines of one cycle come in the order of the table.
+
+==============================================  ==============================================
+Line                                            Meaning
+==============================================  ==============================================
+CYCLE request ENGINE THREAD CODE OFFSET SIZE    the engine port takes a request (fields as in
+VALUE                                           section 12.2)
+CYCLE response ENGINE                           the engine takes a response
+CYCLE handover ENGINE BUFFER LENGTH             load_done of a window
+CYCLE load ENGINE BUFFER CODEWORD TAKEN         a loader write is offered; TAKEN is 1 when
+                                                load_ready is high
+CYCLE read ENGINE BUFFER CODEWORD TAKEN         a rewriter read is offered; TAKEN as above
+CYCLE grant THREAD                              slot_grant with slot_thread
+CYCLE empty                                     slot_empty
+CYCLE release ENGINE BUFFER STALLS CONFLICTS    release_valid with its statistics
+INTERLOCKS
+end CYCLE                                       last cycle of the log
+==============================================  ==============================================
+
+The model takes the request, response, handover, load and read lines as its
+inputs. It forms its own grants, empty grants, taken loader and rewriter
+ports and release statistics, and stops with status 1 at the first logged
+grant, empty grant, TAKEN value or release that differs from its own, naming
+the cycle and both values. Its output (NAME.cycle) holds
+``release ENGINE BUFFER STALLS CONFLICTS INTERLOCKS`` for each release in
+grant order and, at the end, ``counter NAME VALUE`` for coproc.requests,
+coproc.slots, coproc.bank_conflicts, coproc.interlock_stalls and
+coproc.starved over the whole log. The testbenches compare these counters,
+and the stall, bank conflict and interlock fields of every trace record, with
+it.
