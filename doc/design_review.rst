@@ -14,12 +14,19 @@ mardin-hvc header-vector subsystem: design review
 The plan was reviewed before design work by working concrete cases through its
 rates, buffer depths, clock crossings, resources and pins. Rows DR-01 to DR-12
 come from the first review and rows DR-13 to DR-17 from the second review of
-the changed plan. Every row was fixed in the plan, and no requirement was eased.
-Row DR-18 is a fault that the full-size runs found in the changed plan. Its fix,
-the return to 64-bit window words (specification, sections 4.1 and 4.3), is
-built in RTL and withdraws the fix of DR-13, and it has not had a review of its
-own. A covering test or run marked planned does not exist yet, and the row stays
-open until it does. Section 2 lists the cuts that the same runs leave open.
+the changed plan. Row DR-18 is a fault that the first full-size runs found in
+the changed plan. Its fix, 64-bit window words, made the design route on a few
+seeds but withdrew the fix of DR-13, so ten mid-header edits no longer ran at
+line rate, and the coprocessor still closed at 34 to 42 MHz.
+
+The coprocessor was therefore planned again (16-byte words kept in bank order,
+a per-thread interlock, descriptions from registered inputs, registered
+eligibility and a round-robin grant), and the revised plan was reviewed once
+more. Rows DR-19 to DR-23 come from that review. The revision reinstates the
+fix of DR-13 and withdraws that of DR-18, and it replaces the open items of
+section 2. Every row was fixed in the plan, and no requirement was eased. A
+covering test or run marked planned does not exist yet, and the row stays open
+until it does.
 
 The faults are given in the following table.
 
@@ -90,16 +97,14 @@ The faults are given in the following table.
        destination, so a 16-byte move can span four 64-bit banks.
      - A slot covers any eight consecutive words. With 64-bit banks ten edits in
        the middle of a 128-byte header still took 20 slots per packet
-       (67.6 M slots/s), which the plan kept as a known limit. DR-13 replaced
-       that answer, and DR-18 withdrew it again. With edits of one to three
-       slots the mid_edit program takes 15 slots per packet of a 128-byte
-       frame, 50.7 M slots/s or 101 % (specification, section 10.2), and the
-       limit stays listed.
-     - runs/rate-ten-request.md (line rate on all four ports, on the 128-bit
-       RTL of commit 88e7984 and again on the 64-bit RTL of commit ebc9018) and
-       runs/rate-mid-edit.md, section "64-bit banks" (68.3 % of line rate at
-       15 slots per packet, commit ebc9018), the measured figure of the listed
-       limit.
+       (67.6 M slots/s), which the first plan kept as a known limit. DR-13
+       answered it with 128-byte slots, DR-18 withdrew that answer, and the
+       revised coprocessor reinstates it (DR-13).
+     - runs/rate-ten-request.md and runs/rate-mid-edit.md: line rate with ten
+       requests per packet on the 128-bit RTL of commit 88e7984 and the 64-bit
+       RTL of commit ebc9018, and 68.3 % of line rate for ten mid-header edits
+       on the 64-bit RTL. The rate runs of the revised coprocessor are
+       planned.
    * - DR-07
      - high
      - A posted TTL modify granted at cycle g is written back at about g+5,
@@ -116,8 +121,9 @@ The faults are given in the following table.
        tag, mapped with start 32, lands on the EtherType and passes the
        interlock because the words differ.
      - Offsets are mapped from the registered start and length, which an insert
-       or delete updates at its grant, and the thread's next request waits one
-       cycle for the new head descriptor.
+       or delete updates at its grant. In the revised coprocessor the thread's
+       next request is described only after that grant and is granted only
+       after the edit's write-back (per-thread interlock).
      - formal/pipeline.m, top-level cases dr08_vlan_push and dr08_mid_edit, and
        coprocessor case push_then_edit.
    * - DR-09
@@ -160,16 +166,17 @@ The faults are given in the following table.
      - Ten 4-byte edits near offset 64 of a 128-byte header took two slots each
        with 64-bit banks, so the mid-head program needed 67.6 M slots/s against
        50 M.
-     - Withdrawn by DR-18, whose 64-bit words are built in RTL. The fix was
-       banks of 128 data bits (four EBR each in 512x36 mode, 32 EBR in all)
-       and a slot of eight 16-byte words (128 bytes). Every edit of a loaded
-       header of at most 192 bytes took one slot, so the program needed 11
-       slots per packet, 37.2 M slots/s or 74 % of the coprocessor.
-     - On the 128-bit RTL, model case mid_edit, top-level case dr08_mid_edit
-       (11 slots per packet) and the full-length rate run
-       runs/rate-mid-edit.md (commit ecf509e), in which every port sent at
-       line rate from its 14th frame on. On the 64-bit RTL that replaces this
-       fix the same run reaches 68.3 % (DR-06).
+     - Banks of 128 data bits held as two 64-bit codewords (four EBR each in
+       512x36 mode, 32 EBR in all) and a slot of eight 16-byte words (128
+       bytes), one in each bank. Every edit of a header of up to 211 bytes
+       takes one slot, so the program needs 11 slots per packet, 37.2 M
+       slots/s or 74 % of the coprocessor. DR-18 withdrew this fix, and the
+       revised coprocessor reinstates it with its datapath in bank order
+       (specification, sections 4.1 and 4.3).
+     - Model case mid_edit and top-level case dr08_mid_edit (11 slots per
+       packet). On the first 128-bit RTL the full-length rate run sent at line
+       rate from each port's 14th frame on (runs/rate-mid-edit.md, commit
+       ecf509e). The rate run of the revised coprocessor is planned.
    * - DR-14
      - high
      - A push extends the header into a headroom word that holds stale or
@@ -218,72 +225,94 @@ The faults are given in the following table.
        with half and a quarter of the datapath still stall at about 400 to
        1,600, then mostly in the scheduler and the thread state, and one with
        a quarter of the datapath and no age matrix routes.
-     - Banks of 64 data bits and 8 check bits (two EBR each, 16 in all) and a
-       slot of eight 64-bit words, as in the plan, with edits of one to three
-       slots and two loader and two rewriter paths (specification, sections
-       4.1, 4.3 and 4.4). This is built in RTL. It withdraws DR-13, so the
-       mid-header edit rate is again the limit of DR-06. The scheduler's
-       wiring is the next cut (section 2).
-     - The coprocessor testbench (tb/coproc) for the revised coprocessor, and
-       the full-size runs. The revised design routed on 3 of 18 seeds of the
-       netlist of commit 5bf2e26 (runs/full-size-routed.md), so the row is
-       covered for routing, while clk_core stays open (section 2).
+     - Withdrawn. The fix was banks of 64 data bits (two EBR each, 16 in all)
+       and a slot of eight 64-bit words. It made the design route on 3 of 18
+       seeds (netlist of commit 5bf2e26) and on the committed seed of commit
+       a9baed2, but it gave up DR-13 and left clk_core at 34 to 37 MHz. The
+       cause of the congestion was the window-order datapath, whose rotations
+       carry every word across all banks, and the scheduler's compares over 32
+       threads. The revised coprocessor keeps each word in its bank's lane,
+       with moves only between neighbouring lanes, and its issue compares no
+       words, so the 128-bit words return (DR-13, DR-21).
+     - runs/full-size-routed.md and runs/full-size-routability.md for the
+       withdrawn fix. For the revision, the full-size place and route of DR-21
+       (planned).
+   * - DR-19
+     - high
+     - A double error is injected into a codeword that no request reads
+       (codeword 9 under the TTL program). The release finds the window clean,
+       the rewriter has already pushed part of the frame when it meets the
+       error, and the frame leaves with a fresh valid FCS or never ends and
+       wedges the port.
+     - The rewriter ends such a frame with an abort (tx_last with tx_bytes 0),
+       the transmit side, which starts only whole frames, discards it, and the
+       frame is counted as an ECC drop (specification, sections 4.5 and 12.5).
+     - Top-level case with a double error in a codeword that only the
+       rewriter reads, at 128-bit words (planned).
+   * - DR-20
+     - medium
+     - A transmit reset 40 bytes into a 1,514-byte frame empties the transmit
+       FIFO, and a rewriter that checks for room only at frame boundaries
+       writes the 1,474-byte tail, which leaves with a fresh FCS or is dropped
+       uncounted. A core reset gives the mirror case on receive.
+     - The rewriter abandons the frame on tx_cut, the transmitter ends a frame
+       on the wire with TX_ER and a bad FCS, and the receive side drops and
+       counts (specification, section 3.6). The rule is carried over to the
+       revised coprocessor unchanged.
+     - Top-level cases reset_core, reset_tx, reset_rx0 to reset_rx3 and
+       dr16_tx_reset_long, which check the cut-frame counters, rerun on the
+       revised coprocessor (planned).
+   * - DR-21
+     - medium
+     - The revised plan's totals were wrong: 48,200 - 9,000 + 14,000 = 53,200
+       LUTs (64 %), not 46,000, and 154 EBR, not 138. A count per lane puts
+       the eight lanes alone at 9,000 to 10,500 LUTs.
+     - Totals corrected and derived: by the unit table 53,200 LUTs and 154
+       EBR, by the other units' measured size about 45,000 to 47,000 LUTs, and
+       14,000 to 16,000 for the coprocessor (specification, section 10.8). A
+       full-size place and route of the revised coprocessor is required before
+       its RTL is called done.
+     - The coprocessor's measured LUT and EBR counts out of context and the
+       full-size place and route (planned).
+   * - DR-22
+     - medium
+     - A transaction-level model has no cycle time, so the interlock-stall and
+       bank-conflict fields of the trace records and their counters have no
+       reference, and the stall and bank-conflict triggers are checked only by
+       rules.
+     - The reference model gains a cycle-accurate mode of the coprocessor's
+       issue, driven by the port events that the testbenches log at the
+       coprocessor's boundary (specification, section 13.5), and the trace
+       fields and counters are compared with it.
+     - Coprocessor and top-level testbenches with the port log (planned).
+   * - DR-23
+     - medium
+     - A delete of 8 bytes at offset 114 of a 240-byte header needs two slots
+       (words 1 to 9). The second slot builds word 9 from old word 8 in bank
+       0, which that slot does not read, while a rewriter may read another
+       window through bank 0 in the same cycle. A starved port whose wait
+       ends in the grant cycle of a two-slot edit gets the second slot rather
+       than an empty cycle, and an empty grant frees the write ports only at
+       write-back, so a loader keeps asking.
+     - Slots run from the moving end, and the second slot takes the boundary
+       word from a register filled by the first slot's read. A starved port
+       reserves one empty grant, never in the second slot of an edit, and is
+       served in the cycle that the empty grant frees for it (the read cycle
+       for a rewriter, the write cycle for a loader), and a reserved port asks
+       for no further empty grant (specification, sections 4.3 and 4.4).
+     - formal/pipeline.m with two-slot edits and starvation, and a directed
+       coprocessor case for each (planned).
 
 2. Open items
 =============
 
-The full-size runs leave three further cuts open beyond DR-18, and none has
-been built. On the revised design router2 still stalls, with the
-overuse around the bank EBRs and in the thread state
-(runs/full-size-routability.md, section 10), and a growing congestion weight
-brings it down to 27 overused wires but not to the end (section 11). Other
-router settings and placements did no better, and a heat map puts about a
-quarter of the last overuse in the scheduler (age order, eligible vector and
-grant) and about 30 % in the bank words and their fan-out (section 12).
-Taking the carry of a later edit slot from a previous-word register in each
-bank removed one of those loads and 479 LUT sites, and the best of 14 seeds
-then came to 18 overused wires, still without finishing (section 13).
-Moving the pipeline's request stores and packet statistics into EBR removed
-494 more LUT sites (section 14), and a wiring-demand estimate of the
-placement still puts the densest wiring next to the bank EBRs, where the
-bank read data, the corrected bank words and the rewriter read path give the
-largest shares. The heat map of that netlist's late passes puts half or more
-of the overuse in the scheduler and the thread state, but an exploration
-netlist that grants by head ages in a compare tree, in place of the age order,
-did no better (section 14.1).
-Exploration netlists of the same
-RTL show that both the slot datapath and the scheduler must shrink further:
-half of the datapath alone stalled, a round-robin grant alone did no better
-than the age matrix, and the two together routed. Later, 3 of 18 seeds of
-the netlist of 5bf2e26 routed to the end, and their clk_core paths are the
-loops of the second and third items below (runs/full-size-routed.md), so the
-items are now needed for closure and for a design that routes on any seed.
-
-The first is the scheduler. Granting the lowest eligible index in place of the
-oldest let a narrowed exploration netlist route, while two exactly oldest-first
-arbiters with less wiring (a copy of the order in every row, and a contest in
-two levels) did no better than the age matrix (runs/full-size-routability.md,
-section 9). The order state itself, 496 flops each written from two of the 32
-arrival strobes, is therefore what must go. An arrival stamp per queue head,
-compared in a tree, keeps the grant oldest-first with state that grows with the
-number of threads rather than with its square. Its cost is the compare depth in
-the loop from grant to eligibility and a rule for stamps that wrap.
-
-The second is the request port. An engine's request reaches the coprocessor's
-descriptor units and interlock check in the cycle of the push, so the distance
-between an engine and the coprocessor falls into that cycle (7.51 ns on the
-routed exploration run qptx-s1, runs/full-size-routability.md, section 9.1). A
-register at the coprocessor's request inputs removes it, and each thread's
-queue space must then count the request in that register.
-
-The third is the description of a head. The interlock and bank checks of the
-head that unit 4 describes reach every thread's eligibility flop in the cycle
-of the description, and that route (about 11 ns of the coprocessor's 24 ns
-loop alone) stays when the queue memory is read a cycle earlier
-(runs/coproc-ooc.md, section 13). A register after the checks removes it. A
-described head can then be granted three cycles after the previous grant of
-its thread instead of two, and the interlock history must cover that cycle
-too. Its cost in the request rate has not been measured. A timing-only
-netlist with that register reached 46.46 MHz out of context, and its critical
-path is then the description of a pushed request (runs/coproc-ooc.md, section
-14), so the second and third cuts are needed together.
+The first full-size runs left three cuts open in the first coprocessor: its
+oldest-first scheduler, a request port without a register, and a head
+description that reached every thread's eligibility flop in the cycle it was
+formed (runs/full-size-routability.md and runs/coproc-ooc.md). The revised
+coprocessor removes all three by its rules rather than by cuts: the engine
+ports are registered, a description is formed from registered inputs and
+registered itself, eligibility is one registered bit per thread, and the
+grant is round-robin (specification, section 4.4). These items close when the
+revised RTL meets 67 MHz out of context and the whole design is placed and
+routed with it (DR-21).

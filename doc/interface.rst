@@ -379,40 +379,54 @@ must accept either order.
 
    * - Requests that meet
      - Outcome
-   * - Two threads' requests for one bank in one cycle
-     - One request is granted per cycle. Among the eligible head requests the
-       oldest (earliest arrival in the coprocessor) wins, and requests that
-       arrived in the same cycle are taken in order of global thread number.
-       The other waits and does not hold up any other thread. The slots of an
-       edit that takes several are granted in consecutive cycles, with no other
-       grant between them. The order between different threads is otherwise
-       free.
+   * - Requests of two threads waiting in one cycle
+     - One slot is granted per cycle. Among the eligible threads the grant
+       goes round-robin over global threads 0 to 31, starting after the thread
+       granted last, so an eligible thread waits for at most 31 other grants,
+       their second slots and any empty grants. The two slots of a two-slot
+       edit are granted in consecutive cycles, with no other grant between
+       them. Different threads use different windows, so the order between
+       them is otherwise free.
    * - Two requests of one thread
-     - Granted in program order, never reordered. A request that follows an
-       INSERT or DELETE is mapped with the start and length that the edit left.
-   * - A request and its own thread's read-modify-write in flight on a word
-       that it reads
-     - The interlock holds the request until the write-back, with no bypass.
-       The request reads the written data, so an EXTRACT after a MODIFY of the
-       same field returns the modified value.
+     - Granted in program order, never reordered. The later request is granted
+       no earlier than 7 cycles after a one-slot MODIFY, INSERT or DELETE, 8
+       after a two-slot edit, and the cycle after the engine has taken the
+       response of an EXTRACT, LENGTH or RELEASE (specification, section 4.4).
+       It is mapped with the start and length that an earlier INSERT or
+       DELETE left, and it reads every word that an earlier request wrote, so
+       an EXTRACT after a MODIFY of the same field returns the modified value.
    * - RELEASE and a posted write-back of its window
-     - The release takes effect only after the last write-back of the window,
-       so the rewriter reads every modified word. The loader likewise hands a
-       window to its thread only after its last write has landed.
+     - A RELEASE is granted only when its thread has no request in flight, so
+       the window is drained and the status carries the final sticky flags.
+       release_valid follows in the next cycle, and the rewriter reads every
+       modified word.
+   * - A thread and the loader on one window
+     - The loader writes only a window that no thread holds, and it hands the
+       window over (load_done) only after its last write has landed. A
+       handover into the window that a thread holds makes the thread's head
+       request be described again with start 32 and the new length.
+   * - A thread and the rewriter on one window
+     - The rewriter reads only a released window, from the cycle after
+       release_valid. The thread has moved to its other buffer by then, so the
+       two never touch one window at once.
    * - Loader or rewriter access and a slot on one bank
-     - The access uses a bank port that the slot leaves free. In the read cycle
-       of a later slot of an edit no rewriter read is taken on any bank. After
-       8 cycles of waiting the access masks the bank from the following grants
-       until it completes (COPROC_STARVED). The two touch different windows, so
-       their order is free.
+     - The access uses a bank port that the slot leaves free: a rewriter read
+       waits while the slot in its read cycle reads that bank, and a loader
+       write waits while the slot in its write-back cycle writes it. A port
+       that has waited 8 cycles reserves an empty grant, never in the second
+       slot of an edit, and is served in the read cycle (rewriter) or write
+       cycle (loader) that the empty grant frees (COPROC_STARVED). The slot
+       and the access touch different windows, so their order is free.
    * - Two loader writes, or two rewriter reads, in one cycle
      - Loaders 0 and 1 share one write path and loaders 2 and 3 the other, and
        the rewriters are paired in the same way into two read paths. A path
-       takes one word per cycle, and of its two ports the one not served last
-       goes first unless the other has waited 8 cycles. The two paths of a kind
-       never take one bank in one cycle, and when both want it, the path that
-       lost the previous such tie goes first. The words belong to different
-       windows, so their order is free.
+       takes one codeword per cycle, and of its ports the one whose empty
+       grant frees this cycle goes first, then one that has waited 8 cycles,
+       otherwise the one not served last. The two paths of a kind never take
+       one bank in one cycle; when both want it, a port whose empty grant
+       frees the cycle wins, and otherwise the path that lost the previous
+       such tie goes first. The codewords belong to different windows, so
+       their order is free.
    * - A read and a write of one RAM address in one cycle
      - Never relied on by any unit, because the result is undefined on EBR
        (specification, section 12.6).

@@ -360,23 +360,23 @@ given in the following table, where c is the cycle in which the engine port
 takes it and g the cycle of its slot's grant (g + 1 for the second slot of an
 edit).
 
-=====  ===========  ==========================================================
-Stage  Cycle        Work
-=====  ===========  ==========================================================
-IN     c            request taken at the engine port and registered
-Q      c+1          written into its thread's queue
-DS     c+2 or later describer of the engine picks the thread and reads its head
-DC     DS+1         description formed and registered
-GR     g, from c+4  grant
-AD     g+1          request and description of the granted thread selected;
-                    bank read
-RD     g+2          bank words registered
-EC     g+3          ECC check and correction of each codeword
-MV     g+4          each bank's lane merges kept, moved and new bytes; field
-                    extracted
-EN     g+5          ECC encode
-WB     g+6          bank write, at the end of the cycle
-=====  ===========  ==========================================================
+=====  =============  ==========================================================
+Stage  Cycle          Work
+=====  =============  ==========================================================
+IN     c              request taken at the engine port and registered
+Q      c+1            written into its thread's queue
+DS     c+2 or later   describer of the engine picks the thread and reads its head
+DC     DS+1           description formed and registered
+GR     g, from c+4    grant
+AD     g+1            request and description of the granted thread selected;
+                      bank read
+RD     g+2            bank words registered
+EC     g+3            ECC check and correction of each codeword
+MV     g+4            each bank's lane merges kept, moved and new bytes; field
+                      extracted
+EN     g+5            ECC encode
+WB     g+6            bank write, at the end of the cycle
+=====  =============  ==========================================================
 
 The datapath keeps each word in its own bank's lane from RD to WB, and no
 stage rotates words into header order. A move of n bytes builds a lane's word
@@ -1053,12 +1053,13 @@ Frame       Frames/s per port   Frames/s, 4 ports   Cycles between frames
 
 The coprocessor grants one slot per clk_core cycle, 50 M slots per second. A
 program that takes s slots per packet loads it by s x 3.378 M / 50 M at the
-128-byte rate, so at most 14 slots per packet fit before conflicts and stalls.
-An edit takes more than one slot only when its span covers more than eight
-words (section 4.3). Only the edits of mid_edit do so, and every other program
-takes one slot per request. The requests on the longest path of each reference
-program (firmware/NAME.S) and the resulting load are given in the following
-table. Each packet ends with a RELEASE, which takes a slot as well.
+128-byte rate, so at most 14 slots per packet fit before empty grants take
+their share. An edit takes two slots only when its span covers more than
+eight 16-byte words, which no edit of a header of up to 211 bytes does
+(section 4.3), so every reference program takes one slot per request. The
+requests on the longest path of each reference program (firmware/NAME.S) and
+the resulting load are given in the following table. Each packet ends with a
+RELEASE, which takes a slot as well.
 
 ===========  ==================================================  =====  ===========  =====
 Program      Requests per packet (longest path)                  Slots  Demand       Load
@@ -1069,55 +1070,39 @@ mpls_swap    2 extracts, 1 modify, 1 release                     4      13.51 M/
 ipv4_ttl     2 extracts, 1 modify (TTL and checksum), 1 release  4      13.51 M/s    27 %
 reference    as ipv4_ttl or mpls_swap                            4      13.51 M/s    27 %
 ten_request  5 extracts, 5 modifies, 1 release                   11     37.16 M/s    74 %
-mid_edit     5 inserts, 5 deletes at offsets 64 and 84,          15     50.68 M/s    101 %
+mid_edit     5 inserts, 5 deletes at offsets 64 and 84,          11     37.16 M/s    74 %
              1 release
 ===========  ==================================================  =====  ===========  =====
 
-The ten field requests of ten_request are the 33.8 M requests per second of the
-requirements, and its release brings the demand to 37.2 M/s.
+The ten field requests of ten_request are the 33.8 M requests per second of
+the requirements, and its release brings the demand to 37.2 M/s. A 128-byte
+frame loads a 124-byte header, and the longest span of mid_edit is 68 bytes,
+well inside the 113 bytes that one slot covers at any alignment. The figures
+are worked out by scripts/doc_rates.py; the slot counts per packet measured by
+the reference model and the rates reached by the RTL are entered with their
+runs.
 
-mid_edit needs more slots than the coprocessor has. A 128-byte frame loads a
-124-byte header, so the first insert at offset 64 moves the back (64 bytes from
-window byte 96, eight words, one slot). The other four inserts move the front
-and touch 68 bytes over nine words, two slots each. The five deletes at offset
-84 move the back and take one slot each. The reference model counts 15.000
-slots per packet for mid_edit and 11.000 for ten_request (``hvc_model run
-tests/cases/top/rate_mid_edit.stim --stats FILE`` and the same for
-rate_ten_request.stim, on the commit that brings in the 64-bit banks). With a
-128-byte header all five inserts move the front, and the program takes 16
-slots per packet (the model's known-answer case tests/cases/coproc/mid_edit.ops),
-which is 54.0 M slots/s or 108 % when counted at the 128-byte frame rate. Ten edits of two slots each
-would need 21 slots per packet, 71 M slots/s or 142 %. The mid-header edit rate
-is therefore the limit that the plan lists for the move-based window (DR-06),
-and it stays a listed limit.
-
-The loads leave out bank conflicts, interlock stalls and banks masked by
-starved loader or rewriter accesses, which the rate runs measure in
-COPROC_SLOTS, COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and
-COPROC_STARVED. On the 64-bit words (commit ebc9018) ten_request runs at line
-rate on all four ports, and mid_edit reaches 68.3 % of it with grants in 69 %
-of the cycles (runs/rate-ten-request.md and runs/rate-mid-edit.md, sections
-"64-bit banks"). The counters point to loader and rewriter accesses that wait
-behind the two-slot edits and then mask banks, which was not traced in
-waveforms. The earlier RTL with 128-bit
-words, in which every edit of mid_edit took one slot, ran mid_edit at line rate
-from the 14th frame of each port on (commit ecf509e).
-
-At 64-byte frames the four-slot programs load the coprocessor to 48 %, and
-ten_request would need 131 %, so it cannot run at that rate.
+The loads leave out empty grants for starved loader and rewriter ports
+(COPROC_STARVED) and the cycles in which no thread is eligible because every
+waiting thread is busy. At 64-byte frames the four-slot programs load the
+coprocessor to 48 %, and ten_request would need 131 %, so it cannot run at
+that rate.
 
 10.3 Engine issue turns
 -----------------------
 
 Engine n serves port n, and its thread t takes every eighth frame. With T = 8
 threads, a thread receives a packet every T x 50 M / 844,595 cycles and issues
-in every T-th cycle, so it has T x (50 M / 844,595) / T = 59.2 issue turns per
-packet at the 128-byte rate, and 33.6 at 64 bytes. A packet uses one turn per
-instruction from PKT.WAIT to the jump back, plus the turns that it skips while
-blocked on HV.EXT, HV.LEN, HV.REL, a full request queue or the next packet. The
-instructions on the longest path of each program and its blocking requests are
-given in the following table. The turns per packet are measured in the rate
-run and are entered from the firmware listing and that run.
+in every T-th cycle, so it has 59.2 issue turns per packet at the 128-byte
+rate, and 33.6 at 64 bytes. A packet uses one turn per instruction from
+PKT.WAIT to the jump back, plus the turns that it skips while blocked on
+HV.EXT, HV.LEN, HV.REL, a full request queue or the next packet. A request is
+granted 4 cycles after it is taken at the earliest, a blocking request's
+response follows 5 cycles after its grant, and a posted MODIFY, INSERT or
+DELETE keeps its thread busy for 7 cycles after its grant, so a thread's
+requests are served one after another. The instructions on the longest path
+of each program and its blocking requests are given in the following table.
+The turns per packet are measured in the rate runs and entered from them.
 
 ===========  ============  =================  ================
 Program      Instructions  Blocking requests  Turns per packet
@@ -1131,35 +1116,34 @@ ten_request  14            6                  open
 mid_edit     15            1                  open
 ===========  ============  =================  ================
 
-Every program spends fewer than a third of its 59 turns on instructions. The
-rest covers up to 7 blocked turns per blocking request in ten_request and up to
-14 in reference before the budget is spent.
+Every program spends fewer than a third of its 59 turns on instructions. A
+thread's ten requests of ten_request take at least about 11 x 7 = 77 cycles,
+under 10 of its turns, before any wait for other threads.
 
 10.4 Bank ports
 ---------------
 
 Each of the eight banks has one read and one write port, so the banks take
-400 M word reads and 400 M word writes per second. At the 128-byte rate a
-loader writes 16 words per packet (124 header bytes from window byte 32, words
-4 to 19) and a rewriter reads up to 17 (a header that no longer starts on a
-word boundary). For the four ports this is 54.1 M writes (13.5 %) and 57.4 M
-reads (14.4 %) per second, so more than one loader write and more than one
-rewriter read per cycle, which is why the access unit has two paths of each
-kind (section 4.4). The two loaders of a write path bring it 27.0 M words per
-second (54 % of its cycles), and the two rewriters of a read path up to 28.7 M
-(57 %).
+400 M reads and 400 M writes per second. At the 128-byte rate a loader writes
+16 codewords per packet (124 header bytes from window byte 32, codewords 4 to
+19) and a rewriter reads up to 17 (a header that no longer starts on a
+codeword boundary), each access taking one bank port cycle. For the four ports
+this is 54.1 M writes (13.5 %) and 57.4 M reads (14.4 %) per second, so more
+than one loader write and more than one rewriter read per cycle, which is why
+the coprocessor has two paths of each kind (section 4.4). The two loaders of a
+write path bring it 27.0 M codewords per second (54 % of its cycles), and the
+two rewriters of a read path up to 28.7 M (57 %).
 
 The slots add the words that their requests touch. The busiest program,
-mid_edit, reads and writes 80 words per packet (8 and 4 x 9 for the inserts,
-8, 8, 7, 7 and 6 for the deletes), which at line rate would bring all reads to
-82 % and all writes to 81 % of the bank ports.
+mid_edit, reads and writes 43 words per packet, which with the loader and
+rewriter accesses brings all reads to 51 % and all writes to 50 % of the bank
+ports at line rate.
 
 ten_request concentrates its load. All of its fields lie in header bytes 0 to
-15, which are window words 4 and 5 in banks 4 and 5. The read port of each of
-these two banks carries 6 slot reads and 2 rewriter reads per packet, 27.0 M
-reads per second or 54 %. These are the banks on which a rewriter is most
-likely to wait for a free port and, after 8 cycles, mask the bank (section
-4.4).
+15, which are window word 2 in bank 2. The read port of bank 2 carries 10 slot
+reads and 2 rewriter reads per packet, 40.5 M reads per second or 81 %, so a
+rewriter read of bank 2 is the access most likely to wait and, after 8
+cycles, to reserve an empty grant.
 
 10.5 Packet store
 -----------------
@@ -1246,11 +1230,12 @@ stays above LOW_WATER.
 --------------
 
 The units and their resources are given in the following table. LUT figures
-are estimates, and the synthesized figures replace them once they exist. Each
-coprocessor bank holds 256 rows of 72 bits in two EBR in 512x36 mode, so the
-eight banks take 16 EBR.
-The request stores and packet statistics of the slot pipeline (section 12.6)
-take 10 more, so the coprocessor uses 26 EBR in the synthesized design.
+are estimates, and the synthesized figures replace them once they exist. The
+unit table of the requirements gives the coprocessor 9,000 LUTs and 16 EBR.
+Each revised coprocessor bank holds 128 rows of 144 bits in four EBR in
+512x36 mode, so the eight banks take 32 EBR, because the 16 EBR of the table
+cannot carry the 128-byte slot that ten mid-header edits at line rate need
+(section 10.2). The external rate is kept and the EBR estimate is exceeded.
 
 =============================================  =====  ======  =====
 Unit                                           Count  LUTs    EBR
@@ -1266,24 +1251,21 @@ Memory, clock and reset wrappers               1      2,000   0
 Total                                                 48,200  138
 =============================================  =====  ======  =====
 
-The design uses 138 of the 208 EBR (66 %) and an estimated 48,200 of the
-83,640 LUTs (58 %). It uses no multiplier.
+The coprocessor's lanes hold most of its logic. Each lane has two ECC checks
+and corrections (about 170 LUTs each), two encoders (about 65 each) and a
+128-bit byte mover and merge (4 to 6 LUTs a bit), so the eight lanes take
+9,000 to 10,500 LUTs, and with the field path, the request queues, the thread
+state and the registers the coprocessor is estimated at 14,000 to 16,000. With
+the table's other units this gives 53,200 LUTs (64 % of 83,640) and 154 EBR
+(74 % of 208). The other units measured about 31,000 LUTs together in the
+full-size runs of the first coprocessor (runs/full-size-routed.md), so the
+whole design is expected nearer 45,000 to 47,000 LUTs (55 %). It uses no
+multiplier.
 
-The earlier RTL with 128-bit words packed into 59,522 TRELLIS_COMB (commit
-c1d9c6e), and its coprocessor alone took about 25,300 LUT equivalents against
-the 9,000 of the table (commit fe4b8f7, runs/coproc-ooc.md, section 10). An
-exploration netlist of that RTL in which only half of each bank word and
-write-back word was kept packed into 54,029 (commit 8e14f9f with edits,
-runs/full-size-routability.md, section 9). The 64-bit words also halve the bank
-RAMs, the ECC logic and the loader and rewriter words, which that netlist kept
-at full width, and the coprocessor was expected to shrink by at least the 5,493
-LUTs of that difference. The 64-bit RTL (commit ebc9018) packs into 57,421
-TRELLIS_COMB, only 2,101 fewer than commit c1d9c6e, and its coprocessor alone
-into 24,348 against 26,040 (runs/coproc-ooc.md, section 12). Its units are
-compared with the table in runs/full-size-routability.md, section 10, where
-the coprocessor takes 22,162 LUTs against 9,000. The scheduler, the thread
-state and the descriptor units are unchanged, and they stay the next cluster
-to cut beside the slot datapath (design review, section 2).
+The first coprocessor took 21,186 LUTs in the synthesized design of commit
+a9baed2 (64-bit words), and about 25,300 LUT equivalents with 128-bit words
+in window order (commit fe4b8f7, runs/coproc-ooc.md). Its records keep those
+runs.
 
 11. Trace
 =========

@@ -25,7 +25,8 @@ CORE_HZ         = 50e6
 LINE_BPS        = 1e9
 WIRE_OVERHEAD   = 20            # preamble, SFD and inter-frame gap
 FCS             = 4
-WORD_BYTES      = 8             # window word
+WORD_BYTES      = 16            # window word, one bank row
+CODEWORD_BYTES  = 8             # ECC codeword, one loader or rewriter access
 SLOT_WORDS      = 8
 WINDOW_BYTES    = 256
 LOAD_START      = 32
@@ -48,8 +49,8 @@ HOST_FRAME      = 2048          # unescaped frame content
 # ----------------------------------------------------------------------------
 
 
-def span_words(first, size):
-    return ((first % WORD_BYTES) + size + WORD_BYTES - 1) // WORD_BYTES
+def span_words(first, size, unit=WORD_BYTES):
+    return ((first % unit) + size + unit - 1) // unit
 
 
 def edit_span(insert, start, length, p, n):
@@ -112,17 +113,17 @@ INSTRUCTIONS = {
 }
 
 
-def least_two_slot_length():
+def least_two_slot_length(kinds=(True, False)):
     """Least header length before an edit at which some edit can need two slots."""
     for length in range(1, WINDOW_BYTES + 1):
-        for insert in (True, False):
+        for insert in kinds:
             for n in range(1, 9):
                 for p in range(0, length + 1):
                     if insert and length + n > WINDOW_BYTES:
                         continue
                     if not insert and p + n > length:
                         continue
-                    # the start can take any alignment, so the worst is 7
+                    # the start can take any alignment, so the worst is 15
                     _, size, _, _ = edit_span(insert, 0, length, p, n)
                     if span_words(WORD_BYTES - 1, size) > SLOT_WORDS:
                         return length
@@ -165,7 +166,11 @@ def main():
         load = slots * PORTS * cases[64]
         print(f"  {name:12s} {slots:3d} slots  {load / 1e6:6.2f} M/s  {100 * load / CORE_HZ:5.1f} %")
 
-    print(f"\nLeast header length at which an edit can take two slots: {least_two_slot_length()}")
+    print(f"\nLeast header length at which an edit can take two slots: "
+          f"INSERT {least_two_slot_length((True,))}, DELETE {least_two_slot_length((False,))}")
+    largest = max(size for size in range(1, WINDOW_BYTES)
+                  if span_words(WORD_BYTES - 1, size) <= SLOT_WORDS)
+    print(f"Largest span of one slot at the worst alignment: {largest} bytes")
 
     print("\nEngine issue turns")
     for frame in (64, 128, 1518):
@@ -177,11 +182,11 @@ def main():
         print(f"  {name:12s} {INSTRUCTIONS[name]:3d} instructions on its longest path")
 
     print("\nBank ports at 128-byte line rate (8 banks, one read and one write port each)")
-    loader_words = math.ceil(124 / WORD_BYTES)
-    rewriter_words = span_words(28, 128)
+    loader_words = math.ceil(124 / CODEWORD_BYTES)
+    rewriter_words = span_words(28, 128, CODEWORD_BYTES)
     capacity = BANKS * CORE_HZ
     for label, words in (("loader writes", loader_words), ("rewriter reads", rewriter_words)):
-        print(f"  {label:16s} {words:3d} words/packet  {words * total128 / 1e6:6.1f} M/s  "
+        print(f"  {label:16s} {words:3d} codewords/packet  {words * total128 / 1e6:6.1f} M/s  "
               f"{100 * words * total128 / capacity:5.1f} % of {capacity / 1e6:.0f} M/s")
     for name, requests in PROGRAMS:
         _, reads, writes, _, _ = run_program(requests, 124)
@@ -238,7 +243,7 @@ def main():
           f"quanta 0xFFFF = {0xFFFF * 512 / LINE_BPS * 1e3:.1f} ms")
 
     print("\nBlock RAM")
-    units = [("coprocessor", 1, 16), ("engine", 4, 8), ("port", 4, 20), ("trace", 1, 8),
+    units = [("coprocessor", 1, 32), ("engine", 4, 8), ("port", 4, 20), ("trace", 1, 8),
              ("host bridge", 1, 2)]
     total = sum(count * ebr for _, count, ebr in units)
     print(f"  {total} of 208 EBR ({100 * total / 208:.0f} %)")
