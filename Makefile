@@ -17,7 +17,7 @@ NEXTPNR_OPTS := --router2-alt-weights --threads 2
 
 # router2's alternate weights hold the present-congestion weight at 5, so the
 # last overused wires trade places pass after pass.  The multiplier raises the
-# weight by that much each pass (runs/full-size-routability.md, section 11).
+# weight by that much each pass (runs/full-size-routability.md, section 6).
 # It has no command-line option and reaches nextpnr through the netlist's
 # settings.
 PNR_SETTINGS := router2/currCongWeightMult=0.01

@@ -87,7 +87,7 @@ commands and report excerpts.
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984, and again on the 64-bit banks, commit ebc9018) |
-| Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section "64-bit banks" (commit ebc9018) |
+| Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section 2 (commit ebc9018) |
 | Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
 | Line coverage of the RTL by the CI set | 94.8 % against 90 % | runs/coverage.md section 10 (`make coverage`, commit a9baed2) |
 | Netlist smoke test | pass | runs/gate.md section 9 (`make gate`, netlist of commit a9baed2) |
@@ -95,7 +95,7 @@ commands and report excerpts.
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | not met | 41.98 MHz, runs/coproc-ooc.md section 16 (`flow/coproc_ooc.sh store 1 -nowidelut`, coprocessor of commit 5bf2e26, seed 1); 43.10 MHz on b636799 (section 15) |
+| Coprocessor out of context at 67 MHz | not met | 41.98 MHz, runs/coproc-ooc.md section 5 (`flow/coproc_ooc.sh store 1 -nowidelut`, coprocessor of commit 5bf2e26, seed 1); 43.10 MHz on b636799 (section 5) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
 | Whole design placed and routed | met on the committed seed | netlist of `make pnr-input` at a9baed2 (the present RTL and flow), seed 1, routed at router2 pass 1,330 with the pnr target's command, and packed by ecppack (runs/full-size-routed.md section 11); earlier, seeds 15, 17 and 18 of 18 tried on the netlist of 5bf2e26 (sections 1 and 5) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
@@ -132,11 +132,11 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    and the description of a head reaching every thread's eligibility flop in
    the same cycle. The coprocessor alone reaches 41.98 MHz against its 67 MHz
    target on the same loops (`flow/coproc_ooc.sh store 1 -nowidelut`,
-   coprocessor of commit 5bf2e26, seed 1, runs/coproc-ooc.md section 16).
+   coprocessor of commit 5bf2e26, seed 1, runs/coproc-ooc.md section 5).
    Two timing explorations of the loops were not kept: reading the queue
-   memory a cycle earlier gave 40.98 MHz (section 13), and a timing-only
+   memory a cycle earlier gave 40.98 MHz (section 6), and a timing-only
    netlist with the description's results registered gave 46.46 MHz, with
-   the description of a pushed request then critical (section 14). The
+   the description of a pushed request then critical (section 6). The
    clk_mem miss is the trace record FIFO's read-side advance, placed far from
    the SDRAM sequencer (5.34 ns of one route), and the clk_tx miss of 0.04 ns
    lies inside a transmit MAC. The transmit MAC's own reset flop and the
@@ -173,7 +173,7 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    64-bit words the mid_edit program takes 15 slots per packet, and the
    full-length run on all four ports sent 576,393 to 576,622 frames/s per
    port with the store's PAUSE holding ingress back and no frame lost
-   (runs/rate-mid-edit.md section "64-bit banks", commit ebc9018). Slots
+   (runs/rate-mid-edit.md sections 2 and 3, commit ebc9018). Slots
    were granted in 69 % of the cycles, and the loader and rewriter waits
    behind the two-slot edits rose to 68 per packet. This is the limit that
    the plan lists for the move-based window (DR-06). The 64-byte and

@@ -3,7 +3,7 @@
 The whole design was placed and routed to the end on the LFE5U-85F-7 in
 CABGA554 with the real constraint file, on three seeds of the netlist of
 `make pnr-input` at commit 18f527b, whose RTL is that of commit 5bf2e26
-(runs/full-size-routability.md, section 14), and on the committed seed 1 of
+(runs/full-size-routability.md, section 7), and on the committed seed 1 of
 the netlist of commit a9baed2 (section 11). Clocks miss their constraints, so
 nextpnr ended each run with exit status 1, after writing the routed netlist,
 the configuration and the report. Sections 1 to 10 are about the 5bf2e26
@@ -41,7 +41,7 @@ Seven more seeds of the same netlist ran beside them. Seeds 4, 6, 12 and 16
 were stopped after 198 to 258 passes (1,491 to 1,737 overused wires) to free
 the machine, seeds 5 and 7 at 612 wires (pass 1,131) and 661 (pass 795), and
 seed 10, which had come to 98 wires at pass 584, at 537 (pass 975). The eight seeds of
-section 14 of runs/full-size-routability.md (1, 2, 3, 8, 9, 11, 13 and 14)
+section 7 of runs/full-size-routability.md (1, 2, 3, 8, 9, 11, 13 and 14)
 did not route in up to 2,635 passes. So 3 of the 18 seeds run on this netlist
 routed, and routing stays a matter of the seed.
 
@@ -160,7 +160,7 @@ and 18. No bitstream was loaded into a device.
 
 runs/full-size-routed-placement-5bf2e26-s17.png shows the placement of seed
 17, drawn from its routed netlist by `scripts/placement_picture.py` with the
-colours of runs/full-size-routability.md, section 5 (coprocessor red, engines
+colours of runs/full-size-routability.md, section 9 (coprocessor red, engines
 blue, paths green, ports orange, host bridge purple, trace cyan, SDRAM
 controller brown, the rest grey). The coprocessor takes the bottom two fifths
 of the device, as on the seeds that did not route.
@@ -170,7 +170,7 @@ of the device, as on the seeds that did not route.
 clk_core misses by 7.4 to 8.1 ns, and 83 % of its critical path is routing.
 Both loops of the critical paths above are the ones that the design review
 keeps open, and the coprocessor alone reaches only 41.98 MHz out of context
-on the same loops (runs/coproc-ooc.md, section 16). Closing clk_core needs the
+on the same loops (runs/coproc-ooc.md, section 5). Closing clk_core needs the
 register at the coprocessor's request inputs and the register after the
 description's checks, together (doc/design_review.rst, section 2).
 
@@ -265,7 +265,7 @@ column (column 13 on the left, 114 on the right).
 The RTL of commit a9baed2 adds the PHY interrupt bits, the transmit MAC's own
 reset flop, the bridge receiver's byte-count flags and DELAYG settings of 7
 steps, and its flow maps adders of up to six bits to LUT logic and leaves
-unread carry outputs unconnected (runs/full-size-routability.md, section 16).
+unread carry outputs unconnected (runs/full-size-routability.md, section 8).
 `make pnr-input` gives netlist A. Netlist B is the same without the
 short-adder mapping, to see whether that mapping makes routing harder. Both
 were placed and routed with the whole command of the pnr target (section 8),

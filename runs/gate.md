@@ -146,7 +146,7 @@ PASS basic_forwarding on the netlist
 
 `make gate` was run on the netlist of `make synth` from the RTL of commit
 325543a with the flow that maps every `$alu` of up to six result bits to LUT
-logic (runs/full-size-routability.md, section 16), so the generic techmap's
+logic (runs/full-size-routability.md, section 8), so the generic techmap's
 adders and comparisons are simulated in place of their CCU2C chains. The
 Verilator build of the netlist took 1,128 s on a loaded machine.
 
