@@ -403,7 +403,7 @@ to the other buffer's (start 32, length as handed over) at the grant of a
 RELEASE, so the head that follows a grant can be picked from the next cycle on
 and always sees final values.
 
-Interlock. A thread is busy from the grant of a request until:
+Interlock. A thread is busy from the cycle after the grant of a request until:
 
 - for MODIFY, INSERT and DELETE, the end of the WB stage of its last slot, so
   the thread's next grant comes no earlier than 7 cycles after a one-slot
@@ -424,7 +424,9 @@ a grant clears only the granted thread's eligibility. The cycle after the
 first slot of a two-slot edit grants that edit's second slot and nothing else.
 A request taken in cycle c can therefore be granted in cycle c + 4 at the
 earliest, and an eligible thread waits for at most 31 other grants, their
-second slots and the empty grants below.
+second slots and the empty grants below. An empty grant does not move the
+round-robin order. After a core reset the grant starts its search at thread
+0, and each describer at its engine's thread 0.
 
 Loader and rewriter ports. The loaders and rewriters use the bank ports that
 the slots leave free. Loaders 0 and 1 share one write path and loaders 2 and 3
@@ -443,14 +445,15 @@ otherwise the port not served last (also between two ports that have both
 waited 8 cycles). When both paths of a kind choose the same bank, the port for
 which an empty grant frees this cycle wins, and otherwise the path that lost
 the previous such tie goes first. The other path then takes its second port if
-that port can be taken on another bank.
+that port can be taken on another bank. After a core reset each path treats
+its second port as served last, and path 0 wins the first tie of each kind.
 
 Starvation. A loader or rewriter port that has been valid and not taken in
 each of the last 8 cycles is starved. In a cycle that is not the second slot
 of an edit, if any starved port holds no reservation, the cycle makes an empty
 grant instead of granting a slot, and it reserves one such port, taken in
 round-robin order over loaders 0 to 3 and rewriters 0 to 3 after the port
-reserved last. An empty grant in cycle x frees every bank's read port in cycle
+reserved last (from loader 0 after a core reset). An empty grant in cycle x frees every bank's read port in cycle
 x + 1 and every write port in cycle x + 6, so a reserved rewriter is taken in
 cycle x + 1 and a reserved loader in cycle x + 4 at the latest. A reservation
 ends when its port is taken, and a reserved port asks for no further empty
@@ -816,8 +819,8 @@ Offset   Name                         R/W  Contents
                                            over the ports
 0x01C    COPROC_INTERLOCK_STALLS      R    cycles requests waited while their thread
                                            was busy, summed over the requests
-0x020    COPROC_ECC_CORRECTED         R    words corrected
-0x024    COPROC_ECC_UNCORRECTABLE     R    words uncorrectable
+0x020    COPROC_ECC_CORRECTED         R    codewords corrected
+0x024    COPROC_ECC_UNCORRECTABLE     R    codewords uncorrectable
 0x028    COPROC_RANGE_ERRORS          R    requests refused
 0x02C    COPROC_STARVED               R    empty grants for starved loader or rewriter
                                            ports
