@@ -1601,8 +1601,8 @@ frame PORT GAP FLAGS HEX                  one frame on PORT after GAP idle bytes
                                           comma list of: badfcs (FCS inverted), rxer (RX_ER
                                           in the middle), cut (the cable is pulled in this
                                           frame), maybe (may be lost to a reset),
-                                          inject=single:WORD:BIT or
-                                          inject=double:WORD:BIT:BIT
+                                          inject=single:CODEWORD:BIT or
+                                          inject=double:CODEWORD:BIT:BIT
 pull PORT FRAME BYTE DURATION_US          stop RXC of PORT after BYTE bytes of frame index
                                           FRAME of that port for DURATION_US microseconds;
                                           the next frame starts 200 us after it returns
@@ -1658,8 +1658,8 @@ Line                                            Meaning
 ==============================================  ==============================================
 load ENGINE THREAD LENGTH HEX                   the loader fills the thread's next buffer with
                                                 the LENGTH header bytes HEX and hands it over
-inject ENGINE WORD single BIT                   arm COPROC_INJECT for the next load of ENGINE
-inject ENGINE WORD double BIT BIT
+inject ENGINE CODEWORD single BIT               arm COPROC_INJECT for the next load of ENGINE
+inject ENGINE CODEWORD double BIT BIT
 extract ENGINE THREAD OFFSET WIDTH              HV.EXT, bit offset and width 1 to 32
 modify ENGINE THREAD OFFSET WIDTH VALUE         HV.MOD
 insert ENGINE THREAD OFFSET N VALUE             HV.INS, byte offset, N 1 to 8
