@@ -445,7 +445,9 @@ otherwise the port not served last (also between two ports that have both
 waited 8 cycles). When both paths of a kind choose the same bank, the port for
 which an empty grant frees this cycle wins, and otherwise the path that lost
 the previous such tie goes first. The other path then takes its second port if
-that port can be taken on another bank. After a core reset each path treats
+that port can be taken on another bank. A tie that a port wins because its
+empty grant frees the cycle leaves the order of later ties unchanged. After a
+core reset each path treats
 its second port as served last, and path 0 wins the first tie of each kind.
 
 Starvation. A loader or rewriter port that has been valid and not taken in
@@ -1470,6 +1472,8 @@ release_classes[e]          out  7        the trace record fields of section 11.
 release_stalls[e]           out  16       valid with release_valid
 release_conflicts[e]        out  8
 release_interlocks[e]       out  8
+header_depth                out  8        COPROC_HEADER_DEPTH, for the loaders
+attention_ecc               out  1        high in the cycle after any uncorrectable codeword
 slot_grant                  out  1        a slot is granted this cycle (observation
                                           only, for the port log of section 13.5)
 slot_thread                 out  5        global thread of that slot
