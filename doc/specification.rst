@@ -396,8 +396,10 @@ starting after the thread it picked last, and reads that head (DS). In the
 next cycle (DC) it forms the head's description from the registered request
 and the thread's registered start and length: the range check, the words and
 lanes that each slot reads and writes, the slot count, the moving direction,
-and the start and length after the request. A head is described again after a
-handover into the thread's current buffer. A thread's start and length take
+and the start and length after the request. A head in DC is not picked again
+in that cycle. A handover into the thread's current buffer discards a
+description formed in the same cycle or earlier, and the head is described
+again, so a head picked in the handover cycle itself sees the new values. A thread's start and length take
 the description's new values at the grant of its first slot, and they switch
 to the other buffer's (start 32, length as handed over) at the grant of a
 RELEASE, so the head that follows a grant can be picked from the next cycle on
