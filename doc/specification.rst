@@ -548,8 +548,112 @@ response is pending.
 ---------------------------------------
 
 The window ownership protocol and the issue and read-modify-write pipeline of
-section 4.4 are checked in Murphi (``make model``, formal/). The results of
-the models of the revised coprocessor are entered here when their runs exist.
+section 4.4 are checked in Murphi (``make model``, formal/) on this
+specification, before the RTL of the revised coprocessor was written. Both models
+end with no error and no deadlock. Their sizes and results are given in the
+following table, and the run record runs/model-check.md has the commands and
+traces.
+
+============  ===============================================  ==========  ======
+Model         Size                                             States      Time
+============  ===============================================  ==========  ======
+ownership.m   1 engine, 2 threads, 2 buffers each, 2-word      3,221,905   7 s
+              windows, 8 frames, 4 in flight
+pipeline.m    2 threads of one engine, 2 buffers each, 2       33,351,929  86 s
+              lanes, 2-byte words, 8-byte window, 2 requests
+              per thread of any kind at any cycle, loader 0,
+              rewriters 0 and 1 on the two read paths
+============  ===============================================  ==========  ======
+
+The pipeline model keeps every stage from IN to WB, the two-entry queues, the
+shared describer, the start and length registers, the busy rule, the
+registered eligibility, the round-robin grant, the forced second slot and the
+boundary register. A slot covers two words, so an edit whose span covers
+three words takes two slots, as a ten-word span does at full size. Rewriter 0
+reads the released windows word by word and starts each frame in any cycle
+from the one after the release grant. Loader 0 writes and rewriter 1 reads two
+consecutive words of windows outside the model, one such access per run. A
+port is starved after 2 cycles instead of 8, so that two threads can starve
+it.
+
+The pipeline model leaves out ECC, the sticky flags and poison, LENGTH, bit
+fields and edits other than one byte at a fixed offset, more than two
+requests per thread, threads of a second engine, two ports on one path (so
+the choice within a path and the second port taken after a lost tie),
+handovers into a thread's current buffer, and the statistics. Outside
+accesses start only while a slot is in flight. The round-robin order itself
+is not a property of the model, because a thread is busy for at least 6
+cycles after a grant and two threads then wait for each other in either
+order. The port log replay of section 13.5 checks it.
+
+The rules bound every wait, and the pipeline model asserts the bounds at its
+size. An eligible thread waits at most 2(T - 1) + T x P cycles with T threads
+and P loader and rewriter ports (T - 1 other grants with their second slots,
+and at most T runs of consecutive empty grants, each reserving every port at
+most once). A starved port is reserved within P empty grants and a rewriter
+is then taken in the next cycle, a loader within 4, so a rewriter waits at
+most S + P + 1 and a loader S + P + 4 cycles with the starvation limit S. The
+bounds are given in the following table. The thread bound needs S of at least
+4, so that a port cannot starve twice within one run of empty grants.
+
+================  =========  ===========  ===========
+Wait              Full size  Model bound  Model worst
+================  =========  ===========  ===========
+Eligible thread   318        8            4
+Starved rewriter  17         6            5
+Starved loader    20         9            4
+================  =========  ===========  ===========
+
+The models settled these rules, which the design follows:
+
+- A thread is busy to the end of the WB stage of its last slot. A busy
+  interval one cycle shorter keeps data, lanes and ownership right, because a
+  read in g+7 follows the write that lands at the end of g+6, but it grants a
+  release while that write is in flight.
+- The start and length registers may be loaded at the end of the grant cycle
+  or one cycle later, because the head that follows is described in g+2 at
+  the earliest. Two cycles later, it is described with values that are not
+  final.
+- A head that leaves the queue takes its description with it, and the next
+  head is described afresh. A head in DC is not picked again, which the model
+  allowed (its second description completed in the head's grant cycle).
+- request_space counts the request in IN and Q, so a thread whose requests
+  are taken in consecutive cycles never overruns its queue.
+- A reservation made for a port that is taken in the same cycle ends at once.
+  A reserved loader's freed cycle is x + 4, whose write lands in the write
+  cycle x + 6 freed by the empty grant in x.
+- A tie between the read paths that a freed cycle decides leaves the order of
+  later ties unchanged (the model's first version counted it, and both orders
+  passed).
+- release_start and release_length come from the release's description, as
+  the registers switch to the other buffer at the release grant.
+- A reserved port is taken in the cycle freed for it only with the freed-cycle
+  priority in both the path choice and the tie, and only if no reservation is
+  made in the second slot of an edit. Otherwise it asks for no further empty
+  grant and its wait has no bound.
+
+Each counterexample that a model found with a rule removed is a directed test
+description in tests/cases/formal/, as listed in the following table.
+
+==================================  ==========================================
+Test case                           Rule removed
+==================================  ==========================================
+release_after_posted_modify.txt     release granted while busy, drain rule
+                                    (DR-07)
+interlock_length.txt                busy one cycle shorter
+extract_after_push.txt              busy rule for every other request
+modify_after_push.txt               start and length loaded two cycles late
+                                    (DR-08)
+extract_after_pop.txt               description kept for the next head
+two_slot_boundary.txt               boundary word from the bank, or from the
+                                    first slot's merge (DR-23)
+starved_in_second_slot.txt          reservation in a second-slot cycle (DR-23)
+reserved_rewriter_tie.txt           freed-cycle priority
+path_tie.txt                        tie between the read paths
+loader_lane.txt                     loader blocked by the slot of x - 3
+handoff_before_landing.txt          handoff after the last landed write
+handoff_order.txt                   handoffs in frame order
+==================================  ==========================================
 
 5. Threaded packet engine
 =========================

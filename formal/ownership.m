@@ -129,6 +129,13 @@ begin
   return exists w: WordId do !isundefined(write_back[t][b][w].frame) end;
 end;
 
+-- A thread is busy from a grant to the last write-back of that request, so
+-- it has at most one read-modify-write in flight.
+function busy(t: ThreadId): boolean;
+begin
+  return exists b: BufId do write_back_pending(t, b) end;
+end;
+
 procedure push_request(t: ThreadId; r: Request);
 begin
   assert fifo_count[t] < FIFO_DEPTH "request FIFO overrun";
@@ -374,7 +381,7 @@ end;
 ruleset t: ThreadId do
   rule "coprocessor grants extract"
     fifo_count[t] > 0 & fifo[t][0].op = OP_EXTRACT
-    & isundefined(write_back[t][fifo[t][0].buf][fifo[t][0].word].frame)
+    & !busy(t)
   ==>
   var b: BufId; w: WordId;
   begin
@@ -389,7 +396,7 @@ ruleset t: ThreadId do
 
   rule "coprocessor grants modify"
     fifo_count[t] > 0 & fifo[t][0].op = OP_MODIFY
-    & isundefined(write_back[t][fifo[t][0].buf][fifo[t][0].word].frame)
+    & !busy(t)
   ==>
   var b: BufId; w: WordId;
   begin
@@ -402,10 +409,10 @@ ruleset t: ThreadId do
     pop_request(t);
   end;
 
-  -- Drain rule: a release takes effect only with no write-back in flight.
+  -- Drain rule: a release is granted only when its thread is idle.
   rule "coprocessor grants release"
     fifo_count[t] > 0 & fifo[t][0].op = OP_RELEASE
-    & !write_back_pending(t, fifo[t][0].buf)
+    & !busy(t) & isundefined(response[t].kind)
   ==>
   var b: BufId;
   begin

@@ -10,6 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 out=${FORMAL_BUILD:-$root/build/formal}
 threads=${RUMUR_THREADS:-$(nproc)}
+broken_threads=${BROKEN_THREADS:-1}
 limit=${MODEL_TIME_LIMIT:-300}
 
 fail() {
@@ -86,10 +87,11 @@ make_copy() {
     fi
 }
 
+# check_fail NAME MESSAGE [THREADS]: one thread gives the shortest trace
 check_fail() {
-    local name=$1 message=$2
+    local name=$1 message=$2 nthreads=${3:-$broken_threads}
     local log=$out/broken/$name.log
-    run_model "$out/broken/$name.m" 1 "$out/broken"
+    run_model "$out/broken/$name.m" "$nthreads" "$out/broken"
 
     if [ "$run_rc" -eq 124 ]; then
         fail "$name: timed out after $limit s"
@@ -102,44 +104,96 @@ check_fail() {
         fail "$name: failed, but not with \"$message\""
     fi
 
-    printf '%-28s fails as expected: %s\n' "$name" "$message"
-    grep -E '^Rule ' "$log" | sed 's/^/    /'
+    local found states
+    found=$(sed -n '/error trace for the error/,+2p' "$log" \
+        | sed -n '3{s/.*invariant "\(.*\)" failed/\1/;s/.*: //;p}')
+    states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -n 1 | awk '{print $1}')
+    printf '%-36s fails as expected: %s (%s states, %d.%03d s)\n' "$name" "$found" "$states" \
+        $((run_time / 1000)) $((run_time % 1000))
 }
 
 check_broken() {
     mkdir -p "$out/broken" || fail "cannot create $out/broken"
 
     make_copy ownership_no_drain ownership.m \
-        '/& !write_back_pending(t, fifo\[t\]\[0\].buf)/d'
+        '/& !busy(t) & isundefined(response\[t\].kind)/d'
     make_copy ownership_early_handoff ownership.m \
         '/& loader_landed\[slot_thread(k)\]\[slot_buf(k)\] = WORDS/d'
     make_copy ownership_handoff_order ownership.m \
         '/& k = loader_handoff/d'
-    make_copy pipeline_no_drain pipeline.m \
-        '/    return !rmw_in_flight(t);/d'
+
+    # busy one cycle shorter: next grant 6 cycles after a one-slot read-modify-write
+    make_copy pipeline_busy_short pipeline.m \
+        's/  return exists stage: Stage do/  return exists stage: AD..EN do/'
+    # release eligible while busy, with and without the drain assertion; and
+    # every other request eligible while busy
+    make_copy pipeline_release_while_busy pipeline.m \
+        's/^  return !busy(t);/  return !busy(t) | item_kind(queue[t][0].item) = RELEASE;/'
+    make_copy pipeline_release_while_busy_data pipeline.m \
+        's/^  return !busy(t);/  return !busy(t) | item_kind(queue[t][0].item) = RELEASE;/
+         /assert !rewrite_in_flight(g)/d'
     make_copy pipeline_no_interlock pipeline.m \
-        's/  return !interlocked(t, e);/  return true;/'
-    make_copy pipeline_no_descriptor pipeline.m \
-        '/if moved\[u\] then invalidate(fifo\[u\]\[i\]); endif;/d'
+        's/^  return !busy(t);/  return !busy(t) | item_kind(queue[t][0].item) != RELEASE;/'
+    # second slot reads the boundary word from the bank, or takes its new value
+    make_copy pipeline_boundary_from_bank pipeline.m \
+        's/^        if isundefined(boundary) then undefine incoming; else incoming := boundary; endif;/        bank_read(t, b, word, read_use, incoming); read_mask[word] := true;/'
+    make_copy pipeline_boundary_new pipeline.m \
+        's/^            if isundefined(value) then undefine boundary; else boundary := value; endif;/            boundary := slot.data[w];/'
+    # reservation in the second slot of an edit, freed-cycle priority dropped
+    make_copy pipeline_reserve_in_second_slot pipeline.m \
+        's/^    reserving := !second_cycle & exists/    reserving := exists/'
+    make_copy pipeline_no_freed_priority pipeline.m \
+        '/^  if freed_now(p) then return true; endif;/d
+         /^  if freed_now(q) then return false; endif;/d'
+    # both read paths take one bank
+    make_copy pipeline_no_path_tie pipeline.m \
+        's/^    tie := able\[REWRITER_0\]/    tie := false \& able[REWRITER_0]/'
+    # loader write blocked by the slot granted three cycles earlier, not four
+    make_copy pipeline_loader_lane pipeline.m \
+        '/^function slot_writes_bank/,/^end;/ s/pipe\[MV\]/pipe[EC]/g'
+    # start and length registers loaded two cycles after the grant
+    make_copy pipeline_registers_late pipeline.m \
+        '/-- start and length of the slot granted in this cycle/,/^    endif;/ s/pipe\[AD\]/pipe[EC]/g'
+    # description not cleared when its head leaves the queue
+    make_copy pipeline_description_kept pipeline.m \
+        '/^      undefine described_start\[g\];/d
+         /^      undefine described_length\[g\];/d'
 
-    # The same fault, restricted to pushes and modifies to show that case.
-    cp "$out/broken/pipeline_no_descriptor.m" "$out/broken/pipeline_push_no_descriptor.m"
-    cat >> "$out/broken/pipeline_push_no_descriptor.m" <<'EOF'
+    check_fail ownership_no_drain               'a released buffer has no write-back in flight'
+    check_fail ownership_early_handoff          'loader write lands outside LOADING'
+    check_fail ownership_handoff_order          'handoff out of buffer alternation'
+    check_fail pipeline_busy_short              'release granted while a read-modify-write'
+    check_fail pipeline_release_while_busy      'release granted while a read-modify-write'
+    check_fail pipeline_release_while_busy_data 'rewriter reads a word other than its final version\|write-back lands in a window'
+    check_fail pipeline_no_interlock            'slot reads a word other than its latest write\|read of a row in the cycle'
+    check_fail pipeline_boundary_from_bank      'slot reads a word that the other slot\|bank read port used twice'
+    check_fail pipeline_boundary_new            'second slot takes a boundary word other than the old one'
+    check_fail pipeline_reserve_in_second_slot  'a reserved port is not taken in the cycle freed for it'
+    # its shortest trace lies too deep for one thread within the time limit
+    check_fail pipeline_no_freed_priority       'a reserved port is not taken in the cycle freed for it' "$threads"
+    check_fail pipeline_no_path_tie             'bank read port used twice in one cycle'
+    check_fail pipeline_loader_lane             'bank write port used twice in one cycle'
+    check_fail pipeline_registers_late          'request described with a start and length that are not final'
+    check_fail pipeline_description_kept        'request described with a start and length that are not final'
+}
 
-assume "pushes, modifies and releases only"
-  forall t: ThreadId do forall i: FifoIndex do
-    i >= fifo_count[t] | fifo[t][i].req.kind = INSERT
-    | fifo[t][i].req.kind = MODIFY | fifo[t][i].req.kind = RELEASE
-  end end;
-EOF
+# ----------------------------------------------------------------------------
+# Variants that hold: a rule with a cycle to spare
+# ----------------------------------------------------------------------------
 
-    check_fail ownership_no_drain          'a released buffer has no write-back in flight'
-    check_fail ownership_early_handoff     'loader write lands outside LOADING'
-    check_fail ownership_handoff_order     'handoff out of buffer alternation'
-    check_fail pipeline_no_drain           'header word differs from the sequential result'
-    check_fail pipeline_no_interlock       'read of a word that holds no header data'
-    check_fail pipeline_no_descriptor      'read of a word that holds no header data'
-    check_fail pipeline_push_no_descriptor 'header word differs from the sequential result'
+check_variants() {
+    mkdir -p "$out/broken" || fail "cannot create $out/broken"
+
+    # busy one cycle shorter without the drain assertion: data and lanes hold
+    make_copy pipeline_busy_short_data pipeline.m \
+        's/  return exists stage: Stage do/  return exists stage: AD..EN do/
+         /assert !rewrite_in_flight(g)/d'
+    # start and length registers loaded one cycle after the grant
+    make_copy pipeline_registers_one_late pipeline.m \
+        '/-- start and length of the slot granted in this cycle/,/^    endif;/ s/pipe\[AD\]/pipe[RD]/g'
+
+    check_pass "$out/broken/pipeline_busy_short_data.m"
+    check_pass "$out/broken/pipeline_registers_one_late.m"
 }
 
 # ----------------------------------------------------------------------------
@@ -151,6 +205,11 @@ echo "$(rumur --version 2>&1 | head -n 1), $threads threads, limit $limit s"
 if [ "${1:-}" = "--broken" ]; then
     check_broken
     echo "every broken copy fails"
+    exit 0
+fi
+if [ "${1:-}" = "--variants" ]; then
+    check_variants
+    echo "every variant holds"
     exit 0
 fi
 

@@ -257,3 +257,185 @@ model (240 M states without finishing), the pipeline model with header
 offsets above 1 or multi-slot edits, and any model of ECC, the sticky error
 flag or the double-error poison pattern. Liveness rests on the acyclic-graph
 argument and the deadlock check, not on a rumur liveness property.
+
+## 9. Revised coprocessor
+
+Both models were run again for the revised coprocessor (128-bit words in bank
+order, per-thread busy interlock, round-robin grant, empty grants for starved
+ports) on commit e209185, which carries the revised specification. The RTL of
+this revision does not exist yet: rtl/coproc/ at that commit is still the
+64-bit coprocessor with word masks and an oldest-first grant, so these runs
+check the specification, not a design. `formal/pipeline.m` was rewritten and
+`formal/ownership.m` changed in one rule. Both passed before the RTL of the
+revision was begun. One rule of the pipeline model was changed afterwards,
+because the model had counted a tie that a freed cycle decides for the order
+of later ties, where the specification leaves that order unchanged; both
+models were run again with it (section 9.2). All runs used rumur 2025.02.02 on
+the 15-core build machine, load average 0 to 5.
+
+### 9.1 Models
+
+`ownership.m` keeps its messages, sizes and checks. Its coprocessor now grants
+a request only when the thread has no write-back in flight and a release only
+when the thread is idle, where it compared words before. The model has one
+data request per packet, so both rules reach the same 3,221,905 states. The
+loader rules (handoff after the last landed write, in frame order) and the
+buffer alternation did not change.
+
+`pipeline.m` has one clock rule, which takes the engine port's request of the
+cycle and whether the engine takes the oldest response, and one rule before
+it that starts outside accesses and rewriter frames. The model contents are
+given in the following table.
+
+| Item | Modelled as |
+|---|---|
+| Threads | 2 threads of one engine (one describer), 2 buffers each, 2 requests per thread and run, one request per engine port and cycle, any cycle |
+| Window | 2 lanes, 2-byte words, 4-word (8-byte) ring, loaded start 2 and length 6, contents as a version per word, words outside the header undefined |
+| Requests | extract of bytes 1 and 2, modify of byte 0, insert and delete of 1 byte at offset 3, release. The insert takes two slots on the loaded header (words 0 to 2, moving down), the delete moves the back in one slot, or after an insert the front in two slots (moving up) |
+| Issue | IN, Q, two-entry queue, request_space counting IN and Q, describer (DS, DC) in round robin, start and length registers loaded at the first slot's grant and switched at a release grant, busy, registered eligibility, round-robin grant, second slot forced in the next cycle |
+| Pipeline | AD (bank read), RD, EC, MV (boundary merge, responses), EN, WB (bank write at the end of the cycle), boundary register filled by the first slot's read |
+| Ports | loader 0 (write path), rewriter 0 (read path 0) reading each released window word by word from any cycle after the release grant, rewriter 1 (read path 1) reading two consecutive words of an outside window. One outside access (loader 0 or rewriter 1) per run, started while a slot is in flight |
+| Lanes | rewriter read taken in x unless the slot granted in x-1 reads its bank, loader write taken in x (lands at the end of x+2) unless the slot granted in x-4 writes its bank, read path tie, starvation after 2 cycles (8 in the design), empty grant and round-robin reservation, freed-cycle priority |
+
+The checks are listed in the following table.
+
+| Property | Check |
+|---|---|
+| Data | every slot read sees the latest version of each header word; the second slot's boundary word is the version before the edit; no slot reads a word that the other slot of its edit writes; every rewriter read sees the final version; owned windows and registers equal the sequential result at the end of a run |
+| Order | requests of a thread granted in program order; every request described with the final start and length |
+| Ownership | slots read and write only owned windows; the rewriter reads only released windows; a release is granted only with no read-modify-write of its thread in AD to WB |
+| Lanes | one read and one write per bank and cycle; no read of a row in the cycle in which its write lands; queue and response buffer never overrun |
+| Bounded waits | an eligible thread is granted within 8 cycles; a starved rewriter is taken within 6 and a loader within 9 cycles of waiting; a reserved port is taken in the cycle freed for it |
+| Deadlock | rumur stuttering deadlock check; every run ends in the end-of-run rule |
+
+The bounds follow from the rules: an eligible thread waits for at most T-1
+other grants with their second slots and T runs of empty grants of at most P
+cycles each, 2(T-1) + TP, and a starved port is reserved within P empty
+grants and taken one (rewriter) or four (loader) cycles later, S+P+1 and
+S+P+4. At full size (T = 32, P = 8, S = 8) this is 318, 17 and 20 cycles. The
+run-length argument needs S of at least 4. At S = 2 the model checks the
+same formula, and it holds there with one outside access per run.
+
+### 9.2 Commands and results
+
+    make model                       # both models, formal/run_models.sh
+    make -C formal model-broken      # broken copies, each must fail
+    make -C formal model-variants    # copies that must hold
+
+The results are given in the following table.
+
+| Model | States | Time | Result |
+|---|---|---|---|
+| ownership.m | 3,221,905 | 5.4 to 6.5 s | No error found |
+| pipeline.m, first version (freed-cycle tie counted) | 33,348,509 | 79 to 88 s | No error found |
+| pipeline.m, tie order as specified | 33,351,929 | 85.9 s | No error found |
+| pipeline.m, busy one cycle shorter, no drain assertion (variant) | 32,313,481 | 81.6 s | No error found |
+| pipeline.m, registers loaded one cycle late (variant) | 33,348,509 | 87.0 s | No error found |
+
+To find the largest waits that the model reaches, copies with each bound
+lowered were run. The eligible thread waits at most 4 cycles (bound 8), a
+rewriter 5 (bound 6) and a loader 4 (bound 9).
+
+The model was cut down twice and then widened until every broken copy
+failed, as shown in the following table.
+
+| Size | Outcome |
+|---|---|
+| 3 + 2 requests, three ports each with one single-word outside access | 124 M states at 600 s, not finished |
+| 2 + 2 requests, two outside accesses | 42 M states, 196 s |
+| 2 + 2 requests, one single-word outside access, starvation after 3 cycles | 9.6 M states, 41 s, but no port can be starved in a second-slot cycle, so pipeline_reserve_in_second_slot passes |
+| starvation after 2 cycles, rewriter 1 reading two words | 11.8 M states, 30 s, but a reserved rewriter never meets the other read path in a tie, so pipeline_no_freed_priority passes |
+| final: rewriter 0 starts each frame in any cycle after the release grant | 33.3 M states, 84 s |
+
+### 9.3 Broken copies
+
+`run_models.sh --broken` makes each copy with one sed edit and requires the
+stated failure. The copies run on one thread, so the breadth-first search
+gives the shortest trace, except pipeline_no_freed_priority, whose shortest
+trace lies beyond 300 s on one thread and which runs on all 15. The whole
+set takes about 10 minutes. Cycles below count from the first clock of the
+trace, g is the first grant of the request named.
+
+| Copy | Rule removed | First failure | Trace |
+|---|---|---|---|
+| ownership_no_drain | release only when idle | a released buffer has no write-back in flight | modify and release granted back to back |
+| ownership_early_handoff | handoff after the last landed write | loader write lands outside LOADING | as in section 5 |
+| ownership_handoff_order | handoffs in frame order | handoff out of buffer alternation | as in section 5 |
+| pipeline_busy_short | busy to the end of WB (next grant at g+6) | release granted while a read-modify-write of its window is in flight | modify granted in 4, release in 10 as its write lands |
+| pipeline_release_while_busy | release only when idle | the same | modify granted in 4, release in 7 |
+| pipeline_release_while_busy_data | the same, drain assertion removed | rewriter reads a word other than its final version | release in 7, rewriter reads word 1 in 8, two cycles before the modify's write |
+| pipeline_no_interlock | busy for every other request | slot reads a word other than its latest write | modify in 4, extract in 7 reads word 1 in 8 |
+| pipeline_boundary_from_bank | boundary word from the register | slot reads a word that the other slot of its edit writes | insert slots in 4 and 5, second slot reads word 1 in 6 |
+| pipeline_boundary_new | register holds the old boundary word | second slot takes a boundary word other than the old one | as above |
+| pipeline_reserve_in_second_slot | no reservation in a second-slot cycle | a reserved port is not taken in the cycle freed for it | two two-slot inserts in 4 to 7, rewriter 1 reserved in 7, blocked by the second slot's read in 8 |
+| pipeline_no_freed_priority | freed-cycle priority | the same | rewriter 1 reserved in 13, rewriter 0 wins the tie on bank 0 in 14 |
+| pipeline_no_path_tie | read path tie | bank read port used twice in one cycle | release in 4, both rewriters take bank 1 in 5 |
+| pipeline_loader_lane | loader blocked by the slot of x-4 | bank write port used twice in one cycle | modify in 4, loader write taken in 8 lands with it in 10 |
+| pipeline_registers_late | registers loaded at the grant (loaded two cycles late) | request described with a start and length that are not final | delete in 4, extract described in 6 with length 6, granted in 11 |
+| pipeline_description_kept | description cleared when its head leaves | the same | delete in 4, extract issued in 9 granted in 11 with the delete's description |
+
+With the check on the second slot's reads removed, pipeline_boundary_from_bank
+fails with "bank read port used twice in one cycle": rewriter 1 reads bank 1
+in the second slot's read cycle, as in design review case DR-23.
+
+Two removals hold. With busy one cycle shorter and the drain assertion
+removed, every data, lane and ownership check passes, because the next read
+comes in g+7, after the write that lands at the end of g+6. With the start
+and length registers loaded one cycle late, the model reaches the same states,
+because the head that follows a grant is described in g+2 at the earliest.
+These two are run by `--variants`.
+
+### 9.4 Test descriptions
+
+Each counterexample is a directed test description in `tests/cases/formal/`.
+release_after_posted_modify, extract_after_push, modify_after_push and
+extract_after_pop are kept with new origins and cycles. Their earlier
+counterexamples no longer exist in the revised design: the word interlock and
+the descriptor that an insert or delete invalidated are gone, and the busy
+interlock holds the next request of a thread until g+7, so the extract and
+modify that the earlier model granted in g+1 or g+2 now wait until g+7 and
+fail only if the description or the registers are wrong. The two handoff
+cases still apply and now refer to the starvation bound where they referred
+to bank masking. interlock_length, two_slot_boundary, starved_in_second_slot,
+reserved_rewriter_tie, path_tie and loader_lane are new. None was dropped.
+
+### 9.5 What the writer had to decide
+
+Section 4.4 of the specification was modelled as written, and the points
+below were open or wrong there.
+
+1. Busy to the end of WB is one cycle longer than data needs (section 9.3).
+   The model keeps it, so that the drain rule holds as stated.
+2. The start and length registers have one cycle to spare (section 9.3).
+3. The describer may pick a head that is in DC, since that head is not yet
+   described. With one active thread in an engine this happens for every
+   request, and the second description completes in the head's grant cycle.
+   The model drops it with the head; the RTL must clear the description when
+   the head leaves the queue (pipeline_description_kept shows the fault).
+   The specification now keeps a head in DC from being picked again.
+4. request_space must count requests in IN and Q. The section does not say
+   so, and a thread issuing in consecutive cycles at the engine port would
+   overrun its queue.
+5. A starved port can be taken in the cycle that makes its empty grant. The
+   model ends the reservation at once, and the empty grant is wasted.
+6. A reserved loader's freed cycle is taken to be x+4.
+7. Whether a tie decided by a reservation counts for the tie register was not
+   stated. The first version counted it; the specification now leaves the
+   order of later ties unchanged, and the model follows it.
+8. release_start and release_length must come from the release's
+   description, because the registers switch at the release grant.
+9. "Waits for at most 31 other grants, their second slots and the empty
+   grants" does not bound the empty grants. The bound of section 9.1 does,
+   for S of at least 4.
+10. The starvation limit is 2 instead of 8, and the pointers reset to thread 1
+    (grant and describer), the last port (reservation) and path 0 first
+    (tie).
+
+### 9.6 Not checked
+
+The revised RTL, which did not exist when the models were first run. In the models: ECC and the flags,
+LENGTH, bit fields and other edit sizes and offsets, more than two requests
+per thread or two threads, a second engine, two ports on one path, the
+second port taken after a lost tie, handovers into a thread's current buffer,
+and the statistics. The round-robin order is checked only by the port log
+replay. The full-size bounds of section 9.1 are derived, not model-checked.
