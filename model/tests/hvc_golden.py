@@ -57,20 +57,24 @@ def fcs_wire(frame):
 
 
 # ----------------------------------------------------------------------------
-# Window words and their SECDED code
+# Window words, codewords and their SECDED code
 # ----------------------------------------------------------------------------
 
-WORD_BYTES   = 8
-WORD_BITS    = 8 * WORD_BYTES
-WINDOW_WORDS = WINDOW_BYTES // WORD_BYTES
-LOAD_WORD    = LOAD_START // WORD_BYTES
-SLOT_WORDS   = 8
+WORD_BYTES       = 16
+WINDOW_WORDS     = WINDOW_BYTES // WORD_BYTES
+CODEWORD_BYTES   = 8
+CODEWORD_BITS    = 8 * CODEWORD_BYTES
+WINDOW_CODEWORDS = WINDOW_BYTES // CODEWORD_BYTES
+HALVES           = WORD_BYTES // CODEWORD_BYTES
+LOAD_CODEWORD    = LOAD_START // CODEWORD_BYTES
+SLOT_WORDS       = 8
+EDIT_WORDS       = 10
 
 # Data bit k sits at the (k+1)-th position from 3 up that is not a power of two.
 POSITIONS     = [position for position in range(3, 72) if position & (position - 1)]
 SYNDROME_BITS = 7
-STORED_BITS   = WORD_BITS + SYNDROME_BITS + 1
-assert len(POSITIONS) == WORD_BITS and POSITIONS[-1] == 71 and STORED_BITS == 72
+STORED_BITS   = CODEWORD_BITS + SYNDROME_BITS + 1
+assert len(POSITIONS) == CODEWORD_BITS and POSITIONS[-1] == 71 and STORED_BITS == 72
 
 POISON = 0x03
 
@@ -81,7 +85,7 @@ def parity(value):
 
 def ecc_encode(data):
     check = 0
-    for bit in range(WORD_BITS):
+    for bit in range(CODEWORD_BITS):
         if (data >> bit) & 1:
             position = POSITIONS[bit]
             for c in range(SYNDROME_BITS):
@@ -109,9 +113,9 @@ def ecc_decode(data, check):
 def flip_stored_bit(data, check, bit):
     if not 0 <= bit < STORED_BITS:
         raise CaseError(f"injected bit {bit} outside 0 to {STORED_BITS - 1}")
-    if bit < WORD_BITS:
+    if bit < CODEWORD_BITS:
         return data ^ (1 << bit), check
-    return data, check ^ (1 << (bit - WORD_BITS))
+    return data, check ^ (1 << (bit - CODEWORD_BITS))
 
 
 # ----------------------------------------------------------------------------
@@ -179,18 +183,18 @@ class Coprocessor:
         }
 
     # Storage
-    def words(self, engine, thread, buffer):
+    def codewords(self, engine, thread, buffer):
         key = (engine, 2 * (8 * engine + thread) + buffer)
         if key not in self.memory:
-            self.memory[key] = [[0, ecc_encode(0)] for _ in range(WINDOW_WORDS)]
+            self.memory[key] = [[0, ecc_encode(0)] for _ in range(WINDOW_CODEWORDS)]
         return self.memory[key]
 
-    def arm(self, engine, word, bits):
-        if not 0 <= word < WINDOW_WORDS:
-            raise CaseError(f"injected word {word} outside 0 to {WINDOW_WORDS - 1}")
+    def arm(self, engine, codeword, bits):
+        if not 0 <= codeword < WINDOW_CODEWORDS:
+            raise CaseError(f"injected codeword {codeword} outside 0 to {WINDOW_CODEWORDS - 1}")
         for bit in bits:
             flip_stored_bit(0, 0, bit)
-        self.injects[engine] = (word, bits)
+        self.injects[engine] = (codeword, bits)
 
     def load(self, engine, thread, header):
         if not 1 <= len(header) <= 192:
@@ -199,18 +203,18 @@ class Coprocessor:
         self.next[(engine, thread)] = buffer ^ 1
         if (engine, thread) in self.windows:
             raise CaseError(f"thread {engine}.{thread} loaded before its release")
-        words = self.words(engine, thread, buffer)
+        codewords = self.codewords(engine, thread, buffer)
         inject = self.injects.pop(engine, None)
-        size = WORD_BYTES
+        size = CODEWORD_BYTES
         padded = header + bytes(-len(header) % size)
         for index in range(len(padded) // size):
-            word = LOAD_WORD + index
+            codeword = LOAD_CODEWORD + index
             data = int.from_bytes(padded[size * index:size * (index + 1)], "big")
             check = ecc_encode(data)
-            if inject and inject[0] == word:
+            if inject and inject[0] == codeword:
                 for bit in inject[1]:
                     data, check = flip_stored_bit(data, check, bit)
-            words[word] = [data, check]
+            codewords[codeword] = [data, check]
         window = Window(engine, thread, buffer, len(header))
         self.windows[(engine, thread)] = window
         return window
@@ -220,17 +224,17 @@ class Coprocessor:
             raise CaseError(f"request for thread {engine}.{thread} without a loaded window")
         return self.windows[(engine, thread)]
 
-    # Word reads and writes
-    def read(self, window, word_numbers):
-        """Read words into a 256-byte scratch map. Returns (scratch, poisoned)."""
-        words = self.words(window.engine, window.thread, window.buffer)
+    # Codeword reads and writes
+    def read(self, window, codeword_numbers):
+        """Read codewords into a 256-byte scratch map. Returns (scratch, poisoned)."""
+        codewords = self.codewords(window.engine, window.thread, window.buffer)
         held = window.header_positions()
-        size = WORD_BYTES
+        size = CODEWORD_BYTES
         scratch = {}
         poisoned = set()
-        for word in word_numbers:
-            data, check = words[word]
-            span = range(size * word, size * (word + 1))
+        for codeword in codeword_numbers:
+            data, check = codewords[codeword]
+            span = range(size * codeword, size * (codeword + 1))
             if any(byte in held for byte in span):
                 data, outcome = ecc_decode(data, check)
                 if outcome == "corrected":
@@ -238,7 +242,7 @@ class Coprocessor:
                     self.counters["coproc.ecc_corrected"] += 1
                 elif outcome == "uncorrectable":
                     window.double = True
-                    poisoned.add(word)
+                    poisoned.add(codeword)
                     self.counters["coproc.ecc_uncorrectable"] += 1
             else:
                 data = 0
@@ -246,21 +250,22 @@ class Coprocessor:
                 scratch[byte] = (data >> (8 * (size - 1 - index))) & 0xFF
         return scratch, poisoned
 
-    def write(self, window, word_numbers, scratch, poisoned):
-        words = self.words(window.engine, window.thread, window.buffer)
-        size = WORD_BYTES
-        for word in word_numbers:
+    def write(self, window, codeword_numbers, scratch, poisoned):
+        codewords = self.codewords(window.engine, window.thread, window.buffer)
+        size = CODEWORD_BYTES
+        for codeword in codeword_numbers:
             data = 0
             for index in range(size):
-                data = (data << 8) | scratch[size * word + index]
+                data = (data << 8) | scratch[size * codeword + index]
             check = ecc_encode(data)
-            if word in poisoned:
+            if codeword in poisoned:
                 check ^= POISON
-            words[word] = [data, check]
+            codewords[codeword] = [data, check]
 
-    def span_words(self, first, size):
-        return sorted({((first + i) % WINDOW_BYTES) // WORD_BYTES
-                       for i in range(size)})
+    def span_codewords(self, first, size):
+        """Both codewords of every word that holds a byte of the span."""
+        words = sorted({((first + i) % WINDOW_BYTES) // WORD_BYTES for i in range(size)})
+        return [HALVES * word + half for word in words for half in range(HALVES)]
 
     def grant(self, window, request_class, slots=1):
         self.counters["coproc.requests"] += 1
@@ -273,11 +278,11 @@ class Coprocessor:
         self.counters["coproc.range_errors"] += 1
 
     # Requests
-    def field_words(self, window, offset, width):
+    def field_codewords(self, window, offset, width):
         first = offset // 8
         last = (offset + width - 1) // 8
         positions = [(window.start + i) % WINDOW_BYTES for i in range(first, last + 1)]
-        return first, positions, sorted({p // WORD_BYTES for p in positions})
+        return first, positions, self.span_codewords(positions[0], len(positions))
 
     def extract(self, engine, thread, offset, width):
         window = self.window(engine, thread)
@@ -287,8 +292,8 @@ class Coprocessor:
         if offset + width > 8 * window.length:
             self.refuse(window)
             return 0
-        first, positions, word_numbers = self.field_words(window, offset, width)
-        scratch, poisoned = self.read(window, word_numbers)
+        first, positions, codeword_numbers = self.field_codewords(window, offset, width)
+        scratch, poisoned = self.read(window, codeword_numbers)
         if poisoned:
             window.classes |= CLASS_UNCORRECTABLE
         value = int.from_bytes(bytes(scratch[p] for p in positions), "big")
@@ -303,8 +308,8 @@ class Coprocessor:
         if offset + width > 8 * window.length:
             self.refuse(window)
             return
-        first, positions, word_numbers = self.field_words(window, offset, width)
-        scratch, poisoned = self.read(window, word_numbers)
+        first, positions, codeword_numbers = self.field_codewords(window, offset, width)
+        scratch, poisoned = self.read(window, codeword_numbers)
         if poisoned:
             window.classes |= CLASS_UNCORRECTABLE
         bits = 8 * len(positions)
@@ -314,11 +319,13 @@ class Coprocessor:
         new = (old & ~mask) | (((value & ((1 << width) - 1)) << shift) & mask)
         for index, position in enumerate(positions):
             scratch[position] = (new >> (8 * (len(positions) - 1 - index))) & 0xFF
-        self.write(window, word_numbers, scratch, poisoned)
+        self.write(window, codeword_numbers, scratch, poisoned)
 
     def slot_count(self, first, size):
         covered = ((first % WORD_BYTES) + size + WORD_BYTES - 1) // WORD_BYTES
-        return (covered + SLOT_WORDS - 1) // SLOT_WORDS
+        if covered > EDIT_WORDS:
+            raise CaseError(f"edit span covers {covered} words")
+        return 1 if covered <= SLOT_WORDS else 2
 
     def insert(self, engine, thread, offset, size, value):
         window = self.window(engine, thread)
@@ -336,8 +343,8 @@ class Coprocessor:
         else:
             first, span = start + offset, length + size - offset
         self.grant(window, CLASS_INSERT, self.slot_count(first % WINDOW_BYTES, span))
-        word_numbers = self.span_words(first, span)
-        scratch, poisoned = self.read(window, word_numbers)
+        codeword_numbers = self.span_codewords(first, span)
+        scratch, poisoned = self.read(window, codeword_numbers)
         if poisoned:
             window.classes |= CLASS_UNCORRECTABLE
         if front:
@@ -354,7 +361,7 @@ class Coprocessor:
             for j, byte in enumerate(inserted):
                 scratch[(start + offset + j) % WINDOW_BYTES] = byte
         window.length = length + size
-        self.write(window, word_numbers, scratch, poisoned)
+        self.write(window, codeword_numbers, scratch, poisoned)
 
     def delete(self, engine, thread, offset, size):
         window = self.window(engine, thread)
@@ -371,8 +378,8 @@ class Coprocessor:
         else:
             first, span = start + offset, length - offset
         self.grant(window, CLASS_DELETE, self.slot_count(first % WINDOW_BYTES, span))
-        word_numbers = self.span_words(first, span)
-        scratch, poisoned = self.read(window, word_numbers)
+        codeword_numbers = self.span_codewords(first, span)
+        scratch, poisoned = self.read(window, codeword_numbers)
         if poisoned:
             window.classes |= CLASS_UNCORRECTABLE
         if front:
@@ -385,7 +392,7 @@ class Coprocessor:
             for i, byte in enumerate(moved):
                 scratch[(start + offset + i) % WINDOW_BYTES] = byte
         window.length = length - size
-        self.write(window, word_numbers, scratch, poisoned)
+        self.write(window, codeword_numbers, scratch, poisoned)
 
     def length(self, engine, thread):
         window = self.window(engine, thread)
@@ -402,8 +409,8 @@ class Coprocessor:
     def header(self, window):
         """Header bytes from start, read as the rewriter reads them."""
         positions = [(window.start + i) % WINDOW_BYTES for i in range(window.length)]
-        word_numbers = sorted({p // WORD_BYTES for p in positions})
-        scratch, poisoned = self.read(window, word_numbers)
+        codeword_numbers = sorted({p // CODEWORD_BYTES for p in positions})
+        scratch, poisoned = self.read(window, codeword_numbers)
         return bytes(scratch[p] for p in positions), bool(poisoned)
 
 
@@ -829,3 +836,385 @@ def run_stim(path):
     drops.sort(key=lambda line: tuple(int(f) for f in line.split()[1:3]))
     return (egress + drops + traces +
             [f"counter {name} {value}" for name, value in counters.items()])
+
+
+# ----------------------------------------------------------------------------
+# Cycle-accurate issue replayed on a port log
+# ----------------------------------------------------------------------------
+
+EXTRACT, MODIFY, INSERT, DELETE, LENGTH, RELEASE = range(6)
+RESPONDING    = (EXTRACT, LENGTH, RELEASE)
+QUEUE_DEPTH   = 2
+STARVE_CYCLES = 8
+WRITE_LAG     = 6
+FOREVER       = 1 << 60
+
+# Reservation order of the bank ports
+BANK_PORTS = [("load", engine) for engine in range(4)] + [("read", engine) for engine in range(4)]
+
+
+class LogMismatch(Exception):
+    pass
+
+
+class QueuedRequest:
+    def __init__(self, cycle, thread, code, offset, size, value):
+        self.cycle      = cycle
+        self.thread     = thread
+        self.code       = code
+        self.offset     = offset
+        self.size       = size
+        self.value      = value
+        self.pickable   = cycle + 2
+        self.described  = None
+        self.interlocks = 0
+        self.conflicts  = 0
+
+
+def slot_words(request, start, length):
+    """Words of each slot in slot order, whether they are written, and the new start and length."""
+    code = request.code
+    if code in (EXTRACT, MODIFY):
+        width = request.size + 1
+        if request.offset + width > 8 * length:
+            return [[]], False, start, length
+        first = request.offset // 8
+        last = (request.offset + width - 1) // 8
+        words = []
+        for index in range(first, last + 1):
+            word = (start + index) % WINDOW_BYTES // WORD_BYTES
+            if word not in words:
+                words.append(word)
+        return [words], code == MODIFY, start, length
+    if code in (INSERT, DELETE):
+        p, n = request.offset & 0xFF, (request.size & 0x7) + 1
+        if code == INSERT:
+            if p > length or length + n > WINDOW_BYTES:
+                return [[]], True, start, length
+            front = p <= length - p
+            first, span = (start - n, p + n) if front else (start + p, length - p + n)
+            new_start, new_length, up = (start - n if front else start), length + n, not front
+        else:
+            if p + n > length:
+                return [[]], True, start, length
+            front = p <= length - p - n
+            first, span = (start, p + n) if front else (start + p, length - p)
+            new_start, new_length, up = (start + n if front else start), length - n, front
+        first %= WINDOW_BYTES
+        covered = ((first % WORD_BYTES) + span + WORD_BYTES - 1) // WORD_BYTES
+        words = [(first // WORD_BYTES + index) % WINDOW_WORDS for index in range(covered)]
+        if covered <= SLOT_WORDS:
+            slots = [words]
+        elif up:
+            slots = [words[:SLOT_WORDS], words[SLOT_WORDS:]]
+        else:
+            slots = [words[covered - SLOT_WORDS:], words[:covered - SLOT_WORDS]]
+        return slots, True, new_start % WINDOW_BYTES, new_length
+    return [[]], False, start, length
+
+
+class IssueModel:
+    """Grant, bank port and statistics rules of the specification, section 4.4."""
+
+    def __init__(self):
+        self.queues     = {thread: [] for thread in range(32)}
+        self.busy_until = {thread: -1 for thread in range(32)}
+        self.buffer     = {thread: 0 for thread in range(32)}
+        self.windows    = {}
+        self.packet     = {thread: [0, 0, 0] for thread in range(32)}
+        self.responses  = {engine: [] for engine in range(4)}
+        self.described_last = {engine: 7 for engine in range(4)}
+        self.granted_last   = 31
+        self.second         = None
+        self.slot_banks     = {}
+        self.empty_cycles   = set()
+        self.waits          = {port: 0 for port in BANK_PORTS}
+        self.reserved       = {}
+        self.reserved_last  = len(BANK_PORTS) - 1
+        self.served_last    = {(kind, path): 2 * path + 1 for kind in ("load", "read")
+                               for path in range(2)}
+        self.tie_loser      = {"load": 0, "read": 0}
+        self.releases = []
+        self.counters = {
+            "coproc.requests":         0,
+            "coproc.slots":            0,
+            "coproc.bank_conflicts":   0,
+            "coproc.interlock_stalls": 0,
+            "coproc.starved":          0,
+        }
+
+    # Threads
+    def head(self, thread):
+        queue = self.queues[thread]
+        return queue[0] if queue else None
+
+    def eligible(self, thread, cycle):
+        head = self.head(thread)
+        return (head is not None and head.described is not None and head.described <= cycle - 1
+                and self.busy_until[thread] < cycle)
+
+    def leave(self, thread, cycle):
+        self.queues[thread].pop(0)
+        if self.queues[thread]:
+            following = self.queues[thread][0]
+            following.pickable = max(following.pickable, cycle + 1)
+
+    # Grant
+    def grant(self, cycle):
+        """Returns ('grant', thread), ('empty',) or None for the cycle."""
+        # A thread granted in this cycle was eligible in it, so its own grant
+        # cycle never counts as busy for the requests behind it.
+        busy = {thread for thread in range(32) if self.busy_until[thread] >= cycle}
+        if self.second and self.second[0] == cycle:
+            _, thread, reads, writes = self.second
+            self.second = None
+            self.slot_banks[cycle] = (reads, writes)
+            self.counters["coproc.slots"] += 1
+            self.leave(thread, cycle)
+            self.granted_last = thread
+            self.account(cycle, busy, [], None)
+            return ("grant", thread)
+
+        eligible = [thread for thread in range(32) if self.eligible(thread, cycle)]
+        starved = [index for index, port in enumerate(BANK_PORTS)
+                   if self.waits[port] >= STARVE_CYCLES and port not in self.reserved]
+        if starved:
+            chosen = min(starved, key=lambda index: (index - self.reserved_last - 1) % len(BANK_PORTS))
+            self.reserved_last = chosen
+            kind = BANK_PORTS[chosen][0]
+            self.reserved[BANK_PORTS[chosen]] = cycle + (1 if kind == "read" else WRITE_LAG - 2)
+            self.empty_cycles.add(cycle)
+            self.counters["coproc.starved"] += 1
+            self.account(cycle, busy, eligible, None)
+            return ("empty",)
+        if not eligible:
+            self.account(cycle, busy, eligible, None)
+            return None
+
+        thread = min(eligible, key=lambda t: (t - self.granted_last - 1) % 32)
+        self.granted_last = thread
+        request = self.head(thread)
+        start, length = self.windows.get((thread, self.buffer[thread]), (LOAD_START, 0))
+        slots, writes, new_start, new_length = slot_words(request, start, length)
+        self.windows[(thread, self.buffer[thread])] = (new_start, new_length)
+
+        reads = {word % SLOT_WORDS for word in slots[0]}
+        self.slot_banks[cycle] = (reads, reads if writes else set())
+        if len(slots) == 2:
+            second = {word % SLOT_WORDS for word in slots[1]}
+            self.second = (cycle + 1, thread, second, second)
+        else:
+            self.leave(thread, cycle)
+
+        if request.code in RESPONDING:
+            self.busy_until[thread] = FOREVER
+            self.responses[thread // 8].append((cycle + 5, thread))
+        else:
+            self.busy_until[thread] = cycle + len(slots) - 1 + WRITE_LAG
+
+        stalls = cycle - (request.cycle + 4)
+        if stalls < 0:
+            raise LogMismatch(f"cycle {cycle}: grant before c + 4")
+        self.counters["coproc.requests"] += 1
+        self.counters["coproc.slots"] += 1
+        self.counters["coproc.interlock_stalls"] += request.interlocks
+        packet = self.packet[thread]
+        packet[0] += stalls
+        packet[1] += request.conflicts
+        packet[2] += request.interlocks
+        self.account(cycle, busy, eligible, request)
+
+        if request.code == RELEASE:
+            window = 2 * (thread % 8) + self.buffer[thread]
+            self.releases.append((cycle + 1, thread // 8, window, min(packet[0], 0xFFFF),
+                                  min(packet[1], 0xFF), min(packet[2], 0xFF)))
+            self.packet[thread] = [0, 0, 0]
+            self.buffer[thread] ^= 1
+        return ("grant", thread)
+
+    def account(self, cycle, busy, eligible, granted):
+        """Interlock and bank conflict cycles of every waiting request."""
+        for thread, queue in self.queues.items():
+            for position, request in enumerate(queue):
+                if request is granted or cycle < request.cycle + 4:
+                    continue
+                if thread in busy:
+                    request.interlocks += 1
+                if position == 0 and cycle in self.empty_cycles and thread in eligible:
+                    request.conflicts += 1
+
+    # Loader and rewriter ports
+    def arbitrate(self, cycle, offers):
+        """Ports taken in the cycle, from the bank that each offering port asks for."""
+        read_busy = self.slot_banks.get(cycle - 1, (set(), set()))[0]
+        write_busy = self.slot_banks.get(cycle - (WRITE_LAG - 2), (set(), set()))[1]
+        taken = set()
+        for kind, busy in (("read", read_busy), ("load", write_busy)):
+            choice = {}
+            candidates = {}
+            for path in range(2):
+                ports = [(kind, 2 * path + i) for i in range(2)]
+                able = [port for port in ports if port in offers and offers[port] not in busy]
+                candidates[path] = able
+                freed = [port for port in able if self.reserved.get(port) == cycle]
+                waited = [port for port in able if self.waits[port] >= STARVE_CYCLES]
+                pool = freed or waited or able
+                if len(pool) == 2:
+                    last = self.served_last[(kind, path)]
+                    pool = [port for port in pool if port[1] != last]
+                if pool:
+                    choice[path] = pool[0]
+            if len(choice) == 2 and offers[choice[0]] == offers[choice[1]]:
+                freed = [path for path in range(2) if self.reserved.get(choice[path]) == cycle]
+                winner = freed[0] if freed else self.tie_loser[kind]
+                loser = 1 - winner
+                self.tie_loser[kind] = loser
+                taken.add(choice[winner])
+                others = [port for port in candidates[loser]
+                          if port != choice[loser] and offers[port] != offers[choice[winner]]]
+                if others:
+                    taken.add(others[0])
+            else:
+                taken.update(choice.values())
+        for port in BANK_PORTS:
+            if port in taken:
+                self.waits[port] = 0
+                self.reserved.pop(port, None)
+                self.served_last[(port[0], port[1] // 2)] = port[1]
+            elif port in offers:
+                self.waits[port] += 1
+                busy = read_busy if port[0] == "read" else write_busy
+                if offers[port] in busy:
+                    self.counters["coproc.bank_conflicts"] += 1
+            else:
+                self.waits[port] = 0
+        return taken
+
+    # Other inputs
+    def describe(self, cycle):
+        for engine in range(4):
+            waiting = [thread for thread in range(8 * engine, 8 * engine + 8)
+                       if self.head(thread) and self.head(thread).described is None
+                       and self.head(thread).pickable <= cycle]
+            if waiting:
+                last = self.described_last[engine]
+                thread = min(waiting, key=lambda t: (t % 8 - last - 1) % 8)
+                self.described_last[engine] = thread % 8
+                self.head(thread).described = cycle + 1
+
+    def respond(self, cycle, engine):
+        if not self.responses[engine] or self.responses[engine][0][0] > cycle:
+            raise LogMismatch(f"cycle {cycle}: engine {engine} takes a response that is not offered")
+        _, thread = self.responses[engine].pop(0)
+        self.busy_until[thread] = cycle
+
+    def take(self, cycle, engine, thread, code, offset, size, value):
+        thread = 8 * engine + thread
+        if len(self.queues[thread]) >= QUEUE_DEPTH:
+            raise LogMismatch(f"cycle {cycle}: request for a full queue of thread {thread}")
+        self.queues[thread].append(QueuedRequest(cycle, thread, code, offset, size, value))
+
+    def handover(self, cycle, engine, window, length):
+        thread = 8 * engine + window // 2
+        self.windows[(thread, window % 2)] = (LOAD_START, length)
+        head = self.head(thread)
+        if window % 2 == self.buffer[thread] and head is not None:
+            head.described = None
+            head.pickable = max(head.pickable, cycle + 1)
+
+
+def parse_ports(path):
+    """Events of a port log by cycle, and its end cycle."""
+    order = ["request", "response", "handover", "load", "read", "grant", "empty", "release"]
+    counts = {"request": 6, "response": 1, "handover": 3, "load": 4, "read": 4,
+              "grant": 1, "empty": 0, "release": 5}
+    events = {}
+    end = None
+    previous = (-1, 0)
+    seen = set()
+    for line_number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = raw.split()
+        if not fields:
+            continue
+        try:
+            if fields[0] == "end" and len(fields) == 2:
+                end = int(fields[1])
+                continue
+            cycle, kind, arguments = int(fields[0]), fields[1], fields[2:]
+            if kind not in counts or len(arguments) != counts[kind]:
+                raise CaseError(f"unknown line {raw.strip()}")
+            position = (cycle, order.index(kind))
+            if end is not None or position < previous:
+                raise CaseError("line out of the order of cycles and kinds")
+            previous = position
+            unit = (cycle, kind, arguments[0] if kind in order[:5] + ["release"] else None)
+            if unit in seen:
+                raise CaseError(f"second {kind} line of one unit in cycle {cycle}")
+            seen.add(unit)
+            if kind == "request":
+                values = [int(a) for a in arguments[:5]] + [int(arguments[5], 16)]
+            else:
+                values = [int(a) for a in arguments]
+            events.setdefault(cycle, []).append((kind, values))
+        except (CaseError, ValueError) as error:
+            raise CaseError(f"{path}:{line_number}: {error}") from None
+    if end is None:
+        raise CaseError(f"{path}: no end line")
+    return events, end
+
+
+def run_ports(path):
+    """Replay a port log. Returns (output lines, first difference or None)."""
+    events, end = parse_ports(path)
+    model = IssueModel()
+    difference = None
+    for cycle in range(end + 1):
+        lines = events.get(cycle, [])
+        logged = {kind: [values for k, values in lines if k == kind]
+                  for kind in ("grant", "empty", "release")}
+        try:
+            for kind, values in lines:
+                if kind == "request":
+                    model.take(cycle, *values)
+            offers, logged_taken = {}, {}
+            for kind, values in lines:
+                if kind in ("load", "read"):
+                    engine, window, codeword, taken = values
+                    port = (kind, engine)
+                    if port in offers:
+                        raise LogMismatch(f"cycle {cycle}: two {kind} lines of engine {engine}")
+                    offers[port] = codeword // HALVES % SLOT_WORDS
+                    logged_taken[port] = taken
+            outcome = model.grant(cycle)
+            taken = model.arbitrate(cycle, offers)
+            for kind, values in lines:
+                if kind == "response":
+                    model.respond(cycle, values[0])
+                elif kind == "handover":
+                    model.handover(cycle, *values)
+            model.describe(cycle)
+
+            own_grant = [[outcome[1]]] if outcome and outcome[0] == "grant" else []
+            own_empty = [[]] if outcome == ("empty",) else []
+            own_release = [list(r[1:]) for r in model.releases if r[0] == cycle]
+            if difference is None:
+                if logged["grant"] != own_grant:
+                    difference = (cycle, f"grant {logged['grant']} logged, {own_grant} formed")
+                elif logged["empty"] != own_empty:
+                    difference = (cycle, f"empty {logged['empty']} logged, {own_empty} formed")
+                elif logged["release"] != own_release:
+                    difference = (cycle, f"release {logged['release']} logged, "
+                                         f"{own_release} formed")
+                else:
+                    for port, value in sorted(logged_taken.items()):
+                        if value != int(port in taken):
+                            difference = (cycle, f"{port[0]} {port[1]} TAKEN {value} logged, "
+                                                 f"{int(port in taken)} formed")
+                            break
+        except LogMismatch as error:
+            raise CaseError(f"{path}: {error}") from None
+    output = [f"release {engine} {window} {stalls} {conflicts} {interlocks}"
+              for released, engine, window, stalls, conflicts, interlocks in model.releases
+              if released <= end]
+    output += [f"counter {name} {value}" for name, value in model.counters.items()]
+    return output, difference

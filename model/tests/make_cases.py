@@ -118,8 +118,31 @@ class Transactions:
         for index in range(count):
             self.line(f"insert {engine} {thread} {length + 8 * index} 8 0x{pattern + index:08X}")
 
+    def shape(self, engine, thread, loaded, start, length, pattern):
+        """Move the start of a header loaded at 32 to start, then append up to length."""
+        shift = (start - LOAD_START + 128) % 256 - 128
+        current = loaded
+        values = iter(range(pattern, pattern + 256))
+        while shift > 0:
+            size = min(8, shift)
+            self.line(f"delete {engine} {thread} 0 {size}")
+            shift -= size
+            current -= size
+        while shift < 0:
+            size = min(8, -shift)
+            self.line(f"insert {engine} {thread} 0 {size} 0x{next(values):08X}")
+            shift += size
+            current += size
+        while current < length:
+            size = min(8, length - current)
+            self.line(f"insert {engine} {thread} {current} {size} 0x{next(values):08X}")
+            current += size
+
     def write(self):
         (COPROC / f"{self.name}.ops").write_text("".join(self.lines))
+
+
+LOAD_START = 32
 
 
 def ramp(length, seed=0):
@@ -275,11 +298,12 @@ def coproc_cases():
     ops.line("release 0 0 0")
     ops.write()
 
-    ops = Transactions("stale_headroom", "Pushes into stale poisoned words do not flag")
-    ops.note("first packet: 192 bytes with a double error in word 27, the last header word")
+    ops = Transactions("stale_headroom", "Pushes into stale headroom codewords do not flag")
+    ops.note("first packet: 192 bytes with a double error in codeword 27, the last one")
     ops.line("inject 2 27 double 0 1")
     ops.load(2, 4, ramp(192, 0x11))
-    ops.note("the first back delete reads word 27 and leaves it poisoned outside the header")
+    ops.note("the first back delete leaves codeword 27 poisoned outside the header, and the "
+             "second rewrites it from zero because it holds no header byte")
     ops.line("delete 2 4 184 8")
     ops.line("delete 2 4 176 8")
     ops.line("length 2 4")
@@ -287,7 +311,7 @@ def coproc_cases():
     ops.note("second packet uses buffer 1")
     ops.load(2, 4, ramp(32, 0x22))
     ops.line("release 2 4 0")
-    ops.note("third packet in buffer 0: nine 8-byte pushes move the start to 216, word 27")
+    ops.note("third packet in buffer 0: nine 8-byte pushes move the start to 216, codeword 27")
     ops.load(2, 4, ramp(32, 0x33))
     for index in range(9):
         ops.line(f"insert 2 4 0 8 0x{0xE0E1E2E0 + index:08X}")
@@ -295,13 +319,13 @@ def coproc_cases():
     ops.line("release 2 4 0")
     ops.write()
 
-    ops = Transactions("two_slot", "Edits of a grown header that take two slots, and one three")
+    ops = Transactions("two_slot", "Edits of a grown header that take one and two slots")
     ops.load(0, 5, ramp(192, 0x44))
     ops.note("four back inserts of 8 at the end: length 224, one slot each")
     for index in range(4):
         ops.line(f"insert 0 5 {192 + 8 * index} 8 0x{0xB0B1B2B0 + index:08X}")
-    ops.note("front inserts in the middle: spans of 15, 16 and 16 words take two slots, "
-             "the fourth of 17 words three")
+    ops.note("front inserts in the middle: spans of 120 and 124 bytes cover eight words and "
+             "take one slot, 128 bytes from window byte 8 and 132 from 0 cover nine and take two")
     ops.line("insert 0 5 112 8 0x00000001")
     ops.line("insert 0 5 116 8 0x00000002")
     ops.line("insert 0 5 120 8 0x00000003")
@@ -309,7 +333,8 @@ def coproc_cases():
     ops.line("length 0 5")
     ops.note("the window is full, so one more byte is refused")
     ops.line("insert 0 5 10 1 0x99")
-    ops.note("front deletes of 128-byte spans from starts 0 and 8: sixteen words, two slots each")
+    ops.note("front deletes of 128-byte spans from starts 0 and 8: eight words in one slot, "
+             "then nine in two")
     ops.line("delete 0 5 120 8")
     ops.line("delete 0 5 120 8")
     ops.line("length 0 5")
@@ -444,15 +469,15 @@ def model_cases():
     stim.write()
 
     stim = Stimulus("ecc_run", "reference", "Injected ECC errors on the packet path")
-    stim.frame(0, ipv4(64, 64, 1), "double in word 6 under the TTL modify: ECC drop",
+    stim.frame(0, ipv4(64, 64, 1), "double in codeword 6 under the TTL modify: ECC drop",
                "inject=double:6:63:62")
-    stim.frame(0, ether(0x88B5, b"", 128, 2), "double in word 12, found by the rewriter",
+    stim.frame(0, ether(0x88B5, b"", 128, 2), "double in codeword 12, found by the rewriter",
                "inject=double:12:40:41")
-    stim.frame(0, ether(0x88B5, b"", 128, 3), "single in word 8, corrected by the rewriter",
+    stim.frame(0, ether(0x88B5, b"", 128, 3), "single in codeword 8, corrected by the rewriter",
                "inject=single:8:3")
-    stim.frame(0, ipv4(64, 64, 4), "single check bit in word 6, corrected twice, sent",
+    stim.frame(0, ipv4(64, 64, 4), "single check bit in codeword 6, corrected twice, sent",
                "inject=single:6:66")
-    stim.frame(0, ipv4(64, 64, 5), "double in check bits of word 5: ECC drop",
+    stim.frame(0, ipv4(64, 64, 5), "double in check bits of codeword 5: ECC drop",
                "inject=double:5:64:65")
     for index in range(11):
         stim.frame(0, ipv4(64, 40 + index, 6 + index), f"clean, loader frame {5 + index}")
@@ -511,34 +536,35 @@ def word_cases():
     ipv4_64 = ipv4(64, 64)[:64]
 
     ops = Transactions("ecc_single", "Single-bit errors are corrected and counted")
-    ops.note("data bit 6 of word 6 is header byte 23, mask 0x40")
+    ops.note("data bit 6 of codeword 6 is header byte 23, mask 0x40")
     ops.line("inject 1 6 single 6")
     ops.load(1, 0, ipv4_64)
     ops.line("extract 1 0 184 8")
     ops.line("modify 1 0 176 8 0x3F")
-    ops.note("the modify wrote the word back clean")
+    ops.note("the modify wrote the codeword back clean")
     ops.line("extract 1 0 184 8")
     ops.line("release 1 0 0")
-    ops.note("check bit 0 (stored bit 64) of word 4, found again by the release")
+    ops.note("check bit 0 (stored bit 64) of codeword 4, found again by the release")
     ops.line("inject 1 4 single 64")
     ops.load(1, 1, ramp(32, 0xA0))
     ops.line("extract 1 1 0 16")
     ops.line("release 1 1 0")
-    ops.note("check bit 7 (stored bit 71) of word 5: syndrome 0 with odd parity")
+    ops.note("check bit 7 (stored bit 71) of codeword 5: syndrome 0 with odd parity")
     ops.line("inject 1 5 single 71")
     ops.load(1, 2, ramp(48, 0xB0))
     ops.line("extract 1 2 64 32")
     ops.line("modify 1 2 96 8 0x01")
     ops.line("release 1 2 0")
-    ops.note("data bit 63 of word 11 is header byte 56, mask 0x80, read only by the release")
+    ops.note("data bit 63 of codeword 11 is header byte 56, mask 0x80, read only by the "
+             "release")
     ops.line("inject 1 11 single 63")
     ops.load(1, 3, ramp(64, 0xC0))
     ops.line("extract 1 3 0 32")
     ops.line("release 1 3 0")
-    ops.note("the loader never writes word 31, so this error is dropped with the frame")
+    ops.note("the loader never writes codeword 31, so this error is dropped with the frame")
     ops.line("inject 1 31 single 71")
     ops.load(1, 4, ramp(64, 0xD0))
-    ops.note("four front pushes move the start to 0, the fifth into word 31")
+    ops.note("four front pushes move the start to 0, the fifth into codeword 31")
     for index in range(5):
         ops.line(f"insert 1 4 0 8 0x{0xE0E1E2E0 + index:08X}")
     ops.line("length 1 4")
@@ -547,36 +573,36 @@ def word_cases():
     ops.write()
 
     ops = Transactions("ecc_double_modify", "Double-bit errors under posted modifies and deletes")
-    ops.note("data bits 15 and 14 of word 6 are the top bits of header byte 22 (TTL)")
+    ops.note("data bits 15 and 14 of codeword 6 are the top bits of header byte 22 (TTL)")
     ops.line("inject 0 6 double 15 14")
     ops.load(0, 2, ipv4_64)
-    ops.note("TTL write: reads the bad word and writes it back poisoned")
+    ops.note("TTL write: reads the bad codeword and writes it back poisoned")
     ops.line("modify 0 2 176 8 0x3F")
-    ops.note("the poisoned word holds the new TTL and reads as uncorrectable again")
+    ops.note("the poisoned codeword holds the new TTL and reads as uncorrectable again")
     ops.line("extract 0 2 176 8")
     ops.line("release 0 2 0")
-    ops.note("check bits 0 and 1 of word 4: intact data under the poison pattern")
+    ops.note("check bits 0 and 1 of codeword 4: intact data under the poison pattern")
     ops.line("inject 0 4 double 64 65")
     ops.load(0, 3, ipv4_64)
     ops.line("extract 0 3 0 16")
     ops.line("release 0 3 0")
-    ops.note("data bit 63 and check bit 7 of word 7 (header bytes 24 to 31)")
+    ops.note("data bit 63 and check bit 7 of codeword 7 (header bytes 24 to 31)")
     ops.line("inject 0 7 double 63 71")
     ops.load(0, 4, ramp(64, 0x50))
-    ops.note("a front delete over words 4 to 7 writes word 7 back poisoned")
+    ops.note("a front delete over words 2 and 3 writes codeword 7 back poisoned")
     ops.line("delete 0 4 28 4")
     ops.line("extract 0 4 192 8")
     ops.line("release 0 4 0")
-    ops.note("word 9 is read only by the release, after the status is formed")
+    ops.note("codeword 9 is read only by the release, after the status is formed")
     ops.line("inject 0 9 double 0 1")
     ops.load(0, 5, ramp(64, 0x60))
     ops.line("extract 0 5 0 8")
     ops.line("release 0 5 0")
     ops.write()
 
-    ops = Transactions("slot_limits", "Slot counts at m = 57 and 58")
+    ops = Transactions("slot_limits", "Edits of 57 and 58 bytes, one slot each")
     ops.note("front inserts of 57 bytes from window byte 31, 58 from 23 and 58 from 22: "
-             "one, two and one slot")
+             "five, five and four words")
     ops.load(2, 0, ramp(128, 0x01))
     ops.line("insert 2 0 56 1 0xA1")
     ops.line("insert 2 0 50 8 0xA2A3A4A5")
@@ -584,28 +610,28 @@ def word_cases():
     ops.line("length 2 0")
     ops.line("release 2 0 0")
     ops.note("back inserts of 57 bytes from window byte 119, 58 from 119 and 58 from 126: "
-             "one, two and one slot")
+             "four, five and five words")
     ops.load(2, 1, ramp(136, 0x02))
     ops.line("insert 2 1 87 8 0xB1B2B3B4")
     ops.line("insert 2 1 87 1 0xB5")
     ops.line("insert 2 1 94 7 0xB6B7B8B9")
     ops.line("release 2 1 0")
-    ops.note("front deletes: start moved to 31, then 57 bytes from 31 (one slot) "
-             "and 58 from 39 (two)")
+    ops.note("front deletes: start moved to 31, then 57 bytes from 31 "
+             "and 58 from 39, five words each")
     ops.load(2, 2, ramp(128, 0x03))
     ops.line("insert 2 2 0 1 0xC0")
     ops.line("delete 2 2 49 8")
     ops.line("delete 2 2 50 8")
     ops.line("release 2 2 0")
-    ops.note("back delete of 57 bytes from window byte 87: one slot")
+    ops.note("back delete of 57 bytes from window byte 87: four words")
     ops.load(2, 3, ramp(112, 0x04))
     ops.line("delete 2 3 55 8")
     ops.line("release 2 3 0")
-    ops.note("back delete of 58 bytes from window byte 87: two slots")
+    ops.note("back delete of 58 bytes from window byte 87: five words")
     ops.load(2, 4, ramp(113, 0x05))
     ops.line("delete 2 4 55 8")
     ops.line("release 2 4 0")
-    ops.note("back delete of 58 bytes from window byte 86: one slot")
+    ops.note("back delete of 58 bytes from window byte 86: four words")
     ops.load(2, 5, ramp(112, 0x06))
     ops.line("delete 2 5 54 8")
     ops.line("release 2 5 0")
@@ -613,7 +639,7 @@ def word_cases():
 
     ops = Transactions("three_slot", "Edits of grown headers at m = 121 and 122")
     ops.note("front inserts: five appends to 232 bytes, start moved to 31, "
-             "then 121 bytes from 23 (two slots) and 122 from 15 (three)")
+             "then 121 bytes from 23 (eight words, one slot) and 122 from 15 (nine, two)")
     ops.load(3, 0, ramp(192, 0x10))
     ops.append(3, 0, 192, 5, 0xF0F1F2F0)
     ops.line("insert 3 0 0 1 0x5A")
@@ -622,7 +648,7 @@ def word_cases():
     ops.line("length 3 0")
     ops.line("release 3 0 0")
     ops.note("front deletes: seven appends to 248 bytes, start moved to 31, "
-             "then 121 bytes from 31 (two slots) and 122 from 39 (three)")
+             "then 121 bytes from 31 and 122 from 39 (nine words, two slots each)")
     ops.load(3, 1, ramp(192, 0x20))
     ops.append(3, 1, 192, 7, 0xD0D1D2D0)
     ops.line("insert 3 1 0 1 0xA5")
@@ -631,7 +657,7 @@ def word_cases():
     ops.line("length 3 1")
     ops.line("release 3 1 0")
     ops.note("back edits from window byte 151: insert and delete of 122 bytes "
-             "(three slots each), then of 121 (two each)")
+             "(nine words, two slots each), then of 121 (eight, one each)")
     ops.load(3, 2, ramp(192, 0x30))
     ops.append(3, 2, 192, 5, 0xC0C1C2C0)
     ops.line("insert 3 2 232 1 0x77")
@@ -659,9 +685,9 @@ def word_cases():
     ops.line("release 0 2 0")
     ops.write()
 
-    ops = Transactions("mid_edit", "Mid-header edits of a 128-byte header, 16 slots")
+    ops = Transactions("mid_edit", "Mid-header edits of a 128-byte header, 11 slots")
     ops.load(0, 0, ether(0x88B5, b"", 128, 1))
-    ops.note("front inserts of 68 bytes, two slots each")
+    ops.note("front inserts of 68 bytes over five words, one slot each")
     for index in range(5):
         ops.line(f"insert 0 0 64 4 0x{0x4D494430 + index:08X}")
     ops.note("back deletes of 64 down to 48 bytes from window byte 96, one slot each")
@@ -670,30 +696,31 @@ def word_cases():
     ops.line("release 0 0 0")
     ops.write()
 
-    ops = Transactions("ring_wrap_slots", "Pushes and two-slot edits across the ring end")
+    ops = Transactions("ring_wrap_slots", "Pushes and long edits across the ring end")
     ops.load(0, 0, ramp(128, 0x05))
     ops.note("five 8-byte inserts at offset 14: start 24, 16, 8, 0, then 248")
     for index in range(5):
         ops.line(f"insert 0 0 14 8 0x{0x10203040 + index:08X}")
     ops.line("length 0 0")
-    ops.note("header bytes 6 to 9 sit in window bytes 254, 255, 0 and 1 (words 31 and 0)")
+    ops.note("header bytes 6 to 9 sit in window bytes 254, 255, 0 and 1 (words 15 and 0)")
     ops.line("extract 0 0 48 32")
     ops.line("modify 0 0 52 24 0xABCDEF")
     ops.line("extract 0 0 48 32")
-    ops.note("58 bytes from window byte 247, then 68 from 247: two slots each")
+    ops.note("58 bytes from window byte 247, then 68 from 247: five words each")
     ops.line("insert 0 0 57 1 0x99")
     ops.line("delete 0 0 60 8")
     ops.line("length 0 0")
     ops.line("release 0 0 0")
     ops.write()
 
-    ops = Transactions("word_boundaries", "EXTRACT and MODIFY across word boundaries")
+    ops = Transactions("word_boundaries", "EXTRACT and MODIFY across codeword and word boundaries")
     ops.load(3, 7, bytes.fromhex(
         "5a3c96e10f78c3a5d22d4bb4e71881f0"
         "3366cc99aa55f00f0ff01234abcdef98"
         "7654fedcba9801234567089abcdef012"
         "c0ffee00deadbeef8badf00d0badc0de"))
-    ops.note("fields over bytes 7 and 8, 15 and 16, 23 and 24, 31 and 32")
+    ops.note("fields over header bytes 7 and 8 and 23 and 24 (codewords), "
+             "15 and 16 and 31 and 32 (words)")
     ops.line("extract 3 7 57 7")
     ops.line("extract 3 7 60 8")
     ops.line("extract 3 7 40 32")
@@ -720,15 +747,15 @@ def word_cases():
     ops.write()
 
     stim = Stimulus("mid_edit_errors", "mid_edit", "Mid-header edits with injected errors")
-    stim.frame(0, ether(0x88B5, b"", 128, 1), "128 bytes, 16 slots")
+    stim.frame(0, ether(0x88B5, b"", 128, 1), "128 bytes, 11 slots")
     stim.frame(0, ether(0x88B5, b"", 128, 2), "128 bytes")
-    stim.frame(0, ether(0x88B5, b"", 128, 3), "single in data bit 6 of word 6, header byte 23",
+    stim.frame(0, ether(0x88B5, b"", 128, 3), "single in data bit 6 of codeword 6, header byte 23",
                "inject=single:6:6")
-    stim.frame(0, ether(0x88B5, b"", 128, 4), "single in check bit 7 of word 19, the last",
+    stim.frame(0, ether(0x88B5, b"", 128, 4), "single in check bit 7 of codeword 19, the last",
                "inject=single:19:71")
-    stim.frame(0, ether(0x88B5, b"", 128, 5), "double in word 4 under the inserts: ECC drop",
+    stim.frame(0, ether(0x88B5, b"", 128, 5), "double in codeword 4 under the inserts: ECC drop",
                "inject=double:4:63:0")
-    stim.frame(0, ether(0x88B5, b"", 64, 6), "64 bytes, double in word 11 found by the "
+    stim.frame(0, ether(0x88B5, b"", 64, 6), "64 bytes, double in codeword 11 found by the "
                "rewriter", "inject=double:11:40:41")
     stim.frame(0, ipv4(200, 64, 7), "200 bytes, H' 128")
     stim.frame(0, ether(0x88B5, b"", 84, 8), "84 bytes, the shortest edited header")
@@ -736,9 +763,261 @@ def word_cases():
     stim.write()
 
 
+# ----------------------------------------------------------------------------
+# Cases of the 16-byte words and 128-byte slots
+# ----------------------------------------------------------------------------
+
+def covered_words(first, size):
+    return ((first % 16) + size + 15) // 16
+
+
+def slot_boundary(first, size, up):
+    """Window byte at which the second slot of a two-slot edit begins or ends."""
+    word = first // 16 + (8 if up else covered_words(first, size) - 8)
+    return 16 * word % 256
+
+
+def field_across(boundary, start, length):
+    """Bit offset of a 32-bit header field with bytes on both sides of a window byte."""
+    offset = (boundary - start) % 256
+    if not 0 < offset < length:
+        raise ValueError(f"window byte {boundary} is not inside the header")
+    return 8 * min(max(offset - 2, 0), length - 4)
+
+
+def two_slot_edit(ops, engine, thread, kind, start, length, offset, size, pattern, wrap=False):
+    """One two-slot edit on a shaped header, then requests on both of its slots."""
+    if kind == "insert":
+        front = offset <= length - offset
+        first = start - size if front else start + offset
+        span = offset + size if front else length - offset + size
+        new_start, new_length, up = (start - size if front else start), length + size, not front
+    else:
+        front = offset <= length - offset - size
+        first = start if front else start + offset
+        span = offset + size if front else length - offset
+        new_start, new_length, up = (start + size if front else start), length - size, front
+    first %= 256
+    new_start %= 256
+    side = "front" if front else "back"
+    words = covered_words(first, span)
+    boundary = slot_boundary(first, span, up)
+    across = field_across(boundary, new_start, new_length)
+    last = 8 * new_length - 32
+    shift = (start - LOAD_START + 128) % 256 - 128
+    loaded = min(192, length + shift)
+
+    ops.note(f"{kind} {side}, moving {'up' if up else 'down'}: {span} bytes from window byte "
+             f"{first} over {words} words, {length}-byte header at window byte {start}")
+    ops.load(engine, thread, ramp(loaded, 0x11 * (thread + 1)))
+    ops.shape(engine, thread, loaded, start, length, pattern)
+    ops.line(f"length {engine} {thread}")
+    if kind == "insert":
+        ops.line(f"insert {engine} {thread} {offset} {size} 0x{pattern ^ 0x5A5A5A5A:08X}")
+    else:
+        ops.line(f"delete {engine} {thread} {offset} {size}")
+    ops.note(f"at once: the field at header bit {across} lies in both slots, which meet at "
+             f"window byte {boundary}")
+    ops.line(f"extract {engine} {thread} {across} 32")
+    ops.line(f"modify {engine} {thread} {across} 32 0x{pattern ^ 0xC3C3C3C3:08X}")
+    ops.line(f"extract {engine} {thread} {across} 32")
+    ops.line(f"extract {engine} {thread} {last} 32")
+    if wrap:
+        ops.note("a field on both sides of window byte 0")
+        ops.line(f"extract {engine} {thread} {field_across(0, new_start, new_length)} 32")
+    ops.line(f"length {engine} {thread}")
+    ops.line(f"release {engine} {thread} 0")
+    return words
+
+
+def slot_cases():
+    ops = Transactions("two_slot_edits", "Two-slot edits of both kinds, sides and spans")
+    variants = [
+        ("insert", 39, 212, 106, 8, 9),
+        ("insert", 39, 248, 124, 8, 10),
+        ("insert", 36, 213, 107, 8, 9),
+        ("insert", 34, 248, 125, 8, 10),
+        ("delete", 47, 220, 106, 8, 9),
+        ("delete", 47, 256, 124, 8, 10),
+        ("delete", 36, 221, 107, 8, 9),
+        ("delete", 34, 256, 125, 8, 10),
+    ]
+    for thread, (kind, start, length, offset, size, words) in enumerate(variants):
+        covered = two_slot_edit(ops, 1, thread, kind, start, length, offset, size,
+                                0x70000000 + 0x100 * thread)
+        assert covered == words
+    ops.write()
+
+    ops = Transactions("two_slot_ring_wrap", "Ten-word edits across window byte 255")
+    variants = [
+        ("insert", 7, 248, 124, 8),
+        ("insert", 98, 248, 125, 8),
+        ("delete", 98, 256, 125, 8),
+        ("delete", 207, 256, 124, 8),
+    ]
+    for thread, (kind, start, length, offset, size) in enumerate(variants):
+        covered = two_slot_edit(ops, 2, thread, kind, start, length, offset, size,
+                                0x72000000 + 0x100 * thread, wrap=True)
+        assert covered == 10
+    ops.write()
+
+    ops = Transactions("one_slot_limits", "Largest one-slot edits at every alignment")
+    ops.note("back inserts and deletes of 128 - q bytes from window byte 160 + q, "
+             "exactly eight words")
+    ops.load(3, 0, ramp(192, 0x21))
+    ops.shape(3, 0, 192, 32, 248, 0x73000000)
+    for alignment in range(16):
+        ops.line(f"insert 3 0 {128 + alignment} 8 0x{0x73000100 + alignment:08X}")
+        ops.line(f"delete 3 0 {128 + alignment} 8")
+    ops.line("extract 3 0 1024 32")
+    ops.line("release 3 0 0")
+    ops.note("front edits of 113 bytes from window byte 31")
+    ops.load(3, 1, ramp(192, 0x31))
+    ops.shape(3, 1, 192, 32, 248, 0x73000200)
+    ops.line("insert 3 1 112 1 0x5A")
+    ops.line("delete 3 1 112 1")
+    ops.line("insert 3 1 0 1 0xA5")
+    ops.line("delete 3 1 105 8")
+    ops.line("length 3 1")
+    ops.line("release 3 1 0")
+    ops.write()
+
+    ops = Transactions("two_slot_limits", "Smallest two-slot edits at every alignment")
+    ops.note("back inserts and deletes of 129 - q bytes from window byte 160 + q, nine words")
+    ops.load(3, 2, ramp(192, 0x41))
+    ops.shape(3, 2, 192, 33, 248, 0x73000300)
+    for alignment in range(16):
+        ops.line(f"insert 3 2 {127 + alignment} 8 0x{0x73000400 + alignment:08X}")
+        ops.line(f"delete 3 2 {127 + alignment} 8")
+    ops.line("extract 3 2 1024 32")
+    ops.line("release 3 2 0")
+    ops.note("front edits of 114 bytes from window byte 31")
+    ops.load(3, 3, ramp(192, 0x51))
+    ops.shape(3, 3, 192, 32, 248, 0x73000500)
+    ops.line("insert 3 3 113 1 0x5A")
+    ops.line("delete 3 3 113 1")
+    ops.line("insert 3 3 0 1 0xA5")
+    ops.line("delete 3 3 106 8")
+    ops.line("length 3 3")
+    ops.line("release 3 3 0")
+    ops.write()
+
+
+def codeword_cases():
+    ops = Transactions("ecc_other_codeword",
+                       "Errors in the codeword of a read word that the field does not touch")
+    ops.note("single in data bit 13 of codeword 5 (header byte 14), field in codeword 4")
+    ops.line("inject 0 5 single 13")
+    ops.load(0, 0, ramp(64, 0x60))
+    ops.line("extract 0 0 0 16")
+    ops.line("release 0 0 0")
+    ops.note("double in data bits 0 and 63 of codeword 7 (header bytes 31 and 24), "
+             "field in codeword 6")
+    ops.line("inject 0 7 double 0 63")
+    ops.load(0, 1, ramp(64, 0x70))
+    ops.line("extract 0 1 128 32")
+    ops.line("release 0 1 0")
+    ops.note("single in check bit 6 of codeword 4, field in codeword 5")
+    ops.line("inject 0 4 single 70")
+    ops.load(0, 2, ramp(48, 0x80))
+    ops.line("extract 0 2 64 8")
+    ops.line("release 0 2 0")
+    ops.write()
+
+    ops = Transactions("ecc_extract_recount", "EXTRACT corrects without writing back")
+    ops.note("single in data bit 40 of codeword 6 (header byte 18, mask 0x01)")
+    ops.line("inject 0 6 single 40")
+    ops.load(0, 0, ramp(64, 0x90))
+    ops.line("extract 0 0 144 8")
+    ops.line("extract 0 0 144 8")
+    ops.note("a field in codeword 7 reads word 3 and meets codeword 6 again")
+    ops.line("extract 0 0 192 32")
+    ops.line("length 0 0")
+    ops.line("release 0 0 0")
+    ops.write()
+
+    ops = Transactions("ecc_modify_writeback",
+                       "Read-modify-writes re-encode every codeword of their words")
+    ops.note("single in data bit 2 of codeword 5 (header byte 15), MODIFY of header byte 0")
+    ops.line("inject 0 5 single 2")
+    ops.load(0, 0, ramp(64, 0xA0))
+    ops.line("modify 0 0 0 8 0xEE")
+    ops.line("extract 0 0 120 8")
+    ops.line("release 0 0 0")
+    ops.note("single in data bit 33 of codeword 5 (header byte 11), VLAN push over window "
+             "bytes 28 to 35")
+    ops.line("inject 0 5 single 33")
+    ops.load(0, 1, ramp(64, 0xB0))
+    ops.line("insert 0 1 4 4 0x81000064")
+    ops.line("extract 0 1 96 32")
+    ops.line("release 0 1 0")
+    ops.write()
+
+    ops = Transactions("ecc_poison_other_codeword",
+                       "Double errors in the other codeword of a modified word")
+    ops.note("double in data bits 10 and 20 of codeword 5 (header bytes 14 and 13), "
+             "MODIFY of header byte 1")
+    ops.line("inject 0 5 double 10 20")
+    ops.load(0, 0, ramp(64, 0xC0))
+    ops.line("modify 0 0 8 8 0x3C")
+    ops.note("the poisoned codeword reads as uncorrectable again")
+    ops.line("extract 0 0 104 16")
+    ops.line("release 0 0 0")
+    ops.note("double in data bits 0 and 1 of codeword 4 (header byte 7), MODIFY of header "
+             "bytes 8 and 9")
+    ops.line("inject 0 4 double 0 1")
+    ops.load(0, 1, ramp(64, 0xD0))
+    ops.line("modify 0 1 64 16 0xBEEF")
+    ops.line("extract 0 1 56 8")
+    ops.line("length 0 1")
+    ops.line("release 0 1 0")
+    ops.write()
+
+    ops = Transactions("ecc_unchecked_codeword",
+                       "Codewords without a header byte are read as zero and not checked")
+    ops.note("a back delete leaves codeword 27 poisoned behind the header, and an EXTRACT "
+             "from codeword 26 reads word 13 without checking it")
+    ops.line("inject 0 27 double 0 1")
+    ops.load(0, 0, ramp(192, 0x13))
+    ops.line("delete 0 0 184 8")
+    ops.line("extract 0 0 1440 32")
+    ops.line("release 0 0 0")
+    ops.load(0, 0, ramp(32, 0x14))
+    ops.line("release 0 0 0")
+    ops.note("nine front pushes move the start to 216, the last into codewords 26 and 27")
+    ops.load(0, 0, ramp(32, 0x15))
+    for index in range(9):
+        ops.line(f"insert 0 0 0 8 0x{0xE0E1E2E0 + index:08X}")
+    ops.line("extract 0 0 0 32")
+    ops.line("release 0 0 0")
+    ops.note("a front delete leaves codeword 4 poisoned below the start, and a push "
+             "rewrites it")
+    ops.line("inject 0 4 double 62 63")
+    ops.load(0, 1, ramp(64, 0x40))
+    ops.line("delete 0 1 0 8")
+    ops.line("extract 0 1 0 32")
+    ops.line("insert 0 1 0 8 0x11223344")
+    ops.line("extract 0 1 0 32")
+    ops.line("release 0 1 0")
+    ops.note("codeword 9 is stale behind a 40-byte header, which ends in codeword 8 of word 4")
+    ops.line("inject 0 9 double 5 6")
+    ops.load(0, 2, ramp(80, 0x50))
+    ops.line("release 0 2 0")
+    ops.load(0, 2, ramp(32, 0x51))
+    ops.line("release 0 2 0")
+    ops.load(0, 2, ramp(40, 0x52))
+    ops.line("extract 0 2 288 32")
+    ops.line("insert 0 2 40 8 0x99887766")
+    ops.line("extract 0 2 320 32")
+    ops.line("release 0 2 0")
+    ops.write()
+
+
 if __name__ == "__main__":
     MODEL.mkdir(parents=True, exist_ok=True)
     COPROC.mkdir(parents=True, exist_ok=True)
     coproc_cases()
     word_cases()
+    slot_cases()
+    codeword_cases()
     model_cases()

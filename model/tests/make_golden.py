@@ -15,6 +15,7 @@ import hvc_golden  # noqa: E402
 ROOT   = Path(__file__).resolve().parents[2]
 MODEL  = ROOT / "tests" / "cases" / "model"
 COPROC = ROOT / "tests" / "cases" / "coproc"
+CYCLE  = ROOT / "tests" / "cases" / "cycle"
 
 
 def banner(source):
@@ -34,6 +35,32 @@ def goldens():
         lines = hvc_golden.run_stim(source)
         yield source.with_name(source.stem + ".expect.golden"), \
             banner(source) + "\n".join(lines) + "\n"
+    for source in sorted(CYCLE.glob("*.ports")):
+        if (source.parent / f"{source.stem}.mismatch.golden").exists():
+            continue
+        lines, _ = hvc_golden.run_ports(source)
+        yield source.with_name(source.stem + ".cycle.golden"), \
+            banner(source) + "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Port logs against the issue rules
+# ----------------------------------------------------------------------------
+
+def check_port_logs():
+    """Every logged grant, empty grant, TAKEN and release must be the model's own."""
+    problems = []
+    for source in sorted(CYCLE.glob("*.ports")):
+        _, difference = hvc_golden.run_ports(source)
+        mismatch = source.parent / f"{source.stem}.mismatch.golden"
+        if mismatch.exists():
+            cycle = int(next(known_answer_rows(mismatch))[1])
+            if difference is None or difference[0] != cycle:
+                problems.append(f"{source.name}: difference expected at cycle {cycle}, "
+                                f"found {difference}")
+        elif difference is not None:
+            problems.append(f"{source.name}: cycle {difference[0]}: {difference[1]}")
+    return problems
 
 
 # ----------------------------------------------------------------------------
@@ -48,7 +75,7 @@ def known_answer_rows(path):
 
 
 def check_decoder():
-    """Every single and double error of one word, poison, and a syndrome past the end."""
+    """Every single and double error of one codeword, poison, and a syndrome past the end."""
     data = int.from_bytes(bytes((0x3B * i + 0x5D) & 0xFF for i in range(8)), "big")
     check = hvc_golden.ecc_encode(data)
     decode = hvc_golden.ecc_decode
@@ -86,7 +113,7 @@ def check_known_answers():
         if not ours == library == expected.lower():
             problems.append(f"fcs {name}: table {expected}, bitwise {ours}, zlib {library}")
     for name, data, expected in known_answer_rows(MODEL / "ecc.cases"):
-        if len(data) != hvc_golden.WORD_BITS // 4:
+        if len(data) != hvc_golden.CODEWORD_BITS // 4:
             problems.append(f"ecc.cases {name}: {len(data)} hex digits")
             continue
         ours = f"{hvc_golden.ecc_encode(int(data, 16)):02x}"
@@ -111,7 +138,7 @@ def main():
                         help="compare the committed goldens instead of writing them")
     arguments = parser.parse_args()
 
-    problems = check_known_answers()
+    problems = check_known_answers() + check_port_logs()
     for path, text in goldens():
         if arguments.check:
             if not path.exists() or path.read_text() != text:

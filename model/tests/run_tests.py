@@ -17,6 +17,7 @@ FIRMWARE = ROOT / "build" / "firmware"
 WORK     = ROOT / "build" / "modeltests"
 MODEL    = ROOT / "tests" / "cases" / "model"
 COPROC   = ROOT / "tests" / "cases" / "coproc"
+CYCLE    = ROOT / "tests" / "cases" / "cycle"
 TIMEOUT  = 300
 
 
@@ -263,6 +264,39 @@ def case_ops(source, golden):
     compare_counters(expected["counter"], got["counter"])
 
 
+def output_lines(text):
+    return [line.rstrip() for line in text.splitlines() if line.strip()]
+
+
+def case_cycle(source, golden):
+    if not golden.is_file():
+        raise Failure(f"golden {golden.name} missing")
+    expected = [line for line in output_lines(golden.read_text()) if not line.startswith("#")]
+    output = WORK / "cycle" / f"{source.stem}.cycle"
+    got = output_lines(model_file(["cycle", str(source.relative_to(ROOT))], output))
+    for number, (want, have) in enumerate(zip(expected, got), 1):
+        if want != have:
+            raise Failure(f"line {number} is {have!r}, expected {want!r}")
+    if len(expected) != len(got):
+        raise Failure(f"{len(expected)} lines expected, {len(got)} got")
+
+
+def case_cycle_mismatch(source, golden):
+    lines = [fields for _, fields, _ in lines_of(golden.read_text())]
+    if len(lines) != 1 or lines[0][0] != "mismatch" or len(lines[0]) != 2:
+        raise Failure(f"{golden.name} is not a single 'mismatch CYCLE' line")
+    cycle = lines[0][1]
+    output = WORK / "cycle" / f"{source.stem}.cycle"
+    if output.exists():
+        output.unlink()
+    result = model(["cycle", str(source.relative_to(ROOT)), "-o", str(output)])
+    message = result.stdout + result.stderr
+    if result.returncode != 1:
+        raise Failure(f"exit status {result.returncode}, expected 1")
+    if not re.search(rf"(?<![0-9]){cycle}(?![0-9])", message):
+        raise Failure(f"message does not name cycle {cycle}: {message.strip()[:80]!r}")
+
+
 def stim_firmware(source):
     for number, fields, raw in lines_of(source.read_text()):
         if fields[0] == "firmware" and len(fields) == 2:
@@ -344,6 +378,13 @@ def collect():
         else:
             golden = source.with_name(source.stem + ".expect.golden")
             cases.append((f"model.{source.stem}", case_stim, (source, golden, {})))
+    for source in sorted(CYCLE.glob("*.ports")):
+        mismatch = source.with_name(f"{source.stem}.mismatch.golden")
+        if mismatch.exists():
+            cases.append((f"cycle.{source.stem}", case_cycle_mismatch, (source, mismatch)))
+        else:
+            golden = source.with_name(source.stem + ".cycle.golden")
+            cases.append((f"cycle.{source.stem}", case_cycle, (source, golden)))
     return cases
 
 
@@ -357,7 +398,7 @@ def main():
 
     BINARY, FIRMWARE = arguments.model.resolve(), arguments.firmware.resolve()
 
-    for folder in ("coproc", "model", "errors"):
+    for folder in ("coproc", "model", "errors", "cycle"):
         (WORK / folder).mkdir(parents=True, exist_ok=True)
 
     passed = failed = 0
