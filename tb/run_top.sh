@@ -84,6 +84,15 @@ fi
 
 TB=(tb/models/*.sv tb/top/*.sv)
 
+# The port log refers to the coprocessor inside the RTL, which a stand-in
+# top does not have, and its grant lines need the revised coprocessor's
+# observation ports.
+DEFINES=()
+if [ -z "$STANDIN" ]; then
+    DEFINES+=(-DHVC_PORT_LOG)
+    grep -qE '\bslot_grant\b' rtl/coproc/hvc_coproc.sv 2> /dev/null && DEFINES+=(-DHVC_REVISED_COPROC)
+fi
+
 # A line-coverage build has its own folder and writes one data file per case.
 COVERAGE_FLAGS=()
 if [ -n "$COVERAGE" ]; then
@@ -95,12 +104,23 @@ if [ "$BUILD" -eq 1 ] || [ ! -x "$BINARY_DIR/tb_hvc_top" ]; then
     echo "building tb_hvc_top with ${#RTL[@]} RTL files into $BINARY_DIR"
     build_started=$(date +%s)
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" \
-            --timescale 1ns/1ps --top-module tb_hvc_top -O2 "${COVERAGE_FLAGS[@]}" \
+            --timescale 1ns/1ps --top-module tb_hvc_top -O2 "${COVERAGE_FLAGS[@]}" "${DEFINES[@]}" \
             -Mdir "$BINARY_DIR" -o tb_hvc_top "${RTL[@]}" "${TB[@]}" > "$WORK/build.log" 2>&1; then
         grep -E "%Error" "$WORK/build.log" | head -n 20
         fail_all "Verilator build (see $WORK/build.log)"
     fi
+    echo "${DEFINES[*]}" > "$BINARY_DIR/defines"
     echo "build took $(( $(date +%s) - build_started )) s"
+fi
+
+# A binary built elsewhere, such as the netlist testbench, has no port log.
+BUILT_DEFINES=$(cat "$BINARY_DIR/defines" 2> /dev/null)
+if [[ " $BUILT_DEFINES " == *" -DHVC_REVISED_COPROC "* ]]; then
+    echo "port logs compared with build/model/hvc_model cycle (revised coprocessor)"
+elif [[ " $BUILT_DEFINES " == *" -DHVC_PORT_LOG "* ]]; then
+    echo "port logs written but not compared: rtl/coproc/hvc_coproc.sv has no slot_grant"
+else
+    echo "no port log: $BINARY_DIR/tb_hvc_top was built without HVC_PORT_LOG"
 fi
 
 # ----------------------------------------------------------------------------
@@ -127,6 +147,8 @@ RUN=(python3 tb/scripts/run_cases.py --binary "$BINARY_DIR/tb_hvc_top" --firmwar
 [ -n "$COUNTERS" ] && RUN+=(--counters "$COUNTERS")
 [ -n "$PLUSARGS" ] && RUN+=(--plusargs "$PLUSARGS")
 [ -n "$COVERAGE" ] && RUN+=(--coverage-dir "$COVERAGE")
+[[ " $BUILT_DEFINES " == *" -DHVC_PORT_LOG "* ]] && RUN+=(--port-log)
+[[ " $BUILT_DEFINES " == *" -DHVC_REVISED_COPROC "* ]] && RUN+=(--cycle-compare)
 [ "$RATE" -eq 1 ] && RUN+=(--timeout 7200)
 "${RUN[@]}" "${STIMS[@]}"
 status=$?

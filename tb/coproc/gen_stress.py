@@ -9,10 +9,10 @@ Writes a transaction file in which all 32 threads run P packets each. A packet
 is a load, up to 14 requests of every kind and a release. Offsets are mostly in
 range, a few are refused, and edits grow and shrink the header up to the
 256-byte ring. A quarter of the edits, and more of those on headers above 200
-bytes, sit near the middle of the header, so that some take two or three
-slots. About PERCENT of the packets hammer header bytes 0 to 7 (word 4, one
-bank) with extracts and modifies, as the ten-request program does with bytes
-0 to 15. The next packet of a thread is sometimes loaded before the current
+bytes, sit near the middle of the header, so that some take two slots. About
+PERCENT of the packets hammer header bytes 0 to 7 (one codeword, one bank)
+with extracts and modifies, as the ten-request program does with bytes 0 to
+15. The next packet of a thread is sometimes loaded before the current
 one is released, so threads hold both windows. Threads are interleaved at
 random, with waits and error injections in between. The same seed gives the
 same file.

@@ -51,14 +51,17 @@ def threads(every=True):
 # ----------------------------------------------------------------------------
 
 class Header:
-    """Start and length of a window, and the span each edit touches."""
+    """Start and length of a window, and the span each edit touches.
+
+    A slot holds eight 16-byte words, one in each bank (specification,
+    sections 4.1 and 4.3)."""
 
     def __init__(self, length, start=32):
         self.start = start
         self.length = length
 
     def plan(self, kind, p, n):
-        """Slots, move direction and wrap of an edit, or None if it is refused.
+        """Slots, words, move direction and wrap of an edit, or None if it is refused.
 
         low and high bound the header bytes of the span after the edit."""
         start, length = self.start, self.length
@@ -79,8 +82,9 @@ class Header:
         else:
             low, high = (0, p) if front else (p, length - n)
         first %= 256
-        words = (first % 8 + span + 7) // 8
-        return {"slots": (words + 7) // 8, "up": front != insert, "wraps": first + span > 256,
+        words = (first % 16 + span + 15) // 16
+        return {"slots": 1 if words <= 8 else 2, "words": words, "up": front != insert,
+                "wraps": first + span > 256,
                 "moved": moved % 256, "length": length + n if insert else length - n,
                 "low": low, "high": high}
 
@@ -130,7 +134,7 @@ def find_edit(state, kind, up, slots, wraps, aligned=False):
     """Nearest start and length from which an edit has the wanted slots, direction and wrap.
 
     Returns (start, length, p, n). With aligned set, the start and length move
-    in steps of 8, so every reshaping edit writes whole words of its own."""
+    in steps of 8, so every reshaping edit moves whole codewords."""
     return nearest_edit(state.start, state.length, kind, up, slots, wraps, aligned)
 
 
@@ -235,7 +239,7 @@ def push_then_edit():
 
 
 def hammer_banks():
-    lines = preamble("All threads hammer header bytes 0 to 7 (word 4, bank 4) while every loader and "
+    lines = preamble("All threads hammer header bytes 0 to 15 (word 2, bank 2) while every loader and "
                      "rewriter runs",
                      [FULL_SPEED, GAPS, "+barrel=1 +enable_percent=100 +gap_percent=0"], [],
                      ["bank_conflicts", "starved"])
@@ -245,7 +249,7 @@ def hammer_banks():
         for step in range(5):
             for e, t in threads():
                 width = rng.randint(1, 32)
-                offset = rng.randint(0, 64 - width)
+                offset = rng.randint(0, 128 - width)
                 lines.append(f"extract {e} {t} {offset} {width}")
                 lines.append(f"modify {e} {t} {offset} {width} 0x{rng.getrandbits(32):08X}")
         for e, t in threads():
@@ -256,7 +260,7 @@ def hammer_banks():
 def headroom_fresh():
     lines = preamble("Pushes into headroom that has never been written since reset",
                      [FULL_SPEED, GAPS], ["b2b insert-insert"])
-    lines.append("# front pushes run the start down through words 3 to 0")
+    lines.append("# front pushes run the start down through codewords 3 to 0 (words 1 and 0)")
     for e, t in threads():
         lines.append(f"load {e} {t} 48 {header(48)}")
         for step in range(4):
@@ -264,7 +268,8 @@ def headroom_fresh():
         lines.append(f"extract {e} {t} 0 32")
         lines.append(f"length {e} {t}")
         lines.append(f"release {e} {t} 0")
-    lines.append("# the second buffer: pushes past byte 0 into word 31, and back inserts into words 9 to 13")
+    lines.append("# the second buffer: pushes past byte 0 into codeword 31 (word 15), and back inserts into "
+                 "codewords 9 to 13")
     for e, t in threads():
         lines.append(f"load {e} {t} 40 {header(40)}")
         for step in range(5):
@@ -296,14 +301,25 @@ def two_slot_edits():
                            ("insert", 0, 8), ("insert", 0, 1)):
             state.edit(kind, p, n)
         assert (state.start, state.length) == (7, 233)
-        # middle edits whose spans cover sixteen words, three of them across byte 255
-        for kind, p, n, field in (("insert", 108, 8, 864), ("insert", 112, 8, 0),
-                                  ("delete", 110, 8, 880), ("delete", 120, 8, 1600)):
-            assert state.edit(kind, p, n)["slots"] == 2
+        # middle edits whose spans cover nine or ten words, some across byte 255
+        for kind in ("insert", "insert", "delete", "delete"):
+            p, n = middle_two_slot_edit(state, kind)
+            plan = state.edit(kind, p, n)
             lines.append(edit_line(e, t, kind, p, n))
-            lines.append(f"extract {e} {t} {field} 32")
+            lines.append(f"extract {e} {t} {8 * min(p, state.length - 4)} 32")
         lines.append(f"release {e} {t} 0")
     return lines
+
+
+def middle_two_slot_edit(state, kind):
+    """A two-slot edit of 8 bytes, or fewer, as near the middle of the header as there is one."""
+    for n in (8, 7, 6, 5):
+        offsets = sorted(range(state.length + 1), key=lambda p: (abs(2 * p - state.length), p))
+        for p in offsets[:40]:
+            plan = state.plan(kind, p, n)
+            if plan and plan["slots"] == 2:
+                return p, n
+    raise AssertionError(f"no two-slot {kind} at start {state.start}, length {state.length}")
 
 
 def ecc_back_to_back():
@@ -369,7 +385,7 @@ def high_offsets():
 
 
 def full_ring():
-    lines = preamble("A full 256-byte ring with an unaligned start, read as 33 words", [FULL_SPEED, GAPS],
+    lines = preamble("A full 256-byte ring with an unaligned start, read as 33 codewords", [FULL_SPEED, GAPS],
                      ["b2b insert-insert"])
     for e, t in threads():
         lines.append(f"load {e} {t} 192 {header(192)}")
@@ -392,7 +408,7 @@ def full_ring():
 
 
 def slot_edits():
-    lines = preamble("One-, two- and three-slot edits of both move directions, some across byte 255, "
+    lines = preamble("One- and two-slot edits of both move directions, some across byte 255, "
                      "with requests right behind",
                      [FULL_SPEED, GAPS, BARREL],
                      ["b2b insert-extract", "b2b insert-modify", "b2b delete-extract",
@@ -400,7 +416,7 @@ def slot_edits():
     lines.append("# A LENGTH empties the thread's queue before each edit, and only the multi-slot")
     lines.append("# edits are followed at once by an extract or modify.")
     targets = [(kind, up, slots, wraps) for kind in ("insert", "delete") for up in (False, True)
-               for slots in (1, 2, 3) for wraps in (False, True)]
+               for slots in (1, 2) for wraps in (False, True)]
     for index, (e, t) in enumerate(threads()):
         state = Header(192)
         lines.append(f"load {e} {t} 192 {header(192)}")
@@ -426,27 +442,27 @@ def slot_edits():
     return lines
 
 
-def three_slot_extract():
-    lines = preamble("Extracts right behind three-slot edits of the same words",
+def two_slot_extract():
+    lines = preamble("Extracts right behind two-slot edits of the same words",
                      [FULL_SPEED, GAPS, BARREL], ["b2b insert-extract", "b2b delete-extract"],
                      ["interlock_stalls"])
     targets = [(kind, up, wraps) for kind in ("insert", "delete") for up in (False, True)
                for wraps in (False, True)]
     for round_index in range(2):
-        lines.append("# loads, then pushes, pops and appends of whole words, so none of them interlocks")
+        lines.append("# loads, then pushes, pops and appends of whole codewords, all done before the edits")
         edits = []
         for index, (e, t) in enumerate(threads()):
             kind, up, wraps = targets[(index + round_index) % len(targets)]
             state = Header(192)
-            start, length, p, n = find_edit(state, kind, up, 3, wraps, aligned=True)
+            start, length, p, n = find_edit(state, kind, up, 2, wraps, aligned=True)
             lines.append(f"load {e} {t} 192 {header(192)}")
             lines += reshape(e, t, state, start, length)
             edits.append((e, t, state, kind, p, n))
         lines.append("wait 2000")
-        lines.append("# each edit, then extracts at both ends of its span, one of them in its last slot")
+        lines.append("# each edit, then extracts at both ends of its span, one of them in its second slot")
         for e, t, state, kind, p, n in edits:
             plan = state.edit(kind, p, n)
-            assert plan["slots"] == 3
+            assert plan["slots"] == 2
             lines.append(edit_line(e, t, kind, p, n))
             lines.append(f"extract {e} {t} {8 * plan['high'] - 32} 32")
             lines.append(f"extract {e} {t} {8 * plan['low']} 32")
@@ -467,7 +483,7 @@ def path_ties():
                 lines.append(f"load {e} {t} 128 {header(128)}")
         for t in range(8):
             for e in (0, 2):
-                # starts 8 or 16 bytes apart put the two rewriters on one bank
+                # starts up to 16 bytes apart put the two rewriters on one bank
                 for _ in range((t + e + round_index) % 3):
                     lines.append(f"delete {e} {t} 0 8")
                 lines.append(f"extract {e} {t} 0 32")
@@ -479,6 +495,112 @@ def path_ties():
             lines.append(f"load {e} {t} 96 {header(96)}")
         for e, t in threads():
             lines.append(f"extract {e} {t} 0 32")
+            lines.append(f"release {e} {t} 0")
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Design review DR-23: two-slot edits and starved ports
+# ----------------------------------------------------------------------------
+
+def sized_edit(state, kind, up, words, lengths=(212, 256)):
+    """A random edit of the given kind, direction and word count that keeps the length in range."""
+    found = []
+    for n in range(1, 9):
+        new_length = state.length + n if kind == "insert" else state.length - n
+        if not lengths[0] <= new_length <= lengths[1]:
+            continue
+        for p in range(state.length + 1):
+            plan = state.plan(kind, p, n)
+            if plan and plan["up"] == up and plan["words"] in words:
+                found.append((p, n))
+    return rng.choice(found) if found else None
+
+
+def big_edits(e, t, state, pattern):
+    """Edits of a 212- to 256-byte header; pattern holds (word counts, up) per edit.
+
+    An edit takes the other direction when the header allows none of the
+    wanted one."""
+    lines = []
+    for step, (words, up) in enumerate(pattern):
+        grow = state.length < 236 or (step + t) % 2 == 0
+        kinds = ("insert", "delete") if grow else ("delete", "insert")
+        choices = [(kind, way) for way in (up, not up) for kind in kinds]
+        for kind, way in choices:
+            found = sized_edit(state, kind, way, words)
+            if found:
+                break
+        assert found, f"no {words}-word edit at start {state.start}, length {state.length}"
+        state.edit(kind, *found)
+        lines.append(edit_line(e, t, kind, *found))
+    return lines
+
+
+def dr23_boundary_read():
+    lines = preamble("Two-slot edits of 212- to 256-byte headers in both directions while every loader "
+                     "and rewriter runs", [FULL_SPEED, GAPS],
+                     ["second-slot boundary read up", "second-slot boundary read down"])
+    lines.append("# The second slot takes the boundary word from the register that the first slot")
+    lines.append("# filled, so a rewriter read of that word's bank in the second slot's read cycle")
+    lines.append("# meets no bank port conflict, and the headers must still come out right.")
+    for round_index in range(4):
+        for e, t in threads():
+            length = rng.randint(228, 248)
+            state = Header(length)
+            lines.append(f"load {e} {t} {length} {header(length)}")
+            pattern = [((9, 10), (step + t + round_index) % 2 == 0) for step in range(6)]
+            lines += big_edits(e, t, state, pattern)
+            lines.append(f"extract {e} {t} {8 * rng.randrange(state.length - 3)} 32")
+            lines.append(f"release {e} {t} 0")
+    return lines
+
+
+def dr23_starved_second_slot():
+    lines = preamble("Ports starved by slots that use every bank, some of them in the second slot of "
+                     "an edit", [FULL_SPEED, GAPS], ["starved at a second slot", "empty grants"],
+                     ["starved", "bank_conflicts"])
+    lines.append("# Eight-word edits read and write every bank, so the loaders and rewriters wait")
+    lines.append("# until they starve. A port whose wait ends in the grant cycle of a two-slot edit")
+    lines.append("# gets its empty grant in the cycle after the second slot.")
+    for round_index in range(3):
+        for e, t in threads():
+            length = rng.randint(228, 248)
+            state = Header(length)
+            lines.append(f"load {e} {t} {length} {header(length)}")
+            pattern = [((8,) if step % 2 else (9, 10), (step // 2 + t) % 2 == 0) for step in range(8)]
+            lines += big_edits(e, t, state, pattern)
+            lines.append(f"length {e} {t}")
+            lines.append(f"release {e} {t} 0")
+    return lines
+
+
+def dr23_starved_loader():
+    lines = preamble("One loader writing into bank 2 while every cycle grants a modify of header "
+                     "bytes 0 to 7 (codeword 4, word 2)", [FULL_SPEED, GAPS],
+                     ["starved loader served", "empty grants"], ["starved", "bank_conflicts"])
+    lines.append("# A loader write waits for the slot granted four cycles before to leave its bank,")
+    lines.append("# so it starves, and the empty grant frees the bank's write port for it. Every")
+    lines.append("# modify writes the codeword that the loader writes first.")
+    for e, t in threads():
+        lines.append(f"load {e} {t} 64 {ipv4_header(64)}")
+    lines.append("wait 600")
+    for round_index in range(3):
+        lines.append(f"# round {round_index}: engine 0 loads its other buffers, the rewriters rest")
+        for t in range(8):
+            lines.append(f"load 0 {t} 64 {ipv4_header(64)}")
+        for step in range(14):
+            for e, t in threads():
+                width = rng.randint(1, 32)
+                offset = rng.randint(0, 64 - width)
+                lines.append(f"modify {e} {t} {offset} {width} 0x{rng.getrandbits(32):08X}")
+        for e, t in threads():
+            lines.append(f"extract {e} {t} 0 32")
+        for t in range(8):
+            lines.append(f"release 0 {t} 0")
+        lines.append("wait 600")
+    for e, t in threads():
+        if e != 0:
             lines.append(f"release {e} {t} 0")
     return lines
 
@@ -496,8 +618,11 @@ CASES = {
     "high_offsets": high_offsets,
     "full_ring": full_ring,
     "slot_edits": slot_edits,
-    "three_slot_extract": three_slot_extract,
+    "two_slot_extract": two_slot_extract,
     "path_ties": path_ties,
+    "dr23_boundary_read": dr23_boundary_read,
+    "dr23_starved_second_slot": dr23_starved_second_slot,
+    "dr23_starved_loader": dr23_starved_loader,
 }
 
 

@@ -11,12 +11,16 @@ command file that tb_hvc_coproc.sv reads:
     W CYCLES LINE
     I ENGINE WORD COUNT BIT0 BIT1 LINE
     L ENGINE THREAD LENGTH WORDS LINE, then WORDS lines of 16 hex digits
-    R ENGINE THREAD CODE OFFSET SIZE VALUE LINE
+    R ENGINE THREAD CODE OFFSET SIZE VALUE SLOTS UP BOUNDARY LINE
     E
 
-SIZE is the port encoding (width - 1 or n - 1). An inject command is placed
-right before the load that uses it. Exits with status 1 and the file and line
-on anything it cannot parse or drive onto the ports.
+SIZE is the port encoding (width - 1 or n - 1). SLOTS is the slot count of the
+request in the revised coprocessor (sections 4.2 and 4.3 of the
+specification), or 0 when the thread has no load for the request's window.
+For a two-slot edit, UP is 1 when its bytes move up and BOUNDARY is the bank of
+the first slot's boundary word, otherwise both are 0 and -1. An inject command
+is placed right before the load that uses it. Exits with status 1 and the file
+and line on anything it cannot parse or drive onto the ports.
 """
 
 import sys
@@ -26,6 +30,9 @@ CODES = {"extract": 0, "modify": 1, "insert": 2, "delete": 3, "length": 4, "rele
 WORD_BYTES   = 8
 WINDOW_WORDS = 32
 STORED_BITS  = 72
+SLOT_WORDS   = 8
+BANK_BYTES   = 16
+BANKS        = 8
 
 
 class OpsError(Exception):
@@ -118,9 +125,69 @@ def convert_line(words):
     return [f"R {engine} {thread} {code} {offset} {size} {value}"]
 
 
+# ----------------------------------------------------------------------------
+# Slot plan of the revised coprocessor
+# ----------------------------------------------------------------------------
+
+def edit_plan(code, p, n, start, length):
+    """Slots, direction, boundary bank, start and length after an INSERT or DELETE."""
+    insert = code == CODES["insert"]
+    if (insert and (p > length or length + n > 256)) or (not insert and p + n > length):
+        return 1, 0, -1, start, length
+    front = p <= length - p if insert else p <= length - p - n
+    if insert and front:
+        first, span, moved = start - n, p + n, start - n
+    elif insert:
+        first, span, moved = start + p, length - p + n, start
+    elif front:
+        first, span, moved = start, p + n, start + n
+    else:
+        first, span, moved = start + p, length - p, start
+    first %= 256
+    count = (first % BANK_BYTES + span + BANK_BYTES - 1) // BANK_BYTES
+    words = [(first // BANK_BYTES + i) % 16 for i in range(count)]
+    new_length = length + n if insert else length - n
+    if count <= SLOT_WORDS:
+        return 1, 0, -1, moved % 256, new_length
+    up = front != insert
+    boundary = words[SLOT_WORDS - 1] if up else words[count - SLOT_WORDS]
+    return 2, int(up), boundary % BANKS, moved % 256, new_length
+
+
+class SlotPlanner:
+    """Start and length of every thread's windows, followed in program order."""
+
+    def __init__(self):
+        self.loads = {}
+        self.releases = {}
+        self.state = {}
+
+    def load(self, engine, thread, length):
+        self.loads.setdefault((engine, thread), []).append(length)
+
+    def request(self, engine, thread, code, offset, size):
+        key = (engine, thread)
+        window = self.releases.get(key, 0)
+        if key not in self.state or self.state[key][0] != window:
+            lengths = self.loads.get(key, [])
+            if window >= len(lengths):
+                return 0, 0, -1
+            self.state[key] = (window, 32, lengths[window])
+        _, start, length = self.state[key]
+        if code == CODES["release"]:
+            self.releases[key] = window + 1
+            return 1, 0, -1
+        if code not in (CODES["insert"], CODES["delete"]):
+            return 1, 0, -1
+        slots, up, boundary, start, length = edit_plan(code, offset, size + 1, start, length)
+        self.state[key] = (window, start, length)
+        return slots, up, boundary
+
+
 def convert(path):
     output = []
     armed = None
+    planner = SlotPlanner()
     with open(path) as handle:
         for number_in_file, raw in enumerate(handle, 1):
             text = raw.split("#", 1)[0].strip()
@@ -130,6 +197,12 @@ def convert(path):
                 lines = convert_line(text.split())
             except OpsError as error:
                 raise OpsError(f"{path}:{number_in_file}: {error}")
+            words = lines[0].split()
+            if words[0] == "L":
+                planner.load(int(words[1]), int(words[2]), int(words[3]))
+            elif words[0] == "R":
+                plan = planner.request(*(int(word) for word in words[1:6]))
+                lines[0] += " {} {} {}".format(*plan)
             lines[0] += f" {number_in_file}"
             # One register holds the injection, so a later inject line replaces an
             # unused one, and the next load of its engine uses it. The arm is

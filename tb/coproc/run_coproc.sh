@@ -14,6 +14,9 @@ LIBS="fpga asic"
 ONLY=""
 DEFINES=()
 
+# Coverage events that only the slot observation ports show
+SLOT_EVENTS='^(two-slot edits|second-slot|starved|empty grants)'
+
 # ----------------------------------------------------------------------------
 # One simulation (called back through xargs)
 # ----------------------------------------------------------------------------
@@ -25,7 +28,9 @@ run_job() {
     local prefix="$BUILD/$lib/cases/$name"
     local result="$BUILD/results/$lib.${name//\//.}.result"
     local started=$SECONDS
-    local plusargs=(+ops="$tbops" +out="$prefix.observed" +trace="$prefix.trace" +seed="$seed")
+    local plusargs=(+ops="$tbops" +out="$prefix.observed" +trace="$prefix.trace" +ports="$prefix.ports"
+                    +seed="$seed")
+    local unchecked=()
     [ "$lib" = fpga ] && plusargs+=(+ram_collision_check)
     mkdir -p "$(dirname "$prefix")"
 
@@ -43,10 +48,18 @@ run_job() {
     elif ! python3 tb/coproc/compare_ops.py "$expect" "$prefix.observed" "$prefix.trace" \
             > "$prefix.compare" 2>&1; then
         reason="output differs from the model: $(head -n 3 "$prefix.compare" | tr '\n' ' ')"
+    elif [ "$CYCLE_COMPARE" = 1 ] && ! "$MODEL" cycle "$prefix.ports" -o "$prefix.cycle" \
+            > "$prefix.cycle.log" 2>&1; then
+        reason="hvc_model cycle rejects the port log: $(head -n 2 "$prefix.cycle.log" | tr '\n' ' ')"
+    elif [ "$CYCLE_COMPARE" = 1 ] && ! python3 tb/coproc/compare_cycle.py "$prefix.cycle" "$prefix.ports" \
+            "$prefix.observed" > "$prefix.compare" 2>&1; then
+        reason="timing differs from hvc_model cycle: $(head -n 3 "$prefix.compare" | tr '\n' ' ')"
     else
         while read -r required; do
             [ -z "$required" ] && continue
-            if ! grep -qE "^TB-COVER $required [1-9]" "$prefix.log"; then
+            if [ "$CYCLE_COMPARE" != 1 ] && [[ $required =~ $SLOT_EVENTS ]]; then
+                unchecked+=("$required")
+            elif ! grep -qE "^TB-COVER $required [1-9]" "$prefix.log"; then
                 reason="coverage '$required' not reached"
                 break
             fi
@@ -63,6 +76,9 @@ run_job() {
     local elapsed=$((SECONDS - started))
     if [ -z "$reason" ]; then
         echo "PASS $lib/$name (${elapsed} s, $(grep -m1 '^TB-INFO cycles' "$prefix.log" | cut -d' ' -f3) cycles)" > "$result"
+        for required in "${unchecked[@]}"; do
+            echo "     not checked: '$required' needs slot_grant and slot_empty" >> "$result"
+        done
     else
         {
             echo "FAIL $lib/$name: $reason"
@@ -97,9 +113,15 @@ done
 
 passed=0
 failed=0
+skipped=0
 pass() { echo "PASS $*"; passed=$((passed + 1)); }
 fail() { echo "FAIL $*"; failed=$((failed + 1)); }
-finish() { echo "$passed passed, $failed failed"; [ "$failed" -eq 0 ]; exit $?; }
+skip() { echo "SKIP $*"; skipped=$((skipped + 1)); }
+finish() {
+    echo "$passed passed, $failed failed$([ "$skipped" -gt 0 ] && echo ", $skipped skipped")"
+    [ "$failed" -eq 0 ]
+    exit $?
+}
 started=$SECONDS
 
 # ----------------------------------------------------------------------------
@@ -112,6 +134,18 @@ for tool in verilator python3 timeout; do
 done
 [ -x "$MODEL" ] || { fail "setup ($MODEL missing, run make refmodel)"; finish; }
 [ -f "$RTL_DIR/hvc_coproc.sv" ] || { fail "setup ($RTL_DIR/hvc_coproc.sv missing)"; finish; }
+
+# Only the revised coprocessor has the slot observation ports. Without them
+# the port log has no grant or empty lines, so hvc_model cycle cannot judge it.
+if grep -qE '\bslot_grant\b' "$RTL_DIR/hvc_coproc.sv"; then
+    CYCLE_COMPARE=1
+    DEFINES+=(-DHVC_REVISED_COPROC)
+    echo "$RTL_DIR/hvc_coproc.sv has slot_grant: revised rules, port logs compared with $MODEL cycle"
+else
+    CYCLE_COMPARE=0
+    echo "$RTL_DIR/hvc_coproc.sv has no slot_grant: previous bank geometry, port logs written but not compared"
+fi
+export CYCLE_COMPARE MODEL
 
 mkdir -p "$BUILD/expect" "$BUILD/results" "$BUILD/stress"
 rm -f "$BUILD"/results/*.result
@@ -134,11 +168,13 @@ build_lib() {
         return 0
     fi
     rm -f "$dir/Vtb" "$dir/stamp"
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module tb_hvc_coproc \
+    verilator --binary --timing -j "$BUILD_THREADS" -Wno-fatal -Wno-TIMESCALEMOD --top-module tb_hvc_coproc \
         "${DEFINES[@]}" -Mdir "$dir/obj" -o ../Vtb "${sources[@]}" > "$dir/build.log" 2>&1 \
         && [ -x "$dir/Vtb" ] && echo "$stamp" > "$dir/stamp"
 }
 
+# The builds run side by side and share the job count.
+BUILD_THREADS=$(( JOBS / 2 > 0 ? JOBS / 2 : 1 ))
 declare -A build_pid
 for lib in $LIBS; do
     build_lib $lib &
@@ -307,6 +343,37 @@ if [ -n "$control_case" ]; then
     fi
 else
     fail "negative_control (no passing case to compare against)"
+fi
+
+# ----------------------------------------------------------------------------
+# Negative controls of the cycle comparison: an edited port log or counter
+# ----------------------------------------------------------------------------
+
+if [ "$CYCLE_COMPARE" != 1 ]; then
+    skip "negative_control/cycle (no slot_grant in $RTL_DIR, so no port log is compared)"
+elif [ -n "$control_case" ]; then
+    prefix=${CASE_PREFIX[$control_case]}
+    wrong="$BUILD/expect/negative_control"
+    # The first taken loader or rewriter word of the log, logged as not taken
+    awk '!done && $2 ~ /^(load|read)$/ && $6 == 1 { $6 = 0; done = 1 } { print }' \
+        "$prefix.ports" > "$wrong.ports"
+    if "$MODEL" cycle "$wrong.ports" -o "$wrong.cycle" > "$wrong.cycle.log" 2>&1; then
+        fail "negative_control/port_log (hvc_model cycle accepted a changed TAKEN in $prefix.ports)"
+    else
+        pass "negative_control/port_log (hvc_model cycle rejects a changed TAKEN: $(head -n 1 "$wrong.cycle.log"))"
+    fi
+    awk '/^counter coproc.bank_conflicts/ { $3 = $3 + 1 } { print }' "$prefix.cycle" > "$wrong.cycle"
+    if python3 tb/coproc/compare_cycle.py "$wrong.cycle" "$prefix.ports" "$prefix.observed" > /dev/null 2>&1; then
+        fail "negative_control/cycle_counter (compare accepted a changed COPROC_BANK_CONFLICTS)"
+    else
+        pass "negative_control/cycle_counter (compare rejects a changed COPROC_BANK_CONFLICTS)"
+    fi
+    awk '!done && $2 == "release" { $5 = $5 + 1; done = 1 } { print }' "$prefix.ports" > "$wrong.ports"
+    if python3 tb/coproc/compare_cycle.py "$prefix.cycle" "$wrong.ports" "$prefix.observed" > /dev/null 2>&1; then
+        fail "negative_control/release_statistics (compare accepted a changed release line)"
+    else
+        pass "negative_control/release_statistics (compare rejects a changed release line)"
+    fi
 fi
 
 echo "wall time $((SECONDS - started)) s"

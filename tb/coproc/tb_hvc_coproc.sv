@@ -32,6 +32,14 @@ module tb_hvc_coproc;
     localparam logic [15:0] REG_RANGE_ERRORS      = 16'h0028;
     localparam logic [15:0] REG_STARVED           = 16'h002C;
 
+    // The revised coprocessor has the slot observation ports and keeps
+    // codeword c in word c div 2 of bank (c div 2) mod 8.
+`ifdef HVC_REVISED_COPROC
+    localparam bit REVISED = 1'b1;
+`else
+    localparam bit REVISED = 1'b0;
+`endif
+
     // ------------------------------------------------------------------------
     // Clock and device under test
     // ------------------------------------------------------------------------
@@ -66,6 +74,11 @@ module tb_hvc_coproc;
     logic [3:0][8:0]    release_length;
     logic [3:0][2:0]    release_status;
     logic [3:0][1:0]    release_action;
+    logic [3:0][4:0]    release_requests;
+    logic [3:0][6:0]    release_classes;
+    logic [3:0][15:0]   release_stalls;
+    logic [3:0][7:0]    release_conflicts;
+    logic [3:0][7:0]    release_interlocks;
     logic [3:0]         read_valid;
     logic [3:0][3:0]    read_buffer;
     logic [3:0][4:0]    read_word;
@@ -80,6 +93,15 @@ module tb_hvc_coproc;
     logic               register_ready;
     logic [31:0]        register_read_data;
     logic               register_error;
+    logic               slot_grant;
+    logic [4:0]         slot_thread;
+    logic               slot_empty;
+
+`ifndef HVC_REVISED_COPROC
+    assign slot_grant  = 1'b0;
+    assign slot_thread = '0;
+    assign slot_empty  = 1'b0;
+`endif
 
     hvc_coproc dut (
         .clock               (clock),
@@ -109,6 +131,11 @@ module tb_hvc_coproc;
         .release_length      (release_length),
         .release_status      (release_status),
         .release_action      (release_action),
+        .release_requests    (release_requests),
+        .release_classes     (release_classes),
+        .release_stalls      (release_stalls),
+        .release_conflicts   (release_conflicts),
+        .release_interlocks  (release_interlocks),
         .read_valid          (read_valid),
         .read_buffer         (read_buffer),
         .read_word           (read_word),
@@ -116,6 +143,11 @@ module tb_hvc_coproc;
         .read_data_valid     (read_data_valid),
         .read_data           (read_data),
         .read_error          (read_error),
+`ifdef HVC_REVISED_COPROC
+        .slot_grant          (slot_grant),
+        .slot_thread         (slot_thread),
+        .slot_empty          (slot_empty),
+`endif
         .register_select     (register_select),
         .register_write      (register_write),
         .register_address    (register_address),
@@ -132,6 +164,7 @@ module tb_hvc_coproc;
     string   ops_path;
     string   out_path;
     string   trace_path;
+    string   ports_path;
     longint  seed            = 1;
     int      enable_percent  = 75;      // chance of an enabled cycle outside gaps
     int      gap_percent     = 2;       // chance per cycle of starting a long disabled gap
@@ -141,7 +174,8 @@ module tb_hvc_coproc;
     int      access_percent  = 20;      // chance of an idle cycle before a loader or rewriter word
     int      done_max        = 3;       // extra cycles before load_done
     int      barrel          = 0;       // thread t issues only at turn t, as the engine does
-    int      bank_wait_limit = 16;
+    int      read_wait_limit = REVISED ? 17 : 16;
+    int      load_wait_limit = REVISED ? 20 : 16;
     int      stall_limit     = 20000;
     longint  cycle_limit     = 5000000;
     int      poll            = 1;
@@ -179,6 +213,9 @@ module tb_hvc_coproc;
         longint  offset;
         int      size;
         longint  value;
+        int      slots;         // 0 when the converter knows no window for it
+        int      up;
+        int      boundary;
         int      length;
         int      words;
         int      data_index;
@@ -230,9 +267,9 @@ module tb_hvc_coproc;
                 end
                 "R": begin
                     command.kind = "R";
-                    count = $fscanf(fd, "%d %d %d %d %d %d %d", command.engine, command.thread,
+                    count = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", command.engine, command.thread,
                                     command.code, command.offset, command.size, command.value,
-                                    command.line);
+                                    command.slots, command.up, command.boundary, command.line);
                 end
                 "E": break;
                 default: begin
@@ -321,6 +358,41 @@ module tb_hvc_coproc;
     int        release_status_response[ALL_THREADS][int];
     int        release_status_port[ALL_THREADS][int];
     string     output_lines[ALL_THREADS][int];
+
+    // ------------------------------------------------------------------------
+    // Slot and reservation state (revised coprocessor)
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        int     slots;
+        int     granted;
+        bit     up;
+        int     boundary;
+        longint taken;
+    } slot_plan_t;
+
+    typedef struct {
+        longint cycle;
+        int     bank;
+        bit     up;
+    } boundary_read_t;
+
+    slot_plan_t     grant_queue[ALL_THREADS][$];
+    bit             plans_known = 1;
+    int             second_slot_thread = -1;    // thread whose second slot is due this cycle
+    int             next_second_thread = -1;
+    boundary_read_t boundary_reads[$];
+    longint         empty_cycles[$];
+
+    // Ports 0 to 3 are the loaders and 4 to 7 the rewriters, the order in
+    // which empty grants reserve them.
+    int     port_taken[2 * ENGINES];
+    bit     port_reserved[2 * ENGINES];
+    longint reserved_cycle[2 * ENGINES];
+    int     reserved_taken[2 * ENGINES];
+    bit     port_unsure[2 * ENGINES];           // may hold a reservation that no check can name
+    int     port_taken_last[2 * ENGINES];
+    bit     starved_in_second[2 * ENGINES];     // starved in the second slot of an edit
 
     // ------------------------------------------------------------------------
     // Engine ports
@@ -430,6 +502,9 @@ module tb_hvc_coproc;
             end
             if (command.code == CODE_RELEASE)
                 release_sent[global_thread].push_back(request);
+            grant_queue[global_thread].push_back('{slots: command.slots, granted: 0, up: command.up != 0,
+                                                   boundary: command.boundary, taken: now});
+            if (command.slots == 0) plans_known = 0;
             next_issue_cycle[global_thread] = now + 1;
             if (chance(spacing_percent))
                 next_issue_cycle[global_thread] += longint'(random_below(spacing_max)) + 1;
@@ -607,9 +682,9 @@ module tb_hvc_coproc;
                     REG_ECC_CORRECTED:     final_values["coproc.ecc_corrected"]     = 64'(register_read_data);
                     REG_ECC_UNCORRECTABLE: final_values["coproc.ecc_uncorrectable"] = 64'(register_read_data);
                     REG_RANGE_ERRORS:      final_values["coproc.range_errors"]      = 64'(register_read_data);
-                    REG_BANK_CONFLICTS:    final_values["bank_conflicts"]           = 64'(register_read_data);
-                    REG_INTERLOCK_STALLS:  final_values["interlock_stalls"]         = 64'(register_read_data);
-                    REG_STARVED:           final_values["starved"]                  = 64'(register_read_data);
+                    REG_BANK_CONFLICTS:    final_values["coproc.bank_conflicts"]    = 64'(register_read_data);
+                    REG_INTERLOCK_STALLS:  final_values["coproc.interlock_stalls"]  = 64'(register_read_data);
+                    REG_STARVED:           final_values["coproc.starved"]           = 64'(register_read_data);
                     default: ;
                 endcase
                 final_reads_left--;
@@ -769,6 +844,7 @@ module tb_hvc_coproc;
         if (load_valid[engine]) begin
             if (load_ready[engine]) begin
                 track_max("max load wait", longint'(loader_wait[engine]));
+                port_taken[engine]++;
                 if (loader_wait[engine] >= 8) count_event("load writes waiting 8 cycles or more");
                 loader_index[engine]++;
                 loader_wait[engine] = 0;
@@ -780,10 +856,10 @@ module tb_hvc_coproc;
                 end
             end else begin
                 loader_wait[engine]++;
-                if (loader_wait[engine] == bank_wait_limit + 1)
-                    fail("bank_starvation", $sformatf("loader %0d word %0d waited more than %0d cycles",
+                if (loader_wait[engine] == load_wait_limit + 1)
+                    fail("bank_starvation", $sformatf("loader %0d codeword %0d waited more than %0d cycles",
                                                        engine, load_word[engine],
-                                                       bank_wait_limit));
+                                                       load_wait_limit));
             end
         end
 
@@ -892,6 +968,7 @@ module tb_hvc_coproc;
         if (read_valid[engine]) begin
             if (read_ready[engine]) begin
                 track_max("max rewriter read wait", longint'(rewriter_wait[engine]));
+                port_taken[ENGINES + engine]++;
                 if (rewriter_wait[engine] >= 8) count_event("rewriter reads waiting 8 cycles or more");
                 rewriter_due[engine].push_back(now + 2);
                 rewriter_due_word[engine].push_back(int'(read_word[engine]));
@@ -901,9 +978,9 @@ module tb_hvc_coproc;
                 last_progress         = now;
             end else begin
                 rewriter_wait[engine]++;
-                if (rewriter_wait[engine] == bank_wait_limit + 1)
-                    fail("bank_starvation", $sformatf("rewriter %0d word %0d waited more than %0d cycles",
-                                                       engine, read_word[engine], bank_wait_limit));
+                if (rewriter_wait[engine] == read_wait_limit + 1)
+                    fail("bank_starvation", $sformatf("rewriter %0d codeword %0d waited more than %0d cycles",
+                                                       engine, read_word[engine], read_wait_limit));
             end
         end
 
@@ -985,6 +1062,10 @@ module tb_hvc_coproc;
     // the rewriters pair up in the same way on the two read paths.
     int tie_winner[2] = '{-1, -1};
 
+    function automatic int bank_of(logic [4:0] codeword);
+        return REVISED ? int'(codeword[3:1]) : int'(codeword[2:0]);
+    endfunction
+
     function automatic void sample_paths(int kind, logic [3:0] valid, logic [3:0] ready,
                                          logic [3:0][4:0] word);
         string name;
@@ -1000,20 +1081,22 @@ module tb_hvc_coproc;
         shared = 0;
         for (int a = 0; a < 2; a++)
             for (int b = 2; b < 4; b++)
-                if (valid[a] && valid[b] && word[a][2:0] == word[b][2:0]) begin
+                if (valid[a] && valid[b] && bank_of(word[a]) == bank_of(word[b])) begin
                     shared = 1;
                     if (taken[a] && taken[b])
                         fail("access_path", $sformatf("%s paths both took bank %0d (ports %0d and %0d)",
-                                                      name, word[a][2:0], a, b));
+                                                      name, bank_of(word[a]), a, b));
                 end
         if (!shared) return;
         count_event($sformatf("%s paths want one bank", name));
 
         // A tie is judged only when each path has one port waiting and exactly
         // one path is served, so the path's choice and the slot's port use do
-        // not blur it. Any other cycle with a shared bank forgets the last winner.
+        // not blur it. A cycle that an empty grant frees for a reserved port is
+        // not judged either, because that port wins whatever the last tie was.
+        // Any other cycle with a shared bank forgets the last winner.
         if (int'(valid[0]) + int'(valid[1]) == 1 && int'(valid[2]) + int'(valid[3]) == 1 &&
-            (taken[0] || taken[1]) != (taken[2] || taken[3])) begin
+            (taken[0] || taken[1]) != (taken[2] || taken[3]) && !freed_by_empty_grant(kind)) begin
             winner = (taken[0] || taken[1]) ? 0 : 1;
             count_event($sformatf("%s path ties", name));
             if (tie_winner[kind] == winner)
@@ -1022,6 +1105,187 @@ module tb_hvc_coproc;
         end else begin
             tie_winner[kind] = -1;
         end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Grants and empty grants (revised coprocessor)
+    // ------------------------------------------------------------------------
+
+    function automatic bit freed_by_empty_grant(int kind);
+        longint distance;
+        distance = kind == 0 ? 4 : 1;
+        foreach (empty_cycles[i])
+            if (empty_cycles[i] + distance == now) return 1;
+        return 0;
+    endfunction
+
+    function automatic bit port_valid(int port);
+        return port < ENGINES ? load_valid[port] : read_valid[port - ENGINES];
+    endfunction
+
+    function automatic int port_wait(int port);
+        return port < ENGINES ? loader_wait[port] : rewriter_wait[port - ENGINES];
+    endfunction
+
+    function automatic string port_name(int port);
+        return port < ENGINES ? $sformatf("loader %0d", port) : $sformatf("rewriter %0d", port - ENGINES);
+    endfunction
+
+    // Runs before the takes of the cycle are counted, so a wait of 8 means
+    // the port was valid and not taken in each of the last 8 cycles.
+    function automatic void sample_grants();
+        int         global_thread;
+        int         candidates[$];
+        bit         starved;
+        bit         named;
+        slot_plan_t plan;
+
+        // grant order, slot pairs and timing
+        second_slot_thread = next_second_thread;
+        next_second_thread = -1;
+        if (slot_grant && slot_empty)
+            fail("empty_grant", "slot_grant and slot_empty in one cycle");
+        if (second_slot_thread >= 0 && !(slot_grant && int'(slot_thread) == second_slot_thread))
+            fail("slot_pair", $sformatf("thread %0d.%0d: no second slot in the cycle after the first",
+                                        second_slot_thread / THREADS, second_slot_thread % THREADS));
+        if (slot_grant) begin
+            global_thread = int'(slot_thread);
+            if (grant_queue[global_thread].size() == 0) begin
+                fail("grant_order", $sformatf("grant of thread %0d.%0d with no request taken",
+                                              global_thread / THREADS, global_thread % THREADS));
+            end else begin
+                plan = grant_queue[global_thread][0];
+                if (plan.granted == 0 && now < plan.taken + 4)
+                    fail("grant_timing", $sformatf("thread %0d.%0d granted %0d cycles after its request was taken",
+                                                   global_thread / THREADS, global_thread % THREADS,
+                                                   now - plan.taken));
+                plan.granted++;
+                if (plan.slots == 2 && plan.granted == 1) begin
+                    next_second_thread = global_thread;
+                    boundary_reads.push_back('{cycle: now + 2, bank: plan.boundary, up: plan.up});
+                    if (plan.up) count_event("two-slot edits moving up");
+                    else         count_event("two-slot edits moving down");
+                end
+                if (plan.granted >= plan.slots) void'(grant_queue[global_thread].pop_front());
+                else grant_queue[global_thread][0] = plan;
+            end
+        end
+
+        // A port whose wait has just reached 8 holds no reservation, so this
+        // cycle makes an empty grant, or the next one when this cycle is the
+        // second slot of an edit.
+        for (int port = 0; port < 2 * ENGINES; port++) begin
+            bit fresh;
+            bit late;
+            fresh = port_valid(port) && port_wait(port) == 8;
+            late  = starved_in_second[port] && port_valid(port) && port_wait(port) == 9;
+            if (plans_known && !slot_empty && late)
+                fail("empty_grant", $sformatf("%s is starved since the second slot of an edit, but the next cycle makes no empty grant",
+                                              port_name(port)));
+            else if (plans_known && !slot_empty && fresh && second_slot_thread < 0)
+                fail("empty_grant", $sformatf("%s has just starved, but the cycle makes no empty grant",
+                                              port_name(port)));
+            starved_in_second[port] = fresh && second_slot_thread >= 0;
+            if (starved_in_second[port]) count_event("starved at a second slot");
+        end
+
+        // starved ports and the reservations that empty grants make
+        named   = 1;
+        starved = 0;
+        for (int port = 0; port < 2 * ENGINES; port++) begin
+            if (port_unsure[port]) named = 0;
+            if (port_valid(port) && port_wait(port) >= 8) begin
+                starved = 1;
+                if (!port_reserved[port] && !port_unsure[port]) candidates.push_back(port);
+            end
+        end
+        if (slot_empty) begin
+            count_event("empty grants");
+            empty_cycles.push_back(now);
+            if (!starved) begin
+                fail("empty_grant", "empty grant while no loader or rewriter port is starved");
+            end else if (named && candidates.size() == 0) begin
+                fail("empty_grant", "empty grant while every starved port holds a reservation");
+            end else if (named && candidates.size() == 1) begin
+                port_reserved[candidates[0]]  = 1;
+                reserved_cycle[candidates[0]] = now;
+                reserved_taken[candidates[0]] = port_taken[candidates[0]];
+            end else begin
+                foreach (candidates[i]) port_unsure[candidates[i]] = 1;
+            end
+        end else if (named && plans_known && second_slot_thread < 0 && candidates.size() != 0) begin
+            fail("empty_grant", $sformatf("%s is starved without a reservation and the cycle makes no empty grant",
+                                          port_name(candidates[0])));
+        end
+        while (empty_cycles.size() != 0 && empty_cycles[0] + 8 < now) void'(empty_cycles.pop_front());
+    endfunction
+
+    // Runs after the takes of the cycle. An empty grant in cycle x frees the
+    // read ports in x + 1 and the write ports for a loader write taken in x + 4.
+    function automatic void sample_reservations();
+        longint deadline;
+        for (int port = 0; port < 2 * ENGINES; port++) begin
+            if (port_reserved[port]) begin
+                deadline = reserved_cycle[port] + (port < ENGINES ? 4 : 1);
+                if (port_taken[port] != reserved_taken[port]) begin
+                    if (port < ENGINES) count_event("starved loader served");
+                    else                count_event("starved rewriter served");
+                    port_reserved[port] = 0;
+                end else if (now >= deadline) begin
+                    fail("empty_grant", $sformatf("%s, reserved by the empty grant of cycle %0d, not taken by cycle %0d",
+                                                  port_name(port), reserved_cycle[port], deadline));
+                    port_reserved[port] = 0;
+                end
+            end
+            if (port_taken[port] != port_taken_last[port]) port_unsure[port] = 0;
+            port_taken_last[port] = port_taken[port];
+        end
+
+        // a rewriter read on the boundary word's bank in the second slot's read cycle
+        while (boundary_reads.size() != 0 && boundary_reads[0].cycle < now) void'(boundary_reads.pop_front());
+        foreach (boundary_reads[i])
+            if (boundary_reads[i].cycle == now)
+                for (int e = 0; e < ENGINES; e++)
+                    if (read_valid[e] && read_ready[e] && bank_of(read_word[e]) == boundary_reads[i].bank) begin
+                        if (boundary_reads[i].up) count_event("second-slot boundary read up");
+                        else                      count_event("second-slot boundary read down");
+                    end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Port log (specification, section 13.5)
+    // ------------------------------------------------------------------------
+
+    longint log_cycle = 0;
+    int     ports_fd  = 0;
+
+    function automatic void log_ports();
+        if (ports_fd == 0) return;
+        for (int e = 0; e < ENGINES; e++)
+            if (request_valid[e] && engine_enable[e])
+                $fdisplay(ports_fd, "%0d request %0d %0d %0d %0d %0d %08x", log_cycle, e, request_thread[e],
+                          request_code[e], request_offset[e], request_size[e], request_value[e]);
+        for (int e = 0; e < ENGINES; e++)
+            if (response_valid[e] && engine_enable[e])
+                $fdisplay(ports_fd, "%0d response %0d", log_cycle, e);
+        for (int e = 0; e < ENGINES; e++)
+            if (load_done_valid[e])
+                $fdisplay(ports_fd, "%0d handover %0d %0d %0d", log_cycle, e, load_done_buffer[e],
+                          load_done_length[e]);
+        for (int e = 0; e < ENGINES; e++)
+            if (load_valid[e])
+                $fdisplay(ports_fd, "%0d load %0d %0d %0d %0d", log_cycle, e, load_buffer[e], load_word[e],
+                          load_ready[e]);
+        for (int e = 0; e < ENGINES; e++)
+            if (read_valid[e])
+                $fdisplay(ports_fd, "%0d read %0d %0d %0d %0d", log_cycle, e, read_buffer[e], read_word[e],
+                          read_ready[e]);
+        if (slot_grant) $fdisplay(ports_fd, "%0d grant %0d", log_cycle, slot_thread);
+        if (slot_empty) $fdisplay(ports_fd, "%0d empty", log_cycle);
+        for (int e = 0; e < ENGINES; e++)
+            if (release_valid[e])
+                $fdisplay(ports_fd, "%0d release %0d %0d %0d %0d %0d", log_cycle, e, release_buffer[e],
+                          release_stalls[e], release_conflicts[e], release_interlocks[e]);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1112,9 +1376,10 @@ module tb_hvc_coproc;
 
     task automatic write_output();
         int    fd;
-        string names[5];
+        string names[8];
         names = '{"coproc.requests", "coproc.slots", "coproc.ecc_corrected",
-                  "coproc.ecc_uncorrectable", "coproc.range_errors"};
+                  "coproc.ecc_uncorrectable", "coproc.range_errors", "coproc.bank_conflicts",
+                  "coproc.interlock_stalls", "coproc.starved"};
         fd = $fopen(out_path, "w");
         if (fd == 0) $fatal(1, "cannot write %s", out_path);
         for (int g = 0; g < ALL_THREADS; g++)
@@ -1160,8 +1425,11 @@ module tb_hvc_coproc;
         end
     end
 
+    // CYCLE of the port log counts from the first cycle after the reset.
     always @(posedge sample_tick) begin
+        if (!reset) log_ports();
         if (running) begin
+            if (REVISED) sample_grants();
             for (int e = 0; e < ENGINES; e++) begin
                 sample_engine(e);
                 sample_loader(e);
@@ -1170,6 +1438,7 @@ module tb_hvc_coproc;
             end
             sample_paths(0, load_valid, load_ready, load_word);
             sample_paths(1, read_valid, read_ready, read_word);
+            if (REVISED) sample_reservations();
             sample_register();
 
             if (now - last_progress > longint'(stall_limit)) begin
@@ -1209,16 +1478,21 @@ module tb_hvc_coproc;
                 now++;
             end
         end
+        if (!reset) log_cycle++;
     end
 
     task automatic finish_run();
         string key;
         running = 0;
         write_output();
+        if (ports_fd != 0) begin
+            $fdisplay(ports_fd, "end %0d", log_cycle);
+            $fclose(ports_fd);
+        end
         $display("TB-INFO cycles %0d", now);
         foreach (final_values[key])
-            if (key.substr(0, 6) != "coproc.")
-                $display("TB-INFO counter %s %0d", key, final_values[key]);
+            if (key inside {"coproc.bank_conflicts", "coproc.interlock_stalls", "coproc.starved"})
+                $display("TB-INFO counter %s %0d", key.substr(7, key.len() - 1), final_values[key]);
         foreach (coverage[key])
             $display("TB-COVER %s %0d", key, coverage[key]);
         foreach (check_failures[key])
@@ -1233,6 +1507,10 @@ module tb_hvc_coproc;
         if (!$value$plusargs("ops=%s", ops_path)) $fatal(1, "+ops=FILE missing");
         if (!$value$plusargs("out=%s", out_path)) $fatal(1, "+out=FILE missing");
         if ($value$plusargs("trace=%s", trace_path)) trace_fd = $fopen(trace_path, "w");
+        if ($value$plusargs("ports=%s", ports_path)) begin
+            ports_fd = $fopen(ports_path, "w");
+            if (ports_fd == 0) $fatal(1, "cannot write %s", ports_path);
+        end
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("enable_percent=%d", enable_percent));
         void'($value$plusargs("gap_percent=%d", gap_percent));
@@ -1242,7 +1520,8 @@ module tb_hvc_coproc;
         void'($value$plusargs("access_percent=%d", access_percent));
         void'($value$plusargs("done_max=%d", done_max));
         void'($value$plusargs("barrel=%d", barrel));
-        void'($value$plusargs("bank_wait_limit=%d", bank_wait_limit));
+        if ($value$plusargs("bank_wait_limit=%d", read_wait_limit))
+            load_wait_limit = read_wait_limit;
         void'($value$plusargs("stall_limit=%d", stall_limit));
         void'($value$plusargs("cycle_limit=%d", cycle_limit));
         void'($value$plusargs("poll=%d", poll));

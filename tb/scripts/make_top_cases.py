@@ -423,6 +423,30 @@ def ecc_double():
     return case
 
 
+def dr19():
+    case = Case("dr19_rewriter_ecc", "Errors in codeword 9, which only the rewriter reads under the TTL program",
+                "ipv4_ttl")
+    case.head = ["ppm 0 50", "ppm 1 -50", "ppm 2 0", "ppm 3 100"]
+    rng = random.Random(123)
+    # The program reads and writes header bytes 12 to 15 and 22 to 25
+    # (codewords 5 to 7), so no request sees codeword 9 (bytes 40 to 47). A
+    # double error there is met by the rewriter after the release, a single
+    # one is corrected by it, and the frames behind must still flow.
+    for i in range(24):
+        for port in range(4):
+            flags = []
+            if i % 6 == 2:
+                flags = [f"inject=double:9:{rng.randrange(64)}:{rng.randrange(64, 72)}"]
+            elif i % 6 == 4 and port % 2 == 0:
+                flags = [f"inject=single:9:{rng.randrange(72)}"]
+            length = rng.choice([60, 64, 100, 128, 256, 600])
+            data = other(port, length, i) if i % 12 == 8 else ipv4(port, length, rng.randint(2, 255), i)
+            case.frame(port, data, rng.choice([40, 60, 90]), flags)
+    case.directives = [f"check path{port}.drop_ecc == 4" for port in range(4)]
+    case.directives += ["check coproc.ecc_uncorrectable >= 16", "check coproc.ecc_corrected >= 8"]
+    return case
+
+
 def dr07():
     case = Case("dr07_release_after_modify",
                 "Release granted right behind a posted modify, ten requests per packet", "ten_request")
@@ -638,6 +662,7 @@ CASES = [
     lambda: domain_reset("rx1",  1, (2_000.0, 12_000.0, [1])),
     lambda: domain_reset("rx2",  2, (2_000.0, 12_000.0, [2])),
     lambda: domain_reset("rx3",  3, (2_000.0, 12_000.0, [3])),
+    dr19,
 ]
 
 

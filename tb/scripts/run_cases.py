@@ -5,13 +5,24 @@
 # ============================================================================
 """Usage: run_cases.py --binary BIN --firmware-dir DIR [--jobs N] [--timeout S]
                      [--counters REGEX] [--plusargs ARGS] [--work DIR]
-                     [--coverage-dir DIR] STIM...
+                     [--coverage-dir DIR] [--port-log [--cycle-compare]] STIM...
 
 For each stimulus file: converts it with top_case.py, runs the simulation and
 reads the verdict line (PASS NAME or FAIL NAME: reason) from its log. A case
 without a verdict, a failing conversion, a crash or a time-out is a failure.
 With --coverage-dir, a coverage build writes DIR/NAME.dat for each case.
 Prints one line per case with its wall time and ends with `N passed, N failed`.
+
+With --port-log the binary logs the coprocessor's port events (specification,
+section 13.5) to PREFIX.ports, and to PREFIX.resetK.ports after the K-th core
+reset of the case. At the end it reads COPROC_REQUESTS, COPROC_SLOTS,
+COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and COPROC_STARVED into
+PREFIX.coproc and, in a trace case, the timing fields of every record read
+back into PREFIX.records. A case whose log is missing or has no end line
+fails. With --cycle-compare, hvc_model cycle replays every segment, and any
+segment that it rejects fails the case. The counters and records are compared
+with the model's output for the last segment, which is all that a case with a
+core reset can compare, because the reset clears the counters.
 """
 
 import argparse
@@ -54,6 +65,10 @@ def run_case(stim, args):
         plusargs.append(f"+{kind}={path}")
         plusargs += [f"+{kind}{engine}={path}" for engine in range(4)]
     plusargs += args.plusargs.split() if args.plusargs else []
+    if args.port_log:
+        plusargs.append(f"+ports={prefix}")
+        for stale in prefix.parent.glob(prefix.name + ".*ports"):
+            stale.unlink()
     if args.coverage_dir:
         plusargs.append(f"+verilator+coverage+file+{Path(args.coverage_dir) / (name + '.dat')}")
 
@@ -74,7 +89,55 @@ def run_case(stim, args):
         return name, False, f"no verdict in {log_path} (exit {status})", elapsed
     if verdict[0] and status != 0:
         return name, False, f"simulation exit status {status}", elapsed
+    if verdict[0] and args.port_log:
+        problem = check_port_log(prefix, args)
+        if problem:
+            return name, False, problem, time.time() - started
     return name, verdict[0], verdict[1], elapsed
+
+
+def log_segments(prefix):
+    """The port log segments of a case in order, checked for their end lines."""
+    segments = [prefix.with_name(prefix.name + ".ports")]
+    while True:
+        following = prefix.with_name(f"{prefix.name}.reset{len(segments)}.ports")
+        if not following.exists():
+            return segments
+        segments.append(following)
+
+
+def check_port_log(prefix, args):
+    """Problem with the port log or its comparison with hvc_model cycle, or None."""
+    segments = log_segments(prefix)
+    for segment in segments:
+        if not segment.exists():
+            return f"no port log {segment}"
+        with open(segment) as handle:
+            last = ""
+            for last in handle:
+                pass
+        if not last.startswith("end "):
+            return f"port log {segment} has no end line"
+    if not args.cycle_compare:
+        return None
+    for segment in segments:
+        output = segment.with_suffix(".cycle")
+        result = subprocess.run([args.model, "cycle", str(segment), "-o", str(output)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            message = (result.stdout + result.stderr).strip().splitlines()
+            return f"hvc_model cycle rejects {segment.name}: {message[0] if message else 'no message'}"
+    command = [sys.executable, str(HERE.parent / "coproc" / "compare_cycle.py"),
+               str(segments[-1].with_suffix(".cycle")), str(segments[-1]),
+               str(prefix.with_name(prefix.name + ".coproc"))]
+    records = prefix.with_name(prefix.name + ".records")
+    if records.exists():
+        command += ["--records", str(records)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        lines = result.stdout.strip().splitlines()
+        return "timing differs from hvc_model cycle: " + "; ".join(lines[:3])
+    return None
 
 
 def main(argv):
@@ -89,6 +152,8 @@ def main(argv):
     parser.add_argument("--counters", default=None)
     parser.add_argument("--plusargs", default="")
     parser.add_argument("--coverage-dir", default=None)
+    parser.add_argument("--port-log", action="store_true")
+    parser.add_argument("--cycle-compare", action="store_true")
     args = parser.parse_args(argv)
 
     for folder in ("cases", "logs"):

@@ -314,6 +314,9 @@ module tb_hvc_top;
     int      position     [4];
     int      matched      [4];
     int      cut_frames   [4];
+    int      lost_first   [4][$];   // frame windows that a reset may lose
+    int      lost_last    [4][$];
+    int      cutting_resets;        // core and transmit resets, each cuts one frame per port at most
     int      pause_frames [4];
     realtime first_egress [4];
     realtime last_egress  [4];
@@ -838,6 +841,8 @@ module tb_hvc_top;
             else
                 first = last_started[n] - 1;
             last  = last_started[n] + 3;
+            lost_first[n].push_back(first);
+            lost_last[n].push_back(last);
             count = 0;
             for (int i = position[n]; i < expected[n].size(); i++)
                 if (expected[n][i].index >= first && expected[n][i].index <= last && !expected[n][i].maybe) begin
@@ -847,6 +852,27 @@ module tb_hvc_top;
             note($sformatf("%s: port %0d frames %0d to %0d may be lost, %0d of them beyond the stimulus marks",
                            what, n, first, last, count));
         end
+    endfunction
+
+    // Ingress frames of a port that neither arrived, whole or cut, nor are
+    // dropped by the model outside a window that a reset may lose. Every frame
+    // that the port counts as not ready or that the rewriter cuts is one of them.
+    function automatic int unaccounted_frames(int n);
+        int count;
+        count = -matched[n] - cut_frames[n];
+        foreach (ingress[n][i])
+            if (ingress[n][i].kind == "frame")
+                count++;
+        foreach (dropped[n][i]) begin
+            bit inside_window;
+            inside_window = 1'b0;
+            foreach (lost_first[n][k])
+                if (dropped[n][i].index >= lost_first[n][k] && dropped[n][i].index <= lost_last[n][k])
+                    inside_window = 1'b1;
+            if (!inside_window)
+                count--;
+        end
+        return count;
     endfunction
 
     function automatic bit port_complete(int n);
@@ -1043,6 +1069,8 @@ module tb_hvc_top;
         string        what;
 
         what = $sformatf("reset 0x%02h at port %0d frame %0d", mask, n, frame_index);
+        if (mask[0] || mask[1])
+            cutting_resets++;
         host.acquire();
 
         // reference values, only those the probes need, to keep the reset close to the frame start
@@ -1700,6 +1728,8 @@ module tb_hvc_top;
                 stall_largest = int'(record[47:32]);
             if (show_records)
                 note($sformatf("trace: record %0d: %s, %s", i, text, timing_text(record)));
+            coproc_timing.push_back($sformatf("record %0d %0d %0d %0d %0d %0d", n, record[93:91], record_sequence,
+                                              record[47:32], record[31:24], record[23:16]));
             if (after_reset) begin
                 // the record of its sequence number, later than the last one of its port
                 if (next[n] >= 0 && record_sequence < next[n]) begin
@@ -1923,7 +1953,21 @@ module tb_hvc_top;
             got    = longint'(values[i]);
             case (record.kind)
                 "counter": begin
-                    if (record.mode == "exact" || record.mode == "after_core" || record.mode == "after_tx") begin
+                    int n;
+                    n = int'(record.address[13:12]);
+                    if (record.mode == "cut_wire") begin
+                        compared++;
+                        if (got != longint'(cut_frames[n]))
+                            fail($sformatf("counter %s: read %0d, but port %0d sent %0d frames cut", record.name,
+                                           got, n, cut_frames[n]));
+                    end else if (record.mode == "lost_bound") begin
+                        compared++;
+                        if (got > longint'(unaccounted_frames(n)))
+                            fail($sformatf("counter %s: read %0d, but only %0d frames of port %0d are unaccounted for",
+                                           record.name, got, unaccounted_frames(n), n));
+                        else
+                            note($sformatf("counter %s: %0d, at most %0d", record.name, got, unaccounted_frames(n)));
+                    end else if (record.mode == "exact" || record.mode == "after_core" || record.mode == "after_tx") begin
                         compared++;
                         if (got != record.value)
                             fail($sformatf("counter %s: read %0d, expected %0d%s", record.name, got,
@@ -1992,6 +2036,9 @@ module tb_hvc_top;
     endfunction
 
     function automatic void finish_case();
+`ifdef HVC_PORT_LOG
+        close_port_log();
+`endif
         collect_model_errors();
         for (int n = 0; n < 4; n++) begin
             int missing;
@@ -2004,6 +2051,9 @@ module tb_hvc_top;
                 end
             if (missing > 4)
                 failures.push_back($sformatf("port %0d: %0d frames never arrived in all", n, missing));
+            if (cut_frames[n] > cutting_resets)
+                failures.push_back($sformatf("port %0d: %0d frames arrived cut after %0d core or transmit resets",
+                                             n, cut_frames[n], cutting_resets));
             $display("port %0d: %0d frames matched, %0d cut, %0d PAUSE from the DUT, %0d expected",
                      n, matched[n], cut_frames[n], pause_frames[n], expected[n].size());
             if (matched[n] > 1)
@@ -2034,6 +2084,124 @@ module tb_hvc_top;
         end
         $finish;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Coprocessor port log (specification, section 13.5)
+    // ------------------------------------------------------------------------
+
+    // CYCLE counts from the first clk_core cycle after a core reset, and the
+    // events are sampled at the falling edge, half a cycle before the edge that
+    // takes them. A core reset in the middle of a case ends the log, and the
+    // cycles after it go to a new segment, PREFIX.resetK.ports for the K-th
+    // reset. The counters read at the end belong to the last segment, because
+    // the reset clears them. The log is built only with HVC_PORT_LOG, since a
+    // netlist has no coprocessor boundary to refer to.
+    string  coproc_timing [$];
+
+`ifdef HVC_PORT_LOG
+    `define HVC_COPROC dut.subsystem.coproc
+
+    string  ports_prefix  = "";
+    int     ports_fd      = 0;
+    int     ports_segment = 0;
+    longint ports_cycle   = 0;
+
+    initial void'($value$plusargs("ports=%s", ports_prefix));
+
+    function automatic void close_port_log();
+        if (ports_fd == 0)
+            return;
+        $fdisplay(ports_fd, "end %0d", ports_cycle - 1);
+        $fclose(ports_fd);
+        ports_fd = 0;
+        ports_segment++;
+    endfunction
+
+    always @(negedge dut.clk_core) begin
+        if (ports_prefix == "") begin
+        end else if (dut.core_reset) begin
+            close_port_log();
+        end else begin
+            if (ports_fd == 0) begin
+                ports_fd = $fopen(ports_segment == 0 ? {ports_prefix, ".ports"}
+                                                     : $sformatf("%s.reset%0d.ports", ports_prefix, ports_segment), "w");
+                if (ports_fd == 0)
+                    $fatal(1, "cannot write the port log %s", ports_prefix);
+                ports_cycle = 0;
+            end
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.request_valid[e] && `HVC_COPROC.engine_enable[e])
+                    $fdisplay(ports_fd, "%0d request %0d %0d %0d %0d %0d %08x", ports_cycle, e,
+                              `HVC_COPROC.request_thread[e], `HVC_COPROC.request_code[e],
+                              `HVC_COPROC.request_offset[e], `HVC_COPROC.request_size[e],
+                              `HVC_COPROC.request_value[e]);
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.response_valid[e] && `HVC_COPROC.engine_enable[e])
+                    $fdisplay(ports_fd, "%0d response %0d", ports_cycle, e);
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.load_done_valid[e])
+                    $fdisplay(ports_fd, "%0d handover %0d %0d %0d", ports_cycle, e, `HVC_COPROC.load_done_buffer[e],
+                              `HVC_COPROC.load_done_length[e]);
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.load_valid[e])
+                    $fdisplay(ports_fd, "%0d load %0d %0d %0d %0d", ports_cycle, e, `HVC_COPROC.load_buffer[e],
+                              `HVC_COPROC.load_word[e], `HVC_COPROC.load_ready[e]);
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.read_valid[e])
+                    $fdisplay(ports_fd, "%0d read %0d %0d %0d %0d", ports_cycle, e, `HVC_COPROC.read_buffer[e],
+                              `HVC_COPROC.read_word[e], `HVC_COPROC.read_ready[e]);
+`ifdef HVC_REVISED_COPROC
+            if (`HVC_COPROC.slot_grant)
+                $fdisplay(ports_fd, "%0d grant %0d", ports_cycle, `HVC_COPROC.slot_thread);
+            if (`HVC_COPROC.slot_empty)
+                $fdisplay(ports_fd, "%0d empty", ports_cycle);
+`endif
+            for (int e = 0; e < 4; e++)
+                if (`HVC_COPROC.release_valid[e])
+                    $fdisplay(ports_fd, "%0d release %0d %0d %0d %0d %0d", ports_cycle, e,
+                              `HVC_COPROC.release_buffer[e], `HVC_COPROC.release_stalls[e],
+                              `HVC_COPROC.release_conflicts[e], `HVC_COPROC.release_interlocks[e]);
+            ports_cycle++;
+        end
+    end
+
+    // The timing counters at the end and the timing fields of the trace
+    // records read back, for the comparison with hvc_model cycle
+    task automatic write_coproc_timing();
+        byte unsigned body     [$];
+        byte unsigned statuses [$];
+        logic [31:0]  data     [$];
+        string        names    [5];
+        int           file;
+        bit           ok;
+        names = '{"requests", "slots", "bank_conflicts", "interlock_stalls", "starved"};
+        host.add_read(body, 32'h0001_0010);
+        host.add_read(body, 32'h0001_0014);
+        host.add_read(body, 32'h0001_0018);
+        host.add_read(body, 32'h0001_001C);
+        host.add_read(body, 32'h0001_002C);
+        host.acquire();
+        host.run(body, statuses, data, ok);
+        host.release_link();
+        if (!ok) begin
+            fail("port log: the coprocessor counter reads got no usable response");
+            return;
+        end
+        file = $fopen({ports_prefix, ".coproc"}, "w");
+        foreach (names[i])
+            if (statuses[i][3:0] == CODE_OK)
+                $fdisplay(file, "counter coproc.%s %0d", names[i], data[i]);
+            else
+                fail($sformatf("port log: COPROC %s read answered with status 0x%02h", names[i], statuses[i]));
+        $fclose(file);
+        if (trace_enabled) begin
+            file = $fopen({ports_prefix, ".records"}, "w");
+            foreach (coproc_timing[i])
+                $fdisplay(file, "%s", coproc_timing[i]);
+            $fclose(file);
+        end
+    endtask
+`endif
 
     // ------------------------------------------------------------------------
     // Watchdog
@@ -2071,6 +2239,7 @@ module tb_hvc_top;
         actions_pending = 0;
         injection_busy  = 1'b0;
         capture_memory_resets = 0;
+        cutting_resets        = 0;
         memory_reset_time     = 0.0;
         memory_lost_bound     = 0;
         foreach (position[n]) begin
@@ -2163,6 +2332,10 @@ module tb_hvc_top;
             check_trace();
         if (readout_words > 0)
             check_readout();
+`ifdef HVC_PORT_LOG
+        if (ports_prefix != "")
+            write_coproc_timing();
+`endif
         finish_case();
     end
 
