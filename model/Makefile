@@ -10,7 +10,7 @@ BUILD    := $(ROOT)/build/model
 CXX      := g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -MMD -MP
 
-LIBRARY_SOURCES := text ecc crc coproc firmware engine stimulus mac counters path ops
+LIBRARY_SOURCES := text ecc crc coproc firmware engine stimulus mac counters path ops cycle
 LIBRARY_OBJECTS := $(patsubst %,$(BUILD)/obj/%.o,$(LIBRARY_SOURCES))
 MAIN_OBJECT     := $(BUILD)/obj/main.o
 

@@ -33,21 +33,108 @@ uint32_t Window::status() const {
     return (flag_double ? 1u : 0u) | (flag_range ? 2u : 0u) | (flag_single ? 4u : 0u);
 }
 
-bool Window::word_holds_header(int word) const {
-    for (int i = 0; i < word_bytes; ++i) {
-        int byte = word_bytes * word + i;
-        if (((byte - start) & 255) < length)
+bool Window::codeword_holds_header(int codeword) const {
+    for (int i = 0; i < codeword_bytes; ++i) {
+        int byte = codeword_bytes * codeword + i;
+        if (((byte - start) & (window_bytes - 1)) < length)
             return true;
     }
     return false;
 }
 
 // ----------------------------------------------------------------------------
+// Request description
+// ----------------------------------------------------------------------------
+
+RequestDescription describe_request(int code, uint32_t offset, int size, int start, int length) {
+    RequestDescription description;
+    description.start  = start;
+    description.length = length;
+
+    bool moves_up = false;
+    switch (code) {
+    case request_extract:
+    case request_modify: {
+        uint64_t end = static_cast<uint64_t>(offset) + static_cast<uint64_t>(size);
+        if (offset > 2047 || end > 8u * static_cast<uint64_t>(length)) {
+            description.refused = true;
+            return description;
+        }
+        int first          = static_cast<int>(offset / 8);
+        description.first  = (start + first) & (window_bytes - 1);
+        description.bytes  = static_cast<int>((end - 1) / 8) - first + 1;
+        description.writes = code == request_modify;
+        break;
+    }
+
+    case request_insert:
+    case request_delete: {
+        int  n      = size;
+        int  p      = static_cast<int>(offset);
+        bool insert = code == request_insert;
+        if (offset > 255 || (insert && (p > length || length + n > 256)) ||
+            (!insert && p + n > length)) {
+            description.refused = true;
+            return description;
+        }
+
+        // span start, span size and new start
+        bool front = insert ? (p <= length - p) : (p <= length - p - n);
+        if (insert && front) {
+            description.first = start - n;
+            description.bytes = p + n;
+            description.start = start - n;
+        } else if (insert) {
+            description.first = start + p;
+            description.bytes = length - p + n;
+        } else if (front) {
+            description.first = start;
+            description.bytes = p + n;
+            description.start = start + n;
+        } else {
+            description.first = start + p;
+            description.bytes = length - p;
+        }
+        description.first &= window_bytes - 1;
+        description.start &= window_bytes - 1;
+        description.length = insert ? length + n : length - n;
+        description.front  = front;
+        description.writes = true;
+        description.slots  = span_slots(description.first, description.bytes);
+        moves_up           = insert != front;
+        break;
+    }
+
+    default:
+        return description;
+    }
+
+    // The first slot takes the eight words at the moving end, the second the rest.
+    int count = span_words(description.first, description.bytes);
+    int extra = count - slot_words;
+    int word  = word_of(description.first);
+    for (int i = 0; i < count; ++i) {
+        bool second = moves_up ? i >= slot_words : i < extra;
+        description.words[second ? 1 : 0] |=
+            static_cast<uint16_t>(1u << ((word + i) % window_words));
+    }
+    return description;
+}
+
+uint8_t word_banks(uint16_t words) {
+    unsigned mask = 0;
+    for (int word = 0; word < window_words; ++word)
+        if ((words >> word) & 1)
+            mask |= 1u << bank_of_word(word);
+    return static_cast<uint8_t>(mask);
+}
+
+// ----------------------------------------------------------------------------
 // Word access
 // ----------------------------------------------------------------------------
 
-EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
-    EccStatus status = ecc_decode(window.words[static_cast<size_t>(word)], data);
+EccStatus Coprocessor::check_codeword(Window& window, int codeword, CodewordData& data) {
+    EccStatus status = ecc_decode(window.codewords[static_cast<size_t>(codeword)], data);
     if (status == EccStatus::corrected) {
         ++counters_.ecc_corrected;
         window.flag_single = true;
@@ -58,37 +145,44 @@ EccStatus Coprocessor::check_word(Window& window, int word, WordData& data) {
     return status;
 }
 
-// A word without a header byte is not checked and reads as zero, so stale
-// headroom never flags the window.
+// A codeword without a header byte is not checked and reads as zero, so
+// stale headroom never flags the window.
 void Coprocessor::read_words(Window& window, Access& access, RequestResult& result) {
     for (int word = 0; word < window_words; ++word) {
-        if (!access.used[static_cast<size_t>(word)])
+        if (!((access.words >> word) & 1))
             continue;
 
-        WordData data{};
-        if (window.word_holds_header(word)) {
-            if (check_word(window, word, data) == EccStatus::uncorrectable) {
-                access.poison[static_cast<size_t>(word)] = true;
-                result.uncorrectable_seen                = true;
+        for (int half = 0; half < word_codewords; ++half) {
+            int          codeword = word_codewords * word + half;
+            CodewordData data{};
+            if (window.codeword_holds_header(codeword) &&
+                check_codeword(window, codeword, data) == EccStatus::uncorrectable) {
+                access.poison[static_cast<size_t>(codeword)] = true;
+                result.uncorrectable_seen                    = true;
             }
+            for (int i = 0; i < codeword_bytes; ++i)
+                access.bytes[static_cast<size_t>(codeword_bytes * codeword + i)] =
+                    data[static_cast<size_t>(i)];
         }
-        for (int i = 0; i < word_bytes; ++i)
-            access.bytes[static_cast<size_t>(word_bytes * word + i)] = data[static_cast<size_t>(i)];
     }
 }
 
 void Coprocessor::write_words(Window& window, const Access& access,
-                              const std::array<uint8_t, 256>& bytes) {
+                              const std::array<uint8_t, window_bytes>& bytes) {
     for (int word = 0; word < window_words; ++word) {
-        if (!access.used[static_cast<size_t>(word)])
+        if (!((access.words >> word) & 1))
             continue;
 
-        StoredWord& stored = window.words[static_cast<size_t>(word)];
-        for (int i = 0; i < word_bytes; ++i)
-            stored.data[static_cast<size_t>(i)] = bytes[static_cast<size_t>(word_bytes * word + i)];
-        stored.check = ecc_encode(stored.data);
-        if (access.poison[static_cast<size_t>(word)])
-            stored.check ^= poison_check;
+        for (int half = 0; half < word_codewords; ++half) {
+            int             codeword = word_codewords * word + half;
+            StoredCodeword& stored   = window.codewords[static_cast<size_t>(codeword)];
+            for (int i = 0; i < codeword_bytes; ++i)
+                stored.data[static_cast<size_t>(i)] =
+                    bytes[static_cast<size_t>(codeword_bytes * codeword + i)];
+            stored.check = ecc_encode(stored.data);
+            if (access.poison[static_cast<size_t>(codeword)])
+                stored.check ^= poison_check;
+        }
     }
 }
 
@@ -100,24 +194,24 @@ void Coprocessor::load(int index, const std::vector<uint8_t>& header, const Inje
     Window& window = windows_[static_cast<size_t>(index)];
     int     length = static_cast<int>(header.size());
 
-    for (int i = 0; i * word_bytes < length; ++i) {
-        int        word = word_of(32 + word_bytes * i);
-        StoredWord stored;
-        for (int j = 0; j < word_bytes && word_bytes * i + j < length; ++j)
-            stored.data[static_cast<size_t>(j)] = header[static_cast<size_t>(word_bytes * i + j)];
+    for (int i = 0; i * codeword_bytes < length; ++i) {
+        int            codeword = codeword_of(load_start + codeword_bytes * i);
+        StoredCodeword stored;
+        for (int j = 0; j < codeword_bytes && codeword_bytes * i + j < length; ++j)
+            stored.data[static_cast<size_t>(j)] = header[static_cast<size_t>(codeword_bytes * i + j)];
         stored.check = ecc_encode(stored.data);
 
         // Both bits of a double error name the same bit only by mistake, and
         // the register's bit mask then inverts that bit once.
-        if (injection.armed && injection.word == word) {
+        if (injection.armed && injection.codeword == codeword) {
             flip_stored_bit(stored, injection.bits[0]);
             if (injection.bit_count == 2 && injection.bits[1] != injection.bits[0])
                 flip_stored_bit(stored, injection.bits[1]);
         }
-        window.words[static_cast<size_t>(word)] = stored;
+        window.codewords[static_cast<size_t>(codeword)] = stored;
     }
 
-    window.start       = 32;
+    window.start       = load_start;
     window.length      = length;
     window.flag_double = false;
     window.flag_range  = false;
@@ -131,32 +225,25 @@ void Coprocessor::load(int index, const std::vector<uint8_t>& header, const Inje
 void Coprocessor::refuse(Window& window, RequestResult& result) {
     result.refused = true;
     result.data    = 0;
-    result.slots   = 1;
     window.flag_range = true;
     ++counters_.range_errors;
 }
 
 void Coprocessor::field_request(Window& window, int code, uint32_t offset, int width,
-                                uint32_t value, RequestResult& result) {
-    uint64_t end = static_cast<uint64_t>(offset) + static_cast<uint64_t>(width);
-    if (offset > 2047 || end > 8u * static_cast<uint64_t>(window.length)) {
-        refuse(window, result);
-        return;
-    }
+                                uint32_t value, const RequestDescription& description,
+                                RequestResult& result) {
+    Access access;
+    access.words = description.all_words();
+    read_words(window, access, result);
 
     int first = static_cast<int>(offset / 8);
-    int last  = static_cast<int>((end - 1) / 8);
-
-    Access access;
-    for (int i = first; i <= last; ++i)
-        access.used[static_cast<size_t>(word_of(window.start + i))] = true;
-    read_words(window, access, result);
+    int last  = first + description.bytes - 1;
 
     uint64_t bits = 0;
     for (int i = first; i <= last; ++i)
         bits = (bits << 8) | access.bytes[static_cast<size_t>((window.start + i) & 255)];
 
-    int      tail = 8 * (last + 1) - static_cast<int>(end);
+    int      tail = 8 * (last + 1) - static_cast<int>(offset) - width;
     uint64_t mask = (width == 32) ? 0xFFFFFFFFull : ((1ull << width) - 1);
 
     if (code == request_extract) {
@@ -165,7 +252,7 @@ void Coprocessor::field_request(Window& window, int code, uint32_t offset, int w
     }
 
     bits = (bits & ~(mask << tail)) | ((static_cast<uint64_t>(value) & mask) << tail);
-    std::array<uint8_t, 256> next = access.bytes;
+    std::array<uint8_t, window_bytes> next = access.bytes;
     for (int i = last; i >= first; --i) {
         next[static_cast<size_t>((window.start + i) & 255)] = static_cast<uint8_t>(bits);
         bits >>= 8;
@@ -173,52 +260,21 @@ void Coprocessor::field_request(Window& window, int code, uint32_t offset, int w
     write_words(window, access, next);
 }
 
-void Coprocessor::move_request(Window& window, int code, uint32_t offset, int size,
-                               uint32_t value, RequestResult& result) {
-    int start  = window.start;
-    int length = window.length;
-    int n      = size;
-    int p      = static_cast<int>(offset);
-
+void Coprocessor::move_request(Window& window, int code, uint32_t offset, int size, uint32_t value,
+                               const RequestDescription& description, RequestResult& result) {
+    int  start  = window.start;
+    int  length = window.length;
+    int  n      = size;
+    int  p      = static_cast<int>(offset);
     bool insert = code == request_insert;
-    if (offset > 255 || (insert && (p > length || length + n > 256)) ||
-        (!insert && p + n > length)) {
-        refuse(window, result);
-        return;
-    }
-
-    // span start, span size and new start
-    bool front = insert ? (p <= length - p) : (p <= length - p - n);
-    int  first = 0;
-    int  span  = 0;
-    int  moved = 0;
-    if (insert && front) {
-        first = start - n;
-        span  = p + n;
-        moved = start - n;
-    } else if (insert) {
-        first = start + p;
-        span  = length - p + n;
-        moved = start;
-    } else if (front) {
-        first = start;
-        span  = p + n;
-        moved = start + n;
-    } else {
-        first = start + p;
-        span  = length - p;
-        moved = start;
-    }
-    first &= 255;
+    bool front  = description.front;
 
     Access access;
-    for (int i = 0; i < span; ++i)
-        access.used[static_cast<size_t>(word_of(first + i))] = true;
-    result.slots = span_slots(first, span);
+    access.words = description.all_words();
     read_words(window, access, result);
 
-    const std::array<uint8_t, 256>& old = access.bytes;
-    std::array<uint8_t, 256>        next = old;
+    const std::array<uint8_t, window_bytes>& old  = access.bytes;
+    std::array<uint8_t, window_bytes>        next = old;
     auto at = [](int byte) { return static_cast<size_t>(byte & 255); };
 
     if (insert) {
@@ -236,7 +292,6 @@ void Coprocessor::move_request(Window& window, int code, uint32_t offset, int si
         }
         for (int j = 0; j < n; ++j)
             next[at(start + (front ? p - n : p) + j)] = inserted[j];
-        window.length = length + n;
     } else {
         if (front) {
             for (int j = 0; j < p; ++j)
@@ -245,42 +300,48 @@ void Coprocessor::move_request(Window& window, int code, uint32_t offset, int si
             for (int j = 0; j < length - p - n; ++j)
                 next[at(start + p + j)] = old[at(start + p + n + j)];
         }
-        window.length = length - n;
     }
 
     write_words(window, access, next);
-    window.start = moved & 255;
+    window.start  = description.start;
+    window.length = description.length;
 }
 
 RequestResult Coprocessor::request(int index, int code, uint32_t offset, int size,
                                    uint32_t value) {
-    Window&       window = windows_[static_cast<size_t>(index)];
-    RequestResult result;
+    Window&            window      = windows_[static_cast<size_t>(index)];
+    RequestDescription description = describe_request(code, offset, size, window.start, window.length);
+    RequestResult      result;
     ++counters_.requests;
 
-    switch (code) {
-    case request_extract:
-    case request_modify:
-        field_request(window, code, offset, size, value, result);
-        break;
-    case request_insert:
-    case request_delete:
-        move_request(window, code, offset, size, value, result);
-        break;
-    case request_length:
-        result.data = (static_cast<uint32_t>(window.start) << 16) |
-                      static_cast<uint32_t>(window.length);
-        break;
-    case request_release:
-        result.data   = window.status();
-        result.start  = window.start;
-        result.length = window.length;
-        result.action = (value & 3) == 0 ? 0 : 1;
-        break;
-    default:
-        break;
+    if (description.refused) {
+        refuse(window, result);
+    } else {
+        switch (code) {
+        case request_extract:
+        case request_modify:
+            field_request(window, code, offset, size, value, description, result);
+            break;
+        case request_insert:
+        case request_delete:
+            move_request(window, code, offset, size, value, description, result);
+            break;
+        case request_length:
+            result.data = (static_cast<uint32_t>(window.start) << 16) |
+                          static_cast<uint32_t>(window.length);
+            break;
+        case request_release:
+            result.data   = window.status();
+            result.start  = window.start;
+            result.length = window.length;
+            result.action = (value & 3) == 0 ? 0 : 1;
+            break;
+        default:
+            break;
+        }
     }
 
+    result.slots = description.slots;
     counters_.slots += static_cast<uint64_t>(result.slots);
     return result;
 }
@@ -289,20 +350,21 @@ RequestResult Coprocessor::request(int index, int code, uint32_t offset, int siz
 // Rewriter read
 // ----------------------------------------------------------------------------
 
-// The rewriter streams words from the start word, so a header that leaves
-// less than a word of the window free and has an unaligned start reads its
-// first word twice.
+// The rewriter streams codewords from the start codeword, so a header that
+// leaves less than a codeword of the window free and has an unaligned start
+// reads its first codeword twice.
 HeaderRead Coprocessor::read_header(int index) {
     Window&    window = windows_[static_cast<size_t>(index)];
     HeaderRead read;
     if (window.length == 0)
         return read;
 
-    std::array<WordData, window_words> decoded{};
-    read.words = span_words(window.start, window.length);
-    for (int i = 0; i < read.words; ++i) {
-        int word = (window.start / word_bytes + i) % window_words;
-        if (check_word(window, word, decoded[static_cast<size_t>(word)]) == EccStatus::uncorrectable)
+    std::array<CodewordData, window_codewords> decoded{};
+    read.codewords = span_codewords(window.start, window.length);
+    for (int i = 0; i < read.codewords; ++i) {
+        int codeword = (window.start / codeword_bytes + i) % window_codewords;
+        if (check_codeword(window, codeword, decoded[static_cast<size_t>(codeword)]) ==
+            EccStatus::uncorrectable)
             read.uncorrectable = true;
     }
 
@@ -310,7 +372,7 @@ HeaderRead Coprocessor::read_header(int index) {
     for (int i = 0; i < window.length; ++i) {
         int byte = (window.start + i) & 255;
         read.bytes[static_cast<size_t>(i)] =
-            decoded[static_cast<size_t>(byte / word_bytes)][static_cast<size_t>(byte % word_bytes)];
+            decoded[static_cast<size_t>(byte / codeword_bytes)][static_cast<size_t>(byte % codeword_bytes)];
     }
     return read;
 }

@@ -1,6 +1,6 @@
 // ============================================================================
 // ecc.cpp
-// SECDED code of the 72-bit window word
+// SECDED code of the 72-bit window codeword
 // ============================================================================
 #include "ecc.hpp"
 
@@ -37,10 +37,10 @@ const Positions& positions() {
 }
 
 size_t data_byte(int bit) {
-    return static_cast<size_t>(word_bytes - 1 - bit / 8);
+    return static_cast<size_t>(codeword_bytes - 1 - bit / 8);
 }
 
-bool data_bit(const WordData& data, int bit) {
+bool data_bit(const CodewordData& data, int bit) {
     return (data[data_byte(bit)] >> (bit % 8)) & 1;
 }
 
@@ -55,7 +55,7 @@ int parity(unsigned value) {
 // ----------------------------------------------------------------------------
 
 // Check bits 6:0 are the XOR of the positions of all set data bits.
-uint8_t ecc_encode(const WordData& data) {
+uint8_t ecc_encode(const CodewordData& data) {
     const Positions& table = positions();
     unsigned         low   = 0;
     int              ones  = 0;
@@ -69,15 +69,15 @@ uint8_t ecc_encode(const WordData& data) {
     return static_cast<uint8_t>(low | (overall ? overall_bit : 0u));
 }
 
-EccStatus ecc_decode(const StoredWord& word, WordData& data) {
-    data = word.data;
+EccStatus ecc_decode(const StoredCodeword& codeword, CodewordData& data) {
+    data = codeword.data;
 
     int data_parity = 0;
-    for (uint8_t byte : word.data)
+    for (uint8_t byte : codeword.data)
         data_parity ^= parity(byte);
 
-    unsigned syndrome = (ecc_encode(word.data) ^ word.check) & (overall_bit - 1);
-    int      overall  = data_parity ^ parity(word.check);
+    unsigned syndrome = (ecc_encode(codeword.data) ^ codeword.check) & (overall_bit - 1);
+    int      overall  = data_parity ^ parity(codeword.check);
 
     if (syndrome == 0 && overall == 0)
         return EccStatus::clean;
@@ -94,11 +94,11 @@ EccStatus ecc_decode(const StoredWord& word, WordData& data) {
 }
 
 // Bits 63:0 are data, 71:64 check bits 7:0.
-void flip_stored_bit(StoredWord& word, int bit) {
+void flip_stored_bit(StoredCodeword& codeword, int bit) {
     if (bit < data_bits)
-        word.data[data_byte(bit)] ^= static_cast<uint8_t>(1u << (bit % 8));
+        codeword.data[data_byte(bit)] ^= static_cast<uint8_t>(1u << (bit % 8));
     else
-        word.check ^= static_cast<uint8_t>(1u << (bit - data_bits));
+        codeword.check ^= static_cast<uint8_t>(1u << (bit - data_bits));
 }
 
 }  // namespace hvc

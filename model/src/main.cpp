@@ -3,6 +3,7 @@
 // Reference model command line
 // ============================================================================
 #include "crc.hpp"
+#include "cycle.hpp"
 #include "ecc.hpp"
 #include "firmware.hpp"
 #include "ops.hpp"
@@ -23,6 +24,7 @@ namespace {
 void usage() {
     std::cerr << "usage: hvc_model run NAME.stim [-o NAME.expect] [--firmware-dir DIR] [--stats FILE]\n"
                  "       hvc_model ops NAME.ops [-o NAME.ops.expect]\n"
+                 "       hvc_model cycle NAME.ports [-o NAME.cycle]\n"
                  "       hvc_model fcs HEX\n"
                  "       hvc_model ecc HEX\n";
 }
@@ -103,6 +105,12 @@ int command_ops(const std::vector<std::string>& args) {
     return 0;
 }
 
+int command_cycle(const std::vector<std::string>& args) {
+    Options options = read_options(args, false);
+    write_output(options.output, run_cycle(options.input));
+    return 0;
+}
+
 int command_fcs(const std::vector<std::string>& args) {
     std::vector<uint8_t> bytes;
     if (args.size() != 1 || !parse_hex_bytes(args[0], bytes))
@@ -114,9 +122,10 @@ int command_fcs(const std::vector<std::string>& args) {
 
 int command_ecc(const std::vector<std::string>& args) {
     std::vector<uint8_t> bytes;
-    if (args.size() != 1 || !parse_hex_bytes(args[0], bytes) || bytes.size() != static_cast<size_t>(word_bytes))
-        throw ModelError("ecc needs one word of 16 hex digits");
-    WordData data{};
+    if (args.size() != 1 || !parse_hex_bytes(args[0], bytes) ||
+        bytes.size() != static_cast<size_t>(codeword_bytes))
+        throw ModelError("ecc needs one codeword of 16 hex digits");
+    CodewordData data{};
     std::copy(bytes.begin(), bytes.end(), data.begin());
     std::cout << hex_value(ecc_encode(data), 2) << "\n";
     return 0;
@@ -138,6 +147,8 @@ int main(int argc, char** argv) {
             return command_run(rest);
         if (command == "ops")
             return command_ops(rest);
+        if (command == "cycle")
+            return command_cycle(rest);
         if (command == "fcs")
             return command_fcs(rest);
         if (command == "ecc")

@@ -16,8 +16,8 @@ namespace hvc {
 
 namespace {
 
-constexpr int engines = 4;
-constexpr int threads = 8;
+constexpr int engines = Coprocessor::engines;
+constexpr int threads = Coprocessor::threads;
 
 struct ThreadWindows {
     std::deque<int>          held;
@@ -50,7 +50,7 @@ std::string run_ops(const std::string& path) {
             line.expect_size(5, 6);
             injection_engine     = static_cast<int>(line.number(1, 0, engines - 1, "engine"));
             injection.armed      = true;
-            injection.word       = static_cast<int>(line.number(2, 0, window_words - 1, "word"));
+            injection.codeword   = static_cast<int>(line.number(2, 0, window_codewords - 1, "codeword"));
             injection.bits[0]    = static_cast<int>(line.number(4, 0, stored_bits - 1, "bit"));
             if (line[3] == "single") {
                 line.expect_size(5);

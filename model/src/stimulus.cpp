@@ -53,10 +53,10 @@ void read_flags(const Line& line, FrameLine& frame) {
             bool twice  = fields.size() == 4 && fields[0] == "double";
             if (!single && !twice)
                 line.fail("flag '" + flag + "' is not inject=single:WORD:BIT or inject=double:WORD:BIT:BIT");
-            int last_word = window_words - 1;
-            int last_bit  = stored_bits - 1;
+            int last_codeword = window_codewords - 1;
+            int last_bit      = stored_bits - 1;
             frame.injection.armed     = true;
-            frame.injection.word      = inject_number(line, fields[1], last_word, "inject word");
+            frame.injection.codeword  = inject_number(line, fields[1], last_codeword, "inject codeword");
             frame.injection.bit_count = single ? 1 : 2;
             frame.injection.bits[0]   = inject_number(line, fields[2], last_bit, "inject bit");
             if (twice)
