@@ -84,12 +84,12 @@ fi
 
 TB=(tb/models/*.sv tb/top/*.sv)
 
-# The port log refers to the coprocessor inside the RTL, which a stand-in
-# top does not have, and its grant lines need the revised coprocessor's
-# observation ports.
+# The port log and the turn count refer to the coprocessor and engines inside
+# the RTL, which a stand-in top does not have, and the log's grant lines need
+# the revised coprocessor's observation ports.
 DEFINES=()
 if [ -z "$STANDIN" ]; then
-    DEFINES+=(-DHVC_PORT_LOG)
+    DEFINES+=(-DHVC_PORT_LOG -DHVC_TURN_COUNT)
     grep -qE '\bslot_grant\b' rtl/coproc/hvc_coproc.sv 2> /dev/null && DEFINES+=(-DHVC_REVISED_COPROC)
 fi
 
@@ -145,6 +145,7 @@ fi
 RUN=(python3 tb/scripts/run_cases.py --binary "$BINARY_DIR/tb_hvc_top" --firmware-dir "$FIRMWARE"
      --work "$WORK" --jobs "$JOBS")
 [ -n "$COUNTERS" ] && RUN+=(--counters "$COUNTERS")
+[ "$RATE" -eq 1 ] && PLUSARGS="$PLUSARGS +turns"
 [ -n "$PLUSARGS" ] && RUN+=(--plusargs "$PLUSARGS")
 [ -n "$COVERAGE" ] && RUN+=(--coverage-dir "$COVERAGE")
 [[ " $BUILT_DEFINES " == *" -DHVC_PORT_LOG "* ]] && RUN+=(--port-log)
@@ -153,9 +154,11 @@ RUN=(python3 tb/scripts/run_cases.py --binary "$BINARY_DIR/tb_hvc_top" --firmwar
 "${RUN[@]}" "${STIMS[@]}"
 status=$?
 
+# A rate case below its line rate fails the run unless its rate is only
+# measured (rate_report.py).
 if [ "$RATE" -eq 1 ]; then
     for stim in "${STIMS[@]}"; do
-        python3 tb/scripts/rate_report.py "$WORK/logs/$(basename "$stim" .stim).log"
+        python3 tb/scripts/rate_report.py "$WORK/logs/$(basename "$stim" .stim).log" "$stim" || status=1
     done
 fi
 exit $status

@@ -527,30 +527,58 @@ def dr17():
     return case
 
 
-def line_rate_128(name, title, firmware):
-    """128-byte frames back to back on every port for 2 ms, with the rate report."""
+RATE_REPORTS = ["report coproc.slots", "report coproc.bank_conflicts", "report coproc.interlock_stalls",
+                "report coproc.requests", "report port0.tx_frames", "report port1.tx_frames",
+                "report port2.tx_frames", "report port3.tx_frames"]
+
+
+def line_rate(name, title, firmware, frame_bytes):
+    """Frames of one size back to back on every port for 2 ms, with the rate report."""
     case = Case(name, title, firmware)
-    frames = int(2.0e6 / ((128 + 20) * BYTE_NS)) + 20
+    frames = int(2.0e6 / ((frame_bytes + 20) * BYTE_NS)) + 20
     for i in range(frames):
         for port in range(4):
-            case.frame(port, ipv4(port, 124, 64, i & 0xFFFF, tos=i & 0xFF), 12)
-    case.directives = ["budget_us 20000", "report coproc.slots", "report coproc.bank_conflicts",
-                       "report coproc.interlock_stalls", "report coproc.requests",
-                       "report port0.tx_frames", "report port1.tx_frames", "report port2.tx_frames",
-                       "report port3.tx_frames"]
+            case.frame(port, ipv4(port, frame_bytes - 4, 64, i & 0xFFFF, tos=i & 0xFF), 12)
+    case.directives = ["budget_us 20000"] + RATE_REPORTS
     return case
 
 
 def rate_ten_request():
-    return line_rate_128("rate_ten_request",
-                         "Line rate of 128-byte frames on every port for 2 ms, ten requests per packet",
-                         "ten_request")
+    return line_rate("rate_ten_request",
+                     "Line rate of 128-byte frames on every port for 2 ms, ten requests per packet",
+                     "ten_request", 128)
 
 
 def rate_mid_edit():
-    return line_rate_128("rate_mid_edit",
-                         "Line rate of 128-byte frames on every port for 2 ms, ten edits near byte 64",
-                         "mid_edit")
+    return line_rate("rate_mid_edit",
+                     "Line rate of 128-byte frames on every port for 2 ms, ten edits near byte 64",
+                     "mid_edit", 128)
+
+
+def rate_64():
+    return line_rate("rate_64", "Line rate of 64-byte frames on every port for 2 ms, reference program",
+                     "reference", 64)
+
+
+def rate_1518():
+    return line_rate("rate_1518", "Line rate of 1518-byte frames on every port for 2 ms, reference program",
+                     "reference", 1518)
+
+
+def rate_mixed():
+    case = Case("rate_mixed", "Line rate of 128- to 1518-byte frames on every port for 2 ms, reference program",
+                "reference")
+    rng = random.Random(130)
+    for port in range(4):
+        i = 0
+        while case.port_time(port) < 2.0e6:
+            case.frame(port, ipv4(port, rng.randint(128, 1518) - 4, 64, i & 0xFFFF, tos=i & 0xFF), 12)
+            i += 1
+        for _ in range(20):
+            case.frame(port, ipv4(port, rng.randint(128, 1518) - 4, 64, i & 0xFFFF, tos=i & 0xFF), 12)
+            i += 1
+    case.directives = ["budget_us 20000"] + RATE_REPORTS
+    return case
 
 
 def trace_capture():
@@ -653,7 +681,7 @@ def trace_readout_rate():
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
-    rate_mid_edit, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
+    rate_mid_edit, rate_64, rate_1518, rate_mixed, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
     trace_conflict_trigger, trace_memory_reset, trace_readout_rate, phy_interrupt,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),

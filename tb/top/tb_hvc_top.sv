@@ -2069,6 +2069,13 @@ module tb_hvc_top;
                        port[2].phy.gap_smallest, port[2].phy.gap_largest);
         report_ingress(3, port[3].phy.frames_started, port[3].phy.first_start, port[3].phy.last_start,
                        port[3].phy.gap_smallest, port[3].phy.gap_largest);
+`ifdef HVC_TURN_COUNT
+        if (turns_enabled)
+            report_turns();
+`else
+        if ($test$plusargs("turns"))
+            fail("turns: this build has no engine probes");
+`endif
         $display("host: %0d frames sent, %0d responses, %0d attention frames", host.frames_sent,
                  host.responses, host.attention_frames);
         $display("sdram: %0d errors, %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
@@ -2201,6 +2208,167 @@ module tb_hvc_top;
             $fclose(file);
         end
     endtask
+`endif
+
+    // ------------------------------------------------------------------------
+    // Engine issue turns
+    // ------------------------------------------------------------------------
+
+    // A skipped turn is classed at its fetch cycle and a fetched one at its
+    // commit four cycles later, still before the thread's next turn. An
+    // instruction counts at the turn that retires it, so the turn that sends a
+    // blocking request counts as blocked. A netlist build has no engine to
+    // probe, so the count is built only with HVC_TURN_COUNT.
+`ifdef HVC_TURN_COUNT
+    `define HVC_ENGINE(e) dut.subsystem.lane[e].core
+
+    localparam int TURN_INSTRUCTION = 0;
+    localparam int TURN_RESPONSE    = 1;
+    localparam int TURN_QUEUE       = 2;
+    localparam int TURN_OTHER       = 3;
+    localparam int TURN_PACKET      = 4;
+
+    localparam int FIGURE_TURNS        = 0;
+    localparam int FIGURE_INSTRUCTIONS = 1;
+    localparam int FIGURE_BLOCKED      = 2;
+    localparam int FIGURE_QUEUE        = 3;
+    localparam int FIGURE_OTHER        = 4;
+
+    bit     turns_enabled;
+    bit     packet_open    [4][8];
+    int     packet_turns   [4][8][4];   // open packet of each thread, by class
+    longint figure_sum     [4][5];      // closed packets
+    int     figure_max     [4][5];
+    longint turn_packets   [4];
+    longint turn_waiting   [4];
+    longint turn_cycles    [4];
+    longint turn_classed   [4];
+    longint turn_retired   [4];
+
+    initial turns_enabled = $test$plusargs("turns");
+
+    function automatic void clear_turns(int e);
+        for (int t = 0; t < 8; t++) begin
+            packet_open[e][t] = 1'b0;
+            for (int k = 0; k < 4; k++) packet_turns[e][t][k] = 0;
+        end
+        for (int f = 0; f < 5; f++) begin
+            figure_sum[e][f] = 0;
+            figure_max[e][f] = 0;
+        end
+        turn_packets[e] = 0;
+        turn_waiting[e] = 0;
+        turn_cycles[e]  = 0;
+        turn_classed[e] = 0;
+        turn_retired[e] = 0;
+    endfunction
+
+    function automatic void class_turn(int e, int thread, int kind);
+        turn_classed[e]++;
+        if (kind == TURN_INSTRUCTION)
+            turn_retired[e]++;
+        if (kind == TURN_PACKET)
+            turn_waiting[e]++;
+        else if (packet_open[e][thread])
+            packet_turns[e][thread][kind]++;
+    endfunction
+
+    function automatic void close_packet(int e, int thread);
+        int figures [5];
+        if (!packet_open[e][thread])
+            return;
+        figures[FIGURE_TURNS]        = packet_turns[e][thread][TURN_INSTRUCTION] + packet_turns[e][thread][TURN_RESPONSE]
+                                     + packet_turns[e][thread][TURN_QUEUE] + packet_turns[e][thread][TURN_OTHER];
+        figures[FIGURE_INSTRUCTIONS] = packet_turns[e][thread][TURN_INSTRUCTION];
+        figures[FIGURE_BLOCKED]      = packet_turns[e][thread][TURN_RESPONSE] + packet_turns[e][thread][TURN_QUEUE];
+        figures[FIGURE_QUEUE]        = packet_turns[e][thread][TURN_QUEUE];
+        figures[FIGURE_OTHER]        = packet_turns[e][thread][TURN_OTHER];
+        for (int f = 0; f < 5; f++) begin
+            figure_sum[e][f] += figures[f];
+            if (figures[f] > figure_max[e][f])
+                figure_max[e][f] = figures[f];
+        end
+        turn_packets[e]++;
+        packet_open[e][thread] = 1'b0;
+    endfunction
+
+    function automatic void open_packet(int e, int thread);
+        packet_open[e][thread] = 1'b1;
+        for (int k = 0; k < 4; k++) packet_turns[e][thread][k] = 0;
+    endfunction
+
+    for (genvar e = 0; e < 4; e++) begin : turn_probe
+        always @(negedge dut.clk_core) begin
+            int turn;
+            int thread;
+            if (!turns_enabled) begin
+            end else if (`HVC_ENGINE(e).reset || !`HVC_ENGINE(e).running) begin
+                clear_turns(e);
+            end else if (`HVC_ENGINE(e).clock_enable) begin
+                turn_cycles[e]++;
+
+                // skipped turn
+                turn = int'(`HVC_ENGINE(e).turn);
+                if (!`HVC_ENGINE(e).fetch)
+                    class_turn(e, turn,
+                               `HVC_ENGINE(e).trapped[turn]                                   ? TURN_OTHER
+                             : `HVC_ENGINE(e).waiting[turn] && `HVC_ENGINE(e).queue_empty[turn] ? TURN_PACKET
+                             : `HVC_ENGINE(e).issued[turn] && !`HVC_ENGINE(e).answered[turn]   ? TURN_RESPONSE
+                             :                                                                   TURN_OTHER);
+
+                // fetched turn at commit
+                thread = int'(`HVC_ENGINE(e).c4_thread);
+                if (!`HVC_ENGINE(e).commit) begin
+                end else if (`HVC_ENGINE(e).trap) begin
+                    class_turn(e, thread, TURN_OTHER);
+                end else if (`HVC_ENGINE(e).c4_packet_wait) begin
+                    close_packet(e, thread);
+                    if (`HVC_ENGINE(e).packet_pop) begin
+                        open_packet(e, thread);
+                        class_turn(e, thread, TURN_INSTRUCTION);
+                    end else begin
+                        class_turn(e, thread, TURN_PACKET);
+                    end
+                end else if (`HVC_ENGINE(e).retire) begin
+                    class_turn(e, thread, TURN_INSTRUCTION);
+                end else if (`HVC_ENGINE(e).c4_request) begin
+                    class_turn(e, thread, !`HVC_ENGINE(e).send && !`HVC_ENGINE(e).request_space[thread]
+                                          ? TURN_QUEUE : TURN_RESPONSE);
+                end else begin
+                    class_turn(e, thread, TURN_OTHER);
+                end
+            end
+        end
+    end
+
+    function automatic real per_packet(int e, int figure);
+        return turn_packets[e] == 0 ? 0.0 : real'(figure_sum[e][figure]) / real'(turn_packets[e]);
+    endfunction
+
+    // Up to four fetched turns are still in the pipeline at the end. The
+    // retired turns must match the engine's own instruction counter.
+    function automatic void report_turns();
+        longint instructions [4];
+        instructions[0] = longint'(`HVC_ENGINE(0).instructions);
+        instructions[1] = longint'(`HVC_ENGINE(1).instructions);
+        instructions[2] = longint'(`HVC_ENGINE(2).instructions);
+        instructions[3] = longint'(`HVC_ENGINE(3).instructions);
+        for (int e = 0; e < 4; e++) begin
+            $display("turns engine %0d program %s: %0d packets, turns %0.2f mean %0d max, instructions %0.2f mean %0d max, blocked %0.2f mean %0d max, queue full %0.2f mean %0d max, other %0d, waiting %0.2f mean",
+                     e, firmware, turn_packets[e], per_packet(e, FIGURE_TURNS), figure_max[e][FIGURE_TURNS],
+                     per_packet(e, FIGURE_INSTRUCTIONS), figure_max[e][FIGURE_INSTRUCTIONS],
+                     per_packet(e, FIGURE_BLOCKED), figure_max[e][FIGURE_BLOCKED],
+                     per_packet(e, FIGURE_QUEUE), figure_max[e][FIGURE_QUEUE], figure_sum[e][FIGURE_OTHER],
+                     turn_packets[e] == 0 ? 0.0 : real'(turn_waiting[e]) / real'(turn_packets[e]));
+            if (turn_cycles[e] - turn_classed[e] < 0 || turn_cycles[e] - turn_classed[e] > 4)
+                fail($sformatf("turns: engine %0d classed %0d of %0d turns", e, turn_classed[e], turn_cycles[e]));
+            if (turn_retired[e] != instructions[e])
+                fail($sformatf("turns: engine %0d retired %0d instructions, ENGINE_INSTRUCTIONS counted %0d", e,
+                               turn_retired[e], instructions[e]));
+        end
+    endfunction
+
+    `undef HVC_ENGINE
 `endif
 
     // ------------------------------------------------------------------------
