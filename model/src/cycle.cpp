@@ -646,7 +646,8 @@ void Issue::take_inputs(int64_t cycle, const Inputs& inputs) {
         }
     }
 
-    // Byte offsets and sizes use the low bits of the port fields.
+    // Edit sizes use the low bits of the size field. An edit offset above 255
+    // is kept whole, so that it is refused as the specification's range error.
     for (int engine = 0; engine < engines; ++engine) {
         const Event* line = inputs.request[static_cast<size_t>(engine)];
         if (!line)
@@ -661,7 +662,7 @@ void Issue::take_inputs(int64_t cycle, const Inputs& inputs) {
         Request request;
         request.taken  = cycle;
         request.code   = line->code;
-        request.offset = edit ? (line->offset & 0xFF) : line->offset;
+        request.offset = line->offset;
         request.size   = (edit ? (line->size & 7) : line->size) + 1;
         state.queue.push_back(request);
     }
