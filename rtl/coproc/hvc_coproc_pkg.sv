@@ -17,6 +17,95 @@ package hvc_coproc_pkg;
     localparam logic [2:0] CODE_RELEASE = 3'd5;
 
     // ------------------------------------------------------------------------
+    // Sizes
+    // ------------------------------------------------------------------------
+
+    localparam int ENGINES        = 4;
+    localparam int THREADS        = 8;
+    localparam int GLOBAL_THREADS = 32;
+    localparam int BANKS          = 8;
+    localparam int PATHS          = 2;
+    localparam int PORTS          = 8;
+    localparam int RESPONSES      = 8;
+
+    localparam logic [7:0] LOAD_START = 8'd32;
+
+    // ------------------------------------------------------------------------
+    // Request sums
+    // ------------------------------------------------------------------------
+
+    // Sums of the request fields alone, formed before the queue so that the
+    // describer adds only the window's start and length.
+    typedef struct packed {
+        logic [8:0] field_last;     // (o + w - 1) div 8
+        logic [8:0] place_last;     // p + n - 1
+        logic [9:0] front_limit;    // front moves when at most L
+        logic [7:0] front_reach;    // front span end less start
+    } request_sums_t;
+
+    function automatic request_sums_t request_sums(input logic [2:0] code, input logic [10:0] offset,
+                                                   input logic [4:0] size);
+        request_sums_t sums;
+        logic [7:0]    place;
+        logic [3:0]    bytes;
+        place             = offset[7:0];
+        bytes             = 4'(size[2:0]) + 4'd1;
+        sums.field_last   = 9'((12'(offset) + 12'(size)) >> 3);
+        sums.place_last   = 9'(place) + 9'(size[2:0]);
+        sums.front_limit  = code == CODE_INSERT ? {1'b0, place, 1'b0} : {1'b0, place, 1'b0} + 10'(bytes);
+        sums.front_reach  = code == CODE_INSERT ? place - 8'd1 : sums.place_last[7:0];
+        return sums;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Slot record, valid in AD
+    // ------------------------------------------------------------------------
+
+    // Start and length are the window's before the request, and the words of
+    // a slot run from first_word upwards in ring order.
+    typedef struct packed {
+        logic        valid;
+        logic [2:0]  code;
+        logic [1:0]  engine;
+        logic [2:0]  thread;
+        logic        buffer;
+        logic        second;
+        logic        refused;
+        logic [7:0]  start;
+        logic [8:0]  length;
+        logic [10:0] offset;
+        logic [4:0]  size;
+        logic [31:0] value;
+        logic        front;
+        logic [3:0]  first_word;
+        logic [3:0]  word_count;
+        logic [7:0]  read_lanes;
+        logic [7:0]  write_lanes;
+    } slot_record_t;
+
+    // ------------------------------------------------------------------------
+    // Slot results
+    // ------------------------------------------------------------------------
+
+    // Registered at the end of EC, so valid in MV
+    typedef struct packed {
+        logic        valid;
+        logic [1:0]  engine;
+        logic [2:0]  thread;
+        logic        buffer;
+        logic [4:0]  corrected_count;
+        logic [4:0]  uncorrectable_count;
+    } ecc_result_t;
+
+    // Valid in MV, and 0 for a refused EXTRACT
+    typedef struct packed {
+        logic        valid;
+        logic [1:0]  engine;
+        logic [2:0]  thread;
+        logic [31:0] data;
+    } field_result_t;
+
+    // ------------------------------------------------------------------------
     // ECC code
     // ------------------------------------------------------------------------
 

@@ -19,11 +19,13 @@ module hvc_coproc_registers (
     input  logic          count_request,
     input  logic          count_slot,
     input  logic [3:0]    count_conflicts,
-    input  logic [5:0]    count_interlocks,
-    input  logic [3:0]    count_corrected,
-    input  logic [3:0]    count_uncorrectable,
+    input  logic [15:0]   count_interlocks,
+    input  logic [4:0]    count_slot_corrected,
+    input  logic [4:0]    count_slot_uncorrectable,
+    input  logic [1:0]    count_read_corrected,
+    input  logic [1:0]    count_read_uncorrectable,
     input  logic          count_range,
-    input  logic [3:0]    count_starved,
+    input  logic          count_starved,
 
     // Settings
     output logic [7:0]    header_depth,
@@ -129,8 +131,10 @@ module hvc_coproc_registers (
             slots             <= slots + 32'(count_slot);
             bank_conflicts    <= bank_conflicts + 32'(count_conflicts);
             interlock_stalls  <= interlock_stalls + 32'(count_interlocks);
-            ecc_corrected     <= ecc_corrected + 32'(count_corrected);
-            ecc_uncorrectable <= ecc_uncorrectable + 32'(count_uncorrectable);
+            ecc_corrected     <= ecc_corrected + 32'(count_slot_corrected) + 32'(count_read_corrected[0]) +
+                                 32'(count_read_corrected[1]);
+            ecc_uncorrectable <= ecc_uncorrectable + 32'(count_slot_uncorrectable) +
+                                 32'(count_read_uncorrectable[0]) + 32'(count_read_uncorrectable[1]);
             range_errors      <= range_errors + 32'(count_range);
             starved           <= starved + 32'(count_starved);
         end

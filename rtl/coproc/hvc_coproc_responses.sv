@@ -1,68 +1,71 @@
 // ============================================================================
 // hvc_coproc_responses.sv
-// Held responses and response credits per engine
+// Held responses per engine in grant order
 // ============================================================================
 
-module hvc_coproc_responses (
+module hvc_coproc_responses
+    import hvc_coproc_pkg::*;
+(
     input  logic                  clock,
     input  logic                  reset,
     input  logic [3:0]            engine_enable,
 
-    input  logic                  push,
-    input  logic [1:0]            push_engine,
-    input  logic [2:0]            push_thread,
-    input  logic [31:0]           push_word,
-    input  logic [3:0]            granted,
+    // Entry at the end of MV, its data one cycle later
+    input  logic                  write,
+    input  logic [1:0]            write_engine,
+    input  logic [2:0]            write_thread,
+    input  logic                  fill,
+    input  logic [1:0]            fill_engine,
+    input  logic [31:0]           fill_word,
 
     output logic [3:0]            response_valid,
     output logic [3:0][2:0]       response_thread,
     output logic [3:0][31:0]      response_data,
-    output logic [3:0]            credit_ok
+    output logic [3:0]            taken
 );
 
-    // Every responding request holds a credit from its grant until its
-    // response is taken, so the eight entries never overflow while an engine
-    // is gated.
-    localparam int DEPTH = 8;
+    // A responding request keeps its thread busy until its response is
+    // taken, so an engine never has more than eight entries.
+    for (genvar e = 0; e < ENGINES; e++) begin : engine
 
-    for (genvar e = 0; e < 4; e++) begin : engine
-
-        logic [34:0] memory [DEPTH];
+        logic [2:0]  thread_memory [RESPONSES];
+        logic [31:0] data_memory [RESPONSES];
         logic [2:0]  write_pointer;
+        logic [2:0]  fill_pointer;
         logic [2:0]  read_pointer;
         logic [3:0]  count;
-        logic [3:0]  outstanding;
-        logic        write;
-        logic        taken;
+        logic        push;
+        logic        filling;
 
-        assign write = push && push_engine == 2'(e);
-        assign taken = response_valid[e] && engine_enable[e];
+        assign push     = write && write_engine == 2'(e);
+        assign filling  = fill && fill_engine == 2'(e);
+        assign taken[e] = response_valid[e] && engine_enable[e];
 
-        always_ff @(posedge clock)
-            if (write)
-                memory[write_pointer] <= {push_thread, push_word};
+        always_ff @(posedge clock) begin
+            if (push)
+                thread_memory[write_pointer] <= write_thread;
+            if (filling)
+                data_memory[fill_pointer] <= fill_word;
+        end
 
         always_ff @(posedge clock)
             if (reset) begin
                 write_pointer <= '0;
                 read_pointer  <= '0;
                 count         <= '0;
-                outstanding   <= '0;
             end else begin
-                if (write)
-                    write_pointer <= write_pointer + 3'd1;
-                if (taken)
-                    read_pointer <= read_pointer + 3'd1;
-                count       <= count + {3'b0, write} - {3'b0, taken};
-                outstanding <= outstanding + {3'b0, granted[e]} - {3'b0, taken};
+                write_pointer <= write_pointer + 3'(push);
+                read_pointer  <= read_pointer + 3'(taken[e]);
+                count         <= count + 4'(push) - 4'(taken[e]);
             end
 
-        assign response_valid[e]                     = count != 4'd0;
-        assign {response_thread[e], response_data[e]} = memory[read_pointer];
+        always_ff @(posedge clock)
+            fill_pointer <= write_pointer;
 
-        // Eligibility computed now is used for next cycle's grant, while this
-        // cycle's grant may still add one.
-        assign credit_ok[e] = outstanding <= 4'(DEPTH - 2);
+        // The entry being filled is shown straight from its data.
+        assign response_valid[e]  = count != '0;
+        assign response_thread[e] = thread_memory[read_pointer];
+        assign response_data[e]   = filling && fill_pointer == read_pointer ? fill_word : data_memory[read_pointer];
 
     end
 

@@ -628,27 +628,26 @@ def trace_stall_trigger():
     for i in range(4, 44):
         for port in range(4):
             case.frame(port, ipv4(port, rng.choice([60, 64, 128]), 64, i, tos=rng.randint(0, 255)), 12)
-    # The model gives no stall cycles, so the testbench checks the trigger by
-    # its rules on the records read back. The first record at the threshold
-    # has exactly 95 stall cycles and many before it have fewer but not none,
-    # so a strict comparison would be seen.
+    # The first record at the threshold has exactly 95 stall cycles and many
+    # before it have fewer but not none, so a strict comparison would be seen.
     case.directives = ["write 0x0005000C 95", "trace 0x00000004 12"]
     return case
 
 
 def trace_conflict_trigger():
     case = Case("trace_conflict_trigger", "Trace trigger on the first bank conflict, stopped at the trigger record",
-                "mid_edit")
+                "ten_request")
     case.head = ["ppm 0 -50", "ppm 1 0", "ppm 2 100", "ppm 3 50"]
     rng = random.Random(120)
-    # The frames far apart meet stalls and interlocks but no bank conflict;
-    # the back-to-back inserts after them meet conflicts.
+    # Frames far apart leave every request alone. Back-to-back short frames
+    # with ten requests each then keep bank 2 busy, so rewriter reads starve
+    # and the empty grants they reserve hold eligible requests back.
     for i in range(6):
         for port in range(4):
-            case.frame(port, other(port, rng.choice([84, 100, 128]), i), 3000)
-    for i in range(6, 36):
+            case.frame(port, ipv4(port, 128, 64, i), 3000)
+    for i in range(6, 46):
         for port in range(4):
-            case.frame(port, other(port, rng.choice([84, 100, 127, 128, 160, 200]), i), 12)
+            case.frame(port, ipv4(port, rng.choice([60, 64, 128]), 64, i, tos=rng.randint(0, 255)), 12)
     # a post-trigger count of 0 stops the capture at the trigger record itself
     case.directives = ["trace 0x00000008 0"]
     return case

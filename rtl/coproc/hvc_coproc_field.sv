@@ -1,0 +1,150 @@
+// ============================================================================
+// hvc_coproc_field.sv
+// Rotate-and-mask path of fields and inserted bytes
+// ============================================================================
+
+module hvc_coproc_field
+    import hvc_coproc_pkg::*;
+(
+    input  logic                  clock,
+    input  logic                  reset,
+
+    // Request of the slot, RD stage
+    input  logic                  request_valid,
+    input  logic                  request_second,
+    input  logic [2:0]            request_code,
+    input  logic                  request_refused,
+    input  logic [1:0]            request_engine,
+    input  logic [2:0]            request_thread,
+    input  logic [7:0]            request_start,
+    input  logic [10:0]           request_offset,
+    input  logic [4:0]            request_size,
+    input  logic [31:0]           request_value,
+    input  logic                  request_front,
+
+    // Patterns for the lanes, EC stage
+    output logic [63:0]           value_pattern,
+    output logic [63:0]           mask_pattern,
+
+    // Field bytes of the lanes, MV stage
+    input  logic [7:0][127:0]     field_words,
+
+    // Extract result, after MV
+    output logic                  field_valid,
+    output logic [1:0]            field_engine,
+    output logic [2:0]            field_thread,
+    output logic [31:0]           field_data
+);
+
+    // Codeword bit 63 - q is bit q of a ring of eight bytes that every
+    // codeword maps onto, byte k of the ring holding the window bytes equal
+    // to k modulo 8.  A field or an insert of up to eight bytes fits in the
+    // ring once, and each lane takes its own bytes of it.
+
+    // ------------------------------------------------------------------------
+    // RD: field end and operands
+    // ------------------------------------------------------------------------
+
+    logic        rd_insert;
+    logic        rd_extract;
+    logic [5:0]  rd_field_end;
+    logic [2:0]  rd_insert_end;
+    logic [31:0] rd_width_mask;
+    logic [5:0]  rd_rotate;
+    logic [63:0] rd_value;
+    logic [63:0] rd_mask;
+
+    assign rd_insert  = request_code == CODE_INSERT;
+    assign rd_extract = request_valid && !request_second && request_code == CODE_EXTRACT;
+
+    // Ring bit of the field's last bit, and the ring byte after the last
+    // inserted byte
+    assign rd_field_end  = {request_start[2:0], 3'b0} + request_offset[5:0] + 6'(request_size);
+    assign rd_insert_end = request_start[2:0] + request_offset[2:0] +
+                           (request_front ? 3'd0 : request_size[2:0] + 3'd1);
+    assign rd_width_mask = 32'hFFFF_FFFF >> ~request_size;
+
+    logic unused_request;
+
+    assign unused_request = ^{request_start[7:3], request_offset[10:6]};
+
+    // ------------------------------------------------------------------------
+    // RD: value and mask rotated into the ring
+    // ------------------------------------------------------------------------
+
+    // The operand's bit 0 goes to ring bit end, and the last inserted byte to
+    // ring byte end - 1.
+    assign rd_rotate = rd_insert ? {rd_insert_end, 3'b0} : rd_field_end + 6'd1;
+    assign rd_value  = {32'd0, rd_insert ? request_value : request_value & rd_width_mask};
+    assign rd_mask   = {32'd0, rd_width_mask};
+
+    always_ff @(posedge clock) begin
+        value_pattern <= 64'({rd_value, rd_value} >> rd_rotate);
+        mask_pattern  <= 64'({rd_mask, rd_mask} >> rd_rotate);
+    end
+
+    // ------------------------------------------------------------------------
+    // EC, MV: extract pipeline
+    // ------------------------------------------------------------------------
+
+    logic        ec_extract;
+    logic [1:0]  ec_engine;
+    logic [2:0]  ec_thread;
+    logic [5:0]  ec_field_end;
+    logic [31:0] ec_width_mask;
+    logic        mv_extract;
+    logic [1:0]  mv_engine;
+    logic [2:0]  mv_thread;
+    logic [5:0]  mv_field_end;
+    logic [31:0] mv_width_mask;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            ec_extract <= 1'b0;
+            mv_extract <= 1'b0;
+        end else begin
+            ec_extract <= rd_extract;
+            mv_extract <= ec_extract;
+        end
+
+    always_ff @(posedge clock) begin
+        ec_engine     <= request_engine;
+        ec_thread     <= request_thread;
+        ec_field_end  <= rd_field_end;
+        ec_width_mask <= request_refused ? 32'd0 : rd_width_mask;
+        mv_engine     <= ec_engine;
+        mv_thread     <= ec_thread;
+        mv_field_end  <= ec_field_end;
+        mv_width_mask <= ec_width_mask;
+    end
+
+    // ------------------------------------------------------------------------
+    // MV: field bytes gathered into the ring, rotated and masked
+    // ------------------------------------------------------------------------
+
+    // Only the field's bytes are set in the lanes' field words.
+    logic [1023:0] mv_codewords;
+    logic [63:0]   mv_ring;
+    logic [31:0]   mv_turned;
+
+    assign mv_codewords = field_words;
+
+    always_comb begin
+        mv_ring = '0;
+        for (int c = 0; c < 16; c++)
+            mv_ring = mv_ring | mv_codewords[64 * c +: 64];
+    end
+
+    assign mv_turned = 32'({mv_ring, mv_ring} >> ~mv_field_end);
+
+    always_ff @(posedge clock)
+        if (reset) field_valid <= 1'b0;
+        else       field_valid <= mv_extract;
+
+    always_ff @(posedge clock) begin
+        field_engine <= mv_engine;
+        field_thread <= mv_thread;
+        field_data   <= mv_turned & mv_width_mask;
+    end
+
+endmodule

@@ -1,0 +1,350 @@
+// ============================================================================
+// hvc_coproc_slot.sv
+// Slot record decode into per-lane bank controls
+// ============================================================================
+
+module hvc_coproc_slot
+    import hvc_coproc_pkg::*;
+(
+    input  logic                  clock,
+    input  logic                  reset,
+
+    // Slot record, AD stage
+    input  logic                  slot_valid,
+    input  logic [2:0]            slot_code,
+    input  logic [1:0]            slot_engine,
+    input  logic [2:0]            slot_thread,
+    input  logic                  slot_buffer,
+    input  logic                  slot_second,
+    input  logic                  slot_refused,
+    input  logic [7:0]            slot_start,
+    input  logic [8:0]            slot_length,
+    input  logic [10:0]           slot_offset,
+    input  logic [4:0]            slot_size,
+    input  logic [31:0]           slot_value,
+    input  logic                  slot_front,
+    input  logic [3:0]            slot_first_word,
+    input  logic [7:0]            slot_read_lanes,
+    input  logic [7:0]            slot_write_lanes,
+
+    // Bank accesses of the slot, AD stage
+    output logic [7:0]            lane_read,
+    output logic [7:0]            lane_write,
+    output logic [7:0][6:0]       lane_row,
+
+    // Request of the slot, RD stage
+    output logic                  request_valid,
+    output logic                  request_second,
+    output logic [2:0]            request_code,
+    output logic                  request_refused,
+    output logic [1:0]            request_engine,
+    output logic [2:0]            request_thread,
+    output logic [7:0]            request_start,
+    output logic [10:0]           request_offset,
+    output logic [4:0]            request_size,
+    output logic [31:0]           request_value,
+    output logic                  request_front,
+
+    // Byte selects of each lane, EC stage
+    output logic [7:0][1:0]       lane_check,
+    output logic [7:0][15:0]      lane_moved,
+    output logic [7:0][15:0]      lane_inserted,
+    output logic [7:0][15:0]      lane_modified,
+    output logic [7:0][15:0]      lane_extracted,
+    output logic                  move_up,
+    output logic [2:0]            move_shift,
+
+    // Check results of the lanes, EC stage
+    input  logic [7:0][1:0]       lane_corrected,
+    input  logic [7:0][1:0]       lane_uncorrectable,
+
+    // Check counts of the slot, MV stage
+    output logic                  ecc_valid,
+    output logic [1:0]            ecc_engine,
+    output logic [2:0]            ecc_thread,
+    output logic                  ecc_buffer,
+    output logic [4:0]            ecc_corrected_count,
+    output logic [4:0]            ecc_uncorrectable_count
+);
+
+    // ------------------------------------------------------------------------
+    // AD: bank read of each lane
+    // ------------------------------------------------------------------------
+
+    // Lane b holds the slot's word w with w mod 8 = b, which is in the
+    // upper half of the window when w[3] is set.  That half changes at the
+    // lanes below the first word's lane.
+    logic       ad_active;
+    logic [7:0] ad_below_first;
+
+    assign ad_active      = slot_valid && !slot_refused;
+    assign ad_below_first = ~(8'hFF << slot_first_word[2:0]);
+
+    for (genvar b = 0; b < 8; b++) begin : ad_lane
+        assign lane_read[b]  = ad_active && slot_read_lanes[b];
+        assign lane_write[b] = ad_active && slot_write_lanes[b];
+        assign lane_row[b]   = {slot_engine, slot_thread, slot_buffer, slot_first_word[3] ^ ad_below_first[b]};
+    end
+
+    // ------------------------------------------------------------------------
+    // RD: slot and request registers
+    // ------------------------------------------------------------------------
+
+    // The second slot of an edit keeps the request of the first, whose start
+    // and length are those from before the edit.
+    logic        rd_valid;
+    logic        rd_second;
+    logic [1:0]  rd_engine;
+    logic [2:0]  rd_thread;
+    logic        rd_buffer;
+    logic [3:0]  rd_first_word;
+    logic [7:0]  rd_read_lanes;
+    logic [2:0]  rd_code;
+    logic        rd_refused;
+    logic [7:0]  rd_start;
+    logic [8:0]  rd_length;
+    logic [10:0] rd_offset;
+    logic [4:0]  rd_size;
+    logic [31:0] rd_value;
+    logic        rd_front;
+
+    always_ff @(posedge clock)
+        if (reset) rd_valid <= 1'b0;
+        else       rd_valid <= slot_valid;
+
+    always_ff @(posedge clock) begin
+        rd_second     <= slot_second;
+        rd_engine     <= slot_engine;
+        rd_thread     <= slot_thread;
+        rd_buffer     <= slot_buffer;
+        rd_first_word <= slot_first_word;
+        rd_read_lanes <= lane_read;
+    end
+
+    always_ff @(posedge clock)
+        if (slot_valid && !slot_second) begin
+            rd_code    <= slot_code;
+            rd_refused <= slot_refused;
+            rd_start   <= slot_start;
+            rd_length  <= slot_length;
+            rd_offset  <= slot_offset;
+            rd_size    <= slot_size;
+            rd_value   <= slot_value;
+            rd_front   <= slot_front;
+        end
+
+    assign request_valid   = rd_valid;
+    assign request_second  = rd_second;
+    assign request_code    = rd_code;
+    assign request_refused = rd_refused;
+    assign request_engine  = rd_engine;
+    assign request_thread  = rd_thread;
+    assign request_start   = rd_start;
+    assign request_offset  = rd_offset;
+    assign request_size    = rd_size;
+    assign request_value   = rd_value;
+    assign request_front   = rd_front;
+
+    // ------------------------------------------------------------------------
+    // RD: span and byte ranges of the request
+    // ------------------------------------------------------------------------
+
+    logic       rd_active;
+    logic       rd_extract;
+    logic       rd_modify;
+    logic       rd_insert;
+    logic       rd_delete;
+    logic [7:0] rd_count;
+    logic [7:0] rd_place;
+
+    assign rd_active  = rd_valid && !rd_refused;
+    assign rd_extract = rd_active && rd_code == CODE_EXTRACT;
+    assign rd_modify  = rd_active && rd_code == CODE_MODIFY;
+    assign rd_insert  = rd_active && rd_code == CODE_INSERT;
+    assign rd_delete  = rd_active && rd_code == CODE_DELETE;
+    assign rd_count   = 8'(rd_size[2:0]) + 8'd1;
+    assign rd_place   = rd_offset[7:0];
+
+    // Span start, and the moved and patched bytes as offset and size within
+    // the span.  Patched bytes are the inserted bytes or the field.
+    logic [7:0] span_start;
+    logic [8:0] moved_offset;
+    logic [8:0] moved_size;
+    logic [8:0] patch_offset;
+    logic [8:0] patch_size;
+    logic [2:0] field_bytes;
+
+    assign field_bytes = 3'((6'(rd_offset[2:0]) + 6'(rd_size)) >> 3) + 3'd1;
+
+    always_comb begin
+        span_start   = rd_start + rd_offset[10:3];
+        moved_offset = '0;
+        moved_size   = '0;
+        patch_offset = '0;
+        patch_size   = '0;
+        if (rd_extract || rd_modify)
+            patch_size = 9'(field_bytes);
+        if (rd_insert && rd_front) begin
+            span_start   = rd_start - rd_count;
+            moved_size   = 9'(rd_place);
+            patch_offset = 9'(rd_place);
+            patch_size   = 9'(rd_count);
+        end
+        if (rd_insert && !rd_front) begin
+            span_start   = rd_start + rd_place;
+            moved_offset = 9'(rd_count);
+            moved_size   = rd_length - 9'(rd_place);
+            patch_size   = 9'(rd_count);
+        end
+        if (rd_delete && rd_front) begin
+            span_start   = rd_start;
+            moved_offset = 9'(rd_count);
+            moved_size   = 9'(rd_place);
+        end
+        if (rd_delete && !rd_front) begin
+            span_start = rd_start + rd_place;
+            moved_size = rd_length - 9'(rd_place) - 9'(rd_count);
+        end
+    end
+
+    // Byte positions relative to the slot's first byte, as signed numbers.
+    // The slot starts 0, 1, 2 or 8 words after the span's first word, so the
+    // difference in words is taken modulo 16 before it is widened.
+    logic [3:0]        slot_after_span;
+    logic signed [9:0] span_base;
+    logic signed [9:0] moved_from;
+    logic signed [9:0] moved_to;
+    logic signed [9:0] patch_from;
+    logic signed [9:0] patch_to;
+
+    assign slot_after_span = rd_first_word - span_start[7:4];
+    assign span_base       = $signed(10'(span_start[3:0])) - $signed({2'b0, slot_after_span, 4'b0});
+    assign moved_from      = span_base + $signed({1'b0, moved_offset});
+    assign moved_to        = moved_from + $signed({1'b0, moved_size});
+    assign patch_from      = span_base + $signed({1'b0, patch_offset});
+    assign patch_to        = patch_from + $signed({1'b0, patch_size});
+
+    // Header codewords before the request, as first codeword and count
+    logic [4:0] header_first;
+    logic [5:0] header_codewords;
+
+    assign header_first     = rd_start[7:3];
+    assign header_codewords = rd_length == 9'd0 ? 6'd0 : 6'((10'(rd_start[2:0]) + 10'(rd_length) + 10'd7) >> 3);
+
+    // ------------------------------------------------------------------------
+    // RD: byte selects of each lane
+    // ------------------------------------------------------------------------
+
+    // Bytes [from, to) of a range, as seen from the word that starts at byte
+    // 16 * word of the slot.
+    function automatic logic [15:0] range_bytes(input logic signed [9:0] from, input logic signed [9:0] to,
+                                                input logic [2:0] word);
+        logic signed [5:0] from_word;
+        logic signed [5:0] to_word;
+        logic signed [5:0] this_word;
+        logic [15:0]       bytes;
+        from_word = from[9:4];
+        to_word   = to[9:4];
+        this_word = $signed({3'b0, word});
+        for (int i = 0; i < 16; i++)
+            bytes[i] = (from_word < this_word || (from_word == this_word && 4'(i) >= from[3:0])) &&
+                       (to_word > this_word || (to_word == this_word && 4'(i) < to[3:0]));
+        return bytes;
+    endfunction
+
+    logic [7:0][1:0]  rd_check;
+    logic [7:0][15:0] rd_moved;
+    logic [7:0][15:0] rd_patch;
+
+    for (genvar b = 0; b < 8; b++) begin : rd_lane
+        logic [2:0] word;
+        logic [3:0] window_word;
+
+        assign word        = 3'(b) - rd_first_word[2:0];
+        assign window_word = rd_first_word + 4'(word);
+
+        for (genvar h = 0; h < 2; h++) begin : half
+            logic [4:0] from_first;
+
+            assign from_first     = {window_word, 1'(h)} - header_first;
+            assign rd_check[b][h] = 6'(from_first) < header_codewords;
+        end
+
+        assign rd_moved[b] = range_bytes(moved_from, moved_to, word);
+        assign rd_patch[b] = range_bytes(patch_from, patch_to, word);
+    end
+
+    // ------------------------------------------------------------------------
+    // EC: lane controls
+    // ------------------------------------------------------------------------
+
+    logic       ec_valid;
+    logic [1:0] ec_engine;
+    logic [2:0] ec_thread;
+    logic       ec_buffer;
+    logic       ec_up;
+    logic [2:0] ec_shift;
+
+    always_ff @(posedge clock)
+        if (reset) ec_valid <= 1'b0;
+        else       ec_valid <= rd_valid;
+
+    // A move up takes byte i - n, which is source byte i + 8 - n from the
+    // byte eight below the lane's word, and a move down takes byte i + n,
+    // which is source byte i + n - 1 from the byte above the word's first.
+    always_ff @(posedge clock) begin
+        ec_engine <= rd_engine;
+        ec_thread <= rd_thread;
+        ec_buffer <= rd_buffer;
+        ec_up     <= rd_insert != rd_front;
+        ec_shift  <= rd_insert != rd_front ? ~rd_size[2:0] : rd_size[2:0];
+    end
+
+    // Selects of lanes that the slot does not read stay clear
+    for (genvar b = 0; b < 8; b++) begin : ec_lane
+        always_ff @(posedge clock) begin
+            lane_check[b]     <= rd_read_lanes[b] ? rd_check[b] : 2'b00;
+            lane_moved[b]     <= rd_read_lanes[b] && (rd_insert || rd_delete) ? rd_moved[b] : 16'd0;
+            lane_inserted[b]  <= rd_read_lanes[b] && rd_insert ? rd_patch[b] : 16'd0;
+            lane_modified[b]  <= rd_read_lanes[b] && rd_modify ? rd_patch[b] : 16'd0;
+            lane_extracted[b] <= rd_read_lanes[b] && rd_extract ? rd_patch[b] : 16'd0;
+        end
+    end
+
+    assign move_up    = ec_up;
+    assign move_shift = ec_shift;
+
+    // ------------------------------------------------------------------------
+    // MV: check counts
+    // ------------------------------------------------------------------------
+
+    logic [15:0] ec_corrected_flags;
+    logic [15:0] ec_uncorrectable_flags;
+    logic [4:0]  ec_corrected;
+    logic [4:0]  ec_uncorrectable;
+
+    assign ec_corrected_flags     = lane_corrected;
+    assign ec_uncorrectable_flags = lane_uncorrectable;
+
+    always_comb begin
+        ec_corrected     = '0;
+        ec_uncorrectable = '0;
+        for (int c = 0; c < 16; c++) begin
+            ec_corrected     = ec_corrected + 5'(ec_corrected_flags[c]);
+            ec_uncorrectable = ec_uncorrectable + 5'(ec_uncorrectable_flags[c]);
+        end
+    end
+
+    always_ff @(posedge clock)
+        if (reset) ecc_valid <= 1'b0;
+        else       ecc_valid <= ec_valid;
+
+    always_ff @(posedge clock) begin
+        ecc_engine              <= ec_engine;
+        ecc_thread              <= ec_thread;
+        ecc_buffer              <= ec_buffer;
+        ecc_corrected_count     <= ec_corrected;
+        ecc_uncorrectable_count <= ec_uncorrectable;
+    end
+
+endmodule
