@@ -247,8 +247,9 @@ The faults are given in the following table.
      - The rewriter ends such a frame with an abort (tx_last with tx_bytes 0),
        the transmit side, which starts only whole frames, discards it, and the
        frame is counted as an ECC drop (specification, sections 4.5 and 12.5).
-     - Top-level case with a double error in a codeword that only the
-       rewriter reads, at 128-bit words (planned).
+     - Top-level case dr19_rewriter_ecc (double errors in codeword 9 under
+       the TTL program, every such frame dropped as ecc and counted in
+       PATH_DROP_ECC).
    * - DR-20
      - medium
      - A transmit reset 40 bytes into a 1,514-byte frame empties the transmit
@@ -259,9 +260,10 @@ The faults are given in the following table.
        on the wire with TX_ER and a bad FCS, and the receive side drops and
        counts (specification, section 3.6). The rule is carried over to the
        revised coprocessor unchanged.
-     - Top-level cases reset_core, reset_tx, reset_rx0 to reset_rx3 and
-       dr16_tx_reset_long, which check the cut-frame counters, rerun on the
-       revised coprocessor (planned).
+     - Top-level cases reset_core, reset_tx, reset_mem, reset_rx0 to
+       reset_rx3 and dr16_tx_reset_long, which compare PATH_DROP_CUT,
+       PORT_TX_DROP_CUT and the receive not-ready drops, on the revised
+       coprocessor.
    * - DR-21
      - medium
      - The revised plan's totals were wrong: 48,200 - 9,000 + 14,000 = 53,200
@@ -284,7 +286,10 @@ The faults are given in the following table.
        issue, driven by the port events that the testbenches log at the
        coprocessor's boundary (specification, section 13.5), and the trace
        fields and counters are compared with it.
-     - Coprocessor and top-level testbenches with the port log (planned).
+     - hvc_model cycle with its known-answer logs (tests/cases/cycle), and the
+       coprocessor and top-level testbenches, which compare the COPROC_*
+       counters, the release statistics and the trace records' timing fields
+       with it on every case.
    * - DR-23
      - medium
      - A delete of 8 bytes at offset 114 of a 240-byte header needs two slots
@@ -300,8 +305,10 @@ The faults are given in the following table.
        served in the cycle that the empty grant frees for it (the read cycle
        for a rewriter, the write cycle for a loader), and a reserved port asks
        for no further empty grant (specification, sections 4.3 and 4.4).
-     - formal/pipeline.m with two-slot edits and starvation, and a directed
-       coprocessor case for each (planned).
+     - formal/pipeline.m with two-slot edits and starvation
+       (tests/cases/formal/two_slot_boundary.txt and
+       starved_in_second_slot.txt), and coprocessor cases dr23_boundary_read,
+       dr23_starved_second_slot and dr23_starved_loader.
 
 2. Open items
 =============

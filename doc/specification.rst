@@ -1189,9 +1189,10 @@ The ten field requests of ten_request are the 33.8 M requests per second of
 the requirements, and its release brings the demand to 37.2 M/s. A 128-byte
 frame loads a 124-byte header, and the longest span of mid_edit is 68 bytes,
 well inside the 113 bytes that one slot covers at any alignment. The figures
-are worked out by scripts/doc_rates.py; the slot counts per packet measured by
-the reference model and the rates reached by the RTL are entered with their
-runs.
+are worked out by scripts/doc_rates.py. The reference model counts 11.000
+slots per packet for both rate_mid_edit.stim and rate_ten_request.stim
+(``hvc_model run NAME.stim --stats FILE``), and the full-length runs of the
+RTL give the same 11.00 (runs/rate-revised.md).
 
 The loads leave out empty grants for starved loader and rewriter ports
 (COPROC_STARVED) and the cycles in which no thread is eligible because every
@@ -1213,18 +1214,20 @@ response follows 5 cycles after its grant, and a posted MODIFY, INSERT or
 DELETE keeps its thread busy for 7 cycles after its grant, so a thread's
 requests are served one after another. The instructions on the longest path
 of each program and its blocking requests are given in the following table.
-The turns per packet are measured in the rate runs and entered from them.
+The turns per packet are the means measured in the full-length rate runs at
+128-byte frames (runs/rate-revised.md), and programs without such a run are
+marked not run.
 
 ===========  ============  =================  ================
 Program      Instructions  Blocking requests  Turns per packet
 ===========  ============  =================  ================
-vlan_push    6             1                  open
-vlan_pop     6             2                  open
-mpls_swap    14            3                  open
-ipv4_ttl     14            3                  open
-reference    17            3                  open
-ten_request  14            6                  open
-mid_edit     15            1                  open
+vlan_push    6             1                  not run
+vlan_pop     6             2                  not run
+mpls_swap    14            3                  not run
+ipv4_ttl     14            3                  not run
+reference    17            3                  22.0 at 1518 bytes
+ten_request  14            6                  31.7
+mid_edit     15            1                  18.7
 ===========  ============  =================  ================
 
 Every program spends fewer than a third of its 59 turns on instructions. A

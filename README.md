@@ -78,7 +78,7 @@ commands and report excerpts.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Whole design at full size (4 ports, 4 engines of 8 threads, 8 ECC banks of 256 x 72 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD, host readout of trace memory included |
+| Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
 | Top-level CI set against the reference model | 30 of 31 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of f74f706 |
 | `make test` from a clean clone with an empty HOME | 349 passed, 0 failed, 8 known misses | commit f74f706, 15 minutes 13 seconds with no other run on the machine, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
@@ -86,18 +86,20 @@ commands and report excerpts.
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
-| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s per port, runs/rate-ten-request.md (`make rate`, commit 88e7984, and again on the 64-bit banks, commit ebc9018) |
-| Four ports at line rate, ten mid-header edits per packet | not met, the limit listed by DR-06 | 576,393 to 576,622 frames/s per port (68.2 to 68.3 %) at 15 slots per packet, runs/rate-mid-edit.md section 2 (commit ebc9018) |
-| Window protocol and pipeline model checks | pass, no deadlock | runs/model-check.md (`make model`) |
+| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md (`make rate`, revised coprocessor, commit 4a91c12) |
+| Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 843,477 to 843,667 frames/s over its window (99.9 %) with transmit gaps up to 76 bytes, 11 slots per packet (runs/rate-revised.md, same run; 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
+| Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (one 495-byte gap), runs/rate-revised.md, same run |
+| 64-byte frames (measured, not a target) | 1,488,001 to 1,488,095 frames/s | runs/rate-revised.md, same run |
+| Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
 | Line coverage of the RTL by the CI set | 94.8 % against 90 % | runs/coverage.md section 10 (`make coverage`, commit a9baed2) |
 | Netlist smoke test | pass | runs/gate.md section 9 (`make gate`, netlist of commit a9baed2) |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 8 (`make xcheck`, commit a9baed2) |
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | not met | 41.98 MHz, runs/coproc-ooc.md section 5 (`flow/coproc_ooc.sh store 1 -nowidelut`, coprocessor of commit 5bf2e26, seed 1); 43.10 MHz on b636799 (section 5) |
+| Coprocessor out of context at 67 MHz | not met | revised coprocessor: 53.76 MHz on seed 1 and 51.55 MHz on seed 2, routed, 23,507 LUT4, 1,267 CCU2C, 218 DPR16X4, 16,706 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 8, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 4a91c12); first coprocessor 41.98 MHz (section 5) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | met on the committed seed | netlist of `make pnr-input` at a9baed2 (the present RTL and flow), seed 1, routed at router2 pass 1,330 with the pnr target's command, and packed by ecppack (runs/full-size-routed.md section 11); earlier, seeds 15, 17 and 18 of 18 tried on the netlist of 5bf2e26 (sections 1 and 5) |
+| Whole design placed and routed | not met with the revised coprocessor | `make pnr` seeds 1 and 2 on the netlist of 4a91c12 stopped at router2 passes 83 and 98 with 21,246 and 18,914 overused wires, flat since pass 24 (runs/full-size-routed.md section 12); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
 | Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
 | Closure at 50 MHz and every other clock | not met | seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed, the receive clocks and usb_clkout met (runs/full-size-routed.md section 11); on the 5bf2e26 seeds clk_core reached 35.57 to 36.56 MHz (section 3) |
@@ -106,48 +108,38 @@ commands and report excerpts.
 
 Each missed target, failing test and unbuilt part is listed with its reason.
 
-1. **The whole design routes only on some seeds, and not within CI's time.**
-   The netlist of commit a9baed2 packs into 54,356 of the device's 83,640
-   LUT sites (65 %, nextpnr's TRELLIS_COMB) against the plan's 58 %.
-   `scripts/unit_use.py` puts 21,186 LUTs in the coprocessor against a plan
-   of 9,000, and 52,296 in the whole design against 48,200. The design uses
-   149 of the 208 EBR against the plan's 138, because the coprocessor keeps
-   its request stores and packet statistics in 10 EBR beyond its 16 for the
-   banks and the MACs use 84 against 80. The committed seed 1 of that netlist
-   routed at router2 pass 1,330 (63 minutes of routing beside eight other
-   runs), and the other seeds tried on it were stopped unrouted
-   (runs/full-size-routed.md section 11). On the netlist of 5bf2e26, 3 of
-   18 seeds routed (sections 1 and 5). The road there, with every setting,
-   placement and area cut tried, is in runs/full-size-routability.md. The CI
-   pack suite bounds place and route at 10 minutes, so its steps
-   place_route, timing_report, hold, crossings and pack stay listed misses.
-2. **No seed closes every clock.** On the committed seed 1 of a9baed2
-   clk_core reaches 34.38 MHz against 50 MHz, clk_mem 84.08 MHz against 100
-   and clk_tx 124.39 MHz against 125, and the receive clocks and usb_clkout
-   meet (runs/full-size-routed.md section 11). On the three routed seeds of
-   5bf2e26 clk_core reached 35.57 to 36.56 MHz (section 3). The clk_core
-   paths, 27.4 to 29.1 ns with 83 to 86 % routing, are the coprocessor's two
-   loops that the design review keeps open (doc/design_review.rst, section
-   2): the description of a request pushed by an engine in the push cycle,
-   and the description of a head reaching every thread's eligibility flop in
-   the same cycle. The coprocessor alone reaches 41.98 MHz against its 67 MHz
-   target on the same loops (`flow/coproc_ooc.sh store 1 -nowidelut`,
-   coprocessor of commit 5bf2e26, seed 1, runs/coproc-ooc.md section 5).
-   Two timing explorations of the loops were not kept: reading the queue
-   memory a cycle earlier gave 40.98 MHz (section 6), and a timing-only
-   netlist with the description's results registered gave 46.46 MHz, with
-   the description of a pushed request then critical (section 6). The
-   clk_mem miss is the trace record FIFO's read-side advance, placed far from
-   the SDRAM sequencer (5.34 ns of one route), and the clk_tx miss of 0.04 ns
-   lies inside a transmit MAC. The transmit MAC's own reset flop and the
-   bridge receiver's registered count flags removed the clk_tx and usb_clkout
-   paths of the 5bf2e26 seeds. Hold is reported by `scripts/hold_report.py`
-   from nextpnr's SDF over same-clock paths with no clock skew, which
-   nextpnr does not model for the global nets; the worst on the routed seeds
-   is 0.228 ns (runs/full-size-routed.md section 4).
-3. **The Murphi models were written alongside the RTL, not before it.** They
-   pass, and their counterexamples are tests, but the order the requirements
-   ask for was not kept.
+1. **The whole design with the revised coprocessor has not been routed.**
+   Its netlist (`make pnr-input` at commit 4a91c12) packs into 59,493 of
+   the device's 83,640 LUT sites (71 %, nextpnr's TRELLIS_COMB) and 155 of
+   208 EBR. `make pnr` on seeds 1 and 2 placed it (placement estimate of
+   clk_core 42.54 MHz on seed 1) and router2 stayed between 17,900 and 21,600
+   overused wires from pass 24 until the runs were stopped at passes 83 and 98, where the first coprocessor's netlist of
+   commit a9baed2 had 3,890 at pass 50 and routed at pass 1,330
+   (runs/full-size-routed.md section 12). The first coprocessor's design
+   routed on its committed seed and on 3 of 18 seeds of an earlier netlist
+   (sections 1 to 11). The CI pack suite bounds place and route at 10
+   minutes, so its steps place_route, timing_report, hold, crossings and pack
+   stay listed misses.
+2. **No clock set closes, and the revised coprocessor misses its 67 MHz.**
+   Out of context the revised coprocessor reaches 53.76 MHz on seed 1 and 51.55 MHz on seed 2, routed, against 67 MHz
+   (`flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 4a91c12, runs/coproc-ooc.md
+   section 8). It takes 23,507 LUT4, 1,267 CCU2C, 218 DPR16X4, 16,706 flops
+   and 32 EBR, about 26,900 LUT sites against the plan's 14,000 to 16,000 and
+   the unit table's 9,000 (known issue 3). On the last routed design (first
+   coprocessor, seed 1 of a9baed2) clk_core reached 34.38 MHz, clk_mem 84.08
+   MHz against 100 (the trace record FIFO's read-side advance, placed far
+   from the SDRAM sequencer, 5.34 ns of one route) and clk_tx 124.39 MHz
+   against 125 (inside a transmit MAC), and the receive clocks and usb_clkout
+   met (runs/full-size-routed.md section 11). Hold is reported by
+   `scripts/hold_report.py` from nextpnr's SDF over same-clock paths with no
+   clock skew, which nextpnr does not model for the global nets; the worst on
+   the routed seeds was 0.228 ns (section 4).
+3. **The revised coprocessor is far above its size estimate.** Its eight
+   lanes, field path, queues, describers and thread state take about 26,900
+   LUT sites out of context against 14,000 to 16,000 planned
+   (specification, section 10.8), and the issue half alone about 9,300 LUT4
+   and 7,000 flops. Which parts exceed their share was not measured per unit
+   beyond that split. This size is the first cause of known issue 1.
 4. **Per-port receive delays cover only the routed part of the clock
    insertion.** Each port's DELAYG cells are at DEL_VALUE 7 (`RX_DELAY` in
    rtl/top/hvc_top.sv), which the receive budget gives for the 0.250 ns that
@@ -169,15 +161,13 @@ Each missed target, failing test and unbuilt part is listed with its reason.
 6. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
-7. **Ten mid-header edits per packet reach 68.3 % of line rate.** With
-   64-bit words the mid_edit program takes 15 slots per packet, and the
-   full-length run on all four ports sent 576,393 to 576,622 frames/s per
-   port with the store's PAUSE holding ingress back and no frame lost
-   (runs/rate-mid-edit.md sections 2 and 3, commit ebc9018). Slots
-   were granted in 69 % of the cycles, and the loader and rewriter waits
-   behind the two-slot edits rose to 68 per packet. This is the limit that
-   the plan lists for the move-based window (DR-06). The 64-byte and
-   1518-byte cases have not been run at line rate.
+7. **Ten mid-header edits per packet show transmit gaps.** On the revised
+   coprocessor rate_mid_edit sends every frame with ingress at line rate and
+   no PAUSE, but transmit gaps of up to 76 bytes put its egress at 843,477
+   to 843,667 frames/s over the 2 ms window (99.9 %), which passes the rate
+   report's limit of 99.5 % (runs/rate-revised.md). The gaps were not traced,
+   and runs longer than 2 ms were not made. On the first coprocessor the same
+   case reached 68.3 % (runs/rate-mid-edit.md).
 8. **Two planted faults survive the checks** (tests/mutants.tsv, `make
     mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06
@@ -201,11 +191,12 @@ Each missed target, failing test and unbuilt part is listed with its reason.
 10. **Parts of trace capture are checked only partly or not at all.** The
     stall-threshold and bank-conflict triggers (cases trace_stall_trigger and
     trace_conflict_trigger) are checked by their rules on the records read
-    back, because the reference model gives no stall or conflict counts. Both
-    cases depend on the RTL's timing (the threshold of 95 stall cycles is first
-    met at record 70, the first conflict is in record 23), so a timing change
-    can move the trigger or leave it unmet, and the case then needs new
-    settings. The ring wrap is checked in the trace unit's own testbench
+    back, and the records' stall, conflict and interlock fields are compared
+    with the reference model's cycle-accurate mode (specification, section
+    13.5). Both cases still depend on timing for where the trigger falls, so a
+    change of the issue rules can move the trigger or leave it unmet;
+    trace_conflict_trigger was given back-to-back ten-request traffic for the
+    revised coprocessor for that reason. The ring wrap is checked in the trace unit's own testbench
     (tb/trace, suite trace_tb): its short tests deposit the write index near
     the end of the ring, and full_ring writes all 2,097,152 records once. After a
     memory reset (case trace_memory_reset), trace memory reads may time out

@@ -7,6 +7,7 @@ oldest eligible head through an age matrix and moved bytes in a slot of eight
 128-bit ECC banks, which commit 3bd0ea5 changed to eight 256 x 72 banks of
 64-bit words. The unit was synthesized, placed and routed alone against a
 target of 67 MHz, a third above the 50 MHz core clock. No run met the target.
+Section 8 records the first runs of the revised coprocessor.
 
 ## 1. Runs
 
@@ -205,3 +206,63 @@ section 4 were placed only, and routing was stopped unfinished on t4, a1, the
 the descriptor sharing, and the EC path through the correction of 46b34fb was
 not timed on its own. `bash scripts/lint.sh` passed on the commits of section
 4 and the four-state reset check (`make xcheck`) on e7b560d and fe4b8f7.
+
+## 8. The revised coprocessor (commit 4a91c12)
+
+The revised coprocessor (specification, section 4) was synthesized, placed
+and routed alone with `RTL=rtl/coproc flow/coproc_ooc.sh final1 1 -nowidelut`
+and `flow/coproc_ooc.sh final2 2 -nowidelut` on the RTL of commit 4a91c12,
+side by side, with router1. The results are given in the following table.
+Neither seed meets 67 MHz.
+
+| Figure                     | final1 (seed 1) | final2 (seed 2) |
+|----------------------------|-----------------|-----------------|
+| LUT4                       | 23,507          | 23,507          |
+| CCU2C                      | 1,267           | 1,267           |
+| TRELLIS_DPR16X4            | 218             | 218             |
+| TRELLIS_COMB (nextpnr)     | 28,363          | 28,363          |
+| TRELLIS_FF                 | 16,706          | 16,706          |
+| DP16KD                     | 32              | 32              |
+| Fmax after placement (MHz) | 48.55           | 44.28           |
+| Fmax after routing (MHz)   | 53.76           | 51.55           |
+| Critical path logic (ns)   | 5.07            | 7.97            |
+| Critical path routing (ns) | 13.53           | 11.42           |
+| Router1 time (s)           | 2,723           | 5,858           |
+
+In LUT equivalents (LUT4 + 2 x CCU2C + 4 x DPR16X4) the unit takes 26,913
+against the unit table's 9,000 LUTs and the plan's 14,000 to 16,000
+(specification, section 10.8), and 32 EBR against 16 in the unit table, which
+the 144-bit words of section 4.1 double. Neither figure was padded or cut.
+
+Seed 1's critical path runs from the slot's registered request size through
+the field's end arithmetic (two carry chains) and the slot's patch selection
+to a lane's extracted-field flop:
+
+```
+Info:   clk-to-q  0.46  0.46 Source datapath.slot.rd_size_TRELLIS_FF_Q_3.Q
+Info:      logic  0.38  3.19 Source datapath.field.rd_field_end_CCU2C_..._S0$CCU2_COMB0.F
+Info:      logic  0.40  8.99 Source datapath.field.rd_field_end_CCU2C_..._CIN$CCU2_COMB0.FCO
+Info:      logic  0.38 11.15 Source datapath.slot.rd_patch_..._S0$CCU2_COMB0.F
+Info:    routing  2.55 15.00 Net datapath.slot.rd_patch_..._D[2] (56,57) -> (37,35)
+Info:      setup  0.00 18.60 Source datapath.slot.lane_extracted_TRELLIS_FF_Q_18.M
+Info: 5.07 ns logic, 13.53 ns routing
+```
+
+Seed 2's runs from a bank EBR's unregistered output (4.85 ns clock to
+output) through the SECDED syndrome of the read path to its uncorrectable
+flag:
+
+```
+Info:   clk-to-q  4.85  4.85 Source datapath.lane[1].bank_lane.bank.memory.0.2.DOA3
+Info:      logic  0.21 18.69 Source datapath.read[0].path.corrected_LUT4_Z.F
+Info:      setup  0.00 19.40 Source datapath.read[0].path.read_uncorrectable_TRELLIS_FF_Q.DI
+Info: 7.97 ns logic, 11.42 ns routing
+```
+
+Both paths lie in the datapath, not in issue: the loop of sections 2 to 6,
+from a head's description to the eligibility flops, is gone. The first path
+can be shortened by computing the field's bounds in an earlier stage, the
+second by a register between the EBR and the syndrome (or the EBR's output
+register); any cycle that such a change adds must be followed by the
+reference model's cycle-accurate mode. Hold was not checked, and no third
+seed was run.

@@ -333,3 +333,32 @@ configuration in 2.43 s to 1,522,394 bytes.
 
 runs/full-size-routed-placement-a9baed2-s1.png shows the placement of seed 1
 with the colours of section 6.
+
+## 12. The revised coprocessor
+
+The RTL that brings in the revised coprocessor (specification, section 4)
+gives a netlist of 59,493 TRELLIS_COMB (71 %) and 155 DP16KD with
+`make pnr-input`, against 54,356 and 149 for netlist A of section 11. It was
+placed and routed with `make pnr SEED=1` and `make pnr SEED=2` side by side
+(the pnr target's own command, two threads each). The overused wires after
+the passes given are in the following table, beside seed 1 of netlist A.
+
+| Netlist | Seed | Pass 4 | Pass 16 | Pass 32 | Result |
+|---|---|---|---|---|---|
+| A (section 11) | 1 | 23,067 | 8,368 | | routed at pass 1,330 |
+| revised | 1 | 36,270 | 22,727 | 20,927 | stopped at pass 83 with 21,246 |
+| revised | 2 | 34,261 | 20,648 | 18,596 | stopped at pass 98 with 18,914 |
+
+The placement estimate of clk_core was 42.54 MHz on seed 1 and 40.39 MHz on
+seed 2. From pass 24 on the overuse stayed between 20,163 and 21,604 wires
+on seed 1 and between 17,892 and 19,401 on seed 2, with no downward trend,
+when both runs were stopped after about four hours of routing. The revised coprocessor takes about 26,900 LUT sites out of context
+(runs/coproc-ooc.md, section 8), some 5,700 more than the first coprocessor's
+21,186 LUTs in the design of a9baed2, and the overuse falls about three times
+slower than on netlist A. The design does not route at this size; the
+coprocessor must shrink towards its planned 14,000 to 16,000 LUTs before a
+full-size run can decide its timing (DR-21).
+
+The placement of seed 1 is shown in runs/full-size-routed-placement-revised-s1.png
+(`scripts/placement_picture.py` on the placed netlist of the same command
+with `--no-route --write`).
