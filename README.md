@@ -45,8 +45,8 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 15 minutes (commit f74f706, with no other
-run on the machine) with the pack suite's place and route
+this machine a clean run took 16 minutes 17 seconds (commit 2486f08, with
+other runs on the machine) with the pack suite's place and route
 bounded at 10 minutes (`PNR_SECONDS`). The bound is that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
 CI's time. The tools are yosys (with read_slang),
@@ -79,13 +79,13 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 30 of 31 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of f74f706 |
-| `make test` from a clean clone with an empty HOME | 349 passed, 0 failed, 8 known misses | commit f74f706, 15 minutes 13 seconds with no other run on the machine, most of it the pack suite's synthesis and bounded place and route |
-| Coprocessor testbench, both cell libraries | 123 of 123 pass | coproc_tb suite, same run |
+| Top-level CI set against the reference model | 31 of 32 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 2486f08 |
+| `make test` from a clean clone with an empty HOME | 419 passed, 0 failed, 8 known misses | commit 2486f08, 16 minutes 17 seconds with other runs on the machine, most of it the pack suite's synthesis and bounded place and route |
+| Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
-| Reference model known-answer tests | 66 of 66 pass | model_tests suite, same run |
+| Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md (`make rate`, revised coprocessor, commit 4a91c12) |
 | Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 843,477 to 843,667 frames/s over its window (99.9 %) with transmit gaps up to 76 bytes, 11 slots per packet (runs/rate-revised.md, same run; 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
 | Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (one 495-byte gap), runs/rate-revised.md, same run |
