@@ -434,7 +434,7 @@ Loader and rewriter ports. The loaders and rewriters use the bank ports that
 the slots leave free. Loaders 0 and 1 share one write path and loaders 2 and 3
 the other, and the rewriters are paired into two read paths in the same way.
 Each path takes at most one codeword per cycle. A rewriter read taken in cycle
-x reads its bank in cycle x, and its data returns exactly two cycles later.
+x reads its bank in cycle x, and its data returns exactly three cycles later.
 It can be taken only when the slot granted in cycle x - 1 reads no word of
 that bank. A loader write taken in cycle x is written at the end of cycle
 x + 2. It can be taken only when the slot granted in cycle x - 4 writes no
@@ -1573,7 +1573,7 @@ read_valid[e]               in   1        rewriter read of one window codeword
 read_buffer[e]              in   4
 read_word[e]                in   5        window codeword
 read_ready[e]               out  1        the read is taken this cycle
-read_data_valid[e]          out  1        two cycles after the read was taken
+read_data_valid[e]          out  1        three cycles after the read was taken
 read_data[e]                out  64       corrected data, byte order as load_data
 read_error[e]               out  1        codeword was uncorrectable
 release_requests[e]         out  5        packet statistics of the released window,

@@ -945,12 +945,12 @@ module tb_hvc_coproc;
         int       byte_index;
         logic [63:0]  data;
 
-        // read data two cycles after the read was taken
+        // read data three cycles after the read was taken
         if (rewriter_due[engine].size() != 0 && rewriter_due[engine][0] == now) begin
             void'(rewriter_due[engine].pop_front());
             word = rewriter_due_word[engine].pop_front();
             if (!read_data_valid[engine]) begin
-                fail("read_timing", $sformatf("rewriter %0d: no read_data_valid two cycles after the read",
+                fail("read_timing", $sformatf("rewriter %0d: no read_data_valid three cycles after the read",
                                                engine));
             end else begin
                 rewriter_image[engine][word] = read_data[engine];
@@ -961,7 +961,7 @@ module tb_hvc_coproc;
                 rewriter_received[engine]++;
             end
         end else if (read_data_valid[engine]) begin
-            fail("read_timing", $sformatf("rewriter %0d: read_data_valid without a read two cycles before",
+            fail("read_timing", $sformatf("rewriter %0d: read_data_valid without a read three cycles before",
                                            engine));
         end
 
@@ -970,7 +970,7 @@ module tb_hvc_coproc;
                 track_max("max rewriter read wait", longint'(rewriter_wait[engine]));
                 port_taken[ENGINES + engine]++;
                 if (rewriter_wait[engine] >= 8) count_event("rewriter reads waiting 8 cycles or more");
-                rewriter_due[engine].push_back(now + 2);
+                rewriter_due[engine].push_back(now + 3);
                 rewriter_due_word[engine].push_back(int'(read_word[engine]));
                 rewriter_issued[engine]++;
                 rewriter_wait[engine] = 0;
