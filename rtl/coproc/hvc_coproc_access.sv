@@ -256,8 +256,10 @@ module hvc_coproc_access
 
     logic [1:0] read_first;
     logic [1:0] read_second;
+    logic [1:0] read_third;
     logic [1:0] read_first_high;
     logic [1:0] read_second_high;
+    logic [1:0] read_third_high;
 
     logic [3:0][6:0] read_row;
     logic [3:0]      read_half;
@@ -285,24 +287,27 @@ module hvc_coproc_access
         if (reset) begin
             read_first  <= '0;
             read_second <= '0;
+            read_third  <= '0;
         end else begin
             read_first  <= {read_ready[3] || read_ready[2], read_ready[1] || read_ready[0]};
             read_second <= read_first;
+            read_third  <= read_second;
         end
 
     always_ff @(posedge clock) begin
         read_first_high  <= {read_ready[3], read_ready[1]};
         read_second_high <= read_first_high;
+        read_third_high  <= read_second_high;
     end
 
     for (genvar e = 0; e < ENGINES; e++) begin : read_result
-        assign read_data_valid[e] = read_second[e / 2] && read_second_high[e / 2] == 1'(e % 2);
+        assign read_data_valid[e] = read_third[e / 2] && read_third_high[e / 2] == 1'(e % 2);
         assign read_data[e]       = path_read_data[e / 2];
         assign read_error[e]      = path_read_uncorrectable[e / 2];
     end
 
-    assign count_corrected     = read_second & path_read_corrected;
-    assign count_uncorrectable = read_second & path_read_uncorrectable;
+    assign count_corrected     = read_third & path_read_corrected;
+    assign count_uncorrectable = read_third & path_read_uncorrectable;
 
     // ------------------------------------------------------------------------
     // Loader writes

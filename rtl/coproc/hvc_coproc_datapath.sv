@@ -35,7 +35,7 @@ module hvc_coproc_datapath (
     input  logic [7:0]            access_write_half,
     input  logic [7:0][71:0]      access_write_codeword,
 
-    // Rewriter results per read path, two cycles after the read
+    // Rewriter results per read path, three cycles after the read
     output logic [1:0][63:0]      path_read_data,
     output logic [1:0]            path_read_corrected,
     output logic [1:0]            path_read_uncorrectable,
@@ -78,11 +78,8 @@ module hvc_coproc_datapath (
     logic             request_refused;
     logic [1:0]       request_engine;
     logic [2:0]       request_thread;
-    logic [7:0]       request_start;
-    logic [10:0]      request_offset;
     logic [4:0]       request_size;
     logic [31:0]      request_value;
-    logic             request_front;
 
     hvc_coproc_slot slot (
         .clock                   (clock),
@@ -112,11 +109,8 @@ module hvc_coproc_datapath (
         .request_refused         (request_refused),
         .request_engine          (request_engine),
         .request_thread          (request_thread),
-        .request_start           (request_start),
-        .request_offset          (request_offset),
         .request_size            (request_size),
         .request_value           (request_value),
-        .request_front           (request_front),
         .lane_check              (lane_check),
         .lane_moved              (lane_moved),
         .lane_inserted           (lane_inserted),
@@ -145,17 +139,21 @@ module hvc_coproc_datapath (
     hvc_coproc_field field (
         .clock           (clock),
         .reset           (reset),
+        .slot_valid      (slot_valid),
+        .slot_second     (slot_second),
+        .slot_code       (slot_code),
+        .slot_start      (slot_start),
+        .slot_offset     (slot_offset),
+        .slot_size       (slot_size),
+        .slot_front      (slot_front),
         .request_valid   (request_valid),
         .request_second  (request_second),
         .request_code    (request_code),
         .request_refused (request_refused),
         .request_engine  (request_engine),
         .request_thread  (request_thread),
-        .request_start   (request_start),
-        .request_offset  (request_offset),
         .request_size    (request_size),
         .request_value   (request_value),
-        .request_front   (request_front),
         .value_pattern   (value_pattern),
         .mask_pattern    (mask_pattern),
         .field_words     (field_words),
@@ -172,7 +170,9 @@ module hvc_coproc_datapath (
     // Lane b takes the upper half of lane b - 1 and the lower half of lane
     // b + 1, modulo 8, for its moves.
     logic [7:0][127:0] words;
-    logic [7:0][71:0]  served_codewords;
+    logic [7:0][63:0]  served_data;
+    logic [7:0]        served_corrected;
+    logic [7:0]        served_uncorrectable;
 
     for (genvar b = 0; b < 8; b++) begin : lane
         hvc_coproc_lane bank_lane (
@@ -188,7 +188,9 @@ module hvc_coproc_datapath (
             .access_write_row      (access_write_row[b]),
             .access_write_half     (access_write_half[b]),
             .access_write_codeword (access_write_codeword[b]),
-            .served_codeword       (served_codewords[b]),
+            .served_data           (served_data[b]),
+            .served_corrected      (served_corrected[b]),
+            .served_uncorrectable  (served_uncorrectable[b]),
             .check                 (lane_check[b]),
             .moved                 (lane_moved[b]),
             .inserted              (lane_inserted[b]),
@@ -215,14 +217,16 @@ module hvc_coproc_datapath (
         hvc_coproc_read_path #(
             .PATH (1'(q))
         ) path (
-            .clock              (clock),
-            .reset              (reset),
-            .access_read_enable (access_read_enable),
-            .access_read_path   (access_read_path),
-            .served_codewords   (served_codewords),
-            .read_data          (path_read_data[q]),
-            .read_corrected     (path_read_corrected[q]),
-            .read_uncorrectable (path_read_uncorrectable[q])
+            .clock                (clock),
+            .reset                (reset),
+            .access_read_enable   (access_read_enable),
+            .access_read_path     (access_read_path),
+            .served_data          (served_data),
+            .served_corrected     (served_corrected),
+            .served_uncorrectable (served_uncorrectable),
+            .read_data            (path_read_data[q]),
+            .read_corrected       (path_read_corrected[q]),
+            .read_uncorrectable   (path_read_uncorrectable[q])
         );
     end
 

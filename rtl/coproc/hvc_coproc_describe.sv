@@ -14,7 +14,6 @@ module hvc_coproc_describe
     input  request_sums_t    sums,
 
     output logic             refused,
-    output logic             writes,
     output logic             responds,
     output logic             front,
     output logic             two_slots,
@@ -102,7 +101,6 @@ module hvc_coproc_describe
 
     assign refused   = field ? field_refused : edit && edit_refused;
     assign has_words = (field || edit) && !refused;
-    assign writes    = has_words && code != CODE_EXTRACT;
     assign front     = edit && edit_front;
     assign moves_up  = insert != edit_front;
 

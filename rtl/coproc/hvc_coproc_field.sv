@@ -9,6 +9,15 @@ module hvc_coproc_field
     input  logic                  clock,
     input  logic                  reset,
 
+    // Slot record, AD stage
+    input  logic                  slot_valid,
+    input  logic                  slot_second,
+    input  logic [2:0]            slot_code,
+    input  logic [7:0]            slot_start,
+    input  logic [10:0]           slot_offset,
+    input  logic [4:0]            slot_size,
+    input  logic                  slot_front,
+
     // Request of the slot, RD stage
     input  logic                  request_valid,
     input  logic                  request_second,
@@ -16,11 +25,8 @@ module hvc_coproc_field
     input  logic                  request_refused,
     input  logic [1:0]            request_engine,
     input  logic [2:0]            request_thread,
-    input  logic [7:0]            request_start,
-    input  logic [10:0]           request_offset,
     input  logic [4:0]            request_size,
     input  logic [31:0]           request_value,
-    input  logic                  request_front,
 
     // Patterns for the lanes, EC stage
     output logic [63:0]           value_pattern,
@@ -42,41 +48,65 @@ module hvc_coproc_field
     // ring once, and each lane takes its own bytes of it.
 
     // ------------------------------------------------------------------------
-    // RD: field end and operands
+    // AD: field end and rotation
     // ------------------------------------------------------------------------
 
-    logic        rd_insert;
-    logic        rd_extract;
-    logic [5:0]  rd_field_end;
-    logic [2:0]  rd_insert_end;
-    logic [31:0] rd_width_mask;
-    logic [5:0]  rd_rotate;
-    logic [63:0] rd_value;
-    logic [63:0] rd_mask;
-
-    assign rd_insert  = request_code == CODE_INSERT;
-    assign rd_extract = request_valid && !request_second && request_code == CODE_EXTRACT;
+    // Each sum of three operands has a carry-save stage ahead of a single
+    // carry chain, to keep AD to one adder behind the slot record.
+    function automatic logic [5:0] sum_of_three(input logic [5:0] a, input logic [5:0] b, input logic [5:0] c,
+                                                input logic carry);
+        logic [5:0] sum_bits;
+        logic [4:0] carry_bits;
+        sum_bits   = a ^ b ^ c;
+        carry_bits = 5'((a & b) | (a & c) | (b & c));
+        return sum_bits + {carry_bits, carry};
+    endfunction
 
     // Ring bit of the field's last bit, and the ring byte after the last
-    // inserted byte
-    assign rd_field_end  = {request_start[2:0], 3'b0} + request_offset[5:0] + 6'(request_size);
-    assign rd_insert_end = request_start[2:0] + request_offset[2:0] +
-                           (request_front ? 3'd0 : request_size[2:0] + 3'd1);
-    assign rd_width_mask = 32'hFFFF_FFFF >> ~request_size;
+    // inserted byte.  The second slot of an edit keeps the first slot's.
+    logic       ad_load;
+    logic       ad_insert;
+    logic [5:0] ad_field_end;
+    logic [5:0] ad_field_rotate;
+    logic [2:0] ad_insert_end;
 
-    logic unused_request;
+    assign ad_load         = slot_valid && !slot_second;
+    assign ad_insert       = slot_code == CODE_INSERT;
+    assign ad_field_end    = sum_of_three({slot_start[2:0], 3'b0}, slot_offset[5:0], 6'(slot_size), 1'b0);
+    assign ad_field_rotate = sum_of_three({slot_start[2:0], 3'b0}, slot_offset[5:0], 6'(slot_size), 1'b1);
+    assign ad_insert_end   = 3'(sum_of_three(6'(slot_start[2:0]), 6'(slot_offset[2:0]),
+                                             slot_front ? 6'd0 : 6'(slot_size[2:0]), !slot_front));
 
-    assign unused_request = ^{request_start[7:3], request_offset[10:6]};
+    logic unused_slot;
+
+    assign unused_slot = ^{slot_start[7:3], slot_offset[10:6]};
+
+    // The operand's bit 0 goes to ring bit end, and the last inserted byte to
+    // ring byte end - 1.
+    logic [5:0] rd_field_end;
+    logic [5:0] rd_rotate;
+
+    always_ff @(posedge clock)
+        if (ad_load) begin
+            rd_field_end <= ad_field_end;
+            rd_rotate    <= ad_insert ? {ad_insert_end, 3'b0} : ad_field_rotate;
+        end
 
     // ------------------------------------------------------------------------
     // RD: value and mask rotated into the ring
     // ------------------------------------------------------------------------
 
-    // The operand's bit 0 goes to ring bit end, and the last inserted byte to
-    // ring byte end - 1.
-    assign rd_rotate = rd_insert ? {rd_insert_end, 3'b0} : rd_field_end + 6'd1;
-    assign rd_value  = {32'd0, rd_insert ? request_value : request_value & rd_width_mask};
-    assign rd_mask   = {32'd0, rd_width_mask};
+    logic        rd_insert;
+    logic        rd_extract;
+    logic [31:0] rd_width_mask;
+    logic [63:0] rd_value;
+    logic [63:0] rd_mask;
+
+    assign rd_insert     = request_code == CODE_INSERT;
+    assign rd_extract    = request_valid && !request_second && request_code == CODE_EXTRACT;
+    assign rd_width_mask = 32'hFFFF_FFFF >> ~request_size;
+    assign rd_value      = {32'd0, rd_insert ? request_value : request_value & rd_width_mask};
+    assign rd_mask       = {32'd0, rd_width_mask};
 
     always_ff @(posedge clock) begin
         value_pattern <= 64'({rd_value, rd_value} >> rd_rotate);

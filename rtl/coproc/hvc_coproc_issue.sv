@@ -149,19 +149,20 @@ module hvc_coproc_issue
     // Description of the head
     logic [31:0]            described;
     logic [31:0]            described_set;
-    logic [31:0][7:0]       after_start;
-    logic [31:0][8:0]       after_length;
     logic [31:0]            two_slots;
     logic [31:0]            responds;
     logic [31:0]            releases;
-    logic [31:0]            writes;
     logic [31:0][7:0]       first_lanes;
-    logic [31:0][7:0]       second_lanes;
 
-    // Window
+    // Window.  A thread's start and length are held where they were formed:
+    // the load values, the handed length of the current buffer, or the
+    // values after the request last granted.
+    localparam logic [1:0] WINDOW_EMPTY  = 2'd0;
+    localparam logic [1:0] WINDOW_HANDED = 2'd1;
+    localparam logic [1:0] WINDOW_AFTER  = 2'd2;
+
     logic [31:0]            buffer;
-    logic [31:0][7:0]       start;
-    logic [31:0][8:0]       length;
+    logic [31:0][1:0]       window_source;
     logic [31:0][1:0]       flag_double;
     logic [31:0][1:0]       flag_single;
     logic [31:0][1:0]       flag_range;
@@ -177,10 +178,8 @@ module hvc_coproc_issue
 
     // Statistics
     logic [31:0][15:0]      busy_cycles;
-    logic [31:0][1:0][15:0] busy_mark;
     logic [31:0][7:0]       conflicts;
     logic [31:0]            packet_fresh;
-    logic [31:0][15:0]      head_mark;
     logic [31:0]            window_double;
     logic [31:0]            window_single;
     logic [31:0]            window_range;
@@ -191,7 +190,8 @@ module hvc_coproc_issue
     slot_record_t           record;
     logic [18:0]            ad_key;
     logic [47:0]            ad_extra;
-    logic [35:0]            ad_description;
+    logic [15:0]            ad_mark;
+    logic [43:0]            ad_description;
     logic                   ad_buffer;
     logic                   ad_refused;
     logic                   ad_front;
@@ -199,6 +199,7 @@ module hvc_coproc_issue
     logic [8:0]             ad_length;
     logic [1:0][3:0]        ad_first_word;
     logic [1:0][3:0]        ad_word_count;
+    logic [7:0]             ad_second_lanes;
 
     // ------------------------------------------------------------------------
     // Request store and describers
@@ -213,10 +214,10 @@ module hvc_coproc_issue
     logic [3:0]             dc_buffer;
     logic [3:0][18:0]       ad_engine_key;
     logic [3:0][47:0]       ad_engine_extra;
-    logic [3:0][35:0]       ad_engine_description;
+    logic [3:0][15:0]       ad_engine_mark;
+    logic [3:0][43:0]       ad_engine_description;
     logic [4:0]             ad_thread;
     logic                   ad_entry;
-    logic [3:0]             writes_formed;
     logic [3:0]             responds_formed;
     logic [3:0]             two_formed;
     logic [3:0][1:0][7:0]   lanes_formed;
@@ -230,10 +231,14 @@ module hvc_coproc_issue
         logic [18:0]   key_memory [16];
         request_sums_t sums_memory [16];
         logic [47:0]   extra_memory [16];
-        logic [35:0]   description_memory [THREADS];
+        logic [15:0]   mark_memory [16];
+        logic [8:0]    handed_memory [16];
+        logic [16:0]   window_memory [THREADS];
+        logic [43:0]   description_memory [THREADS];
 
         logic [7:0]  thread_queued;
         logic [7:0]  thread_head;
+        logic        store;
         logic        write_entry;
         logic [15:0] stamp;
 
@@ -245,15 +250,49 @@ module hvc_coproc_issue
 
         // Store.  The stamp is c + 5, so the stall g - (c + 4) is now - stamp
         // in AD.
+        assign store       = in_valid[e] && queued[8 * e + 32'(in_thread[e])] != 2'd2;
         assign write_entry = thread_head[in_thread[e]] ^ (queued[8 * e + 32'(in_thread[e])] == 2'd1);
         assign stamp       = now + 16'd4;
 
         always_ff @(posedge clock)
-            if (in_valid[e] && queued[8 * e + 32'(in_thread[e])] != 2'd2) begin
+            if (store) begin
                 key_memory[{in_thread[e], write_entry}]   <= {in_code[e], in_offset[e], in_size[e]};
                 sums_memory[{in_thread[e], write_entry}]  <= request_sums(in_code[e], in_offset[e], in_size[e]);
                 extra_memory[{in_thread[e], write_entry}] <= {in_value[e], stamp};
             end
+
+        // Busy mark.  The thread's busy count at c + 4, where the interlock
+        // count of the entry starts, is written at the end of c + 4 and read
+        // in AD, at g + 1 >= c + 5.  The entry is not stored again before
+        // its grant.
+        logic [2:0]      mark_due;
+        logic [2:0][3:0] mark_entry;
+        logic [15:0]     mark_value;
+
+        always_ff @(posedge clock)
+            if (reset)
+                mark_due <= '0;
+            else
+                mark_due <= {mark_due[1:0], store};
+
+        always_ff @(posedge clock)
+            mark_entry <= {mark_entry[1:0], in_thread[e], write_entry};
+
+        always_comb begin
+            mark_value = '0;
+            for (int t = 0; t < THREADS; t++)
+                if (mark_entry[2][3:1] == 3'(t))
+                    mark_value = mark_value | busy_cycles[8 * e + t];
+        end
+
+        always_ff @(posedge clock)
+            if (mark_due[2])
+                mark_memory[mark_entry[2]] <= mark_value;
+
+        // Handed lengths of each buffer
+        always_ff @(posedge clock)
+            if (load_done_valid[e])
+                handed_memory[load_done_buffer[e]] <= load_done_length[e];
 
         // Pick of the describer
         logic [7:0] forming;
@@ -263,8 +302,8 @@ module hvc_coproc_issue
         logic       pick_head;
         logic [7:0] pick;
         logic [2:0] pick_thread;
-        logic [7:0] pick_start;
-        logic [8:0] pick_length;
+        logic       pick_after;
+        logic       pick_handed;
         logic       pick_buffer;
         logic       pick_handover;
 
@@ -279,8 +318,8 @@ module hvc_coproc_issue
 
         always_comb begin
             pick_thread   = '0;
-            pick_start    = '0;
-            pick_length   = '0;
+            pick_after    = 1'b0;
+            pick_handed   = 1'b0;
             pick_buffer   = 1'b0;
             pick_handover = 1'b0;
             pick_head     = 1'b0;
@@ -288,12 +327,24 @@ module hvc_coproc_issue
                 if (pick[t]) begin
                     pick_thread   = pick_thread | 3'(t);
                     pick_head     = pick_head | thread_head[t];
-                    pick_start    = pick_start | start[8 * e + t];
-                    pick_length   = pick_length | length[8 * e + t];
+                    pick_after    = pick_after | (window_source[8 * e + t] == WINDOW_AFTER &&
+                                                      !handover_here[8 * e + t]);
+                    pick_handed   = pick_handed | (window_source[8 * e + t] == WINDOW_HANDED &&
+                                                   !handover_here[8 * e + t]);
                     pick_buffer   = pick_buffer | buffer[8 * e + t];
                     pick_handover = pick_handover | handover_here[8 * e + t];
                 end
         end
+
+        // Window of the picked thread.  The values after a grant stay in the
+        // window memory until the thread's next head is formed, and no head
+        // is picked from then until the next grant or handover.
+        logic [7:0] after_start;
+        logic [8:0] after_length;
+        logic [8:0] handed_length;
+
+        assign {after_start, after_length} = window_memory[pick_thread];
+        assign handed_length               = handed_memory[{pick_thread, pick_buffer}];
 
         // DS: both entries of the thread are read and the head taken, and a
         // handover of this cycle is seen at once.
@@ -311,8 +362,9 @@ module hvc_coproc_issue
             dc_thread[e] <= pick_thread;
             dc_key[e]    <= pick_head ? key_memory[{pick_thread, 1'b1}] : key_memory[{pick_thread, 1'b0}];
             dc_sums[e]   <= pick_head ? sums_memory[{pick_thread, 1'b1}] : sums_memory[{pick_thread, 1'b0}];
-            dc_start[e]  <= pick_handover ? LOAD_START : pick_start;
-            dc_length[e] <= pick_handover ? load_done_length[e] : pick_length;
+            dc_start[e]  <= pick_after ? after_start : LOAD_START;
+            dc_length[e] <= (after_length & {9{pick_after}}) | (handed_length & {9{pick_handed}}) |
+                            (load_done_length[e] & {9{pick_handover}});
             dc_buffer[e] <= pick_buffer;
         end
 
@@ -330,7 +382,6 @@ module hvc_coproc_issue
             .length       (dc_length[e]),
             .sums         (dc_sums[e]),
             .refused      (refused),
-            .writes       (writes_formed[e]),
             .responds     (responds_formed[e]),
             .front        (front),
             .two_slots    (two_formed[e]),
@@ -343,12 +394,18 @@ module hvc_coproc_issue
 
         always_ff @(posedge clock)
             if (dc_valid[e])
+                window_memory[dc_thread[e]] <= {start_formed[e], length_formed[e]};
+
+        always_ff @(posedge clock)
+            if (dc_valid[e])
                 description_memory[dc_thread[e]] <= {dc_buffer[e], refused, front, dc_start[e], dc_length[e],
-                                                      first_word[0], word_count[0], first_word[1], word_count[1]};
+                                                      first_word[0], word_count[0], first_word[1], word_count[1],
+                                                      lanes_formed[e][1]};
 
         // AD reads
         assign ad_engine_key[e]         = key_memory[{ad_thread[2:0], ad_entry}];
         assign ad_engine_extra[e]       = extra_memory[{ad_thread[2:0], ad_entry}];
+        assign ad_engine_mark[e]        = mark_memory[{ad_thread[2:0], ad_entry}];
         assign ad_engine_description[e] = description_memory[ad_thread[2:0]];
 
     end
@@ -366,9 +423,6 @@ module hvc_coproc_issue
     logic        grant_entry;
     logic        grant_two;
     logic [7:0]  grant_read_lanes;
-    logic [7:0]  grant_write_lanes;
-    logic [7:0]  grant_second_lanes;
-    logic [7:0]  second_lanes_due;
 
     assign {grant_next, grant_pick} = pick_of_32(eligible, grant_above);
 
@@ -378,30 +432,15 @@ module hvc_coproc_issue
     assign granted     = !blocked && eligible != '0;
     assign empty_grant = !second_due && starve_request;
 
-    // The waiting figures of the head are taken with the grant, when they
-    // are final: a granted thread is neither busy nor counting conflicts.
+    // Only what AD needs at its start is selected here, the rest in AD.
     logic [31:0][31:0] grant_fields;
-    logic [31:0][31:0] grant_counts;
-    logic [31:0][31:0] grant_flags;
-    logic [5:0]        grant_unused;
-    logic [22:0]       grant_flags_unused;
-    logic [15:0]       grant_busy_cycles;
-    logic [15:0]       grant_mark;
-    logic [7:0]        grant_conflicts;
-    logic              grant_fresh;
+    logic [21:0]       grant_unused;
 
     always_comb
-        for (int n = 0; n < GLOBAL_THREADS; n++) begin
-            grant_fields[n] = {6'd0, head[n], two_slots[n], first_lanes[n], first_lanes[n] & {8{writes[n]}},
-                               second_lanes[n]};
-            grant_counts[n] = {busy_cycles[n], head_mark[n]};
-            grant_flags[n]  = {23'd0, conflicts[n], packet_fresh[n]};
-        end
+        for (int n = 0; n < GLOBAL_THREADS; n++)
+            grant_fields[n] = {22'd0, head[n], two_slots[n], first_lanes[n]};
 
-    assign {grant_unused, grant_entry, grant_two, grant_read_lanes, grant_write_lanes, grant_second_lanes} =
-        select_of_32(grant_pick, grant_fields);
-    assign {grant_busy_cycles, grant_mark} = select_of_32(grant_pick, grant_counts);
-    assign {grant_flags_unused, grant_conflicts, grant_fresh} = select_of_32(grant_pick, grant_flags);
+    assign {grant_unused, grant_entry, grant_two, grant_read_lanes} = select_of_32(grant_pick, grant_fields);
 
     for (genvar k = 0; k < 5; k++) begin : grant_index
         logic [31:0] has_bit;
@@ -422,10 +461,6 @@ module hvc_coproc_issue
     logic [7:0]  ad_read_lanes;
     logic [7:0]  ad_write_lanes;
     logic        empty_last;
-    logic [15:0] ad_busy_cycles;
-    logic [15:0] ad_mark;
-    logic [7:0]  ad_conflicts;
-    logic        ad_fresh;
 
     always_ff @(posedge clock)
         if (reset) begin
@@ -448,25 +483,36 @@ module hvc_coproc_issue
 
     always_ff @(posedge clock)
         if (second_due) begin
-            ad_read_lanes  <= second_lanes_due;
-            ad_write_lanes <= second_lanes_due;
+            ad_read_lanes <= ad_second_lanes;
         end else begin
-            ad_thread        <= grant_thread;
-            ad_entry         <= grant_entry;
-            ad_busy_cycles   <= grant_busy_cycles;
-            ad_mark          <= grant_mark;
-            ad_conflicts     <= grant_conflicts;
-            ad_fresh         <= grant_fresh;
-            ad_read_lanes    <= granted ? grant_read_lanes : '0;
-            ad_write_lanes   <= granted ? grant_write_lanes : '0;
-            second_lanes_due <= grant_second_lanes;
+            ad_thread     <= grant_thread;
+            ad_entry      <= grant_entry;
+            ad_read_lanes <= granted ? grant_read_lanes : '0;
         end
+
+    // A first slot writes the words that it reads unless it is an EXTRACT.
+    assign ad_write_lanes = ad_read_lanes & {8{ad_second || ad_key[18:16] != CODE_EXTRACT}};
 
     assign ad_first = ad_valid && !ad_second;
     assign ad_clear = ad_first ? ad_onehot : '0;
 
     // Last slot of a request
     assign pop = (grant & ~two_slots) | (second_due ? ad_onehot : '0);
+
+    // The waiting figures are selected in AD.  The thread granted in g is
+    // not busy in g and does not count a conflict in g, so its figures in
+    // g + 1 are those of the grant.
+    logic [31:0][31:0] ad_fields;
+    logic [6:0]        ad_unused;
+    logic [15:0]       ad_busy_cycles;
+    logic [7:0]        ad_conflicts;
+    logic              ad_fresh;
+
+    always_comb
+        for (int n = 0; n < GLOBAL_THREADS; n++)
+            ad_fields[n] = {7'd0, busy_cycles[n], conflicts[n], packet_fresh[n]};
+
+    assign {ad_unused, ad_busy_cycles, ad_conflicts, ad_fresh} = select_of_32(ad_onehot, ad_fields);
 
     // ------------------------------------------------------------------------
     // Threads
@@ -502,22 +548,20 @@ module hvc_coproc_issue
 
         always_ff @(posedge clock)
             if (described_set[n]) begin
-                after_start[n]  <= start_formed[E];
-                after_length[n] <= length_formed[E];
-                two_slots[n]    <= two_formed[E];
-                responds[n]     <= responds_formed[E];
-                releases[n]     <= dc_key[E][18:16] == CODE_RELEASE;
-                writes[n]       <= writes_formed[E];
-                first_lanes[n]  <= lanes_formed[E][0];
-                second_lanes[n] <= lanes_formed[E][1];
+                two_slots[n]   <= two_formed[E];
+                responds[n]    <= responds_formed[E];
+                releases[n]    <= dc_key[E][18:16] == CODE_RELEASE;
+                first_lanes[n] <= lanes_formed[E][0];
             end
 
         // Window.  The grant's own buffer switch comes first, so a handover
-        // in the cycle of a RELEASE grant finds the new buffer current.
-        logic            handover;
-        logic            handover_buffer;
-        logic            release_now;
-        logic [1:0][8:0] handed;
+        // in the cycle of a RELEASE grant finds the new buffer current.  The
+        // memory of handed lengths is not reset, so a RELEASE into a buffer
+        // not handed over since reset takes length 0 from the source instead.
+        logic       handover;
+        logic       handover_buffer;
+        logic       release_now;
+        logic [1:0] handed_known;
 
         assign handover            = load_done_valid[E] && load_done_buffer[E][3:1] == 3'(T);
         assign handover_buffer     = load_done_buffer[E][0];
@@ -527,26 +571,20 @@ module hvc_coproc_issue
 
         always_ff @(posedge clock)
             if (reset) begin
-                buffer[n] <= 1'b0;
-                start[n]  <= LOAD_START;
-                length[n] <= '0;
-                handed    <= '0;
+                buffer[n]        <= 1'b0;
+                window_source[n] <= WINDOW_EMPTY;
+                handed_known     <= '0;
             end else begin
-                if (grant[n]) begin
-                    start[n]  <= after_start[n];
-                    length[n] <= after_length[n];
-                end
+                if (grant[n])
+                    window_source[n] <= WINDOW_AFTER;
                 if (release_now) begin
-                    buffer[n] <= !buffer[n];
-                    start[n]  <= LOAD_START;
-                    length[n] <= handed[!buffer[n]];
+                    buffer[n]        <= !buffer[n];
+                    window_source[n] <= handed_known[!buffer[n]] ? WINDOW_HANDED : WINDOW_EMPTY;
                 end
                 if (handover)
-                    handed[handover_buffer] <= load_done_length[E];
-                if (handover_current[n]) begin
-                    start[n]  <= LOAD_START;
-                    length[n] <= load_done_length[E];
-                end
+                    handed_known[handover_buffer] <= 1'b1;
+                if (handover_current[n])
+                    window_source[n] <= WINDOW_HANDED;
             end
 
         // Sticky flags of each buffer
@@ -605,10 +643,7 @@ module hvc_coproc_issue
                 eligible[n]      <= described_next && busy_count_next == '0 && !waiting_response_next;
             end
 
-        // Busy cycles, marked for each entry as they stand at its earliest
-        // grant, where its count starts
-        logic [1:0][1:0] age;
-
+        // Statistics
         always_ff @(posedge clock)
             if (reset) begin
                 busy_cycles[n]  <= '0;
@@ -624,20 +659,9 @@ module hvc_coproc_issue
                     packet_fresh[n] <= 1'b0;
             end
 
-        assign head_mark[n]     = busy_mark[n][head[n]];
         assign window_double[n] = flag_double[n][ad_buffer];
         assign window_single[n] = flag_single[n][ad_buffer];
         assign window_range[n]  = flag_range[n][ad_buffer];
-
-        always_ff @(posedge clock)
-            for (int k = 0; k < 2; k++) begin
-                if (push[n] && (head[n] ^ (queued[n] == 2'd1)) == 1'(k))
-                    age[k] <= '0;
-                else if (age[k] != 2'd3)
-                    age[k] <= age[k] + 2'd1;
-                if (age[k] == 2'd1)
-                    busy_mark[n][k] <= busy_cycles[n] + 16'(busy[n]);
-            end
 
     end
 
@@ -647,10 +671,11 @@ module hvc_coproc_issue
 
     assign ad_key         = ad_engine_key[ad_thread[4:3]];
     assign ad_extra       = ad_engine_extra[ad_thread[4:3]];
+    assign ad_mark        = ad_engine_mark[ad_thread[4:3]];
     assign ad_description = ad_engine_description[ad_thread[4:3]];
 
     assign {ad_buffer, ad_refused, ad_front, ad_start, ad_length, ad_first_word[0], ad_word_count[0],
-            ad_first_word[1], ad_word_count[1]} = ad_description;
+            ad_first_word[1], ad_word_count[1], ad_second_lanes} = ad_description;
 
     always_comb begin
         record             = '0;

@@ -22,7 +22,11 @@ module hvc_coproc_lane
     input  logic [6:0]            access_write_row,
     input  logic                  access_write_half,
     input  logic [71:0]           access_write_codeword,
-    output logic [71:0]           served_codeword,
+
+    // Rewriter read result, two cycles after the read
+    output logic [63:0]           served_data,
+    output logic                  served_corrected,
+    output logic                  served_uncorrectable,
 
     // Byte selects and patterns, EC stage
     input  logic [1:0]            check,
@@ -86,53 +90,46 @@ module hvc_coproc_lane
     );
 
     // ------------------------------------------------------------------------
-    // Rewriter read
-    // ------------------------------------------------------------------------
-
-    logic rd_served;
-    logic rd_served_half;
-
-    always_ff @(posedge clock)
-        if (reset) rd_served <= 1'b0;
-        else       rd_served <= access_read_enable && !slot_read;
-
-    always_ff @(posedge clock)
-        rd_served_half <= access_read_half;
-
-    assign served_codeword = !rd_served ? 72'd0 : rd_served_half ? bank_data[71:0] : bank_data[143:72];
-
-    // ------------------------------------------------------------------------
     // RD: bank word register
     // ------------------------------------------------------------------------
 
+    // A rewriter read lands in the same register as a slot read.  The access
+    // rules keep the slot in AD off the bank that a rewriter reads.
     logic         rd_read;
     logic         rd_write;
+    logic         rd_served;
     logic [6:0]   rd_row;
+    logic         rd_served_half;
     logic         ec_read;
     logic         ec_write;
     logic [6:0]   ec_row;
+    logic         ec_served_half;
     logic [143:0] ec_stored;
 
     always_ff @(posedge clock)
         if (reset) begin
-            rd_read  <= 1'b0;
-            rd_write <= 1'b0;
-            ec_read  <= 1'b0;
-            ec_write <= 1'b0;
+            rd_read   <= 1'b0;
+            rd_write  <= 1'b0;
+            rd_served <= 1'b0;
+            ec_read   <= 1'b0;
+            ec_write  <= 1'b0;
         end else begin
-            rd_read  <= slot_read;
-            rd_write <= slot_write;
-            ec_read  <= rd_read;
-            ec_write <= rd_write;
+            rd_read   <= slot_read;
+            rd_write  <= slot_write;
+            rd_served <= access_read_enable && !slot_read;
+            ec_read   <= rd_read;
+            ec_write  <= rd_write;
         end
 
     always_ff @(posedge clock) begin
-        rd_row <= slot_row;
-        ec_row <= rd_row;
+        rd_row         <= slot_row;
+        rd_served_half <= access_read_half;
+        ec_row         <= rd_row;
+        ec_served_half <= rd_served_half;
     end
 
     always_ff @(posedge clock)
-        if (rd_read)
+        if (rd_read || rd_served)
             ec_stored <= bank_data;
 
     // ------------------------------------------------------------------------
@@ -168,6 +165,10 @@ module hvc_coproc_lane
 
     assign corrected     = {2{ec_read}} & check & ec_corrected;
     assign uncorrectable = {2{ec_read}} & check & ec_uncorrectable;
+
+    assign served_data          = ec_data[ec_served_half];
+    assign served_corrected     = ec_corrected[ec_served_half];
+    assign served_uncorrectable = ec_uncorrectable[ec_served_half];
 
     // ------------------------------------------------------------------------
     // EC: old word and merge operands

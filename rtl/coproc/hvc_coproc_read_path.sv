@@ -1,6 +1,6 @@
 // ============================================================================
 // hvc_coproc_read_path.sv
-// Rewriter codeword read with check and correction
+// Rewriter codeword read from the serving lane
 // ============================================================================
 
 module hvc_coproc_read_path #(
@@ -13,10 +13,12 @@ module hvc_coproc_read_path #(
     input  logic [7:0]            access_read_enable,
     input  logic [7:0]            access_read_path,
 
-    // Codeword of each serving lane, a cycle later
-    input  logic [7:0][71:0]      served_codewords,
+    // Corrected codeword of each lane, two cycles later
+    input  logic [7:0][63:0]      served_data,
+    input  logic [7:0]            served_corrected,
+    input  logic [7:0]            served_uncorrectable,
 
-    // Result, two cycles after the read
+    // Result, three cycles after the read
     output logic [63:0]           read_data,
     output logic                  read_corrected,
     output logic                  read_uncorrectable
@@ -26,43 +28,36 @@ module hvc_coproc_read_path #(
     // Lane of this path
     // ------------------------------------------------------------------------
 
-    logic [7:0]  serving;
-    logic [71:0] stored;
+    logic [7:0] rd_serving;
+    logic [7:0] ec_serving;
 
     always_ff @(posedge clock)
-        if (reset) serving <= '0;
-        else       serving <= access_read_enable & (PATH ? access_read_path : ~access_read_path);
-
-    always_comb begin
-        stored = '0;
-        for (int b = 0; b < 8; b++)
-            stored = stored | (serving[b] ? served_codewords[b] : 72'd0);
-    end
+        if (reset) begin
+            rd_serving <= '0;
+            ec_serving <= '0;
+        end else begin
+            rd_serving <= access_read_enable & (PATH ? access_read_path : ~access_read_path);
+            ec_serving <= rd_serving;
+        end
 
     // ------------------------------------------------------------------------
-    // Check and correction
+    // Result
     // ------------------------------------------------------------------------
 
-    logic [6:0]  syndrome;
-    logic        parity;
     logic [63:0] data;
     logic        corrected;
     logic        uncorrectable;
 
-    hvc_coproc_ecc_check check_bits (
-        .stored   (stored),
-        .syndrome (syndrome),
-        .parity   (parity)
-    );
-
-    hvc_coproc_ecc_correct correction (
-        .raw           (stored[63:0]),
-        .syndrome      (syndrome),
-        .parity        (parity),
-        .data          (data),
-        .corrected     (corrected),
-        .uncorrectable (uncorrectable)
-    );
+    always_comb begin
+        data          = '0;
+        corrected     = 1'b0;
+        uncorrectable = 1'b0;
+        for (int b = 0; b < 8; b++) begin
+            data          = data | (ec_serving[b] ? served_data[b] : 64'd0);
+            corrected     = corrected | (ec_serving[b] && served_corrected[b]);
+            uncorrectable = uncorrectable | (ec_serving[b] && served_uncorrectable[b]);
+        end
+    end
 
     always_ff @(posedge clock) begin
         read_data          <= data;

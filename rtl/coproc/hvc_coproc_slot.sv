@@ -39,11 +39,8 @@ module hvc_coproc_slot
     output logic                  request_refused,
     output logic [1:0]            request_engine,
     output logic [2:0]            request_thread,
-    output logic [7:0]            request_start,
-    output logic [10:0]           request_offset,
     output logic [4:0]            request_size,
     output logic [31:0]           request_value,
-    output logic                  request_front,
 
     // Byte selects of each lane, EC stage
     output logic [7:0][1:0]       lane_check,
@@ -76,61 +73,184 @@ module hvc_coproc_slot
     // lanes below the first word's lane.
     logic       ad_active;
     logic [7:0] ad_below_first;
+    logic [7:0] ad_window_high;
 
     assign ad_active      = slot_valid && !slot_refused;
     assign ad_below_first = ~(8'hFF << slot_first_word[2:0]);
+    assign ad_window_high = {8{slot_first_word[3]}} ^ ad_below_first;
 
     for (genvar b = 0; b < 8; b++) begin : ad_lane
         assign lane_read[b]  = ad_active && slot_read_lanes[b];
         assign lane_write[b] = ad_active && slot_write_lanes[b];
-        assign lane_row[b]   = {slot_engine, slot_thread, slot_buffer, slot_first_word[3] ^ ad_below_first[b]};
+        assign lane_row[b]   = {slot_engine, slot_thread, slot_buffer, ad_window_high[b]};
     end
+
+    // ------------------------------------------------------------------------
+    // AD: span and byte ranges of the request
+    // ------------------------------------------------------------------------
+
+    // Each sum of three operands has a carry-save stage ahead of a single
+    // carry chain, to keep AD to one adder behind the slot record.
+    function automatic logic [9:0] sum_of_three(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c,
+                                                input logic carry);
+        logic [9:0] sum_bits;
+        logic [8:0] carry_bits;
+        sum_bits   = a ^ b ^ c;
+        carry_bits = 9'((a & b) | (a & c) | (b & c));
+        return sum_bits + {carry_bits, carry};
+    endfunction
+
+    // The second slot of an edit keeps the request of the first, whose start
+    // and length are those from before the edit.
+    logic       ad_load;
+    logic       ad_field;
+    logic       ad_insert;
+    logic       ad_delete;
+    logic [7:0] ad_place;
+    logic [7:0] ad_less;
+    logic [3:0] ad_count;
+
+    assign ad_load   = slot_valid && !slot_second;
+    assign ad_field  = slot_code == CODE_EXTRACT || slot_code == CODE_MODIFY;
+    assign ad_insert = slot_code == CODE_INSERT;
+    assign ad_delete = slot_code == CODE_DELETE;
+    assign ad_place  = slot_offset[7:0];
+    assign ad_less   = 8'(slot_size[2:0]);
+    assign ad_count  = 4'(slot_size[2:0]) + 4'd1;
+
+    // Span start, and the moved and patched bytes as first and end offsets
+    // from the span's first byte.  Patched bytes are the inserted bytes or
+    // the field.  The count of an edit is size + 1, so -count is taken as
+    // ~size in the span start of a front insert and in the moved bytes of a
+    // back delete.
+    logic [7:0] span_step;
+    logic [7:0] span_start;
+    logic [2:0] field_bytes;
+    logic [8:0] back_size;
+    logic [8:0] count_after_place;
+    logic [9:0] moved_first;
+    logic [9:0] moved_end;
+    logic [9:0] patch_first;
+    logic [9:0] patch_end;
+
+    always_comb begin
+        span_step = slot_offset[10:3];
+        if (ad_insert && slot_front)
+            span_step = ~ad_less;
+        if ((ad_insert || ad_delete) && !slot_front)
+            span_step = ad_place;
+        if (ad_delete && slot_front)
+            span_step = 8'd0;
+    end
+
+    assign span_start = slot_start + span_step;
+
+    assign field_bytes       = 3'(({3'b001, slot_offset[2:0]} + {1'b0, slot_size}) >> 3);
+    assign back_size         = 9'(sum_of_three(10'(slot_length), {2'b11, ~ad_place},
+                                               ad_insert ? 10'(ad_count) : ~10'(ad_less), 1'b1));
+    assign count_after_place = 9'(sum_of_three(10'(ad_place), 10'(ad_less), 10'd0, 1'b1));
+
+    always_comb begin
+        moved_first = '0;
+        moved_end   = '0;
+        patch_first = '0;
+        patch_end   = '0;
+        if (ad_field)
+            patch_end = 10'(field_bytes);
+        if (ad_insert && slot_front) begin
+            moved_end   = 10'(ad_place);
+            patch_first = 10'(ad_place);
+            patch_end   = 10'(count_after_place);
+        end
+        if (ad_insert && !slot_front) begin
+            moved_first = 10'(ad_count);
+            moved_end   = 10'(back_size);
+            patch_end   = 10'(ad_count);
+        end
+        if (ad_delete && slot_front) begin
+            moved_first = 10'(ad_count);
+            moved_end   = 10'(count_after_place);
+        end
+        if (ad_delete && !slot_front)
+            moved_end = 10'(back_size);
+    end
+
+    // Header codewords before the request
+    logic [5:0] header_codewords;
+
+    assign header_codewords = slot_length == 9'd0 ? 6'd0 :
+                              6'(sum_of_three(10'(slot_start[2:0]), 10'(slot_length), 10'd7, 1'b0) >> 3);
+
+    // ------------------------------------------------------------------------
+    // AD: span base of the slot
+    // ------------------------------------------------------------------------
+
+    // Span start less the slot's first byte, modulo 256.  The second slot
+    // takes the span start registered for the first.
+    logic [7:0] rd_span_start;
+    logic [7:0] span_base_start;
+    logic [7:0] span_base_step;
+    logic [7:0] span_base;
+
+    assign span_base_start = slot_second ? rd_span_start : slot_start;
+    assign span_base_step  = slot_second ? 8'd0 : span_step;
+    assign span_base       = 8'(sum_of_three(10'(span_base_start), 10'(span_base_step),
+                                             {2'b00, ~slot_first_word, 4'hF}, 1'b1));
 
     // ------------------------------------------------------------------------
     // RD: slot and request registers
     // ------------------------------------------------------------------------
 
-    // The second slot of an edit keeps the request of the first, whose start
-    // and length are those from before the edit.
     logic        rd_valid;
     logic        rd_second;
     logic [1:0]  rd_engine;
     logic [2:0]  rd_thread;
     logic        rd_buffer;
-    logic [3:0]  rd_first_word;
+    logic [2:0]  rd_first_lane;
+    logic [7:0]  rd_window_high;
     logic [7:0]  rd_read_lanes;
+    logic [7:0]  rd_span_base;
     logic [2:0]  rd_code;
     logic        rd_refused;
-    logic [7:0]  rd_start;
-    logic [8:0]  rd_length;
-    logic [10:0] rd_offset;
+    logic [4:0]  rd_header_first;
+    logic [5:0]  rd_header_codewords;
     logic [4:0]  rd_size;
     logic [31:0] rd_value;
     logic        rd_front;
+    logic [9:0]  rd_moved_first;
+    logic [9:0]  rd_moved_end;
+    logic [9:0]  rd_patch_first;
+    logic [9:0]  rd_patch_end;
 
     always_ff @(posedge clock)
         if (reset) rd_valid <= 1'b0;
         else       rd_valid <= slot_valid;
 
     always_ff @(posedge clock) begin
-        rd_second     <= slot_second;
-        rd_engine     <= slot_engine;
-        rd_thread     <= slot_thread;
-        rd_buffer     <= slot_buffer;
-        rd_first_word <= slot_first_word;
-        rd_read_lanes <= lane_read;
+        rd_second      <= slot_second;
+        rd_engine      <= slot_engine;
+        rd_thread      <= slot_thread;
+        rd_buffer      <= slot_buffer;
+        rd_first_lane  <= slot_first_word[2:0];
+        rd_window_high <= ad_window_high;
+        rd_read_lanes  <= lane_read;
+        rd_span_base   <= span_base;
     end
 
     always_ff @(posedge clock)
-        if (slot_valid && !slot_second) begin
-            rd_code    <= slot_code;
-            rd_refused <= slot_refused;
-            rd_start   <= slot_start;
-            rd_length  <= slot_length;
-            rd_offset  <= slot_offset;
-            rd_size    <= slot_size;
-            rd_value   <= slot_value;
-            rd_front   <= slot_front;
+        if (ad_load) begin
+            rd_code             <= slot_code;
+            rd_refused          <= slot_refused;
+            rd_header_first     <= slot_start[7:3];
+            rd_header_codewords <= header_codewords;
+            rd_size             <= slot_size;
+            rd_value            <= slot_value;
+            rd_front            <= slot_front;
+            rd_span_start       <= span_start;
+            rd_moved_first      <= moved_first;
+            rd_moved_end        <= moved_end;
+            rd_patch_first      <= patch_first;
+            rd_patch_end        <= patch_end;
         end
 
     assign request_valid   = rd_valid;
@@ -139,97 +259,39 @@ module hvc_coproc_slot
     assign request_refused = rd_refused;
     assign request_engine  = rd_engine;
     assign request_thread  = rd_thread;
-    assign request_start   = rd_start;
-    assign request_offset  = rd_offset;
     assign request_size    = rd_size;
     assign request_value   = rd_value;
-    assign request_front   = rd_front;
 
     // ------------------------------------------------------------------------
-    // RD: span and byte ranges of the request
+    // RD: byte ranges of the slot
     // ------------------------------------------------------------------------
 
-    logic       rd_active;
-    logic       rd_extract;
-    logic       rd_modify;
-    logic       rd_insert;
-    logic       rd_delete;
-    logic [7:0] rd_count;
-    logic [7:0] rd_place;
+    logic rd_active;
+    logic rd_extract;
+    logic rd_modify;
+    logic rd_insert;
+    logic rd_delete;
 
     assign rd_active  = rd_valid && !rd_refused;
     assign rd_extract = rd_active && rd_code == CODE_EXTRACT;
     assign rd_modify  = rd_active && rd_code == CODE_MODIFY;
     assign rd_insert  = rd_active && rd_code == CODE_INSERT;
     assign rd_delete  = rd_active && rd_code == CODE_DELETE;
-    assign rd_count   = 8'(rd_size[2:0]) + 8'd1;
-    assign rd_place   = rd_offset[7:0];
-
-    // Span start, and the moved and patched bytes as offset and size within
-    // the span.  Patched bytes are the inserted bytes or the field.
-    logic [7:0] span_start;
-    logic [8:0] moved_offset;
-    logic [8:0] moved_size;
-    logic [8:0] patch_offset;
-    logic [8:0] patch_size;
-    logic [2:0] field_bytes;
-
-    assign field_bytes = 3'((6'(rd_offset[2:0]) + 6'(rd_size)) >> 3) + 3'd1;
-
-    always_comb begin
-        span_start   = rd_start + rd_offset[10:3];
-        moved_offset = '0;
-        moved_size   = '0;
-        patch_offset = '0;
-        patch_size   = '0;
-        if (rd_extract || rd_modify)
-            patch_size = 9'(field_bytes);
-        if (rd_insert && rd_front) begin
-            span_start   = rd_start - rd_count;
-            moved_size   = 9'(rd_place);
-            patch_offset = 9'(rd_place);
-            patch_size   = 9'(rd_count);
-        end
-        if (rd_insert && !rd_front) begin
-            span_start   = rd_start + rd_place;
-            moved_offset = 9'(rd_count);
-            moved_size   = rd_length - 9'(rd_place);
-            patch_size   = 9'(rd_count);
-        end
-        if (rd_delete && rd_front) begin
-            span_start   = rd_start;
-            moved_offset = 9'(rd_count);
-            moved_size   = 9'(rd_place);
-        end
-        if (rd_delete && !rd_front) begin
-            span_start = rd_start + rd_place;
-            moved_size = rd_length - 9'(rd_place) - 9'(rd_count);
-        end
-    end
 
     // Byte positions relative to the slot's first byte, as signed numbers.
-    // The slot starts 0, 1, 2 or 8 words after the span's first word, so the
-    // difference in words is taken modulo 16 before it is widened.
-    logic [3:0]        slot_after_span;
-    logic signed [9:0] span_base;
+    // The slot starts 0, 1, 2 or 8 words after the span's first word, so a
+    // span base with a nonzero word lies below the slot.
+    logic signed [9:0] slot_span_base;
     logic signed [9:0] moved_from;
     logic signed [9:0] moved_to;
     logic signed [9:0] patch_from;
     logic signed [9:0] patch_to;
 
-    assign slot_after_span = rd_first_word - span_start[7:4];
-    assign span_base       = $signed(10'(span_start[3:0])) - $signed({2'b0, slot_after_span, 4'b0});
-    assign moved_from      = span_base + $signed({1'b0, moved_offset});
-    assign moved_to        = moved_from + $signed({1'b0, moved_size});
-    assign patch_from      = span_base + $signed({1'b0, patch_offset});
-    assign patch_to        = patch_from + $signed({1'b0, patch_size});
-
-    // Header codewords before the request, as first codeword and count
-    logic [4:0] header_first;
-    logic [5:0] header_codewords;
-
-    assign header_first     = rd_start[7:3];
-    assign header_codewords = rd_length == 9'd0 ? 6'd0 : 6'((10'(rd_start[2:0]) + 10'(rd_length) + 10'd7) >> 3);
+    assign slot_span_base = $signed({{2{rd_span_base[7:4] != 4'd0}}, rd_span_base});
+    assign moved_from     = slot_span_base + $signed(rd_moved_first);
+    assign moved_to       = slot_span_base + $signed(rd_moved_end);
+    assign patch_from     = slot_span_base + $signed(rd_patch_first);
+    assign patch_to       = slot_span_base + $signed(rd_patch_end);
 
     // ------------------------------------------------------------------------
     // RD: byte selects of each lane
@@ -260,14 +322,14 @@ module hvc_coproc_slot
         logic [2:0] word;
         logic [3:0] window_word;
 
-        assign word        = 3'(b) - rd_first_word[2:0];
-        assign window_word = rd_first_word + 4'(word);
+        assign word        = 3'(b) - rd_first_lane;
+        assign window_word = {rd_window_high[b], 3'(b)};
 
         for (genvar h = 0; h < 2; h++) begin : half
             logic [4:0] from_first;
 
-            assign from_first     = {window_word, 1'(h)} - header_first;
-            assign rd_check[b][h] = 6'(from_first) < header_codewords;
+            assign from_first     = {window_word, 1'(h)} - rd_header_first;
+            assign rd_check[b][h] = 6'(from_first) < rd_header_codewords;
         end
 
         assign rd_moved[b] = range_bytes(moved_from, moved_to, word);

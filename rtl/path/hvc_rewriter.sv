@@ -187,7 +187,7 @@ module hvc_rewriter (
 
     // A read is issued only while its data has a buffer to land in, because
     // the window read data cannot be held off.  An emptied buffer is full
-    // again five or six cycles later, so four buffers of two chunks each are
+    // again six or seven cycles later, so four buffers of two chunks each are
     // kept to stream one chunk per cycle while reads wait for busy banks.
     // Once a frame is abandoned the rest of its header span is still read and
     // discarded, so the coprocessor sees every word of the span exactly once.
