@@ -1376,6 +1376,16 @@ full-size runs of the first coprocessor (runs/full-size-routed.md), so the
 whole design is expected nearer 45,000 to 47,000 LUTs (55 %). It uses no
 multiplier.
 
+Synthesized alone (`flow/coproc_ooc.sh NAME SEED -nowidelut`), the revised
+coprocessor of commit cf11ca2 takes 21,137 LUT4, 1,244 CCU2C and 274
+DPR16X4, or 24,721 LUT equivalents, with 13,802 flops and 32 EBR
+(runs/coproc-ooc.md, section 9). By cell name the eight lanes take 10,656 of
+them, the issue unit 6,774, and the slot decode, field path, read paths and
+bank access 1,389 to 1,433 each. The lanes come to slightly more than their
+estimate of 9,000 to 10,500, so most of the excess over the 14,000 to 16,000
+estimated for the unit (8,700 to 10,700 LUTs) lies in the issue unit and the
+paths around the lanes.
+
 The first coprocessor took 21,186 LUTs in the synthesized design of commit
 a9baed2 (64-bit words), and about 25,300 LUT equivalents with 128-bit words
 in window order (commit fe4b8f7, runs/coproc-ooc.md). Its records keep those

@@ -362,3 +362,38 @@ full-size run can decide its timing (DR-21).
 The placement of seed 1 is shown in runs/full-size-routed-placement-revised-s1.png
 (`scripts/placement_picture.py` on the placed netlist of the same command
 with `--no-route --write`).
+
+## 13. Lane regions on the bank EBR (tried, not kept)
+
+`scripts/congestion_map.py` on the placement of section 12 (seed 1) spreads
+each net's half-perimeter over its bounding box. The largest demand, 244.9 at
+X46/Y83, lies in a band from Y75 to Y88 across most of the device, and the
+coprocessor's datapath nets put 142,127 of the demand on the hottest tenth of
+the tiles, against 11,834 for its bank access and 6,541 for the MACs. The
+placer had put 31 of the 32 bank EBR on the EBR row at Y82, from X15 to X98,
+so the lanes crowd along that one row.
+
+The trial placed the eight lanes as a ring on the EBR rows at Y46 and Y70,
+lanes 0 to 3 from X36 to X87 on the upper row and lanes 7 to 4 below, each in
+a region 13 tiles wide, on the netlist and seed of section 12. With every
+cell of a lane in its region, the static placer's strict legalisation had not
+finished after 35 minutes (regions on Y70 and Y82) and 12 minutes (Y46 and
+Y70), and both runs were stopped. With only the 32 bank EBR in the regions
+the placement finished, and router2 was then run on it with `--no-place` and
+stopped after pass 24. The results are given in the following table.
+
+| Figure | Section 12, seed 1 | EBR in lane regions |
+|---|---|---|
+| Largest demand per tile | 244.9 | 196.7 |
+| Mean demand per tile | 65.1 | 68.8 |
+| clk_core placement estimate (MHz) | 42.54 | 35.70 |
+| clk_tx placement estimate (MHz) | 131.04 | 97.48 |
+| Overused wires, pass 4 | 36,270 | 36,012 |
+| Overused wires, pass 10 | 25,881 | 24,884 |
+| Overused wires, pass 16 | 22,727 | 21,942 |
+| Overused wires, pass 24 | 21,469 | 20,780 |
+
+The regions lowered the peak demand by a fifth but not the overuse, which
+stayed within 4 % of the unconstrained run, and the placement estimates of
+clk_core and clk_tx fell. The design's wire demand as a whole, not the lanes'
+arrangement, keeps it from routing, so the regions were not committed.
