@@ -72,7 +72,30 @@ up to 64 turns, more than the 59.2 of one frame time, which the two-entry
 queues and the packet store absorb. The reference cases did not take the
 17-instruction checksum path of the firmware (at most 16).
 
-## 5. Not checked
+## 5. Rerun at commit cf11ca2
+
+The five cases were run again with `bash tb/run_top.sh --rate --jobs 3` at
+commit cf11ca2, which returns rewriter read data three cycles after the read
+instead of two and moves issue state into LUT RAM, and the port logs were
+again compared with `hvc_model cycle`. Every case passes. The results are
+given in the following table, beside the first run.
+
+| Case | Egress frames/s, first run | Egress frames/s, cf11ca2 | Transmit gap (bytes), cf11ca2 | Bank conflicts, cf11ca2 | Interlock stalls, cf11ca2 | Turns per packet, cf11ca2 |
+|---|---|---|---|---|---|---|
+| rate_ten_request | 844,595 | 844,595 on every port (100.0 %) | 12 | 78,076 | 83,372 | 30.5 to 30.7 |
+| rate_mid_edit | 843,477 to 843,667 | 842,535 to 842,877 (99.8 %) | 12 to 92 | 245,730 | 124,340 | 18.5 to 18.8 |
+| rate_1518 | 81,274 | 81,274 on every port (100.0 %) | 12 | 3 | 8 | |
+| rate_mixed | 99.8 to 100.0 % | 100.0 % on ports 0 to 2, 146,798 of 147,064 on port 3 (99.8 %) | 12, up to 498 on port 3 | 127 | 12 | |
+| rate_64 | 1,488,001 to 1,488,095 | 1,487,983 to 1,488,018 | 12 to 31 | 24,063 | 2,221 | |
+
+The extra read cycle lowers rate_mid_edit from 99.9 to 99.8 % of line rate
+over the window and lengthens its largest transmit gap from 76 to 92 bytes,
+which stays within the report's limit of 99.5 %. Every frame was sent, and
+ingress ran at 844,595 frames/s on every port. The rewriter refills an emptied header buffer six or seven
+cycles after it empties, against five or six before, which is the likely
+cause, but the gaps were not traced.
+
+## 6. Not checked
 
 The runs are RTL simulation, and no netlist or hardware rate was measured.
 The transmit gaps of rate_mid_edit were not traced to their cause.
