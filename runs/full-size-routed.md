@@ -377,7 +377,7 @@ The trial placed the eight lanes as a ring on the EBR rows at Y46 and Y70,
 lanes 0 to 3 from X36 to X87 on the upper row and lanes 7 to 4 below, each in
 a region 13 tiles wide, on the netlist and seed of section 12. With every
 cell of a lane in its region, the static placer's strict legalisation had not
-finished after 35 minutes (regions on Y70 and Y82) and 12 minutes (Y46 and
+finished after 35 minutes (regions on Y70 and Y82) and 108 minutes (Y46 and
 Y70), and both runs were stopped. With only the 32 bank EBR in the regions
 the placement finished, and router2 was then run on it with `--no-place` and
 stopped after pass 24. The results are given in the following table.
