@@ -235,8 +235,8 @@ The faults are given in the following table.
        with moves only between neighbouring lanes, and its issue compares no
        words, so the 128-bit words return (DR-13, DR-21).
      - runs/full-size-routed.md and runs/full-size-routability.md for the
-       withdrawn fix. For the revision, the full-size place and route of DR-21
-       (planned).
+       withdrawn fix. For the revision, the full-size place and route of DR-21,
+       which has not yet routed.
    * - DR-19
      - high
      - A double error is injected into a codeword that no request reads
@@ -274,8 +274,10 @@ The faults are given in the following table.
        14,000 to 16,000 for the coprocessor (specification, section 10.8). A
        full-size place and route of the revised coprocessor is required before
        its RTL is called done.
-     - The coprocessor's measured LUT and EBR counts out of context and the
-       full-size place and route (planned).
+     - runs/coproc-ooc.md, sections 8 and 9 (24,721 LUT equivalents and 32
+       EBR out of context at commit cf11ca2), and runs/full-size-routed.md,
+       sections 12 and 13 (placed, not routed: router2 overuse flat near
+       20,000 wires). Open.
    * - DR-22
      - medium
      - A transaction-level model has no cycle time, so the interlock-stall and

@@ -266,3 +266,53 @@ second by a register between the EBR and the syndrome (or the EBR's output
 register); any cycle that such a change adds must be followed by the
 reference model's cycle-accurate mode. Hold was not checked, and no third
 seed was run.
+
+## 9. Datapath stages and issue state in LUT RAM (commit cf11ca2)
+
+Two changes followed section 8. In the datapath, the span and field
+arithmetic moved from RD into AD, so RD keeps one adder before the byte-range
+compares and the rotate, and a rewriter read now passes through its lane's
+own check and correction, which needs one more cycle (rewriter data three
+cycles after the read, specification, section 4). In the issue unit, the busy
+marks, handed lengths, window values after a grant and second-slot lanes
+moved into per-engine LUT RAM, and the waiting figures of a granted request
+are selected in AD. Both keep every port's cycle behavior except the rewriter
+read latency. The datapath change was routed alone (dp runs, the tree of
+commit 76f7d54 with the datapath change only) and both together at cf11ca2 (r3 runs), all with
+`flow/coproc_ooc.sh NAME SEED -nowidelut` and router1. The results are given
+in the following table.
+
+| Figure                     | final1 (s1) | dp_route1 (s1) | dp_route2 (s2) | r3s1 (s1) | r3s2 (s2) |
+|----------------------------|-------------|----------------|----------------|-----------|-----------|
+| LUT4                       | 23,507      | 23,258         | 23,258         | 21,137    | 21,137    |
+| CCU2C                      | 1,267       | 1,252          | 1,252          | 1,244     | 1,244     |
+| TRELLIS_DPR16X4            | 218         | 218            | 218            | 274       | 274       |
+| LUT equivalents            | 26,913      | 26,634         | 26,634         | 24,721    | 24,721    |
+| TRELLIS_FF                 | 16,706      | 16,775         | 16,775         | 13,802    | 13,802    |
+| Fmax after placement (MHz) | 48.55       | 50.47          |                | 44.08     | 41.60     |
+| Fmax after routing (MHz)   | 53.76       | 57.30          | 56.74          | 54.27     | 52.27     |
+| Critical path logic (ns)   | 5.07        | 3.77           | 3.56           | 4.09      | 4.09      |
+| Critical path routing (ns) | 13.53       | 13.68          | 14.06          | 14.34     | 15.05     |
+| Router1 time (s)           | 2,723       | 1,359          | 2,484          | 1,748     | 3,511     |
+
+Neither path of section 8 remains critical. On all four new runs the worst
+path starts at the read lanes of the slot in AD and runs through the
+rewriter arbitration of the bank access to a bank EBR's read address or clock
+enable, with about 78 % routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source issue.ad_read_lanes_TRELLIS_FF_Q_6.Q
+Info:      logic  0.21  6.65 Source access.kind[1].tie_first_LUT4_A.F
+Info:      logic  0.21 12.38 Source read_ready_LUT4_Z.F
+Info:      setup  0.30 18.43 Source datapath.lane[2].bank_lane.bank.memory.0.0.CEB
+Info: 4.09 ns logic, 14.34 ns routing
+```
+
+The rule behind it is that a rewriter read taken in cycle x reads its bank in
+cycle x, on a bank that the slot granted in cycle x - 1 does not read, so the
+arbitration needs the slot's lanes from the AD register in the same cycle and
+its result reaches all 32 EBR. The issue change gave 1,913 fewer LUT
+equivalents and 2,973 fewer flops but 3 to 4.5 MHz less on the same path,
+which no report separates from placement spread. Hold was not checked, the
+paths below the worst were not listed, and each state was routed on two seeds
+only.
