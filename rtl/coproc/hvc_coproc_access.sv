@@ -71,16 +71,30 @@ module hvc_coproc_access
     logic [1:0][3:0]      offered;
     logic [7:0]           port_offered;
     logic [1:0][3:0][2:0] bank;
+    logic [1:0][3:0][7:0] bank_lanes;
     logic [1:0][7:0]      busy_lanes;
+    (* keep *)
+    logic [1:0][3:0]      port_free;
+    (* keep *)
+    logic [1:0][3:0][3:0] port_busy;
     logic [1:0][3:0]      port_taken;
     logic [7:0]           taken;
     logic [7:0][3:0]      waited;
+    logic [7:0][3:0]      waited_next;
+    logic [7:0]           starved_next;
+    logic [7:0]           reserved_next;
+    logic [7:0][2:0]      freed_count_next;
+    logic [7:0]           freed_next;
     logic [7:0]           starved;
     logic [7:0]           reserved;
     logic [7:0][2:0]      freed_count;
-    logic [7:0]           freed;
-    logic [1:0][3:0]      kind_starved;
-    logic [1:0][3:0]      kind_freed;
+    logic [1:0][1:0]      served_second;
+    logic [1:0][1:0]      served_second_next;
+    logic [1:0][1:0]      preferred_port;
+    logic [1:0]           tie_first;
+    logic [1:0]           tie_first_next;
+    logic [1:0][3:0]      pair_winner;
+    logic [1:0][3:0]      pair_freed;
     logic [7:0]           slot_write_delay [3];
 
     // A loader write taken now lands at the end of x + 2, the write-back of
@@ -106,96 +120,149 @@ module hvc_coproc_access
     assign busy_lanes[LOADER]   = slot_write_delay[2];
     assign busy_lanes[REWRITER] = slot_read_lanes;
 
+    // The busy lanes arrive late, so each port's bank is decoded first and
+    // a port is free when its bank is not busy.  The kept pairs hold the
+    // mapper to two levels of logic behind the busy lanes.
+    function automatic logic [3:0] busy_pairs(input logic [7:0] busy, input logic [7:0] lanes);
+        for (int i = 0; i < 4; i++)
+            busy_pairs[i] = busy[2 * i] && lanes[2 * i] || busy[2 * i + 1] && lanes[2 * i + 1];
+    endfunction
+
+    for (genvar k = 0; k < 2; k++) begin : decode
+        for (genvar e = 0; e < ENGINES; e++) begin : engine
+            assign bank_lanes[k][e] = 8'd1 << bank[k][e];
+            assign port_busy[k][e]  = busy_pairs(busy_lanes[k], bank_lanes[k][e]);
+            assign port_free[k][e]  = port_busy[k][e] == '0;
+        end
+    end
+
     assign port_offered = offered;
     assign starved      = {waited[7][3], waited[6][3], waited[5][3], waited[4][3],
                            waited[3][3], waited[2][3], waited[1][3], waited[0][3]};
-    assign kind_starved = starved;
-    assign kind_freed   = freed;
     assign taken        = port_taken;
     assign load_ready   = port_taken[LOADER];
     assign read_ready   = port_taken[REWRITER];
-
-    for (genvar p = 0; p < PORTS; p++) begin : freed_port
-        assign freed[p] = reserved[p] && freed_count[p] == 3'd1;
-    end
 
     // ------------------------------------------------------------------------
     // Path arbitration
     // ------------------------------------------------------------------------
 
-    logic [1:0][3:0] conflicts;
-    logic [7:0]      port_conflicts;
+    // Port of a path served when both of its ports are ready: the freed
+    // port, then a port that has waited 8 cycles, then the port not served
+    // last.  It is registered with the state that it depends on.
+    function automatic logic preferred(input logic [1:0] port_freed, input logic [1:0] port_starved,
+                                       input logic second_last);
+        return port_freed[0]                   ? 1'b0 :
+               port_freed[1]                   ? 1'b1 :
+               port_starved[0] != port_starved[1] ? port_starved[1] : !second_last;
+    endfunction
 
-    for (genvar k = 0; k < 2; k++) begin : kind
-
-        logic [3:0]      ready;
-        logic [3:0]      blocked;
+    // Ports taken from a set of ready ports, with the tie update in bits 5
+    // (load) and 4 (new first path).  The freed port wins a tie for a bank,
+    // otherwise the path that lost the last tie, and the loser may still
+    // take its other port.  The winner and the freed flag of a tie are
+    // registered for each pair of chosen ports {path 1, path 0}.
+    function automatic logic [5:0] arbitrate(input logic [3:0] ready, input logic [3:0][2:0] port_bank,
+                                             input logic [1:0] path_preferred, input logic [3:0] tie_winner,
+                                             input logic [3:0] tie_freed);
         logic [1:0]      chosen;
         logic [1:0]      chosen_port;
         logic [1:0][2:0] chosen_bank;
-        logic [1:0]      served_second;
-        logic            tie_first;
+        logic [1:0]      pair;
         logic            tie;
-        logic            tie_freed;
         logic            winner;
         logic            partner;
         logic [3:0]      take;
 
-        for (genvar e = 0; e < ENGINES; e++) begin : engine
-            assign blocked[e] = busy_lanes[k][bank[k][e]];
-            assign ready[e]   = offered[k][e] && !blocked[e];
+        for (int q = 0; q < PATHS; q++) begin
+            chosen[q]      = ready[2 * q] || ready[2 * q + 1];
+            chosen_port[q] = ready[2 * q] && ready[2 * q + 1] ? path_preferred[q] : !ready[2 * q];
+            chosen_bank[q] = port_bank[2 * q + 32'(chosen_port[q])];
         end
 
-        // Freed port, then a port that has waited 8 cycles, then the port not
-        // served last.
+        pair    = {chosen_port[1], chosen_port[0]};
+        tie     = chosen[0] && chosen[1] && chosen_bank[0] == chosen_bank[1];
+        winner  = tie_winner[pair];
+        partner = ready[2 * 32'(!winner) + 32'(!chosen_port[!winner])] &&
+                  port_bank[2 * 32'(!winner) + 32'(!chosen_port[!winner])] != chosen_bank[winner];
+
+        take = '0;
+        for (int q = 0; q < PATHS; q++)
+            if (chosen[q]) begin
+                if (!tie || winner == 1'(q))
+                    take[2 * q + 32'(chosen_port[q])] = 1'b1;
+                else if (partner)
+                    take[2 * q + 32'(!chosen_port[q])] = 1'b1;
+            end
+
+        return {tie && !tie_freed[pair], !winner, take};
+    endfunction
+
+    // Every set of free ports is arbitrated from the registered state and
+    // the requests, and the free ports only select the outcome.  The kept
+    // nets stop the mapper from trading depth for area behind the busy
+    // lanes.
+    (* keep *)
+    logic [1:0][15:0][5:0] outcome;
+    logic [1:0][3:0]       conflicts;
+    logic [7:0]            port_conflicts;
+
+    for (genvar k = 0; k < 2; k++) begin : kind
+        (* keep *) logic [3:0][5:0] quarter;
+        (* keep *) logic [5:0]      result;
+
+        always_comb
+            for (int c = 0; c < 16; c++)
+                outcome[k][c] = arbitrate(offered[k] & 4'(c), bank[k], preferred_port[k], pair_winner[k],
+                                          pair_freed[k]);
+
+        for (genvar g = 0; g < 4; g++) begin : group
+            assign quarter[g] = outcome[k][4 * g + 32'(port_free[k][1:0])];
+        end
+
+        assign result        = quarter[port_free[k][3:2]];
+        assign port_taken[k] = result[3:0];
+
+        // A port is only taken when free, so every blocked request is a
+        // conflict.
+        assign conflicts[k] = offered[k] & ~port_free[k];
+
         for (genvar q = 0; q < PATHS; q++) begin : path
-            logic both;
+            assign served_second_next[k][q] = result[2 * q] || result[2 * q + 1] ? result[2 * q + 1] :
+                                                                                 served_second[k][q];
 
-            assign both           = ready[2 * q] && ready[2 * q + 1];
-            assign chosen[q]      = ready[2 * q] || ready[2 * q + 1];
-            assign chosen_port[q] = !both                             ? !ready[2 * q] :
-                                    kind_freed[k][2 * q]              ? 1'b0 :
-                                    kind_freed[k][2 * q + 1]          ? 1'b1 :
-                                    kind_starved[k][2 * q] != kind_starved[k][2 * q + 1]
-                                                                      ? kind_starved[k][2 * q + 1] :
-                                                                        !served_second[q];
-            assign chosen_bank[q] = bank[k][2 * q + 32'(chosen_port[q])];
+            always_ff @(posedge clock)
+                if (reset)
+                    preferred_port[k][q] <= 1'b0;
+                else
+                    preferred_port[k][q] <= preferred(freed_next[4 * k + 2 * q +: 2], starved_next[4 * k + 2 * q +: 2],
+                                                      served_second_next[k][q]);
         end
 
-        // The freed port wins a tie for a bank, otherwise the path that lost
-        // the last tie, and the loser may still take its other port.
-        assign tie       = chosen[0] && chosen[1] && chosen_bank[0] == chosen_bank[1];
-        assign tie_freed = kind_freed[k][32'(chosen_port[0])] || kind_freed[k][2 + 32'(chosen_port[1])];
-        assign winner    = kind_freed[k][32'(chosen_port[0])]     ? 1'b0 :
-                           kind_freed[k][2 + 32'(chosen_port[1])] ? 1'b1 : tie_first;
-        assign partner   = ready[2 * 32'(!winner) + 32'(!chosen_port[!winner])] &&
-                           bank[k][2 * 32'(!winner) + 32'(!chosen_port[!winner])] != chosen_bank[winner];
+        assign tie_first_next[k] = result[5] ? result[4] : tie_first[k];
 
-        always_comb begin
-            take = '0;
-            for (int q = 0; q < PATHS; q++)
-                if (chosen[q]) begin
-                    if (!tie || winner == 1'(q))
-                        take[2 * q + 32'(chosen_port[q])] = 1'b1;
-                    else if (partner)
-                        take[2 * q + 32'(!chosen_port[q])] = 1'b1;
-                end
+        for (genvar i = 0; i < 2; i++) begin : first_port
+            for (genvar j = 0; j < 2; j++) begin : second_port
+                always_ff @(posedge clock)
+                    if (reset) begin
+                        pair_winner[k][2 * j + i] <= 1'b0;
+                        pair_freed[k][2 * j + i]  <= 1'b0;
+                    end else begin
+                        pair_winner[k][2 * j + i] <= freed_next[4 * k + i]     ? 1'b0 :
+                                                     freed_next[4 * k + 2 + j] ? 1'b1 : tie_first_next[k];
+                        pair_freed[k][2 * j + i]  <= freed_next[4 * k + i] || freed_next[4 * k + 2 + j];
+                    end
+            end
         end
-
-        assign port_taken[k] = take;
-        assign conflicts[k]  = offered[k] & ~take & blocked;
 
         // After reset each path counts its second port as served last.
         always_ff @(posedge clock)
             if (reset) begin
-                served_second <= 2'b11;
-                tie_first     <= 1'b0;
+                served_second[k] <= 2'b11;
+                tie_first[k]     <= 1'b0;
             end else begin
-                for (int q = 0; q < PATHS; q++)
-                    if (take[2 * q] || take[2 * q + 1])
-                        served_second[q] <= take[2 * q + 1];
-                if (tie && !tie_freed)
-                    tie_first <= !winner;
+                served_second[k] <= served_second_next[k];
+                tie_first[k]     <= tie_first_next[k];
             end
 
     end
@@ -225,6 +292,22 @@ module hvc_coproc_access
     assign reserve        = reserve_pool & (~reserve_pool + 8'd1);
 
     // A port taken in its own empty grant's cycle keeps no reservation.
+    always_comb
+        for (int p = 0; p < PORTS; p++) begin
+            waited_next[p]      = taken[p] || !port_offered[p] ? 4'd0 : waited[p] + 4'(!starved[p]);
+            reserved_next[p]    = reserved[p] && !taken[p];
+            freed_count_next[p] = freed_count[p] != '0 ? freed_count[p] - 3'd1 : freed_count[p];
+            if (empty_grant && reserve[p] && !taken[p]) begin
+                reserved_next[p]    = 1'b1;
+                freed_count_next[p] = p < 4 ? 3'd4 : 3'd1;
+            end
+            freed_next[p] = reserved_next[p] && freed_count_next[p] == 3'd1;
+        end
+
+    for (genvar p = 0; p < PORTS; p++) begin : starved_port
+        assign starved_next[p] = waited_next[p][3];
+    end
+
     always_ff @(posedge clock)
         if (reset) begin
             waited        <= '0;
@@ -232,20 +315,9 @@ module hvc_coproc_access
             freed_count   <= '0;
             reserve_above <= '0;
         end else begin
-            for (int p = 0; p < PORTS; p++) begin
-                if (taken[p]) begin
-                    waited[p]   <= '0;
-                    reserved[p] <= 1'b0;
-                end else begin
-                    waited[p] <= !port_offered[p] ? 4'd0 : waited[p] + 4'(!starved[p]);
-                end
-                if (freed_count[p] != '0)
-                    freed_count[p] <= freed_count[p] - 3'd1;
-                if (empty_grant && reserve[p] && !taken[p]) begin
-                    reserved[p]    <= 1'b1;
-                    freed_count[p] <= p < 4 ? 3'd4 : 3'd1;
-                end
-            end
+            waited      <= waited_next;
+            reserved    <= reserved_next;
+            freed_count <= freed_count_next;
             if (empty_grant)
                 reserve_above <= ~(reserve_pool ^ (reserve_pool - 8'd1));
         end
@@ -269,18 +341,58 @@ module hvc_coproc_access
         assign read_half[e] = read_word[e][0];
     end
 
-    always_comb begin
-        access_read_enable = '0;
-        access_read_row    = '0;
-        access_read_half   = '0;
-        access_read_path   = '0;
-        for (int e = 0; e < ENGINES; e++)
-            if (read_ready[e]) begin
-                access_read_enable[bank[REWRITER][e]] = 1'b1;
-                access_read_row[bank[REWRITER][e]]    = read_row[e];
-                access_read_half[bank[REWRITER][e]]   = read_half[e];
-                access_read_path[bank[REWRITER][e]]   = e >= 2;
+    // A path reads a bank only through the port that it would choose there,
+    // so the row of a bank follows from the path that reads it.  While the
+    // bank is free, that path depends on the busy lanes only through the
+    // other port of each path, and all four cases are arbitrated ahead of
+    // them.  A bank targeted by one path alone is read from that path.
+    for (genvar b = 0; b < BANKS; b++) begin : read_bank
+        logic [3:0]      target;
+        logic [1:0]      path_target;
+        logic [1:0][7:0] other_lanes;
+        logic [1:0][6:0] path_row;
+        logic [1:0]      path_half;
+        logic [8:0]      selected;
+
+        (* keep *) logic [1:0][3:0] other_busy;
+        (* keep *) logic [1:0]      other_free;
+        (* keep *) logic [3:0][8:0] case_read;
+
+        for (genvar e = 0; e < ENGINES; e++) begin : engine
+            assign target[e] = offered[REWRITER][e] && bank[REWRITER][e] == 3'(b);
+        end
+
+        for (genvar q = 0; q < PATHS; q++) begin : path
+            logic [1:0] reader;
+
+            assign path_target[q] = target[2 * q] || target[2 * q + 1];
+            assign reader         = !target[2 * q]     ? 2'(2 * q + 1) :
+                                    !target[2 * q + 1] ? 2'(2 * q) :
+                                    2'(2 * q) + 2'(preferred_port[REWRITER][q]);
+            assign path_row[q]    = read_row[reader];
+            assign path_half[q]   = read_half[reader];
+            assign other_lanes[q] = target[2 * q] ? bank_lanes[REWRITER][2 * q + 1] : bank_lanes[REWRITER][2 * q];
+            assign other_busy[q]  = busy_pairs(slot_read_lanes, other_lanes[q]);
+            assign other_free[q]  = other_busy[q] == '0;
+        end
+
+        always_comb
+            for (int x = 0; x < 4; x++) begin
+                logic [3:0] ready;
+                logic [3:0] hypothesis;
+                for (int e = 0; e < ENGINES; e++)
+                    ready[e] = target[e] || path_target == 2'b11 && offered[REWRITER][e] && x[e / 2];
+                hypothesis = 4'(arbitrate(ready, bank[REWRITER], preferred_port[REWRITER], pair_winner[REWRITER],
+                                          pair_freed[REWRITER]));
+                case_read[x] = (hypothesis & target & 4'b1100) != '0 ? {1'b1, path_row[1], path_half[1]} :
+                                                                       {1'b0, path_row[0], path_half[0]};
             end
+
+        assign selected              = case_read[other_free];
+        assign access_read_enable[b] = (read_ready & target) != '0;
+        assign access_read_path[b]   = selected[8];
+        assign access_read_row[b]    = selected[7:1];
+        assign access_read_half[b]   = selected[0];
     end
 
     always_ff @(posedge clock)

@@ -134,7 +134,7 @@ module hvc_coproc_datapath (
 
     logic [63:0]       value_pattern;
     logic [63:0]       mask_pattern;
-    logic [7:0][127:0] field_words;
+    logic [7:0][63:0]  field_words;
 
     hvc_coproc_field field (
         .clock           (clock),

@@ -31,9 +31,13 @@ module hvc_coproc_ecc_correct
     end
 
     // A position above 71 is not a bit of the word, so that single-parity
-    // case is uncorrectable.
+    // case is uncorrectable.  Above 71 is bit 6 with any of bits 5:3, which
+    // maps to LUTs where a magnitude compare would take a carry chain.
+    logic outside;
+
+    assign outside       = syndrome[6] && syndrome[5:3] != 3'd0;
     assign data          = raw ^ flip;
-    assign corrected     = parity && syndrome <= 7'd71;
-    assign uncorrectable = parity ? syndrome > 7'd71 : syndrome != 7'd0;
+    assign corrected     = parity && !outside;
+    assign uncorrectable = parity ? outside : syndrome != 7'd0;
 
 endmodule

@@ -33,7 +33,7 @@ module hvc_coproc_field
     output logic [63:0]           mask_pattern,
 
     // Field bytes of the lanes, MV stage
-    input  logic [7:0][127:0]     field_words,
+    input  logic [7:0][63:0]      field_words,
 
     // Extract result, after MV
     output logic                  field_valid,
@@ -153,16 +153,13 @@ module hvc_coproc_field
     // ------------------------------------------------------------------------
 
     // Only the field's bytes are set in the lanes' field words.
-    logic [1023:0] mv_codewords;
-    logic [63:0]   mv_ring;
-    logic [31:0]   mv_turned;
-
-    assign mv_codewords = field_words;
+    logic [63:0] mv_ring;
+    logic [31:0] mv_turned;
 
     always_comb begin
         mv_ring = '0;
-        for (int c = 0; c < 16; c++)
-            mv_ring = mv_ring | mv_codewords[64 * c +: 64];
+        for (int b = 0; b < 8; b++)
+            mv_ring = mv_ring | field_words[b];
     end
 
     assign mv_turned = 32'({mv_ring, mv_ring} >> ~mv_field_end);

@@ -43,7 +43,7 @@ module hvc_coproc_lane
 
     // Old words, MV stage
     output logic [127:0]          word,
-    output logic [127:0]          field_word,
+    output logic [63:0]           field_word,
     input  logic [63:0]           below_word,
     input  logic [63:0]           above_word
 );
@@ -218,12 +218,17 @@ module hvc_coproc_lane
                 mv_patch[HIGH -: 8] <= 8'd0;
             else
                 mv_patch[HIGH -: 8] <= value_pattern[RING -: 8];
-
-            if (!extracted[i])
-                field_word[HIGH -: 8] <= 8'd0;
-            else
-                field_word[HIGH -: 8] <= ec_data[HALF][RING -: 8];
         end
+    end
+
+    // Both codewords map onto the ring, so the lane sends their field bytes
+    // already merged.
+    for (genvar r = 0; r < 8; r++) begin : ec_ring_byte
+        localparam int RING = 63 - 8 * r;
+
+        always_ff @(posedge clock)
+            field_word[RING -: 8] <= (extracted[r] ? ec_data[0][RING -: 8] : 8'd0) |
+                                     (extracted[r + 8] ? ec_data[1][RING -: 8] : 8'd0);
     end
 
     always_ff @(posedge clock)

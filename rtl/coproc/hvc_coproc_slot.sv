@@ -388,14 +388,16 @@ module hvc_coproc_slot
     assign ec_corrected_flags     = lane_corrected;
     assign ec_uncorrectable_flags = lane_uncorrectable;
 
-    always_comb begin
-        ec_corrected     = '0;
-        ec_uncorrectable = '0;
-        for (int c = 0; c < 16; c++) begin
-            ec_corrected     = ec_corrected + 5'(ec_corrected_flags[c]);
-            ec_uncorrectable = ec_uncorrectable + 5'(ec_uncorrectable_flags[c]);
-        end
-    end
+    // Counted as four sums of four flags, one LUT per bit, and a short tree
+    function automatic logic [4:0] count_of_16(input logic [15:0] flags);
+        logic [3:0][2:0] quarter;
+        for (int q = 0; q < 4; q++)
+            quarter[q] = 3'(flags[4 * q]) + 3'(flags[4 * q + 1]) + 3'(flags[4 * q + 2]) + 3'(flags[4 * q + 3]);
+        return (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
+    endfunction
+
+    assign ec_corrected     = count_of_16(ec_corrected_flags);
+    assign ec_uncorrectable = count_of_16(ec_uncorrectable_flags);
 
     always_ff @(posedge clock)
         if (reset) ecc_valid <= 1'b0;
