@@ -397,3 +397,25 @@ The regions lowered the peak demand by a fifth but not the overuse, which
 stayed within 4 % of the unconstrained run, and the placement estimates of
 clk_core and clk_tx fell. The design's wire demand as a whole, not the lanes'
 arrangement, keeps it from routing, so the regions were not committed.
+
+## 14. Netlist of commit cf11ca2: placement does not finish with the port regions
+
+The netlist of commit cf11ca2 (`make pnr-input`) packs into 57,404
+TRELLIS_COMB (68 %) and 155 DP16KD, 2,089 fewer than the netlist of section
+12. `make pnr SEED=1` and `make pnr SEED=2` both reached the static placer's
+final strict legalisation (`Strict legalising 64035 cells...`) and stayed
+there. Seed 1 was stopped after 1 hour 54 minutes and seed 2 after about 20
+minutes. A HeAP placement of the same netlist with the same floorplan
+(`--placer heap`, with and without a lower
+`--placer-heap-cell-placement-timeout`) stayed in its first legalisation for
+30 minutes and was stopped too. The same static placement without
+`--pre-place` (no port regions) finished in about 25 minutes, with placement
+estimates of 39.99 MHz for clk_core, 82.34 MHz for clk_tx and 84.24 MHz for
+clk_mem, and `scripts/congestion_map.py` gives it a largest demand of 237.5
+and a mean of 66.4, close to section 12. No routing was run on it.
+
+A cell or cluster with no legal position inside a region would keep the
+legaliser searching. Whether that is the cause here, and which cell it would
+be, was not found, and the lane regions of section 13 stalled in the same
+step on the netlist of section 12. Until the cause is found, `make pnr` does
+not finish on the present RTL.
