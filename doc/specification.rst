@@ -1384,7 +1384,9 @@ them, the issue unit 6,774, and the slot decode, field path, read paths and
 bank access 1,389 to 1,433 each. The lanes come to slightly more than their
 estimate of 9,000 to 10,500, so most of the excess over the 14,000 to 16,000
 estimated for the unit (8,700 to 10,700 LUTs) lies in the issue unit and the
-paths around the lanes.
+paths around the lanes. At commit adacbc6 the bank access computes its
+arbitration ahead for every combination of free banks, and the unit takes
+26,299 LUT equivalents and 13,310 flops (runs/coproc-ooc.md, section 10).
 
 The first coprocessor took 21,186 LUTs in the synthesized design of commit
 a9baed2 (64-bit words), and about 25,300 LUT equivalents with 128-bit words

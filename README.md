@@ -45,7 +45,7 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 16 minutes 17 seconds (commit 2486f08, with
+this machine a clean run took 16 minutes 48 seconds (commit adacbc6, with
 other runs on the machine) with the pack suite's place and route
 bounded at 10 minutes (`PNR_SECONDS`). The bound is that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
@@ -79,17 +79,17 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 31 of 32 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 2486f08 |
-| `make test` from a clean clone with an empty HOME | 419 passed, 0 failed, 8 known misses | commit 2486f08, 16 minutes 17 seconds with other runs on the machine, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 31 of 32 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of adacbc6 |
+| `make test` from a clean clone with an empty HOME | 419 passed, 0 failed, 8 known misses | commit adacbc6, 16 minutes 48 seconds with other runs on the machine, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
-| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md (`make rate`, revised coprocessor, commit 4a91c12) |
-| Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 843,477 to 843,667 frames/s over its window (99.9 %) with transmit gaps up to 76 bytes, 11 slots per packet (runs/rate-revised.md, same run; 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
-| Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (one 495-byte gap), runs/rate-revised.md, same run |
-| 64-byte frames (measured, not a target) | 1,488,001 to 1,488,095 frames/s | runs/rate-revised.md, same run |
+| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md section 5 (`make rate`, commits cf11ca2 and adacbc6) |
+| Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 842,535 to 842,877 frames/s over its window (99.8 %) with transmit gaps up to 92 bytes, 11 slots per packet (runs/rate-revised.md section 5, same runs; 99.9 % before the rewriter read took three cycles, 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
+| Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (one 498-byte gap), runs/rate-revised.md section 5, same runs |
+| 64-byte frames (measured, not a target) | 1,487,983 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
 | Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
 | Line coverage of the RTL by the CI set | 94.8 % against 90 % | runs/coverage.md section 10 (`make coverage`, commit a9baed2) |
 | Netlist smoke test | pass | runs/gate.md section 9 (`make gate`, netlist of commit a9baed2) |
@@ -97,9 +97,9 @@ commands and report excerpts.
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | not met | revised coprocessor: 53.76 MHz on seed 1 and 51.55 MHz on seed 2, routed, 23,507 LUT4, 1,267 CCU2C, 218 DPR16X4, 16,706 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 8, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 4a91c12); first coprocessor 41.98 MHz (section 5) |
+| Coprocessor out of context at 67 MHz | not met, within 0.27 ns | 66.50 MHz on seed 1 and 65.77 MHz on seed 2, routed, 22,811 LUT4, 1,196 CCU2C, 274 DPR16X4, 13,310 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 10, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit adacbc6); 53.76 and 51.55 MHz on the first revised RTL (4a91c12, section 8) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met with the revised coprocessor | `make pnr` seeds 1 and 2 on the netlist of 4a91c12 stopped at router2 passes 83 and 98 with 21,246 and 18,914 overused wires, flat since pass 24 (runs/full-size-routed.md section 12); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
+| Whole design placed and routed | not met with the revised coprocessor | the netlist of cf11ca2 (57,404 TRELLIS_COMB, 68 %) does not finish `make pnr` placement with the port regions on seeds 1 and 2, and places without them (runs/full-size-routed.md section 14); the netlist of 4a91c12 placed and stopped at router2 passes 83 and 98 with 21,246 and 18,914 overused wires, flat since pass 24 (section 12); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
 | Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
 | Closure at 50 MHz and every other clock | not met | seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed, the receive clocks and usb_clkout met (runs/full-size-routed.md section 11); on the 5bf2e26 seeds clk_core reached 35.57 to 36.56 MHz (section 3) |
@@ -109,37 +109,49 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design with the revised coprocessor has not been routed.**
-   Its netlist (`make pnr-input` at commit 4a91c12) packs into 59,493 of
-   the device's 83,640 LUT sites (71 %, nextpnr's TRELLIS_COMB) and 155 of
-   208 EBR. `make pnr` on seeds 1 and 2 placed it (placement estimate of
-   clk_core 42.54 MHz on seed 1) and router2 stayed between 17,900 and 21,600
-   overused wires from pass 24 until the runs were stopped at passes 83 and 98, where the first coprocessor's netlist of
-   commit a9baed2 had 3,890 at pass 50 and routed at pass 1,330
-   (runs/full-size-routed.md section 12). The first coprocessor's design
-   routed on its committed seed and on 3 of 18 seeds of an earlier netlist
-   (sections 1 to 11). The CI pack suite bounds place and route at 10
-   minutes, so its steps place_route, timing_report, hold, crossings and pack
-   stay listed misses.
+   The netlist of commit cf11ca2 (`make pnr-input`) packs into 57,404 of the
+   device's 83,640 LUT sites (68 %, nextpnr's TRELLIS_COMB) and 155 of 208
+   EBR. With the committed port regions, `make pnr` on seeds 1 and 2 stayed
+   in the static placer's final strict legalisation until it was stopped
+   (1 hour 54 minutes on seed 1), and a HeAP placement stalled the same way.
+   Without the regions the placement finishes (runs/full-size-routed.md
+   section 14). The cause was not found. The earlier netlist of commit
+   4a91c12 (59,493 LUT sites) placed, and router2 stayed between 17,900 and
+   21,600 overused wires from pass 24 until the runs were stopped at passes
+   83 and 98, where the first coprocessor's netlist of commit a9baed2 had
+   3,890 at pass 50 and routed at pass 1,330 (section 12). Regions for the
+   lanes' bank EBR lowered the peak wire demand by a fifth but not the
+   overuse (section 13). The coprocessor's datapath puts most of the wire
+   demand on the hottest tiles (`scripts/congestion_map.py`). The CI pack
+   suite bounds place and route at 10 minutes, so its steps place_route,
+   timing_report, hold, crossings and pack stay listed misses.
 2. **No clock set closes, and the revised coprocessor misses its 67 MHz.**
-   Out of context the revised coprocessor reaches 53.76 MHz on seed 1 and 51.55 MHz on seed 2, routed, against 67 MHz
-   (`flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 4a91c12, runs/coproc-ooc.md
-   section 8). It takes 23,507 LUT4, 1,267 CCU2C, 218 DPR16X4, 16,706 flops
-   and 32 EBR, about 26,900 LUT sites against the plan's 14,000 to 16,000 and
-   the unit table's 9,000 (known issue 3). On the last routed design (first
-   coprocessor, seed 1 of a9baed2) clk_core reached 34.38 MHz, clk_mem 84.08
-   MHz against 100 (the trace record FIFO's read-side advance, placed far
-   from the SDRAM sequencer, 5.34 ns of one route) and clk_tx 124.39 MHz
-   against 125 (inside a transmit MAC), and the receive clocks and usb_clkout
-   met (runs/full-size-routed.md section 11). Hold is reported by
-   `scripts/hold_report.py` from nextpnr's SDF over same-clock paths with no
-   clock skew, which nextpnr does not model for the global nets; the worst on
-   the routed seeds was 0.228 ns (section 4).
-3. **The revised coprocessor is far above its size estimate.** Its eight
-   lanes, field path, queues, describers and thread state take about 26,900
-   LUT sites out of context against 14,000 to 16,000 planned
-   (specification, section 10.8), and the issue half alone about 9,300 LUT4
-   and 7,000 flops. Which parts exceed their share was not measured per unit
-   beyond that split. This size is the first cause of known issue 1.
+   Out of context the coprocessor of commit adacbc6 reaches 66.50 MHz on
+   seed 1 and 65.77 MHz on seed 2, routed, against 67 MHz (`flow/coproc_ooc.sh
+   NAME SEED -nowidelut`, runs/coproc-ooc.md section 10), where the first
+   revised RTL (4a91c12) reached 53.76 and 51.55 MHz (section 8). The two
+   worst paths gather the lanes' uncorrectable flags into the slot's check
+   counts, and select the granted thread's waiting figures into the packet
+   statistics in AD; a register stage on either moves an output by a cycle
+   and was not made. On
+   the last routed design (first coprocessor, seed 1 of a9baed2) clk_core
+   reached 34.38 MHz, clk_mem 84.08 MHz against 100 (the trace record FIFO's
+   read-side advance, placed far from the SDRAM sequencer, 5.34 ns of one
+   route) and clk_tx 124.39 MHz against 125 (inside a transmit MAC), and the
+   receive clocks and usb_clkout met (runs/full-size-routed.md section 11).
+   Hold is reported by `scripts/hold_report.py` from nextpnr's SDF over
+   same-clock paths with no clock skew, which nextpnr does not model for the
+   global nets; the worst on the routed seeds was 0.228 ns (section 4).
+3. **The revised coprocessor is far above its size estimate.** Out of
+   context the coprocessor of commit adacbc6 takes 22,811 LUT4, 1,196 CCU2C,
+   274 DPR16X4 (26,299 LUT equivalents), 13,310 flops and 32 EBR, against
+   the plan's 14,000 to 16,000 LUTs and the unit table's 9,000 LUTs and 16
+   EBR (specification, section 10.8). At commit cf11ca2 (24,721 LUT
+   equivalents) the eight lanes took 10,656, close to their estimate, and
+   the issue unit 6,774, and the slot decode, field path, read paths and bank
+   access 1,389 to 1,433 each; the bank access grew by its precomputed
+   arbitration at adacbc6. This size and the datapath's wiring are the first
+   cause of known issue 1.
 4. **Per-port receive delays cover only the routed part of the clock
    insertion.** Each port's DELAYG cells are at DEL_VALUE 7 (`RX_DELAY` in
    rtl/top/hvc_top.sv), which the receive budget gives for the 0.250 ns that
@@ -162,12 +174,13 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
 7. **Ten mid-header edits per packet show transmit gaps.** On the revised
-   coprocessor rate_mid_edit sends every frame with ingress at line rate and
-   no PAUSE, but transmit gaps of up to 76 bytes put its egress at 843,477
-   to 843,667 frames/s over the 2 ms window (99.9 %), which passes the rate
-   report's limit of 99.5 % (runs/rate-revised.md). The gaps were not traced,
-   and runs longer than 2 ms were not made. On the first coprocessor the same
-   case reached 68.3 % (runs/rate-mid-edit.md).
+   coprocessor rate_mid_edit sends every frame with ingress at line rate,
+   but transmit gaps of up to 92 bytes put its egress at 842,535 to 842,877
+   frames/s over the 2 ms window (99.8 %), which passes the rate report's
+   limit of 99.5 % (runs/rate-revised.md section 5). Before the rewriter's
+   read data took three cycles the figures were 99.9 % and 76 bytes. The gaps
+   were not traced, and runs longer than 2 ms were not made. On the first
+   coprocessor the same case reached 68.3 % (runs/rate-mid-edit.md).
 8. **Two planted faults survive the checks** (tests/mutants.tsv, `make
     mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06

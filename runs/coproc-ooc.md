@@ -316,3 +316,57 @@ equivalents and 2,973 fewer flops but 3 to 4.5 MHz less on the same path,
 which no report separates from placement spread. Hold was not checked, the
 paths below the worst were not listed, and each state was routed on two seeds
 only.
+
+## 10. Bank access arbitrated ahead (commit adacbc6)
+
+The rewriter and loader arbitration of the bank access now computes its
+result for every combination of free and blocked banks from registered state
+and the port requests, and the slot's lanes in AD only select among the
+results near the banks. Each lane also ORs the two halves of its field word
+before sending 64 bits to the field path. The acc runs route that change on
+cf11ca2; commit adacbc6 adds to it an ECC range test without a magnitude
+compare and check counts summed in fours, and was routed as r4. The results
+are given in the following table, with the same command as before.
+
+| Figure                     | r3s1 (s1) | r3s2 (s2) | acc1 (s1) | acc2 (s2) | r4s1 (s1) | r4s2 (s2) |
+|----------------------------|-----------|-----------|-----------|-----------|-----------|-----------|
+| LUT4                       | 21,137    | 21,137    | 22,890    | 22,890    | 22,811    | 22,811    |
+| CCU2C                      | 1,244     | 1,244     | 1,252     | 1,252     | 1,196     | 1,196     |
+| TRELLIS_DPR16X4            | 274       | 274       | 274       | 274       | 274       | 274       |
+| LUT equivalents            | 24,721    | 24,721    | 26,490    | 26,490    | 26,299    | 26,299    |
+| TRELLIS_FF                 | 13,802    | 13,802    | 13,310    | 13,310    | 13,310    | 13,310    |
+| Fmax after placement (MHz) | 44.08     | 41.60     | 53.65     | 52.76     | 50.31     | 50.49     |
+| Fmax after routing (MHz)   | 54.27     | 52.27     | 63.04     | 62.95     | 66.50     | 65.77     |
+| Critical path logic (ns)   | 4.09      | 4.09      | 4.30      | 4.24      | 3.33      | 3.91      |
+| Critical path routing (ns) | 14.34     | 15.05     | 11.56     | 11.65     | 11.71     | 11.29     |
+| Router1 time (s)           | 1,748     | 3,511     | 901       | 967       | 1,227     | 922       |
+
+The access path left the critical list, at a cost of about 1,770 LUT
+equivalents for the precomputed cases and the field-word OR. On acc1 and
+acc2 the worst path ran from a lane's stored codeword through its check to
+the slot's check counts, whose range compare mapped to a carry chain. At
+adacbc6 both seeds miss 67 MHz by 0.11 ns (seed 1) and 0.27 ns (seed 2) on
+two different paths:
+
+```
+Info:   clk-to-q  0.46  0.46 Source datapath.lane[0].bank_lane.ec_stored_TRELLIS_FF_Q_114.Q
+Info:    routing  1.79  9.70 Net datapath.lane[0].bank_lane.mv_poison_..._D[3] (45,32) -> (66,33)
+Info:    routing  1.73 11.64 Net datapath.lane[0].bank_lane.mv_poison_..._D_Z[2] (66,33) -> (68,43)
+Info:      setup  0.00 15.04 Source datapath.slot.ecc_uncorrectable_count_TRELLIS_FF_Q_4.DI
+Info: 3.33 ns logic, 11.71 ns routing
+
+Info:   clk-to-q  0.46  0.46 Source issue.ad_onehot_TRELLIS_FF_Q_23.Q
+Info:      setup  0.00 15.20 Source issue.packet_memory.0.4$DPRAM_COMB1.WD
+Info: 3.91 ns logic, 11.29 ns routing
+```
+
+The first gathers the sixteen uncorrectable flags from lanes spread across
+the device into the slot's count in the cycle of the check. The second is
+the AD-stage selection of the granted thread's busy cycles, conflicts and
+packet flag (section 9), followed by the interlock difference and the
+saturating sums into the packet statistics memory. A register stage would
+shorten either but moves an output by one cycle (the check counts into the
+window flags and counters, the packet sums into the release outputs), which
+the specification and the cycle model would have to follow. The second can
+also go back to a selection at the grant, as before section 9, at the cost
+of the grant path. Neither was tried, and hold was not checked.

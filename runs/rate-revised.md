@@ -95,6 +95,10 @@ ingress ran at 844,595 frames/s on every port. The rewriter refills an emptied h
 cycles after it empties, against five or six before, which is the likely
 cause, but the gaps were not traced.
 
+At commit adacbc6, whose bank access is restructured without a change of
+its cycle behavior, the five cases gave the same frame rates, gaps, counters
+and turns as the table above.
+
 ## 6. Not checked
 
 The runs are RTL simulation, and no netlist or hardware rate was measured.
