@@ -276,8 +276,9 @@ The faults are given in the following table.
        its RTL is called done.
      - runs/coproc-ooc.md, sections 8 and 9 (24,721 LUT equivalents and 32
        EBR out of context at commit cf11ca2), and runs/full-size-routed.md,
-       sections 12 and 13 (placed, not routed: router2 overuse flat near
-       20,000 wires). Open.
+       sections 12 to 14 (placed, not routed: router2 overuse flat near
+       20,000 wires; the netlist of cf11ca2 does not finish placement with
+       the port regions). Open.
    * - DR-22
      - medium
      - A transaction-level model has no cycle time, so the interlock-stall and
