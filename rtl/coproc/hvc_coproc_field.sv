@@ -51,16 +51,8 @@ module hvc_coproc_field
     // AD: field end and rotation
     // ------------------------------------------------------------------------
 
-    // Each sum of three operands has a carry-save stage ahead of a single
-    // carry chain, to keep AD to one adder behind the slot record.
-    function automatic logic [5:0] sum_of_three(input logic [5:0] a, input logic [5:0] b, input logic [5:0] c,
-                                                input logic carry);
-        logic [5:0] sum_bits;
-        logic [4:0] carry_bits;
-        sum_bits   = a ^ b ^ c;
-        carry_bits = 5'((a & b) | (a & c) | (b & c));
-        return sum_bits + {carry_bits, carry};
-    endfunction
+    // Sums of three operands go through sum_of_three, to keep AD to one
+    // adder behind the slot record.
 
     // Ring bit of the field's last bit, and the ring byte after the last
     // inserted byte.  The second slot of an edit keeps the first slot's.
@@ -72,10 +64,12 @@ module hvc_coproc_field
 
     assign ad_load         = slot_valid && !slot_second;
     assign ad_insert       = slot_code == CODE_INSERT;
-    assign ad_field_end    = sum_of_three({slot_start[2:0], 3'b0}, slot_offset[5:0], 6'(slot_size), 1'b0);
-    assign ad_field_rotate = sum_of_three({slot_start[2:0], 3'b0}, slot_offset[5:0], 6'(slot_size), 1'b1);
-    assign ad_insert_end   = 3'(sum_of_three(6'(slot_start[2:0]), 6'(slot_offset[2:0]),
-                                             slot_front ? 6'd0 : 6'(slot_size[2:0]), !slot_front));
+    assign ad_field_end    = 6'(sum_of_three(10'({slot_start[2:0], 3'b0}), 10'(slot_offset[5:0]), 10'(slot_size),
+                                             1'b0));
+    assign ad_field_rotate = 6'(sum_of_three(10'({slot_start[2:0], 3'b0}), 10'(slot_offset[5:0]), 10'(slot_size),
+                                             1'b1));
+    assign ad_insert_end   = 3'(sum_of_three(10'(slot_start[2:0]), 10'(slot_offset[2:0]),
+                                             slot_front ? 10'd0 : 10'(slot_size[2:0]), !slot_front));
 
     logic unused_slot;
 

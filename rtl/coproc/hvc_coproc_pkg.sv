@@ -57,6 +57,17 @@ package hvc_coproc_pkg;
         return sums;
     endfunction
 
+    // Sum of three operands and a carry in, with a carry-save stage ahead of
+    // a single carry chain.  Narrower sums take the low bits, which are exact.
+    function automatic logic [9:0] sum_of_three(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c,
+                                                input logic carry);
+        logic [9:0] sum_bits;
+        logic [8:0] carry_bits;
+        sum_bits   = a ^ b ^ c;
+        carry_bits = 9'((a & b) | (a & c) | (b & c));
+        return sum_bits + {carry_bits, carry};
+    endfunction
+
     // ------------------------------------------------------------------------
     // Slot record, valid in AD
     // ------------------------------------------------------------------------

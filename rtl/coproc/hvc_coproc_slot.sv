@@ -89,17 +89,8 @@ module hvc_coproc_slot
     // AD: span and byte ranges of the request
     // ------------------------------------------------------------------------
 
-    // Each sum of three operands has a carry-save stage ahead of a single
-    // carry chain, to keep AD to one adder behind the slot record.
-    function automatic logic [9:0] sum_of_three(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c,
-                                                input logic carry);
-        logic [9:0] sum_bits;
-        logic [8:0] carry_bits;
-        sum_bits   = a ^ b ^ c;
-        carry_bits = 9'((a & b) | (a & c) | (b & c));
-        return sum_bits + {carry_bits, carry};
-    endfunction
-
+    // Sums of three operands go through sum_of_three, to keep AD to one
+    // adder behind the slot record.
     // The second slot of an edit keeps the request of the first, whose start
     // and length are those from before the edit.
     logic       ad_load;
