@@ -398,8 +398,8 @@ must accept either order.
    * - RELEASE and a posted write-back of its window
      - A RELEASE is granted only when its thread has no request in flight, so
        the window is drained and the status carries the final sticky flags.
-       release_valid follows in the next cycle, and the rewriter reads every
-       modified word.
+       release_valid follows two cycles after the grant, and the rewriter
+       reads every modified word.
    * - A thread and the loader on one window
      - The loader writes only a window that no thread holds, and it hands the
        window over (load_done) only after its last write has landed. A

@@ -471,8 +471,12 @@ response is taken.
 
 Release. A RELEASE is granted only when its thread is idle, so its window has
 no read-modify-write in flight, and its status carries the final sticky flags.
-It takes effect at the end of its grant cycle. release_valid is raised in cycle
-g + 1, and the rewriter's first read of the window comes no earlier than that.
+It takes effect at the end of its grant cycle. The packet's statistics are
+summed and written back in cycle g + 2 (stage PS, after AD), and release_valid
+is raised with them in cycle g + 2. The rewriter's first read of the window
+comes no earlier than that. AD reads a thread's statistics while PS writes
+another thread's without forwarding, which the interlock allows: the first
+slots of one thread's requests are at least six cycles apart.
 
 Statistics. The timing figures of each request are counted from its earliest
 grant c + 4 to its grant g (the first slot). Its stall cycles are

@@ -296,7 +296,8 @@ private:
     std::array<SlotUse, slot_history>         slots_{};
     std::array<std::array<int, paths>, 2>     last_served_{{{-1, -1}, {-1, -1}}};
     std::array<int, 2>                        tie_first_{};
-    std::optional<Release>                    due_release_;
+    std::optional<Release>                    due_release_;   // granted in the cycle before
+    std::optional<Release>                    shown_release_;  // release_valid in this cycle
     std::vector<Release>                      releases_;
     int                                       second_slot_   = -1;
     int                                       last_granted_  = global_threads - 1;
@@ -674,7 +675,9 @@ void Issue::take_inputs(int64_t cycle, const Inputs& inputs) {
 
 // Decisions use the state registered at the end of the cycle before.
 void Issue::step(int64_t cycle, const Inputs& inputs) {
-    std::optional<Release> release = due_release_;
+    // release_valid comes in cycle g + 2 of the RELEASE grant (section 4.4).
+    std::optional<Release> release = shown_release_;
+    shown_release_                 = due_release_;
     Eligible               eligible{};
     for (int t = 0; t < global_threads; ++t)
         eligible[static_cast<size_t>(t)] = threads_[static_cast<size_t>(t)].eligible(cycle);

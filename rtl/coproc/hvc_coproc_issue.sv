@@ -719,14 +719,37 @@ module hvc_coproc_issue
 
     assign {flags_unused, selected_double, selected_single, selected_range} = select_of_32(ad_onehot, flags_by_thread);
 
+    // The packet's figures are formed in AD and registered.  The sums, the
+    // write of the statistics memory and the release outputs follow in PS,
+    // cycle g + 2 of the first slot.  AD reads the memory while PS writes
+    // it without forwarding: the first slots of one thread are at least six
+    // cycles apart (interlock, section 4.4), so AD and PS never hold the same
+    // thread's first slots.
     logic [41:0] packet;
+    logic [15:0] own_stalls;
+    logic [15:0] own_interlocks;
+
+    logic        ps_valid;
+    logic        ps_release;
+    logic [4:0]  ps_thread;
+    logic        ps_buffer;
+    logic [7:0]  ps_start;
+    logic [8:0]  ps_length;
+    logic [2:0]  ps_status;
+    logic        ps_drop;
+    logic [4:0]  ps_class;
+    logic [41:0] ps_packet;
+    logic [15:0] ps_own_stalls;
+    logic [15:0] ps_own_interlocks;
+    logic [7:0]  ps_conflicts;
+    logic [2:0]  window_status;
+    logic        ad_release;
+
     logic [15:0] packet_stalls;
     logic [7:0]  packet_conflicts;
     logic [7:0]  packet_interlocks;
     logic [4:0]  packet_requests;
     logic [4:0]  packet_classes;
-    logic [15:0] own_stalls;
-    logic [15:0] own_interlocks;
     logic [16:0] stalls_sum;
     logic [8:0]  conflicts_sum;
     logic [16:0] interlocks_sum;
@@ -735,48 +758,73 @@ module hvc_coproc_issue
     logic [7:0]  sum_interlocks;
     logic [4:0]  sum_requests;
     logic [4:0]  sum_classes;
-    logic        ad_release;
 
     assign packet = ad_fresh ? '0 : packet_memory[ad_thread];
-    assign {packet_stalls, packet_conflicts, packet_interlocks, packet_requests, packet_classes} = packet;
 
     assign own_stalls     = now - ad_extra[15:0];
     assign own_interlocks = ad_busy_cycles - ad_mark;
+    assign window_status  = {selected_single, selected_range, selected_double};
+    assign ad_release     = ad_first && record.code == CODE_RELEASE;
 
-    assign stalls_sum     = 17'(packet_stalls) + 17'(own_stalls);
-    assign conflicts_sum  = 9'(packet_conflicts) + 9'(ad_conflicts);
-    assign interlocks_sum = 17'(packet_interlocks) + 17'(own_interlocks);
+    always_ff @(posedge clock)
+        if (reset) begin
+            ps_valid   <= 1'b0;
+            ps_release <= 1'b0;
+        end else begin
+            ps_valid   <= ad_first;
+            ps_release <= ad_release;
+        end
+
+    always_ff @(posedge clock) begin
+        ps_thread         <= ad_thread;
+        ps_buffer         <= ad_buffer;
+        ps_start          <= ad_start;
+        ps_length         <= ad_length;
+        ps_status         <= window_status;
+        ps_drop           <= record.value[1:0] != 2'd0;
+        ps_class          <= record.code <= CODE_LENGTH ? 5'(1 << record.code) : 5'd0;
+        ps_packet         <= packet;
+        ps_own_stalls     <= own_stalls;
+        ps_own_interlocks <= own_interlocks;
+        ps_conflicts      <= ad_conflicts;
+    end
+
+    assign {packet_stalls, packet_conflicts, packet_interlocks, packet_requests, packet_classes} = ps_packet;
+
+    assign stalls_sum     = 17'(packet_stalls) + 17'(ps_own_stalls);
+    assign conflicts_sum  = 9'(packet_conflicts) + 9'(ps_conflicts);
+    assign interlocks_sum = 17'(packet_interlocks) + 17'(ps_own_interlocks);
 
     assign sum_stalls     = stalls_sum[16] ? 16'hFFFF : stalls_sum[15:0];
     assign sum_conflicts  = conflicts_sum[8] ? 8'hFF : conflicts_sum[7:0];
     assign sum_interlocks = interlocks_sum[16:8] != '0 ? 8'hFF : interlocks_sum[7:0];
     assign sum_requests   = packet_requests == 5'd31 ? 5'd31 : packet_requests + 5'd1;
-    assign sum_classes    = packet_classes | (record.code <= CODE_LENGTH ? 5'(1 << record.code) : 5'd0);
-
-    assign ad_release = ad_first && record.code == CODE_RELEASE;
+    assign sum_classes    = packet_classes | ps_class;
 
     always_ff @(posedge clock)
-        if (ad_first)
-            packet_memory[ad_thread] <= ad_release ? '0 : {sum_stalls, sum_conflicts, sum_interlocks, sum_requests,
+        if (ps_valid)
+            packet_memory[ps_thread] <= ps_release ? '0 : {sum_stalls, sum_conflicts, sum_interlocks, sum_requests,
                                                            sum_classes};
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clock)
+        if (!reset && ad_first && ps_valid && ad_thread == ps_thread)
+            $error("%m: packet statistics of thread %0d read in AD while PS writes them", ad_thread);
+`endif
 
     // ------------------------------------------------------------------------
     // Release
     // ------------------------------------------------------------------------
 
-    logic [2:0] window_status;
-
-    assign window_status = {selected_single, selected_range, selected_double};
-
     for (genvar e = 0; e < ENGINES; e++) begin : release_port
-        assign release_valid[e]      = ad_release && ad_thread[4:3] == 2'(e);
-        assign release_buffer[e]     = {ad_thread[2:0], ad_buffer};
-        assign release_start[e]      = ad_start;
-        assign release_length[e]     = ad_length;
-        assign release_status[e]     = window_status;
-        assign release_action[e]     = {1'b0, record.value[1:0] != 2'd0};
+        assign release_valid[e]      = ps_release && ps_thread[4:3] == 2'(e);
+        assign release_buffer[e]     = {ps_thread[2:0], ps_buffer};
+        assign release_start[e]      = ps_start;
+        assign release_length[e]     = ps_length;
+        assign release_status[e]     = ps_status;
+        assign release_action[e]     = {1'b0, ps_drop};
         assign release_requests[e]   = sum_requests;
-        assign release_classes[e]    = {selected_double, 1'b0, sum_classes};
+        assign release_classes[e]    = {ps_status[0], 1'b0, sum_classes};
         assign release_stalls[e]     = sum_stalls;
         assign release_conflicts[e]  = sum_conflicts;
         assign release_interlocks[e] = sum_interlocks;

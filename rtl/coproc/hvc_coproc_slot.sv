@@ -371,13 +371,28 @@ module hvc_coproc_slot
     // MV: check counts
     // ------------------------------------------------------------------------
 
-    logic [15:0] ec_corrected_flags;
-    logic [15:0] ec_uncorrectable_flags;
-    logic [4:0]  ec_corrected;
-    logic [4:0]  ec_uncorrectable;
+    // The lanes' check flags are registered at the end of EC and counted in
+    // MV, so the counts reach the window flags and counters in WB.
+    logic        mv_valid;
+    logic [1:0]  mv_engine;
+    logic [2:0]  mv_thread;
+    logic        mv_buffer;
+    logic [15:0] mv_corrected_flags;
+    logic [15:0] mv_uncorrectable_flags;
+    logic [4:0]  mv_corrected;
+    logic [4:0]  mv_uncorrectable;
 
-    assign ec_corrected_flags     = lane_corrected;
-    assign ec_uncorrectable_flags = lane_uncorrectable;
+    always_ff @(posedge clock)
+        if (reset) mv_valid <= 1'b0;
+        else       mv_valid <= ec_valid;
+
+    always_ff @(posedge clock) begin
+        mv_engine              <= ec_engine;
+        mv_thread              <= ec_thread;
+        mv_buffer              <= ec_buffer;
+        mv_corrected_flags     <= lane_corrected;
+        mv_uncorrectable_flags <= lane_uncorrectable;
+    end
 
     // Counted as four sums of four flags, one LUT per bit, and a short tree
     function automatic logic [4:0] count_of_16(input logic [15:0] flags);
@@ -387,19 +402,19 @@ module hvc_coproc_slot
         return (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
     endfunction
 
-    assign ec_corrected     = count_of_16(ec_corrected_flags);
-    assign ec_uncorrectable = count_of_16(ec_uncorrectable_flags);
+    assign mv_corrected     = count_of_16(mv_corrected_flags);
+    assign mv_uncorrectable = count_of_16(mv_uncorrectable_flags);
 
     always_ff @(posedge clock)
         if (reset) ecc_valid <= 1'b0;
-        else       ecc_valid <= ec_valid;
+        else       ecc_valid <= mv_valid;
 
     always_ff @(posedge clock) begin
-        ecc_engine              <= ec_engine;
-        ecc_thread              <= ec_thread;
-        ecc_buffer              <= ec_buffer;
-        ecc_corrected_count     <= ec_corrected;
-        ecc_uncorrectable_count <= ec_uncorrectable;
+        ecc_engine              <= mv_engine;
+        ecc_thread              <= mv_thread;
+        ecc_buffer              <= mv_buffer;
+        ecc_corrected_count     <= mv_corrected;
+        ecc_uncorrectable_count <= mv_uncorrectable;
     end
 
 endmodule

@@ -8,7 +8,7 @@
 /* verilator lint_off PINCONNECTEMPTY */
 
 module hvc_trace #(
-    parameter int RELEASE_LATENCY = 5
+    parameter int RELEASE_LATENCY = 2
 ) (
     input  logic                   power_on_reset,
     input  logic                   clk_core,
