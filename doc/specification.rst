@@ -913,6 +913,9 @@ Offset   Name             R/W   Contents
 0x018    LEDS             RW    bits 3:0 drive the LEDs
 =======  ===============  ====  ====================================================
 
+The cycle counter reads 0 in the first clk_core cycle after a core reset, and
+the trace record's timestamp (section 11.1) counts on the same basis.
+
 8.3 Coprocessor registers
 -------------------------
 

@@ -118,9 +118,9 @@ BUILT_DEFINES=$(cat "$BINARY_DIR/defines" 2> /dev/null)
 if [[ " $BUILT_DEFINES " == *" -DHVC_REVISED_COPROC "* ]]; then
     echo "port logs compared with build/model/hvc_model cycle (revised coprocessor)"
 elif [[ " $BUILT_DEFINES " == *" -DHVC_PORT_LOG "* ]]; then
-    echo "port logs written but not compared: rtl/coproc/hvc_coproc.sv has no slot_grant"
+    echo "port logs written but not compared: rtl/coproc/hvc_coproc.sv has no slot_grant, so trace cases fail for want of grant lines"
 else
-    echo "no port log: $BINARY_DIR/tb_hvc_top was built without HVC_PORT_LOG"
+    echo "no port log: $BINARY_DIR/tb_hvc_top was built without HVC_PORT_LOG, trace timestamps not checked"
 fi
 
 # ----------------------------------------------------------------------------

@@ -12,11 +12,12 @@ bank_conflicts, interlock_stalls and starved must equal the model's, and the
 release lines of the log must equal the model's release lines of the same
 engine and buffer in order.
 
-RECORDS holds `record PORT THREAD SEQUENCE STALLS CONFLICTS INTERLOCKS` for
-trace records read back (section 11.1). Frame k of a port goes to thread
-k mod 8, so the record of sequence k is the release number k div 8 of that
-engine and thread in the model's grant order. Its timing fields must equal the
-model's, saturated to their widths. Exits with status 1 on any difference,
+RECORDS holds `record PORT THREAD SEQUENCE STALLS CONFLICTS INTERLOCKS
+TIMESTAMP` for trace records read back (section 11.1). Frame k of a port goes
+to thread k mod 8, so the record of sequence k is the release number k div 8
+of that engine and thread in the model's grant order. Its timing fields must
+equal the model's, saturated to their widths. The timestamp is compared by
+tb/scripts/trace_timestamps.py. Exits with status 1 on any difference,
 unparsed line or missing file.
 """
 
@@ -33,7 +34,7 @@ MODEL_RELEASE = re.compile(r"^release ([0-3]) (\d+) (\d+) (\d+) (\d+)$")
 LOG_RELEASE = re.compile(r"^\d+ release ([0-3]) (\d+) (\d+) (\d+) (\d+)$")
 LOG_END = re.compile(r"^end (\d+)$")
 COUNTER = re.compile(r"^counter (\S+) (\d+)$")
-RECORD = re.compile(r"^record ([0-3]) ([0-7]) (\d+) (\d+) (\d+) (\d+)$")
+RECORD = re.compile(r"^record ([0-3]) ([0-7]) (\d+) (\d+) (\d+) (\d+) \d+$")
 
 
 class CompareError(Exception):

@@ -17,12 +17,15 @@ With --port-log the binary logs the coprocessor's port events (specification,
 section 13.5) to PREFIX.ports, and to PREFIX.resetK.ports after the K-th core
 reset of the case. At the end it reads COPROC_REQUESTS, COPROC_SLOTS,
 COPROC_BANK_CONFLICTS, COPROC_INTERLOCK_STALLS and COPROC_STARVED into
-PREFIX.coproc and, in a trace case, the timing fields of every record read
-back into PREFIX.records. A case whose log is missing or has no end line
-fails. With --cycle-compare, hvc_model cycle replays every segment, and any
-segment that it rejects fails the case. The counters and records are compared
-with the model's output for the last segment, which is all that a case with a
-core reset can compare, because the reset clears the counters.
+PREFIX.coproc and, in a trace case, the timing fields and the timestamp of
+every record read back into PREFIX.records. A case whose log is missing or has
+no end line fails. With --cycle-compare, hvc_model cycle replays every segment,
+and any segment that it rejects fails the case. The counters and records are
+compared with the model's output for the last segment, which is all that a
+case with a core reset can compare, because the reset clears the counters. In
+a trace case, trace_timestamps.py then compares every record's timestamp with
+the grant of its RELEASE in the log, and a case without records, with a core
+reset or with a log that it cannot read fails.
 """
 
 import argparse
@@ -90,7 +93,7 @@ def run_case(stim, args):
     if verdict[0] and status != 0:
         return name, False, f"simulation exit status {status}", elapsed
     if verdict[0] and args.port_log:
-        problem = check_port_log(prefix, args)
+        problem = check_port_log(prefix, log_path, args)
         if problem:
             return name, False, problem, time.time() - started
     return name, verdict[0], verdict[1], elapsed
@@ -106,7 +109,7 @@ def log_segments(prefix):
         segments.append(following)
 
 
-def check_port_log(prefix, args):
+def check_port_log(prefix, log_path, args):
     """Problem with the port log or its comparison with hvc_model cycle, or None."""
     segments = log_segments(prefix)
     for segment in segments:
@@ -118,8 +121,43 @@ def check_port_log(prefix, args):
                 pass
         if not last.startswith("end "):
             return f"port log {segment} has no end line"
-    if not args.cycle_compare:
-        return None
+    if args.cycle_compare:
+        problem = compare_cycle(prefix, segments, args)
+        if problem:
+            return problem
+    if trace_case(prefix):
+        return compare_timestamps(prefix, segments, log_path)
+    return None
+
+
+def trace_case(prefix):
+    """True when the case captures trace and reads its records back."""
+    settings = prefix.with_name(prefix.name + ".case").read_text().splitlines()
+    return any(line.split()[:1] == ["trace_capture"] for line in settings)
+
+
+def compare_timestamps(prefix, segments, log_path):
+    """Problem with the trace record timestamps, or None."""
+    # A core reset restarts CYCLE and the sequence numbers, and the records
+    # captured before it cannot be told from those after, so the case fails
+    # rather than pass unchecked.
+    if len(segments) > 1:
+        return f"trace timestamps not checked: the case has {len(segments) - 1} core resets"
+    records = prefix.with_name(prefix.name + ".records")
+    if not records.exists():
+        return f"no trace records {records.name} to check the timestamps"
+    result = subprocess.run([sys.executable, str(HERE / "trace_timestamps.py"), str(segments[-1]),
+                             str(records)], capture_output=True, text=True)
+    with open(log_path, "a") as log:
+        log.write(result.stdout + result.stderr)
+    lines = result.stdout.strip().splitlines()
+    if result.returncode != 0:
+        return "trace timestamps: " + "; ".join(lines[:3] or [result.stderr.strip() or "no message"])
+    return None
+
+
+def compare_cycle(prefix, segments, args):
+    """Problem with the comparison with hvc_model cycle, or None."""
     for segment in segments:
         output = segment.with_suffix(".cycle")
         result = subprocess.run([args.model, "cycle", str(segment), "-o", str(output)],

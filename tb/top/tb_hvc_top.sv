@@ -1728,8 +1728,9 @@ module tb_hvc_top;
                 stall_largest = int'(record[47:32]);
             if (show_records)
                 note($sformatf("trace: record %0d: %s, %s", i, text, timing_text(record)));
-            coproc_timing.push_back($sformatf("record %0d %0d %0d %0d %0d %0d", n, record[93:91], record_sequence,
-                                              record[47:32], record[31:24], record[23:16]));
+            coproc_timing.push_back($sformatf("record %0d %0d %0d %0d %0d %0d %0d", n, record[93:91],
+                                              record_sequence, record[47:32], record[31:24], record[23:16],
+                                              record[127:96]));
             if (after_reset) begin
                 // the record of its sequence number, later than the last one of its port
                 if (next[n] >= 0 && record_sequence < next[n]) begin
@@ -2103,6 +2104,10 @@ module tb_hvc_top;
     // reset. The counters read at the end belong to the last segment, because
     // the reset clears them. The log is built only with HVC_PORT_LOG, since a
     // netlist has no coprocessor boundary to refer to.
+    //
+    // The trace timestamps are compared with the log's grant cycles, so every
+    // CYCLE_LOW read that reaches the system registers must return the CYCLE
+    // of its select, which puts the log and the counter on one basis.
     string  coproc_timing [$];
 
 `ifdef HVC_PORT_LOG
@@ -2112,6 +2117,8 @@ module tb_hvc_top;
     int     ports_fd      = 0;
     int     ports_segment = 0;
     longint ports_cycle   = 0;
+    longint cycle_read_at = -1;
+    int     cycle_reads   = 0;
 
     initial void'($value$plusargs("ports=%s", ports_prefix));
 
@@ -2128,6 +2135,7 @@ module tb_hvc_top;
         if (ports_prefix == "") begin
         end else if (dut.core_reset) begin
             close_port_log();
+            cycle_read_at = -1;
         end else begin
             if (ports_fd == 0) begin
                 ports_fd = $fopen(ports_segment == 0 ? {ports_prefix, ".ports"}
@@ -2168,6 +2176,19 @@ module tb_hvc_top;
                     $fdisplay(ports_fd, "%0d release %0d %0d %0d %0d %0d", ports_cycle, e,
                               `HVC_COPROC.release_buffer[e], `HVC_COPROC.release_stalls[e],
                               `HVC_COPROC.release_conflicts[e], `HVC_COPROC.release_interlocks[e]);
+
+            // CYCLE_LOW against CYCLE
+            if (cycle_read_at >= 0 && dut.system_registers.register_ready) begin
+                if (dut.system_registers.register_read_data != 32'(cycle_read_at))
+                    fail($sformatf("port log: CYCLE_LOW selected in cycle %0d reads %0d",
+                                   cycle_read_at, dut.system_registers.register_read_data));
+                cycle_reads++;
+                cycle_read_at = -1;
+            end
+            if (dut.system_registers.register_select && !dut.system_registers.register_write &&
+                dut.system_registers.register_address == CYCLE_LOW[15:0])
+                cycle_read_at = ports_cycle;
+
             ports_cycle++;
         end
     end
@@ -2187,6 +2208,7 @@ module tb_hvc_top;
         host.add_read(body, 32'h0001_0018);
         host.add_read(body, 32'h0001_001C);
         host.add_read(body, 32'h0001_002C);
+        host.add_read(body, CYCLE_LOW);
         host.acquire();
         host.run(body, statuses, data, ok);
         host.release_link();
@@ -2201,6 +2223,10 @@ module tb_hvc_top;
             else
                 fail($sformatf("port log: COPROC %s read answered with status 0x%02h", names[i], statuses[i]));
         $fclose(file);
+        if (statuses[$size(names)][3:0] != CODE_OK)
+            fail($sformatf("port log: CYCLE_LOW read answered with status 0x%02h", statuses[$size(names)]));
+        else if (cycle_reads == 0)
+            fail("port log: no CYCLE_LOW read reached the system registers");
         if (trace_enabled) begin
             file = $fopen({ports_prefix, ".records"}, "w");
             foreach (coproc_timing[i])

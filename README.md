@@ -215,8 +215,10 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     memory reset (case trace_memory_reset), trace memory reads may time out
     with code 4 while the held-back records are written, which follows from
     the strict write priority but is not stated; the testbench accepts code 4
-    only after the 200 us initialization. A block read cut by a memory reset,
-    a post-trigger count of 2,097,151 and the record timestamp are not
-    checked. The SDRAM model's drive level is rebuilt from the WRITE commands,
-    so an early or late DQ enable is seen only by the model's read-to-write
-    spacing check.
+    only after the 200 us initialization. The record timestamp is compared
+    with the cycle of its packet's RELEASE grant in the port log, counted from
+    the first clk_core cycle after the core reset, and the testbench checks
+    that CYCLE_LOW counts on that basis. A block read cut by a memory reset
+    and a post-trigger count of 2,097,151 are not checked. The SDRAM model's
+    drive level is rebuilt from the WRITE commands, so an early or late DQ
+    enable is seen only by the model's read-to-write spacing check.
