@@ -11,11 +11,16 @@ import re
 # ports 2 and 3 on the right edge (x = 126).  Without a region the placer
 # pulls a port's MACs towards its packet store and the coprocessor, and the
 # clk_tx and receive paths then cross half the device.
+#
+# Each side's two ports share one region, 35 tiles wide and 51 high.  The
+# static placer's global placement does not see regions, and with a region of
+# 33 by 21 tiles per port its strict legalisation never ended on the netlist
+# of the revised coprocessor (runs/full-size-routed.md, section 15).
 PORT_REGIONS = {
-    0: (2, 26, 34, 46),
-    1: (2, 44, 34, 64),
-    2: (92, 26, 124, 46),
-    3: (92, 44, 124, 64),
+    0: (2, 20, 36, 70),
+    1: (2, 20, 36, 70),
+    2: (90, 20, 124, 70),
+    3: (90, 20, 124, 70),
 }
 
 for port, (x0, y0, x1, y1) in PORT_REGIONS.items():
