@@ -75,7 +75,6 @@ module hvc_coproc
     // ------------------------------------------------------------------------
 
     slot_record_t    slot_record;
-    logic [7:0]      access_read_lanes;
     ecc_result_t     ecc_result;
     field_result_t   field_result;
     logic            starve_request;
@@ -124,7 +123,6 @@ module hvc_coproc
         .slot_grant            (slot_grant),
         .slot_thread           (slot_thread),
         .slot_record           (slot_record),
-        .access_read_lanes     (access_read_lanes),
         .ecc_result            (ecc_result),
         .field_result          (field_result),
         .response_write        (response_write),
@@ -195,7 +193,7 @@ module hvc_coproc
         .read_data_valid         (read_data_valid),
         .read_data               (read_data),
         .read_error              (read_error),
-        .slot_read_lanes         (access_read_lanes),
+        .slot_read_lanes         (slot_record.read_lanes),
         .slot_write_lanes        (slot_record.write_lanes),
         .starve_request          (starve_request),
         .empty_grant             (slot_empty),

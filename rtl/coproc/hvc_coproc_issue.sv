@@ -45,7 +45,6 @@ module hvc_coproc_issue
     output logic                  slot_grant,
     output logic [4:0]            slot_thread,
     output slot_record_t          slot_record,
-    output logic [7:0]            access_read_lanes,
 
     // Slot results and responses
     input  ecc_result_t           ecc_result,
@@ -482,22 +481,14 @@ module hvc_coproc_issue
             empty_last <= empty_grant;
         end
 
-    // The bank access decides its rewriter reads on the lanes of the slot in
-    // AD in the same cycle, far from the lanes, so it gets its own copy.
-    (* keep *) logic [7:0] access_lanes;
-
     always_ff @(posedge clock)
         if (second_due) begin
             ad_read_lanes <= ad_second_lanes;
-            access_lanes  <= ad_second_lanes;
         end else begin
             ad_thread     <= grant_thread;
             ad_entry      <= grant_entry;
             ad_read_lanes <= granted ? grant_read_lanes : '0;
-            access_lanes  <= granted ? grant_read_lanes : '0;
         end
-
-    assign access_read_lanes = access_lanes;
 
     // A first slot writes the words that it reads unless it is an EXTRACT.
     assign ad_write_lanes = ad_read_lanes & {8{ad_second || ad_key[18:16] != CODE_EXTRACT}};
