@@ -73,11 +73,14 @@ module hvc_coproc_lane
     assign bank_read       = slot_read || access_read_enable;
     assign bank_read_row   = slot_read ? slot_row : access_read_row;
 
+    // The bank reads in every cycle on the FPGA, because the rewriter's read
+    // enable is decided late.  ec_stored takes the output only after a read.
     hvc_ram_sdp #(
-        .WIDTH     (144),
-        .DEPTH     (128),
-        .MASK_BITS (2),
-        .STYLE     ("block")
+        .WIDTH       (144),
+        .DEPTH       (128),
+        .MASK_BITS   (2),
+        .READ_ALWAYS (1'b1),
+        .STYLE       ("block")
     ) bank (
         .clock         (clock),
         .write_enable  (bank_write),

@@ -9,8 +9,9 @@ module hvc_ram_sdp #(
     parameter int MASK_BITS     = 1,
     parameter     INIT_FILE     = "",
     parameter     INIT_PLUSARG  = "",
-    // mapping hint of the FPGA library, no effect on the macro
+    // mapping hints of the FPGA library, no effect on the macro
     /* verilator lint_off UNUSEDPARAM */
+    parameter bit READ_ALWAYS   = 1'b0,
     parameter     STYLE         = "auto"
     /* verilator lint_on UNUSEDPARAM */
 ) (

@@ -8,6 +8,7 @@ module hvc_ram_sdp #(
     parameter int DEPTH         = 512,
     parameter int MASK_BITS     = 1,
     parameter     INIT_FILE     = "",
+    parameter bit READ_ALWAYS   = 1'b0,
     /* verilator lint_off UNUSEDPARAM */
     parameter     INIT_PLUSARG  = "",
     parameter     STYLE         = "auto"
@@ -50,8 +51,11 @@ module hvc_ram_sdp #(
                 memory[write_address][lane*LANE +: LANE] <= write_data[lane*LANE +: LANE];
     end
 
+    // READ_ALWAYS ties the EBR clock enable high, so that a late read enable
+    // reaches no EBR pin.  The output then changes in every cycle and must be
+    // taken in the cycle after its read.
     always_ff @(posedge clock)
-        if (read_enable)
+        if (read_enable || READ_ALWAYS)
             read_data <= memory[read_address];
 
 `ifndef SYNTHESIS
