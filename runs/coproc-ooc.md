@@ -5,69 +5,66 @@ the revised design of the specification, section 4. The first coprocessor kept
 a head descriptor and a request queue for each of its 32 threads, granted the
 oldest eligible head through an age matrix and moved bytes in a slot of eight
 128-bit ECC banks, which commit 3bd0ea5 changed to eight 256 x 72 banks of
-64-bit words. The unit was synthesized, placed and routed alone against a
-target of 67 MHz, a third above the 50 MHz core clock. No run met the target.
-Section 8 records the first runs of the revised coprocessor.
+64-bit words. It was synthesized, placed and routed alone against a target of
+67 MHz, a third above the 50 MHz core clock, and no run of it met the target.
+Its last critical path was a loop from a head's description to the
+eligibility flops of all 32 threads (section 5). Sections 8 onward record the
+revised coprocessor.
 
 ## 1. Runs
 
-The runs used `flow/coproc_ooc.sh NAME SEED [options]`, which runs yosys
-`read_slang` and `synth_ecp5` (with `-nowidelut` where given) and then
-`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
-static --freq 67 --timing-allow-fail`, with router1 unless router2 is named.
-Placement-only runs added `NEXTPNR_EXTRA="--no-route --threads 1"`. Area
-figures of the whole unit come from `read_slang -D SYNTHESIS` of the
-coprocessor files after rtl/cells/fpga/hvc_ram_sdp.sv and hvc_sync.sv, then
-`synth_ecp5 -nowidelut -top hvc_coproc` and `stat`. LUT equivalents count
-LUT4 + 2 x CCU2C + 4 x DPR16X4 unless a table gives another sum. Each figure
-comes from seed 1, and no run was repeated with another seed.
+The runs used `flow/coproc_ooc.sh NAME SEED [options]`, that is yosys
+`read_slang` and `synth_ecp5` (`-nowidelut` where given), then `nextpnr-ecp5
+--85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 67
+--timing-allow-fail` with router1 unless router2 is named. Placement-only runs
+added `NEXTPNR_EXTRA="--no-route --threads 1"`. Unit area is the `stat` of
+`synth_ecp5 -nowidelut -top hvc_coproc` on the coprocessor files, read with
+`-D SYNTHESIS` after rtl/cells/fpga/hvc_ram_sdp.sv and hvc_sync.sv. LUT
+equivalents count LUT4 + 2 x CCU2C + 4 x DPR16X4. Every run used seed 1.
 
 ## 2. First timing runs
 
 The r runs were made on working-tree states of rtl/coproc up to commit
-60a590b, and the d, t and a runs on states around the descriptor sharing of
-section 3, so they record causes rather than the figures of a commit. Runs t2,
-t4 and a1 mapped LUTs with abc9 alone (`-maxlut 4 -W 1000`), because the stock
-script assumes 300 ps of wire delay. The results are given in the following
-table.
+60a590b, and the d, t and a runs on states around section 3, so they record
+causes rather than the figures of a commit. Runs t2, t4 and a1 mapped LUTs
+with abc9 alone (`-maxlut 4 -W 1000`), because the stock script assumes 300 ps
+of wire delay. The results are given in the following table.
 
-| Run       | Change                                                     | LUT4   | CCU2C | Placed (MHz) | Routed (MHz) |
-|-----------|------------------------------------------------------------|--------|-------|--------------|--------------|
-| try       | first whole version, wide LUTs                             | 34,833 | 3,625 |              | 27.6         |
-| r1_wide   | eligibility and grant from registered state                | 36,640 | 1,963 |              | 31.7         |
-| r1_nowide | same, `-nowidelut`                                         | 33,234 | 1,963 |              | 33.8         |
-| r2_nowide | head fields precomputed at push                            | 31,509 | 1,963 |              | 33.1         |
-| r3_nowide | narrower statistics                                        | 30,500 | 1,950 |              | 34.6         |
-| r4_nowide | counters and span arithmetic reworked                      | 30,797 | 1,453 |              | 40.0         |
-| r5_nowide | grant and thread-state selection split                     | 31,069 | 1,453 | 45.92        | 52.85        |
-| r6_nowide | ECC check and correction split (first try)                 | 30,984 | 1,453 |              | 41.7         |
-| r7_nowide | same, reworked                                             | 31,238 | 1,453 |              | 42.3         |
+| Run       | Change                                                 | LUT4   | CCU2C | Placed (MHz) | Routed (MHz) |
+|-----------|--------------------------------------------------------|--------|-------|--------------|--------------|
+| try       | first whole version, wide LUTs                         | 34,833 | 3,625 |              | 27.6         |
+| r1_wide   | eligibility and grant from registered state            | 36,640 | 1,963 |              | 31.7         |
+| r1_nowide | same, `-nowidelut`                                     | 33,234 | 1,963 |              | 33.8         |
+| r2_nowide | head fields precomputed at push                        | 31,509 | 1,963 |              | 33.1         |
+| r3_nowide | narrower statistics                                    | 30,500 | 1,950 |              | 34.6         |
+| r4_nowide | counters and span arithmetic reworked                  | 30,797 | 1,453 |              | 40.0         |
+| r5_nowide | grant and thread-state selection split                 | 31,069 | 1,453 | 45.92        | 52.85        |
+| r6_nowide | ECC check and correction split (first try)             | 30,984 | 1,453 |              | 41.7         |
+| r7_nowide | same, reworked                                         | 31,238 | 1,453 |              | 42.3         |
 | d1        | page-sum window ranges, one-hot port pick, registered starvation mask | 31,936 | 1,655 | 40.28 | 56.32 |
-| t1        | ECC check registered in EC, correction in AL               | 32,221 | 1,643 | 41.70        | not routed   |
-| t2        | one-hot bank-port picks, operation fields prepared at grant | 32,689 | 1,647 | 40.73       | not routed   |
-| t4        | age matrix written a cycle late, fields in the request RAM | 32,682 | 1,618 | 51.04        | stopped      |
-| a1        | files of commit 20eed24 (section 3)                        | 29,471 | 577   | 34.59        | stopped      |
+| t1        | ECC check registered in EC, correction in AL           | 32,221 | 1,643 | 41.70        | not routed   |
+| t2        | one-hot bank-port picks, operation fields prepared at grant | 32,689 | 1,647 | 40.73   | not routed   |
+| t4        | age matrix written a cycle late, fields in the request RAM | 32,682 | 1,618 | 51.04    | stopped      |
+| a1        | files of commit 20eed24 (section 3)                    | 29,471 | 577   | 34.59        | stopped      |
 
-The r5 critical path ran from the RD-stage valid flop through the adder-based
-rotating pick of the loader and rewriter ports to the read address of an EBR
-(3.98 ns logic, 14.94 ns routing). With a one-hot pick in d1 the grant loop
-became critical, from a thread's eligible flop through the winner, the grant,
-the pop and the new head into the age matrix (2.54 ns logic, 15.22 ns
-routing). In t4 the matrix row is written a cycle later, which changes no
-grant because a new head is not eligible in its first cycle, and t4 passed
-the coprocessor testbench (95 of 95) with transfer logs identical to those of
-d1. The t line was not merged with the descriptor sharing. Router1 was stopped
-on t4 and a1 after 54 minutes of routing with 38,471 and 40,889 arcs left,
-where d1 had finished in 11 minutes. The variation between r5, r6 and r7
-exceeds the effect of their changes, and one seed does not rank them.
+The r5 path ran from the RD-stage valid flop through the adder-based rotating
+port pick to an EBR read address (3.98 ns logic, 14.94 ns routing). The
+one-hot pick of d1 left the grant loop critical, from a thread's eligible flop
+through the winner, the pop and the new head into the age matrix (2.54 ns
+logic, 15.22 ns routing). t4 writes the matrix row a cycle later, which
+changes no grant because a new head is not eligible in its first cycle, and it
+passed the coprocessor testbench (95 of 95) with the transfer logs of d1.
+Router1 was stopped on t4 and a1 after 54 minutes with 38,471 and 40,889 arcs
+left, where d1 had finished in 11 minutes. The spread between r5, r6 and r7
+exceeds the effect of their changes.
 
 ## 3. Shared head descriptor units (commit 20eed24)
 
-Commit 20eed24 replaces the head descriptor logic of the 32 thread units with
-five shared units, one per engine port for a request pushed into an empty
-queue and one for a head made stale by a pop or by a change of its window.
-Queued requests moved into distributed RAM per engine. The whole unit before
-(the d1 state) and after is given in the following table.
+Commit 20eed24 replaces the head descriptor logic of the 32 threads with five
+shared units, one per engine port for a push into an empty queue and one for a
+head made stale by a pop or a window change, and keeps queued requests in
+distributed RAM per engine. The unit before (d1) and after is given in the
+following table.
 
 | Figure           | d1     | 20eed24 |
 |------------------|--------|---------|
@@ -77,65 +74,53 @@ Queued requests moved into distributed RAM per engine. The whole unit before
 | TRELLIS_FF       | 16,666 | 14,869  |
 | DP16KD           | 32     | 32      |
 
-The slot pipeline was then the largest part, with about 6,000 LUT4 in the byte
-rotation and merge over the 1,024-bit slot, and the unit stood at 3.4 times
-its 9,000-LUT plan. Routed with router2 (`--router router2 --threads 2`), the
-first passing version (30,140 LUT4 + 2 x CCU2C, 26.78 MHz after placement) was
-stopped with its overuse growing from 2,771 to 3,972 wires over iterations 13
-to 22. The committed version (30,746, 33.27 MHz) was stopped at iteration 9
-with 15,457 wires overused, against 33,975 and 45.92 MHz for r5. Its placed
-estimate names no path. The likely path runs from the flop that holds the
-described thread (about 600 loads) through the 32:1 start and length
-multiplexers, the end adder and the span to the eligibility of all 32
-threads. The coprocessor testbench passed 95 of 95 runs with both cell
-libraries and identical transfer logs, and a variant without the eligibility
-bypass changed 74 of the 90 logs.
+The slot pipeline became the largest part (about 6,000 LUT4 in the byte
+rotation and merge over the 1,024-bit slot), and the unit stood at 3.4 times
+its 9,000-LUT plan. Router2 (`--router router2 --threads 2`) was stopped on
+the first passing version (30,140 LUT4 + 2 x CCU2C, 26.78 MHz placed) with
+2,771 overused wires rising to 3,972 over iterations 13 to 22, and on the
+committed version (30,746, 33.27 MHz) at iteration 9 with 15,457, against
+33,975 and 45.92 MHz for r5. The placed estimate names no path. The likely one
+runs from the flop that holds the described thread (about 600 loads) through
+the 32:1 start and length multiplexers, the end adder and the span to the
+eligibility of all 32 threads. The coprocessor testbench passed 95 of 95 runs
+with both cell libraries and unchanged transfer logs, and a variant without
+the eligibility bypass changed 74 of the 90 logs.
 
 ## 4. Area cuts
 
-Four commits made the unit smaller without a change at its ports:
+Four commits made the unit smaller without a change at its ports. The unit at
+each, placed without routing, is given in the following table (c0a49a1
+includes 82dc490).
 
-- e7b560d keeps two write-mask entries per thread, clears the grant-cycle
-  copies outside a grant and keeps the thread to describe one-hot.
-- 82dc490 merges the patch of a modify or insert through the synchronous
-  resets of a ring copy and a patch copy, so the patch costs no LUT per ring
-  bit (slot pipeline alone 14,996 to 13,114 LUT4).
-- 46b34fb corrects each bank word ahead of its register, forms the ECC from
-  position sums and takes the extract as a pair of 32-bit groups.
-- fe4b8f7 holds the grant-only fields of each head (37 bits) in distributed
-  RAM read in the grant cycle, with three overlap bits per thread.
+| Commit  | Change                                              | LUT4   | CCU2C | TRELLIS_FF | DPR16X4 | LUT equivalents | TRELLIS_COMB | Placed (MHz) |
+|---------|-----------------------------------------------------|--------|-------|------------|---------|-----------------|--------------|--------------|
+| fc6b7cf | before                                              | 29,469 | 577   | 14,901     | 214     | 31,479          | 32,321       | 36.26        |
+| e7b560d | two write-mask entries per thread, one-hot describe | 28,069 | 577   | 14,069     | 170     | 29,879          | 30,657       | 40.78        |
+| c0a49a1 | patch merged through synchronous resets (82dc490)   | 26,199 | 581   | 14,638     | 170     | 28,041          | 28,799       | 37.41        |
+| 46b34fb | correction ahead of the register, ECC from position sums | 24,869 | 587 | 14,484   | 170     | 26,723          | 27,485       | 40.77        |
+| fe4b8f7 | grant-only head fields (37 bits) in LUT RAM         | 23,182 | 595   | 11,804     | 230     | 25,292          | 26,182       | 40.28        |
 
-The unit at each commit, placed without routing, is given in the following
-table. The state c0a49a1 includes 82dc490.
-
-| Commit  | LUT4   | CCU2C | TRELLIS_FF | DPR16X4 | LUT equivalents | TRELLIS_COMB | Placed (MHz) |
-|---------|--------|-------|------------|---------|-----------------|--------------|--------------|
-| fc6b7cf | 29,469 | 577   | 14,901     | 214     | 31,479          | 32,321       | 36.26        |
-| e7b560d | 28,069 | 577   | 14,069     | 170     | 29,879          | 30,657       | 40.78        |
-| c0a49a1 | 26,199 | 581   | 14,638     | 170     | 28,041          | 28,799       | 37.41        |
-| 46b34fb | 24,869 | 587   | 14,484     | 170     | 26,723          | 27,485       | 40.77        |
-| fe4b8f7 | 23,182 | 595   | 11,804     | 230     | 25,292          | 26,182       | 40.28        |
-
-The patch change of 82dc490, measured with wide LUTs (`NEXTPNR_EXTRA="--threads
-2" flow/coproc_ooc.sh NAME 1`), took the unit from 32,535 to 30,846
-TRELLIS_COMB and from 31.52 to 35.02 MHz after placement. Router1 finished
-neither run, with 36,023 and 46,143 arcs left after 1,500 s. In fe4b8f7 the
-read in the grant cycle cost 237 LUT equivalents and raised the placed
-estimate from 37.67 MHz (read a cycle after the grant) to 40.28 MHz. Rewording one loop
-without a change of logic moved a result by 24 LUT4, so steps of a few tens
-of LUT4 are not resolved. The move still takes about five LUT4 per ring bit
-(four rotation stages and the moved-or-kept select).
+The patch merge took the slot pipeline alone from 14,996 to 13,114 LUT4. With
+wide LUTs (`NEXTPNR_EXTRA="--threads 2" flow/coproc_ooc.sh NAME 1`) it took
+the unit from 32,535 to 30,846 TRELLIS_COMB and from 31.52 to 35.02 MHz
+placed, and router1 finished neither run (36,023 and 46,143 arcs left after
+1,500 s). Reading the head fields in the grant cycle cost fe4b8f7 237 LUT
+equivalents and raised the placed estimate from 37.67 MHz (read a cycle after
+the grant) to 40.28 MHz. Rewording one loop without a change of logic moved a
+result by 24 LUT4, so steps of a few tens of LUT4 are not resolved. The move
+still takes about five LUT4 per ring bit (four rotation stages and the
+moved-or-kept select).
 
 After each commit the coprocessor testbench (`bash tb/coproc/run_coproc.sh`)
-passed 95 of 95 runs with both cell libraries, and the cycle-stamped transfer
-logs (*.trace) of its 90 simulations were identical to those before. Copies
-with one part broken failed 57 (e7b560d), 70 (82dc490) and 16 to 62 (fe4b8f7)
-of the 95 runs. A copy that left a redescribed head in the stale vector failed
-none, so the testbench does not reach that case.
+passed 95 of 95 runs with both cell libraries and unchanged transfer logs
+(*.trace). Copies with one part broken failed 57 (e7b560d), 70 (82dc490) and
+16 to 62 (fe4b8f7) of the 95 runs. A copy that left a redescribed head in the
+stale vector failed none, so the testbench does not reach that case.
 
 ## 5. Routed timing of the committed RTL
 
-The committed coprocessor was routed alone with `flow/coproc_ooc.sh NAME 1
+The committed coprocessor was routed with `flow/coproc_ooc.sh NAME 1
 -nowidelut` on 128-bit banks (run cur at commit a0c7cac, with rtl/coproc of
 fe4b8f7) and on 64-bit banks. Commit b636799 takes the carry of a later edit
 slot from a register in each bank, and commit 5bf2e26 keeps the request stores
@@ -152,60 +137,55 @@ table. Each routed figure fails 67 MHz.
 | Critical path logic (ns)   | 4.27          | 5.01           | 5.01            | 4.97            |
 | Critical path routing (ns) | 15.86         | 18.04          | 18.20           | 18.85           |
 
-In each run the critical path is the loop from describe_index through an
-engine's grant-field memory, the new start of unit 4, the described word mask
-and a thread's head selection to the eligibility or interlock flop of a
-thread, with 78 to 79 % routing. The rev1 report shows it thus:
+Every critical path is the loop from describe_index through an engine's
+grant-field memory, the new start of unit 4, the described word mask and a
+thread's head selection to a thread's eligibility or interlock flop, with 78
+to 79 % routing. In rev1 it reads thus:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source describe_index_TRELLIS_FF_Q_3.Q
-Info:      logic  0.21  3.34 Source queue[2].memory.0.10$DPRAM_COMB1.F
-Info:      logic  0.21  7.13 Source unit[4].new_start_LUT4_Z_2_B_LUT4_Z.F
-Info:      logic  0.21 15.09 Source described_mask_LUT4_Z_5.F
 Info:      setup  0.00 23.04 Source thread[5].queue.eligible_TRELLIS_FF_Q.DI
 Info: 5.01 ns logic, 18.04 ns routing
 ```
 
-The 64-bit banks halve the slot datapath, which is not on this loop, and widen
-the word mask on it from 16 to 32 bits. Whether the mask or the placement
-accounts for the loss of 6.3 MHz was not separated, nor were the 0.3 and
-1.1 MHz of b636799 and 5bf2e26, whose changes lie outside the loop. On
-5bf2e26 the coprocessor testbench passed 123 of 123 runs and the top-level
-testbench 29 of 30 (the listed miss trace_readout_rate).
+The 64-bit banks halve the slot datapath, which is off this loop, and widen
+the word mask on it from 16 to 32 bits. The loss of 6.3 MHz was not split
+between the mask and the placement, nor were the 0.3 and 1.1 MHz of b636799
+and 5bf2e26, whose changes lie off the loop. On 5bf2e26 the coprocessor
+testbench passed 123 of 123 runs and the top-level testbench 29 of 30 (the
+listed miss trace_readout_rate).
 
 ## 6. Loop cuts tried (not kept)
 
-Two explorations on the RTL of commit e3fbc6a tried to shorten the loop. In qr1
-and qr2 each engine's queue memory is read in the cycle that chooses the
-thread, with the bypass ahead of (qr1) or after (qr2) the new flops, and
-synthesis turned qr1 back into a registered read address. In dr1 the results
-of unit 4 are registered and given to the threads a cycle later, for timing
-only, since the threads were not changed to expect them. The results are given
-in the following table.
+Two cuts of the loop were tried on the RTL of commit e3fbc6a. In qr1 and qr2
+each engine's queue memory is read in the cycle that chooses the thread, with
+the bypass ahead of (qr1) or after (qr2) the new flops, and synthesis turned
+qr1 back into a registered read address. In dr1 the results of unit 4 reach
+the threads a cycle later, for timing only, since the threads were not
+changed to expect them. The results are given in the following table.
 
-| Run  | Change                              | TRELLIS_COMB | Placed (MHz) | Routed (MHz) |
-|------|-------------------------------------|--------------|--------------|--------------|
-| rev1 | none (3bd0ea5, section 5)           | 24,348       | 34.92        | 43.40        |
-| qr1  | queue read a cycle early, bypass ahead | 24,183    | 32.48        | 40.13        |
-| qr2  | queue read a cycle early, bypass after | 24,294    | 34.65        | 40.98        |
-| dr1  | description results a cycle late    | 24,163       | 37.83        | 46.46        |
+| Run  | Change                                 | TRELLIS_COMB | Placed (MHz) | Routed (MHz) |
+|------|----------------------------------------|--------------|--------------|--------------|
+| rev1 | none (3bd0ea5, section 5)              | 24,348       | 34.92        | 43.40        |
+| qr1  | queue read a cycle early, bypass ahead | 24,183       | 32.48        | 40.13        |
+| qr2  | queue read a cycle early, bypass after | 24,294       | 34.65        | 40.98        |
+| dr1  | description results a cycle late       | 24,163       | 37.83        | 46.46        |
 
 In qr2 the route from the described mask to the 32 eligibility flops (about
 11 ns) is unchanged. In dr1 the description of a pushed request becomes
 critical (4.94 ns logic, 16.58 ns routing), from describe_index through a push
-unit's word mask and the check against the grant history to a thread's overlap
-flop. Both the register after the description and the register at the request
-inputs are needed (design review, section 2).
+unit's word mask and the grant-history check to a thread's overlap flop. Both
+the register after the description and the register at the request inputs are
+needed (design review, section 2).
 
 ## 7. Not checked
 
-Hold time was not checked in any run, and the spread between seeds was not
-measured, so differences of a few MHz are not significant. The area cuts of
-section 4 were placed only, and routing was stopped unfinished on t4, a1, the
-82dc490 runs and the router2 runs of 20eed24. The t line was not merged with
-the descriptor sharing, and the EC path through the correction of 46b34fb was
-not timed on its own. `bash scripts/lint.sh` passed on the commits of section
-4 and the four-state reset check (`make xcheck`) on e7b560d and fe4b8f7.
+Hold time and the spread between seeds were not measured, so differences of a
+few MHz are not significant. Routing was stopped unfinished on t4, a1, the
+82dc490 runs and the router2 runs of 20eed24, the t line was never merged with
+the descriptor sharing, and the correction of 46b34fb was not timed on its
+own. `bash scripts/lint.sh` passed on the commits of section 4 and `make
+xcheck` on e7b560d and fe4b8f7.
 
 ## 8. The revised coprocessor (commit 4a91c12)
 

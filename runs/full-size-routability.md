@@ -13,32 +13,24 @@ commit 5bf2e26 did.
 ## 1. Runs
 
 Each run used `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer
-static` with constraints/hvc_top.lpf, seed 1 unless stated. Up to section 4
-the runs added `--timing-allow-fail` (as `make pnr-ci`). From section 5 on
+static` with constraints/hvc_top.lpf and seed 1 unless stated. Up to section 4
+the runs added `--timing-allow-fail` (as `make pnr-ci`), and from section 5 on
 they used `--router router2 --router2-alt-weights --threads 2 --pre-place
-constraints/hvc_floorplan.py` without that option. Netlists are those of `make
-synth` at the commit given. Exploration netlists add uncommitted edits that
-serve a measurement and do not work as a coprocessor. TRELLIS_COMB is
-nextpnr's packed LUT count of 83,640 sites, overused wires are router2's count
-after the pass (iteration) given, and router1 gives the arcs left. A run not
-marked as routed was stopped unrouted.
+constraints/hvc_floorplan.py` without it. Netlists are those of `make synth`
+at the commit given. Exploration netlists add uncommitted edits that serve a
+measurement and do not work as a coprocessor. TRELLIS_COMB is nextpnr's packed
+LUT count of 83,640 sites, overused wires are router2's count after the pass
+(iteration) given, and router1 gives the arcs left. A run not marked as routed
+was stopped unrouted.
 
 ## 2. The 128-bit design at full width
 
-router2 with `--router2-heatmap` on the 20eed24 netlist put the overuse after
-pass 2 in a band from y = 64 to 88 and x = 4 to 46, where the placer had set
-the 32 bank EBRs side by side in EBR rows 70 and 82:
-
-```
-row 70: ....p.p.c.c..c.c.c.c..c.c.c.c..c.c.c.c..c.c.c.c..c.c.p.p..p...p......
-row 82: .................c.c..c.c.c.c..c.c.c.c..c.c..........................
-        (c coprocessor bank, p port store, from the placed netlist of 20eed24)
-```
-
-The coprocessor's nets carried at least 47 % of that overuse, and in c1-r2
-nets with a fanout of 16 or less carried 81 %, so the overload is the density
-of ordinary logic. The runs on the 128-bit design are given in the following
-table.
+With `--router2-heatmap` on the 20eed24 netlist the overuse after pass 2 lay
+from y = 64 to 88 and x = 4 to 46, where the placer had set the 32 bank EBRs
+side by side in EBR rows 70 and 82. The coprocessor's nets carried at least
+47 % of it, and in c1-r2 nets with a fanout of 16 or less carried 81 %, so the
+overload is the density of ordinary logic. The runs on the 128-bit design are
+given in the following table.
 
 | Run | Netlist | Seed | TRELLIS_COMB | Router and change | Result |
 |---|---|---|---|---|---|
@@ -69,8 +61,8 @@ for longer, but by less than 100 wires a pass after about pass 40. The second
 bank word register of commits 11f2b74 and 6b16910 was taken out again by
 commit 993b296. A heat-map repeat of n2-r2alt-s1 at pass 38 (12,441 wires) put
 33.5 % of the overuse on the slot pipeline, 25.9 % on the bank words and the
-bank unit and less than 10 % outside the coprocessor. That overuse sat between
-the bank EBRs and the slot ring.
+bank unit and less than 10 % outside the coprocessor, between the bank EBRs
+and the slot ring.
 
 ## 3. Area cuts and block RAM
 
@@ -88,11 +80,11 @@ synth` with the packed count of nextpnr.
 The counters moved into hvc_counter_file (runs/port-ooc.md and
 runs/path-ooc.md, section 7), and the coprocessor went from 30,327 to 26,866
 LUT sites over commits e7b560d and 82dc490 (runs/coproc-ooc.md, section 4).
-The ae52a03 and 82dc490 netlists did worse than ecf509e although they pack
-into up to 4,900 fewer LUT sites, and they placed longer. Their block RAM move
-saved about 215 LUT sites but took EBR use from 155 to 183 of 208, and commit
-c1d9c6e moves those memories back. The half-perimeter wire length after the
-static placer's legalisation is given in the following table.
+The ae52a03 and 82dc490 netlists pack into up to 4,900 fewer LUT sites than
+ecf509e but did worse and placed longer. Their block RAM move saved about 215
+LUT sites and took EBR use from 155 to 183 of 208, so commit c1d9c6e moves
+those memories back. The half-perimeter wire length after the static placer's
+legalisation is given in the following table.
 
 | Netlist | EBR | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
@@ -103,23 +95,22 @@ static placer's legalisation is given in the following table.
 | 2622859 with the memories in distributed RAM | 155 | 688,286 | 625,438 | |
 | n2 (RTL of c1d9c6e) | 155 | 571,102 | 559,216 | 605,349 |
 
-The v1 and v2 netlists placed at 637,876 to 683,265, and neither the block RAM
-move nor the patch merge alone explains the difference. The spread between
-seeds of 82dc490 (39,105 to 48,404 wires after pass 4) is as large as any
-change, and netlists need several seeds each to be compared.
+The v1 and v2 netlists placed at 637,876 to 683,265, so neither the block RAM
+move nor the patch merge alone explains the difference. The seeds of 82dc490
+spread from 39,105 to 48,404 wires after pass 4, as widely as any change, and
+netlists need several seeds each to be compared.
 
 ## 4. Narrowed exploration netlists
 
 Exploration netlists on the RTL of commit 8e14f9f measured the share of the
-slot datapath and the scheduler in the stall. Netlists half and quarter keep
-bits 127:64 or 127:96 of each corrected bank word and write-back word, so
-synthesis removes the rest of the slot logic. prio grants the lowest eligible
-index in place of the age matrix, and tx is commit b4bdce0, a transmit reset
-flop per port. dup (a copy of the age order in each row) and two (the oldest
-head of each engine first) grant as the committed arbiter does. The runs used
-the alternate weights and two threads, and qpreg and qpfp added the port
-regions of constraints/hvc_floorplan.py. They are given in the following
-table.
+slot datapath and the scheduler. half and quarter keep bits 127:64 or 127:96
+of each corrected bank word and write-back word, and synthesis removes the
+rest of the slot logic. prio grants the lowest eligible index in place of the
+age matrix, and tx is commit b4bdce0, a transmit reset flop per port. dup (a
+copy of the age order in each row) and two (the oldest head of each engine
+first) grant as the committed arbiter does. The runs used the alternate
+weights and two threads, qpreg and qpfp with the port regions of
+constraints/hvc_floorplan.py. They are given in the following table.
 
 | Run | Netlist | Seed | TRELLIS_COMB | Iter. 16 | Iter. 64 | Result |
 |---|---|---|---|---|---|---|
@@ -138,16 +129,16 @@ table.
 
 The width of the slot datapath is the main cause. Half the width brought the
 stall from about 11,000 wires to between 600 and 1,600, and a quarter to
-between 400 and 950. The age matrix made no difference at full width, but on
-the narrowed datapath it decided whether the router finished. dup and two did
-no better than the committed arbiter, which leaves the 496 order flops
-themselves as the part that must go. In the heat map of quarter-s1 at iteration 1,419, 72 % of the overuse lay
+between 400 and 950. The age matrix made no difference at full width but
+decided on the narrowed datapath whether the router finished. dup and two did
+no better than the committed arbiter, so the 496 order flops themselves must
+go. In the heat map of quarter-s1 at iteration 1,419, 72 % of the overuse lay
 in the scheduler and the thread state.
 
 qprio, the first whole design that routed, packs into 48,140 LUT4 (57 %) and
-27,799 flops. Its shell is that of the design, and its clocks stand for the
-design outside the coprocessor. The routed figures of the narrowed netlists,
-with halfrr of section 5, are given in the following table.
+27,799 flops, and its clocks stand for the design outside the coprocessor. The
+routed figures of the narrowed netlists, with halfrr of section 5, are given
+in the following table.
 
 | Clock | Constraint (MHz) | qprio | qptx-s1 | qpreg | halfrr |
 |---|---|---|---|---|---|
@@ -159,17 +150,16 @@ with halfrr of section 5, are given in the following table.
 
 In qprio the clk_tx path ran from the single transmit reset flop at (102,21)
 to port 1's transmit MAC at (36,40), 10.77 ns with 9.27 ns of routing. With a
-flop per port (qptx-s1) it moved into port 0's transmit logic, which the
-placer had spread from x = 16 to x = 68. The port regions keep each port's
-MACs and crossings in 33 by 21 tiles beside its pins, and in qpreg every
-receive clock met and clk_tx rose by 18 MHz. Commit e435ed5 then gives each
-port a flop that follows the top-level reset a clk_tx cycle later, and the
-qpfp runs with it came within 52 to 67 wires. The clk_core path of qprio ran
-from engine 1's request register across the device in 7.51 ns into the push
-interlock check of the coprocessor (26.96 ns, 23.38 ns of routing), which a
-register at the request inputs would remove. On qptx-s1
-`scripts/crossing_report.py` found 204 crossing buses, none over its bound,
-and ecppack packed the configuration in 1.8 s.
+flop per port (qptx-s1) it moved into port 0's transmit logic, spread from
+x = 16 to x = 68. The port regions keep each port's MACs and crossings in 33
+by 21 tiles beside its pins, and in qpreg every receive clock met and clk_tx
+rose by 18 MHz. Commit e435ed5 then gives each port a flop that follows the
+top-level reset a clk_tx cycle later, and the qpfp runs with it came within 52
+to 67 wires. The clk_core path of qprio ran from engine 1's request register
+across the device in 7.51 ns into the push interlock check of the coprocessor
+(26.96 ns, 23.38 ns of routing), which a register at the request inputs would
+remove. On qptx-s1 `scripts/crossing_report.py` found 204 crossing buses, none
+over its bound, and ecppack packed the configuration in 1.8 s.
 
 ## 5. 64-bit banks
 
@@ -197,9 +187,9 @@ runs are given in the following table.
 
 rev1-s1 and rev1-s3 came within 2 and 3 wires and rose again. The heat map of
 rev1-s1 at pass 1,224 gave 18.6 % of the overuse to the slot pipeline, 18.6 %
-to the start and length selects and 17.5 % to the banks and corrected words.
-It lay around the bank EBRs at x = 4 to 46 of row 70 and in the thread state
-at x = 66 to 123. At full width rr1 did no better than the committed arbiter,
+to the start and length selects and 17.5 % to the banks and corrected words,
+around the bank EBRs at x = 4 to 46 of row 70 and in the thread state at
+x = 66 to 123. At full width rr1 did no better than the committed arbiter,
 and at half width halfrr routed where half stalled near 100 to 250 wires, so
 the slot datapath and the scheduler both have to shrink.
 
@@ -210,13 +200,11 @@ flop per port, which raised the placed clk_tx estimate from 73.69 to 77.76 MHz
 coprocessor's loop from describe_index through a queue memory to an interlock
 flop (29.47 ns, 24.50 ns of routing), and `scripts/crossing_report.py` found
 none of 199 crossing buses over its bound. `scripts/hold_report.py` on the SDF
-of the routed netlist (`--no-place --no-route --sdf`) reported the following,
-without clock skew, which nextpnr does not model for the global nets.
+of the routed netlist (`--no-place --no-route --sdf`) gave a worst hold slack
+of 0.394 ns on clk_core (62,123 checks) and clk_tx (6,880 checks), without
+clock skew, which nextpnr does not model for the global nets:
 
 ```
-Clock                                         checks  worst hold slack (ns)
-\$gbuf\$clk_core/CLKO                          62123                  0.394
-\$gbuf\$clk_tx/CLKO                             6880                  0.394
 hold: 79700 checks on 8 clocks, 0 negative, 2430 from another clock and 2283 from no clock not analysed
 ```
 
@@ -225,7 +213,7 @@ hold: 79700 checks on 8 clocks, 0 negative, 2430 from another clock and 2283 fro
 router2 prices a wire by a present factor of 1 plus its other users times the
 present-congestion weight, scaled with the history factor by max(0.05, 1 -
 criticality squared) of the arc (common/route/router2.cc of nextpnr). The
-alternate weights hold that weight at 5 (`router2/currCongWeightMult` 0), and
+alternate weights hold that weight at 5 (`router2/currCongWeightMult` 0), so
 the last overused wires cost little to share. `scripts/pnr_settings.py` writes
 the weights into the netlist's settings in `make pnr-input`, since router2 has
 no command-line option for them. Routing-only runs first removed the router,
@@ -255,14 +243,14 @@ TRELLIS_COMB). They are given in the following table.
 A growing weight helps on the same placement. Seed 1 came down from 402 wires
 to 28 (0.01 a pass) and 27 (0.005 a pass) where the weight had reached 21 to
 24, and then moved between about 40 and 330 wires. The placement counts for
-more than the weights, since seeds 2 to 5, 7 and 8 stayed above 500 wires.
-Without timing weights the runs started lower (about 15,600 wires after pass
-4 against 21,800) but ended no lower, and the timing-weighted router stays. The
-Makefile's pnr, pnr-ci and seeds targets take `router2/currCongWeightMult`
-0.01, which reached its best figure soonest. A heat-map repeat of w01-s1 put
-61 % of the overuse around the bank EBRs and 28 % in the thread state at the bottom
-edge. At full width the age matrix does not decide the outcome, since rrw-s3
-beat any 83f65d3 run of seed 3 and rrw-s1 did worse than w01-s1.
+more, since seeds 2 to 5, 7 and 8 stayed above 500 wires. Without timing
+weights the runs started lower (about 15,600 wires after pass 4 against
+21,800) but ended no lower, so the router stays timing-driven. The Makefile's
+pnr, pnr-ci and seeds targets take `router2/currCongWeightMult` 0.01, which
+reached its best figure soonest. A heat-map repeat of w01-s1 put 61 % of the
+overuse around the bank EBRs and 28 % in the thread state at the bottom edge.
+At full width the age matrix does not decide the outcome, since rrw-s3 beat
+every 83f65d3 run of seed 3 and rrw-s1 did worse than w01-s1.
 
 ## 7. Carry, request stores and head ages
 
@@ -291,10 +279,10 @@ is given in the following table.
 The other carry seeds reached at best 180 (seed 4, pass 1,230), 902 (5, 276),
 1,118 (6, 426), 959 (7, 340), 534 (10, 731), 1,631 (12, 150), 328 (15, 445),
 118 (16, 853), 1,690 (17, 182) and 205 wires (18, 775). None of these runs
-routed, and the nearest seeds rose again as the weight grew on. At pass 64 the
+routed, and the nearest seeds rose again as the weight grew. At pass 64 the
 stat seeds stood at 3,045 to 3,773 wires, within the spread of the carry
-seeds, and the stamp seeds at 2,582 to 4,581 after a lower start. The wiring
-of the age order alone therefore does not keep the design from routing.
+seeds, and the stamp seeds at 2,582 to 4,581 after a lower start, so the
+wiring of the age order alone does not keep the design from routing.
 
 On the 83f65d3 netlist a region that held the coprocessor off the edges
 doubled the overuse at pass 16 (12,781 and 13,156 wires on seeds 1 and 3).
@@ -309,19 +297,19 @@ The heat map of seed 9 of 5bf2e26 at its best pass (534, 368 wires) gave the
 age order 14.4 %, the window state 12.5 %, the thread queues 12.0 %, the
 eligible vector 10.7 %, the slot pipeline 15.4 % and the bank words 8.4 %. A
 wiring-demand estimate on the placement of seed 9 of b636799 still put the
-hottest tiles next to the bank EBRs, led by their read data (15.4 %). Ten
-further seeds of 5bf2e26 were run with the same command, and seeds 15, 17 and
-18 routed at passes 1,405, 839 and 1,368 (runs/full-size-routed.md).
+hottest tiles next to the bank EBRs, led by their read data (15.4 %). Of ten
+further seeds of 5bf2e26 run with the same command, seeds 15, 17 and 18
+routed at passes 1,405, 839 and 1,368 (runs/full-size-routed.md).
 
 ## 8. Carry-chain slices
 
 nextpnr's ECP5 packer adds a feed-in CCU2C to a carry chain whose first CIN
-has a net and a feed-out CCU2C where the last COUT has one, read or not. On the
-5bf2e26 netlist it added 1,340 CCU2C to the 4,005 of synthesis. `flow/synth.tcl`
-now maps each `$alu` of up to six result bits with the generic techmap, and
-`scripts/carry_outputs.py`, a step of `make pnr-input`, leaves unread carry
-outputs unconnected. The variants on the RTL of 5bf2e26 are given in the
-following table (TRELLIS_COMB after `--pack-only`).
+has a net and a feed-out CCU2C where the last COUT has one, read or not. On
+the 5bf2e26 netlist it added 1,340 CCU2C to the 4,005 of synthesis.
+`flow/synth.tcl` now maps each `$alu` of up to six result bits with the
+generic techmap, and `scripts/carry_outputs.py`, a step of `make pnr-input`,
+leaves unread carry outputs unconnected. The variants on the RTL of 5bf2e26
+are given in the following table (TRELLIS_COMB after `--pack-only`).
 
 | Variant | LUT4 | CCU2C | Chains | TRELLIS_COMB |
 |---|---|---|---|---|
@@ -363,4 +351,5 @@ the following table.
 report ran on a routed seed later (runs/full-size-routed.md, section 8). Hold
 was reported only for halfrr, without clock skew. The port reset flop of
 e435ed5 was not seen on a routed netlist, the placements with the coprocessor
-held off the edges were not examined, and the weight settings were run mostly on seed 1.
+held off the edges were not examined, and the weight settings were run mostly
+on seed 1.

@@ -10,18 +10,18 @@ front inserts touch nine words and take two slots each (15 slots per packet).
 
 ## 1. Runs
 
-The case was run with `make firmware refmodel`, then `taskset -c 0-3 bash
-tb/run_top.sh --rate --jobs 2` at commit ecf509e with the case added to
-tb/scripts/make_top_cases.py (128-bit banks), and with `bash tb/run_top.sh
---rate --jobs 2` at commit ebc9018 (64-bit banks). Both runs used Verilator
-5.046 (`--binary --timing`) and the stimulus tests/cases/top/rate_mid_edit.stim
-with 1709 frames per port (2.02 ms at line rate). The `--rate` option ran
-rate_ten_request beside it on the same build.
+The case was run after `make firmware refmodel` with `taskset -c 0-3 bash
+tb/run_top.sh --rate --jobs 2` at commit ecf509e (128-bit banks, the case
+added to tb/scripts/make_top_cases.py) and with `bash tb/run_top.sh --rate
+--jobs 2` at commit ebc9018 (64-bit banks). Both used Verilator 5.046
+(`--binary --timing`) and tests/cases/top/rate_mid_edit.stim, 1709 frames per
+port (2.02 ms at line rate), with rate_ten_request beside it on the same
+build.
 
 ## 2. Results
 
-Every frame left in order with the contents of the reference model, and both
-runs passed. The egress rates per port are given in the following table.
+Both runs passed, with every frame sent in order and equal to the reference
+model's. The egress rates per port are given in the following table.
 
 | Port | 128-bit frames/s | Of line rate | From frame 16 | 64-bit frames/s | Of line rate | 64-bit ingress frames/s |
 |------|------------------|--------------|---------------|-----------------|--------------|-------------------------|
@@ -43,27 +43,26 @@ request and slot counts with the reference model.
 
 ## 3. Cause
 
-With 128-bit banks the shortfall is a single step of 1.29 to 1.89 us at the
-start of the traffic. A build that printed the time of each matched egress
-frame showed frame 8 of each port leaving 1.1 to 1.8 us late and each frame
-from frame 14 on leaving 1184 ns after the one before it. A 6 ms run gave the
-same step (844,330 to 844,414 frames/s over the run), and the four ports
-sustain line rate. The edits touch 43 words per packet over all eight banks,
-and the loader and rewriter waited about five times as often as under
-rate_ten_request (42,666 bank conflicts on the same build).
+With 128-bit banks the shortfall is one step of 1.29 to 1.89 us at the start
+of the traffic. A build that printed each egress frame's time showed frame 8
+of each port 1.1 to 1.8 us late and every frame from frame 14 on leaving
+1184 ns after the one before it, which is line rate. A 6 ms run gave the same
+step (844,330 to 844,414 frames/s). The edits touch 43 words per packet over
+all eight banks, and the loader and rewriter waited about five times as often
+as under rate_ten_request (42,666 bank conflicts on the same build).
 
-With 64-bit banks the store's PAUSE held ingress to about 624,000 frames/s and
-no frame was lost. The 102,540 slots are grants in 69 % of the 148,100
+With 64-bit banks the store's PAUSE held ingress to about 624,000 frames/s,
+and no frame was lost. The 102,540 slots are grants in 69 % of the 148,100
 clk_core cycles, and the slot count alone would allow 50 M / 15 = 3.33 M
-packets/s, 98.7 % of line rate. A two-slot edit uses all eight banks in both
-of its cycles, and the loader and rewriter wait until their 8-cycle limit and
-mask a bank, which holds the next wide slot back. Bank conflicts rose to 68
-per packet. This is the limit that the plan lists for the move-based window
-(DR-06), and the README lists it as a known issue.
+packets/s (98.7 % of line rate). A two-slot edit uses all eight banks in both
+of its cycles, so the loader and rewriter wait until their 8-cycle limit and
+mask a bank, which holds the next wide slot back. This is the limit that the
+plan lists for the move-based window (DR-06), and the README lists it as a
+known issue.
 
 ## 4. Not run
 
 The 64-byte and 1518-byte cases were not run at line rate. The step at frame 8
 was measured with a build that is not committed, and the causes were read from
-the counters, not traced in waveforms. The runs are RTL simulation, and no
-netlist or hardware rate was measured.
+the counters, not traced in waveforms. No netlist or hardware rate was
+measured.
