@@ -402,7 +402,8 @@ module tb_xcheck;
                 sample(39, "coproc release_valid",  dut.subsystem.release_valid, 1'b1);
                 sample(40, "coproc load_ready/read_ready/read_data_valid",
                        {dut.subsystem.load_ready, dut.subsystem.read_ready, dut.subsystem.read_data_valid}, 1'b1);
-                sample(41, "coproc grant and check valids", {dut.subsystem.coproc.grant_valid, dut.subsystem.coproc.checked_valid}, 1'b1);
+                sample(41, "coproc grant and check valids", {dut.subsystem.coproc.slot_grant, dut.subsystem.coproc.slot_empty,
+                                                     dut.subsystem.coproc.datapath.ecc_valid, dut.subsystem.coproc.issue.ps_valid}, 1'b1);
 
                 // register bus and host bridge
                 sample(42, "fabric state",          dut.fabric.state, 1'b1);

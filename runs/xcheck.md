@@ -229,3 +229,20 @@ PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
 PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
 6 passed, 0 failed
 ```
+
+## 9. Rerun with the revised coprocessor
+
+The testbench still sampled the first coprocessor's grant and check valids
+(group 41), so `make xcheck` no longer built from commit 4a91c12 on. Group 41
+now samples the revised coprocessor's slot grant, empty grant, slot check
+valid and statistics stage valid. The run on the RTL of commit 95f7246, whose
+bank EBRs are read in every cycle (the FPGA library's memories start
+unknown in Icarus), gave the following result.
+
+```
+PASS no unknown output pin or control signal
+50 signal groups sampled 10003 times each, 0 unknown samples
+PASS broken copy fabric_acknowledge is caught: bus request/acknowledge
+PASS broken copy mdio_mdc is caught: mdc_left/mdc_right
+6 passed, 0 failed
+```
