@@ -677,11 +677,41 @@ def trace_readout_rate():
     return case
 
 
+def trace_readout_line_rate(name, title, refresh=None):
+    """64-byte frames back to back on every port for 300 us with trace memory read throughout."""
+    case = Case(name, title, "reference")
+    for i in range(450):
+        for port in range(4):
+            case.frame(port, ipv4(port, 60, 64, i, tos=i & 0xFF), 12)
+    # The host reads trace memory in 510-word blocks from the start of the
+    # traffic until egress completes, with the USB FIFO always ready. No
+    # port may need PAUSE, because trace must not slow the packet path.
+    case.directives = ["trace 0x00000000 1048576", "trace_readout 510"]
+    if refresh:
+        case.directives.append(f"write 0x00060004 {refresh}")
+    case.directives += [f"check port{port}.tx_pause == 0" for port in range(4)]
+    return case
+
+
+def trace_readout_64():
+    return trace_readout_line_rate("trace_readout_64", "Trace run at 64-byte frames with host readout")
+
+
+def trace_readout_64_overload():
+    # At the reset interval the controller serves writes and readout together
+    # with room to spare. A refresh every 40 cycles leaves it less than both
+    # need, so records are lost unless trace writes go ahead of readout.
+    return trace_readout_line_rate("trace_readout_64_overload",
+                                   "Trace run at 64-byte frames with host readout, refresh every 40 cycles",
+                                   refresh=40)
+
+
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
     rate_mid_edit, rate_64, rate_1518, rate_mixed, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
-    trace_conflict_trigger, trace_memory_reset, trace_readout_rate, phy_interrupt,
+    trace_conflict_trigger, trace_memory_reset, trace_readout_rate, trace_readout_64,
+    trace_readout_64_overload, phy_interrupt,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("mem",  2, (0.0, 0.0, [])),

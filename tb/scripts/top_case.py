@@ -52,6 +52,11 @@ comments:
   #@ readout WORDS MB_PER_S             WORDS of known trace memory read back
                                         in blocks of 510 words with the USB
                                         FIFO always ready, at MB_PER_S or more
+  #@ trace_readout BLOCK_WORDS          with trace: the host reads trace memory
+                                        in BLOCK_WORDS-word blocks from the
+                                        start of the traffic until egress
+                                        completes, with the USB FIFO always
+                                        ready
   #@ read ADDRESS MASK VALUE PORT FRAME host read when the frame starts; the
                                         bits of MASK must read VALUE
   #@ poll FLAG PORT FRAME               POLL when the frame starts; the
@@ -443,7 +448,8 @@ def after_reset_frames(stim, port, index):
 def parse_directives(stim):
     result = {"writes": [], "actions": [], "init_writes": [], "checks": [], "reports": [],
               "host_tests": [], "budget_us": None, "drift": None, "progress_us": None,
-              "counter_skips": set(), "mdio": [], "trace": None, "readout": None}
+              "counter_skips": set(), "mdio": [], "trace": None, "readout": None,
+              "trace_readout": None}
     for words, number in stim.directives:
         where = f"{stim.path}:{number}"
         if not words:
@@ -500,12 +506,19 @@ def parse_directives(stim):
             if not 0 < words_read <= 1 << 23:
                 raise StimError(f"{where}: readout of {words_read} words")
             result["readout"] = (words_read, rate)
+        elif kind == "trace_readout" and len(rest) == 1:
+            block = int(rest[0], 0)
+            if not 0 < block <= 510:
+                raise StimError(f"{where}: trace readout blocks of {block} words")
+            result["trace_readout"] = block
         else:
             raise StimError(f"{where}: unknown directive {' '.join(words)}")
         for name, _, _ in result["checks"]:
             counter_address(name)
         for name in result["reports"]:
             counter_address(name)
+    if result["trace_readout"] and not result["trace"]:
+        raise StimError(f"{stim.path}: trace_readout without trace")
     return result
 
 
@@ -651,6 +664,8 @@ def write_settings(stim, prefix, directives, args):
         lines.append("trace_capture 0x{:08x} {}".format(*directives["trace"]))
     if directives["readout"]:
         lines.append("readout {} {:.3f}".format(*directives["readout"]))
+    if directives["trace_readout"]:
+        lines.append(f"trace_readout {directives['trace_readout']}")
     prefix.with_name(f"{prefix.name}.case").write_text("\n".join(lines) + "\n")
 
 

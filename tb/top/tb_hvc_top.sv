@@ -35,6 +35,7 @@ module tb_hvc_top;
     localparam logic [31:0] TRACE_LOST        = 32'h0005_001C;
     localparam logic [31:0] SDRAM_STATUS      = 32'h0006_0000;
     localparam logic [31:0] SDRAM_WRITES      = 32'h0006_0010;
+    localparam logic [31:0] SDRAM_READS       = 32'h0006_0014;
 
     localparam logic [31:0] PORT_STATUS       = 32'h004;
     localparam logic [31:0] PORT_MAC_LOW      = 32'h014;
@@ -42,6 +43,8 @@ module tb_hvc_top;
     localparam logic [31:0] PORT_TX_FRAMES    = 32'h140;
     localparam logic [31:0] PORT_NOT_READY    = 32'h12C;
     localparam logic [31:0] PATH_LOADED       = 32'h000;
+    localparam logic [31:0] PATH_SENT         = 32'h004;
+    localparam logic [31:0] PATH_DROP_LENGTH  = 32'h014;
     localparam logic [31:0] MDIO_COMMAND      = 32'h000;
     localparam logic [31:0] MDIO_DATA         = 32'h004;
     localparam logic [31:0] MDIO_STATUS       = 32'h008;
@@ -289,6 +292,7 @@ module tb_hvc_top;
     string       trace_expected [4][$];
     int          readout_words;
     real         readout_rate;
+    int          trace_readout_block;
 
     // ------------------------------------------------------------------------
     // Results
@@ -310,6 +314,18 @@ module tb_hvc_top;
     int      capture_memory_resets;
     realtime memory_reset_time;
     int      memory_lost_bound;
+
+    // trace memory as read back at the end, and the blocks that the host
+    // read while the traffic ran, with the time each one completed
+    logic [31:0] trace_final  [$];
+    logic [31:0] live_words   [$];
+    int          live_first   [$];
+    realtime     live_done    [$];
+    realtime     live_started;
+    realtime     traffic_sent;
+    bit          live_stop;
+    bit          live_finished;
+    bit          live_failed;
 
     int      position     [4];
     int      matched      [4];
@@ -428,6 +444,7 @@ module tb_hvc_top;
         progress_us     = 2000.0;
         trace_enabled   = 1'b0;
         readout_words   = 0;
+        trace_readout_block = 0;
         foreach (port_ppm[n]) port_ppm[n] = 0.0;
 
         file = open_case_file(".case");
@@ -458,6 +475,7 @@ module tb_hvc_top;
                     readout_words = int'(number(words[1]));
                     readout_rate  = words[2].atoreal();
                 end
+                "trace_readout": trace_readout_block = int'(number(words[1]));
                 "mdio": begin
                     if (words.size() != 6)
                         $fatal(1, "%s.case: bad mdio line", case_prefix);
@@ -1584,6 +1602,11 @@ module tb_hvc_top;
     // and sequence number, in rising order on each port, and a record missing
     // between two of them must have been counted in TRACE_LOST.
     //
+    // With host readout during the capture, records may be lost without a
+    // memory reset. The records are then compared by their sequence numbers
+    // as after a reset, from sequence 0 on, and every record missing from
+    // the ring must have been counted in TRACE_LOST.
+    //
     // With +trace_records every record read back is printed with its timing
     // fields.
     task automatic check_trace();
@@ -1614,10 +1637,12 @@ module tb_hvc_top;
         bit           ok;
         bit           stopped;
         bit           after_reset;
+        bit           by_sequence;
         bit           show_records;
 
         show_records = $test$plusargs("trace_records");
         after_reset  = capture_memory_resets != 0;
+        by_sequence  = after_reset || trace_readout_block > 0;
 
         // the threshold as the case set it, 0xFFFF from reset
         threshold_written = 16'hFFFF;
@@ -1686,7 +1711,7 @@ module tb_hvc_top;
             end
             first_compared = write_index - written;
         end else begin
-            if (lost != 0)
+            if (lost != 0 && trace_readout_block == 0)
                 fail($sformatf("trace: TRACE_LOST is %0d", lost));
             if (written != write_index)
                 fail($sformatf("trace: SDRAM_WRITE_BURSTS %0d differs from TRACE_WRITE_INDEX %0d", written, write_index));
@@ -1701,6 +1726,7 @@ module tb_hvc_top;
             fail("trace: the block reads of trace memory failed");
             return;
         end
+        trace_final = words;
 
         first_met     = -1;
         mismatches    = 0;
@@ -1731,7 +1757,7 @@ module tb_hvc_top;
             coproc_timing.push_back($sformatf("record %0d %0d %0d %0d %0d %0d %0d", n, record[93:91],
                                               record_sequence, record[47:32], record[31:24], record[23:16],
                                               record[127:96]));
-            if (after_reset) begin
+            if (by_sequence) begin
                 // the record of its sequence number, later than the last one of its port
                 if (next[n] >= 0 && record_sequence < next[n]) begin
                     if (mismatches++ < 8)
@@ -1831,6 +1857,18 @@ module tb_hvc_top;
             fail($sformatf("trace: TRACE_STATUS 0x%08h, expected %s", status,
                            stopped ? "stopped and not capturing" : "capturing and not stopped"));
 
+        // with readout: the records missing from the ring, at the end of a
+        // port included, are exactly those lost
+        if (trace_readout_block > 0) begin
+            for (int n = 0; n < 4; n++)
+                gaps += trace_expected[n].size() - next[n];
+            if (gaps != lost)
+                fail($sformatf("trace: %0d model records are missing from the ring, but TRACE_LOST is %0d",
+                               gaps, lost));
+            note($sformatf("trace: %0d records written, %0d missing from the ring, TRACE_LOST %0d",
+                           write_index, gaps, lost));
+        end
+
         // after a memory reset: every port ends with its last record, and the
         // records missing between the compared ones were counted as lost
         if (after_reset) begin
@@ -1910,6 +1948,178 @@ module tb_hvc_top;
             fail($sformatf("readout: the data allows only %0.2f MB/s at one byte per cycle", line_rate));
         if (rate < readout_rate)
             fail($sformatf("readout: %0.2f MB/s of trace data, below %0.1f MB/s", rate, readout_rate));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Trace readout during the capture
+    // ------------------------------------------------------------------------
+
+    // Two READ_BLOCK frames are kept queued, so the bridge never waits for the
+    // host. The blocks walk up through the records that the case can write and
+    // the markers behind them, and start again at offset 0 at the end.
+    task automatic trace_readout_loop();
+        byte unsigned body      [$];
+        byte unsigned answer    [$];
+        byte unsigned statuses  [$];
+        byte unsigned sequences [$];
+        logic [31:0]  part      [$];
+        int           firsts    [$];
+        int           span;
+        int           next_first;
+        int           saved_pause;
+        bit           frame_level;
+        bit           received;
+
+        span        = (trace_total + MARKER_RECORDS) * RECORD_WORDS;
+        next_first  = 0;
+        saved_pause = host.device.write_pause;
+        host.device.write_pause = 0;
+        host.acquire();
+        live_started = $realtime;
+        forever begin
+            while (!live_stop && sequences.size() < 2) begin
+                byte unsigned sent_sequence;
+                body.delete();
+                host.add_read_block(body, TRACE_MEMORY + 32'(4 * next_first), trace_readout_block);
+                host.send_command(body, 16'h0000, sent_sequence);
+                sequences.push_back(sent_sequence);
+                firsts.push_back(next_first);
+                next_first += trace_readout_block;
+                if (next_first + trace_readout_block > span)
+                    next_first = 0;
+            end
+            if (sequences.size() == 0)
+                break;
+
+            host.receive_response(sequences.pop_front(), answer, received);
+            body.delete();
+            host.add_read_block(body, TRACE_MEMORY + 32'(4 * firsts[0]), trace_readout_block);
+            if (!received || !host.split(body, answer, statuses, part, frame_level)) begin
+                fail($sformatf("trace readout: block at word %0d got no usable response", firsts[0]));
+                live_failed = 1'b1;
+                live_stop   = 1'b1;
+            end else if (frame_level || statuses[0][3:0] != CODE_OK || part.size() != trace_readout_block) begin
+                fail($sformatf("trace readout: block at word %0d answered with status 0x%02h and %0d of %0d words",
+                               firsts[0], statuses[0], part.size(), trace_readout_block));
+                live_failed = 1'b1;
+                live_stop   = 1'b1;
+            end else begin
+                live_first.push_back(firsts[0]);
+                live_done.push_back($realtime);
+                foreach (part[i])
+                    live_words.push_back(part[i]);
+            end
+            void'(firsts.pop_front());
+        end
+        host.release_link();
+        host.device.write_pause = saved_pause;
+        live_finished = 1'b1;
+    endtask
+
+    // Records written plus records lost must equal the packets released,
+    // which are counted by the paths, and section 10.6 allows no record to
+    // be lost to readout. A word that the host read during the capture must
+    // be the word that the ring holds at the end, or the marker of a record
+    // not yet written.
+    task automatic check_trace_readout();
+        byte unsigned body     [$];
+        byte unsigned statuses [$];
+        logic [31:0]  data     [$];
+        longint       released;
+        longint       write_index;
+        longint       lost;
+        longint       written;
+        longint       read_bursts;
+        longint       traffic_words;
+        int           blocks;
+        int           traffic_blocks;
+        int           wrong;
+        int           seen;
+        real          traffic_rate;
+        real          overall_rate;
+        bit           ok;
+
+        body.delete();
+        for (int e = 0; e < 4; e++)
+            for (logic [31:0] offset = PATH_SENT; offset <= PATH_DROP_LENGTH; offset += 4)
+                host.add_read(body, PATH_BASE + 32'h1000 * e + offset);
+        host.add_read(body, TRACE_WRITE_INDEX);
+        host.add_read(body, TRACE_LOST);
+        host.add_read(body, SDRAM_WRITES);
+        host.add_read(body, SDRAM_READS);
+        host.acquire();
+        host.run(body, statuses, data, ok);
+        host.release_link();
+        if (!ok) begin
+            fail("trace readout: register read frame got no usable response");
+            return;
+        end
+        foreach (statuses[i])
+            if (statuses[i][3:0] != CODE_OK)
+                fail($sformatf("trace readout: register read %0d answered with status 0x%02h", i, statuses[i]));
+        released = 0;
+        for (int i = 0; i < 20; i++)
+            released += longint'(data[i]);
+        write_index = longint'(data[20]);
+        lost        = longint'(data[21]);
+        written     = longint'(data[22]);
+        read_bursts = longint'(data[23]);
+
+        // every released packet's record written or lost
+        note($sformatf("trace readout: TRACE_WRITE_INDEX %0d, TRACE_LOST %0d, SDRAM_WRITE_BURSTS %0d, SDRAM_READ_BURSTS %0d, packets released %0d, model records %0d",
+                       write_index, lost, written, read_bursts, released, trace_total));
+        if (released != longint'(trace_total))
+            fail($sformatf("trace readout: the paths released %0d packets, the model gives %0d records", released,
+                           trace_total));
+        if (write_index + lost != released)
+            fail($sformatf("trace readout: %0d records written and %0d lost, but %0d packets released",
+                           write_index, lost, released));
+        if (written != write_index)
+            fail($sformatf("trace readout: SDRAM_WRITE_BURSTS %0d differs from TRACE_WRITE_INDEX %0d", written,
+                           write_index));
+        if (lost != 0)
+            fail($sformatf("trace readout: TRACE_LOST is %0d with the host reading, but trace writes have priority over readout",
+                           lost));
+
+        // the blocks read during the capture
+        blocks = live_first.size();
+        if (live_failed || blocks == 0) begin
+            fail($sformatf("trace readout: %0d blocks read during the capture%s", blocks,
+                           live_failed ? ", and one of them failed" : ""));
+            return;
+        end
+        if (read_bursts == 0)
+            fail("trace readout: SDRAM_READ_BURSTS is 0");
+        wrong = 0;
+        seen  = 0;
+        foreach (live_first[b])
+            for (int i = 0; i < trace_readout_block; i++) begin
+                int          index;
+                logic [31:0] word;
+                index = live_first[b] + i;
+                word  = live_words[b * trace_readout_block + i];
+                if (index < trace_final.size() && word == trace_final[index] && word != {MARKER, MARKER}) begin
+                    seen++;
+                end else if (word != {MARKER, MARKER}) begin
+                    if (wrong++ < 4)
+                        fail($sformatf("trace readout: word %0d read at %0.3f us is 0x%08h, the ring holds 0x%08h",
+                                       index, live_done[b] / 1000.0, word,
+                                       index < trace_final.size() ? trace_final[index] : {MARKER, MARKER}));
+                end
+            end
+
+        // rates of trace data, over the traffic and over the whole readout
+        traffic_blocks = 0;
+        foreach (live_done[b])
+            if (live_done[b] <= traffic_sent)
+                traffic_blocks++;
+        traffic_words = longint'(traffic_blocks) * trace_readout_block;
+        traffic_rate  = real'(4 * traffic_words) * 1000.0 / (traffic_sent - live_started);
+        overall_rate  = real'(4 * longint'(live_words.size())) * 1000.0 / (live_done[blocks - 1] - live_started);
+        $display("trace readout: %0d blocks of %0d words, %0d of them done before every frame was sent, %0d words of written records seen",
+                 blocks, trace_readout_block, traffic_blocks, seen);
+        $display("trace readout rate %0.2f MB/s while the traffic ran, %0.2f MB/s in all, %0d records lost",
+                 traffic_rate, overall_rate, lost);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2506,10 +2716,18 @@ module tb_hvc_top;
         if (trace_enabled)
             start_capture();
 
-        // traffic
+        // traffic, with the host reading trace memory in a trace readout case
+        live_stop     = 1'b0;
+        live_finished = 1'b0;
+        live_failed   = 1'b0;
+        if (trace_enabled && trace_readout_block > 0)
+            fork
+                trace_readout_loop();
+            join_none
         note("traffic starts");
         traffic_go = 1'b1;
         wait (sender_done[0] && sender_done[1] && sender_done[2] && sender_done[3]);
+        traffic_sent = $realtime;
         note("every frame sent");
         forever begin
             if (port_complete(0) && port_complete(1) && port_complete(2) && port_complete(3) &&
@@ -2520,10 +2738,17 @@ module tb_hvc_top;
 
         // late, duplicate or extra frames
         #30_000.0;
+        if (trace_enabled && trace_readout_block > 0) begin
+            live_stop = 1'b1;
+            wait (live_finished);
+            note("trace readout stopped");
+        end
         note("egress complete, reading counters");
         compare_counters();
         if (trace_enabled)
             check_trace();
+        if (trace_enabled && trace_readout_block > 0)
+            check_trace_readout();
         if (readout_words > 0)
             check_readout();
 `ifdef HVC_PORT_LOG
