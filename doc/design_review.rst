@@ -160,7 +160,10 @@ The faults are given in the following table.
        the SDRAM needs 155 MB/s against 140 MB/s, so records are lost.
      - Trace writes have strict priority in the SDRAM arbiter, and readout is
        paced by the USB FIFO's flow control.
-     - Trace run at 64-byte frames with host readout (planned).
+     - Trace run at 64-byte frames with host readout (top-level case
+       trace_readout_64), and the same run with a refresh every 40 cycles,
+       which leaves the SDRAM less than writes and readout need (top-level
+       case trace_readout_64_overload).
    * - DR-13
      - high
      - Ten 4-byte edits near offset 64 of a 128-byte header took two slots each
@@ -274,11 +277,11 @@ The faults are given in the following table.
        14,000 to 16,000 for the coprocessor (specification, section 10.8). A
        full-size place and route of the revised coprocessor is required before
        its RTL is called done.
-     - runs/coproc-ooc.md, sections 8 and 9 (24,721 LUT equivalents and 32
-       EBR out of context at commit cf11ca2), and runs/full-size-routed.md,
-       sections 12 to 14 (placed, not routed: router2 overuse flat near
-       20,000 wires; the netlist of cf11ca2 does not finish placement with
-       the port regions). Open.
+     - runs/coproc-ooc.md, sections 8 to 11 (26,160 LUT equivalents and 32
+       EBR out of context at commit 95f7246, 67 MHz met on two seeds), and
+       runs/full-size-routed.md, sections 12 to 15 (placed with one port
+       region per side at commit 7595ed8, not routed: router2 overuse flat
+       near 13,000 wires). Open.
    * - DR-22
      - medium
      - A transaction-level model has no cycle time, so the interlock-stall and

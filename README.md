@@ -86,20 +86,21 @@ commands and report excerpts.
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
-| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md section 5 (`make rate`, commits cf11ca2 and adacbc6) |
-| Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 842,535 to 842,877 frames/s over its window (99.8 %) with transmit gaps up to 92 bytes, 11 slots per packet (runs/rate-revised.md section 5, same runs; 99.9 % before the rewriter read took three cycles, 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
-| Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (one 498-byte gap), runs/rate-revised.md section 5, same runs |
-| 64-byte frames (measured, not a target) | 1,487,983 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
+| Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md section 5 (`make rate`, commits 8c01dfa and 95f7246) |
+| Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 842,734 to 843,360 frames/s over its window (99.8 to 99.9 %) with transmit gaps up to 94 bytes, 11 slots per packet (runs/rate-revised.md section 5, same runs; 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
+| Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (gaps up to 497 bytes), runs/rate-revised.md section 5, same runs |
+| 64-byte frames (measured, not a target) | 1,487,894 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
 | Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
-| Line coverage of the RTL by the CI set | 94.8 % against 90 % | runs/coverage.md section 10 (`make coverage`, commit a9baed2) |
-| Netlist smoke test | pass | runs/gate.md section 9 (`make gate`, netlist of commit a9baed2) |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 8 (`make xcheck`, commit a9baed2) |
+| Line coverage of the RTL by the CI set | 94.9 % against 90 % | runs/coverage.md section 11 (`make coverage`, RTL of commit 95f7246) |
+| Netlist smoke test | pass | runs/gate.md section 10 (`make gate`, netlist of the RTL of commit 95f7246) |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 9 (`make xcheck`, RTL of commit 95f7246) |
 | Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | not met, within 0.27 ns | 66.50 MHz on seed 1 and 65.77 MHz on seed 2, routed, 22,811 LUT4, 1,196 CCU2C, 274 DPR16X4, 13,310 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 10, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit adacbc6); 53.76 and 51.55 MHz on the first revised RTL (4a91c12, section 8) |
+| Coprocessor out of context at 67 MHz | met on seeds 1 and 2 | 68.24 MHz on seed 1 and 67.49 MHz on seed 2, routed, 22,672 LUT4, 1,196 CCU2C, 274 DPR16X4 (26,160 LUT equivalents), 13,453 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 11, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 95f7246); 53.76 and 51.55 MHz on the first revised RTL (4a91c12, section 8) |
+| Trace at 64-byte line rate with host readout (DR-12) | pass, no record lost | 1,800 records written and 0 lost on cases trace_readout_64 and trace_readout_64_overload (refresh every 40 cycles), readout at 53.95 and 26.97 MB/s while the traffic ran; a readout-first sequencer loses 382 records on the second and fails (top_tb suite, commit 20ed90b) |
 | Trace readout rate | 58.26 MB/s against 59.2 MB/s | case trace_readout_rate, top_tb suite at commit 1b80cad; listed miss |
-| Whole design placed and routed | not met with the revised coprocessor | the netlist of cf11ca2 (57,404 TRELLIS_COMB, 68 %) does not finish `make pnr` placement with the port regions on seeds 1 and 2, and places without them (runs/full-size-routed.md section 14); the netlist of 4a91c12 placed and stopped at router2 passes 83 and 98 with 21,246 and 18,914 overused wires, flat since pass 24 (section 12); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
+| Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit 7595ed8 (58,861 TRELLIS_COMB, 70 %) place with one port region per side; router2 had 13,125 and 13,628 overused wires at passes 71 and 63 when it was stopped, flat from pass 40 (runs/full-size-routed.md section 15); with the former per-port regions the placement did not finish (sections 14 and 15); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
 | Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
 | Closure at 50 MHz and every other clock | not met | seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed, the receive clocks and usb_clkout met (runs/full-size-routed.md section 11); on the 5bf2e26 seeds clk_core reached 35.57 to 36.56 MHz (section 3) |
@@ -109,49 +110,48 @@ commands and report excerpts.
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design with the revised coprocessor has not been routed.**
-   The netlist of commit cf11ca2 (`make pnr-input`) packs into 57,404 of the
-   device's 83,640 LUT sites (68 %, nextpnr's TRELLIS_COMB) and 155 of 208
-   EBR. With the committed port regions, `make pnr` on seeds 1 and 2 stayed
-   in the static placer's final strict legalisation until it was stopped
-   (1 hour 54 minutes on seed 1), and a HeAP placement stalled the same way.
-   Without the regions the placement finishes (runs/full-size-routed.md
-   section 14). The cause was not found. The earlier netlist of commit
-   4a91c12 (59,493 LUT sites) placed, and router2 stayed between 17,900 and
-   21,600 overused wires from pass 24 until the runs were stopped at passes
-   83 and 98, where the first coprocessor's netlist of commit a9baed2 had
-   3,890 at pass 50 and routed at pass 1,330 (section 12). Regions for the
-   lanes' bank EBR lowered the peak wire demand by a fifth but not the
-   overuse (section 13). The coprocessor's datapath puts most of the wire
-   demand on the hottest tiles (`scripts/congestion_map.py`). The CI pack
-   suite bounds place and route at 10 minutes, so its steps place_route,
-   timing_report, hold, crossings and pack stay listed misses.
-2. **No clock set closes, and the revised coprocessor misses its 67 MHz.**
-   Out of context the coprocessor of commit adacbc6 reaches 66.50 MHz on
-   seed 1 and 65.77 MHz on seed 2, routed, against 67 MHz (`flow/coproc_ooc.sh
-   NAME SEED -nowidelut`, runs/coproc-ooc.md section 10), where the first
-   revised RTL (4a91c12) reached 53.76 and 51.55 MHz (section 8). The two
-   worst paths gather the lanes' uncorrectable flags into the slot's check
-   counts, and select the granted thread's waiting figures into the packet
-   statistics in AD; a register stage on either moves an output by a cycle
-   and was not made. On
-   the last routed design (first coprocessor, seed 1 of a9baed2) clk_core
+   The netlist of commit 7595ed8 (`make pnr-input`) packs into 58,861 of the
+   device's 83,640 LUT sites (70 %, nextpnr's TRELLIS_COMB) and 155 of 208
+   EBR. `make pnr SEED=1` and `make pnr SEED=2` place it with one port
+   region per side. router2 stayed between 12,600 and 14,500 overused wires
+   from pass 40 until it was stopped at passes 71 and 63, where the first
+   coprocessor's netlist of commit a9baed2 had 3,890 at pass 50 and routed
+   at pass 1,330 (runs/full-size-routed.md sections 11 and 15). With one
+   region of 33 by 21 tiles per port, as before, the static placer's strict
+   legalisation did not finish (sections 14 and 15). Regions for the lanes'
+   bank EBR lowered the peak wire demand by a fifth but not the overuse
+   (section 13). The coprocessor's datapath puts most of the wire demand on
+   the hottest tiles (`scripts/congestion_map.py`). The CI pack suite bounds
+   place and route at 10 minutes, so its steps place_route, timing_report,
+   hold, crossings and pack stay listed misses.
+2. **No clock set closes on the whole design.** Out of context the
+   coprocessor of commit 95f7246 meets its 67 MHz, with 68.24 MHz on seed 1
+   and 67.49 MHz on seed 2 (runs/coproc-ooc.md section 11), but the whole
+   design has no routed figures since the revised coprocessor. The
+   placement estimates of `make pnr` at 7595ed8 are 39.05 and 41.72 MHz for
+   clk_core, 88.32 and 86.69 MHz for clk_tx against 125 MHz, and 98.26 and
+   119.16 MHz for clk_mem on seeds 1 and 2, with the receive clocks at
+   123.33 MHz or more and usb_clkout met (runs/full-size-routed.md section
+   15). The per-side port regions give clk_tx less than the former per-port
+   regions did (131.04 MHz estimated on the netlist of section 12). On the
+   last routed design (first coprocessor, seed 1 of a9baed2) clk_core
    reached 34.38 MHz, clk_mem 84.08 MHz against 100 (the trace record FIFO's
    read-side advance, placed far from the SDRAM sequencer, 5.34 ns of one
    route) and clk_tx 124.39 MHz against 125 (inside a transmit MAC), and the
-   receive clocks and usb_clkout met (runs/full-size-routed.md section 11).
-   Hold is reported by `scripts/hold_report.py` from nextpnr's SDF over
-   same-clock paths with no clock skew, which nextpnr does not model for the
-   global nets; the worst on the routed seeds was 0.228 ns (section 4).
+   receive clocks and usb_clkout met (section 11). Hold is reported by
+   `scripts/hold_report.py` from nextpnr's SDF over same-clock paths with no
+   clock skew, which nextpnr does not model for the global nets; the worst
+   on the routed seeds was 0.228 ns (section 4). Out of context the
+   coprocessor's seed 1 at 95f7246 has a worst hold slack of 0.394 ns over
+   28,954 checks (runs/coproc-ooc.md section 11).
 3. **The revised coprocessor is far above its size estimate.** Out of
-   context the coprocessor of commit adacbc6 takes 22,811 LUT4, 1,196 CCU2C,
-   274 DPR16X4 (26,299 LUT equivalents), 13,310 flops and 32 EBR, against
+   context the coprocessor of commit 95f7246 takes 22,672 LUT4, 1,196 CCU2C,
+   274 DPR16X4 (26,160 LUT equivalents), 13,453 flops and 32 EBR, against
    the plan's 14,000 to 16,000 LUTs and the unit table's 9,000 LUTs and 16
-   EBR (specification, section 10.8). At commit cf11ca2 (24,721 LUT
-   equivalents) the eight lanes took 10,656, close to their estimate, and
-   the issue unit 6,774, and the slot decode, field path, read paths and bank
-   access 1,389 to 1,433 each; the bank access grew by its precomputed
-   arbitration at adacbc6. This size and the datapath's wiring are the first
-   cause of known issue 1.
+   EBR (specification, section 10.8). The eight lanes take 11,373 LUT
+   equivalents and 8,262 flops of it (commit 8c01dfa), and the issue unit,
+   slot decode, field path, read paths and bank access the rest. This size
+   and the datapath's wiring are the first cause of known issue 1.
 4. **Per-port receive delays cover only the routed part of the clock
    insertion.** Each port's DELAYG cells are at DEL_VALUE 7 (`RX_DELAY` in
    rtl/top/hvc_top.sv), which the receive budget gives for the 0.250 ns that
@@ -175,12 +175,12 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    allow-fail option and fails while the clocks are missed.
 7. **Ten mid-header edits per packet show transmit gaps.** On the revised
    coprocessor rate_mid_edit sends every frame with ingress at line rate,
-   but transmit gaps of up to 92 bytes put its egress at 842,535 to 842,877
-   frames/s over the 2 ms window (99.8 %), which passes the rate report's
-   limit of 99.5 % (runs/rate-revised.md section 5). Before the rewriter's
-   read data took three cycles the figures were 99.9 % and 76 bytes. The gaps
-   were not traced, and runs longer than 2 ms were not made. On the first
-   coprocessor the same case reached 68.3 % (runs/rate-mid-edit.md).
+   but transmit gaps of up to 94 bytes put its egress at 842,734 to 843,360
+   frames/s over the 2 ms window (99.8 to 99.9 %), which passes the rate
+   report's limit of 99.5 % (runs/rate-revised.md section 5, commits 8c01dfa
+   and 95f7246). The gaps were not traced, and runs longer than 2 ms were
+   not made. On the first coprocessor the same case reached 68.3 %
+   (runs/rate-mid-edit.md).
 8. **Two planted faults survive the checks** (tests/mutants.tsv, `make
     mutants`). M03 weakens the engine's response-pending gate term, which the
     subsystem masks by forcing the gate open while a response is valid. M06

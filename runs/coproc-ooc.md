@@ -350,3 +350,78 @@ window flags and counters, the packet sums into the release outputs), which
 the specification and the cycle model would have to follow. The second can
 also go back to a selection at the grant, as before section 9, at the cost
 of the grant path. Neither was tried, and hold was not checked.
+
+## 11. Statistics stage, check-flag register and free-running bank reads (commits 8c01dfa to 95f7246)
+
+Three changes followed section 10, each with the same command on seeds 1
+and 2 (r5 to r7). Commit 8c01dfa sums and writes the packet statistics in a
+stage after AD, cycle g + 2, where release_valid and its fields now leave
+the coprocessor (specification, section 4.4), and registers the lanes'
+check flags before the slot counts them. Both paths of section 10 left the
+critical list. On both r5 seeds the worst path started at the AD read lanes
+and ran through the rewriter arbitration to a bank EBR's clock enable:
+
+```
+Info:   clk-to-q  0.46  0.46 Source issue.ad_read_lanes_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  9.32 Source access.kind[1].result_LUT4_Z_3.F
+Info:      logic  0.21 12.95 Source datapath.lane[0].bank_lane.bank.read_enable_LUT4_Z.F
+Info:      setup  0.30 14.89 Source datapath.lane[0].bank_lane.bank.memory.0.0.CEB
+```
+
+Commit f74e77e gave the access a kept copy of the AD read lanes. The placer
+put the copy beside the issue unit's grant logic, whose output drives it,
+and its output net became the longest hop (3.79 ns on seed 1, 5.43 ns on
+seed 2), so the change was withdrawn (r6). Commit 95f7246 ties the bank EBR
+clock enable high (READ_ALWAYS in the FPGA library's hvc_ram_sdp). The lane
+takes the bank output only in the cycle after a slot or rewriter read, so
+the late read enable now ends in the lane's flops, and the ASIC macro keeps
+its gated read. The results are given in the following table.
+
+| Figure                     | r5s1 (s1) | r5s2 (s2) | r6s1 (s1) | r6s2 (s2) | r7s1 (s1) | r7s2 (s2) |
+|----------------------------|-----------|-----------|-----------|-----------|-----------|-----------|
+| Commit                     | 8c01dfa   | 8c01dfa   | f74e77e   | f74e77e   | 95f7246   | 95f7246   |
+| LUT4                       | 22,643    | 22,643    | 22,670    | 22,670    | 22,672    | 22,672    |
+| CCU2C                      | 1,196     | 1,196     | 1,204     | 1,204     | 1,196     | 1,196     |
+| TRELLIS_DPR16X4            | 274       | 274       | 274       | 274       | 274       | 274       |
+| LUT equivalents            | 26,131    | 26,131    | 26,174    | 26,174    | 26,160    | 26,160    |
+| TRELLIS_FF                 | 13,453    | 13,453    | 13,453    | 13,453    | 13,453    | 13,453    |
+| DP16KD                     | 32        | 32        | 32        | 32        | 32        | 32        |
+| Fmax after placement (MHz) | 51.96     | 49.07     | 48.38     | 40.82     | 51.47     | 52.95     |
+| Fmax after routing (MHz)   | 67.17     | 66.24     | 63.68     | 56.74     | 68.24     | 67.49     |
+| Critical path logic (ns)   | 2.63      | 2.63      | 2.63      | 2.63      | 2.31      | 2.96      |
+| Critical path routing (ns) | 12.26     | 12.47     | 13.07     | 14.99     | 12.34     | 11.86     |
+| Router1 time (s)           | 2,622     | 863       | 881       | 1,055     | 1,015     | 1,911     |
+
+Both r7 seeds meet 67 MHz, by 0.31 ns on seed 1 and 0.11 ns on seed 2. Their
+worst paths no longer share a cause. On seed 1 it runs from the AD thread
+through the slot record to a bank's read address, and on seed 2 from a
+lane's stored word through its correction into a read path's data register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source issue.ad_thread_TRELLIS_FF_Q_2.Q
+Info:      setup  0.19 14.65 Source datapath.lane[2].bank_lane.bank.memory.0.2.ADB5
+Info: 2.31 ns logic, 12.34 ns routing
+
+Info:   clk-to-q  0.46  0.46 Source datapath.lane[0].bank_lane.ec_stored_TRELLIS_FF_Q_57.Q
+Info:      setup  0.00 14.82 Source datapath.read[1].path.read_data_TRELLIS_FF_Q_53.DI
+Info: 2.96 ns logic, 11.86 ns routing
+```
+
+The size is 26,160 LUT equivalents, 13,453 flops and 32 EBR, against the
+unit table's 9,000 LUTs and 16 EBR and the revised plan's 14,000 to 16,000
+LUTs (specification, section 10.8). The eight lanes take 11,373 LUT
+equivalents and 8,262 flops of it at 8c01dfa. The statistics stage added 143
+flops. Each state was routed on two seeds only.
+
+Seed 1 of r7 was routed again with `NEXTPNR_EXTRA="--sdf ..."` added to the
+same command (r7h1), which gave the same 68.24 MHz, and
+`scripts/hold_report.py` on its SDF found no negative hold slack:
+
+```
+hold: 28954 checks on 1 clocks, 0 negative, 0 from another clock and 3221 from no clock not analysed
+```
+
+The worst slack is 0.394 ns, between flops of one clock with no skew, which
+nextpnr does not give the clock net. The 3,221 checks from no clock start at
+the unit's input ports, which nothing drives out of context. Hold on seed 2
+was not checked.

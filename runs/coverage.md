@@ -198,3 +198,27 @@ total                                          3557   3751   94.8%
 PASS line coverage of the RTL at least 90 %: 94.8 %
 3 passed, 0 failed
 ```
+
+## 11. Rerun with the revised coprocessor
+
+`make coverage` was run on the RTL of commit 95f7246 (the revised
+coprocessor with the statistics stage and free-running bank reads) and the
+testbench of commit 2f1a915, whose CI set has 32 cases. The run took 108 s
+with other runs on the machine. The figure is 94.9 %, with the coprocessor's
+files at the levels given in the following table.
+
+| File | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/coproc/hvc_coproc_access.sv | 148 | 148 | 100.0 % |
+| rtl/coproc/hvc_coproc_issue.sv | 277 | 279 | 99.3 % |
+| rtl/coproc/hvc_coproc_slot.sv | 108 | 108 | 100.0 % |
+| rtl/coproc/hvc_coproc_lane.sv | 72 | 72 | 100.0 % |
+| rtl/coproc/hvc_coproc_field.sv | 34 | 34 | 100.0 % |
+| rtl/coproc/hvc_coproc_registers.sv | 69 | 70 | 98.6 % |
+
+```
+PASS testbench CI set of 32 cases with coverage data: 31 passed, 1 failed, known misses trace_readout_rate
+total                                          3625   3818   94.9%
+PASS line coverage of the RTL at least 90 %: 94.9 %
+3 passed, 0 failed
+```

@@ -419,3 +419,88 @@ legaliser searching. Whether that is the cause here, and which cell it would
 be, was not found, and the lane regions of section 13 stalled in the same
 step on the netlist of section 12. Until the cause is found, `make pnr` does
 not finish on the present RTL.
+
+## 15. Placement with one port region per side (commit 7595ed8)
+
+The static placer's global placement does not see region constraints, and
+its strict legalisation moves each constrained cell into its region
+afterwards. On the netlist of commit 4e23f4f (`make pnr-input`, 58,958
+TRELLIS_COMB and 155 DP16KD) the following placements were run with the
+pnr target's placer options, seed 1 unless given, `--no-route` and two
+threads.
+
+| Run | Port regions | Cells constrained | Result |
+|---|---|---|---|
+| A | committed, 33 by 21 tiles per port, every port group | 10,130 | in strict legalisation for 20 min, stopped |
+| B | committed, MACs and pins only | 5,844 | in strict legalisation for 41 min, stopped |
+| C | committed, FIFOs only | 2,362 | in strict legalisation for 41 min, stopped |
+| D | committed, clk_tx crossings only | 1,924 | in strict legalisation for 41 min, stopped |
+| E | none | 0 | placed, 22 min in all |
+| F | none, seed 2 | 0 | placed, 22 min in all |
+| G | one per side, x 2 to 44 and 82 to 124, y 20 to 70 | 10,130 | placed, 24 min in all |
+| H | committed, `--placer heap` | 10,130 | first legalisation not finished after 26 min, stopped |
+| I | one per port, 39 by 30 tiles, no overlap | 10,130 | in strict legalisation for 27 min, stopped |
+| J | one per side, x 2 to 36 and 90 to 124, y 20 to 70 | 10,130 | placed, 10 min in all |
+
+The global placement reached strict legalisation within about 6 minutes.
+Run J finished 4 minutes after run I, started at the same time, had reached
+that step, so the runs stopped after 20 to 41 minutes in it are taken as
+stalled. Any group of port cells in the committed regions was enough for
+that. Up to ten runs shared the machine.
+
+In the unconstrained placement E, every cell of ports 0 and 1 lay outside its
+rectangle, and other logic filled the rectangles of ports 0 and 1 to 66 % and
+75 % of their LUT sites and all 14 EBR sites of their shared EBR row. In the
+published source of nextpnr's static placer (read, not that of the installed
+0.11.1 build), strict legalisation rips up no cell that belongs to a cluster,
+such as a carry chain or a LUT RAM, and its inner search for a site has no
+limit, so a constrained cell whose region holds no free site that suits it
+keeps the step from ending. That fits the stall but was not traced inside the
+tool. The placement estimates of the runs that finished are given in the
+following table, in MHz.
+
+| Clock | Target | E | F | G | J |
+|---|---|---|---|---|---|
+| clk_core | 50 | 42.68 | 36.31 | 39.82 | 37.39 |
+| clk_tx | 125 | 66.60 | 94.45 | 91.77 | 89.44 |
+| eth0_rxc | 125 | 119.09 | 110.79 | 123.33 | 128.98 |
+| eth1_rxc | 125 | 116.21 | 120.25 | 146.31 | 161.00 |
+| eth2_rxc | 125 | 107.41 | 187.30 | 161.66 | 158.98 |
+| eth3_rxc | 125 | 187.48 | 154.56 | 152.88 | 161.66 |
+| clk_mem | 100 | 95.64 | 90.65 | 97.68 | 110.73 |
+| usb_clkout | 60 | 87.67 | 78.30 | 82.54 | 92.23 |
+
+The floorplan now has the regions of J (commit 7595ed8). With them, every
+receive clock meets its constraint in the placement estimate of J, and
+clk_tx stays far below 125 MHz, against 131.04 MHz with the committed
+regions on the netlist of section 12. runs/full-size-placement-side-regions-s1.png
+shows placement J.
+
+`make pnr SEED=1` and `make pnr SEED=2` were then run side by side at commit
+7595ed8 from committed files. Its netlist still holds the access copy of
+the read lanes that commit 66e6040 withdrew (runs/coproc-ooc.md, section
+11). Both placements finished, with the following estimates (MHz).
+
+| Seed | clk_core | clk_tx | eth0 to eth3 rxc | clk_mem | usb_clkout |
+|---|---|---|---|---|---|
+| 1 | 39.05 | 88.32 | 123.33, 141.58, 158.78, 192.60 | 98.26 | 83.42 |
+| 2 | 41.72 | 86.69 | 143.02, 143.02, 184.84, 130.26 | 119.16 | 87.67 |
+
+router2 then gave the overused wires of the following table, beside seed 1
+of section 12.
+
+| Run | Pass 4 | Pass 8 | Pass 16 | Pass 32 | Pass 48 | Last pass |
+|---|---|---|---|---|---|---|
+| section 12, seed 1 | 36,270 | | 22,727 | 20,927 | | 21,246 (pass 83) |
+| 7595ed8, seed 1 | 30,633 | 21,846 | 16,127 | 14,290 | 13,362 | 13,125 (pass 71) |
+| 7595ed8, seed 2 | 31,051 | 21,518 | 16,309 | 14,531 | 13,848 | 13,628 (pass 63) |
+
+The overuse fell faster than in section 12 up to pass 32 and then stayed
+between 12,632 and 13,621 wires on seed 1 from pass 40 on, and between
+13,402 and 14,446 on seed 2. Both runs were stopped after about 1 hour 45
+minutes of routing, so no routed netlist, timing report or hold report
+exists for them. The design of section 11 had 8,368 wires at pass 16 and
+routed at pass 1,330, so the revised coprocessor's netlist still carries
+about twice the congestion at the same pass. clk_tx, whose estimate falls
+from 131.04 MHz with the per-port regions to 86.69 to 89.44 MHz with the
+per-side ones, was not analysed further.

@@ -174,3 +174,19 @@ PASS Verilator build of the netlist testbench (1018 s)
 PASS basic_forwarding on the netlist
 4 passed, 0 failed
 ```
+
+## 10. Rerun on the RTL of 95f7246
+
+`make gate` was run on the netlist of `make synth` of the RTL of commit
+95f7246, the revised coprocessor with the statistics stage and free-running
+bank reads. The Verilator build of the netlist took 2,111 s on a loaded
+machine.
+
+```
+PASS synthesized netlist is newer than the RTL
+PASS Verilog netlist build/gate/hvc_top_netlist.v
+PASS Verilator build of the netlist testbench (2111 s)
+  PASS basic_forwarding (14.5 s)
+PASS basic_forwarding on the netlist
+4 passed, 0 failed
+```

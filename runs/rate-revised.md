@@ -99,6 +99,25 @@ At commit adacbc6, whose bank access is restructured without a change of
 its cycle behavior, the five cases gave the same frame rates, gaps, counters
 and turns as the table above.
 
+Commit 8c01dfa raises release_valid and the packet statistics one cycle
+later, in cycle g + 2 of the RELEASE grant. The same command at that commit,
+with the port logs compared with `hvc_model cycle`, passes all five cases.
+The results are given in the following table.
+
+| Case | Egress frames/s, 8c01dfa | Transmit gap (bytes) | Bank conflicts | Interlock stalls |
+|---|---|---|---|---|
+| rate_ten_request | 844,595 on every port (100.0 %) | 12 | 76,928 | 84,022 |
+| rate_mid_edit | 842,734 to 843,360 (99.8 to 99.9 %) | 12 to 94 | 246,589 | 117,695 |
+| rate_1518 | 81,274 on every port (100.0 %) | 12 | 7 | 8 |
+| rate_mixed | 100.0 % on ports 0 to 2, 146,798 on port 3 (99.8 %) | 12, up to 497 on port 3 | 131 | 12 |
+| rate_64 | 1,487,894 to 1,488,018 | 12 to 30 | 24,356 | 1,935 |
+
+rate_mid_edit stays at 99.8 % or better with gaps up to 94 bytes, within the
+report's limit of 99.5 %, and every frame was sent. The engines used 30.58 to
+30.71 issue turns per packet on rate_ten_request and 18.57 to 18.64 on
+rate_mid_edit, of the 59.2 available. At commit 95f7246, whose bank EBRs are
+read in every cycle on the FPGA, the five cases gave the same figures.
+
 ## 6. Not checked
 
 The runs are RTL simulation, and no netlist or hardware rate was measured.
