@@ -1026,7 +1026,8 @@ class IssueModel:
 
         if request.code == RELEASE:
             window = 2 * (thread % 8) + self.buffer[thread]
-            self.releases.append((cycle + 1, thread // 8, window, min(packet[0], 0xFFFF),
+            # release_valid in cycle g + 2 of the grant
+            self.releases.append((cycle + 2, thread // 8, window, min(packet[0], 0xFFFF),
                                   min(packet[1], 0xFF), min(packet[2], 0xFF)))
             self.packet[thread] = [0, 0, 0]
             self.buffer[thread] ^= 1
