@@ -45,9 +45,9 @@ The one test command, which CI runs through `.ci/run`, is
 It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses; each is in the known issues below. On
-this machine a clean run took 16 minutes 48 seconds (commit adacbc6, with
-other runs on the machine) with the pack suite's place and route
-bounded at 10 minutes (`PNR_SECONDS`). The bound is that short because the full-size routing runs of the whole design take hours
+this machine a clean run took 17 minutes 0 seconds (commit 5723519) with the
+pack suite's place and route bounded at 10 minutes (`PNR_SECONDS`). The bound
+is that short because the full-size routing runs of the whole design take hours
 (known issue 1), and the pack steps stay listed misses until it routes within
 CI's time. The tools are yosys (with read_slang),
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, g++ and the Debian packages
@@ -79,8 +79,8 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 31 of 32 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of adacbc6 |
-| `make test` from a clean clone with an empty HOME | 419 passed, 0 failed, 8 known misses | commit adacbc6, 16 minutes 48 seconds with other runs on the machine, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 33 of 34 pass, one listed miss (trace_readout_rate) | top_tb suite of `make test`, clean clone of 5723519 |
+| `make test` from a clean clone with an empty HOME | 421 passed, 0 failed, 8 known misses | commit 5723519, 17 minutes 0 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
