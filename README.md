@@ -221,4 +221,12 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     that CYCLE_LOW counts on that basis. A block read cut by a memory reset
     and a post-trigger count of 2,097,151 are not checked. The SDRAM model's
     drive level is rebuilt from the WRITE commands, so an early or late DQ
-    enable is seen only by the model's read-to-write spacing check.
+    enable is seen only by the model's read-to-write spacing check. The
+    64-byte trace run with host readout (case trace_readout_64) leaves the
+    simulated SDRAM enough bandwidth for writes and readout together, so
+    only its variant with a refresh every 40 cycles (a setting chosen for
+    the test, not a figure of the specification) shows that trace writes go
+    ahead of readout. The readout rate of both is reported, not checked.
+    The cycle model's hand-written log starved_rewriter reads window 0 one
+    cycle before that window's release_valid, which the model does not
+    check.
