@@ -150,9 +150,10 @@ def parse_records(path):
 def compare(ports, records_path):
     requests, grants, strobes = parse_log(ports)
     releases = release_grants(ports, requests, grants)
+    records = parse_records(records_path)
     problems = []
     latencies = set()
-    for port, thread, sequence, stamp in parse_records(records_path):
+    for port, thread, sequence, stamp in records:
         owner = 8 * port + thread
         if sequence % 8 != thread:
             problems.append(f"record of port {port} sequence {sequence} names thread {thread}")
@@ -176,7 +177,7 @@ def compare(ports, records_path):
             problems.append(f"record of port {port} sequence {sequence}: timestamp {stamp}, RELEASE "
                             f"granted in cycle {grant}"
                             + (f", release_valid in cycle {strobe}" if strobe is not None else ""))
-    return problems, sum(len(lines) for lines in releases), latencies
+    return problems, len(records), sum(len(lines) for lines in releases), latencies
 
 
 # ----------------------------------------------------------------------------
@@ -188,7 +189,7 @@ def main(argv):
         print(__doc__.splitlines()[0])
         return 1
     try:
-        problems, granted, latencies = compare(argv[0], argv[1])
+        problems, records, granted, latencies = compare(argv[0], argv[1])
     except StampError as error:
         print(error)
         return 1
@@ -197,7 +198,6 @@ def main(argv):
     if problems:
         print(f"{len(problems)} trace records differ from their RELEASE grants")
         return 1
-    records = len(parse_records(argv[1]))
     shown = ", ".join(str(latency) for latency in sorted(latencies)) or "none"
     print(f"timestamps: {records} trace records match their RELEASE grants "
           f"({granted} RELEASE grants, release_valid after {shown} cycles)")
