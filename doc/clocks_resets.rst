@@ -72,7 +72,8 @@ logic on a divide-by-two clock. The FPGA version of the cell library passes
 clk_core through both cells and gives a clock enable instead: the gate's
 enable, and slow_phase, which is high in every second cycle. Every flop behind
 a gate or on the slow clock takes that enable, and the ASIC version ties it
-high. A port of the slow logic receives slow_phase at its boundary, so the fast
+high. The engine's register slave, memories and descriptor queues stay on
+clk_core outside its gate (specification, section 12.3). A port of the slow logic receives slow_phase at its boundary, so the fast
 side knows in which cycle the slow side samples. Every path therefore stays
 single-cycle at 50 MHz, and no multicycle constraint is used.
 

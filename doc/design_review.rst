@@ -88,8 +88,10 @@ The faults are given in the following table.
      - Each engine port of the coprocessor transfers only in that engine's
        enabled cycles and holds a response until one. A gate closes only with
        nothing outstanding and is forced open while a response is pending.
-     - Top-level case clock_gate, and coprocessor case gated_engines (random
-       engine enables, responses held).
+     - Top-level case clock_gate, coprocessor case gated_engines (random
+       engine enables, responses held), and the engine boundary testbench
+       (gate held for a discarded response, host accesses with the gate
+       closed).
    * - DR-06
      - high
      - Ten inserts per packet at four slots each on a 128-byte header need

@@ -38,8 +38,8 @@ clk_mem                 100 MHz    PLL from clk25               SDRAM controller
 clk_usb                 60 MHz     usb_clkout pin               host bridge framing and CRC
 ======================  =========  ===========================  =============================================
 
-The ASIC gates each engine's clock and runs the configuration and statistics
-logic on a divide-by-two clock. On the FPGA both become enables on clk_core
+The ASIC gates the clock of each engine's thread pipeline and runs the
+configuration and statistics logic on a divide-by-two clock. On the FPGA both become enables on clk_core
 through the cell library (section 12.6), so every path is single-cycle at
 50 MHz.
 
@@ -546,7 +546,8 @@ Each engine has its own port on the coprocessor, which transfers only in cycles
 where that engine's clock enable is high. The coprocessor holds a response until
 an enabled cycle. The engine's gate closes only when the engine has no request
 queued in the coprocessor and no response pending, and it is forced open while a
-response is pending.
+response is pending. Host accesses to the engine leave the gate as it is
+(section 12.3).
 
 4.8 Protocol and pipeline model results
 ---------------------------------------
@@ -995,6 +996,7 @@ Offset   Name                         R/W  Contents
 0x00C    ENGINE_PARITY_ERRORS         R
 0x010    ENGINE_INSTRUCTIONS          R    instructions retired
 0x014    ENGINE_GATED_CYCLES          R    cycles with the clock gate closed
+                                           (section 12.3)
 0x020    ENGINE_PC0 to ENGINE_PC7     R    0x020 + 4t, program counter of thread t
 =======  ===========================  ===  =============================================
 
@@ -1617,9 +1619,13 @@ The engine ports are given in the following table.
 ==========================  ===  =======  ==========================================
 Port                        Dir  Width    Meaning
 ==========================  ===  =======  ==========================================
-clock, reset                in   1
+clock, reset                in   1        clk_core and its reset
+gated_clock                 in   1        clk_core from the engine's clock gate cell
 engine_index                in   2        constant, returned by PKT.TID
-clock_enable                in   1        from the engine's clock gate cell
+clock_enable                in   1        from the engine's clock gate cell, for the
+                                          flops on gated_clock
+gate_enable                 in   1        the enable input of the engine's clock gate
+                                          cell
 gate_request                out  1        the engine may be gated (all threads waiting
                                           for a packet, nothing outstanding)
 request_*, request_space,   -    -        the engine side of its coprocessor port
@@ -1630,6 +1636,27 @@ packet_descriptor           in   32       section 5.3
 register ports              -    -        section 12.7, covering control, status,
                                           instruction and data memory ranges
 ==========================  ===  =======  ==========================================
+
+The thread pipeline, the register files, the thread state, the coprocessor
+request register and the instruction and parity error counters run on
+gated_clock. The register slave with ENGINE_GATED_CYCLES, the parity fill, the
+instruction and data memories, the descriptor queues, gate_request and the
+attention outputs run on clock. The host is therefore answered, and
+descriptors are queued, while the gate is closed.
+
+gated_clock is derived from clk_core by the gate cell, so both parts are on
+one clock tree. A path between them is an ordinary single-cycle clk_core path
+and has no synchronizer. Logic on clock that acts in step with the threads
+(the fetch read, thread loads and stores, descriptor pops and the attention
+pulses) must be qualified by gate_enable, not by clock_enable, because the ASIC
+cell ties clock_enable high. ENGINE_GATED_CYCLES counts the cycles in which
+gate_enable is low, so the two cell libraries give the same count.
+
+The subsystem drives gate_enable high when gate_request is low or a
+coprocessor response to the engine is valid. Host accesses do not change it.
+A core reset clears gate_request in its first cycle and opens the gate from
+its second, so it must last at least two cycles to reset the flops on
+gated_clock.
 
 12.4 Loader (hvc_loader) and rewriter (hvc_rewriter)
 ----------------------------------------------------

@@ -10,9 +10,11 @@ module hvc_engine #(
     parameter DMEM_PLUSARG = ""
 ) (
     input  logic        clock,
+    input  logic        gated_clock,
     input  logic        reset,
     input  logic [1:0]  engine_index,
     input  logic        clock_enable,
+    input  logic        gate_enable,
     output logic        gate_request,
 
     // coprocessor port
@@ -47,10 +49,14 @@ module hvc_engine #(
     output logic        attention_parity
 );
 
-    // Flops of the thread pipeline are written only when clock_enable is high.
-    // The register slave, the host memory path, the descriptor queues, the
-    // gate request and the attention pulses run on every cycle of the plain
-    // clock, so they keep working while the gate is closed.
+    // The thread pipeline, the register files and the thread state run on
+    // gated_clock and take clock_enable. The register slave, the host memory
+    // path, both memories, the descriptor queues, the gate request and the
+    // attention pulses run on clock, so the host is answered while the gate is
+    // closed. Logic on clock that acts in step with the threads takes
+    // gate_enable instead, because the ASIC gate ties clock_enable high.
+    // A reset opens the gate only from its second cycle, so it must last two
+    // cycles or more to reach the gated flops.
 
     // ------------------------------------------------------------------------
     // Register slave and host memory path
@@ -86,7 +92,7 @@ module hvc_engine #(
     hvc_engine_host host (
         .clock               (clock),
         .reset               (reset),
-        .clock_enable        (clock_enable),
+        .gate_enable         (gate_enable),
         .register_select     (register_select),
         .imem_select         (imem_select),
         .dmem_select         (dmem_select),
@@ -148,7 +154,7 @@ module hvc_engine #(
     always_comb
         for (int t = 0; t < 8; t++) begin
             push_hit[t]    = queue_push && packet_thread == t[2:0];
-            pop_hit[t]     = clock_enable && packet_pop && c4_thread == t[2:0];
+            pop_hit[t]     = gate_enable && packet_pop && c4_thread == t[2:0];
             queue_empty[t] = queue_count[t] == 2'd0;
         end
 
@@ -197,7 +203,7 @@ module hvc_engine #(
         .write_address (host_imem_write_address),
         .write_data    (host_imem_write_data),
         .write_mask    (1'b1),
-        .read_enable   ((clock_enable && fetch) || host_imem_read_enable),
+        .read_enable   ((gate_enable && fetch) || host_imem_read_enable),
         .read_address  (host_imem_read_enable ? host_imem_read_address : thread_pc[turn]),
         .read_data     (imem_read_data)
     );
@@ -208,7 +214,7 @@ module hvc_engine #(
         .DEPTH     (256),
         .MASK_BITS (1)
     ) register_file_a (
-        .clock         (clock),
+        .clock         (gated_clock),
         .write_enable  (rf_write_enable),
         .write_address (rf_write_address),
         .write_data    (rf_write_data),
@@ -223,7 +229,7 @@ module hvc_engine #(
         .DEPTH     (256),
         .MASK_BITS (1)
     ) register_file_b (
-        .clock         (clock),
+        .clock         (gated_clock),
         .write_enable  (rf_write_enable),
         .write_address (rf_write_address),
         .write_data    (rf_write_data),
@@ -266,7 +272,7 @@ module hvc_engine #(
     logic [2:0]  c1_thread;
     logic [10:0] c1_pc;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             turn      <= '0;
             c1_valid  <= 1'b0;
@@ -300,7 +306,7 @@ module hvc_engine #(
     logic [31:0] c2_instruction;
     logic        c2_parity_error;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             c2_valid <= 1'b0;
         end else if (clock_enable) begin
@@ -383,7 +389,7 @@ module hvc_engine #(
     logic [4:0]  c3_request_size;
     logic [31:0] c3_immediate;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             c3_valid <= 1'b0;
         end else if (clock_enable) begin
@@ -569,7 +575,7 @@ module hvc_engine #(
     logic [10:0] c4_request_offset;
     logic [4:0]  c4_request_size;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             c4_valid <= 1'b0;
         end else if (clock_enable) begin
@@ -654,12 +660,12 @@ module hvc_engine #(
         end
     end
 
-    assign thread_load  = clock_enable && retire && c4_load;
-    assign thread_store = clock_enable && retire && c4_store;
+    assign thread_load  = gate_enable && retire && c4_load;
+    assign thread_store = gate_enable && retire && c4_store;
 
     // Coprocessor request register. It changes only at enabled edges, so it is
     // high in exactly one enabled cycle, the one in which it is taken.
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             request_valid  <= 1'b0;
             request_thread <= '0;
@@ -693,7 +699,7 @@ module hvc_engine #(
     // Responses are taken in every enabled cycle. One whose request was
     // issued before the threads were last held is marked in discard and
     // dropped, and the thread sends no blocking request until it has come.
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             thread_pc   <= '0;
             trapped     <= '0;
@@ -731,7 +737,7 @@ module hvc_engine #(
             end
         end
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (clock_enable && response_valid)
             result[response_thread] <= response_data;
 
@@ -746,7 +752,7 @@ module hvc_engine #(
     logic [1:0]  c5_byte;
     logic [31:0] c5_value;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             c5_write <= 1'b0;
             c5_load  <= 1'b0;
@@ -785,7 +791,7 @@ module hvc_engine #(
     logic [4:0]  c6_rd;
     logic [31:0] c6_value;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             c6_write <= 1'b0;
         end else if (clock_enable) begin
@@ -803,7 +809,7 @@ module hvc_engine #(
     // Counters and attention
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset) begin
             instructions  <= '0;
             parity_errors <= '0;
@@ -818,8 +824,8 @@ module hvc_engine #(
             attention_trap   <= 1'b0;
             attention_parity <= 1'b0;
         end else begin
-            attention_trap   <= clock_enable && trap;
-            attention_parity <= clock_enable && trap && c4_parity_error;
+            attention_trap   <= gate_enable && trap;
+            attention_parity <= gate_enable && trap && c4_parity_error;
         end
 
     // ------------------------------------------------------------------------
@@ -841,7 +847,7 @@ module hvc_engine #(
     logic       response_pending;
     logic       quiet;
 
-    always_ff @(posedge clock)
+    always_ff @(posedge gated_clock)
         if (reset)
             quiet_count <= QUIET_CYCLES;
         else if (clock_enable) begin

@@ -3,13 +3,13 @@
 // Engine register slave and host memory path
 // ============================================================================
 
-// Everything in this module runs on the plain clock without the engine's
-// clock enable, so the host reaches registers and memories while the gate is
-// closed and the parity fill runs whatever the threads do.
+// Everything in this module runs on the engine's ungated clock, so the host
+// reaches registers and memories while the gate is closed and the parity fill
+// runs whatever the threads do.
 module hvc_engine_host (
     input  logic              clock,
     input  logic              reset,
-    input  logic              clock_enable,
+    input  logic              gate_enable,
 
     // register slave
     input  logic              register_select,
@@ -198,8 +198,8 @@ module hvc_engine_host (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clock)
-        if (reset)              gated_cycles <= '0;
-        else if (!clock_enable) gated_cycles <= gated_cycles + 32'd1;
+        if (reset)             gated_cycles <= '0;
+        else if (!gate_enable) gated_cycles <= gated_cycles + 32'd1;
 
     // ------------------------------------------------------------------------
     // Parity fill

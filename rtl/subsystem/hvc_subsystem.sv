@@ -174,23 +174,16 @@ module hvc_subsystem #(
     for (genvar engine = 0; engine < 4; engine++) begin : lane
 
         logic gate_request;
+        logic gate_enable;
         logic gated_clock;
-        logic host_access_open;
-        logic any_select;
 
-        assign any_select = register_select[1 + engine] | register_select[5 + engine]
-                          | register_select[9 + engine];
-
-        // A host access keeps the gate open until the engine answers, and so
-        // does a pending coprocessor response (the engine must take it).
-        always_ff @(posedge clock)
-            if (reset)                               host_access_open <= 1'b0;
-            else if (any_select)                     host_access_open <= 1'b1;
-            else if (register_ready[1 + engine])     host_access_open <= 1'b0;
+        // A pending coprocessor response opens the gate, so the engine takes it
+        // in its first cycle. Host accesses are served outside the gate.
+        assign gate_enable = ~gate_request | response_valid[engine];
 
         hvc_clock_gate gate (
             .clock        (clock),
-            .enable       (~gate_request | response_valid[engine] | any_select | host_access_open),
+            .enable       (gate_enable),
             .test_enable  (1'b0),
             .gated_clock  (gated_clock),
             .clock_enable (engine_enable[engine])
@@ -202,10 +195,12 @@ module hvc_subsystem #(
             .IMEM_PLUSARG ({"imem", 8'(8'd48 + engine)}),
             .DMEM_PLUSARG ({"dmem", 8'(8'd48 + engine)})
         ) core (
-            .clock               (gated_clock),
+            .clock               (clock),
+            .gated_clock         (gated_clock),
             .reset               (reset),
             .engine_index        (2'(engine)),
             .clock_enable        (engine_enable[engine]),
+            .gate_enable         (gate_enable),
             .gate_request        (gate_request),
             .request_valid       (request_valid[engine]),
             .request_thread      (request_thread[engine]),

@@ -1,0 +1,179 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_engine.sh
+# Build and run the engine boundary testbench
+# ============================================================================
+# Usage: tb/engine/run_engine.sh [--jobs N] [--work DIR]
+set -u
+cd "$(dirname "$0")/../.."
+export TMPDIR=/tmp
+
+WORK=build/engine_tb
+JOBS=3
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --jobs) JOBS="$2"; shift ;;
+        --work) WORK="$2"; shift ;;
+        *) echo "FAIL unknown option $1"; echo "0 passed, 1 failed"; exit 1 ;;
+    esac
+    shift
+done
+
+passed=0
+failed=0
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1"; failed=$((failed + 1)); }
+finish() { echo "$passed passed, $failed failed"; [ "$failed" -eq 0 ]; exit $?; }
+
+for tool in verilator iverilog vvp timeout; do
+    command -v "$tool" > /dev/null || { fail "$tool missing"; finish; }
+done
+
+TESTBENCH=tb/engine/tb_hvc_engine.sv
+ENGINE=(rtl/engine/hvc_engine.sv rtl/engine/hvc_engine_decode.sv rtl/engine/hvc_engine_host.sv)
+CELLS=(rtl/cells/fpga/hvc_clock_gate.sv rtl/cells/fpga/hvc_ram_sdp.sv)
+IMAGES=(+imem=build/firmware/reference.imem.hex +dmem=build/firmware/reference.dmem.hex)
+for file in "$TESTBENCH" "${ENGINE[@]}" "${CELLS[@]}"; do
+    [ -e "$file" ] || { fail "$file missing"; finish; }
+done
+for image in "${IMAGES[@]}"; do
+    [ -e "${image#*=}" ] || { fail "${image#*=} missing (make firmware)"; finish; }
+done
+
+# Faults planted in copies of the engine RTL: name, file and a sed
+# substitution that must change exactly one line. Every one must fail a check.
+PLANTS=(
+    "response_pending_and|hvc_engine.sv|s/(issued & ~answered) != 8'd0 || discard != 8'd0/(issued \& ~answered) != 8'd0 \&\& discard != 8'd0/"
+    "gated_cycles_when_open|hvc_engine_host.sv|s/else if (!gate_enable) gated_cycles/else if (gate_enable) gated_cycles/"
+    "idle_ignores_queue|hvc_engine.sv|s/= trapped | (waiting & queue_empty);/= trapped | waiting;/"
+    "send_ignores_discard|hvc_engine.sv|s/send = request_space\[c4_thread\] && !discard\[c4_thread\];/send = request_space[c4_thread];/"
+)
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+
+# ----------------------------------------------------------------------------
+# Build and run steps
+# ----------------------------------------------------------------------------
+
+# build_run NAME FILE...
+build_run() {
+    local name=$1
+    shift
+    local log="$WORK/$name.log"
+    if ! verilator --binary --timing -Wno-fatal --top-module tb_hvc_engine \
+            --x-assign unique --x-initial unique \
+            -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --build-jobs 1 \
+            --Mdir "$WORK/$name.obj" "$@" "$TESTBENCH" > "$WORK/$name.build.log" 2>&1; then
+        echo "build failed, see $WORK/$name.build.log" > "$log"
+        return
+    fi
+    timeout 600 "$WORK/$name.obj/Vtb_hvc_engine" "${IMAGES[@]}" \
+        +verilator+rand+reset+2 +verilator+seed+1 > "$log" 2>&1
+    echo "exit $?" >> "$log"
+}
+
+# icarus_run NAME FILE...
+icarus_run() {
+    local name=$1
+    shift
+    local log="$WORK/$name.log"
+    if ! iverilog -g2012 -s tb_hvc_engine -o "$WORK/$name.vvp" "$@" "$TESTBENCH" \
+            > "$WORK/$name.build.log" 2>&1; then
+        echo "build failed, see $WORK/$name.build.log" > "$log"
+        return
+    fi
+    timeout 600 vvp -n "$WORK/$name.vvp" "${IMAGES[@]}" > "$log" 2>&1
+    echo "exit $?" >> "$log"
+}
+
+plant_run() {
+    local name=$1 file=$2 expression=$3
+    local tree="$WORK/plant_$name"
+    mkdir -p "$tree"
+    cp "${ENGINE[@]}" "$tree/"
+    sed -i "$expression" "$tree/$file"
+    local changed
+    changed=$(diff "rtl/engine/$file" "$tree/$file" | grep -c '^[<>]')
+    if [ "$changed" -ne 2 ]; then
+        echo "plant did not change exactly one line" > "$WORK/plant_$name.log"
+        return
+    fi
+    build_run "plant_$name" "$tree"/*.sv "${CELLS[@]}"
+}
+
+running=0
+start_job() {
+    if [ "$running" -ge "$JOBS" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    "$@" &
+    running=$((running + 1))
+}
+
+started=$(date +%s)
+start_job build_run rtl "${ENGINE[@]}" "${CELLS[@]}"
+start_job icarus_run icarus "${ENGINE[@]}" "${CELLS[@]}"
+for plant in "${PLANTS[@]}"; do
+    IFS='|' read -r name file expression <<< "$plant"
+    start_job plant_run "$name" "$file" "$expression"
+done
+wait
+echo "runs took $(( $(date +%s) - started )) s"
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+REQUIRED=(
+    "gate requested once every thread waits"
+    "host reads and writes with the gate closed"
+    "host accesses leave the gate closed"
+    "ENGINE_GATED_CYCLES counts closed cycles during host accesses"
+    "packet handed over with the gate closed is processed"
+    "thread waiting for an answer keeps the gate open"
+    "gate stays open while a discarded answer is due"
+    "no blocking request while a discarded answer is due"
+    "gate requested again once the discarded answer is taken"
+    "ENGINE_GATED_CYCLES equals the cycles with the gate enable low"
+    "coprocessor port rules"
+)
+
+# verdict LABEL LOG
+verdict() {
+    local label=$1 log=$2 line names name
+    if ! grep -q '^END ' "$log"; then
+        head -n 5 "$log"
+        fail "$label: no END line (see $log)"
+        return
+    fi
+    while IFS= read -r line; do
+        case "$line" in
+            "PASS "*) pass "$label: ${line#PASS }" ;;
+            "FAIL "*) fail "$label: ${line#FAIL }" ;;
+        esac
+    done < "$log"
+    names=$(sed -n 's/^\(PASS\|FAIL\) \([^:(]*\).*/\2/p' "$log" | sed 's/ *$//')
+    for name in "${REQUIRED[@]}"; do
+        grep -qxF "$name" <<< "$names" || fail "$label: no verdict for $name"
+    done
+}
+
+verdict "Verilator" "$WORK/rtl.log"
+verdict "Icarus" "$WORK/icarus.log"
+
+# A faulty engine must end its run with a failed check.
+for plant in "${PLANTS[@]}"; do
+    name=${plant%%|*}
+    log="$WORK/plant_$name.log"
+    if grep -q '^FAIL ' "$log" && grep -q '^END ' "$log"; then
+        pass "planted fault $name is caught: $(grep -m 1 '^FAIL ' "$log" | sed 's/^FAIL //')"
+    elif grep -q '^END ' "$log"; then
+        fail "planted fault $name is not caught"
+    else
+        fail "planted fault $name did not run: $(head -n 1 "$log")"
+    fi
+done
+
+finish

@@ -167,9 +167,13 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    transmit, clk_tx and clk_tx90 have no routed difference at any port, so e
    is their skew s in the primary network, which is open and must lie between
    -0.8 and +0.6 ns (doc/budgets.rst, section 3).
-5. **ASIC clock gating of the engines is partial.** The engine has one clock
-   port, so with the ASIC cells its host register port sits behind the gate,
-   which is held open during host accesses, and ENGINE_GATED_CYCLES reads 0.
+5. **ASIC clock gating of the engines is not simulated.** The engine's
+   thread pipeline runs on the gated clock, and its register slave, memories
+   and descriptor queues run on clk_core outside the gate (specification,
+   section 12.3). With the ASIC cells the gate therefore stays closed through
+   host accesses and ENGINE_GATED_CYCLES counts the closed cycles. The ASIC
+   cells are only linted (`make lint`), and no testbench runs the engine or
+   the subsystem with them yet.
 6. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
@@ -181,14 +185,18 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    and 95f7246). The gaps were not traced, and runs longer than 2 ms were
    not made. On the first coprocessor the same case reached 68.3 %
    (runs/rate-mid-edit.md).
-8. **Two planted faults survive the checks** (tests/mutants.tsv, `make
-    mutants`). M03 weakens the engine's response-pending gate term, which the
-    subsystem masks by forcing the gate open while a response is valid. M06
-    makes a RAM 1025 deep instead of 1024, which only adds an address bit
-    that is always zero (equivalent), so M08 was drawn in its place. Both
-    stay listed as misses. M01, M02, M04, M05, M07 and M08 are caught (M01 by
-    the case pause_port_mac, M07 by zero_length_header, M08 by every case,
-    because no receive domain becomes ready after power-on).
+8. **Two planted faults survive the checks of their rows** (tests/mutants.tsv,
+    `make mutants`). M03 weakens the engine's response-pending gate term,
+    which the subsystem masks by forcing the gate open while a response is
+    valid, so the top-level set that its row runs cannot see it. The engine
+    boundary testbench (tb/engine, suite engine_tb) holds a discarded
+    response back and catches the same fault, and M09 was drawn in its place
+    (seed 9, over the FPGA RTL list). M06 makes a RAM 1025 deep instead of
+    1024, which only adds an address bit that is always zero (equivalent), so
+    M08 was drawn in its place. Both stay listed as misses. M01, M02, M04,
+    M05, M07, M08 and M09 are caught (M01 by the case pause_port_mac, M07 by
+    zero_length_header, M08 by every case, because no receive domain becomes
+    ready after power-on, and M09 by seven trace cases).
 9. **Trace readout stays below the specification's figure** (case
     trace_readout_rate, a listed miss). A READ_BLOCK of trace memory now
     streams, with the status and count done after the data (specification,
