@@ -91,7 +91,8 @@ The faults are given in the following table.
      - Top-level case clock_gate, coprocessor case gated_engines (random
        engine enables, responses held), and the engine boundary testbench
        (gate held for a discarded response, host accesses with the gate
-       closed).
+       closed), and the clock gate testbench with the ASIC cells (a pending
+       response opens a closed gate).
    * - DR-06
      - high
      - Ten inserts per packet at four slots each on a 128-byte header need

@@ -83,6 +83,7 @@ commands and report excerpts.
 | `make test` from a clean clone with an empty HOME | 421 passed, 0 failed, 8 known misses | commit 5723519, 17 minutes 0 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
+| Engine clock gates with the ASIC cells | 56 of 56 pass, with nine planted faults and a 1-cycle reset caught | clock_gate_tb suite alone through `scripts/run_checks.py`, RTL of commit 15f650b, 62 seconds |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
@@ -167,13 +168,33 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    transmit, clk_tx and clk_tx90 have no routed difference at any port, so e
    is their skew s in the primary network, which is open and must lie between
    -0.8 and +0.6 ns (doc/budgets.rst, section 3).
-5. **ASIC clock gating of the engines is not simulated.** The engine's
+5. **ASIC clock gating is simulated only in the subsystem.** The engine's
    thread pipeline runs on the gated clock, and its register slave, memories
    and descriptor queues run on clk_core outside the gate (specification,
-   section 12.3). With the ASIC cells the gate therefore stays closed through
-   host accesses and ENGINE_GATED_CYCLES counts the closed cycles. The ASIC
-   cells are only linted (`make lint`), and no testbench runs the engine or
-   the subsystem with them yet.
+   section 12.3). The clock gate testbench (tb/clock_gate, suite
+   clock_gate_tb) runs hvc_subsystem with the ASIC cells, so the latch cell
+   stops each engine's clock. It checks that the gate closes once every
+   thread waits, that ENGINE_GATED_CYCLES then advances by exactly the
+   cycles without a gated clock edge, that host accesses are answered with
+   the gate closed and leave it closed, that a handed-over packet and a
+   pending coprocessor response each open it, that it never closes with
+   ENGINE_CONTROL bit 1 clear, and that core resets of 16 and 2 cycles clear
+   the gated flops. Nine planted faults and a 1-cycle reset each fail their
+   check. Memory writes are taken only while the engine is stopped, and then
+   no thread waits for a packet and the gate is open, so with the gate
+   closed they are checked only as refused accesses. The engine never
+   requests the gate while a response is due, so the testbench holds its
+   gate request high to show the response term. Not simulated with the ASIC
+   cells are the top level (register fabric, host bridge and reset control),
+   the ASIC slow divider and synchronizers, test_enable, and any delay of the
+   gated clock. The cells have zero delay, so the skew between clk_core and
+   the gated clock and hold on the paths between the two parts are not
+   checked.
+   With the Debian Verilator 5.032 in /usr/bin instead of the 5.046 that CI
+   puts first on the path, the packet checks fail because the engine stops
+   after nine instructions, while the same testbench with the FPGA gate cell
+   passes. The cause, which lies in how the derived gated clock is
+   scheduled, was not traced.
 6. **The CI pack run uses --timing-allow-fail.** It checks that the design
    places, routes and packs; timing is judged by `make pnr`, which has no
    allow-fail option and fails while the clocks are missed.
