@@ -1,6 +1,6 @@
 # ============================================================================
 # hvc_floorplan.py
-# Port regions beside the RGMII pins, run before placement
+# Port and bank lane regions, run before placement
 # ============================================================================
 import re
 
@@ -23,8 +23,29 @@ PORT_REGIONS = {
     3: (90, 20, 124, 70),
 }
 
+# The coprocessor's eight bank lanes form a ring of two rows, lanes 0 to 3
+# from left to right above lanes 7 to 4, so each lane lies beside both of its
+# move neighbours.  Each region spans an EBR row for the lane's four bank EBR
+# (y = 46 above, 70 and 82 below) and is about four times the lane's own
+# size.  The lanes stay as dense inside their regions as without them, but
+# lie apart, and router2 left a fifth to a third fewer overused wires
+# (runs/full-size-routed.md, section 16).
+LANE_REGIONS = {
+    0: (4, 44, 33, 68),
+    1: (34, 44, 63, 68),
+    2: (64, 44, 93, 68),
+    3: (94, 44, 123, 68),
+    7: (4, 69, 33, 94),
+    6: (34, 69, 63, 94),
+    5: (64, 69, 93, 94),
+    4: (94, 69, 123, 94),
+}
+
 for port, (x0, y0, x1, y1) in PORT_REGIONS.items():
     ctx.createRectangularRegion(f"port{port}", x0, y0, x1, y1)
+
+for lane, (x0, y0, x1, y1) in LANE_REGIONS.items():
+    ctx.createRectangularRegion(f"lane{lane}", x0, y0, x1, y1)
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -33,13 +54,21 @@ for port, (x0, y0, x1, y1) in PORT_REGIONS.items():
 PORT_CELLS = re.compile(r"ethernet\[(\d)\]\.mac\.(tx_mac|rx_mac|tx_fifo|rx_fifo|pins|"
                         r"tx_counter_crossing|pause_crossing|address_crossing)\.")
 
-constrained = 0
+# Every cell of a bank lane
+LANE_CELLS = re.compile(r"subsystem\.coproc\.datapath\.lane\[(\d)\]\.")
+
+port_cells = 0
+lane_cells = 0
 for name, cell in ctx.cells:
     match = PORT_CELLS.match(name)
     if match:
         ctx.constrainCellToRegion(name, f"port{match.group(1)}")
-        constrained += 1
+        port_cells += 1
+    match = LANE_CELLS.match(name)
+    if match:
+        ctx.constrainCellToRegion(name, f"lane{match.group(1)}")
+        lane_cells += 1
 
-if constrained == 0:
-    raise RuntimeError("hvc_floorplan.py: no port cell matched")
-print(f"hvc_floorplan.py: {constrained} port cells constrained")
+if port_cells == 0 or lane_cells == 0:
+    raise RuntimeError("hvc_floorplan.py: no port or no lane cell matched")
+print(f"hvc_floorplan.py: {port_cells} port cells and {lane_cells} lane cells constrained")

@@ -504,3 +504,70 @@ routed at pass 1,330, so the revised coprocessor's netlist still carries
 about twice the congestion at the same pass. clk_tx, whose estimate falls
 from 131.04 MHz with the per-port regions to 86.69 to 89.44 MHz with the
 per-side ones, was not analysed further.
+
+## 16. Where the overuse lies, and lane regions (commit ea59096)
+
+The netlist of commit ea59096 (`make pnr-input`) packs into 58,914
+TRELLIS_COMB (70 %), 35,082 TRELLIS_FF and 155 DP16KD. Its placements were
+run with the pnr target's nextpnr options, `--timing-allow-fail` and
+`--router2-heatmap`, two threads each, with up to eight runs and other work
+sharing the machine. The floorplan of section 15 (one port region per side)
+is "side" below.
+
+router2's heat maps of the side floorplan, seed 1, put the overuse on the
+coprocessor. At pass 54 the overused nets of the eight bank lanes carry 12,360
+of the 21,718 units of overuse, and the coprocessor's other datapath nets
+(access, read paths, field path, slot decode, the words between lanes, the
+value pattern and the loader codewords) most of the rest, 92 % in all. Inside
+the lanes the byte mover's nets (`merged`) carry 4,163, the corrected data
+(`ec_data`) 2,236 and the stored words (`ec_stored`) 1,117. By wire type the
+overuse lies on local wires (3,208 wires with two nets, nextpnr's
+WIRE_TYPE_NONE, which holds the bounce and slice input wires), V02 (2,079),
+H06 (1,998) and H02 (1,092). Without lane regions the lanes lie side by side
+along the bottom of the device, at the same density as the rest (5.9 LUTs a
+tile).
+
+The lane regions of doc/floorplan.rst, section 3 (a ring of two rows, each
+region 30 by 25 tiles over an EBR row), were then tried beside other
+arrangements. The overused wires are given in the following table.
+
+| Run | Floorplan | Seed | Pass 4 | Pass 8 | Pass 16 | Pass 32 | Pass 48 | Pass 64 | Best |
+|---|---|---|---|---|---|---|---|---|---|
+| st1 | side | 1 | 28,278 | 19,784 | 14,427 | 11,693 | 10,901 | 10,517 | 10,317 at 84 |
+| st2 | side | 2 | 33,980 | 24,652 | 19,267 | 16,297 | | | stopped at 35 |
+| ln_grid | side and lane ring | 1 | 29,580 | 19,270 | 13,489 | 10,597 | 9,387 | 8,418 | 8,418 at 64 |
+| ln_grid2 | side and lane ring | 2 | 29,345 | 20,042 | 13,589 | 10,430 | 9,391 | | |
+| ln_top | lane ring and a region for the SDRAM, bridge and record FIFO (x 40 to 124, y 1 to 23) | 1 | 30,099 | 20,005 | 13,900 | 11,035 | | | stopped at 35 |
+| ln_strips | side and eight lane strips, 15 by 51 tiles, lanes 0, 7, 1, 6, 2, 5, 3, 4 | 1 | | | | | | | 21,835 at pass 9, stopped |
+| excl | lanes in strips at y 71 to 94, every other cell at y 0 to 70 | 1 | | | | | | | strict legalisation not finished after about 20 min, stopped |
+| hpn70 | none, `--placer heap` | 1 | | 39,579 | | | | | stopped at 8 |
+
+The lane ring lowers the overuse on both seeds, by 9 % (seed 1) and 36 %
+(seed 2) at pass 32 and by 20 % at pass 64 on seed 1, and the lanes stay as
+dense inside their regions as before (5.4 of their own LUTs a tile where they
+hold most cells). It is committed in constraints/hvc_floorplan.py. None of
+the runs comes near routing: the netlist of section 11, which routed, had
+3,342 overused wires at pass 64. HeAP gave the same placement with
+`--placer-heap-beta` 0.7 and with the default, and twice the overuse of the
+static placer, so it was not pursued. The placement estimates in MHz are
+given in the following table.
+
+| Run | clk_core | clk_tx | eth0 to eth3 rxc | clk_mem | usb_clkout |
+|---|---|---|---|---|---|
+| st1 | 39.03 | 87.22 | 146.31, 122.19, 167.28, 137.91 | 115.26 | 91.07 |
+| st2 | 40.72 | 87.22 | 132.63, 171.20, 184.84, 175.62 | 95.68 | 84.43 |
+| ln_grid | 40.83 | 91.42 | 136.11, 116.14, 174.76, 152.77 | 113.53 | 88.15 |
+| ln_grid2 | 40.28 | 91.17 | 143.02, 117.11, 176.71, 167.28 | 105.80 | 84.93 |
+| ln_top | 40.52 | 77.36 | 100.36, 96.29, 163.53, 143.43 | 105.74 | 95.31 |
+
+A netlist mapped by `abc -lut 4 -dress` in place of the stock abc9 step
+has 45,132 LUT4 and 3,922 CCU2C against 46,306 and 3,881, but routed worse
+on the side floorplan, seed 1 (12,790 overused wires at pass 32 against
+11,693), so the stock mapping stays. Out of context the same mapping gives the
+coprocessor 22,566 LUT4 and 1,234 CCU2C and 68.09 MHz on seed 1. The region
+for the SDRAM and bridge gave more overuse and lower receive and transmit
+estimates, so it was not kept either.
+
+runs/full-size-placement-lane-regions-s1.png shows the placement of ln_grid,
+which a placement-only run with the committed floorplan repeated with the
+same estimates.
