@@ -87,6 +87,8 @@ pnr: pnr-input
 	        --placed-svg build/pnr-$(SEED)/placement.svg --sdf build/pnr-$(SEED)/hvc_top.sdf
 	python3 scripts/timing_report.py build/pnr-$(SEED)
 	python3 scripts/hold_report.py build/pnr-$(SEED)/hvc_top.sdf
+	python3 scripts/crossing_report.py build/pnr-$(SEED)/report.json --out build/pnr-$(SEED)/crossings.txt
+	ecppack --compress build/pnr-$(SEED)/hvc_top.config build/pnr-$(SEED)/hvc_top.bit
 
 # CI pack check: places, routes and packs the whole design; timing is judged
 # by the sign-off run above, so this one reports it and does not gate on it.
@@ -121,6 +123,9 @@ rate: firmware refmodel
 mutants:
 	python3 scripts/mutate.py run tests/mutants.tsv
 
+# Every check of a release, from a clean checkout.  The seeds target runs the
+# sign-off place and route, timing, hold, crossing report and pack of seeds 1
+# to 4.
 release: test model rate seeds coverage xcheck gate
 
 clean:
