@@ -243,6 +243,12 @@ exists.
      - FIFO, Gray pointers
      - 10 ns delay and skew on each pointer
      - open
+   * - Trace write notice
+     - clk_mem, clk_usb
+     - low bit of the write burst count, toggled at least 70 ns apart
+     - two-flop synchronizer
+     - single flop to synchronizer
+     - open
    * - SDRAM settings
      - clk_core, clk_mem
      - SDRAM_REFRESH_INTERVAL, SDRAM_TIMING

@@ -1294,10 +1294,8 @@ The rewriter writes one 32-bit word per cycle into the transmit FIFO, so a
 Trace writes 16 bytes per packet. The SDRAM is 16 bits wide at 100 MHz,
 200 MB/s raw and 140 MB/s at the 70 % efficiency assumed for mixed bursts and
 refresh. Host readout is limited by the USB FIFO to 60 MB/s, one byte per
-clk_usb cycle. A READ_BLOCK response carries at most 510 words (2040 bytes) in
-a frame of 2048 content bytes, so with flags and the escapes of random data
-about 59.2 MB/s of trace data reach the host. The loads are given in the
-following table. The ring holds 2,097,152 records (32 MB).
+clk_usb cycle. The loads are given in the following table. The ring holds
+2,097,152 records (32 MB).
 
 ==========  ============  ====================  ====================  ==========
 Frame       Trace writes  Writes with readout   Readout left          Ring holds
@@ -1310,6 +1308,38 @@ Frame       Trace writes  Writes with readout   Readout left          Ring holds
 At 64-byte frames writes and readout together exceed the SDRAM, so trace writes
 have strict priority and readout takes what is left, paced by the USB FIFO's
 flow control. No record is lost to readout in any case.
+
+The data pins carry the command frames as well as the responses, so trace data
+reach the host at less than 60 MB/s. A READ_BLOCK moves at most 510 words
+(2,040 bytes), because its response of type, sequence, code, data, count done,
+status and CRC fills the 2,048 content bytes of a frame. Its command frame
+holds 11 content bytes (type, sequence, code, address, count and CRC). Each
+frame adds two flags, and a content byte of random data is escaped in 2 of 256
+cases, which gives 16 escapes in the response. RD# may fall only a cycle after
+OE# (section 9). The bridge also leaves the data pins undriven for a cycle
+before OE# falls and for a cycle after it rises, to avoid driving the bus
+together with the device. The clk_usb cycles of one block are given in the
+following table.
+
+=============================================  ======
+Item                                           Cycles
+=============================================  ======
+command frame on the pins                      13
+response frame on the pins                     2,066
+OE# ahead of RD#                               1
+bound of the protocol                          2,080
+data pins undriven around the two turns        2
+readout target                                 2,082
+=============================================  ======
+
+No bridge under this protocol delivers more than 2,040 / 2,080 x 60 = 58.85
+MB/s of trace data. The readout target of this bridge is 2,040 / 2,082 x 60 =
+58.79 MB/s, and it applies to every block of a run of back-to-back block reads
+except the first and the last. The first block waits once for its first SDRAM
+word, and the last has no further command to read while its own frame is
+checked. A block read that cannot continue an earlier request also waits for
+its first word (section 11.3), so readout during a capture stays below the
+target.
 
 10.7 Buffer sizes and PAUSE margin
 ----------------------------------
@@ -1517,7 +1547,14 @@ The host bridge reads trace memory by READ and READ_BLOCK at 0x8000_0000 plus
 the byte offset. A request (address and word count) crosses to clk_mem by
 handshake. The controller reads whole bursts into a readout FIFO towards
 clk_usb and issues a burst only while the FIFO has room for it, so readout is
-paced by the bridge and the USB FIFO. The 32-bit word at offset a holds byte a
+paced by the bridge and the USB FIFO. A READ_BLOCK asks for the rest of trace
+memory, up to 65,535 words, when no trace write has been issued since the
+previous request, so the FIFO fills beyond the block. A later READ or
+READ_BLOCK continues that request if it starts at the next word and still no
+trace write has been issued before its command frame was complete, and its
+first word is then waiting. Any other read sends a request of its own, and the
+words left of the earlier one are dropped. The bridge learns of trace writes
+from the low bit of the write burst count. The 32-bit word at offset a holds byte a
 in bits 31:24. A word beyond the end of the 32 MB aborts with code 3, a word
 that does not arrive within BRIDGE_TIMEOUT aborts with code 4, and a word met
 by a memory reset or read before the initialization has completed aborts with
@@ -1529,14 +1566,14 @@ served on clk_core, and the counters are kept on clk_mem (section 8.1).
 =======  ===========================  ===  =============================================
 Offset   Name                         R/W  Contents
 =======  ===========================  ===  =============================================
-0x000    SDRAM_STATUS                 R    bit 0 initialized, bit 1 readout in progress
+0x000    SDRAM_STATUS                 R    bit 0 initialized, bit 1 readout request open
 0x004    SDRAM_REFRESH_INTERVAL       RW   bits 11:0 clk_mem cycles between refreshes
                                            (780)
 0x008    SDRAM_TIMING                 RW   clk_mem cycles: bits 1:0 CAS latency (2),
                                            7:4 tRCD (3), 11:8 tRP (3), 15:12 tRAS (5),
                                            19:16 tRC (7), 23:20 tRFC (7), 27:24 tWR (2)
 0x010    SDRAM_WRITE_BURSTS           R    records written
-0x014    SDRAM_READ_BURSTS            R    readout bursts
+0x014    SDRAM_READ_BURSTS            R    readout bursts, those read ahead included
 0x018    SDRAM_REFRESHES              R    AUTO REFRESH commands
 0x01C    SDRAM_ACTIVATES              R    ACTIVE commands (row misses)
 =======  ===========================  ===  =============================================

@@ -43,6 +43,8 @@ SDRAM_BYTES     = 4 * 8192 * 512 * 2
 TRACE_RECORD    = 16
 USB_BPS         = 60e6
 HOST_FRAME      = 2048          # unescaped frame content
+PROTOCOL_TURN   = 1             # OE# a cycle ahead of RD#
+BRIDGE_TURN     = 2             # data pins idle on each change of direction
 
 # ----------------------------------------------------------------------------
 # Window spans (specification sections 4.2 and 4.3)
@@ -211,11 +213,22 @@ def main():
         print(f"  {frame:5d} B  trace {trace / 1e6:6.1f} MB/s  with readout {(trace + USB_BPS) / 1e6:6.1f} "
               f"MB/s  {100 * (trace + USB_BPS) / capacity:5.1f} % of {capacity / 1e6:.0f}  "
               f"readout left {readout / 1e6:5.1f} MB/s  ring {SDRAM_BYTES / trace:6.2f} s")
-    words = (HOST_FRAME - 1 - 1 - 2 - 4) // 4
+
+    # Response: type, sequence, code, data, count done, status, CRC. Command:
+    # type, sequence, code, address, count, CRC. Every frame has two flags, and
+    # a random content byte is escaped in 2 of 256 cases.
+    words = (HOST_FRAME - 1 - 1 - 1 - 2 - 1 - 2) // 4
     payload = 4 * words
-    wire = (HOST_FRAME + 2) * (1 + 2 / 256)
-    print(f"  READ_BLOCK: {words} words per frame, {payload} data bytes in about {wire:.0f} "
-          f"bytes on the FIFO, {USB_BPS * payload / wire / 1e6:.1f} MB/s of data")
+    response = 1 + 1 + 1 + payload + 2 + 1 + 2
+    command = 1 + 1 + 1 + 4 + 2 + 2
+    response_wire = response + 2 + response * 2 / 256
+    command_wire = command + 2
+    bound = command_wire + response_wire + PROTOCOL_TURN
+    target = bound + BRIDGE_TURN
+    print(f"  READ_BLOCK: {words} words, {payload} data bytes, response {response} content and "
+          f"{response_wire:.0f} wire bytes, command {command} content and {command_wire} wire bytes")
+    print(f"  bound {bound:.0f} clk_usb cycles per block, {USB_BPS * payload / bound / 1e6:.2f} MB/s; "
+          f"target {target:.0f} cycles, {USB_BPS * payload / target / 1e6:.2f} MB/s")
 
     print("\nPAUSE margin (byte times at 1 Gb/s, 8 ns each)")
     cable_ns = 100 * 5.7

@@ -11,6 +11,8 @@ module hvc_bridge_executor (
     input  logic        start,
     input  logic [3:0]  frame_code,
     input  logic [10:0] body_length,
+    input  logic        first_streamed,
+    input  logic [15:0] first_count,
     input  logic        attention,
     output logic        done,
     output logic        attention_reported,
@@ -42,6 +44,7 @@ module hvc_bridge_executor (
 
     output logic        trace_start,
     output logic [15:0] trace_count,
+    output logic        trace_stream,
     output logic        trace_want,
     input  logic        trace_valid,
     input  logic [3:0]  trace_code,
@@ -131,9 +134,10 @@ module hvc_bridge_executor (
     assign trace_start  = state == ACCESS && is_trace_read;
 
     // A block read streams the rest of its words from one trace request.
-    assign trace_count = command == COMMAND_READ_BLOCK ? block_left : 16'd1;
-    assign trace_want  = state == ACCESS_WAIT
-                         || (state == BLOCK_STREAM && emit_left <= 3'd1 && block_done != block_count);
+    assign trace_count  = command == COMMAND_READ_BLOCK ? block_left : 16'd1;
+    assign trace_stream = command == COMMAND_READ_BLOCK;
+    assign trace_want   = state == ACCESS_WAIT
+                          || (state == BLOCK_STREAM && emit_left <= 3'd1 && block_done != block_count);
 
     // ------------------------------------------------------------------------
     // Buffer ports
@@ -197,8 +201,26 @@ module hvc_bridge_executor (
                         body_end      <= 11'd2 + body_length;
                         emit_address  <= '0;
                         result_code   <= frame_code;
-                        if (frame_code == CODE_OK) state <= NEXT;
-                        else                       state <= REFUSE;
+                        if (frame_code != CODE_OK) begin
+                            state <= REFUSE;
+                        end else if (first_streamed) begin
+                            // A leading READ_BLOCK of trace memory already
+                            // streams, so fetch, decode and access are skipped.
+                            // access_address is not needed by the stream and
+                            // is left as it is.
+                            frame_pointer <= 11'd9;
+                            command       <= COMMAND_READ_BLOCK;
+                            access_write  <= 1'b0;
+                            block_count   <= first_count;
+                            block_done    <= '0;
+                            block_code    <= CODE_OK;
+                            command_end   <= 11'd9;
+                            emit_shift    <= {COMMAND_READ_BLOCK, 40'h0};
+                            emit_left     <= 3'd1;
+                            state         <= BLOCK_STREAM;
+                        end else begin
+                            state <= NEXT;
+                        end
                     end
 
                 // whole frame refused: the single response 0x00 and its code

@@ -25,7 +25,12 @@ module hvc_bridge_receiver (
     output logic [7:0]  frame_sequence,
     output logic [10:0] frame_body_length,
     output logic        crc_error,
-    output logic        framing_error
+    output logic        framing_error,
+
+    // leading READ_BLOCK of trace memory in an accepted frame
+    output logic        first_trace_block,
+    output logic [22:0] first_word,
+    output logic [15:0] first_count
 );
 
     localparam logic [7:0] FLAG        = 8'h7E;
@@ -113,6 +118,9 @@ module hvc_bridge_receiver (
     logic        response_overflow;
     logic        field_last;
     logic [11:0] response_size;
+    logic        parse_first;
+    logic        first_is_read_block;
+    logic [47:0] first_fields;
 
     logic        parse_step;
     logic [7:0]  parse_byte;
@@ -149,16 +157,18 @@ module hvc_bridge_receiver (
 
     always_ff @(posedge clock)
         if (reset || (byte_pop && is_flag)) begin
-            parse_state       <= PARSE_CODE;
-            parse_command     <= '0;
-            fields_left       <= '0;
-            count_high        <= '0;
-            data_left         <= '0;
-            parse_error       <= 1'b0;
-            response_total    <= '0;
-            response_overflow <= 1'b0;
-            field_last        <= 1'b0;
-            response_size     <= 12'd2;
+            parse_state         <= PARSE_CODE;
+            parse_command       <= '0;
+            fields_left         <= '0;
+            count_high          <= '0;
+            data_left           <= '0;
+            parse_error         <= 1'b0;
+            response_total      <= '0;
+            response_overflow   <= 1'b0;
+            field_last          <= 1'b0;
+            response_size       <= 12'd2;
+            parse_first         <= 1'b1;
+            first_is_read_block <= 1'b0;
         end else if (parse_step) begin
             count_high    <= parse_byte;
             field_last    <= next_field_last;
@@ -167,6 +177,10 @@ module hvc_bridge_receiver (
             case (parse_state)
                 PARSE_CODE: begin
                     parse_command <= parse_byte;
+                    if (parse_first) begin
+                        first_is_read_block <= parse_byte == COMMAND_READ_BLOCK;
+                        parse_first         <= parse_byte == COMMAND_READ_BLOCK;
+                    end
                     case (parse_byte)
                         COMMAND_READ:        begin fields_left <= 4'd4; parse_state <= PARSE_FIELDS; end
                         COMMAND_WRITE:       begin fields_left <= 4'd8; parse_state <= PARSE_FIELDS; end
@@ -181,6 +195,7 @@ module hvc_bridge_receiver (
                     fields_left <= fields_left - 1'b1;
                     if (fields_left == 1) begin
                         parse_state <= PARSE_CODE;
+                        parse_first <= 1'b0;
                         if (parse_command == COMMAND_READ_BLOCK && block_count > 16'(MAX_READ_WORDS))
                             response_overflow <= 1'b1;
                         if (parse_command == COMMAND_WRITE_BLOCK) begin
@@ -209,6 +224,11 @@ module hvc_bridge_receiver (
                 else                                 response_total    <= response_sum;
             end
         end
+
+    // fields of the first command
+    always_ff @(posedge clock)
+        if (parse_step && parse_first && parse_state == PARSE_FIELDS)
+            first_fields <= {first_fields[39:0], parse_byte};
 
     // ------------------------------------------------------------------------
     // Frame state
@@ -308,6 +328,9 @@ module hvc_bridge_receiver (
             frame_body_length <= '0;
             crc_error         <= 1'b0;
             framing_error     <= 1'b0;
+            first_trace_block <= 1'b0;
+            first_word        <= '0;
+            first_count       <= '0;
         end else begin
             frame_done    <= frame_end;
             crc_error     <= frame_end && verdict_crc;
@@ -316,6 +339,11 @@ module hvc_bridge_receiver (
                 frame_code        <= verdict;
                 frame_sequence    <= sequence_byte;
                 frame_body_length <= count[10:0] - 11'd4;
+                first_trace_block <= first_is_read_block && !parse_first && verdict == CODE_OK
+                                     && first_fields[47:41] == 7'b100_0000 && first_fields[17:16] == 2'b00
+                                     && first_fields[15:0] != 16'd0;
+                first_word        <= first_fields[40:18];
+                first_count       <= first_fields[15:0];
             end
         end
 

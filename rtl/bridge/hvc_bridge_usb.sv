@@ -82,7 +82,9 @@ module hvc_bridge_usb (
     );
 
     assign transmit_room = transmit_count != DEPTH[$clog2(DEPTH):0];
-    assign transmit_idle = transmit_empty && usb_wr_n;
+    // The last byte counts as sent at the edge that moves it, so the receiver
+    // starts on bytes read ahead while the pins turn round.
+    assign transmit_idle = transmit_empty && (usb_wr_n || write_transfer);
 
     // ------------------------------------------------------------------------
     // Pin sequencer
@@ -92,14 +94,18 @@ module hvc_bridge_usb (
     // still fits, counting the byte taken at this edge.
     logic [$clog2(DEPTH):0] receive_count_after;
     logic                   receive_can_continue;
-    logic                   receive_can_open;
+    logic                   transmit_wanted;
+    logic                   write_start;
 
     assign receive_count_after  = receive_count + {{$clog2(DEPTH){1'b0}}, read_transfer}
                                                 - {{$clog2(DEPTH){1'b0}}, receive_pop};
     assign receive_can_continue = receive_count_after < DEPTH[$clog2(DEPTH):0];
-    assign receive_can_open     = receive_count < DEPTH[$clog2(DEPTH):0] - 1'b1;
+    assign transmit_wanted      = !transmit_empty || transmit_active;
 
-    assign transmit_load = mode == WRITE && (usb_wr_n || write_transfer) && !transmit_empty;
+    // OE# is high through the whole IDLE cycle, so a byte waiting there is
+    // driven at once.
+    assign write_start   = mode == IDLE && !transmit_empty;
+    assign transmit_load = (write_start || (mode == WRITE && (usb_wr_n || write_transfer))) && !transmit_empty;
 
     always_ff @(posedge clock)
         if (reset) begin
@@ -114,27 +120,37 @@ module hvc_bridge_usb (
                 // OE# has been high for a whole cycle before the data is driven,
                 // and the data is released a cycle before OE# falls.
                 IDLE:
-                    if (!transmit_empty || transmit_active)
+                    if (write_start) begin
+                        usb_data_drive <= 1'b1;
+                        usb_data_out   <= transmit_next;
+                        usb_wr_n       <= 1'b0;
+                        mode           <= WRITE;
+                    end else if (transmit_active) begin
                         mode <= WRITE;
-                    else if (!usb_rxf_n && receive_can_open) begin
+                    end else if (!usb_rxf_n) begin
                         usb_oe_n <= 1'b0;
                         mode     <= OPEN;
                     end
 
+                // OE# stays low while the receive FIFO is full, because the
+                // receiver drains it and the next byte follows at once.
                 OPEN:
-                    if (usb_rxf_n || !receive_can_continue) begin
+                    if (usb_rxf_n || transmit_wanted) begin
                         usb_oe_n <= 1'b1;
                         mode     <= IDLE;
-                    end else begin
+                    end else if (receive_can_continue) begin
                         usb_rd_n <= 1'b0;
                         mode     <= READ;
                     end
 
                 READ:
-                    if (usb_rxf_n || !receive_can_continue) begin
+                    if (usb_rxf_n || transmit_wanted) begin
                         usb_rd_n <= 1'b1;
                         usb_oe_n <= 1'b1;
                         mode     <= IDLE;
+                    end else if (!receive_can_continue) begin
+                        usb_rd_n <= 1'b1;
+                        mode     <= OPEN;
                     end
 
                 WRITE: begin

@@ -36,6 +36,7 @@ module hvc_host_bridge (
     input  logic [31:0] readout_word_data,
     output logic        readout_word_take,
     input  logic        readout_ready,
+    input  logic        readout_written,
 
     // domain resets
     input  logic [6:0]  domain_ready,
@@ -126,6 +127,9 @@ module hvc_host_bridge (
     logic        in_frame;
     logic        crc_error;
     logic        framing_error;
+    logic        first_trace_block;
+    logic [22:0] first_word;
+    logic [15:0] first_count;
     logic        execute_done;
     logic        attention_reported;
     logic        attention_previous;
@@ -200,7 +204,10 @@ module hvc_host_bridge (
         .frame_sequence    (frame_sequence),
         .frame_body_length (frame_body_length),
         .crc_error         (crc_error),
-        .framing_error     (framing_error)
+        .framing_error     (framing_error),
+        .first_trace_block (first_trace_block),
+        .first_word        (first_word),
+        .first_count       (first_count)
     );
 
     hvc_ram_sdp #(
@@ -238,11 +245,26 @@ module hvc_host_bridge (
     logic [31:0] access_read_data;
     logic        trace_start;
     logic [15:0] trace_count;
+    logic        trace_stream;
     logic        trace_want;
     logic        trace_valid;
     logic [3:0]  trace_code;
     logic [31:0] trace_data;
     logic [31:0] timeout;
+
+    // A frame that leads with a block read of trace memory starts its stream
+    // as the frame is accepted, and the executor goes straight to streaming.
+    // A count of 0 never starts a stream and is left to the executor.
+    logic        trace_idle;
+    logic        early_start;
+    logic        stream_start;
+    logic [22:0] stream_word;
+    logic [15:0] stream_count;
+
+    assign early_start  = frame_done && first_trace_block && trace_idle;
+    assign stream_start = early_start || trace_start;
+    assign stream_word  = early_start ? first_word : access_address[24:2];
+    assign stream_count = early_start ? first_count : trace_count;
 
     hvc_bridge_executor executor (
         .clock              (usb_clock),
@@ -250,6 +272,8 @@ module hvc_host_bridge (
         .start              (frame_done),
         .frame_code         (frame_code),
         .body_length        (frame_body_length),
+        .first_streamed     (early_start),
+        .first_count        (first_count),
         .attention          (attention_synced),
         .done               (execute_done),
         .attention_reported (attention_reported),
@@ -272,6 +296,7 @@ module hvc_host_bridge (
         .bus_read_data      (access_read_data),
         .trace_start        (trace_start),
         .trace_count        (trace_count),
+        .trace_stream       (trace_stream),
         .trace_want         (trace_want),
         .trace_valid        (trace_valid),
         .trace_code         (trace_code),
@@ -320,9 +345,11 @@ module hvc_host_bridge (
     hvc_bridge_trace trace (
         .clock         (usb_clock),
         .reset         (usb_reset),
-        .start         (trace_start),
-        .word          (access_address[24:2]),
-        .count         (trace_count),
+        .idle          (trace_idle),
+        .start         (stream_start),
+        .word          (stream_word),
+        .count         (stream_count),
+        .stream        (early_start || trace_stream),
         .timeout       (timeout),
         .want          (trace_want),
         .result_valid  (trace_valid),
@@ -335,7 +362,8 @@ module hvc_host_bridge (
         .word_valid    (readout_word_valid),
         .word_data     (readout_word_data),
         .word_take     (readout_word_take),
-        .ready         (readout_ready)
+        .ready         (readout_ready),
+        .written       (readout_written)
     );
 
     // ------------------------------------------------------------------------

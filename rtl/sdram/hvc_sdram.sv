@@ -32,6 +32,7 @@ module hvc_sdram #(
     output logic [31:0]  readout_word_data,
     input  logic         readout_word_take,
     output logic         readout_ready,
+    output logic         readout_written,
 
     // register port, clk_core
     input  logic         register_select,
@@ -129,6 +130,7 @@ module hvc_sdram #(
     logic [35:0] usb_fifo_data;
     logic        usb_fifo_take;
     logic        usb_initialized;
+    logic        usb_write_parity;
 
     logic        fifo_ready;
     logic        fifo_clear;
@@ -157,7 +159,9 @@ module hvc_sdram #(
         .fifo_valid      (usb_fifo_valid),
         .fifo_data       (usb_fifo_data),
         .fifo_take       (usb_fifo_take),
-        .initialized     (usb_initialized)
+        .initialized     (usb_initialized),
+        .write_parity    (usb_write_parity),
+        .written         (readout_written)
     );
 
     hvc_port_handshake #(
@@ -266,6 +270,14 @@ module hvc_sdram #(
     );
 
     assign snapshot = {readout_busy, initialized, write_bursts, read_bursts, refreshes, activates};
+
+    // The counter's low bit toggles with every trace write burst, and bursts
+    // are at least seven clk_mem cycles apart, so no toggle is missed.
+    hvc_sync write_parity_sync (
+        .clock    (clk_usb),
+        .data_in  (write_bursts[0]),
+        .data_out (usb_write_parity)
+    );
 
     hvc_sdram_pins pins (
         .clock       (clk_mem),

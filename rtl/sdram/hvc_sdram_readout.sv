@@ -28,7 +28,11 @@ module hvc_sdram_readout (
     input  logic [35:0] fifo_data,
     output logic        fifo_take,
 
-    input  logic        initialized
+    input  logic        initialized,
+
+    // a trace write burst was issued
+    input  logic        write_parity,
+    output logic        written
 );
 
     // Each request carries a new tag, and words of an abandoned request,
@@ -46,6 +50,14 @@ module hvc_sdram_readout (
     always_ff @(posedge clock or posedge reset)
         if (reset)                tag <= '0;
         else if (handshake_valid) tag <= next_tag;
+
+    logic parity_seen;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) parity_seen <= 1'b0;
+        else       parity_seen <= write_parity;
+
+    assign written = write_parity != parity_seen;
 
     assign stale      = fifo_data[35:32] != tag;
     assign word_valid = fifo_valid && !stale && ready;

@@ -476,6 +476,7 @@ module hvc_top #(
     logic [31:0] readout_word_data;
     logic        readout_word_take;
     logic        readout_ready;
+    logic        readout_written;
 
     hvc_host_bridge host_bridge (
         .usb_clock             (usb_clkout),
@@ -504,6 +505,7 @@ module hvc_top #(
         .readout_word_data     (readout_word_data),
         .readout_word_take     (readout_word_take),
         .readout_ready         (readout_ready),
+        .readout_written       (readout_written),
         .domain_ready          (domain_ready),
         .reset_toggle          (reset_toggle),
         .attention_in          (attention)
@@ -572,6 +574,7 @@ module hvc_top #(
         .readout_word_data     (readout_word_data),
         .readout_word_take     (readout_word_take),
         .readout_ready         (readout_ready),
+        .readout_written       (readout_written),
         .register_select       (register_select[25]),
         .register_write        (register_write),
         .register_address      (register_address),

@@ -672,8 +672,8 @@ def trace_memory_reset():
 def trace_readout_rate():
     case = Case("trace_readout_rate", "Trace memory read in 510-word blocks with the USB FIFO always ready",
                 "reference")
-    # three full READ_BLOCK responses of pseudo-random words
-    case.directives = ["readout 1530 59.2", "budget_us 2000"]
+    # eight full READ_BLOCK responses of pseudo-random words
+    case.directives = ["readout 4080", "budget_us 2000"]
     return case
 
 

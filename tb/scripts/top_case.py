@@ -49,9 +49,10 @@ comments:
                                         armed, TRACE_TRIGGER and
                                         TRACE_POST_COUNT as given; the ring is
                                         read back and compared at the end
-  #@ readout WORDS MB_PER_S             WORDS of known trace memory read back
+  #@ readout WORDS                      WORDS of known trace memory read back
                                         in blocks of 510 words with the USB
-                                        FIFO always ready, at MB_PER_S or more
+                                        FIFO always ready; the blocks after the
+                                        first must reach the readout target
   #@ trace_readout BLOCK_WORDS          with trace: the host reads trace memory
                                         in BLOCK_WORDS-word blocks from the
                                         start of the traffic until egress
@@ -501,11 +502,11 @@ def parse_directives(stim):
             if trigger & ~0x7F_1F0F or not 0 <= post < 1 << 21:
                 raise StimError(f"{where}: trace trigger or post count out of range")
             result["trace"] = (trigger, post)
-        elif kind == "readout" and len(rest) == 2:
-            words_read, rate = int(rest[0], 0), float(rest[1])
-            if not 0 < words_read <= 1 << 23:
+        elif kind == "readout" and len(rest) == 1:
+            words_read = int(rest[0], 0)
+            if not 3 * 510 <= words_read <= 1 << 23:
                 raise StimError(f"{where}: readout of {words_read} words")
-            result["readout"] = (words_read, rate)
+            result["readout"] = words_read
         elif kind == "trace_readout" and len(rest) == 1:
             block = int(rest[0], 0)
             if not 0 < block <= 510:
@@ -663,7 +664,7 @@ def write_settings(stim, prefix, directives, args):
     if directives["trace"]:
         lines.append("trace_capture 0x{:08x} {}".format(*directives["trace"]))
     if directives["readout"]:
-        lines.append("readout {} {:.3f}".format(*directives["readout"]))
+        lines.append(f"readout {directives['readout']}")
     if directives["trace_readout"]:
         lines.append(f"trace_readout {directives['trace_readout']}")
     prefix.with_name(f"{prefix.name}.case").write_text("\n".join(lines) + "\n")

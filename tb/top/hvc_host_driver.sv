@@ -520,6 +520,8 @@ module hvc_host_driver (
     // its opening flag to its closing flag, while a measurement is open. A
     // flag may close one frame and open the next. The measurement starts with
     // the first host byte taken by the bridge, and host bytes are counted apart.
+    // At every closing flag the edge, the frame's bytes and the host bytes
+    // taken so far are kept.
     longint usb_edges;
     longint frame_open_edge;
     int     frame_wire_bytes;
@@ -530,6 +532,9 @@ module hvc_host_driver (
     longint measured_first_edge;
     longint measured_last_edge;
     longint measured_host_bytes;
+    longint closing_edges [$];
+    int     closing_frame_bytes [$];
+    longint closing_host_bytes [$];
 
     initial begin
         usb_edges        = 0;
@@ -546,6 +551,9 @@ module hvc_host_driver (
         measured_first_edge = -1;
         measured_last_edge  = -1;
         measured_host_bytes = 0;
+        closing_edges.delete();
+        closing_frame_bytes.delete();
+        closing_host_bytes.delete();
     endfunction
 
     function automatic void stop_measure();
@@ -568,6 +576,9 @@ module hvc_host_driver (
                     if (measured_first_edge < 0)
                         measured_first_edge = frame_open_edge;
                     measured_last_edge = usb_edges;
+                    closing_edges.push_back(usb_edges);
+                    closing_frame_bytes.push_back(frame_wire_bytes + 1);
+                    closing_host_bytes.push_back(measured_host_bytes);
                 end
                 frame_open_edge  = usb_edges;
                 frame_wire_bytes = 1;

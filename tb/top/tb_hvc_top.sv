@@ -69,6 +69,11 @@ module tb_hvc_top;
     localparam int          MARKER_RECORDS = 8;
     localparam logic [15:0] MARKER         = 16'hA55A;
 
+    // idle clk_usb cycles per block read: OE# ahead of RD#, and the bridge's
+    // release of the data pins on each change of direction (section 10.6)
+    localparam int          PROTOCOL_TURN  = 1;
+    localparam int          BRIDGE_TURN    = 2;
+
     // ------------------------------------------------------------------------
     // Pins
     // ------------------------------------------------------------------------
@@ -291,7 +296,6 @@ module tb_hvc_top;
     int          trace_trigger_sequence;
     string       trace_expected [4][$];
     int          readout_words;
-    real         readout_rate;
     int          trace_readout_block;
 
     // ------------------------------------------------------------------------
@@ -471,10 +475,7 @@ module tb_hvc_top;
                     trace_trigger_setting = 32'(number(words[1]));
                     trace_post_count      = int'(number(words[2]));
                 end
-                "readout": begin
-                    readout_words = int'(number(words[1]));
-                    readout_rate  = words[2].atoreal();
-                end
+                "readout": readout_words = int'(number(words[1]));
                 "trace_readout": trace_readout_block = int'(number(words[1]));
                 "mdio": begin
                     if (words.size() != 6)
@@ -1890,32 +1891,46 @@ module tb_hvc_top;
     // Readout rate
     // ------------------------------------------------------------------------
 
-    // The rate counts trace bytes from the first command byte taken by the
-    // bridge to the last response's closing flag. The cycles that carry the
-    // host's command bytes are left out, because section 10.6 derives the
-    // rate from the response frames alone.
+    // The first block waits for its first SDRAM word, and the last has no
+    // command behind it to read while its own frame is checked, so the rate
+    // is checked from the closing flag of the first response to that of the
+    // last but one. In that span every block needs its command and response
+    // bytes and the idle cycles of its two changes of direction (section
+    // 10.6). The device model's read and write pauses stand for USB packets
+    // and are off while the case measures, because the case runs with the USB
+    // FIFO always ready.
     task automatic check_readout();
         logic [31:0] words [$];
-        int          saved_pause;
+        int          saved_read_pause;
+        int          saved_write_pause;
         int          frames;
+        int          blocks;
         int          wrong;
         longint      payload;
-        real         frame_rate;
-        real         line_rate;
-        real         stream_rate;
-        real         rate;
         longint      span;
+        longint      inner_payload;
+        longint      inner_cycles;
+        longint      inner_bytes;
+        longint      bound_cycles;
+        longint      target_cycles;
+        real         stream_rate;
+        real         inner_rate;
+        real         bound_rate;
+        real         target_rate;
         bit          ok;
 
-        frames      = (readout_words + BLOCK_WORDS - 1) / BLOCK_WORDS;
-        saved_pause = host.device.write_pause;
+        frames            = (readout_words + BLOCK_WORDS - 1) / BLOCK_WORDS;
+        saved_read_pause  = host.device.read_pause;
+        saved_write_pause = host.device.write_pause;
+        host.device.read_pause  = 0;
         host.device.write_pause = 0;
         host.acquire();
         host.start_measure();
         host.read_stream(TRACE_MEMORY, readout_words, BLOCK_WORDS, words, ok);
         host.stop_measure();
         host.release_link();
-        host.device.write_pause = saved_pause;
+        host.device.read_pause  = saved_read_pause;
+        host.device.write_pause = saved_write_pause;
         if (!ok) begin
             fail("readout: the block reads of trace memory failed");
             return;
@@ -1927,27 +1942,41 @@ module tb_hvc_top;
                 if (wrong++ < 4)
                     fail($sformatf("readout: word %0d reads 0x%08h, expected 0x%08h", i, words[i], readout_word(i)));
             end
-        if (host.measured_frames != frames || host.measured_cycles == 0) begin
-            fail($sformatf("readout: %0d response frames measured, expected %0d", host.measured_frames, frames));
+        if (frames < 3 || host.measured_frames != frames || host.closing_edges.size() != frames) begin
+            fail($sformatf("readout: %0d response frames measured, expected %0d and at least 3",
+                           host.measured_frames, frames));
             return;
         end
 
-        // 60 clk_usb cycles per microsecond
+        // whole stream, 60 clk_usb cycles per microsecond
         payload     = 4 * longint'(words.size());
-        frame_rate  = real'(payload) * 60.0 / real'(host.measured_cycles);
-        line_rate   = real'(payload) * 60.0 / real'(host.measured_wire_bytes);
         span        = host.measured_last_edge - host.measured_first_edge + 1;
         stream_rate = real'(payload) * 60.0 / real'(span);
-        rate        = real'(payload) * 60.0 / real'(span - host.measured_host_bytes);
-        $display("readout: %0d words in %0d frames, %0d response bytes in %0d cycles, %0d host bytes, %0d cycles in all",
-                 words.size(), frames, host.measured_wire_bytes, host.measured_cycles, host.measured_host_bytes,
-                 span);
-        $display("readout rate %0.2f MB/s without the host bytes, %0.2f MB/s end to end, %0.2f MB/s inside the frames, %0.2f MB/s at one byte per cycle",
-                 rate, stream_rate, frame_rate, line_rate);
-        if (line_rate < readout_rate)
-            fail($sformatf("readout: the data allows only %0.2f MB/s at one byte per cycle", line_rate));
-        if (rate < readout_rate)
-            fail($sformatf("readout: %0.2f MB/s of trace data, below %0.1f MB/s", rate, readout_rate));
+        $display("readout: %0d words in %0d frames, %0d response bytes and %0d host bytes in %0d cycles, %0.2f MB/s",
+                 words.size(), frames, host.measured_wire_bytes, host.measured_host_bytes, span, stream_rate);
+
+        // blocks between the first and the last, all of them full
+        blocks        = frames - 2;
+        inner_payload = 4 * longint'(blocks) * BLOCK_WORDS;
+        inner_cycles  = host.closing_edges[frames - 2] - host.closing_edges[0];
+        inner_bytes   = host.closing_host_bytes[frames - 2] - host.closing_host_bytes[0];
+        for (int f = 1; f <= blocks; f++)
+            inner_bytes += longint'(host.closing_frame_bytes[f]);
+        bound_cycles  = inner_bytes + longint'(blocks) * PROTOCOL_TURN;
+        target_cycles = bound_cycles + longint'(blocks) * BRIDGE_TURN;
+        inner_rate    = real'(inner_payload) * 60.0 / real'(inner_cycles);
+        bound_rate    = real'(inner_payload) * 60.0 / real'(bound_cycles);
+        target_rate   = real'(inner_payload) * 60.0 / real'(target_cycles);
+        $display("readout: first block %0d cycles, last block %0d cycles, both with their commands",
+                 host.closing_edges[0] - host.measured_first_edge + 1,
+                 host.closing_edges[frames - 1] - host.closing_edges[frames - 2]);
+        $display("readout: blocks 2 to %0d, %0d bytes on the pins in %0d cycles against %0d (target) and %0d (bound)",
+                 frames - 1, inner_bytes, inner_cycles, target_cycles, bound_cycles);
+        $display("readout rate %0.2f MB/s in blocks 2 to %0d, target %0.2f MB/s, bound %0.2f MB/s",
+                 inner_rate, frames - 1, target_rate, bound_rate);
+        if (inner_cycles > target_cycles)
+            fail($sformatf("readout: %0.2f MB/s of trace data in blocks 2 to %0d, below the target of %0.2f MB/s (%0d cycles for %0d)",
+                           inner_rate, frames - 1, target_rate, inner_cycles, target_cycles));
     endtask
 
     // ------------------------------------------------------------------------

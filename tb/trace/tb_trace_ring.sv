@@ -203,6 +203,7 @@ module tb_trace_ring;
         .readout_word_data     (),
         .readout_word_take     (1'b0),
         .readout_ready         (),
+        .readout_written       (),
         .register_select       (register_select[UNIT_SDRAM]),
         .register_write        (register_write),
         .register_address      (register_address),

@@ -339,3 +339,105 @@ not timed. A bounded equivalence check in yosys did not finish within 25
 minutes at 24 cycles and was dropped, so the equivalence rests on the argument
 above and the lockstep runs. Coverage, the netlist smoke test and the
 four-state reset run were not repeated.
+
+## 9. Readout against the protocol bound
+
+The specification quoted 59.2 MB/s of trace data, which counted the response
+frames alone. The data pins also carry each READ_BLOCK command frame, so the
+bound is 58.85 MB/s and the bridge's target 58.79 MB/s for random data
+(specification, section 10.6). One 510-word block was traced cycle by cycle in
+the top-level testbench. The cycles went to the following causes.
+
+- The executor fetched and decoded the command from the frame buffer before it
+  asked for the first word, 15 cycles after the frame was accepted.
+- The first SDRAM word then took about 22 cycles to reach the pins (request
+  handshake, ACTIVE, READ, capture, readout FIFO, response pipeline).
+- The pin sequencer spent a cycle in IDLE before it drove a waiting byte. OE#
+  fell only once the receive FIFO had drained to two bytes, and the receiver
+  started on the bytes read ahead one cycle after the last byte had left.
+
+The receiver now keeps the fields of a leading READ_BLOCK. When the frame is
+accepted and that command reads trace memory, hvc_host_bridge starts the trace
+stream at once and the executor goes straight to streaming. A READ_BLOCK that
+follows no trace write asks for the rest of trace memory, up to 65,535 words,
+so the readout FIFO fills beyond the block. The next block continues that
+request when it starts at the next word and no trace write has been issued,
+which the SDRAM controller reports through the low bit of its write burst
+count on a two-flop synchronizer. A write issued before the closing flag of a
+frame is read shows at most three edges later, and the frame is accepted two
+edges after that flag, so a continued block checks for one more cycle before
+it takes a word. The pin sequencer drives a waiting byte from IDLE, keeps OE#
+low while the receive FIFO is full, and the last byte of a response counts as
+sent at the edge that moves it.
+
+The figures of block 2 of trace_readout_rate are given in the following table.
+The first column is commit ea59096, the second this change.
+
+| Figure (clk_usb cycles)                        | ea59096 | Change |
+|------------------------------------------------|---------|--------|
+| Closing flag of the command to frame accepted  | 2       | 2      |
+| Closing flag to the first data byte            | 42      | 9      |
+| Idle cycles inside the response frame          | 31      | 0      |
+| Idle cycles between the frames                 | 7       | 3      |
+| Cycles lost per block beyond the bytes         | 38      | 3      |
+| First block, closing flag to first data byte   | 39      | 24     |
+
+The case now reads eight blocks. Blocks 2 to 7 took 12,489 cycles for 12,471
+bytes on the pins, against 12,489 for the target and 12,477 for the bound:
+
+```
+readout: 4080 words in 8 frames, 16527 response bytes and 104 host bytes in 16671 cycles, 58.74 MB/s
+readout: blocks 2 to 7, 12471 bytes on the pins in 12489 cycles against 12489 (target) and 12477 (bound)
+readout rate 58.80 MB/s in blocks 2 to 7, target 58.80 MB/s, bound 58.86 MB/s
+```
+
+The check failed on two bad inputs, once with the continuation switched off
+(57.89 MB/s, 12,687 cycles) and once with the bridge's idle cycles set to 1
+per block (target 58.83 MB/s, 12,489 cycles for 12,483). With the continuation
+off every block also waits for the 28 words left of the open request to be
+dropped, which costs about 33 cycles per block.
+
+A scratch testbench (not committed) ran hvc_bridge_trace against hvc_sdram and
+the SDRAM model. Four sequential blocks used one request. A record written
+between two blocks was read new, with a second request. In a sweep of 21
+records put from 6 clk_usb cycles after to 14 cycles before the start of a
+continued block, every record whose WRITE was issued more than two cycles
+before the start was read new, and so were those from 21 ns ahead. A memory reset between two blocks closed the open
+request. The testbench failed with the continuation ignoring earlier writes
+(49 errors) and with the extra cycle's check removed (4 stale words at a write
+34 ns ahead of the start).
+
+The unit was synthesized and placed with the commands of section 2, with
+`--threads 1`, on seeds 1 to 3. The figures are given in the following table.
+
+| Figure                              | ea59096                   | Change                   |
+|-------------------------------------|---------------------------|--------------------------|
+| LUT4 (yosys)                        | 1,653                     | 1,796                    |
+| CCU2C (yosys)                       | 230                       | 258                      |
+| TRELLIS_FF                          | 1,000                     | 1,134                    |
+| TRELLIS_COMB (nextpnr)              | 2,243                     | 2,454                    |
+| Fmax after routing, seeds 1, 2, 3   | 100.99, 105.03, 108.42 MHz | 103.37, 96.14, 92.35 MHz |
+
+All seeds meet the 80 MHz target. The top path of seeds 2 and 3 is still the
+one of section 3, from the response buffer EBR into the transmit FIFO. On seed
+1 it runs from the trace unit's word count to the executor's state enable:
+
+```
+Info:   clk-to-q  0.46  0.46 Source trace.left_TRELLIS_FF_Q_13.Q
+...
+Info:      setup  0.00  9.67 Source executor.state_TRELLIS_FF_Q_3.CE
+Info: Max frequency for clock 'usb_clock': 103.37 MHz (PASS at 80.00 MHz)
+```
+
+A first version loaded the command's address into the executor as well and
+took the stream start through the frame code and the address decode. It came
+to 2,041 LUT4 and 86.36 MHz on seed 1, with the top path from the frame code
+to the request count, so the start decision is now a flag that the receiver
+registers with the frame code.
+
+The SDRAM controller gained the synchronizer and one clk_usb flop, and its
+out-of-context run of runs/trace-ooc.md was not repeated, because its stand-in
+files are not in the repository. The whole design was not placed and routed.
+The new crossing is listed in the clock and reset plan. A block that follows a
+trace write still waits for its first word, so readout during a capture stays
+below the target.
