@@ -79,7 +79,7 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 34 of 34 pass | `bash tb/run_top.sh --jobs 3`, ea59096 with the streamed trace readout; 33 of 34 in the top_tb suite of `make test`, clean clone of 5723519 |
+| Top-level CI set against the reference model | 34 of 34 pass | `bash tb/run_top.sh --jobs 3`, 3f3c58f; 33 of 34 in the top_tb suite of `make test`, clean clone of 5723519 |
 | `make test` from a clean clone with an empty HOME | 421 passed, 0 failed, 8 known misses | commit 5723519, 17 minutes 0 seconds, most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
@@ -100,7 +100,7 @@ commands and report excerpts.
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | met on seeds 1 and 2 | 68.24 MHz on seed 1 and 67.49 MHz on seed 2, routed, 22,672 LUT4, 1,196 CCU2C, 274 DPR16X4 (26,160 LUT equivalents), 13,453 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 11, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 95f7246); 53.76 and 51.55 MHz on the first revised RTL (4a91c12, section 8) |
 | Trace at 64-byte line rate with host readout (DR-12) | pass, no record lost | 1,800 records written and 0 lost on cases trace_readout_64 and trace_readout_64_overload (refresh every 40 cycles), readout at 53.95 and 26.97 MB/s while the traffic ran; a readout-first sequencer loses 382 records on the second and fails (top_tb suite, commit 20ed90b) |
-| Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.74 MB/s over all eight blocks; case trace_readout_rate, `bash tb/run_top.sh --case trace_readout_rate`, ea59096 with the streamed trace readout |
+| Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.74 MB/s over all eight blocks; case trace_readout_rate, `bash tb/run_top.sh --case trace_readout_rate`, 3f3c58f |
 | Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit 7595ed8 (58,861 TRELLIS_COMB, 70 %) place with one port region per side; router2 had 13,125 and 13,628 overused wires at passes 71 and 63 when it was stopped, flat from pass 40 (runs/full-size-routed.md section 15); with the former per-port regions the placement did not finish (sections 14 and 15); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
 | Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
