@@ -568,6 +568,17 @@ coprocessor 22,566 LUT4 and 1,234 CCU2C and 68.09 MHz on seed 1. The region
 for the SDRAM and bridge gave more overuse and lower receive and transmit
 estimates, so it was not kept either.
 
+clk_tx stays near 90 MHz against 125 MHz with every floorplan here. In the
+placement of ln_grid the longest clk_tx net is the transmit reset, from the
+domain's reset flop at (110, 23) to the port flops of ports 0 and 1 at (12,
+53), 128 tiles apart by Manhattan distance, where the next longest clk_tx net
+spans 45 tiles. Each port's own reset flop does not shorten that route while
+the reset control sits at one side of the device. A placement with the reset control held
+in a region of x 58 to 68 and y 30 to 40 did not finish strict legalisation
+within 25 minutes and was stopped. A second register stage on each port's
+transmit reset, with the ready level moved to match, would split the route,
+and was not made.
+
 runs/full-size-placement-lane-regions-s1.png shows the placement of ln_grid,
 which a placement-only run with the committed floorplan repeated with the
 same estimates.
