@@ -533,10 +533,10 @@ arrangements. The overused wires are given in the following table.
 
 | Run | Floorplan | Seed | Pass 4 | Pass 8 | Pass 16 | Pass 32 | Pass 48 | Pass 64 | Best |
 |---|---|---|---|---|---|---|---|---|---|
-| st1 | side | 1 | 28,278 | 19,784 | 14,427 | 11,693 | 10,901 | 10,517 | 10,317 at 84 |
+| st1 | side | 1 | 28,278 | 19,784 | 14,427 | 11,693 | 10,901 | 10,517 | 10,317 at 84, stopped at 85 |
 | st2 | side | 2 | 33,980 | 24,652 | 19,267 | 16,297 | | | stopped at 35 |
-| ln_grid | side and lane ring | 1 | 29,580 | 19,270 | 13,489 | 10,597 | 9,387 | 8,418 | 8,418 at 64 |
-| ln_grid2 | side and lane ring | 2 | 29,345 | 20,042 | 13,589 | 10,430 | 9,391 | | |
+| ln_grid | side and lane ring | 1 | 29,580 | 19,270 | 13,489 | 10,597 | 9,387 | 8,418 | 8,373 at 122, stopped at 125 |
+| ln_grid2 | side and lane ring | 2 | 29,345 | 20,042 | 13,589 | 10,430 | 9,391 | 8,562 | 8,072 at 95, stopped at 106 |
 | ln_top | lane ring and a region for the SDRAM, bridge and record FIFO (x 40 to 124, y 1 to 23) | 1 | 30,099 | 20,005 | 13,900 | 11,035 | | | stopped at 35 |
 | ln_strips | side and eight lane strips, 15 by 51 tiles, lanes 0, 7, 1, 6, 2, 5, 3, 4 | 1 | | | | | | | 21,835 at pass 9, stopped |
 | excl | lanes in strips at y 71 to 94, every other cell at y 0 to 70 | 1 | | | | | | | strict legalisation not finished after about 20 min, stopped |
