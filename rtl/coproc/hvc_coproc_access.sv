@@ -301,11 +301,18 @@ module hvc_coproc_access
                 reserved_next[p]    = 1'b1;
                 freed_count_next[p] = p < 4 ? 3'd4 : 3'd1;
             end
-            freed_next[p] = reserved_next[p] && freed_count_next[p] == 3'd1;
         end
 
+    // The next freed and starved flags depend on the late taken ports only
+    // through a final AND, and the kept terms hold the mapper to that form.
+    (* keep *) logic [7:0] freeing;
+    (* keep *) logic [7:0] starving;
+
     for (genvar p = 0; p < PORTS; p++) begin : starved_port
-        assign starved_next[p] = waited_next[p][3];
+        assign freeing[p]      = empty_grant && reserve[p] ? p >= 4 : reserved[p] && freed_count[p] == 3'd2;
+        assign starving[p]     = port_offered[p] && (starved[p] || waited[p] == 4'd7);
+        assign freed_next[p]   = freeing[p] && !taken[p];
+        assign starved_next[p] = starving[p] && !taken[p];
     end
 
     always_ff @(posedge clock)

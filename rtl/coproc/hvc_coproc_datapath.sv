@@ -64,13 +64,19 @@ module hvc_coproc_datapath (
     logic [7:0][6:0]  lane_row;
     logic [7:0][1:0]  lane_check;
     logic [7:0][15:0] lane_moved;
-    logic [7:0][15:0] lane_inserted;
-    logic [7:0][15:0] lane_modified;
-    logic [7:0][15:0] lane_extracted;
+    logic [7:0][15:0] lane_picked;
     logic             move_up;
     logic [2:0]       move_shift;
+    logic             patch_insert;
+    logic             patch_modify;
     logic [7:0][1:0]  lane_corrected;
     logic [7:0][1:0]  lane_uncorrectable;
+    logic [7:0]       field_lanes;
+    logic [1:0][7:0]  path_serving;
+    logic [7:0]       served_lanes;
+    logic [7:0]       served_halves;
+
+    assign served_lanes = path_serving[0] | path_serving[1];
 
     logic             request_valid;
     logic             request_second;
@@ -100,6 +106,8 @@ module hvc_coproc_datapath (
         .slot_first_word         (slot_first_word),
         .slot_read_lanes         (slot_read_lanes),
         .slot_write_lanes        (slot_write_lanes),
+        .served_lanes            (served_lanes),
+        .served_halves           (served_halves),
         .lane_read               (lane_read),
         .lane_write              (lane_write),
         .lane_row                (lane_row),
@@ -113,11 +121,12 @@ module hvc_coproc_datapath (
         .request_value           (request_value),
         .lane_check              (lane_check),
         .lane_moved              (lane_moved),
-        .lane_inserted           (lane_inserted),
-        .lane_modified           (lane_modified),
-        .lane_extracted          (lane_extracted),
+        .lane_picked             (lane_picked),
         .move_up                 (move_up),
         .move_shift              (move_shift),
+        .patch_insert            (patch_insert),
+        .patch_modify            (patch_modify),
+        .field_lanes             (field_lanes),
         .lane_corrected          (lane_corrected),
         .lane_uncorrectable      (lane_uncorrectable),
         .ecc_valid               (ecc_valid),
@@ -134,7 +143,7 @@ module hvc_coproc_datapath (
 
     logic [63:0]       value_pattern;
     logic [63:0]       mask_pattern;
-    logic [7:0][63:0]  field_words;
+    logic [7:0][63:0]  sent_words;
 
     hvc_coproc_field field (
         .clock           (clock),
@@ -156,7 +165,8 @@ module hvc_coproc_datapath (
         .request_value   (request_value),
         .value_pattern   (value_pattern),
         .mask_pattern    (mask_pattern),
-        .field_words     (field_words),
+        .field_lanes     (field_lanes),
+        .sent_words      (sent_words),
         .field_valid     (field_valid),
         .field_engine    (field_engine),
         .field_thread    (field_thread),
@@ -170,7 +180,6 @@ module hvc_coproc_datapath (
     // Lane b takes the upper half of lane b - 1 and the lower half of lane
     // b + 1, modulo 8, for its moves.
     logic [7:0][127:0] words;
-    logic [7:0][63:0]  served_data;
     logic [7:0]        served_corrected;
     logic [7:0]        served_uncorrectable;
 
@@ -188,22 +197,22 @@ module hvc_coproc_datapath (
             .access_write_row      (access_write_row[b]),
             .access_write_half     (access_write_half[b]),
             .access_write_codeword (access_write_codeword[b]),
-            .served_data           (served_data[b]),
+            .served_half           (served_halves[b]),
             .served_corrected      (served_corrected[b]),
             .served_uncorrectable  (served_uncorrectable[b]),
             .check                 (lane_check[b]),
             .moved                 (lane_moved[b]),
-            .inserted              (lane_inserted[b]),
-            .modified              (lane_modified[b]),
-            .extracted             (lane_extracted[b]),
+            .picked                (lane_picked[b]),
             .move_up               (move_up),
             .move_shift            (move_shift),
+            .patch_insert          (patch_insert),
+            .patch_modify          (patch_modify),
             .value_pattern         (value_pattern),
             .mask_pattern          (mask_pattern),
             .corrected             (lane_corrected[b]),
             .uncorrectable         (lane_uncorrectable[b]),
             .word                  (words[b]),
-            .field_word            (field_words[b]),
+            .sent_word             (sent_words[b]),
             .below_word            (words[(b + 7) % 8][63:0]),
             .above_word            (words[(b + 1) % 8][127:64])
         );
@@ -221,9 +230,10 @@ module hvc_coproc_datapath (
             .reset                (reset),
             .access_read_enable   (access_read_enable),
             .access_read_path     (access_read_path),
-            .served_data          (served_data),
             .served_corrected     (served_corrected),
             .served_uncorrectable (served_uncorrectable),
+            .sent_words           (sent_words),
+            .serving              (path_serving[q]),
             .read_data            (path_read_data[q]),
             .read_corrected       (path_read_corrected[q]),
             .read_uncorrectable   (path_read_uncorrectable[q])

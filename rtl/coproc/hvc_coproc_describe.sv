@@ -38,81 +38,82 @@ module hvc_coproc_describe
     assign responds = code == CODE_EXTRACT || code == CODE_LENGTH || code == CODE_RELEASE;
 
     // ------------------------------------------------------------------------
-    // Bit field
-    // ------------------------------------------------------------------------
-
-    logic       field_refused;
-    logic [7:0] field_first_byte;
-    logic [7:0] field_last_byte;
-
-    // o + w > 8L holds when the field's last byte is at or beyond L.
-    assign field_refused    = sums.field_last >= length;
-    assign field_first_byte = start + offset[10:3];
-    assign field_last_byte  = start + sums.field_last[7:0];
-
-    // ------------------------------------------------------------------------
-    // Insert and delete
+    // Range check
     // ------------------------------------------------------------------------
 
     logic [7:0] place;
     logic [2:0] bytes_less;
-    logic [8:0] bytes;
+    logic [8:0] back_end;
+    logic       field_refused;
     logic       edit_refused;
     logic       edit_front;
-    logic [7:0] front_first;
-    logic [7:0] back_first;
-    logic [7:0] front_last;
-    logic [7:0] back_last;
-    logic [7:0] edit_first_byte;
-    logic [7:0] edit_last_byte;
 
     assign place      = offset[7:0];
     assign bytes_less = size[2:0];
-    assign bytes      = 9'(bytes_less) + 9'd1;
 
-    // Offset bits 10:8 are the upper bits of a byte offset, so an edit with
-    // any of them set is refused.
-    assign edit_refused = offset[10:8] != '0 ||
-                          (insert ? 9'(place) > length || length + 9'(bytes_less) > 9'd255
-                                  : sums.place_last >= length);
-    assign edit_front   = sums.front_limit <= 10'(length);
+    // L + n - 1 for an insert and L - 1 for a delete.  Bit 8 of the insert
+    // sum is the 9-bit overflow of L + n - 1 past 255.
+    assign back_end = length + (insert ? 9'(bytes_less) : 9'h1FF);
 
-    // The back span ends at start + L + n - 1 for an insert and at
-    // start + L - 1 for a delete.
-    assign front_first = insert ? start - bytes[7:0] : start;
-    assign back_first  = start + place;
-    assign front_last  = start + sums.front_reach;
-    assign back_last   = start + length[7:0] + (insert ? 8'(bytes_less) : 8'hFF);
+    // o + w > 8L holds when the field's last byte is at or beyond L.  Offset
+    // bits 10:8 are the upper bits of a byte offset, so an edit with any of
+    // them set is refused.
+    assign field_refused = sums.field_last >= length;
+    assign edit_refused  = offset[10:8] != '0 ||
+                           (insert ? 9'(place) > length || back_end[8] : sums.place_last >= length);
+    assign edit_front    = sums.front_limit <= 10'(length);
 
-    assign edit_first_byte = edit_front ? front_first : back_first;
-    assign edit_last_byte  = edit_front ? front_last : back_last;
+    assign refused = field ? field_refused : edit && edit_refused;
+    assign front   = edit && edit_front;
+
+    // ------------------------------------------------------------------------
+    // Span
+    // ------------------------------------------------------------------------
+
+    // Both ends are the start plus one selected distance.  A front insert
+    // begins n bytes below the start, and a front delete at the start.
+    logic [7:0] first_distance;
+    logic [7:0] last_distance;
+    logic [7:0] span_first_byte;
+    logic [7:0] span_last_byte;
+
+    always_comb begin
+        if (field) begin
+            first_distance = offset[10:3];
+            last_distance  = sums.field_last[7:0];
+        end else if (edit_front) begin
+            first_distance = insert ? {5'h1F, ~bytes_less} : 8'd0;
+            last_distance  = sums.front_reach;
+        end else begin
+            first_distance = place;
+            last_distance  = back_end[7:0];
+        end
+    end
+
+    assign span_first_byte = start + first_distance;
+    assign span_last_byte  = start + last_distance;
 
     // ------------------------------------------------------------------------
     // Words of each slot
     // ------------------------------------------------------------------------
 
-    logic [7:0] span_first_byte;
-    logic [7:0] span_last_byte;
     logic [3:0] span_first;
     logic [3:0] span_last;
     logic [3:0] span_reach;
     logic       moves_up;
     logic       has_words;
+    logic       wraps;
 
-    assign refused   = field ? field_refused : edit && edit_refused;
-    assign has_words = (field || edit) && !refused;
-    assign front     = edit && edit_front;
-    assign moves_up  = insert != edit_front;
-
-    assign span_first_byte = field ? field_first_byte : edit_first_byte;
-    assign span_last_byte  = field ? field_last_byte : edit_last_byte;
-    assign span_first      = span_first_byte[7:4];
-    assign span_last       = span_last_byte[7:4];
+    assign span_first = span_first_byte[7:4];
+    assign span_last  = span_last_byte[7:4];
+    assign has_words  = (field || edit) && !refused;
+    assign moves_up   = insert != edit_front;
 
     // A span covers ten words at most, so the word distance from its first
     // to its last word is below 10 and bit 3 marks nine or ten words.
     assign span_reach = span_last - span_first;
     assign two_slots  = has_words && span_reach[3];
+    assign wraps      = span_last[2:0] < span_first[2:0];
 
     // The first slot takes the eight words at the moving end, the second
     // slot one or two words on banks span_first and span_first + 1.
@@ -123,30 +124,36 @@ module hvc_coproc_describe
         word_count[1] = !two_slots ? 4'd0 : span_reach[0] ? 4'd2 : 4'd1;
     end
 
-    for (genvar b = 0; b < BANKS; b++) begin : lane
-        logic [2:0] distance;
+    // Banks from the first word's up and banks up to the last word's
+    logic [7:0] from_first;
+    logic [7:0] to_last;
 
-        assign distance    = 3'(b) - span_first[2:0];
-        assign lanes[0][b] = has_words && (two_slots || distance <= span_reach[2:0]);
-        assign lanes[1][b] = two_slots && (distance == 3'd0 || distance == 3'd1 && span_reach[0]);
+    assign from_first = 8'hFF << span_first[2:0];
+    assign to_last    = ~(8'hFE << span_last[2:0]);
+    assign lanes[0]   = !has_words ? 8'd0 : two_slots ? 8'hFF : wraps ? from_first | to_last : from_first & to_last;
+
+    for (genvar b = 0; b < BANKS; b++) begin : lane
+        assign lanes[1][b] = two_slots && (3'(b) == span_first[2:0] ||
+                                           3'(b) == span_first[2:0] + 3'd1 && span_reach[0]);
     end
 
     logic unused_bytes;
 
-    assign unused_bytes = ^{span_first_byte[3:0], span_last_byte[3:0], bytes[8], size[4:3]};
+    assign unused_bytes = ^{span_first_byte[3:0], span_last_byte[3:0], size[4:3]};
 
     // ------------------------------------------------------------------------
     // Window after the request
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        start_after  = start;
-        length_after = length;
-        if (edit && !refused) begin
-            length_after = insert ? length + bytes : length - bytes;
-            if (edit_front)
-                start_after = insert ? front_first : start + bytes[7:0];
-        end
-    end
+    logic       moves;
+    logic [7:0] start_change;
+    logic [8:0] length_change;
+
+    assign moves         = edit && !refused;
+    assign start_change  = !(moves && edit_front) ? 8'd0 : insert ? {5'h1F, ~bytes_less} : 8'(bytes_less) + 8'd1;
+    assign length_change = !moves ? 9'd0 : insert ? 9'(bytes_less) + 9'd1 : {6'h3F, ~bytes_less};
+
+    assign start_after  = start + start_change;
+    assign length_after = length + length_change;
 
 endmodule

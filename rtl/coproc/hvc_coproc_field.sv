@@ -33,7 +33,8 @@ module hvc_coproc_field
     output logic [63:0]           mask_pattern,
 
     // Field bytes of the lanes, MV stage
-    input  logic [7:0][63:0]      field_words,
+    input  logic [7:0]            field_lanes,
+    input  logic [7:0][63:0]      sent_words,
 
     // Extract result, after MV
     output logic                  field_valid,
@@ -94,17 +95,54 @@ module hvc_coproc_field
     logic        rd_extract;
     logic [31:0] rd_width_mask;
     logic [63:0] rd_value;
-    logic [63:0] rd_mask;
 
     assign rd_insert     = request_code == CODE_INSERT;
     assign rd_extract    = request_valid && !request_second && request_code == CODE_EXTRACT;
     assign rd_width_mask = 32'hFFFF_FFFF >> ~request_size;
     assign rd_value      = {32'd0, rd_insert ? request_value : request_value & rd_width_mask};
-    assign rd_mask       = {32'd0, rd_width_mask};
+
+    // The rotated mask holds ring bits first to first + size, modulo 64.
+    // They are formed from two thresholds instead of a second rotator, and
+    // a mask that wraps takes the bits past either threshold.
+    function automatic logic [63:0] at_or_above(input logic [5:0] bound);
+        logic [7:0] group_above;
+        logic [7:0] group_equal;
+        logic [7:0] bit_above;
+        for (int g = 0; g < 8; g++) begin
+            group_above[g] = 3'(g) > bound[5:3];
+            group_equal[g] = 3'(g) == bound[5:3];
+            bit_above[g]   = 3'(g) >= bound[2:0];
+        end
+        for (int i = 0; i < 64; i++)
+            at_or_above[i] = group_above[i / 8] || group_equal[i / 8] && bit_above[i % 8];
+    endfunction
+
+    function automatic logic [63:0] at_or_below(input logic [5:0] bound);
+        logic [7:0] group_below;
+        logic [7:0] group_equal;
+        logic [7:0] bit_below;
+        for (int g = 0; g < 8; g++) begin
+            group_below[g] = 3'(g) < bound[5:3];
+            group_equal[g] = 3'(g) == bound[5:3];
+            bit_below[g]   = 3'(g) <= bound[2:0];
+        end
+        for (int i = 0; i < 64; i++)
+            at_or_below[i] = group_below[i / 8] || group_equal[i / 8] && bit_below[i % 8];
+    endfunction
+
+    logic [5:0]  rd_mask_first;
+    logic [6:0]  rd_mask_last;
+    logic [63:0] rd_from_first;
+    logic [63:0] rd_to_last;
+
+    assign rd_mask_first = -rd_rotate;
+    assign rd_mask_last  = 7'(rd_mask_first) + 7'(request_size);
+    assign rd_from_first = at_or_above(rd_mask_first);
+    assign rd_to_last    = at_or_below(rd_mask_last[5:0]);
 
     always_ff @(posedge clock) begin
         value_pattern <= 64'({rd_value, rd_value} >> rd_rotate);
-        mask_pattern  <= 64'({rd_mask, rd_mask} >> rd_rotate);
+        mask_pattern  <= rd_mask_last[6] ? rd_from_first | rd_to_last : rd_from_first & rd_to_last;
     end
 
     // ------------------------------------------------------------------------
@@ -146,14 +184,15 @@ module hvc_coproc_field
     // MV: field bytes gathered into the ring, rotated and masked
     // ------------------------------------------------------------------------
 
-    // Only the field's bytes are set in the lanes' field words.
+    // Only the lanes that an EXTRACT reads send field bytes, and the other
+    // lanes can send patched bytes or a rewriter's codeword.
     logic [63:0] mv_ring;
     logic [31:0] mv_turned;
 
     always_comb begin
         mv_ring = '0;
         for (int b = 0; b < 8; b++)
-            mv_ring = mv_ring | field_words[b];
+            mv_ring = mv_ring | (field_lanes[b] ? sent_words[b] : 64'd0);
     end
 
     assign mv_turned = 32'({mv_ring, mv_ring} >> ~mv_field_end);

@@ -68,19 +68,27 @@ module hvc_coproc_issue
     // Round-robin picks
     // ------------------------------------------------------------------------
 
-    // The first set bit at or after the search start, from a doubled vector
-    // whose low half holds only the bits from the start up, so one carry
-    // chain finds it.  The bits above the pick start the next search.
+    // The first set bit at or after the search start, else the first set
+    // bit.  The bits above the pick start the next search.
     function automatic logic [15:0] pick_of_8(input logic [7:0] bits, input logic [7:0] from);
-        logic [15:0] doubled;
-        logic [15:0] lowest;
-        logic [7:0]  pick;
-        doubled = {bits, bits & from};
-        lowest  = doubled & (~doubled + 16'd1);
-        pick    = lowest[15:8] | lowest[7:0];
+        logic [7:0] masked;
+        logic [7:0] pick;
+        logic [7:0] seen_masked;
+        logic [7:0] seen_bits;
+        masked = bits & from;
+        seen_masked[0] = 1'b0;
+        seen_bits[0]   = 1'b0;
+        for (int i = 1; i < 8; i++) begin
+            seen_masked[i] = seen_masked[i - 1] | masked[i - 1];
+            seen_bits[i]   = seen_bits[i - 1] | bits[i - 1];
+        end
+        for (int i = 0; i < 8; i++)
+            pick[i] = masked != 0 ? masked[i] & !seen_masked[i] : bits[i] & !seen_bits[i];
         return {~(pick | (pick - 8'd1)), pick};
     endfunction
 
+    // The same over 32 bits, from a doubled vector whose low half holds only
+    // the bits from the start up, so one carry chain finds it.
     function automatic logic [63:0] pick_of_32(input logic [31:0] bits, input logic [31:0] from);
         logic [63:0] doubled;
         logic [63:0] lowest;
@@ -152,17 +160,13 @@ module hvc_coproc_issue
     logic [31:0]            two_slots;
     logic [31:0]            responds;
     logic [31:0]            releases;
-    logic [31:0][7:0]       first_lanes;
 
     // Window.  A thread's start and length are held where they were formed:
     // the load values, the handed length of the current buffer, or the
     // values after the request last granted.
-    localparam logic [1:0] WINDOW_EMPTY  = 2'd0;
-    localparam logic [1:0] WINDOW_HANDED = 2'd1;
-    localparam logic [1:0] WINDOW_AFTER  = 2'd2;
-
     logic [31:0]            buffer;
-    logic [31:0][1:0]       window_source;
+    logic [31:0]            window_after;
+    logic [31:0]            window_handed;
     logic [31:0][1:0]       flag_double;
     logic [31:0][1:0]       flag_single;
     logic [31:0][1:0]       flag_range;
@@ -173,6 +177,7 @@ module hvc_coproc_issue
     logic [31:0]            busy;
     logic [31:0]            eligible;
     logic [31:0]            grant;
+    logic [4:0]             grant_thread;
     logic [31:0]            ad_onehot;
     logic [31:0]            ad_clear;
 
@@ -180,9 +185,6 @@ module hvc_coproc_issue
     logic [31:0][15:0]      busy_cycles;
     logic [31:0][7:0]       conflicts;
     logic [31:0]            packet_fresh;
-    logic [31:0]            window_double;
-    logic [31:0]            window_single;
-    logic [31:0]            window_range;
 
     // Slot in AD
     logic                   second_due;
@@ -216,6 +218,7 @@ module hvc_coproc_issue
     logic [3:0][47:0]       ad_engine_extra;
     logic [3:0][15:0]       ad_engine_mark;
     logic [3:0][43:0]       ad_engine_description;
+    logic [3:0][7:0]        grant_engine_lanes;
     logic [4:0]             ad_thread;
     logic                   ad_entry;
     logic [3:0]             responds_formed;
@@ -235,6 +238,7 @@ module hvc_coproc_issue
         logic [8:0]    handed_memory [16];
         logic [16:0]   window_memory [THREADS];
         logic [43:0]   description_memory [THREADS];
+        logic [7:0]    lanes_memory [THREADS];
 
         logic [7:0]  thread_queued;
         logic [7:0]  thread_head;
@@ -267,6 +271,7 @@ module hvc_coproc_issue
         // its grant.
         logic [2:0]      mark_due;
         logic [2:0][3:0] mark_entry;
+        logic [7:0]      mark_thread;
         logic [15:0]     mark_value;
 
         always_ff @(posedge clock)
@@ -275,14 +280,15 @@ module hvc_coproc_issue
             else
                 mark_due <= {mark_due[1:0], store};
 
-        always_ff @(posedge clock)
-            mark_entry <= {mark_entry[1:0], in_thread[e], write_entry};
+        always_ff @(posedge clock) begin
+            mark_entry  <= {mark_entry[1:0], in_thread[e], write_entry};
+            mark_thread <= 8'd1 << mark_entry[1][3:1];
+        end
 
         always_comb begin
             mark_value = '0;
             for (int t = 0; t < THREADS; t++)
-                if (mark_entry[2][3:1] == 3'(t))
-                    mark_value = mark_value | busy_cycles[8 * e + t];
+                mark_value = mark_value | (busy_cycles[8 * e + t] & {16{mark_thread[t]}});
         end
 
         always_ff @(posedge clock)
@@ -327,10 +333,8 @@ module hvc_coproc_issue
                 if (pick[t]) begin
                     pick_thread   = pick_thread | 3'(t);
                     pick_head     = pick_head | thread_head[t];
-                    pick_after    = pick_after | (window_source[8 * e + t] == WINDOW_AFTER &&
-                                                      !handover_here[8 * e + t]);
-                    pick_handed   = pick_handed | (window_source[8 * e + t] == WINDOW_HANDED &&
-                                                   !handover_here[8 * e + t]);
+                    pick_after    = pick_after | (window_after[8 * e + t] && !handover_here[8 * e + t]);
+                    pick_handed   = pick_handed | (window_handed[8 * e + t] && !handover_here[8 * e + t]);
                     pick_buffer   = pick_buffer | buffer[8 * e + t];
                     pick_handover = pick_handover | handover_here[8 * e + t];
                 end
@@ -397,10 +401,15 @@ module hvc_coproc_issue
                 window_memory[dc_thread[e]] <= {start_formed[e], length_formed[e]};
 
         always_ff @(posedge clock)
-            if (dc_valid[e])
+            if (dc_valid[e]) begin
                 description_memory[dc_thread[e]] <= {dc_buffer[e], refused, front, dc_start[e], dc_length[e],
                                                       first_word[0], word_count[0], first_word[1], word_count[1],
                                                       lanes_formed[e][1]};
+                lanes_memory[dc_thread[e]]       <= lanes_formed[e][0];
+            end
+
+        // Lanes of the first slot, read at the grant
+        assign grant_engine_lanes[e] = lanes_memory[grant_thread[2:0]];
 
         // AD reads
         assign ad_engine_key[e]         = key_memory[{ad_thread[2:0], ad_entry}];
@@ -419,7 +428,6 @@ module hvc_coproc_issue
     logic [31:0] grant_pick;
     logic        blocked;
     logic        granted;
-    logic [4:0]  grant_thread;
     logic        grant_entry;
     logic        grant_two;
     logic [7:0]  grant_read_lanes;
@@ -433,14 +441,17 @@ module hvc_coproc_issue
     assign empty_grant = !second_due && starve_request;
 
     // Only what AD needs at its start is selected here, the rest in AD.
+    // The lanes are read at the picked thread even without a grant, and AD
+    // then takes none of them.
     logic [31:0][31:0] grant_fields;
-    logic [21:0]       grant_unused;
+    logic [29:0]       grant_unused;
 
     always_comb
         for (int n = 0; n < GLOBAL_THREADS; n++)
-            grant_fields[n] = {22'd0, head[n], two_slots[n], first_lanes[n]};
+            grant_fields[n] = {30'd0, head[n], two_slots[n]};
 
-    assign {grant_unused, grant_entry, grant_two, grant_read_lanes} = select_of_32(grant_pick, grant_fields);
+    assign {grant_unused, grant_entry, grant_two} = select_of_32(grant_pick, grant_fields);
+    assign grant_read_lanes                      = grant_engine_lanes[grant_thread[4:3]];
 
     for (genvar k = 0; k < 5; k++) begin : grant_index
         logic [31:0] has_bit;
@@ -548,16 +559,17 @@ module hvc_coproc_issue
 
         always_ff @(posedge clock)
             if (described_set[n]) begin
-                two_slots[n]   <= two_formed[E];
-                responds[n]    <= responds_formed[E];
-                releases[n]    <= dc_key[E][18:16] == CODE_RELEASE;
-                first_lanes[n] <= lanes_formed[E][0];
+                two_slots[n] <= two_formed[E];
+                responds[n]  <= responds_formed[E];
+                releases[n]  <= dc_key[E][18:16] == CODE_RELEASE;
             end
 
         // Window.  The grant's own buffer switch comes first, so a handover
         // in the cycle of a RELEASE grant finds the new buffer current.  The
         // memory of handed lengths is not reset, so a RELEASE into a buffer
         // not handed over since reset takes length 0 from the source instead.
+        // Outside the values after a grant, the window is the handed one
+        // exactly when its buffer has been handed over since reset.
         logic       handover;
         logic       handover_buffer;
         logic       release_now;
@@ -568,23 +580,24 @@ module hvc_coproc_issue
         assign release_now         = grant[n] && releases[n];
         assign handover_current[n] = handover && handover_buffer == (buffer[n] ^ release_now);
         assign handover_here[n]    = handover && handover_buffer == buffer[n];
+        assign window_handed[n]    = !window_after[n] && handed_known[buffer[n]];
 
         always_ff @(posedge clock)
             if (reset) begin
-                buffer[n]        <= 1'b0;
-                window_source[n] <= WINDOW_EMPTY;
-                handed_known     <= '0;
+                buffer[n]       <= 1'b0;
+                window_after[n] <= 1'b0;
+                handed_known    <= '0;
             end else begin
                 if (grant[n])
-                    window_source[n] <= WINDOW_AFTER;
+                    window_after[n] <= 1'b1;
                 if (release_now) begin
-                    buffer[n]        <= !buffer[n];
-                    window_source[n] <= handed_known[!buffer[n]] ? WINDOW_HANDED : WINDOW_EMPTY;
+                    buffer[n]       <= !buffer[n];
+                    window_after[n] <= 1'b0;
                 end
                 if (handover)
                     handed_known[handover_buffer] <= 1'b1;
                 if (handover_current[n])
-                    window_source[n] <= WINDOW_HANDED;
+                    window_after[n] <= 1'b0;
             end
 
         // Sticky flags of each buffer
@@ -659,10 +672,6 @@ module hvc_coproc_issue
                     packet_fresh[n] <= 1'b0;
             end
 
-        assign window_double[n] = flag_double[n][ad_buffer];
-        assign window_single[n] = flag_single[n][ad_buffer];
-        assign window_range[n]  = flag_range[n][ad_buffer];
-
     end
 
     // ------------------------------------------------------------------------
@@ -707,15 +716,15 @@ module hvc_coproc_issue
     // Per thread: stalls, conflicts, interlocks, requests and classes 4:0
     logic [41:0] packet_memory [GLOBAL_THREADS];
 
-    logic              selected_double;
-    logic              selected_single;
-    logic              selected_range;
+    logic [1:0]        selected_double;
+    logic [1:0]        selected_single;
+    logic [1:0]        selected_range;
     logic [31:0][31:0] flags_by_thread;
-    logic [28:0]       flags_unused;
+    logic [25:0]       flags_unused;
 
     always_comb
         for (int n = 0; n < GLOBAL_THREADS; n++)
-            flags_by_thread[n] = {29'd0, window_double[n], window_single[n], window_range[n]};
+            flags_by_thread[n] = {26'd0, flag_double[n], flag_single[n], flag_range[n]};
 
     assign {flags_unused, selected_double, selected_single, selected_range} = select_of_32(ad_onehot, flags_by_thread);
 
@@ -763,7 +772,7 @@ module hvc_coproc_issue
 
     assign own_stalls     = now - ad_extra[15:0];
     assign own_interlocks = ad_busy_cycles - ad_mark;
-    assign window_status  = {selected_single, selected_range, selected_double};
+    assign window_status  = {selected_single[ad_buffer], selected_range[ad_buffer], selected_double[ad_buffer]};
     assign ad_release     = ad_first && record.code == CODE_RELEASE;
 
     always_ff @(posedge clock)

@@ -23,19 +23,19 @@ module hvc_coproc_lane
     input  logic                  access_write_half,
     input  logic [71:0]           access_write_codeword,
 
-    // Rewriter read result, two cycles after the read
-    output logic [63:0]           served_data,
+    // Rewriter read half one cycle after the read, flags two cycles after
+    output logic                  served_half,
     output logic                  served_corrected,
     output logic                  served_uncorrectable,
 
     // Byte selects and patterns, EC stage
     input  logic [1:0]            check,
     input  logic [15:0]           moved,
-    input  logic [15:0]           inserted,
-    input  logic [15:0]           modified,
-    input  logic [15:0]           extracted,
+    input  logic [15:0]           picked,
     input  logic                  move_up,
     input  logic [2:0]            move_shift,
+    input  logic                  patch_insert,
+    input  logic                  patch_modify,
     input  logic [63:0]           value_pattern,
     input  logic [63:0]           mask_pattern,
     output logic [1:0]            corrected,
@@ -43,7 +43,7 @@ module hvc_coproc_lane
 
     // Old words, MV stage
     output logic [127:0]          word,
-    output logic [63:0]           field_word,
+    output logic [63:0]           sent_word,
     input  logic [63:0]           below_word,
     input  logic [63:0]           above_word
 );
@@ -169,7 +169,7 @@ module hvc_coproc_lane
     assign corrected     = {2{ec_read}} & check & ec_corrected;
     assign uncorrectable = {2{ec_read}} & check & ec_uncorrectable;
 
-    assign served_data          = ec_data[ec_served_half];
+    assign served_half          = rd_served_half;
     assign served_corrected     = ec_corrected[ec_served_half];
     assign served_uncorrectable = ec_uncorrectable[ec_served_half];
 
@@ -204,7 +204,7 @@ module hvc_coproc_lane
 
         logic clear_kept;
 
-        assign clear_kept = !check[HALF] || moved[i] || inserted[i];
+        assign clear_kept = !check[HALF] || moved[i] || picked[i] && patch_insert;
 
         always_ff @(posedge clock) begin
             if (clear_kept)
@@ -212,26 +212,28 @@ module hvc_coproc_lane
             else
                 mv_kept[HIGH -: 8] <= ec_data[HALF][RING -: 8];
 
-            if (!modified[i])
+            if (!(picked[i] && patch_modify))
                 mv_keep[HIGH -: 8] <= 8'hFF;
             else
                 mv_keep[HIGH -: 8] <= ~mask_pattern[RING -: 8];
 
-            if (!(inserted[i] || modified[i]))
+            if (!(picked[i] && (patch_insert || patch_modify)))
                 mv_patch[HIGH -: 8] <= 8'd0;
             else
                 mv_patch[HIGH -: 8] <= value_pattern[RING -: 8];
         end
     end
 
-    // Both codewords map onto the ring, so the lane sends their field bytes
-    // already merged.
+    // Both codewords map onto the ring, so the lane sends its picked bytes
+    // already merged.  The field path takes them only from lanes that an
+    // EXTRACT reads and a read path only from the lane serving it, so a
+    // rewriter's codeword can share the register.
     for (genvar r = 0; r < 8; r++) begin : ec_ring_byte
         localparam int RING = 63 - 8 * r;
 
         always_ff @(posedge clock)
-            field_word[RING -: 8] <= (extracted[r] ? ec_data[0][RING -: 8] : 8'd0) |
-                                     (extracted[r + 8] ? ec_data[1][RING -: 8] : 8'd0);
+            sent_word[RING -: 8] <= (picked[r] ? ec_data[0][RING -: 8] : 8'd0) |
+                                    (picked[r + 8] ? ec_data[1][RING -: 8] : 8'd0);
     end
 
     always_ff @(posedge clock)

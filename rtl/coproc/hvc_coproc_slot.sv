@@ -27,6 +27,10 @@ module hvc_coproc_slot
     input  logic [7:0]            slot_read_lanes,
     input  logic [7:0]            slot_write_lanes,
 
+    // Rewriter reads of each lane, RD stage
+    input  logic [7:0]            served_lanes,
+    input  logic [7:0]            served_halves,
+
     // Bank accesses of the slot, AD stage
     output logic [7:0]            lane_read,
     output logic [7:0]            lane_write,
@@ -45,11 +49,14 @@ module hvc_coproc_slot
     // Byte selects of each lane, EC stage
     output logic [7:0][1:0]       lane_check,
     output logic [7:0][15:0]      lane_moved,
-    output logic [7:0][15:0]      lane_inserted,
-    output logic [7:0][15:0]      lane_modified,
-    output logic [7:0][15:0]      lane_extracted,
+    output logic [7:0][15:0]      lane_picked,
     output logic                  move_up,
     output logic [2:0]            move_shift,
+    output logic                  patch_insert,
+    output logic                  patch_modify,
+
+    // Lanes that send field bytes, MV stage
+    output logic [7:0]            field_lanes,
 
     // Check results of the lanes, EC stage
     input  logic [7:0][1:0]       lane_corrected,
@@ -288,43 +295,137 @@ module hvc_coproc_slot
     // RD: byte selects of each lane
     // ------------------------------------------------------------------------
 
-    // Bytes [from, to) of a range, as seen from the word that starts at byte
-    // 16 * word of the slot.
-    function automatic logic [15:0] range_bytes(input logic signed [9:0] from, input logic signed [9:0] to,
-                                                input logic [2:0] word);
-        logic signed [5:0] from_word;
-        logic signed [5:0] to_word;
-        logic signed [5:0] this_word;
-        logic [15:0]       bytes;
-        from_word = from[9:4];
-        to_word   = to[9:4];
-        this_word = $signed({3'b0, word});
-        for (int i = 0; i < 16; i++)
-            bytes[i] = (from_word < this_word || (from_word == this_word && 4'(i) >= from[3:0])) &&
-                       (to_word > this_word || (to_word == this_word && 4'(i) < to[3:0]));
-        return bytes;
+    // Lanes whose slot word lies after, at or before a given slot word.  Lane
+    // b holds slot word b - first modulo 8, so the lanes past the given
+    // word's lane come after it, together with the lanes below the first lane
+    // unless the given word's lane has wrapped below the first lane itself.
+    // Words below 0 and above 7 lie before and after every lane.
+    function automatic logic [7:0] lanes_after(input logic [5:0] word, input logic [2:0] first,
+                                               input logic [7:0] below_first);
+        logic [3:0] lane;
+        logic [7:0] past;
+        lane = 4'(word[2:0]) + 4'(first);
+        past = 8'hFE << lane[2:0];
+        if (word[5])
+            return 8'hFF;
+        if (word[4:3] != 2'd0)
+            return 8'h00;
+        return lane[3] ? past & below_first : past | below_first;
     endfunction
 
+    function automatic logic [7:0] lanes_before(input logic [5:0] word, input logic [2:0] first,
+                                                input logic [7:0] below_first);
+        logic [3:0] lane;
+        logic [7:0] short;
+        lane  = 4'(word[2:0]) + 4'(first);
+        short = ~(8'hFF << lane[2:0]);
+        if (word[5])
+            return 8'h00;
+        if (word[4:3] != 2'd0)
+            return 8'hFF;
+        return lane[3] ? short | ~below_first : short & ~below_first;
+    endfunction
+
+    function automatic logic [7:0] lanes_at(input logic [5:0] word, input logic [2:0] first);
+        return word[5:3] == 3'd0 ? 8'd1 << 3'(word[2:0] + first) : 8'd0;
+    endfunction
+
+    // Ranges [from, to) by slot word
+    logic [7:0] below_first;
+    logic [7:0] moved_after;
+    logic [7:0] moved_at_first;
+    logic [7:0] moved_before;
+    logic [7:0] moved_at_end;
+    logic [7:0] patch_after;
+    logic [7:0] patch_at_first;
+    logic [7:0] patch_before;
+    logic [7:0] patch_at_end;
+
+    assign below_first    = ~(8'hFF << rd_first_lane);
+    assign moved_after    = lanes_after(moved_from[9:4], rd_first_lane, below_first);
+    assign moved_at_first = lanes_at(moved_from[9:4], rd_first_lane);
+    assign moved_before   = lanes_before(moved_to[9:4], rd_first_lane, below_first);
+    assign moved_at_end   = lanes_at(moved_to[9:4], rd_first_lane);
+    assign patch_after    = lanes_after(patch_from[9:4], rd_first_lane, below_first);
+    assign patch_at_first = lanes_at(patch_from[9:4], rd_first_lane);
+    assign patch_before   = lanes_before(patch_to[9:4], rd_first_lane, below_first);
+    assign patch_at_end   = lanes_at(patch_to[9:4], rd_first_lane);
+
+    // Bytes at or above the first byte and below the end byte of any word
+    function automatic logic [15:0] bytes_from(input logic [3:0] first);
+        for (int i = 0; i < 16; i++)
+            bytes_from[i] = 4'(i) >= first;
+    endfunction
+
+    function automatic logic [15:0] bytes_below(input logic [3:0] last);
+        for (int i = 0; i < 16; i++)
+            bytes_below[i] = 4'(i) < last;
+    endfunction
+
+    logic [15:0] moved_from_bytes;
+    logic [15:0] moved_to_bytes;
+    logic [15:0] patch_from_bytes;
+    logic [15:0] patch_to_bytes;
+
+    assign moved_from_bytes = bytes_from(moved_from[3:0]);
+    assign moved_to_bytes   = bytes_below(moved_to[3:0]);
+    assign patch_from_bytes = bytes_from(patch_from[3:0]);
+    assign patch_to_bytes   = bytes_below(patch_to[3:0]);
+
+    // Checked codewords of the window, from the first header codeword on.
+    // The count reaches 32 only when every codeword is checked, and a count
+    // that wraps takes the codewords past either threshold.
+    function automatic logic [31:0] codewords_from(input logic [4:0] first);
+        logic [3:0] group_above;
+        logic [3:0] group_equal;
+        logic [7:0] bit_from;
+        for (int g = 0; g < 4; g++) begin
+            group_above[g] = 2'(g) > first[4:3];
+            group_equal[g] = 2'(g) == first[4:3];
+        end
+        for (int k = 0; k < 8; k++)
+            bit_from[k] = 3'(k) >= first[2:0];
+        for (int c = 0; c < 32; c++)
+            codewords_from[c] = group_above[c / 8] || group_equal[c / 8] && bit_from[c % 8];
+    endfunction
+
+    logic [5:0]  header_end;
+    logic [31:0] header_from;
+    logic [31:0] header_below;
+    logic [31:0] header_checked;
+
+    assign header_end     = 6'(rd_header_first) + 6'(rd_header_codewords[4:0]);
+    assign header_from    = codewords_from(rd_header_first);
+    assign header_below   = ~codewords_from(header_end[4:0]);
+    assign header_checked = rd_header_codewords[5] ? 32'hFFFF_FFFF :
+                            header_end[5]          ? header_from | header_below : header_from & header_below;
+
+    // Selects hold only the byte terms, and a word outside a range is cleared
+    // in the select registers, so each byte takes one LUT.  A lane read by a
+    // rewriter picks every byte of the half read.
     logic [7:0][1:0]  rd_check;
+    logic [7:0]       rd_moved_inside;
+    logic [7:0]       rd_patch_inside;
     logic [7:0][15:0] rd_moved;
-    logic [7:0][15:0] rd_patch;
+    logic [7:0][15:0] rd_picked;
 
     for (genvar b = 0; b < 8; b++) begin : rd_lane
-        logic [2:0] word;
-        logic [3:0] window_word;
-
-        assign word        = 3'(b) - rd_first_lane;
-        assign window_word = {rd_window_high[b], 3'(b)};
+        logic picked_after;
+        logic picked_before;
 
         for (genvar h = 0; h < 2; h++) begin : half
-            logic [4:0] from_first;
-
-            assign from_first     = {window_word, 1'(h)} - rd_header_first;
-            assign rd_check[b][h] = 6'(from_first) < rd_header_codewords;
+            assign rd_check[b][h] = rd_window_high[b] ? header_checked[16 + 2 * b + h] : header_checked[2 * b + h];
         end
 
-        assign rd_moved[b] = range_bytes(moved_from, moved_to, word);
-        assign rd_patch[b] = range_bytes(patch_from, patch_to, word);
+        assign rd_moved_inside[b] = (moved_after[b] || moved_at_first[b]) && (moved_before[b] || moved_at_end[b]);
+        assign rd_patch_inside[b] = (patch_after[b] || patch_at_first[b]) && (patch_before[b] || patch_at_end[b]);
+        assign picked_after       = patch_after[b] || served_lanes[b];
+        assign picked_before      = patch_before[b] || served_lanes[b];
+
+        for (genvar i = 0; i < 16; i++) begin : byte_select
+            assign rd_moved[b][i]  = (moved_after[b] || moved_from_bytes[i]) && (moved_before[b] || moved_to_bytes[i]);
+            assign rd_picked[b][i] = (picked_after || patch_from_bytes[i]) && (picked_before || patch_to_bytes[i]);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -337,6 +438,8 @@ module hvc_coproc_slot
     logic       ec_buffer;
     logic       ec_up;
     logic [2:0] ec_shift;
+    logic       ec_insert;
+    logic       ec_modify;
 
     always_ff @(posedge clock)
         if (reset) ec_valid <= 1'b0;
@@ -351,21 +454,43 @@ module hvc_coproc_slot
         ec_buffer <= rd_buffer;
         ec_up     <= rd_insert != rd_front;
         ec_shift  <= rd_insert != rd_front ? ~rd_size[2:0] : rd_size[2:0];
+        ec_insert <= rd_insert;
+        ec_modify <= rd_modify;
     end
 
-    // Selects of lanes that the slot does not read stay clear
+    // Selects of lanes that the slot does not read stay clear, except that
+    // a lane read by a rewriter picks the codeword of the half read.  A
+    // rewriter never reads a bank that the slot reads, and the slot writes
+    // only banks that it reads, so that lane's merge goes unused.
+    logic [7:0] ec_field_lanes;
+
     for (genvar b = 0; b < 8; b++) begin : ec_lane
+        logic       moving;
+        logic       patching;
+        logic [1:0] picking;
+
+        assign moving   = rd_read_lanes[b] && rd_moved_inside[b];
+        assign patching = rd_read_lanes[b] && rd_patch_inside[b];
+        assign picking  = {2{patching && (rd_insert || rd_modify || rd_extract)}} |
+                          {served_lanes[b] && served_halves[b], served_lanes[b] && !served_halves[b]};
+
         always_ff @(posedge clock) begin
-            lane_check[b]     <= rd_read_lanes[b] ? rd_check[b] : 2'b00;
-            lane_moved[b]     <= rd_read_lanes[b] && (rd_insert || rd_delete) ? rd_moved[b] : 16'd0;
-            lane_inserted[b]  <= rd_read_lanes[b] && rd_insert ? rd_patch[b] : 16'd0;
-            lane_modified[b]  <= rd_read_lanes[b] && rd_modify ? rd_patch[b] : 16'd0;
-            lane_extracted[b] <= rd_read_lanes[b] && rd_extract ? rd_patch[b] : 16'd0;
+            lane_check[b]        <= rd_read_lanes[b] ? rd_check[b] : 2'b00;
+            lane_moved[b]        <= moving && (rd_insert || rd_delete) ? rd_moved[b] : 16'd0;
+            lane_picked[b][15:8] <= picking[1] ? rd_picked[b][15:8] : 8'd0;
+            lane_picked[b][7:0]  <= picking[0] ? rd_picked[b][7:0] : 8'd0;
         end
     end
 
-    assign move_up    = ec_up;
-    assign move_shift = ec_shift;
+    always_ff @(posedge clock) begin
+        ec_field_lanes <= rd_extract ? rd_read_lanes : 8'd0;
+        field_lanes    <= ec_field_lanes;
+    end
+
+    assign move_up      = ec_up;
+    assign move_shift   = ec_shift;
+    assign patch_insert = ec_insert;
+    assign patch_modify = ec_modify;
 
     // ------------------------------------------------------------------------
     // MV: check counts
