@@ -160,6 +160,7 @@ module hvc_coproc_issue
     logic [31:0]            two_slots;
     logic [31:0]            responds;
     logic [31:0]            releases;
+    logic [31:0][7:0]       first_lanes;
 
     // Window.  A thread's start and length are held where they were formed:
     // the load values, the handed length of the current buffer, or the
@@ -218,7 +219,6 @@ module hvc_coproc_issue
     logic [3:0][47:0]       ad_engine_extra;
     logic [3:0][15:0]       ad_engine_mark;
     logic [3:0][43:0]       ad_engine_description;
-    logic [3:0][7:0]        grant_engine_lanes;
     logic [4:0]             ad_thread;
     logic                   ad_entry;
     logic [3:0]             responds_formed;
@@ -238,7 +238,6 @@ module hvc_coproc_issue
         logic [8:0]    handed_memory [16];
         logic [16:0]   window_memory [THREADS];
         logic [43:0]   description_memory [THREADS];
-        logic [7:0]    lanes_memory [THREADS];
 
         logic [7:0]  thread_queued;
         logic [7:0]  thread_head;
@@ -401,15 +400,10 @@ module hvc_coproc_issue
                 window_memory[dc_thread[e]] <= {start_formed[e], length_formed[e]};
 
         always_ff @(posedge clock)
-            if (dc_valid[e]) begin
+            if (dc_valid[e])
                 description_memory[dc_thread[e]] <= {dc_buffer[e], refused, front, dc_start[e], dc_length[e],
                                                       first_word[0], word_count[0], first_word[1], word_count[1],
                                                       lanes_formed[e][1]};
-                lanes_memory[dc_thread[e]]       <= lanes_formed[e][0];
-            end
-
-        // Lanes of the first slot, read at the grant
-        assign grant_engine_lanes[e] = lanes_memory[grant_thread[2:0]];
 
         // AD reads
         assign ad_engine_key[e]         = key_memory[{ad_thread[2:0], ad_entry}];
@@ -441,17 +435,14 @@ module hvc_coproc_issue
     assign empty_grant = !second_due && starve_request;
 
     // Only what AD needs at its start is selected here, the rest in AD.
-    // The lanes are read at the picked thread even without a grant, and AD
-    // then takes none of them.
     logic [31:0][31:0] grant_fields;
-    logic [29:0]       grant_unused;
+    logic [21:0]       grant_unused;
 
     always_comb
         for (int n = 0; n < GLOBAL_THREADS; n++)
-            grant_fields[n] = {30'd0, head[n], two_slots[n]};
+            grant_fields[n] = {22'd0, head[n], two_slots[n], first_lanes[n]};
 
-    assign {grant_unused, grant_entry, grant_two} = select_of_32(grant_pick, grant_fields);
-    assign grant_read_lanes                      = grant_engine_lanes[grant_thread[4:3]];
+    assign {grant_unused, grant_entry, grant_two, grant_read_lanes} = select_of_32(grant_pick, grant_fields);
 
     for (genvar k = 0; k < 5; k++) begin : grant_index
         logic [31:0] has_bit;
@@ -559,9 +550,10 @@ module hvc_coproc_issue
 
         always_ff @(posedge clock)
             if (described_set[n]) begin
-                two_slots[n] <= two_formed[E];
-                responds[n]  <= responds_formed[E];
-                releases[n]  <= dc_key[E][18:16] == CODE_RELEASE;
+                two_slots[n]   <= two_formed[E];
+                responds[n]    <= responds_formed[E];
+                releases[n]    <= dc_key[E][18:16] == CODE_RELEASE;
+                first_lanes[n] <= lanes_formed[E][0];
             end
 
         // Window.  The grant's own buffer switch comes first, so a handover
