@@ -178,25 +178,7 @@ REQUIRED=(
     "coprocessor port and transmit rules"
 )
 
-# verdict LABEL LOG
-verdict() {
-    local label=$1 log=$2 line names name
-    if ! grep -q '^END ' "$log"; then
-        head -n 5 "$log"
-        fail "$label: no END line (see $log)"
-        return
-    fi
-    while IFS= read -r line; do
-        case "$line" in
-            "PASS "*) pass "$label: ${line#PASS }" ;;
-            "FAIL "*) fail "$label: ${line#FAIL }" ;;
-        esac
-    done < "$log"
-    names=$(sed -n 's/^\(PASS\|FAIL\) \([^:(]*\).*/\2/p' "$log" | sed 's/ *$//')
-    for name in "${REQUIRED[@]}"; do
-        grep -qxF "$name" <<< "$names" || fail "$label: no verdict for $name"
-    done
-}
+source tb/scripts/verdict.sh
 
 verdict "Verilator" "$WORK/verilator.log"
 verdict "Icarus" "$WORK/icarus.log"
