@@ -79,11 +79,11 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 34 of 34 pass | `bash tb/run_top.sh --jobs 3`, 3f3c58f; 33 of 34 in the top_tb suite of `make test`, clean clone of 5723519 |
-| `make test` from a clean clone with an empty HOME | 421 passed, 0 failed, 8 known misses | commit 5723519, 17 minutes 0 seconds, most of it the pack suite's synthesis and bounded place and route |
+| Top-level CI set against the reference model | 34 of 34 pass | top_tb suite of `make test`, clean clone of cd19bb7 |
+| `make test` from a clean clone with an empty HOME | 506 passed, 0 failed, 7 known misses | commit cd19bb7, 18 minutes 5 seconds with other runs sharing the machine (16 minutes 39 seconds at c53b06b), most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
-| Engine clock gates with the ASIC cells | 56 of 56 pass, with nine planted faults and a 1-cycle reset caught | clock_gate_tb suite alone through `scripts/run_checks.py`, RTL of commit 15f650b, 62 seconds |
+| Engine clock gates with the ASIC cells | 56 of 56 pass, with nine planted faults and a 1-cycle reset caught | clock_gate_tb suite, same run |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
 | Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
@@ -92,67 +92,78 @@ commands and report excerpts.
 | Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (gaps up to 497 bytes), runs/rate-revised.md section 5, same runs |
 | 64-byte frames (measured, not a target) | 1,487,894 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
 | Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
-| Line coverage of the RTL by the CI set | 94.9 % against 90 % | runs/coverage.md section 11 (`make coverage`, RTL of commit 95f7246) |
-| Netlist smoke test | pass | runs/gate.md section 10 (`make gate`, netlist of the RTL of commit 95f7246) |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, runs/xcheck.md section 9 (`make xcheck`, RTL of commit 95f7246) |
-| Planted faults caught | 6 of 8 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
+| Line coverage of the RTL by the CI set | 94.9 % against 90 % | 3,753 of 3,954 lines, `make coverage` at commit ee9fe2e (RTL of cd19bb7); runs/coverage.md section 11 for the RTL of 95f7246 |
+| Netlist smoke test | pass on the RTL of 95f7246, not rerun | runs/gate.md section 10 (`make gate`); the RTL changed since (engine clock split, trace readout, coprocessor area cuts), and `make gate` was not run on it |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, `make xcheck` at commit ee9fe2e (RTL of cd19bb7); runs/xcheck.md section 9 for 95f7246 |
+| Planted faults caught | 7 of 9 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
+| Floorplan | port regions per side and the bank lanes as a ring of two rows over the EBR rows | constraints/hvc_floorplan.py, doc/floorplan.rst, runs/full-size-placement-lane-regions-s1.png; the SDRAM and bridge lie beside the top banks without a region |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
-| Coprocessor out of context at 67 MHz | met on seeds 1 and 2 | 68.24 MHz on seed 1 and 67.49 MHz on seed 2, routed, 22,672 LUT4, 1,196 CCU2C, 274 DPR16X4 (26,160 LUT equivalents), 13,453 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 11, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit 95f7246); 53.76 and 51.55 MHz on the first revised RTL (4a91c12, section 8) |
+| Coprocessor out of context at 67 MHz | met on seed 1, seed 2 not finished | 68.55 MHz on seed 1, routed, seed 2 still routing after 5,600 s when stopped (placement estimate 54.05 MHz), 21,749 LUT4, 938 CCU2C, 274 DPR16X4 (24,721 LUT equivalents), 13,103 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 12, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit cd19bb7); 68.24 and 67.49 MHz at 95f7246 (section 11) |
 | Trace at 64-byte line rate with host readout (DR-12) | pass, no record lost | 1,800 records written and 0 lost on cases trace_readout_64 and trace_readout_64_overload (refresh every 40 cycles), readout at 53.95 and 26.97 MB/s while the traffic ran; a readout-first sequencer loses 382 records on the second and fails (top_tb suite, commit 20ed90b) |
 | Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.74 MB/s over all eight blocks; case trace_readout_rate, `bash tb/run_top.sh --case trace_readout_rate`, 3f3c58f |
-| Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit 7595ed8 (58,861 TRELLIS_COMB, 70 %) place with one port region per side; router2 had 13,125 and 13,628 overused wires at passes 71 and 63 when it was stopped, flat from pass 40 (runs/full-size-routed.md section 15); with the former per-port regions the placement did not finish (sections 14 and 15); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
+| Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit e443e80 (57,845 TRELLIS_COMB, 69 %) place with the committed floorplan; router2 came down to 4,469 and 4,824 overused wires and moved between 4,469 and 5,801 from pass 100 until both were stopped at passes 167 and 188 (runs/full-size-routed.md section 17); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
 | Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
-| Closure at 50 MHz and every other clock | not met | seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed, the receive clocks and usb_clkout met (runs/full-size-routed.md section 11); on the 5bf2e26 seeds clk_core reached 35.57 to 36.56 MHz (section 3) |
+| Closure at 50 MHz and every other clock | not met | placement estimates of `make pnr` at e443e80: clk_core 33.35 and 35.36 MHz, clk_tx 79.81 and 92.98 MHz, eth1_rxc 116.14 MHz on seed 1 (runs/full-size-routed.md section 17); routed, seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed (section 11) |
 
 ## Known issues
 
 Each missed target, failing test and unbuilt part is listed with its reason.
 
 1. **The whole design with the revised coprocessor has not been routed.**
-   The netlist of commit 7595ed8 (`make pnr-input`) packs into 58,861 of the
-   device's 83,640 LUT sites (70 %, nextpnr's TRELLIS_COMB) and 155 of 208
-   EBR. `make pnr SEED=1` and `make pnr SEED=2` place it with one port
-   region per side. router2 stayed between 12,600 and 14,500 overused wires
-   from pass 40 until it was stopped at passes 71 and 63, where the first
-   coprocessor's netlist of commit a9baed2 had 3,890 at pass 50 and routed
-   at pass 1,330 (runs/full-size-routed.md sections 11 and 15). With one
-   region of 33 by 21 tiles per port, as before, the static placer's strict
-   legalisation did not finish (sections 14 and 15). Regions for the lanes'
-   bank EBR lowered the peak wire demand by a fifth but not the overuse
-   (section 13). The coprocessor's datapath puts most of the wire demand on
-   the hottest tiles (`scripts/congestion_map.py`). The CI pack suite bounds
+   The netlist of commit e443e80 (`make pnr-input`) packs into 57,845 of the
+   device's 83,640 LUT sites (69 %, nextpnr's TRELLIS_COMB) and 155 of 208
+   EBR. `make pnr SEED=1` and `make pnr SEED=2` place it with the committed
+   floorplan (doc/floorplan.rst), and router2 came down to 4,469 and 4,824 overused
+   wires (passes 130 and 163) and then moved between 4,469 and 5,801 until
+   both runs were stopped at passes 167 and 188
+   (runs/full-size-routed.md section 17). The first coprocessor's netlist of
+   commit a9baed2 had 3,342 at pass 64 and routed at pass 1,330 (section 11).
+   Two changes brought the overuse at pass 64 on seed 1 from 10,517 to
+   6,153: the bank lane regions of the floorplan, which alone gave 8,418
+   (section 16), and the coprocessor's area cuts with fewer nets between the
+   lanes and the other units (runs/coproc-ooc.md section 12). The netlist of
+   e443e80 still holds the first-slot lanes memory that commit cd19bb7
+   withdrew. Router2's heat
+   maps of the netlist of ea59096 put 92 % of the overuse on the
+   coprocessor's datapath nets, the lanes' byte mover first (section 16). With one region of 33 by 21 tiles per port,
+   and with small regions for other units, the static placer's strict
+   legalisation did not finish (sections 14 to 16). The CI pack suite bounds
    place and route at 10 minutes, so its steps place_route, timing_report,
    hold, crossings and pack stay listed misses.
 2. **No clock set closes on the whole design.** Out of context the
-   coprocessor of commit 95f7246 meets its 67 MHz, with 68.24 MHz on seed 1
-   and 67.49 MHz on seed 2 (runs/coproc-ooc.md section 11), but the whole
-   design has no routed figures since the revised coprocessor. The
-   placement estimates of `make pnr` at 7595ed8 are 39.05 and 41.72 MHz for
-   clk_core, 88.32 and 86.69 MHz for clk_tx against 125 MHz, and 98.26 and
-   119.16 MHz for clk_mem on seeds 1 and 2, with the receive clocks at
-   123.33 MHz or more and usb_clkout met (runs/full-size-routed.md section
-   15). The per-side port regions give clk_tx less than the former per-port
-   regions did (131.04 MHz estimated on the netlist of section 12). On the
-   last routed design (first coprocessor, seed 1 of a9baed2) clk_core
-   reached 34.38 MHz, clk_mem 84.08 MHz against 100 (the trace record FIFO's
-   read-side advance, placed far from the SDRAM sequencer, 5.34 ns of one
-   route) and clk_tx 124.39 MHz against 125 (inside a transmit MAC), and the
-   receive clocks and usb_clkout met (section 11). Hold is reported by
+   coprocessor of commit cd19bb7 meets its 67 MHz on seed 1 (68.55 MHz),
+   and its seed 2 had not finished routing when it was stopped
+   (runs/coproc-ooc.md section 12); commit 95f7246 met it on seeds 1 and 2, but the whole design has no
+   routed figures since the revised coprocessor. The placement estimates of
+   `make pnr` at e443e80 are 33.35 and 35.36 MHz for clk_core, 79.81 and
+   92.98 MHz for clk_tx against 125 MHz, 122.40 and 127.96 MHz for clk_mem,
+   and 116.14 and 128.98 MHz for eth1_rxc against 125 MHz on seeds 1 and 2,
+   with the other receive clocks and usb_clkout met (runs/full-size-routed.md
+   section 17). In the placement with lane regions the longest clk_tx net is
+   the transmit reset, 128 tiles from the domain's reset flop to the flops of
+   ports 0 and 1 (section 16). On the last routed design (first coprocessor,
+   seed 1 of a9baed2) clk_core reached 34.38 MHz, clk_mem 84.08 MHz against
+   100 and clk_tx 124.39 MHz against 125, and the receive clocks and
+   usb_clkout met (section 11). Hold is reported by
    `scripts/hold_report.py` from nextpnr's SDF over same-clock paths with no
    clock skew, which nextpnr does not model for the global nets; the worst
    on the routed seeds was 0.228 ns (section 4). Out of context the
    coprocessor's seed 1 at 95f7246 has a worst hold slack of 0.394 ns over
-   28,954 checks (runs/coproc-ooc.md section 11).
+   28,954 checks (runs/coproc-ooc.md section 11); hold was not checked on
+   the runs of section 12.
 3. **The revised coprocessor is far above its size estimate.** Out of
-   context the coprocessor of commit 95f7246 takes 22,672 LUT4, 1,196 CCU2C,
-   274 DPR16X4 (26,160 LUT equivalents), 13,453 flops and 32 EBR, against
+   context the coprocessor of commit cd19bb7 takes 21,749 LUT4, 938 CCU2C,
+   274 DPR16X4 (24,721 LUT equivalents), 13,103 flops and 32 EBR, against
    the plan's 14,000 to 16,000 LUTs and the unit table's 9,000 LUTs and 16
-   EBR (specification, section 10.8). The eight lanes take 11,373 LUT
-   equivalents and 8,262 flops of it (commit 8c01dfa), and the issue unit,
-   slot decode, field path, read paths and bank access the rest. This size
-   and the datapath's wiring are the first cause of known issue 1.
+   EBR (specification, section 10.8), 1,439 LUT equivalents below commit
+   95f7246 (runs/coproc-ooc.md section 12). The eight lanes take about
+   11,100 LUT equivalents and 8,262 flops of it, and the issue unit, slot
+   decode, field path, read paths and bank access the rest. The per-thread
+   busy and conflict counters of the issue unit stay, since the counts that
+   the host reads must be exact. This size and the datapath's wiring are the
+   first cause of known issue 1.
 4. **Per-port receive delays cover only the routed part of the clock
    insertion.** Each port's DELAYG cells are at DEL_VALUE 7 (`RX_DELAY` in
    rtl/top/hvc_top.sv), which the receive budget gives for the 0.250 ns that

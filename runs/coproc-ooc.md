@@ -425,3 +425,63 @@ The worst slack is 0.394 ns, between flops of one clock with no skew, which
 nextpnr does not give the clock net. The 3,221 checks from no clock start at
 the unit's input ports, which nothing drives out of context. Hold on seed 2
 was not checked.
+
+## 12. Area cuts with unchanged port behaviour (commits e443e80 and cd19bb7)
+
+The whole design did not route, and router2's heat maps put most of its
+overuse on the coprocessor's datapath nets (runs/full-size-routed.md, section
+16). Commit e443e80 cuts the coprocessor without changing what its ports or
+registers show in any cycle. Each lane's field-word register also carries the
+rewriter's codeword, because a bank is never read by the slot in AD and by a
+rewriter in one cycle (specification, section 4.4), so the lanes' 64-bit
+served words and the read paths' output registers go. The inserted,
+modified and extracted byte selects become one picked select with two flags,
+and the slot's byte ranges and the field mask come from thresholds instead
+of carry chains and a second rotator. In the issue unit each describer uses
+two adders instead of six, the describer's pick is a LUT priority pick, and
+the window source is one bit. Nets from the lanes to the other units fall
+from 1,570 to 622 in the netlist. The describer, the pick, the window logic
+and steps of the slot, field and access changes were checked with yosys
+(`sat -prove`, `sat -tempinduct`, `equiv_simple` and `equiv_induct`), each
+check seen to fail once on a planted error. The check of the whole datapath
+with the shared lane register did not finish within 25 minutes, so that
+change rests on the testbenches.
+
+e443e80 also kept each thread's first-slot lanes in a per-engine LUT RAM. On
+seed 2 its read joined the grant pick on one path into `ad_read_lanes`, and
+commit cd19bb7 puts them back in flops:
+
+```
+Info:   clk-to-q  0.46  0.46 Source issue.eligible_TRELLIS_FF_Q_2.Q
+Info:    routing  2.06 15.28 Net issue.engine[3].lanes_memory.0.0_DO_LUT4_B_Z[3] (108,33) -> (93,51)
+Info:      setup  0.00 15.61 Source issue.ad_read_lanes_TRELLIS_FF_Q.DI
+Info: 4.52 ns logic, 11.09 ns routing
+```
+
+The results of `flow/coproc_ooc.sh NAME SEED -nowidelut` are given in the
+following table.
+
+| Figure                     | r7s1 (s1) | r7s2 (s2) | r8s1 (s1) | r8s2 (s2) | r9s1 (s1) | r9s2 (s2) |
+|----------------------------|-----------|-----------|-----------|-----------|-----------|-----------|
+| Commit                     | 95f7246   | 95f7246   | e443e80   | e443e80   | cd19bb7   | cd19bb7   |
+| LUT4                       | 22,672    | 22,672    | 21,514    | 21,514    | 21,749    | 21,749    |
+| CCU2C                      | 1,196     | 1,196     | 938       | 938       | 938       | 938       |
+| TRELLIS_DPR16X4            | 274       | 274       | 282       | 282       | 274       | 274       |
+| LUT equivalents            | 26,160    | 26,160    | 24,518    | 24,518    | 24,721    | 24,721    |
+| TRELLIS_FF                 | 13,453    | 13,453    | 12,847    | 12,847    | 13,103    | 13,103    |
+| DP16KD                     | 32        | 32        | 32        | 32        | 32        | 32        |
+| Fmax after placement (MHz) | 51.47     | 52.95     | 56.89     | 51.47     | 55.09     | 54.05     |
+| Fmax after routing (MHz)   | 68.24     | 67.49     | 64.23     | 64.06     | 68.55     | not routed |
+| Router1 time (s)           | 1,015     | 1,911     | 1,068     | 746       | 896       | over 5,600 |
+
+r9s2 had 1,015 arcs left to route after 5,600 s of router1, with other runs
+sharing the machine, when this record was written, so seed 2 of cd19bb7 has no
+routed figure and the 67 MHz target is shown on seed 1 only for this RTL.
+The worst path of r9s1 runs from a describer's length into the description
+memory's write data (3.85 ns logic, 10.74 ns routing). On r8s1 it ran through
+the access arbitration and the loader handshake, with two routes of over 3
+ns, so that path is close to the limit as well. The counts are 1,439 LUT
+equivalents and 350 flops below 95f7246, about half of what the area work
+aimed at. The per-thread busy and conflict counters stay, because the
+interlock count that the host reads must be exact modulo 2^16 and no bound on
+a thread's wait for its response was found.

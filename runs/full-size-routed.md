@@ -582,3 +582,42 @@ and was not made.
 runs/full-size-placement-lane-regions-s1.png shows the placement of ln_grid,
 which a placement-only run with the committed floorplan repeated with the
 same estimates.
+
+## 17. make pnr with the lane regions and the area cuts (commit e443e80)
+
+`make pnr SEED=1` and `make pnr SEED=2` were run side by side from the
+committed files of commit e443e80, with the floorplan of section 16 and the
+coprocessor of runs/coproc-ooc.md, section 12 (its first-slot lanes memory,
+withdrawn in cd19bb7, still included). The netlist packs into 57,845
+TRELLIS_COMB (69 %), 1,069 fewer than in section 16, and 155 DP16KD. Both
+placements finished, with the following estimates (MHz).
+
+| Seed | clk_core | clk_tx | eth0 to eth3 rxc | clk_mem | usb_clkout |
+|---|---|---|---|---|---|
+| 1 | 33.35 | 79.81 | 141.58, 116.14, 163.40, 124.42 | 122.40 | 85.03 |
+| 2 | 35.36 | 92.98 | 140.67, 128.98, 159.82, 143.43 | 127.96 | 83.81 |
+
+clk_core falls from about 40 MHz in section 16 to 33 to 35 MHz. The lanes'
+registered rewriter data now leaves the coprocessor through an eight-way
+select into the rewriters (runs/coproc-ooc.md, section 12), and the
+withdrawn lanes memory lay on the grant path, but no path report exists for
+a run that does not finish, so the cause was not found. router2 gave the
+overused wires of the following table, beside the lane-region run of
+section 16 and the first coprocessor's routed run of section 11.
+
+| Run | Pass 4 | Pass 16 | Pass 64 | Pass 128 | Best | Last pass |
+|---|---|---|---|---|---|---|
+| e443e80, seed 1 | 26,913 | 11,285 | 6,153 | 4,854 | 4,469 at 130 | 4,901 at 167 |
+| e443e80, seed 2 | 26,704 | 11,182 | 6,569 | 5,643 | 4,824 at 163 | 5,226 at 188 |
+| section 16, ln_grid (ea59096, seed 1) | 29,580 | 13,489 | 8,418 |  | 8,373 at 122 | 8,393 at 125 |
+| section 11, a9baed2, seed 1 | 23,067 | 8,368 | 3,342 | | routed at 1,330 | |
+
+The overuse is below the lane-region run of section 16 at every pass, and
+within twice that of the netlist of section 11 at pass 64, but from pass 100
+on it moved between 4,469 and 5,801 wires on both seeds without a clear
+fall, where the netlist of section 11 came down to 1,002 by pass 256 and
+routed at pass 1,330. Both runs were stopped after about 1 hour 45 minutes
+of routing when this record was written, so no
+routed netlist, timing report, hold report or crossing report exists for
+them. runs/full-size-placement-e443e80-s1.png shows the placement of seed 1,
+repeated by a placement-only run with the same options, seed and netlist.
