@@ -163,7 +163,13 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    decode, field path, read paths and bank access the rest. The per-thread
    busy and conflict counters of the issue unit stay, since the counts that
    the host reads must be exact. This size and the datapath's wiring are the
-   first cause of known issue 1.
+   first cause of known issue 1. Since commit e443e80 the lane register
+   that sends field bytes also carries the rewriter's codeword, so the
+   rewriter read data leaves the coprocessor through an eight-way select
+   after that register, and this path into the rewriters is timed only in
+   the whole design, which has not routed. The formal check of the whole
+   datapath with the shared register did not finish within 25 minutes, so
+   that change rests on the coprocessor and top-level testbenches.
 4. **Per-port receive delays cover only the routed part of the clock
    insertion.** Each port's DELAYG cells are at DEL_VALUE 7 (`RX_DELAY` in
    rtl/top/hvc_top.sv), which the receive budget gives for the 0.250 ns that
