@@ -104,19 +104,6 @@ module hvc_coproc_field
     // The rotated mask holds ring bits first to first + size, modulo 64.
     // They are formed from two thresholds instead of a second rotator, and
     // a mask that wraps takes the bits past either threshold.
-    function automatic logic [63:0] at_or_above(input logic [5:0] bound);
-        logic [7:0] group_above;
-        logic [7:0] group_equal;
-        logic [7:0] bit_above;
-        for (int g = 0; g < 8; g++) begin
-            group_above[g] = 3'(g) > bound[5:3];
-            group_equal[g] = 3'(g) == bound[5:3];
-            bit_above[g]   = 3'(g) >= bound[2:0];
-        end
-        for (int i = 0; i < 64; i++)
-            at_or_above[i] = group_above[i / 8] || group_equal[i / 8] && bit_above[i % 8];
-    endfunction
-
     function automatic logic [63:0] at_or_below(input logic [5:0] bound);
         logic [7:0] group_below;
         logic [7:0] group_equal;

@@ -183,4 +183,23 @@ package hvc_coproc_pkg;
         return {sums[7] ^ (^sums[6:0]), sums[6:0]};
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Thresholds
+    // ------------------------------------------------------------------------
+
+    // Bits at or above a bound, from a compare of the bound's byte and one of
+    // its bit position, so each bit takes one LUT.
+    function automatic logic [63:0] at_or_above(input logic [5:0] bound);
+        logic [7:0] group_above;
+        logic [7:0] group_equal;
+        logic [7:0] bit_above;
+        for (int g = 0; g < 8; g++) begin
+            group_above[g] = 3'(g) > bound[5:3];
+            group_equal[g] = 3'(g) == bound[5:3];
+            bit_above[g]   = 3'(g) >= bound[2:0];
+        end
+        for (int i = 0; i < 64; i++)
+            at_or_above[i] = group_above[i / 8] || group_equal[i / 8] && bit_above[i % 8];
+    endfunction
+
 endpackage

@@ -376,17 +376,7 @@ module hvc_coproc_slot
     // The count reaches 32 only when every codeword is checked, and a count
     // that wraps takes the codewords past either threshold.
     function automatic logic [31:0] codewords_from(input logic [4:0] first);
-        logic [3:0] group_above;
-        logic [3:0] group_equal;
-        logic [7:0] bit_from;
-        for (int g = 0; g < 4; g++) begin
-            group_above[g] = 2'(g) > first[4:3];
-            group_equal[g] = 2'(g) == first[4:3];
-        end
-        for (int k = 0; k < 8; k++)
-            bit_from[k] = 3'(k) >= first[2:0];
-        for (int c = 0; c < 32; c++)
-            codewords_from[c] = group_above[c / 8] || group_equal[c / 8] && bit_from[c % 8];
+        return 32'(at_or_above({1'b0, first}));
     endfunction
 
     logic [5:0]  header_end;
