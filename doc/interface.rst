@@ -235,7 +235,7 @@ Address      Name                         Type  Reset        Note
 0x0000_0010  CYCLE_LOW                    RS    0            the read latches the high word
 0x0000_0014  CYCLE_HIGH                   R     0            high word latched by CYCLE_LOW
 0x0000_0018  LEDS                         RW    0
-0x0001_0000  COPROC_HEADER_DEPTH          RW    0x0000_0080  taken at each frame start
+0x0001_0000  COPROC_HEADER_DEPTH          RW    0x0000_0080  sampled as a loader takes a frame
 0x0001_0004  COPROC_INJECT                RW    0            bit 0 clears when the error is applied
                                                              or the chosen loader's frame is handed
                                                              over
@@ -277,8 +277,10 @@ Offset  Name                         Type  Reset        Cleared by  Note
 0x124   PORT_CLOCK_LOST              R     0            core        counter
 0x128   PORT_RX_DROP_CLOCK_LOST      R     0            core        counter
 0x12C   PORT_RX_DROP_NOT_READY       R     0            receive n   counter on clk_rx n
-0x140   PORT_TX_FRAMES               R     0            transmit    counter on clk_tx
-0x144   PORT_TX_BYTES                R     0            transmit    counter on clk_tx
+0x140   PORT_TX_FRAMES               R     0            transmit    counter on clk_tx,
+                                                                    data frames only
+0x144   PORT_TX_BYTES                R     0            transmit    counter on clk_tx,
+                                                                    data frames only
 0x148   PORT_TX_PAUSE                R     0            transmit    counter on clk_tx
 0x14C   PORT_TX_PAUSED_QUANTA        R     0            transmit    counter on clk_tx
 0x150   PORT_TX_DROP_LINK_DOWN       R     0            transmit    counter on clk_tx
@@ -358,8 +360,9 @@ Address                   Name                   Type  Reset        Note
                                                                     kept through a core reset
 0x8000_0000               trace memory           R     undefined    32 MB (specification, section
                                                                     11.3)
-0xFFFF_0000               BRIDGE_RESET           RW    0            a bit reads 1 while its domain
-                                                                    is not ready
+0xFFFF_0000               BRIDGE_RESET           RW    0            a bit reads 1 while its domain,
+                                                                    or for bits 3 to 6 the core side
+                                                                    of a receive FIFO, is not ready
 0xFFFF_0004               BRIDGE_FRAMES          R     0            counter
 0xFFFF_0008               BRIDGE_CRC_ERRORS      R     0            counter
 0xFFFF_000C               BRIDGE_FRAMING_ERRORS  R     0            counter
@@ -438,10 +441,11 @@ must accept either order.
        in another domain returns a whole snapshot at most 16 clk_core cycles
        old.
    * - A host write of a setting and traffic that uses it
-     - COPROC_HEADER_DEPTH takes effect at the next frame start of each loader,
-       and a frame in progress keeps the old value. COPROC_INJECT applies to the
-       next frame that the chosen engine's loader hands over. A setting for
-       another domain takes effect in that domain within 16 clk_core cycles.
+     - COPROC_HEADER_DEPTH is sampled in the cycle in which a loader takes a
+       frame from the packet store (frame_take), and a frame already taken
+       keeps the old value. COPROC_INJECT applies to the next frame that the
+       chosen engine's loader hands over. A setting for another domain takes
+       effect in that domain within 16 clk_core cycles.
    * - A clearing write to ATTENTION and an event in the same cycle
      - The event's bit stays set.
    * - A host access and a reset of its target domain

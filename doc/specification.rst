@@ -62,7 +62,9 @@ Each domain returns a ready level. It falls in the cycle after the domain's
 reset asserts (at once for power-on reset) and rises in the cycle after the
 reset ends. A crossing refuses transfers while
 either side is not ready: data paths show not-ready, and register accesses
-abort with code 5 (target in reset). BRIDGE_RESET reads back the ready levels.
+abort with code 5 (target in reset). BRIDGE_RESET reads back the ready levels
+of the core, transmit and memory domains and, for each port, that of the core
+side of its receive FIFO (section 8.6).
 
 3.2 Reset of one domain
 -----------------------
@@ -78,10 +80,11 @@ memories and the RXC prescalers, which are reset only at power-on. The clock
 monitors start again with the link up, so a clock that is still missing is
 declared lost again at the end of the first window and counted again. Frames in
 windows, in the packet stores and in the transmit FIFOs are lost without a
-count. After the reset the engines start at address 0, each loader starts its
-rotation again at frame index 0 (thread 0, buffer 0), and the trace sequence
-numbers start again at 0. While the core is not ready, each receive side
-discards arriving frames and the rest of a frame in progress and counts them in
+count. After the reset the threads start at address 0 once the parity fill of
+their engine has finished (section 5.2), each loader starts its rotation again
+at frame index 0 (thread 0, buffer 0), and the trace sequence numbers start
+again at 0. While the core is not ready, each receive side discards arriving
+frames and the rest of a frame in progress and counts them in
 PORT_RX_DROP_NOT_READY. Each transmitter ends a frame in progress as described
 in section 3.6. An MDIO transaction in progress is cut short, and the PHY
 ignores the incomplete frame. A register access in progress aborts with code 5.
@@ -514,8 +517,13 @@ the overall parity q (XOR of all 72 stored bits) are formed:
 A slot checks both codewords of every word that it reads, except a codeword
 that held no header byte before the request, which is not checked and whose
 old contents read as zero. This covers headroom that a push extends into, so
-stale or random contents below the header never flag a window. The rewriter
-checks each codeword that it reads. Counting is per codeword checked, so a
+stale or random contents below the header never flag a window.
+
+The rewriter reads the codewords from the one holding the first header byte to
+the one holding the last, each once and in header order, so a 256-byte header
+that starts inside a codeword reads that codeword twice. It reads all of them
+even after an uncorrectable one, and none of a window that it drops at release.
+It checks each codeword that it reads. Counting is per codeword checked, so a
 codeword read twice is counted twice.
 
 The window's sticky double flag is set by any uncorrectable codeword read for
@@ -689,10 +697,23 @@ Address                 Size    Contents
 0x0001_0000             4 KB    data memory, shared by the eight threads, byte masks
 ======================  ======  ======================================================
 
-Every thread starts at address 0 after engine reset. PKT.TID gives the thread
-its identity. The host writes both memories while the engine is stopped
-(ENGINE_CONTROL run bit clear). The FPGA image initialises them from the
-reference firmware at build time, so the engines run after configuration.
+The image files carry no parity bits, so after a core reset the parity fill
+reads each of the 2,048 instruction words and writes it back with its parity,
+one word a cycle while no host access to the engine is in progress. The
+threads start at address 0 once the fill has finished, and ENGINE_WAITING
+reads 0 until then. PKT.TID gives the thread its identity.
+
+Clearing ENGINE_CONTROL bit 0 (run) stops instruction issue at an instruction
+boundary. Every thread keeps its program counter, registers, trap state and
+the packet and window that it holds, and the engine still takes coprocessor
+responses and loader descriptors. ENGINE_PCt then reads the address at which
+thread t stopped, and setting bit 0 again resumes each thread there. Only a
+core reset starts the threads at address 0.
+
+The host writes both memories while bit 0 is clear. A thread resumes at its
+own address in the new code, so a new program is started with a core reset.
+The FPGA image initialises the memories from the reference firmware at build
+time, so the engines run after configuration.
 
 5.3 Custom instructions
 -----------------------
@@ -754,10 +775,10 @@ Frame k goes to thread k mod 8 of engine n, buffer (k div 8) mod 2. The loader
 waits until that window is free, then writes the header, H' = min(H, frame
 length) bytes, to window bytes 32 to 32 + H' - 1, as window codewords 4 upwards.
 The last word is padded with zeros. H is the HEADER_DEPTH register (32 to 192
-in steps of 8, 128 after reset), sampled at each frame start. Once its last write
-has landed, the loader sets the window's start to 32 and length to H', clears
-its flags, passes the frame descriptor to the rewriter and hands the window to
-the thread.
+in steps of 8, 128 after reset), sampled in the cycle in which the loader takes
+the frame from the packet store (frame_take). Once its last write has landed,
+the loader sets the window's start to 32 and length to H', clears its flags,
+passes the frame descriptor to the rewriter and hands the window to the thread.
 
 6.2 Rewriter
 ------------
@@ -769,10 +790,12 @@ of the window, then payload bytes [H', frame length) from the packet store. A
 frame whose window is flagged, or that meets an uncorrectable word while the
 rewriter reads it, is dropped and counted by reason. A frame released with
 action drop is dropped and counted. An output frame longer than 1518 bytes is
-dropped and counted as a length drop. The rewriter starts a frame only when the
-transmit FIFO has room for the whole frame, and it waits at the frame boundary
-otherwise. Then it frees the window back to the loader and the frame's space in
-the packet store.
+dropped and counted as a length drop, and so is an output of 0 bytes. When
+several reasons apply, the first of action drop, double flag, range flag and
+output length is counted and gives the trace action. The rewriter starts a
+frame only when the transmit FIFO has room for the whole frame, and it waits at
+the frame boundary otherwise. Then it frees the window back to the loader and
+the frame's space in the packet store.
 
 7. Ports and speed bridges
 ==========================
@@ -800,7 +823,8 @@ accepted          stored without its FCS                          PORT_RX_FRAMES
 ================  ==============================================  =====================
 
 A received PAUSE holds the transmitter before its next frame start for quanta x
-64 cycles of clk_tx (512 bit times per quantum).
+64 cycles of clk_tx (512 bit times per quantum). Each received PAUSE replaces
+the hold in force, as IEEE 802.3 Annex 31B requires, so quanta 0 ends it.
 
 7.2 Transmit
 ------------
@@ -971,15 +995,26 @@ Offset   Name                         R/W  Contents
 0x124    PORT_CLOCK_LOST              R    clock-lost events
 0x128    PORT_RX_DROP_CLOCK_LOST      R    partial frames discarded at a clock loss
 0x12C    PORT_RX_DROP_NOT_READY       R    frames discarded while the core side was
-                                           not ready (counted on the receive side)
-0x140    PORT_TX_FRAMES               R    frames sent
-0x144    PORT_TX_BYTES                R    bytes sent, without preamble and FCS
+                                           not ready or bit 0 was clear (counted on
+                                           the receive side)
+0x140    PORT_TX_FRAMES               R    data frames sent (the port's own PAUSE
+                                           frames are counted in PORT_TX_PAUSE alone)
+0x144    PORT_TX_BYTES                R    bytes of data frames sent, padding
+                                           included, without preamble and FCS
 0x148    PORT_TX_PAUSE                R    PAUSE frames sent
-0x14C    PORT_TX_PAUSED_QUANTA        R    quanta of received PAUSE honoured
+0x14C    PORT_TX_PAUSED_QUANTA        R    sum of the quanta of every PAUSE received
+                                           while bit 3 is set, including those that a
+                                           later PAUSE cut short
 0x150    PORT_TX_DROP_LINK_DOWN       R
 0x154    PORT_TX_DROP_CUT             R    frames cut by a reset (sections 3.6 and
                                            7.2)
 =======  ===========================  ===  =============================================
+
+While PORT_CONTROL bit 0 is clear, a frame that starts is not taken and is
+counted in PORT_RX_DROP_NOT_READY alone, but a received PAUSE is still
+honoured. While bit 1 is clear, the transmitter starts no frame, PAUSE frames
+included, and frames wait in the transmit FIFO. While the link is down it
+still discards them (section 7.2).
 
 8.5 Engine and loader registers
 -------------------------------
@@ -989,7 +1024,8 @@ The engine registers are given in the following table.
 =======  ===========================  ===  =============================================
 Offset   Name                         R/W  Contents
 =======  ===========================  ===  =============================================
-0x000    ENGINE_CONTROL               RW   bit 0 run (1), bit 1 allow clock gate (1)
+0x000    ENGINE_CONTROL               RW   bit 0 run (1, section 5.2), bit 1 allow
+                                           clock gate (1)
 0x004    ENGINE_WAITING               R    bits 7:0 threads waiting for a packet,
                                            bits 15:8 threads waiting for a response
 0x008    ENGINE_TRAPPED               R    bit t thread t halted
@@ -997,7 +1033,12 @@ Offset   Name                         R/W  Contents
 0x010    ENGINE_INSTRUCTIONS          R    instructions retired
 0x014    ENGINE_GATED_CYCLES          R    cycles with the clock gate closed
                                            (section 12.3)
-0x020    ENGINE_PC0 to ENGINE_PC7     R    0x020 + 4t, program counter of thread t
+0x020    ENGINE_PC0 to ENGINE_PC7     R    0x020 + 4t, program counter of thread t,
+                                           and for a halted thread the address of the
+                                           instruction that trapped (for a jump or
+                                           taken branch to a target that is misaligned
+                                           or outside the instruction memory, the jump
+                                           or branch itself)
 =======  ===========================  ===  =============================================
 
 The loader and rewriter registers are given in the following table.
@@ -1010,7 +1051,7 @@ Offset   Name                         R/W  Contents
 0x008    PATH_DROP_PROGRAM            R    released with action drop
 0x00C    PATH_DROP_ECC                R    window flagged or uncorrectable on read
 0x010    PATH_DROP_RANGE              R    window range flag set
-0x014    PATH_DROP_LENGTH             R    output longer than 1518 bytes
+0x014    PATH_DROP_LENGTH             R    output longer than 1518 bytes or empty
 0x018    PATH_WAIT_CYCLES             R    cycles waiting for transmit FIFO room
 0x01C    PATH_DROP_CUT                R    frames whose rest was discarded on a transmit
                                            FIFO reset (section 3.6)
@@ -1027,9 +1068,15 @@ Offset   Name                         R/W  Contents
                                            bit set while the domain is not ready
 0x004    BRIDGE_FRAMES                R    command frames received
 0x008    BRIDGE_CRC_ERRORS            R    command frames with a bad CRC
-0x00C    BRIDGE_FRAMING_ERRORS        R
+0x00C    BRIDGE_FRAMING_ERRORS        R    frames answered with code 2, and frames of
+                                           more than 2,048 content bytes (code 7)
 0x010    BRIDGE_TIMEOUT               RW   access timeout in clk_usb cycles (1024)
 =======  ===========================  ===  =============================================
+
+A read of BRIDGE_RESET bit 3 + n shows the core side of port n's receive FIFO,
+so the bit also reads 1 while a core reset clears that side. A frame answered
+with code 7 because its response would exceed 2,048 bytes is not counted in
+BRIDGE_FRAMING_ERRORS.
 
 8.7 MDIO registers
 ------------------
@@ -1078,7 +1125,8 @@ frame content is a type byte, a sequence byte, the body and a CRC-16 over type,
 sequence and body, most significant byte first. The CRC is CRC-16/CCITT-FALSE
 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR; the
 check value of "123456789" is 0x29B1). The content of a frame is at most 2048
-bytes.
+bytes. The flag that ends a frame also starts the next, so bytes between two
+frames form a frame. An empty frame is ignored.
 
 Type 0x00 is a command frame from the host and its response from the bridge,
 which carries the same sequence byte. Type 0x01 is an attention frame from the
@@ -1130,13 +1178,17 @@ Code   Name                 Meaning
 A whole frame is received and its CRC checked before any of its commands runs,
 so a corrupt frame changes no register. A frame with a bad CRC, a framing error
 or an overflow is answered by a response frame whose body is the single
-response 0x00 with the status code, and none of its commands runs. In a good
-frame every command runs in order and reports its own status. A WRITE_BLOCK
-stops at its first aborted word and reports the count done. A READ_BLOCK stops
-reading at its first aborted word as well, but its response always holds count
-words, so its length is fixed by the command. Every word from the first aborted
-one on is sent as zero, the count done gives the words read before it, and the
-status byte at the end gives the abort code of that word (or OK).
+response 0x00 with the status code, and none of its commands runs. A frame of
+more than 2,048 content bytes is answered with code 7, and a frame of fewer
+than four content bytes, or with 0x7D followed by a byte other than 0x5E or
+0x5D, with code 2, whatever its CRC. A frame with a good CRC and a type other
+than 0x00 is answered with code 2. In a good frame every command runs in order
+and reports its own status. A WRITE_BLOCK stops at its first aborted word and
+reports the count done. A READ_BLOCK stops reading at its first aborted word as
+well, but its response always holds count words, so its length is fixed by the
+command. Every word from the first aborted one on is sent as zero, the count
+done gives the words read before it, and the status byte at the end gives the
+abort code of that word (or OK).
 
 10. Rates and sizes
 ===================
@@ -1581,6 +1633,52 @@ Offset   Name                         R/W  Contents
 12. Unit interfaces
 ===================
 
+The subsystem (hvc_subsystem) is the block that the ASIC carries. It contains
+the coprocessor, the four engines with their clock gate cells and the four
+path units, all on clk_core. Its ports are given in the following table, in
+which p is a port and e an engine (0 to 3).
+
+==========================  ===  =======  ==========================================
+Port                        Dir  Width    Meaning
+==========================  ===  =======  ==========================================
+clock, reset                in   1        clk_core and the core reset
+frame_*, store_*, tx_*      -    -        the core side of port p (section 12.5),
+                                          each direction reversed
+link_up[p]                  in   1        no effect inside the subsystem (the port's
+                                          transmitter discards while the link is
+                                          down, section 7.2)
+register_select             in   17       bit 0 coprocessor, bits 1 to 4 engines 0
+                                          to 3, 5 to 8 their instruction memories,
+                                          9 to 12 their data memories, 13 to 16
+                                          paths 0 to 3
+register_write              in   1        shared by every slave (section 12.7)
+register_address            in   16
+register_write_data         in   32
+register_ready              out  17       bits as register_select, except that a
+register_read_data          out  17 x 32  memory answers on the bits of its engine,
+register_error              out  17       so bits 5 to 12 stay low
+trace_valid[p]              out  1        the rewriter of port p has finished a
+                                          frame (one cycle, with the fields below)
+trace_thread[p]             out  3        trace record bits 93:91 (section 11.1)
+trace_action[p]             out  2        bits 90:89
+trace_header_loaded[p]      out  9        bits 88:80
+trace_header_released[p]    out  9        bits 79:71
+trace_frame_length[p]       out  11       bits 70:60
+trace_sequence[p]           out  16       bits 15:0
+release_valid[e]            out  1        the coprocessor's release_valid,
+release_buffer[e]           out  4        release_buffer and packet statistics
+release_requests[e]         out  5        (section 12.2)
+release_classes[e]          out  7
+release_stalls[e]           out  16
+release_conflicts[e]        out  8
+release_interlocks[e]       out  8
+attention_trap[e]           out  1        one cycle when a thread of engine e traps
+attention_parity[e]         out  1        one cycle when that trap is an
+                                          instruction parity error
+attention_ecc               out  1        the coprocessor's attention_ecc
+                                          (section 12.2)
+==========================  ===  =======  ==========================================
+
 12.1 Conventions
 ----------------
 
@@ -1775,7 +1873,9 @@ Every unit has the same register slave ports on clk_core: register_select (one
 cycle strobe), register_write, register_address (16 bits, offset within the
 unit's range), register_write_data (32), and, from the unit,
 register_ready (one cycle, 1 to 16 cycles after the strobe), register_read_data
-(32) and register_error (unused offset).
+(32) and register_error (unused offset). The inputs register_write,
+register_address and register_write_data are valid with register_select and
+held until register_ready.
 
 13. Test files
 ==============
