@@ -23,7 +23,7 @@ NEXTPNR_OPTS := --router2-alt-weights --threads 2
 PNR_SETTINGS := router2/currCongWeightMult=0.01
 PNR_JSON   := build/pnr-input/hvc_top.json
 
-.PHONY: all test firmware refmodel model-tests pins lint sim synth pnr-input pnr pnr-ci pack \
+.PHONY: all test firmware refmodel model-tests pins lint sim synth crossings pnr-input pnr pnr-ci pack \
         seeds model mutants rate release clean
 
 all: test
@@ -62,11 +62,17 @@ test:
 # Implementation
 # ----------------------------------------------------------------------------
 
+# The lock lets the pack and crossings suites of `make test` ask for the same
+# synthesis, and the second one finds it up to date.
 synth: firmware
 	@mkdir -p build/synth
-	$(STAGE) synth --in $(RTL_FPGA) flow/synth.tcl flow/rtl_fpga.f $(wildcard build/firmware/*.hex) \
-	    --out build/synth/hvc_top.json -- \
+	flock build/synth.lock $(STAGE) synth --in $(RTL_FPGA) flow/synth.tcl flow/rtl_fpga.f \
+	    $(wildcard build/firmware/*.hex) --out build/synth/hvc_top.json -- \
 	    env SYNTH_DIR=build/synth yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+
+# Every clock crossing of the netlist against the clock and reset plan
+crossings: synth
+	python3 scripts/crossing_report.py --netlist build/synth/hvc_top.json --out build/synth/crossings.txt
 
 # The synthesized netlist with its unread carry outputs unconnected and the
 # settings that have no command-line option
@@ -87,7 +93,8 @@ pnr: pnr-input
 	        --placed-svg build/pnr-$(SEED)/placement.svg --sdf build/pnr-$(SEED)/hvc_top.sdf
 	python3 scripts/timing_report.py build/pnr-$(SEED)
 	python3 scripts/hold_report.py build/pnr-$(SEED)/hvc_top.sdf
-	python3 scripts/crossing_report.py build/pnr-$(SEED)/report.json --out build/pnr-$(SEED)/crossings.txt
+	python3 scripts/crossing_report.py build/pnr-$(SEED)/report.json --netlist $(PNR_JSON) \
+	    --out build/pnr-$(SEED)/crossings.txt
 	ecppack --compress build/pnr-$(SEED)/hvc_top.config build/pnr-$(SEED)/hvc_top.bit
 
 # CI pack check: places, routes and packs the whole design; timing is judged

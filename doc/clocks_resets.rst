@@ -144,10 +144,11 @@ between its bits by the smaller of its two clock periods. Held data of a
 handshake is bounded in routed delay by the destination period, so it has
 settled before the request has passed the destination's synchronizer. A single
 level or toggle goes from one source flop straight into the first synchronizer
-flop, with no logic between. The last column gives the worst routed figure
-from the crossing report of the routed run, and it stays open until that run
-exists. The rows of the port unit are taken from the port's run record once it
-exists.
+flop, with no logic between. The crossing report of section 7 matches every
+crossing of the netlist to one of these rows by its title. The last column
+gives the worst routed figure from the crossing report of the routed run, and
+it stays open until that run exists. The rows of the port unit are taken from
+the port's run record once it exists.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +275,9 @@ exists.
      - 16.67 ns data delay
      - open
    * - Domain ready levels
-     - each domain, clk_usb
-     - seven ready levels
+     - clk_core, clk_tx and clk_mem, clk_usb
+     - seven ready levels (a receive domain's level is its receive FIFO's
+       read-side ready, on clk_core)
      - two-flop synchronizer per level
      - single flop to synchronizer
      - open
@@ -318,10 +320,74 @@ the same entry, so the storage needs no bound of its own.
 ==================
 
 nextpnr has no false-path support, so the crossing paths are not cut from its
-timing analysis by constraints and are judged by the project's crossing report
-instead. The report reads the routed design, finds every net that leaves a flop
-of one clock and reaches a flop of another, and matches it to a row of section
-6. A crossing net that matches no row fails the report, as does a Gray pointer
-bus or held data bus above its bound and a level with logic between its source
-flop and the first synchronizer flop. The report is not built yet, so every
-routed figure above is open.
+timing analysis by constraints. They are judged by the crossing report
+(scripts/crossing_report.py) instead, which holds a pattern table keyed by the
+row titles of section 6.
+
+7.1 Netlist check
+-----------------
+
+The netlist check reads the synthesized netlist (build/synth/hvc_top.json).
+Every flop, block RAM port, LUT RAM write port and I/O register is given the
+clock that its clock pin traces back to, which is a PLL output of section 3 or
+the ethN_rxc or usb_clkout pin. Every path from such a cell through
+combinational cells into a cell of another clock is a crossing, and so is every
+block RAM that is written on one clock and read on another. Each crossing is
+matched by the names of its source and destination to exactly one row, whose
+clocks it must join in one direction or the other. A reset
+that a row asserts from another clock (the clock-loss hold) changes the output
+of every flop that it clears at a time of that clock. A path from such a flop
+into a flop or RAM port of its own clock that the same reset does not clear is
+therefore a crossing as well, and no row allows it.
+
+The checks of the netlist are given in the following table.
+
+=======  ====================================================================
+Check    Fails on
+=======  ====================================================================
+plan     a row title of the report that is not in section 6, or the reverse
+clocks   a clock pin that reaches no clock of section 2, or an unknown cell
+matched  a crossing that matches no row, more than one, or a row of other
+         clocks
+direct   a level, toggle or Gray pointer bit that does not go from one source
+         flop straight into the data input of the first synchronizer flop
+=======  ====================================================================
+
+The check runs as `make crossings` and as the crossings suite of `make test`,
+which takes its netlist from the same synthesis as the pack suite. It takes
+about 13 s after synthesis on the whole design.
+
+7.2 Routed check
+----------------
+
+After each place and route of `make pnr` and of the CI pack suite, the report
+reads nextpnr's detailed timing report together with the netlist that was
+routed (build/pnr-input/hvc_top.json). Every crossing of that netlist that
+belongs to a Gray pointer or held data row takes the largest arrival time that
+nextpnr gives at its destination. That time runs from the launching clock edge
+and includes the clock-to-output time and any logic. nextpnr names only the
+first launching clock of each net, so every arrival at a crossing destination
+is taken, which can only make the figure larger. The routed checks are given
+in the following table.
+
+=======  ====================================================================
+Check    Fails on
+=======  ====================================================================
+timings  a report without net timings
+bounds   a destination without a routed delay, a Gray pointer bus whose delay
+         or skew reaches the row's bound, or a held data bus whose delay does,
+         or a row whose stated bound differs from the rule of section 6
+=======  ====================================================================
+
+The netlist checks of section 7.1 are repeated on the routed netlist, and the
+report prints each bus with its row, bound and verdict.
+
+7.3 Limits
+----------
+
+Package pins are not clocks of the netlist, so the power-on reset, MDIO input
+and PHY interrupt rows are listed but not checked. Synthesis renames some flops
+after nearby nets, and the report then shows a flop by its source file and
+line, and a pattern of a held data row names the handshake's source file for
+the same reason. The routed figures contain no clock network delay, which
+nextpnr does not model for the global nets.
