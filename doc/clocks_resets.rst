@@ -250,6 +250,13 @@ the port's run record once it exists.
      - two-flop synchronizer
      - single flop to synchronizer
      - open
+   * - SDRAM initialization done
+     - clk_mem, clk_usb
+     - initialization done level (SDRAM_STATUS bit 0), which gates the
+       readout's ready
+     - two-flop synchronizer
+     - single flop to synchronizer
+     - open
    * - SDRAM settings
      - clk_core, clk_mem
      - SDRAM_REFRESH_INTERVAL, SDRAM_TIMING

@@ -86,6 +86,9 @@ ROWS = {
     "Trace write notice": [
         ("level", r"^sdram\.sequencer\.write_bursts", r"^sdram\.write_parity_sync\.metastable"),
     ],
+    "SDRAM initialization done": [
+        ("level", r"^sdram\.sequencer\.initialized$", r"^sdram\.initialized_sync\.metastable"),
+    ],
     "SDRAM settings": handshake(r"^sdram\.settings_crossing\."),
     "SDRAM status and counters": handshake(r"^sdram\.status_crossing\."),
     "Register access": [
