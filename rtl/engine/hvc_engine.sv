@@ -125,7 +125,9 @@ module hvc_engine #(
         .dmem_read_data      (dmem_read_data)
     );
 
-    // Clearing run, and the parity fill after reset, hold every thread at PC 0
+    // Clearing run, and the parity fill after reset, stop instruction issue.
+    // The thread state is kept, so setting run again resumes every thread
+    // where it stopped; only reset starts the threads at PC 0.
     assign running = run && !fill_active;
 
     // ------------------------------------------------------------------------
@@ -610,8 +612,9 @@ module hvc_engine #(
     // ------------------------------------------------------------------------
 
     // An instruction that cannot complete this turn leaves no trace and its
-    // PC is kept, so the thread retries it at its next turn.
-    logic [7:0] discard;
+    // PC is kept, so the thread retries it at its next turn. One that reaches
+    // commit while the engine is stopped is held back the same way and runs
+    // again on resume, and no thread store meets a host write.
     logic       commit;
     logic       retire;
     logic       trap;
@@ -646,7 +649,7 @@ module hvc_engine #(
                     complete = answered[c4_thread];
                     retire   = answered[c4_thread];
                 end else begin
-                    send = request_space[c4_thread] && !discard[c4_thread];
+                    send = request_space[c4_thread];
                 end
             end else if (c4_request) begin
                 send   = request_space[c4_thread];
@@ -696,9 +699,9 @@ module hvc_engine #(
         for (int t = 0; t < 8; t++)
             response_hit[t] = response_valid && response_thread == t[2:0];
 
-    // Responses are taken in every enabled cycle. One whose request was
-    // issued before the threads were last held is marked in discard and
-    // dropped, and the thread sends no blocking request until it has come.
+    // Responses are taken in every enabled cycle, also while the engine is
+    // stopped. Only reset clears the thread state: a stopped thread keeps its
+    // PC, trap state, packet and outstanding request.
     always_ff @(posedge gated_clock)
         if (reset) begin
             thread_pc   <= '0;
@@ -706,35 +709,22 @@ module hvc_engine #(
             waiting     <= '0;
             issued      <= '0;
             answered    <= '0;
-            discard     <= '0;
             posted_open <= '0;
         end else if (clock_enable) begin
-            if (running) begin
-                if (retire)      thread_pc[c4_thread] <= next_pc;
-                if (trap)        trapped[c4_thread]   <= 1'b1;
-                if (wait_packet) waiting[c4_thread]   <= 1'b1;
-                if (packet_pop)  waiting[c4_thread]   <= 1'b0;
-                if (send) begin
-                    issued[c4_thread]      <= c4_blocking;
-                    posted_open[c4_thread] <= !c4_blocking;
-                end
-                if (complete) begin
-                    issued[c4_thread]   <= 1'b0;
-                    answered[c4_thread] <= 1'b0;
-                end
-                for (int t = 0; t < 8; t++)
-                    if (response_hit[t]) begin
-                        if (discard[t])     discard[t]  <= 1'b0;
-                        else if (issued[t]) answered[t] <= 1'b1;
-                    end
-            end else begin
-                thread_pc <= '0;
-                trapped   <= '0;
-                waiting   <= '0;
-                issued    <= '0;
-                answered  <= '0;
-                discard   <= (discard | (issued & ~answered)) & ~response_hit;
+            if (retire)      thread_pc[c4_thread] <= next_pc;
+            if (trap)        trapped[c4_thread]   <= 1'b1;
+            if (wait_packet) waiting[c4_thread]   <= 1'b1;
+            if (packet_pop)  waiting[c4_thread]   <= 1'b0;
+            if (send) begin
+                issued[c4_thread]      <= c4_blocking;
+                posted_open[c4_thread] <= !c4_blocking;
             end
+            if (complete) begin
+                issued[c4_thread]   <= 1'b0;
+                answered[c4_thread] <= 1'b0;
+            end
+            for (int t = 0; t < 8; t++)
+                if (response_hit[t] && issued[t]) answered[t] <= 1'b1;
         end
 
     always_ff @(posedge gated_clock)
@@ -856,7 +846,7 @@ module hvc_engine #(
         end
 
     assign idle             = trapped | (waiting & queue_empty);
-    assign response_pending = (issued & ~answered) != 8'd0 || discard != 8'd0;
+    assign response_pending = (issued & ~answered) != 8'd0;
     assign quiet            = posted_open == 8'd0 || quiet_count == QUIET_CYCLES;
 
     always_ff @(posedge clock)
