@@ -12,12 +12,14 @@ lint_off -rule PINCONNECTEMPTY
 // read only so that the top level elaborates.
 lint_off -file "tb/models/*"
 
-// Each port's tx_reset flop is set asynchronously at power-on and otherwise
-// follows the top-level transmit reset on clk_tx. The transmit FIFO and the
-// crossings take it as an asynchronous clear of their transmit side, and the
-// transmit MAC samples it on clk_tx to end a frame in progress first; both
-// uses are intended.
-lint_off -rule SYNCASYNCNET -file "rtl/port/hvc_port.sv"
+// The ready flop of hvc_reset_control samples its domain's reset, which the
+// memory and USB domains also use as an asynchronous clear. This is intended.
+// The tool names one synchronous use per net, so each waiver matches the net
+// together with the ready flop, and a net named with another synchronous use
+// still warns. Note that usb_reset is also a synchronous reset in the host
+// bridge, which the tool does not name.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/hvc_top.sv" -match "Signal flopped as both synchronous and async: 'hvc_top.mem_reset'*rtl/top/hvc_reset_control.sv:*: ... Location of sync usage*ready <= ~reset;*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/hvc_top.sv" -match "Signal flopped as both synchronous and async: 'hvc_top.usb_reset'*rtl/top/hvc_reset_control.sv:*: ... Location of sync usage*ready <= ~reset;*"
 
 // The ECP5 primitives are taken as black boxes from the installed yosys
 // library, which is not project code.

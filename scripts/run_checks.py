@@ -12,9 +12,12 @@ exits non-zero with no failures counted, prints no such line, or runs past the
 timeout, counts as one failure. Logs go to build/logs/NAME.log.
 
 tests/known_failures.txt lists failing cases that are known misses, one
-`SUITE CASE REASON` a line. A `FAIL CASE` line of a listed case is counted as
-a known miss, not a failure; a listed case that passes is reported so the
-list can be corrected.
+`SUITE CASE OUTCOME: REASON` a line. A case's FAIL line is
+`FAIL CASE[ DETAIL]: MESSAGE`, and it is a known miss only when MESSAGE is the
+listed OUTCOME, alone or followed by a note in parentheses, and the log ends
+with a summary line that counts every FAIL line. Any other FAIL of a listed
+case is a failure. A listed case that passes is reported so the list can be
+corrected.
 
 --one runs a single command as suite SUITE, prints its log and exits 0 only
 when it has no failure beyond the listed misses.
@@ -42,10 +45,18 @@ def read_known():
                 if not line:
                     continue
                 words = line.split(None, 2)
-                if len(words) < 3:
-                    sys.exit(f"{KNOWN_FILE}:{number}: expected SUITE CASE REASON")
-                known.setdefault(words[0], set()).add(words[1])
+                outcome = words[2].split(": ", 1)[0].strip() if len(words) == 3 else ""
+                if not outcome or ": " not in words[2]:
+                    sys.exit(f"{KNOWN_FILE}:{number}: expected SUITE CASE OUTCOME: REASON")
+                if words[1] in known.setdefault(words[0], {}):
+                    sys.exit(f"{KNOWN_FILE}:{number}: {words[0]} {words[1]} is listed twice")
+                known[words[0]][words[1]] = outcome
     return known
+
+
+def is_listed_miss(line, outcome):
+    message = line.split(": ", 1)[1].strip() if ": " in line else ""
+    return message == outcome or message.startswith(outcome + " (")
 
 
 def run_suite(name, command, timeout, known):
@@ -56,26 +67,46 @@ def run_suite(name, command, timeout, known):
             status = subprocess.call(command, shell=True, stdout=log,
                                      stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
-            return name, 0, 1, f"timed out after {timeout} s", time.time() - started
+            return name, 0, 1, 0, f"timed out after {timeout} s", time.time() - started
     passed = failed = None
-    misses, fixed = set(), set()
+    last = ""
+    fail_lines = 0
+    misses, unlisted, fixed = set(), set(), set()
     with open(log_path, errors="replace") as log:
         for line in log:
-            match = SUMMARY.match(line.strip())
+            line = line.strip()
+            last = line or last
+            match = SUMMARY.match(line)
             if match:
                 passed, failed = int(match.group(1)), int(match.group(2))
-            case = CASE.match(line.strip())
-            if case and case.group(2) in known:
-                (misses if case.group(1) == "FAIL" else fixed).add(case.group(2))
+            case = CASE.match(line)
+            fail_lines += bool(case) and case.group(1) == "FAIL"
+            if not case or case.group(2) not in known:
+                continue
+            if case.group(1) == "PASS":
+                fixed.add(case.group(2))
+            elif is_listed_miss(line, known[case.group(2)]):
+                misses.add(case.group(2))
+            else:
+                unlisted.add(case.group(2))
     elapsed = time.time() - started
     if passed is None:
         return name, 0, 1, 0, f"no summary line (exit {status})", elapsed
     if status != 0 and failed == 0:
         return name, passed, 1, 0, f"exit {status} with no failure counted", elapsed
-    failed -= min(failed, len(misses))
     notes = []
+    # A summary line printed by one of the suite's own tools can stand in for
+    # the suite's, so misses are only excused when the log ends with a summary
+    # that counts every FAIL line.
+    if misses and (not SUMMARY.match(last) or failed != fail_lines):
+        notes.append("no miss excused, the log does not end with a summary of its FAIL lines")
+        unlisted |= misses
+        misses = set()
+    failed -= min(failed, len(misses))
     if misses:
         notes.append(f"known misses: {' '.join(sorted(misses))}")
+    if unlisted:
+        notes.append(f"failed other than listed: {' '.join(sorted(unlisted))}")
     if fixed:
         notes.append(f"listed as known but passed: {' '.join(sorted(fixed))}")
     if failed:
@@ -88,7 +119,7 @@ def run_one(argv):
         sys.exit(__doc__)
     os.makedirs(os.path.join("build", "logs"), exist_ok=True)
     name, passed, failed, misses, note, elapsed = run_suite(
-        argv[0], " ".join(shlex.quote(word) for word in argv[1:]), 3600, read_known().get(argv[0], set()))
+        argv[0], " ".join(shlex.quote(word) for word in argv[1:]), 3600, read_known().get(argv[0], {}))
     with open(os.path.join("build", "logs", name + ".log"), errors="replace") as log:
         sys.stdout.write(log.read())
     print(f"{name}: {passed} passed, {failed} failed, {misses} known  {note}")
@@ -124,7 +155,7 @@ def main(argv):
     known = read_known()
     total_passed = total_failed = total_misses = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_suite, name, command, timeout, known.get(name, set()))
+        futures = [pool.submit(run_suite, name, command, timeout, known.get(name, {}))
                    for name, command in suites]
         for future in futures:
             name, passed, failed, misses, note, elapsed = future.result()
