@@ -4,9 +4,18 @@
 // ============================================================================
 `verilator_config
 
-// Outputs left open on purpose (trace fields of units not built yet, the
-// PLL's internal feedback, ready levels nobody reads) are named empty.
-lint_off -rule PINCONNECTEMPTY
+// Outputs left open on purpose: the coprocessor's slot outputs, which only
+// the testbenches read, the PLL's internal feedback and lock, and two ready
+// levels nobody reads. Each is waived by its pin, so an input left empty
+// still warns.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/subsystem/hvc_subsystem.sv" -match "*empty reference: 'slot_grant'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/subsystem/hvc_subsystem.sv" -match "*empty reference: 'slot_thread'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/subsystem/hvc_subsystem.sv" -match "*empty reference: 'slot_empty'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hvc_pll.sv" -match "*empty reference: 'CLKINTFB'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hvc_pll.sv" -match "*empty reference: 'INTLOCK'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hvc_pll.sv" -match "*empty reference: 'REFCLK'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hvc_top.sv" -match "*empty reference: 'ready'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/hvc_top.sv" -match "*empty reference: 'bus_ready'"
 
 // The ECP5 primitive and PLL models are simulation code, not RTL; they are
 // read only so that the top level elaborates.
