@@ -40,13 +40,14 @@ for image in "${IMAGES[@]}"; do
     [ -e "${image#*=}" ] || { fail "${image#*=} missing (make firmware)"; finish; }
 done
 
-# Faults planted in copies of the engine RTL: name, file and a sed
-# substitution that must change exactly one line. Every one must fail a check.
+# Faults planted in copies of the engine RTL: name, file, a sed substitution
+# that must change exactly one line, and the check that must fail on it.
+# A thread blocked on a response is never idle, so the gate plant counts such
+# a thread as idle to reach the hold that a withheld answer needs.
 PLANTS=(
-    "response_pending_and|hvc_engine.sv|s/(issued & ~answered) != 8'd0 || discard != 8'd0/(issued \& ~answered) != 8'd0 \&\& discard != 8'd0/"
-    "gated_cycles_when_open|hvc_engine_host.sv|s/else if (!gate_enable) gated_cycles/else if (gate_enable) gated_cycles/"
-    "idle_ignores_queue|hvc_engine.sv|s/= trapped | (waiting & queue_empty);/= trapped | waiting;/"
-    "send_ignores_discard|hvc_engine.sv|s/send = request_space\[c4_thread\] && !discard\[c4_thread\];/send = request_space[c4_thread];/"
+    "gate_ignores_blocked_thread@hvc_engine.sv@s/idle == 8'hFF && !response_pending/(idle | (issued \& ~answered)) == 8'hFF/@gate stays open while a withheld answer is due after the restart"
+    "gated_cycles_when_open@hvc_engine_host.sv@s/else if (!gate_enable) gated_cycles/else if (gate_enable) gated_cycles/@ENGINE_GATED_CYCLES counts closed cycles during host accesses"
+    "idle_ignores_queue@hvc_engine.sv@s/= trapped | (waiting & queue_empty);/= trapped | waiting;/@packet handed over with the gate closed is processed"
 )
 
 rm -rf "$WORK"
@@ -116,7 +117,7 @@ started=$(date +%s)
 start_job build_run rtl "${ENGINE[@]}" "${CELLS[@]}"
 start_job icarus_run icarus "${ENGINE[@]}" "${CELLS[@]}"
 for plant in "${PLANTS[@]}"; do
-    IFS='|' read -r name file expression <<< "$plant"
+    IFS='@' read -r name file expression check <<< "$plant"
     start_job plant_run "$name" "$file" "$expression"
 done
 wait
@@ -133,9 +134,12 @@ REQUIRED=(
     "ENGINE_GATED_CYCLES counts closed cycles during host accesses"
     "packet handed over with the gate closed is processed"
     "thread waiting for an answer keeps the gate open"
-    "gate stays open while a discarded answer is due"
-    "no blocking request while a discarded answer is due"
-    "gate requested again once the discarded answer is taken"
+    "stopped thread keeps its PC and its outstanding request"
+    "gate stays open while a withheld answer is due after the restart"
+    "restarted thread takes its answer and completes its packet"
+    "answer and descriptor taken while stopped"
+    "no instruction issued while stopped"
+    "threads resume where they stopped"
     "ENGINE_GATED_CYCLES equals the cycles with the gate enable low"
     "coprocessor port rules"
 )
@@ -145,16 +149,16 @@ source tb/scripts/verdict.sh
 verdict "Verilator" "$WORK/rtl.log"
 verdict "Icarus" "$WORK/icarus.log"
 
-# A faulty engine must end its run with a failed check.
+# A faulty engine must fail the check named for it.
 for plant in "${PLANTS[@]}"; do
-    name=${plant%%|*}
+    IFS='@' read -r name file expression check <<< "$plant"
     log="$WORK/plant_$name.log"
-    if grep -q '^FAIL ' "$log" && grep -q '^END ' "$log"; then
-        pass "planted fault $name is caught: $(grep -m 1 '^FAIL ' "$log" | sed 's/^FAIL //')"
-    elif grep -q '^END ' "$log"; then
-        fail "planted fault $name is not caught"
-    else
+    if ! grep -q '^END ' "$log"; then
         fail "planted fault $name did not run: $(head -n 1 "$log")"
+    elif grep -q "^FAIL $check:" "$log"; then
+        pass "planted fault $name is caught by $check ($(grep -c '^FAIL ' "$log") checks failed)"
+    else
+        fail "planted fault $name is not caught by $check ($(grep -c '^FAIL ' "$log") other checks failed)"
     fi
 done
 

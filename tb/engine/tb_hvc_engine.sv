@@ -19,6 +19,7 @@ module tb_hvc_engine;
 
     localparam logic [15:0] ENGINE_CONTROL      = 16'h000;
     localparam logic [15:0] ENGINE_WAITING      = 16'h004;
+    localparam logic [15:0] ENGINE_INSTRUCTIONS = 16'h010;
     localparam logic [15:0] ENGINE_GATED_CYCLES = 16'h014;
     localparam logic [15:0] ENGINE_PC0          = 16'h020;
 
@@ -264,6 +265,32 @@ module tb_hvc_engine;
         end
     endtask
 
+    // Run bit cleared, then set again by start, which returns the requests
+    // and the retired instructions seen while stopped
+    int          requests_at_stop;
+    logic [31:0] instructions_at_stop;
+
+    task automatic stop();
+        logic [31:0] value;
+        bit          error;
+        access(CONTROL, 1'b1, ENGINE_CONTROL, 32'h2, value, error);
+        access(CONTROL, 1'b0, ENGINE_INSTRUCTIONS, '0, instructions_at_stop, error);
+        requests_at_stop = 0;
+        for (int thread = 0; thread < 8; thread++)
+            requests_at_stop += requests[thread];
+    endtask
+
+    task automatic start(output int requests_seen, output logic [31:0] retired);
+        logic [31:0] value;
+        bit          error;
+        access(CONTROL, 1'b0, ENGINE_INSTRUCTIONS, '0, value, error);
+        retired       = value - instructions_at_stop;
+        requests_seen = -requests_at_stop;
+        for (int thread = 0; thread < 8; thread++)
+            requests_seen += requests[thread];
+        access(CONTROL, 1'b1, ENGINE_CONTROL, 32'h3, value, error);
+    endtask
+
     // ------------------------------------------------------------------------
     // Test sequence
     // ------------------------------------------------------------------------
@@ -271,6 +298,9 @@ module tb_hvc_engine;
     logic [31:0] data_image [1024];
     logic [31:0] value;
     logic [31:0] first_pc;
+    logic [31:0] waiting;
+    int          stopped_requests;
+    logic [31:0] stopped_instructions;
     bit          error;
     int          waited;
     int          errors;
@@ -347,8 +377,8 @@ module tb_hvc_engine;
                 $sformatf("gate open after %0d cycles, closed again after %0d, %0d requests, %0d answers",
                           raised, waited, requests[2], answers[2]));
 
-        // The answer to a request sent before run was cleared is discarded, and
-        // the gate stays open until it has come.
+        // Run cleared and set again while an answer is withheld. The thread
+        // keeps its request, and the gate stays open until the answer comes.
         hold[0] = 1'b1;
         hand_packet(3'd0, 32'h0040_0040);
         waited = 0;
@@ -361,28 +391,49 @@ module tb_hvc_engine;
                 "thread waiting for an answer keeps the gate open",
                 $sformatf("%0d requests, %0d answers owed", requests[0], owed[0]));
 
-        access(CONTROL, 1'b1, ENGINE_CONTROL, 32'h2, value, error);
+        access(CONTROL, 1'b0, ENGINE_PC0, '0, first_pc, error);
         errors = int'(error);
-        access(CONTROL, 1'b1, ENGINE_CONTROL, 32'h3, value, error);
-        errors += int'(error);
+        stop();
+        access(CONTROL, 1'b0, ENGINE_PC0, '0, value, error);
+        errors += int'(error || value !== first_pc);
+        access(CONTROL, 1'b0, ENGINE_WAITING, '0, waiting, error);
+        errors += int'(error || waiting !== 32'h0000_01FE);
+        verdict(errors == 0, "stopped thread keeps its PC and its outstanding request",
+                $sformatf("PC0 %s before the stop, %s while stopped, ENGINE_WAITING %s", hex(first_pc),
+                          hex(value), hex(waiting)));
 
+        start(stopped_requests, stopped_instructions);
         raised = 0;
         for (int step = 0; step < HOLD_CYCLES; step++) begin
             @(negedge clock);
             if (gate_request !== 1'b0) raised++;
         end
-        access(CONTROL, 1'b0, ENGINE_WAITING, '0, value, error);
-        errors += int'(error || value !== 32'h0000_00FF);
-        verdict(raised == 0 && errors == 0,
-                "gate stays open while a discarded answer is due",
-                $sformatf("gate requested in %0d of %0d cycles with every thread waiting for a packet",
-                          raised, HOLD_CYCLES));
+        access(CONTROL, 1'b0, ENGINE_WAITING, '0, waiting, error);
+        verdict(raised == 0 && !error && waiting === 32'h0000_01FE && requests[0] == 1,
+                "gate stays open while a withheld answer is due after the restart",
+                $sformatf("gate requested in %0d of %0d cycles, ENGINE_WAITING %s, %0d requests",
+                          raised, HOLD_CYCLES, hex(waiting), requests[0]));
 
+        hold[0] = 1'b0;
+        wait_gate(1'b1, SETTLE_LIMIT, waited);
+        verdict(owed[0] == 0 && gate_request === 1'b1 && requests[0] == 2 && answers[0] == 2
+                && last_code[0] == 3'd5,
+                "restarted thread takes its answer and completes its packet",
+                $sformatf("gate closed after %0d cycles, %0d requests, %0d answers, last code %0d",
+                          waited, requests[0], answers[0], last_code[0]));
+
+        // Answer and descriptor taken while stopped
+        hold[0] = 1'b1;
         hand_packet(3'd0, 32'h0040_0040);
-        repeat (SETTLE_LIMIT) @(negedge clock);
-        verdict(requests[0] == 1 && gate_request === 1'b0,
-                "no blocking request while a discarded answer is due",
-                $sformatf("%0d requests from thread 0", requests[0]));
+        waited = 0;
+        while (requests[0] == 2 && waited < SETTLE_LIMIT) begin
+            @(negedge clock);
+            waited++;
+        end
+        repeat (8) @(negedge clock);
+        access(CONTROL, 1'b0, ENGINE_PC0, '0, first_pc, error);
+        errors = int'(error);
+        stop();
 
         hold[0] = 1'b0;
         waited = 0;
@@ -390,11 +441,29 @@ module tb_hvc_engine;
             @(negedge clock);
             waited++;
         end
+        hand_packet(3'd3, 32'h0040_0040);
+        repeat (SETTLE_LIMIT) @(negedge clock);
+        access(CONTROL, 1'b0, ENGINE_WAITING, '0, waiting, error);
+        errors += int'(error || waiting !== 32'h0000_00F6);
+        access(CONTROL, 1'b0, ENGINE_PC0, '0, value, error);
+        errors += int'(error || value !== first_pc);
+        verdict(errors == 0 && owed[0] == 0 && requests[3] == 0 && gate_request === 1'b0,
+                "answer and descriptor taken while stopped",
+                $sformatf("ENGINE_WAITING %s, PC0 %s then %s, %0d answers owed, %0d requests from thread 3",
+                          hex(waiting), hex(first_pc), hex(value), owed[0], requests[3]));
+
+        start(stopped_requests, stopped_instructions);
+        verdict(stopped_requests == 0 && stopped_instructions == 0,
+                "no instruction issued while stopped",
+                $sformatf("%0d requests and %0d instructions retired while stopped", stopped_requests,
+                          stopped_instructions));
+
         wait_gate(1'b1, SETTLE_LIMIT, waited);
-        verdict(owed[0] == 0 && gate_request === 1'b1 && requests[0] == 3 && answers[0] == 3,
-                "gate requested again once the discarded answer is taken",
-                $sformatf("after %0d cycles, %0d requests and %0d answers for thread 0", waited,
-                          requests[0], answers[0]));
+        verdict(gate_request === 1'b1 && requests[0] == 4 && answers[0] == 4 && last_code[0] == 3'd5
+                && requests[3] == 2 && answers[3] == 2 && last_code[3] == 3'd5,
+                "threads resume where they stopped",
+                $sformatf("gate closed after %0d cycles, %0d and %0d requests from threads 0 and 3",
+                          waited, requests[0], requests[3]));
 
         // Closed cycles over the whole run
         repeat (50) @(negedge clock);

@@ -348,8 +348,10 @@ module sdram_model #(
                     end else begin
                         read_count++;
                         read_edge = edge_number;
+                        // Word i leaves on edge n + CL - 1 + i, so the controller samples it at
+                        // edge n + CL + i.
                         for (int word = 0; word < int'(BURST); word++)
-                            output_word[edge_number + longint'(cas_latency) + longint'(word)] =
+                            output_word[edge_number + longint'(cas_latency) - 1 + longint'(word)] =
                                 {ba, bank_row[ba], burst_address(a[8:0], word)};
                     end
                 end
@@ -425,6 +427,7 @@ module sdram_model #(
                     if (a[6:4] != 3'd2 && a[6:4] != 3'd3)
                         violation($sformatf("CAS latency %0d is not supported", a[6:4]));
                     cas_latency          = int'(a[6:4]);
+                    $display("sdram_model: mode register loaded at %0t, CAS latency %0d", now, cas_latency);
                     mode_set             = 1'b1;
                     mode_edge            = edge_number;
                     mode_time            = now;

@@ -402,6 +402,34 @@ def clock_gate():
     return case
 
 
+def engine_stop():
+    # Each stop writes a new label, reads it back and restores the image
+    # value before the restart, so the model's egress stays exact.
+    case = Case("engine_stop", "Engine 3 stopped and restarted under MPLS traffic on port 3", "reference")
+    case.head = ["ppm 3 0"]
+    rng = random.Random(131)
+    for i in range(144):
+        length = rng.randint(60, 260)
+        case.frame(3, mpls(3, length, rng.randint(16, 0xFFFFF), rng.randint(2, 255), i),
+                   rng.choice([12, 12, 40, 100, 400]))
+    control, label = 0x0003_3000, 0x0018_3004
+    for stop in range(12):
+        frame = 6 + 12 * stop
+        case.directives += [
+            f"write 0x{control:08x} 0x2 3 {frame}",
+            f"read 0x{control:08x} 0x3 0x2 3 {frame}",
+            f"write 0x{label:08x} 0x{0x12345 + stop:x} 3 {frame}",
+            f"read 0x{label:08x} 0xfffff 0x{0x12345 + stop:x} 3 {frame}",
+        ]
+        case.directives += [f"read 0x{control:08x} 0x1 0x0 3 {frame}"] * (stop % 3)
+        case.directives += [
+            f"write 0x{label:08x} 0x3e8 3 {frame}",
+            f"write 0x{control:08x} 0x3 3 {frame}",
+        ]
+    case.directives += ["check engine3.trapped == 0", "check path3.sent == 144"]
+    return case
+
+
 def ecc_double():
     case = Case("ecc_double", "Double and single errors injected under the posted TTL modify",
                 "reference")
@@ -677,6 +705,14 @@ def trace_readout_rate():
     return case
 
 
+def trace_readout_cas3():
+    case = Case("trace_readout_cas3", "Trace memory read in 510-word blocks at CAS latency 3", "reference")
+    # SDRAM_TIMING is written during the 200 us start-up wait, so the
+    # initialization takes CAS latency 3 with the other fields at reset.
+    case.directives = ["write 0x00060008 0x02775333", "readout 4080", "budget_us 2000"]
+    return case
+
+
 def trace_readout_line_rate(name, title, refresh=None):
     """64-byte frames back to back on every port for 300 us with trace memory read throughout."""
     case = Case(name, title, "reference")
@@ -707,10 +743,10 @@ def trace_readout_64_overload():
 
 
 CASES = [
-    basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate,
+    basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate, engine_stop,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
     rate_mid_edit, rate_64, rate_1518, rate_mixed, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
-    trace_conflict_trigger, trace_memory_reset, trace_readout_rate, trace_readout_64,
+    trace_conflict_trigger, trace_memory_reset, trace_readout_rate, trace_readout_cas3, trace_readout_64,
     trace_readout_64_overload, phy_interrupt,
     lambda: domain_reset("core", 0, (20_000.0, 12_000.0, [0, 1, 2, 3])),
     lambda: domain_reset("tx",   1, (20_000.0, 12_000.0, [0, 1, 2, 3])),
