@@ -68,7 +68,9 @@ is part of the power-on reset of every domain that it clocks.
 =================================
 
 The ASIC gates each engine's clock and runs the configuration and statistics
-logic on a divide-by-two clock. The FPGA version of the cell library passes
+logic on a divide-by-two clock, which is clk_core through a clock gate enabled
+in every second cycle. That gate stays open during a reset, so the slow flops
+see every clk_core edge and take their synchronous reset. The FPGA version of the cell library passes
 clk_core through both cells and gives a clock enable instead: the gate's
 enable, and slow_phase, which is high in every second cycle. Every flop behind
 a gate or on the slow clock takes that enable, and the ASIC version ties it
@@ -113,9 +115,18 @@ A host pulse arrives as a toggle from the USB domain, which passes a two-flop
 synchronizer. The first edge of the synchronized toggle starts a pulse of 16
 cycles of the domain clock, driven from a flop so that it never glitches. A
 receive domain's pulse waits in its synchronizer while RXC is absent and
-follows when the clock returns. The clock monitor's hold asserts the receive
-reset asynchronously, because RXC may be stopped, and the reset is released on
-RXC after the hold ends.
+follows when the clock returns.
+
+The clock monitor's hold passes a two-flop synchronizer on RXC and puts the
+receive domain in reset on an RXC edge. An asynchronous clear from clk_core
+could land just ahead of an RXC edge and tear flops that the reset leaves
+alone, such as the receive FIFO's published pointer. Because RXC may be
+stopped, a second hold rises 256 clk_core cycles (5.12 us) after the loss and
+asserts the reset asynchronously. A running RXC of 2.5 MHz or more is in reset
+through the synchronized hold by then, so the asynchronous clear changes no
+flop, and the top-level testbench checks at every rise of the second hold
+that the domain is already in reset or that RXC has stopped. The reset is
+released on RXC after both holds end.
 
 Each port takes the clk_tx reset through a flop of its own
 (rtl/port/hvc_port.sv), because one flop cannot reach all four ports within
@@ -222,9 +233,15 @@ the port's run record once it exists.
      - open
    * - Clock-loss hold of port n
      - clk_core, clk_rx n
-     - hold level
+     - hold level, which puts the receive domain in reset on an RXC edge
+     - two-flop synchronizer
+     - single flop to synchronizer
+     - open
+   * - Stopped-clock hold of port n
+     - clk_core, clk_rx n
+     - hold level 256 clk_core cycles after the loss, for a stopped RXC
      - asynchronous reset assertion, release on RXC
-     - none (asynchronous)
+     - none (asynchronous, after the synchronized hold)
      - not applicable
    * - Record FIFO
      - clk_core, clk_mem
@@ -341,11 +358,13 @@ the ethN_rxc or usb_clkout pin. Every path from such a cell through
 combinational cells into a cell of another clock is a crossing, and so is every
 block RAM that is written on one clock and read on another. Each crossing is
 matched by the names of its source and destination to exactly one row, whose
-clocks it must join in one direction or the other. A reset
-that a row asserts from another clock (the clock-loss hold) changes the output
-of every flop that it clears at a time of that clock. A path from such a flop
-into a flop or RAM port of its own clock that the same reset does not clear is
-therefore a crossing as well, and no row allows it.
+clocks it must join in one direction or the other. An asynchronous clear
+driven from a flop of another clock is a crossing as well, because it changes
+the flops that it clears at a time of that clock, and a flop of their own clock
+that it does not clear could sample the change. The only row that allows one
+is the stopped-clock hold, which asserts only once a running RXC is in reset
+through the synchronized hold (section 5.2). That order is checked by the
+top-level testbench, not by the report.
 
 The checks of the netlist are given in the following table.
 

@@ -36,7 +36,8 @@ ROUTED_NETLIST = os.path.join("build", "pnr-input", "hvc_top.json")
 #   storage  FIFO storage read on the other clock, no bound of its own
 #   held     held data of a handshake, bounded in delay
 #   level    level or toggle, direct into the synchronizer
-#   reset    asynchronous reset assertion
+#   stopped  asynchronous reset assertion once a running clock is already in
+#            reset through a synchronizer (the top-level testbench checks it)
 #   pin      package pin, not a crossing between two clocks of the netlist
 PORT = r"^ethernet\[\d\]\.mac\."
 HANDSHAKE = r"destination_data|^src rtl/port/hvc_port_handshake\.sv:"
@@ -78,7 +79,11 @@ ROWS = {
         ("level", PORT, PORT + r"monitor\.monitor_sync\.metastable"),
     ],
     "Clock-loss hold of port n": [
-        ("reset", PORT + r"monitor\.hold$", PORT + r"rx_reset_control\.release_chain"),
+        ("level", PORT + r"monitor\.hold$", PORT + r"rx_reset_control\.hold_sync\.metastable"),
+    ],
+    "Stopped-clock hold of port n": [
+        ("stopped", PORT + r"monitor\.hold_stopped$",
+         PORT + r"rx_reset_control\.release_chain|^src rtl/port/hvc_port_rx_reset\.sv:"),
     ],
     "Record FIFO": fifo(r"^trace\.record_fifo\."),
     "Trace readout request": handshake(r"^sdram\.request_crossing\."),
@@ -114,7 +119,7 @@ ROWS = {
 }
 
 ALLOWED = {"fifo": {"pointer", "storage"}, "handshake": {"held", "level"},
-           "synchronizer": {"level"}, "asynchronous": {"reset", "pin"}, "pin": {"pin"}}
+           "synchronizer": {"level"}, "asynchronous": {"stopped", "pin"}, "pin": {"pin"}}
 
 
 # ----------------------------------------------------------------------------
@@ -538,7 +543,7 @@ def analyse(path, pll, periods, crossings, results, lines):
     records = []
     for source_cell, source_port, source_clock, cell, port, clock, direct in paths:
         reset_pin = asynchronous_reset(netlist, cell, port)
-        roles = {"reset"} if reset_pin else {"pointer", "storage", "held", "level"}
+        roles = {"stopped"} if reset_pin else {"pointer", "storage", "held", "level"}
         matches = rows.match(netlist.names_of(source_cell, source_port), netlist.names_of(cell, port), roles)
         titles = sorted({title for title, _ in matches})
         if not matches:
@@ -562,51 +567,6 @@ def analyse(path, pll, periods, crossings, results, lines):
                         "flop": netlist.cells[cell]["type"] == "TRELLIS_FF",
                         "destination": netlist.display(cell, port), "verdict": verdict})
 
-    # A reset asserted from another clock changes a flop's output at a time
-    # of that clock, so a path from it into a flop of its own clock that the
-    # same reset does not clear is a crossing too.
-    origin = {}
-
-    def origins(cell):
-        if cell in origin:
-            return origin[cell]
-        origin[cell] = frozenset()
-        found = set()
-        clock = netlist.sources[netlist.bit(cell, "Q")][2]
-        lsr = netlist.bit(cell, "LSR")
-        if lsr is not None and asynchronous_reset(netlist, cell, "LSR"):
-            for other in netlist.reach.get(lsr, ()):
-                for source in netlist.sources_of(lsr, other, memo):
-                    source_cell = netlist.sources[source][0]
-                    names = netlist.names_of(source_cell, "Q")
-                    if other != clock and rows.match(names, netlist.names_of(cell, "Q"), {"reset"}):
-                        found.add(source_cell)
-                    if netlist.cells[source_cell]["type"] == "TRELLIS_FF":
-                        found |= origins(source_cell)
-        origin[cell] = frozenset(found)
-        return origin[cell]
-
-    for cell, info in netlist.cells.items():
-        if info["type"] == "TRELLIS_FF" and netlist.bit(cell, "Q") in netlist.sources:
-            origins(cell)
-    for cell, found in origin.items():
-        if not found:
-            continue
-        clock = netlist.sources[netlist.bit(cell, "Q")][2]
-        asserted = "/".join(sorted({netlist.sources[netlist.bit(hold, "Q")][2] for hold in found}))
-        for target, port, _ in netlist.fanout(netlist.bit(cell, "Q")):
-            if asynchronous_reset(netlist, target, port):
-                continue
-            target_clock = netlist.input_clock.get((target, port))
-            if target_clock != clock:
-                continue
-            if netlist.cells[target]["type"] == "TRELLIS_FF" and found <= origin.get(target, frozenset()):
-                continue
-            records.append({"title": "no row", "role": "reset", "from": asserted, "to": clock,
-                            "source": netlist.display(cell, "Q"), "cell": target, "port": port,
-                            "flop": netlist.cells[target]["type"] == "TRELLIS_FF",
-                            "destination": netlist.display(target, port),
-                            "verdict": "FAIL not cleared by the reset of its source"})
     return records
 
 

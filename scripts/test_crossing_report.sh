@@ -75,11 +75,10 @@ check netlist_gate_tree 1 "FAIL logic before the synchronizer host_bridge.attent
 
 check netlist_unmatched 1 "FAIL unmatched host_bridge.stray_seen" --netlist "$work/stray.json"
 
-# The publish flop is cleared by the receive reset, which the clock-loss hold
-# asserts from clk_core, and the Gray pointer behind it is not.
-check netlist_publish 1 \
-    "FAIL not cleared by the reset of its source ethernet[0].mac.rx_fifo.write_gray (CE) <- ethernet[0].mac.rx_mac.fifo_publish" \
-    --netlist "$work/publish.json"
+# The clock-loss hold clears the receive domain asynchronously from clk_core,
+# so the publish flop can change just ahead of an RXC edge under the Gray
+# pointer, which that reset does not clear.
+check netlist_publish 1 "(LSR) <- ethernet[0].mac.hold" --netlist "$work/publish.json"
 
 check netlist_oscillator 1 "has no clock of the plan (pin clk25)" --netlist "$work/oscillator.json"
 
@@ -94,7 +93,7 @@ check netlist_absent 1 "crossings: cannot run: FileNotFoundError" --netlist "$wo
 check routed_pass 0 "6 passed, 0 failed" "$cases/routed_pass.json" --netlist "$work/clean.json"
 
 # 10.412 ns against the clk_mem period of 10 ns
-check routed_held_over 1 "FAIL over bound  sdram.<rtl/port/hvc_port_handshake.sv:65>" \
+check routed_held_over 1 "FAIL over bound  sdram.<rtl/port/hvc_port_handshake.sv:" \
     "$cases/routed_held_over.json" --netlist "$work/clean.json"
 
 # 8.146 ns against the receive clock period of 8 ns

@@ -134,6 +134,7 @@ module hvc_port #(
     logic       rx_cut_start;
     logic       rx_in_frame;
     logic       monitor_hold;
+    logic       monitor_hold_stopped;
     logic [9:0] monitor_count;
     logic       lost_event;
     logic       lost_in_frame;
@@ -145,6 +146,7 @@ module hvc_port #(
         .reset          (core_reset),
         .in_frame       (rx_in_frame),
         .hold           (monitor_hold),
+        .hold_stopped   (monitor_hold_stopped),
         .link_up        (link_up),
         .last_count     (monitor_count),
         .lost_event     (lost_event),
@@ -156,6 +158,7 @@ module hvc_port #(
         .clock          (rx_clock),
         .power_on_reset (power_on_reset),
         .hold           (monitor_hold),
+        .hold_stopped   (monitor_hold_stopped),
         .request_toggle (rx_reset_request),
         .cut_start      (rx_cut_start),
         .reset          (rx_reset)

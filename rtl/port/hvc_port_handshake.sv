@@ -36,7 +36,16 @@ module hvc_port_handshake #(
         .data_out (acknowledge_synced)
     );
 
-    assign source_ready = !request && !acknowledge_synced;
+    // The held word has no reset and is not loaded during a source reset. A
+    // reset drops the request without an answer, and the destination can
+    // still be taking the word for a few cycles after that.
+    logic source_in_reset;
+
+    always_ff @(posedge source_clock or posedge source_reset_async)
+        if (source_reset_async) source_in_reset <= 1'b1;
+        else                    source_in_reset <= source_reset_sync;
+
+    assign source_ready = !request && !acknowledge_synced && !source_in_reset;
 
     always_ff @(posedge source_clock or posedge source_reset_async)
         if (source_reset_async)                  request <= 1'b0;
@@ -44,10 +53,8 @@ module hvc_port_handshake #(
         else if (source_valid && source_ready)   request <= 1'b1;
         else if (request && acknowledge_synced)  request <= 1'b0;
 
-    // The held word has no reset, so a source reset during a transfer cannot
-    // change it under a destination that is sampling it.
     always_ff @(posedge source_clock)
-        if (source_valid && source_ready)
+        if (source_valid && source_ready && !source_reset_sync)
             held <= source_data;
 
     // ------------------------------------------------------------------------

@@ -6,7 +6,8 @@
 module hvc_port_monitor #(
     parameter int WINDOW_CYCLES = 4096,
     parameter int COUNT_LOW     = 634,
-    parameter int COUNT_HIGH    = 646
+    parameter int COUNT_HIGH    = 646,
+    parameter int STOP_CYCLES   = 256
 ) (
     input  logic       rx_clock,
     input  logic       power_on_reset,
@@ -15,6 +16,7 @@ module hvc_port_monitor #(
     input  logic       reset,
     input  logic       in_frame,
     output logic       hold,
+    output logic       hold_stopped,
     output logic       link_up,
     output logic [9:0] last_count,
     output logic       lost_event,
@@ -95,6 +97,25 @@ module hvc_port_monitor #(
             hold      <= lost;
             link_up   <= !lost;
             attention <= link_up == lost;
+        end
+
+    // ------------------------------------------------------------------------
+    // Hold for a stopped clock
+    // ------------------------------------------------------------------------
+
+    // This copy asserts the receive reset asynchronously for a stopped RXC. It
+    // comes STOP_CYCLES after the loss, more than ten periods of a 2.5 MHz
+    // RXC, so a running clock is already in reset through the synchronized hold.
+    logic [$clog2(STOP_CYCLES+1)-1:0] stop_count;
+
+    always_ff @(posedge clock)
+        if (reset || !lost) begin
+            stop_count   <= '0;
+            hold_stopped <= 1'b0;
+        end else if (stop_count != STOP_CYCLES[$bits(stop_count)-1:0]) begin
+            stop_count   <= stop_count + 1'b1;
+        end else begin
+            hold_stopped <= 1'b1;
         end
 
 endmodule

@@ -9,6 +9,7 @@ module hvc_port_rx_reset #(
     input  logic clock,
     input  logic power_on_reset,
     input  logic hold,
+    input  logic hold_stopped,
     input  logic request_toggle,
     output logic cut_start,
     output logic reset
@@ -57,14 +58,25 @@ module hvc_port_rx_reset #(
     // Domain reset: asynchronous assertion, release on the receive clock
     // ------------------------------------------------------------------------
 
+    // The monitor's hold is taken on RXC, so a running clock enters reset on
+    // its own edge. A clear just ahead of an edge could tear flops that the
+    // reset leaves alone, such as the published FIFO pointer.
+    logic       hold_synced;
     logic       reset_source;
     logic [1:0] release_chain;
 
-    assign reset_source = power_on_reset || hold || pulse;
+    hvc_sync hold_sync (
+        .clock    (clock),
+        .data_in  (hold),
+        .data_out (hold_synced)
+    );
+
+    assign reset_source = power_on_reset || hold_stopped || pulse;
 
     always_ff @(posedge clock or posedge reset_source)
-        if (reset_source) release_chain <= 2'b11;
-        else              release_chain <= {release_chain[0], 1'b0};
+        if (reset_source)     release_chain <= 2'b11;
+        else if (hold_synced) release_chain <= 2'b11;
+        else                  release_chain <= {release_chain[0], 1'b0};
 
     assign reset = release_chain[1];
 

@@ -32,7 +32,11 @@ module hvc_system_registers (
         if (reset) cycles <= '0;
         else       cycles <= cycles + 1'b1;
 
-    assign attention = |(attention_latched & attention_mask);
+    // The level crosses to clk_usb, so it leaves from a flop. Taken straight
+    // from the gates, a clear and an event in one cycle could pulse it low.
+    always_ff @(posedge clock)
+        if (reset) attention <= 1'b0;
+        else       attention <= |(attention_latched & attention_mask);
 
     always_ff @(posedge clock)
         if (reset) begin

@@ -35,17 +35,17 @@ for file in "$TESTBENCH" "$FABRIC" flow/rtl_asic.f flow/rtl_fpga.f; do
     [ -e "$file" ] || { fail "$file missing"; finish; }
 done
 
-# The divider and the synchronizer of each cell library, as its file list names them
+# The divider, clock gate and synchronizer of each cell library, as its file list names them
 cells() {
     local list=$1 library=$2 cell file
-    for cell in hvc_slow_divider hvc_sync; do
+    for cell in hvc_slow_divider hvc_clock_gate hvc_sync; do
         file=$(sed -e 's/#.*//' -e '/^[[:space:]]*$/d' "$list" | grep -x "rtl/cells/$library/$cell.sv")
         [ -n "$file" ] && [ -e "$file" ] || return 1
         echo "$file"
     done
 }
-ASIC_CELLS=$(cells flow/rtl_asic.f asic) || { fail "flow/rtl_asic.f does not name the ASIC divider and synchronizer"; finish; }
-FPGA_CELLS=$(cells flow/rtl_fpga.f fpga) || { fail "flow/rtl_fpga.f does not name the FPGA divider and synchronizer"; finish; }
+ASIC_CELLS=$(cells flow/rtl_asic.f asic) || { fail "flow/rtl_asic.f does not name the ASIC divider, clock gate and synchronizer"; finish; }
+FPGA_CELLS=$(cells flow/rtl_fpga.f fpga) || { fail "flow/rtl_fpga.f does not name the FPGA divider, clock gate and synchronizer"; finish; }
 mapfile -t ASIC_CELLS <<< "$ASIC_CELLS"
 mapfile -t FPGA_CELLS <<< "$FPGA_CELLS"
 

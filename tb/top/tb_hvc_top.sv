@@ -2787,4 +2787,32 @@ module tb_hvc_top;
         finish_case();
     end
 
+`ifdef HVC_PORT_LOG
+    // ------------------------------------------------------------------------
+    // Stopped-clock hold order
+    // ------------------------------------------------------------------------
+
+    // The stopped-clock hold clears a receive domain asynchronously. It must
+    // find the domain already in reset through the synchronized hold, or RXC
+    // stopped (no edge for 400 ns, one period of 2.5 MHz), so that the clear
+    // changes no flop just ahead of an RXC edge.
+    // The domain's reset is sampled 1 ns after each RXC edge, so an
+    // asynchronous clear in the same time step as the hold does not count.
+    for (genvar n = 0; n < 4; n++) begin : stopped_hold
+        realtime last_rxc_edge = -1.0e9;
+        logic    in_reset      = 1'b1;
+
+        always @(posedge dut.ethernet[n].mac.rx_reset_control.clock) begin
+            last_rxc_edge = $realtime;
+            #1;
+            in_reset = dut.ethernet[n].mac.rx_reset_control.reset;
+        end
+
+        always @(posedge dut.ethernet[n].mac.rx_reset_control.hold_stopped)
+            if (in_reset !== 1'b1 && $realtime - last_rxc_edge < 400.0)
+                fail($sformatf("port %0d: stopped-clock hold asserted out of reset %0.1f ns after an RXC edge",
+                               n, $realtime - last_rxc_edge));
+    end
+`endif
+
 endmodule

@@ -105,18 +105,27 @@ module hvc_small_port (
     // ------------------------------------------------------------------------
 
     logic hold;
+    logic hold_stopped;
     logic rx_reset;
 
     hvc_small_monitor monitor (
-        .clock (clk_core),
-        .lost  (lost),
-        .hold  (hold)
+        .clock        (clk_core),
+        .lost         (lost),
+        .hold         (hold),
+        .hold_stopped (hold_stopped)
     );
 
+    // The fault clears the receive domain straight from the hold, so a clear
+    // can land just ahead of an RXC edge.
     hvc_port_rx_reset rx_reset_control (
         .clock          (rx_clock),
         .power_on_reset (power_on_reset),
         .hold           (hold),
+`ifdef PUBLISH_FAULT
+        .hold_stopped   (hold),
+`else
+        .hold_stopped   (hold_stopped),
+`endif
         .request_toggle (reset_toggle),
         .cut_start      (),
         .reset          (rx_reset)
@@ -135,7 +144,6 @@ module hvc_small_port (
         .fifo_publish (publish)
     );
 
-`ifdef PUBLISH_FAULT
     hvc_small_fifo rx_fifo (
         .write_clock   (rx_clock),
         .read_clock    (clk_core),
@@ -143,26 +151,20 @@ module hvc_small_port (
         .write_publish (publish),
         .write_pointer (write_pointer)
     );
-`else
-    hvc_small_fifo rx_fifo (
-        .write_clock   (rx_clock),
-        .read_clock    (clk_core),
-        .write_reset   (rx_reset),
-        .write_publish (publish),
-        .write_pointer (write_pointer)
-    );
-`endif
 
 endmodule
 
 module hvc_small_monitor (
     input  logic clock,
     input  logic lost,
-    output logic hold
+    output logic hold,
+    output logic hold_stopped
 );
 
-    always_ff @(posedge clock)
-        hold <= lost;
+    always_ff @(posedge clock) begin
+        hold         <= lost;
+        hold_stopped <= hold;
+    end
 
 endmodule
 
