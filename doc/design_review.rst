@@ -90,9 +90,10 @@ The faults are given in the following table.
        nothing outstanding and is forced open while a response is pending.
      - Top-level case clock_gate, coprocessor case gated_engines (random
        engine enables, responses held), and the engine boundary testbench
-       (gate held for a discarded response, host accesses with the gate
-       closed), and the clock gate testbench with the ASIC cells (a pending
-       response opens a closed gate).
+       (gate held open while a withheld response is due, also across a stop
+       and start of the engine, host accesses with the gate closed), and the
+       clock gate testbench with the ASIC cells (a pending response opens a
+       closed gate).
    * - DR-06
      - high
      - Ten inserts per packet at four slots each on a 128-byte header need
