@@ -200,16 +200,20 @@ the SDRAM are:
 
 The SDRAM drives read data from its clock edge, which reaches its pin 7.8 to
 8.3 ns after the clk_mem edge that launched it, plus the insertion delay of
-sdram_clk. Read data is captured in input registers (IREG) on the clk_mem
-rising edge CAS latency + 2 cycles after the READ command's launch edge. The
-board delay is taken as 0 to 0.2 ns each way (assumed), and r is the insertion
-delay of clk_mem at the capture cell minus that at the sdram_clk cell (routed).
-Measured from the clk_mem edge that launched the SDRAM clock edge of a word,
-the word is valid at the capture cell from 15.8 ns to 21.2 ns, and it is
-captured 20 ns after that edge, so:
+sdram_clk. The board delay is taken as 0 to 0.2 ns each way (assumed), and r
+is the insertion delay of clk_mem at the capture cell minus that at the
+sdram_clk cell (routed). Measured from the clk_mem edge that launched the SDRAM
+clock edge of a word, the word is valid at the capture cell from 15.8 ns to
+21.2 ns, and it is captured in an input register (IREG) 20 ns after that edge,
+so:
 
 - setup slack = 20 - 15.8 - 0.378 + r = 3.82 + r,
 - hold slack = 21.2 - 20 - 0.285 - r = 0.92 - r.
+
+The SDRAM drives word 0 of a burst from the clock edge CAS latency - 1 cycles
+after the edge that registered the READ. Word 0 is therefore captured on the
+clk_mem rising edge CAS latency + 1 cycles after the READ command's launch
+edge, and each further word one cycle later.
 
 The controller leaves one idle cycle on the data bus between the last read
 data and the next write data, which covers tHZ.
@@ -241,7 +245,9 @@ read data                  r, routed     open          open
 
 All FIFO signals are timed against usb_clkout, which enters on PCLKT1_0 and
 reaches the I/O registers through the primary clock network with an insertion
-delay u (routed). The figures are given in the following table.
+delay u. RXF#, TXE# and the eight data lines each pass a DELAYG cell into an
+input register (IREG). OE#, RD#, WR# and the data leave from output registers
+(OREG). The figures are given in the following table.
 
 =============================================  ===============  ==========================
 Figure                                         Value            Source
@@ -250,36 +256,52 @@ clock period                                   16.67 ns         FT232H class, 60
 device output valid after its clock edge       1.0 to 7.15 ns   assumed, FT232H class
 device input setup before its clock edge       8.0 ns           assumed, FT232H class
 device input hold after its clock edge         0 ns             assumed, FT232H class
+TXE# high once it rises, shortest              2 clock edges    assumed, FT232H class
 board delay of each signal and of the clock    0.5 ns           assumed
-usb_clkout insertion delay u                   open             routed
+usb_clkout from its input buffer to its DCCA   0.250 ns         assumed, as RXC (section 2)
+usb_clkout from the DCCA to the I/O cells, p   open             not timed by nextpnr
 =============================================  ===============  ==========================
 
 Outputs leave from OREG cells (1.109 ns) through LVCMOS33 buffers (at most
-2.433 ns), and inputs enter through LVCMOS33 buffers (0.956 to 1.055 ns) into
-IREG cells. An output must reach the device 8.0 ns before its next clock edge:
+2.433 ns), and inputs enter through LVCMOS33 buffers (0.956 to 1.055 ns). An
+output must reach the device 8.0 ns before its next clock edge. An input is
+captured one cycle after the device launched it. With D the DELAYG delay, the
+slacks are:
 
 - output setup slack = 16.67 - 8.0 - 0.5 - 1.055 - u - 1.109 - 2.433 - 0.5
-  = 3.07 - u.
-
-An input is captured one cycle after the device launched it. The device's
-shortest output time is less than the clock's insertion delay, so the inputs
-(RXF#, TXE# and usb_data) pass a DELAYG of delay D:
-
+  = 3.07 - u,
 - input setup slack = 16.67 - 7.15 - 0.5 - 1.055 - 0.378 + 0.5 + 0.956 + u - D
   = 9.04 + u - D,
 - input hold slack = 1.0 + 0.5 + 0.956 - 0.285 - 0.5 - 1.055 - u + D
   = 0.616 - u + D.
 
-D = u + 1 ns gives 1.6 ns of hold slack and leaves 8.0 ns of setup slack. The
-output setup slack requires u below 3.07 ns. The FPGA releases usb_data one
-cycle before it drives OE# low, so the FPGA and the device never drive the bus
-together. The slacks are given in the following table.
+The device's shortest output time is less than the clock's insertion delay,
+so the inputs need D of about u + 1 ns. With u = 0.250 ns + p, the inputs are
+set to DEL_VALUE 50 (1.25 ns), which gives 1.62 ns - p of hold slack and
+8.04 ns + p of setup slack. Any step from 20 to 30 ps keeps the hold slack
+above 1.36 ns - p and the setup slack above 7.79 ns + p. The output setup
+slack requires p below 2.82 ns, and the input hold slack p below 1.62 ns.
+
+The data enable is a fabric register, as on the SDRAM data pins. It changes
+a whole cycle after OE# rises and a whole cycle before OE# falls, so its
+path needs no budget. SIWU# is tied high.
+
+Because the inputs are registered, the bridge learns whether a byte moved one
+cycle after its edge. The receive FIFO keeps room for the bytes of the present
+and the next edge. Write bytes go out back to back, so the next byte is on the
+pins before the bridge sees TXE# for the one ahead of it. Because TXE# is
+taken to stay high for at least two edges, the byte behind a refused one is
+refused as well, and the bridge sends both again. While TXE# stays high, the bridge sends a byte
+only when no other is in flight. A TXE# pulse of one edge would let the second
+byte into the device ahead of the first.
+
+The slacks are given in the following table, in ns.
 
 =====================  ============  ============  ============
 Path                   D             Setup slack   Hold slack
 =====================  ============  ============  ============
-outputs                none          open          not critical
-RXF#, TXE#, usb_data   open          open          open
+outputs                none          2.82 - p      not critical
+RXF#, TXE#, usb_data   1.25          8.04 + p      1.62 - p
 =====================  ============  ============  ============
 
 6. MDIO

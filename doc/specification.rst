@@ -1621,7 +1621,7 @@ Offset   Name                         R/W  Contents
 0x000    SDRAM_STATUS                 R    bit 0 initialized, bit 1 readout request open
 0x004    SDRAM_REFRESH_INTERVAL       RW   bits 11:0 clk_mem cycles between refreshes
                                            (780)
-0x008    SDRAM_TIMING                 RW   clk_mem cycles: bits 1:0 CAS latency (2),
+0x008    SDRAM_TIMING                 RW   clk_mem cycles: bits 1:0 CAS latency, 2 or 3 (2),
                                            7:4 tRCD (3), 11:8 tRP (3), 15:12 tRAS (5),
                                            19:16 tRC (7), 23:20 tRFC (7), 27:24 tWR (2)
 0x010    SDRAM_WRITE_BURSTS           R    records written

@@ -148,7 +148,7 @@ def read_table(table):
 
 def write_table(table, rows):
     with open(table, "w", newline="") as handle:
-        handle.write("# Planted faults, drawn by scripts/mutate.py draw; rows are only added.\n")
+        handle.write("# Planted faults, drawn by scripts/mutate.py draw; rows are only added, and a row leaves only when its logic is deleted.\n")
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n",
                                 quoting=csv.QUOTE_NONE, quotechar=None, escapechar="\\")
         writer.writeheader()

@@ -31,35 +31,94 @@ module hvc_bridge_usb (
     output logic       transmit_idle
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH        = 8;
+    localparam int POINTER_BITS = $clog2(DEPTH);
+
+    // DELAYG steps on RXF#, TXE# and the data (timing budgets, section 5)
+    localparam int INPUT_DELAY  = 50;
 
     typedef enum logic [1:0] {IDLE, OPEN, READ, WRITE} mode_t;
 
     mode_t mode;
+    mode_t mode_next;
 
     // ------------------------------------------------------------------------
-    // Byte FIFOs
+    // Input delays and registers in the I/O cells
     // ------------------------------------------------------------------------
 
-    logic                   read_transfer;
-    logic                   write_transfer;
-    logic [$clog2(DEPTH):0] receive_count;
-    logic                   receive_empty;
-    logic                   transmit_load;
-    logic [7:0]             transmit_next;
-    logic                   transmit_empty;
-    logic [$clog2(DEPTH):0] transmit_count;
+    logic [9:0] input_pins;
+    logic [9:0] input_delayed;
 
-    assign read_transfer  = !usb_rd_n && !usb_rxf_n;
-    assign write_transfer = !usb_wr_n && !usb_txe_n;
+    (* syn_useioff *) logic [9:0] input_register;
+
+    assign input_pins = {usb_txe_n, usb_rxf_n, usb_data_in};
+
+    for (genvar i = 0; i < 10; i++) begin : input_lane
+        DELAYG #(
+            .DEL_MODE  ("USER_DEFINED"),
+            .DEL_VALUE (INPUT_DELAY)
+        ) delay (
+            .A (input_pins[i]),
+            .Z (input_delayed[i])
+        );
+    end
+
+    always_ff @(posedge clock)
+        input_register <= input_delayed;
+
+    // ------------------------------------------------------------------------
+    // Outcome of the previous edge
+    // ------------------------------------------------------------------------
+
+    // The input registers hold the pins as they were at the last edge, so a
+    // byte is known to have moved one cycle after its edge.  The outputs of
+    // that edge are kept here, because the output registers feed only the pins.
+    logic [7:0] data_sampled;
+    logic       rxf_n_sampled;
+    logic       txe_n_sampled;
+    logic       txe_n_before;
+    logic       reading;
+    logic       writing;
+    logic       read_sampled;
+    logic       write_sampled;
+    logic       read_moved;
+    logic       write_moved;
+
+    assign data_sampled  = input_register[7:0];
+    assign rxf_n_sampled = input_register[8];
+    assign txe_n_sampled = input_register[9];
+
+    assign reading     = mode == READ;
+    assign read_moved  = read_sampled && !rxf_n_sampled;
+    assign write_moved = write_sampled && !txe_n_sampled;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            read_sampled  <= 1'b0;
+            write_sampled <= 1'b0;
+            txe_n_before  <= 1'b1;
+        end else begin
+            read_sampled  <= reading;
+            write_sampled <= writing;
+            txe_n_before  <= txe_n_sampled;
+        end
+
+    // ------------------------------------------------------------------------
+    // Receive FIFO
+    // ------------------------------------------------------------------------
+
+    logic [POINTER_BITS:0] receive_count;
+    logic [POINTER_BITS:0] receive_count_after;
+    logic                  receive_empty;
+    logic                  receive_can_continue;
 
     hvc_bridge_byte_fifo #(
         .DEPTH (DEPTH)
     ) receive_fifo (
         .clock     (clock),
         .reset     (reset),
-        .push      (read_transfer),
-        .push_data (usb_data_in),
+        .push      (read_moved),
+        .push_data (data_sampled),
         .pop       (receive_pop),
         .pop_data  (receive_data),
         .count     (receive_count),
@@ -68,112 +127,173 @@ module hvc_bridge_usb (
 
     assign receive_valid = !receive_empty;
 
-    hvc_bridge_byte_fifo #(
-        .DEPTH (DEPTH)
-    ) transmit_fifo (
-        .clock     (clock),
-        .reset     (reset),
-        .push      (transmit_push),
-        .push_data (transmit_data),
-        .pop       (transmit_load),
-        .pop_data  (transmit_next),
-        .count     (transmit_count),
-        .empty     (transmit_empty)
-    );
+    // RD# may be low at the next edge only if the FIFO has room for that
+    // byte and for the one that the present edge can still bring.
+    assign receive_count_after  = receive_count + {{POINTER_BITS{1'b0}}, read_moved}
+                                                - {{POINTER_BITS{1'b0}}, receive_pop};
+    assign receive_can_continue = receive_count_after + {{POINTER_BITS{1'b0}}, reading}
+                                  < DEPTH[POINTER_BITS:0];
 
-    assign transmit_room = transmit_count != DEPTH[$clog2(DEPTH):0];
-    // The last byte counts as sent at the edge that moves it, so the receiver
-    // starts on bytes read ahead while the pins turn round.
-    assign transmit_idle = transmit_empty && (usb_wr_n || write_transfer);
+    // ------------------------------------------------------------------------
+    // Transmit buffer
+    // ------------------------------------------------------------------------
+
+    // A byte stays in the buffer until TXE# shows that it was written.
+    logic [7:0]            transmit_slots [DEPTH];
+    logic [POINTER_BITS:0] transmit_write;
+    logic [POINTER_BITS:0] transmit_commit;
+    logic [POINTER_BITS:0] transmit_send;
+    logic [POINTER_BITS:0] transmit_next;
+    logic [POINTER_BITS:0] transmit_send_next;
+    logic                  transmit_pending;
+    logic                  transmit_wanted;
+    logic                  transmit_hold;
+    logic                  transmit_ready;
+    logic                  sending;
+
+    always_ff @(posedge clock)
+        if (transmit_push)
+            transmit_slots[transmit_write[POINTER_BITS-1:0]] <= transmit_data;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            transmit_write  <= '0;
+            transmit_commit <= '0;
+            transmit_send   <= '0;
+        end else begin
+            if (transmit_push)
+                transmit_write <= transmit_write + 1'b1;
+            if (write_moved)
+                transmit_commit <= transmit_commit + 1'b1;
+            transmit_send <= transmit_send_next;
+        end
+
+    assign transmit_room    = transmit_write - transmit_commit != DEPTH[POINTER_BITS:0];
+    assign transmit_pending = transmit_write != transmit_commit;
+    assign transmit_wanted  = transmit_pending || transmit_active;
+
+    // Bytes go out back to back, so the next byte is on the pins before TXE#
+    // for the one ahead of it is seen.  TXE# is taken to stay high for at
+    // least two edges once it rises (timing budgets, section 5), so after a
+    // first high TXE# the byte on the pins is refused as well, and sending
+    // restarts from the oldest unwritten byte.  While TXE# stays high, a byte
+    // goes out only when no other is in flight, because the edge that lowers
+    // TXE# again cannot be foreseen.
+    assign transmit_hold  = writing && txe_n_sampled && txe_n_before;
+    assign transmit_next  = txe_n_sampled && !transmit_hold ? transmit_commit : transmit_send;
+    assign transmit_ready = transmit_next != transmit_write && !transmit_hold;
+
+    // The last byte counts as sent once it is on the pins, so the receiver
+    // starts on bytes read ahead while the pins turn round.  Should TXE#
+    // refuse it, it is sent again ahead of any later byte.
+    assign transmit_idle  = transmit_next == transmit_write;
 
     // ------------------------------------------------------------------------
     // Pin sequencer
     // ------------------------------------------------------------------------
 
-    // RD# may stay low for the next edge only if the byte that edge can bring
-    // still fits, counting the byte taken at this edge.
-    logic [$clog2(DEPTH):0] receive_count_after;
-    logic                   receive_can_continue;
-    logic                   transmit_wanted;
-    logic                   write_start;
+    logic       drive_next;
+    logic [7:0] data_next;
 
-    assign receive_count_after  = receive_count + {{$clog2(DEPTH){1'b0}}, read_transfer}
-                                                - {{$clog2(DEPTH){1'b0}}, receive_pop};
-    assign receive_can_continue = receive_count_after < DEPTH[$clog2(DEPTH):0];
-    assign transmit_wanted      = !transmit_empty || transmit_active;
+    always_comb begin
+        mode_next          = mode;
+        sending            = 1'b0;
+        drive_next         = usb_data_drive;
+        data_next          = transmit_slots[transmit_next[POINTER_BITS-1:0]];
+        transmit_send_next = transmit_next;
 
-    // OE# is high through the whole IDLE cycle, so a byte waiting there is
-    // driven at once.
-    assign write_start   = mode == IDLE && !transmit_empty;
-    assign transmit_load = (write_start || (mode == WRITE && (usb_wr_n || write_transfer))) && !transmit_empty;
+        case (mode)
+            // OE# is high through the whole IDLE cycle, so a byte waiting
+            // there is driven at once.
+            IDLE:
+                if (transmit_ready) begin
+                    sending    = 1'b1;
+                    drive_next = 1'b1;
+                    mode_next  = WRITE;
+                end else if (transmit_active) begin
+                    mode_next = WRITE;
+                end else if (!rxf_n_sampled) begin
+                    mode_next = OPEN;
+                end
+
+            // OE# stays low while the receive FIFO is full, because the
+            // receiver drains it and the next byte follows at once.
+            OPEN:
+                if (rxf_n_sampled || transmit_wanted)
+                    mode_next = IDLE;
+                else if (receive_can_continue)
+                    mode_next = READ;
+
+            READ:
+                if (rxf_n_sampled || transmit_wanted)
+                    mode_next = IDLE;
+                else if (!receive_can_continue)
+                    mode_next = OPEN;
+
+            // A byte still in flight when the buffer runs dry is settled in
+            // IDLE, which sends it again if it was refused.  The data is
+            // released a cycle before OE# can fall.
+            WRITE: begin
+                drive_next = 1'b1;
+                if (transmit_ready) begin
+                    sending = 1'b1;
+                end else if (transmit_next == transmit_write && !transmit_active) begin
+                    drive_next = 1'b0;
+                    mode_next  = IDLE;
+                end
+            end
+
+            default:
+                mode_next = IDLE;
+        endcase
+
+        if (sending)
+            transmit_send_next = transmit_next + 1'b1;
+        else if (transmit_hold)
+            transmit_send_next = transmit_send;
+    end
 
     always_ff @(posedge clock)
         if (reset) begin
             mode           <= IDLE;
-            usb_oe_n       <= 1'b1;
-            usb_rd_n       <= 1'b1;
-            usb_wr_n       <= 1'b1;
+            writing        <= 1'b0;
             usb_data_drive <= 1'b0;
-            usb_data_out   <= '0;
         end else begin
-            case (mode)
-                // OE# has been high for a whole cycle before the data is driven,
-                // and the data is released a cycle before OE# falls.
-                IDLE:
-                    if (write_start) begin
-                        usb_data_drive <= 1'b1;
-                        usb_data_out   <= transmit_next;
-                        usb_wr_n       <= 1'b0;
-                        mode           <= WRITE;
-                    end else if (transmit_active) begin
-                        mode <= WRITE;
-                    end else if (!usb_rxf_n) begin
-                        usb_oe_n <= 1'b0;
-                        mode     <= OPEN;
-                    end
-
-                // OE# stays low while the receive FIFO is full, because the
-                // receiver drains it and the next byte follows at once.
-                OPEN:
-                    if (usb_rxf_n || transmit_wanted) begin
-                        usb_oe_n <= 1'b1;
-                        mode     <= IDLE;
-                    end else if (receive_can_continue) begin
-                        usb_rd_n <= 1'b0;
-                        mode     <= READ;
-                    end
-
-                READ:
-                    if (usb_rxf_n || transmit_wanted) begin
-                        usb_rd_n <= 1'b1;
-                        usb_oe_n <= 1'b1;
-                        mode     <= IDLE;
-                    end else if (!receive_can_continue) begin
-                        usb_rd_n <= 1'b1;
-                        mode     <= OPEN;
-                    end
-
-                WRITE: begin
-                    usb_data_drive <= 1'b1;
-                    if (usb_wr_n || write_transfer) begin
-                        if (!transmit_empty) begin
-                            usb_data_out <= transmit_next;
-                            usb_wr_n     <= 1'b0;
-                        end else begin
-                            usb_wr_n <= 1'b1;
-                            if (!transmit_active) begin
-                                usb_data_drive <= 1'b0;
-                                mode           <= IDLE;
-                            end
-                        end
-                    end
-                end
-
-                default:
-                    mode <= IDLE;
-            endcase
+            mode           <= mode_next;
+            writing        <= sending;
+            usb_data_drive <= drive_next;
         end
 
-    assign usb_siwu_n = 1'b1;
+    // ------------------------------------------------------------------------
+    // Output registers in the I/O cells
+    // ------------------------------------------------------------------------
+
+    // The data enable stays in the fabric, as on the SDRAM data pins, and it
+    // changes a whole cycle away from every edge of OE#.
+    (* syn_useioff *) logic       oe_n_register;
+    (* syn_useioff *) logic       rd_n_register;
+    (* syn_useioff *) logic       wr_n_register;
+    (* syn_useioff *) logic [7:0] data_register;
+
+    always_ff @(posedge clock)
+        if (reset) begin
+            oe_n_register <= 1'b1;
+            rd_n_register <= 1'b1;
+            wr_n_register <= 1'b1;
+        end else begin
+            oe_n_register <= !(mode_next == OPEN || mode_next == READ);
+            rd_n_register <= mode_next != READ;
+            wr_n_register <= !sending;
+        end
+
+    always_ff @(posedge clock)
+        if (sending)
+            data_register <= data_next;
+
+    assign usb_oe_n     = oe_n_register;
+    assign usb_rd_n     = rd_n_register;
+    assign usb_wr_n     = wr_n_register;
+    assign usb_data_out = data_register;
+    assign usb_siwu_n   = 1'b1;
 
 endmodule

@@ -598,9 +598,9 @@ module hvc_sdram_sequencer #(
     // Read data capture
     // ------------------------------------------------------------------------
 
-    // The I/O register holds word 0 of a burst CAS latency + 3 cycles after
+    // The I/O register holds word 0 of a burst CAS latency + 2 cycles after
     // the READ leaves this register: one for the command's I/O register and
-    // CAS latency + 2 for the capture edge of the read budget.
+    // CAS latency + 1 for the capture edge of the read budget.
     logic [13:0] capture_word;
     logic [13:0] capture_start;
     logic [7:0]  pending_info;
@@ -613,8 +613,8 @@ module hvc_sdram_sequencer #(
             capture_word  <= '0;
             capture_start <= '0;
         end else if (read_issued) begin
-            capture_word  <= (capture_word >> 1)  | (14'h00FF << (4'd3 + 4'(cas_latency)));
-            capture_start <= (capture_start >> 1) | (14'h0001 << (4'd3 + 4'(cas_latency)));
+            capture_word  <= (capture_word >> 1)  | (14'h00FF << (4'd2 + 4'(cas_latency)));
+            capture_start <= (capture_start >> 1) | (14'h0001 << (4'd2 + 4'(cas_latency)));
         end else begin
             capture_word  <= capture_word >> 1;
             capture_start <= capture_start >> 1;

@@ -179,11 +179,15 @@ but hold = 0.246 - 0.53 - 0.2 - 0.8 - c = -1.28 - c, a failure for any c of
 either sign that routing can give, so it was not used.
 
 Read data is captured in the input registers at the clk_mem edge CAS latency
-+ 2 cycles after the edge that launches the READ from its output register
++ 1 cycles after the edge that launches the READ from its output register
 (budgets, section 4.3), setup slack 3.82 + r and hold slack 0.92 - r. The
 sequencer holds the READ one cycle before that output register, so it takes
-word 0 from the input register CAS latency + 3 cycles after its own command
-register held the READ.
+word 0 from the input register CAS latency + 2 cycles after its own command
+register held the READ. At the time of this run the budget and the sequencer
+both gave one cycle more, which the SDRAM model of the time matched, so every
+trace memory read returned each 16-bit column one place late; the edge above
+is the one of the standard SDR SDRAM read timing, in use since the capture
+repair that followed 925ffe9.
 
 The placed run on the real pins packed every register into the I/O cells of
 the top banks, as the following lines of its configuration show: 36 output
