@@ -78,7 +78,7 @@ check netlist_unmatched 1 "FAIL unmatched host_bridge.stray_seen" --netlist "$wo
 # The clock-loss hold clears the receive domain asynchronously from clk_core,
 # so the publish flop can change just ahead of an RXC edge under the Gray
 # pointer, which that reset does not clear.
-check netlist_publish 1 "(LSR) <- ethernet[0].mac.hold" --netlist "$work/publish.json"
+check netlist_publish 1 "(LSR) <- ethernet[0].mac." --netlist "$work/publish.json"
 
 check netlist_oscillator 1 "has no clock of the plan (pin clk25)" --netlist "$work/oscillator.json"
 

@@ -54,8 +54,8 @@ check pack_all_pass        0 "pack: 8 passed, 0 failed, 0 known  listed as known
 check pack_old_format      1 "pack: 3 passed, 5 failed, 0 known"  pack sh -c "$(replay pack_old.log 1)"
 check pack_crash_bare      1 "pack: 0 passed, 1 failed, 0 known  no summary line" pack sh -c "$(replay pack_crash_bare.log 137)"
 check pack_crash_inner     1 "pack: 0 passed, 1 failed, 0 known  no miss excused" pack sh -c "$(replay pack_crash_inner.log 137)"
-check mutants_survived     0 "mutants: 7 passed, 0 failed, 2 known" mutants sh -c "$(replay mutants_survived.log 1)"
-check mutants_anchor       1 "mutants: 7 passed, 1 failed, 1 known" mutants sh -c "$(replay mutants_anchor.log 1)"
+check mutants_survived     0 "mutants: 8 passed, 0 failed, 1 known" mutants sh -c "$(replay mutants_survived.log 1)"
+check mutants_anchor       1 "mutants: 8 passed, 1 failed, 0 known" mutants sh -c "$(replay mutants_anchor.log 1)"
 check mutants_crash        1 "mutants: 0 passed, 1 failed, 0 known  no summary line" mutants sh -c "$(replay mutants_crash.log 1)"
 
 # A list line without its outcome stops the run
