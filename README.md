@@ -79,32 +79,37 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| Top-level CI set against the reference model | 34 of 34 pass | top_tb suite of `make test`, clean clone of cd19bb7 |
+| Top-level CI set against the reference model | 36 of 36 pass | top_tb suite of `make test` at 3fceb50, in the work tree |
 | `make test` from a clean clone with an empty HOME | 506 passed, 0 failed, 7 known misses | commit cd19bb7, 18 minutes 5 seconds with other runs sharing the machine (16 minutes 39 seconds at c53b06b), most of it the pack suite's synthesis and bounded place and route |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
+| Engine boundary testbench, with stop and start of the run bit | 31 of 31 pass | engine_tb suite, same run |
+| Register fabric with the ASIC and FPGA slow divider (Icarus, four-state) | 26 of 26 pass, with two planted faults caught | fabric_tb suite, same run |
 | Counter file testbench | 67 of 67 pass | counter_tb suite, same run |
 | Engine clock gates with the ASIC cells | 56 of 56 pass, with nine planted faults and a 1-cycle reset caught | clock_gate_tb suite, same run |
 | Trace unit testbench, ring wrap and the whole ring | 6 of 6 pass | trace_tb suite, same run |
 | Hold report checked on its own cases | 4 of 4 pass | hold suite, same run |
+| Crossing report checked on its own cases | 15 of 15 pass | crossing_cases suite, `make test` at 0db6c6f |
+| Known-miss handling of `make test` checked on its own cases | 15 of 15 pass | run_checks suite, same run |
 | Reference model known-answer tests | 84 of 84 pass | model_tests suite, same run |
 | Four ports at line rate, 128-byte frames, ten requests per packet | met in RTL simulation | 844,595 frames/s on every port at 11 slots per packet, runs/rate-revised.md section 5 (`make rate`, commits 8c01dfa and 95f7246) |
 | Four ports at line rate, ten mid-header edits per packet | met within the report's limit, with gaps | every frame sent, ingress at 844,595 frames/s, egress 842,734 to 843,360 frames/s over its window (99.8 to 99.9 %) with transmit gaps up to 94 bytes, 11 slots per packet (runs/rate-revised.md section 5, same runs; 68.3 % on the first coprocessor, runs/rate-mid-edit.md) |
 | Four ports at line rate, 1518-byte and mixed 128- to 1518-byte frames | met in RTL simulation | 81,274 frames/s on every port; mixed sizes at 100.0 % of each port's mix on ports 0 to 2 and 99.8 % on port 3 (gaps up to 497 bytes), runs/rate-revised.md section 5, same runs |
 | 64-byte frames (measured, not a target) | 1,487,894 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
 | Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
-| Line coverage of the RTL by the CI set | 94.9 % against 90 % | 3,753 of 3,954 lines, `make coverage` at commit ee9fe2e (RTL of cd19bb7); runs/coverage.md section 11 for the RTL of 95f7246 |
+| Line coverage of the RTL by the CI set | 95.4 % against 90 % | 3,794 of 3,976 lines, `make coverage` at commit 0db6c6f (RTL of 3fceb50), runs/coverage.md section 12 |
 | Netlist smoke test | pass on the RTL of 95f7246, not rerun | runs/gate.md section 10 (`make gate`); the RTL changed since (engine clock split, trace readout, coprocessor area cuts), and `make gate` was not run on it |
-| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, `make xcheck` at commit ee9fe2e (RTL of cd19bb7); runs/xcheck.md section 9 for 95f7246 |
-| Planted faults caught | 7 of 9 (RTL, constraint and flow setting among them) | mutants suite of the `make test` run above; two survivors listed |
+| Four-state reset run (Icarus) | pass | 6 passed, 0 failed, `make xcheck` at commit 0db6c6f (RTL of 3fceb50), runs/xcheck.md section 10 |
+| Planted faults caught | 8 of 9 (RTL, constraint and flow setting among them) | mutants suite of `make test` at 3fceb50; M06 survives (equivalent) |
 | Floorplan | port regions per side and the bank lanes as a ring of two rows over the EBR rows | constraints/hvc_floorplan.py, doc/floorplan.rst, runs/full-size-placement-lane-regions-s1.png; the SDRAM and bridge lie beside the top banks without a region |
 | Pinout legal on CABGA554 | pass, 20 checks | pins suite, same run |
 | Port clocks out of context with a third of margin | met | clk_tx 178 to 184 MHz, receive clock 183 to 198 MHz on seeds 1 to 3 against 167 MHz (runs/port-ooc.md section 9) |
 | Coprocessor out of context at 67 MHz | met on seed 1, seed 2 not finished | 68.55 MHz on seed 1, routed, seed 2 still routing after 5,600 s when stopped (placement estimate 54.05 MHz), 21,749 LUT4, 938 CCU2C, 274 DPR16X4 (24,721 LUT equivalents), 13,103 flops, 32 EBR against the unit table's 9,000 LUTs and 16 EBR (runs/coproc-ooc.md section 12, `flow/coproc_ooc.sh NAME SEED -nowidelut`, commit cd19bb7); 68.24 and 67.49 MHz at 95f7246 (section 11) |
 | Trace at 64-byte line rate with host readout (DR-12) | pass, no record lost | 1,800 records written and 0 lost on cases trace_readout_64 and trace_readout_64_overload (refresh every 40 cycles), readout at 53.95 and 26.97 MB/s while the traffic ran; a readout-first sequencer loses 382 records on the second and fails (top_tb suite, commit 20ed90b) |
-| Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.74 MB/s over all eight blocks; case trace_readout_rate, `bash tb/run_top.sh --case trace_readout_rate`, 3f3c58f |
+| Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.73 MB/s over all eight blocks with the registered USB pins; case trace_readout_rate in `make test` at 3fceb50 |
 | Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit e443e80 (57,845 TRELLIS_COMB, 69 %) place with the committed floorplan; router2 came down to 4,469 and 4,824 overused wires and moved between 4,469 and 5,801 from pass 100 until both were stopped at passes 167 and 188 (runs/full-size-routed.md section 17); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
-| Clock crossings bounded in the routed delays | met | 183 buses, 0 over bound, largest Gray delay 2.469 ns against 8 ns on seed 1 of a9baed2 (`scripts/crossing_report.py`, runs/full-size-routed.md section 11) |
+| Clock crossings matched to the plan and synchronized (netlist check) | pass | 378 buses, none unmatched, no logic before a synchronizer; crossings suite of `make test` at 3fceb50 (runs/crossings.md) |
+| Clock crossings bounded in the routed delays | not met | the routed check of the crossing report has no routed run of the present design to read (known issue 1); the last figures, 183 buses and 0 over bound on seed 1 of a9baed2, came from an earlier report that bounded Gray buses only |
 | Closure at 50 MHz and every other clock | not met | placement estimates of `make pnr` at e443e80: clk_core 33.35 and 35.36 MHz, clk_tx 79.81 and 92.98 MHz, eth1_rxc 116.14 MHz on seed 1 (runs/full-size-routed.md section 17); routed, seed 1 of a9baed2: clk_core 34.38 MHz, clk_mem 84.08 MHz and clk_tx 124.39 MHz missed (section 11) |
 
 ## Known issues
@@ -130,8 +135,11 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    coprocessor's datapath nets, the lanes' byte mover first (section 16). With one region of 33 by 21 tiles per port,
    and with small regions for other units, the static placer's strict
    legalisation did not finish (sections 14 to 16). The CI pack suite bounds
-   place and route at 10 minutes, so its steps place_route, timing_report,
-   hold, crossings and pack stay listed misses.
+   place and route at 10 minutes, so its step place_route is a listed miss
+   when it times out, and timing_report, hold, crossings and pack when they
+   were not run because of that time-out. Any other failure of these steps
+   fails CI. With no routed run, the routed check of the crossing report
+   (clock and reset plan, section 7.2) has been tried only on its own cases.
 2. **No clock set closes on the whole design.** Out of context the
    coprocessor of commit cd19bb7 meets its 67 MHz on seed 1 (68.55 MHz),
    and its seed 2 had not finished routing when it was stopped
@@ -201,10 +209,14 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    no thread waits for a packet and the gate is open, so with the gate
    closed they are checked only as refused accesses. The engine never
    requests the gate while a response is due, so the testbench holds its
-   gate request high to show the response term. Not simulated with the ASIC
-   cells are the top level (register fabric, host bridge and reset control),
-   the ASIC slow divider and synchronizers, test_enable, and any delay of the
-   gated clock. The cells have zero delay, so the skew between clk_core and
+   gate request high to show the response term. The register fabric runs
+   with the ASIC slow divider and synchronizer in its own testbench
+   (tb/fabric, suite fabric_tb, Icarus only, because two-state Verilator
+   cannot show the unknown values). Not simulated with the ASIC cells are
+   the rest of the top level (host bridge and reset control), test_enable,
+   and any delay of the gated or slow clock, and the lint of scripts/lint.sh
+   reads the ASIC cells only under hvc_subsystem, so the ASIC slow divider
+   and synchronizer are not linted. The cells have zero delay, so the skew between clk_core and
    the gated clock and hold on the paths between the two parts are not
    checked.
    With the Debian Verilator 5.032 in /usr/bin instead of the 5.046 that CI
@@ -223,18 +235,16 @@ Each missed target, failing test and unbuilt part is listed with its reason.
    and 95f7246). The gaps were not traced, and runs longer than 2 ms were
    not made. On the first coprocessor the same case reached 68.3 %
    (runs/rate-mid-edit.md).
-8. **Two planted faults survive the checks of their rows** (tests/mutants.tsv,
-    `make mutants`). M03 weakens the engine's response-pending gate term,
-    which the subsystem masks by forcing the gate open while a response is
-    valid, so the top-level set that its row runs cannot see it. The engine
-    boundary testbench (tb/engine, suite engine_tb) holds a discarded
-    response back and catches the same fault, and M09 was drawn in its place
-    (seed 9, over the FPGA RTL list). M06 makes a RAM 1025 deep instead of
-    1024, which only adds an address bit that is always zero (equivalent), so
-    M08 was drawn in its place. Both stay listed as misses. M01, M02, M04,
-    M05, M07, M08 and M09 are caught (M01 by the case pause_port_mac, M07 by
-    zero_length_header, M08 by every case, because no receive domain becomes
-    ready after power-on, and M09 by seven trace cases).
+8. **One planted fault survives the check of its row** (tests/mutants.tsv,
+    `make mutants`). M06 makes a RAM 1025 deep instead of 1024, which only
+    adds an address bit that is always zero (equivalent), so M08 was drawn in
+    its place, and it stays listed as a miss. M03 weakened the engine's
+    discard term, which the run bit repair deleted, so its row left the table
+    and M10 (seed 10, over the FPGA RTL list) was drawn in its place. M01,
+    M02, M04, M05, M07, M08, M09 and M10 are caught. The engine's
+    response-pending gate term is now redundant at the engine boundary,
+    because a thread waiting for an answer is never idle, so a fault that
+    weakens that term alone is not caught by the engine testbench either.
 9. **Trace readout reaches its target only while no trace write is issued.**
     Case trace_readout_rate reads eight back-to-back 510-word blocks and
     checks blocks 2 to 7 against the readout target of the specification,
@@ -280,3 +290,62 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     The cycle model's hand-written log starved_rewriter reads window 0 one
     cycle before that window's release_valid, which the model does not
     check.
+11. **The USB FIFO pins rest on assumed device and clock figures.** The
+    inputs pass a DELAYG of 1.25 ns into input registers and the outputs
+    leave from output registers (doc/budgets.rst, section 5), so the bridge
+    learns one cycle late whether a byte moved. It sends write bytes back to
+    back and sends a refused byte again with the one behind it, which is
+    correct only while TXE# stays high for at least two edges once it rises
+    (assumed, not a data sheet figure). With one-edge TXE# pulses, bytes
+    reach the device out of order (4 of 4 cases failed in a scratch run).
+    The 0.250 ns of usb_clkout from its input buffer is taken from the RXC
+    pins, and p, the primary network's part of the insertion delay, is open,
+    so the slacks of the budget hold only while p stays below 1.62 ns. The
+    USB device model raises TXE# for 7 edges after every 48 bytes and RXF#
+    for 5 edges after every 64 bytes; it never holds TXE# high for exactly
+    two edges, its pauses are periodic, the rate and live readout cases turn
+    the write pause off, and no committed case fills the 8-byte receive FIFO.
+12. **The stopped-clock hold of the receive reset is checked only for
+    stopped clocks.** The clock monitor's hold reaches each receive domain
+    through a synchronizer on RXC, and a second hold 256 clk_core cycles
+    later clears the domain asynchronously for a stopped RXC (clock and reset
+    plan, section 5.2). The crossing report accepts that asynchronous clear
+    by its row, and the top-level testbench checks at each rise that the
+    domain is already in reset or RXC has stopped. The committed cases only
+    stop RXC (cable_pull), so the branch with a running clock was seen only in
+    a scratch case with port 1's RXC 3 % fast, where a planted early clear
+    failed the check (runs/crossings.md). An RXC below about 0.8 MHz, with
+    fewer than four edges in 5.12 us, can still be cleared asynchronously
+    before the synchronized hold takes effect. A handshake source now shows
+    not-ready during its reset and one cycle after it.
+13. **The engine stop case restores the configuration word.** Case
+    engine_stop writes a new MPLS label while engine 3 is stopped and writes
+    the image value back before each start, so the reference model stays
+    exact. That a changed label takes effect from the next frame, as the
+    firmware documentation states, is not checked.
+14. **Points of the documents found open and not yet closed.** A frame cut by
+    a transmit reset gets trace action 0 (sent), which the specification,
+    section 11.1, does not list. The trap list of section 5.1 leaves out a
+    jump or branch to a bad target and running past the end of instruction
+    memory, which trap in the RTL. Section 7.1 does not say that the PAUSE
+    timer starts when the PAUSE is received, also during a frame in
+    progress. Section 9 does not say that bytes before the first flag after
+    power-on are ignored. The register tables of sections 8.4 and 8.6 have
+    no introducing sentence.
+15. **Some lint waivers are wider than a net.** The in-source PINCONNECTEMPTY
+    waivers of hvc_port.sv, hvc_trace.sv, hvc_async_fifo.sv, hvc_sdram.sv and
+    the ASIC hvc_slow_divider.sv cover their whole modules, so an input left
+    empty there would not warn. The SYNCASYNCNET waivers of mem_reset and
+    usb_reset name the ready flop of hvc_reset_control, but Verilator names
+    one synchronous use per net, so a later synchronous use of either reset
+    is hidden while that one exists (usb_reset is already a synchronous reset
+    in the host bridge).
+16. **A PLL loss clears the Gray pointers of the trace readout FIFO.** The
+    FIFO's power_on_reset input includes the PLL lock and clears write_gray
+    and read_gray asynchronously, while the USB side keeps running on
+    usb_clkout with a domain reset that takes reset_n alone. The USB side can
+    then see the write pointer fall to 0 against a read position that was
+    not cleared and fetch stale entries until the FIFO's reset handshake
+    clears it. This follows from reading hvc_async_fifo.sv and hvc_top.sv and
+    is not simulated, and the crossing report does not check the power-on
+    reset row.

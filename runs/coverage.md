@@ -222,3 +222,31 @@ total                                          3625   3818   94.9%
 PASS line coverage of the RTL at least 90 %: 94.9 %
 3 passed, 0 failed
 ```
+
+## 12. Rerun on the RTL of 3fceb50
+
+`make coverage` was run at commit 0db6c6f (RTL of 3fceb50: the run bit
+repair, the synchronized clock-loss hold, the registered attention level,
+the SDRAM capture and the registered USB pins), with the CI set of 36 cases.
+The figure is 95.4 %. The files that changed are given in the following
+table.
+
+| File | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/engine/hvc_engine.sv | 274 | 276 | 99.3 % |
+| rtl/port/hvc_port_handshake.sv | 27 | 27 | 100.0 % |
+| rtl/port/hvc_port_monitor.sv | 42 | 42 | 100.0 % |
+| rtl/port/hvc_port_rx_reset.sv | 18 | 18 | 100.0 % |
+| rtl/bridge/hvc_bridge_usb.sv | 83 | 86 | 96.5 % |
+| rtl/sdram/hvc_sdram_sequencer.sv | 304 | 305 | 99.7 % |
+| rtl/top/hvc_system_registers.sv | 38 | 43 | 88.4 % |
+
+```
+PASS testbench CI set of 36 cases with coverage data: 36 passed, 0 failed
+line coverage 95.4 % (3794 of 3976 lines)
+PASS every design file with procedural code has coverage points
+PASS line coverage of the RTL at least 90 %: 95.4 %
+3 passed, 0 failed
+```
+
+The ASIC cells are outside the FPGA build and are not counted.
