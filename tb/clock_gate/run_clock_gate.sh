@@ -10,24 +10,9 @@ export TMPDIR=/tmp
 
 WORK=build/clock_gate_tb
 JOBS=3
-while [ $# -gt 0 ]; do
-    case "$1" in
-        --jobs) JOBS="$2"; shift ;;
-        --work) WORK="$2"; shift ;;
-        *) echo "FAIL unknown option $1"; echo "0 passed, 1 failed"; exit 1 ;;
-    esac
-    shift
-done
+. tb/scripts/suite.sh "$@" 2> /dev/null || { echo "FAIL tb/scripts/suite.sh missing"; echo "0 passed, 1 failed"; exit 1; }
 
-passed=0
-failed=0
-pass() { echo "PASS $1"; passed=$((passed + 1)); }
-fail() { echo "FAIL $1"; failed=$((failed + 1)); }
-finish() { echo "$passed passed, $failed failed"; [ "$failed" -eq 0 ]; exit $?; }
-
-for tool in verilator iverilog vvp timeout; do
-    command -v "$tool" > /dev/null || { fail "$tool missing"; finish; }
-done
+need verilator iverilog vvp timeout
 
 TESTBENCH=tb/clock_gate/tb_clock_gate.sv
 FILE_LIST=flow/rtl_asic.f
