@@ -111,16 +111,6 @@ plant_run() {
     icarus_run "plant_$name" "$check" "${files[@]}"
 }
 
-running=0
-start_job() {
-    if [ "$running" -ge "$JOBS" ]; then
-        wait -n
-        running=$((running - 1))
-    fi
-    "$@" &
-    running=$((running + 1))
-}
-
 echo "$(verilator --version), $(iverilog -V 2>&1 | head -n 1)"
 
 started=$(date +%s)
@@ -167,18 +157,6 @@ source tb/scripts/verdict.sh
 
 verdict "Verilator" "$WORK/verilator.log"
 verdict "Icarus" "$WORK/icarus.log"
-
-# caught LABEL LOG CHECK: the run must end with the named check failed
-caught() {
-    local label=$1 log=$2 check=$3
-    if ! grep -q '^END ' "$log"; then
-        fail "$label did not run: $(head -n 1 "$log")"
-    elif grep -q "^FAIL $check:" "$log"; then
-        pass "$label is caught by $check ($(grep -c '^FAIL ' "$log") checks failed)"
-    else
-        fail "$label is not caught by $check ($(grep -c '^FAIL ' "$log") other checks failed)"
-    fi
-}
 
 for plant in "${PLANTS[@]}"; do
     IFS='@' read -r name file expression check <<< "$plant"

@@ -88,16 +88,6 @@ plant_run() {
     build_run "plant_$name" "$tree"/*.sv "${CELLS[@]}"
 }
 
-running=0
-start_job() {
-    if [ "$running" -ge "$JOBS" ]; then
-        wait -n
-        running=$((running - 1))
-    fi
-    "$@" &
-    running=$((running + 1))
-}
-
 started=$(date +%s)
 start_job build_run rtl "${ENGINE[@]}" "${CELLS[@]}"
 start_job icarus_run icarus "${ENGINE[@]}" "${CELLS[@]}"
@@ -137,14 +127,7 @@ verdict "Icarus" "$WORK/icarus.log"
 # A faulty engine must fail the check named for it.
 for plant in "${PLANTS[@]}"; do
     IFS='@' read -r name file expression check <<< "$plant"
-    log="$WORK/plant_$name.log"
-    if ! grep -q '^END ' "$log"; then
-        fail "planted fault $name did not run: $(head -n 1 "$log")"
-    elif grep -q "^FAIL $check:" "$log"; then
-        pass "planted fault $name is caught by $check ($(grep -c '^FAIL ' "$log") checks failed)"
-    else
-        fail "planted fault $name is not caught by $check ($(grep -c '^FAIL ' "$log") other checks failed)"
-    fi
+    caught "planted fault $name" "$WORK/plant_$name.log" "$check"
 done
 
 finish

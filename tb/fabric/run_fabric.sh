@@ -78,16 +78,6 @@ plant_run() {
     icarus_run "plant_$name" "${FPGA_CELLS[@]}" "$tree/$(basename "$FABRIC")"
 }
 
-running=0
-start_job() {
-    if [ "$running" -ge "$JOBS" ]; then
-        wait -n
-        running=$((running - 1))
-    fi
-    "$@" &
-    running=$((running + 1))
-}
-
 echo "$(iverilog -V 2>&1 | head -n 1)"
 
 started=$(date +%s)
@@ -126,14 +116,7 @@ verdict "FPGA cells" "$WORK/fpga.log"
 
 for plant in "${PLANTS[@]}"; do
     IFS='@' read -r name expression check <<< "$plant"
-    log="$WORK/plant_$name.log"
-    if ! grep -q '^END ' "$log"; then
-        fail "planted fault $name did not run: $(head -n 1 "$log")"
-    elif grep -q "^FAIL $check:" "$log"; then
-        pass "planted fault $name is caught by $check ($(grep -c '^FAIL ' "$log") checks failed)"
-    else
-        fail "planted fault $name is not caught by $check ($(grep -c '^FAIL ' "$log") other checks failed)"
-    fi
+    caught "planted fault $name" "$WORK/plant_$name.log" "$check"
 done
 
 finish

@@ -26,3 +26,14 @@ need() {
         command -v "$tool" > /dev/null || { fail "$tool missing"; finish; }
     done
 }
+
+# start_job COMMAND...: at most JOBS in the background
+running=0
+start_job() {
+    if [ "$running" -ge "$JOBS" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    "$@" &
+    running=$((running + 1))
+}

@@ -24,3 +24,15 @@ verdict() {
         grep -qxF "$name" <<< "$names" || fail "$label: no verdict for $name"
     done
 }
+
+# caught LABEL LOG CHECK: the run must end with the named check failed
+caught() {
+    local label=$1 log=$2 check=$3
+    if ! grep -q '^END ' "$log"; then
+        fail "$label did not run: $(head -n 1 "$log")"
+    elif grep -q "^FAIL $check:" "$log"; then
+        pass "$label is caught by $check ($(grep -c '^FAIL ' "$log") checks failed)"
+    else
+        fail "$label is not caught by $check ($(grep -c '^FAIL ' "$log") other checks failed)"
+    fi
+}
