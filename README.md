@@ -98,7 +98,7 @@ commands and report excerpts.
 | 64-byte frames (measured, not a target) | 1,487,894 to 1,488,018 frames/s | runs/rate-revised.md section 5, same runs |
 | Window protocol and pipeline model checks | pass, no deadlock, checked before the revised coprocessor's RTL | ownership 3,221,905 and pipeline 33,351,929 states; every one of 15 broken copies fails (runs/model-check.md section 9, `make model`, commit 1dd578d) |
 | Line coverage of the RTL by the CI set | 95.4 % against 90 % | 3,794 of 3,976 lines, `make coverage` at commit 0db6c6f (RTL of 3fceb50), runs/coverage.md section 12 |
-| Netlist smoke test | pass on the RTL of 95f7246, not rerun | runs/gate.md section 10 (`make gate`); the RTL changed since (engine clock split, trace readout, coprocessor area cuts), and `make gate` was not run on it |
+| Netlist smoke test | pass | basic_forwarding on the synthesized netlist, 4 passed, 0 failed, `make gate` at commit 0db6c6f (RTL of 3fceb50), runs/gate.md section 11 |
 | Four-state reset run (Icarus) | pass | 6 passed, 0 failed, `make xcheck` at commit 0db6c6f (RTL of 3fceb50), runs/xcheck.md section 10 |
 | Planted faults caught | 8 of 9 (RTL, constraint and flow setting among them) | mutants suite of the clean-clone `make test` at a942532; M06 survives (equivalent) |
 | Floorplan | port regions per side and the bank lanes as a ring of two rows over the EBR rows | constraints/hvc_floorplan.py, doc/floorplan.rst, runs/full-size-placement-lane-regions-s1.png; the SDRAM and bridge lie beside the top banks without a region |

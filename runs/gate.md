@@ -190,3 +190,22 @@ PASS Verilator build of the netlist testbench (2111 s)
 PASS basic_forwarding on the netlist
 4 passed, 0 failed
 ```
+
+## 11. Rerun on the RTL of 3fceb50
+
+`make gate` was run at commit 0db6c6f on the netlist of `make synth` of the
+RTL of commit 3fceb50 (the run bit repair, the synchronized clock-loss hold,
+the registered attention level, the SDRAM capture, and the USB pins through
+DELAYG cells into I/O registers). The DELAYG model of tb/models passes its
+input through without delay, for the USB inputs as for the RGMII lanes. The
+Verilator build of the
+netlist took 2,736 s with other runs on the machine.
+
+```
+PASS synthesized netlist is newer than the RTL
+PASS Verilog netlist build/gate/hvc_top_netlist.v
+PASS Verilator build of the netlist testbench (2736 s)
+  PASS basic_forwarding (19.6 s)
+PASS basic_forwarding on the netlist
+4 passed, 0 failed
+```
