@@ -23,6 +23,13 @@
 //   cycles after every write_burst bytes, as USB packets would make them.
 //   SIWU# must stay high. The device ignores the pins for its first 8 clock
 //   cycles, before any reset of the FPGA can have reached its output flops.
+//
+//   Random pauses can be added with a fixed seed. TXE# then rises for a
+//   length drawn from a list, either ahead of a byte that the FPGA presents
+//   (any byte, the first after an idle link, or the flag that closes a
+//   frame) or on an idle edge of the write side. RXF# rises at random edges
+//   while the device holds bytes. A TXE# pause always leaves at least one
+//   low edge before the next one, so its length is exactly as drawn.
 
 // verilator lint_off DECLFILENAME
 
@@ -82,6 +89,40 @@ module usb_fifo_device (
     logic         oe_seen;
     logic [7:0]   head;
 
+    // random pauses, chances in 1/1000
+    localparam int CAUSE_BYTE  = 0;
+    localparam int CAUSE_FIRST = 1;
+    localparam int CAUSE_CLOSE = 2;
+    localparam int CAUSE_IDLE  = 3;
+    localparam int LONGEST     = 64;
+
+    bit           write_random;
+    int unsigned  write_state;
+    int           write_chance [4];
+    int           write_lengths [$];
+    int           random_hold;
+    bit           random_active;
+    int           random_cause;
+    int           random_length;
+    int           random_refused;
+    int           idle_edges;
+    bit           frame_open;
+    bit           txe_low_at_edge;
+
+    bit           read_random;
+    int unsigned  read_state;
+    int           read_chance;
+    int           read_lengths [$];
+    int           read_random_left;
+
+    // pause statistics
+    int           write_pauses [4];
+    int           write_pauses_refusing [4];
+    int           refusing_by_length [LONGEST + 1];
+    longint       bytes_refused;
+    int           read_pauses;
+    longint       reads_refused;
+
     initial begin
         read_burst    = 64;
         read_pause    = 5;
@@ -97,7 +138,92 @@ module usb_fifo_device (
         head          = 8'h00;
         usb_rxf_n     = 1'b1;
         usb_txe_n     = 1'b1;
+
+        write_random     = 1'b0;
+        read_random      = 1'b0;
+        random_hold      = 0;
+        random_active    = 1'b0;
+        idle_edges       = 0;
+        frame_open       = 1'b0;
+        txe_low_at_edge  = 1'b0;
+        read_random_left = 0;
+        bytes_refused    = 0;
+        read_pauses      = 0;
+        reads_refused    = 0;
+        foreach (write_pauses[i]) begin
+            write_pauses[i]          = 0;
+            write_pauses_refusing[i] = 0;
+        end
+        foreach (refusing_by_length[i])
+            refusing_by_length[i] = 0;
     end
+
+    // ------------------------------------------------------------------------
+    // Random pause settings
+    // ------------------------------------------------------------------------
+
+    function automatic void random_writes(int unsigned seed, int chance_byte, int chance_first,
+                                          int chance_close, int chance_idle, const ref int lengths [$]);
+        foreach (lengths[i])
+            if (lengths[i] < 1 || lengths[i] > LONGEST)
+                $fatal(1, "%m: TXE# pause of %0d edges", lengths[i]);
+        write_random              = lengths.size() != 0;
+        write_state               = seed | 32'h1;
+        write_chance[CAUSE_BYTE]  = chance_byte;
+        write_chance[CAUSE_FIRST] = chance_first;
+        write_chance[CAUSE_CLOSE] = chance_close;
+        write_chance[CAUSE_IDLE]  = chance_idle;
+        write_lengths             = lengths;
+    endfunction
+
+    function automatic void random_reads(int unsigned seed, int chance, const ref int lengths [$]);
+        foreach (lengths[i])
+            if (lengths[i] < 1 || lengths[i] > LONGEST)
+                $fatal(1, "%m: RXF# pause of %0d edges", lengths[i]);
+        read_random  = lengths.size() != 0;
+        read_state   = seed | 32'h1;
+        read_chance  = chance;
+        read_lengths = lengths;
+    endfunction
+
+    // xorshift32, one stream per flag
+    function automatic int unsigned xorshift(int unsigned state);
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    endfunction
+
+    function automatic int unsigned write_number();
+        write_state = xorshift(write_state);
+        return write_state;
+    endfunction
+
+    function automatic int unsigned read_number();
+        read_state = xorshift(read_state);
+        return read_state;
+    endfunction
+
+    function automatic bit write_draw(int cause);
+        return write_number() % 1000 < write_chance[cause];
+    endfunction
+
+    function automatic void start_write_pause(int cause);
+        random_length  = write_lengths[write_number() % write_lengths.size()];
+        random_hold    = random_length;
+        random_active  = 1'b1;
+        random_cause   = cause;
+        random_refused = 0;
+        write_pauses[cause]++;
+    endfunction
+
+    function automatic void end_write_pause();
+        random_active = 1'b0;
+        if (random_refused != 0) begin
+            write_pauses_refusing[random_cause]++;
+            refusing_by_length[random_length]++;
+        end
+    endfunction
 
     function automatic void push_bytes(const ref byte unsigned data [$]);
         if (to_fpga.size() == 0 && data.size() != 0)
@@ -121,6 +247,27 @@ module usb_fifo_device (
     int startup_cycles;
     initial startup_cycles = 8;
 
+    // The FPGA's outputs for the next edge are on the pins 1 ns after this
+    // one, so a pause can be raised ahead of a chosen byte. The device's own
+    // outputs are valid 1 to 7.15 ns after its edge, so this is in time.
+    always @(posedge usb_clkout) begin
+        #1.0;
+        if (write_random && startup_cycles == 0 && !random_active && write_hold == 0 &&
+                usb_txe_n === 1'b0 && txe_low_at_edge && usb_wr_n === 1'b0 && usb_oe_n === 1'b1) begin
+            int cause;
+            if (idle_edges >= 4)
+                cause = CAUSE_FIRST;
+            else if (usb_data === 8'h7E && frame_open)
+                cause = CAUSE_CLOSE;
+            else
+                cause = CAUSE_BYTE;
+            if (write_draw(cause)) begin
+                start_write_pause(cause);
+                usb_txe_n <= 1'b1;
+            end
+        end
+    end
+
     always @(posedge usb_clkout) begin
         if (startup_cycles > 0) begin
             startup_cycles--;
@@ -141,13 +288,21 @@ module usb_fifo_device (
             oe_seen = usb_oe_n === 1'b0;
 
             // write side
+            txe_low_at_edge = usb_txe_n === 1'b0;
             if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
                 if (usb_oe_n !== 1'b1)
                     violation("WR# low with OE# low");
                 from_fpga.push_back(usb_data);
+                frame_open = usb_data !== 8'h7E;
                 bytes_written++;
                 write_count++;
             end
+            if (usb_wr_n === 1'b0 && usb_txe_n === 1'b1) begin
+                bytes_refused++;
+                if (random_active)
+                    random_refused++;
+            end
+            idle_edges = usb_wr_n === 1'b0 ? 0 : idle_edges + 1;
             if (usb_siwu_n !== 1'b1 && $realtime > 1000.0)
                 violation("SIWU# not held high");
 
@@ -156,11 +311,31 @@ module usb_fifo_device (
                 burst_count = 0;
                 pause_count = read_pause;
             end
+            if (read_random_left > 0) begin
+                read_random_left--;
+                if (usb_rd_n === 1'b0)
+                    reads_refused++;
+            end
+            if (read_random && pause_count == 0 && usb_rxf_n === 1'b0 && to_fpga.size() != 0 &&
+                    read_number() % 1000 < read_chance) begin
+                pause_count      = read_lengths[read_number() % read_lengths.size()];
+                read_random_left = pause_count;
+                read_pauses++;
+            end
             if (pause_count > 0) begin
                 pause_count--;
                 usb_rxf_n <= 1'b1;
             end else begin
                 usb_rxf_n <= to_fpga.size() == 0;
+            end
+
+            if (random_active) begin
+                random_hold--;
+                if (random_hold == 0)
+                    end_write_pause();
+            end else if (write_random && write_hold == 0 && txe_low_at_edge && usb_wr_n === 1'b1 &&
+                         idle_edges >= 2 && write_draw(CAUSE_IDLE)) begin
+                start_write_pause(CAUSE_IDLE);
             end
 
             if (write_count >= write_burst) begin
@@ -171,7 +346,7 @@ module usb_fifo_device (
                 write_hold--;
                 usb_txe_n <= 1'b1;
             end else begin
-                usb_txe_n <= 1'b0;
+                usb_txe_n <= random_hold > 0;
             end
         end
     end

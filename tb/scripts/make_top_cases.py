@@ -742,6 +742,29 @@ def trace_readout_64_overload():
                                    refresh=40)
 
 
+def usb_write_pauses():
+    case = Case("usb_write_pauses", "Register and trace memory reads through short random TXE# pauses",
+                "reference")
+    # Half of the first bytes after an idle link and of the closing flags are
+    # refused, and most pauses last exactly two edges.
+    case.directives = ["usb_txe 0x2A17 40 500 500 5 2,2,2,2,3,4,9", "host pauses", "budget_us 3000"]
+    return case
+
+
+def usb_read_pauses():
+    case = Case("usb_read_pauses", "Long command frames through one-edge RXF# pauses", "reference")
+    case.directives = ["usb_rxf 0x3B28 40 1", "host commands", "budget_us 3000"]
+    return case
+
+
+def usb_receive_full():
+    case = Case("usb_receive_full", "Command frames queued behind long responses, with random flag pauses",
+                "reference")
+    case.directives = ["usb_txe 0x4C39 20 250 250 5 2,2,3,9", "usb_rxf 0x5D4A 20 1",
+                       "host queue", "budget_us 3000"]
+    return case
+
+
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate, engine_stop,
     ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
@@ -755,7 +778,7 @@ CASES = [
     lambda: domain_reset("rx1",  1, (2_000.0, 12_000.0, [1])),
     lambda: domain_reset("rx2",  2, (2_000.0, 12_000.0, [2])),
     lambda: domain_reset("rx3",  3, (2_000.0, 12_000.0, [3])),
-    dr19,
+    dr19, usb_write_pauses, usb_read_pauses, usb_receive_full,
 ]
 
 

@@ -39,7 +39,18 @@ comments:
   #@ check NAME OP VALUE                counter condition at the end (OP is
                                         ==, !=, >, >=, < or <=)
   #@ report NAME                        counter printed at the end
-  #@ host crc | framing                 host link test before traffic
+  #@ host crc | framing | pauses | commands | queue
+                                        host link test before traffic
+  #@ usb_txe SEED BYTE FIRST CLOSE IDLE LENGTHS
+                                        random TXE# pauses of the USB device,
+                                        with chances in 1/1000 ahead of any
+                                        byte, of the first byte after an idle
+                                        link and of a closing flag, and on an
+                                        idle edge. LENGTHS is a comma list of
+                                        pause lengths in edges, each 2 or more.
+  #@ usb_rxf SEED CHANCE LENGTHS        random RXF# pauses with a chance in
+                                        1/1000 per edge while the device holds
+                                        bytes
   #@ budget_us N, progress_us N         time-outs of the case
   #@ drift PPM PERIOD_US                triangle drift added to every RXC
   #@ mdio SIDE PHY REG read|write VALUE MDIO transaction through the left or
@@ -450,7 +461,7 @@ def parse_directives(stim):
     result = {"writes": [], "actions": [], "init_writes": [], "checks": [], "reports": [],
               "host_tests": [], "budget_us": None, "drift": None, "progress_us": None,
               "counter_skips": set(), "mdio": [], "trace": None, "readout": None,
-              "trace_readout": None}
+              "trace_readout": None, "usb": []}
     for words, number in stim.directives:
         where = f"{stim.path}:{number}"
         if not words:
@@ -483,8 +494,23 @@ def parse_directives(stim):
             result["checks"].append((rest[0], rest[1], int(rest[2], 0)))
         elif kind == "report" and len(rest) == 1:
             result["reports"].append(rest[0])
-        elif kind == "host" and len(rest) == 1 and rest[0] in ("crc", "framing"):
+        elif kind == "host" and len(rest) == 1 and rest[0] in ("crc", "framing", "pauses", "commands", "queue"):
             result["host_tests"].append(rest[0])
+        elif kind == "usb_txe" and len(rest) == 6:
+            seed, *chances = (int(word, 0) for word in rest[:5])
+            lengths = [int(word) for word in rest[5].split(",")]
+            if not 0 <= seed < 1 << 32 or any(not 0 <= c <= 1000 for c in chances):
+                raise StimError(f"{where}: usb_txe seed or chance out of range")
+            # The timing budget takes TXE# to stay high for two edges at least.
+            if any(not 2 <= length <= 64 for length in lengths):
+                raise StimError(f"{where}: TXE# pauses must be 2 to 64 edges")
+            result["usb"].append(f"usb_txe {seed} {' '.join(map(str, chances))} {' '.join(map(str, lengths))}")
+        elif kind == "usb_rxf" and len(rest) == 3:
+            seed, chance = int(rest[0], 0), int(rest[1], 0)
+            lengths = [int(word) for word in rest[2].split(",")]
+            if not 0 <= seed < 1 << 32 or not 0 <= chance <= 1000 or any(not 1 <= n <= 64 for n in lengths):
+                raise StimError(f"{where}: usb_rxf field out of range")
+            result["usb"].append(f"usb_rxf {seed} {chance} {' '.join(map(str, lengths))}")
         elif kind == "budget_us" and len(rest) == 1:
             result["budget_us"] = int(rest[0])
         elif kind == "progress_us" and len(rest) == 1:
@@ -659,6 +685,7 @@ def write_settings(stim, prefix, directives, args):
         lines.append(f"init_write 0x{address:08x} 0x{value:08x}")
     for step in directives["mdio"]:
         lines.append(f"mdio {step}")
+    lines += directives["usb"]
     for test in directives["host_tests"]:
         lines.append(f"host_test {test}")
     if directives["trace"]:

@@ -475,6 +475,23 @@ module tb_hvc_top;
                     trace_trigger_setting = 32'(number(words[1]));
                     trace_post_count      = int'(number(words[2]));
                 end
+                "usb_txe": begin
+                    int lengths [$];
+                    if (words.size() < 7)
+                        $fatal(1, "%s.case: bad usb_txe line", case_prefix);
+                    for (int i = 6; i < words.size(); i++)
+                        lengths.push_back(int'(number(words[i])));
+                    host.device.random_writes(32'(number(words[1])), int'(number(words[2])), int'(number(words[3])),
+                                              int'(number(words[4])), int'(number(words[5])), lengths);
+                end
+                "usb_rxf": begin
+                    int lengths [$];
+                    if (words.size() < 4)
+                        $fatal(1, "%s.case: bad usb_rxf line", case_prefix);
+                    for (int i = 3; i < words.size(); i++)
+                        lengths.push_back(int'(number(words[i])));
+                    host.device.random_reads(32'(number(words[1])), int'(number(words[2])), lengths);
+                end
                 "readout": readout_words = int'(number(words[1]));
                 "trace_readout": trace_readout_block = int'(number(words[1]));
                 "mdio": begin
@@ -1477,6 +1494,295 @@ module tb_hvc_top;
             fail($sformatf("framing test: BRIDGE_FRAMING_ERRORS went from %0d to %0d", errors_before, errors_after));
         note("host test framing done");
     endtask
+
+    // ------------------------------------------------------------------------
+    // Receive FIFO of the USB pins
+    // ------------------------------------------------------------------------
+
+    localparam int USB_RECEIVE_DEPTH = 8;
+
+`ifdef HVC_PORT_LOG
+    int usb_receive_peak = 0;
+    int usb_receive_full = 0;
+    bit usb_receive_over = 1'b0;
+
+    always @(posedge usb_clkout) begin
+        int count;
+        count = int'(dut.host_bridge.usb.receive_count);
+        if (count > usb_receive_peak)
+            usb_receive_peak = count;
+        if (count == USB_RECEIVE_DEPTH)
+            usb_receive_full++;
+        if (count > USB_RECEIVE_DEPTH && !usb_receive_over) begin
+            usb_receive_over = 1'b1;
+            fail($sformatf("usb: receive FIFO holds %0d bytes, above its depth of %0d", count, USB_RECEIVE_DEPTH));
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
+    // USB FIFO pause and queue tests
+    // ------------------------------------------------------------------------
+
+    // A frame's commands and the data words that split() must return for them.
+    class HostFrame;
+        byte unsigned body     [$];
+        logic [31:0]  expected [$];
+    endclass
+
+    localparam int HOST_WORDS = 1024;
+
+    int unsigned host_state;
+    logic [31:0] scratch_value;
+
+    function automatic logic [31:0] host_number();
+        host_state ^= host_state << 13;
+        host_state ^= host_state >> 17;
+        host_state ^= host_state << 5;
+        return host_state;
+    endfunction
+
+    // Every fourth value carries the flag and escape bytes.
+    function automatic logic [31:0] scratch_pattern();
+        logic [31:0] value;
+        value = host_number();
+        if (value[1:0] == 2'b00)
+            value = {8'h7E, value[15:8], 8'h7D, value[31:24]};
+        return value;
+    endfunction
+
+    function automatic void add_scratch_pair(HostFrame frame);
+        scratch_value = scratch_pattern();
+        host.add_write(frame.body, SYSTEM_SCRATCH, scratch_value);
+        host.add_read(frame.body, SYSTEM_SCRATCH);
+        frame.expected.push_back(scratch_value);
+    endfunction
+
+    function automatic void add_trace_block(HostFrame frame, int first, int count);
+        host.add_read_block(frame.body, TRACE_MEMORY + 32'(4 * first), count);
+        for (int i = 0; i < count; i++)
+            frame.expected.push_back(readout_word(first + i));
+    endfunction
+
+    function automatic void add_trace_word(HostFrame frame, int index);
+        host.add_read(frame.body, TRACE_MEMORY + 32'(4 * index));
+        frame.expected.push_back(readout_word(index));
+    endfunction
+
+    function automatic void add_every_kind(HostFrame frame);
+        logic [31:0] values [$];
+        host.add_poll(frame.body);
+        add_scratch_pair(frame);
+        host.add_read_block(frame.body, SYSTEM_ID, 2);
+        frame.expected.push_back(SYSTEM_ID_VALUE);
+        frame.expected.push_back(scratch_value);
+        scratch_value = scratch_pattern();
+        values = {scratch_value};
+        host.add_write_block(frame.body, SYSTEM_SCRATCH, values);
+        frame.expected.push_back(32'd1);
+        host.add_read(frame.body, SYSTEM_SCRATCH);
+        frame.expected.push_back(scratch_value);
+    endfunction
+
+    function automatic int block_start(int count);
+        return int'(host_number() % 32'(HOST_WORDS - count + 1));
+    endfunction
+
+    task automatic load_host_words();
+        for (int i = 0; i < HOST_WORDS; i++) begin
+            logic [31:0] value;
+            value = readout_word(i);
+            board.memory.poke(24'(2 * i), value[31:16]);
+            board.memory.poke(24'(2 * i + 1), value[15:0]);
+        end
+    endtask
+
+    // Sends every frame of the batch at once, so the host queues them behind
+    // each other, then checks the responses in order.
+    task automatic run_batch(HostFrame frames [$], input string what);
+        byte unsigned body      [$];
+        byte unsigned sequences [$];
+        byte unsigned answer    [$];
+        byte unsigned statuses  [$];
+        logic [31:0]  data      [$];
+        bit           frame_level;
+        bit           received;
+
+        host.acquire();
+        foreach (frames[f]) begin
+            byte unsigned sent_sequence;
+            body = frames[f].body;
+            host.send_command(body, 16'h0000, sent_sequence);
+            sequences.push_back(sent_sequence);
+        end
+        foreach (frames[f]) begin
+            host.receive_response(sequences[f], answer, received);
+            if (!received) begin
+                fail($sformatf("%s: no usable response to frame %0d of %0d", what, f, frames.size()));
+                break;
+            end
+            body = frames[f].body;
+            if (!host.split(body, answer, statuses, data, frame_level) || frame_level) begin
+                fail($sformatf("%s: frame %0d of %0d answered with %0d bytes%s", what, f, frames.size(),
+                               answer.size(), frame_level ? $sformatf(", as a whole with status 0x%02h",
+                               statuses[0]) : ""));
+                continue;
+            end
+            foreach (statuses[i])
+                if (statuses[i][3:0] != CODE_OK)
+                    fail($sformatf("%s: command %0d of frame %0d answered with status 0x%02h", what, i, f,
+                                   statuses[i]));
+            if (data.size() != frames[f].expected.size()) begin
+                fail($sformatf("%s: frame %0d returned %0d words, expected %0d", what, f, data.size(),
+                               frames[f].expected.size()));
+                continue;
+            end
+            foreach (data[i])
+                if (data[i] != frames[f].expected[i]) begin
+                    fail($sformatf("%s: word %0d of frame %0d reads 0x%08h, expected 0x%08h", what, i, f,
+                                   data[i], frames[f].expected[i]));
+                    break;
+                end
+        end
+        host.release_link();
+    endtask
+
+    // Register accesses and trace memory blocks one frame at a time, so each
+    // response starts on an idle link.
+    task automatic host_test_pauses();
+        HostFrame frames [$];
+        int       counts [7] = '{1, 2, 7, 31, 100, 255, 510};
+
+        host_state = 32'h5EED_0A01;
+        load_host_words();
+        wait_memory_ready();
+        for (int round = 0; round < 28; round++) begin
+            HostFrame frame;
+            int       count;
+
+            frame = new;
+            add_scratch_pair(frame);
+            frames = {frame};
+            run_batch(frames, "pause test");
+
+            frame = new;
+            add_every_kind(frame);
+            frames = {frame};
+            run_batch(frames, "pause test");
+
+            frame = new;
+            count = counts[round % 7];
+            add_trace_block(frame, block_start(count), count);
+            frames = {frame};
+            run_batch(frames, "pause test");
+        end
+        note("host test pauses done");
+    endtask
+
+    // Long command frames, so RXF# pauses fall inside them.
+    task automatic host_test_commands();
+        HostFrame frames [$];
+
+        host_state = 32'h5EED_0B02;
+        for (int round = 0; round < 20; round++) begin
+            frames.delete();
+            for (int f = 0; f < (round % 3 == 2 ? 3 : 1); f++) begin
+                HostFrame frame;
+                int       pairs;
+                frame = new;
+                pairs = 1 + int'(host_number() % 32);
+                for (int p = 0; p < pairs; p++)
+                    add_scratch_pair(frame);
+                if (round % 5 == 0)
+                    add_every_kind(frame);
+                frames.push_back(frame);
+            end
+            run_batch(frames, "command test");
+        end
+        note("host test commands done");
+    endtask
+
+    // Frames queued behind a long trace memory block and behind single trace
+    // memory reads, which wait for the SDRAM, so the bridge reads the next
+    // frame's bytes while it is busy. The receive FIFO must fill at least once.
+    task automatic host_test_queue();
+        HostFrame frames [$];
+
+        host_state = 32'h5EED_0C03;
+        load_host_words();
+        wait_memory_ready();
+        for (int round = 0; round < 8; round++) begin
+            HostFrame frame;
+            frames.delete();
+            frame = new;
+            add_trace_block(frame, block_start(510), 510);
+            frames.push_back(frame);
+            for (int f = 0; f < 6; f++) begin
+                frame = new;
+                case ((round + f) % 4)
+                    0: add_scratch_pair(frame);
+                    1: add_trace_word(frame, block_start(1));
+                    2: add_every_kind(frame);
+                    default: add_trace_block(frame, block_start(9), 9);
+                endcase
+                frames.push_back(frame);
+            end
+            run_batch(frames, "queue test");
+        end
+
+        // short frames back to back
+        frames.delete();
+        for (int f = 0; f < 16; f++) begin
+            HostFrame frame;
+            frame = new;
+            if (f % 2 == 0)
+                add_trace_word(frame, block_start(1));
+            else
+                add_scratch_pair(frame);
+            frames.push_back(frame);
+        end
+        run_batch(frames, "queue test");
+
+`ifdef HVC_PORT_LOG
+        note($sformatf("queue test: receive FIFO peak %0d of %0d bytes, full on %0d cycles", usb_receive_peak,
+                       USB_RECEIVE_DEPTH, usb_receive_full));
+        if (usb_receive_peak < USB_RECEIVE_DEPTH)
+            fail($sformatf("the receive FIFO peaked at %0d of %0d bytes in the queue test and never filled",
+                           usb_receive_peak, USB_RECEIVE_DEPTH));
+`else
+        fail("queue test: this build has no probe of the receive FIFO");
+`endif
+        note("host test queue done");
+    endtask
+
+    // Each kind of random pause must have refused at least one byte, or the
+    // case did not test what it names.
+    task automatic check_usb_pauses();
+        string lengths;
+
+        if (host.device.write_random) begin
+            $display("usb: TXE# pauses started (byte, first, close, idle) %0d %0d %0d %0d, refusing %0d %0d %0d %0d",
+                     host.device.write_pauses[0], host.device.write_pauses[1], host.device.write_pauses[2],
+                     host.device.write_pauses[3], host.device.write_pauses_refusing[0],
+                     host.device.write_pauses_refusing[1], host.device.write_pauses_refusing[2],
+                     host.device.write_pauses_refusing[3]);
+            lengths = "";
+            foreach (host.device.refusing_by_length[i])
+                if (host.device.refusing_by_length[i] != 0)
+                    lengths = {lengths, $sformatf(" %0d of %0d edges,", host.device.refusing_by_length[i], i)};
+            $display("usb: refusing TXE# pauses%s %0d bytes refused in all", lengths, host.device.bytes_refused);
+            if (host.device.write_pauses_refusing[0] == 0 || host.device.write_pauses_refusing[1] == 0 ||
+                host.device.write_pauses_refusing[2] == 0 || host.device.refusing_by_length[2] == 0)
+                fail("usb: no refused byte for some kind of random TXE# pause");
+        end
+        if (host.device.read_random) begin
+            $display("usb: %0d random RXF# pauses, %0d edges with RD# low in them", host.device.read_pauses,
+                     host.device.reads_refused);
+            if (host.device.reads_refused == 0)
+                fail("usb: no random RXF# pause fell on an edge with RD# low");
+        end
+    endtask
+
 
     // ------------------------------------------------------------------------
     // Trace memory contents
@@ -2735,9 +3041,12 @@ module tb_hvc_top;
             mdio_step(mdio_steps[i]);
         foreach (host_tests[i])
             case (host_tests[i])
-                "crc":     host_test_crc();
-                "framing": host_test_framing();
-                default:   fail({"unknown host test ", host_tests[i]});
+                "crc":      host_test_crc();
+                "framing":  host_test_framing();
+                "pauses":   host_test_pauses();
+                "commands": host_test_commands();
+                "queue":    host_test_queue();
+                default:    fail({"unknown host test ", host_tests[i]});
             endcase
 
         if (trace_enabled || readout_words > 0)
@@ -2780,6 +3089,7 @@ module tb_hvc_top;
             check_trace_readout();
         if (readout_words > 0)
             check_readout();
+        check_usb_pauses();
 `ifdef HVC_PORT_LOG
         if (ports_prefix != "")
             write_coproc_timing();

@@ -301,11 +301,18 @@ Each missed target, failing test and unbuilt part is listed with its reason.
     reach the device out of order (4 of 4 cases failed in a scratch run).
     The 0.250 ns of usb_clkout from its input buffer is taken from the RXC
     pins, and p, the primary network's part of the insertion delay, is open,
-    so the slacks of the budget hold only while p stays below 1.62 ns. The
-    USB device model raises TXE# for 7 edges after every 48 bytes and RXF#
-    for 5 edges after every 64 bytes; it never holds TXE# high for exactly
-    two edges, its pauses are periodic, the rate and live readout cases turn
-    the write pause off, and no committed case fills the 8-byte receive FIFO.
+    so the slacks of the budget hold only while p stays below 1.62 ns. Cases
+    usb_write_pauses and usb_read_pauses give the USB device model random
+    TXE# pauses of 2 to 9 edges (ahead of any byte, of the first byte after
+    an idle link and of a closing flag) and random one-edge RXF# pauses; both
+    pass, and with the re-send of a refused byte removed from a copy of the
+    RTL both fail. Case usb_receive_full fails and is a listed miss: it
+    queues command frames behind long responses and requires the 8-byte
+    receive FIFO to fill, but the receiver takes a byte in every cycle of a
+    frame and RD# rises about three edges after the closing flag, so host
+    traffic fills at most 4 bytes. The room rule's full case, which keeps
+    room for the byte in flight, is therefore not reached by any case, and a
+    copy of the RTL without that term passes every case.
 12. **The stopped-clock hold of the receive reset is checked only for
     stopped clocks.** The clock monitor's hold reaches each receive domain
     through a synchronizer on RXC, and a second hold 256 clk_core cycles
