@@ -288,7 +288,6 @@ class Netlist:
                     self.names[bit].append(label)
 
         self.driver = {}
-        self.sinks = collections.defaultdict(list)
         self.pins = {}
         for name, port in self.top["ports"].items():
             if port["direction"] in ("input", "inout"):
@@ -301,11 +300,8 @@ class Netlist:
                 for index, bit in enumerate(bits):
                     if not isinstance(bit, int):
                         continue
-                    label = port if len(bits) == 1 else f"{port}{index}"
                     if directions.get(port) == "output":
-                        self.driver[bit] = (name, label)
-                    else:
-                        self.sinks[bit].append((name, label))
+                        self.driver[bit] = (name, port if len(bits) == 1 else f"{port}{index}")
         self.pll_clocks = pll_clocks
 
     def bit(self, cell, port):
@@ -374,7 +370,6 @@ class Netlist:
         self.through = collections.defaultdict(list)   # input bit -> output bits
         self.back = collections.defaultdict(list)      # output bit -> input bits
         self.inside = []              # block RAMs written on one clock and read on another
-        self.input_clock = {}
         unclocked = []
         for name, cell in self.cells.items():
             kind = cell["type"]
@@ -389,7 +384,6 @@ class Netlist:
                     for index, bit in enumerate(bits(port)):
                         label = port if len(connections[port]) == 1 else f"{port}{index}"
                         self.clocked_inputs.append((name, label, bit, clock))
-                        self.input_clock[(name, label)] = clock
 
             def clock_at(port):
                 clock = self.clock_of(self.bit(name, port))
@@ -487,19 +481,6 @@ class Netlist:
                 found |= self.sources_of(inner, clock, memo)
         memo[key] = frozenset(found)
         return memo[key]
-
-    def fanout(self, bit):
-        """Clocked inputs that a net reaches through combinational cells."""
-        seen, work, found = {bit}, [bit], []
-        while work:
-            current = work.pop()
-            for cell, port in self.sinks.get(current, ()):
-                found.append((cell, port, current))
-            for out in self.through.get(current, ()):
-                if out not in seen:
-                    seen.add(out)
-                    work.append(out)
-        return found
 
 
 # ----------------------------------------------------------------------------
