@@ -14,6 +14,8 @@ mkdir -p "$work"
 
 passed=0
 failed=0
+. "$root/scripts/report_case.sh" || { echo "FAIL scripts/report_case.sh missing"; echo "0 passed, 1 failed"; exit 1; }
+
 
 # ----------------------------------------------------------------------------
 # Netlists of the small design
@@ -49,23 +51,11 @@ sed -e '/^   \* - Record FIFO$/,/^   \* - /s/10 ns delay and skew/20 ns delay an
 # Cases
 # ----------------------------------------------------------------------------
 
-# Each case gives the exit status and a line that its output must hold.  A
-# traceback is never a pass, whatever the status.
+# Each case gives the exit status and a line that its output must hold.
 check() {
     local name=$1 expected_status=$2 expected_line=$3
     shift 3
-    local output="$work/$name.out"
-    python3 "$report" "$@" > "$output" 2>&1
-    local status=$?
-    if [ "$status" -ne "$expected_status" ]; then
-        echo "FAIL $name (exit status $status, expected $expected_status)"; failed=$((failed + 1))
-    elif grep -q '^Traceback' "$output"; then
-        echo "FAIL $name (report crashed)"; failed=$((failed + 1))
-    elif ! grep -qF -- "$expected_line" "$output"; then
-        echo "FAIL $name (no line: $expected_line)"; failed=$((failed + 1))
-    else
-        echo "PASS $name"; passed=$((passed + 1))
-    fi
+    report_case "$name" "$expected_status" "$expected_line" python3 "$report" "$@"
 }
 
 check netlist_clean 0 "4 passed, 0 failed" --netlist "$work/clean.json"

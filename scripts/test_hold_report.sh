@@ -14,28 +14,15 @@ mkdir -p "$work"
 
 passed=0
 failed=0
+. "$root/scripts/report_case.sh" || { echo "FAIL scripts/report_case.sh missing"; echo "0 passed, 1 failed"; exit 1; }
+
 
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
-# Each case gives the exit status and a line that its output must hold.  A
-# traceback is never a pass, whatever the status.
-check() {
-    local name=$1 expected_status=$2 expected_line=$3
-    local output="$work/$name.out"
-    python3 "$report" "$cases/$name.sdf" > "$output" 2>&1
-    local status=$?
-    if [ "$status" -ne "$expected_status" ]; then
-        echo "FAIL $name (exit status $status, expected $expected_status)"; failed=$((failed + 1))
-    elif grep -q '^Traceback' "$output"; then
-        echo "FAIL $name (report crashed)"; failed=$((failed + 1))
-    elif ! grep -qF -- "$expected_line" "$output"; then
-        echo "FAIL $name (no line: $expected_line)"; failed=$((failed + 1))
-    else
-        echo "PASS $name"; passed=$((passed + 1))
-    fi
-}
+# Each case gives the exit status and a line that its output must hold.
+check() { report_case "$1" "$2" "$3" python3 "$report" "$cases/$1.sdf"; }
 
 # 379 ps clock-to-output, 283 + 20 ps of interconnect and 100 ps of logic
 # against a 268 ps hold time

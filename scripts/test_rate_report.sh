@@ -14,6 +14,8 @@ mkdir -p "$work"
 
 passed=0
 failed=0
+. "$root/scripts/report_case.sh" || { echo "FAIL scripts/report_case.sh missing"; echo "0 passed, 1 failed"; exit 1; }
+
 
 # ----------------------------------------------------------------------------
 # Stimulus files
@@ -42,23 +44,9 @@ stimulus frames_mixed 1518 128 1518
 # Cases
 # ----------------------------------------------------------------------------
 
-# Each case gives the exit status and a line that its output must hold.  A
-# traceback is never a pass, whatever the status.
-check() {
-    local name=$1 stim=$2 expected_status=$3 expected_line=$4
-    local output="$work/$name.out"
-    python3 "$report" "$cases/$name.log" "$work/$stim.stim" > "$output" 2>&1
-    local status=$?
-    if [ "$status" -ne "$expected_status" ]; then
-        echo "FAIL $name (exit status $status, expected $expected_status)"; failed=$((failed + 1))
-    elif grep -q '^Traceback' "$output"; then
-        echo "FAIL $name (report crashed)"; failed=$((failed + 1))
-    elif ! grep -qF -- "$expected_line" "$output"; then
-        echo "FAIL $name (no line: $expected_line)"; failed=$((failed + 1))
-    else
-        echo "PASS $name"; passed=$((passed + 1))
-    fi
-}
+# Each case gives its stimulus, the exit status and a line that its output
+# must hold.
+check() { report_case "$1" "$3" "$4" python3 "$report" "$cases/$1.log" "$work/$2.stim"; }
 
 check met           frames_128   0 "line rate met on every port (target)"
 check met           frames_128   0 "0       ten_request      1709   31.50    40   14.00    14    17.50    26   0.00     0      0    27.70       59.2   53.2%"
