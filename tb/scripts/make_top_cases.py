@@ -430,6 +430,22 @@ def engine_stop():
     return case
 
 
+def engine_stores():
+    case = Case("engine_stores", "Byte, half and word stores on engines 0 to 2, stores that trap on engine 3",
+                "engine_stores")
+    case.head = ["ppm 0 50", "ppm 1 -50", "ppm 2 0"]
+    rng = random.Random(132)
+    for i in range(32):
+        for port in range(3):
+            case.frame(port, other(port, rng.choice([60, 64, 100, 128, 200]), rng.randrange(0x10000)),
+                       rng.choice([12, 40, 100]))
+    # Thread t of engine 3 traps at 0x200 + 8t, and port 3 carries no traffic.
+    case.directives = [f"check engine{engine}.trapped == 0" for engine in range(3)]
+    case.directives += ["check engine3.trapped == 0xff"]
+    case.directives += [f"check engine3.pc{thread} == 0x{0x200 + 8 * thread:x}" for thread in range(8)]
+    return case
+
+
 def ecc_double():
     case = Case("ecc_double", "Double and single errors injected under the posted TTL modify",
                 "reference")
@@ -782,7 +798,7 @@ def usb_receive_full():
 
 CASES = [
     basic_forwarding, stall_line_rate, stall_pause, errors, cable_pull, host_crc, clock_gate, engine_stop,
-    ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
+    engine_stores, ecc_double, dr07, dr08_mid_edit, dr08_vlan_push, dr14, dr16, dr17, rate_ten_request,
     rate_mid_edit, rate_64, rate_1518, rate_mixed, pause_port_mac, zero_length_header, trace_capture, trace_trigger, trace_stall_trigger,
     trace_conflict_trigger, trace_memory_reset, trace_readout_rate, trace_readout_cas3, trace_readout_64,
     trace_readout_64_overload, phy_interrupt,

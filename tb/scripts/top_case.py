@@ -116,6 +116,7 @@ PORT_COUNTERS = {
 ENGINE_COUNTERS = {
     "control":      0x000, "waiting":       0x004, "trapped":  0x008,
     "parity_errors": 0x00C, "instructions": 0x010, "gated_cycles": 0x014,
+    **{f"pc{thread}": 0x020 + 4 * thread for thread in range(8)},
 }
 PATH_COUNTERS = {
     "loaded":     0x000, "sent":       0x004, "drop_program": 0x008,
