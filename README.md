@@ -46,7 +46,7 @@ It runs the check suites of `flow/ci_suites.txt` side by side and ends with a
 line `N passed, N failed`. Cases listed in `tests/known_failures.txt` still
 run and are reported as known misses, each only with the outcome that the
 list gives and each in the known issues below. On this machine a clean run
-took 16 minutes 44 seconds (commit e8bb76f) with the pack suite's place and
+took 17 minutes 1 second (commit 0c6a5fd) with the pack suite's place and
 route bounded at 10 minutes
 (`PNR_SECONDS`). The bound is that short because the full-size routing runs
 of the whole design take hours (known issue 1), and the pack steps stay
@@ -80,8 +80,8 @@ commands and report excerpts.
 | Target | State | Figure and run |
 |---|---|---|
 | Whole design at full size (4 ports, 4 engines of 8 threads, the revised coprocessor with 8 ECC banks of 128 x 144 bits, trace, SDRAM, host bridge) | built | RTL complete at HEAD; the coprocessor follows the specification, section 4, as revised |
-| `make test` from a clean clone with an empty HOME | 586 passed, 0 failed, 7 known misses | commit e8bb76f, 16 minutes 44 seconds, most of it the pack suite's synthesis and bounded place and route and the mutants suite |
-| Top-level CI set against the reference model | 40 of 41 pass, usb_receive_full a listed miss (known issue 11) | top_tb suite, same run |
+| `make test` from a clean clone with an empty HOME | 587 passed, 0 failed, 7 known misses | commit 0c6a5fd, 17 minutes 1 second, most of it the pack suite's synthesis and bounded place and route and the mutants suite |
+| Top-level CI set against the reference model | 41 of 42 pass, usb_receive_full a listed miss (known issue 11) | top_tb suite, same run |
 | Coprocessor testbench, both cell libraries | 162 of 162 pass, with the cycle-model comparison | coproc_tb suite, same run |
 | Engine boundary testbench, with stop and start of the run bit | 31 of 31 pass | engine_tb suite, same run |
 | Register fabric with the ASIC and FPGA slow divider (Icarus, four-state) | 26 of 26 pass, with two planted faults caught | fabric_tb suite, same run |
@@ -108,6 +108,7 @@ commands and report excerpts.
 | Trace at 64-byte line rate with host readout (DR-12) | pass, no record lost | 1,800 records written and 0 lost on cases trace_readout_64 and trace_readout_64_overload (refresh every 40 cycles), readout at 53.95 and 26.97 MB/s while the traffic ran; a readout-first sequencer loses 382 records on the second and fails (top_tb suite, commit 20ed90b) |
 | Trace readout rate, blocks 2 to 7 of eight | met, 58.80 MB/s against the target of 58.80 MB/s (bound 58.86 MB/s) | 12,489 clk_usb cycles against 12,489, 58.73 MB/s over all eight blocks with the registered USB pins; case trace_readout_rate in the clean-clone `make test` at e8bb76f |
 | USB writes under any TXE# sequence | pass | usb_txe_one_edge (one-edge TXE# high after each of the 42 bytes of a response) and usb_txe_random (TXE# drawn at every edge) in the top_tb suite of the clean-clone `make test` at e8bb76f; both fail on the RTL of e1784c3 (runs/bridge-ooc.md section 10) |
+| Engine stores of every width and byte lane, and the store encodings that trap | pass | case engine_stores in the top_tb suite of the clean-clone `make test` at 0c6a5fd; it fails on each of four copies with one engine line changed (runs/engine-stores.md section 2) |
 | USB FIFO pin budget | slacks positive only while p < 0.91 ns, p open, device figures assumed | WR# path w 2.82 to 3.02 ns with the pin sequencer alone on its pins, `make usb-pins` at 156d0fa, seeds 1 to 4 (doc/budgets.rst section 5); the whole design has no routed w (known issues 1 and 11) |
 | Whole design placed and routed | placed, not routed with the revised coprocessor | `make pnr SEED=1` and `SEED=2` at commit e443e80 (57,845 TRELLIS_COMB, 69 %) place with the committed floorplan; router2 came down to 4,469 and 4,824 overused wires and moved between 4,469 and 5,801 from pass 100 until both were stopped at passes 167 and 188 (runs/full-size-routed.md section 17); the first coprocessor's design (a9baed2) routed on seed 1 (section 11) |
 | Hold on same-clock paths | met, without clock skew | worst 0.394 ns, none negative over 83,270 checks on seed 1 of a9baed2 (`scripts/hold_report.py`, runs/full-size-routed.md section 11); 0.228 ns on seed 17 of 5bf2e26 (section 4) |
