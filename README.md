@@ -366,11 +366,12 @@ Each missed target, failing test and unbuilt part is listed with its reason.
 17. **The engine's instruction set is checked only as far as the test
     programs use it.** The top-level cases compare every frame and every
     engine's instruction count with the reference model, so an instruction
-    is checked once some program executes it. Case engine_stores executes SB, SH and SW in every byte lane and the
-    store encodings that must trap (funct3 011 to 111, a misaligned half, a
-    misaligned word and a word above the data memory). No program executes
-    LB, LH, LBU, LHU, SLTI, SLTIU, XORI, ORI, SRAI, SLL, SLT, SLTU, XOR,
-    SRL, SRA, BLT, BGE, BGEU, JAL or JALR with a link register, FENCE, ECALL
-    or EBREAK, or an illegal encoding of any other major opcode, so a decode
-    or execute fault in those is not seen by any test (count of the
-    `objdump -d` listings of firmware/ and tests/cases/top/ at this commit).
+    is checked once some program executes it. Case engine_stores executes
+    SB, SH and SW in every byte lane and the store encodings that must trap
+    (funct3 011 to 111, a misaligned half, a misaligned word and a word
+    above the data memory). No program executes LB, LH, LBU, LHU, SLTI,
+    SLTIU, XORI, ORI, SRAI, SLL, SLT, SLTU, XOR, SRL, SRA, BLT, BGE, BGEU,
+    JAL or JALR with a link register, FENCE, ECALL or EBREAK, or an illegal
+    encoding of any other major opcode, so a decode or execute fault in
+    those is not seen by any test (count of the `objdump -d` listings of
+    firmware/ and tests/cases/top/ at commit 0c6a5fd).
